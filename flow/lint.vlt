@@ -1,0 +1,4 @@
+`verilator_config
+// Reset crossings sample the other domain's reset on purpose
+lint_off -rule SYNCASYNCNET -file "*rtl/common/*"
+lint_off -rule DECLFILENAME
