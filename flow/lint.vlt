@@ -2,3 +2,4 @@
 // Reset crossings sample the other domain's reset on purpose
 lint_off -rule SYNCASYNCNET -file "*rtl/common/*"
 lint_off -rule DECLFILENAME
+lint_off -rule UNUSEDPARAM -file "*rtl/mimo_pkg.sv"

@@ -51,7 +51,9 @@ package mimo_pkg;
     // upper-triangle address of entry (i, j), i <= j
     function automatic logic [10:0] matrix_address(input logic [5:0] i, input logic [5:0] j);
         int unsigned row;
-        row = i;
-        return 11'(row * CANDIDATES - (row * (row - 1)) / 2 + (j - i));
+        int unsigned column;
+        row    = 32'(i);
+        column = 32'(j);
+        return 11'(row * CANDIDATES - (row * (row - 1)) / 2 + (column - row));
     endfunction
 endpackage
