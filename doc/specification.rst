@@ -174,10 +174,21 @@ full slot is 16 request frames per carrier of 1,390 bytes each (FCS
 included), 32 frames and 45 kB, which is 0.36 ms of the gigabit line with
 preamble and inter-frame gap.
 
-A register operation is 8 bytes: opcode (1: 0x01 write, 0x02 read), reserved
-(1), word address (2), data (4). A register frame carries 1 to 180
-operations, executed in order. The response echoes the header with type 0x82
-and every operation, with read data filled in.
+A register operation is 8 bytes: opcode (1: 0x01 write, 0x02 read), status
+(1, zero in requests), word address (2), data (4). A register frame carries 1
+to 180 operations, executed in order once the frame's FCS has been found
+good. The response echoes the header with type 0x82 and every operation, with
+read data filled in and each operation's status byte set: 0 done, 1 refused,
+2 unmapped address.
+
+A frame body may be longer than its header requires only by the padding that
+brings a short frame up to the 64-byte minimum. Requests with a count of zero
+and register frames of up to four operations are padded in this way.
+
+The image answers every frame to the source address of the last good frame
+it received, from its own address in MAC_HIGH and MAC_LOW (reset value
+02:00:00:00:00:01). It accepts frames sent to its own address or to the
+broadcast address.
 
 The decisions frame (type 0x81) carries the target slot and, for p = 0 to 27,
 a 42-byte problem record: K (1), flags (1), the candidate indices of layers 0
@@ -213,19 +224,70 @@ link port q = 0 to 15, the I word then the Q word. Link 0 carries ports 0 to
 
 A fallback frame carries 32 payload words, the 16 weights of the fallback
 beam of that link, with flags fallback and cancel set. The device applies it
-at once and drops any slot frame it has queued. While a frame's payload is
-being sent the word 0x8000 marks an abort: the receiver drops the frame and
-hunts for sync. A frame is aborted only in its payload. A header in progress
-is finished first and a CRC in progress is let finish.
+at once and drops any slot frame it has queued. The fallback frame that
+follows a reference fault is sent twice, back to back, so that one bit error
+cannot hide the mark.
+
+While a frame's payload is being sent the word 0x8000 marks an abort: the
+receiver drops the frame and hunts for sync. The abort word is sent twice. A
+frame is aborted only in its payload. A header in progress is finished first
+and a CRC in progress is let finish. A framer leaving reset sends the abort
+word twice before its first sync, so a device that was receiving a payload
+when the reset came drops it.
 
 Slot timing
 -----------
 
 The pps_utc line idles low. A PPS is a one (pps_high), a zero (pps_low) and 48
-bits of seconds, one bit per tim_clk cycle, most significant bit first. The
-slot number is seconds * 1,000 + slot in second. Slot boundaries are 125,000
-tim_clk cycles apart and the cycle of the pps_high bit starts slot 0 of the
-second that its seconds word names.
+bits of seconds, one bit per tim_clk cycle, most significant bit first (the
+bit order is assumed). The slot number is seconds * 1,000 + slot in second.
+Slot boundaries are 125,000 tim_clk cycles apart and the cycle of the
+pps_high bit starts slot 0 of the second that its seconds word names.
+
+While locked, a PPS is accepted only within +/-2 tim_clk cycles of its
+expected cycle and only with a seconds word one above the last. A missing,
+early, late or glitched PPS, or a wrong seconds word, is a reference fault,
+and so is the loss of tim_clk (no toggle of a divided tim_clk for 1 us on
+tx_clk). Either is flagged within 10 us. The slot phase never moves outside
+recovery.
+
+A PPS is a recovery candidate when it is well formed and tim_clk has been
+present for at least one slot before it. After a loss the image keeps
+counting seconds on the board oscillator. A candidate is accepted when its
+seconds word equals that count rounded to the nearest second, within
+round(outage in seconds x 100e-6) seconds, or when it is the second of two
+consecutive candidates 125,000,000 +/- 2 tim_clk cycles apart whose words
+differ by exactly one. After power-on only the second rule can lock. On
+acceptance the seconds counter is loaded from the word, the slot counters
+realign at that PPS, and both links leave fallback at the next slot boundary.
+
+Resets of one domain
+--------------------
+
+A reset of one domain stops that domain's work at once. The crossings around
+it hold their ports not ready until both sides are out of reset and then
+start empty.
+
+=========  ==================================================================
+Domain     Effect on traffic in flight
+=========  ==================================================================
+rx         The frame being received and the ring are dropped. The buffer that
+           was collecting has its valid flags cleared and becomes free. Slots
+           already handed to the lanes are not affected.
+tx         Frames being sent on RGMII are cut, so the PHY sees a short frame
+           with a bad FCS. Register writes take their reset values. A commit
+           that was pending stays pending in the lanes' view until the lanes
+           are next sampled.
+dp, sel    The slots in the lanes are lost, with no decisions and no link
+           frame. A codebook copy in progress restarts from word 0 at the
+           next acceptance, because the commit stays pending until the copy
+           ends. The lanes write no link buffer until a guard time of one
+           frame has passed, so frames queued before the reset go out whole.
+tim        Slot counting stops and the reference is flagged lost. Recovery
+           follows the rules above once tim_clk and PPS are good.
+sclk       The link stops sending. On leaving reset it sends the abort word
+           twice, then idle, and sends the next commanded frame whole.
+=========  ==================================================================
 
 Registers
 ---------
@@ -247,7 +309,8 @@ Address       Name                 Kind  Content
                                          good, bit 5 fallback active, bit 6 codebook copy
                                          pending
 0x0004        GROWTH_FLOOR         RW    shadow, [15:0] F (Q0.16)
-0x0005        CUTOFF               RW    shadow, [3:0] lead in slots (default 2)
+0x0005        CUTOFF               RW    [3:0] lead in slots, 1 to 15 (default 2),
+                                         applies at once; a write of 0 is refused
 0x0006        NOISE0               RW    shadow, carrier 0 noise (format in arithmetic)
 0x0007        NOISE1               RW    shadow, carrier 1 noise
 0x0008        CODEBOOK_COMMIT      RW    write bit 0 = 1 to commit the staging copy;
@@ -256,7 +319,8 @@ Address       Name                 Kind  Content
 0x000B        MAC_LOW              RW    own MAC address bytes 2 to 5
 0x0010-0x001F COUNTERS             RO    event counters, listed in the interface
 0x0020-0x0022 TIME                 RO    seconds high, seconds low, slot in second
-0x0040-0x004F FALLBACK0            RW    link 0 fallback weights, port 0 to 15
+0x0040-0x004F FALLBACK0            RW    link 0 fallback weights, port 0 to 15,
+                                         each half saturated to +/-32,767 on write
 0x0050-0x005F FALLBACK1            RW    link 1 fallback weights, port 0 to 15
 0x0100-0x0103 FLASH                RW    flash window (command, address, data, status)
 0x1000-0x17FF CODEBOOK             RW    staging copy, beam b port q at 0x1000 + 16 b + q,
@@ -264,8 +328,8 @@ Address       Name                 Kind  Content
 ============  ===================  ====  ==============================================
 
 A write to the codebook staging copy between a commit and the end of the copy
-into the lanes is refused and answered with status 1 in the response's
-reserved byte. The copy takes place when the lanes accept the next closed
+into the lanes is refused and answered with status 1 in that operation's
+status byte. The copy takes place when the lanes accept the next closed
 slot, so that slot and every later one use the new codebook.
 
 Request rules
@@ -276,8 +340,11 @@ target slot, closed (waiting for the lanes) or owned by the lanes. At most one
 buffer collects at a time. Slot numbers are compared as 16-bit serial numbers.
 
 * A frame with a bad FCS is dropped before any of its bytes reach a lane
-  store, because whole frames are held in a two-frame buffer until their FCS
-  has been checked.
+  store or a register, because whole frames are held in a 4,096-byte receive
+  ring until their FCS has been checked. The ring keeps a descriptor per
+  frame, so short and long frames can follow each other at line rate. A
+  frame that would leave less than 1,518 bytes free, or that grows past
+  1,518 bytes, is dropped and counted.
 * A request with carrier above 1, a count above 3, first index plus count
   above 48, or a length that does not match its count is dropped and counted.
   A count of zero is allowed only with the last-frame flag set.
@@ -290,7 +357,8 @@ buffer collects at a time. Slot numbers are compared as 16-bit serial numbers.
   opened, other than the collecting one, is refused and counted.
 * A request that arrives when the local slot number is at or past its target
   slot minus the cut-off lead is late, refused and counted. At that same
-  moment a collecting slot is closed.
+  moment a collecting slot is closed. The local slot number is the link
+  sequencer's, passed from tx_clk to rx_clk through a handshake_cross.
 * A slot closes when the last-frame flags of both carriers have arrived.
 * Candidates with zero priority are never chosen. With fewer than eight
   eligible candidates the group is smaller, and with none K is zero and the
