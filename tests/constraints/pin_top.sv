@@ -50,13 +50,17 @@ module pin_top (
     // Link PLLs and edge clocks
     logic pll_left, pll_right, lock_left, lock_right, feedback_left, feedback_right;
     logic eclk_left, eclk_right, sclk_left, sclk_right;
+    logic link_pll_reset;
+
+    // Their reference is tx_clk, so they restart once the core PLL has locked again.
+    assign link_pll_reset = ~core_lock;
 
     (* BEL = "X1/Y4/EHXPLL_UL" *)
     EHXPLLL #(
-        .CLKI_DIV(1), .CLKFB_DIV(2), .FEEDBK_PATH("INT_OP"),
+        .CLKI_DIV(1), .CLKFB_DIV(2), .FEEDBK_PATH("INT_OP"), .PLLRST_ENA("ENABLED"),
         .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(2), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0)
     ) link_pll_left (
-        .CLKI(tx_clk), .CLKFB(feedback_left), .RST(1'b0), .STDBY(1'b0),
+        .CLKI(tx_clk), .CLKFB(feedback_left), .RST(link_pll_reset), .STDBY(1'b0),
         .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
         .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
         .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
@@ -66,10 +70,10 @@ module pin_top (
 
     (* BEL = "X125/Y4/EHXPLL_UR" *)
     EHXPLLL #(
-        .CLKI_DIV(1), .CLKFB_DIV(2), .FEEDBK_PATH("INT_OP"),
+        .CLKI_DIV(1), .CLKFB_DIV(2), .FEEDBK_PATH("INT_OP"), .PLLRST_ENA("ENABLED"),
         .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(2), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0)
     ) link_pll_right (
-        .CLKI(tx_clk), .CLKFB(feedback_right), .RST(1'b0), .STDBY(1'b0),
+        .CLKI(tx_clk), .CLKFB(feedback_right), .RST(link_pll_reset), .STDBY(1'b0),
         .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
         .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
         .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),

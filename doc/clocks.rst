@@ -1,0 +1,220 @@
+Clock and reset plan
+====================
+
+Three clocks come from outside: the 25 MHz board oscillator, the PHY's
+receive clock and the timing endpoint's 125 MHz clock. The core PLL turns the
+oscillator into the datapath, selector and transmit clocks, so the image keeps
+running when the timing reference is lost. Each link has its own PLL at the
+corner next to its bank, which takes tx_clk as its reference and makes the
+250 MHz edge clock for that bank's ODDRX2F serializers. A CLKDIVF halves the
+edge clock into the link's 125 MHz system clock.
+
+Clocks
+------
+
+==========  =====  ===============================================  =================
+Clock       MHz    Source                                           LPF target
+==========  =====  ===============================================  =================
+clk25       25     board oscillator on LLC_GPLL0T_IN (W2)           port clk25
+rx_clk      125    PHY receive clock on PCLKT0_0 (A12)              port rgmii_rxc
+tim_clk     125    timing endpoint, LVDS on PCLKT6_1 (H3)           port tim_clk
+tx_clk      125    core PLL CLKOP                                   net tx_clk
+dp_clk      93.75  core PLL CLKOS                                   net dp_clk
+sel_clk     75     core PLL CLKOS2                                  net sel_clk
+eclk_left   250    left link PLL CLKOP through bank 7 ECLKSYNCB     net eclk_left
+sclk_left   125    CLKDIVF of eclk_left                             net sclk_left
+eclk_right  250    right link PLL CLKOP through bank 2 ECLKSYNCB    net eclk_right
+sclk_right  125    CLKDIVF of eclk_right                            net sclk_right
+==========  =====  ===============================================  =================
+
+The FREQUENCY NET statements name top-level nets, so the top level must carry
+nets with exactly these names: tx_clk, dp_clk and sel_clk on the core PLL
+outputs, eclk_left and eclk_right on the ECLKSYNCB outputs, and sclk_left and
+sclk_right on the CLKDIVF outputs. nextpnr only warns when a FREQUENCY NET
+names a net that does not exist and then leaves the clock unconstrained.
+``check_constraints.py --nextpnr-log`` turns that warning into a failure.
+
+All crossings between these clocks are treated as asynchronous, even between
+the core PLL's outputs, because nextpnr does not time paths between clocks.
+
+Core PLL
+--------
+
+=================  ===================================================
+Setting            Value
+=================  ===================================================
+Site               lower-left corner, nextpnr bel X2/Y94/EHXPLL_LL
+Reference          clk25 over the pin's dedicated path to CLKI
+CLKI_DIV           1 (phase detector at 25 MHz)
+FEEDBK_PATH        INT_OP, CLKFB tied to CLKINTFB
+CLKFB_DIV          5
+CLKOP_DIV          6, tx_clk = 125 MHz
+CLKOS_DIV          8, dp_clk = 93.75 MHz
+CLKOS2_DIV         10, sel_clk = 75 MHz
+CLKOS3             disabled
+VCO                750 MHz
+CPHASE, FPHASE     DIV - 1 and 0 on every output
+RST                tied low
+LOCK               core_lock, STATUS bit 0
+=================  ===================================================
+
+With feedback taken from CLKOP, CLKOP = 25 MHz x 5 / 1 = 125 MHz and the VCO
+runs at 125 MHz x 6 = 750 MHz, which gives 750 / 8 = 93.75 MHz and 750 / 10 =
+75 MHz on the secondary outputs. Putting tx_clk on CLKOP lets the feedback
+divider be a whole number with CLKI_DIV = 1, so the phase detector runs at the
+full 25 MHz.
+
+The feedback is internal. With FEEDBK_PATH=CLKOP, nextpnr routed the feedback
+from CLKOP back to CLKFB through general routing wires, which would add jitter
+and a placement-dependent delay to the loop. No interface is synchronous to
+clk25, so the phase compensation that external feedback gives is not needed.
+CPHASE = DIV - 1 with FPHASE = 0 is the value commonly written for zero phase
+shift. ecppll writes other CPHASE values (2 for a divider of 6). No crossing
+depends on the phase between the core outputs, so this choice affects no
+function, and neither value has been tried on hardware.
+
+ecppll (Trellis 1.4) did not find these settings. For 125, 93.75 and 75 MHz it
+fits the first output only and proposes a 625 MHz VCO with 104.167 and
+78.125 MHz on the others. The settings above were therefore worked out by
+hand and then checked by nextpnr's own derivation: with the three FREQUENCY
+NET statements of the core outputs removed, nextpnr 0.11.1 derives 125.0,
+93.8 and 75.0 MHz from clk25. nextpnr reports a VCO outside 400 to 800 MHz
+only as an information line and goes on (a planted divider of 3 gave "Derived
+VCO frequency 375.1 MHz ... out of legal range"), so the log check fails on
+that line, and also on "Overriding derived constraint", which nextpnr prints
+when an LPF frequency disagrees with the PLL settings.
+
+Link PLLs and edge clocks
+-------------------------
+
+=================  =========================================  =========================================
+Setting            Left (link 0, bank 7)                      Right (link 1, bank 2)
+=================  =========================================  =========================================
+Site               X1/Y4/EHXPLL_UL                            X125/Y4/EHXPLL_UR
+Reference          tx_clk over the primary clock network      tx_clk over the primary clock network
+CLKI_DIV           1 (phase detector at 125 MHz)              1
+FEEDBK_PATH        INT_OP                                     INT_OP
+CLKFB_DIV          2                                          2
+CLKOP_DIV          2 (CPHASE 1), 250 MHz                      2 (CPHASE 1), 250 MHz
+VCO                500 MHz                                    500 MHz
+PLLRST_ENA, RST    enabled, RST = not core_lock               enabled, RST = not core_lock
+LOCK               STATUS bit 1                               STATUS bit 2
+ECLKSYNCB          X0/Y46/ECLKSYNC0_BK7 (bank 7 ECLK0)        X126/Y46/ECLKSYNC0_BK2 (bank 2 ECLK0)
+CLKDIVF            X0/Y46/CLKDIV0, DIV "2.0"                  X126/Y46/CLKDIV0, DIV "2.0"
+=================  =========================================  =========================================
+
+Each link is built the same way. The PLL's CLKOP drives ECLKSYNCB over the
+corner's dedicated PLL output wire, and the ECLKSYNCB output (eclk_left)
+drives the ECLK input of the five ODDRX2F serializers and the CLKDIVF. The
+CLKDIVF output (sclk_left) goes onto the primary clock network and clocks the
+framer and the SCLK input of the same ODDRX2F cells. Each ODDRX2F takes four
+bits per sclk cycle, so a data pair runs at 500 Mb/s, and the forwarded clock
+pair sends the pattern 1010.
+
+The top level must fix the three PLLs to their sites with a BEL attribute on
+each EHXPLLL instance, for example ``(* BEL = "X125/Y4/EHXPLL_UR" *)``.
+Without it nextpnr placed the right link's PLL at the lower-right corner
+(X124/Y94/EHXPLL_LR). That PLL also has a dedicated route to bank 2's
+ECLKSYNCB, but it is not the corner next to bank 2, and a later build could
+move it again. ``check_constraints.py --routed`` fails when an edge clock's PLL
+is not at the corner next to its bank.
+
+tx_clk is the links' reference for two reasons. The links must keep running
+through a loss of the timing reference, and tx_clk does. The link clocks are
+also then frequency-locked to the core clocks, so the weight buffers of the
+framers can never drift, although their crossings are still built as
+asynchronous. Taking clk25 directly would need clk25 on a global net, because
+its pin reaches only the lower-left PLL, and would gain nothing. Cascading two
+PLLs adds the core PLL's jitter to the links. The links are source-synchronous,
+so jitter common to the clock and data pairs does not close the receiver's
+eye, but no jitter budget has been computed.
+
+The link PLLs are held in reset while the core PLL is unlocked, so they
+acquire again from a clean reference after any loss of core lock. Each
+CLKDIVF and its ODDRX2F cells are held in reset while their link PLL is
+unlocked. ECLKSYNCB STOP is tied low in the pin test. The vendor's start-up
+sequence for ECLKSYNCB STOP and CLKDIVF RST, which aligns the gearing of
+several serializers, was not read for this plan and is left to the link
+clocking logic.
+
+Clock crossings
+---------------
+
+==========================  =====================================  ===============================================  ======================================
+From and to                 Carries                                Method                                           Cells
+==========================  =====================================  ===============================================  ======================================
+rx to dp                    candidates, slot close                 dual-clock EBR lane stores, buffer ownership     ram_sdp, handshake_cross
+                                                                   by toggle handshake
+dp to rx                    buffer freed by the lanes              toggle                                           pulse_cross
+dp to sel to dp             correlation matrix, chosen group       double-buffered dual-clock EBR, small            ram_sdp, dc_fifo
+                            and its G                              dual-clock FIFO back
+dp to sclk_left and right   slot weights                           double-buffered dual-clock EBR in each framer    ram_sdp
+tx to sclk_left and right   per-slot frame command                 toggle handshake with a held command word        handshake_cross
+sclk_left and right to tx   frame of a buffer finished or dropped  toggle                                           pulse_cross
+sclk_left and right to tx   device status                          two-flop synchronizer on the oversampled         sync_bits, pulse_cross
+                                                                   word's valid toggle
+tim to tx                   slot tick and number, PPS state,       toggle handshake, two-flop synchronizers         handshake_cross, pulse_cross, sync_bits
+                            tim_clk activity
+rx to tx                    rx_clk activity                        two-flop synchronizer on a divided toggle        sync_bits
+sel and dp to tx            decisions, slot done                   dual-clock FIFO, handshake                       dc_fifo, handshake_cross
+tx to dp                    buffer returned by both framers        toggle                                           pulse_cross
+rx to tx, tx to rx          register requests and responses        request and acknowledge handshake                handshake_cross
+tx to dp                    codebook staging copy, shadow          dual-clock EBR, handshake at slot acceptance     ram_sdp, handshake_cross
+                            settings
+==========================  =====================================  ===============================================  ======================================
+
+eclk and sclk of one link are not a crossing. They come from one PLL through
+the CLKDIVF, and the ODDRX2F handles the transfer between them. The link
+status inputs and phy_int_n are asynchronous and pass a two-flop synchronizer
+in the domain that samples them. The routed delay of each crossing's Gray-code
+and data paths is not bounded by this plan or checked by the constraint test.
+
+Resets
+------
+
+Every domain has its own active-high reset. It is asserted asynchronously and
+released on the domain's own clock through reset_sync
+(rtl/common/reset_sync.sv). Power-on needs no separate source, because every
+PLL lock stays low after configuration until its PLL has locked, and every
+domain's reset includes the core lock.
+
+=================  ===========  =====================================================  ==========================================
+Reset              Clock        Asserted by                                            Released
+=================  ===========  =====================================================  ==========================================
+tx_reset           tx_clk       board_reset_n low, core PLL unlocked                   after reset_sync on tx_clk
+dp_reset           dp_clk       as tx_reset, CONTROL bit 1 (lane reset)                after reset_sync on dp_clk
+sel_reset          sel_clk      as tx_reset, CONTROL bit 1 (lane reset)                after reset_sync on sel_clk
+rx_reset           rx_clk       as tx_reset, loss of rx_clk or of the PHY link,        after a run of good rx_clk toggles seen on
+                                CONTROL bit 0 (rx reset)                               tx_clk, then reset_sync on rx_clk
+tim_reset          tim_clk      as tx_reset, loss of tim_clk, CONTROL bit 3            after a run of good tim_clk toggles seen
+                                (tim reset)                                            on tx_clk, then reset_sync on tim_clk
+sclk_left_reset    sclk_left    as tx_reset, left link PLL unlocked, CONTROL bit 2     after reset_sync on sclk_left
+                                (link reset)
+sclk_right_reset   sclk_right   as tx_reset, right link PLL unlocked, CONTROL bit 2    after reset_sync on sclk_right
+                                (link reset)
+=================  ===========  =====================================================  ==========================================
+
+The soft resets are the self-clearing CONTROL bits, written on tx_clk. One
+tx_clk cycle is enough because the assert is asynchronous, but each soft reset
+must come straight from a flop, since a glitch on a combinational term would
+reset a domain by itself. The dividers that make the rx_clk and tim_clk
+activity toggles are reset only at power-on (by the core lock), never by the
+domain reset that a loss asserts, so the monitor sees the clock come back.
+
+Pin test
+--------
+
+tests/constraints/pin_top.sv is a small top level with the frozen ports and
+the real clocking: the three EHXPLLL with the settings above, both ECLKSYNCB
+and CLKDIVF, ten ODDRX2F, five IDDRX1F and six ODDRX1F for RGMII, USRMCLK,
+the LVDS buffers set by the LPF, and a few counters so that every clock has
+loads. tests/constraints/test_constraints.py synthesizes it with Yosys,
+places and routes it with nextpnr-ecp5 (``--85k --package CABGA554 --speed
+7``, seed 1) into build/pins/, and runs the constraint check on the log, the
+netlist and the routed design. The routed check requires that each PLL-to-
+ECLKSYNCB net, each edge clock tree and each clock pin's path to its PLL or DCC
+use only dedicated clock wires, and that each edge PLL is at its side's
+corner. nextpnr itself stops with an error when an edge clock cannot use
+dedicated routing, unless ``--allow-fabric-eclk`` is given, and the flow never
+gives it. Feeding ECLKSYNCB from a fabric flop in a copy of the pin test gave
+"ERROR: Unable to route edge clock source ... using dedicated routing".
