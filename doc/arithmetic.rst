@@ -49,21 +49,24 @@ Steps
 
 1. Loaded diagonal and equilibration. For each member k::
 
-       P_k        = 4 G[k][k] + load_k
+       P_k        = 4 G[k][k] + 2 + load_k
        (y_k, a_k) = rsqrt(P_k)
+       T[k][k]    = (P_k * ((y_k * y_k) >> 17)) >> (32 - 2 a_k)
 
    and for i > k::
 
        yy         = (y_i * y_k) >> 17
        T[i][k]    = sat18((G[i][k] * yy) >> (30 - a_i - a_k))
 
-   T is the equilibrated matrix in Q.17. Its diagonal is taken as exactly
-   2^17 and is never stored. A chosen member has G[k][k] >= 1, so a_k lies in
-   7 to 15 and the shift in 0 to 16.
+   T is the equilibrated matrix in Q.17. Its diagonal is close to 2^17 and
+   is only ever added, never multiplied. The 2 in P_k puts back the half LSB
+   that the floor of the correlation store removes on average. A chosen
+   member has G[k][k] >= 1, so a_k lies in 7 to 15 and both shifts are
+   non-negative.
 
 2. Cholesky factor L (Q.17) with inverse pivots. For k = 0 to K - 1::
 
-       d_k        = 2^34 - sum over j < k of (re(L[k][j])^2 + im(L[k][j])^2)
+       d_k        = (T[k][k] << 17) - sum over j < k of (re(L[k][j])^2 + im(L[k][j])^2)
        (u_k, b_k) = rsqrt(max(d_k, 1))
 
    and for i > k::
@@ -73,8 +76,8 @@ Steps
 
    The pivot d_k is the fraction of member k's energy left after the earlier
    members, in Q.34. The order is the selector's order, so these are the
-   residuals that the growth floor tested, and 1/sqrt(d_k) = u_k * 2^(b_k - 16)
-   is bounded by the floor.
+   residuals that the growth floor tested, and the inverse pivot
+   1/sqrt(d_k) = u_k * 2^(b_k - 16) is bounded by the floor.
 
 3. Inverse M = L^-1 (Q.14, lower triangular). For k = 0 to K - 1::
 
@@ -87,7 +90,9 @@ Steps
        M[i][k]    = sat18((-t) >> (16 - b_i))
 
    The product is negated before the shift, so that the floor applies to the
-   negated value.
+   negated value. M holds values up to 8, so a pivot below 1/64 saturates
+   M[k][k]. The growth floor must therefore be at least 1/64 (F >= 1,024)
+   for the solver to follow the floating-point weights.
 
 4. Unit columns of the inverse (Q.17). For each column k::
 
@@ -96,27 +101,37 @@ Steps
        U[i][k]    = sat18((M[i][k] * v_k) >> (16 - e_k))      for i >= k
 
    c_k is the squared column norm of the inverse (Q.28), which equals the
-   diagonal entry of the inverse of T. Because M[k][k] >= 1, c_k >= 2^28 and
-   the shift lies in 14 to 19.
+   diagonal entry of the inverse of T. Because M[k][k] is close to 1 or
+   above, c_k is about 2^28 or more and the shift lies in 14 to 19.
 
-5. Combining matrix B (Q.13). For every j and k::
+5. Combining matrix B with one block exponent per column. For every j and
+   k::
 
-       acc        = sum over i >= max(j, k) of conj(M[i][j]) * U[i][k]
-       B[j][k]    = sat18(acc >> 18)
+       acc[j][k]  = sum over i >= max(j, k) of conj(M[i][j]) * U[i][k]      (Q.31)
 
-   B[k][k] is the column norm of the inverse and at least 1. B saturates at
-   16, so a member whose final residual against all others is below 1/256 of
-   its energy has saturated coefficients.
+   With S_k the largest signed bit length (bitlen(x XOR (x >> 63)), as in
+   the rebuild) over the I and Q components of column k, beta_k =
+   max(0, S_k - 17) and::
+
+       B[j][k]    = sat18(acc[j][k] >> beta_k)
+
+   Column k of B, times 2^(beta_k - 31), is the normalized zero-forcing
+   column in the equilibrated space. Its diagonal entry is the column norm of
+   the inverse and at least about 1, so beta_k is at least 14.
 
 6. Regularized normalization, only when N is nonzero. With the unloaded
    inverse the columns of B already have unit norm. With a load, column k is
    scaled by kappa_k = 1 / sqrt(1 - sum over j of lambda_j |B[j][k]|^2),
    where lambda_j is member j's load as a fraction of its loaded diagonal::
 
-       lambda_j   = (load_j * ((y_j * y_j) >> 17)) >> (32 - 2 a_j)      (Q.17)
-       q_k        = 2^34 - ((sum over j of lambda_j * (re(B[j][k])^2 + im(B[j][k])^2)) >> 9)
+       lambda_j   = (load_j * ((y_j * y_j) >> 17)) >> (32 - 2 a_j)             (Q.17)
+       q_k        = 2^34 - ((sum over j of lambda_j * (re(B[j][k])^2 + im(B[j][k])^2)) >> (45 - 2 beta_k))
        (kappa_k, f_k) = rsqrt(max(q_k, 1))
-       B[j][k]    = sat18((B[j][k] * kappa_k) >> (16 - f_k))            for every j
+       B[j][k]    = sat18((B[j][k] * kappa_k) >> 17)                              for every j
+       gamma_k    = f_k + 1
+
+   The scaling keeps B within 18 bits and gamma_k carries the rest of kappa_k
+   into the final shift. With N = 0, gamma_k = 0.
 
 7. Combining coefficients for the stored channels. With alpha = max over k
    of a_k, for every j and k::
@@ -130,10 +145,10 @@ Steps
 8. Expansion. For port n = 0 to 31 and layer k < K::
 
        acc        = sum over j of conj(h_j[n]) * C[j][k]
-       W[n][k]    = sat16(acc >> (24 - alpha))
+       W[n][k]    = sat16(acc >> (42 - alpha - beta_k - gamma_k))
 
-   on each component. The scale is 2^15 for a unit column norm. Layers at
-   and above K are zero.
+   on each component, with a negative shift taken as a left shift. The
+   scale is 2^15 for a unit column norm. Layers at and above K are zero.
 
 Gain word
 ---------
@@ -179,7 +194,7 @@ Step                   Product                 Operands        Result
 2, Cholesky scaling    num * u_k               39 x 18 u       56 bits
 3, inverse scaling     u_i * (acc >> 17)       18 u x 22       39 bits
 6, regularized sum     lambda_j * abs(B)^2     18 u x 35 u     53 bits
-gain                   P_k * y_k               19 u x 18 u     37 bits
+1 and gain             P_k * yy, P_k * y_k     19 u x 18 u     37 bits
 =====================  ======================  ==============  ==========
 
 The sums are exact and stay within these widths:
