@@ -1,0 +1,304 @@
+// The four lanes with their slot control and every crossing between the lanes
+// and the receive side, the register bridge and the link sequencer. Lane L
+// takes carrier L / 2 and subbands 7 (L mod 2) to 7 (L mod 2) + 6.
+module lane_array
+    import mimo_pkg::*;
+#(
+    parameter int RESET_GUARD_CYCLES = 20_000
+) (
+    input  logic        rx_clk,
+    input  logic        rx_reset,
+    input  logic        tx_clk,
+    input  logic        tx_reset,
+    input  logic        dp_clk,
+    input  logic        dp_reset,
+    input  logic        sel_clk,
+    input  logic        sel_reset,
+
+    // receive side (rx_clk)
+    input  logic        cand_wr_valid,
+    input  logic        cand_wr_buffer,
+    input  logic        cand_wr_carrier,
+    input  logic [5:0]  cand_wr_index,
+    input  logic        cand_wr_info,
+    input  logic [3:0]  cand_wr_subband,
+    input  logic [2:0]  cand_wr_coef,
+    input  logic [47:0] cand_wr_data,
+    input  logic        cand_clear_valid,
+    input  logic        cand_clear_buffer,
+    input  logic        slot_close_valid,
+    output logic        slot_close_ready,
+    input  logic        slot_close_buffer,
+    input  logic [15:0] slot_close_target,
+    output logic        buffer_free_valid,
+    output logic        buffer_free_id,
+
+    // register bridge
+    output logic        codebook_rd_en,
+    output logic [10:0] codebook_rd_addr,
+    input  logic [31:0] codebook_rd_data,
+    input  logic [15:0] shadow_floor,
+    input  logic [31:0] shadow_noise0,
+    input  logic [31:0] shadow_noise1,
+    input  logic        codebook_commit,
+    output logic        codebook_copy_done,
+
+    // framer weight buffers (dp_clk)
+    output logic        weight_wr_en,
+    output logic        weight_wr_link,
+    output logic        weight_wr_buffer,
+    output logic [11:0] weight_wr_addr,
+    output logic [31:0] weight_wr_data,
+
+    // link sequencer (tx_clk)
+    output logic        slot_done_valid,
+    input  logic        slot_done_ready,
+    output logic [15:0] slot_done_target,
+    output logic        slot_done_buffer,
+    input  logic        buffer_return_valid,
+    input  logic        buffer_return_id,
+
+    // decisions (tx_clk)
+    output logic        decision_valid,
+    input  logic        decision_ready,
+    output logic [31:0] decision_data,
+
+    output logic        slot_accepted_tx
+);
+    logic slot_accepted;
+
+    pulse_cross accepted_cross (
+        .src_clk(dp_clk), .src_reset(dp_reset), .src_pulse(slot_accepted),
+        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_pulse(slot_accepted_tx)
+    );
+
+    // closed slots, rx to dp
+    logic        closed_valid, closed_ready, closed_buffer;
+    logic [15:0] closed_target;
+
+    handshake_cross #(.WIDTH(17)) close_cross (
+        .src_clk(rx_clk), .src_reset(rx_reset),
+        .src_valid(slot_close_valid), .src_ready(slot_close_ready),
+        .src_data({slot_close_buffer, slot_close_target}),
+        .dst_clk(dp_clk), .dst_reset(dp_reset),
+        .dst_valid(closed_valid), .dst_ready(closed_ready),
+        .dst_data({closed_buffer, closed_target})
+    );
+
+    // candidate buffers, dp to rx
+    logic free_valid, free_ready, free_id;
+    logic free_rx_valid;
+
+    handshake_cross #(.WIDTH(1)) free_cross (
+        .src_clk(dp_clk), .src_reset(dp_reset),
+        .src_valid(free_valid), .src_ready(free_ready), .src_data(free_id),
+        .dst_clk(rx_clk), .dst_reset(rx_reset),
+        .dst_valid(free_rx_valid), .dst_ready(1'b1), .dst_data(buffer_free_id)
+    );
+
+    assign buffer_free_valid = free_rx_valid;
+
+    // settings snapshot, requested from dp and captured on tx
+    logic        snapshot_request, snapshot_request_tx;
+    logic        snapshot_pending;
+    logic        snapshot_src_ready;
+    logic        snapshot_valid, snapshot_ready;
+    logic [80:0] snapshot_data;
+
+    pulse_cross snapshot_request_cross (
+        .src_clk(dp_clk), .src_reset(dp_reset), .src_pulse(snapshot_request),
+        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_pulse(snapshot_request_tx)
+    );
+
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset)
+            snapshot_pending <= 1'b0;
+        else if (snapshot_request_tx)
+            snapshot_pending <= 1'b1;
+        else if (snapshot_src_ready)
+            snapshot_pending <= 1'b0;
+    end
+
+    handshake_cross #(.WIDTH(81)) snapshot_cross (
+        .src_clk(tx_clk), .src_reset(tx_reset),
+        .src_valid(snapshot_pending), .src_ready(snapshot_src_ready),
+        .src_data({codebook_commit, shadow_noise1, shadow_noise0, shadow_floor}),
+        .dst_clk(dp_clk), .dst_reset(dp_reset),
+        .dst_valid(snapshot_valid), .dst_ready(snapshot_ready), .dst_data(snapshot_data)
+    );
+
+    // codebook copy done, dp to tx
+    logic copy_done;
+
+    pulse_cross copy_done_cross (
+        .src_clk(dp_clk), .src_reset(dp_reset), .src_pulse(copy_done),
+        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_pulse(codebook_copy_done)
+    );
+
+    // slot done, dp to tx
+    logic        done_valid, done_ready, done_buffer;
+    logic [15:0] done_target;
+
+    handshake_cross #(.WIDTH(17)) done_cross (
+        .src_clk(dp_clk), .src_reset(dp_reset),
+        .src_valid(done_valid), .src_ready(done_ready), .src_data({done_buffer, done_target}),
+        .dst_clk(tx_clk), .dst_reset(tx_reset),
+        .dst_valid(slot_done_valid), .dst_ready(slot_done_ready),
+        .dst_data({slot_done_buffer, slot_done_target})
+    );
+
+    // buffer return, tx to dp
+    logic [1:0] return_pending;
+    logic       return_src_ready;
+    logic       return_pick;
+    logic       return_valid, return_id;
+
+    assign return_pick = return_pending[0] ? 1'b0 : 1'b1;
+
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset) begin
+            return_pending <= '0;
+        end else begin
+            if (|return_pending && return_src_ready)
+                return_pending[return_pick] <= 1'b0;
+            if (buffer_return_valid)
+                return_pending[buffer_return_id] <= 1'b1;
+        end
+    end
+
+    handshake_cross #(.WIDTH(1)) return_cross (
+        .src_clk(tx_clk), .src_reset(tx_reset),
+        .src_valid(|return_pending), .src_ready(return_src_ready), .src_data(return_pick),
+        .dst_clk(dp_clk), .dst_reset(dp_reset),
+        .dst_valid(return_valid), .dst_ready(1'b1), .dst_data(return_id)
+    );
+
+    // decisions, dp to tx
+    logic        lane_decision_out_valid, lane_decision_out_ready;
+    logic [31:0] lane_decision_out_data;
+
+    dc_fifo #(.WIDTH(32), .DEPTH_LOG2(5)) decision_fifo (
+        .wr_clk(dp_clk), .wr_reset(dp_reset),
+        .wr_valid(lane_decision_out_valid), .wr_ready(lane_decision_out_ready),
+        .wr_data(lane_decision_out_data),
+        .rd_clk(tx_clk), .rd_reset(tx_reset),
+        .rd_valid(decision_valid), .rd_ready(decision_ready), .rd_data(decision_data)
+    );
+
+    // candidate writes, registered once and routed by carrier and subband
+    logic        write_valid [4];
+    logic        write_buffer;
+    logic [5:0]  write_index;
+    logic        write_info;
+    logic [2:0]  write_subband;
+    logic [2:0]  write_coef;
+    logic [47:0] write_data;
+    logic        clear_valid;
+    logic        clear_buffer;
+
+    always_ff @(posedge rx_clk or posedge rx_reset) begin
+        if (rx_reset) begin
+            for (int lane = 0; lane < 4; lane++)
+                write_valid[lane] <= 1'b0;
+            clear_valid <= 1'b0;
+        end else begin
+            for (int lane = 0; lane < 4; lane++)
+                write_valid[lane] <= cand_wr_valid && cand_wr_carrier == 1'(lane / 2)
+                                   && (cand_wr_info || (cand_wr_subband >= 4'd7) == ((lane % 2) == 1));
+            clear_valid <= cand_clear_valid;
+        end
+    end
+
+    always_ff @(posedge rx_clk) begin
+        write_buffer  <= cand_wr_buffer;
+        write_index   <= cand_wr_index;
+        write_info    <= cand_wr_info;
+        write_subband <= cand_wr_subband >= 4'd7 ? 3'(cand_wr_subband - 4'd7) : cand_wr_subband[2:0];
+        write_coef    <= cand_wr_coef;
+        write_data    <= cand_wr_data;
+        clear_buffer  <= cand_clear_buffer;
+    end
+
+    // lanes
+    logic [3:0]  lane_slot_ready;
+    logic        lane_slot_start;
+    logic        lane_slot_buffer;
+    logic        lane_slot_tag;
+    logic [15:0] lane_slot_floor;
+    logic [31:0] lane_slot_noise0, lane_slot_noise1;
+    logic [3:0]  lane_rebuild_done;
+    logic        codebook_wr_en;
+    logic [10:0] codebook_wr_addr;
+    logic [31:0] codebook_wr_data;
+
+    logic [3:0]  lane_weight_valid, lane_weight_ready, lane_weight_tag;
+    logic [4:0]  lane_weight_problem [4];
+    logic [2:0]  lane_weight_layer [4];
+    logic [4:0]  lane_weight_port [4];
+    logic [31:0] lane_weight_data [4];
+    logic [3:0]  lane_decision_valid, lane_decision_ready, lane_decision_tag, lane_decision_last;
+    logic [31:0] lane_decision_data [4];
+
+    for (genvar lane_index = 0; lane_index < 4; lane_index++) begin : lanes
+        lane #(.LANE(lane_index)) lane_unit (
+            .rx_clk, .rx_reset, .dp_clk, .dp_reset, .sel_clk, .sel_reset,
+
+            .cand_wr_valid(write_valid[lane_index]),
+            .cand_wr_buffer(write_buffer),
+            .cand_wr_index(write_index),
+            .cand_wr_info(write_info),
+            .cand_wr_subband(write_subband),
+            .cand_wr_coef(write_coef),
+            .cand_wr_data(write_data),
+            .cand_clear_valid(clear_valid),
+            .cand_clear_buffer(clear_buffer),
+
+            .codebook_wr_en, .codebook_wr_addr, .codebook_wr_data,
+
+            .slot_ready(lane_slot_ready[lane_index]),
+            .slot_start(lane_slot_start),
+            .slot_buffer(lane_slot_buffer),
+            .slot_tag(lane_slot_tag),
+            .slot_floor(lane_slot_floor),
+            .slot_noise(lane_index < 2 ? lane_slot_noise0 : lane_slot_noise1),
+            .rebuild_done(lane_rebuild_done[lane_index]),
+
+            .weight_valid(lane_weight_valid[lane_index]),
+            .weight_ready(lane_weight_ready[lane_index]),
+            .weight_tag(lane_weight_tag[lane_index]),
+            .weight_problem(lane_weight_problem[lane_index]),
+            .weight_layer(lane_weight_layer[lane_index]),
+            .weight_port(lane_weight_port[lane_index]),
+            .weight_data(lane_weight_data[lane_index]),
+
+            .decision_valid(lane_decision_valid[lane_index]),
+            .decision_ready(lane_decision_ready[lane_index]),
+            .decision_tag(lane_decision_tag[lane_index]),
+            .decision_data(lane_decision_data[lane_index]),
+            .decision_last(lane_decision_last[lane_index])
+        );
+    end
+
+    lane_control #(.RESET_GUARD_CYCLES(RESET_GUARD_CYCLES)) control (
+        .clk(dp_clk), .reset(dp_reset),
+        .closed_valid, .closed_ready, .closed_buffer, .closed_target,
+        .snapshot_request, .snapshot_valid, .snapshot_ready, .snapshot_data,
+        .codebook_rd_en, .codebook_rd_addr, .codebook_rd_data,
+        .codebook_copy_done(copy_done),
+        .codebook_wr_en, .codebook_wr_addr, .codebook_wr_data,
+        .lane_slot_ready, .lane_slot_start, .lane_slot_buffer, .lane_slot_tag,
+        .lane_slot_floor, .lane_slot_noise0, .lane_slot_noise1, .lane_rebuild_done,
+        .lane_weight_valid, .lane_weight_ready, .lane_weight_tag, .lane_weight_problem,
+        .lane_weight_layer, .lane_weight_port, .lane_weight_data,
+        .lane_decision_valid, .lane_decision_ready, .lane_decision_tag,
+        .lane_decision_data, .lane_decision_last,
+        .weight_wr_en, .weight_wr_link, .weight_wr_buffer, .weight_wr_addr, .weight_wr_data,
+        .done_valid, .done_ready, .done_target, .done_buffer,
+        .return_valid, .return_id,
+        .free_valid, .free_ready, .free_id,
+        .decision_valid(lane_decision_out_valid),
+        .decision_ready(lane_decision_out_ready),
+        .decision_data(lane_decision_out_data),
+        .slot_accepted
+    );
+endmodule
