@@ -28,7 +28,7 @@ sclk_right  125    CLKDIVF of eclk_right                            net sclk_rig
 ==========  =====  ===============================================  =================
 
 The FREQUENCY NET statements name top-level nets, so the top level must carry
-nets with exactly these names: tx_clk, dp_clk and sel_clk on the core PLL
+nets with these names: tx_clk, dp_clk and sel_clk on the core PLL
 outputs, eclk_left and eclk_right on the ECLKSYNCB outputs, and sclk_left and
 sclk_right on the CLKDIVF outputs. nextpnr only warns when a FREQUENCY NET
 names a net that does not exist and then leaves the clock unconstrained.
@@ -122,7 +122,7 @@ is not at the corner next to its bank.
 tx_clk is the links' reference for two reasons. The links must keep running
 through a loss of the timing reference, and tx_clk does. The link clocks are
 also then frequency-locked to the core clocks, so the weight buffers of the
-framers can never drift, although their crossings are still built as
+framers cannot drift, although their crossings are still built as
 asynchronous. Taking clk25 directly would need clk25 on a global net, because
 its pin reaches only the lower-left PLL, and would gain nothing. Cascading two
 PLLs adds the core PLL's jitter to the links. The links are source-synchronous,
@@ -174,9 +174,9 @@ Resets
 
 Every domain has its own active-high reset. It is asserted asynchronously and
 released on the domain's own clock through reset_sync
-(rtl/common/reset_sync.sv). Power-on needs no separate source, because every
-PLL lock stays low after configuration until its PLL has locked, and every
-domain's reset includes the core lock.
+(rtl/common/reset_sync.sv). Power-on needs no separate source, because each
+PLL lock stays low after configuration until its PLL has locked, and the reset
+of each domain includes the core lock.
 
 =================  ===========  =====================================================  ==========================================
 Reset              Clock        Asserted by                                            Released
@@ -215,6 +215,6 @@ netlist and the routed design. The routed check requires that each PLL-to-
 ECLKSYNCB net, each edge clock tree and each clock pin's path to its PLL or DCC
 use only dedicated clock wires, and that each edge PLL is at its side's
 corner. nextpnr itself stops with an error when an edge clock cannot use
-dedicated routing, unless ``--allow-fabric-eclk`` is given, and the flow never
-gives it. Feeding ECLKSYNCB from a fabric flop in a copy of the pin test gave
+dedicated routing, unless ``--allow-fabric-eclk`` is given, and the flow does not
+give it. Feeding ECLKSYNCB from a fabric flop in a copy of the pin test gave
 "ERROR: Unable to route edge clock source ... using dedicated routing".

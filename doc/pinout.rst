@@ -29,7 +29,7 @@ Bank   Side    VCCIO  Use
 
 Every LVDS port is one top-level port placed on the A ball of a true LVDS
 pair. The B ball in the pair column is its complement and is claimed by the
-port, so it is never given to another signal.
+port, and is not given to another signal.
 
 Ports
 -----
@@ -110,7 +110,7 @@ led[3:0]                    DRIVE=8 SLEWRATE=SLOW
 No DRIVE is given on the 2.5 V pins. nextpnr 0.11.1 warns that Trellis can set
 DRIVE only on 3.3 V pins, so such a setting would be dropped without effect,
 and those outputs run at the default drive. reconfig_n is open drain because
-it pulls the board's PROGRAMN net low and must never drive it high.
+it pulls the board's PROGRAMN net low and must not drive it high.
 DIFFRESISTOR=100 and OPENDRAIN=ON both reach the bitstream configuration
 (PIOA.DIFFRESISTOR 100 and PIOB.OPENDRAIN ON in the text configuration of the
 pin test).
@@ -181,7 +181,7 @@ VCCIO and every port clock is on a PCLK or PLL input pin. With
 ``--nextpnr-log``, ``--netlist`` and ``--routed`` the check also confirms that a
 nextpnr run placed every port at its ball, applied every frequency, found no
 unknown net and no PLL whose settings disagree with the LPF, that the
-synthesized top level has exactly the table's ports, and that clocks use only
+synthesized top level has the table's ports and no others, and that clocks use only
 dedicated clock wires. tests/constraints/test_constraints.py runs all of this
 on the committed files, on planted faults and on the pin test described in
 :doc:`clocks`.
