@@ -22,10 +22,10 @@ SUBBANDS = drops.SUBBANDS
 
 
 def slot_figures(arguments):
-    seed, floor, noise = arguments
+    seed, floor, noise, candidates = arguments
     codebook = drops.codebook()
     rows = []
-    for carrier_index, carrier in enumerate(drops.slot_drop(seed)):
+    for carrier_index, carrier in enumerate(drops.slot_drop(seed, drops.DropSettings(candidates=candidates))):
         spread = float(carrier.power_db.max() - carrier.power_db.min())
         for subband in range(SUBBANDS):
             result = fixed.problem(carrier, *codebook, subband, floor, noise)
@@ -57,7 +57,7 @@ def percentile(values, q):
     return float(np.percentile(values, q)) if len(values) else float("nan")
 
 
-def report(rows, floor, noise, seconds, commit):
+def report(rows, floor, noise, candidates, seconds, commit):
     problems = len(rows)
     equal = sum(row["equal"] for row in rows)
     same_set = sum(row["same_set"] for row in rows)
@@ -67,7 +67,8 @@ def report(rows, floor, noise, seconds, commit):
     spreads = np.array([row["spread"] for row in rows[::SUBBANDS]])
     layers = np.array([row["layers"] for row in rows])
     lines = [
-        "commit %s, floor F = %d, noise N = %d, %d problems in %.0f s" % (commit, floor, noise, problems, seconds),
+        "commit %s, floor F = %d, noise N = %d, %d candidates, %d problems in %.0f s"
+        % (commit, floor, noise, candidates, problems, seconds),
         "power spread per carrier drop (dB): min %.1f, median %.1f, max %.1f"
         % (spreads.min(), np.median(spreads), spreads.max()),
         "layers per problem: mean %.2f, min %d, histogram %s"
@@ -100,15 +101,18 @@ def main():
     parser.add_argument("--first-seed", type=int, default=1000)
     parser.add_argument("--floor", type=int, default=1024, help="growth floor F, Q0.16")
     parser.add_argument("--noise", type=int, default=0, help="noise register N")
+    parser.add_argument("--candidates", type=int, default=48, help="candidates per carrier")
     parser.add_argument("--jobs", type=int, default=2)
     options = parser.parse_args()
 
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     started = time.time()
-    work = [(options.first_seed + slot, options.floor, options.noise) for slot in range(options.slots)]
+    work = [(options.first_seed + slot, options.floor, options.noise, options.candidates)
+            for slot in range(options.slots)]
     with multiprocessing.Pool(options.jobs) as pool:
         rows = [row for chunk in pool.imap(slot_figures, work, chunksize=4) for row in chunk]
-    text, passed = report(rows, options.floor, options.noise, time.time() - started, commit or "unknown")
+    text, passed = report(rows, options.floor, options.noise, options.candidates, time.time() - started,
+                          commit or "unknown")
     print(text)
     sys.exit(0 if passed else 1)
 
