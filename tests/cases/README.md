@@ -1,0 +1,167 @@
+# Test cases
+
+Every file here is written by `python3 model/cases.py` from the fixed-point
+model and must not be edited by hand. A test in `tests/model` regenerates the
+files and fails when the committed copies differ. Larger sets go to `build/`:
+`python3 model/cases.py --output build/model/cases --long 20` adds a 20-slot
+full-load case.
+
+All files are text. The first line is a `//` comment, which `$readmemh`
+skips and a `$fscanf` loop must read past with `$fgets`. Every other line is
+one record of whitespace-separated hex fields without a `0x` prefix. A
+signed field is written in two's complement at its own width, so the
+testbench must read it into a variable of exactly that width (for example
+`logic signed [16:0]` for a 17-bit field written as five digits). The tables
+give each field's width in bits and whether it is signed (s) or unsigned (u).
+
+## Unit vectors (`unit/`)
+
+The unit files share one numbered list of problems (`problems.txt`, number
+and description). A problem's inputs to one unit are the outputs of the unit
+before it in the same problem, so for example the correlation engine of
+problem 3 takes the channels that `rebuild.txt` lists for problem 3.
+
+| Problem | Content |
+|---|---|
+| 0 to 2 | lightly loaded carriers (4 or 5 candidates), one with a zero priority, one with unused beam slots |
+| 3, 4 | full load, 48 candidates |
+| 5 | problem 3 with noise register N = 4096 (regularized solver) |
+| 6 | full load with growth floor 0xC000, growth stops on the floor at K = 7 |
+| 7 | full load with every priority zero, K = 0 |
+
+`codebook.mem` holds the 2,048 codebook words in register order (beam b,
+port q at line 16 b + q), I in [31:16] and Q in [15:0], for `$readmemh`.
+Every problem uses this codebook. The growth floor is 0x0400 except in
+problem 6.
+
+### rsqrt.txt
+
+One line per input: x (40 u), y1 (18 u), a (8 s).
+
+### rebuild.txt
+
+One line per valid candidate, in compact order:
+
+| Field | Count | Width |
+|---|---|---|
+| problem | 1 | 8 u |
+| candidate index | 1 | 8 u |
+| beam index bytes 0 to 3 | 4 | 8 u |
+| coefficient m = 0 to 7, I then Q | 16 | 16 s |
+| exponent s | 1 | 8 u |
+| stored channel, port n = 0 to 31, I then Q | 64 | 17 s |
+
+The compact index is the line's position within its problem.
+
+### correlation.txt
+
+One line per stored entry, compact i <= j in row order: problem (8 u), i
+(8 u), j (8 u), R I (18 s), R Q (18 s).
+
+### Selector files
+
+| File | One line per | Fields |
+|---|---|---|
+| `selector_problems.txt` | problem | problem, n (8 u), floor F (16 u), K (8 u), stop (8 u) |
+| `selector_candidates.txt` | compact candidate | problem, compact index, candidate index (8 u), priority (16 u), exponent (8 u) |
+| `selector_iterations.txt` | iteration | problem, k, winner's compact index (8 u, 0xFF when none), y1 (18 u), a (8 s) |
+| `selector_trace.txt` | iteration and compact candidate | problem, k, i, e_i before the iteration (28 u), score key (40 u), r_i[k] I and Q after it (18 s each) |
+| `selector_members.txt` | member | problem, k, compact index, candidate index, exponent |
+| `selector_gram.txt` | member pair | problem, k, l, G[k][l] I and Q (18 s), all K x K entries |
+
+The stop code is 0 for eight members, 1 when no candidate was eligible and 2
+when the growth floor stopped it. An iteration that stops the growth is
+listed with its winner (0xFF if none was eligible) and y1 = a = 0. The score
+key is 0 for a candidate that is not eligible. r_i[k] is 0 for members and
+in an iteration that stops the growth.
+
+### Solver files
+
+Inputs are `solver_problems.txt` (K and N), `selector_gram.txt` (G) and
+`solver_channels.txt` (the members' stored channels). The other values are
+the intermediate and final values named in the solver arithmetic.
+
+| File | One line per | Fields |
+|---|---|---|
+| `solver_problems.txt` | problem | problem, K (8 u), N (32 u), alpha (8 s) |
+| `solver_channels.txt` | member | problem, k, channel at ports 0 to 31, I then Q (17 s) |
+| `solver_members.txt` | member | problem, k, s (8 u), load (20 u), P (20 u), y (18 u), a (8 s), T[k][k] (20 u), d (40 s), u (18 u), b (8 s), c (40 u), v (18 u), e (8 s), beta (8 s), gamma (8 s), gain word (32 u) |
+| `solver_matrices.txt` | matrix entry | problem, matrix code, i, j, I and Q (18 s) |
+| `solver_weights.txt` | port | problem, n, then layers 0 to 7, I then Q (16 s) |
+
+Matrix codes: 1 for T (i > j), 2 for L (i > j), 3 for M (i >= j), 4 for U
+(i >= j), 5 for B after the regularized step (every i, j) and 6 for C (every
+i, j). Only entries of members are listed. Weights of unused layers are zero.
+
+## Top-level cases (`top/`)
+
+`short` has two slots with 5 candidates on carrier 0 (indices 0 to 2, 6 and
+7, index 1 with priority zero) and 4 on carrier 1. It is meant for CI.
+`full` has three slots with 48 candidates on each carrier.
+
+### case.txt
+
+One setting per line as a name and a decimal value: `slots`, `first_slot`
+(target slot of the first slot), `floor`, `noise`, `candidates0`,
+`candidates1` and `cutoff_lead`.
+
+### Frame files
+
+`du_frames.txt` lists the frames that the DU sends, in the order they must be
+sent. `responses.txt` lists the expected register responses in the same
+order as their requests, and `decisions.txt` the expected decisions frame of
+each slot. Each line is one complete Ethernet frame without preamble, with
+its FCS:
+
+| Field | Width |
+|---|---|
+| message type | 8 |
+| target slot | 16 |
+| frame length in bytes, FCS included | 16 |
+| bytes of the frame, destination address first | 8 each |
+
+The frames go to the image at 02:00:00:00:00:01 from the DU at
+02:00:00:00:00:02, and the image answers to 02:00:00:00:00:02. Frames shorter
+than 64 bytes are padded with zeros before the FCS. The DU frames are, in
+order:
+
+1. twelve register frames that write the codebook into the staging copy (180
+   operations each, 68 in the last),
+2. one register frame that reads ID and writes GROWTH_FLOOR, NOISE0 and
+   NOISE1,
+3. one register frame that writes 1 to CODEBOOK_COMMIT,
+4. for each slot, the request frames of carrier 0 and then carrier 1, with
+   the last-frame flag on each carrier's final frame.
+
+The DU sequence number counts every frame from 0. The register frames carry
+target slot 0. The testbench must send slot T's requests while the local
+slot number is below T - 2 (the default cut-off lead), and the register
+frames before the first request, so that the first slot takes the new
+codebook when the lanes accept it.
+
+### Decisions frame
+
+The expected decisions frame has message type 0x81, flags 0x01, carrier 0,
+first candidate index 0, count 28 and the target slot, followed by the 28
+problem records of the specification. Two of its fields are not fixed by the
+specification, so the testbench must not compare them:
+
+- the sequence number (header bytes 2 and 3, frame bytes 16 and 17), which
+  the cases write as 0,
+- the FCS, which depends on it. The testbench checks the received FCS on its
+  own instead.
+
+The record flags byte holds the stop code of the selector in bits 1:0 (0
+eight members, 1 no eligible candidate, 2 growth floor) and zeros above.
+`decisions_table.txt` repeats each record for reading: target slot, problem,
+K, flags, the eight candidate indices and the eight gain words.
+
+### Link files
+
+`link0.txt` and `link1.txt` hold the expected slot frame payload of each
+slot, one line per slot: target slot (16), payload length in words (16,
+always 0x1C00), then the 7,168 payload words (16 each) in the order of the
+specification (problem, layer, link port, I then Q). The testbench compares
+the received header's target slot, flags (0) and length, checks the CRC on
+its own, and compares every payload word. The frame sequence number is not
+compared.
