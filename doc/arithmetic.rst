@@ -25,8 +25,8 @@ to +/-131,071 and sat16 to +/-32,767. Sums are exact. rsqrt(x) is the pair
 (y1, a) of the specification's reciprocal square root, worth y1 * 2^(a - 33).
 Complex values have I and Q computed with the same rule, and conj negates Q.
 Only the lower triangle (i > k) of the equilibrated matrix and of the factor
-is used. G[i][k] for i > k is taken as the selector passes it, so for members
-whose compact order is reversed it is the conjugate of the stored entry.
+is used. G[i][k] for i > k is the conjugate of G[k][i], the entry that the
+selector passes in the upper triangle.
 
 Noise register
 --------------
@@ -40,9 +40,9 @@ exact product of coefficient and beam entry). Member k gets the diagonal load
 in quarter LSBs of the stored correlation. The shift is a left shift for
 s_k < 9, so N is referred to a channel exponent of 9. With N = 0 every load is
 zero and the regularized step below is skipped. A load that reaches the
-limit is held there, which happens first for the members with the smallest
-exponents. Above about N = 2^18 the loads of typical weak users saturate and
-the fixed weights no longer follow the floating-point regularized solution.
+limit is held there. That happens when N >= 2^(2 s_k), so first for the
+members with the smallest exponents, and such a member's weights and gain
+then no longer follow the floating-point regularized solution.
 
 Steps
 -----
@@ -156,8 +156,9 @@ Gain word
 The gain of layer k is 1 / sqrt(A_kk), where A is the inverse of the members'
 true correlation matrix in units of the raw channel x (with the load
 included when N is nonzero, as the reciprocal column norm of the
-unnormalized regularized weights). It is the amplitude that member k receives
-from a unit-norm layer k, in LSBs of x. The solver forms it from the loaded
+unnormalized regularized weights). With N = 0 it is the amplitude that member
+k receives from a unit-norm layer k, in LSBs of x. The solver forms it from
+the loaded
 diagonal, the column norm and the exponent::
 
     g1       = (P_k * y_k) >> (33 - 2 a_k)          (sqrt(P_k) * 2^a_k, 17 bits)
@@ -165,8 +166,8 @@ diagonal, the column norm and the exponent::
     E        = 7 + s_k - a_k + e_k
 
 and when N is nonzero ``g2 = (g2 * kappa_k) >> 17`` and ``E = E + 1 + f_k``.
-With B = bitlen(g2), the mantissa is g2 >> (B - 16) (or g2 << (16 - B) when
-B < 16) and the exponent is E + B - 16. The gain is mantissa * 2^exponent.
+With n = bitlen(g2), the mantissa is g2 >> (n - 16) (or g2 << (16 - n) when
+n < 16) and the exponent is E + n - 16. The gain is mantissa * 2^exponent.
 
 =======  ===============================================================
 Bits     Field
@@ -216,8 +217,8 @@ Cycle count
 
 For K = 8 the work is about 2,050 complex multiply-accumulates in the
 expansion, 84 in the factor, 84 in the inverse, 204 in the combining matrix
-and some 200 real products of scaling, with 24 reciprocal square roots.
-The 16 pivot and column-norm square roots lie on the dependency chain. At one
+and some 200 real products of scaling, with 24 reciprocal square roots. The
+eight pivot square roots lie on the dependency chain of the factor. At one
 complex multiply-accumulate per cycle the problem takes about 2,900 cycles of
 dp_clk. The regularized step adds about 64 complex magnitudes, eight square
 roots off the chain and 64 scalings, roughly 180 cycles.
