@@ -1,0 +1,425 @@
+"""Writes the unit testbench vectors from the bit-exact model into a build folder."""
+
+import argparse
+import pathlib
+import random
+import sys
+from dataclasses import dataclass
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases" / "unit"
+sys.path.insert(0, str(ROOT / "model"))
+
+import drops  # noqa: E402
+import fixed  # noqa: E402
+
+CODEBOOK = drops.codebook()
+CANDIDATES = drops.CANDIDATES
+PORTS = drops.PORTS
+GROUP = drops.GROUP
+MATRIX_ENTRIES = CANDIDATES * (CANDIDATES + 1) // 2
+STORE_WORDS = MATRIX_ENTRIES + CANDIDATES
+FLOOR = 1024
+NEAR_FAR_DB = 40.0
+NEAR_FAR_EXPONENT = 7
+
+
+def mask(value, bits):
+    return int(value) & ((1 << bits) - 1)
+
+
+def matrix_address(i, j):
+    return i * CANDIDATES - i * (i - 1) // 2 + (j - i)
+
+
+def matrix_word(value_i, value_q):
+    return (mask(value_i, 18) << 18) | mask(value_q, 18)
+
+
+def info_word(priority, exponent, candidate):
+    return (int(candidate) << 21) | (int(exponent) << 16) | int(priority)
+
+
+class Output:
+    """Lines of hex tokens. Expected words are remembered so that one can be flipped."""
+
+    def __init__(self):
+        self.lines = []
+        self.expected = []
+        self.marks = {}
+
+    def line(self, *tokens):
+        self.lines.append(" ".join(str(token) for token in tokens))
+
+    def hex(self, *values):
+        self.line(*("%x" % int(value) for value in values))
+
+    def expect(self, value):
+        self.expected.append(len(self.lines))
+        self.hex(value)
+
+    def mark(self, name):
+        self.marks[name] = len(self.expected)
+
+    def flip(self, name, offset=0):
+        index = self.expected[self.marks[name] + offset]
+        self.lines[index] = "%x" % (int(self.lines[index], 16) ^ 1)
+
+    def write(self, path):
+        path.write_text("\n".join(self.lines) + "\n")
+
+
+# Problems in compact order
+
+@dataclass
+class Channels:
+    h_i: np.ndarray
+    h_q: np.ndarray
+    exponent: np.ndarray
+    priority: np.ndarray
+    candidate: np.ndarray
+    power_db: np.ndarray
+
+    @property
+    def count(self):
+        return len(self.priority)
+
+    def subset(self, compact):
+        compact = list(compact)
+        return Channels(self.h_i[compact], self.h_q[compact], self.exponent[compact],
+                        self.priority[compact], self.candidate[compact], self.power_db[compact])
+
+    def correlation(self):
+        rebuilt = fixed.Rebuilt(self.h_i, self.h_q, self.exponent, self.h_i, self.h_q)
+        return fixed.correlate(rebuilt)
+
+
+def from_drop(drop, subband, invalid=()):
+    drop.valid = np.ones(len(drop.priority), dtype=bool)
+    drop.valid[list(invalid)] = False
+    rebuilt = fixed.rebuild(drop, *CODEBOOK, subband)
+    energy = (rebuilt.x_i.astype(float) ** 2 + rebuilt.x_q.astype(float) ** 2).sum(axis=1)
+    candidate = np.flatnonzero(drop.valid)
+    return Channels(rebuilt.h_i, rebuilt.h_q, rebuilt.exponent.copy(), drop.priority[candidate].copy(),
+                    candidate, 10 * np.log10(np.maximum(energy, 1.0)))
+
+
+def near_far_pairs(channels, compact=None):
+    """Pairs (strong, weak) at least 40 dB and 7 exponent steps apart."""
+    compact = range(channels.count) if compact is None else compact
+    return [(i, j) for i in compact for j in compact
+            if channels.power_db[i] - channels.power_db[j] >= NEAR_FAR_DB
+            and channels.exponent[i] - channels.exponent[j] >= NEAR_FAR_EXPONENT]
+
+
+def slot_carrier(seed, carrier):
+    return drops.slot_drop(seed)[carrier]
+
+
+def extreme_channels(count, seed):
+    """Components at the ends of the 17-bit range, mixed with random ones."""
+    generator = np.random.default_rng(seed)
+    choices = np.array([-65536, 65535, -65535, 0, 1, -1])
+    h_i = generator.choice(choices, size=(count, PORTS))
+    h_q = generator.choice(choices, size=(count, PORTS))
+    h_i[1] = -65536
+    h_q[1] = -65536
+    h_i[2] = 65535
+    h_q[2] = -65536
+    mixed = generator.random((count, PORTS)) < 0.3
+    h_i[mixed] = generator.integers(-65536, 65536, mixed.sum())
+    exponent = generator.integers(0, 19, count)
+    priority = generator.integers(1, 1 << 16, count)
+    priority[0] = 65535
+    return Channels(h_i.astype(np.int64), h_q.astype(np.int64), exponent, priority,
+                    np.arange(count) * 5 % CANDIDATES, np.zeros(count))
+
+
+# Correlation engine
+
+def correlation_cases():
+    cases = []
+
+    full = from_drop(slot_carrier(11, 0), 3)
+    assert near_far_pairs(full), "no near-far pair at n = 48"
+    cases.append(("n48", full))
+    cases.append(("n47", from_drop(slot_carrier(12, 1), 9, invalid=[20])))
+
+    wide = from_drop(slot_carrier(13, 0), 0)
+    strong, weak = max(near_far_pairs(wide), key=lambda pair: wide.power_db[pair[0]] - wide.power_db[pair[1]])
+    cases.append(("n2_near_far", wide.subset(sorted([strong, weak]))))
+    cases.append(("n1", wide.subset([wide.count - 1])))
+    cases.append(("n0", wide.subset([])))
+
+    spread = np.argsort(wide.power_db)
+    mixed = sorted(set(spread[:6]) | set(spread[-6:]))
+    subset = wide.subset(mixed)
+    assert len(near_far_pairs(subset)) >= 6, "near-far case too weak"
+    cases.append(("n12_near_far", subset))
+    cases.append(("n8_extreme", extreme_channels(8, 21)))
+    cases.append(("n48_second", from_drop(slot_carrier(14, 1), 13)))
+    return cases
+
+
+def write_correlation(output, name, channels):
+    n = channels.count
+    correlation_i, correlation_q = channels.correlation() if n else (np.zeros((0, 0)), np.zeros((0, 0)))
+    output.line(name, n)
+    for c in range(n):
+        output.hex(channels.candidate[c], channels.exponent[c], channels.priority[c])
+    for c in range(n):
+        for port in range(PORTS):
+            output.hex(mask(channels.h_i[c, port], 17), mask(channels.h_q[c, port], 17))
+    output.mark(name)
+    for i in range(n):
+        for j in range(i, n):
+            output.expect(matrix_word(correlation_i[i, j], correlation_q[i, j]))
+    for c in range(n):
+        output.expect(info_word(channels.priority[c], channels.exponent[c], channels.candidate[c]))
+
+
+def correlation(folder, bad):
+    output = Output()
+    cases = correlation_cases()
+    output.line(len(cases))
+    for name, channels in cases:
+        write_correlation(output, name, channels)
+    if bad:
+        output.flip("n48", matrix_address(5, 30))
+    output.write(folder / "vectors.txt")
+    return [(name, channels.count) for name, channels in cases]
+
+
+# Greedy selector
+
+def floor_between(channels, stop_at):
+    """A floor that passes iterations before stop_at and stops at it, from the model's own trace."""
+    correlation_i, correlation_q = channels.correlation()
+    selection = fixed.selector(correlation_i, correlation_q, channels.priority, channels.exponent, 0)
+    diagonal = np.diag(correlation_i)
+    ratio = [(int(step["energy"][step["winner"]]) << 8) // int(diagonal[step["winner"]])
+             for step in selection.trace if step["winner"] is not None]
+    return ratio, selection
+
+
+def tie_channels():
+    """Compact 3 and 9 share one channel. Returns the base set; the cases set priorities."""
+    channels = from_drop(slot_carrier(15, 0), 6).subset(range(16))
+    channels.h_i[9] = channels.h_i[3]
+    channels.h_q[9] = channels.h_q[3]
+    channels.exponent[9] = channels.exponent[3]
+    channels.priority[:] = np.minimum(channels.priority, 200)
+    return channels
+
+
+def truncated_tie(channels, low, high):
+    """Priorities whose products with the energies differ only below the key's 24-bit mantissa,
+    with the larger product on the higher compact index."""
+    correlation_i, _ = channels.correlation()
+    energy_low = int(correlation_i[low, low]) << 8
+    energy_high = int(correlation_i[high, high]) << 8
+    for priority_high in range(65535, 30000, -1):
+        priority_low = (priority_high * energy_high) // energy_low
+        if not 0 < priority_low < 65536:
+            continue
+        product_low, product_high = priority_low * energy_low, priority_high * energy_high
+        key_low = fixed.score_key(priority_low, energy_low, channels.exponent[low])
+        key_high = fixed.score_key(priority_high, energy_high, channels.exponent[high])
+        if product_low < product_high and key_low == key_high:
+            return priority_low, priority_high
+    raise RuntimeError("no truncated tie found")
+
+
+def selector_cases():
+    cases = []
+
+    full = from_drop(slot_carrier(11, 0), 3)
+    cases.append(("k8_n48", full, FLOOR, 3))
+
+    stopping = from_drop(slot_carrier(12, 0), 3)
+    ratio, _ = floor_between(stopping, 3)
+    assert min(ratio[:3]) > ratio[3] + 1, ratio
+    cases.append(("floor_stop", stopping, ratio[3] + 1, 17))
+    cases.append(("floor_equal", stopping, ratio[3], 18))
+
+    zero = from_drop(slot_carrier(11, 1), 5)
+    zero.priority[:] = 0
+    cases.append(("all_zero_priority", zero, FLOOR, 5))
+
+    few = from_drop(slot_carrier(13, 1), 8)
+    keep = [2, 11, 30, 31, 47]
+    few.priority[[c for c in range(few.count) if c not in keep]] = 0
+    few.h_i[11] = 0
+    few.h_q[11] = 0
+    cases.append(("five_eligible", few, FLOOR, 8))
+
+    exact = tie_channels()
+    exact.priority[3] = exact.priority[9] = 60000
+    cases.append(("tie_equal", exact, FLOOR, 20))
+
+    shifted = tie_channels()
+    shifted.exponent[3] = shifted.exponent[9] + 1
+    shifted.priority[9] = 64000
+    shifted.priority[3] = 16000
+    cases.append(("tie_exponent", shifted, FLOOR, 21))
+
+    truncated = tie_channels()
+    truncated.h_i[9, 0] -= np.sign(truncated.h_i[9, 0]) * 4000
+    low, high = truncated_tie(truncated, 3, 9)
+    truncated.priority[3], truncated.priority[9] = low, high
+    cases.append(("tie_truncated", truncated, FLOOR, 22))
+
+    single = from_drop(slot_carrier(14, 0), 2).subset([17])
+    cases.append(("n1", single, FLOOR, 27))
+    cases.append(("n0", single.subset([]), FLOOR, 26))
+
+    wide = from_drop(slot_carrier(13, 0), 0)
+    strong, weak = max(near_far_pairs(wide), key=lambda pair: wide.power_db[pair[0]] - wide.power_db[pair[1]])
+    # the weak user's priority makes up for its power, so both ends join the group
+    wide.priority[:] = np.minimum(wide.priority, 1)
+    wide.priority[strong] = 1
+    wide.priority[weak] = 65535
+    cases.append(("near_far", wide, FLOOR, 0))
+
+    extreme = extreme_channels(48, 22)
+    cases.append(("extreme", extreme, 0, 9))
+    cases.append(("k8_n48_second", from_drop(slot_carrier(14, 1), 13), 4096, 13))
+    return cases
+
+
+def selection_of(channels, floor):
+    correlation_i, correlation_q = channels.correlation()
+    selection = fixed.selector(correlation_i, correlation_q, channels.priority, channels.exponent, floor)
+    return correlation_i, correlation_q, selection
+
+
+def check_selector_case(name, channels, selection):
+    members = selection.members
+    if name.startswith("k8"):
+        assert len(members) == 8
+    if name == "floor_stop":
+        assert selection.stop == "floor" and len(members) == 3
+    if name == "floor_equal":
+        assert len(members) > 3
+    if name == "all_zero_priority":
+        assert members == []
+    if name == "five_eligible":
+        assert len(members) == 4 and selection.stop == "none eligible"
+    if name in ("tie_equal", "tie_exponent", "tie_truncated"):
+        assert members[0] == 3, members
+    if name == "near_far":
+        pairs = near_far_pairs(channels, members)
+        assert pairs, "near-far pair not in the group"
+
+
+def write_selector(output, name, channels, floor, problem, half, generator):
+    n = channels.count
+    correlation_i, correlation_q, selection = selection_of(channels, floor) if n else (None, None, None)
+    if selection is None:
+        selection = fixed.Selection([], [], [], [])
+    check_selector_case(name, channels, selection)
+
+    store = [generator.getrandbits(36) for _ in range(STORE_WORDS)]
+    for i in range(n):
+        for j in range(i, n):
+            store[matrix_address(i, j)] = matrix_word(correlation_i[i, j], correlation_q[i, j])
+        store[MATRIX_ENTRIES + i] = info_word(channels.priority[i], channels.exponent[i], channels.candidate[i])
+
+    output.line(name, n, "%x" % floor, problem, half)
+    for word in store:
+        output.hex(word)
+
+    members = selection.members
+    count = len(members)
+    stream = [(half << 9) | (count << 5) | problem]
+    for member in members:
+        stream.append((int(channels.exponent[member]) << 12) | (int(channels.candidate[member]) << 6) | member)
+    for a in range(count):
+        for b in range(a, count):
+            stream.append(matrix_word(selection.gram_i[a][b], selection.gram_q[a][b]))
+    output.line(len(stream))
+    output.mark(name)
+    for word in stream:
+        output.expect(word)
+    return count, selection.stop
+
+
+def selector(folder, bad):
+    output = Output()
+    generator = random.Random(7)
+    cases = selector_cases()
+    output.line(len(cases))
+    summary = []
+    for number, (name, channels, floor, problem) in enumerate(cases):
+        count, stop = write_selector(output, name, channels, floor, problem, number % 2, generator)
+        summary.append((name, channels.count, count, stop))
+    if bad:
+        # last G word of the full group
+        output.flip("k8_n48", 8 + 36)
+    output.write(folder / "vectors.txt")
+    return summary
+
+
+# Reciprocal square root
+
+def rsqrt_inputs(width):
+    values = [1, 2, 3, (1 << 32) - 1, 1 << 32, 1 << 33, (1 << 34) - 1, (1 << 34), (1 << 40) - 1]
+    for power in range(width):
+        values += [1 << power, (1 << power) + 1, (1 << (power + 1)) - 1]
+    # both ends of every seed interval of z
+    for k in range(96):
+        z = (k + 32) << 27
+        values += [z, z - 1, z + (1 << 27) - 1]
+    generator = random.Random(3)
+    for _ in range(3000):
+        values.append(generator.randrange(1, 1 << generator.randrange(1, width + 1)))
+    limit = 1 << width
+    return sorted({value for value in values if 0 < value < limit})
+
+
+def committed(name):
+    """Records of a committed case file, each a list of integers."""
+    lines = (CASES / name).read_text().splitlines()
+    assert lines[0].startswith("//"), name
+    return [[int(field, 16) for field in line.split()] for line in lines[1:] if line.strip()]
+
+
+def rsqrt(folder, bad, width):
+    output = Output()
+    values = rsqrt_inputs(width)
+    records = [(x, *fixed.rsqrt(x)) for x in values]
+    records += [(x, y1, a) for x, y1, a in committed("rsqrt.txt") if x < 1 << width]
+    output.line(len(records))
+    output.mark("all")
+    for x, y1, a in records:
+        output.hex(x)
+        output.expect(y1)
+        output.expect(mask(a, 8))
+    if bad:
+        output.flip("all", 2 * values.index((1 << 34) - 1))
+    output.write(folder / "vectors.txt")
+    return len(records)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("unit", choices=["correlation_engine", "greedy_selector", "rsqrt_unit"])
+    parser.add_argument("folder", type=pathlib.Path)
+    parser.add_argument("--bad", action="store_true", help="flip one expected bit")
+    parser.add_argument("--width", type=int, default=40, help="rsqrt input width")
+    arguments = parser.parse_args()
+    arguments.folder.mkdir(parents=True, exist_ok=True)
+    if arguments.unit == "correlation_engine":
+        for name, count in correlation(arguments.folder, arguments.bad):
+            print("%-16s n = %d" % (name, count))
+    elif arguments.unit == "greedy_selector":
+        for name, count, members, stop in selector(arguments.folder, arguments.bad):
+            print("%-18s n = %2d, K = %d, %s" % (name, count, members, stop))
+    else:
+        print("%d values" % rsqrt(arguments.folder, arguments.bad, arguments.width))
+
+
+if __name__ == "__main__":
+    main()
