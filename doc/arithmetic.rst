@@ -158,8 +158,7 @@ true correlation matrix in units of the raw channel x (with the load
 included when N is nonzero, as the reciprocal column norm of the
 unnormalized regularized weights). With N = 0 it is the amplitude that member
 k receives from a unit-norm layer k, in LSBs of x. The solver forms it from
-the loaded
-diagonal, the column norm and the exponent::
+the loaded diagonal, the column norm and the exponent::
 
     g1       = (P_k * y_k) >> (33 - 2 a_k)          (sqrt(P_k) * 2^a_k, 17 bits)
     g2       = (g1 * v_k) >> 16
