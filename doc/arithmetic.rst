@@ -183,8 +183,9 @@ Widths and multipliers
 ----------------------
 
 All products fit one MULT18X18D except the four below, which are split
-into 18 x 18 pieces. y, yy, u, v, kappa and lambda are unsigned and at
-most 2^17, so they take the multiplier's unsigned operand mode. The stored
+into 18 x 18 pieces. No rsqrt result exceeds 131,060, so y, u, v, kappa
+and yy fit 17 unsigned bits, and lambda is at most about 2^17. These take
+the multiplier's unsigned operand mode. The stored
 channels and C are signed 17 and 18 bits, so the expansion runs at one
 complex multiply-accumulate per cycle on four multipliers.
 

@@ -37,7 +37,7 @@ def test_rsqrt_range():
     for _ in range(2000):
         x = generator.randrange(1, 1 << generator.randrange(1, 56))
         y1, a = fixed.rsqrt(x)
-        assert (1 << 16) < y1 <= (1 << 17)
+        assert (1 << 16) - 1 <= y1 < (1 << 17)
         assert abs(relative_error(x)) < 1e-4
 
 
@@ -49,3 +49,13 @@ def test_rsqrt_known_word():
 def test_rsqrt_rejects_zero():
     with pytest.raises(ValueError):
         fixed.rsqrt(0)
+
+
+def test_newton_result_over_every_seed_input():
+    # y1 depends on x only through z >> 16, so all 2^18 - 2^16 cases are covered
+    largest, smallest = 0, 1 << 18
+    for top in range(1 << 16, 1 << 18):
+        y1, a = fixed.rsqrt(top << 16)
+        assert a == 0
+        largest, smallest = max(largest, y1), min(smallest, y1)
+    assert largest == 131060 and smallest == 65535
