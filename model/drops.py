@@ -122,8 +122,7 @@ def carrier_drop(rng, settings=None):
     beam_real, beam_imag = codebook()
     beam_matrix = (beam_real + 1j * beam_imag) / BEAM_SCALE
 
-    # user positions in the sector
-    # log-uniform distance spreads the users evenly over the path-loss range
+    # positions, log-uniform in distance so that users spread evenly over the path loss
     radius = settings.radius_min * (settings.radius_max / settings.radius_min) ** rng.random(count)
     azimuth = np.deg2rad(rng.uniform(-settings.sector_half_width_deg, settings.sector_half_width_deg, count))
     power_db = -10 * settings.path_loss_exponent * np.log10(radius / settings.radius_min)

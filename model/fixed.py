@@ -7,7 +7,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from drops import GROUP, PORTS, SUBBANDS
+from drops import GROUP, PORTS
 from gen_tables import seed_table
 
 SEED = seed_table()

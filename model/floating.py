@@ -2,7 +2,7 @@
 
 import numpy as np
 
-from drops import BEAM_SCALE, GROUP, PORTS, SUBBANDS
+from drops import GROUP, PORTS
 
 
 def rebuild(drop, codebook_i, codebook_q, subband):
