@@ -308,7 +308,7 @@ Address       Name                 Kind  Content
                                          locks, bit 3 tim_clk present, bit 4 reference
                                          good, bit 5 fallback active, bit 6 codebook copy
                                          pending
-0x0004        GROWTH_FLOOR         RW    shadow, [15:0] F (Q0.16)
+0x0004        GROWTH_FLOOR         RW    shadow, [15:0] F (Q0.16), reset value 0x0400
 0x0005        CUTOFF               RW    [3:0] lead in slots, 1 to 15 (default 2),
                                          applies at once; a write of 0 is refused
 0x0006        NOISE0               RW    shadow, carrier 0 noise (format in arithmetic)

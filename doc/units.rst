@@ -130,7 +130,8 @@ decision_data           out   32
 A decision record is 17 words: word 0 holds the target slot in [31:16], the
 problem in [12:8], flags in [7:4] and K in [3:0], words 1 to 8 the candidate
 index of layers 0 to 7 in [7:0] (0xFF when unused) and words 9 to 16 the
-gains of layers 0 to 7. Records of one slot can arrive in any problem order.
+gains of layers 0 to 7. The flags carry the selector's stop reason in bits
+[5:4] of word 0 (flags bits 1:0) and zero above. Records of one slot can arrive in any problem order.
 
 Sequencer to framers
 --------------------
@@ -172,7 +173,8 @@ Group stream, 36-bit words, with group_last on the final word:
 =========  ===================================================================
 Word       Content
 =========  ===================================================================
-0          problem [4:0], K [8:5], buffer half [9]
+0          problem [4:0], K [8:5], buffer half [9], stop reason [11:10]
+           (0 eight members, 1 none eligible, 2 growth floor)
 1 to K     member k: compact index [5:0], candidate index [11:6],
            exponent [16:12]
 then       G upper triangle in member order (0,0), (0,1) ... (K-1,K-1),
