@@ -12,7 +12,7 @@ case $unit in
         sources="rtl/mimo_pkg.sv rtl/common/ram_sdp.sv rtl/lane/channel_store.sv rtl/lane/matrix_store.sv
                  rtl/lane/correlation_engine.sv" ;;
     greedy_selector)
-        sources="rtl/mimo_pkg.sv rtl/common/ram_sdp.sv rtl/lane/matrix_store.sv rtl/lane/rsqrt_unit.sv
+        sources="rtl/mimo_pkg.sv rtl/common/ram_sdp.sv rtl/lane/rsqrt_unit.sv rtl/lane/greedy_selector_lane.sv
                  rtl/lane/greedy_selector.sv" ;;
     rsqrt_unit)
         sources="rtl/lane/rsqrt_unit.sv" ;;

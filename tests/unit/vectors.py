@@ -24,6 +24,7 @@ STORE_WORDS = MATRIX_ENTRIES + CANDIDATES
 FLOOR = 1024
 NEAR_FAR_DB = 40.0
 NEAR_FAR_EXPONENT = 7
+STOP_CODES = {"full": 0, "none eligible": 1, "floor": 2}
 
 
 def mask(value, bits):
@@ -69,6 +70,17 @@ class Output:
 
     def write(self, path):
         path.write_text("\n".join(self.lines) + "\n")
+
+
+def committed(name):
+    """Records of a committed case file, each a list of integers."""
+    lines = (CASES / name).read_text().splitlines()
+    assert lines[0].startswith("//"), name
+    return [[int(field, 16) for field in line.split()] for line in lines[1:] if line.strip()]
+
+
+def signed(value, bits):
+    return value - (1 << bits) if value >> (bits - 1) else value
 
 
 # Problems in compact order
@@ -163,9 +175,43 @@ def correlation_cases():
     return cases
 
 
-def write_correlation(output, name, channels):
+def committed_problems():
+    """Channels, correlation and selector results of the problems in tests/cases/unit."""
+    problems = {}
+    for problem, name in ((int(line.split()[0], 16), " ".join(line.split()[1:]))
+                          for line in (CASES / "problems.txt").read_text().splitlines()[1:]):
+        problems[problem] = dict(name=name, rows=[], candidates=[], entries={}, members=[], gram={})
+    for record in committed("rebuild.txt"):
+        problems[record[0]]["rows"].append(record)
+    for record in committed("selector_candidates.txt"):
+        problems[record[0]]["candidates"].append(record)
+    for problem, i, j, value_i, value_q in committed("correlation.txt"):
+        problems[problem]["entries"][i, j] = (signed(value_i, 18), signed(value_q, 18))
+    for problem, n, floor, count, stop in committed("selector_problems.txt"):
+        problems[problem].update(n=n, floor=floor, count=count, stop=stop)
+    for record in committed("selector_members.txt"):
+        problems[record[0]]["members"].append(record[2:])
+    for problem, k, l, value_i, value_q in committed("selector_gram.txt"):
+        problems[problem]["gram"][k, l] = (signed(value_i, 18), signed(value_q, 18))
+
+    for problem, content in problems.items():
+        rows, candidates = content["rows"], content["candidates"]
+        assert len(rows) == len(candidates) == content["n"], problem
+        channel = np.array([[signed(value, 17) for value in row[23:87]] for row in rows], dtype=np.int64)
+        channel = channel.reshape(len(rows), PORTS, 2)
+        content["channels"] = Channels(
+            channel[:, :, 0].copy(), channel[:, :, 1].copy(),
+            np.array([row[22] for row in rows], dtype=np.int64),
+            np.array([record[3] for record in candidates], dtype=np.int64),
+            np.array([row[1] for row in rows], dtype=np.int64), np.zeros(len(rows)))
+    return problems
+
+
+def write_correlation(output, name, channels, entries=None):
     n = channels.count
-    correlation_i, correlation_q = channels.correlation() if n else (np.zeros((0, 0)), np.zeros((0, 0)))
+    if entries is None:
+        correlation_i, correlation_q = channels.correlation()
+        entries = {(i, j): (correlation_i[i, j], correlation_q[i, j]) for i in range(n) for j in range(i, n)}
     output.line(name, n)
     for c in range(n):
         output.hex(channels.candidate[c], channels.exponent[c], channels.priority[c])
@@ -175,7 +221,7 @@ def write_correlation(output, name, channels):
     output.mark(name)
     for i in range(n):
         for j in range(i, n):
-            output.expect(matrix_word(correlation_i[i, j], correlation_q[i, j]))
+            output.expect(matrix_word(*entries[i, j]))
     for c in range(n):
         output.expect(info_word(channels.priority[c], channels.exponent[c], channels.candidate[c]))
 
@@ -183,9 +229,14 @@ def write_correlation(output, name, channels):
 def correlation(folder, bad):
     output = Output()
     cases = correlation_cases()
-    output.line(len(cases))
+    problems = committed_problems()
+    output.line(len(cases) + len(problems))
     for name, channels in cases:
         write_correlation(output, name, channels)
+    for problem, content in sorted(problems.items()):
+        name = "case%d" % problem
+        write_correlation(output, name, content["channels"], content["entries"])
+        cases.append((name, content["channels"]))
     if bad:
         output.flip("n48", matrix_address(5, 30))
     output.write(folder / "vectors.txt")
@@ -314,47 +365,63 @@ def check_selector_case(name, channels, selection):
         assert pairs, "near-far pair not in the group"
 
 
-def write_selector(output, name, channels, floor, problem, half, generator):
+def write_selector(output, name, channels, entries, floor, problem, half, result, generator):
+    """result: stop code, members as (compact, candidate, exponent) and G by member pair."""
     n = channels.count
-    correlation_i, correlation_q, selection = selection_of(channels, floor) if n else (None, None, None)
-    if selection is None:
-        selection = fixed.Selection([], [], [], [])
-    check_selector_case(name, channels, selection)
-
     store = [generator.getrandbits(36) for _ in range(STORE_WORDS)]
     for i in range(n):
         for j in range(i, n):
-            store[matrix_address(i, j)] = matrix_word(correlation_i[i, j], correlation_q[i, j])
+            store[matrix_address(i, j)] = matrix_word(*entries[i, j])
         store[MATRIX_ENTRIES + i] = info_word(channels.priority[i], channels.exponent[i], channels.candidate[i])
 
     output.line(name, n, "%x" % floor, problem, half)
     for word in store:
         output.hex(word)
 
-    members = selection.members
+    stop, members, gram = result
     count = len(members)
-    stream = [(half << 9) | (count << 5) | problem]
-    for member in members:
-        stream.append((int(channels.exponent[member]) << 12) | (int(channels.candidate[member]) << 6) | member)
+    stream = [(stop << 10) | (half << 9) | (count << 5) | problem]
+    for compact, candidate, exponent in members:
+        stream.append((exponent << 12) | (candidate << 6) | compact)
     for a in range(count):
         for b in range(a, count):
-            stream.append(matrix_word(selection.gram_i[a][b], selection.gram_q[a][b]))
+            stream.append(matrix_word(*gram[a, b]))
     output.line(len(stream))
     output.mark(name)
     for word in stream:
         output.expect(word)
-    return count, selection.stop
+
+
+def model_selection(name, channels, floor):
+    correlation_i, correlation_q, selection = selection_of(channels, floor)
+    check_selector_case(name, channels, selection)
+    n = channels.count
+    entries = {(i, j): (correlation_i[i, j], correlation_q[i, j]) for i in range(n) for j in range(i, n)}
+    members = [(m, int(channels.candidate[m]), int(channels.exponent[m])) for m in selection.members]
+    gram = {(a, b): (selection.gram_i[a][b], selection.gram_q[a][b])
+            for a in range(len(members)) for b in range(len(members))}
+    return entries, (STOP_CODES[selection.stop], members, gram)
 
 
 def selector(folder, bad):
     output = Output()
     generator = random.Random(7)
     cases = selector_cases()
-    output.line(len(cases))
+    problems = committed_problems()
+    output.line(len(cases) + len(problems))
     summary = []
     for number, (name, channels, floor, problem) in enumerate(cases):
-        count, stop = write_selector(output, name, channels, floor, problem, number % 2, generator)
-        summary.append((name, channels.count, count, stop))
+        entries, result = model_selection(name, channels, floor)
+        write_selector(output, name, channels, entries, floor, problem, number % 2, result, generator)
+        summary.append((name, channels.count, len(result[1]), result[0]))
+    for number, (problem, content) in enumerate(sorted(problems.items()), len(cases)):
+        name = "case%d" % problem
+        members = [tuple(member) for member in content["members"]]
+        assert len(members) == content["count"]
+        result = (content["stop"], members, content["gram"])
+        write_selector(output, name, content["channels"], content["entries"], content["floor"], problem,
+                       number % 2, result, generator)
+        summary.append((name, content["n"], len(members), content["stop"]))
     if bad:
         # last G word of the full group
         output.flip("k8_n48", 8 + 36)
@@ -377,13 +444,6 @@ def rsqrt_inputs(width):
         values.append(generator.randrange(1, 1 << generator.randrange(1, width + 1)))
     limit = 1 << width
     return sorted({value for value in values if 0 < value < limit})
-
-
-def committed(name):
-    """Records of a committed case file, each a list of integers."""
-    lines = (CASES / name).read_text().splitlines()
-    assert lines[0].startswith("//"), name
-    return [[int(field, 16) for field in line.split()] for line in lines[1:] if line.strip()]
 
 
 def rsqrt(folder, bad, width):
@@ -416,7 +476,7 @@ def main():
             print("%-16s n = %d" % (name, count))
     elif arguments.unit == "greedy_selector":
         for name, count, members, stop in selector(arguments.folder, arguments.bad):
-            print("%-18s n = %2d, K = %d, %s" % (name, count, members, stop))
+            print("%-18s n = %2d, K = %d, stop %d" % (name, count, members, stop))
     else:
         print("%d values" % rsqrt(arguments.folder, arguments.bad, arguments.width))
 
