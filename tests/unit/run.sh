@@ -16,8 +16,11 @@ case $unit in
                  rtl/lane/greedy_selector.sv" ;;
     rsqrt_unit)
         sources="rtl/lane/rsqrt_unit.sv" ;;
+    zf_solver)
+        sources="rtl/common/ram_sdp.sv rtl/lane/zf_pkg.sv rtl/lane/zf_rsqrt.sv rtl/lane/zf_datapath.sv
+                 rtl/lane/zf_solver.sv" ;;
     *)
-        echo "usage: tests/unit/run.sh correlation_engine|greedy_selector|rsqrt_unit [--bad]" >&2
+        echo "usage: tests/unit/run.sh correlation_engine|greedy_selector|rsqrt_unit|zf_solver [--bad]" >&2
         exit 2 ;;
 esac
 

@@ -365,6 +365,19 @@ def check_selector_case(name, channels, selection):
         assert pairs, "near-far pair not in the group"
 
 
+def group_stream(problem, half, result):
+    stop, members, gram = result
+    count = len(members)
+    stream = [(stop << 10) | (half << 9) | (count << 5) | problem]
+    for compact, candidate, exponent in members:
+        stream.append((exponent << 12) | (candidate << 6) | compact)
+    for a in range(count):
+        for b in range(a, count):
+            stream.append(matrix_word(*gram[a, b]))
+    return stream
+    return stream
+
+
 def write_selector(output, name, channels, entries, floor, problem, half, result, generator):
     """result: stop code, members as (compact, candidate, exponent) and G by member pair."""
     n = channels.count
@@ -378,14 +391,7 @@ def write_selector(output, name, channels, entries, floor, problem, half, result
     for word in store:
         output.hex(word)
 
-    stop, members, gram = result
-    count = len(members)
-    stream = [(stop << 10) | (half << 9) | (count << 5) | problem]
-    for compact, candidate, exponent in members:
-        stream.append((exponent << 12) | (candidate << 6) | compact)
-    for a in range(count):
-        for b in range(a, count):
-            stream.append(matrix_word(*gram[a, b]))
+    stream = group_stream(problem, half, result)
     output.line(len(stream))
     output.mark(name)
     for word in stream:
@@ -429,6 +435,85 @@ def selector(folder, bad):
     return summary
 
 
+# Zero-forcing solver
+
+def decision_record(problem, result, gains):
+    stop, members, _ = result
+    record = [(problem << 8) | (stop << 4) | len(members)]
+    record += [members[layer][1] if layer < len(members) else 0xFF for layer in range(GROUP)]
+    return record + list(gains)
+
+
+def write_solver(output, name, channels, noise, problem, half, result, weights, gains):
+    """weights[layer][port] is the (I, Q) pair of one weight."""
+    n = channels.count
+    output.line(name, n, "%x" % noise, problem, half)
+    for c in range(n):
+        for port in range(PORTS):
+            output.hex(mask(channels.h_i[c, port], 17), mask(channels.h_q[c, port], 17))
+    stream = group_stream(problem, half, result)
+    output.line(len(stream))
+    for word in stream:
+        output.hex(word)
+    output.mark(name)
+    for layer in range(GROUP):
+        for port in range(PORTS):
+            output.expect((mask(weights[layer][port][0], 16) << 16) | mask(weights[layer][port][1], 16))
+    for word in decision_record(problem, result, gains):
+        output.expect(word)
+
+
+def solver_cases():
+    cases = [(name, channels, floor, problem, 0) for name, channels, floor, problem in selector_cases()]
+    loaded = from_drop(slot_carrier(11, 0), 3)
+    cases += [("noise_4096", loaded, FLOOR, 1, 4096), ("noise_2p16", loaded, FLOOR, 2, 1 << 16),
+              ("noise_2p22", loaded, FLOOR, 4, 1 << 22)]
+    near_far = next(case for case in cases if case[0] == "near_far")
+    cases.append(("near_far_noise", near_far[1], FLOOR, 6, 1 << 12))
+    return cases
+
+
+def solver(folder, bad):
+    output = Output()
+    cases = solver_cases()
+    problems = committed_problems()
+    noise_of = {record[0]: record[2] for record in committed("solver_problems.txt")}
+    gains_of = {}
+    for record in committed("solver_members.txt"):
+        gains_of.setdefault(record[0], []).append(record[-1])
+    weights_of = {}
+    for record in committed("solver_weights.txt"):
+        weights_of.setdefault(record[0], {})[record[1]] = record[2:]
+
+    output.line(len(cases) + len(problems))
+    summary = []
+    for number, (name, channels, floor, problem, noise) in enumerate(cases):
+        _, result = model_selection(name, channels, floor)
+        members = [member[0] for member in result[1]]
+        selection = fixed.selector(*channels.correlation(), channels.priority, channels.exponent, floor)
+        solution = fixed.solver(selection, channels.h_i[members], channels.h_q[members], noise)
+        weights = [[(solution.weight_i[port, layer], solution.weight_q[port, layer]) for port in range(PORTS)]
+                   for layer in range(GROUP)]
+        write_solver(output, name, channels, noise, problem, number % 2, result, weights, solution.gain)
+        summary.append((name, channels.count, len(members), noise))
+    for number, (problem, content) in enumerate(sorted(problems.items()), len(cases)):
+        name = "case%d" % problem
+        members = [tuple(member) for member in content["members"]]
+        result = (content["stop"], members, content["gram"])
+        gains = gains_of.get(problem, []) + [0] * (GROUP - len(members))
+        rows = weights_of[problem]
+        weights = [[(rows[port][2 * layer], rows[port][2 * layer + 1]) for port in range(PORTS)]
+                   for layer in range(GROUP)]
+        write_solver(output, name, content["channels"], noise_of[problem], problem, number % 2, result,
+                     weights, gains)
+        summary.append((name, content["n"], len(members), noise_of[problem]))
+    if bad:
+        # layer 2, port 17 of the full group
+        output.flip("k8_n48", 2 * PORTS + 17)
+    output.write(folder / "vectors.txt")
+    return summary
+
+
 # Reciprocal square root
 
 def rsqrt_inputs(width):
@@ -465,7 +550,7 @@ def rsqrt(folder, bad, width):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("unit", choices=["correlation_engine", "greedy_selector", "rsqrt_unit"])
+    parser.add_argument("unit", choices=["correlation_engine", "greedy_selector", "rsqrt_unit", "zf_solver"])
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("--bad", action="store_true", help="flip one expected bit")
     parser.add_argument("--width", type=int, default=40, help="rsqrt input width")
@@ -477,6 +562,9 @@ def main():
     elif arguments.unit == "greedy_selector":
         for name, count, members, stop in selector(arguments.folder, arguments.bad):
             print("%-18s n = %2d, K = %d, stop %d" % (name, count, members, stop))
+    elif arguments.unit == "zf_solver":
+        for name, count, members, noise in solver(arguments.folder, arguments.bad):
+            print("%-18s n = %2d, K = %d, N = %d" % (name, count, members, noise))
     else:
         print("%d values" % rsqrt(arguments.folder, arguments.bad, arguments.width))
 
