@@ -179,7 +179,8 @@ A register operation is 8 bytes: opcode (1: 0x01 write, 0x02 read), status
 to 180 operations, executed in order once the frame's FCS has been found
 good. The response echoes the header with type 0x82 and every operation, with
 read data filled in and each operation's status byte set: 0 done, 1 refused,
-2 unmapped address.
+2 unmapped address, 3 unknown opcode. :doc:`interface` gives which writes are
+refused.
 
 A frame body may be longer than its header requires only by the padding that
 brings a short frame up to the 64-byte minimum. Requests with a count of zero
@@ -272,8 +273,10 @@ start empty.
 Domain     Effect on traffic in flight
 =========  ==================================================================
 rx         The frame being received and the ring are dropped. The buffer that
-           was collecting has its valid flags cleared and becomes free. Slots
-           already handed to the lanes are not affected.
+           was collecting has its valid flags cleared and becomes free, and
+           so does a closed buffer that the lanes have not yet accepted.
+           Slots already handed to the lanes are not affected, and their
+           buffers stay the lanes' until the lanes release them.
 tx         Frames being sent on RGMII are cut, so the PHY sees a short frame
            with a bad FCS. Register writes take their reset values. A commit
            that was pending stays pending in the lanes' view until the lanes
@@ -283,6 +286,9 @@ dp, sel    The slots in the lanes are lost, with no decisions and no link
            next acceptance, because the commit stays pending until the copy
            ends. The lanes write no link buffer until a guard time of one
            frame has passed, so frames queued before the reset go out whole.
+           Every candidate buffer that the lanes held, or that was in the
+           crossing to them, is returned to the receive side when they
+           leave reset.
 tim        Slot counting stops and the reference is flagged lost. Recovery
            follows the rules above once tim_clk and PPS are good.
 sclk       The link stops sending. On leaving reset it sends the abort word
