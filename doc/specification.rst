@@ -369,3 +369,334 @@ buffer collects at a time. Slot numbers are compared as 16-bit serial numbers.
 * Candidates with zero priority are never chosen. With fewer than eight
   eligible candidates the group is smaller, and with none K is zero and the
   problem's weights are zero.
+
+Errors and limits
+-----------------
+
+The request rules above decide what happens to each frame. This table adds
+what is counted and what the DU sees, with the counters of :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Case
+     - Counted
+     - What the DU sees
+   * - Count above 3, or first index plus count above 48
+     - 0x0013
+     - The whole frame is dropped, including candidates that would fit.
+       They are absent from the slot and never appear in its decisions.
+   * - FCS error
+     - 0x0011
+     - The frame's candidates are absent. A register frame gets no
+       response. A lost last frame leaves the slot to close at its cut-off
+       or on the first request for a newer slot.
+   * - Missing last-frame flag
+     - by its cause
+     - The slot closes at its cut-off, or earlier on the first request for
+       a newer slot, and is computed with what arrived. The closure is not
+       counted, but a flag lost on the way is counted as its frame's FCS
+       error, drop, header error or late request. The decisions frame comes
+       later than usual.
+   * - Carrier with no candidates
+     -
+     - The DU must still send a count-zero frame with the last-frame flag
+       for it, or the slot waits for its cut-off. The carrier's 14 problems
+       return K = 0.
+   * - Late request
+     - 0x0014
+     - The frame is dropped. A slot with no frame in time never opens and
+       gets no decisions frame and no slot frame.
+   * - Candidate sent twice in the collecting slot
+     -
+     - The later data is used.
+   * - Duplicated or out-of-order slot
+     - 0x0016 per frame
+     - Frames for a slot older than or equal to the newest opened, other
+       than the collecting one, are dropped, including retransmissions of a
+       slot that has already closed.
+   * - Third slot while two are held
+     - 0x0015 per frame
+     - Its first frame closes the collecting slot, which is computed. The
+       new slot is refused whole, even if a buffer frees meanwhile, and
+       gets no decisions frame.
+   * - Zero priorities
+     -
+     - Such candidates are never chosen.
+   * - Fewer than eight eligible candidates
+     -
+     - K is smaller and the record's stop reason is 1 (2 when the growth
+       floor stopped it). Unused layers have index 0xFF, gain 0 and zero
+       weights, and with no eligible candidate K = 0.
+   * - Finished slot whose target slot has begun, or finished in fallback
+     - 0x001C
+     - The decisions frame is sent, the weights are not.
+   * - Frame longer than 1,518 bytes, or no room in the receive ring
+     - 0x0012
+     - The frame is dropped as if it had not been sent.
+
+Units
+-----
+
+Ethernet port (ethernet_port). RGMII comes in through IDDRX1F flops on
+rx_clk. The receive MAC finds the start of frame, checks the FCS and the
+length, and keeps only frames for its own or the broadcast address with
+EtherType 0x88B5. It writes every frame into the receive ring as it arrives
+and commits it only at its end, once the frame is known to be good. The
+transmit MAC on tx_clk sends the decisions frames and the register
+responses, decisions first, through ODDRX1F flops. The slot number, the
+cut-off lead and the own address are resent into rx_clk continuously through
+a handshake crossing, so either side recovers from a reset by itself.
+
+Request parser and receive ring (request_parser, frame_buffer). The ring
+holds whole frames until their FCS is known. The parser takes one frame at a
+time in arrival order, checks its header and applies the request rules over
+the two slot buffers. It writes a request's info words first and its
+coefficients after, reading one 16-bit word per rx_clk cycle, so a frame of
+three candidates takes about 700 cycles. Register frames go word by word
+into a dual-clock FIFO to the register bridge, and frames behind one wait
+until the bridge has taken it. Slots are offered to the lanes in the order
+in which they closed. The ring of the request rules is not yet built. The
+current frame buffer holds two fixed places of 2,048 bytes.
+
+Register bridge (register_bridge). On tx_clk, the bridge receives a whole
+register frame into its response buffer (one EBR), runs its operations in
+order, six cycles each, writes read data and status back into the same
+buffer and hands it to the transmit MAC as the response. It holds every
+register, the counters, the fallback table and the codebook staging copy
+(four EBRs), which lane control reads on dp_clk.
+
+Lane control (lane_control). On dp_clk, lane control accepts a closed slot
+when every lane can start one, a framer weight buffer is free and the
+snapshot of the settings has come back from tx_clk. When the snapshot
+carries a pending commit, it first copies the staging codebook into the four
+lane codebooks (2,048 cycles). It then starts the lanes together with the
+slot's settings and a tag that names the framer buffer the slot will fill.
+It merges the lanes' weight words into the framers' buffers and their
+decision records into one stream, frees the candidate buffer once every lane
+has rebuilt its last problem, and reports the slot done to the link
+sequencer when all 28 problems are written. Two slots can be in the lanes at
+once. After a reset it writes no framer buffer until a guard time has
+passed.
+
+Channel rebuild (not yet built). For each valid candidate the rebuild reads
+the 16 entries of each of its four beams from its own codebook copy, one
+read per cycle feeding both polarizations, and forms the 32 ports on six
+multipliers (two complex MACs per cycle in the three-multiplier form). It
+then finds the candidate's exponent and writes the 17-bit channel into one
+half of the channel store. It holds the lane's slice of both candidate
+buffers (2 x 6 EBRs) and its codebook copy (4 EBRs).
+
+Correlation engine (not yet built). The engine works row by row over the
+upper triangle of R. The channel store is banked by port, four banks of
+eight ports. Row i's words are held in registers while h_j streams through
+each bank's one read port, so each bank does eight complex MACs per entry and
+one entry leaves every eight cycles, four complex MACs per cycle on 12
+multipliers. Entries and the candidates' priority, exponent and index go
+into a matrix store half, written on dp_clk and read on sel_clk.
+
+Greedy selector (greedy_selector, written with a unit testbench, not yet
+joined into a lane). On sel_clk, the selector loads a problem from the
+matrix store half and runs the growth of the specification. Each iteration
+takes the best score key, checks the growth floor, computes the reciprocal
+square root of the winner's residual and runs an update pass in which three
+multiplier lanes form r_i[k], the new residual and the score of every other
+candidate. The next winner is known when the last score of a pass has been
+compared. The group goes back to dp_clk through a small dual-clock FIFO.
+
+Zero-forcing solver (zf_solver, written with a unit testbench, not yet
+joined into a lane). On dp_clk, the solver copies the members' channels into
+its own memory, which frees the channel store half for the next rebuild, and
+runs the steps of :doc:`arithmetic` as a fixed sequence of phases on one
+complex multiply-accumulate pipeline of four multipliers. The reciprocal
+square roots borrow one of them. The expansion streams the 256 weight words
+of the problem, and the decision record leaves while it runs.
+
+Link sequencer (link_sequencer). On tx_clk, the sequencer owns the link slot
+clock. It follows the slot ticks of slot timing while the reference is good
+and runs on a flywheel of 125,000 cycles otherwise. It gives both framers
+the same command in the same cycle, so the two links change on the same
+slot. A finished slot goes out as a slot frame at once, unless fallback is
+active or its target slot has begun, and then it is dropped. On a reference
+fault or a forced fallback it commands an abort and the fallback frame on
+both links, and every flywheel slot repeats the fallback frame. It leaves
+fallback at the first slot boundary at which the reference is good again,
+and returns a weight buffer to lane control once both framers are done with
+it.
+
+Link framers (link_framer, link_phy, status_receiver). Each link has its own
+framer on its own sclk, with two slot buffers of 3,584 x 32 bits (seven EBRs
+each) written on dp_clk. The framer builds the sync, header, payload and CRC
+words of the link frames, ends a payload with the abort words, and sends a
+fallback frame from a copy of the beam made when the command arrives. The
+link PHY starts ECLKSYNCB, CLKDIVF and the five ODDRX2F from the board clock
+so that the divider and every serializer begin on the same edge, and starts
+again whenever the link PLL unlocks. The status receiver decodes the
+device's status line.
+
+Slot timing (slot_timing). On tim_clk, slot timing decodes the PPS and
+seconds line and counts 125,000 cycles per slot. While locked it checks
+every PPS against its window and its seconds word, and a fault drops the
+lock and goes to the reference monitor with its cause. While unlocked it
+offers every well-formed PPS seen with tim_clk up for a slot as a recovery
+candidate, and an accept from the monitor realigns the counters to that
+pulse.
+
+Reference monitor (ref_monitor). On tx_clk, which the reference cannot
+stop, the monitor watches divided toggles of tim_clk and rx_clk. A clock is
+lost when no edge comes for 125 cycles (1 us) or an edge comes outside 6 to
+10 cycles after the last one, and present again after 256 good edges in a
+row. While a clock is absent its domain is held in reset. The reference is
+good while tim_clk is present and slot timing is locked. The monitor judges
+recovery candidates against the seconds that the link sequencer counted
+through the outage.
+
+Clocks and resets (clock_reset). The core PLL makes tx_clk, dp_clk and
+sel_clk from clk25, and a PLL per link makes that link's 250 MHz edge clock
+from tx_clk. Every domain reset is asserted asynchronously and released on
+its own clock. The settings, sites and reset table are in :doc:`clocks`.
+
+Sizes and margins
+-----------------
+
+All figures are at 48 candidates per carrier and come from arithmetic. No
+run recorded in runs/ has yet measured a cycle count, latency or resource
+figure of the image, and the selector and solver figures are estimates from counting their
+operations (the selector's in :doc:`design_review`, the solver's in
+:doc:`arithmetic`).
+
+================  =====================================================  ==============  =======
+Lane unit         Arithmetic per problem                                 Cycles          Time
+================  =====================================================  ==============  =======
+Channel rebuild   48 x 32 ports x 4 beams = 6,144 complex MACs at 2 per  3,072 dp_clk    32.8 us
+                  cycle
+Correlation       1,176 entries x 32 ports = 37,632 complex MACs at 4    9,408 dp_clk    100.4 us
+                  per cycle, plus pipeline fill                          and fill
+Selector          sum over k of (47 - k)(k + 3) = 2,220 update cycles,   about 2,924     39.0 us
+(estimate)        plus 8 x 88 for scans and reciprocal square roots      sel_clk
+Solver            2,048 complex MACs of expansion and about 370 of the   about 2,900     30.9 us
+(estimate)        K x K steps at 1 per cycle, plus scaling               dp_clk
+================  =====================================================  ==============  =======
+
+Correlation paces a lane. Its seven problems take 7 x 9,408 = 65,856 dp_clk
+cycles, 702.5 us or 70 % of a slot, and every 100 cycles of fill per problem
+add 7.5 us. Selector and solver of one problem take 39.0 + 30.9 = 69.9 us
+and run during the next correlation (100.4 us), with 30 % to spare. From
+acceptance to its last solver a lane is busy 32.8 + 702.5 + 39.0 + 30.9 =
+805.2 us, and 21.9 us more when a codebook copy comes first.
+
+Latency runs from a slot's last request byte to its last weight word on both
+links:
+
+==========================================================  ========
+Step                                                        Time
+==========================================================  ========
+Last frame into the lane stores, about 700 rx_clk cycles    5.6 us
+Slot close, acceptance and settings snapshot (crossings)    0.3 us
+First rebuild                                               32.8 us
+Seven correlations                                          702.5 us
+Last selector                                               39.0 us
+Last solver                                                 30.9 us
+Slot done to framer command (crossings)                     0.2 us
+Slot frame up to its last weight word, 7,174 words          57.4 us
+Isolated slot, against 1,500 us                             868.7 us
+==========================================================  ========
+
+A pending codebook commit adds 21.9 us (890.6 us). A slot sent right behind
+another ends its requests 361.0 us after the first. Lane control allows two
+slots in the lanes, and each lane takes the second slot once its last rebuild
+of the first is done. The second slot's correlations then start when the
+first slot's end, at 5.6 + 0.3 + 32.8 + 702.5 = 741.2 us, and its last
+weight word leaves at 741.2 + 702.5 + 39.0 + 30.9 + 0.2 + 57.4 = 1,571.2 us,
+which is 1,210.2 us after its own last byte (289.8 us to spare). If the
+lanes took a slot only when idle, the figure would be 811.1 + 0.3 + 32.8 +
+702.5 + 39.0 + 30.9 + 0.2 + 57.4 - 361.0 = 1,313.2 us.
+
+The unit testbenches allow the selector 7,000 sel_clk cycles (93.3 us) and
+the solver 9,408 dp_clk cycles (100.4 us) per problem. At those limits the
+isolated slot takes 992.5 us and the slot behind another 1,334.0 us, but
+1,560.8 us if the lanes took a slot only when idle, which breaks the bound.
+The lanes must therefore take the next slot while the previous one is still
+in correlation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 58 22
+
+   * - Budget
+     - Arithmetic
+     - Result
+   * - Ethernet per slot
+     - 32 frames x (1,390 + 8 + 12) bytes x 8 ns
+     - 361.0 us, 36 %
+   * - Decisions frame
+     - (1,204 + 20) bytes x 8 ns on the transmit line
+     - 9.8 us
+   * - Link slot frame
+     - (2 + 4 + 7,168 + 2) words x 8 ns, on each link
+     - 57.4 us, 5.7 %
+   * - Fallback frame
+     - (2 + 4 + 32 + 2) words x 8 ns
+     - 0.32 us
+   * - Loss to marked frame
+     - 8 tim_clk cycles and 125 tx_clk cycles to the flag, 0.1 us of
+       crossings, then at most 4 header, 2 abort and 40 fallback words on
+       both links
+     - 1.5 us of 10 us
+   * - EBR
+     - lanes 4 x (12 + 4 + 8 + 6 + 2 + 3) = 140, framers 2 x 14 = 28,
+       Ethernet 2 + 4 + 1 + 1 = 8 and timing 0 as written
+     - 176 of 208 (85 %)
+   * - Multipliers
+     - 4 x (6 + 12 + 4 + 4)
+     - 104 of 156 (67 %)
+   * - Pins
+     - 28 single-ended + 14 differential x 2
+     - 56 of 259 (22 %)
+   * - LUTs
+     - the requirements' estimate
+     - 53,800 of 83,640 (64 %)
+
+The Ethernet EBRs are the frame buffer (2), the codebook staging copy (4),
+the register response buffer (1) and the decisions store (1). The plan kept
+10 for the Ethernet side and 2 for timing, which gives 182 (87.5 %). The
+selector's reciprocal square root keeps its seed table in one EBR, which the
+lane figure includes, and the solver reads its seeds from its channel memory.
+The selector as written uses three multiplier lanes and one multiplier for
+its reciprocal square root, and the solver four, so each matches the plan's
+four as long as every product fits one MULT18X18D. No synthesis has counted
+them yet. The 259 user I/O are the PIO balls that the Trellis I/O database
+lists for CABGA554 (banks 0 to 4 and 6 to 8 hold 32, 40, 32, 48, 14, 48, 32
+and 13). No synthesis of the whole image has been run, so the LUT figure is
+not yet checked.
+
+Update and fallback image
+-------------------------
+
+The boot flash holds two images. The fallback image sits at address 0 and
+the operational image above it, from an erase-sector boundary past the end
+of the fallback image. Both bitstreams are packed by ecppack with multi-boot
+enabled and assembled into one flash image by ecpmulti, so that the
+configuration engine loads the operational image and falls back to the
+image at address 0 when the operational one fails its CRC. The flash part,
+its size and the exact boot addresses are board facts that are not yet
+known.
+
+The fallback image is built from the same top level and pinout with the four
+lanes left out. It holds the marked single-beam fallback on both links, and
+keeps slot timing, the Ethernet port, the register bridge and the flash
+updater, so that the DU can read its state and retry an update. Its VERSION
+register has bit 31 set. It computes no slot and sends no decisions frame.
+
+The flash updater writes and erases only the operational region, checks it
+by reading it back and comparing a CRC with the one that the DU gives, and
+then asks for reconfiguration by pulling reconfig_n low, which drives the
+board's PROGRAMN net. The configuration engine then loads from flash as at
+power-on.
+
+None of this is built yet. The current image holds the flash pins idle,
+answers the flash window as unmapped and never drives reconfig_n, and no
+fallback image or flash image is produced by the flow. The configuration
+engine's own fallback on a bad CRC cannot be exercised without hardware, and
+no test in this repository covers it.
