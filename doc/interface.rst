@@ -1,0 +1,568 @@
+Ports and registers
+===================
+
+The image has five interfaces: the DU on gigabit RGMII, two LVDS weight
+links, the timing endpoint, the boot flash and a few board signals. The DU
+reaches every setting and status through register frames on the Ethernet
+port, and the same port carries its requests in and the decisions out. The
+message, link frame and PPS formats and the request rules are in
+:doc:`specification`, the balls, banks and I/O settings in :doc:`pinout`, and
+the clocks and domain resets in :doc:`clocks`.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 12 61
+
+   * - Port
+     - Dir
+     - Clock
+     - Function and behaviour
+   * - clk25
+     - in
+     - own
+     - 25 MHz board oscillator, reference of the core PLL. Everything except
+       the timing counters runs from it, so the image keeps running when the
+       timing reference is lost.
+   * - rgmii_rxc
+     - in
+     - own
+     - PHY receive clock, 125 MHz, used directly as rx_clk. The PHY is
+       assumed to delay it to the middle of the data.
+   * - rgmii_rx_ctl, rgmii_rxd[3:0]
+     - in
+     - rx_clk
+     - RGMII receive data, both edges (IDDRX1F). Frames are taken as
+       described under register frames and in the request rules.
+   * - rgmii_txc
+     - out
+     - tx_clk
+     - Transmit clock, 125 MHz, edge-aligned with the data. The PHY is
+       assumed to add the delay.
+   * - rgmii_tx_ctl, rgmii_txd[3:0]
+     - out
+     - tx_clk
+     - RGMII transmit data, both edges (ODDRX1F), carrying decisions frames
+       and register responses. Idle (tx_ctl low) while tx_clk is in reset.
+   * - phy_mdc
+     - out
+     - none
+     - Held low. The image does not manage the PHY.
+   * - phy_mdio
+     - inout
+     - none
+     - Never driven, so the line rests on its pull-up.
+   * - phy_reset_n
+     - out
+     - tx_clk
+     - Low while tx_clk is in reset and for 1,250,000 tx_clk cycles (10 ms)
+       after, then high.
+   * - phy_int_n
+     - in
+     - none
+     - Not used.
+   * - link0_clk, link1_clk
+     - out
+     - sclk_left, sclk_right
+     - Forwarded clock, 250 MHz, made by the same ODDRX2F structure as the
+       data with the pattern 1010, so its edges line up with the data
+       transitions. Link 0 is the left link (bank 7) and link 1 the right
+       (bank 2).
+   * - link0_data[3:0], link1_data[3:0]
+     - out
+     - sclk_left, sclk_right
+     - Link words at 500 Mb/s per pair. Bit 4d + t of each 16-bit word
+       goes out on pair d as the t-th bit in time. Words and frames are as in
+       the specification's link frames. The device is assumed to sample half
+       a bit after each clock edge and to find word alignment from the sync
+       words.
+   * - link0_status, link1_status
+     - in
+     - sclk_left, sclk_right
+     - Status from the beamforming device, oversampled on the link's sclk.
+       The format is assumed: idle high, a start bit (low), 16 data bits with
+       the least significant first and a stop bit (high), at 1 Mb/s. The last
+       good word and the word and error counts are in registers 0x001E and
+       0x001F.
+   * - tim_clk
+     - in
+     - own
+     - Timing endpoint clock, 125 MHz, which drives slot timing.
+   * - tim_pps_utc
+     - in
+     - tim_clk
+     - PPS and seconds line, as in the specification's slot timing.
+   * - flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n
+     - out
+     - none
+     - Boot flash, driven idle in this build (flash_cs_n, flash_wp_n and
+       flash_hold_n high, flash_mosi low). The flash clock (MCLK through
+       USRMCLK) is held high-impedance. The updater that will drive these
+       pins is not yet built.
+   * - flash_miso
+     - in
+     - none
+     - Not used until the updater is built.
+   * - board_reset_n
+     - in
+     - async
+     - Low resets every domain at once and clears every register. Release
+       is taken through a synchronizer on clk25, so clk25 must run for the
+       image to leave reset.
+   * - reconfig_n
+     - out
+     - none
+     - Open drain to the board's PROGRAMN net. Released (high impedance) in
+       this build. The updater will pull it low to load the flash image
+       again.
+   * - led[3:0]
+     - out
+     - tx_clk
+     - led[0] heartbeat (toggles every 2^25 tx_clk cycles, 268 ms), led[1]
+       reference good, led[2] fallback active, led[3] all three PLLs locked.
+       A LED is assumed lit when its pin is high.
+
+After power-on, or after any reset of tx_clk, both links send the abort
+word twice and then the marked fallback frame twice (flags fallback,
+reference fault and cancel). Until the reference is good every slot
+boundary repeats the fallback frame. The fallback registers are zero after
+reset, so these frames carry zero weights until the DU writes the fallback
+beam.
+
+Register frames
+---------------
+
+A register frame carries 1 to 180 operations, and its response carries the
+same operations back with read data and a status byte filled in. The bridge
+starts a frame only when all of it has arrived and its FCS has been checked,
+runs one operation every six tx_clk cycles (a 180-operation frame takes
+8.6 us), and then sends the response. A frame that fails its FCS or breaks
+a header rule is dropped without a response and counted (0x0011, 0x0012 or
+0x0013). A response is never repeated, so a DU that resends an unanswered
+frame runs its operations again.
+
+==========  =====  ========================================================
+Offset      Bytes  Content
+==========  =====  ========================================================
+0           6      destination address
+6           6      source address
+12          2      EtherType 0x88B5
+14          10     message header, type 0x02 in a request and 0x82 in a
+                   response, other fields echoed, reserved byte zero
+24 + 8 k    1      operation k opcode, 0x01 write or 0x02 read
+25 + 8 k    1      status, zero in a request
+26 + 8 k    2      word address
+28 + 8 k    4      data, for a write the value to write, for a read zero in
+                   the request and the value read in the response
+then               zero padding up to byte 60 when there are fewer than
+                   five operations
+last        4      FCS
+==========  =====  ========================================================
+
+In a response the data of a write echoes the request. A read after the write
+returns what the register holds, which can differ (a saturated fallback
+weight, for example).
+
+======  ===================================================================
+Status  Meaning
+======  ===================================================================
+0       done
+1       refused, the register is unchanged (a write to a read-only
+        register, CUTOFF = 0, a codebook write while a commit is pending)
+2       unmapped address, reads return zero and writes have no effect
+3       unknown opcode, nothing is done and the data is echoed
+======  ===================================================================
+
+Example. The DU at 02:00:00:00:00:02 sends sequence number 7 with three
+operations: write GROWTH_FLOOR = 0x0800, read GROWTH_FLOOR, and write
+CUTOFF = 0. The frame is padded to 60 bytes, and the FCS is the one that
+zlib.crc32 gives over bytes 0 to 59, sent least significant byte first::
+
+    request                             response
+     0  02 00 00 00 00 01 02 00          0  02 00 00 00 00 02 02 00
+     8  00 00 00 02 88 b5 02 00          8  00 00 00 01 88 b5 82 00
+    16  00 07 00 00 00 00 03 00         16  00 07 00 00 00 00 03 00
+    24  01 00 00 04 00 00 08 00         24  01 00 00 04 00 00 08 00
+    32  02 00 00 04 00 00 00 00         32  02 00 00 04 00 00 08 00
+    40  01 00 00 05 00 00 00 00         40  01 01 00 05 00 00 00 00
+    48  00 00 00 00 00 00 00 00         48  00 00 00 00 00 00 00 00
+    56  00 00 00 00 ab c6 cb 44         56  00 00 00 00 91 d6 3c 57
+
+Bytes 0 to 13 are the Ethernet header. Bytes 14 to 23 are the message
+header (type, flags 0, sequence 0x0007, target slot 0, carrier 0, first
+index 0, count 3, reserved 0), echoed in the response with type 0x82. The
+write at byte 24 is done (status 0). The read at byte 32 returns 0x00000800.
+The write at byte 40 is refused (status 1 at byte 41), so CUTOFF keeps its
+value.
+
+Decisions frame
+---------------
+
+The decisions frame of a slot goes out once all 28 problem records are in,
+whether or not the slot's weights are then sent on the links. Its message
+header holds type 0x81, the flags below, a sequence number that counts
+decisions frames from zero after a tx_clk reset, the target slot, carrier 0,
+first index 0, count 28 and a zero reserved byte. The frame is 1,204 bytes
+with its FCS.
+
+=====  ==============================================================
+Flag   Meaning
+=====  ==============================================================
+0      always 1 (one frame per slot)
+1      the links were in fallback when the frame was sent
+2      the reference was not good when the frame was sent
+=====  ==============================================================
+
+The problem record's flags byte holds the selector's stop reason in bits 1
+and 0 (0 eight members, 1 no eligible candidate, 2 growth floor), and zeros
+above. Unused layers have candidate index 0xFF and gain word 0.
+
+Registers
+---------
+
+Every register lives in the register bridge on tx_clk and is cleared by a
+tx_clk reset (power-on, board reset or loss of core PLL lock). No soft reset
+touches a register. The codebook staging copy and the lanes' codebooks are
+RAM, keep their contents through every reset, and are zero after
+configuration, so until the first commit every rebuilt channel is zero and
+every problem returns K = 0.
+
+The "Applied" column says where and when a written value takes effect.
+"At once" means at the operation, on tx_clk. "Rx" means in the receive
+domain within a few cycles, through the settings crossing. "Acceptance"
+means when the lanes next accept a closed slot, which then computes with the
+value. "Boundary" means at the link sequencer's next slot boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 8 14 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Applied
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4D494D4F
+     -
+   * - 0x0001
+     - VERSION
+     - RO
+     - build value
+     - Bit 31 set in the fallback image (not yet built).
+   * - 0x0002
+     - CONTROL
+     - RW
+     - 0
+     - At once.
+   * - 0x0003
+     - STATUS
+     - RO
+     - live
+     - Each bit passes two flops on tx_clk.
+   * - 0x0004
+     - GROWTH_FLOOR
+     - RW
+     - 0x00000400
+     - Acceptance.
+   * - 0x0005
+     - CUTOFF
+     - RW
+     - 0x00000002
+     - Rx, for every request parsed after the write.
+   * - 0x0006, 0x0007
+     - NOISE0, NOISE1
+     - RW
+     - 0
+     - Acceptance.
+   * - 0x0008
+     - CODEBOOK_COMMIT
+     - RW
+     - 0
+     - Acceptance, when the staging copy is copied into the lanes.
+   * - 0x000A
+     - MAC_HIGH
+     - RW
+     - 0x00000200
+     - Rx for the address filter, at once for transmitted frames.
+   * - 0x000B
+     - MAC_LOW
+     - RW
+     - 0x00000001
+     - As MAC_HIGH.
+   * - 0x0010 to 0x001F
+     - COUNTERS
+     - RO
+     - 0
+     - Listed below.
+   * - 0x0020 to 0x0022
+     - TIME
+     - RO
+     - 0
+     - Sampled once per register frame.
+   * - 0x0040 to 0x004F
+     - FALLBACK0
+     - RW
+     - 0
+     - Boundary.
+   * - 0x0050 to 0x005F
+     - FALLBACK1
+     - RW
+     - 0
+     - Boundary.
+   * - 0x0100 to 0x0103
+     - FLASH
+     - unmapped
+     -
+     - The updater is not yet built.
+   * - 0x1000 to 0x17FF
+     - CODEBOOK
+     - RW
+     - kept
+     - Through CODEBOOK_COMMIT only.
+
+Every other address is unmapped (status 2). Bits that a field table does not
+name are ignored on write and read as zero.
+
+GROWTH_FLOOR, NOISE0, NOISE1, CODEBOOK_COMMIT, FALLBACK0 and FALLBACK1 are
+applied per frame. The lanes and the link sequencer see the values as they
+stand after the last operation of a frame, never part-way through one, so
+the DU can change the floor and both noise registers, or a whole fallback
+beam, in one frame. Reads inside the frame return the register, which
+changes at each operation.
+
+CONTROL
+~~~~~~~
+
+=====  ===============  ====================================================
+Bits   Name             Meaning
+=====  ===============  ====================================================
+0      rx reset         write 1 to reset rx_clk, self-clearing, reads 0
+1      lane reset       write 1 to reset dp_clk and sel_clk, self-clearing,
+                        reads 0
+2      link reset       write 1 to reset sclk_left and sclk_right together,
+                        self-clearing, reads 0
+3      tim reset        write 1 to reset tim_clk, self-clearing, reads 0
+8      force fallback   1 holds both links in fallback, reads as written
+=====  ===============  ====================================================
+
+A soft reset is a one-cycle pulse on tx_clk that asserts the domain's reset
+at once. The domain leaves reset a few cycles of its own clock later, and
+what the reset does to traffic in flight is in the specification's resets of
+one domain. Writing 1 to force fallback aborts the frames in flight and sends
+the fallback frame on both links, as a reference fault does but without the
+reference fault flag. Writing 0 leaves fallback at the first slot boundary
+after the write at which the reference is good.
+
+STATUS
+~~~~~~
+
+=====  ===========================================================
+Bit    Meaning
+=====  ===========================================================
+0      core PLL locked
+1      left link PLL (link 0) locked
+2      right link PLL (link 1) locked
+3      tim_clk present
+4      reference good (tim_clk present and slot timing locked)
+5      fallback active on both links
+6      codebook commit pending or copy in progress
+=====  ===========================================================
+
+Settings
+~~~~~~~~
+
+==============  ======  ======================================================
+Register        Bits    Content
+==============  ======  ======================================================
+GROWTH_FLOOR    15:0    F, unsigned Q0.16. The solver follows the
+                        floating-point weights only for F >= 0x0400.
+CUTOFF          3:0     lead in slots, 1 to 15. A write whose field is 0 is
+                        refused.
+NOISE0, NOISE1  31:0    N of carrier 0 and carrier 1, as in :doc:`arithmetic`.
+                        0 turns regularization off.
+MAC_HIGH        15:0    own address byte 0 in [15:8] and byte 1 in [7:0]
+MAC_LOW         31:0    own address bytes 2 to 5, byte 2 in [31:24]
+==============  ======  ======================================================
+
+A MAC write takes effect for the response of the frame that holds it, which
+is sent from the new address.
+
+Codebook
+~~~~~~~~
+
+The staging copy holds beam b, port q at 0x1000 + 16 b + q, I in [31:16] and
+Q in [15:0]. Writing it changes no slot. Writing CODEBOOK_COMMIT with bit 0
+set marks the staging copy complete, and the lanes copy it into all four
+lane codebooks when they next accept a slot, before that slot's first
+rebuild. The copy takes 2,048 dp_clk cycles (21.8 us). From the commit
+operation until the copy has ended, CODEBOOK_COMMIT bit 0 and STATUS bit 6
+read 1 and every staging write is refused. Writing 0 to CODEBOOK_COMMIT has
+no effect, and a pending commit cannot be withdrawn. With no traffic the
+commit stays pending until the next slot is accepted.
+
+TIME
+~~~~
+
+=======  ======  =========================================================
+Address  Bits    Content
+=======  ======  =========================================================
+0x0020   15:0    seconds, bits 47 to 32
+0x0021   31:0    seconds, bits 31 to 0
+0x0022   9:0     slot in second, 0 to 999
+=======  ======  =========================================================
+
+The three values are the link sequencer's count, which follows slot timing
+while the reference is good and runs on the board oscillator otherwise. It
+starts from zero after reset and takes the endpoint's time at the first
+lock. The bridge samples the count once, when a register frame has been
+received, so every TIME read in one frame belongs to the same slot.
+
+Fallback weights
+~~~~~~~~~~~~~~~~
+
+FALLBACK0 + q holds the weight of link 0 port q and FALLBACK1 + q that of
+link 1 port q (array port 16 + q), I in [31:16] and Q in [15:0]. A write
+saturates each half to +/-32,767, so the abort word 0x8000 never appears in
+a fallback frame. The link sequencer copies the table at each slot boundary,
+and a framer takes its own copy when it is commanded to send a fallback
+frame.
+
+Counters
+--------
+
+Counters are 32-bit, count up by one per event, wrap from 0xFFFFFFFF to 0,
+and are cleared only by a tx_clk reset. Writes are refused. Events of the
+receive side reach the counters through a crossing a few cycles late, and an
+rx reset can lose the events still in that crossing.
+
+=======  ============================================================
+Address  Counts
+=======  ============================================================
+0x0010   frames accepted into the receive ring (good FCS, 64 to 1,518
+         bytes, own or broadcast destination, EtherType 0x88B5)
+0x0011   frames with a bad FCS, whatever their destination
+0x0012   frames dropped for a receive error, a length outside 64 to 1,518
+         bytes, or no room in the receive ring
+0x0013   request or register frames that break a header rule, and frames
+         of an unknown message type
+0x0014   late request frames
+0x0015   request frames of a slot refused because no buffer was free
+0x0016   request frames for a slot older than or equal to the newest one
+         opened, other than the collecting one
+0x0017   slots whose 28 problem records have all arrived (decisions
+         frames queued)
+0x0018   slot frames commanded, one count per slot for both links
+0x0019   reference faults (reference good falling, whatever the cause)
+0x001A   recovery PPS accepted
+0x001B   returns from fallback to weights on both links
+0x001C   finished slots whose weights were not sent, because fallback was
+         active or their target slot had begun
+0x001D   decisions slots dropped incomplete, when a record for a third
+         slot needed their place, and records with a bad problem number
+0x001E   link 0 status: [31:24] status words received, [23:16] words
+         with a bad stop bit (both modulo 256), [15:0] last good word
+0x001F   link 1 status, as 0x001E
+=======  ============================================================
+
+Frames for another destination or EtherType are ignored and not counted.
+Every slot that the lanes finish is counted exactly once in 0x0018 or
+0x001C.
+
+Where requests meet
+-------------------
+
+Requests and register frames are handled strictly in arrival order, one
+frame at a time, and the transmit side sends a waiting decisions frame
+before a waiting register response.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A write and a read of one register in one frame
+     - Operations run in order. A read after the write returns the new
+       value as stored (saturated or refused writes included), a read before
+       it the old one. CONTROL reset bits read 0. STATUS and the counters
+       show the effect of a write in the same frame (force fallback, a
+       commit) only a few microseconds later, so their order against it is
+       free.
+   * - Two register frames back to back
+     - The second starts after the first has been answered. Responses come
+       in request order. Frames behind the second wait in the receive ring
+       meanwhile, so during request traffic the DU must wait for each
+       response before it sends the next register frame, or request frames
+       can be dropped for want of room (0x0012).
+   * - GROWTH_FLOOR or NOISE writes during traffic
+     - A slot computes with the values held when the lanes accept it. A
+       slot already accepted keeps its values, and a closed slot still
+       waiting for the lanes takes the values at its own acceptance. A slot
+       whose closing frame the DU sends after it has received the write's
+       response uses the new values.
+   * - Codebook staging writes during traffic
+     - No slot changes until a commit. The first slot that the lanes accept
+       after the commit frame has run computes with the new codebook, and
+       so does every later slot. No slot sees a mix.
+   * - A codebook write after a commit, before the copy ends
+     - Refused with status 1, in every operation concerned. The DU polls
+       CODEBOOK_COMMIT until it reads 0 and then writes again.
+   * - A commit and a slot acceptance in the same few cycles
+     - The order is free. Either this slot or the next takes the new
+       codebook, whole.
+   * - A request frame for a slot already being computed
+     - Dropped and counted as late (0x0014) if the slot is past its
+       cut-off, otherwise as out of order (0x0016). The slot computes with
+       what it had.
+   * - A MAC write while frames arrive
+     - Frames whose destination is checked after the write has crossed
+       (a few rx_clk cycles) use the new address. A frame arriving in those
+       cycles may be filtered with either.
+   * - A CUTOFF write while a slot collects
+     - Every request parsed after the write uses the new lead. A collecting
+       slot that the new lead puts past its cut-off closes before the next
+       frame is parsed.
+   * - A flash window access while the image runs
+     - Now the window is unmapped: reads return zero and writes do nothing,
+       both with status 2, and the flash pins stay idle. Once the updater is
+       built, erase and program commands run in the background while the
+       image keeps computing from its configuration memory. A command that
+       reaches below the operational region, or arrives while another is
+       still running, is refused with status 1. Only a reconfiguration
+       command loads the new image, and it is refused unless the last
+       read-back CRC of the region matched.
+   * - CONTROL soft resets while traffic runs
+     - The frame that holds the write runs to its end and is answered,
+       because the bridge is on tx_clk, which no soft reset touches. An rx
+       reset also loses the frames waiting in the receive ring, unanswered.
+       A lane reset loses the slots in the lanes with no decisions frame
+       and no slot frame. Their partial decision records are dropped and
+       counted in 0x001D when their place is needed. A link reset cuts the
+       frame in flight on both links together. A tim reset flags the
+       reference lost and holds fallback until the next good PPS has been
+       accepted, which takes up to about one second.
+   * - FALLBACK writes while a fallback frame is being sent
+     - The frame in flight keeps the beam that its framer copied when the
+       command came. The first fallback frame commanded after the next slot
+       boundary carries the new beam, on both links.
+   * - Force fallback while a slot frame is being sent
+     - The frame is aborted on both links and the fallback frame follows,
+       as for a reference fault. The slot's weights are counted in 0x001C.
+   * - A finished slot whose target slot has begun
+     - Its weights are dropped and counted in 0x001C. Its decisions frame
+       is still sent.
+
+Not yet built
+-------------
+
+The RTL does not yet contain the four lane units (channel rebuild,
+correlation, selector and solver), the receive ring in the form that the
+specification gives, the flash updater or the fallback image. The flash
+window therefore answers as unmapped, VERSION bit 31 is never set, and
+reconfig_n is never driven. Nothing on this page has yet been run against a
+top-level testbench.
