@@ -560,9 +560,14 @@ before a waiting register response.
 Not yet built
 -------------
 
-The RTL does not yet contain the four lane units (channel rebuild,
-correlation, selector and solver), the receive ring in the form that the
-specification gives, the flash updater or the fallback image. The flash
-window therefore answers as unmapped, VERSION bit 31 is never set, and
-reconfig_n is never driven. Nothing on this page has yet been run against a
-top-level testbench.
+The RTL does not yet join the lane units into lanes. Channel rebuild and the
+correlation engine are not written, and the selector and solver exist only as
+units. Neither the receive ring in the form that the specification gives, nor
+the flash updater, nor the fallback image is built. The flash window
+therefore answers as unmapped, VERSION bit 31 is never set, and reconfig_n is
+never driven.
+
+Nothing on this page has been run against a top-level testbench. The example
+register frame above was run once through the ethernet_port smoke bench. The
+response matched byte for byte except at the CUTOFF write, which the register
+bridge did rather than refuse, so its status byte and the FCS differed.
