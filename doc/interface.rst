@@ -503,8 +503,8 @@ before a waiting register response.
      - A slot computes with the values held when the lanes accept it. A
        slot already accepted keeps its values, and a closed slot still
        waiting for the lanes takes the values at its own acceptance. A slot
-       whose closing frame the DU sends after it has received the write's
-       response uses the new values.
+       that closes on a last-frame flag sent after the DU has received the
+       write's response uses the new values.
    * - Codebook staging writes during traffic
      - No slot changes until a commit. The first slot that the lanes accept
        after the commit frame has run computes with the new codebook, and
