@@ -6,8 +6,8 @@ links, the timing endpoint, the boot flash and a few board signals. The DU
 reaches every setting and status through register frames on the Ethernet
 port, and the same port carries its requests in and the decisions out. The
 message, link frame and PPS formats and the request rules are in
-:doc:`specification`, the balls, banks and I/O settings in :doc:`pinout`, and
-the clocks and domain resets in :doc:`clocks`.
+specification.rst, the balls, banks and I/O settings in pinout.rst, and
+the clocks and domain resets in clocks.rst.
 
 Top-level ports
 ---------------
@@ -383,7 +383,7 @@ GROWTH_FLOOR    15:0    F, unsigned Q0.16. The solver follows the
                         floating-point weights only for F >= 0x0400.
 CUTOFF          3:0     lead in slots, 1 to 15. A write whose field is 0 is
                         refused.
-NOISE0, NOISE1  31:0    N of carrier 0 and carrier 1, as in :doc:`arithmetic`.
+NOISE0, NOISE1  31:0    N of carrier 0 and carrier 1, as in arithmetic.rst.
                         0 turns regularization off.
 MAC_HIGH        15:0    own address byte 0 in [15:8] and byte 1 in [7:0]
 MAC_LOW         31:0    own address bytes 2 to 5, byte 2 in [31:24]

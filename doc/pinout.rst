@@ -140,7 +140,7 @@ forwarded clock is on row 20, between the two pairs of data lanes, and the
 status input on row 41. Each link's PLL is at the corner next to its bank and
 drives that bank's ECLKSYNCB over the dedicated PLL output wire. The edge
 clock reaches every pin of the bank, so all six pairs are served from one
-ECLK. :doc:`clocks` gives the PLL sites and settings.
+ECLK. clocks.rst gives the PLL sites and settings.
 
 The flash uses the master SPI configuration pins of bank 8. Its chip select is
 CSSPIN (AA2), which is the select that the configuration engine drives when it
@@ -184,4 +184,4 @@ unknown net and no PLL whose settings disagree with the LPF, that the
 synthesized top level has the table's ports and no others, and that clocks use only
 dedicated clock wires. tests/constraints/test_constraints.py runs all of this
 on the committed files, on planted faults and on the pin test described in
-:doc:`clocks`.
+clocks.rst.

@@ -12,8 +12,8 @@ hold a marked single-beam fallback.
 
 This page fixes the formats that every unit, the model and the testbenches
 share. The arithmetic of the selector and the solver is in
-:doc:`arithmetic`, the ports and registers in :doc:`interface`, pins in
-:doc:`pinout` and clocks in :doc:`clocks`.
+arithmetic.rst, the ports and registers in interface.rst, pins in
+pinout.rst and clocks in clocks.rst.
 
 Sizes
 -----
@@ -80,7 +80,7 @@ The candidates of a problem are the valid candidates of its carrier, taken in
 increasing index order and numbered 0 to n - 1 (compact order). For compact
 indices i <= j the engine forms R_ij = sum over n of h_i[n] * conj(h_j[n])
 exactly (40-bit) and stores floor(R_ij / 2^22) on each component as an 18-bit
-value. Because |h| < 2^16.5, every stored value fits 18 bits without
+value. Because every component of h is below 2^16 in magnitude, every stored value fits 18 bits without
 saturation. The lower triangle is defined as the conjugate of the stored upper
 entry (stored I, negated stored Q). Stored diagonal entries have Q = 0.
 
@@ -135,7 +135,7 @@ Zero-forcing solver
 
 The solver factors G, forms the inverse and expands the weights at 32 ports
 from the members' stored channels. Its exact steps, widths and the format of
-the per-layer gain are given in :doc:`arithmetic`. A layer at or above K is
+the per-layer gain are given in arithmetic.rst. A layer at or above K is
 all zeros. Every weight component is saturated to +/-32,767, so 0x8000 never
 appears in a weight word.
 
@@ -179,7 +179,7 @@ A register operation is 8 bytes: opcode (1: 0x01 write, 0x02 read), status
 to 180 operations, executed in order once the frame's FCS has been found
 good. The response echoes the header with type 0x82 and every operation, with
 read data filled in and each operation's status byte set: 0 done, 1 refused,
-2 unmapped address, 3 unknown opcode. :doc:`interface` gives which writes are
+2 unmapped address, 3 unknown opcode. interface.rst gives which writes are
 refused.
 
 A frame body may be longer than its header requires only by the padding that
@@ -194,7 +194,7 @@ broadcast address.
 The decisions frame (type 0x81) carries the target slot and, for p = 0 to 27,
 a 42-byte problem record: K (1), flags (1), the candidate indices of layers 0
 to 7 (8, 0xFF for an unused layer) and the gains of layers 0 to 7 (4 each, as
-defined in :doc:`arithmetic`).
+defined in arithmetic.rst).
 
 Link frames
 -----------
@@ -302,36 +302,36 @@ Registers are 32-bit words at 16-bit word addresses, reached through register
 frames. "Shadow" registers are sampled by the lanes when they accept a closed
 slot, so every problem of one slot uses one set of values.
 
-============  ===================  ====  ==============================================
-Address       Name                 Kind  Content
-============  ===================  ====  ==============================================
-0x0000        ID                   RO    0x4D494D4F
-0x0001        VERSION              RO    image version, bit 31 set in the fallback image
-0x0002        CONTROL              RW    bit 0 rx reset, bit 1 lane reset, bit 2 link
-                                         reset, bit 3 tim reset (self-clearing pulses);
-                                         bit 8 force fallback
-0x0003        STATUS               RO    bit 0 core PLL lock, bit 1 and 2 link PLL
-                                         locks, bit 3 tim_clk present, bit 4 reference
-                                         good, bit 5 fallback active, bit 6 codebook copy
-                                         pending
-0x0004        GROWTH_FLOOR         RW    shadow, [15:0] F (Q0.16), reset value 0x0400
-0x0005        CUTOFF               RW    [3:0] lead in slots, 1 to 15 (default 2),
-                                         applies at once; a write of 0 is refused
-0x0006        NOISE0               RW    shadow, carrier 0 noise (format in arithmetic)
-0x0007        NOISE1               RW    shadow, carrier 1 noise
-0x0008        CODEBOOK_COMMIT      RW    write bit 0 = 1 to commit the staging copy;
-                                         reads bit 0 = commit pending or copying
-0x000A        MAC_HIGH             RW    [15:0] own MAC address bytes 0 and 1
-0x000B        MAC_LOW              RW    own MAC address bytes 2 to 5
-0x0010-0x001F COUNTERS             RO    event counters, listed in the interface
-0x0020-0x0022 TIME                 RO    seconds high, seconds low, slot in second
-0x0040-0x004F FALLBACK0            RW    link 0 fallback weights, port 0 to 15,
-                                         each half saturated to +/-32,767 on write
-0x0050-0x005F FALLBACK1            RW    link 1 fallback weights, port 0 to 15
-0x0100-0x0103 FLASH                RW    flash window (command, address, data, status)
-0x1000-0x17FF CODEBOOK             RW    staging copy, beam b port q at 0x1000 + 16 b + q,
-                                         I in [31:16], Q in [15:0]
-============  ===================  ====  ==============================================
+==============  ===================  ====  ==============================================
+Address         Name                 Kind  Content
+==============  ===================  ====  ==============================================
+0x0000          ID                   RO    0x4D494D4F
+0x0001          VERSION              RO    image version, bit 31 set in the fallback image
+0x0002          CONTROL              RW    bit 0 rx reset, bit 1 lane reset, bit 2 link
+                                           reset, bit 3 tim reset (self-clearing pulses);
+                                           bit 8 force fallback
+0x0003          STATUS               RO    bit 0 core PLL lock, bit 1 and 2 link PLL
+                                           locks, bit 3 tim_clk present, bit 4 reference
+                                           good, bit 5 fallback active, bit 6 codebook copy
+                                           pending
+0x0004          GROWTH_FLOOR         RW    shadow, [15:0] F (Q0.16), reset value 0x0400
+0x0005          CUTOFF               RW    [3:0] lead in slots, 1 to 15 (default 2),
+                                           applies at once; a write of 0 is refused
+0x0006          NOISE0               RW    shadow, carrier 0 noise (format in arithmetic)
+0x0007          NOISE1               RW    shadow, carrier 1 noise
+0x0008          CODEBOOK_COMMIT      RW    write bit 0 = 1 to commit the staging copy;
+                                           reads bit 0 = commit pending or copying
+0x000A          MAC_HIGH             RW    [15:0] own MAC address bytes 0 and 1
+0x000B          MAC_LOW              RW    own MAC address bytes 2 to 5
+0x0010-0x001F   COUNTERS             RO    event counters, listed in the interface
+0x0020-0x0022   TIME                 RO    seconds high, seconds low, slot in second
+0x0040-0x004F   FALLBACK0            RW    link 0 fallback weights, port 0 to 15,
+                                           each half saturated to +/-32,767 on write
+0x0050-0x005F   FALLBACK1            RW    link 1 fallback weights, port 0 to 15
+0x0100-0x0103   FLASH                RW    flash window (command, address, data, status)
+0x1000-0x17FF   CODEBOOK             RW    staging copy, beam b port q at 0x1000 + 16 b + q,
+                                           I in [31:16], Q in [15:0]
+==============  ===================  ====  ==============================================
 
 A write to the codebook staging copy between a commit and the end of the copy
 into the lanes is refused and answered with status 1 in that operation's
@@ -374,7 +374,7 @@ Errors and limits
 -----------------
 
 The request rules above decide what happens to each frame. This table adds
-what is counted and what the DU sees, with the counters of :doc:`interface`.
+what is counted and what the DU sees, with the counters of interface.rst.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +508,7 @@ compared. The group goes back to dp_clk through a small dual-clock FIFO.
 Zero-forcing solver (zf_solver, written with a unit testbench, not yet
 joined into a lane). On dp_clk, the solver copies the members' channels into
 its own memory, which frees the channel store half for the next rebuild, and
-runs the steps of :doc:`arithmetic` as a fixed sequence of phases on one
+runs the steps of arithmetic.rst as a fixed sequence of phases on one
 complex multiply-accumulate pipeline of four multipliers. The reciprocal
 square roots borrow one of them. The expansion streams the 256 weight words
 of the problem, and the decision record leaves while it runs.
@@ -555,7 +555,7 @@ through the outage.
 Clocks and resets (clock_reset). The core PLL makes tx_clk, dp_clk and
 sel_clk from clk25, and a PLL per link makes that link's 250 MHz edge clock
 from tx_clk. Every domain reset is asserted asynchronously and released on
-its own clock. The settings, sites and reset table are in :doc:`clocks`.
+its own clock. The settings, sites and reset table are in clocks.rst.
 
 Sizes and margins
 -----------------
@@ -563,8 +563,8 @@ Sizes and margins
 All figures are at 48 candidates per carrier and come from arithmetic. No
 run recorded in runs/ has yet measured a cycle count, latency or resource
 figure of the image, and the selector and solver figures are estimates from counting their
-operations (the selector's in :doc:`design_review`, the solver's in
-:doc:`arithmetic`).
+operations (the selector's in design_review.rst, the solver's in
+arithmetic.rst).
 
 ================  =====================================================  ==============  =======
 Lane unit         Arithmetic per problem                                 Cycles          Time

@@ -3,7 +3,7 @@ Units and internal interfaces
 
 The image is split into units that meet at the interfaces below. Each
 interface names its clock. Crossings between clocks use the cells in
-rtl/common/ and are listed in :doc:`clocks`.
+rtl/common/ and are listed in clocks.rst.
 
 Clocks and resets
 -----------------
@@ -20,7 +20,8 @@ sel_clk         75 MHz     greedy_selector
 tim_clk         125 MHz    slot_timing
 sclk_left       125 MHz    link_framer of link 0 (left, bank 7)
 sclk_right      125 MHz    link_framer of link 1 (right, bank 2)
-eclk_left/right 250 MHz    ODDRX2F of each link
+eclk_left       250 MHz    ODDRX2F of link 0
+eclk_right      250 MHz    ODDRX2F of link 1
 ==============  =========  =================================================
 
 Every domain has one active-high reset named after its clock (rx_reset,
