@@ -284,11 +284,13 @@ tx         Frames being sent on RGMII are cut, so the PHY sees a short frame
 dp, sel    The slots in the lanes are lost, with no decisions and no link
            frame. A codebook copy in progress restarts from word 0 at the
            next acceptance, because the commit stays pending until the copy
-           ends. The lanes write no link buffer until a guard time of one
-           frame has passed, so frames queued before the reset go out whole.
-           Every candidate buffer that the lanes held, or that was in the
-           crossing to them, is returned to the receive side when they
-           leave reset.
+           ends. The lanes write no link buffer until a guard time of
+           20,000 dp_clk cycles (213 us, longer than two frames) has passed,
+           so frames queued before the reset go out whole. At the end of the
+           guard time every candidate buffer is announced free to the
+           receive side, which ignores an announcement for a buffer it
+           already holds. The same announcement follows an rx reset, for
+           every buffer that the lanes do not hold.
 tim        Slot counting stops and the reference is flagged lost. Recovery
            follows the rules above once tim_clk and PPS are good.
 sclk       The link stops sending. On leaving reset it sends the abort word

@@ -279,8 +279,14 @@ module lane_array
         );
     end
 
+    logic rx_in_reset;
+
+    sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) rx_reset_sync (
+        .clk(dp_clk), .reset(dp_reset), .d(rx_reset), .q(rx_in_reset)
+    );
+
     lane_control #(.RESET_GUARD_CYCLES(RESET_GUARD_CYCLES)) control (
-        .clk(dp_clk), .reset(dp_reset),
+        .clk(dp_clk), .reset(dp_reset), .rx_in_reset,
         .closed_valid, .closed_ready, .closed_buffer, .closed_target,
         .snapshot_request, .snapshot_valid, .snapshot_ready, .snapshot_data,
         .codebook_rd_en, .codebook_rd_addr, .codebook_rd_data,

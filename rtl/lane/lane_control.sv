@@ -12,6 +12,7 @@ module lane_control
 ) (
     input  logic         clk,
     input  logic         reset,
+    input  logic         rx_in_reset,
 
     // closed slots from the receive side
     input  logic         closed_valid,
@@ -304,6 +305,9 @@ module lane_control
     logic [1:0] record_done;
     logic [1:0] weight_done;
     logic       free_busy;
+    logic [1:0] announce;
+    logic       rx_in_reset_last;
+    logic [1:0] held;
     logic       report_busy;
     logic       report_tag;
 
@@ -316,6 +320,13 @@ module lane_control
     end
 
     assign free_valid  = free_busy;
+
+    always_comb begin
+        held = '0;
+        for (int t = 0; t < 2; t++)
+            if (slot_active[t] && !slot_cand_released[t])
+                held[slot_cand_buffer[t]] = 1'b1;
+    end
     assign done_valid  = report_busy;
     assign done_buffer = report_tag;
     assign done_target = slot_target[report_tag];
@@ -329,6 +340,8 @@ module lane_control
             slot_reported      <= '0;
             free_busy          <= 1'b0;
             free_id            <= 1'b0;
+            announce           <= '0;
+            rx_in_reset_last   <= 1'b1;
             report_busy        <= 1'b0;
             report_tag         <= 1'b0;
             for (int t = 0; t < 2; t++) begin
@@ -369,9 +382,20 @@ module lane_control
                 slot_rebuilt[lane_slot_tag] <= slot_rebuilt[lane_slot_tag] | lane_rebuild_done;
 
             // candidate buffer release
+            // After a reset on either side the receive side does not know
+            // which buffers the lanes hold, so every buffer not held here is
+            // announced free once; the receive side ignores a repeat.
+            rx_in_reset_last <= rx_in_reset;
+            if ((guard_done && !guard_done_last) || (rx_in_reset_last && !rx_in_reset))
+                announce <= ~held;
+
             if (free_busy && free_ready)
                 free_busy <= 1'b0;
-            if (!free_busy) begin
+            if (!free_busy && |announce) begin
+                free_busy <= 1'b1;
+                free_id   <= announce[0] ? 1'b0 : 1'b1;
+                announce[announce[0] ? 0 : 1] <= 1'b0;
+            end else if (!free_busy) begin
                 for (int t = 0; t < 2; t++) begin
                     if (slot_active[t] && slot_rebuilt[t] == 4'hF && !slot_cand_released[t]) begin
                         free_busy             <= 1'b1;
