@@ -1,0 +1,434 @@
+// Complex multiply-accumulate pipeline of the solver. Each term multiplies two
+// 18-bit complex operands on four multipliers and adds the product into a 57-bit
+// accumulator, optionally after shifting the sum left by 17 bits so that wide
+// values can be fed in 17-bit pieces from the top down. The last term of an op
+// sends the sum through a floor shift and a saturation or piece split into one
+// of the result paths. Latency from a term to its memory write is eight cycles.
+module zf_datapath
+    import zf_pkg::*;
+(
+    input  logic               clk,
+    input  logic               reset,
+
+    // term, with the memory words it addressed one cycle earlier
+    input  term_t              term,
+    input  logic [35:0]        work_a_data,
+    input  logic [35:0]        work_b_data,
+    input  logic [35:0]        channel_data,
+    input  logic [31:0]        noise,
+
+    // multiplier loan to the rsqrt
+    input  logic               multiply_request,
+    output logic               multiply_grant,
+    input  logic [17:0]        multiply_a,
+    input  logic [17:0]        multiply_b,
+    output logic               product_valid,
+    output logic [35:0]        product,
+
+    // results
+    output logic               write_valid,
+    output logic [8:0]         write_address,
+    output logic [35:0]        write_data,
+
+    output logic               root_valid,
+    output logic signed [39:0] root_value,
+    output logic [4:0]         root_tag,
+
+    output logic               gain_valid,
+    output logic [2:0]         gain_index,
+    output logic [18:0]        gain_value,
+
+    output logic               weight_valid,
+    output logic [31:0]        weight_data,
+    output logic [7:0]         weight_tag,
+
+    input  logic               column_clear,
+    output logic [5:0]         column_size,
+
+    output logic               busy
+);
+    // read stage
+    term_t read;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            read <= '0;
+        else
+            read <= term;
+    end
+
+    // operand stage
+    logic signed [17:0] a_real, a_imag, b_real, b_imag;
+    logic [35:0]        a_word;
+
+    assign a_word = read.a_channel ? channel_data : work_a_data;
+
+    always_comb begin
+        a_real = $signed(a_word[35:18]);
+        a_imag = $signed(a_word[17:0]);
+        case (read.a_mode)
+            A_CONJUGATE: a_imag = -$signed(a_word[17:0]);
+            A_LOW: begin
+                a_real = {1'b0, a_word[34:18]};
+                a_imag = '0;
+            end
+            A_HIGH: begin
+                a_real = {17'd0, a_word[35]};
+                a_imag = '0;
+            end
+            A_CONSTANT: begin
+                case (read.a_constant)
+                    CONSTANT_TWO:     a_real = 18'sd2;
+                    CONSTANT_QUARTER: a_real = 18'sd16384;
+                    default:          a_real = '0;
+                endcase
+                a_imag = '0;
+            end
+            default: ;
+        endcase
+
+        b_real = $signed(work_b_data[35:18]);
+        b_imag = $signed(work_b_data[17:0]);
+        case (read.b_mode)
+            B_CONJUGATE: b_imag = -$signed(work_b_data[17:0]);
+            B_SPLIT: begin
+                b_real = {1'b0, work_b_data[34:18]};
+                b_imag = {17'd0, work_b_data[35]};
+            end
+            B_ONE: begin
+                b_real = 18'sd1;
+                b_imag = '0;
+            end
+            B_FOUR: begin
+                b_real = 18'sd4;
+                b_imag = '0;
+            end
+            default: ;
+        endcase
+    end
+
+    // The rsqrt borrows the first multiplier in a cycle that carries no term.
+    assign multiply_grant = multiply_request && !read.valid;
+
+    step_t              operand;
+    logic               operand_split;
+    logic               operand_loan;
+    logic signed [17:0] operand_a_real, operand_a_imag, operand_b_real, operand_b_imag;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            operand      <= '0;
+            operand_loan <= 1'b0;
+        end else begin
+            operand      <= step_of(read);
+            operand_loan <= multiply_grant;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        operand_split  <= read.b_mode == B_SPLIT;
+        operand_a_real <= multiply_grant ? $signed(multiply_a) : a_real;
+        operand_b_real <= multiply_grant ? $signed(multiply_b) : b_real;
+        operand_a_imag <= a_imag;
+        operand_b_imag <= b_imag;
+    end
+
+    // products
+    step_t              multiplied;
+    logic               multiplied_split;
+    logic signed [35:0] product_rr, product_ii, product_ri, product_ir;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            multiplied    <= '0;
+            product_valid <= 1'b0;
+        end else begin
+            multiplied    <= operand;
+            product_valid <= operand_loan;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        multiplied_split <= operand_split;
+        product_rr       <= operand_a_real * operand_b_real;
+        product_ii       <= operand_a_imag * operand_b_imag;
+        product_ri       <= operand_a_real * operand_b_imag;
+        product_ir       <= operand_a_imag * operand_b_real;
+    end
+
+    assign product = product_rr;
+
+    // complex combine, or the two halves of a split real operand
+    step_t              combined;
+    logic signed [37:0] combined_real, combined_imag;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            combined <= '0;
+        else
+            combined <= multiplied;
+    end
+
+    always_ff @(posedge clk) begin
+        if (multiplied_split) begin
+            combined_real <= 38'(product_rr) + (38'(product_ri) <<< 17);
+            combined_imag <= 38'(product_ir) + (38'(product_ii) <<< 17);
+        end else begin
+            combined_real <= 38'(product_rr) - 38'(product_ii);
+            combined_imag <= 38'(product_ri) + 38'(product_ir);
+        end
+    end
+
+    // accumulate
+    localparam int SUM_BITS = 57;
+
+    logic                       summed_valid;
+    logic                       summed_last;
+    post_t                      summed_post;
+    logic signed [SUM_BITS-1:0] sum_real, sum_imag;
+    logic signed [SUM_BITS-1:0] base_real, base_imag;
+    logic signed [SUM_BITS-1:0] addend_real, addend_imag;
+    logic [79:0]                buffer [8];
+    logic [79:0]                buffer_word;
+
+    assign buffer_word = buffer[combined.entry];
+
+    always_comb begin
+        if (combined.first) begin
+            base_real = '0;
+            base_imag = '0;
+        end else if (combined.shift) begin
+            base_real = sum_real <<< 17;
+            base_imag = sum_imag <<< 17;
+        end else begin
+            base_real = sum_real;
+            base_imag = sum_imag;
+        end
+        addend_real = combined.subtract ? -SUM_BITS'(combined_real) : SUM_BITS'(combined_real);
+        addend_imag = combined.subtract ? -SUM_BITS'(combined_imag) : SUM_BITS'(combined_imag);
+    end
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            summed_valid <= 1'b0;
+            summed_last  <= 1'b0;
+        end else begin
+            summed_valid <= combined.valid;
+            summed_last  <= combined.last;
+        end
+    end
+
+    always_ff @(posedge clk)
+        summed_post <= combined.post;
+
+    always_ff @(posedge clk) begin
+        if (combined.valid) begin
+            case (combined.load)
+                LOAD_BUFFER: begin
+                    sum_real <= SUM_BITS'($signed(buffer_word[79:40]));
+                    sum_imag <= SUM_BITS'($signed(buffer_word[39:0]));
+                end
+                LOAD_NOISE: begin
+                    sum_real <= SUM_BITS'(noise);
+                    sum_imag <= '0;
+                end
+                default: begin
+                    sum_real <= base_real + addend_real;
+                    sum_imag <= base_imag + addend_imag;
+                end
+            endcase
+        end
+    end
+
+    // floor shift and signed size
+    // Bit length of the magnitude bits, found in 4-bit groups so that the
+    // priority logic stays a few LUTs deep.
+    function automatic logic [5:0] signed_size(input logic signed [SUM_BITS-1:0] value);
+        logic [63:0] magnitude;
+        logic [15:0] group_any;
+        logic [1:0]  group_top [16];
+        logic [3:0]  quad_any;
+        logic [1:0]  quad_top [4];
+        logic [1:0]  top_quad;
+        logic [3:0]  top_group;
+        magnitude = 64'(value ^ {SUM_BITS{value[SUM_BITS-1]}});
+        for (int g = 0; g < 16; g++) begin
+            group_any[g] = |magnitude[4*g +: 4];
+            group_top[g] = magnitude[4*g+3] ? 2'd3 : magnitude[4*g+2] ? 2'd2 : magnitude[4*g+1] ? 2'd1 : 2'd0;
+        end
+        for (int q = 0; q < 4; q++) begin
+            quad_any[q] = |group_any[4*q +: 4];
+            quad_top[q] = group_any[4*q+3] ? 2'd3 : group_any[4*q+2] ? 2'd2 : group_any[4*q+1] ? 2'd1 : 2'd0;
+        end
+        top_quad    = quad_any[3] ? 2'd3 : quad_any[2] ? 2'd2 : quad_any[1] ? 2'd1 : 2'd0;
+        top_group   = {top_quad, quad_top[top_quad]};
+        signed_size = |quad_any ? {top_group, group_top[top_group]} + 6'd1 : 6'd0;
+    endfunction
+
+    // the sum times 2^18, shifted right by 18 + shift, from 18 left to 45 right
+    function automatic logic signed [39:0] floor_shift(input logic signed [SUM_BITS-1:0] value,
+                                                       input logic signed [6:0] amount);
+        logic signed [SUM_BITS+17:0] widened;
+        widened     = {value, 18'd0};
+        floor_shift = 40'(widened >>> 6'(amount + 7'sd18));
+    endfunction
+
+    logic               posted;
+    logic [3:0]         post_format;
+    logic [8:0]         post_address;
+    logic [7:0]         post_tag;
+    logic signed [39:0] shifted_real, shifted_imag;
+    logic signed [7:0]  excess_real, excess_imag;
+    logic [5:0]         size_real, size_imag;
+    logic signed [6:0]  post_shift;
+
+    assign excess_real = 8'(size_real) - 8'(post_shift);
+    assign excess_imag = 8'(size_imag) - 8'(post_shift);
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            posted <= 1'b0;
+        else
+            posted <= summed_valid && summed_last;
+    end
+
+    always_ff @(posedge clk) begin
+        post_format  <= summed_post.format;
+        post_address <= summed_post.address;
+        post_tag     <= summed_post.tag;
+        post_shift   <= summed_post.shift;
+        shifted_real <= floor_shift(sum_real, summed_post.shift);
+        shifted_imag <= floor_shift(sum_imag, summed_post.shift);
+        size_real    <= signed_size(sum_real);
+        size_imag    <= signed_size(sum_imag);
+    end
+
+    // block exponent of a combining column
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            column_size <= '0;
+        else if (column_clear)
+            column_size <= '0;
+        else if (posted && post_format == FORMAT_BUFFER) begin
+            if (size_real > column_size)
+                column_size <= size_real > size_imag ? size_real : size_imag;
+            else if (size_imag > column_size)
+                column_size <= size_imag;
+        end
+    end
+
+    // saturation and result paths
+    function automatic logic [17:0] saturate18(input logic signed [39:0] value, input logic signed [7:0] excess);
+        if (excess > 8'sd17)
+            saturate18 = value < 0 ? -18'sd131071 : 18'sd131071;
+        else
+            saturate18 = value[17:0];
+    endfunction
+
+    function automatic logic [15:0] saturate16(input logic signed [39:0] value, input logic signed [7:0] excess);
+        if (excess > 8'sd15)
+            saturate16 = value < 0 ? -16'sd32767 : 16'sd32767;
+        else
+            saturate16 = value[15:0];
+    endfunction
+
+    logic [35:0] piece_low, piece_top;
+    logic [35:0] next_piece;
+    logic        piece_last;
+    logic        pieces_left;
+    logic [8:0]  pieces_address;
+
+    assign piece_low = {1'b0, shifted_real[16:0], 1'b0, shifted_imag[16:0]};
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            write_valid  <= 1'b0;
+            root_valid   <= 1'b0;
+            gain_valid   <= 1'b0;
+            weight_valid <= 1'b0;
+            pieces_left  <= 1'b0;
+            piece_last   <= 1'b0;
+        end else begin
+            write_valid  <= 1'b0;
+            root_valid   <= 1'b0;
+            gain_valid   <= 1'b0;
+            weight_valid <= 1'b0;
+            if (pieces_left) begin
+                write_valid <= 1'b1;
+                pieces_left <= !piece_last;
+                piece_last  <= 1'b1;
+            end
+            if (posted) begin
+                case (post_format)
+                    FORMAT_SATURATE, FORMAT_RAW, FORMAT_CLAMP:
+                        write_valid <= 1'b1;
+                    FORMAT_PIECES2, FORMAT_PIECES2_ROOT: begin
+                        write_valid <= 1'b1;
+                        pieces_left <= 1'b1;
+                        piece_last  <= 1'b1;
+                    end
+                    FORMAT_PIECES3: begin
+                        write_valid <= 1'b1;
+                        pieces_left <= 1'b1;
+                        piece_last  <= 1'b0;
+                    end
+                    FORMAT_GAIN:
+                        gain_valid <= 1'b1;
+                    FORMAT_WEIGHT:
+                        weight_valid <= 1'b1;
+                    default: ;
+                endcase
+                root_valid <= post_format inside {FORMAT_PIECES2_ROOT, FORMAT_ROOT, FORMAT_ROOT_LOADED};
+            end
+        end
+    end
+
+    // Pieces go to addresses 8 apart, the lowest first.
+    always_ff @(posedge clk) begin
+        if (pieces_left) begin
+            write_address  <= pieces_address;
+            write_data     <= next_piece;
+            next_piece     <= piece_top;
+            pieces_address <= pieces_address + 9'd8;
+        end
+        if (posted) begin
+            write_address  <= post_address;
+            pieces_address <= post_address + 9'd8;
+            piece_top      <= {18'($signed(shifted_real[39:34])), 18'($signed(shifted_imag[39:34]))};
+            if (post_format == FORMAT_PIECES3)
+                next_piece <= {1'b0, shifted_real[33:17], 1'b0, shifted_imag[33:17]};
+            else
+                next_piece <= {shifted_real[34:17], shifted_imag[34:17]};
+            case (post_format)
+                FORMAT_SATURATE:
+                    write_data <= {saturate18(shifted_real, excess_real), saturate18(shifted_imag, excess_imag)};
+                FORMAT_RAW:
+                    write_data <= {shifted_real[17:0], shifted_imag[17:0]};
+                FORMAT_CLAMP:
+                    write_data <= {excess_real > 8'sd18 ? 18'h3FFFF : shifted_real[17:0], 18'd0};
+                default:
+                    write_data <= piece_low;
+            endcase
+
+            root_tag <= post_tag[4:0];
+            if (post_format == FORMAT_ROOT_LOADED)
+                root_value <= excess_real > 8'sd35 ? 40'sd0 : 40'sd17179869184 - shifted_real;
+            else
+                root_value <= shifted_real;
+
+            gain_index  <= post_tag[2:0];
+            gain_value  <= shifted_real[18:0];
+            weight_data <= {saturate16(shifted_real, excess_real), saturate16(shifted_imag, excess_imag)};
+            weight_tag  <= post_tag;
+        end
+    end
+
+    // column buffer, written before the block exponent is known
+    always_ff @(posedge clk) begin
+        if (posted && post_format == FORMAT_BUFFER)
+            buffer[post_tag[2:0]] <= {shifted_real, shifted_imag};
+    end
+
+    assign busy = read.valid || operand.valid || multiplied.valid || combined.valid || summed_valid
+               || posted || pieces_left || write_valid || root_valid || gain_valid || weight_valid;
+endmodule

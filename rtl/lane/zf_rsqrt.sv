@@ -1,0 +1,231 @@
+// Reciprocal square root for the solver, sharing one of the datapath multipliers.
+// A job takes max(x, 1), normalizes it to z in [2^32, 2^34), looks the seed up
+// in the channel memory and runs the Newton step as three products that it
+// borrows from the datapath's first multiplier. Jobs queue and finish in order,
+// about fourteen cycles each, and the result (y1, a) waits until it is taken.
+module zf_rsqrt (
+    input  logic               clk,
+    input  logic               reset,
+
+    input  logic               job_valid,
+    input  logic signed [39:0] job_value,
+    input  logic [4:0]         job_tag,
+    output logic               busy,
+
+    output logic [6:0]         seed_rd_address,
+    input  logic [16:0]        seed_rd_data,
+
+    output logic               multiply_request,
+    input  logic               multiply_grant,
+    output logic [17:0]        multiply_a,
+    output logic [17:0]        multiply_b,
+    input  logic               product_valid,
+    input  logic [35:0]        product,
+
+    output logic               result_valid,
+    input  logic               result_ready,
+    output logic [17:0]        result_root,
+    output logic signed [5:0]  result_exponent,
+    output logic [4:0]         result_tag
+);
+    typedef enum logic [3:0] {
+        IDLE, NORMALIZE, SCALE, SEED, LATCH, SQUARE, SQUARE_WAIT, STEP, STEP_WAIT, ROOT, ROOT_WAIT, DONE
+    } state_t;
+
+    state_t state;
+
+    // job queue
+    localparam int QUEUE_DEPTH = 8;
+
+    logic [44:0] queue [QUEUE_DEPTH];
+    logic [3:0]  queue_write;
+    logic [3:0]  queue_read;
+    logic        queue_empty;
+    logic        take;
+
+    assign queue_empty = queue_write == queue_read;
+    assign take        = state == IDLE && !queue_empty;
+
+    always_ff @(posedge clk) begin
+        if (job_valid)
+            queue[queue_write[2:0]] <= {job_tag, job_value};
+    end
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            queue_write <= '0;
+            queue_read  <= '0;
+        end else begin
+            if (job_valid)
+                queue_write <= queue_write + 1'b1;
+            if (take)
+                queue_read <= queue_read + 1'b1;
+        end
+    end
+
+    assign busy = !queue_empty || state != IDLE;
+
+    // normalization
+    logic [39:0]        x;
+    logic signed [5:0]  exponent;
+    logic [17:0]        z;
+    logic [16:0]        seed;
+    logic [16:0]        square;
+    logic [17:0]        half_step;
+    logic [4:0]         tag;
+
+    // bit length in 4-bit groups, a few LUTs deep
+    function automatic logic [5:0] bit_length(input logic [39:0] value);
+        logic [63:0] wide;
+        logic [15:0] group_any;
+        logic [1:0]  group_top [16];
+        logic [3:0]  quad_any;
+        logic [1:0]  quad_top [4];
+        logic [1:0]  top_quad;
+        logic [3:0]  top_group;
+        wide = 64'(value);
+        for (int g = 0; g < 16; g++) begin
+            group_any[g] = |wide[4*g +: 4];
+            group_top[g] = wide[4*g+3] ? 2'd3 : wide[4*g+2] ? 2'd2 : wide[4*g+1] ? 2'd1 : 2'd0;
+        end
+        for (int q = 0; q < 4; q++) begin
+            quad_any[q] = |group_any[4*q +: 4];
+            quad_top[q] = group_any[4*q+3] ? 2'd3 : group_any[4*q+2] ? 2'd2 : group_any[4*q+1] ? 2'd1 : 2'd0;
+        end
+        top_quad   = quad_any[3] ? 2'd3 : quad_any[2] ? 2'd2 : quad_any[1] ? 2'd1 : 2'd0;
+        top_group  = {top_quad, quad_top[top_quad]};
+        bit_length = |quad_any ? {top_group, group_top[top_group]} + 6'd1 : 6'd0;
+    endfunction
+
+    logic [39:0]        job_x;
+    logic signed [39:0] queued_value;
+    logic signed [6:0]  twice_exponent;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [79:0]        widened;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [17:0]        scaled;
+
+    assign queued_value   = queue[queue_read[2:0]][39:0];
+    assign job_x          = queued_value > 0 ? queued_value : 40'd1;
+    assign twice_exponent = 7'(exponent) <<< 1;
+
+    // z = x * 4^a with a from -3 to 16, as one left shift of x * 2^6; only z >> 16 is kept
+    always_comb begin
+        widened = {34'd0, x, 6'd0} << (twice_exponent + 7'sd6);
+        scaled  = widened[45:28];
+    end
+
+    // Newton step arithmetic
+    logic [35:0] step_sum;
+    logic [18:0] step_value;
+    logic [35:0] root_sum;
+    logic [18:0] root_value;
+
+    assign step_sum   = product + (z[17] ? 36'(square) << 17 : 36'd0);
+    assign step_value = 19'(step_sum >> 16);
+    assign root_sum   = product + (half_step[17] ? 36'(seed) << 17 : 36'd0);
+    assign root_value = 19'(root_sum >> 17);
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            state        <= IDLE;
+            result_valid <= 1'b0;
+        end else begin
+            case (state)
+                IDLE:
+                    if (take)
+                        state <= NORMALIZE;
+                NORMALIZE:
+                    state <= SCALE;
+                SCALE:
+                    state <= SEED;
+                SEED:
+                    state <= LATCH;
+                LATCH:
+                    state <= SQUARE;
+                SQUARE:
+                    if (multiply_grant)
+                        state <= SQUARE_WAIT;
+                SQUARE_WAIT:
+                    if (product_valid)
+                        state <= STEP;
+                STEP:
+                    if (multiply_grant)
+                        state <= STEP_WAIT;
+                STEP_WAIT:
+                    if (product_valid)
+                        state <= ROOT;
+                ROOT:
+                    if (multiply_grant)
+                        state <= ROOT_WAIT;
+                ROOT_WAIT:
+                    if (product_valid) begin
+                        state        <= DONE;
+                        result_valid <= 1'b1;
+                    end
+                DONE:
+                    if (result_ready) begin
+                        state        <= IDLE;
+                        result_valid <= 1'b0;
+                    end
+                default:
+                    state <= IDLE;
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        case (state)
+            IDLE: begin
+                x   <= job_x;
+                tag <= queue[queue_read[2:0]][44:40];
+            end
+            NORMALIZE:
+                exponent <= 6'((7'sd34 - 7'(bit_length(x))) >>> 1);
+            SCALE:
+                z <= scaled;
+            LATCH:
+                seed <= seed_rd_data;
+            SQUARE_WAIT:
+                if (product_valid)
+                    square <= 17'(product >> 17);
+            STEP_WAIT:
+                if (product_valid)
+                    half_step <= 18'((20'sd393216 - 20'(step_value)) >>> 1);
+            ROOT_WAIT:
+                if (product_valid)
+                    result_root <= root_value > 19'd131072 ? 18'd131072 : root_value[17:0];
+            default: ;
+        endcase
+    end
+
+    assign result_exponent = exponent;
+    assign result_tag      = tag;
+
+    // seed of z >> 27, addressed in SEED and valid in LATCH
+    assign seed_rd_address = 7'(z[17:11] - 7'd32);
+
+    always_comb begin
+        multiply_request = 1'b0;
+        multiply_a       = '0;
+        multiply_b       = '0;
+        case (state)
+            SQUARE: begin
+                multiply_request = 1'b1;
+                multiply_a       = {1'b0, seed};
+                multiply_b       = {1'b0, seed};
+            end
+            STEP: begin
+                multiply_request = 1'b1;
+                multiply_a       = {1'b0, square};
+                multiply_b       = {1'b0, z[16:0]};
+            end
+            ROOT: begin
+                multiply_request = 1'b1;
+                multiply_a       = {1'b0, seed};
+                multiply_b       = {1'b0, half_step[16:0]};
+            end
+            default: ;
+        endcase
+    end
+endmodule
