@@ -1,0 +1,388 @@
+Slot timing, reference loss and fallback
+========================================
+
+The slot clock of the image comes from the timing endpoint. slot_timing runs
+on tim_clk, decodes the PPS and seconds line and counts slots. The reference
+monitor and the link sequencer run on tx_clk, which comes from the board
+oscillator and keeps running when the reference goes away. The monitor decides
+whether the reference is good, and the sequencer turns slot boundaries and
+finished slots into one frame command per decision, given to both link framers
+in the same cycle. Each framer builds its link's words on its own sclk and
+hands them to link_phy, which serializes them on the bank's edge clock.
+
+All numbers below are for the real clocks. mimo_top takes
+TIM_CYCLES_PER_SLOT, TIM_CYCLES_PER_SECOND and FLYWHEEL_CYCLES_PER_SLOT as
+parameters so that a testbench can run short slots. The number of slots per
+second is their quotient.
+
+Normal operation
+----------------
+
+A PPS on pps_utc is a one (pps_high), a zero (pps_low) and 48 seconds bits,
+most significant first, one bit per tim_clk cycle. The decoder samples the
+line through two flops and only starts on a high bit after at least one low
+cycle. It also builds the low 16 bits of seconds x 1,000 as the bits arrive,
+so the slot number needs no multiplier.
+
+The slot counters count 125,000 cycles per slot and 1,000 slots per second,
+and the seconds counter steps when the slot in second wraps. The cycle in
+which the decoder sees pps_high is cycle 0 of slot 0 of the second that its
+word names. The slot number is seconds x 1,000 + slot in second, kept as a
+16-bit counter that steps on every boundary.
+
+While locked, slot_timing sends a tick at every slot boundary (slot number,
+seconds and slot in second) through a handshake_cross to tx_clk. The
+sequencer follows these ticks, loads its own time from each one and restarts
+its flywheel counter there. A finished slot from the lanes is sent as a slot
+frame at once, tagged with its target slot, unless the target slot has
+already begun (target minus current slot is 0 or at least 0x8000 as a 16-bit
+number). Such a slot is dropped, its buffer is returned and the drop is
+counted. A new slot frame is started only when both framers have finished
+the previous one, and its buffer is returned when both have reported it done.
+
+The fallback table from the register bridge is copied at every slot boundary
+of the sequencer. The copy is taken only while both command crossings are
+idle, and a framer copies it again when it takes a fallback command, so the
+bus is always still while it crosses into sclk.
+
+Locked checks
+-------------
+
+While locked, every pulse is checked against the slot counters. The window
+is +/-2 tim_clk cycles around the second boundary.
+
+==========================================  ====================================
+Observation while locked                    Result
+==========================================  ====================================
+pps_high within the window                  accepted, seconds word checked at
+                                            the end of the frame
+pps_high outside the window                 fault "outside" (early, late or a
+                                            glitch)
+a one after pps_high                        fault "malformed"
+seconds word not the expected one           fault "seconds"
+window closed, no pps_high in it            fault "missing", 3 cycles after the
+                                            expected cycle
+==========================================  ====================================
+
+The expected word is the seconds counter at pps_high, plus one when the pulse
+came in the two cycles before the boundary. An accepted pulse never moves the
+slot phase. A one-cycle glitch on the idle line decodes as a well-formed PPS
+with word 0, so it fails either the window or the seconds check.
+
+Reference faults
+----------------
+
+The reference is good while tim_clk is present and slot_timing is locked.
+Either going away is a fault.
+
+===================  ============================================  ==========
+Cause                Detected by                                   Flagged
+===================  ============================================  ==========
+tim_clk stops        no toggle edge on tx_clk for 125 cycles       1.0 us
+tim_clk wrong        a toggle gap outside 6 to 10 tx_clk cycles    at once
+missing PPS          window closed with no pps_high                24 ns
+outside, malformed   pps_high outside the window, bad pps_low      at once
+wrong seconds        end of the seconds word                       0.4 us
+tim reset            CONTROL bit 3 drops the lock                  at once
+===================  ============================================  ==========
+
+The times are from the cause to the lock leaving slot_timing. Two tx_clk
+flops and one more register add about 30 ns before the sequencer sees it.
+
+tim_clk is watched through a toggle that changes every 8 tim_clk cycles. The
+counter that makes it is reset only by the core PLL lock, never by the tim
+domain reset, so the monitor sees the clock come back. The monitor holds the
+tim domain in reset while the clock is not present and releases it after 256
+edges in a row with good gaps, about 16 us. rx_clk is watched in the same way
+and holds the rx domain.
+
+Fallback
+--------
+
+The sequencer is in fallback while the reference is not good or CONTROL bit 8
+forces it. It starts in fallback after reset.
+
+=====================  ===================================  ====================================
+Sequencer state        Slot boundaries                      Commands
+=====================  ===================================  ====================================
+normal                 tim_clk ticks                        slot frames as slots finish
+fallback, reference    flywheel, 125,000 tx_clk cycles,     fallback frame at every boundary,
+bad                    from the phase of the last tick      finished slots dropped and counted
+fallback, forced       tim_clk ticks                        as above
+=====================  ===================================  ====================================
+
+Leaving normal mode sends an abort command to both framers at once. A framer
+that is sending a slot frame's payload puts two abort words (0x8000) into it
+at once, one in its header finishes the header first and then puts the two
+abort words where the payload would start, and one in its CRC lets the CRC
+finish. The framer then sends the fallback frame twice, with one idle word
+between. A fallback frame carries the link's 16 fallback weights, I then Q,
+with flags fallback and cancel, and reference fault while the reference is
+bad. At every later flywheel boundary the fallback frame goes out once.
+
+Timeline of a missing PPS, from the smoke test with short slots:
+
+===========  ================================================================
+Time         Event
+===========  ================================================================
+0            expected pps_high
+24 ns        window closes, slot_timing drops its lock
+0.09 us      reference good falls on tx_clk, sequencer leaves normal mode
+0.14 us      abort command taken by both framers in the same sclk cycle
+0.20 us      two abort words on link_word, if a payload was being sent
+0.26 us      flags word of the first fallback frame
+0.87 us      end of the second fallback frame
+1 ms         next flywheel boundary, one fallback frame
+===========  ================================================================
+
+The first three times are from the timing smoke test and the rest add the
+framer smoke test's 7, 14 and 90 sclk cycles from command to abort words,
+flags and end. A header in progress delays the abort words by up to 4 words
+and a CRC in progress by up to 2. A loss of tim_clk adds the 1 us of the
+toggle check. The smoke test measured 1.03 us to the flag and 1.08 us to the
+abort command on both links.
+
+Recovery
+--------
+
+A PPS is a recovery candidate when it is well formed, the tim domain has been
+out of reset for at least one slot before its pps_high, and no other pulse
+came within 256 cycles before it. slot_timing offers every candidate's word to
+the monitor at the end of its frame and marks it when it is the second of two
+consecutive well-formed pulses 125,000,000 +/- 2 tim_clk cycles apart whose
+words differ by exactly one. A pulse that faulted the lock is never offered.
+
+The monitor accepts a candidate when it is marked as such a pair, or when the
+sequencer's seconds have been loaded from a tick since reset and the word
+equals those seconds rounded to the nearest second, within
+round(outage seconds x 100e-6) seconds. The rounding adds one when the
+flywheel is in the second half of its second. The outage counts the
+sequencer's seconds since the reference went bad, so the window is 0 s up to
+5,000 s of outage, 1 s up to 15,000 s and so on. After power-on only the pair
+rule can lock, because the seconds have never been loaded.
+
+An accept goes back to tim_clk by pulse_cross and must arrive within 256
+cycles of its pps_high. slot_timing then loads the seconds counter from the
+word and the slot counters from the time since pps_high, and locks. The next
+slot boundary ticks, and there the sequencer goes back to normal mode. No
+frame is sent at that boundary. The next finished slot goes out as a slot
+frame on both links, so both leave fallback on the same slot.
+
+Timeline of a recovery on a well-formed pulse at time 0:
+
+===========  ================================================================
+Time         Event
+===========  ================================================================
+0            pps_high
+0.40 us      end of the seconds word, candidate offered
+0.45 us      monitor decides, accept sent back
+0.55 us      slot_timing realigned and locked, reference good on tx_clk
+1 ms         tick of slot 1, sequencer back in normal mode
+===========  ================================================================
+
+With a frozen seconds word the first frozen pulse faults the lock. Every later
+one differs from the counted seconds by one more second and pairs with no
+pulse, so it is rejected and the links stay in fallback until the word moves
+again.
+
+Link framer
+-----------
+
+Each framer holds two weight buffers of 3,584 x 32 bits, seven EBRs each,
+written on dp_clk through a register stage and read on sclk. A state machine
+picks one word per sclk cycle, and a pipeline of five registers brings it to
+the link. The weights pass the EBR, one register and a bank select. The CRC-32 (as zlib.crc32, each word high byte first over
+header and payload) is added in the last stage. The header carries the target
+slot, a frame sequence number that counts every frame started since the
+framer's reset, the flags and the payload length.
+
+================  =============================================================
+Command           Framer action
+================  =============================================================
+slot frame        start it when idle and no fallback frame is waiting, else
+                  hold it (one held at most)
+fallback frame    copy the weights and send one fallback frame after the frame
+                  in progress, or abort a fallback frame that is being sent
+abort             copy the weights, abort the frame in progress, drop a held
+                  slot frame, send the fallback frame twice
+================  =============================================================
+
+A buffer is reported done when its payload has been read or aborted, or when
+its slot frame is dropped. After its reset the framer sends two abort words,
+then idle, and takes the next command whole. Five idle words from its pipeline
+come before the abort words.
+
+Link PHY
+--------
+
+Each link PLL drives its bank's ECLKSYNCB over the dedicated PLL output wire.
+The ECLKSYNCB output (eclk_left, eclk_right) clocks five ODDRX2F and a
+CLKDIVF, whose output (sclk_left, sclk_right) clocks the framer and the
+serializers. Bit 4d + t of a word goes out on data pair d as the t-th bit,
+and the clock pair sends 1010.
+
+The start-up runs on tx_clk, because clk25 reaches only the core PLL over
+dedicated wires. After the link PLL has been locked for 256 cycles, STOP is
+raised on ECLKSYNCB, the CLKDIVF and ODDRX2F resets are released 4 cycles
+later, STOP is dropped 4 cycles after that, and the link is ready 4 cycles
+later. A loss of lock starts it again. The sclk domain reset follows ready.
+
+Status pair
+-----------
+
+The device's status format is assumed, since the beamforming device's
+documentation was not available. The line idles high and carries a start bit
+(0), 16 data bits LSB first and a stop bit (1) at 1 Mb/s, 125 sclk cycles per
+bit. The receiver starts at a falling edge, checks the start bit at mid-bit
+and then samples every 125 cycles. A word with a good stop bit is held on
+sclk and announced to tx_clk by a toggle through sync_bits. A bad stop bit
+is counted. mimo_top gives the register bridge, per link, the last word in
+[15:0], the framing errors in [23:16] and the words received in [31:24],
+both counts modulo 256.
+
+Ports
+-----
+
+slot_timing (tim_clk):
+
+====================  ===  =====  ============================================
+Port                  Dir  Width  Meaning
+====================  ===  =====  ============================================
+pps_utc               in   1      the tim_pps_utc pin
+tick_valid            out  1      a slot boundary while locked, held until
+                                  tick_ready
+tick_slot             out  16     slot number
+tick_seconds          out  48     seconds
+tick_slot_in_second   out  10     slot in second
+event_valid           out  1      a fault or candidate, held until event_ready
+event_kind            out  5      one-hot: 0 candidate, 1 missing, 2 outside,
+                                  3 malformed, 4 seconds
+event_word            out  48     seconds word of the pulse
+event_pair            out  1      candidate passes the two-pulse rule
+accept                in   1      pulse, take the pending candidate
+locked                out  1      level
+====================  ===  =====  ============================================
+
+Parameters: CYCLES_PER_SLOT (125,000), CYCLES_PER_SECOND (125,000,000),
+WINDOW (2), ACCEPT_CYCLES (256). CYCLES_PER_SLOT must exceed twice
+ACCEPT_CYCLES.
+
+ref_monitor (tx_clk):
+
+==============================  ===  =====  ===================================
+Port                            Dir  Width  Meaning
+==============================  ===  =====  ===================================
+tim_toggle, rx_toggle           in   1      divided clocks, asynchronous
+tim_present, rx_present         out  1      clock present
+tim_hold, rx_hold               out  1      hold the domain in reset
+tim_locked                      in   1      slot_timing lock, asynchronous
+event_*                         in          slot_timing events, tx side of
+                                            the crossing
+accept                          out  1      pulse to slot_timing
+seconds, slot_in_second         in   48,10  sequencer time
+seconds_valid                   in   1      seconds loaded from a tick
+second_tick                     in   1      sequencer second boundary
+reference_good                  out  1      level
+count_*                         out  1      event pulses: tim_lost, rx_lost,
+                                            pps_missing, pps_outside,
+                                            pps_malformed, pps_seconds,
+                                            candidate_rejected, recovered
+==============================  ===  =====  ===================================
+
+link_sequencer (tx_clk):
+
+==============================  ===  =====  ===================================
+Port                            Dir  Width  Meaning
+==============================  ===  =====  ===================================
+tick_valid, tick_slot,          in          slot_timing ticks, tx side
+tick_seconds,
+tick_slot_in_second
+reference_good                  in   1      from ref_monitor
+force_fallback                  in   1      CONTROL bit 8
+slot_done_*                     in/out      lane interface of doc/units.rst
+buffer_return_valid, _id        out  1, 1   one buffer per pulse
+fallback_table                  in   1,024  register bridge table, link l
+                                            port q at [l][q]
+fallback_weights                out  1,024  copy given to the framers
+command_valid, command_ready    out  2, 2   one handshake_cross per link
+command_kind, _target,          out         command word of doc/units.rst
+_buffer, _flags
+buffer_done                     in   2 x 2  pulses per link and buffer
+link_in_reset                   in   2      framer reset seen on tx_clk
+current_slot                    out  16     slot number now running
+seconds, slot_in_second         out  48,10  time
+seconds_valid                   out  1      seconds loaded from a tick
+slot_tick, second_tick          out  1      boundary pulses
+fallback_active                 out  1      STATUS bit 5
+count_*                         out  1      pulses: slot_frame, fallback_frame,
+                                            abort, late_drop, fallback_drop,
+                                            recovery
+==============================  ===  =====  ===================================
+
+link_framer (dp_clk for the weight port, sclk for the rest):
+
+====================  ===  =========  ========================================
+Port                  Dir  Width      Meaning
+====================  ===  =========  ========================================
+weight_wr_*           in              lane write port of doc/units.rst, taken
+                                      when weight_wr_link equals LINK
+command_valid         in   1          command from the crossing
+command_ready         out  1          low only in reset
+command_*             in              kind, target, buffer, flags
+fallback_weights      in   16 x 32    still while a command is offered
+buffer_done           out  2          pulse per buffer
+link_word             out  16         word of this sclk cycle
+====================  ===  =========  ========================================
+
+link_phy:
+
+====================  ===  =====  ============================================
+Port                  Dir  Width  Meaning
+====================  ===  =====  ============================================
+pll_clock, pll_lock   in   1      link PLL CLKOP and LOCK
+tx_clk, tx_reset      in   1      run the start-up
+eclk, sclk            out  1      edge clock and divided clock
+ready                 out  1      start-up done, tx_clk level
+word                  in   16     sclk
+pair_clk, pair_data   out  1, 4   LVDS outputs
+====================  ===  =====  ============================================
+
+status_receiver:
+
+====================  ===  =====  ============================================
+Port                  Dir  Width  Meaning
+====================  ===  =====  ============================================
+status_in             in   1      status pair, asynchronous
+word_valid            out  1      tx_clk pulse, a new word
+word                  out  16     tx_clk, last good word
+framing_error         out  1      tx_clk pulse, a word with a bad stop bit
+====================  ===  =====  ============================================
+
+mimo_top parameters:
+
+========================  ============  ======================================
+Parameter                 Default       Use
+========================  ============  ======================================
+TIM_CYCLES_PER_SLOT       125,000       slot length on tim_clk
+TIM_CYCLES_PER_SECOND     125,000,000   PPS period on tim_clk
+FLYWHEEL_CYCLES_PER_SLOT  125,000       slot length on tx_clk in fallback
+STATUS_BIT_CYCLES         125           status bit on sclk
+PHY_RESET_CYCLES          1,250,000     phy_reset_n low after tx_reset, 10 ms
+LANE_RESET_GUARD_CYCLES   20,000        passed to lane_array
+VERSION                   1             VERSION register
+========================  ============  ======================================
+
+Checks run
+----------
+
+tests/unit/timing_smoke runs slot_timing, ref_monitor and link_sequencer in
+Verilator with 1,000-cycle slots and 10 slots per second, tx_clk 100 ppm slow.
+It covers the first lock by the pair rule, a slot frame and a late slot,
+missing, glitched and wrong-seconds pulses, a glitch in fallback, a 20 us loss
+of tim_clk, forced fallback and a frozen seconds word, and checks that both
+links take every command in the same cycle. tests/unit/link_framer_smoke
+captures a framer's words through reset, a slot frame, a fallback frame and an
+abort in a payload, and check_frames.py checks the frames and CRCs with
+zlib.crc32. Neither covers the tolerance steps of long outages, the rx_clk
+monitor, link_phy or status_receiver, whose primitives have no simulation
+models here.

@@ -1,0 +1,105 @@
+// Status pair of one beamforming device: idle high, a start bit, 16 data bits
+// LSB first and a stop bit at 1 Mb/s, oversampled on sclk and taken at
+// mid-bit. Each word is held on sclk and announced to tx_clk by a toggle, and
+// a word with a bad stop bit is counted and dropped.
+module status_receiver #(
+    parameter int BIT_CYCLES = 125
+) (
+    input  logic        sclk,
+    input  logic        sclk_reset,
+    input  logic        status_in,
+
+    input  logic        tx_clk,
+    input  logic        tx_reset,
+    output logic        word_valid,
+    output logic [15:0] word,
+    output logic        framing_error
+);
+    localparam int COUNT_BITS = $clog2(BIT_CYCLES);
+
+    // sampling
+    typedef enum logic [1:0] {IDLE, START, DATA, STOP} receive_t;
+
+    receive_t              receive_state;
+    logic                  line;
+    logic [COUNT_BITS-1:0] count;
+    logic [4:0]            bit_index;
+    logic [15:0]           shift;
+    logic [15:0]           held;
+    logic                  word_toggle, error_toggle;
+    logic                  sample;
+
+    sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) line_sync (
+        .clk(sclk), .reset(sclk_reset), .d(status_in), .q(line)
+    );
+
+    assign sample = count == COUNT_BITS'(BIT_CYCLES - 1);
+
+    always_ff @(posedge sclk or posedge sclk_reset) begin
+        if (sclk_reset) begin
+            receive_state <= IDLE;
+            count         <= '0;
+            bit_index     <= '0;
+            shift         <= '0;
+            held          <= '0;
+            word_toggle   <= 1'b0;
+            error_toggle  <= 1'b0;
+        end else begin
+            count <= sample ? '0 : count + 1'b1;
+            case (receive_state)
+                IDLE:
+                    if (!line) begin
+                        receive_state <= START;
+                        count         <= COUNT_BITS'(BIT_CYCLES / 2);
+                    end
+                START:
+                    if (sample) begin
+                        receive_state <= line ? IDLE : DATA;
+                        bit_index     <= '0;
+                    end
+                DATA:
+                    if (sample) begin
+                        shift     <= {line, shift[15:1]};
+                        bit_index <= bit_index + 1'b1;
+                        if (bit_index == 5'd15)
+                            receive_state <= STOP;
+                    end
+                STOP:
+                    if (sample) begin
+                        receive_state <= IDLE;
+                        if (line) begin
+                            held        <= shift;
+                            word_toggle <= ~word_toggle;
+                        end else begin
+                            error_toggle <= ~error_toggle;
+                        end
+                    end
+            endcase
+        end
+    end
+
+    // The held word changes a full bit time before its toggle can be seen,
+    // so tx_clk takes it without a synchronizer of its own.
+    logic word_seen, word_last, error_seen, error_last;
+
+    sync_bits #(.WIDTH(2)) toggle_sync (
+        .clk(tx_clk), .reset(tx_reset), .d({error_toggle, word_toggle}), .q({error_seen, word_seen})
+    );
+
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset) begin
+            word_last     <= 1'b0;
+            error_last    <= 1'b0;
+            word_valid    <= 1'b0;
+            word          <= '0;
+            framing_error <= 1'b0;
+        end else begin
+            word_last     <= word_seen;
+            error_last    <= error_seen;
+            word_valid    <= word_seen != word_last;
+            framing_error <= error_seen != error_last;
+            if (word_seen != word_last)
+                word <= held;
+        end
+    end
+endmodule

@@ -1,0 +1,305 @@
+// Slot clock and frame decisions of both links on tx_clk. Slot boundaries
+// follow the tim_clk ticks while the reference is good and a flywheel of
+// CYCLES_PER_SLOT cycles otherwise. In normal mode each finished slot is sent
+// as a slot frame unless its target slot has begun. On a fault both links get
+// an abort and the marked fallback frame, and every flywheel slot repeats the
+// fallback frame. Every command goes to both framers in the same cycle.
+module link_sequencer #(
+    parameter int CYCLES_PER_SLOT  = 125_000,
+    parameter int SLOTS_PER_SECOND = 1_000
+) (
+    input  logic                    tx_clk,
+    input  logic                    tx_reset,
+
+    // slot ticks from slot timing
+    input  logic                    tick_valid,
+    input  logic [15:0]             tick_slot,
+    input  logic [47:0]             tick_seconds,
+    input  logic [9:0]              tick_slot_in_second,
+
+    input  logic                    reference_good,
+    input  logic                    force_fallback,
+
+    // lanes
+    input  logic                    slot_done_valid,
+    output logic                    slot_done_ready,
+    input  logic [15:0]             slot_done_target,
+    input  logic                    slot_done_buffer,
+    output logic                    buffer_return_valid,
+    output logic                    buffer_return_id,
+
+    // fallback beam table and the copy that the framers read
+    input  logic [1:0][15:0][31:0]  fallback_table,
+    output logic [1:0][15:0][31:0]  fallback_weights,
+
+    // framer commands, one crossing per link
+    output logic [1:0]              command_valid,
+    input  logic [1:0]              command_ready,
+    output logic [1:0]              command_kind,
+    output logic [15:0]             command_target,
+    output logic                    command_buffer,
+    output logic [15:0]             command_flags,
+    input  logic [1:0][1:0]         buffer_done,
+    input  logic [1:0]              link_in_reset,
+
+    // time
+    output logic [15:0]             current_slot,
+    output logic [47:0]             seconds,
+    output logic [9:0]              slot_in_second,
+    output logic                    seconds_valid,
+    output logic                    slot_tick,
+    output logic                    second_tick,
+    output logic                    fallback_active,
+
+    // event counts
+    output logic                    count_slot_frame,
+    output logic                    count_fallback_frame,
+    output logic                    count_abort,
+    output logic                    count_late_drop,
+    output logic                    count_fallback_drop,
+    output logic                    count_recovery
+);
+    localparam int CYCLE_BITS = $clog2(CYCLES_PER_SLOT + 1);
+    localparam logic [CYCLE_BITS-1:0] LAST_CYCLE = CYCLE_BITS'(CYCLES_PER_SLOT - 1);
+    localparam logic [9:0]            LAST_SLOT  = 10'(SLOTS_PER_SECOND - 1);
+
+    localparam logic [15:0] FALLBACK_FLAGS = 16'((1 << mimo_pkg::FLAG_FALLBACK) | (1 << mimo_pkg::FLAG_CANCEL));
+    localparam logic [15:0] REFERENCE_FLAG = 16'(1 << mimo_pkg::FLAG_REFERENCE);
+
+    // slot clock
+    logic                  following;
+    logic [CYCLE_BITS-1:0] flywheel;
+    logic                  wants_fallback;
+
+    assign wants_fallback = !reference_good || force_fallback;
+
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset) begin
+            following      <= 1'b0;
+            flywheel       <= '0;
+            current_slot   <= '0;
+            seconds        <= '0;
+            slot_in_second <= '0;
+            seconds_valid  <= 1'b0;
+            slot_tick      <= 1'b0;
+            second_tick    <= 1'b0;
+        end else begin
+            slot_tick   <= 1'b0;
+            second_tick <= 1'b0;
+
+            if (!reference_good)
+                following <= 1'b0;
+
+            if (reference_good && tick_valid) begin
+                following      <= 1'b1;
+                seconds_valid  <= 1'b1;
+                flywheel       <= '0;
+                current_slot   <= tick_slot;
+                seconds        <= tick_seconds;
+                slot_in_second <= tick_slot_in_second;
+                slot_tick      <= 1'b1;
+                second_tick    <= tick_slot_in_second == '0;
+            end else if (!following && flywheel >= LAST_CYCLE) begin
+                flywheel     <= '0;
+                current_slot <= current_slot + 1'b1;
+                slot_tick    <= 1'b1;
+                if (slot_in_second == LAST_SLOT) begin
+                    slot_in_second <= '0;
+                    seconds        <= seconds + 1'b1;
+                    second_tick    <= 1'b1;
+                end else begin
+                    slot_in_second <= slot_in_second + 1'b1;
+                end
+            end else if (flywheel != '1) begin
+                flywheel <= flywheel + 1'b1;
+            end
+        end
+    end
+
+    // The mode changes only at a boundary, except that a fault or a forced
+    // fallback leaves normal mode at once through an abort.
+    logic normal;
+    logic enter_fallback;
+    logic leave_fallback;
+
+    assign enter_fallback = normal && wants_fallback;
+    assign leave_fallback = !normal && !wants_fallback && following && slot_tick;
+
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset)
+            normal <= 1'b0;
+        else if (enter_fallback)
+            normal <= 1'b0;
+        else if (leave_fallback)
+            normal <= 1'b1;
+    end
+
+    assign fallback_active = !normal;
+
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset)
+            count_recovery <= 1'b0;
+        else
+            count_recovery <= leave_fallback;
+    end
+
+    // buffers held by the framers
+    logic [1:0][1:0] outstanding;
+    logic [1:0]      return_pending;
+    logic [1:0]      drop_return;
+    logic [1:0]      slot_issue_buffer;
+
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset) begin
+            outstanding         <= '0;
+            return_pending      <= '0;
+            buffer_return_valid <= 1'b0;
+            buffer_return_id    <= 1'b0;
+        end else begin
+            for (int b = 0; b < 2; b++) begin
+                logic [1:0] next;
+                next = outstanding[b];
+                for (int l = 0; l < 2; l++)
+                    if (buffer_done[l][b] || link_in_reset[l])
+                        next[l] = 1'b0;
+                if (slot_issue_buffer[b])
+                    next = 2'b11;
+                outstanding[b] <= next;
+                if ((outstanding[b] != '0 && next == '0) || drop_return[b])
+                    return_pending[b] <= 1'b1;
+            end
+
+            buffer_return_valid <= 1'b0;
+            if (return_pending[0]) begin
+                buffer_return_valid <= 1'b1;
+                buffer_return_id    <= 1'b0;
+                return_pending[0]   <= 1'b0;
+            end else if (return_pending[1]) begin
+                buffer_return_valid <= 1'b1;
+                buffer_return_id    <= 1'b1;
+                return_pending[1]   <= 1'b0;
+            end
+        end
+    end
+
+    // commands
+    logic        can_issue;
+    logic        table_pending;
+    logic        fallback_pending;
+    logic        fallback_abort;
+    logic [15:0] fallback_target;
+    logic [15:0] fallback_flags;
+    logic        slot_begun;
+    logic        take_slot;
+    logic        issue_slot;
+
+    // The late check is registered, so a finished slot waits one cycle after
+    // it arrives and after every boundary before it is judged.
+    logic slot_waiting;
+    logic slot_begun_next;
+
+    assign slot_begun_next = (slot_done_target - current_slot) == 16'd0
+                          || (slot_done_target - current_slot) >= 16'h8000;
+
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset) begin
+            slot_waiting <= 1'b0;
+            slot_begun   <= 1'b0;
+        end else begin
+            slot_waiting <= slot_done_valid && !slot_done_ready;
+            slot_begun   <= slot_begun_next;
+        end
+    end
+
+    assign can_issue  = &command_ready && !(|command_valid);
+    assign take_slot  = slot_done_valid && slot_waiting && !slot_done_ready && !slot_tick
+                     && (!normal || enter_fallback || slot_begun
+                         || (can_issue && !table_pending && !fallback_pending
+                             && outstanding == '0));
+    assign issue_slot = take_slot && normal && !enter_fallback && !slot_begun;
+
+    always_comb begin
+        slot_issue_buffer = '0;
+        drop_return       = '0;
+        if (take_slot) begin
+            if (issue_slot)
+                slot_issue_buffer[slot_done_buffer] = 1'b1;
+            else
+                drop_return[slot_done_buffer] = 1'b1;
+        end
+    end
+
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset) begin
+            // A fallback frame goes out as soon as the framers leave reset.
+            table_pending        <= 1'b1;
+            fallback_pending     <= 1'b1;
+            fallback_abort       <= 1'b1;
+            fallback_target      <= '0;
+            fallback_flags       <= FALLBACK_FLAGS | REFERENCE_FLAG;
+            fallback_weights     <= '0;
+            command_valid        <= '0;
+            command_kind         <= mimo_pkg::FRAME_SLOT;
+            command_target       <= '0;
+            command_buffer       <= 1'b0;
+            command_flags        <= '0;
+            slot_done_ready      <= 1'b0;
+            count_slot_frame     <= 1'b0;
+            count_fallback_frame <= 1'b0;
+            count_abort          <= 1'b0;
+            count_late_drop      <= 1'b0;
+            count_fallback_drop  <= 1'b0;
+        end else begin
+            command_valid        <= '0;
+            slot_done_ready      <= 1'b0;
+            count_slot_frame     <= 1'b0;
+            count_fallback_frame <= 1'b0;
+            count_abort          <= 1'b0;
+            count_late_drop      <= take_slot && normal && !enter_fallback && slot_begun;
+            count_fallback_drop  <= take_slot && (!normal || enter_fallback);
+
+            if (slot_tick)
+                table_pending <= 1'b1;
+
+            if (enter_fallback) begin
+                fallback_pending <= 1'b1;
+                fallback_abort   <= 1'b1;
+                fallback_target  <= current_slot;
+                fallback_flags   <= FALLBACK_FLAGS | (reference_good ? 16'd0 : REFERENCE_FLAG);
+            end else if (!normal && !leave_fallback && slot_tick) begin
+                fallback_pending <= 1'b1;
+                fallback_target  <= current_slot;
+                fallback_flags   <= FALLBACK_FLAGS | (reference_good ? 16'd0 : REFERENCE_FLAG);
+            end
+
+            if (take_slot)
+                slot_done_ready <= 1'b1;
+
+            // The table is copied only while both crossings are idle, so it
+            // stays still while a framer takes its own copy of it.
+            if (can_issue) begin
+                if (table_pending && !slot_tick) begin
+                    table_pending    <= 1'b0;
+                    fallback_weights <= fallback_table;
+                end else if (fallback_pending && !table_pending && !enter_fallback && !slot_tick) begin
+                    fallback_pending     <= 1'b0;
+                    fallback_abort       <= 1'b0;
+                    command_valid        <= 2'b11;
+                    command_kind         <= fallback_abort ? mimo_pkg::FRAME_ABORT : mimo_pkg::FRAME_FALLBACK;
+                    command_target       <= fallback_target;
+                    command_buffer       <= 1'b0;
+                    command_flags        <= fallback_flags;
+                    count_fallback_frame <= 1'b1;
+                    count_abort          <= fallback_abort;
+                end else if (issue_slot) begin
+                    command_valid    <= 2'b11;
+                    command_kind     <= mimo_pkg::FRAME_SLOT;
+                    command_target   <= slot_done_target;
+                    command_buffer   <= slot_done_buffer;
+                    command_flags    <= '0;
+                    count_slot_frame <= 1'b1;
+                end
+            end
+        end
+    end
+endmodule

@@ -1,0 +1,332 @@
+// PPS and seconds decoder and slot counters on tim_clk. While locked, a PPS
+// must fall within WINDOW cycles of the second boundary and carry the next
+// seconds word, and anything else drops the lock and reports the cause. While
+// unlocked, every well-formed PPS seen with tim_clk up for a slot is offered
+// to the tx side as a recovery candidate, and an accept that comes back
+// within ACCEPT_CYCLES of its pps_high realigns the counters to that pulse.
+module slot_timing #(
+    parameter int CYCLES_PER_SLOT   = 125_000,
+    parameter int CYCLES_PER_SECOND = 125_000_000,
+    parameter int WINDOW            = 2,
+    parameter int ACCEPT_CYCLES     = 256
+) (
+    input  logic        tim_clk,
+    input  logic        tim_reset,
+    input  logic        pps_utc,
+
+    // slot ticks while locked
+    output logic        tick_valid,
+    input  logic        tick_ready,
+    output logic [15:0] tick_slot,
+    output logic [47:0] tick_seconds,
+    output logic [9:0]  tick_slot_in_second,
+
+    // faults and recovery candidates
+    output logic        event_valid,
+    input  logic        event_ready,
+    output logic [4:0]  event_kind,
+    output logic [47:0] event_word,
+    output logic        event_pair,
+
+    input  logic        accept,
+    output logic        locked
+);
+    // one-hot event kinds, shared with ref_monitor
+    localparam logic [4:0] EVENT_CANDIDATE = 5'b00001;
+    localparam logic [4:0] EVENT_MISSING   = 5'b00010;
+    localparam logic [4:0] EVENT_OUTSIDE   = 5'b00100;
+    localparam logic [4:0] EVENT_MALFORMED = 5'b01000;
+    localparam logic [4:0] EVENT_SECONDS   = 5'b10000;
+
+    localparam int SLOTS_PER_SECOND = CYCLES_PER_SECOND / CYCLES_PER_SLOT;
+    localparam int SLOT_BITS        = $clog2(CYCLES_PER_SLOT);
+    localparam int SECOND_BITS      = $clog2(CYCLES_PER_SECOND + WINDOW + 2);
+    localparam int INDEX_BITS       = 10;
+
+    localparam logic [15:0]            SLOTS_16    = 16'(SLOTS_PER_SECOND);
+    localparam logic [SLOT_BITS-1:0]   LAST_CYCLE  = SLOT_BITS'(CYCLES_PER_SLOT - 1);
+    localparam logic [INDEX_BITS-1:0]  LAST_SLOT   = INDEX_BITS'(SLOTS_PER_SECOND - 1);
+    localparam logic [SECOND_BITS-1:0] PAIR_LOW    = SECOND_BITS'(CYCLES_PER_SECOND - WINDOW);
+    localparam logic [SECOND_BITS-1:0] PAIR_HIGH   = SECOND_BITS'(CYCLES_PER_SECOND + WINDOW);
+    localparam logic [SECOND_BITS-1:0] SINCE_LIMIT = SECOND_BITS'(CYCLES_PER_SECOND + WINDOW + 1);
+
+    // The accept must come well inside a slot, because the realignment loads
+    // the slot phase from the time since the pulse.
+    if (CYCLES_PER_SLOT <= 2 * ACCEPT_CYCLES || SLOTS_PER_SECOND > 1024
+        || CYCLES_PER_SECOND != SLOTS_PER_SECOND * CYCLES_PER_SLOT) begin : gen_bad_length
+        $error("slot_timing: unsupported slot or second length");
+    end
+
+    // pin and decoder
+    typedef enum logic [1:0] {HUNT, IDLE, LOW, SECONDS} decode_state_t;
+
+    decode_state_t decode_state;
+    logic          pps_sample, pps_bit;
+    logic [5:0]    bit_count;
+    logic [46:0]   shift;
+    logic [14:0]   product;
+    logic          pps_start, pps_malformed, pps_done;
+    logic [47:0]   pps_word;
+    logic [15:0]   pps_product;
+
+    always_ff @(posedge tim_clk or posedge tim_reset) begin
+        if (tim_reset) begin
+            pps_sample <= 1'b0;
+            pps_bit    <= 1'b0;
+        end else begin
+            pps_sample <= pps_utc;
+            pps_bit    <= pps_sample;
+        end
+    end
+
+    assign pps_start     = decode_state == IDLE && pps_bit;
+    assign pps_malformed = decode_state == LOW && pps_bit;
+
+    // The low 16 bits of word x SLOTS_PER_SECOND are built up as the bits
+    // arrive, so the slot number needs no multiplier at acceptance.
+    always_ff @(posedge tim_clk or posedge tim_reset) begin
+        if (tim_reset) begin
+            decode_state <= HUNT;
+            bit_count    <= '0;
+            shift        <= '0;
+            product      <= '0;
+            pps_done     <= 1'b0;
+            pps_word     <= '0;
+            pps_product  <= '0;
+        end else begin
+            pps_done <= 1'b0;
+            case (decode_state)
+                HUNT:
+                    if (!pps_bit)
+                        decode_state <= IDLE;
+                IDLE:
+                    if (pps_bit)
+                        decode_state <= LOW;
+                LOW: begin
+                    bit_count    <= '0;
+                    shift        <= '0;
+                    product      <= '0;
+                    decode_state <= pps_bit ? HUNT : SECONDS;
+                end
+                SECONDS: begin
+                    shift     <= {shift[45:0], pps_bit};
+                    product   <= 15'({product, 1'b0} + (pps_bit ? SLOTS_16 : 16'd0));
+                    bit_count <= bit_count + 1'b1;
+                    if (bit_count == 6'd47) begin
+                        decode_state <= IDLE;
+                        pps_done     <= 1'b1;
+                        pps_word     <= {shift, pps_bit};
+                        pps_product  <= {product, 1'b0} + (pps_bit ? SLOTS_16 : 16'd0);
+                    end
+                end
+            endcase
+        end
+    end
+
+    // time since reset and since the last pps_high
+    logic                   alive;
+    logic [SLOT_BITS-1:0]   alive_count;
+    logic [SECOND_BITS-1:0] since_pps;
+    logic                   since_valid;
+
+    always_ff @(posedge tim_clk or posedge tim_reset) begin
+        if (tim_reset) begin
+            alive       <= 1'b0;
+            alive_count <= '0;
+        end else if (!alive) begin
+            alive_count <= alive_count + 1'b1;
+            alive       <= alive_count == LAST_CYCLE;
+        end
+    end
+
+    always_ff @(posedge tim_clk or posedge tim_reset) begin
+        if (tim_reset) begin
+            since_pps   <= '0;
+            since_valid <= 1'b0;
+        end else if (pps_start) begin
+            since_pps   <= SECOND_BITS'(1);
+            since_valid <= 1'b1;
+        end else if (since_pps != SINCE_LIMIT) begin
+            since_pps <= since_pps + 1'b1;
+        end
+    end
+
+    // slot counters
+    logic [SLOT_BITS-1:0]  slot_cycle;
+    logic [INDEX_BITS-1:0] slot_in_second;
+    logic [15:0]           slot_number;
+    logic [47:0]           seconds;
+    logic                  realign;
+    logic [47:0]           candidate_word;
+    logic [15:0]           candidate_product;
+
+    always_ff @(posedge tim_clk or posedge tim_reset) begin
+        if (tim_reset) begin
+            slot_cycle     <= '0;
+            slot_in_second <= '0;
+            slot_number    <= '0;
+            seconds        <= '0;
+        end else if (realign) begin
+            slot_cycle     <= SLOT_BITS'(since_pps + 1'b1);
+            slot_in_second <= '0;
+            slot_number    <= candidate_product;
+            seconds        <= candidate_word;
+        end else if (slot_cycle == LAST_CYCLE) begin
+            slot_cycle  <= '0;
+            slot_number <= slot_number + 1'b1;
+            if (slot_in_second == LAST_SLOT) begin
+                slot_in_second <= '0;
+                seconds        <= seconds + 1'b1;
+            end else begin
+                slot_in_second <= slot_in_second + 1'b1;
+            end
+        end else begin
+            slot_cycle <= slot_cycle + 1'b1;
+        end
+    end
+
+    // second boundary window
+    logic in_window, window_closed;
+    logic early_in_window;
+
+    assign early_in_window = slot_in_second == LAST_SLOT
+                          && slot_cycle >= SLOT_BITS'(CYCLES_PER_SLOT - WINDOW);
+    assign in_window       = early_in_window
+                          || (slot_in_second == '0 && slot_cycle <= SLOT_BITS'(WINDOW));
+    assign window_closed   = slot_in_second == '0 && slot_cycle == SLOT_BITS'(WINDOW + 1);
+
+    // lock supervision and candidates
+    logic        window_seen;
+    logic        checking;
+    logic [47:0] expected_word;
+    logic        previous_good;
+    logic [47:0] previous_word;
+    logic        pair_timing;
+    logic        too_close;
+    logic        candidate_alive;
+    logic        candidate_pending;
+    logic        fault;
+    logic [4:0]  fault_kind;
+
+    assign realign = accept && candidate_pending && !locked;
+
+    always_comb begin
+        fault      = 1'b0;
+        fault_kind = EVENT_MISSING;
+        if (locked) begin
+            if (pps_start && !in_window) begin
+                fault      = 1'b1;
+                fault_kind = EVENT_OUTSIDE;
+            end else if (pps_malformed) begin
+                fault      = 1'b1;
+                fault_kind = EVENT_MALFORMED;
+            end else if (pps_done && checking && pps_word != expected_word) begin
+                fault      = 1'b1;
+                fault_kind = EVENT_SECONDS;
+            end else if (window_closed && !window_seen) begin
+                fault      = 1'b1;
+                fault_kind = EVENT_MISSING;
+            end
+        end
+    end
+
+    always_ff @(posedge tim_clk or posedge tim_reset) begin
+        if (tim_reset) begin
+            locked            <= 1'b0;
+            window_seen       <= 1'b0;
+            checking          <= 1'b0;
+            expected_word     <= '0;
+            previous_good     <= 1'b0;
+            previous_word     <= '0;
+            pair_timing       <= 1'b0;
+            too_close         <= 1'b0;
+            candidate_alive   <= 1'b0;
+            candidate_pending <= 1'b0;
+            candidate_word    <= '0;
+            candidate_product <= '0;
+            event_valid       <= 1'b0;
+            event_kind        <= EVENT_CANDIDATE;
+            event_word        <= '0;
+            event_pair        <= 1'b0;
+        end else begin
+            if (event_valid && event_ready)
+                event_valid <= 1'b0;
+
+            // pulse framing, both states
+            if (pps_start) begin
+                pair_timing     <= since_valid && since_pps >= PAIR_LOW && since_pps <= PAIR_HIGH;
+                too_close       <= since_valid && since_pps < SECOND_BITS'(ACCEPT_CYCLES);
+                candidate_alive <= alive && !locked;
+                candidate_pending <= 1'b0;
+                expected_word   <= early_in_window ? seconds + 1'b1 : seconds;
+                checking        <= locked && in_window;
+                if (locked && in_window)
+                    window_seen <= 1'b1;
+            end
+
+            if (pps_malformed) begin
+                previous_good <= 1'b0;
+                checking      <= 1'b0;
+            end
+
+            if (pps_done) begin
+                previous_good <= 1'b1;
+                previous_word <= pps_word;
+                checking      <= 1'b0;
+                if (!locked && candidate_alive && !too_close && !event_valid) begin
+                    candidate_pending <= 1'b1;
+                    candidate_word    <= pps_word;
+                    candidate_product <= pps_product;
+                    event_valid       <= 1'b1;
+                    event_kind        <= EVENT_CANDIDATE;
+                    event_word        <= pps_word;
+                    event_pair        <= previous_good && pair_timing
+                                      && pps_word == previous_word + 1'b1;
+                end
+            end
+
+            if (window_closed)
+                window_seen <= 1'b0;
+
+            if (candidate_pending && since_pps >= SECOND_BITS'(ACCEPT_CYCLES))
+                candidate_pending <= 1'b0;
+
+            // lock changes
+            // The accept comes after this second's window has closed, so the
+            // next pulse is the first one that must be seen.
+            if (realign) begin
+                locked            <= 1'b1;
+                candidate_pending <= 1'b0;
+                window_seen       <= 1'b0;
+            end else if (fault) begin
+                locked   <= 1'b0;
+                checking <= 1'b0;
+                if (!event_valid) begin
+                    event_valid <= 1'b1;
+                    event_kind  <= fault_kind;
+                    event_word  <= pps_done ? pps_word : '0;
+                    event_pair  <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // ticks
+    always_ff @(posedge tim_clk or posedge tim_reset) begin
+        if (tim_reset) begin
+            tick_valid          <= 1'b0;
+            tick_slot           <= '0;
+            tick_seconds        <= '0;
+            tick_slot_in_second <= '0;
+        end else begin
+            if (tick_valid && tick_ready)
+                tick_valid <= 1'b0;
+            if (locked && slot_cycle == '0 && !tick_valid) begin
+                tick_valid          <= 1'b1;
+                tick_slot           <= slot_number;
+                tick_seconds        <= seconds;
+                tick_slot_in_second <= slot_in_second;
+            end
+        end
+    end
+endmodule
