@@ -121,7 +121,7 @@ Steps
 
 6. Regularized normalization, only when N is nonzero. With the unloaded
    inverse the columns of B already have unit norm. With a load, column k is
-   scaled by kappa_k = 1 / sqrt(1 - sum over j of lambda_j |B[j][k]|^2),
+   scaled by kappa_k = 1 / sqrt(1 - sum over j of lambda_j abs(B[j][k])^2),
    where lambda_j is member j's load as a fraction of its loaded diagonal::
 
        lambda_j   = (load_j * ((y_j * y_j) >> 17)) >> (32 - 2 a_j)             (Q.17)
