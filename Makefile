@@ -6,24 +6,79 @@ export TMPDIR ?= /tmp
 BUILD  := build
 STAGE  := $(PYTHON) flow/stage.py
 DEVICE := --85k --package CABGA554 --speed 7
+LPF    := constraints/mimo.lpf
 SEED   ?= 1
+SEEDS  ?= 1 2 3 4
+TOP    := mimo_top
 
 RTL := rtl/mimo_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/ethernet/*.sv \
         rtl/timing/*.sv rtl/link/*.sv rtl/top/*.sv))
+MEMS := rtl/rsqrt_seed.mem
 
-.PHONY: test lint model-test constraints-test clean
+UNITS := rsqrt_unit greedy_selector correlation_engine zf_solver
+
+.PHONY: test lint docs-check model-test constraints-test unit top-short synth pack mutants \
+        quality cases ooc pnr pnr-seeds long reference clean
 
 # CI entry point
-test: lint model-test constraints-test
+test: lint docs-check model-test constraints-test unit top-short synth pack mutants
 
 lint:
-	verilator --lint-only -Wall flow/lint.vlt $(RTL) --top-module $(LINT_TOP)
+	verilator --lint-only -Wall flow/lint.vlt $(RTL) --top-module $(TOP)
+
+docs-check:
+	$(PYTHON) flow/check_docs.py
 
 model-test:
 	$(PYTHON) -m pytest tests/model tests/constraints -q
 
 constraints-test:
-	$(PYTHON) flow/check_constraints.py constraints/mimo.lpf
+	$(PYTHON) flow/check_constraints.py $(LPF)
+
+unit:
+	@status=0; for unit in $(UNITS); do tests/unit/run.sh $$unit || status=1; done; exit $$status
+
+unit-%:
+	tests/unit/run.sh $*
+
+top-short:
+	tests/top/run.sh short
+
+# full synthesis and packing
+$(BUILD)/synth/$(TOP).json: $(RTL) $(MEMS) flow/synth.ys
+	@mkdir -p $(BUILD)/synth
+	$(STAGE) synth --inputs $(RTL) $(MEMS) flow/synth.ys --outputs $@ -- \
+	    yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang $(RTL) --top $(TOP); script flow/synth.ys"
+
+synth: $(BUILD)/synth/$(TOP).json
+	$(PYTHON) flow/check_synth.py $(BUILD)/synth/stat.txt
+
+pack: $(BUILD)/synth/$(TOP).json
+	@mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/pack/nextpnr.log -q
+	$(PYTHON) flow/check_constraints.py $(LPF) --nextpnr-log $(BUILD)/pack/nextpnr.log --netlist $<
+
+mutants:
+	$(PYTHON) flow/mutants.py run
+
+# outside CI
+quality:
+	$(MAKE) -C model quality
+
+cases:
+	$(MAKE) -C model cases
+
+pnr: $(BUILD)/synth/$(TOP).json
+	flow/pnr.sh $(SEED)
+
+pnr-seeds: $(BUILD)/synth/$(TOP).json
+	for seed in $(SEEDS); do flow/pnr.sh $$seed & done; wait
+
+long:
+	tests/top/run.sh long
+
+reference:
+	tests/top/run.sh reference
 
 clean:
 	rm -rf $(BUILD)/*

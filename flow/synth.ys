@@ -1,0 +1,4 @@
+# Full synthesis after read_slang
+hierarchy -check -top mimo_top
+synth_ecp5 -nowidelut -top mimo_top -json build/synth/mimo_top.json
+tee -q -o build/synth/stat.txt stat
