@@ -9,7 +9,8 @@ here=$root/tests/unit
 
 case $unit in
     correlation_engine)
-        sources="rtl/mimo_pkg.sv rtl/common/ram_sdp.sv rtl/lane/channel_store.sv rtl/lane/matrix_store.sv
+        sources="rtl/mimo_pkg.sv rtl/common/ram_sdp.sv rtl/common/sync_bits.sv rtl/common/pulse_cross.sv
+                 rtl/common/handshake_cross.sv rtl/lane/channel_store.sv rtl/lane/matrix_store.sv
                  rtl/lane/correlation_engine.sv" ;;
     greedy_selector)
         sources="rtl/mimo_pkg.sv rtl/common/ram_sdp.sv rtl/lane/rsqrt_unit.sv rtl/lane/greedy_selector_lane.sv

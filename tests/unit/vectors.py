@@ -230,9 +230,16 @@ def correlation(folder, bad):
     output = Output()
     cases = correlation_cases()
     problems = committed_problems()
+    summary = {}
     output.line(len(cases) + len(problems))
     for name, channels in cases:
         write_correlation(output, name, channels)
+        pairs = near_far_pairs(channels)
+        if pairs:
+            strong, weak = max(pairs, key=lambda pair: channels.power_db[pair[0]] - channels.power_db[pair[1]])
+            summary[name] = "%d near-far pairs, widest %.1f dB and %d exponent steps" % (
+                len(pairs), channels.power_db[strong] - channels.power_db[weak],
+                channels.exponent[strong] - channels.exponent[weak])
     for problem, content in sorted(problems.items()):
         name = "case%d" % problem
         write_correlation(output, name, content["channels"], content["entries"])
@@ -240,7 +247,7 @@ def correlation(folder, bad):
     if bad:
         output.flip("n48", matrix_address(5, 30))
     output.write(folder / "vectors.txt")
-    return [(name, channels.count) for name, channels in cases]
+    return [(name, channels.count, summary.get(name, "")) for name, channels in cases]
 
 
 # Greedy selector
@@ -557,8 +564,8 @@ def main():
     arguments = parser.parse_args()
     arguments.folder.mkdir(parents=True, exist_ok=True)
     if arguments.unit == "correlation_engine":
-        for name, count in correlation(arguments.folder, arguments.bad):
-            print("%-16s n = %d" % (name, count))
+        for name, count, note in correlation(arguments.folder, arguments.bad):
+            print("%-16s n = %2d %s" % (name, count, note))
     elif arguments.unit == "greedy_selector":
         for name, count, members, stop in selector(arguments.folder, arguments.bad):
             print("%-18s n = %2d, K = %d, stop %d" % (name, count, members, stop))
