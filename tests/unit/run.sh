@@ -8,6 +8,9 @@ mode=${2:-}
 here=$root/tests/unit
 
 case $unit in
+    channel_rebuild)
+        sources="rtl/mimo_pkg.sv rtl/common/ram_sdp.sv rtl/lane/candidate_store.sv rtl/lane/channel_store.sv
+                 rtl/lane/channel_rebuild.sv" ;;
     correlation_engine)
         sources="rtl/mimo_pkg.sv rtl/common/ram_sdp.sv rtl/common/sync_bits.sv rtl/common/pulse_cross.sv
                  rtl/common/handshake_cross.sv rtl/lane/channel_store.sv rtl/lane/matrix_store.sv
@@ -21,7 +24,7 @@ case $unit in
         sources="rtl/common/ram_sdp.sv rtl/lane/zf_pkg.sv rtl/lane/zf_rsqrt.sv rtl/lane/zf_datapath.sv
                  rtl/lane/zf_solver.sv" ;;
     *)
-        echo "usage: tests/unit/run.sh correlation_engine|greedy_selector|rsqrt_unit|zf_solver [--bad]" >&2
+        echo "usage: tests/unit/run.sh channel_rebuild|correlation_engine|greedy_selector|rsqrt_unit|zf_solver [--bad]" >&2
         exit 2 ;;
 esac
 

@@ -3,7 +3,7 @@
 set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
-units=${*:-rsqrt_unit greedy_selector zf_solver correlation_engine}
+units=${*:-rsqrt_unit channel_rebuild correlation_engine greedy_selector zf_solver}
 passed=0
 failed=0
 

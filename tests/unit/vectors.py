@@ -521,6 +521,174 @@ def solver(folder, bad):
     return summary
 
 
+# Channel rebuild
+
+LANE_SUBBANDS = 7
+
+
+def coefficient_word(value_i, value_q):
+    return (mask(value_i, 16) << 16) | mask(value_q, 16)
+
+
+def beams_word(beams):
+    return (int(beams[0]) << 24) | (int(beams[1]) << 16) | (int(beams[2]) << 8) | int(beams[3])
+
+
+def codebook_words(codebook_i, codebook_q):
+    return [coefficient_word(codebook_i[b, q], codebook_q[b, q]) for b in range(drops.BEAMS) for q in range(16)]
+
+
+def extreme_codebook(seed):
+    generator = np.random.default_rng(seed)
+    choices = np.array([-32768, 32767, -32767, 0, 1, -1])
+    codebook_i = generator.choice(choices, size=(drops.BEAMS, 16))
+    codebook_q = generator.choice(choices, size=(drops.BEAMS, 16))
+    mixed = generator.random((drops.BEAMS, 16)) < 0.4
+    codebook_i[mixed] = generator.integers(-32768, 32768, mixed.sum())
+    # Beam 0 at -32768 in both I and Q would take the Q sum of a candidate that
+    # uses it four times with -32768 coefficients to 2^33, past the 34 bits of
+    # the raw channel, so Q stays one step short of full scale.
+    codebook_i[0] = -32768
+    codebook_q[0] = -32767
+    return codebook_i.astype(np.int64), codebook_q.astype(np.int64)
+
+
+def lane_drop(drop, first_subband):
+    """The seven subbands of one lane as a drop of its own, subband s of the lane at s."""
+    part = slice(first_subband, first_subband + LANE_SUBBANDS)
+    return drops.CarrierDrop(drop.priority.copy(), drop.beams.copy(), drop.coefficient_i[:, part].copy(),
+                             drop.coefficient_q[:, part].copy(), drop.power_db, drop.valid.copy())
+
+
+def extreme_drop(seed, count):
+    generator = np.random.default_rng(seed)
+    shape = (CANDIDATES, LANE_SUBBANDS, 8)
+    choices = np.array([-32768, 32767, 0, -1])
+    coefficient_i = generator.choice(choices, size=shape)
+    coefficient_q = generator.choice(choices, size=shape)
+    mixed = generator.random(shape) < 0.5
+    coefficient_i[mixed] = generator.integers(-32768, 32768, mixed.sum())
+    beams = generator.integers(0, 128, (CANDIDATES, 4))
+    beams[1] = 0
+    beams[2] = [0x80, 0x85, 0xFF, 0x80]
+    beams[3, 1:] = 0x80
+    coefficient_i[1] = coefficient_q[1] = -32768
+    valid = np.zeros(CANDIDATES, dtype=bool)
+    valid[generator.choice(np.arange(4, CANDIDATES - 1), count - 5, replace=False)] = True
+    valid[[0, 1, 2, 3, CANDIDATES - 1]] = True
+    priority = generator.integers(0, 1 << 16, CANDIDATES)
+    return drops.CarrierDrop(priority, beams, coefficient_i.astype(np.int64), coefficient_q.astype(np.int64),
+                             np.zeros(CANDIDATES), valid)
+
+
+def write_load(output, buffer, drop):
+    indices = np.flatnonzero(drop.valid)
+    output.line("load", buffer, len(indices))
+    for index in indices:
+        output.hex(index, drop.priority[index], beams_word(drop.beams[index]))
+    for index in indices:
+        for subband in range(LANE_SUBBANDS):
+            output.hex(*(coefficient_word(drop.coefficient_i[index, subband, m], drop.coefficient_q[index, subband, m])
+                         for m in range(8)))
+
+
+def write_rebuild_problem(output, name, buffer, subband, problem, rows):
+    """rows: per compact candidate (candidate index, exponent, priority, h_i, h_q)."""
+    output.line("problem", name, buffer, subband, problem, len(rows))
+    for candidate, exponent, priority, _, _ in rows:
+        output.hex(candidate, exponent, priority)
+    output.mark(name)
+    for _, _, _, h_i, h_q in rows:
+        for port in range(PORTS):
+            output.expect((mask(h_i[port], 17) << 17) | mask(h_q[port], 17))
+
+
+def model_rows(drop, codebook, subband):
+    rebuilt = fixed.rebuild(drop, *codebook, subband)
+    indices = np.flatnonzero(drop.valid)
+    return [(int(index), int(rebuilt.exponent[c]), int(drop.priority[index]), rebuilt.h_i[c], rebuilt.h_q[c])
+            for c, index in enumerate(indices)]
+
+
+def rebuild(folder, bad):
+    output = Output()
+    summary = []
+
+    def run(name, buffer, drop, codebook, subband, problem):
+        rows = model_rows(drop, codebook, subband)
+        write_rebuild_problem(output, name, buffer, subband, problem, rows)
+        exponents = [row[1] for row in rows]
+        summary.append((name, len(rows), "exponents %d to %d" % (min(exponents), max(exponents)) if rows else ""))
+
+    # drops of one lane, with unused beam slots, a silent and a full-scale candidate
+    codebook = drops.codebook()
+    output.line("codebook")
+    for word in codebook_words(*codebook):
+        output.hex(word)
+    full = lane_drop(slot_carrier(11, 0), 0)
+    full.beams[3, 2:] |= 0x80
+    full.beams[10, 0] |= 0x80
+    full.coefficient_i[20] = full.coefficient_q[20] = 0
+    full.coefficient_i[47] = full.coefficient_q[47] = -32768
+    write_load(output, 0, full)
+    for subband in range(LANE_SUBBANDS):
+        run("n48_subband%d" % subband, 0, full, codebook, subband, subband)
+
+    second = lane_drop(slot_carrier(12, 1), 7)
+    second.valid[[0, 9, 33]] = False
+    write_load(output, 1, second)
+    run("n45_buffer1", 1, second, codebook, 6, 20)
+
+    # committed problems, each in its own lane subband
+    problems = committed_problems()
+    for problem, content in sorted(problems.items()):
+        rows = content["rows"]
+        drop = drops.CarrierDrop(np.zeros(CANDIDATES, dtype=np.int64), np.zeros((CANDIDATES, 4), dtype=np.int64),
+                                 np.zeros((CANDIDATES, LANE_SUBBANDS, 8), dtype=np.int64),
+                                 np.zeros((CANDIDATES, LANE_SUBBANDS, 8), dtype=np.int64), np.zeros(CANDIDATES),
+                                 np.zeros(CANDIDATES, dtype=bool))
+        subband = problem % LANE_SUBBANDS
+        expected = []
+        for row, candidate in zip(rows, content["candidates"]):
+            index = row[1]
+            drop.valid[index] = True
+            drop.priority[index] = candidate[3]
+            drop.beams[index] = row[2:6]
+            drop.coefficient_i[index, subband] = [signed(value, 16) for value in row[6:22:2]]
+            drop.coefficient_q[index, subband] = [signed(value, 16) for value in row[7:22:2]]
+            channel = [signed(value, 17) for value in row[23:87]]
+            expected.append((index, row[22], candidate[3], channel[0::2], channel[1::2]))
+        write_load(output, problem % 2, drop)
+        write_rebuild_problem(output, "case%d" % problem, problem % 2, subband, problem, expected)
+        summary.append(("case%d" % problem, len(expected), ""))
+
+    # full-scale codebook and coefficients
+    wide = extreme_codebook(31)
+    output.line("codebook")
+    for word in codebook_words(*wide):
+        output.hex(word)
+    extreme = extreme_drop(32, 30)
+    write_load(output, 0, extreme)
+    for subband in (0, 3, 6):
+        run("extreme_subband%d" % subband, 0, extreme, wide, subband, 8 + subband)
+
+    single = extreme_drop(33, 5)
+    single.valid[:] = False
+    single.valid[CANDIDATES - 1] = True
+    write_load(output, 1, single)
+    run("n1", 1, single, wide, 2, 27)
+    empty = extreme_drop(34, 5)
+    empty.valid[:] = False
+    write_load(output, 0, empty)
+    run("n0", 0, empty, wide, 5, 26)
+
+    output.line("end")
+    if bad:
+        output.flip("n48_subband0", 5 * PORTS + 9)
+    output.write(folder / "vectors.txt")
+    return summary
+
+
 # Reciprocal square root
 
 def rsqrt_inputs(width):
@@ -557,13 +725,17 @@ def rsqrt(folder, bad, width):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("unit", choices=["correlation_engine", "greedy_selector", "rsqrt_unit", "zf_solver"])
+    parser.add_argument("unit", choices=["channel_rebuild", "correlation_engine", "greedy_selector", "rsqrt_unit",
+                                         "zf_solver"])
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("--bad", action="store_true", help="flip one expected bit")
     parser.add_argument("--width", type=int, default=40, help="rsqrt input width")
     arguments = parser.parse_args()
     arguments.folder.mkdir(parents=True, exist_ok=True)
-    if arguments.unit == "correlation_engine":
+    if arguments.unit == "channel_rebuild":
+        for name, count, note in rebuild(arguments.folder, arguments.bad):
+            print("%-18s n = %2d %s" % (name, count, note))
+    elif arguments.unit == "correlation_engine":
         for name, count, note in correlation(arguments.folder, arguments.bad):
             print("%-16s n = %2d %s" % (name, count, note))
     elif arguments.unit == "greedy_selector":

@@ -2,6 +2,7 @@
 /* verilator lint_off BLKSEQ */
 /* verilator lint_off SYNCASYNCNET */
 /* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off PINCONNECTEMPTY */
 module tb_correlation_engine;
     localparam int CANDIDATES = 48;
     localparam int PORTS = 32;
