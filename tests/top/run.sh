@@ -1,0 +1,128 @@
+#!/usr/bin/env bash
+# Top-level testbench: run.sh short [--bad] | long | reference | pieces
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+build=$root/build/top
+yosys_ecp5=/usr/local/share/yosys/ecp5
+export TMPDIR=/tmp
+
+mode=${1:-short}
+shift || true
+extra=()
+if [ "${1:-}" = "--bad" ]; then
+    extra+=(+bad)
+fi
+
+verilate() {
+    local top=$1 folder=$2
+    shift 2
+    verilator --binary --timing --build-jobs 2 --timescale 1ps/1fs \
+        -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MODDUP -Wno-ZERODLY -Wno-INITIALDLY \
+        --top-module "$top" -Mdir "$folder" -o "$top" "$@" > "$folder.build.log" 2>&1
+}
+
+summary() {
+    local name=$1 log=$2 rc=$3 line passed failed
+    line=$(grep -E "^$4: [0-9]+ passed, [0-9]+ failed" "$log" | tail -n 1)
+    if [ -z "$line" ]; then
+        echo "$name: no result line in $log (exit code $rc)"
+        echo "$name: 0 passed, 1 failed"
+        return 1
+    fi
+    passed=$(echo "$line" | sed -E 's/.*: ([0-9]+) passed.*/\1/')
+    failed=$(echo "$line" | sed -E 's/.*passed, ([0-9]+) failed/\1/')
+    if [ "$rc" -ne 0 ] && [ "$failed" -eq 0 ]; then
+        failed=1
+    fi
+    echo "$name: $passed passed, $failed failed"
+    [ "$failed" -eq 0 ]
+}
+
+# Piece benches: models, PHY, timing endpoint and link receiver on their own
+if [ "$mode" = "pieces" ]; then
+    folder=$build/pieces
+    mkdir -p "$folder"
+    python3 "$here/pieces/gen_pieces.py" "$folder" || exit 1
+    total_passed=0
+    total_failed=0
+    for piece in link phy timing; do
+        sources=("$here/tb_pkg.sv" "$here/clock_source.sv" "$here/phy_model.sv"
+                 "$here/timing_endpoint.sv" "$here/link_receiver.sv" "$here"/models/*.sv
+                 "$here/pieces/tb_$piece.sv")
+        if ! verilate "tb_$piece" "$folder/obj_$piece" "${sources[@]}"; then
+            echo "tb_$piece: build failed, see $folder/obj_$piece.build.log"
+            total_failed=$((total_failed + 1))
+            continue
+        fi
+        timeout 300 "$folder/obj_$piece/tb_$piece" +folder="$folder" "${extra[@]}" > "$folder/$piece.log" 2>&1
+        rc=$?
+        cat "$folder/$piece.log"
+        result=$(summary "${piece}_piece" "$folder/$piece.log" "$rc" "${piece}_piece" | tail -n 1)
+        total_passed=$((total_passed + $(echo "$result" | sed -E 's/.*: ([0-9]+) passed.*/\1/')))
+        total_failed=$((total_failed + $(echo "$result" | sed -E 's/.*passed, ([0-9]+) failed/\1/')))
+    done
+    echo "top_pieces: $total_passed passed, $total_failed failed"
+    [ "$total_failed" -eq 0 ]
+    exit
+fi
+
+case $mode in
+    short)
+        parameters=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500)
+        case_folder=$root/tests/cases/top/short
+        limit_s=600
+        limit_us=12000
+        ;;
+    reference)
+        parameters=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500)
+        case_folder=$root/tests/cases/top/short
+        limit_s=3600
+        limit_us=60000
+        ;;
+    long)
+        parameters=(-GSLOT_CYCLES=125000 -GSLOTS_PER_SECOND=25 -GPHY_RESET_CYCLES=500)
+        case_folder=$build/long/cases/top/long
+        limit_s=36000
+        limit_us=120000
+        mkdir -p "$build/long"
+        python3 "$root/model/cases.py" --output "$build/long/cases" --long 20 || exit 1
+        ;;
+    *)
+        echo "usage: $0 short [--bad] | long | reference | pieces"
+        exit 2
+        ;;
+esac
+
+name=top_$mode
+folder=$build/$mode
+mkdir -p "$folder"
+
+# packages first, then every RTL file, the primitive models and the bench
+packages="$root/rtl/mimo_pkg.sv $(find "$root/rtl" -name '*_pkg.sv' ! -name mimo_pkg.sv | sort)"
+units=$(find "$root/rtl" -name '*.sv' ! -name '*_pkg.sv' | sort)
+sources=($packages $units
+         "$yosys_ecp5/cells_sim.v" "$here"/models/*.sv
+         "$here/tb_pkg.sv" "$here/clock_source.sv" "$here/phy_model.sv" "$here/timing_endpoint.sv"
+         "$here/link_receiver.sv" "$here/tb_top.sv")
+
+if [ ! -f "$root/rtl/top/mimo_top.sv" ]; then
+    echo "rtl/top/mimo_top.sv is missing"
+    echo "$name: 0 passed, 1 failed"
+    exit 1
+fi
+
+if ! verilate tb_top "$folder/obj" -I"$yosys_ecp5" -I"$root/rtl" "${parameters[@]}" "${sources[@]}"; then
+    tail -n 30 "$folder/obj.build.log"
+    echo "$name: build failed, see $folder/obj.build.log"
+    echo "$name: 0 passed, 1 failed"
+    exit 1
+fi
+
+log=$folder/sim${extra:+_bad}.log
+timeout "$limit_s" "$folder/obj/tb_top" +scenario="$mode" +case="$case_folder" +timeout_us="$limit_us" \
+    "${extra[@]}" > "$log" 2>&1
+rc=$?
+cat "$log"
+summary "$name" "$log" "$rc" "tb_top $mode"
