@@ -8,18 +8,25 @@ passed=0
 failed=0
 
 for unit in $units; do
-    if "$here/run.sh" "$unit" | tail -n 1; then
+    output=$("$here/run.sh" "$unit")
+    status=$?
+    last=$(tail -n 1 <<<"$output")
+    echo "$last"
+    if [ $status -eq 0 ]; then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))
     fi
+    normal_failed=$(sed -n 's/.* \([0-9]*\) failed$/\1/p' <<<"$last")
 
-    # The flipped word must be caught, and by a mismatch rather than a broken build.
+    # The flipped word must be caught by a mismatch, over and above any
+    # failure of the normal run, rather than by a broken build.
     output=$("$here/run.sh" "$unit" --bad)
     status=$?
     last=$(tail -n 1 <<<"$output")
-    if [ $status -ne 0 ] && [[ $last =~ ^$unit:\ [0-9]+\ passed,\ [1-9][0-9]*\ failed$ ]] \
-            && grep -q "^FAIL" <<<"$output"; then
+    bad_failed=$(sed -n 's/.* \([0-9]*\) failed$/\1/p' <<<"$last")
+    if [ $status -ne 0 ] && [ -n "$bad_failed" ] && [ -n "$normal_failed" ] \
+            && [ "$bad_failed" -gt "$normal_failed" ] && grep -q "^FAIL" <<<"$output"; then
         echo "$unit --bad: caught ($last)"
         passed=$((passed + 1))
     else

@@ -415,4 +415,12 @@ module tb_channel_rebuild;
         $display("channel_rebuild: %0d passed, %0d failed", passed, failed);
         $finish;
     end
+
+    // A unit that stops answering ends the run here with a failure.
+    initial begin
+        #100ms;
+        $display("FAIL no finish after 100 ms of simulated time");
+        $display("channel_rebuild: %0d passed, %0d failed", passed, failed + 1);
+        $finish;
+    end
 endmodule

@@ -358,4 +358,12 @@ module tb_greedy_selector;
         $display("greedy_selector: %0d passed, %0d failed", passed, failed);
         $finish;
     end
+
+    // A unit that stops answering ends the run here with a failure.
+    initial begin
+        #100ms;
+        $display("FAIL no finish after 100 ms of simulated time");
+        $display("greedy_selector: %0d passed, %0d failed", passed, failed + 1);
+        $finish;
+    end
 endmodule

@@ -131,4 +131,12 @@ module tb_rsqrt_unit;
         $display("rsqrt_unit: %0d passed, %0d failed", passed, failed);
         $finish;
     end
+
+    // A unit that stops answering ends the run here with a failure.
+    initial begin
+        #100ms;
+        $display("FAIL no finish after 100 ms of simulated time");
+        $display("rsqrt_unit: %0d passed, %0d failed", passed, failed + 1);
+        $finish;
+    end
 endmodule
