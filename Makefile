@@ -11,8 +11,10 @@ SEED   ?= 1
 SEEDS  ?= 1 2 3 4
 TOP    := mimo_top
 
-RTL := rtl/mimo_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/ethernet/*.sv \
-        rtl/timing/*.sv rtl/link/*.sv rtl/top/*.sv))
+RTL_ALL  := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/ethernet/*.sv \
+            rtl/timing/*.sv rtl/link/*.sv rtl/top/*.sv))
+RTL_PKGS := rtl/mimo_pkg.sv $(filter %_pkg.sv,$(RTL_ALL))
+RTL      := $(RTL_PKGS) $(filter-out %_pkg.sv,$(RTL_ALL))
 MEMS := rtl/rsqrt_seed.mem
 
 UNITS := rsqrt_unit greedy_selector correlation_engine zf_solver

@@ -1,0 +1,314 @@
+// One lane: candidate store, channel rebuild, channel store, correlation
+// engine, matrix store, greedy selector and zero-forcing solver. A slot start
+// issues the lane's seven problems to the rebuild in order; each problem's
+// settings (link buffer tag, growth floor, noise) are kept in a table indexed
+// by its place in the slot, which later stages read while the problem is in
+// flight. A problem is issued seven places after the last one that used its
+// table entry, and the channel halves keep at most three problems in flight,
+// so an entry is never rewritten while it is read.
+module lane
+    import mimo_pkg::*;
+#(
+    parameter int LANE = 0
+) (
+    input  logic        rx_clk,
+    input  logic        rx_reset,
+    input  logic        dp_clk,
+    input  logic        dp_reset,
+    input  logic        sel_clk,
+    input  logic        sel_reset,
+
+    // candidate store writes (rx_clk)
+    input  logic        cand_wr_valid,
+    input  logic        cand_wr_buffer,
+    input  logic [5:0]  cand_wr_index,
+    input  logic        cand_wr_info,
+    input  logic [2:0]  cand_wr_subband,
+    input  logic [2:0]  cand_wr_coef,
+    input  logic [47:0] cand_wr_data,
+    input  logic        cand_clear_valid,
+    input  logic        cand_clear_buffer,
+
+    // codebook copy (dp_clk)
+    input  logic        codebook_wr_en,
+    input  logic [10:0] codebook_wr_addr,
+    input  logic [31:0] codebook_wr_data,
+
+    // slot start (dp_clk)
+    output logic        slot_ready,
+    input  logic        slot_start,
+    input  logic        slot_buffer,
+    input  logic        slot_tag,
+    input  logic [15:0] slot_floor,
+    input  logic [31:0] slot_noise,
+    output logic        rebuild_done,
+
+    // weights and decisions (dp_clk)
+    output logic        weight_valid,
+    input  logic        weight_ready,
+    output logic        weight_tag,
+    output logic [4:0]  weight_problem,
+    output logic [2:0]  weight_layer,
+    output logic [4:0]  weight_port,
+    output logic [31:0] weight_data,
+
+    output logic        decision_valid,
+    input  logic        decision_ready,
+    output logic        decision_tag,
+    output logic [31:0] decision_data,
+    output logic        decision_last
+);
+    localparam logic [4:0] BASE = 5'(LANE * PROBLEMS_PER_LANE);
+
+    function automatic logic [2:0] place(input logic [4:0] problem);
+        return 3'(problem - BASE);
+    endfunction
+
+    // per-problem settings
+    logic        setting_tag   [PROBLEMS_PER_LANE];
+    logic [15:0] setting_floor [PROBLEMS_PER_LANE];
+    logic [31:0] setting_noise [PROBLEMS_PER_LANE];
+
+    // problem issue
+    logic       issuing;
+    logic [2:0] issue_place;
+    logic       issue_buffer;
+    logic [2:0] rebuilt;
+    logic       start_ready;
+    logic       rebuild_problem_done;
+    logic       rebuild_busy;
+
+    assign slot_ready = !issuing && rebuilt == 3'd0 && !rebuild_busy;
+
+    always_ff @(posedge dp_clk or posedge dp_reset) begin
+        if (dp_reset) begin
+            issuing      <= 1'b0;
+            issue_place  <= '0;
+            issue_buffer <= 1'b0;
+            rebuilt      <= '0;
+            rebuild_done <= 1'b0;
+        end else begin
+            rebuild_done <= 1'b0;
+
+            if (slot_start && slot_ready) begin
+                issuing      <= 1'b1;
+                issue_place  <= '0;
+                issue_buffer <= slot_buffer;
+            end else if (issuing && start_ready) begin
+                issue_place <= issue_place + 1'b1;
+                if (issue_place == 3'(PROBLEMS_PER_LANE - 1))
+                    issuing <= 1'b0;
+            end
+
+            // count the slot's rebuilds; the last one frees the candidate buffer
+            if (rebuild_problem_done) begin
+                if (rebuilt == 3'(PROBLEMS_PER_LANE - 1)) begin
+                    rebuilt      <= '0;
+                    rebuild_done <= 1'b1;
+                end else begin
+                    rebuilt <= rebuilt + 1'b1;
+                end
+            end
+        end
+    end
+
+    logic        current_tag;
+    logic [15:0] current_floor;
+    logic [31:0] current_noise;
+
+    always_ff @(posedge dp_clk) begin
+        if (slot_start && slot_ready) begin
+            current_tag   <= slot_tag;
+            current_floor <= slot_floor;
+            current_noise <= slot_noise;
+        end
+        if (issuing && start_ready) begin
+            setting_tag[issue_place]   <= current_tag;
+            setting_floor[issue_place] <= current_floor;
+            setting_noise[issue_place] <= current_noise;
+        end
+    end
+
+    // candidate store
+    logic             cand_rd_en, cand_rd_buffer;
+    logic [10:0]      cand_rd_addr;
+    logic [63:0]      cand_rd_data;
+    logic [1:0][47:0] cand_valid;
+
+    candidate_store candidates (
+        .rx_clk, .rx_reset,
+        .cand_wr_valid, .cand_wr_buffer, .cand_wr_index, .cand_wr_info, .cand_wr_subband,
+        .cand_wr_coef, .cand_wr_data, .cand_clear_valid, .cand_clear_buffer,
+        .dp_clk,
+        .rd_en(cand_rd_en), .rd_buffer(cand_rd_buffer), .rd_addr(cand_rd_addr),
+        .rd_data(cand_rd_data), .valid(cand_valid)
+    );
+
+    // channel rebuild
+    logic         fill_ready, fill_half, fill_done;
+    logic [3:0]   chan_wr_en;
+    logic         chan_wr_half;
+    logic [8:0]   chan_wr_addr;
+    logic [135:0] chan_wr_data;
+    logic [26:0]  chan_wr_info;
+    logic [5:0]   fill_count;
+    logic [4:0]   fill_problem;
+
+    channel_rebuild rebuild (
+        .clk(dp_clk), .reset(dp_reset),
+        .start_valid(issuing), .start_ready, .start_buffer(issue_buffer),
+        .start_subband(issue_place), .start_problem(BASE + 5'(issue_place)),
+        .done(rebuild_problem_done), .busy(rebuild_busy),
+        .cand_rd_en, .cand_rd_buffer, .cand_rd_addr, .cand_rd_data, .cand_valid,
+        .codebook_wr_en, .codebook_wr_addr, .codebook_wr_data,
+        .chan_fill_ready(fill_ready), .chan_fill_half(fill_half),
+        .chan_wr_en, .chan_wr_half, .chan_wr_addr, .chan_wr_data, .chan_wr_info,
+        .chan_fill_done(fill_done), .chan_fill_count(fill_count), .chan_fill_problem(fill_problem)
+    );
+
+    // channel store
+    logic         read_valid, read_half, read_take;
+    logic [5:0]   read_count;
+    logic [4:0]   read_problem;
+    logic         corr_rd_en, corr_rd_half;
+    logic [8:0]   corr_rd_addr;
+    logic [135:0] corr_rd_data;
+    logic [3:0]   corr_rd_info;
+    logic         solver_rd_en, solver_rd_half;
+    logic [8:0]   solver_rd_addr;
+    logic [135:0] solver_rd_data;
+    logic         chan_release;
+    logic [1:0]   drop;
+
+    channel_store channels (
+        .clk(dp_clk), .reset(dp_reset),
+        .fill_ready, .fill_half, .wr_en(chan_wr_en), .wr_half(chan_wr_half), .wr_addr(chan_wr_addr),
+        .wr_data(chan_wr_data), .wr_info(chan_wr_info), .fill_done, .fill_count, .fill_problem,
+        .read_valid, .read_half, .read_count, .read_problem, .read_take,
+        .corr_rd_en, .corr_rd_half, .corr_rd_addr, .corr_rd_data, .corr_rd_info,
+        .solver_rd_en, .solver_rd_half, .solver_rd_addr, .solver_rd_data, .chan_release,
+        .drop
+    );
+
+    // correlation engine and matrix store
+    logic [1:0]  half_free;
+    logic        matrix_wr_en, matrix_wr_half;
+    logic [10:0] matrix_wr_addr;
+    logic [35:0] matrix_wr_data;
+    logic        matrix_done, matrix_done_half;
+    logic [5:0]  matrix_done_count;
+    logic [4:0]  matrix_done_problem;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        correlation_busy;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    correlation_engine correlation (
+        .clk(dp_clk), .reset(dp_reset),
+        .chan_valid(read_valid), .chan_half(read_half), .chan_count(read_count),
+        .chan_problem(read_problem), .chan_take(read_take),
+        .chan_rd_en(corr_rd_en), .chan_rd_half(corr_rd_half), .chan_rd_addr(corr_rd_addr),
+        .chan_rd_data(corr_rd_data), .chan_rd_info(corr_rd_info),
+        .matrix_free(half_free),
+        .matrix_wr_en, .matrix_wr_half, .matrix_wr_addr, .matrix_wr_data,
+        .matrix_done, .matrix_done_half, .matrix_done_count, .matrix_done_problem,
+        .busy(correlation_busy)
+    );
+
+
+    logic        problem_valid, problem_ready, problem_half;
+    logic [5:0]  problem_count;
+    logic [4:0]  problem_id;
+    logic        matrix_rd_en, matrix_rd_half;
+    logic [10:0] matrix_rd_addr;
+    logic [35:0] matrix_rd_data;
+    logic        matrix_release;
+
+    matrix_store matrices (
+        .dp_clk, .dp_reset, .sel_clk, .sel_reset,
+        .half_free, .wr_en(matrix_wr_en), .wr_half(matrix_wr_half), .wr_addr(matrix_wr_addr),
+        .wr_data(matrix_wr_data), .done(matrix_done), .done_half(matrix_done_half),
+        .done_count(matrix_done_count), .done_problem(matrix_done_problem), .drop,
+        .problem_valid, .problem_ready, .problem_half, .problem_count, .problem_id,
+        .matrix_rd_en, .matrix_rd_half, .matrix_rd_addr, .matrix_rd_data, .matrix_release
+    );
+
+    // greedy selector
+    // The floor is read from the dp_clk settings table. The entry was written
+    // at the problem's issue, long before the matrix store hands the problem
+    // to the selector, and stays until seven problems later.
+    logic        group_valid, group_ready, group_last;
+    logic [35:0] group_data;
+
+    greedy_selector selector (
+        .clk(sel_clk), .reset(sel_reset),
+        .problem_valid, .problem_ready, .problem_half, .problem_count, .problem_id,
+        .problem_floor(setting_floor[place(problem_id)]),
+        .matrix_rd_en, .matrix_rd_half, .matrix_rd_addr, .matrix_rd_data, .matrix_release,
+        .group_valid, .group_ready, .group_data, .group_last
+    );
+
+    logic        solver_group_valid, solver_group_ready, solver_group_last;
+    logic [35:0] solver_group_data;
+
+    dc_fifo #(.WIDTH(37), .DEPTH_LOG2(6)) group_fifo (
+        .wr_clk(sel_clk), .wr_reset(sel_reset),
+        .wr_valid(group_valid), .wr_ready(group_ready), .wr_data({group_last, group_data}),
+        .rd_clk(dp_clk), .rd_reset(dp_reset),
+        .rd_valid(solver_group_valid), .rd_ready(solver_group_ready),
+        .rd_data({solver_group_last, solver_group_data})
+    );
+
+    // zero-forcing solver
+    // The noise follows the group's problem, read from word 0 while it waits
+    // at the head of the FIFO and held for the rest of the problem.
+    logic        group_first;
+    logic [31:0] noise_held;
+    logic [31:0] solver_noise;
+
+    assign solver_noise = group_first ? setting_noise[place(solver_group_data[4:0])] : noise_held;
+
+    always_ff @(posedge dp_clk or posedge dp_reset) begin
+        if (dp_reset) begin
+            group_first <= 1'b1;
+            noise_held  <= '0;
+        end else if (solver_group_valid && solver_group_ready) begin
+            if (group_first)
+                noise_held <= setting_noise[place(solver_group_data[4:0])];
+            group_first <= solver_group_last;
+        end
+    end
+
+    logic        solver_decision_valid;
+    logic [31:0] solver_decision_data;
+    logic        decision_first;
+    logic        decision_tag_held;
+
+    zf_solver solver (
+        .clk(dp_clk), .reset(dp_reset),
+        .group_valid(solver_group_valid), .group_ready(solver_group_ready),
+        .group_data(solver_group_data), .group_last(solver_group_last),
+        .noise(solver_noise),
+        .chan_rd_en(solver_rd_en), .chan_rd_half(solver_rd_half),
+        .chan_rd_address(solver_rd_addr), .chan_rd_data(solver_rd_data), .chan_release,
+        .weight_valid, .weight_ready, .weight_problem, .weight_layer, .weight_port, .weight_data,
+        .decision_valid(solver_decision_valid), .decision_ready,
+        .decision_data(solver_decision_data), .decision_last
+    );
+
+    assign weight_tag     = setting_tag[place(weight_problem)];
+    assign decision_valid = solver_decision_valid;
+    assign decision_data  = solver_decision_data;
+    assign decision_tag   = decision_first ? setting_tag[place(solver_decision_data[12:8])]
+                                           : decision_tag_held;
+
+    always_ff @(posedge dp_clk or posedge dp_reset) begin
+        if (dp_reset) begin
+            decision_first    <= 1'b1;
+            decision_tag_held <= 1'b0;
+        end else if (solver_decision_valid && decision_ready) begin
+            if (decision_first)
+                decision_tag_held <= setting_tag[place(solver_decision_data[12:8])];
+            decision_first <= decision_last;
+        end
+    end
+endmodule
