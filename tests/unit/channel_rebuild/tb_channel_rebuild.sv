@@ -6,7 +6,7 @@
 module tb_channel_rebuild;
     localparam int PORTS = 32;
     localparam int SUBBANDS = 7;
-    localparam int MAX_PROBLEMS = 128;
+    localparam int MAX_PROBLEMS = 80;
     localparam int WAIT_LIMIT = 100_000;
 
     // The specification gives 64 cycles per candidate (32 ports x 4 beams on
@@ -115,6 +115,7 @@ module tb_channel_rebuild;
     string       problem_name [MAX_PROBLEMS];
     string       problem_pass [MAX_PROBLEMS];
     bit          spaced;
+    bit          reset_next;
     int          problem_n [MAX_PROBLEMS];
     int          problem_id [MAX_PROBLEMS];
     logic [26:0] info_words [MAX_PROBLEMS][48];
@@ -229,18 +230,35 @@ module tb_channel_rebuild;
                 $fatal(1, "%s channel word %0d unreadable", name, position);
             channel_words[slot][position] = word;
         end
-        problem_pass[slot] = spaced ? "spaced" : "back";
+        problem_pass[slot] = reset_next ? "reset" : spaced ? "spaced" : "back";
         problem_count++;
 
         // Back to back, a problem is offered as soon as the rebuild is ready.
         // Spaced, it waits until the previous one is done and the channel
         // store has moved on.
         if (spaced) begin
-            while (finished < started)
+            while (finished < started || checked < started)
                 @(negedge dp_clk);
             repeat (2) @(negedge dp_clk);
         end
         @(negedge dp_clk);
+        offer_start(buffer, subband, problem, slot);
+
+        // A dp reset halfway through, then the same problem offered from the
+        // first cycle after it
+        if (reset_next) begin
+            reset_next = 1'b0;
+            while (dp_cycle - start_cycle[slot] < CYCLES_PER_CANDIDATE * n / 2)
+                @(negedge dp_clk);
+            dp_reset = 1'b1;
+            repeat (3) @(negedge dp_clk);
+            started--;
+            dp_reset = 1'b0;
+            offer_start(buffer, subband, problem, slot);
+        end
+    endtask
+
+    task automatic offer_start(input int buffer, input int subband, input int problem, input int slot);
         start_valid   = 1'b1;
         start_buffer  = 1'(buffer);
         start_subband = 3'(subband);
@@ -275,8 +293,11 @@ module tb_channel_rebuild;
                 load_codebook(file);
             else if (keyword == "load")
                 load_buffer(file);
-            else if (keyword == "problem")
+            else if (keyword == "problem") begin
                 run_problem(file);
+                if (!reset_next && problem_pass[problem_count - 1] == "reset")
+                    break;
+            end
             else
                 $fatal(1, "unknown block %s", keyword);
         end
@@ -393,6 +414,8 @@ module tb_channel_rebuild;
         join_none
         run_vectors(1'b1);
         run_vectors(1'b0);
+        reset_next = 1'b1;
+        run_vectors(1'b1);
         disable fork;
 
         for (int slot = 0; slot < problem_count; slot++) begin

@@ -8,6 +8,8 @@ module tb_correlation_engine;
     localparam int PORTS = 32;
     localparam int INFO_BASE = 1176;
     localparam int MAX_CASES = 64;
+    localparam int MAX_SLOTS = MAX_CASES + 1;
+    localparam int RESET_AFTER = 4000;
     localparam int WAIT_LIMIT = 200_000;
 
     // The specification leaves the pipeline fill open. 11 cycles from take to
@@ -187,9 +189,14 @@ module tb_correlation_engine;
         return -1;
     endfunction
 
+    // A slot is one run of a case, so a case can run again after a reset.
+    int slot_case [MAX_SLOTS];
+
     // Fill side, as channel_rebuild writes: every word of banks 0 and 1 carries the info word
-    task automatic fill_case(input int index);
+    task automatic fill_case(input int slot);
         logic half;
+        int   index;
+        index = slot_case[slot];
         @(negedge dp_clk);
         while (!fill_ready)
             @(negedge dp_clk);
@@ -218,11 +225,11 @@ module tb_correlation_engine;
 
     // Engine timing and its writes, checked as they happen
     int  dp_cycle;
-    int  take_cycle [MAX_CASES];
-    int  case_cycles [MAX_CASES];
-    int  write_errors [MAX_CASES];
-    int  writes_seen [MAX_CASES];
-    bit  written [MAX_CASES][1536];
+    int  take_cycle [MAX_SLOTS];
+    int  case_cycles [MAX_SLOTS];
+    int  write_errors [MAX_SLOTS];
+    int  writes_seen [MAX_SLOTS];
+    bit  written [MAX_SLOTS][1536];
     int  taken;
     int  finished;
 
@@ -233,19 +240,20 @@ module tb_correlation_engine;
             taken++;
         end
         if (!dp_reset && matrix_wr_en) begin
-            int index, position;
-            index = finished;
+            int slot, index, position;
+            slot = finished;
+            index = slot_case[slot];
             position = expected_index(index, int'(matrix_wr_addr));
-            writes_seen[index]++;
-            if (position < 0 || written[index][matrix_wr_addr]
+            writes_seen[slot]++;
+            if (position < 0 || written[slot][matrix_wr_addr]
                     || matrix_wr_data !== expected_words[expected_first[index] + position]) begin
-                write_errors[index]++;
-                if (write_errors[index] <= 3)
+                write_errors[slot]++;
+                if (write_errors[slot] <= 3)
                     $display("FAIL %s write %0d at address %0d: %h, expected %h", case_name[index],
-                             writes_seen[index], matrix_wr_addr, matrix_wr_data,
+                             writes_seen[slot], matrix_wr_addr, matrix_wr_data,
                              position < 0 ? 36'hx : expected_words[expected_first[index] + position]);
             end
-            written[index][matrix_wr_addr] = 1'b1;
+            written[slot][matrix_wr_addr] = 1'b1;
         end
         if (!dp_reset && matrix_done) begin
             case_cycles[finished] = dp_cycle - take_cycle[finished];
@@ -254,8 +262,8 @@ module tb_correlation_engine;
     end
 
     // Selector side: take each offered problem, read the half back and release it
-    int  read_errors [MAX_CASES];
-    bit  read_done [MAX_CASES];
+    int  read_errors [MAX_SLOTS];
+    bit  read_done [MAX_SLOTS];
     int  offered;
     bit  trace;
 
@@ -270,11 +278,12 @@ module tb_correlation_engine;
         word = matrix_rd_data;
     endtask
 
-    task automatic take_problems();
-        for (int index = 0; index < case_count; index++) begin
-            logic        half;
-            logic [35:0] word;
-            int          n, waited;
+    task automatic take_problem(input int slot);
+        logic        half;
+        logic [35:0] word;
+        int          index, n, waited;
+        index = slot_case[slot];
+        begin
             waited = 0;
             @(negedge sel_clk);
             while (!problem_valid && waited < WAIT_LIMIT) begin
@@ -285,10 +294,14 @@ module tb_correlation_engine;
                 $display("FAIL %s never offered to the selector", case_name[index]);
                 return;
             end
+            if (offered != slot) begin
+                read_errors[slot]++;
+                $display("FAIL %0d problems offered before %s", offered, case_name[index]);
+            end
             n = case_n[index];
             half = problem_half;
             if (32'(problem_count) != n || 32'(problem_id) != index) begin
-                read_errors[index]++;
+                read_errors[slot]++;
                 $display("FAIL %s offered with count %0d problem %0d", case_name[index], problem_count, problem_id);
             end
             problem_ready = 1'b1;
@@ -310,8 +323,8 @@ module tb_correlation_engine;
                     $display("%s address %0d: %h, expected %h", case_name[index], address, word,
                              expected_words[expected_first[index] + position]);
                 if (word !== expected_words[expected_first[index] + position]) begin
-                    read_errors[index]++;
-                    if (read_errors[index] <= 3)
+                    read_errors[slot]++;
+                    if (read_errors[slot] <= 3)
                         $display("FAIL %s stored word at %0d: %h, expected %h", case_name[index], address,
                                  word, expected_words[expected_first[index] + position]);
                 end
@@ -326,8 +339,33 @@ module tb_correlation_engine;
             chan_release = 1'b1;
             @(negedge dp_clk);
             chan_release = 1'b0;
-            read_done[index] = 1'b1;
+            read_done[slot] = 1'b1;
         end
+    endtask
+
+    // dp reset in the middle of a problem, then the same problem again from
+    // the first cycle after the reset
+    task automatic reset_pass(input int slot);
+        int waited;
+        fill_case(slot);
+        waited = 0;
+        while (taken <= slot && waited < WAIT_LIMIT) begin
+            @(negedge dp_clk);
+            waited++;
+        end
+        repeat (RESET_AFTER) @(negedge dp_clk);
+        dp_reset = 1'b1;
+        repeat (3) @(negedge dp_clk);
+        write_errors[slot] = 0;
+        writes_seen[slot] = 0;
+        foreach (written[slot][address])
+            written[slot][address] = 1'b0;
+        taken = slot;
+        dp_reset = 1'b0;
+        fork
+            fill_case(slot);
+            take_problem(slot);
+        join
     endtask
 
     int passed;
@@ -359,31 +397,39 @@ module tb_correlation_engine;
         sel_reset = 1'b0;
         repeat (8) @(posedge dp_clk);
 
+        for (int slot = 0; slot < case_count; slot++)
+            slot_case[slot] = slot;
         fork
-            for (int index = 0; index < case_count; index++)
-                fill_case(index);
-            take_problems();
+            for (int slot = 0; slot < case_count; slot++)
+                fill_case(slot);
+            for (int slot = 0; slot < case_count; slot++)
+                take_problem(slot);
         join
+        slot_case[case_count] = 0;
+        reset_pass(case_count);
 
-        for (int index = 0; index < case_count; index++) begin
-            int    n, bound;
+        for (int slot = 0; slot <= case_count; slot++) begin
+            int    index, n, bound;
             bit    good;
             string verdict;
+            index = slot_case[slot];
             n = case_n[index];
             bound = entries(n) * 8 + FILL;
-            good = read_done[index] && write_errors[index] == 0 && read_errors[index] == 0
-                && writes_seen[index] == entries(n) + n
-                && (n == 0 ? case_cycles[index] <= bound : case_cycles[index] == bound);
-            verdict = good ? "" : !read_done[index] ? ", FAIL not finished"
-                    : write_errors[index] != 0 || read_errors[index] != 0 ? ", FAIL mismatch"
-                    : writes_seen[index] != entries(n) + n ? $sformatf(", FAIL %0d writes", writes_seen[index])
+            good = read_done[slot] && write_errors[slot] == 0 && read_errors[slot] == 0
+                && writes_seen[slot] == entries(n) + n
+                && (n == 0 ? case_cycles[slot] <= bound : case_cycles[slot] == bound);
+            verdict = good ? "" : !read_done[slot] ? ", FAIL not finished"
+                    : write_errors[slot] != 0 || read_errors[slot] != 0 ? ", FAIL mismatch"
+                    : writes_seen[slot] != entries(n) + n ? $sformatf(", FAIL %0d writes", writes_seen[slot])
                     : $sformatf(", FAIL expected %0d cycles", bound);
             if (good)
                 passed++;
             else
                 failed++;
+            if (slot == case_count)
+                verdict = {verdict, ", after a dp reset in mid-problem"};
             $display("%-14s n = %2d: %0d entries, %0d cycles%s", case_name[index], n, entries(n),
-                     case_cycles[index], verdict);
+                     case_cycles[slot], verdict);
         end
         $display("correlation_engine: %0d passed, %0d failed", passed, failed);
         $finish;

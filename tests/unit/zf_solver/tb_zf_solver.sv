@@ -248,11 +248,14 @@ module tb_zf_solver;
         decision_ready = stalls ? $urandom_range(1) != 0 : 1'b1;
     end
 
-    task automatic send_group(input int index);
+    // With at_once set, the first word is driven without waiting for the next
+    // falling edge, so it meets the first cycle after a reset.
+    task automatic send_group(input int index, input bit at_once = 1'b0);
         while (loaded <= index)
             @(negedge clk);
         for (int position = 0; position < stream_length[index]; position++) begin
-            @(negedge clk);
+            if (!(at_once && position == 0))
+                @(negedge clk);
             while (stalls && $urandom_range(3) == 0)
                 @(negedge clk);
             noise       = case_noise[index];
@@ -324,6 +327,45 @@ module tb_zf_solver;
         end
     endtask
 
+    // dp reset in the middle of a problem, then the same group from the first
+    // cycle after the reset
+    task automatic reset_pass(input int index, input int reset_after);
+        stalls = 1'b0;
+        case_errors[index] = 0;
+        case_done[index] = 1'b0;
+        expect_case = index;
+        weights_seen = 0;
+        record_seen = 0;
+        release_base = released;
+        loaded = index;
+        load_all(index, index);
+        send_group(index);
+        while (cycle - start_cycle[index] < reset_after)
+            @(negedge clk);
+        reset = 1'b1;
+        repeat (3) @(negedge clk);
+        if (case_done[index]) begin
+            failed++;
+            $display("FAIL %s finished before the reset", case_name[index]);
+        end
+        case_errors[index] = 0;
+        weights_seen = 0;
+        record_seen = 0;
+        foreach (weight_taken[position])
+            weight_taken[position] = 1'b0;
+        reset = 1'b0;
+        send_group(index, 1'b1);
+        wait_done(index);
+        if (case_done[index] && case_errors[index] == 0) begin
+            passed++;
+            $display("reset  %-18s rerun after a reset %0d cycles into it: %0d cycles", case_name[index],
+                     reset_after, case_cycles[index]);
+        end else begin
+            failed++;
+            $display("reset  %-18s FAIL after reset", case_name[index]);
+        end
+    endtask
+
     initial begin
         reset         = 1'b1;
         group_valid   = 1'b0;
@@ -343,6 +385,7 @@ module tb_zf_solver;
 
         run_pass("timed", 1'b0);
         run_pass("stall", 1'b1);
+        reset_pass(0, case_cycles[0] / 2);
 
         if (stray_errors != 0)
             failed++;
