@@ -193,11 +193,12 @@ module tb_correlation_engine;
     int slot_case [MAX_SLOTS];
 
     // Fill side, as channel_rebuild writes: every word of banks 0 and 1 carries the info word
-    task automatic fill_case(input int slot);
+    task automatic fill_case(input int slot, input bit at_once = 1'b0);
         logic half;
         int   index;
         index = slot_case[slot];
-        @(negedge dp_clk);
+        if (!at_once)
+            @(negedge dp_clk);
         while (!fill_ready)
             @(negedge dp_clk);
         half = fill_half;
@@ -363,7 +364,7 @@ module tb_correlation_engine;
         taken = slot;
         dp_reset = 1'b0;
         fork
-            fill_case(slot);
+            fill_case(slot, 1'b1);
             take_problem(slot);
         join
     endtask
