@@ -86,8 +86,10 @@ wrong seconds        end of the seconds word                       0.4 us
 tim reset            CONTROL bit 3 drops the lock                  at once
 ===================  ============================================  ==========
 
-The times are from the cause to the lock leaving slot_timing. Two tx_clk
-flops and one more register add about 30 ns before the sequencer sees it.
+The times are from the cause to the lock leaving slot_timing, or to the
+monitor's decision for tim_clk. The lock then passes two tx_clk flops and a
+register, and in the smoke test reference good fell 40 to 70 ns after the
+lock did.
 
 tim_clk is watched through a toggle that changes every 8 tim_clk cycles. The
 counter that makes it is reset only by the core PLL lock, never by the tim
@@ -108,7 +110,8 @@ Sequencer state        Slot boundaries                      Commands
 normal                 tim_clk ticks                        slot frames as slots finish
 fallback, reference    flywheel, 125,000 tx_clk cycles,     fallback frame at every boundary,
 bad                    from the phase of the last tick      finished slots dropped and counted
-fallback, forced       tim_clk ticks                        as above
+fallback, forced       tim_clk ticks while the reference    as above
+                       is good, else the flywheel
 =====================  ===================================  ====================================
 
 Leaving normal mode sends an abort command to both framers at once. A framer
@@ -132,7 +135,8 @@ Time         Event
 0.20 us      two abort words on link_word, if a payload was being sent
 0.26 us      flags word of the first fallback frame
 0.87 us      end of the second fallback frame
-1 ms         next flywheel boundary, one fallback frame
+up to 1 ms   next flywheel boundary, in phase with the last tick, one
+             fallback frame
 ===========  ================================================================
 
 The first three times are from the timing smoke test and the rest add the
@@ -168,14 +172,15 @@ slot boundary ticks, and there the sequencer goes back to normal mode. No
 frame is sent at that boundary. The next finished slot goes out as a slot
 frame on both links, so both leave fallback on the same slot.
 
-Timeline of a recovery on a well-formed pulse at time 0:
+Timeline of a recovery on a well-formed pulse at time 0, from the smoke
+test:
 
 ===========  ================================================================
 Time         Event
 ===========  ================================================================
 0            pps_high
 0.40 us      end of the seconds word, candidate offered
-0.45 us      monitor decides, accept sent back
+0.44 us      candidate taken by the monitor on tx_clk
 0.55 us      slot_timing realigned and locked, reference good on tx_clk
 1 ms         tick of slot 1, sequencer back in normal mode
 ===========  ================================================================
@@ -191,8 +196,9 @@ Link framer
 Each framer holds two weight buffers of 3,584 x 32 bits, seven EBRs each,
 written on dp_clk through a register stage and read on sclk. A state machine
 picks one word per sclk cycle, and a pipeline of five registers brings it to
-the link. The weights pass the EBR, one register and a bank select. The CRC-32 (as zlib.crc32, each word high byte first over
-header and payload) is added in the last stage. The header carries the target
+the link. The weights pass the EBR, one register and a bank select. The
+CRC-32 (as zlib.crc32, each word high byte first over header and payload) is
+added in the last stage. The header carries the target
 slot, a frame sequence number that counts every frame started since the
 framer's reset, the flags and the payload length.
 
@@ -279,7 +285,8 @@ tim_locked                      in   1      slot_timing lock, asynchronous
 event_*                         in          slot_timing events, tx side of
                                             the crossing
 accept                          out  1      pulse to slot_timing
-seconds, slot_in_second         in   48,10  sequencer time
+seconds                         in   48     sequencer seconds
+slot_in_second                  in   10     sequencer slot in second
 seconds_valid                   in   1      seconds loaded from a tick
 second_tick                     in   1      sequencer second boundary
 reference_good                  out  1      level
@@ -294,23 +301,28 @@ link_sequencer (tx_clk):
 ==============================  ===  =====  ===================================
 Port                            Dir  Width  Meaning
 ==============================  ===  =====  ===================================
-tick_valid, tick_slot,          in          slot_timing ticks, tx side
-tick_seconds,
-tick_slot_in_second
+tick_valid                      in   1      slot_timing tick, tx side
+tick_slot                       in   16     slot number of the tick
+tick_seconds                    in   48     seconds of the tick
+tick_slot_in_second             in   10     slot in second of the tick
 reference_good                  in   1      from ref_monitor
 force_fallback                  in   1      CONTROL bit 8
-slot_done_*                     in/out      lane interface of doc/units.rst
+slot_done_valid, _target,       in          finished slot, as in
+_buffer                                     doc/units.rst
+slot_done_ready                 out  1      finished slot taken
 buffer_return_valid, _id        out  1, 1   one buffer per pulse
-fallback_table                  in   1,024  register bridge table, link l
+fallback_table                  in   1024   register bridge table, link l
                                             port q at [l][q]
-fallback_weights                out  1,024  copy given to the framers
-command_valid, command_ready    out  2, 2   one handshake_cross per link
+fallback_weights                out  1024   copy given to the framers
+command_valid                   out  2      one handshake_cross per link
+command_ready                   in   2      source side ready of each
 command_kind, _target,          out         command word of doc/units.rst
 _buffer, _flags
 buffer_done                     in   2 x 2  pulses per link and buffer
 link_in_reset                   in   2      framer reset seen on tx_clk
 current_slot                    out  16     slot number now running
-seconds, slot_in_second         out  48,10  time
+seconds                         out  48     seconds now running
+slot_in_second                  out  10     slot in second now running
 seconds_valid                   out  1      seconds loaded from a tick
 slot_tick, second_tick          out  1      boundary pulses
 fallback_active                 out  1      STATUS bit 5

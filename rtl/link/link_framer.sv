@@ -102,19 +102,38 @@ module link_framer
     logic        abort_request;
     logic [31:0][15:0] ring;
 
+    logic [31:0][15:0] ring_load;
+    logic [15:0]       ring_head;
+
+    assign ring_head = ring[0];
+
+    for (genvar q = 0; q < LINK_PORTS; q++) begin : gen_ring
+        assign ring_load[2 * q]     = fallback_weights[q][31:16];
+        assign ring_load[2 * q + 1] = fallback_weights[q][15:0];
+    end
+
     logic take;
     logic take_slot, take_fallback, take_abort;
     logic in_body;
     logic abort_now, abort;
     logic leave_payload;
 
-    assign command_ready = !sclk_reset;
+    // Ready is a flop rather than the reset net itself, which reaches every
+    // flop of the framer and is too slow to gate the command logic.
+    always_ff @(posedge sclk or posedge sclk_reset) begin
+        if (sclk_reset)
+            command_ready <= 1'b0;
+        else
+            command_ready <= 1'b1;
+    end
+
     assign take          = command_valid && command_ready;
     assign take_slot     = take && command_kind == FRAME_SLOT;
     assign take_fallback = take && command_kind == FRAME_FALLBACK;
     assign take_abort    = take && command_kind == FRAME_ABORT;
 
-    assign in_body   = state inside {SYNC0, SYNC1, HEAD0, HEAD1, HEAD2, HEAD3, PAYLOAD};
+    assign in_body   = state == SYNC0 || state == SYNC1 || state == HEAD0 || state == HEAD1
+                    || state == HEAD2 || state == HEAD3 || state == PAYLOAD;
     assign abort_now = in_body && (take_abort || (take_fallback && !frame_slot));
     assign abort     = abort_request || abort_now;
 
@@ -157,10 +176,7 @@ module link_framer
             end
 
             if (take_fallback || take_abort) begin
-                for (int q = 0; q < LINK_PORTS; q++) begin
-                    ring[2 * q]     <= fallback_weights[q][31:16];
-                    ring[2 * q + 1] <= fallback_weights[q][15:0];
-                end
+                ring <= ring_load;
                 fallback_pending_target <= command_target;
                 fallback_pending_flags  <= command_flags;
                 if (take_abort)
@@ -207,12 +223,15 @@ module link_framer
                 HEAD2: state <= HEAD3;
                 HEAD3: begin
                     count <= '0;
-                    state <= abort ? ABORT0 : PAYLOAD;
+                    if (abort)
+                        state <= ABORT0;
+                    else
+                        state <= PAYLOAD;
                 end
                 PAYLOAD: begin
                     count <= count + 1'b1;
                     if (!frame_slot && !take_fallback && !take_abort)
-                        ring <= {ring[0], ring[31:1]};
+                        ring <= {ring_head, ring[31:1]};
                     if (abort)
                         state <= ABORT0;
                     else if (count == frame_length - 1'b1)
@@ -254,7 +273,7 @@ module link_framer
             HEAD2:    begin word0 = frame_flags; covered0 = 1'b1; end
             HEAD3:    begin word0 = 16'(frame_length); covered0 = 1'b1; end
             PAYLOAD:  begin
-                word0     = frame_slot ? 16'd0 : ring[0];
+                word0     = frame_slot ? 16'd0 : ring_head;
                 from_ram0 = frame_slot;
                 covered0  = 1'b1;
             end
@@ -266,10 +285,31 @@ module link_framer
     end
 
     // read pipeline: address, EBR, output register, bank select
-    logic [15:0]             word1, word2, word3;
-    logic [4:0]              kind1, kind2, kind3;
-    logic [1:0][BANKS-1:0]   high1, low1, high2, low2;
-    logic [1:0][15:0]        part3;
+    logic [15:0]           word1, word2, word3;
+    logic [4:0]            kind1, kind2, kind3;
+    logic [1:0][BANKS-1:0] high0, low0, high1, low1, high2, low2;
+    logic [1:0][15:0]      part2, part3;
+
+    for (genvar b = 0; b < 2; b++) begin : gen_select
+        logic [BANKS-1:0][15:0] term;
+
+        for (genvar k = 0; k < BANKS; k++) begin : gen_bank
+            assign high0[b][k] = from_ram0 && frame_buffer == 1'(b) && count[12:10] == 3'(k) && !count[0];
+            assign low0[b][k]  = from_ram0 && frame_buffer == 1'(b) && count[12:10] == 3'(k) && count[0];
+            assign term[k]     = (read_data[b][k][31:16] & {16{high2[b][k]}})
+                               | (read_data[b][k][15:0] & {16{low2[b][k]}});
+        end
+
+        assign part2[b] = merge_banks(term);
+    end
+
+    function automatic logic [15:0] merge_banks(input logic [BANKS*16-1:0] terms);
+        logic [15:0] merged;
+        merged = '0;
+        for (int k = 0; k < BANKS; k++)
+            merged = merged | terms[16 * k +: 16];
+        return merged;
+    endfunction
 
     always_ff @(posedge sclk or posedge sclk_reset) begin
         if (sclk_reset) begin
@@ -287,11 +327,8 @@ module link_framer
         end else begin
             word1 <= word0;
             kind1 <= {from_ram0, covered0, start0, crc_high0, crc_low0};
-            for (int b = 0; b < 2; b++)
-                for (int k = 0; k < BANKS; k++) begin
-                    high1[b][k] <= from_ram0 && frame_buffer == 1'(b) && count[12:10] == 3'(k) && !count[0];
-                    low1[b][k]  <= from_ram0 && frame_buffer == 1'(b) && count[12:10] == 3'(k) && count[0];
-                end
+            high1 <= high0;
+            low1  <= low0;
 
             word2 <= word1;
             kind2 <= kind1;
@@ -300,14 +337,7 @@ module link_framer
 
             word3 <= word2;
             kind3 <= kind2;
-            for (int b = 0; b < 2; b++) begin
-                logic [15:0] part;
-                part = '0;
-                for (int k = 0; k < BANKS; k++)
-                    part |= (read_data[b][k][31:16] & {16{high2[b][k]}})
-                          | (read_data[b][k][15:0] & {16{low2[b][k]}});
-                part3[b] <= part;
-            end
+            part3 <= part2;
         end
     end
 

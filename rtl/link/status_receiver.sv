@@ -54,8 +54,11 @@ module status_receiver #(
                     end
                 START:
                     if (sample) begin
-                        receive_state <= line ? IDLE : DATA;
-                        bit_index     <= '0;
+                        if (line)
+                            receive_state <= IDLE;
+                        else
+                            receive_state <= DATA;
+                        bit_index <= '0;
                     end
                 DATA:
                     if (sample) begin

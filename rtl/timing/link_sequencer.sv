@@ -149,6 +149,10 @@ module link_sequencer #(
     logic [1:0]      drop_return;
     logic [1:0]      slot_issue_buffer;
 
+    logic [3:0] done_flat;
+
+    assign done_flat = buffer_done;
+
     always_ff @(posedge tx_clk or posedge tx_reset) begin
         if (tx_reset) begin
             outstanding         <= '0;
@@ -160,7 +164,7 @@ module link_sequencer #(
                 logic [1:0] next;
                 next = outstanding[b];
                 for (int l = 0; l < 2; l++)
-                    if (buffer_done[l][b] || link_in_reset[l])
+                    if (done_flat[2 * l + b] || link_in_reset[l])
                         next[l] = 1'b0;
                 if (slot_issue_buffer[b])
                     next = 2'b11;

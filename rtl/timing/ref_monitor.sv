@@ -106,13 +106,23 @@ module ref_monitor #(
         end
     end
 
-    // candidate check, two stages
-    logic        checking, deciding;
+    // candidate check: differences, compares, decision
+    logic        checking, comparing, deciding;
+    logic        in_tolerance;
     logic        candidate_pair;
     logic [47:0] counted;
     logic [47:0] above, below;
 
-    assign event_ready = !tx_reset && !checking && !deciding;
+    logic out_of_reset;
+
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset)
+            out_of_reset <= 1'b0;
+        else
+            out_of_reset <= 1'b1;
+    end
+
+    assign event_ready = out_of_reset && !checking && !comparing && !deciding;
 
     // flywheel seconds rounded to the nearest second boundary
     always_ff @(posedge tx_clk or posedge tx_reset) begin
@@ -125,7 +135,9 @@ module ref_monitor #(
     always_ff @(posedge tx_clk or posedge tx_reset) begin
         if (tx_reset) begin
             checking                 <= 1'b0;
+            comparing                <= 1'b0;
             deciding                 <= 1'b0;
+            in_tolerance                   <= 1'b0;
             candidate_pair           <= 1'b0;
             above                    <= '0;
             below                    <= '0;
@@ -137,7 +149,11 @@ module ref_monitor #(
             count_candidate_rejected <= 1'b0;
             count_recovered          <= 1'b0;
             checking                 <= 1'b0;
-            deciding                 <= checking;
+            comparing                <= checking;
+            deciding                 <= comparing;
+
+            if (comparing)
+                in_tolerance <= seconds_valid && (above <= 48'(tolerance) || below <= 48'(tolerance));
 
             if (event_valid && event_ready && event_kind[KIND_CANDIDATE]) begin
                 checking       <= 1'b1;
@@ -147,8 +163,7 @@ module ref_monitor #(
             end
 
             if (deciding) begin
-                if (candidate_pair
-                    || (seconds_valid && (above <= 48'(tolerance) || below <= 48'(tolerance)))) begin
+                if (candidate_pair || in_tolerance) begin
                     accept          <= tim_present;
                     count_recovered <= tim_present;
                 end else begin

@@ -52,7 +52,7 @@ module slot_timing #(
 
     // The accept must come well inside a slot, because the realignment loads
     // the slot phase from the time since the pulse.
-    if (CYCLES_PER_SLOT <= 2 * ACCEPT_CYCLES || SLOTS_PER_SECOND > 1024
+    if (CYCLES_PER_SLOT <= 2 * ACCEPT_CYCLES || SLOTS_PER_SECOND < 2 || SLOTS_PER_SECOND > 1024
         || CYCLES_PER_SECOND != SLOTS_PER_SECOND * CYCLES_PER_SLOT) begin : gen_bad_length
         $error("slot_timing: unsupported slot or second length");
     end
@@ -106,7 +106,10 @@ module slot_timing #(
                     bit_count    <= '0;
                     shift        <= '0;
                     product      <= '0;
-                    decode_state <= pps_bit ? HUNT : SECONDS;
+                    if (pps_bit)
+                        decode_state <= HUNT;
+                    else
+                        decode_state <= SECONDS;
                 end
                 SECONDS: begin
                     shift     <= {shift[45:0], pps_bit};
@@ -185,22 +188,52 @@ module slot_timing #(
         end
     end
 
-    // second boundary window
-    logic in_window, window_closed;
-    logic early_in_window;
+    // second boundary window, registered from the counters' next values
+    logic in_window, early_in_window, window_closed;
 
-    assign early_in_window = slot_in_second == LAST_SLOT
-                          && slot_cycle >= SLOT_BITS'(CYCLES_PER_SLOT - WINDOW);
-    assign in_window       = early_in_window
-                          || (slot_in_second == '0 && slot_cycle <= SLOT_BITS'(WINDOW));
-    assign window_closed   = slot_in_second == '0 && slot_cycle == SLOT_BITS'(WINDOW + 1);
+    always_ff @(posedge tim_clk or posedge tim_reset) begin
+        if (tim_reset) begin
+            in_window       <= 1'b0;
+            early_in_window <= 1'b0;
+            window_closed   <= 1'b0;
+        end else if (realign) begin
+            in_window       <= 1'b0;
+            early_in_window <= 1'b0;
+            window_closed   <= 1'b0;
+        end else begin
+            early_in_window <= slot_in_second == LAST_SLOT && slot_cycle != LAST_CYCLE
+                            && slot_cycle >= SLOT_BITS'(CYCLES_PER_SLOT - WINDOW - 1);
+            in_window       <= (slot_in_second == LAST_SLOT
+                                && slot_cycle >= SLOT_BITS'(CYCLES_PER_SLOT - WINDOW - 1))
+                            || (slot_in_second == '0 && slot_cycle < SLOT_BITS'(WINDOW));
+            window_closed   <= slot_in_second == '0 && slot_cycle == SLOT_BITS'(WINDOW);
+        end
+    end
+
+    // word checks, one cycle after the word is complete
+    logic        word_checked;
+    logic        word_wrong, word_follows;
+    logic [47:0] expected_word;
+    logic [47:0] previous_next;
+
+    always_ff @(posedge tim_clk or posedge tim_reset) begin
+        if (tim_reset) begin
+            word_checked <= 1'b0;
+            word_wrong   <= 1'b0;
+            word_follows <= 1'b0;
+        end else begin
+            word_checked <= pps_done;
+            if (pps_done) begin
+                word_wrong   <= pps_word != expected_word;
+                word_follows <= pps_word == previous_next;
+            end
+        end
+    end
 
     // lock supervision and candidates
     logic        window_seen;
     logic        checking;
-    logic [47:0] expected_word;
     logic        previous_good;
-    logic [47:0] previous_word;
     logic        pair_timing;
     logic        too_close;
     logic        candidate_alive;
@@ -220,7 +253,7 @@ module slot_timing #(
             end else if (pps_malformed) begin
                 fault      = 1'b1;
                 fault_kind = EVENT_MALFORMED;
-            end else if (pps_done && checking && pps_word != expected_word) begin
+            end else if (word_checked && checking && word_wrong) begin
                 fault      = 1'b1;
                 fault_kind = EVENT_SECONDS;
             end else if (window_closed && !window_seen) begin
@@ -230,6 +263,8 @@ module slot_timing #(
         end
     end
 
+    // A pulse that starts right after a word has ended is handled after that
+    // word, so that its own settings win.
     always_ff @(posedge tim_clk or posedge tim_reset) begin
         if (tim_reset) begin
             locked            <= 1'b0;
@@ -237,7 +272,7 @@ module slot_timing #(
             checking          <= 1'b0;
             expected_word     <= '0;
             previous_good     <= 1'b0;
-            previous_word     <= '0;
+            previous_next     <= '0;
             pair_timing       <= 1'b0;
             too_close         <= 1'b0;
             candidate_alive   <= 1'b0;
@@ -252,26 +287,14 @@ module slot_timing #(
             if (event_valid && event_ready)
                 event_valid <= 1'b0;
 
-            // pulse framing, both states
-            if (pps_start) begin
-                pair_timing     <= since_valid && since_pps >= PAIR_LOW && since_pps <= PAIR_HIGH;
-                too_close       <= since_valid && since_pps < SECOND_BITS'(ACCEPT_CYCLES);
-                candidate_alive <= alive && !locked;
-                candidate_pending <= 1'b0;
-                expected_word   <= early_in_window ? seconds + 1'b1 : seconds;
-                checking        <= locked && in_window;
-                if (locked && in_window)
-                    window_seen <= 1'b1;
-            end
-
             if (pps_malformed) begin
                 previous_good <= 1'b0;
                 checking      <= 1'b0;
             end
 
-            if (pps_done) begin
+            if (word_checked) begin
                 previous_good <= 1'b1;
-                previous_word <= pps_word;
+                previous_next <= pps_word + 1'b1;
                 checking      <= 1'b0;
                 if (!locked && candidate_alive && !too_close && !event_valid) begin
                     candidate_pending <= 1'b1;
@@ -280,9 +303,19 @@ module slot_timing #(
                     event_valid       <= 1'b1;
                     event_kind        <= EVENT_CANDIDATE;
                     event_word        <= pps_word;
-                    event_pair        <= previous_good && pair_timing
-                                      && pps_word == previous_word + 1'b1;
+                    event_pair        <= previous_good && pair_timing && word_follows;
                 end
+            end
+
+            if (pps_start) begin
+                pair_timing       <= since_valid && since_pps >= PAIR_LOW && since_pps <= PAIR_HIGH;
+                too_close         <= since_valid && since_pps < SECOND_BITS'(ACCEPT_CYCLES);
+                candidate_alive   <= alive && !locked;
+                candidate_pending <= 1'b0;
+                expected_word     <= early_in_window ? seconds + 1'b1 : seconds;
+                checking          <= locked && in_window;
+                if (locked && in_window)
+                    window_seen <= 1'b1;
             end
 
             if (window_closed)
@@ -304,7 +337,7 @@ module slot_timing #(
                 if (!event_valid) begin
                     event_valid <= 1'b1;
                     event_kind  <= fault_kind;
-                    event_word  <= pps_done ? pps_word : '0;
+                    event_word  <= pps_word;
                     event_pair  <= 1'b0;
                 end
             end

@@ -17,8 +17,8 @@ module tb_timing;
     always #4.0004 tx_clk = ~tx_clk;
     always #4.0    sclk = #1.3 ~sclk;
 
-    always @(negedge tim_free) tim_running_gate <= tim_running;
     logic tim_running_gate = 1'b1;
+    always @(negedge tim_free) tim_running_gate <= tim_running;
     assign tim_clk = tim_free && tim_running_gate;
 
     logic tx_reset = 1'b1, sclk_reset = 1'b1;
@@ -30,13 +30,16 @@ module tb_timing;
     logic [3:0] tim_divider = '0;
     always @(posedge tim_clk) tim_divider <= tim_divider + 1'b1;
 
-    // PPS source on the free-running reference clock
+    // PPS source on the free-running reference clock. Pulse n belongs to the
+    // second starting at cycle n x SECOND and may be moved by shift_next.
     longint      cycle = 0;
     logic [47:0] second_word = 48'd5000;
     logic [49:0] frame;
     int          frame_left = 0;
     logic        pps_line = 1'b0;
     logic        skip_next = 1'b0, wrong_next = 1'b0, freeze = 1'b0;
+    int          shift_next = 0;
+    longint      last_pulse = 0;
     longint      glitch_cycle = -1;
     realtime     boundary_time, glitch_time;
     event        boundary, glitch;
@@ -46,17 +49,22 @@ module tb_timing;
     initial bad = $test$plusargs("bad");
 
     always @(posedge tim_free) begin
+        longint pulse;
         cycle <= cycle + 1;
         if (cycle % SECOND == 0 && cycle > 0) begin
             boundary_time = $realtime;
             -> boundary;
+        end
+        pulse = (cycle - shift_next) / SECOND;
+        if ((cycle - shift_next) % SECOND == 0 && cycle > shift_next && pulse > last_pulse) begin
+            last_pulse = pulse;
             if (!freeze)
-                second_word <= second_word + (bad ? 48'd2 : 48'd1);
+                second_word = 48'd5000 + 48'(bad ? 2 * pulse : pulse);
+            shift_next <= 0;
             if (skip_next) begin
                 skip_next <= 1'b0;
             end else begin
-                frame      <= {2'b10, wrong_next ? second_word + 48'd7
-                                             : second_word + (freeze ? 48'd0 : bad ? 48'd2 : 48'd1)};
+                frame      <= {2'b10, wrong_next ? second_word + 48'd7 : second_word};
                 frame_left <= 50;
                 wrong_next <= 1'b0;
             end
@@ -347,6 +355,31 @@ module tb_timing;
         wait_boundaries(1);
         wait_slots(1.5);
         expect_locked("recovery after a missing PPS");
+
+        // pulses at the edges of the window are taken without moving the phase
+        wait_slots(2);
+        shift_next = 2;
+        wait_boundaries(1);
+        wait_slots(1.5);
+        expect_locked("pulse 2 cycles late");
+        shift_next = -2;
+        wait_boundaries(1);
+        wait_slots(1.5);
+        expect_locked("pulse 2 cycles early");
+
+        // one cycle outside the window is a fault, and the next pulse recovers
+        shift_next = 3;
+        wait_boundaries(1);
+        expect_fault(boundary_time, "pulse 3 cycles late");
+        wait_boundaries(1);
+        wait_slots(1.5);
+        expect_locked("recovery after a late pulse");
+        shift_next = -3;
+        wait_boundaries(1);
+        expect_fault(boundary_time - 24ns, "pulse 3 cycles early");
+        wait_boundaries(1);
+        wait_slots(1.5);
+        expect_locked("recovery after an early pulse");
 
         // a glitch in mid-second, then a glitch while in fallback
         glitch_cycle = cycle + 3 * SLOT + 500;
