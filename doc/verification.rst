@@ -157,9 +157,20 @@ n48_subband1, compact 0, port 0, which holds the subband 0 result. Every
 problem passes when it is started two cycles after the previous done, and
 the spaced pass shows that the arithmetic matches.
 
-A reset pass was seen to fail once. A copy of the correlation engine in the
-build folder, whose reset left the read pipeline's valid tags alone, failed
-the rerun after the reset and passed every other case.
+Beyond the flipped words, each other kind of check was seen to fail once:
+
+* The cycle bounds, by building with a tighter bound
+  (``tests/unit/run.sh correlation_engine -GFILL=10``, and likewise
+  ``greedy_selector -GCYCLE_LIMIT=2300``, ``zf_solver -GCYCLE_LIMIT=4000`` and
+  ``channel_rebuild -GFILL=37``). Every case above the bound failed.
+* The reset pass, with a copy of the correlation engine in the build folder
+  whose reset left the read pipeline's valid tags alone. The rerun after the
+  reset failed and every other case passed.
+* The stream hold check, with a copy of the selector whose group_data shows
+  the next word while group_ready is low. Only the hold check failed, because
+  every accepted word was still right.
+
+The copies were made for these runs only and are not kept.
 
 Not covered
 ~~~~~~~~~~~

@@ -1,10 +1,9 @@
 #!/bin/bash
-# Build and run one unit testbench against the model's vectors: tests/unit/run.sh <unit> [--bad]
+# Build and run one unit testbench against the model's vectors: tests/unit/run.sh <unit> [--bad] [-G<parameter>=<value>]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 unit=${1:-}
-mode=${2:-}
 here=$root/tests/unit
 
 case $unit in
@@ -24,14 +23,22 @@ case $unit in
         sources="rtl/common/ram_sdp.sv rtl/lane/zf_pkg.sv rtl/lane/zf_rsqrt.sv rtl/lane/zf_datapath.sv
                  rtl/lane/zf_solver.sv" ;;
     *)
-        echo "usage: tests/unit/run.sh channel_rebuild|correlation_engine|greedy_selector|rsqrt_unit|zf_solver [--bad]" >&2
+        echo "usage: tests/unit/run.sh channel_rebuild|correlation_engine|greedy_selector|rsqrt_unit|zf_solver" \
+             "[--bad] [-G<parameter>=<value>]" >&2
         exit 2 ;;
 esac
 
-if [ -n "$mode" ] && [ "$mode" != "--bad" ]; then
-    echo "unknown option $mode" >&2
-    exit 2
-fi
+# --bad flips one expected word; -G<parameter>=<value> overrides a testbench
+# bound, for showing that the cycle checks fail
+mode=""
+overrides=()
+for option in "${@:2}"; do
+    case $option in
+        --bad) mode=--bad ;;
+        -G*=*) overrides+=("$option") ;;
+        *) echo "unknown option $option" >&2; exit 2 ;;
+    esac
+done
 
 build=$root/build/unit/$unit
 fail() {
@@ -54,7 +61,7 @@ done
 cd "$root" || exit 1
 verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal --x-assign unique --x-initial unique \
     --build-jobs 2 -j 2 \
-    -Irtl --top-module tb_$unit -Mdir "$build/obj" -o sim \
+    -Irtl --top-module tb_$unit -Mdir "$build/obj" -o sim "${overrides[@]}" \
     flow/lint.vlt $sources "$here/$unit/tb_$unit.sv" >"$build/verilator.log" 2>&1 \
     || { tail -n 30 "$build/verilator.log" >&2; fail "verilator build failed"; }
 

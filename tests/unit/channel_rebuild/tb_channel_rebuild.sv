@@ -3,17 +3,18 @@
 /* verilator lint_off SYNCASYNCNET */
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off PINCONNECTEMPTY */
-module tb_channel_rebuild;
+module tb_channel_rebuild #(
+    // The specification gives 64 cycles per candidate (32 ports x 4 beams on
+    // two complex MACs) and no figure for the pipeline, so FILL is what this
+    // rebuild shows from start to done. The count is held exact.
+    parameter int FILL = 38
+);
     localparam int PORTS = 32;
     localparam int SUBBANDS = 7;
     localparam int MAX_PROBLEMS = 80;
     localparam int WAIT_LIMIT = 100_000;
 
-    // The specification gives 64 cycles per candidate (32 ports x 4 beams on
-    // two complex MACs) and no figure for the pipeline, so FILL is what this
-    // rebuild shows from start to done. The count is held exact.
     localparam int CYCLES_PER_CANDIDATE = 64;
-    localparam int FILL = 38;
 
     // rx_clk 125 MHz, dp_clk 93.75 MHz
     logic rx_clk;

@@ -3,7 +3,12 @@
 /* verilator lint_off SYNCASYNCNET */
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off PINCONNECTEMPTY */
-module tb_correlation_engine;
+module tb_correlation_engine #(
+    // The specification leaves the pipeline fill open. 11 cycles from take to
+    // done is what this engine shows at every n from 1 to 48, and the count is
+    // held exact so that a row change costing a cycle fails.
+    parameter int FILL = 11
+);
     localparam int CANDIDATES = 48;
     localparam int PORTS = 32;
     localparam int INFO_BASE = 1176;
@@ -12,10 +17,6 @@ module tb_correlation_engine;
     localparam int RESET_AFTER = 4000;
     localparam int WAIT_LIMIT = 200_000;
 
-    // The specification leaves the pipeline fill open. 11 cycles from take to
-    // done is what this engine shows at every n from 1 to 48, and the count is
-    // held exact so that a row change costing a cycle fails.
-    localparam int FILL = 11;
 
     // dp_clk 93.75 MHz, sel_clk 75 MHz
     logic dp_clk;

@@ -2,9 +2,10 @@
 /* verilator lint_off BLKSEQ */
 /* verilator lint_off SYNCASYNCNET */
 /* verilator lint_off UNUSEDSIGNAL */
-module tb_greedy_selector;
+module tb_greedy_selector #(
+    parameter int CYCLE_LIMIT = 7000
+);
     localparam int STORE_WORDS = 1224;
-    localparam int CYCLE_LIMIT = 7000;
     localparam int WAIT_LIMIT = 50_000;
     localparam int MAX_CASES = 64;
 

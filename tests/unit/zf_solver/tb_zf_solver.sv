@@ -2,12 +2,13 @@
 /* verilator lint_off BLKSEQ */
 /* verilator lint_off SYNCASYNCNET */
 /* verilator lint_off UNUSEDSIGNAL */
-module tb_zf_solver;
+module tb_zf_solver #(
+    parameter int CYCLE_LIMIT = 9408
+);
     localparam int PORTS = 32;
     localparam int LAYERS = 8;
     localparam int WEIGHTS = PORTS * LAYERS;
     localparam int RECORD_WORDS = 17;
-    localparam int CYCLE_LIMIT = 9408;
     localparam int WAIT_LIMIT = 100_000;
     localparam int MAX_CASES = 64;
 
