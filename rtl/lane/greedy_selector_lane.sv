@@ -1,0 +1,550 @@
+// One multiplier lane of the greedy selector. A lane takes one candidate per
+// slot and carries three at once: the newest (A) through the sum num_i and
+// its scaling by y1, the one before (B) through |r_i[k]|^2 and the energy
+// update, and the oldest (C) through priority x energy. A full slot is
+// 4k + 8 cycles with every stage at a fixed position, so the multiplier is
+// never asked twice in one cycle, and two short tail slots drain the lane.
+module greedy_selector_lane (
+    input  logic               clk,
+    input  logic               reset,
+
+    // pass settings, steady while the lane is busy
+    input  logic               start,
+    input  logic [2:0]         member,
+    input  logic [16:0]        y1,
+    input  logic [4:0]         shift,
+
+    // winner's factor row, written before the pass
+    input  logic               row_write,
+    input  logic [2:0]         row_column,
+    input  logic [35:0]        row_data,
+
+    // candidates from the dispatcher
+    input  logic               job_valid,
+    output logic               job_take,
+    output logic               job_wanted,
+    input  logic [5:0]         job_candidate,
+    input  logic [24:0]        job_energy,
+    input  logic [15:0]        job_priority,
+    input  logic [4:0]         job_exponent,
+    input  logic signed [17:0] job_re,
+    input  logic signed [18:0] job_im,
+
+    // factor rows
+    output logic               factor_rd_en,
+    output logic [8:0]         factor_rd_addr,
+    input  logic [35:0]        factor_rd_data,
+    output logic               factor_wr_en,
+    output logic [8:0]         factor_wr_addr,
+    output logic [35:0]        factor_wr_data,
+
+    // first scores from the loader, at most one every other cycle
+    input  logic               init_valid,
+    input  logic [5:0]         init_candidate,
+    input  logic [24:0]        init_energy,
+    input  logic [15:0]        init_priority,
+    input  logic [4:0]         init_exponent,
+
+    // growth floor product
+    input  logic               floor_valid,
+    input  logic [15:0]        floor_value,
+    input  logic [16:0]        floor_diagonal,
+    output logic               floor_done,
+    output logic [32:0]        floor_product,
+
+    // updated candidates to the collector
+    output logic               result_valid,
+    input  logic               result_take,
+    output logic [5:0]         result_candidate,
+    output logic [24:0]        result_energy,
+    output logic [40:0]        result_score,
+    output logic [4:0]         result_exponent,
+
+    output logic               busy
+);
+    typedef enum logic [1:0] {SLOT_IDLE, SLOT_LEAD, SLOT_FULL, SLOT_TAIL} slot_t;
+
+    // Multiplier operations, one-hot
+    localparam int MAC_RE_RE   = 0;
+    localparam int MAC_IM_IM   = 1;
+    localparam int MAC_IM_RE   = 2;
+    localparam int MAC_RE_IM   = 3;
+    localparam int SCORE_LOW   = 4;
+    localparam int SCORE_HIGH  = 5;
+    localparam int SQUARE_RE   = 6;
+    localparam int SQUARE_IM   = 7;
+    localparam int SCALE_HIGH  = 8;
+    localparam int SCALE_LOW   = 9;
+    localparam int FLOOR       = 10;
+    localparam int OPERATIONS  = 11;
+
+    typedef logic [OPERATIONS-1:0] op_t;
+
+    // Slot sequencing. Every decision is registered one cycle ahead from
+    // the next position, so the operand select leaves flip-flops.
+    slot_t      slot, slot_next, pending_slot;
+    logic [5:0] position, position_next;
+    logic [5:0] mac_length, stage_base, full_last;
+    logic [5:0] last_next;
+    logic       boundary, take_point;
+    logic       queue_load, energy_update;
+    logic       tail_more;
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            mac_length <= 6'(member) << 2;
+            stage_base <= member == 3'd0 ? 6'd1 : 6'(member) << 2;
+            full_last  <= member == 3'd0 ? 6'd8 : (6'(member) << 2) + 6'd7;
+        end
+    end
+
+    always_comb begin
+        slot_next     = slot;
+        position_next = position + 6'd1;
+        if (slot == SLOT_IDLE) begin
+            position_next = '0;
+            if (start)
+                slot_next = SLOT_LEAD;
+        end else if (boundary) begin
+            position_next = '0;
+            if (slot != SLOT_TAIL)
+                slot_next = pending_slot;
+            else if (!tail_more)
+                slot_next = SLOT_IDLE;
+        end
+        case (slot_next)
+            SLOT_LEAD: last_next = 6'd2;
+            SLOT_FULL: last_next = full_last;
+            default:   last_next = 6'd8;
+        endcase
+    end
+
+    assign job_take   = take_point && job_valid;
+    assign job_wanted = take_point;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            slot         <= SLOT_IDLE;
+            pending_slot <= SLOT_IDLE;
+            position     <= '0;
+            boundary     <= 1'b0;
+            take_point   <= 1'b0;
+            queue_load    <= 1'b0;
+            energy_update <= 1'b0;
+        end else begin
+            slot       <= slot_next;
+            position   <= position_next;
+            boundary   <= slot_next != SLOT_IDLE && position_next == last_next;
+            take_point <= (slot_next == SLOT_LEAD || slot_next == SLOT_FULL)
+                       && position_next == last_next - 6'd2;
+            queue_load    <= slot_next == SLOT_FULL && position_next == stage_base + 6'd3;
+            energy_update <= slot_next == SLOT_FULL ? position_next == stage_base + 6'd6
+                                                    : slot_next == SLOT_TAIL && position_next == 6'd7;
+            if (take_point && job_valid)
+                pending_slot <= SLOT_FULL;
+            else if (take_point && slot == SLOT_FULL)
+                pending_slot <= SLOT_TAIL;
+            else if (take_point)
+                pending_slot <= SLOT_IDLE;
+        end
+    end
+
+    // Candidate contexts: A in the sum and scaling, B in the energy update,
+    // C in the score, and the next candidate waiting for the boundary. A
+    // loader candidate goes straight into C.
+    logic               next_valid, a_valid, b_valid, c_valid;
+    logic [5:0]         next_candidate, a_candidate, b_candidate, c_candidate;
+    logic [24:0]        next_energy, a_energy, b_energy, b_energy_new, c_energy;
+    logic [15:0]        next_priority, a_priority, b_priority, c_priority;
+    logic [4:0]         next_exponent, a_exponent, b_exponent, c_exponent;
+    logic signed [17:0] next_re;
+    logic signed [18:0] next_im;
+
+    assign tail_more = b_valid;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            next_valid <= 1'b0;
+            a_valid    <= 1'b0;
+            b_valid    <= 1'b0;
+            c_valid    <= 1'b0;
+        end else if (boundary) begin
+            next_valid <= 1'b0;
+            a_valid    <= next_valid;
+            b_valid    <= a_valid;
+            c_valid    <= b_valid;
+        end else if (take_point) begin
+            next_valid <= job_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (job_take) begin
+            next_candidate <= job_candidate;
+            next_energy    <= job_energy;
+            next_priority  <= job_priority;
+            next_exponent  <= job_exponent;
+            next_re        <= job_re;
+            next_im        <= job_im;
+        end
+        if (boundary) begin
+            c_candidate <= b_candidate;
+            c_energy    <= b_energy_new;
+            c_priority  <= b_priority;
+            c_exponent  <= b_exponent;
+            b_candidate <= a_candidate;
+            b_energy    <= a_energy;
+            b_priority  <= a_priority;
+            b_exponent  <= a_exponent;
+            a_candidate <= next_candidate;
+            a_energy    <= next_energy;
+            a_priority  <= next_priority;
+            a_exponent  <= next_exponent;
+        end else if (init_valid) begin
+            c_candidate <= init_candidate;
+            c_energy    <= init_energy;
+            c_priority  <= init_priority;
+            c_exponent  <= init_exponent;
+        end
+    end
+
+    // Operation decode for the next cycle
+    logic [5:0] offset_next;
+    logic       init_low, init_high;
+    op_t        op;
+    op_t        op_next;
+
+    assign offset_next = position_next - stage_base;
+
+    always_comb begin
+        op_next = '0;
+        if (slot_next == SLOT_FULL) begin
+            if (position_next < mac_length)
+                op_next[4'(position_next[1:0])] = 1'b1;
+            else
+                case (offset_next)
+                    6'd0:       op_next[SCORE_LOW]  = 1'b1;
+                    6'd1:       op_next[SCORE_HIGH] = 1'b1;
+                    6'd2:       op_next[SQUARE_RE]  = 1'b1;
+                    6'd3:       op_next[SQUARE_IM]  = 1'b1;
+                    6'd4, 6'd6: op_next[SCALE_HIGH] = 1'b1;
+                    6'd5, 6'd7: op_next[SCALE_LOW]  = 1'b1;
+                    default: ;
+                endcase
+        end else if (slot_next == SLOT_TAIL) begin
+            case (position_next)
+                6'd0: op_next[SCORE_LOW]  = 1'b1;
+                6'd1: op_next[SCORE_HIGH] = 1'b1;
+                6'd3: op_next[SQUARE_RE]  = 1'b1;
+                6'd4: op_next[SQUARE_IM]  = 1'b1;
+                default: ;
+            endcase
+        end
+        op_next[SCORE_LOW]  = op_next[SCORE_LOW] || init_valid;
+        op_next[SCORE_HIGH] = op_next[SCORE_HIGH] || init_low;
+        op_next[FLOOR]      = floor_valid;
+    end
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            op        <= '0;
+            init_low  <= 1'b0;
+            init_high <= 1'b0;
+        end else begin
+            op        <= op_next;
+            init_low  <= init_valid;
+            init_high <= init_low;
+        end
+    end
+
+    // Factor reads: r_A[j] is read three cycles before its four products
+    logic        read_next;
+    logic        read_slot;
+    logic [2:0]  read_column;
+    logic [1:0]  read_pending;
+    logic [2:0]  pending_column [2];
+    logic [35:0] x_word, y_word;
+    logic [35:0] row_ram [8];
+
+    always_ff @(posedge clk) begin
+        if (row_write)
+            row_ram[row_column] <= row_data;
+    end
+
+    assign read_next = slot_next == SLOT_FULL && member != 3'd0 && position_next[1:0] == 2'd1
+                    && position_next + 6'd4 < mac_length;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            read_slot    <= 1'b0;
+            read_pending <= '0;
+        end else begin
+            read_slot    <= read_next;
+            read_pending <= {read_pending[0], factor_rd_en};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_column <= 3'(position_next >> 2) + 3'd1;
+    end
+
+    assign factor_rd_en   = read_slot || (job_take && member != 3'd0);
+    assign factor_rd_addr = read_slot ? {a_candidate, read_column} : {job_candidate, 3'd0};
+
+    always_ff @(posedge clk) begin
+        pending_column[0] <= read_slot ? read_column : 3'd0;
+        pending_column[1] <= pending_column[0];
+        if (read_pending[1]) begin
+            x_word <= factor_rd_data;
+            y_word <= row_ram[pending_column[1]];
+        end
+    end
+
+    // Operands and product
+    logic signed [17:0] scale_queue [4];
+    logic signed [17:0] r_re, r_im;
+    logic signed [17:0] operand_a, operand_b;
+    logic signed [35:0] product;
+    logic signed [17:0] x_re, x_im, y_re, y_im;
+    logic signed [17:0] y1_operand, priority_operand, energy_low, energy_high;
+    logic signed [17:0] floor_a, floor_b;
+
+    assign x_re             = x_word[35:18];
+    assign x_im             = x_word[17:0];
+    assign y_re             = y_word[35:18];
+    assign y_im             = y_word[17:0];
+    assign y1_operand       = signed'({1'b0, y1});
+    assign priority_operand = signed'({2'b0, c_priority});
+    assign energy_low       = signed'({1'b0, c_energy[16:0]});
+    assign energy_high      = signed'({10'b0, c_energy[24:17]});
+    assign floor_a          = signed'({2'b0, floor_value});
+    assign floor_b          = signed'({1'b0, floor_diagonal});
+
+    always_ff @(posedge clk) begin
+        operand_a <= ({18{op[MAC_RE_RE] | op[MAC_RE_IM]}} & x_re)
+                   | ({18{op[MAC_IM_IM] | op[MAC_IM_RE]}} & x_im)
+                   | ({18{op[SCORE_LOW] | op[SCORE_HIGH]}} & priority_operand)
+                   | ({18{op[SQUARE_RE]}} & r_re)
+                   | ({18{op[SQUARE_IM]}} & r_im)
+                   | ({18{op[SCALE_HIGH] | op[SCALE_LOW]}} & scale_queue[0])
+                   | ({18{op[FLOOR]}} & floor_a);
+        operand_b <= ({18{op[MAC_RE_RE] | op[MAC_IM_RE]}} & y_re)
+                   | ({18{op[MAC_IM_IM] | op[MAC_RE_IM]}} & y_im)
+                   | ({18{op[SCORE_LOW]}} & energy_low)
+                   | ({18{op[SCORE_HIGH]}} & energy_high)
+                   | ({18{op[SQUARE_RE]}} & r_re)
+                   | ({18{op[SQUARE_IM]}} & r_im)
+                   | ({18{op[SCALE_HIGH] | op[SCALE_LOW]}} & y1_operand)
+                   | ({18{op[FLOOR]}} & floor_b);
+        product <= operand_a * operand_b;
+    end
+
+    // Product tags and score bookkeeping follow the operands by two cycles
+    op_t         tag [2];
+    logic        meta_valid [3];
+    logic [5:0]  meta_candidate [3];
+    logic [24:0] meta_energy [3];
+    logic [4:0]  meta_exponent [3];
+    logic        tag_im [2];
+    logic        scale_im;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            tag[0]        <= '0;
+            tag[1]        <= '0;
+            meta_valid[0] <= 1'b0;
+            meta_valid[1] <= 1'b0;
+            meta_valid[2] <= 1'b0;
+            scale_im      <= 1'b0;
+        end else begin
+            tag[0]        <= op;
+            tag[1]        <= tag[0];
+            meta_valid[0] <= op[SCORE_LOW] && (c_valid || init_low);
+            meta_valid[1] <= meta_valid[0];
+            meta_valid[2] <= meta_valid[1];
+            if (op[SCALE_LOW])
+                scale_im <= !scale_im;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        tag_im[0]         <= scale_im;
+        tag_im[1]         <= tag_im[0];
+        meta_candidate[0] <= c_candidate;
+        meta_energy[0]    <= c_energy;
+        meta_exponent[0]  <= c_exponent;
+        for (int i = 1; i < 3; i++) begin
+            meta_candidate[i] <= meta_candidate[i - 1];
+            meta_energy[i]    <= meta_energy[i - 1];
+            meta_exponent[i]  <= meta_exponent[i - 1];
+        end
+    end
+
+    // Sum of the candidate in A: num = (R << 16) - sum of r_A[j] conj(r_w[j])
+    logic signed [39:0] sum_re, sum_im;
+
+    always_ff @(posedge clk) begin
+        if (boundary) begin
+            sum_re <= 40'(next_re) <<< 16;
+            sum_im <= 40'(next_im) <<< 16;
+        end else if (tag[1][MAC_RE_RE] || tag[1][MAC_IM_IM]) begin
+            sum_re <= sum_re - 40'(product);
+        end else if (tag[1][MAC_IM_RE]) begin
+            sum_im <= sum_im - 40'(product);
+        end else if (tag[1][MAC_RE_IM]) begin
+            sum_im <= sum_im + 40'(product);
+        end
+    end
+
+    // Beyond 35 bits the scaled value saturates for every (y1, a) of an
+    // energy below 2^25, so we clamp num there and split it into an 18-bit
+    // signed high part and a 17-bit low part.
+    function automatic logic signed [34:0] clamp35(input logic signed [39:0] value);
+        if (value[39:34] == '0 || value[39:34] == '1)
+            return value[34:0];
+        return value[39] ? {1'b1, 34'b0} : {1'b0, {34{1'b1}}};
+    endfunction
+
+    logic signed [34:0] clamped_re, clamped_im;
+    assign clamped_re = clamp35(sum_re);
+    assign clamped_im = clamp35(sum_im);
+
+    always_ff @(posedge clk) begin
+        if (queue_load) begin
+            scale_queue[0] <= clamped_re[34:17];
+            scale_queue[1] <= signed'({1'b0, clamped_re[16:0]});
+            scale_queue[2] <= clamped_im[34:17];
+            scale_queue[3] <= signed'({1'b0, clamped_im[16:0]});
+        end else if (op[SCALE_HIGH] || op[SCALE_LOW]) begin
+            scale_queue[0] <= scale_queue[1];
+            scale_queue[1] <= scale_queue[2];
+            scale_queue[2] <= scale_queue[3];
+        end
+    end
+
+    // Scaling: S = high y1 + (low y1 >> 17), r = sat18(S >> (20 - a)). We
+    // take the 18-bit window at the shift and test the bits above it
+    // against a mask, rather than shifting all of S.
+    logic signed [35:0] scale_hold, scale_sum;
+    logic               scale_sum_valid, window_valid;
+    logic               scale_sum_im, window_im;
+    logic [17:0]        window;
+    logic               window_negative, window_over;
+    logic [35:0]        above_mask;
+    logic signed [17:0] r_new;
+
+    always_ff @(posedge clk) begin
+        if (start)
+            above_mask <= {36{1'b1}} << (6'd17 + 6'(shift));
+    end
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            scale_sum_valid <= 1'b0;
+            window_valid    <= 1'b0;
+            factor_wr_en    <= 1'b0;
+        end else begin
+            scale_sum_valid <= tag[1][SCALE_LOW];
+            window_valid    <= scale_sum_valid;
+            factor_wr_en    <= window_valid && window_im;
+        end
+    end
+
+    always_comb begin
+        if (window_over)
+            r_new = window_negative ? -18'sd131071 : 18'sd131071;
+        else if (window_negative && window == 18'h20000)
+            r_new = -18'sd131071;
+        else
+            r_new = window;
+    end
+
+    always_ff @(posedge clk) begin
+        if (tag[1][SCALE_HIGH])
+            scale_hold <= product;
+        scale_sum       <= scale_hold + 36'(product >>> 17);
+        scale_sum_im    <= tag_im[1];
+        window          <= 18'(scale_sum >> shift);
+        window_negative <= scale_sum[35];
+        window_over     <= |((scale_sum[35] ? ~scale_sum : scale_sum) & above_mask);
+        window_im       <= scale_sum_im;
+
+        if (window_valid && !window_im)
+            r_re <= r_new;
+        if (window_valid && window_im)
+            r_im <= r_new;
+
+        factor_wr_addr <= {b_candidate, member};
+        factor_wr_data <= {r_re, r_new};
+    end
+
+    // Energy update of the candidate in B
+    logic signed [35:0] square_hold;
+    logic [26:0]        square_drop;
+    logic signed [27:0] energy_left;
+
+    assign energy_left = signed'({3'b0, b_energy}) - signed'({1'b0, square_drop});
+
+    always_ff @(posedge clk) begin
+        if (tag[1][SQUARE_RE])
+            square_hold <= product;
+        if (tag[1][SQUARE_IM])
+            square_drop <= 27'((square_hold + product) >> 8);
+        if (energy_update)
+            b_energy_new <= energy_left < 0 ? '0 : energy_left[24:0];
+    end
+
+    // Score: (priority x energy[24:17]) << 17 + priority x energy[16:0]
+    logic signed [35:0] score_hold;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            result_valid <= 1'b0;
+        else if (tag[1][SCORE_HIGH] && meta_valid[2])
+            result_valid <= 1'b1;
+        else if (result_take)
+            result_valid <= 1'b0;
+    end
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk) begin
+        if (!reset && result_valid && !result_take && tag[1][SCORE_HIGH] && meta_valid[2])
+            $error("lane result overwritten before the collector took it");
+    end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
+
+    always_ff @(posedge clk) begin
+        if (tag[1][SCORE_LOW])
+            score_hold <= product;
+        if (tag[1][SCORE_HIGH] && meta_valid[2]) begin
+            result_candidate <= meta_candidate[2];
+            result_energy    <= meta_energy[2];
+            result_exponent  <= meta_exponent[2];
+            result_score     <= (41'(product) << 17) + 41'(score_hold);
+        end
+    end
+
+    // Floor product
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            floor_done <= 1'b0;
+        else
+            floor_done <= tag[1][FLOOR];
+    end
+
+    always_ff @(posedge clk) begin
+        if (tag[1][FLOOR])
+            floor_product <= 33'(product);
+    end
+
+    // Registered, so it lags the lane by one cycle
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            busy <= 1'b0;
+        else
+            busy <= slot != SLOT_IDLE || init_valid || init_low || init_high || op != '0
+                 || tag[0] != '0 || tag[1] != '0 || result_valid;
+    end
+endmodule
