@@ -133,6 +133,11 @@ They are held exact so that a row or candidate change that costs a cycle
 fails. The solver bound is one correlation, because the selector and the
 solver of a problem run during the next problem's correlation.
 
+A longer run adds random drops to every case list except the rsqrt one, with
+``--drops=N`` (seeds from 100, carriers and subbands in turn, a different
+noise register per solver drop, one lane drop per rebuild load). It is not
+part of CI.
+
 Results
 ~~~~~~~
 
@@ -147,6 +152,10 @@ correlation_engine  17      0       caught (2 failed)
 greedy_selector     43      0       caught (3 failed)
 zf_solver           51      0       caught (3 failed)
 ==================  ======  ======  ===========================================
+
+With ``--drops=100`` the counts were 117 passed for the correlation engine,
+243 for the selector and 451 for the solver, none failed, and 235 passed and
+the same 8 failed for the rebuild. Each of these runs took 40 to 71 s.
 
 The eight rebuild failures are the back-to-back problems that follow another
 problem directly (n48_subband1 to n48_subband6, extreme_subband3 and

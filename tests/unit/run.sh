@@ -1,5 +1,5 @@
 #!/bin/bash
-# Build and run one unit testbench against the model's vectors: tests/unit/run.sh <unit> [--bad] [-G<parameter>=<value>]
+# Build and run one unit testbench against the model's vectors: tests/unit/run.sh <unit> [options]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -24,17 +24,20 @@ case $unit in
                  rtl/lane/zf_solver.sv" ;;
     *)
         echo "usage: tests/unit/run.sh channel_rebuild|correlation_engine|greedy_selector|rsqrt_unit|zf_solver" \
-             "[--bad] [-G<parameter>=<value>]" >&2
+             "[--bad] [--drops=N] [-G<parameter>=<value>]" >&2
         exit 2 ;;
 esac
 
-# --bad flips one expected word; -G<parameter>=<value> overrides a testbench
-# bound, for showing that the cycle checks fail
+# --bad flips one expected word, --drops=N adds N random drops for a longer
+# run, and -G<parameter>=<value> overrides a testbench bound, for showing that
+# the cycle checks fail
 mode=""
+drops=0
 overrides=()
 for option in "${@:2}"; do
     case $option in
         --bad) mode=--bad ;;
+        --drops=*) drops=${option#--drops=} ;;
         -G*=*) overrides+=("$option") ;;
         *) echo "unknown option $option" >&2; exit 2 ;;
     esac
@@ -51,7 +54,7 @@ fail() {
 mkdir -p "$build"
 vectors=$build/vectors
 [ "$mode" = "--bad" ] && vectors=$build/vectors_bad
-python3 "$here/vectors.py" "$unit" "$vectors" ${mode:+--bad} >"$build/vectors.log" 2>&1 \
+python3 "$here/vectors.py" "$unit" "$vectors" ${mode:+--bad} --drops "$drops" >"$build/vectors.log" 2>&1 \
     || { cat "$build/vectors.log" >&2; fail "vector generation failed"; }
 
 # testbench

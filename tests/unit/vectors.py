@@ -25,6 +25,8 @@ FLOOR = 1024
 NEAR_FAR_DB = 40.0
 NEAR_FAR_EXPONENT = 7
 STOP_CODES = {"full": 0, "none eligible": 1, "floor": 2}
+FIRST_EXTRA_SEED = 100
+extra_drops = 0
 
 
 def mask(value, bits):
@@ -130,6 +132,11 @@ def slot_carrier(seed, carrier):
     return drops.slot_drop(seed)[carrier]
 
 
+def extra(index):
+    """Seed, carrier and subband of the index-th additional random drop."""
+    return FIRST_EXTRA_SEED + index, index % 2, index % 14
+
+
 def extreme_channels(count, seed):
     """Components at the ends of the 17-bit range, mixed with random ones."""
     generator = np.random.default_rng(seed)
@@ -172,6 +179,9 @@ def correlation_cases():
     cases.append(("n12_near_far", subset))
     cases.append(("n8_extreme", extreme_channels(8, 21)))
     cases.append(("n48_second", from_drop(slot_carrier(14, 1), 13)))
+    for index in range(extra_drops):
+        seed, carrier, subband = extra(index)
+        cases.append(("drop%d" % index, from_drop(slot_carrier(seed, carrier), subband)))
     return cases
 
 
@@ -344,6 +354,9 @@ def selector_cases():
     extreme = extreme_channels(48, 22)
     cases.append(("extreme", extreme, 0, 9))
     cases.append(("k8_n48_second", from_drop(slot_carrier(14, 1), 13), 4096, 13))
+    for index in range(extra_drops):
+        seed, carrier, subband = extra(index)
+        cases.append(("drop%d" % index, from_drop(slot_carrier(seed, carrier), subband), FLOOR, 14 * carrier + subband))
     return cases
 
 
@@ -477,6 +490,10 @@ def solver_cases():
               ("noise_2p22", loaded, FLOOR, 4, 1 << 22)]
     near_far = next(case for case in cases if case[0] == "near_far")
     cases.append(("near_far_noise", near_far[1], FLOOR, 6, 1 << 12))
+    for index in range(extra_drops):
+        seed, carrier, subband = extra(index)
+        cases.append(("drop%d_noise" % index, from_drop(slot_carrier(seed, carrier), subband), FLOOR,
+                      14 * carrier + subband, 1 << (10 + index % 8)))
     return cases
 
 
@@ -682,6 +699,16 @@ def rebuild(folder, bad):
     write_load(output, 0, empty)
     run("n0", 0, empty, wide, 5, 26)
 
+    if extra_drops:
+        output.line("codebook")
+        for word in codebook_words(*codebook):
+            output.hex(word)
+    for index in range(extra_drops):
+        seed, carrier, _ = extra(index)
+        drop = lane_drop(slot_carrier(seed, carrier), 7 * carrier)
+        write_load(output, index % 2, drop)
+        run("drop%d" % index, index % 2, drop, codebook, index % LANE_SUBBANDS, 14 * carrier + index % 7)
+
     output.line("end")
     if bad:
         output.flip("n48_subband0", 5 * PORTS + 9)
@@ -730,7 +757,10 @@ def main():
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("--bad", action="store_true", help="flip one expected bit")
     parser.add_argument("--width", type=int, default=40, help="rsqrt input width")
+    parser.add_argument("--drops", type=int, default=0, help="additional random drops")
     arguments = parser.parse_args()
+    global extra_drops
+    extra_drops = arguments.drops
     arguments.folder.mkdir(parents=True, exist_ok=True)
     if arguments.unit == "channel_rebuild":
         for name, count, note in rebuild(arguments.folder, arguments.bad):

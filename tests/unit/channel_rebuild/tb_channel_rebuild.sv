@@ -11,7 +11,7 @@ module tb_channel_rebuild #(
 );
     localparam int PORTS = 32;
     localparam int SUBBANDS = 7;
-    localparam int MAX_PROBLEMS = 80;
+    localparam int MAX_PROBLEMS = 256;
     localparam int WAIT_LIMIT = 100_000;
 
     localparam int CYCLES_PER_CANDIDATE = 64;
@@ -217,6 +217,8 @@ module tb_channel_rebuild #(
         if ($fscanf(file, "%s %d %d %d %d", name, buffer, subband, problem, n) != 5)
             $fatal(1, "problem header unreadable");
         slot = problem_count;
+        if (slot >= MAX_PROBLEMS)
+            $fatal(1, "more than %0d problems", MAX_PROBLEMS);
         problem_name[slot] = name;
         problem_n[slot] = n;
         problem_id[slot] = problem;

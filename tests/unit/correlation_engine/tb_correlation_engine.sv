@@ -12,7 +12,7 @@ module tb_correlation_engine #(
     localparam int CANDIDATES = 48;
     localparam int PORTS = 32;
     localparam int INFO_BASE = 1176;
-    localparam int MAX_CASES = 64;
+    localparam int MAX_CASES = 256;
     localparam int MAX_SLOTS = MAX_CASES + 1;
     localparam int RESET_AFTER = 4000;
     localparam int WAIT_LIMIT = 200_000;
@@ -147,7 +147,7 @@ module tb_correlation_engine #(
         file = $fopen(path, "r");
         if (file == 0)
             $fatal(1, "cannot open %s", path);
-        if ($fscanf(file, "%d", case_count) != 1)
+        if ($fscanf(file, "%d", case_count) != 1 || case_count > MAX_CASES)
             $fatal(1, "bad vector header");
         for (int index = 0; index < case_count; index++) begin
             if ($fscanf(file, "%s %d", name, n) != 2)
@@ -302,7 +302,7 @@ module tb_correlation_engine #(
             end
             n = case_n[index];
             half = problem_half;
-            if (32'(problem_count) != n || 32'(problem_id) != index) begin
+            if (32'(problem_count) != n || 32'(problem_id) != index % 32) begin
                 read_errors[slot]++;
                 $display("FAIL %s offered with count %0d problem %0d", case_name[index], problem_count, problem_id);
             end

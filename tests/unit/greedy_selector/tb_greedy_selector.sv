@@ -7,7 +7,7 @@ module tb_greedy_selector #(
 );
     localparam int STORE_WORDS = 1224;
     localparam int WAIT_LIMIT = 50_000;
-    localparam int MAX_CASES = 64;
+    localparam int MAX_CASES = 256;
 
     // sel_clk 75 MHz, dp_clk 93.75 MHz for the store's write port
     logic clk;
@@ -82,7 +82,7 @@ module tb_greedy_selector #(
         file = $fopen(path, "r");
         if (file == 0)
             $fatal(1, "cannot open %s", path);
-        if ($fscanf(file, "%d", case_count) != 1)
+        if ($fscanf(file, "%d", case_count) != 1 || case_count > MAX_CASES)
             $fatal(1, "bad vector header");
         for (int index = 0; index < case_count; index++) begin
             if ($fscanf(file, "%s %d %h %d %d", name, n, floor, problem, half) != 5)

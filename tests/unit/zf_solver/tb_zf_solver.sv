@@ -10,7 +10,7 @@ module tb_zf_solver #(
     localparam int WEIGHTS = PORTS * LAYERS;
     localparam int RECORD_WORDS = 17;
     localparam int WAIT_LIMIT = 100_000;
-    localparam int MAX_CASES = 64;
+    localparam int MAX_CASES = 256;
 
     // dp_clk 93.75 MHz
     logic clk;
@@ -89,7 +89,7 @@ module tb_zf_solver #(
         file = $fopen(path, "r");
         if (file == 0)
             $fatal(1, "cannot open %s", path);
-        if ($fscanf(file, "%d", case_count) != 1)
+        if ($fscanf(file, "%d", case_count) != 1 || case_count > MAX_CASES)
             $fatal(1, "bad vector header");
         for (int index = 0; index < case_count; index++) begin
             if ($fscanf(file, "%s %d %h %d %d", name, n, value, problem, half) != 5)
