@@ -126,6 +126,11 @@ channel_rebuild     exactly 64 n + 38 dp_clk from start to     3,110 at n = 48
                     done, at most 38 for n = 0
 ==================  =========================================  =====================
 
+When the next channel half is full and a matrix half is free, the engine
+takes the next problem in the cycle of the previous done, so seven problems
+at n = 48 take 7 x 9,419 cycles. Longer gaps in the testbench's output come
+from its own filling and read-back.
+
 The specification gives the correlation as 9,408 cycles "and fill" and the
 rebuild as 64 cycles per candidate, with no figure for the fill. The 11 and
 38 cycles are what the engine and the rebuild show at every n from 1 to 48.

@@ -228,6 +228,7 @@ module tb_correlation_engine #(
     // Engine timing and its writes, checked as they happen
     int  dp_cycle;
     int  take_cycle [MAX_SLOTS];
+    int  done_cycle [MAX_SLOTS];
     int  case_cycles [MAX_SLOTS];
     int  write_errors [MAX_SLOTS];
     int  writes_seen [MAX_SLOTS];
@@ -259,6 +260,7 @@ module tb_correlation_engine #(
         end
         if (!dp_reset && matrix_done) begin
             case_cycles[finished] = dp_cycle - take_cycle[finished];
+            done_cycle[finished] = dp_cycle;
             finished++;
         end
     end
@@ -430,6 +432,9 @@ module tb_correlation_engine #(
                 failed++;
             if (slot == case_count)
                 verdict = {verdict, ", after a dp reset in mid-problem"};
+            else if (slot > 0)
+                verdict = {verdict, $sformatf(", taken %0d cycles after the previous done",
+                                              take_cycle[slot] - done_cycle[slot - 1])};
             $display("%-14s n = %2d: %0d entries, %0d cycles%s", case_name[index], n, entries(n),
                      case_cycles[slot], verdict);
         end
