@@ -10,6 +10,7 @@ LPF    := constraints/mimo.lpf
 SEED   ?= 1
 SEEDS  ?= 1 2 3 4
 TOP    := mimo_top
+ECP5_CELLS := /usr/local/share/yosys/ecp5/cells_bb.v
 
 RTL_ALL  := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/ethernet/*.sv \
             rtl/timing/*.sv rtl/link/*.sv rtl/top/*.sv))
@@ -50,7 +51,7 @@ top-short:
 $(BUILD)/synth/$(TOP).json: $(RTL) $(MEMS) flow/synth.ys
 	@mkdir -p $(BUILD)/synth
 	$(STAGE) synth --inputs $(RTL) $(MEMS) flow/synth.ys --outputs $@ -- \
-	    yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang $(RTL) --top $(TOP); script flow/synth.ys"
+	    yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang $(RTL) $(ECP5_CELLS) --top $(TOP); script flow/synth.ys"
 
 synth: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) flow/check_synth.py $(BUILD)/synth/stat.txt

@@ -64,7 +64,8 @@ channel is
 
     x[n] = sum over beam slots b of c[2b + pol] * v[beam_b][q]
 
-computed exactly (34-bit I and Q). Beam slots whose index has bit 7 set are
+computed exactly (35-bit I and Q, because four full-scale negative
+products reach 2^33). Beam slots whose index has bit 7 set are
 left out of the sum. The exponent is
 
     s = max(0, L - 16),  L = max over the 64 components x of bitlen(x XOR (x >> 63))

@@ -62,7 +62,7 @@ class Rebuilt:
     h_i: np.ndarray       # (n, 32) stored channel, 17-bit
     h_q: np.ndarray
     exponent: np.ndarray  # (n,) channel exponent s
-    x_i: np.ndarray       # (n, 32) raw channel, 34-bit
+    x_i: np.ndarray       # (n, 32) raw channel, 35-bit
     x_q: np.ndarray
 
 
@@ -82,8 +82,8 @@ def rebuild_subband(coefficient_i, coefficient_q, beams, codebook_i, codebook_q)
             part = slice(16 * pol, 16 * pol + 16)
             x_i[used, part] += (c_i * v_i - c_q * v_q)[used]
             x_q[used, part] += (c_i * v_q + c_q * v_i)[used]
-    _check(x_i, 34, "raw channel")
-    _check(x_q, 34, "raw channel")
+    _check(x_i, 35, "raw channel")
+    _check(x_q, 35, "raw channel")
 
     magnitude = np.maximum(np.abs(x_i ^ (x_i >> 63)), np.abs(x_q ^ (x_q >> 63)))
     largest = magnitude.max(axis=1) if count else np.zeros(0, dtype=np.int64)
