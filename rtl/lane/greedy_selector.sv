@@ -33,7 +33,7 @@ module greedy_selector
 );
     localparam int LANE_COUNT   = 3;
     localparam int JOB_DEPTH    = 4;
-    localparam int GROUP_DEPTH  = 4;
+    localparam int GROUP_DEPTH  = 8;
     localparam int READ_LATENCY = 4;
     localparam int LAST         = READ_LATENCY - 1;
 
@@ -618,8 +618,9 @@ module greedy_selector
     /* verilator lint_on SYNCASYNCNET */
 `endif
 
-    // Group stream: header, members, then G in member order through a small
-    // FIFO. A word is only requested when the FIFO has room for it.
+    // Group stream: header, members, then G in member order through an
+    // eight-word FIFO, deep enough to cover the read latency. A word is only
+    // requested when the FIFO has room for it.
     logic          out_header, out_gram, out_final;
     logic [3:0]    out_member, out_member_next;
     logic [5:0]    out_member_id;
@@ -627,8 +628,8 @@ module greedy_selector
     logic [5:0]    out_row_member, out_column_member, out_low, out_high;
     logic          out_header_push, out_member_push, out_gram_issue;
     logic [LAST:0] out_flight, out_flight_conjugate, out_flight_last;
-    logic [2:0]    group_count;
-    logic [1:0]    group_read, group_write;
+    logic [3:0]    group_count;
+    logic [2:0]    group_read, group_write;
     logic [36:0]   group_fifo [GROUP_DEPTH];
     logic          group_push, group_pop, group_room;
     logic [36:0]   group_new;
@@ -639,7 +640,7 @@ module greedy_selector
     assign out_low           = out_row_member < out_column_member ? out_row_member : out_column_member;
     assign out_high          = out_row_member < out_column_member ? out_column_member : out_row_member;
 
-    assign group_room      = 4'(group_count) + 4'($countones(out_flight)) < 4'(GROUP_DEPTH);
+    assign group_room      = 5'(group_count) + 5'($countones(out_flight)) < 5'(GROUP_DEPTH);
     assign out_member_next = state != STATE_OUTPUT ? 4'd0 : out_member + 4'(out_member_push);
     assign out_header_push = state == STATE_OUTPUT && out_header && group_room;
     assign out_member_push = state == STATE_OUTPUT && !out_header && out_member != members && group_room;
@@ -716,10 +717,10 @@ module greedy_selector
             matrix_release <= 1'b0;
         end else begin
             if (group_push)
-                group_write <= group_write + 2'd1;
+                group_write <= group_write + 3'd1;
             if (group_pop)
-                group_read <= group_read + 2'd1;
-            group_count    <= group_count + 3'(group_push) - 3'(group_pop);
+                group_read <= group_read + 3'd1;
+            group_count    <= group_count + 4'(group_push) - 4'(group_pop);
             matrix_release <= group_push && group_new[36];
         end
     end
