@@ -1,0 +1,423 @@
+// Channel rebuild of one lane. For each valid candidate of the slot buffer,
+// in index order, it reads the four beams of its own codebook copy, one entry
+// per cycle for both polarizations, and accumulates the 32 raw ports exactly
+// on two complex MACs in 64 cycles. The raw ports go into a small LUT RAM
+// until the last one has set the candidate's exponent, then they are shifted
+// and written into the channel store while the next candidate accumulates.
+// Fetches of the next candidate's beams and coefficients hide in the last
+// cycles of the current one, so candidates follow each other without gaps.
+module channel_rebuild
+    import mimo_pkg::*;
+(
+    input  logic             clk,
+    input  logic             reset,
+
+    // problem
+    input  logic             start_valid,
+    output logic             start_ready,
+    input  logic             start_buffer,
+    input  logic [2:0]       start_subband,
+    input  logic [4:0]       start_problem,
+    output logic             done,
+    output logic             busy,
+
+    // candidate store
+    output logic             cand_rd_en,
+    output logic             cand_rd_buffer,
+    output logic [10:0]      cand_rd_addr,
+    input  logic [63:0]      cand_rd_data,
+    input  logic [1:0][47:0] cand_valid,
+
+    // codebook copy
+    input  logic             codebook_wr_en,
+    input  logic [10:0]      codebook_wr_addr,
+    input  logic [31:0]      codebook_wr_data,
+
+    // channel store
+    input  logic             chan_fill_ready,
+    input  logic             chan_fill_half,
+    output logic [3:0]       chan_wr_en,
+    output logic             chan_wr_half,
+    output logic [8:0]       chan_wr_addr,
+    output logic [135:0]     chan_wr_data,
+    output logic [26:0]      chan_wr_info,
+    output logic             chan_fill_done,
+    output logic [5:0]       chan_fill_count,
+    output logic [4:0]       chan_fill_problem
+);
+    // phases of the 64-cycle candidate period
+    localparam logic [5:0] PHASE_SEARCH = 6'd52;
+    localparam logic [5:0] PHASE_INFO   = 6'd56;
+    localparam logic [5:0] PHASE_ROWS   = 6'd60;
+    localparam logic [2:0] INFO_ROW     = 3'd7;
+
+    localparam int TAGS = 6;
+
+    typedef enum logic [1:0] {IDLE, RUN, FLUSH} state_t;
+
+    state_t      state;
+    logic        alive;
+    logic        buffer;
+    logic [2:0]  subband;
+    logic [4:0]  problem;
+    logic        half;
+    logic [5:0]  phase;
+    logic [47:0] remaining;
+    logic [5:0]  compact;
+
+    logic        next_valid;
+    logic [5:0]  next_index;
+    logic [31:0] next_beams;
+    logic [15:0] next_priority;
+
+    logic        current_valid;
+    logic [5:0]  current_index;
+    logic [5:0]  current_compact;
+    logic [31:0] current_beams;
+    logic [15:0] current_priority;
+
+    logic [5:0]  previous_index;
+    logic [5:0]  previous_compact;
+    logic [15:0] previous_priority;
+
+    logic        pipeline_busy;
+
+    assign start_ready = alive && state == IDLE && chan_fill_ready;
+    assign busy        = state != IDLE;
+
+    // lowest remaining candidate
+    logic [47:0] lowest_bit;
+    logic [5:0]  lowest_index;
+
+    assign lowest_bit = remaining & ~(remaining - 48'd1);
+
+    always_comb begin
+        lowest_index = '0;
+        for (int index = 0; index < CANDIDATES; index++)
+            if (lowest_bit[index])
+                lowest_index = lowest_index | 6'(index);
+    end
+
+    // candidate sequence
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            state             <= IDLE;
+            alive             <= 1'b0;
+            buffer            <= 1'b0;
+            subband           <= '0;
+            problem           <= '0;
+            half              <= 1'b0;
+            phase             <= '0;
+            remaining         <= '0;
+            compact           <= '0;
+            next_valid        <= 1'b0;
+            next_index        <= '0;
+            current_valid     <= 1'b0;
+            current_index     <= '0;
+            current_compact   <= '0;
+            previous_index    <= '0;
+            previous_compact  <= '0;
+            done              <= 1'b0;
+            chan_fill_done    <= 1'b0;
+            chan_fill_count   <= '0;
+            chan_fill_problem <= '0;
+        end else begin
+            alive          <= 1'b1;
+            done           <= 1'b0;
+            chan_fill_done <= 1'b0;
+
+            case (state)
+                IDLE: begin
+                    if (start_valid && start_ready) begin
+                        buffer        <= start_buffer;
+                        subband       <= start_subband;
+                        problem       <= start_problem;
+                        half          <= chan_fill_half;
+                        remaining     <= cand_valid[start_buffer];
+                        compact       <= '0;
+                        next_valid    <= 1'b0;
+                        current_valid <= 1'b0;
+                        phase         <= PHASE_SEARCH;
+                        state         <= RUN;
+                    end
+                end
+
+                RUN: begin
+                    phase <= phase + 1'b1;
+
+                    if (phase == PHASE_SEARCH) begin
+                        next_valid <= remaining != '0;
+                        next_index <= lowest_index;
+                        remaining  <= remaining & ~lowest_bit;
+                    end
+
+                    if (phase == 6'd63) begin
+                        previous_index   <= current_index;
+                        previous_compact <= current_compact;
+                        current_valid    <= next_valid;
+                        current_index    <= next_index;
+                        current_compact  <= compact;
+                        if (next_valid)
+                            compact <= compact + 1'b1;
+                        else
+                            state <= FLUSH;
+                    end
+                end
+
+                FLUSH: begin
+                    if (!pipeline_busy) begin
+                        done              <= 1'b1;
+                        chan_fill_done    <= 1'b1;
+                        chan_fill_count   <= compact;
+                        chan_fill_problem <= problem;
+                        state             <= IDLE;
+                    end
+                end
+
+                default: state <= IDLE;
+            endcase
+        end
+    end
+
+    // Beams and priority of the next candidate come two cycles after the
+    // info read and are taken over at the period boundary.
+    always_ff @(posedge clk) begin
+        if (state == RUN && phase == PHASE_INFO + 6'd2) begin
+            next_beams    <= cand_rd_data[31:0];
+            next_priority <= cand_rd_data[47:32];
+        end
+        if (state == RUN && phase == 6'd63) begin
+            previous_priority <= current_priority;
+            current_beams     <= next_beams;
+            current_priority  <= next_priority;
+        end
+    end
+
+    // candidate store reads: info row, then the four coefficient rows
+    logic       row_read;
+    logic [1:0] row_arrive;
+
+    assign row_read       = state == RUN && next_valid && phase[5:2] == PHASE_ROWS[5:2];
+    assign cand_rd_en     = row_read || (state == RUN && next_valid && phase == PHASE_INFO);
+    assign cand_rd_buffer = buffer;
+    assign cand_rd_addr   = phase == PHASE_INFO ? {next_index, INFO_ROW, 2'd0}
+                                                : {next_index, subband, phase[1:0]};
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            row_arrive <= '0;
+        else
+            row_arrive <= {row_arrive[0], row_read};
+    end
+
+    // Coefficient rows rotate through four registers, one step per cycle.
+    // A new row replaces the old one of the same beam slot at the tail in the
+    // cycle of that old row's last use, so the head is always the row of the
+    // beam slot whose codebook entry arrives.
+    logic [63:0] coefficient_row [4];
+
+    always_ff @(posedge clk) begin
+        coefficient_row[0] <= coefficient_row[1];
+        coefficient_row[1] <= coefficient_row[2];
+        coefficient_row[2] <= coefficient_row[3];
+        coefficient_row[3] <= row_arrive[1] ? cand_rd_data : coefficient_row[0];
+    end
+
+    // codebook copy and reads
+    logic [1:0]  slot;
+    logic [7:0]  beam;
+    logic [31:0] beam_entry;
+    logic        issue;
+
+    assign slot  = phase[1:0];
+    assign beam  = current_beams[{~slot, 3'd0} +: 8];
+    assign issue = state == RUN && current_valid;
+
+    ram_sdp #(.WIDTH(32), .DEPTH(2048), .OUTPUT_REGISTER(1)) codebook (
+        .wr_clk(clk),
+        .wr_en(codebook_wr_en),
+        .wr_addr(codebook_wr_addr),
+        .wr_data(codebook_wr_data),
+        .rd_clk(clk),
+        .rd_en(issue),
+        .rd_addr({beam[6:0], phase[5:2]}),
+        .rd_data(beam_entry)
+    );
+
+    // MAC tags, index r is the tag r + 1 cycles after the codebook read
+    logic [TAGS-1:0] tag_valid;
+    logic [TAGS-2:0] tag_first;
+    logic [TAGS-1:0] tag_last;
+    logic [1:0]      tag_unused;
+    logic [3:0]      tag_port [TAGS];
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            tag_valid <= '0;
+        else
+            tag_valid <= {tag_valid[TAGS-2:0], issue};
+    end
+
+    always_ff @(posedge clk) begin
+        tag_first   <= {tag_first[TAGS-3:0], slot == 2'd0};
+        tag_last    <= {tag_last[TAGS-2:0], slot == 2'd3};
+        tag_unused  <= {tag_unused[0], beam[7]};
+        tag_port[0] <= phase[5:2];
+        for (int stage = 1; stage < TAGS; stage++)
+            tag_port[stage] <= tag_port[stage - 1];
+    end
+
+    // three-multiplier products c v for both polarizations, sharing v:
+    // re = v_re (c_re + c_im) - c_im (v_re + v_im),
+    // im = v_re (c_re + c_im) + c_re (v_im - v_re)
+    logic signed [15:0] entry_re;
+    logic signed [15:0] entry_im;
+    logic signed [15:0] v_re;
+    logic signed [16:0] v_sum;
+    logic signed [16:0] v_diff;
+    logic signed [15:0] c_re  [2];
+    logic signed [15:0] c_im  [2];
+    logic signed [16:0] c_sum [2];
+    logic signed [32:0] common_product [2];
+    logic signed [32:0] re_product     [2];
+    logic signed [32:0] im_product     [2];
+    logic signed [33:0] term_re [2];
+    logic signed [33:0] term_im [2];
+    logic signed [34:0] raw_re  [2];
+    logic signed [34:0] raw_im  [2];
+
+    // an unused beam slot contributes zero
+    assign entry_re = tag_unused[1] ? 16'sd0 : $signed(beam_entry[31:16]);
+    assign entry_im = tag_unused[1] ? 16'sd0 : $signed(beam_entry[15:0]);
+
+    always_ff @(posedge clk) begin
+        // operands
+        v_re   <= entry_re;
+        v_sum  <= 17'(entry_re) + 17'(entry_im);
+        v_diff <= 17'(entry_im) - 17'(entry_re);
+        for (int polarization = 0; polarization < 2; polarization++) begin
+            c_re[polarization]  <= $signed(coefficient_row[0][32 * polarization + 16 +: 16]);
+            c_im[polarization]  <= $signed(coefficient_row[0][32 * polarization +: 16]);
+            c_sum[polarization] <= 17'($signed(coefficient_row[0][32 * polarization + 16 +: 16]))
+                                 + 17'($signed(coefficient_row[0][32 * polarization +: 16]));
+        end
+
+        for (int polarization = 0; polarization < 2; polarization++) begin
+            // products
+            common_product[polarization] <= 33'(v_re) * 33'(c_sum[polarization]);
+            re_product[polarization]     <= 33'(c_im[polarization]) * 33'(v_sum);
+            im_product[polarization]     <= 33'(c_re[polarization]) * 33'(v_diff);
+
+            // terms
+            term_re[polarization] <= 34'(common_product[polarization]) - 34'(re_product[polarization]);
+            term_im[polarization] <= 34'(common_product[polarization]) + 34'(im_product[polarization]);
+
+            // raw port over the four beam slots
+            if (tag_first[4]) begin
+                raw_re[polarization] <= 35'(term_re[polarization]);
+                raw_im[polarization] <= 35'(term_im[polarization]);
+            end else begin
+                raw_re[polarization] <= raw_re[polarization] + 35'(term_re[polarization]);
+                raw_im[polarization] <= raw_im[polarization] + 35'(term_im[polarization]);
+            end
+        end
+    end
+
+    // raw ports and exponent
+    // Port q of the next candidate is written 4q + 3 cycles after port q of
+    // this one is read out, so one set of 16 words per polarization is
+    // enough.
+    logic        port_done;
+    logic        candidate_done;
+    logic [69:0] raw_low  [16];
+    logic [69:0] raw_high [16];
+    logic [34:0] magnitude;
+
+    assign port_done      = tag_valid[5] && tag_last[5];
+    assign candidate_done = port_done && tag_port[5] == 4'd15;
+
+    always_ff @(posedge clk) begin
+        if (port_done) begin
+            raw_low[tag_port[5]]  <= {raw_re[0], raw_im[0]};
+            raw_high[tag_port[5]] <= {raw_re[1], raw_im[1]};
+        end
+    end
+
+    // bit lengths of x XOR (x >> 63), merged by OR since only the longest counts
+    always_ff @(posedge clk) begin
+        if (port_done)
+            magnitude <= (tag_port[5] == 4'd0 ? 35'd0 : magnitude)
+                       | 35'(raw_re[0] ^ {35{raw_re[0][34]}}) | 35'(raw_im[0] ^ {35{raw_im[0][34]}})
+                       | 35'(raw_re[1] ^ {35{raw_re[1][34]}}) | 35'(raw_im[1] ^ {35{raw_im[1][34]}});
+    end
+
+    logic [5:0] magnitude_length;
+
+    always_comb begin
+        magnitude_length = '0;
+        for (int position = 0; position < 35; position++)
+            if (magnitude[position])
+                magnitude_length = 6'(position + 1);
+    end
+
+    // shift and store
+    logic        drain_active;
+    logic [3:0]  drain_port;
+    logic        shift_valid;
+    logic [3:0]  shift_port;
+    logic [4:0]  exponent;
+    logic [69:0] shift_low;
+    logic [69:0] shift_high;
+    logic [5:0]  drain_index;
+    logic [5:0]  drain_compact;
+    logic [15:0] drain_priority;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            drain_active <= 1'b0;
+            drain_port   <= '0;
+            shift_valid  <= 1'b0;
+            chan_wr_en   <= '0;
+        end else begin
+            shift_valid <= drain_active;
+            if (candidate_done) begin
+                drain_active <= 1'b1;
+                drain_port   <= '0;
+            end else if (drain_active) begin
+                drain_port <= drain_port + 1'b1;
+                if (drain_port == 4'd15)
+                    drain_active <= 1'b0;
+            end
+
+            chan_wr_en <= '0;
+            if (shift_valid) begin
+                chan_wr_en[{1'b0, shift_port[3]}] <= 1'b1;
+                chan_wr_en[{1'b1, shift_port[3]}] <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (drain_active && drain_port == 4'd0) begin
+            exponent       <= magnitude_length > 6'd16 ? 5'(magnitude_length - 6'd16) : 5'd0;
+            drain_index    <= previous_index;
+            drain_compact  <= previous_compact;
+            drain_priority <= previous_priority;
+        end
+        shift_low  <= raw_low[drain_port];
+        shift_high <= raw_high[drain_port];
+        shift_port <= drain_port;
+
+        chan_wr_half <= half;
+        chan_wr_addr <= {drain_compact, shift_port[2:0]};
+        chan_wr_info <= {drain_index, exponent, drain_priority};
+        chan_wr_data <= {{2{stored(shift_high[69:35], exponent), stored(shift_high[34:0], exponent)}},
+                         {2{stored(shift_low[69:35], exponent), stored(shift_low[34:0], exponent)}}};
+    end
+
+    function automatic logic [16:0] stored(input logic [34:0] raw, input logic [4:0] shift);
+        return 17'($signed(raw) >>> shift);
+    endfunction
+
+    assign pipeline_busy = |tag_valid || drain_active || shift_valid || |chan_wr_en;
+endmodule

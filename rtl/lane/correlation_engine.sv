@@ -1,0 +1,293 @@
+// Correlation engine of one lane. It walks the upper triangle of R row by
+// row, reading word k of h_j from all four channel banks each cycle, so each
+// bank does one complex MAC per cycle and one entry leaves every 8 cycles.
+// While the diagonal entry (i, i) streams h_i, its words are shifted into the
+// row registers and the diagonal is formed from the stream alone, so the
+// following entries of row i need no second read port and row changes cost
+// no cycles. Entries go to the matrix store with the candidates' info words,
+// which arrive in the spare bits of the diagonal reads.
+module correlation_engine
+    import mimo_pkg::*;
+(
+    input  logic         clk,
+    input  logic         reset,
+
+    // channel store
+    input  logic         chan_valid,
+    input  logic         chan_half,
+    input  logic [5:0]   chan_count,
+    input  logic [4:0]   chan_problem,
+    output logic         chan_take,
+    output logic         chan_rd_en,
+    output logic         chan_rd_half,
+    output logic [8:0]   chan_rd_addr,
+    input  logic [135:0] chan_rd_data,
+    input  logic [3:0]   chan_rd_info,
+
+    // matrix store
+    input  logic [1:0]   matrix_free,
+    output logic         matrix_wr_en,
+    output logic         matrix_wr_half,
+    output logic [10:0]  matrix_wr_addr,
+    output logic [35:0]  matrix_wr_data,
+    output logic         matrix_done,
+    output logic         matrix_done_half,
+    output logic [5:0]   matrix_done_count,
+    output logic [4:0]   matrix_done_problem,
+
+    output logic         busy
+);
+    localparam int STAGES = 8;
+
+    typedef enum logic [1:0] {IDLE, ISSUE, FLUSH} state_t;
+
+    state_t      state;
+    logic        alive;
+    logic        half;
+    logic [5:0]  count;
+    logic [4:0]  problem;
+    logic [5:0]  last_index;
+    logic [5:0]  row;
+    logic [5:0]  column;
+    logic [2:0]  word;
+    logic [10:0] row_base;
+    logic [10:0] entry;
+    logic [10:0] next_row_base;
+
+    // pipeline tags, index s is the tag s + 1 cycles after the read request
+    logic [STAGES-1:0] tag_valid;
+    logic [2:0]        tag_diagonal;
+    logic [5:0]        tag_first;
+    logic [STAGES-1:0] tag_last;
+    logic [10:0]       tag_entry [STAGES];
+
+    logic        info_pending;
+    logic [31:0] info_shift;
+    logic [5:0]  info_index;
+    logic        pipeline_busy;
+
+    assign chan_take     = alive && state == IDLE && chan_valid && matrix_free[chan_half];
+    assign chan_rd_en    = state == ISSUE;
+    assign chan_rd_half  = half;
+    assign chan_rd_addr  = {column, word};
+    assign busy          = state != IDLE;
+    assign next_row_base = row_base + 11'(CANDIDATES) - 11'(row);
+    assign pipeline_busy = |tag_valid || info_pending || matrix_wr_en;
+
+    // read sequence
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            state               <= IDLE;
+            alive               <= 1'b0;
+            half                <= 1'b0;
+            count               <= '0;
+            problem             <= '0;
+            last_index          <= '0;
+            row                 <= '0;
+            column              <= '0;
+            word                <= '0;
+            row_base            <= '0;
+            entry               <= '0;
+            matrix_done         <= 1'b0;
+            matrix_done_half    <= 1'b0;
+            matrix_done_count   <= '0;
+            matrix_done_problem <= '0;
+        end else begin
+            alive       <= 1'b1;
+            matrix_done <= 1'b0;
+
+            case (state)
+                IDLE: begin
+                    if (chan_take) begin
+                        half       <= chan_half;
+                        count      <= chan_count;
+                        problem    <= chan_problem;
+                        last_index <= chan_count - 1'b1;
+                        row        <= '0;
+                        column     <= '0;
+                        word       <= '0;
+                        row_base   <= '0;
+                        entry      <= '0;
+                        state      <= chan_count == '0 ? FLUSH : ISSUE;
+                    end
+                end
+
+                ISSUE: begin
+                    word <= word + 1'b1;
+                    if (word == 3'd7) begin
+                        if (column != last_index) begin
+                            column <= column + 1'b1;
+                            entry  <= entry + 1'b1;
+                        end else if (row != last_index) begin
+                            row      <= row + 1'b1;
+                            column   <= row + 1'b1;
+                            row_base <= next_row_base;
+                            entry    <= next_row_base;
+                        end else begin
+                            state <= FLUSH;
+                        end
+                    end
+                end
+
+                FLUSH: begin
+                    if (!pipeline_busy) begin
+                        matrix_done         <= 1'b1;
+                        matrix_done_half    <= half;
+                        matrix_done_count   <= count;
+                        matrix_done_problem <= problem;
+                        state               <= IDLE;
+                    end
+                end
+
+                default: state <= IDLE;
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            tag_valid <= '0;
+        end else begin
+            tag_valid <= {tag_valid[STAGES-2:0], state == ISSUE};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        tag_diagonal <= {tag_diagonal[1:0], row == column};
+        tag_first    <= {tag_first[4:0], word == 3'd0};
+        tag_last     <= {tag_last[STAGES-2:0], word == 3'd7};
+        tag_entry[0] <= entry;
+        for (int stage = 1; stage < STAGES; stage++)
+            tag_entry[stage] <= tag_entry[stage - 1];
+    end
+
+    // stream words, registered from the store two cycles after the request
+    logic [33:0] stream [4];
+    logic [3:0]  stream_info;
+
+    always_ff @(posedge clk) begin
+        for (int bank = 0; bank < 4; bank++)
+            stream[bank] <= chan_rd_data[34 * bank +: 34];
+        stream_info <= chan_rd_info;
+    end
+
+    // Index 2 of the tags lines up with the registered stream words. Each
+    // bank's row registers rotate by one word per cycle, so the head always
+    // holds word k of row i when word k of h_j arrives.
+    logic [33:0] row_word [4][8];
+    logic [33:0] operand  [4];
+
+    always_comb begin
+        for (int bank = 0; bank < 4; bank++)
+            operand[bank] = tag_diagonal[2] ? stream[bank] : row_word[bank][0];
+    end
+
+    always_ff @(posedge clk) begin
+        if (tag_valid[2]) begin
+            for (int bank = 0; bank < 4; bank++) begin
+                for (int position = 0; position < 7; position++)
+                    row_word[bank][position] <= row_word[bank][position + 1];
+                row_word[bank][7] <= operand[bank];
+            end
+        end
+    end
+
+    // three-multiplier conjugate product a conj(b), a from the row, b streamed:
+    // re = b_re (a_re + a_im) - a_im (b_re - b_im),
+    // im = b_re (a_re + a_im) - a_re (b_re + b_im)
+    logic signed [16:0] b_re   [4];
+    logic signed [16:0] a_re   [4];
+    logic signed [16:0] a_im   [4];
+    logic signed [17:0] a_sum  [4];
+    logic signed [17:0] b_sum  [4];
+    logic signed [17:0] b_diff [4];
+    logic signed [34:0] common_product [4];
+    logic signed [34:0] re_product     [4];
+    logic signed [34:0] im_product     [4];
+    logic signed [35:0] term_re [4];
+    logic signed [35:0] term_im [4];
+    logic signed [37:0] bank_re [4];
+    logic signed [37:0] bank_im [4];
+    logic signed [38:0] pair_re [2];
+    logic signed [38:0] pair_im [2];
+    logic signed [17:0] entry_re;
+    logic signed [17:0] entry_im;
+
+    always_ff @(posedge clk) begin
+        for (int bank = 0; bank < 4; bank++) begin
+            // operands
+            a_re[bank]   <= $signed(operand[bank][33:17]);
+            a_im[bank]   <= $signed(operand[bank][16:0]);
+            a_sum[bank]  <= 18'($signed(operand[bank][33:17])) + 18'($signed(operand[bank][16:0]));
+            b_re[bank]   <= $signed(stream[bank][33:17]);
+            b_sum[bank]  <= 18'($signed(stream[bank][33:17])) + 18'($signed(stream[bank][16:0]));
+            b_diff[bank] <= 18'($signed(stream[bank][33:17])) - 18'($signed(stream[bank][16:0]));
+
+            // products
+            common_product[bank] <= 35'(b_re[bank]) * 35'(a_sum[bank]);
+            re_product[bank]     <= 35'(a_im[bank]) * 35'(b_diff[bank]);
+            im_product[bank]     <= 35'(a_re[bank]) * 35'(b_sum[bank]);
+
+            // terms
+            term_re[bank] <= 36'(common_product[bank]) - 36'(re_product[bank]);
+            term_im[bank] <= 36'(common_product[bank]) - 36'(im_product[bank]);
+
+            // bank sums over the eight words of an entry
+            if (tag_first[5]) begin
+                bank_re[bank] <= 38'(term_re[bank]);
+                bank_im[bank] <= 38'(term_im[bank]);
+            end else begin
+                bank_re[bank] <= bank_re[bank] + 38'(term_re[bank]);
+                bank_im[bank] <= bank_im[bank] + 38'(term_im[bank]);
+            end
+        end
+
+        if (tag_last[6]) begin
+            pair_re[0] <= 39'(bank_re[0]) + 39'(bank_re[1]);
+            pair_im[0] <= 39'(bank_im[0]) + 39'(bank_im[1]);
+            pair_re[1] <= 39'(bank_re[2]) + 39'(bank_re[3]);
+            pair_im[1] <= 39'(bank_im[2]) + 39'(bank_im[3]);
+        end
+    end
+
+    // stored entry floor(R / 2^22) of the exact 40-bit sum
+    assign entry_re = 18'((40'(pair_re[0]) + 40'(pair_re[1])) >>> MATRIX_SHIFT);
+    assign entry_im = 18'((40'(pair_im[0]) + 40'(pair_im[1])) >>> MATRIX_SHIFT);
+
+    // matrix writes: one entry every eight cycles, info words in between
+    logic entry_write;
+
+    assign entry_write = tag_valid[STAGES-1] && tag_last[STAGES-1];
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            matrix_wr_en <= 1'b0;
+            info_pending <= 1'b0;
+            info_index   <= '0;
+        end else begin
+            matrix_wr_en <= entry_write || info_pending;
+            if (!entry_write && info_pending) begin
+                info_pending <= 1'b0;
+                info_index   <= info_index + 1'b1;
+            end
+            if (tag_valid[2] && tag_diagonal[2] && tag_last[2])
+                info_pending <= 1'b1;
+            if (state == IDLE)
+                info_index <= '0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (tag_valid[2] && tag_diagonal[2])
+            info_shift <= {stream_info, info_shift[31:4]};
+
+        matrix_wr_half <= half;
+        if (entry_write) begin
+            matrix_wr_addr <= tag_entry[STAGES-1];
+            matrix_wr_data <= {entry_re, entry_im};
+        end else begin
+            matrix_wr_addr <= 11'(MATRIX_INFO_BASE) + 11'(info_index);
+            matrix_wr_data <= {9'd0, info_shift[26:0]};
+        end
+    end
+endmodule
