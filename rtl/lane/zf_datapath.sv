@@ -3,14 +3,14 @@
 // accumulator, optionally after shifting the sum left by 17 bits so that wide
 // values can be fed in 17-bit pieces from the top down. The last term of an op
 // sends the sum through a floor shift and a saturation or piece split into one
-// of the result paths. Latency from a term to its memory write is eight cycles.
+// of the result paths. Latency from a term to its memory write is ten cycles.
 module zf_datapath
     import zf_pkg::*;
 (
     input  logic               clk,
     input  logic               reset,
 
-    // term, with the memory words it addressed one cycle earlier
+    // term, whose memory words arrive two cycles later
     input  term_t              term,
     input  logic [35:0]        work_a_data,
     input  logic [35:0]        work_b_data,
@@ -47,14 +47,18 @@ module zf_datapath
 
     output logic               busy
 );
-    // read stage
+    // wait for the memory words
+    term_t addressed;
     term_t read;
 
     always_ff @(posedge clk or posedge reset) begin
-        if (reset)
-            read <= '0;
-        else
-            read <= term;
+        if (reset) begin
+            addressed <= '0;
+            read      <= '0;
+        end else begin
+            addressed <= term;
+            read      <= addressed;
+        end
     end
 
     // operand stage
@@ -63,26 +67,35 @@ module zf_datapath
 
     assign a_word = read.a_channel ? channel_data : work_a_data;
 
+    // A subtracted term negates operand A, so the accumulator only adds. No
+    // operand ever holds -2^17, so the negation cannot overflow.
+    logic signed [17:0] a_real_raw, a_imag_raw;
+    logic               negate_real, negate_imag;
+
+    assign negate_real = read.subtract;
+    assign negate_imag = read.subtract ^ (read.a_mode == A_CONJUGATE);
+    assign a_real      = negate_real ? -a_real_raw : a_real_raw;
+    assign a_imag      = negate_imag ? -a_imag_raw : a_imag_raw;
+
     always_comb begin
-        a_real = $signed(a_word[35:18]);
-        a_imag = $signed(a_word[17:0]);
+        a_real_raw = $signed(a_word[35:18]);
+        a_imag_raw = $signed(a_word[17:0]);
         case (read.a_mode)
-            A_CONJUGATE: a_imag = -$signed(a_word[17:0]);
             A_LOW: begin
-                a_real = {1'b0, a_word[34:18]};
-                a_imag = '0;
+                a_real_raw = {1'b0, a_word[34:18]};
+                a_imag_raw = '0;
             end
             A_HIGH: begin
-                a_real = {17'd0, a_word[35]};
-                a_imag = '0;
+                a_real_raw = {17'd0, a_word[35]};
+                a_imag_raw = '0;
             end
             A_CONSTANT: begin
                 case (read.a_constant)
-                    CONSTANT_TWO:     a_real = 18'sd2;
-                    CONSTANT_QUARTER: a_real = 18'sd16384;
-                    default:          a_real = '0;
+                    CONSTANT_TWO:     a_real_raw = 18'sd2;
+                    CONSTANT_QUARTER: a_real_raw = 18'sd16384;
+                    default:          a_real_raw = '0;
                 endcase
-                a_imag = '0;
+                a_imag_raw = '0;
             end
             default: ;
         endcase
@@ -204,8 +217,8 @@ module zf_datapath
             base_real = sum_real;
             base_imag = sum_imag;
         end
-        addend_real = combined.subtract ? -SUM_BITS'(combined_real) : SUM_BITS'(combined_real);
-        addend_imag = combined.subtract ? -SUM_BITS'(combined_imag) : SUM_BITS'(combined_imag);
+        addend_real = SUM_BITS'(combined_real);
+        addend_imag = SUM_BITS'(combined_imag);
     end
 
     always_ff @(posedge clk or posedge reset) begin
@@ -241,28 +254,42 @@ module zf_datapath
     end
 
     // floor shift and signed size
-    // Bit length of the magnitude bits, found in 4-bit groups so that the
-    // priority logic stays a few LUTs deep.
-    function automatic logic [5:0] signed_size(input logic signed [SUM_BITS-1:0] value);
+    // The bit length of the magnitude bits takes two stages: the first finds
+    // the top bit within each 16-bit quarter, the second picks the quarter.
+    function automatic logic [19:0] quarter_tops(input logic signed [SUM_BITS-1:0] value);
         logic [63:0] magnitude;
         logic [15:0] group_any;
         logic [1:0]  group_top [16];
-        logic [3:0]  quad_any;
-        logic [1:0]  quad_top [4];
-        logic [1:0]  top_quad;
-        logic [3:0]  top_group;
+        logic [3:0]  quarter_any;
+        logic [15:0] quarter_top;
+        logic [1:0]  top;
         magnitude = 64'(value ^ {SUM_BITS{value[SUM_BITS-1]}});
         for (int g = 0; g < 16; g++) begin
             group_any[g] = |magnitude[4*g +: 4];
             group_top[g] = magnitude[4*g+3] ? 2'd3 : magnitude[4*g+2] ? 2'd2 : magnitude[4*g+1] ? 2'd1 : 2'd0;
         end
         for (int q = 0; q < 4; q++) begin
-            quad_any[q] = |group_any[4*q +: 4];
-            quad_top[q] = group_any[4*q+3] ? 2'd3 : group_any[4*q+2] ? 2'd2 : group_any[4*q+1] ? 2'd1 : 2'd0;
+            quarter_any[q] = |group_any[4*q +: 4];
+            top = group_any[4*q+3] ? 2'd3 : group_any[4*q+2] ? 2'd2 : group_any[4*q+1] ? 2'd1 : 2'd0;
+            quarter_top[4*q +: 4] = {top, group_top[4*q + int'(top)]};
         end
-        top_quad    = quad_any[3] ? 2'd3 : quad_any[2] ? 2'd2 : quad_any[1] ? 2'd1 : 2'd0;
-        top_group   = {top_quad, quad_top[top_quad]};
-        signed_size = |quad_any ? {top_group, group_top[top_group]} + 6'd1 : 6'd0;
+        return {quarter_any, quarter_top};
+    endfunction
+
+    function automatic logic [5:0] signed_size(input logic [19:0] tops);
+        logic [1:0] quarter;
+        quarter = tops[19] ? 2'd3 : tops[18] ? 2'd2 : tops[17] ? 2'd1 : 2'd0;
+        return |tops[19:16] ? {quarter, tops[4*quarter +: 4]} + 6'd1 : 6'd0;
+    endfunction
+
+    // size > limit, that is top bit >= limit, compared in every quarter at once
+    function automatic logic exceeds(input logic [19:0] tops, input logic [5:0] limit);
+        logic [3:0] top_quarter;
+        logic [3:0] reaches;
+        top_quarter = {tops[19], tops[18] & !tops[19], tops[17] & !(|tops[19:18]), tops[16] & !(|tops[19:17])};
+        for (int q = 0; q < 4; q++)
+            reaches[q] = {2'(q), tops[4*q +: 4]} >= limit;
+        return |(top_quarter & reaches);
     endfunction
 
     // the sum times 2^18, shifted right by 18 + shift, from 18 left to 45 right
@@ -273,34 +300,71 @@ module zf_datapath
         floor_shift = 40'(widened >>> 6'(amount + 7'sd18));
     endfunction
 
+    logic               shifted;
+    logic [3:0]         shifted_format;
+    logic [8:0]         shifted_address;
+    logic [7:0]         shifted_tag;
+    logic signed [39:0] shifted_value_real, shifted_value_imag;
+    logic [19:0]        tops_real, tops_imag;
+    logic [5:0]         limit16, limit18, limit19, limit36;
+    logic [5:0]         sized_real, sized_imag;
+
     logic               posted;
     logic [3:0]         post_format;
     logic [8:0]         post_address;
     logic [7:0]         post_tag;
     logic signed [39:0] shifted_real, shifted_imag;
-    logic signed [7:0]  excess_real, excess_imag;
     logic [5:0]         size_real, size_imag;
-    logic signed [6:0]  post_shift;
+    logic               over16_real, over16_imag, over18_real, over18_imag, over19_real, over36_real;
 
-    assign excess_real = 8'(size_real) - 8'(post_shift);
-    assign excess_imag = 8'(size_imag) - 8'(post_shift);
+    // A shifted sum fits w signed bits when its size minus the shift is below w,
+    // that is when its top magnitude bit lies below shift + w - 1. The limit is
+    // never negative for the shifts in use.
+    function automatic logic [5:0] limit(input logic signed [6:0] shift, input logic signed [6:0] width);
+        logic signed [7:0] sum;
+        sum = 8'(shift) + 8'(width);
+        return sum < 0 ? 6'd0 : sum > 8'sd63 ? 6'd63 : 6'(sum);
+    endfunction
+
+    assign sized_real = signed_size(tops_real);
+    assign sized_imag = signed_size(tops_imag);
 
     always_ff @(posedge clk or posedge reset) begin
-        if (reset)
-            posted <= 1'b0;
-        else
-            posted <= summed_valid && summed_last;
+        if (reset) begin
+            shifted <= 1'b0;
+            posted  <= 1'b0;
+        end else begin
+            shifted <= summed_valid && summed_last;
+            posted  <= shifted;
+        end
     end
 
     always_ff @(posedge clk) begin
-        post_format  <= summed_post.format;
-        post_address <= summed_post.address;
-        post_tag     <= summed_post.tag;
-        post_shift   <= summed_post.shift;
-        shifted_real <= floor_shift(sum_real, summed_post.shift);
-        shifted_imag <= floor_shift(sum_imag, summed_post.shift);
-        size_real    <= signed_size(sum_real);
-        size_imag    <= signed_size(sum_imag);
+        shifted_format     <= summed_post.format;
+        shifted_address    <= summed_post.address;
+        shifted_tag        <= summed_post.tag;
+        limit16            <= limit(summed_post.shift, 7'sd15);
+        limit18            <= limit(summed_post.shift, 7'sd17);
+        limit19            <= limit(summed_post.shift, 7'sd18);
+        limit36            <= limit(summed_post.shift, 7'sd35);
+        shifted_value_real <= floor_shift(sum_real, summed_post.shift);
+        shifted_value_imag <= floor_shift(sum_imag, summed_post.shift);
+        tops_real          <= quarter_tops(sum_real);
+        tops_imag          <= quarter_tops(sum_imag);
+
+        post_format  <= shifted_format;
+        post_address <= shifted_address;
+        post_tag     <= shifted_tag;
+        shifted_real <= shifted_value_real;
+        shifted_imag <= shifted_value_imag;
+        size_real    <= sized_real;
+        size_imag    <= sized_imag;
+        over16_real  <= exceeds(tops_real, limit16);
+        over16_imag  <= exceeds(tops_imag, limit16);
+        over18_real  <= exceeds(tops_real, limit18);
+        over18_imag  <= exceeds(tops_imag, limit18);
+        over19_real  <= exceeds(tops_real, limit19);
+        over36_real  <= exceeds(tops_real, limit36);
     end
 
     // block exponent of a combining column
@@ -318,15 +382,15 @@ module zf_datapath
     end
 
     // saturation and result paths
-    function automatic logic [17:0] saturate18(input logic signed [39:0] value, input logic signed [7:0] excess);
-        if (excess > 8'sd17)
+    function automatic logic [17:0] saturate18(input logic signed [39:0] value, input logic over);
+        if (over)
             saturate18 = value < 0 ? -18'sd131071 : 18'sd131071;
         else
             saturate18 = value[17:0];
     endfunction
 
-    function automatic logic [15:0] saturate16(input logic signed [39:0] value, input logic signed [7:0] excess);
-        if (excess > 8'sd15)
+    function automatic logic [15:0] saturate16(input logic signed [39:0] value, input logic over);
+        if (over)
             saturate16 = value < 0 ? -16'sd32767 : 16'sd32767;
         else
             saturate16 = value[15:0];
@@ -401,24 +465,24 @@ module zf_datapath
                 next_piece <= {shifted_real[34:17], shifted_imag[34:17]};
             case (post_format)
                 FORMAT_SATURATE:
-                    write_data <= {saturate18(shifted_real, excess_real), saturate18(shifted_imag, excess_imag)};
+                    write_data <= {saturate18(shifted_real, over18_real), saturate18(shifted_imag, over18_imag)};
                 FORMAT_RAW:
                     write_data <= {shifted_real[17:0], shifted_imag[17:0]};
                 FORMAT_CLAMP:
-                    write_data <= {excess_real > 8'sd18 ? 18'h3FFFF : shifted_real[17:0], 18'd0};
+                    write_data <= {over19_real ? 18'h3FFFF : shifted_real[17:0], 18'd0};
                 default:
                     write_data <= piece_low;
             endcase
 
             root_tag <= post_tag[4:0];
             if (post_format == FORMAT_ROOT_LOADED)
-                root_value <= excess_real > 8'sd35 ? 40'sd0 : 40'sd17179869184 - shifted_real;
+                root_value <= over36_real ? 40'sd0 : 40'sd17179869184 - shifted_real;
             else
                 root_value <= shifted_real;
 
             gain_index  <= post_tag[2:0];
             gain_value  <= shifted_real[18:0];
-            weight_data <= {saturate16(shifted_real, excess_real), saturate16(shifted_imag, excess_imag)};
+            weight_data <= {saturate16(shifted_real, over16_real), saturate16(shifted_imag, over16_imag)};
             weight_tag  <= post_tag;
         end
     end
@@ -429,6 +493,6 @@ module zf_datapath
             buffer[post_tag[2:0]] <= {shifted_real, shifted_imag};
     end
 
-    assign busy = read.valid || operand.valid || multiplied.valid || combined.valid || summed_valid
-               || posted || pieces_left || write_valid || root_valid || gain_valid || weight_valid;
+    assign busy = addressed.valid || read.valid || operand.valid || multiplied.valid || combined.valid || summed_valid
+               || shifted || posted || pieces_left || write_valid || root_valid || gain_valid || weight_valid;
 endmodule

@@ -2,7 +2,7 @@
 // A job takes max(x, 1), normalizes it to z in [2^32, 2^34), looks the seed up
 // in the channel memory and runs the Newton step as three products that it
 // borrows from the datapath's first multiplier. Jobs queue and finish in order,
-// about fourteen cycles each, and the result (y1, a) waits until it is taken.
+// about eighteen cycles each, and the result (y1, a) waits until it is taken.
 module zf_rsqrt (
     input  logic               clk,
     input  logic               reset,
@@ -29,7 +29,7 @@ module zf_rsqrt (
     output logic [4:0]         result_tag
 );
     typedef enum logic [3:0] {
-        IDLE, NORMALIZE, SCALE, SEED, LATCH, SQUARE, SQUARE_WAIT, STEP, STEP_WAIT, ROOT, ROOT_WAIT, DONE
+        IDLE, NORMALIZE, EXPONENT, SCALE, SEED, SEED_WAIT, LATCH, SQUARE, SQUARE_WAIT, STEP, STEP_WAIT, ROOT, ROOT_WAIT, LIMIT, DONE
     } state_t;
 
     state_t state;
@@ -74,28 +74,34 @@ module zf_rsqrt (
     logic [17:0]        half_step;
     logic [4:0]         tag;
 
-    // bit length in 4-bit groups, a few LUTs deep
-    function automatic logic [5:0] bit_length(input logic [39:0] value);
+    // Top bit of x, in two stages: the top bit within each 16-bit quarter,
+    // then the quarter. x is at least 1, so some bit is set.
+    function automatic logic [19:0] quarter_tops(input logic [39:0] value);
         logic [63:0] wide;
         logic [15:0] group_any;
         logic [1:0]  group_top [16];
-        logic [3:0]  quad_any;
-        logic [1:0]  quad_top [4];
-        logic [1:0]  top_quad;
-        logic [3:0]  top_group;
+        logic [3:0]  quarter_any;
+        logic [15:0] quarter_top;
+        logic [1:0]  top;
         wide = 64'(value);
         for (int g = 0; g < 16; g++) begin
             group_any[g] = |wide[4*g +: 4];
             group_top[g] = wide[4*g+3] ? 2'd3 : wide[4*g+2] ? 2'd2 : wide[4*g+1] ? 2'd1 : 2'd0;
         end
         for (int q = 0; q < 4; q++) begin
-            quad_any[q] = |group_any[4*q +: 4];
-            quad_top[q] = group_any[4*q+3] ? 2'd3 : group_any[4*q+2] ? 2'd2 : group_any[4*q+1] ? 2'd1 : 2'd0;
+            quarter_any[q] = |group_any[4*q +: 4];
+            top = group_any[4*q+3] ? 2'd3 : group_any[4*q+2] ? 2'd2 : group_any[4*q+1] ? 2'd1 : 2'd0;
+            quarter_top[4*q +: 4] = {top, group_top[4*q + int'(top)]};
         end
-        top_quad   = quad_any[3] ? 2'd3 : quad_any[2] ? 2'd2 : quad_any[1] ? 2'd1 : 2'd0;
-        top_group  = {top_quad, quad_top[top_quad]};
-        bit_length = |quad_any ? {top_group, group_top[top_group]} + 6'd1 : 6'd0;
+        return {quarter_any, quarter_top};
     endfunction
+
+    logic [19:0] tops;
+    logic [1:0]  top_quarter;
+    logic [5:0]  top_bit;
+
+    assign top_quarter = tops[19] ? 2'd3 : tops[18] ? 2'd2 : tops[17] ? 2'd1 : 2'd0;
+    assign top_bit     = {top_quarter, tops[4*top_quarter +: 4]};
 
     logic [39:0]        job_x;
     logic signed [39:0] queued_value;
@@ -120,6 +126,7 @@ module zf_rsqrt (
     logic [18:0] step_value;
     logic [35:0] root_sum;
     logic [18:0] root_value;
+    logic [18:0] root_held;
 
     assign step_sum   = product + (z[17] ? 36'(square) << 17 : 36'd0);
     assign step_value = 19'(step_sum >> 16);
@@ -136,10 +143,14 @@ module zf_rsqrt (
                     if (take)
                         state <= NORMALIZE;
                 NORMALIZE:
+                    state <= EXPONENT;
+                EXPONENT:
                     state <= SCALE;
                 SCALE:
                     state <= SEED;
                 SEED:
+                    state <= SEED_WAIT;
+                SEED_WAIT:
                     state <= LATCH;
                 LATCH:
                     state <= SQUARE;
@@ -159,10 +170,12 @@ module zf_rsqrt (
                     if (multiply_grant)
                         state <= ROOT_WAIT;
                 ROOT_WAIT:
-                    if (product_valid) begin
-                        state        <= DONE;
-                        result_valid <= 1'b1;
-                    end
+                    if (product_valid)
+                        state <= LIMIT;
+                LIMIT: begin
+                    state        <= DONE;
+                    result_valid <= 1'b1;
+                end
                 DONE:
                     if (result_ready) begin
                         state        <= IDLE;
@@ -181,7 +194,9 @@ module zf_rsqrt (
                 tag <= queue[queue_read[2:0]][44:40];
             end
             NORMALIZE:
-                exponent <= 6'((7'sd34 - 7'(bit_length(x))) >>> 1);
+                tops <= quarter_tops(x);
+            EXPONENT:
+                exponent <= 6'((7'sd33 - 7'(top_bit)) >>> 1);
             SCALE:
                 z <= scaled;
             LATCH:
@@ -194,7 +209,9 @@ module zf_rsqrt (
                     half_step <= 18'((20'sd393216 - 20'(step_value)) >>> 1);
             ROOT_WAIT:
                 if (product_valid)
-                    result_root <= root_value > 19'd131072 ? 18'd131072 : root_value[17:0];
+                    root_held <= root_value;
+            LIMIT:
+                result_root <= root_held > 19'd131072 ? 18'd131072 : root_held[17:0];
             default: ;
         endcase
     end
@@ -202,7 +219,7 @@ module zf_rsqrt (
     assign result_exponent = exponent;
     assign result_tag      = tag;
 
-    // seed of z >> 27, addressed in SEED and valid in LATCH
+    // seed of z >> 27, addressed in SEED and valid two cycles later in LATCH
     assign seed_rd_address = 7'(z[17:11] - 7'd32);
 
     always_comb begin

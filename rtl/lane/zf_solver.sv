@@ -68,9 +68,8 @@ module zf_solver
     logic [4:0]        beta [8];
     logic signed [5:0] alpha;
     logic [18:0]       gain [8];
-    logic [3:0]        root_results;
 
-    // loop state: x outer, y inner, t term within an op, c column or diagonal
+    // op generator loops (x outer, y inner, c column or diagonal) and the slot t within an op
     logic [3:0] x;
     logic [5:0] y;
     logic [4:0] t;
@@ -266,12 +265,13 @@ module zf_solver
         end
     end
 
-    ram_sdp #(.WIDTH(36), .DEPTH(512)) work_a (
+    // The EBR output registers are used: their clock-to-out without them takes half a cycle.
+    ram_sdp #(.WIDTH(36), .DEPTH(512), .OUTPUT_REGISTER(1)) work_a (
         .wr_clk(clk), .wr_en(work_write), .wr_addr(work_address), .wr_data(work_data),
         .rd_clk(clk), .rd_en(1'b1), .rd_addr(issued.a_address), .rd_data(work_a_data)
     );
 
-    ram_sdp #(.WIDTH(36), .DEPTH(512)) work_b (
+    ram_sdp #(.WIDTH(36), .DEPTH(512), .OUTPUT_REGISTER(1)) work_b (
         .wr_clk(clk), .wr_en(work_write), .wr_addr(work_address), .wr_data(work_data),
         .rd_clk(clk), .rd_en(1'b1), .rd_addr(issued.b_address), .rd_data(work_b_data)
     );
@@ -279,7 +279,7 @@ module zf_solver
     // Channels above address 256; the rsqrt seeds sit in the first 96 words.
     assign channel_read_address = issued.a_channel ? issued.a_address : {2'd0, seed_address};
 
-    ram_sdp #(.WIDTH(36), .DEPTH(512), .INIT_FILE(SEED_FILE)) channel (
+    ram_sdp #(.WIDTH(36), .DEPTH(512), .OUTPUT_REGISTER(1), .INIT_FILE(SEED_FILE)) channel (
         .wr_clk(clk), .wr_en(copy_write), .wr_addr(copy_address), .wr_data(copy_data),
         .rd_clk(clk), .rd_en(1'b1), .rd_addr(channel_read_address), .rd_data(channel_data)
     );
@@ -343,19 +343,12 @@ module zf_solver
     end
 
     always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            alpha        <= '0;
-            root_results <= '0;
-        end else begin
-            if (phase == RECEIVE)
-                alpha <= '0;
-            else if (root_result_ready && root_result_tag[4:3] == ROOT_Y && root_result_exponent > alpha)
-                alpha <= root_result_exponent;
-            if (phase == COLUMN_NORM && x == 0 && t == 0)
-                root_results <= '0;
-            else if (root_result_ready)
-                root_results <= root_results + 1'b1;
-        end
+        if (reset)
+            alpha <= '0;
+        else if (phase == RECEIVE)
+            alpha <= '0;
+        else if (root_result_ready && root_result_tag[4:3] == ROOT_Y && root_result_exponent > alpha)
+            alpha <= root_result_exponent;
     end
 
     // Weight queue, with room reserved for every op in flight
@@ -394,17 +387,36 @@ module zf_solver
         end
     end
 
-    // Term of the current phase
+    // Ops and their terms
     logic [3:0]        x_end;
-    logic [5:0]        y_end;
-    logic [5:0]        y_first_next;
-    logic [4:0]        terms;
-    logic [4:0]        slots;
+    logic              issuing_phase;
+    logic [1:0]        y_kind;
+    logic              y_last;
+    logic              x_last;
+    logic [3:0]        x_end_less;
+    logic              has_ops;
+    logic [3:0]        size_less;
+    logic [4:0]        shape_terms;
+    logic [4:0]        shape_slots;
+    logic [3:0]        row_start;
     logic              hold;
+    logic              op_valid;
+    logic              slot_last;
+    logic              op_expand;
+    logic              settled;
+    phase_t            op_phase;
+    logic [3:0]        op_x;
+    logic [4:0]        op_y;
+    logic [3:0]        op_c;
+    logic [4:0]        op_terms;
+    logic [4:0]        op_slots;
+    logic signed [6:0] shape_first;
+    logic signed [6:0] shape_second;
+    logic signed [6:0] op_first;
+    logic signed [6:0] op_second;
     logic [3:0]        i_row;
     logic [3:0]        j_index;
     logic [3:0]        size;
-    logic signed [6:0] shift;
 
     // Indices come in the 4-bit loop width and are always below 8.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -438,40 +450,32 @@ module zf_solver
         term.a_mode     = A_COMPLEX;
         term.b_mode     = B_COMPLEX;
         term.post.format = FORMAT_SATURATE;
-        x_end           = size;
-        y_end           = 6'd1;
-        y_first_next    = '0;
-        terms           = 5'd1;
-        slots           = 5'd1;
         i_row           = '0;
         j_index         = '0;
-        shift           = '0;
 
-        case (phase)
+        case (op_phase)
             NOISE_LOAD: begin
                 term.load         = LOAD_NOISE;
-                term.post.shift   = 7'(exponent[x[2:0]]) * 7'sd2 - 7'sd18;
+                term.post.shift   = op_first * 7'sd2 - 7'sd18;
                 term.post.format  = FORMAT_CLAMP;
-                term.post.address = scalar(SCALAR_LOAD, x);
+                term.post.address = scalar(SCALAR_LOAD, op_x);
             end
 
             DIAGONAL: begin
-                terms = 5'd4;
-                slots = 5'd5;
                 case (t[1:0])
                     2'd0: begin
                         term.a_mode    = A_HIGH;
-                        term.a_address = scalar(SCALAR_LOAD, x);
+                        term.a_address = scalar(SCALAR_LOAD, op_x);
                         term.b_mode    = B_ONE;
                     end
                     2'd1: begin
                         term.shift     = 1'b1;
                         term.a_mode    = A_LOW;
-                        term.a_address = scalar(SCALAR_LOAD, x);
+                        term.a_address = scalar(SCALAR_LOAD, op_x);
                         term.b_mode    = B_ONE;
                     end
                     2'd2: begin
-                        term.a_address = matrix(GT, x, x);
+                        term.a_address = matrix(GT, op_x, op_x);
                         term.b_mode    = B_FOUR;
                     end
                     default: begin
@@ -481,213 +485,181 @@ module zf_solver
                     end
                 endcase
                 term.post.format  = FORMAT_PIECES2_ROOT;
-                term.post.address = piece(3'd5, x);
-                term.post.tag     = root_job(ROOT_Y, x);
+                term.post.address = piece(3'd5, op_x);
+                term.post.tag     = root_job(ROOT_Y, op_x);
             end
 
             SQUARES: begin
-                y_end          = 6'(x) + 1'b1;
-                terms          = 5'd2;
-                slots          = 5'd2;
                 term.shift     = t[0];
                 term.a_mode    = t[0] ? A_LOW : A_HIGH;
-                term.a_address = scalar(SCALAR_Y, x);
+                term.a_address = scalar(SCALAR_Y, op_x);
                 term.b_mode    = B_SPLIT;
-                term.b_address = scalar(SCALAR_Y, y[3:0]);
+                term.b_address = scalar(SCALAR_Y, op_y[3:0]);
                 term.post.shift   = 7'sd17;
                 term.post.format  = FORMAT_RAW;
-                term.post.address = matrix(YY, x, y[3:0]);
+                term.post.address = matrix(YY, op_x, op_y[3:0]);
             end
 
             EQUILIBRATE: begin
-                y_end          = 6'(x) + 1'b1;
                 term.b_mode    = B_SPLIT;
-                term.b_address = matrix(YY, x, y[3:0]);
-                if (y[3:0] == x) begin
-                    terms             = 5'd2;
-                    slots             = 5'd3;
+                term.b_address = matrix(YY, op_x, op_y[3:0]);
+                if (op_y[3:0] == op_x) begin
                     term.shift        = t[0];
-                    term.a_address    = piece(t[0] ? 3'd5 : 3'd6, x);
-                    term.post.shift   = 7'sd32 - 7'(root_a[x[2:0]]) * 7'sd2;
+                    term.a_address    = piece(t[0] ? 3'd5 : 3'd6, op_x);
+                    term.post.shift   = 7'sd32 - op_first * 7'sd2;
                     term.post.format  = FORMAT_PIECES2;
-                    term.post.address = scalar(SCALAR_DIAGONAL, x);
+                    term.post.address = scalar(SCALAR_DIAGONAL, op_x);
                 end else begin
-                    term.a_address    = matrix(GT, x, y[3:0]);
-                    term.post.shift   = 7'sd30 - 7'(root_a[x[2:0]]) - 7'(root_a[y[2:0]]);
-                    term.post.address = matrix(GT, x, y[3:0]);
+                    term.a_address    = matrix(GT, op_x, op_y[3:0]);
+                    term.post.shift   = 7'sd30 - op_first - op_second;
+                    term.post.address = matrix(GT, op_x, op_y[3:0]);
                 end
             end
 
             LAMBDA: begin
-                terms          = 5'd2;
-                slots          = 5'd2;
                 term.shift     = t[0];
                 term.a_mode    = t[0] ? A_LOW : A_HIGH;
-                term.a_address = scalar(SCALAR_LOAD, x);
+                term.a_address = scalar(SCALAR_LOAD, op_x);
                 term.b_mode    = B_SPLIT;
-                term.b_address = matrix(YY, x, x);
-                term.post.shift   = 7'sd32 - 7'(root_a[x[2:0]]) * 7'sd2;
+                term.b_address = matrix(YY, op_x, op_x);
+                term.post.shift   = 7'sd32 - op_first * 7'sd2;
                 term.post.format  = FORMAT_RAW;
-                term.post.address = scalar(SCALAR_LAMBDA, x);
+                term.post.address = scalar(SCALAR_LAMBDA, op_x);
             end
 
-            // d_c = (T[c][c] << 17) - sum over j < c of |L[c][j]|^2
+            // d_c = (T[c][c] << 17) - sum over j < c of |L[c][j]|^2, with c = op_c
             PIVOT: begin
-                x_end = 4'd1;
-                terms = c == 0 ? 5'd3 : 5'(c) + 5'd2;
-                slots = terms;
                 j_index = 4'(t) - 4'd2;
                 if (t == 0) begin
-                    term.a_address = scalar(3'd7, c);
+                    term.a_address = scalar(3'd7, op_c);
                     term.b_mode    = B_ONE;
                 end else if (t == 1) begin
                     term.shift     = 1'b1;
-                    term.a_address = scalar(SCALAR_DIAGONAL, c);
+                    term.a_address = scalar(SCALAR_DIAGONAL, op_c);
                     term.b_mode    = B_ONE;
                 end else begin
                     term.shift     = t == 2;
-                    if (c == 0) begin
+                    if (op_c == 0) begin
                         term.a_mode = A_CONSTANT;
                         term.b_mode = B_ONE;
                     end else begin
                         term.subtract  = 1'b1;
-                        term.a_address = matrix(GT, c, j_index);
+                        term.a_address = matrix(GT, op_c, j_index);
                         term.b_mode    = B_CONJUGATE;
-                        term.b_address = matrix(GT, c, j_index);
+                        term.b_address = matrix(GT, op_c, j_index);
                     end
                 end
                 term.post.format = FORMAT_ROOT;
-                term.post.tag    = root_job(ROOT_U, c);
+                term.post.tag    = root_job(ROOT_U, op_c);
             end
 
-            // num = (T[i][c] << 17) - sum over j < c of L[i][j] conj(L[c][j])
+            // num = (T[i][c] << 17) - sum over j < c of L[i][j] conj(L[c][j]), with i = op_x
             NUMERATOR: begin
-                terms   = c == 0 ? 5'd2 : 5'(c) + 5'd1;
-                slots   = terms + 5'd2;
                 j_index = 4'(t) - 4'd1;
                 if (t == 0) begin
-                    term.a_address = matrix(GT, x, c);
+                    term.a_address = matrix(GT, op_x, op_c);
                     term.b_mode    = B_ONE;
                 end else begin
                     term.shift = t == 1;
-                    if (c == 0) begin
+                    if (op_c == 0) begin
                         term.a_mode = A_CONSTANT;
                         term.b_mode = B_ONE;
                     end else begin
                         term.subtract  = 1'b1;
-                        term.a_address = matrix(GT, x, j_index);
+                        term.a_address = matrix(GT, op_x, j_index);
                         term.b_mode    = B_CONJUGATE;
-                        term.b_address = matrix(GT, c, j_index);
+                        term.b_address = matrix(GT, op_c, j_index);
                     end
                 end
                 term.post.format  = FORMAT_PIECES3;
-                term.post.address = piece(3'd0, x);
+                term.post.address = piece(3'd0, op_x);
             end
 
             INVERSE_DIAGONAL: begin
-                x_end             = 4'd1;
                 term.a_mode       = A_CONSTANT;
                 term.a_constant   = CONSTANT_QUARTER;
                 term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_U, c);
-                term.post.shift   = 7'sd16 - 7'(root_b[c[2:0]]);
-                term.post.address = matrix(MI, c, c);
+                term.b_address    = scalar(SCALAR_U, op_c);
+                term.post.shift   = 7'sd16 - op_first;
+                term.post.address = matrix(MI, op_c, op_c);
             end
 
             FACTOR: begin
-                terms             = 5'd3;
-                slots             = 5'd3;
                 term.shift        = t != 0;
-                term.a_address    = piece(3'(5'd2 - t), x);
+                term.a_address    = piece(3'(5'd2 - t), op_x);
                 term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_U, c);
-                term.post.shift   = 7'sd33 - 7'(root_b[c[2:0]]);
-                term.post.address = matrix(GT, x, c);
+                term.b_address    = scalar(SCALAR_U, op_c);
+                term.post.shift   = 7'sd33 - op_first;
+                term.post.address = matrix(GT, op_x, op_c);
             end
 
-            // acc = sum over j = x to i - 1 of L[i][j] M[j][x], with i = x + c
+            // acc = sum over j = k to i - 1 of L[i][j] M[j][k], with k = op_x and i = k + op_c
             INVERSE_SUM: begin
-                x_end             = size - c;
-                i_row             = x + c;
-                terms             = 5'(c);
-                slots             = terms + 5'd1;
-                j_index           = x + 4'(t);
+                i_row             = op_x + op_c;
+                j_index           = op_x + 4'(t);
                 term.a_address    = matrix(GT, i_row, j_index);
-                term.b_address    = matrix(MI, j_index, x);
+                term.b_address    = matrix(MI, j_index, op_x);
                 term.post.shift   = 7'sd17;
                 term.post.format  = FORMAT_PIECES2;
                 term.post.address = piece(3'd3, i_row);
             end
 
             INVERSE_SCALE: begin
-                x_end             = size - c;
-                i_row             = x + c;
-                terms             = 5'd2;
-                slots             = 5'd2;
+                i_row             = op_x + op_c;
                 term.shift        = t[0];
                 term.subtract     = 1'b1;
                 term.a_address    = piece(t[0] ? 3'd3 : 3'd4, i_row);
                 term.b_mode       = B_SPLIT;
                 term.b_address    = scalar(SCALAR_U, i_row);
-                term.post.shift   = 7'sd16 - 7'(root_b[i_row[2:0]]);
-                term.post.address = matrix(MI, i_row, x);
+                term.post.shift   = 7'sd16 - op_first;
+                term.post.address = matrix(MI, i_row, op_x);
             end
 
             COLUMN_NORM: begin
-                terms            = size - x;
-                slots            = terms;
-                i_row            = x + 4'(t);
-                term.a_address   = matrix(MI, i_row, x);
+                i_row            = op_x + 4'(t);
+                term.a_address   = matrix(MI, i_row, op_x);
                 term.b_mode      = B_CONJUGATE;
-                term.b_address   = matrix(MI, i_row, x);
+                term.b_address   = matrix(MI, i_row, op_x);
                 term.post.format = FORMAT_ROOT;
-                term.post.tag    = root_job(ROOT_V, x);
+                term.post.tag    = root_job(ROOT_V, op_x);
             end
 
             UNIT: begin
-                y_end             = 6'(size);
-                y_first_next      = 6'(x) + 1'b1;
-                term.a_address    = matrix(MI, y[3:0], x);
+                term.a_address    = matrix(MI, op_y[3:0], op_x);
                 term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_V, x);
-                term.post.shift   = 7'sd16 - 7'(root_e[x[2:0]]);
-                term.post.address = matrix(UN, y[3:0], x);
+                term.b_address    = scalar(SCALAR_V, op_x);
+                term.post.shift   = 7'sd16 - op_first;
+                term.post.address = matrix(UN, op_y[3:0], op_x);
             end
 
-            // acc = sum over i >= max(x, c) of conj(M[i][x]) U[i][c]
+            // acc = sum over i >= max(j, c) of conj(M[i][j]) U[i][c], with j = op_x
             COMBINE: begin
-                i_row            = x > c ? x : c;
-                terms            = 5'(size - i_row);
-                slots            = terms;
+                i_row            = op_x > op_c ? op_x : op_c;
                 i_row            = i_row + 4'(t);
                 term.a_mode      = A_CONJUGATE;
-                term.a_address   = matrix(MI, i_row, x);
-                term.b_address   = matrix(UN, i_row, c);
+                term.a_address   = matrix(MI, i_row, op_x);
+                term.b_address   = matrix(UN, i_row, op_c);
                 term.post.format = FORMAT_BUFFER;
-                term.post.tag    = {5'd0, x[2:0]};
+                term.post.tag    = {5'd0, op_x[2:0]};
             end
 
             COMBINE_SCALE: begin
                 term.load         = LOAD_BUFFER;
-                term.a_address    = {6'd0, x[2:0]};
-                term.post.shift   = 7'(beta[c[2:0]]);
-                term.post.address = matrix(BM, x, c);
+                term.a_address    = {6'd0, op_x[2:0]};
+                term.post.shift   = op_first;
+                term.post.address = matrix(BM, op_x, op_c);
             end
 
             LOADED_SQUARE: begin
-                slots             = 5'd3;
-                term.a_address    = matrix(BM, x, c);
+                term.a_address    = matrix(BM, op_x, op_c);
                 term.b_mode       = B_CONJUGATE;
-                term.b_address    = matrix(BM, x, c);
+                term.b_address    = matrix(BM, op_x, op_c);
                 term.post.format  = FORMAT_PIECES3;
-                term.post.address = piece(3'd0, x);
+                term.post.address = piece(3'd0, op_x);
             end
 
             // total = sum over j of lambda_j |B[j][c]|^2, by pieces from the top
             LOADED_SUM: begin
-                x_end = 4'd1;
-                terms = {size, 1'b0} + 5'(size);
-                slots = terms;
                 if (t < 5'(size)) begin
                     j_index        = 4'(t);
                     term.a_address = piece(3'd2, j_index);
@@ -702,81 +674,68 @@ module zf_solver
                 end
                 term.b_mode      = B_SPLIT;
                 term.b_address   = scalar(SCALAR_LAMBDA, j_index);
-                term.post.shift  = 7'sd45 - 7'(beta[c[2:0]]) * 7'sd2;
+                term.post.shift  = 7'sd45 - op_first * 7'sd2;
                 term.post.format = FORMAT_ROOT_LOADED;
-                term.post.tag    = root_job(ROOT_KAPPA, c);
+                term.post.tag    = root_job(ROOT_KAPPA, op_c);
             end
 
             LOADED_SCALE: begin
-                term.a_address    = matrix(BM, x, c);
+                term.a_address    = matrix(BM, op_x, op_c);
                 term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_KAPPA, c);
+                term.b_address    = scalar(SCALAR_KAPPA, op_c);
                 term.post.shift   = 7'sd17;
-                term.post.address = matrix(BM, x, c);
+                term.post.address = matrix(BM, op_x, op_c);
             end
 
             COEFFICIENT: begin
-                y_end             = 6'(size);
-                term.a_address    = matrix(BM, x, y[3:0]);
+                term.a_address    = matrix(BM, op_x, op_y[3:0]);
                 term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_Y, x);
-                term.post.shift   = 7'sd17 + 7'(alpha) - 7'(root_a[x[2:0]]);
-                term.post.address = matrix(CM, x, y[3:0]);
+                term.b_address    = scalar(SCALAR_Y, op_x);
+                term.post.shift   = 7'sd17 + 7'(alpha) - op_first;
+                term.post.address = matrix(CM, op_x, op_y[3:0]);
             end
 
             GAIN_ROOT: begin
-                terms             = 5'd2;
-                slots             = 5'd3;
                 term.shift        = t[0];
-                term.a_address    = piece(t[0] ? 3'd5 : 3'd6, x);
+                term.a_address    = piece(t[0] ? 3'd5 : 3'd6, op_x);
                 term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_Y, x);
-                term.post.shift   = 7'sd33 - 7'(root_a[x[2:0]]) * 7'sd2;
+                term.b_address    = scalar(SCALAR_Y, op_x);
+                term.post.shift   = 7'sd33 - op_first * 7'sd2;
                 term.post.format  = FORMAT_PIECES2;
-                term.post.address = piece(3'd0, x);
+                term.post.address = piece(3'd0, op_x);
             end
 
             GAIN_NORM: begin
-                terms             = 5'd2;
-                slots             = loaded ? 5'd3 : 5'd2;
                 term.shift        = t[0];
-                term.a_address    = piece(t[0] ? 3'd0 : 3'd1, x);
+                term.a_address    = piece(t[0] ? 3'd0 : 3'd1, op_x);
                 term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_V, x);
+                term.b_address    = scalar(SCALAR_V, op_x);
                 term.post.shift   = 7'sd16;
                 term.post.format  = loaded ? FORMAT_PIECES2 : FORMAT_GAIN;
-                term.post.address = piece(3'd3, x);
-                term.post.tag     = {5'd0, x[2:0]};
+                term.post.address = piece(3'd3, op_x);
+                term.post.tag     = {5'd0, op_x[2:0]};
             end
 
             GAIN_LOADED: begin
-                terms            = 5'd2;
-                slots            = 5'd2;
                 term.shift       = t[0];
-                term.a_address   = piece(t[0] ? 3'd3 : 3'd4, x);
+                term.a_address   = piece(t[0] ? 3'd3 : 3'd4, op_x);
                 term.b_mode      = B_SPLIT;
-                term.b_address   = scalar(SCALAR_KAPPA, x);
+                term.b_address   = scalar(SCALAR_KAPPA, op_x);
                 term.post.shift  = 7'sd17;
                 term.post.format = FORMAT_GAIN;
-                term.post.tag    = {5'd0, x[2:0]};
+                term.post.tag    = {5'd0, op_x[2:0]};
             end
 
-            // w[y][x] = sum over j of conj(h_j[y]) C[j][x], zero for x >= K
+            // w[n][k] = sum over j of conj(h_j[n]) C[j][k] for layer k = op_x and port n = op_y, zero for k >= K
             EXPAND: begin
-                x_end            = 4'd8;
-                y_end            = 6'd32;
                 term.post.format = FORMAT_WEIGHT;
-                term.post.tag    = {x[2:0], y[4:0]};
-                if (x < size) begin
-                    terms            = 5'(size);
-                    slots            = terms;
+                term.post.tag    = {op_x[2:0], op_y[4:0]};
+                if (op_x < size) begin
                     term.a_channel   = 1'b1;
                     term.a_mode      = A_CONJUGATE;
-                    term.a_address   = {1'b1, t[2:0], y[4:0]};
-                    term.b_address   = matrix(CM, 4'(t), x);
-                    shift            = 7'sd42 - 7'(alpha) - 7'(beta[x[2:0]])
-                                     - (loaded ? 7'(root_f[x[2:0]]) + 7'sd1 : 7'sd0);
-                    term.post.shift  = shift;
+                    term.a_address   = {1'b1, t[2:0], op_y[4:0]};
+                    term.b_address   = matrix(CM, 4'(t), op_x);
+                    term.post.shift  = 7'sd42 - 7'(alpha) - op_first - op_second;
                 end else begin
                     term.a_mode = A_CONSTANT;
                     term.b_mode = B_ONE;
@@ -787,36 +746,246 @@ module zf_solver
         endcase
 
         term.first = t == 0;
-        term.last  = t == terms - 1'b1;
-        term.valid = t < terms;
+        term.last  = t == op_terms - 1'b1;
+        term.valid = op_valid && t < op_terms;
     end
 
-    // Issue and loop advance
-    logic op_end;
-    logic x_last;
-    logic y_last;
-    logic issuing_phase;
-    logic fence;
+    // Op generator: indices and size of the next op of the phase
+    always_comb begin
+        shape_terms  = 5'd1;
+        shape_slots  = 5'd1;
+        row_start    = x > c ? x : c;
+        case (phase)
+            DIAGONAL: begin
+                shape_terms = 5'd4;
+                shape_slots = 5'd5;
+            end
+            SQUARES: begin
+                shape_terms = 5'd2;
+                shape_slots = 5'd2;
+            end
+            EQUILIBRATE: begin
+                if (y[3:0] == x) begin
+                    shape_terms = 5'd2;
+                    shape_slots = 5'd3;
+                end
+            end
+            LAMBDA, INVERSE_SCALE: begin
+                shape_terms = 5'd2;
+                shape_slots = 5'd2;
+            end
+            PIVOT: begin
+                shape_terms = c == 0 ? 5'd3 : 5'(c) + 5'd2;
+                shape_slots = shape_terms;
+            end
+            NUMERATOR: begin
+                shape_terms = c == 0 ? 5'd2 : 5'(c) + 5'd1;
+                shape_slots = shape_terms + 5'd2;
+            end
+            FACTOR: begin
+                shape_terms = 5'd3;
+                shape_slots = 5'd3;
+            end
+            INVERSE_SUM: begin
+                shape_terms = 5'(c);
+                shape_slots = shape_terms + 5'd1;
+            end
+            COLUMN_NORM: begin
+                shape_terms = 5'(size - x);
+                shape_slots = shape_terms;
+            end
+            COMBINE: begin
+                shape_terms = 5'(size - row_start);
+                shape_slots = shape_terms;
+            end
+            LOADED_SQUARE:
+                shape_slots = 5'd3;
+            LOADED_SUM: begin
+                shape_terms = {size, 1'b0} + 5'(size);
+                shape_slots = shape_terms;
+            end
+            GAIN_ROOT: begin
+                shape_terms = 5'd2;
+                shape_slots = 5'd3;
+            end
+            GAIN_NORM: begin
+                shape_terms = 5'd2;
+                shape_slots = loaded ? 5'd3 : 5'd2;
+            end
+            GAIN_LOADED: begin
+                shape_terms = 5'd2;
+                shape_slots = 5'd2;
+            end
+            EXPAND: begin
+                if (x < size) begin
+                    shape_terms = 5'(size);
+                    shape_slots = shape_terms;
+                end
+            end
+            default: ;
+        endcase
 
-    assign issuing_phase = !(phase inside {IDLE, RECEIVE, FINISH, DRAIN});
-    assign op_end  = t == slots - 1'b1;
-    assign y_last  = y + 1'b1 >= y_end;
-    assign x_last  = x + 1'b1 >= x_end;
-    assign fence   = !datapath_busy && !issue && !issued.valid;
+        // exponents of the op's final shift, read here to keep them off the term path
+        shape_first  = 7'(root_a[x[2:0]]);
+        shape_second = 7'(root_a[y[2:0]]);
+        case (phase)
+            NOISE_LOAD:                        shape_first = 7'(exponent[x[2:0]]);
+            INVERSE_DIAGONAL, FACTOR:          shape_first = 7'(root_b[c[2:0]]);
+            INVERSE_SCALE:                     shape_first = 7'(root_b[3'(x + c)]);
+            UNIT:                              shape_first = 7'(root_e[x[2:0]]);
+            COMBINE_SCALE, LOADED_SUM:         shape_first = 7'(beta[c[2:0]]);
+            EXPAND: begin
+                shape_first  = 7'(beta[x[2:0]]);
+                shape_second = loaded ? 7'(root_f[x[2:0]]) + 7'sd1 : 7'sd0;
+            end
+            default: ;
+        endcase
+    end
+
+    // how the inner index runs: once, up to the row, over the members or over the ports
+    localparam logic [1:0] Y_ONCE = 2'd0, Y_ROW = 2'd1, Y_MEMBERS = 2'd2, Y_PORTS = 2'd3;
+
+    function automatic logic [1:0] kind_of(input phase_t next);
+        case (next)
+            SQUARES, EQUILIBRATE: return Y_ROW;
+            UNIT, COEFFICIENT:    return Y_MEMBERS;
+            EXPAND:               return Y_PORTS;
+            default:              return Y_ONCE;
+        endcase
+    endfunction
 
     always_comb begin
-        hold = multiply_request;
-        if (phase == EXPAND && (reserved == 5'd16 || !copy_done))
-            hold = 1'b1;
-        if (phase == UNIT && root_results <= x)
-            hold = 1'b1;
-        if (x >= x_end)
-            hold = 1'b1;
+        case (y_kind)
+            Y_ROW:     y_last = y[3:0] == x;
+            Y_MEMBERS: y_last = y[3:0] == size_less;
+            Y_PORTS:   y_last = y[4:0] == 5'd31;
+            default:   y_last = 1'b1;
+        endcase
     end
 
-    assign issue        = issuing_phase && !hold && term.valid;
+    assign x_last = x == x_end_less;
 
-    // The issued term addresses the memories, whose data meets it in the datapath a cycle later.
+    // op count of a phase, set when the phase starts
+    function automatic logic [3:0] limit_of(input phase_t next, input logic [3:0] column, input logic [3:0] members);
+        case (next)
+            PIVOT, INVERSE_DIAGONAL, LOADED_SUM: return 4'd1;
+            INVERSE_SUM, INVERSE_SCALE:          return members - column;
+            EXPAND:                              return 4'd8;
+            IDLE, RECEIVE, FINISH, DRAIN:        return 4'd0;
+            default:                             return members;
+        endcase
+    endfunction
+
+    logic generate_valid;
+    logic take;
+    logic pop;
+    logic op_done;
+    logic fence;
+
+    // Ops pass from the generator to the term stage through a two-entry queue, so
+    // that neither side's control waits on the other's within a cycle.
+    typedef struct packed {
+        phase_t            phase;
+        logic [3:0]        x;
+        logic [4:0]        y;
+        logic [3:0]        c;
+        logic [4:0]        terms;
+        logic [4:0]        slots;
+        logic signed [6:0] first;
+        logic signed [6:0] second;
+    } op_t;
+
+    op_t        ops [2];
+    op_t        op_next;
+    logic       ops_write;
+    logic       ops_read;
+    logic [1:0] ops_count;
+
+    assign generate_valid = issuing_phase && settled && has_ops;
+    assign take           = generate_valid && ops_count != 2'd2;
+    assign op_done        = slot_last && !hold;
+    assign pop            = ops_count != 0 && (!op_valid || op_done);
+    // The empty-pipeline flags are registered. Nothing enters the pipeline while a
+    // phase drains, so a flag a cycle old is still true.
+    logic root_idle;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            fence     <= 1'b0;
+            root_idle <= 1'b0;
+        end else begin
+            fence     <= !take && ops_count == 0 && !op_valid && !issued.valid && !issue && !datapath_busy;
+            root_idle <= !root_busy && !root_result_valid && !root_valid;
+        end
+    end
+    assign op_next        = ops[ops_read];
+
+    always_ff @(posedge clk) begin
+        if (take)
+            ops[ops_write] <= '{phase, x, y[4:0], c, shape_terms, shape_slots, shape_first, shape_second};
+    end
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            ops_write <= 1'b0;
+            ops_read  <= 1'b0;
+            ops_count <= '0;
+        end else begin
+            if (take)
+                ops_write <= !ops_write;
+            if (pop)
+                ops_read <= !ops_read;
+            ops_count <= ops_count + 2'(take) - 2'(pop);
+        end
+    end
+
+    // Term stage: one slot per cycle, a term in the first op_terms slots
+    // The rsqrt's request stalls the terms a cycle late; its grant waits for the gap anyway.
+    logic request_seen;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            request_seen <= 1'b0;
+        else
+            request_seen <= multiply_request && !multiply_grant;
+    end
+
+    assign hold = request_seen || op_expand && (reserved == 5'd16 || !copy_done);
+
+    assign issue = term.valid && !hold;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            op_valid  <= 1'b0;
+            t         <= '0;
+            slot_last <= 1'b0;
+        end else if (pop) begin
+            op_valid  <= 1'b1;
+            t         <= '0;
+            slot_last <= op_next.slots == 5'd1;
+        end else if (op_valid && !hold) begin
+            t         <= t + 1'b1;
+            slot_last <= t + 5'd2 == op_slots;
+            if (op_done)
+                op_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pop) begin
+            op_phase  <= op_next.phase;
+            op_expand <= op_next.phase == EXPAND;
+            op_x      <= op_next.x;
+            op_y      <= op_next.y;
+            op_c      <= op_next.c;
+            op_terms  <= op_next.terms;
+            op_slots  <= op_next.slots;
+            op_first  <= op_next.first;
+            op_second <= op_next.second;
+        end
+    end
+
+    // The issued term addresses the memories, whose data meets it in the datapath two cycles later.
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             issued <= '0;
@@ -825,8 +994,9 @@ module zf_solver
             issued.valid <= issue;
         end
     end
-    assign reserve      = issue && phase == EXPAND && term.first;
-    assign column_clear = phase == COMBINE && x == 0 && t == 0;
+
+    assign reserve      = issue && op_phase == EXPAND && term.first;
+    assign column_clear = op_valid && op_phase == COMBINE && op_x == 0 && t == 0;
 
     // next phase after the current one, with the wait it needs
     phase_t            next_phase;
@@ -888,7 +1058,7 @@ module zf_solver
             end
             COLUMN_NORM: begin
                 next_phase = UNIT;
-                next_fence = 1'b0;
+                next_root  = 1'b1;
             end
             UNIT: begin
                 next_phase = COMBINE;
@@ -940,79 +1110,175 @@ module zf_solver
         return next inside {NUMERATOR, FACTOR} ? column + 1'b1 : 4'd0;
     endfunction
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            phase       <= IDLE;
-            resume      <= IDLE;
-            resume_root <= 1'b0;
-            x           <= '0;
-            y           <= '0;
-            t           <= '0;
-            c           <= '0;
-        end else begin
-            case (phase)
-                IDLE:
-                    phase <= RECEIVE;
+    // The successor of a phase and its limits are registered during the phase's
+    // first two cycles, in which the generator takes no op.
+    logic [3:0] resume_x_end;
+    logic       resume_issuing;
+    phase_t     after_phase;
+    logic       after_fence;
+    logic       after_root;
+    logic [3:0] after_c;
+    logic [3:0] after_x;
+    logic [3:0] after_x_end;
+    logic       after_issuing;
+    logic [1:0] after_kind;
+    logic [1:0] phase_age;
 
-                RECEIVE:
-                    if (group_take && group_last) begin
-                        x <= '0;
-                        y <= '0;
-                        t <= '0;
-                        if (receive_header || count == 0) begin
-                            phase <= EXPAND;
-                        end else begin
-                            phase <= NOISE_LOAD;
-                        end
+    function automatic logic issuing_of(input phase_t next);
+        return !(next inside {IDLE, RECEIVE, FINISH, DRAIN});
+    endfunction
+
+    assign resume_x_end   = limit_of(resume, c, size);
+    assign resume_issuing = issuing_of(resume);
+
+    always_ff @(posedge clk) begin
+        after_phase   <= next_phase;
+        after_fence   <= next_fence || next_root;
+        after_root    <= next_root;
+        after_c       <= next_c;
+        after_x       <= first_x(after_phase, after_c);
+        after_x_end   <= limit_of(after_phase, after_c, size);
+        after_issuing <= issuing_of(after_phase);
+        after_kind    <= kind_of(after_phase);
+    end
+
+    phase_t     phase_d;
+    phase_t     resume_d;
+    logic       resume_root_d;
+    logic [3:0] x_d;
+    logic [5:0] y_d;
+    logic [3:0] c_d;
+    logic [3:0] x_end_d;
+    logic       issuing_phase_d;
+    logic [1:0] y_kind_d;
+    logic       enter;
+
+    always_comb begin
+        phase_d         = phase;
+        resume_d        = resume;
+        resume_root_d   = resume_root;
+        x_d             = x;
+        y_d             = y;
+        c_d             = c;
+        x_end_d         = x_end;
+        issuing_phase_d = issuing_phase;
+        y_kind_d        = y_kind;
+        enter           = 1'b0;
+        case (phase)
+            IDLE: begin
+                phase_d = RECEIVE;
+                enter   = 1'b1;
+            end
+
+            RECEIVE:
+                if (group_take && group_last) begin
+                    x_d             = '0;
+                    y_d             = '0;
+                    issuing_phase_d = 1'b1;
+                    enter           = 1'b1;
+                    if (receive_header || count == 0) begin
+                        phase_d  = EXPAND;
+                        x_end_d  = 4'd8;
+                        y_kind_d = Y_PORTS;
+                    end else begin
+                        phase_d  = NOISE_LOAD;
+                        x_end_d  = count;
+                        y_kind_d = Y_ONCE;
                     end
+                end
 
-                DRAIN:
-                    if (fence && (!resume_root || (!root_busy && !root_result_valid))) begin
-                        phase <= resume;
-                        x     <= first_x(resume, c);
-                        y     <= '0;
-                        t     <= '0;
-                    end
+            DRAIN:
+                if (fence && (!resume_root || root_idle)) begin
+                    phase_d         = resume;
+                    x_d             = first_x(resume, c);
+                    y_d             = '0;
+                    x_end_d         = resume_x_end;
+                    issuing_phase_d = resume_issuing;
+                    y_kind_d        = kind_of(resume);
+                    enter           = 1'b1;
+                end
 
-                FINISH:
-                    if (fence && queue_empty && reserved == 0 && !decision_busy)
-                        phase <= IDLE;
+            FINISH:
+                if (fence && queue_empty && reserved == 0 && !decision_busy) begin
+                    phase_d = IDLE;
+                    enter   = 1'b1;
+                end
 
-                default:
-                    if (x >= x_end) begin
-                        // empty range: the phase has nothing to issue
-                        c           <= next_c;
-                        resume      <= next_phase;
-                        resume_root <= next_root;
-                        phase       <= DRAIN;
-                    end else if (!hold) begin
-                        if (!op_end) begin
-                            t <= t + 1'b1;
-                        end else begin
-                            t <= '0;
-                            if (!y_last) begin
-                                y <= y + 1'b1;
+            default:
+                if (settled && !has_ops) begin
+                    // empty range: the phase has nothing to issue
+                    c_d             = after_c;
+                    resume_d        = after_phase;
+                    resume_root_d   = after_root;
+                    phase_d         = DRAIN;
+                    issuing_phase_d = 1'b0;
+                    enter           = 1'b1;
+                end else if (take) begin
+                    if (!y_last) begin
+                        y_d = y + 1'b1;
+                    end else begin
+                        y_d = phase == UNIT ? 6'(x) + 1'b1 : 6'd0;
+                        x_d = x + 1'b1;
+                        if (x_last) begin
+                            c_d           = after_c;
+                            resume_d      = after_phase;
+                            resume_root_d = after_root;
+                            enter         = 1'b1;
+                            if (after_fence) begin
+                                phase_d         = DRAIN;
+                                issuing_phase_d = 1'b0;
                             end else begin
-                                y <= y_first_next;
-                                x <= x + 1'b1;
-                                if (x_last) begin
-                                    c           <= next_c;
-                                    resume      <= next_phase;
-                                    resume_root <= next_root;
-                                    if (next_fence || next_root) begin
-                                        phase <= DRAIN;
-                                    end else begin
-                                        phase <= next_phase;
-                                        x     <= first_x(next_phase, next_c);
-                                        y     <= '0;
-                                    end
-                                end
+                                phase_d         = after_phase;
+                                x_d             = after_x;
+                                y_d             = '0;
+                                x_end_d         = after_x_end;
+                                issuing_phase_d = after_issuing;
+                                y_kind_d        = after_kind;
                             end
                         end
                     end
-            endcase
+                end
+        endcase
+    end
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            phase         <= IDLE;
+            resume        <= IDLE;
+            resume_root   <= 1'b0;
+            x             <= '0;
+            y             <= '0;
+            c             <= '0;
+            x_end         <= '0;
+            issuing_phase <= 1'b0;
+            y_kind        <= Y_ONCE;
+            phase_age     <= '0;
+        end else begin
+            phase         <= phase_d;
+            resume        <= resume_d;
+            resume_root   <= resume_root_d;
+            x             <= x_d;
+            y             <= y_d;
+            c             <= c_d;
+            x_end         <= x_end_d;
+            issuing_phase <= issuing_phase_d;
+            y_kind        <= y_kind_d;
+            if (enter)
+                phase_age <= '0;
+            else if (phase_age != 2'd2)
+                phase_age <= phase_age + 1'b1;
         end
     end
+
+    // The last-op test and the empty-phase test settle with the phase.
+    always_ff @(posedge clk) begin
+        x_end_less <= x_end - 1'b1;
+        has_ops    <= x < x_end;
+        size_less  <= size - 1'b1;
+    end
+
+    assign settled = phase_age == 2'd2;
+
 
     // beta_c is the block exponent of the column just combined
     always_ff @(posedge clk) begin
@@ -1022,60 +1288,68 @@ module zf_solver
 
     // Decision record, sent while the expansion runs
     logic [4:0]        decision_word;
-    logic              decision_prepared;
+    logic [1:0]        decision_step;
     logic [18:0]       gain_mantissa;
     logic signed [7:0] gain_exponent;
     logic [3:0]        decision_layer;
+    logic [4:0]        gain_s;
+    logic signed [5:0] gain_a, gain_e, gain_f;
+    logic              gain_word;
 
     assign decision_start = phase == DRAIN && resume == EXPAND && fence
                          || phase == RECEIVE && group_take && group_last && (receive_header || count == 0);
     assign decision_busy  = decision_word != 5'd17;
     assign decision_layer = decision_word > 5'd8 ? 4'(decision_word - 5'd9) : 4'(decision_word - 5'd1);
+    assign gain_word      = decision_word > 5'd8 && decision_layer < size;
 
+    // gain word: read the exponents, add them, then shift the mantissa into [2^15, 2^16)
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            decision_word     <= 5'd17;
-            decision_prepared <= 1'b0;
-            decision_valid    <= 1'b0;
+            decision_word  <= 5'd17;
+            decision_step  <= '0;
+            decision_valid <= 1'b0;
         end else begin
             if (decision_start) begin
-                decision_word     <= '0;
-                decision_prepared <= 1'b0;
+                decision_word <= '0;
+                decision_step <= '0;
             end else if (decision_valid) begin
                 if (decision_ready) begin
-                    decision_valid    <= 1'b0;
-                    decision_prepared <= 1'b0;
-                    decision_word     <= decision_word + 1'b1;
+                    decision_valid <= 1'b0;
+                    decision_step  <= '0;
+                    decision_word  <= decision_word + 1'b1;
                 end
             end else if (decision_busy) begin
-                if (decision_word <= 5'd8 || decision_layer >= size) begin
+                if (!gain_word)
                     decision_valid <= 1'b1;
-                end else if (!decision_prepared) begin
-                    decision_prepared <= 1'b1;
-                end else if (gain_mantissa[18:16] != 0) begin
-                    // shift into [2^15, 2^16), one bit per cycle
-                end else if (!gain_mantissa[15] && gain_mantissa != 0) begin
-                end else begin
+                else if (decision_step != 2'd2)
+                    decision_step <= decision_step + 1'b1;
+                else if (gain_mantissa[18:16] == 0 && (gain_mantissa[15] || gain_mantissa == 0))
                     decision_valid <= 1'b1;
-                end
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (!decision_valid && decision_busy && decision_word > 5'd8 && decision_layer < size) begin
-            if (!decision_prepared) begin
-                gain_mantissa <= gain[decision_layer[2:0]];
-                gain_exponent <= 8'sd7 + 8'(exponent[decision_layer[2:0]]) - 8'(root_a[decision_layer[2:0]])
-                               + 8'(root_e[decision_layer[2:0]])
-                               + (loaded ? 8'(root_f[decision_layer[2:0]]) + 8'sd1 : 8'sd0);
-            end else if (gain_mantissa[18:16] != 0) begin
-                gain_mantissa <= gain_mantissa >> 1;
-                gain_exponent <= gain_exponent + 1'b1;
-            end else if (!gain_mantissa[15] && gain_mantissa != 0) begin
-                gain_mantissa <= gain_mantissa << 1;
-                gain_exponent <= gain_exponent - 1'b1;
-            end
+        if (!decision_valid && decision_busy && gain_word) begin
+            case (decision_step)
+                2'd0: begin
+                    gain_mantissa <= gain[decision_layer[2:0]];
+                    gain_s        <= exponent[decision_layer[2:0]];
+                    gain_a        <= root_a[decision_layer[2:0]];
+                    gain_e        <= root_e[decision_layer[2:0]];
+                    gain_f        <= loaded ? root_f[decision_layer[2:0]] + 6'sd1 : 6'sd0;
+                end
+                2'd1:
+                    gain_exponent <= 8'sd7 + 8'(gain_s) - 8'(gain_a) + 8'(gain_e) + 8'(gain_f);
+                default:
+                    if (gain_mantissa[18:16] != 0) begin
+                        gain_mantissa <= gain_mantissa >> 1;
+                        gain_exponent <= gain_exponent + 1'b1;
+                    end else if (!gain_mantissa[15] && gain_mantissa != 0) begin
+                        gain_mantissa <= gain_mantissa << 1;
+                        gain_exponent <= gain_exponent - 1'b1;
+                    end
+            endcase
         end
     end
 
