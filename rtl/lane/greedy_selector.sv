@@ -422,7 +422,7 @@ module greedy_selector
     logic [4:0]  taken_exponent;
     logic        key_valid [3];
     logic [5:0]  key_candidate [3];
-    logic [4:0]  key_exponent [3];
+    logic [4:0]  key_exponent [2];
     logic [40:0] key_score [2];
     logic [5:0]  key_zeros;
     logic [6:0]  key_length;
@@ -469,13 +469,12 @@ module greedy_selector
         key_candidate[0] <= taken_candidate;
         key_exponent[0]  <= taken_exponent;
         key_score[0]     <= taken_score;
-        for (int i = 1; i < 3; i++) begin
-            key_candidate[i] <= key_candidate[i - 1];
-            key_exponent[i]  <= key_exponent[i - 1];
-        end
+        key_candidate[1] <= key_candidate[0];
+        key_candidate[2] <= key_candidate[1];
+        key_exponent[1]  <= key_exponent[0];
         key_zeros    <= leading_zeros({key_score[0], 23'b0});
         key_score[1] <= key_score[0];
-        key_length   <= 7'd41 - 7'(key_zeros);
+        key_length   <= 7'd41 - 7'(key_zeros) + {1'b0, key_exponent[1], 1'b0};
         key_mantissa <= 23'((key_score[1] << key_zeros) >> 17);
     end
 
@@ -486,7 +485,7 @@ module greedy_selector
     assign list_write_data      = taken_candidate;
 
     // Ties go to the lower compact index
-    assign key        = {key_length + {1'b0, key_exponent[2], 1'b0}, key_mantissa};
+    assign key        = {key_length, key_mantissa};
     assign key_better = !best_valid || {key, ~key_candidate[2]} > {best_key, ~best_candidate};
 
     always_ff @(posedge clk or posedge reset) begin
