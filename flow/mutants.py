@@ -20,6 +20,10 @@ FIELDS = ["id", "file", "line", "occurrence", "operator", "check", "status", "no
 # Files that may receive a fault, with the check that must catch it
 CHECKS = {
     "constraints/mimo.lpf": "constraints-test",
+    "rtl/lane/correlation_engine.sv": "unit-correlation_engine",
+    "rtl/lane/greedy_selector.sv": "unit-greedy_selector",
+    "rtl/lane/zf_solver.sv": "unit-zf_solver",
+    "rtl/lane/rsqrt_unit.sv": "unit-rsqrt_unit",
 }
 
 
