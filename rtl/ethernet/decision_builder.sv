@@ -1,0 +1,420 @@
+// Decision frames on tx_clk. The lanes' 17-word decision records are stored
+// in one EBR with room for two slots, because a fast lane can finish a
+// problem of the next slot before a slow lane has finished the current one.
+// A slot is queued for sending once all 28 problems are in; a record for a
+// third slot evicts the older incomplete one. Each problem takes nine
+// 36-bit words: the eight gains with the low index nibbles above them, then
+// K, flags and the high index bits.
+module decision_builder
+    import mimo_pkg::*;
+(
+    input  logic        clk,
+    input  logic        reset,
+
+    input  logic        decision_valid,
+    output logic        decision_ready,
+    input  logic [31:0] decision_data,
+
+    input  logic [47:0] destination,
+    input  logic [47:0] own_address,
+    input  logic        fallback_active,
+    input  logic        reference_good,
+
+    output logic        frame_valid,
+    output logic [10:0] frame_length,
+    input  logic        frame_read,
+    input  logic [10:0] frame_index,
+    output logic [7:0]  frame_byte,
+    input  logic        frame_done,
+
+    output logic        slot_computed,
+    output logic        slot_dropped
+);
+    localparam int RECORD_BYTES = 42;
+    localparam int HEADER_BYTES = 24;
+
+    typedef enum logic [1:0] {
+        AREA_FREE,
+        AREA_COLLECT,
+        AREA_READY
+    } area_state_t;
+
+    typedef enum logic [2:0] {
+        HEAD,
+        MATCH,
+        RESOLVE,
+        BODY,
+        FINISH
+    } intake_t;
+
+    intake_t          intake;
+    logic             running;
+    area_state_t      area_state [2];
+    logic [15:0]      area_target [2];
+    logic [27:0]      area_mask [2];
+    logic             older_area;
+
+    logic [15:0]      record_target;
+    logic [4:0]       record_problem;
+    logic [3:0]       record_flags;
+    logic [3:0]       record_k;
+    logic             record_area;
+    logic             record_discard;
+    logic [7:0]       record_base;
+    logic [4:0]       record_word;
+    logic [6:0]       index_low [8];
+    logic [27:0]      problem_bit;
+
+    logic             memory_write;
+    logic [8:0]       memory_write_address;
+    logic [35:0]      memory_write_data;
+    logic             memory_read;
+    logic [8:0]       memory_read_address;
+    logic [35:0]      memory_read_data;
+
+    logic             queue_valid;
+    logic             queue_head;
+    logic             queue_second;
+    logic             queue_tail;
+
+    logic [1:0]       match;
+    logic [1:0]       free;
+    logic             becomes_ready;
+    logic             complete;
+    logic             problem_valid;
+
+    assign decision_ready = running && (intake == HEAD || intake == BODY);
+    assign problem_bit    = 28'(1) << record_problem;
+    assign becomes_ready  = intake == FINISH && !record_discard && complete;
+
+    // match and completion tests are registered a step ahead of their use
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            match    <= '0;
+            free     <= '0;
+            complete <= 1'b0;
+            problem_valid <= 1'b0;
+        end else begin
+            for (int a = 0; a < 2; a++) begin
+                match[a] <= area_state[a] == AREA_COLLECT && area_target[a] == record_target;
+                free[a]  <= area_state[a] == AREA_FREE;
+            end
+            complete <= (area_mask[record_area] | problem_bit) == '1;
+            problem_valid <= record_problem < 5'(PROBLEMS);
+        end
+    end
+
+    function automatic logic [6:0] pack_index(input logic [7:0] index);
+        return index == 8'hFF ? 7'h7F : index[6:0];
+    endfunction
+
+    // record intake
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            intake               <= HEAD;
+            running              <= 1'b0;
+            area_state[0]        <= AREA_FREE;
+            area_state[1]        <= AREA_FREE;
+            area_target[0]       <= '0;
+            area_target[1]       <= '0;
+            area_mask[0]         <= '0;
+            area_mask[1]         <= '0;
+            older_area           <= 1'b0;
+            record_target        <= '0;
+            record_problem       <= '0;
+            record_flags         <= '0;
+            record_k             <= '0;
+            record_area          <= 1'b0;
+            record_discard       <= 1'b0;
+            record_base          <= '0;
+            record_word          <= '0;
+            for (int l = 0; l < 8; l++)
+                index_low[l] <= '0;
+            memory_write         <= 1'b0;
+            memory_write_address <= '0;
+            memory_write_data    <= '0;
+            queue_valid          <= 1'b0;
+            queue_head           <= 1'b0;
+            queue_second         <= 1'b0;
+            queue_tail           <= 1'b0;
+            slot_computed        <= 1'b0;
+            slot_dropped         <= 1'b0;
+        end else begin
+            running       <= 1'b1;
+            memory_write  <= 1'b0;
+            slot_computed <= 1'b0;
+            slot_dropped  <= 1'b0;
+
+            case (intake)
+                HEAD: begin
+                    if (decision_valid && decision_ready) begin
+                        record_target  <= decision_data[31:16];
+                        record_problem <= decision_data[12:8];
+                        record_flags   <= decision_data[7:4];
+                        record_k       <= decision_data[3:0];
+                        record_word    <= 5'd1;
+                        intake         <= MATCH;
+                    end
+                end
+
+                MATCH: intake <= RESOLVE;
+
+                // pick the area of this record's slot
+                RESOLVE: begin
+                    record_base <= {record_problem, 3'b000} + 8'(record_problem);
+                    if (!problem_valid) begin
+                        record_discard <= 1'b1;
+                        slot_dropped   <= 1'b1;
+                        intake         <= BODY;
+                    end else if (|match) begin
+                        record_discard <= 1'b0;
+                        record_area    <= match[1];
+                        intake         <= BODY;
+                    end else if (|free) begin
+                        record_discard          <= 1'b0;
+                        record_area             <= !free[0];
+                        area_state[!free[0]]    <= AREA_COLLECT;
+                        area_target[!free[0]]   <= record_target;
+                        area_mask[!free[0]]     <= '0;
+                        older_area              <= area_state[free[0]] == AREA_COLLECT
+                                                 ? free[0] : !free[0];
+                        intake                  <= BODY;
+                    end else if (area_state[0] == AREA_COLLECT && area_state[1] == AREA_COLLECT) begin
+                        record_discard           <= 1'b0;
+                        record_area              <= older_area;
+                        area_target[older_area]  <= record_target;
+                        area_mask[older_area]    <= '0;
+                        older_area               <= !older_area;
+                        slot_dropped             <= 1'b1;
+                        intake                   <= BODY;
+                    end
+                end
+
+                BODY: begin
+                    if (decision_valid) begin
+                        record_word <= record_word + 1'b1;
+                        if (record_word <= 5'd8) begin
+                            index_low[record_word[2:0] - 3'd1] <= pack_index(decision_data[7:0]);
+                        end else begin
+                            memory_write         <= !record_discard;
+                            memory_write_address <= {record_area, record_base + 8'(record_word - 5'd9)};
+                            memory_write_data    <= {index_low[record_word[2:0] - 3'd1][3:0],
+                                                     decision_data};
+                        end
+                        if (record_word == 5'd16)
+                            intake <= FINISH;
+                    end
+                end
+
+                FINISH: begin
+                    intake <= HEAD;
+                    if (!record_discard) begin
+                        memory_write         <= 1'b1;
+                        memory_write_address <= {record_area, record_base + 8'd8};
+                        memory_write_data    <= {record_k, record_flags, 4'd0,
+                                                 index_low[7][6:4], index_low[6][6:4],
+                                                 index_low[5][6:4], index_low[4][6:4],
+                                                 index_low[3][6:4], index_low[2][6:4],
+                                                 index_low[1][6:4], index_low[0][6:4]};
+                        area_mask[record_area] <= area_mask[record_area] | problem_bit;
+                        if (becomes_ready) begin
+                            area_state[record_area] <= AREA_READY;
+                            slot_computed           <= 1'b1;
+                        end
+                    end
+                end
+
+                default: intake <= HEAD;
+            endcase
+
+            // send queue, oldest completed slot first
+            if (frame_done && queue_valid)
+                area_state[queue_head] <= AREA_FREE;
+            case ({becomes_ready, frame_done && queue_valid})
+                2'b10: begin
+                    if (queue_valid) begin
+                        queue_second <= 1'b1;
+                        queue_tail   <= record_area;
+                    end else begin
+                        queue_valid <= 1'b1;
+                        queue_head  <= record_area;
+                    end
+                end
+                2'b01: begin
+                    queue_valid  <= queue_second;
+                    queue_head   <= queue_tail;
+                    queue_second <= 1'b0;
+                end
+                2'b11: begin
+                    queue_head   <= queue_second ? queue_tail : record_area;
+                    queue_tail   <= record_area;
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    ethernet_ram #(.WIDTH(36), .DEPTH(512)) records (
+        .clk, .wr_en(memory_write), .wr_addr(memory_write_address),
+        .wr_data(memory_write_data),
+        .rd_en(memory_read), .rd_addr(memory_read_address), .rd_data(memory_read_data)
+    );
+
+    // frame bytes, three cycles after their index
+    logic [15:0] sequence_number;
+    logic [7:0]  header_flags;
+    logic [5:0]  send_byte;
+    logic [7:0]  send_address;
+    logic [7:0]  address_step;
+    logic [1:0]  byte_read;
+    logic        byte_header;
+    logic [4:0]  byte_index [2];
+    logic [5:0]  byte_offset [2];
+    logic [2:0]  index_high [8];
+    typedef enum logic [2:0] {
+        KIND_HEADER,
+        KIND_K,
+        KIND_FLAGS,
+        KIND_INDEX,
+        KIND_GAIN
+    } byte_kind_t;
+
+    byte_kind_t  byte_kind;
+    logic [2:0]  layer;
+    logic [6:0]  packed_index;
+    logic [1:0]  gain_byte;
+
+    assign frame_valid  = queue_valid;
+    assign frame_length = 11'(HEADER_BYTES + PROBLEMS * RECORD_BYTES);
+
+    // The read address of the next record byte is kept in a register and
+    // stepped by a small delta, so that no adder sits in front of the EBR
+    // address. Bytes 0 and 1 read word 8, bytes 2 to 9 words 0 to 7 and
+    // the gains words 0 to 7 again, four bytes each.
+    always_comb begin
+        if (send_byte == 6'd0)
+            address_step = 8'd0;
+        else if (send_byte == 6'd1)
+            address_step = -8'sd8;
+        else if (send_byte < 6'd9)
+            address_step = 8'd1;
+        else if (send_byte == 6'd9)
+            address_step = -8'sd7;
+        else if (send_byte == 6'(RECORD_BYTES - 1))
+            address_step = 8'd10;
+        else
+            address_step = send_byte[1:0] == 2'd1 ? 8'd1 : 8'd0;
+    end
+
+    assign memory_read         = frame_read && frame_index >= 11'(HEADER_BYTES);
+    assign memory_read_address = {queue_head, send_address};
+
+    // header bytes: eight ways in one step, three ways in the next
+    logic [7:0] header_part [3];
+    logic [1:0] header_group;
+
+    always_ff @(posedge clk) begin
+        header_group <= byte_index[0][4:3];
+        for (int g = 0; g < 3; g++) begin
+            case ({2'(g), byte_index[0][2:0]})
+                5'd0:   header_part[g] <= destination[47:40];
+                5'd1:   header_part[g] <= destination[39:32];
+                5'd2:   header_part[g] <= destination[31:24];
+                5'd3:   header_part[g] <= destination[23:16];
+                5'd4:   header_part[g] <= destination[15:8];
+                5'd5:   header_part[g] <= destination[7:0];
+                5'd6:   header_part[g] <= own_address[47:40];
+                5'd7:   header_part[g] <= own_address[39:32];
+                5'd8:   header_part[g] <= own_address[31:24];
+                5'd9:   header_part[g] <= own_address[23:16];
+                5'd10:  header_part[g] <= own_address[15:8];
+                5'd11:  header_part[g] <= own_address[7:0];
+                5'd12:  header_part[g] <= ETHERTYPE[15:8];
+                5'd13:  header_part[g] <= ETHERTYPE[7:0];
+                5'd14:  header_part[g] <= MSG_DECISIONS;
+                5'd15:  header_part[g] <= header_flags;
+                5'd16:  header_part[g] <= sequence_number[15:8];
+                5'd17:  header_part[g] <= sequence_number[7:0];
+                5'd18:  header_part[g] <= area_target[queue_head][15:8];
+                5'd19:  header_part[g] <= area_target[queue_head][7:0];
+                5'd20:  header_part[g] <= 8'h00;
+                5'd21:  header_part[g] <= 8'h00;
+                5'd22:  header_part[g] <= 8'(PROBLEMS);
+                5'd23:  header_part[g] <= 8'h00;
+                default: header_part[g] <= 8'h00;
+            endcase
+        end
+    end
+
+    assign packed_index = {index_high[layer], memory_read_data[35:32]};
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            sequence_number <= '0;
+            header_flags    <= '0;
+            send_byte       <= '0;
+            send_address    <= '0;
+            byte_read       <= '0;
+            byte_header     <= 1'b0;
+            byte_index[0]   <= '0;
+            byte_index[1]   <= '0;
+            byte_offset[0]  <= '0;
+            byte_offset[1]  <= '0;
+            byte_kind       <= KIND_HEADER;
+            layer           <= '0;
+            gain_byte       <= '0;
+            for (int l = 0; l < 8; l++)
+                index_high[l] <= '0;
+            frame_byte      <= '0;
+        end else begin
+            if (frame_done)
+                sequence_number <= sequence_number + 1'b1;
+
+            // record position advances with each record byte read
+            if (frame_read && frame_index == 11'd0) begin
+                header_flags <= {5'd0, !reference_good, fallback_active, 1'b1};
+                send_byte    <= '0;
+                send_address <= 8'd8;
+            end else if (memory_read) begin
+                send_byte    <= send_byte == 6'(RECORD_BYTES - 1) ? 6'd0 : send_byte + 1'b1;
+                send_address <= send_address + address_step;
+            end
+
+            byte_read      <= {byte_read[0], frame_read};
+            byte_header    <= frame_index < 11'(HEADER_BYTES);
+            byte_index[0]  <= frame_index[4:0];
+            byte_index[1]  <= byte_index[0];
+            byte_offset[0] <= send_byte;
+            byte_offset[1] <= byte_offset[0];
+
+            // byte kind and field positions one step ahead of the mux
+            layer     <= 3'(byte_offset[0] - 6'd2);
+            gain_byte <= byte_offset[0][1:0] - 2'd2;
+            if (byte_header)
+                byte_kind <= KIND_HEADER;
+            else if (byte_offset[0] == 6'd0)
+                byte_kind <= KIND_K;
+            else if (byte_offset[0] == 6'd1)
+                byte_kind <= KIND_FLAGS;
+            else if (byte_offset[0] < 6'd10)
+                byte_kind <= KIND_INDEX;
+            else
+                byte_kind <= KIND_GAIN;
+
+            if (byte_read[1]) begin
+                case (byte_kind)
+                    KIND_HEADER: frame_byte <= header_group == 2'd3 ? 8'h00
+                                                                   : header_part[header_group];
+                    KIND_K:      frame_byte <= {4'd0, memory_read_data[35:32]};
+                    KIND_FLAGS: begin
+                        frame_byte <= {4'd0, memory_read_data[31:28]};
+                        for (int l = 0; l < 8; l++)
+                            index_high[l] <= memory_read_data[3 * l +: 3];
+                    end
+                    KIND_INDEX:  frame_byte <= packed_index == 7'h7F ? 8'hFF : {1'b0, packed_index};
+                    default:     frame_byte <= memory_read_data[8 * (3 - 32'(gain_byte)) +: 8];
+                endcase
+            end
+        end
+    end
+endmodule

@@ -1,0 +1,128 @@
+// Transmit MAC. It picks the next frame from the decision builder or the
+// register bridge (decisions first), sends preamble and start byte while
+// the first bytes are fetched, streams the source's bytes with a latency of
+// three cycles, appends the FCS and keeps at least the minimum inter-frame
+// gap before the next frame.
+module mac_tx
+    import crc32_pkg::*;
+(
+    input  logic        clk,
+    input  logic        reset,
+
+    // source 0 decisions, source 1 register responses
+    input  logic [1:0]  source_valid,
+    input  logic [10:0] source_length [2],
+    output logic [1:0]  source_read,
+    output logic [10:0] source_index,
+    input  logic [7:0]  source_byte [2],
+    output logic [1:0]  source_done,
+
+    output logic [7:0]  tx_data,
+    output logic        tx_valid
+);
+    localparam int PREAMBLE_BYTES = 8;
+    localparam int GAP_BYTES      = 12;
+    localparam int FETCH_LATENCY  = 3;
+
+    typedef enum logic [2:0] {
+        IDLE,
+        PREAMBLE,
+        DATA,
+        FCS,
+        GAP
+    } state_t;
+
+    state_t      state;
+    logic        grant;
+    logic [10:0] length;
+    logic [10:0] position;
+    logic        fetching;
+    logic [10:0] fetch_index;
+    logic [31:0] crc;
+    logic [3:0]  wait_count;
+
+    assign source_read  = fetching ? (grant ? 2'b10 : 2'b01) : 2'b00;
+    assign source_index = fetch_index;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            state       <= IDLE;
+            grant       <= 1'b0;
+            length      <= '0;
+            position    <= '0;
+            fetching    <= 1'b0;
+            fetch_index <= '0;
+            crc         <= CRC32_INIT;
+            wait_count  <= '0;
+            source_done <= '0;
+            tx_data     <= '0;
+            tx_valid    <= 1'b0;
+        end else begin
+            source_done <= '0;
+
+            // fetch the bytes three cycles ahead of their slot on the line
+            if (fetching) begin
+                fetch_index <= fetch_index + 1'b1;
+                if (fetch_index == length - 1'b1)
+                    fetching <= 1'b0;
+            end
+
+            case (state)
+                IDLE: begin
+                    tx_valid <= 1'b0;
+                    position <= '0;
+                    crc      <= CRC32_INIT;
+                    if (|source_valid) begin
+                        grant  <= !source_valid[0];
+                        length <= source_length[!source_valid[0]];
+                        state  <= PREAMBLE;
+                    end
+                end
+
+                PREAMBLE: begin
+                    tx_valid <= 1'b1;
+                    tx_data  <= position == 11'(PREAMBLE_BYTES - 1) ? 8'hD5 : 8'h55;
+                    position <= position + 1'b1;
+                    if (position == 11'(PREAMBLE_BYTES - 1 - FETCH_LATENCY)) begin
+                        fetching    <= 1'b1;
+                        fetch_index <= '0;
+                    end
+                    if (position == 11'(PREAMBLE_BYTES - 1)) begin
+                        position <= '0;
+                        state    <= DATA;
+                    end
+                end
+
+                DATA: begin
+                    tx_data  <= source_byte[grant];
+                    crc      <= crc32_byte(crc, source_byte[grant]);
+                    position <= position + 1'b1;
+                    if (position == length - 1'b1) begin
+                        position <= '0;
+                        state    <= FCS;
+                    end
+                end
+
+                // the FCS goes out complemented, least significant byte first
+                FCS: begin
+                    tx_data  <= ~crc[8 * position[1:0] +: 8];
+                    position <= position + 1'b1;
+                    if (position == 11'd3) begin
+                        source_done[grant] <= 1'b1;
+                        wait_count         <= '0;
+                        state              <= GAP;
+                    end
+                end
+
+                GAP: begin
+                    tx_valid   <= 1'b0;
+                    wait_count <= wait_count + 1'b1;
+                    if (wait_count == 4'(GAP_BYTES - 1))
+                        state <= IDLE;
+                end
+
+                default: state <= IDLE;
+            endcase
+        end
+    end
+endmodule

@@ -1,0 +1,557 @@
+// Register bridge on tx_clk. A register frame arrives from the parser as
+// 16-bit words; its operations are stored in a response buffer, executed in
+// order once the whole frame is in (so a reset that the frame itself
+// requests cannot cut it short), written back with read data and status,
+// and the buffer is then sent as the response frame. The bridge also keeps
+// the event counters, the shadow settings, the fallback weights and the
+// codebook staging copy that the lanes read on dp_clk.
+module register_bridge
+    import mimo_pkg::*;
+#(
+    parameter logic [31:0] VERSION = 32'h0000_0001
+) (
+    input  logic                    clk,
+    input  logic                    reset,
+    input  logic                    dp_clk,
+
+    // register frames from the parser, bit 16 marks the first word
+    input  logic                    request_valid,
+    output logic                    request_ready,
+    input  logic [16:0]             request_data,
+    input  logic                    request_abort,
+
+    // response frame
+    output logic                    response_valid,
+    output logic [10:0]             response_length,
+    input  logic                    response_read,
+    input  logic [10:0]             response_index,
+    output logic [7:0]              response_byte,
+    input  logic                    response_done,
+
+    // events: receive counts in 4-bit fields, the rest single pulses
+    input  logic                    receive_counts_valid,
+    input  logic [27:0]             receive_counts,
+    input  logic                    slot_computed,
+    input  logic                    decision_drop,
+    input  logic                    slot_frame_sent,
+    input  logic                    reference_fault,
+    input  logic                    pps_accepted,
+    input  logic                    recovery,
+    input  logic                    fallback_drop,
+    input  logic [31:0]             link0_status_word,
+    input  logic [31:0]             link1_status_word,
+
+    // core PLL lock, link PLL locks, tim_clk present, reference good,
+    // fallback active
+    input  logic [5:0]              status_in,
+    input  logic [47:0]             time_seconds,
+    input  logic [9:0]              time_slot,
+
+    // settings
+    output logic [47:0]             own_address,
+    output logic [15:0]             shadow_floor,
+    output logic [3:0]              shadow_cutoff,
+    output logic [31:0]             shadow_noise0,
+    output logic [31:0]             shadow_noise1,
+    output logic                    codebook_commit,
+    input  logic                    codebook_copy_done,
+    output logic [3:0]              control_reset,
+    output logic                    force_fallback,
+    output logic [1:0][15:0][31:0]  fallback_weights,
+
+    // codebook staging copy, read by the lanes
+    input  logic                    codebook_rd_en,
+    input  logic [10:0]             codebook_rd_addr,
+    output logic [31:0]             codebook_rd_data
+);
+    localparam logic [31:0] ID_VALUE = 32'h4D49_4D4F;
+
+    localparam logic [7:0] OPCODE_WRITE = 8'h01;
+    localparam logic [7:0] OPCODE_READ  = 8'h02;
+
+    localparam logic [7:0] STATUS_REFUSED = 8'h01;
+    localparam logic [7:0] STATUS_UNKNOWN = 8'h02;
+
+    typedef enum logic [1:0] {
+        RECEIVE,
+        EXECUTE,
+        SEND
+    } state_t;
+
+    state_t      state;
+
+    // frame header
+    logic [3:0]  word;
+    logic [47:0] source;
+    logic [7:0]  flags;
+    logic [15:0] sequence_number;
+    logic [15:0] target;
+    logic [7:0]  carrier;
+    logic [7:0]  first_index;
+    logic [7:0]  count;
+    logic [7:0]  frame_status;
+    logic [7:0]  operation;
+    logic [1:0]  quarter;
+    logic [15:0] held;
+
+    // response buffer
+    logic        buffer_write;
+    logic [8:0]  buffer_write_address;
+    logic [31:0] buffer_write_data;
+    logic        buffer_read;
+    logic [8:0]  buffer_read_address;
+    logic [31:0] buffer_read_data;
+
+    // execution
+    logic [2:0]  step;
+    logic [7:0]  op_opcode;
+    logic [15:0] op_address;
+    logic [31:0] op_data;
+    logic [31:0] read_value;
+    logic [7:0]  op_status;
+    logic        write_op;
+    logic        codebook_write;
+
+    // registers
+    logic [15:0] mac_high;
+    logic [31:0] mac_low;
+    logic [31:0] counter [16];
+    logic [47:0] seconds_sample;
+    logic [9:0]  slot_sample;
+    logic [5:0]  status_sync;
+    logic [31:0] fallback [2][16];
+
+    assign own_address = {mac_high, mac_low};
+
+    for (genvar link = 0; link < 2; link++) begin : fallback_out
+        for (genvar port = 0; port < 16; port++) begin : port_out
+            assign fallback_weights[link][port] = fallback[link][port];
+        end
+    end
+
+    sync_bits #(.WIDTH(6)) status_synchronizer (
+        .clk(clk), .reset(reset), .d(status_in), .q(status_sync)
+    );
+
+    // Words from the FIFO are registered before they are decoded. The
+    // last word of a frame stops the FIFO at once, so that the next frame
+    // waits until the response has gone.
+    logic        running;
+    logic        word_valid;
+    logic [16:0] word_data;
+    logic [7:0]  last_operation;
+    logic        frame_complete;
+    logic        final_operation;
+
+    assign frame_complete = word_valid && !word_data[16] && word == 4'd9 && quarter == 2'd3
+                          && final_operation;
+    assign request_ready  = running && state == RECEIVE && !frame_complete;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            running         <= 1'b0;
+            word_valid      <= 1'b0;
+            word_data       <= '0;
+            final_operation <= 1'b0;
+        end else begin
+            running    <= 1'b1;
+            word_valid <= request_valid && request_ready;
+            word_data  <= request_data;
+
+            // operation moves at most every fourth word, so a compare one
+            // cycle old is current wherever it is used
+            final_operation <= operation == last_operation;
+        end
+    end
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            state           <= RECEIVE;
+            word            <= '0;
+            source          <= '0;
+            flags           <= '0;
+            sequence_number <= '0;
+            target          <= '0;
+            carrier         <= '0;
+            first_index     <= '0;
+            count           <= '0;
+            last_operation  <= '0;
+            frame_status    <= '0;
+            operation       <= '0;
+            quarter         <= '0;
+            held            <= '0;
+            buffer_write    <= 1'b0;
+            buffer_write_address <= '0;
+            buffer_write_data    <= '0;
+            step            <= '0;
+            op_opcode       <= '0;
+            op_address      <= '0;
+            op_data         <= '0;
+            op_status       <= '0;
+            seconds_sample  <= '0;
+            slot_sample     <= '0;
+        end else begin
+            buffer_write <= 1'b0;
+
+            case (state)
+                RECEIVE: begin
+                    if (request_abort) begin
+                        word <= '0;
+                    end else if (word_valid && word_data[16]) begin
+                        source[47:32] <= word_data[15:0];
+                        word          <= 4'd1;
+                        operation     <= '0;
+                        quarter       <= '0;
+                    end else if (word_valid && word != 4'd0 && word != 4'd9) begin
+                        word <= word + 1'b1;
+                        case (word)
+                            4'd1:    source[31:16] <= word_data[15:0];
+                            4'd2:    source[15:0]  <= word_data[15:0];
+                            4'd4:    flags <= word_data[7:0];
+                            4'd5:    sequence_number <= word_data[15:0];
+                            4'd6:    target <= word_data[15:0];
+                            4'd7:    {carrier, first_index} <= word_data[15:0];
+                            4'd8: begin
+                                count          <= word_data[15:8];
+                                last_operation <= word_data[15:8] - 1'b1;
+                            end
+                            default: ;
+                        endcase
+                    end else if (word_valid && word == 4'd9) begin
+                        // operations, two buffer words each
+                        quarter <= quarter + 1'b1;
+                        if (!quarter[0])
+                            held <= word_data[15:0];
+                        buffer_write         <= quarter[0];
+                        buffer_write_address <= {operation, quarter[1]};
+                        buffer_write_data    <= {held, word_data[15:0]};
+                        if (quarter == 2'd3) begin
+                            operation <= operation + 1'b1;
+                            if (frame_complete) begin
+                                word           <= '0;
+                                step           <= '0;
+                                operation      <= '0;
+                                frame_status   <= '0;
+                                seconds_sample <= time_seconds;
+                                slot_sample    <= time_slot;
+                                state          <= EXECUTE;
+                            end
+                        end
+                    end
+                end
+
+                // eight steps per operation
+                EXECUTE: begin
+                    step <= step + 1'b1;
+                    case (step)
+                        3'd2: begin
+                            op_opcode  <= buffer_read_data[31:24];
+                            op_address <= buffer_read_data[15:0];
+                        end
+                        3'd3: op_data <= buffer_read_data;
+                        3'd5: begin
+                            if (op_opcode != OPCODE_READ && op_opcode != OPCODE_WRITE)
+                                op_status <= STATUS_UNKNOWN;
+                            else if (codebook_write && codebook_commit)
+                                op_status <= STATUS_REFUSED;
+                            else
+                                op_status <= '0;
+                        end
+                        3'd6: begin
+                            buffer_write         <= 1'b1;
+                            buffer_write_address <= {operation, 1'b1};
+                            buffer_write_data    <= op_opcode == OPCODE_READ ? read_value : op_data;
+                        end
+                        3'd7: begin
+                            buffer_write         <= 1'b1;
+                            buffer_write_address <= {operation, 1'b0};
+                            buffer_write_data    <= {op_opcode, op_status, op_address};
+                            if (op_status > frame_status)
+                                frame_status <= op_status;
+                            step      <= '0;
+                            operation <= operation + 1'b1;
+                            if (final_operation)
+                                state <= SEND;
+                        end
+                        default: ;
+                    endcase
+                end
+
+                SEND: begin
+                    if (response_done)
+                        state <= RECEIVE;
+                end
+
+                default: state <= RECEIVE;
+            endcase
+        end
+    end
+
+    always_comb begin
+        buffer_read         = 1'b0;
+        buffer_read_address = '0;
+        if (state == EXECUTE) begin
+            buffer_read         = step == 3'd0 || step == 3'd1;
+            buffer_read_address = {operation, step[0]};
+        end else if (state == SEND) begin
+            buffer_read         = response_read;
+            buffer_read_address = 9'((response_index - 11'd24) >> 2);
+        end
+    end
+
+    ethernet_ram #(.WIDTH(32), .DEPTH(512)) response_buffer (
+        .clk, .wr_en(buffer_write), .wr_addr(buffer_write_address),
+        .wr_data(buffer_write_data),
+        .rd_en(buffer_read), .rd_addr(buffer_read_address), .rd_data(buffer_read_data)
+    );
+
+    // Read values pass three 4:1 stages (steps 3 to 5), because a wider
+    // mux in one cycle does not meet 167 MHz with four-input LUTs.
+    logic [31:0] readable [80];
+    logic [31:0] read_quad [20];
+    logic [31:0] read_group [5];
+    logic [2:0]  read_select;
+
+    always_comb begin
+        for (int i = 0; i < 80; i++)
+            readable[i] = '0;
+        readable[0]  = ID_VALUE;
+        readable[1]  = VERSION;
+        readable[2]  = {23'd0, force_fallback, 8'd0};
+        readable[3]  = {25'd0, codebook_commit, status_sync};
+        readable[4]  = {16'd0, shadow_floor};
+        readable[5]  = {28'd0, shadow_cutoff};
+        readable[6]  = shadow_noise0;
+        readable[7]  = shadow_noise1;
+        readable[8]  = {31'd0, codebook_commit};
+        readable[10] = {16'd0, mac_high};
+        readable[11] = mac_low;
+        for (int i = 0; i < 16; i++) begin
+            readable[16 + i] = counter[i];
+            readable[48 + i] = fallback[0][i];
+            readable[64 + i] = fallback[1][i];
+        end
+        readable[32] = {16'd0, seconds_sample[47:32]};
+        readable[33] = seconds_sample[31:0];
+        readable[34] = {22'd0, slot_sample};
+    end
+
+    always_ff @(posedge clk) begin
+        for (int q = 0; q < 20; q++)
+            read_quad[q] <= readable[4 * q + 32'(op_address[1:0])];
+        for (int g = 0; g < 5; g++)
+            read_group[g] <= read_quad[4 * g + 32'(op_address[3:2])];
+
+        if (op_address[15:6] == 10'd0 && op_address[5:4] != 2'd3)
+            read_select <= {1'b0, op_address[5:4]};
+        else if (op_address[15:4] == 12'h004)
+            read_select <= 3'd3;
+        else if (op_address[15:4] == 12'h005)
+            read_select <= 3'd4;
+        else
+            read_select <= 3'd7;
+        read_value <= read_select <= 3'd4 ? read_group[read_select] : '0;
+    end
+
+    // writes in step 5, decoded in step 4
+    typedef enum logic [3:0] {
+        TARGET_NONE,
+        TARGET_CONTROL,
+        TARGET_FLOOR,
+        TARGET_CUTOFF,
+        TARGET_NOISE0,
+        TARGET_NOISE1,
+        TARGET_COMMIT,
+        TARGET_MAC_HIGH,
+        TARGET_MAC_LOW,
+        TARGET_FALLBACK,
+        TARGET_CODEBOOK
+    } write_target_t;
+
+    write_target_t write_target;
+    logic          write_strobe;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            write_strobe <= 1'b0;
+            write_target <= TARGET_NONE;
+        end else begin
+            write_strobe <= state == EXECUTE && step == 3'd4 && op_opcode == OPCODE_WRITE;
+            if (op_address[15:11] == 5'b00010)
+                write_target <= TARGET_CODEBOOK;
+            else if (op_address[15:5] == 11'h002)
+                write_target <= TARGET_FALLBACK;
+            else
+                case (op_address)
+                    16'h0002: write_target <= TARGET_CONTROL;
+                    16'h0004: write_target <= TARGET_FLOOR;
+                    16'h0005: write_target <= TARGET_CUTOFF;
+                    16'h0006: write_target <= TARGET_NOISE0;
+                    16'h0007: write_target <= TARGET_NOISE1;
+                    16'h0008: write_target <= TARGET_COMMIT;
+                    16'h000A: write_target <= TARGET_MAC_HIGH;
+                    16'h000B: write_target <= TARGET_MAC_LOW;
+                    default:  write_target <= TARGET_NONE;
+                endcase
+        end
+    end
+
+    assign write_op       = write_strobe;
+    assign codebook_write = write_target == TARGET_CODEBOOK;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            mac_high        <= 16'h0200;
+            mac_low         <= 32'h0000_0001;
+            shadow_floor    <= '0;
+            shadow_cutoff   <= 4'd2;
+            shadow_noise0   <= '0;
+            shadow_noise1   <= '0;
+            codebook_commit <= 1'b0;
+            control_reset   <= '0;
+            force_fallback  <= 1'b0;
+            for (int link = 0; link < 2; link++)
+                for (int port = 0; port < 16; port++)
+                    fallback[link][port] <= '0;
+        end else begin
+            control_reset <= '0;
+            if (codebook_copy_done)
+                codebook_commit <= 1'b0;
+            if (write_strobe) begin
+                case (write_target)
+                    TARGET_CONTROL: begin
+                        control_reset  <= op_data[3:0];
+                        force_fallback <= op_data[8];
+                    end
+                    TARGET_FLOOR:    shadow_floor  <= op_data[15:0];
+                    TARGET_CUTOFF:   shadow_cutoff <= op_data[3:0];
+                    TARGET_NOISE0:   shadow_noise0 <= op_data;
+                    TARGET_NOISE1:   shadow_noise1 <= op_data;
+                    TARGET_COMMIT:   if (op_data[0]) codebook_commit <= 1'b1;
+                    TARGET_MAC_HIGH: mac_high <= op_data[15:0];
+                    TARGET_MAC_LOW:  mac_low  <= op_data;
+                    TARGET_FALLBACK: fallback[op_address[4]][op_address[3:0]] <= op_data;
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // codebook staging copy
+    ram_sdp #(.WIDTH(32), .DEPTH(2048)) codebook (
+        .wr_clk(clk), .wr_en(write_op && codebook_write && !codebook_commit),
+        .wr_addr(op_address[10:0]), .wr_data(op_data),
+        .rd_clk(dp_clk), .rd_en(codebook_rd_en), .rd_addr(codebook_rd_addr),
+        .rd_data(codebook_rd_data)
+    );
+
+    // event counters
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            for (int i = 0; i < 16; i++)
+                counter[i] <= '0;
+        end else begin
+            if (receive_counts_valid)
+                for (int i = 0; i < 7; i++)
+                    counter[i] <= counter[i] + 32'(receive_counts[4 * i +: 4]);
+            counter[7]  <= counter[7]  + 32'(slot_computed);
+            counter[8]  <= counter[8]  + 32'(slot_frame_sent);
+            counter[9]  <= counter[9]  + 32'(reference_fault);
+            counter[10] <= counter[10] + 32'(pps_accepted);
+            counter[11] <= counter[11] + 32'(recovery);
+            counter[12] <= counter[12] + 32'(fallback_drop);
+            counter[13] <= counter[13] + 32'(decision_drop);
+            counter[14] <= link0_status_word;
+            counter[15] <= link1_status_word;
+        end
+    end
+
+    // response frame, bytes three cycles after their index
+    logic [1:0]  byte_read;
+    logic [10:0] byte_index [2];
+    typedef enum logic [1:0] {
+        PART_HEADER,
+        PART_PAYLOAD,
+        PART_PAD
+    } byte_part_t;
+
+    byte_part_t  byte_part;
+
+    logic [10:0] payload_end;
+
+    assign response_valid = state == SEND;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            payload_end     <= '0;
+            response_length <= '0;
+        end else begin
+            payload_end     <= 11'(24 + 8 * 32'(count));
+            response_length <= count < 8'd5 ? 11'd60 : payload_end;
+        end
+    end
+
+    // header bytes: eight ways in one step, three ways in the next
+    logic [7:0] header_part [3];
+    logic [1:0] header_group;
+
+    always_ff @(posedge clk) begin
+        header_group <= byte_index[0][4:3];
+        for (int g = 0; g < 3; g++) begin
+            case ({2'(g), byte_index[0][2:0]})
+                5'd0:   header_part[g] <= source[47:40];
+                5'd1:   header_part[g] <= source[39:32];
+                5'd2:   header_part[g] <= source[31:24];
+                5'd3:   header_part[g] <= source[23:16];
+                5'd4:   header_part[g] <= source[15:8];
+                5'd5:   header_part[g] <= source[7:0];
+                5'd6:   header_part[g] <= mac_high[15:8];
+                5'd7:   header_part[g] <= mac_high[7:0];
+                5'd8:   header_part[g] <= mac_low[31:24];
+                5'd9:   header_part[g] <= mac_low[23:16];
+                5'd10:  header_part[g] <= mac_low[15:8];
+                5'd11:  header_part[g] <= mac_low[7:0];
+                5'd12:  header_part[g] <= ETHERTYPE[15:8];
+                5'd13:  header_part[g] <= ETHERTYPE[7:0];
+                5'd14:  header_part[g] <= MSG_REGISTER_RESPONSE;
+                5'd15:  header_part[g] <= flags;
+                5'd16:  header_part[g] <= sequence_number[15:8];
+                5'd17:  header_part[g] <= sequence_number[7:0];
+                5'd18:  header_part[g] <= target[15:8];
+                5'd19:  header_part[g] <= target[7:0];
+                5'd20:  header_part[g] <= carrier;
+                5'd21:  header_part[g] <= first_index;
+                5'd22:  header_part[g] <= count;
+                5'd23:  header_part[g] <= frame_status;
+                default: header_part[g] <= 8'h00;
+            endcase
+        end
+        if (byte_index[0] < 11'd24)
+            byte_part <= PART_HEADER;
+        else if (byte_index[0] < payload_end)
+            byte_part <= PART_PAYLOAD;
+        else
+            byte_part <= PART_PAD;
+    end
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            byte_read     <= '0;
+            byte_index[0] <= '0;
+            byte_index[1] <= '0;
+            response_byte <= '0;
+        end else begin
+            byte_read     <= {byte_read[0], response_read};
+            byte_index[0] <= response_index;
+            byte_index[1] <= byte_index[0];
+            if (byte_read[1]) begin
+                case (byte_part)
+                    PART_HEADER:  response_byte <= header_group == 2'd3 ? 8'h00
+                                                                        : header_part[header_group];
+                    PART_PAYLOAD: response_byte <= buffer_read_data[8 * (3 - 32'(byte_index[1][1:0])) +: 8];
+                    default:      response_byte <= '0;
+                endcase
+            end
+        end
+    end
+endmodule

@@ -1,0 +1,239 @@
+// Smoke test of ethernet_port: replays the receive stream of make_case.py on
+// RGMII, models the lanes' candidate stores and decision records, and logs
+// what the port does for check.py
+`timescale 1ns / 1ps
+
+module ethernet_port_smoke;
+    import mimo_pkg::*;
+
+    localparam int STREAM_MAX    = 1 << 16;
+    localparam int DECISIONS_MAX = 2048;
+
+    logic rx_clk = 1'b0;
+    logic tx_clk = 1'b0;
+    logic dp_clk = 1'b0;
+
+    // tx_clk runs 200 ppm slow against rx_clk
+    always #4.0 rx_clk = ~rx_clk;
+    always #4.0008 tx_clk = ~tx_clk;
+    always #5.3333 dp_clk = ~dp_clk;
+
+    logic rx_reset_request = 1'b1;
+    logic tx_reset_request = 1'b1;
+    logic rx_reset;
+    logic tx_reset;
+
+    reset_sync rx_reset_sync (.clk(rx_clk), .async_reset(rx_reset_request), .reset(rx_reset));
+    reset_sync tx_reset_sync (.clk(tx_clk), .async_reset(tx_reset_request), .reset(tx_reset));
+
+    logic [3:0]  rgmii_rxd = '0;
+    logic        rgmii_rx_ctl = 1'b0;
+    logic [3:0]  rgmii_txd;
+    logic        rgmii_tx_ctl;
+    logic        rgmii_txc;
+
+    logic        cand_wr_valid;
+    logic        cand_wr_buffer;
+    logic        cand_wr_carrier;
+    logic [5:0]  cand_wr_index;
+    logic        cand_wr_info;
+    logic [3:0]  cand_wr_subband;
+    logic [2:0]  cand_wr_coef;
+    logic [47:0] cand_wr_data;
+    logic        cand_clear_valid;
+    logic        cand_clear_buffer;
+    logic        slot_close_valid;
+    logic        slot_close_buffer;
+    logic [15:0] slot_close_target;
+    logic        buffer_free_valid = 1'b0;
+    logic        buffer_free_id = 1'b0;
+
+    logic [31:0] codebook_rd_data;
+    logic [15:0] shadow_floor;
+    logic [3:0]  shadow_cutoff;
+    logic [31:0] shadow_noise0;
+    logic [31:0] shadow_noise1;
+    logic        codebook_commit;
+
+    logic        decision_valid = 1'b0;
+    logic        decision_ready;
+    logic [31:0] decision_data = '0;
+
+    logic [15:0] current_slot = 16'd100;
+    logic [3:0]  soft_reset;
+    logic        force_fallback;
+    logic [1:0][15:0][31:0] fallback_weights;
+
+    ethernet_port dut (
+        .rx_clk, .rx_reset, .tx_clk, .tx_reset, .dp_clk,
+        .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txd, .rgmii_tx_ctl, .rgmii_txc,
+        .cand_wr_valid, .cand_wr_buffer, .cand_wr_carrier, .cand_wr_index, .cand_wr_info,
+        .cand_wr_subband, .cand_wr_coef, .cand_wr_data, .cand_clear_valid, .cand_clear_buffer,
+        .slot_close_valid, .slot_close_ready(1'b1), .slot_close_buffer, .slot_close_target,
+        .buffer_free_valid, .buffer_free_id,
+        .codebook_rd_en(1'b0), .codebook_rd_addr(11'd0), .codebook_rd_data,
+        .shadow_floor, .shadow_cutoff, .shadow_noise0, .shadow_noise1,
+        .codebook_commit, .codebook_copy_done(1'b0),
+        .decision_valid, .decision_ready, .decision_data,
+        .current_slot, .time_seconds(48'd1234), .time_slot(10'd5),
+        .core_lock(1'b1), .link0_lock(1'b1), .link1_lock(1'b1), .tim_clk_present(1'b1),
+        .reference_good(1'b1), .fallback_active(1'b0),
+        .slot_frame_sent(1'b0), .reference_fault(1'b0), .pps_accepted(1'b0),
+        .recovery(1'b0), .fallback_drop(1'b0),
+        .link0_status_word(32'h0), .link1_status_word(32'h0),
+        .soft_reset, .force_fallback, .fallback_weights
+    );
+
+    logic [15:0] stream [STREAM_MAX];
+    logic [31:0] decisions [DECISIONS_MAX];
+    int          stream_length;
+    int          decision_count;
+    int          log;
+    string       cases;
+    string       log_name;
+    logic [1:0]  held = '0;
+    bit          stream_done = 1'b0;
+
+    // lane stores
+    always @(posedge rx_clk) begin
+        if (cand_wr_valid)
+            $fdisplay(log, "W %0d %0d %0d %0d %0d %0d %012x", cand_wr_buffer, cand_wr_carrier,
+                      cand_wr_index, cand_wr_info, cand_wr_subband, cand_wr_coef, cand_wr_data);
+        if (cand_clear_valid)
+            $fdisplay(log, "C %0d", cand_clear_buffer);
+        if (slot_close_valid) begin
+            $fdisplay(log, "S %0d %0d", slot_close_buffer, slot_close_target);
+            held[slot_close_buffer] <= 1'b1;
+        end
+    end
+
+    task automatic release_buffers();
+        for (int b = 0; b < 2; b++) begin
+            if (held[b]) begin
+                @(posedge rx_clk);
+                buffer_free_valid <= 1'b1;
+                buffer_free_id    <= 1'(b);
+                held[b]           <= 1'b0;
+                @(posedge rx_clk);
+                buffer_free_valid <= 1'b0;
+                repeat (4) @(posedge rx_clk);
+            end
+        end
+    endtask
+
+    // RGMII receive: low nibble and RX_DV 2 ns before the rising edge, high
+    // nibble and RX_DV xor RX_ER 2 ns before the falling edge
+    task automatic drive_stream();
+        for (int n = 0; n < stream_length; n++) begin
+            logic [15:0] entry;
+            entry = stream[n];
+            if (entry[15:12] == 4'd1)
+                release_buffers();
+            if (entry[15:12] == 4'd2)
+                current_slot = 16'd111;
+            @(negedge rx_clk);
+            #2;
+            rgmii_rxd    = entry[3:0];
+            rgmii_rx_ctl = entry[8];
+            @(posedge rx_clk);
+            #2;
+            rgmii_rxd    = entry[7:4];
+            rgmii_rx_ctl = entry[8] ^ entry[9];
+        end
+        stream_done = 1'b1;
+    endtask
+
+    // decision records with stalls
+    task automatic feed_decisions();
+        for (int n = 0; n < decision_count; n++) begin
+            @(posedge tx_clk);
+            if ($urandom_range(3) == 0) begin
+                decision_valid <= 1'b0;
+                repeat ($urandom_range(4)) @(posedge tx_clk);
+            end
+            decision_valid <= 1'b1;
+            decision_data  <= decisions[n];
+            @(posedge tx_clk);
+            while (!decision_ready)
+                @(posedge tx_clk);
+            decision_valid <= 1'b0;
+        end
+    endtask
+
+    // RGMII transmit capture
+    logic [7:0] tx_low;
+    logic       tx_enable;
+    byte        tx_frame [$];
+    int         idle_cycles = 100;
+    int         frames_seen = 0;
+    int         errors = 0;
+
+    always @(posedge tx_clk) begin
+        #2;
+        tx_low    = {4'd0, rgmii_txd};
+        tx_enable = rgmii_tx_ctl;
+    end
+
+    always @(negedge tx_clk) begin
+        #2;
+        if (tx_enable) begin
+            if (tx_frame.size() == 0 && idle_cycles < 12) begin
+                $display("error: inter-frame gap of %0d bytes", idle_cycles);
+                errors++;
+            end
+            tx_frame.push_back(byte'({rgmii_txd, tx_low[3:0]}));
+            idle_cycles = 0;
+        end else begin
+            if (tx_frame.size() != 0) begin
+                string text;
+                text = "";
+                for (int i = 0; i < tx_frame.size(); i++)
+                    text = {text, $sformatf("%02x", tx_frame[i])};
+                $fdisplay(log, "T %s", text);
+                frames_seen++;
+                tx_frame.delete();
+            end
+            idle_cycles++;
+        end
+    end
+
+    initial begin
+        if (!$value$plusargs("cases=%s", cases))
+            cases = "tests/cases/ethernet_smoke";
+        if (!$value$plusargs("log=%s", log_name))
+            log_name = "ethernet_smoke.log";
+        for (int i = 0; i < STREAM_MAX; i++)
+            stream[i] = 16'hFFFF;
+        for (int i = 0; i < DECISIONS_MAX; i++)
+            decisions[i] = 32'hFFFF_FFFF;
+        $readmemh({cases, "/rx_stream.hex"}, stream);
+        $readmemh({cases, "/decisions.hex"}, decisions);
+        stream_length = 0;
+        while (stream_length < STREAM_MAX && stream[stream_length] != 16'hFFFF)
+            stream_length++;
+        decision_count = 0;
+        while (decision_count < DECISIONS_MAX && decisions[decision_count] != 32'hFFFF_FFFF)
+            decision_count++;
+        log = $fopen(log_name, "w");
+        if (stream_length == 0 || decision_count == 0 || log == 0) begin
+            $display("error: case files or log missing");
+            $fatal(1);
+        end
+
+        #100;
+        rx_reset_request = 1'b0;
+        #37;
+        tx_reset_request = 1'b0;
+        #1000;
+
+        drive_stream();
+        #20000;
+        feed_decisions();
+        #60000;
+
+        $fdisplay(log, "E %0d", errors);
+        $fclose(log);
+        $display("ethernet_port_smoke: %0d frames sent by the port, %0d errors", frames_seen, errors);
+        $finish;
+    end
+endmodule

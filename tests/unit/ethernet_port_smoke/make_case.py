@@ -1,0 +1,271 @@
+#!/usr/bin/env python3
+"""Write the ethernet_port smoke case: the RGMII receive stream, the decision
+records fed by the lanes, and the expected lane writes and transmit frames."""
+import argparse
+import os
+import random
+import struct
+import zlib
+
+OWN = bytes.fromhex("020000000001")
+HOST = bytes.fromhex("021122334455")
+UNIT = bytes.fromhex("02aabbccddee")
+OTHER = bytes.fromhex("02000000000f")
+ETHERTYPE = b"\x88\xb5"
+
+COMMAND_FREE = 1
+COMMAND_SLOT = 2
+
+
+def header(kind, flags, sequence, target, carrier, first, count, reserved=0):
+    return struct.pack(">BBHHBBBB", kind, flags, sequence, target, carrier, first, count, reserved)
+
+
+def frame(destination, source, payload):
+    body = destination + source + ETHERTYPE + payload
+    body += bytes(max(0, 60 - len(body)))
+    return body + struct.pack("<I", zlib.crc32(body))
+
+
+def candidate(rng):
+    priority = rng.randrange(65536)
+    beams = [rng.randrange(256) for _ in range(4)]
+    coefficients = [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+                    for _ in range(14 * 8)]
+    return priority, beams, coefficients
+
+
+def candidate_bytes(item):
+    priority, beams, coefficients = item
+    data = struct.pack(">H4B", priority, *beams)
+    for i, q in coefficients:
+        data += struct.pack(">hh", i, q)
+    return data
+
+
+def request(rng, target, carrier, first, count, last, sequence, destination=OWN):
+    items = [candidate(rng) for _ in range(count)]
+    payload = header(0x01, int(last), sequence, target, carrier, first, count)
+    payload += b"".join(candidate_bytes(item) for item in items)
+    return frame(destination, UNIT, payload), items
+
+
+def writes(buffer, carrier, first, items):
+    lines = []
+    for n, (priority, beams, _) in enumerate(items):
+        info = (priority << 32) | (beams[0] << 24) | (beams[1] << 16) | (beams[2] << 8) | beams[3]
+        lines.append(f"W {buffer} {carrier} {first + n} 1 0 0 {info:012x}")
+    for n, (_, _, coefficients) in enumerate(items):
+        for k, (i, q) in enumerate(coefficients):
+            data = ((i & 0xFFFF) << 16) | (q & 0xFFFF)
+            lines.append(f"W {buffer} {carrier} {first + n} 0 {k >> 3} {k & 7} {data:012x}")
+    return lines
+
+
+class Registers:
+    """The register map as the bridge should answer it."""
+
+    def __init__(self):
+        self.values = {0x0000: 0x4D494D4F, 0x0001: 0x00000001, 0x0002: 0, 0x0004: 0,
+                       0x0005: 2, 0x0006: 0, 0x0007: 0, 0x0008: 0, 0x000A: 0x0200,
+                       0x000B: 0x00000001}
+        self.status = 0x1F
+        self.counters = [0] * 16
+
+    def execute(self, operations):
+        result = []
+        worst = 0
+        for opcode, address, data in operations:
+            status = 0
+            if opcode == 0x02:
+                data = self.read(address)
+            elif opcode == 0x01:
+                if 0x1000 <= address <= 0x17FF and self.values[0x0008]:
+                    status = 1
+                else:
+                    self.write(address, data)
+            else:
+                status = 2
+            worst = max(worst, status)
+            result.append((opcode, status, address, data))
+        return result, worst
+
+    def read(self, address):
+        if address == 0x0003:
+            return self.status | (self.values[0x0008] << 6)
+        if 0x0010 <= address <= 0x001F:
+            return self.counters[address - 0x10]
+        return self.values.get(address, 0)
+
+    def write(self, address, data):
+        masks = {0x0002: 0x100, 0x0004: 0xFFFF, 0x0005: 0xF, 0x0006: 0xFFFFFFFF,
+                 0x0007: 0xFFFFFFFF, 0x0008: 0x1, 0x000A: 0xFFFF, 0x000B: 0xFFFFFFFF}
+        if address in masks:
+            self.values[address] = data & masks[address]
+
+
+def register_frame(registers, operations, sequence):
+    payload = header(0x02, 0, sequence, 0, 0, 0, len(operations))
+    payload += b"".join(struct.pack(">BBHI", opcode, 0, address, data)
+                        for opcode, address, data in operations)
+    answer, worst = registers.execute(operations)
+    reply = header(0x82, 0, sequence, 0, 0, 0, len(operations), worst)
+    reply += b"".join(struct.pack(">BBHI", *item) for item in answer)
+    return frame(OWN, HOST, payload), frame(HOST, OWN, reply)
+
+
+def decision_records(rng, target):
+    records = []
+    for problem in range(28):
+        k = rng.randrange(9)
+        flags = rng.randrange(16)
+        indices = [rng.randrange(48) if layer < k else 0xFF for layer in range(8)]
+        gains = [rng.randrange(1 << 32) for _ in range(8)]
+        words = [(target << 16) | (problem << 8) | (flags << 4) | k] + indices + gains
+        records.append((problem, k, flags, indices, gains, words))
+    return records
+
+
+def decisions_frame(target, sequence, records):
+    payload = header(0x81, 0x01, sequence, target, 0, 0, 28)
+    for _, k, flags, indices, gains, _ in sorted(records, key=lambda item: item[0]):
+        payload += bytes([k, flags]) + bytes(indices) + b"".join(struct.pack(">I", g) for g in gains)
+    return frame(UNIT, OWN, payload)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases/ethernet_smoke")
+    args = parser.parse_args()
+    rng = random.Random(7)
+    stream = []
+    expected = []
+    transmitted = []
+
+    def send(data, gap=40, error_at=None):
+        for _ in range(7):
+            stream.append(0x0155)
+        stream.append(0x01D5)
+        for n, value in enumerate(data):
+            stream.append(0x0100 | (0x0200 if n == error_at else 0) | value)
+        stream.extend([0x0000] * gap)
+
+    def command(code):
+        stream.append(code << 12)
+
+    registers = Registers()
+
+    # register access, with a refused codebook write and an unknown opcode
+    operations = [(0x02, 0x0000, 0), (0x02, 0x0001, 0), (0x01, 0x0004, 0x1234),
+                  (0x02, 0x0004, 0), (0x01, 0x1005, 0xAAAA5555), (0x01, 0x0008, 1),
+                  (0x01, 0x1006, 1), (0x02, 0x0008, 0), (0x02, 0x0005, 0),
+                  (0x02, 0x000A, 0), (0x02, 0x000B, 0), (0x02, 0x0003, 0),
+                  (0x02, 0x0200, 0), (0x07, 0x0002, 0)]
+    received, reply = register_frame(registers, operations, 0x0101)
+    send(received, gap=3000)
+    registers.counters[0] += 1
+    transmitted.append(reply)
+
+    # slot 110, carrier 0 in two frames
+    data, items = request(rng, 110, 0, 0, 3, False, 1)
+    send(data)
+    registers.counters[0] += 1
+    expected.append("C 0")
+    expected += writes(0, 0, 0, items)
+    data, items = request(rng, 110, 0, 3, 1, True, 2)
+    send(data)
+    registers.counters[0] += 1
+    expected += writes(0, 0, 3, items)
+
+    # bad FCS, foreign address, bad count, late target
+    data, _ = request(rng, 110, 1, 0, 2, True, 3)
+    send(data[:-1] + bytes([data[-1] ^ 0x01]))
+    registers.counters[1] += 1
+    data, _ = request(rng, 110, 1, 0, 1, True, 4, destination=OTHER)
+    send(data)
+    bad = frame(OWN, UNIT, header(0x01, 0, 5, 110, 1, 0, 4) + bytes(454))
+    send(bad)
+    registers.counters[0] += 1
+    registers.counters[3] += 1
+    data, _ = request(rng, 101, 1, 0, 1, True, 6)
+    send(data)
+    registers.counters[0] += 1
+    registers.counters[4] += 1
+
+    # receive error inside a frame
+    data, _ = request(rng, 110, 1, 0, 1, False, 7)
+    send(data, error_at=100)
+    registers.counters[2] += 1
+
+    # carrier 1 closes slot 110, a repeat is out of order
+    data, items = request(rng, 110, 1, 0, 2, True, 8)
+    send(data)
+    registers.counters[0] += 1
+    expected += writes(0, 1, 0, items)
+    expected.append("S 0 110")
+    data, _ = request(rng, 110, 1, 0, 2, True, 9)
+    send(data)
+    registers.counters[0] += 1
+    registers.counters[6] += 1
+
+    # slot 111 opens the other buffer, 112 finds none free
+    data, items = request(rng, 111, 0, 5, 1, False, 10)
+    send(data)
+    registers.counters[0] += 1
+    expected.append("C 1")
+    expected += writes(1, 0, 5, items)
+    data, _ = request(rng, 112, 0, 0, 1, False, 11)
+    send(data)
+    registers.counters[0] += 1
+    registers.counters[5] += 1
+    expected.append("S 1 111")
+    data, _ = request(rng, 112, 0, 1, 1, False, 12)
+    send(data)
+    registers.counters[0] += 1
+    registers.counters[5] += 1
+
+    # counters as seen by the bridge
+    registers.counters[0] += 1
+    operations = [(0x02, 0x0010 + n, 0) for n in range(8)]
+    received, reply = register_frame(registers, operations, 0x0202)
+    send(received, gap=3000)
+    transmitted.append(reply)
+
+    # lanes release both buffers, slot 113 opens with a zero count and
+    # closes at the cut-off
+    command(COMMAND_FREE)
+    stream.extend([0] * 200)
+    data, _ = request(rng, 113, 0, 0, 0, True, 13)
+    send(data)
+    expected.append("C 0")
+    command(COMMAND_SLOT)
+    stream.extend([0] * 400)
+    expected.append("S 0 113")
+
+    # decision records of slots 110 and 111, interleaved
+    first = decision_records(rng, 110)
+    second = decision_records(rng, 111)
+    rng.shuffle(first)
+    rng.shuffle(second)
+    order = first[:20] + second[:5] + first[20:] + second[5:]
+    decisions = [word for record in order for word in record[5]]
+    transmitted.append(decisions_frame(110, 0, first))
+    transmitted.append(decisions_frame(111, 1, second))
+
+    os.makedirs(args.out, exist_ok=True)
+    generator = "tests/unit/ethernet_port_smoke/make_case.py"
+    with open(os.path.join(args.out, "rx_stream.hex"), "w") as handle:
+        handle.write(f"// generated by {generator}\n")
+        handle.write("".join(f"{value:04x}\n" for value in stream))
+    with open(os.path.join(args.out, "decisions.hex"), "w") as handle:
+        handle.write(f"// generated by {generator}\n")
+        handle.write("".join(f"{value:08x}\n" for value in decisions))
+    with open(os.path.join(args.out, "expected.txt"), "w") as handle:
+        handle.write(f"# generated by {generator}\n")
+        handle.write(f"# stream {len(stream)} decisions {len(decisions)}\n")
+        handle.write("".join(line + "\n" for line in expected))
+        handle.write("".join("T " + data.hex() + "\n" for data in transmitted))
+
+
+if __name__ == "__main__":
+    main()
