@@ -82,7 +82,7 @@ tim_clk stops        no toggle edge on tx_clk for 125 cycles       1.0 us
 tim_clk wrong        a toggle gap outside 6 to 10 tx_clk cycles    at once
 missing PPS          window closed with no pps_high                24 ns
 outside, malformed   pps_high outside the window, bad pps_low      at once
-wrong seconds        end of the seconds word                       0.4 us
+wrong seconds        one cycle after the seconds word              0.4 us
 tim reset            CONTROL bit 3 drops the lock                  at once
 ===================  ============================================  ==========
 
@@ -115,11 +115,10 @@ fallback, forced       tim_clk ticks while the reference    as above
 =====================  ===================================  ====================================
 
 Leaving normal mode sends an abort command to both framers at once. A framer
-that is sending a slot frame's payload puts two abort words (0x8000) into it
-at once, one in its header finishes the header first and then puts the two
-abort words where the payload would start, and one in its CRC lets the CRC
-finish. The framer then sends the fallback frame twice, with one idle word
-between. A fallback frame carries the link's 16 fallback weights, I then Q,
+in the payload of a slot frame puts two abort words (0x8000) into it at once.
+A framer in a header finishes the header and puts the two abort words where
+the payload would start, and one in a CRC lets the CRC finish. The framer then
+sends the fallback frame twice, with one idle word between. A fallback frame carries the link's 16 fallback weights, I then Q,
 with flags fallback and cancel, and reference fault while the reference is
 bad. At every later flywheel boundary the fallback frame goes out once.
 
@@ -178,10 +177,10 @@ test:
 ===========  ================================================================
 Time         Event
 ===========  ================================================================
-0            pps_high
-0.40 us      end of the seconds word, candidate offered
-0.44 us      candidate taken by the monitor on tx_clk
-0.55 us      slot_timing realigned and locked, reference good on tx_clk
+0            pps_high on the line
+0.45 us      word checked, candidate taken by the crossing to tx_clk
+0.57 us      monitor decided, slot_timing realigned and locked, reference
+             good on tx_clk
 1 ms         tick of slot 1, sequencer back in normal mode
 ===========  ================================================================
 
@@ -387,14 +386,15 @@ VERSION                   1             VERSION register
 Checks run
 ----------
 
-tests/unit/timing_smoke runs slot_timing, ref_monitor and link_sequencer in
-Verilator with 1,000-cycle slots and 10 slots per second, tx_clk 100 ppm slow.
-It covers the first lock by the pair rule, a slot frame and a late slot,
-missing, glitched and wrong-seconds pulses, a glitch in fallback, a 20 us loss
+tests/unit/timing_smoke runs slot_timing, ref_monitor and link_sequencer with
+1,000-cycle slots and 10 slots per second, tx_clk 100 ppm slow. It covers the
+first lock by the pair rule, a slot frame and a late slot, a missing pulse,
+pulses 2 cycles early and late (taken) and 3 cycles early and late (flagged),
+a glitch while locked and one in fallback, a wrong seconds word, a 20 us loss
 of tim_clk, forced fallback and a frozen seconds word, and checks that both
 links take every command in the same cycle. tests/unit/link_framer_smoke
 captures a framer's words through reset, a slot frame, a fallback frame and an
 abort in a payload, and check_frames.py checks the frames and CRCs with
-zlib.crc32. Neither covers the tolerance steps of long outages, the rx_clk
-monitor, link_phy or status_receiver, whose primitives have no simulation
-models here.
+zlib.crc32. Both pass in Verilator and in Icarus, and each run.sh has a --bad
+mode that must fail. Neither covers the tolerance steps of long outages, the
+rx_clk monitor, link_phy, status_receiver or clock_reset.
