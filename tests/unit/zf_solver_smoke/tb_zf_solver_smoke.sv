@@ -1,7 +1,7 @@
 // Smoke test of zf_solver on the solver problems of tests/cases/unit
 `timescale 1ns/1ps
 module tb_zf_solver_smoke;
-    localparam int PROBLEMS = 8;
+    localparam int PROBLEMS = 32;
 
     logic clk = 1'b0;
     logic reset = 1'b1;
@@ -43,6 +43,7 @@ module tb_zf_solver_smoke;
     logic [31:0]        expected_weight [PROBLEMS][8][32];
     logic [31:0]        expected_gain [PROBLEMS][8];
 
+    int    problems;
     string folder;
     string text;
     int    file;
@@ -72,10 +73,12 @@ module tb_zf_solver_smoke;
         logic [39:0] d_f, c_f;
         logic [31:0] gain_f;
 
+        problems = 0;
         open_vectors("solver_problems.txt");
         while ($fscanf(file, "%h %h %h %h", p, k, noise_field, alpha_field) == 4) begin
             members[p]     = int'(k);
             noise_value[p] = noise_field;
+            problems       = int'(p) + 1;
         end
         $fclose(file);
 
@@ -229,7 +232,7 @@ module tb_zf_solver_smoke;
         repeat (4) @(posedge clk);
         reset <= 1'b0;
 
-        for (int p = 0; p < PROBLEMS; p++) begin
+        for (int p = 0; p < problems; p++) begin
             int k;
             current = p;
             k       = members[p];
@@ -261,8 +264,10 @@ module tb_zf_solver_smoke;
             repeat (2) @(posedge clk);
         end
         $display("zf_solver_smoke: %0d checks", checks);
-        if (errors == 0)
-            $display("zf_solver_smoke: %0d passed, 0 failed", PROBLEMS);
+        if (problems == 0)
+            $display("zf_solver_smoke: 0 passed, 1 failed");
+        else if (errors == 0)
+            $display("zf_solver_smoke: %0d passed, 0 failed", problems);
         else
             $display("zf_solver_smoke: 0 passed, %0d failed", errors);
         $finish;
