@@ -77,7 +77,7 @@ module link_framer
         end
     end
 
-    // word frame_sequence
+    // frame state
     typedef enum logic [3:0] {
         IDLE, SYNC0, SYNC1, HEAD0, HEAD1, HEAD2, HEAD3, PAYLOAD, CRC_HIGH, CRC_LOW,
         ABORT0, ABORT1
@@ -90,7 +90,7 @@ module link_framer
     logic [15:0] frame_target;
     logic [15:0] frame_flags;
     logic [12:0] frame_length;
-    logic [15:0] frame_sequence;
+    logic [15:0] sequence_number;
 
     logic        slot_pending;
     logic        slot_pending_buffer;
@@ -100,8 +100,10 @@ module link_framer
     logic [15:0] fallback_pending_target;
     logic [15:0] fallback_pending_flags;
     logic        abort_request;
-    logic [31:0][15:0] ring;
 
+    // The fallback beam is held as a ring of 32 words that turns once per
+    // payload word, so a whole frame leaves it as it was loaded.
+    logic [31:0][15:0] ring;
     logic [31:0][15:0] ring_load;
     logic [15:0]       ring_head;
 
@@ -149,7 +151,7 @@ module link_framer
             frame_target            <= '0;
             frame_flags             <= '0;
             frame_length            <= '0;
-            frame_sequence                <= '0;
+            sequence_number         <= '0;
             slot_pending            <= 1'b0;
             slot_pending_buffer     <= 1'b0;
             slot_pending_target     <= '0;
@@ -176,7 +178,7 @@ module link_framer
             end
 
             if (take_fallback || take_abort) begin
-                ring <= ring_load;
+                ring                    <= ring_load;
                 fallback_pending_target <= command_target;
                 fallback_pending_flags  <= command_flags;
                 if (take_abort)
@@ -193,7 +195,7 @@ module link_framer
             if (abort_now)
                 abort_request <= 1'b1;
 
-            // word frame_sequence
+            // frame state
             case (state)
                 IDLE: begin
                     abort_request <= 1'b0;
@@ -203,17 +205,17 @@ module link_framer
                         frame_target     <= fallback_pending_target;
                         frame_flags      <= fallback_pending_flags;
                         frame_length     <= FALLBACK_LENGTH;
-                        frame_sequence         <= frame_sequence + 1'b1;
+                        sequence_number  <= sequence_number + 1'b1;
                         state            <= SYNC0;
                     end else if (slot_pending && !take_abort && fallback_pending == '0) begin
-                        slot_pending <= 1'b0;
-                        frame_slot   <= 1'b1;
-                        frame_buffer <= slot_pending_buffer;
-                        frame_target <= slot_pending_target;
-                        frame_flags  <= slot_pending_flags;
-                        frame_length <= SLOT_LENGTH;
-                        frame_sequence     <= frame_sequence + 1'b1;
-                        state        <= SYNC0;
+                        slot_pending    <= 1'b0;
+                        frame_slot      <= 1'b1;
+                        frame_buffer    <= slot_pending_buffer;
+                        frame_target    <= slot_pending_target;
+                        frame_flags     <= slot_pending_flags;
+                        frame_length    <= SLOT_LENGTH;
+                        sequence_number <= sequence_number + 1'b1;
+                        state           <= SYNC0;
                     end
                 end
                 SYNC0: state <= SYNC1;
@@ -269,7 +271,7 @@ module link_framer
             SYNC0:    begin word0 = LINK_SYNC0; start0 = 1'b1; end
             SYNC1:    word0 = LINK_SYNC1;
             HEAD0:    begin word0 = frame_target; covered0 = 1'b1; end
-            HEAD1:    begin word0 = frame_sequence; covered0 = 1'b1; end
+            HEAD1:    begin word0 = sequence_number; covered0 = 1'b1; end
             HEAD2:    begin word0 = frame_flags; covered0 = 1'b1; end
             HEAD3:    begin word0 = 16'(frame_length); covered0 = 1'b1; end
             PAYLOAD:  begin
