@@ -1,9 +1,10 @@
 // Candidate store of one lane: its seven subbands of both slot buffers,
-// written on rx_clk and read by the rebuild on dp_clk. Each buffer is two
-// 1,536 x 32 memories, even coefficients in one and odd in the other, so a
-// row holds both polarizations of one beam slot. Row {candidate, subband,
-// slot} holds coefficients 2 slot and 2 slot + 1, and the unused subband 7
-// holds the info word (beams in the even memory, priority in the odd one).
+// written on rx_clk and read by the rebuild on dp_clk. Two 3,072 x 32
+// memories hold the even and the odd coefficients, so one read returns both
+// polarizations of a beam slot. Row {candidate, subband, slot} holds
+// coefficients 2 slot and 2 slot + 1, and the unused subband 7 holds the
+// info word (beams in the even memory, priority in the odd one). The buffer
+// is the lowest address bit, which keeps the memories at 3,072 words.
 module candidate_store (
     input  logic             rx_clk,
     input  logic             rx_reset,
@@ -48,36 +49,34 @@ module candidate_store (
 
     initial flags = '0;
 
-    always_ff @(posedge rx_clk) begin
-        if (cand_clear_valid && !rx_reset)
-            flags[cand_clear_buffer] <= '0;
-        if (write && cand_wr_info)
-            flags[cand_wr_buffer][cand_wr_index] <= 1'b1;
+    for (genvar buffer = 0; buffer < 2; buffer++) begin : valid_flags
+        logic clear;
+        logic set;
+
+        assign clear = cand_clear_valid && !rx_reset && cand_clear_buffer == 1'(buffer);
+        assign set   = write && cand_wr_info && cand_wr_buffer == 1'(buffer);
+
+        always_ff @(posedge rx_clk) begin
+            if (clear)
+                flags[buffer] <= '0;
+            else if (set)
+                flags[buffer][cand_wr_index] <= 1'b1;
+        end
     end
 
     assign valid = flags;
 
     // memories
-    logic [31:0] word_data [2][2];
-    logic [1:0]  buffer_late;
-
-    for (genvar buffer = 0; buffer < 2; buffer++) begin : buffers
-        for (genvar word = 0; word < 2; word++) begin : words
-            ram_sdp #(.WIDTH(32), .DEPTH(1536), .OUTPUT_REGISTER(1)) coefficient_memory (
-                .wr_clk(rx_clk),
-                .wr_en(write && cand_wr_buffer == 1'(buffer) && write_word[word]),
-                .wr_addr(write_row),
-                .wr_data(word == 0 ? write_even : write_odd),
-                .rd_clk(dp_clk),
-                .rd_en(rd_en && rd_buffer == 1'(buffer)),
-                .rd_addr(rd_addr),
-                .rd_data(word_data[buffer][word])
-            );
-        end
+    for (genvar word = 0; word < 2; word++) begin : words
+        ram_sdp #(.WIDTH(32), .DEPTH(3072), .OUTPUT_REGISTER(1)) coefficient_memory (
+            .wr_clk(rx_clk),
+            .wr_en(write && write_word[word]),
+            .wr_addr({write_row, cand_wr_buffer}),
+            .wr_data(word == 0 ? write_even : write_odd),
+            .rd_clk(dp_clk),
+            .rd_en(rd_en),
+            .rd_addr({rd_addr, rd_buffer}),
+            .rd_data(rd_data[32 * word +: 32])
+        );
     end
-
-    always_ff @(posedge dp_clk)
-        buffer_late <= {buffer_late[0], rd_buffer};
-
-    assign rd_data = {word_data[buffer_late[1]][1], word_data[buffer_late[1]][0]};
 endmodule

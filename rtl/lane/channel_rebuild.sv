@@ -324,9 +324,6 @@ module channel_rebuild
     end
 
     // raw ports and exponent
-    // Port q of the next candidate is written 4q + 3 cycles after port q of
-    // this one is read out, so one set of 16 words per polarization is
-    // enough.
     logic        port_done;
     logic        candidate_done;
     logic [69:0] raw_low  [16];
@@ -351,23 +348,36 @@ module channel_rebuild
                        | 35'(raw_re[1] ^ {35{raw_re[1][34]}}) | 35'(raw_im[1] ^ {35{raw_im[1][34]}});
     end
 
-    logic [5:0] magnitude_length;
+    // s = max(0, L - 16) is the bit length of the magnitude above bit 15.
+    // The highest set bit is found as the lowest set bit of the reversed
+    // word, which maps onto a carry chain instead of a long priority chain.
+    logic [18:0] magnitude_top;
+    logic [18:0] top_reversed;
+    logic [18:0] top_lowest;
+    logic [4:0]  top_length;
+
+    assign magnitude_top = magnitude[34:16];
+    assign top_lowest    = top_reversed & ~(top_reversed - 19'd1);
 
     always_comb begin
-        magnitude_length = '0;
-        for (int position = 0; position < 35; position++)
-            if (magnitude[position])
-                magnitude_length = 6'(position + 1);
+        top_length = '0;
+        for (int position = 0; position < 19; position++) begin
+            top_reversed[position] = magnitude_top[18 - position];
+            if (top_lowest[position])
+                top_length = top_length | 5'(19 - position);
+        end
     end
 
     // shift and store
+    // Ports leave one a cycle, the two polarizations of port q in turn, so
+    // port q is read 2q + 2 cycles or more before the next candidate
+    // overwrites it and one set of 16 words per polarization is enough.
     logic        drain_active;
-    logic [3:0]  drain_port;
+    logic [4:0]  drain_step;
     logic        shift_valid;
-    logic [3:0]  shift_port;
+    logic [4:0]  shift_step;
     logic [4:0]  exponent;
-    logic [69:0] shift_low;
-    logic [69:0] shift_high;
+    logic [69:0] shift_raw;
     logic [5:0]  drain_index;
     logic [5:0]  drain_compact;
     logic [15:0] drain_priority;
@@ -375,44 +385,41 @@ module channel_rebuild
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             drain_active <= 1'b0;
-            drain_port   <= '0;
+            drain_step   <= '0;
             shift_valid  <= 1'b0;
             chan_wr_en   <= '0;
         end else begin
             shift_valid <= drain_active;
             if (candidate_done) begin
                 drain_active <= 1'b1;
-                drain_port   <= '0;
+                drain_step   <= '0;
             end else if (drain_active) begin
-                drain_port <= drain_port + 1'b1;
-                if (drain_port == 4'd15)
+                drain_step <= drain_step + 1'b1;
+                if (drain_step == 5'd31)
                     drain_active <= 1'b0;
             end
 
+            // bank {polarization, q[3]}
             chan_wr_en <= '0;
-            if (shift_valid) begin
-                chan_wr_en[{1'b0, shift_port[3]}] <= 1'b1;
-                chan_wr_en[{1'b1, shift_port[3]}] <= 1'b1;
-            end
+            if (shift_valid)
+                chan_wr_en[{shift_step[0], shift_step[4]}] <= 1'b1;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (drain_active && drain_port == 4'd0) begin
-            exponent       <= magnitude_length > 6'd16 ? 5'(magnitude_length - 6'd16) : 5'd0;
+        if (drain_active && drain_step == 5'd0) begin
+            exponent       <= top_length;
             drain_index    <= previous_index;
             drain_compact  <= previous_compact;
             drain_priority <= previous_priority;
         end
-        shift_low  <= raw_low[drain_port];
-        shift_high <= raw_high[drain_port];
-        shift_port <= drain_port;
+        shift_raw  <= drain_step[0] ? raw_high[drain_step[4:1]] : raw_low[drain_step[4:1]];
+        shift_step <= drain_step;
 
         chan_wr_half <= half;
-        chan_wr_addr <= {drain_compact, shift_port[2:0]};
+        chan_wr_addr <= {drain_compact, shift_step[3:1]};
         chan_wr_info <= {drain_index, exponent, drain_priority};
-        chan_wr_data <= {{2{stored(shift_high[69:35], exponent), stored(shift_high[34:0], exponent)}},
-                         {2{stored(shift_low[69:35], exponent), stored(shift_low[34:0], exponent)}}};
+        chan_wr_data <= {4{stored(shift_raw[69:35], exponent), stored(shift_raw[34:0], exponent)}};
     end
 
     function automatic logic [16:0] stored(input logic [34:0] raw, input logic [4:0] shift);
