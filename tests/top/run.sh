@@ -70,7 +70,10 @@ fi
 
 case $mode in
     short)
-        parameters=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500)
+        # Unoptimized C++ builds in a fifth of the time, which the short
+        # run does not win back in simulation.
+        parameters=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500
+                    --output-split 20000 -MAKEFLAGS OPT_FAST=-O0)
         case_folder=$root/tests/cases/top/short
         limit_s=600
         limit_us=12000
@@ -105,7 +108,7 @@ units=$(find "$root/rtl" -name '*.sv' ! -name '*_pkg.sv' | sort)
 sources=($packages $units
          "$yosys_ecp5/cells_sim.v" "$here"/models/*.sv
          "$here/tb_pkg.sv" "$here/clock_source.sv" "$here/phy_model.sv" "$here/timing_endpoint.sv"
-         "$here/link_receiver.sv" "$here/tb_top.sv")
+         "$here/link_receiver.sv" "$here/device_status.sv" "$here/tb_top.sv")
 
 if [ ! -f "$root/rtl/top/mimo_top.sv" ]; then
     echo "rtl/top/mimo_top.sv is missing"
@@ -120,6 +123,8 @@ if ! verilate tb_top "$folder/obj" -I"$yosys_ecp5" -I"$root/rtl" "${parameters[@
     exit 1
 fi
 
+# The RTL reads its memory images by paths from the repository root
+cd "$root" || exit 1
 log=$folder/sim${extra:+_bad}.log
 timeout "$limit_s" "$folder/obj/tb_top" +scenario="$mode" +case="$case_folder" +timeout_us="$limit_us" \
     "${extra[@]}" > "$log" 2>&1

@@ -36,6 +36,7 @@ module tb_top
 
     // links, timing and the rest of the board
     logic       link0_clk, link1_clk;
+    logic       link0_status, link1_status;
     logic [3:0] link0_data, link1_data;
     logic       tim_clk, tim_pps_utc;
     logic       flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n;
@@ -68,8 +69,8 @@ module tb_top
         .clk25,
         .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
         .phy_mdc, .phy_mdio, .phy_reset_n, .phy_int_n,
-        .link0_clk, .link0_data, .link0_status(1'b1),
-        .link1_clk, .link1_data, .link1_status(1'b1),
+        .link0_clk, .link0_data, .link0_status,
+        .link1_clk, .link1_data, .link1_status,
         .tim_clk, .tim_pps_utc,
         .flash_cs_n, .flash_mosi, .flash_miso(1'b1), .flash_wp_n, .flash_hold_n,
         .board_reset_n, .reconfig_n, .led
@@ -77,6 +78,8 @@ module tb_top
 
     link_receiver #(.LINK(0)) receiver0 (.link_clk(link0_clk), .link_data(link0_data));
     link_receiver #(.LINK(1)) receiver1 (.link_clk(link1_clk), .link_data(link1_data));
+    device_status status_sender0 (.status(link0_status));
+    device_status status_sender1 (.status(link1_status));
 
     // rx domain reset as the image sees it, for the first-cycle access
     logic rx_reset_seen;
@@ -765,6 +768,8 @@ module tb_top
     endtask
 
     task automatic check_responses();
+        foreach (slot_targets[n])
+            check(decision_time.exists(slot_targets[n]), $sformatf("decisions frame of slot %0d", slot_targets[n]));
         foreach (expected_response[sequence_number])
             check(responses_seen.exists(sequence_number), $sformatf("DU frame %0d answered", sequence_number));
         foreach (own_expected[sequence_number])
@@ -779,6 +784,9 @@ module tb_top
         realtime limit;
 
         power_up();
+        fork
+            send_status_words();
+        join_none
         send_configuration();
         if (with_errors) rx_resets();
 
@@ -786,6 +794,7 @@ module tb_top
         check(locked, "reference good after power-up");
         if (!locked) return;
         check_time_registers();
+        check_status_words();
 
         foreach (slot_targets[n]) begin
             int now;
@@ -799,6 +808,45 @@ module tb_top
         limit = (PACE_SLOTS + 4) * SLOT_PS + LATENCY_BOUND_PS;
         wait_for_slot_frames(limit);
         #(SLOT_PS);
+        dump_counters();
+    endtask
+
+    // two good words and one with a bad stop bit on each status pair
+    task automatic send_status_words();
+        fork
+            begin
+                status_sender0.send_word(16'hC35A, 1'b1);
+                status_sender0.send_word(16'h0F0F, 1'b0);
+                status_sender0.send_word(16'h5A01, 1'b1);
+            end
+            begin
+                status_sender1.send_word(16'h3CA5, 1'b1);
+                status_sender1.send_word(16'hF0F0, 1'b0);
+                status_sender1.send_word(16'hA502, 1'b1);
+            end
+        join
+    endtask
+
+    task automatic check_status_words();
+        logic [31:0] value[2];
+        bit ok[2];
+        read_register(16'h001E, value[0], ok[0]);
+        read_register(16'h001F, value[1], ok[1]);
+        check(ok[0] && value[0] == 32'h0201_5A01, $sformatf("link 0 status register %08h, expected 02015a01", value[0]));
+        check(ok[1] && value[1] == 32'h0201_A502, $sformatf("link 1 status register %08h, expected 0201a502", value[1]));
+    endtask
+
+    // event counters, for the log
+    task automatic dump_counters();
+        string names[14] = '{"frames accepted", "bad FCS", "dropped", "header rule", "late requests",
+                             "no buffer", "out of order", "slots decided", "slot frames", "reference faults",
+                             "recovery PPS", "returns from fallback", "weights not sent", "decisions dropped"};
+        for (int i = 0; i < 14; i++) begin
+            logic [31:0] value;
+            bit ok;
+            read_register(16'h0010 + 16'(i), value, ok);
+            note($sformatf("counter %04h %-22s %0d%s", 16'h0010 + i, names[i], value, ok ? "" : " (no answer)"));
+        end
     endtask
 
     task automatic check_time_registers();
