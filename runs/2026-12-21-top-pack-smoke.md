@@ -72,4 +72,11 @@ Ethernet port. The first netlist also had phy_mdio as an output, because its
 driver was always off, and the netlist check failed on it. The output enable
 is now a kept flop, so the pad stays bidirectional.
 
-Not run: other seeds, and any run with the real lanes.
+A second synthesis and pack used the lanes as found in the working tree
+(rtl/lane, partly not yet committed) instead of the stand-in, with the same
+commands. It packed, and the constraint check on the pack log and netlist
+passed. nextpnr counted 71,133 LUT4 (85 %, with carry and RAM LUTs), 59,164
+FF, 176 DP16KD and 104 MULT18X18D. That LUT figure is well above the plan's
+estimate of 64 % and is reported here because it was seen, not analysed.
+
+Not run: other seeds, and place and route with the real lanes.
