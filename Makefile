@@ -27,7 +27,7 @@ UNITS := rsqrt_unit greedy_selector correlation_engine zf_solver
 test: lint docs-check model-test constraints-test unit top-short synth pack mutants
 
 lint:
-	verilator --lint-only -Wall flow/lint.vlt $(RTL) --top-module $(TOP)
+	verilator --lint-only -Wall flow/lint.vlt $(RTL) -v $(ECP5_CELLS) --top-module $(TOP)
 
 docs-check:
 	$(PYTHON) flow/check_docs.py
@@ -51,7 +51,7 @@ top-short:
 $(BUILD)/synth/$(TOP).json: $(RTL) $(MEMS) flow/synth.ys
 	@mkdir -p $(BUILD)/synth
 	$(STAGE) synth --inputs $(RTL) $(MEMS) flow/synth.ys --outputs $@ -- \
-	    yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang $(RTL) $(ECP5_CELLS) --top $(TOP); script flow/synth.ys"
+	    yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang $(RTL) -v $(ECP5_CELLS) --top $(TOP); script flow/synth.ys"
 
 synth: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) flow/check_synth.py $(BUILD)/synth/stat.txt

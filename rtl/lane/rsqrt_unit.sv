@@ -26,6 +26,7 @@ module rsqrt_unit #(
 
     // Leading zeros of a nonzero 64-bit word. The count of an all-zero half
     // is only used when the other half is zero too, so merges need no adder.
+    /* verilator lint_off VARHIDDEN */
     function automatic logic [5:0] leading_zeros(input logic [PADDED-1:0] value);
         logic [6:0] count [PADDED];
         logic       any   [PADDED];
@@ -47,6 +48,7 @@ module rsqrt_unit #(
         end
         return count[0][5:0];
     endfunction
+    /* verilator lint_on VARHIDDEN */
 
     (* rom_style = "block" *) logic [16:0] seed [96];
     initial $readmemh(SEED_FILE, seed);
