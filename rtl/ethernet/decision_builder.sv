@@ -62,6 +62,7 @@ module decision_builder
     logic             record_discard;
     logic [7:0]       record_base;
     logic [4:0]       record_word;
+    logic [2:0]       gain_word;
     logic [6:0]       index_low [8];
     logic [27:0]      problem_bit;
 
@@ -128,6 +129,7 @@ module decision_builder
             record_discard       <= 1'b0;
             record_base          <= '0;
             record_word          <= '0;
+            gain_word            <= '0;
             for (int l = 0; l < 8; l++)
                 index_low[l] <= '0;
             memory_write         <= 1'b0;
@@ -153,6 +155,7 @@ module decision_builder
                         record_flags   <= decision_data[7:4];
                         record_k       <= decision_data[3:0];
                         record_word    <= 5'd1;
+                        gain_word      <= '0;
                         intake         <= MATCH;
                     end
                 end
@@ -193,13 +196,19 @@ module decision_builder
                 BODY: begin
                     if (decision_valid) begin
                         record_word <= record_word + 1'b1;
+                        // Indices queue up in layer order and rotate once
+                        // while the gains pass, so every gain finds its
+                        // layer's index at the head.
+                        for (int l = 0; l < 7; l++)
+                            index_low[l] <= index_low[l + 1];
                         if (record_word <= 5'd8) begin
-                            index_low[record_word[2:0] - 3'd1] <= pack_index(decision_data[7:0]);
+                            index_low[7] <= pack_index(decision_data[7:0]);
                         end else begin
+                            index_low[7]         <= index_low[0];
                             memory_write         <= !record_discard;
-                            memory_write_address <= {record_area, record_base + 8'(record_word - 5'd9)};
-                            memory_write_data    <= {index_low[record_word[2:0] - 3'd1][3:0],
-                                                     decision_data};
+                            memory_write_address <= {record_area, record_base + 8'(gain_word)};
+                            memory_write_data    <= {index_low[0][3:0], decision_data};
+                            gain_word            <= gain_word + 1'b1;
                         end
                         if (record_word == 5'd16)
                             intake <= FINISH;

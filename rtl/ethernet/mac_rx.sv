@@ -28,7 +28,7 @@ module mac_rx
     output logic        frame_drop
 );
     localparam int MIN_LENGTH = 64;
-    localparam int MAX_LENGTH = 1522;
+    localparam int MAX_LENGTH = 1518;
 
     typedef enum logic [2:0] {
         WAIT_IDLE,

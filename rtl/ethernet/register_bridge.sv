@@ -69,18 +69,19 @@ module register_bridge
     localparam logic [7:0] OPCODE_WRITE = 8'h01;
     localparam logic [7:0] OPCODE_READ  = 8'h02;
 
-    localparam logic [7:0] STATUS_REFUSED = 8'h01;
-    localparam logic [7:0] STATUS_UNKNOWN = 8'h02;
+    localparam logic [7:0] STATUS_REFUSED  = 8'h01;
+    localparam logic [7:0] STATUS_UNMAPPED = 8'h02;
+    localparam logic [7:0] STATUS_UNKNOWN  = 8'h03;
 
     typedef enum logic [1:0] {
         RECEIVE,
         EXECUTE,
-        SEND
+        HANDOFF
     } state_t;
 
     state_t      state;
 
-    // frame header
+    // frame being received and executed
     logic [3:0]  word;
     logic [47:0] source;
     logic [7:0]  flags;
@@ -89,28 +90,86 @@ module register_bridge
     logic [7:0]  carrier;
     logic [7:0]  first_index;
     logic [7:0]  count;
-    logic [7:0]  frame_status;
+    logic [7:0]  last_operation;
     logic [7:0]  operation;
     logic [1:0]  quarter;
     logic [15:0] held;
 
-    // response buffer
+    // frame being sent
+    logic        send_busy;
+    logic        send_half;
+    logic [47:0] send_source;
+    logic [7:0]  send_flags;
+    logic [15:0] send_sequence;
+    logic [15:0] send_target;
+    logic [7:0]  send_carrier;
+    logic [7:0]  send_first;
+    logic [7:0]  send_count;
+    logic [47:0] send_own;
+    logic [10:0] send_end;
+    logic [10:0] payload_end;
+
+    // two response buffers, one filled while the other is sent
+    logic        work_half;
     logic        buffer_write;
     logic [8:0]  buffer_write_address;
     logic [31:0] buffer_write_data;
-    logic        buffer_read;
-    logic [8:0]  buffer_read_address;
-    logic [31:0] buffer_read_data;
+    logic        work_read;
+    logic [8:0]  work_read_address;
+    logic [31:0] buffer_read_data [2];
+    logic [31:0] work_data;
+    logic [31:0] send_data;
 
-    // execution
-    logic [2:0]  step;
+    // execution, one operation every two cycles
+    logic [8:0]  issue_word;
+    logic        issue_active;
+    logic        last_issue;
+    logic [1:0]  return_valid;
+    logic [1:0]  return_header;
+    logic [7:0]  return_index [2];
+    logic        execute_step;
+    logic [2:0]  write_back;
     logic [7:0]  op_opcode;
     logic [15:0] op_address;
     logic [31:0] op_data;
+    logic [7:0]  op_index;
+    logic [7:0]  done_opcode;
+    logic [15:0] done_address;
+    logic [31:0] done_data;
+    logic [7:0]  done_index;
+    logic [7:0]  done_status;
+    logic [7:0]  last_opcode;
+    logic [15:0] last_address;
+    logic [7:0]  last_index;
+    logic [7:0]  last_status;
     logic [31:0] read_value;
-    logic [7:0]  op_status;
     logic        write_op;
     logic        codebook_write;
+
+    // write decode
+    typedef enum logic [3:0] {
+        TARGET_NONE,
+        TARGET_CONTROL,
+        TARGET_FLOOR,
+        TARGET_CUTOFF,
+        TARGET_NOISE0,
+        TARGET_NOISE1,
+        TARGET_COMMIT,
+        TARGET_MAC_HIGH,
+        TARGET_MAC_LOW,
+        TARGET_FALLBACK,
+        TARGET_CODEBOOK
+    } write_target_t;
+
+    typedef enum logic [1:0] {
+        CLASS_WRITABLE,
+        CLASS_READ_ONLY,
+        CLASS_UNMAPPED
+    } address_class_t;
+
+    write_target_t  write_target;
+    address_class_t address_class;
+    logic           write_strobe;
 
     // registers
     logic [15:0] mac_high;
@@ -120,12 +179,19 @@ module register_bridge
     logic [9:0]  slot_sample;
     logic [5:0]  status_sync;
     logic [31:0] fallback [2][16];
+    logic [31:0] fallback_applied [2][16];
+    logic [15:0] floor_value;
+    logic [31:0] noise0_value;
+    logic [31:0] noise1_value;
+    logic        commit_pending;
+    logic        cutoff_zero;
+    logic        frame_applied;
 
     assign own_address = {mac_high, mac_low};
 
     for (genvar link = 0; link < 2; link++) begin : fallback_out
         for (genvar port = 0; port < 16; port++) begin : port_out
-            assign fallback_weights[link][port] = fallback[link][port];
+            assign fallback_weights[link][port] = fallback_applied[link][port];
         end
     end
 
@@ -135,11 +201,10 @@ module register_bridge
 
     // Words from the FIFO are registered before they are decoded. The
     // last word of a frame stops the FIFO at once, so that the next frame
-    // waits until the response has gone.
+    // waits until this one has been executed.
     logic        running;
     logic        word_valid;
     logic [16:0] word_data;
-    logic [7:0]  last_operation;
     logic        frame_complete;
     logic        final_operation;
 
@@ -159,10 +224,21 @@ module register_bridge
             word_data  <= request_data;
 
             // operation moves at most every fourth word, so a compare one
-            // cycle old is current wherever it is used
+            // cycle old is current where it is used
             final_operation <= operation == last_operation;
         end
     end
+
+    // Operation j reads its two words in cycles 2j and 2j + 1 of the
+    // execution. Its write takes effect in the cycle after its data word
+    // returns (execute_step), before the next operation samples the read
+    // values, and its two words are written back three and four cycles
+    // later, once the read value has passed the read stages.
+    assign last_issue   = issue_word == {last_operation, 1'b1};
+    assign work_read    = issue_active;
+    assign work_read_address = issue_word;
+    assign work_data    = buffer_read_data[work_half];
+    assign frame_applied = state == EXECUTE && write_back[2] && last_index == last_operation;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -176,22 +252,107 @@ module register_bridge
             first_index     <= '0;
             count           <= '0;
             last_operation  <= '0;
-            frame_status    <= '0;
             operation       <= '0;
             quarter         <= '0;
             held            <= '0;
+            work_half       <= 1'b0;
+            send_busy       <= 1'b0;
+            send_half       <= 1'b0;
+            send_source     <= '0;
+            send_flags      <= '0;
+            send_sequence   <= '0;
+            send_target     <= '0;
+            send_carrier    <= '0;
+            send_first      <= '0;
+            send_count      <= '0;
+            send_own        <= '0;
+            send_end        <= '0;
+            response_length <= '0;
             buffer_write    <= 1'b0;
             buffer_write_address <= '0;
             buffer_write_data    <= '0;
-            step            <= '0;
+            issue_word      <= '0;
+            issue_active    <= 1'b0;
+            return_valid    <= '0;
+            return_header   <= '0;
+            return_index[0] <= '0;
+            return_index[1] <= '0;
+            execute_step    <= 1'b0;
+            write_back      <= '0;
             op_opcode       <= '0;
             op_address      <= '0;
             op_data         <= '0;
-            op_status       <= '0;
+            op_index        <= '0;
+            done_opcode     <= '0;
+            done_address    <= '0;
+            done_data       <= '0;
+            done_index      <= '0;
+            done_status     <= '0;
+            last_opcode     <= '0;
+            last_address    <= '0;
+            last_index      <= '0;
+            last_status     <= '0;
             seconds_sample  <= '0;
             slot_sample     <= '0;
         end else begin
             buffer_write <= 1'b0;
+
+            if (response_done)
+                send_busy <= 1'b0;
+
+            // execution pipeline
+            if (issue_active) begin
+                issue_word <= issue_word + 1'b1;
+                if (last_issue)
+                    issue_active <= 1'b0;
+            end
+            return_valid     <= {return_valid[0], issue_active};
+            return_header    <= {return_header[0], !issue_word[0]};
+            return_index[0]  <= issue_word[8:1];
+            return_index[1]  <= return_index[0];
+            execute_step     <= return_valid[1] && !return_header[1];
+            write_back       <= {write_back[1:0], execute_step};
+
+            if (return_valid[1] && return_header[1]) begin
+                op_opcode  <= work_data[31:24];
+                op_address <= work_data[15:0];
+                op_index   <= return_index[1];
+            end
+            if (return_valid[1] && !return_header[1])
+                op_data <= work_data;
+
+            if (execute_step) begin
+                done_opcode  <= op_opcode;
+                done_address <= op_address;
+                done_data    <= op_data;
+                done_index   <= op_index;
+                if (op_opcode != OPCODE_READ && op_opcode != OPCODE_WRITE)
+                    done_status <= STATUS_UNKNOWN;
+                else if (address_class == CLASS_UNMAPPED)
+                    done_status <= STATUS_UNMAPPED;
+                else if (op_opcode == OPCODE_WRITE
+                         && (address_class == CLASS_READ_ONLY
+                             || (write_target == TARGET_CUTOFF && cutoff_zero)
+                             || (codebook_write && commit_pending)))
+                    done_status <= STATUS_REFUSED;
+                else
+                    done_status <= '0;
+            end
+
+            if (write_back[1]) begin
+                buffer_write         <= 1'b1;
+                buffer_write_address <= {done_index, 1'b1};
+                buffer_write_data    <= done_opcode == OPCODE_READ ? read_value : done_data;
+                last_opcode          <= done_opcode;
+                last_address         <= done_address;
+                last_index           <= done_index;
+                last_status          <= done_status;
+            end
+            if (write_back[2]) begin
+                buffer_write         <= 1'b1;
+                buffer_write_address <= {last_index, 1'b0};
+                buffer_write_data    <= {last_opcode, last_status, last_address};
+            end
 
             case (state)
                 RECEIVE: begin
@@ -229,9 +390,8 @@ module register_bridge
                             operation <= operation + 1'b1;
                             if (frame_complete) begin
                                 word           <= '0;
-                                step           <= '0;
-                                operation      <= '0;
-                                frame_status   <= '0;
+                                issue_word     <= '0;
+                                issue_active   <= 1'b1;
                                 seconds_sample <= time_seconds;
                                 slot_sample    <= time_slot;
                                 state          <= EXECUTE;
@@ -240,46 +400,29 @@ module register_bridge
                     end
                 end
 
-                // eight steps per operation
                 EXECUTE: begin
-                    step <= step + 1'b1;
-                    case (step)
-                        3'd2: begin
-                            op_opcode  <= buffer_read_data[31:24];
-                            op_address <= buffer_read_data[15:0];
-                        end
-                        3'd3: op_data <= buffer_read_data;
-                        3'd5: begin
-                            if (op_opcode != OPCODE_READ && op_opcode != OPCODE_WRITE)
-                                op_status <= STATUS_UNKNOWN;
-                            else if (codebook_write && codebook_commit)
-                                op_status <= STATUS_REFUSED;
-                            else
-                                op_status <= '0;
-                        end
-                        3'd6: begin
-                            buffer_write         <= 1'b1;
-                            buffer_write_address <= {operation, 1'b1};
-                            buffer_write_data    <= op_opcode == OPCODE_READ ? read_value : op_data;
-                        end
-                        3'd7: begin
-                            buffer_write         <= 1'b1;
-                            buffer_write_address <= {operation, 1'b0};
-                            buffer_write_data    <= {op_opcode, op_status, op_address};
-                            if (op_status > frame_status)
-                                frame_status <= op_status;
-                            step      <= '0;
-                            operation <= operation + 1'b1;
-                            if (final_operation)
-                                state <= SEND;
-                        end
-                        default: ;
-                    endcase
+                    if (frame_applied)
+                        state <= HANDOFF;
                 end
 
-                SEND: begin
-                    if (response_done)
-                        state <= RECEIVE;
+                // the response goes out once the previous one has gone
+                HANDOFF: begin
+                    if (!send_busy) begin
+                        send_busy     <= 1'b1;
+                        send_half     <= work_half;
+                        send_source   <= source;
+                        send_flags    <= flags;
+                        send_sequence <= sequence_number;
+                        send_target   <= target;
+                        send_carrier  <= carrier;
+                        send_first    <= first_index;
+                        send_count    <= count;
+                        send_own      <= {mac_high, mac_low};
+                        send_end      <= payload_end;
+                        response_length <= count < 8'd5 ? 11'd60 : payload_end;
+                        work_half     <= !work_half;
+                        state         <= RECEIVE;
+                    end
                 end
 
                 default: state <= RECEIVE;
@@ -287,26 +430,25 @@ module register_bridge
         end
     end
 
-    always_comb begin
-        buffer_read         = 1'b0;
-        buffer_read_address = '0;
-        if (state == EXECUTE) begin
-            buffer_read         = step == 3'd0 || step == 3'd1;
-            buffer_read_address = {operation, step[0]};
-        end else if (state == SEND) begin
-            buffer_read         = response_read;
-            buffer_read_address = 9'((response_index - 11'd24) >> 2);
-        end
+    for (genvar half = 0; half < 2; half++) begin : response_buffer
+        logic       read;
+        logic [8:0] read_address;
+
+        assign read         = work_half == 1'(half) ? work_read : response_read && send_half == 1'(half);
+        assign read_address = work_half == 1'(half) ? work_read_address
+                                                    : 9'((response_index - 11'd24) >> 2);
+
+        ethernet_ram #(.WIDTH(32), .DEPTH(512)) storage (
+            .clk, .wr_en(buffer_write && work_half == 1'(half)), .wr_addr(buffer_write_address),
+            .wr_data(buffer_write_data),
+            .rd_en(read), .rd_addr(read_address), .rd_data(buffer_read_data[half])
+        );
     end
 
-    ethernet_ram #(.WIDTH(32), .DEPTH(512)) response_buffer (
-        .clk, .wr_en(buffer_write), .wr_addr(buffer_write_address),
-        .wr_data(buffer_write_data),
-        .rd_en(buffer_read), .rd_addr(buffer_read_address), .rd_data(buffer_read_data)
-    );
+    assign send_data = buffer_read_data[send_half];
 
-    // Read values pass three 4:1 stages (steps 3 to 5), because a wider
-    // mux in one cycle does not meet 167 MHz with four-input LUTs.
+    // Read values pass three 4:1 stages, because a wider mux in one cycle
+    // does not meet 167 MHz with four-input LUTs.
     logic [31:0] readable [80];
     logic [31:0] read_quad [20];
     logic [31:0] read_group [5];
@@ -318,12 +460,12 @@ module register_bridge
         readable[0]  = ID_VALUE;
         readable[1]  = VERSION;
         readable[2]  = {23'd0, force_fallback, 8'd0};
-        readable[3]  = {25'd0, codebook_commit, status_sync};
-        readable[4]  = {16'd0, shadow_floor};
+        readable[3]  = {25'd0, commit_pending, status_sync};
+        readable[4]  = {16'd0, floor_value};
         readable[5]  = {28'd0, shadow_cutoff};
-        readable[6]  = shadow_noise0;
-        readable[7]  = shadow_noise1;
-        readable[8]  = {31'd0, codebook_commit};
+        readable[6]  = noise0_value;
+        readable[7]  = noise1_value;
+        readable[8]  = {31'd0, commit_pending};
         readable[10] = {16'd0, mac_high};
         readable[11] = mac_low;
         for (int i = 0; i < 16; i++) begin
@@ -353,30 +495,15 @@ module register_bridge
         read_value <= read_select <= 3'd4 ? read_group[read_select] : '0;
     end
 
-    // writes in step 5, decoded in step 4
-    typedef enum logic [3:0] {
-        TARGET_NONE,
-        TARGET_CONTROL,
-        TARGET_FLOOR,
-        TARGET_CUTOFF,
-        TARGET_NOISE0,
-        TARGET_NOISE1,
-        TARGET_COMMIT,
-        TARGET_MAC_HIGH,
-        TARGET_MAC_LOW,
-        TARGET_FALLBACK,
-        TARGET_CODEBOOK
-    } write_target_t;
-
-    write_target_t write_target;
-    logic          write_strobe;
-
+    // writes in the execute step, decoded a cycle earlier
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            write_strobe <= 1'b0;
-            write_target <= TARGET_NONE;
+            write_strobe  <= 1'b0;
+            write_target  <= TARGET_NONE;
+            address_class <= CLASS_UNMAPPED;
         end else begin
-            write_strobe <= state == EXECUTE && step == 3'd4 && op_opcode == OPCODE_WRITE;
+            write_strobe <= return_valid[1] && !return_header[1] && op_opcode == OPCODE_WRITE;
+            write_target <= TARGET_NONE;
             if (op_address[15:11] == 5'b00010)
                 write_target <= TARGET_CODEBOOK;
             else if (op_address[15:5] == 11'h002)
@@ -391,55 +518,104 @@ module register_bridge
                     16'h0008: write_target <= TARGET_COMMIT;
                     16'h000A: write_target <= TARGET_MAC_HIGH;
                     16'h000B: write_target <= TARGET_MAC_LOW;
-                    default:  write_target <= TARGET_NONE;
+                    default: ;
                 endcase
+
+            if (op_address[15:11] == 5'b00010 || op_address[15:5] == 11'h002)
+                address_class <= CLASS_WRITABLE;
+            else if (op_address[15:4] == 12'h001
+                     || (op_address[15:2] == 14'h0008 && op_address[1:0] != 2'd3))
+                address_class <= CLASS_READ_ONLY;
+            else if (op_address[15:4] == 12'h000)
+                case (op_address[3:0])
+                    4'h0, 4'h1, 4'h3: address_class <= CLASS_READ_ONLY;
+                    4'h2, 4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'hA, 4'hB:
+                        address_class <= CLASS_WRITABLE;
+                    default: address_class <= CLASS_UNMAPPED;
+                endcase
+            else
+                address_class <= CLASS_UNMAPPED;
         end
     end
 
-    assign write_op       = write_strobe;
+    assign cutoff_zero    = op_data[3:0] == 4'd0;
+    assign write_op       = write_strobe && !(write_target == TARGET_CUTOFF && cutoff_zero)
+                          && !(write_target == TARGET_CODEBOOK && commit_pending);
     assign codebook_write = write_target == TARGET_CODEBOOK;
 
+    function automatic logic [15:0] saturate_half(input logic [15:0] value);
+        return value == 16'h8000 ? 16'h8001 : value;
+    endfunction
+
+    // Registers change at their operation and are read back at once. The
+    // lanes and the link sequencer see the settings, the commit and the
+    // fallback table only as they stand after the last operation of a frame.
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            mac_high        <= 16'h0200;
-            mac_low         <= 32'h0000_0001;
-            shadow_floor    <= '0;
-            shadow_cutoff   <= 4'd2;
-            shadow_noise0   <= '0;
-            shadow_noise1   <= '0;
-            codebook_commit <= 1'b0;
-            control_reset   <= '0;
-            force_fallback  <= 1'b0;
+            mac_high       <= 16'h0200;
+            mac_low        <= 32'h0000_0001;
+            floor_value    <= 16'h0400;
+            shadow_cutoff  <= 4'd2;
+            noise0_value   <= '0;
+            noise1_value   <= '0;
+            commit_pending <= 1'b0;
+            control_reset  <= '0;
+            force_fallback <= 1'b0;
             for (int link = 0; link < 2; link++)
                 for (int port = 0; port < 16; port++)
                     fallback[link][port] <= '0;
         end else begin
             control_reset <= '0;
             if (codebook_copy_done)
-                codebook_commit <= 1'b0;
-            if (write_strobe) begin
+                commit_pending <= 1'b0;
+            if (write_op) begin
                 case (write_target)
                     TARGET_CONTROL: begin
                         control_reset  <= op_data[3:0];
                         force_fallback <= op_data[8];
                     end
-                    TARGET_FLOOR:    shadow_floor  <= op_data[15:0];
+                    TARGET_FLOOR:    floor_value   <= op_data[15:0];
                     TARGET_CUTOFF:   shadow_cutoff <= op_data[3:0];
-                    TARGET_NOISE0:   shadow_noise0 <= op_data;
-                    TARGET_NOISE1:   shadow_noise1 <= op_data;
-                    TARGET_COMMIT:   if (op_data[0]) codebook_commit <= 1'b1;
+                    TARGET_NOISE0:   noise0_value  <= op_data;
+                    TARGET_NOISE1:   noise1_value  <= op_data;
+                    TARGET_COMMIT:   if (op_data[0]) commit_pending <= 1'b1;
                     TARGET_MAC_HIGH: mac_high <= op_data[15:0];
                     TARGET_MAC_LOW:  mac_low  <= op_data;
-                    TARGET_FALLBACK: fallback[op_address[4]][op_address[3:0]] <= op_data;
+                    TARGET_FALLBACK: fallback[op_address[4]][op_address[3:0]]
+                                         <= {saturate_half(op_data[31:16]),
+                                             saturate_half(op_data[15:0])};
                     default: ;
                 endcase
             end
         end
     end
 
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            shadow_floor    <= 16'h0400;
+            shadow_noise0   <= '0;
+            shadow_noise1   <= '0;
+            codebook_commit <= 1'b0;
+            for (int link = 0; link < 2; link++)
+                for (int port = 0; port < 16; port++)
+                    fallback_applied[link][port] <= '0;
+        end else begin
+            if (codebook_copy_done)
+                codebook_commit <= 1'b0;
+            if (frame_applied) begin
+                shadow_floor  <= floor_value;
+                shadow_noise0 <= noise0_value;
+                shadow_noise1 <= noise1_value;
+                if (commit_pending && !codebook_copy_done)
+                    codebook_commit <= 1'b1;
+                fallback_applied <= fallback;
+            end
+        end
+    end
+
     // codebook staging copy
     ram_sdp #(.WIDTH(32), .DEPTH(2048)) codebook (
-        .wr_clk(clk), .wr_en(write_op && codebook_write && !codebook_commit),
+        .wr_clk(clk), .wr_en(write_op && codebook_write),
         .wr_addr(op_address[10:0]), .wr_data(op_data),
         .rd_clk(dp_clk), .rd_en(codebook_rd_en), .rd_addr(codebook_rd_addr),
         .rd_data(codebook_rd_data)
@@ -477,18 +653,13 @@ module register_bridge
 
     byte_part_t  byte_part;
 
-    logic [10:0] payload_end;
-
-    assign response_valid = state == SEND;
+    assign response_valid = send_busy;
 
     always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            payload_end     <= '0;
-            response_length <= '0;
-        end else begin
-            payload_end     <= 11'(24 + 8 * 32'(count));
-            response_length <= count < 8'd5 ? 11'd60 : payload_end;
-        end
+        if (reset)
+            payload_end <= '0;
+        else
+            payload_end <= 11'(24 + 8 * 32'(count));
     end
 
     // header bytes: eight ways in one step, three ways in the next
@@ -499,36 +670,36 @@ module register_bridge
         header_group <= byte_index[0][4:3];
         for (int g = 0; g < 3; g++) begin
             case ({2'(g), byte_index[0][2:0]})
-                5'd0:   header_part[g] <= source[47:40];
-                5'd1:   header_part[g] <= source[39:32];
-                5'd2:   header_part[g] <= source[31:24];
-                5'd3:   header_part[g] <= source[23:16];
-                5'd4:   header_part[g] <= source[15:8];
-                5'd5:   header_part[g] <= source[7:0];
-                5'd6:   header_part[g] <= mac_high[15:8];
-                5'd7:   header_part[g] <= mac_high[7:0];
-                5'd8:   header_part[g] <= mac_low[31:24];
-                5'd9:   header_part[g] <= mac_low[23:16];
-                5'd10:  header_part[g] <= mac_low[15:8];
-                5'd11:  header_part[g] <= mac_low[7:0];
+                5'd0:   header_part[g] <= send_source[47:40];
+                5'd1:   header_part[g] <= send_source[39:32];
+                5'd2:   header_part[g] <= send_source[31:24];
+                5'd3:   header_part[g] <= send_source[23:16];
+                5'd4:   header_part[g] <= send_source[15:8];
+                5'd5:   header_part[g] <= send_source[7:0];
+                5'd6:   header_part[g] <= send_own[47:40];
+                5'd7:   header_part[g] <= send_own[39:32];
+                5'd8:   header_part[g] <= send_own[31:24];
+                5'd9:   header_part[g] <= send_own[23:16];
+                5'd10:  header_part[g] <= send_own[15:8];
+                5'd11:  header_part[g] <= send_own[7:0];
                 5'd12:  header_part[g] <= ETHERTYPE[15:8];
                 5'd13:  header_part[g] <= ETHERTYPE[7:0];
                 5'd14:  header_part[g] <= MSG_REGISTER_RESPONSE;
-                5'd15:  header_part[g] <= flags;
-                5'd16:  header_part[g] <= sequence_number[15:8];
-                5'd17:  header_part[g] <= sequence_number[7:0];
-                5'd18:  header_part[g] <= target[15:8];
-                5'd19:  header_part[g] <= target[7:0];
-                5'd20:  header_part[g] <= carrier;
-                5'd21:  header_part[g] <= first_index;
-                5'd22:  header_part[g] <= count;
-                5'd23:  header_part[g] <= frame_status;
+                5'd15:  header_part[g] <= send_flags;
+                5'd16:  header_part[g] <= send_sequence[15:8];
+                5'd17:  header_part[g] <= send_sequence[7:0];
+                5'd18:  header_part[g] <= send_target[15:8];
+                5'd19:  header_part[g] <= send_target[7:0];
+                5'd20:  header_part[g] <= send_carrier;
+                5'd21:  header_part[g] <= send_first;
+                5'd22:  header_part[g] <= send_count;
+                5'd23:  header_part[g] <= 8'h00;
                 default: header_part[g] <= 8'h00;
             endcase
         end
         if (byte_index[0] < 11'd24)
             byte_part <= PART_HEADER;
-        else if (byte_index[0] < payload_end)
+        else if (byte_index[0] < send_end)
             byte_part <= PART_PAYLOAD;
         else
             byte_part <= PART_PAD;
@@ -548,7 +719,7 @@ module register_bridge
                 case (byte_part)
                     PART_HEADER:  response_byte <= header_group == 2'd3 ? 8'h00
                                                                         : header_part[header_group];
-                    PART_PAYLOAD: response_byte <= buffer_read_data[8 * (3 - 32'(byte_index[1][1:0])) +: 8];
+                    PART_PAYLOAD: response_byte <= send_data[8 * (3 - 32'(byte_index[1][1:0])) +: 8];
                     default:      response_byte <= '0;
                 endcase
             end

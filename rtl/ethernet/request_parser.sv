@@ -143,6 +143,7 @@ module request_parser
     logic          free_id;
     logic          cutoff_reached;
     logic          settled;
+    logic [1:0]    idle_count;
     logic [10:0]   expected_length;
     logic          index_overflow;
     logic [1:0]    last_candidate;
@@ -287,6 +288,7 @@ module request_parser
             free_id           <= 1'b0;
             cutoff_reached    <= 1'b0;
             settled           <= 1'b0;
+            idle_count        <= '0;
             write_buffer      <= 1'b0;
             candidate         <= '0;
             offset            <= '0;
@@ -330,14 +332,19 @@ module request_parser
             end
 
             case (state)
+                // The cut-off closes the collecting slot between frames. A
+                // frame starts only after three idle cycles, so the cut-off
+                // test has seen the last frame's slot and the current lead.
                 IDLE: begin
                     issue_address <= 10'd3;
-                    // the cut-off closes the collecting slot between frames
+                    if (idle_count != 2'd3)
+                        idle_count <= idle_count + 1'b1;
                     if (cutoff_reached && collecting) begin
                         collecting     <= 1'b0;
                         cutoff_reached <= 1'b0;
-                    end else if (frame_valid && settings_valid && !frame_release) begin
-                        state <= HEADER;
+                    end else if (frame_valid && settings_valid && idle_count == 2'd3) begin
+                        idle_count <= '0;
+                        state      <= HEADER;
                     end
                 end
 

@@ -60,6 +60,7 @@ module ethernet_port_smoke;
     logic [31:0] decision_data = '0;
 
     logic [15:0] current_slot = 16'd100;
+    int          soft_resets = 0;
     logic [3:0]  soft_reset;
     logic        force_fallback;
     logic [1:0][15:0][31:0] fallback_weights;
@@ -120,6 +121,16 @@ module ethernet_port_smoke;
             end
         end
     endtask
+
+    // CONTROL bit 0 resets the receive side for a microsecond
+    always @(posedge tx_clk) begin
+        if (soft_reset[0]) begin
+            soft_resets++;
+            rx_reset_request <= 1'b1;
+            #1000;
+            rx_reset_request <= 1'b0;
+        end
+    end
 
     // RGMII receive: low nibble and RX_DV 2 ns before the rising edge, high
     // nibble and RX_DV xor RX_ER 2 ns before the falling edge
@@ -231,6 +242,10 @@ module ethernet_port_smoke;
         feed_decisions();
         #60000;
 
+        if (soft_resets != 1) begin
+            $display("error: %0d receive soft resets, expected 1", soft_resets);
+            errors++;
+        end
         $fdisplay(log, "E %0d", errors);
         $fclose(log);
         $display("ethernet_port_smoke: %0d frames sent by the port, %0d errors", frames_seen, errors);

@@ -11,6 +11,7 @@ OWN = bytes.fromhex("020000000001")
 HOST = bytes.fromhex("021122334455")
 UNIT = bytes.fromhex("02aabbccddee")
 OTHER = bytes.fromhex("02000000000f")
+EXAMPLE = bytes.fromhex("020000000002")
 ETHERTYPE = b"\x88\xb5"
 
 COMMAND_FREE = 1
@@ -65,30 +66,41 @@ def writes(buffer, carrier, first, items):
 class Registers:
     """The register map as the bridge should answer it."""
 
+    WRITABLE = {0x0002: 0x100, 0x0004: 0xFFFF, 0x0005: 0xF, 0x0006: 0xFFFFFFFF,
+                0x0007: 0xFFFFFFFF, 0x0008: 0x1, 0x000A: 0xFFFF, 0x000B: 0xFFFFFFFF}
+    READ_ONLY = {0x0000, 0x0001, 0x0003} | set(range(0x10, 0x20)) | {0x20, 0x21, 0x22}
+
     def __init__(self):
-        self.values = {0x0000: 0x4D494D4F, 0x0001: 0x00000001, 0x0002: 0, 0x0004: 0,
+        self.values = {0x0000: 0x4D494D4F, 0x0001: 0x00000001, 0x0002: 0, 0x0004: 0x400,
                        0x0005: 2, 0x0006: 0, 0x0007: 0, 0x0008: 0, 0x000A: 0x0200,
                        0x000B: 0x00000001}
         self.status = 0x1F
         self.counters = [0] * 16
 
+    @staticmethod
+    def mapped(address):
+        return (address in Registers.WRITABLE or address in Registers.READ_ONLY
+                or 0x0040 <= address <= 0x005F or 0x1000 <= address <= 0x17FF)
+
     def execute(self, operations):
         result = []
-        worst = 0
         for opcode, address, data in operations:
             status = 0
-            if opcode == 0x02:
-                data = self.read(address)
-            elif opcode == 0x01:
-                if 0x1000 <= address <= 0x17FF and self.values[0x0008]:
-                    status = 1
-                else:
-                    self.write(address, data)
-            else:
+            if opcode not in (0x01, 0x02):
+                status = 3
+            elif not self.mapped(address):
                 status = 2
-            worst = max(worst, status)
+                if opcode == 0x02:
+                    data = 0
+            elif opcode == 0x02:
+                data = self.read(address)
+            elif (address in self.READ_ONLY or (address == 0x0005 and data & 0xF == 0)
+                  or (0x1000 <= address <= 0x17FF and self.values[0x0008])):
+                status = 1
+            else:
+                self.write(address, data)
             result.append((opcode, status, address, data))
-        return result, worst
+        return result, 0
 
     def read(self, address):
         if address == 0x0003:
@@ -98,20 +110,23 @@ class Registers:
         return self.values.get(address, 0)
 
     def write(self, address, data):
-        masks = {0x0002: 0x100, 0x0004: 0xFFFF, 0x0005: 0xF, 0x0006: 0xFFFFFFFF,
-                 0x0007: 0xFFFFFFFF, 0x0008: 0x1, 0x000A: 0xFFFF, 0x000B: 0xFFFFFFFF}
-        if address in masks:
-            self.values[address] = data & masks[address]
+        if address in self.WRITABLE:
+            self.values[address] = data & self.WRITABLE[address]
+        elif 0x0040 <= address <= 0x005F:
+            high, low = data >> 16, data & 0xFFFF
+            high = 0x8001 if high == 0x8000 else high
+            low = 0x8001 if low == 0x8000 else low
+            self.values[address] = (high << 16) | low
 
 
-def register_frame(registers, operations, sequence):
+def register_frame(registers, operations, sequence, source=HOST):
     payload = header(0x02, 0, sequence, 0, 0, 0, len(operations))
     payload += b"".join(struct.pack(">BBHI", opcode, 0, address, data)
                         for opcode, address, data in operations)
     answer, worst = registers.execute(operations)
     reply = header(0x82, 0, sequence, 0, 0, 0, len(operations), worst)
     reply += b"".join(struct.pack(">BBHI", *item) for item in answer)
-    return frame(OWN, HOST, payload), frame(HOST, OWN, reply)
+    return frame(OWN, source, payload), frame(source, OWN, reply)
 
 
 def decision_records(rng, target):
@@ -126,11 +141,11 @@ def decision_records(rng, target):
     return records
 
 
-def decisions_frame(target, sequence, records):
+def decisions_frame(target, sequence, records, destination):
     payload = header(0x81, 0x01, sequence, target, 0, 0, 28)
     for _, k, flags, indices, gains, _ in sorted(records, key=lambda item: item[0]):
         payload += bytes([k, flags]) + bytes(indices) + b"".join(struct.pack(">I", g) for g in gains)
-    return frame(UNIT, OWN, payload)
+    return frame(destination, OWN, payload)
 
 
 def main():
@@ -160,7 +175,9 @@ def main():
                   (0x02, 0x0004, 0), (0x01, 0x1005, 0xAAAA5555), (0x01, 0x0008, 1),
                   (0x01, 0x1006, 1), (0x02, 0x0008, 0), (0x02, 0x0005, 0),
                   (0x02, 0x000A, 0), (0x02, 0x000B, 0), (0x02, 0x0003, 0),
-                  (0x02, 0x0200, 0), (0x07, 0x0002, 0)]
+                  (0x02, 0x0200, 0), (0x07, 0x0002, 0), (0x01, 0x0000, 5),
+                  (0x01, 0x0005, 0), (0x02, 0x0005, 0), (0x01, 0x0041, 0x80008000),
+                  (0x02, 0x0041, 0), (0x01, 0x0101, 3), (0x02, 0x0101, 0)]
     received, reply = register_frame(registers, operations, 0x0101)
     send(received, gap=3000)
     registers.counters[0] += 1
@@ -242,6 +259,50 @@ def main():
     stream.extend([0] * 400)
     expected.append("S 0 113")
 
+    # four long register frames back to back, each write read back at once
+    for n in range(4):
+        operations = []
+        for k in range(90):
+            address = 0x0040 + (k + 7 * n) % 32
+            operations.append((0x01, address, rng.randrange(1 << 32)))
+            operations.append((0x02, address, 0))
+        received, reply = register_frame(registers, operations, 0x0300 + n)
+        send(received, gap=12)
+        transmitted.append(reply)
+    stream.extend([0] * 12000)
+
+    # the register example of doc/interface.rst, from another address
+    operations = [(0x01, 0x0004, 0x0800), (0x02, 0x0004, 0), (0x01, 0x0005, 0)]
+    received, reply = register_frame(registers, operations, 7, source=EXAMPLE)
+    send(received, gap=3000)
+    transmitted.append(reply)
+
+    # a soft reset of the receive side requested by a register frame, which
+    # still gets its whole response, then a request after the reset
+    received, reply = register_frame(registers, [(0x01, 0x0002, 0x1), (0x02, 0x0000, 0)], 0x0400)
+    send(received, gap=3000)
+    transmitted.append(reply)
+    data, items = request(rng, 120, 1, 10, 1, False, 14)
+    send(data, gap=400)
+    expected.append("C 0")
+    expected += writes(0, 1, 10, items)
+
+    # the examples of doc/ethernet.rst: a register frame, a request with one
+    # candidate and a request with none but the last-frame flag
+    operations = [(0x01, 0x0041, 0x80001234), (0x02, 0x0041, 0), (0x02, 0x0009, 0),
+                  (0x01, 0x0000, 0x5)]
+    received, reply = register_frame(registers, operations, 0x0102, source=EXAMPLE)
+    send(received, gap=3000)
+    transmitted.append(reply)
+    item = (0x1234, [3, 17, 0x80, 42],
+            [((256 * b + k) & 0x7FFF, -(256 * b + k)) for b in range(14) for k in range(8)])
+    payload = header(0x01, 0, 0x0020, 0x1F45, 0, 46, 1) + candidate_bytes(item)
+    send(frame(OWN, EXAMPLE, payload))
+    expected.append("S 0 120")
+    expected.append("C 1")
+    expected += writes(1, 0, 46, [item])
+    send(frame(OWN, EXAMPLE, header(0x01, 1, 0x0021, 0x1F45, 1, 0, 0)), gap=400)
+
     # decision records of slots 110 and 111, interleaved
     first = decision_records(rng, 110)
     second = decision_records(rng, 111)
@@ -249,8 +310,9 @@ def main():
     rng.shuffle(second)
     order = first[:20] + second[:5] + first[20:] + second[5:]
     decisions = [word for record in order for word in record[5]]
-    transmitted.append(decisions_frame(110, 0, first))
-    transmitted.append(decisions_frame(111, 1, second))
+    # decisions go to the source of the last accepted request
+    transmitted.append(decisions_frame(110, 0, first, EXAMPLE))
+    transmitted.append(decisions_frame(111, 1, second, EXAMPLE))
 
     os.makedirs(args.out, exist_ok=True)
     generator = "tests/unit/ethernet_port_smoke/make_case.py"
