@@ -1,8 +1,10 @@
 // Reciprocal square root for the solver, sharing one of the datapath multipliers.
-// A job takes max(x, 1), normalizes it to z in [2^32, 2^34), looks the seed up
-// in the channel memory and runs the Newton step as three products that it
-// borrows from the datapath's first multiplier. Jobs queue and finish in order,
-// about eighteen cycles each, and the result (y1, a) waits until it is taken.
+// The front end takes max(x, 1), normalizes it to z in [2^32, 2^34) and looks
+// the seed up in the channel memory. The back end runs the Newton step as three
+// products that it borrows from the datapath's first multiplier. The two ends
+// work on consecutive jobs, so a batch of jobs takes about eight cycles each
+// after the first, which takes about fifteen. Results leave in job order and
+// each waits until it is taken.
 module zf_rsqrt (
     input  logic               clk,
     input  logic               reset,
@@ -15,6 +17,7 @@ module zf_rsqrt (
     output logic [6:0]         seed_rd_address,
     input  logic [16:0]        seed_rd_data,
 
+    output logic               multiply_urgent,
     output logic               multiply_request,
     input  logic               multiply_grant,
     output logic [17:0]        multiply_a,
@@ -28,11 +31,16 @@ module zf_rsqrt (
     output logic signed [5:0]  result_exponent,
     output logic [4:0]         result_tag
 );
-    typedef enum logic [3:0] {
-        IDLE, NORMALIZE, EXPONENT, SCALE, SEED, SEED_WAIT, LATCH, SQUARE, SQUARE_WAIT, STEP, STEP_WAIT, ROOT, ROOT_WAIT, LIMIT, DONE
-    } state_t;
+    typedef enum logic [2:0] {
+        FRONT_IDLE, NORMALIZE, EXPONENT, SCALE, SEED, SEED_WAIT, LATCH, HANDOFF
+    } front_t;
 
-    state_t state;
+    typedef enum logic [3:0] {
+        BACK_IDLE, SQUARE, SQUARE_WAIT, STEP, STEP_WAIT, ROOT, ROOT_WAIT, LIMIT, DONE
+    } back_t;
+
+    front_t front;
+    back_t  back;
 
     // job queue
     localparam int QUEUE_DEPTH = 8;
@@ -44,7 +52,7 @@ module zf_rsqrt (
     logic        take;
 
     assign queue_empty = queue_write == queue_read;
-    assign take        = state == IDLE && !queue_empty;
+    assign take        = front == FRONT_IDLE && !queue_empty;
 
     always_ff @(posedge clk) begin
         if (job_valid)
@@ -63,16 +71,23 @@ module zf_rsqrt (
         end
     end
 
-    assign busy = !queue_empty || state != IDLE;
+    assign busy = !queue_empty || front != FRONT_IDLE || back != BACK_IDLE;
 
-    // normalization
+    // front end: normalization and seed
     logic [39:0]        x;
     logic signed [5:0]  exponent;
     logic [17:0]        z;
     logic [16:0]        seed;
+    logic [4:0]         tag;
+
+    // back end: the job's z >> 16, seed, exponent and tag, and the Newton step
+    logic [17:0]        held_z;
+    logic [16:0]        held_seed;
+    logic signed [5:0]  held_exponent;
+    logic [4:0]         held_tag;
     logic [16:0]        square;
     logic [17:0]        half_step;
-    logic [4:0]         tag;
+    logic               handoff;
 
     // Top bit of x, in two stages: the top bit within each 16-bit quarter,
     // then the quarter. x is at least 1, so some bit is set.
@@ -128,68 +143,75 @@ module zf_rsqrt (
     logic [18:0] root_value;
     logic [18:0] root_held;
 
-    assign step_sum   = product + (z[17] ? 36'(square) << 17 : 36'd0);
+    assign step_sum   = product + (held_z[17] ? 36'(square) << 17 : 36'd0);
     assign step_value = 19'(step_sum >> 16);
-    assign root_sum   = product + (half_step[17] ? 36'(seed) << 17 : 36'd0);
+    assign root_sum   = product + (half_step[17] ? 36'(held_seed) << 17 : 36'd0);
     assign root_value = 19'(root_sum >> 17);
+
+    assign handoff = front == HANDOFF && back == BACK_IDLE;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            state        <= IDLE;
+            front        <= FRONT_IDLE;
+            back         <= BACK_IDLE;
             result_valid <= 1'b0;
         end else begin
-            case (state)
-                IDLE:
+            case (front)
+                FRONT_IDLE:
                     if (take)
-                        state <= NORMALIZE;
-                NORMALIZE:
-                    state <= EXPONENT;
-                EXPONENT:
-                    state <= SCALE;
-                SCALE:
-                    state <= SEED;
-                SEED:
-                    state <= SEED_WAIT;
-                SEED_WAIT:
-                    state <= LATCH;
-                LATCH:
-                    state <= SQUARE;
+                        front <= NORMALIZE;
+                NORMALIZE: front <= EXPONENT;
+                EXPONENT:  front <= SCALE;
+                SCALE:     front <= SEED;
+                SEED:      front <= SEED_WAIT;
+                SEED_WAIT: front <= LATCH;
+                LATCH:     front <= HANDOFF;
+                HANDOFF:
+                    if (handoff)
+                        front <= FRONT_IDLE;
+                default:   front <= FRONT_IDLE;
+            endcase
+
+            case (back)
+                BACK_IDLE:
+                    if (handoff)
+                        back <= SQUARE;
                 SQUARE:
                     if (multiply_grant)
-                        state <= SQUARE_WAIT;
+                        back <= SQUARE_WAIT;
                 SQUARE_WAIT:
                     if (product_valid)
-                        state <= STEP;
+                        back <= STEP;
                 STEP:
                     if (multiply_grant)
-                        state <= STEP_WAIT;
+                        back <= STEP_WAIT;
                 STEP_WAIT:
                     if (product_valid)
-                        state <= ROOT;
+                        back <= ROOT;
                 ROOT:
                     if (multiply_grant)
-                        state <= ROOT_WAIT;
+                        back <= ROOT_WAIT;
                 ROOT_WAIT:
                     if (product_valid)
-                        state <= LIMIT;
+                        back <= LIMIT;
                 LIMIT: begin
-                    state        <= DONE;
+                    back         <= DONE;
                     result_valid <= 1'b1;
                 end
                 DONE:
                     if (result_ready) begin
-                        state        <= IDLE;
+                        back         <= BACK_IDLE;
                         result_valid <= 1'b0;
                     end
                 default:
-                    state <= IDLE;
+                    back <= BACK_IDLE;
             endcase
         end
     end
 
     always_ff @(posedge clk) begin
-        case (state)
-            IDLE: begin
+        case (front)
+            FRONT_IDLE: begin
                 x   <= job_x;
                 tag <= queue[queue_read[2:0]][44:40];
             end
@@ -201,6 +223,17 @@ module zf_rsqrt (
                 z <= scaled;
             LATCH:
                 seed <= seed_rd_data;
+            default: ;
+        endcase
+
+        if (handoff) begin
+            held_z        <= z;
+            held_seed     <= seed;
+            held_exponent <= exponent;
+            held_tag      <= tag;
+        end
+
+        case (back)
             SQUARE_WAIT:
                 if (product_valid)
                     square <= 17'(product >> 17);
@@ -216,8 +249,23 @@ module zf_rsqrt (
         endcase
     end
 
-    assign result_exponent = exponent;
-    assign result_tag      = tag;
+    // A product takes the multiplier in a cycle the datapath leaves free. After
+    // three cycles without one, the request turns urgent and stalls the terms.
+    logic [1:0] waiting;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            waiting <= '0;
+        else if (!multiply_request || multiply_grant)
+            waiting <= '0;
+        else if (waiting != 2'd3)
+            waiting <= waiting + 1'b1;
+    end
+
+    assign multiply_urgent = waiting == 2'd3;
+
+    assign result_exponent = held_exponent;
+    assign result_tag      = held_tag;
 
     // seed of z >> 27, addressed in SEED and valid two cycles later in LATCH
     assign seed_rd_address = 7'(z[17:11] - 7'd32);
@@ -226,20 +274,20 @@ module zf_rsqrt (
         multiply_request = 1'b0;
         multiply_a       = '0;
         multiply_b       = '0;
-        case (state)
+        case (back)
             SQUARE: begin
                 multiply_request = 1'b1;
-                multiply_a       = {1'b0, seed};
-                multiply_b       = {1'b0, seed};
+                multiply_a       = {1'b0, held_seed};
+                multiply_b       = {1'b0, held_seed};
             end
             STEP: begin
                 multiply_request = 1'b1;
                 multiply_a       = {1'b0, square};
-                multiply_b       = {1'b0, z[16:0]};
+                multiply_b       = {1'b0, held_z[16:0]};
             end
             ROOT: begin
                 multiply_request = 1'b1;
-                multiply_a       = {1'b0, seed};
+                multiply_a       = {1'b0, held_seed};
                 multiply_b       = {1'b0, half_step[16:0]};
             end
             default: ;

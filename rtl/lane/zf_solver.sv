@@ -285,6 +285,7 @@ module zf_solver
     );
 
     // Datapath and rsqrt
+    logic               multiply_urgent;
     logic               multiply_request;
     logic               multiply_grant;
     logic [17:0]        multiply_a;
@@ -323,7 +324,7 @@ module zf_solver
         .clk, .reset,
         .job_valid(root_valid), .job_value(root_value), .job_tag(root_tag), .busy(root_busy),
         .seed_rd_address(seed_address), .seed_rd_data(channel_data[16:0]),
-        .multiply_request, .multiply_grant, .multiply_a, .multiply_b, .product_valid, .product,
+        .multiply_urgent, .multiply_request, .multiply_grant, .multiply_a, .multiply_b, .product_valid, .product,
         .result_valid(root_result_valid), .result_ready(root_result_ready),
         .result_root(root_result), .result_exponent(root_result_exponent), .result_tag(root_result_tag)
     );
@@ -404,6 +405,9 @@ module zf_solver
     logic              slot_last;
     logic              op_expand;
     logic              settled;
+    logic [3:0]        root_results;
+    logic              row_ready;
+    logic              gated_phase;
     phase_t            op_phase;
     logic [3:0]        op_x;
     logic [4:0]        op_y;
@@ -464,13 +468,13 @@ module zf_solver
             DIAGONAL: begin
                 case (t[1:0])
                     2'd0: begin
-                        term.a_mode    = A_HIGH;
+                        term.a_mode    = loaded ? A_HIGH : A_CONSTANT;
                         term.a_address = scalar(SCALAR_LOAD, op_x);
                         term.b_mode    = B_ONE;
                     end
                     2'd1: begin
                         term.shift     = 1'b1;
-                        term.a_mode    = A_LOW;
+                        term.a_mode    = loaded ? A_LOW : A_CONSTANT;
                         term.a_address = scalar(SCALAR_LOAD, op_x);
                         term.b_mode    = B_ONE;
                     end
@@ -901,7 +905,8 @@ module zf_solver
     logic       ops_read;
     logic [1:0] ops_count;
 
-    assign generate_valid = issuing_phase && settled && has_ops;
+    // Rows of the squares and columns of the unit columns wait for their rsqrt.
+    assign generate_valid = issuing_phase && settled && has_ops && (!gated_phase || row_ready);
     assign take           = generate_valid && ops_count != 2'd2;
     assign op_done        = slot_last && !hold;
     assign pop            = ops_count != 0 && (!op_valid || op_done);
@@ -940,14 +945,14 @@ module zf_solver
     end
 
     // Term stage: one slot per cycle, a term in the first op_terms slots
-    // The rsqrt's request stalls the terms a cycle late; its grant waits for the gap anyway.
+    // An urgent rsqrt request stalls the terms a cycle late; its grant waits for the gap anyway.
     logic request_seen;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset)
             request_seen <= 1'b0;
         else
-            request_seen <= multiply_request && !multiply_grant;
+            request_seen <= multiply_urgent && !multiply_grant;
     end
 
     assign hold = request_seen || op_expand && (reserved == 5'd16 || !copy_done);
@@ -1009,11 +1014,11 @@ module zf_solver
         next_fence = 1'b1;
         next_root  = 1'b0;
         next_c     = c;
-        case (phase)
+        case (phase == DRAIN ? resume : phase)
             NOISE_LOAD:  next_phase = DIAGONAL;
             DIAGONAL: begin
                 next_phase = SQUARES;
-                next_root  = 1'b1;
+                next_fence = 1'b0;
             end
             SQUARES:     next_phase = EQUILIBRATE;
             EQUILIBRATE: begin
@@ -1058,7 +1063,7 @@ module zf_solver
             end
             COLUMN_NORM: begin
                 next_phase = UNIT;
-                next_root  = 1'b1;
+                next_fence = 1'b0;
             end
             UNIT: begin
                 next_phase = COMBINE;
@@ -1152,6 +1157,7 @@ module zf_solver
     logic       issuing_phase_d;
     logic [1:0] y_kind_d;
     logic       enter;
+    logic       resumed;
 
     always_comb begin
         phase_d         = phase;
@@ -1164,6 +1170,7 @@ module zf_solver
         issuing_phase_d = issuing_phase;
         y_kind_d        = y_kind;
         enter           = 1'b0;
+        resumed         = 1'b0;
         case (phase)
             IDLE: begin
                 phase_d = RECEIVE;
@@ -1181,21 +1188,22 @@ module zf_solver
                         x_end_d  = 4'd8;
                         y_kind_d = Y_PORTS;
                     end else begin
-                        phase_d  = NOISE_LOAD;
+                        phase_d  = loaded ? NOISE_LOAD : DIAGONAL;
                         x_end_d  = count;
                         y_kind_d = Y_ONCE;
                     end
                 end
 
+            // The resumed phase's limits were registered while it drained, so it starts settled.
             DRAIN:
-                if (fence && (!resume_root || root_idle)) begin
+                if (settled && fence && (!resume_root || root_idle)) begin
                     phase_d         = resume;
                     x_d             = first_x(resume, c);
                     y_d             = '0;
                     x_end_d         = resume_x_end;
                     issuing_phase_d = resume_issuing;
                     y_kind_d        = kind_of(resume);
-                    enter           = 1'b1;
+                    resumed         = 1'b1;
                 end
 
             FINISH:
@@ -1265,6 +1273,8 @@ module zf_solver
             y_kind        <= y_kind_d;
             if (enter)
                 phase_age <= '0;
+            else if (resumed)
+                phase_age <= 2'd2;
             else if (phase_age != 2'd2)
                 phase_age <= phase_age + 1'b1;
         end
@@ -1272,13 +1282,36 @@ module zf_solver
 
     // The last-op test and the empty-phase test settle with the phase.
     always_ff @(posedge clk) begin
-        x_end_less <= x_end - 1'b1;
-        has_ops    <= x < x_end;
-        size_less  <= size - 1'b1;
+        if (phase == DRAIN) begin
+            x_end_less <= resume_x_end - 1'b1;
+            has_ops    <= first_x(resume, c) < resume_x_end;
+        end else begin
+            x_end_less <= x_end - 1'b1;
+            has_ops    <= x < x_end;
+        end
+        size_less <= size - 1'b1;
     end
 
     assign settled = phase_age == 2'd2;
 
+
+    // rsqrt results of the current batch, in the order their jobs were made
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            root_results <= '0;
+        else if (phase == RECEIVE || phase == DRAIN && resume == COLUMN_NORM)
+            root_results <= '0;
+        else if (root_result_ready)
+            root_results <= root_results + 1'b1;
+    end
+
+    // Checked against the row after the current one, so that a row that has just
+    // advanced is never let through by a stale flag.
+    always_ff @(posedge clk) begin
+        row_ready   <= 5'(root_results) > 5'(x) + 5'd1 || root_results == size;
+        gated_phase <= phase_d == SQUARES || phase_d == UNIT;
+    end
 
     // beta_c is the block exponent of the column just combined
     always_ff @(posedge clk) begin
