@@ -9,7 +9,7 @@
 module tb_channel_rebuild_smoke;
     import mimo_pkg::*;
 
-    localparam int MAX_CASES = 16;
+    localparam int MAX_CASES = 20;
     localparam int WAIT_LIMIT = 200_000;
 
     logic rx_clk = 1'b0;
@@ -145,6 +145,7 @@ module tb_channel_rebuild_smoke;
     // cases
     int                 case_count;
     bit                 case_model [MAX_CASES];
+    bit                 case_reset [MAX_CASES];
     int                 case_book [MAX_CASES];
     bit                 case_valid [MAX_CASES][48];
     logic [7:0]         case_beam [MAX_CASES][48][4];
@@ -362,6 +363,21 @@ module tb_channel_rebuild_smoke;
         case_valid[k + 3][47] = 1'b1;
         case_count = k + 6;
 
+        // A selector reset while it holds the first of these drops that
+        // problem alone, and the two behind it must come through intact.
+        for (int copy = 0; copy < 3; copy++) begin
+            int source = copy == 0 ? k : copy == 1 ? k + 3 : k + 1;
+            case_model[case_count] = 1'b0;
+            case_book[case_count] = 1;
+            case_valid[case_count] = case_valid[source];
+            case_beam[case_count] = case_beam[source];
+            case_coef_i[case_count] = case_coef_i[source];
+            case_coef_q[case_count] = case_coef_q[source];
+            case_priority[case_count] = case_priority[source];
+            case_reset[case_count] = copy == 0;
+            case_count++;
+        end
+
         for (int c = 0; c < case_count; c++) begin
             int count;
             logic [4:0]  exponent [48];
@@ -497,7 +513,11 @@ module tb_channel_rebuild_smoke;
         end
     end
 
+    int drops = 0;
+
     always @(posedge dp_clk) begin
+        if (drop != '0)
+            drops <= drops + $countones(drop);
         if (rebuild_done) begin
             rebuild_cycles[rebuilt] = dp_cycle - start_cycle[rebuilt];
             rebuilt <= rebuilt + 1;
@@ -540,6 +560,14 @@ module tb_channel_rebuild_smoke;
             problem_ready = 1'b1;
             @(negedge sel_clk);
             problem_ready = 1'b0;
+            if (case_reset[k]) begin
+                check_matrix_word(k, half, 0, {expect_r_i[k][0], expect_r_q[k][0]});
+                sel_reset = 1'b1;
+                repeat (10) @(negedge sel_clk);
+                sel_reset = 1'b0;
+                solved++;
+                continue;
+            end
             if (n != expect_count[k]) begin
                 $display("case %0d: count %0d, expected %0d", k, n, expect_count[k]);
                 failures[k]++;
@@ -655,6 +683,10 @@ module tb_channel_rebuild_smoke;
         end
         if (reference_mismatches != 0)
             failed++;
+        if (drops != 1) begin
+            $display("%0d halves dropped by the selector reset, expected 1", drops);
+            failed++;
+        end
         $display("channel_rebuild_smoke: %0d passed, %0d failed", passed, failed);
         $finish;
     end

@@ -1,0 +1,378 @@
+Rebuild, correlation and their stores
+=====================================
+
+Each lane turns a closed slot into seven correlation matrices on dp_clk
+(93.75 MHz). The candidate store holds the lane's seven subbands of both
+slot buffers. For one problem, channel_rebuild reads the valid candidates of
+one subband, rebuilds their 32-port channels and writes them into a half of
+the channel store. correlation_engine then forms the upper triangle of R from
+that half and writes it, with each candidate's info word, into the matching
+half of the matrix store, which the selector reads on sel_clk. The channel
+half stays held until the solver has copied its members.
+
+A problem keeps one half index from the rebuild to the solver: the channel
+half that the rebuild fills is also the matrix half that the engine writes,
+and it is the buffer half of the group stream. Both stores hand their halves
+out strictly in turn, so the rebuild of problem i + 1 fills one channel half
+while the engine reads the other, and the selector and solver of problem i
+run during the correlation of problem i + 1.
+
+Channel rebuild
+---------------
+
+The rebuild works through the candidates in a fixed 64-cycle period each.
+During the period of candidate k it reads one codebook entry per cycle, beam
+slot b = cycle mod 4 at link port q = cycle / 4, and one entry feeds both
+polarizations: port q takes coefficient 2b and port 16 + q coefficient
+2b + 1. Each polarization has a complex MAC in the three-multiplier form on
+three MULT18X18D, with the pre-sums c_re + c_im (per coefficient) and
+v_re + v_im, v_im - v_re (shared by both). The sums over the four beam slots
+are exact 35-bit values. A beam slot whose index has bit 7 set gets a zero
+codebook entry, so it adds nothing.
+
+The next candidate is found in the same period. At cycle 52 the lowest
+remaining valid flag is taken, at cycle 56 its info row is read (beams and
+priority), and in cycles 60 to 63 its four coefficient rows. The rows rotate
+through four registers, one step per cycle, and a new row replaces the old
+row of the same beam slot in the cycle of that row's last use, so the
+candidates follow each other without a gap.
+
+Every fourth cycle a raw port pair leaves the accumulators and goes into two
+16 x 70-bit LUT RAMs, one per polarization, and its magnitude bits are ORed
+into the candidate's running magnitude. When the last pair is in, the
+exponent s = max(0, L - 16) is the bit length of the magnitude above bit 15.
+The ports then leave one per cycle, the two polarizations of a port in turn,
+through one arithmetic shifter pair into the channel store. A port is read
+at least two cycles before the next candidate writes the same word, so one
+set of words is enough.
+
+=====================  ==============================================
+Problem                Cycles from start to done
+=====================  ==============================================
+n = 1 to 48            64 n + 54 (3,126 at n = 48, 118 at n = 1)
+n = 0                  14
+=====================  ==============================================
+
+The 54 cycles are the 12-cycle search and fetch of the first candidate, the
+MAC pipeline of the last one, and its 32-cycle drain. The rebuild waits for
+a free channel half before it accepts a start, and it reads the codebook
+only between start and done, so lane control can copy a new codebook in
+whenever busy is low.
+
+Correlation engine
+------------------
+
+The engine walks the upper triangle row by row, entries (i, i), (i, i + 1)
+and so on to (i, n - 1), eight cycles per entry. In cycle k of entry (i, j)
+it reads address 8 j + k from all four banks of its channel half, word k of
+h_j for ports k, 8 + k, 16 + k and 24 + k. Each bank forms one conjugate
+product h_i conj(h_j) per cycle on three MULT18X18D:
+
+    re = b_re (a_re + a_im) - a_im (b_re - b_im)
+    im = b_re (a_re + a_im) - a_re (b_re + b_im)
+
+with a = h_i from the row registers and b = h_j from the stream. Every
+pre-sum of 17-bit operands fits 18 bits. The four banks sum their eight
+products exactly (38 bits), the bank sums are added in two stages to the
+40-bit R_ij, and floor(R_ij / 2^22) is written as I [35:18], Q [17:0].
+
+While the diagonal entry (i, i) streams h_i, its words are shifted into the
+row registers of each bank, and the diagonal is formed from the stream word
+alone (a = b). The later entries of the row take a from the row registers,
+which rotate by one word per cycle. The first entry of the next row is its
+own diagonal, so row changes cost no cycles and only one set of row
+registers is needed.
+
+The candidate's info word arrives in bits [35:34] of the bank 0 and bank 1
+words of its diagonal entry and is written to address 1,176 + i in a cycle
+in which no entry is written.
+
+=====================  ==============================================
+Problem                Cycles from take to done
+=====================  ==============================================
+n = 1 to 48            8 n (n + 1) / 2 + 11 (9,419 at n = 48, 19 at
+                       n = 1)
+n = 0                  2
+=====================  ==============================================
+
+The engine can take the next problem in the cycle after done.
+
+Memory layouts
+--------------
+
+========================  ====================================================
+Store                     Layout
+========================  ====================================================
+candidate store           two 3,072 x 32 memories (6 EBRs each), even and odd
+                          coefficients. Word address {candidate [5:0],
+                          subband [2:0], slot [1:0], buffer}. Slot b holds
+                          coefficient 2b in the even and 2b + 1 in the odd
+                          memory, I [31:16], Q [15:0]. Subband 7, slot 0 holds
+                          the beams (beam 0 in [31:24]) in the even memory and
+                          the priority in the odd memory.
+candidate valid flags     48 flip-flops per buffer on rx_clk
+channel store             per half four banks of 512 x 36 (one EBR each). Bank
+                          b holds port 8b + k of compact candidate c at address
+                          8c + k, I [33:17] and Q [16:0]. Bits [35:34] of the
+                          bank 0 and bank 1 words carry the info word: bits
+                          4k + 2b + 1 and 4k + 2b in word k of bank b.
+matrix store              per half 1,536 x 36 (3 EBRs), addresses as in
+                          units.rst
+codebook copy             2,048 x 32 (4 EBRs) in the rebuild, beam b port q at
+                          16 b + q
+========================  ====================================================
+
+The valid flags are written on rx_clk and read on dp_clk without a
+synchronizer. The rebuild samples them when it accepts a start, and the
+lanes only start a problem on a buffer that the receive side has closed and
+no longer writes, so the flags are steady for many cycles before they are
+sampled.
+
+Ports
+-----
+
+All ports are on dp_clk unless the table says otherwise. Every reset is
+active high and asserted asynchronously (the reset_sync output). A port
+that accepts a transfer is held not ready while its logic is in reset.
+
+candidate_store
+~~~~~~~~~~~~~~~
+
+=================  ===  =====  =================================================
+Port               Dir  Width  Meaning
+=================  ===  =====  =================================================
+rx_clk, rx_reset   in   1      receive clock and its reset
+cand_wr_valid      in   1      rx_clk, one write for this lane (lane_array has
+                               filtered carrier and subband)
+cand_wr_buffer     in   1      slot buffer
+cand_wr_index      in   6      candidate index 0 to 47
+cand_wr_info       in   1      1: info word, which also sets the valid flag
+cand_wr_subband    in   3      the lane's own subband 0 to 6
+cand_wr_coef       in   3      coefficient m 0 to 7
+cand_wr_data       in   48     as in units.rst
+cand_clear_valid   in   1      rx_clk, clear every valid flag of the buffer
+cand_clear_buffer  in   1      buffer to clear
+dp_clk             in   1      read clock
+rd_en              in   1      read strobe
+rd_buffer          in   1      buffer read
+rd_addr            in   11     row {candidate, subband, slot}
+rd_data            out  64     odd word [63:32], even word [31:0], two cycles
+                               after the strobe
+valid              out  96     valid flags, buffer b in [48b + 47 : 48b]
+=================  ===  =====  =================================================
+
+Writes are ignored while rx_reset is asserted. An rx reset leaves the valid
+flags alone, so a buffer that the lanes hold stays intact. The parser clears
+a buffer when it opens a slot in it.
+
+channel_rebuild
+~~~~~~~~~~~~~~~
+
+=================  ===  =====  =================================================
+Port               Dir  Width  Meaning
+=================  ===  =====  =================================================
+clk, reset         in   1      dp_clk, dp_reset
+start_valid        in   1      a problem is offered
+start_ready        out  1      idle, out of reset and a channel half is free
+start_buffer       in   1      candidate buffer of the slot
+start_subband      in   3      the lane's subband 0 to 6
+start_problem      in   5      problem p, passed on to the stores
+done               out  1      one-cycle pulse, the problem's last channel word
+                               and its count are in the channel store
+busy               out  1      from start to done, the codebook is in use
+cand_rd_en         out  1      candidate store read strobe
+cand_rd_buffer     out  1      buffer read
+cand_rd_addr       out  11     row read
+cand_rd_data       in   64     candidate store read data
+cand_valid         in   96     candidate store valid flags
+codebook_wr_en     in   1      codebook copy write
+codebook_wr_addr   in   11     16 beam + port
+codebook_wr_data   in   32     I [31:16], Q [15:0]
+chan_fill_ready    in   1      the channel store's fill_ready
+chan_fill_half     in   1      the channel store's fill_half
+chan_wr_en         out  4      one bit per bank
+chan_wr_half       out  1      half written
+chan_wr_addr       out  9      8 c + k
+chan_wr_data       out  136    bank b in [34b + 33 : 34b]
+chan_wr_info       out  27     candidate index [26:21], exponent [20:16],
+                               priority [15:0]
+chan_fill_done     out  1      the half is full
+chan_fill_count    out  6      n
+chan_fill_problem  out  5      problem p
+=================  ===  =====  =================================================
+
+channel_store
+~~~~~~~~~~~~~
+
+=================  ===  =====  =================================================
+Port               Dir  Width  Meaning
+=================  ===  =====  =================================================
+clk, reset         in   1      dp_clk, dp_reset
+fill_ready         out  1      the next half in turn is free
+fill_half          out  1      that half
+wr_en              in   4      write of bank b
+wr_half            in   1      half written
+wr_addr            in   9      8 c + k
+wr_data            in   136    bank b in [34b + 33 : 34b]
+wr_info            in   27     info word of candidate c, sliced into the spare
+                               bits of banks 0 and 1
+fill_done          in   1      the half is full, with its count and problem
+fill_count         in   6      n
+fill_problem       in   5      problem p
+read_valid         out  1      the next half in turn is full
+read_half          out  1      that half
+read_count         out  6      its n
+read_problem       out  5      its problem
+read_take          in   1      the engine takes the half (held until released)
+corr_rd_en         in   1      engine read strobe
+corr_rd_half       in   1      half read
+corr_rd_addr       in   9      8 j + k
+corr_rd_data       out  136    four bank words, two cycles after the strobe
+corr_rd_info       out  4      bits [35:34] of banks 1 and 0, same cycle
+solver_rd_en       in   1      solver read strobe
+solver_rd_half     in   1      half read
+solver_rd_addr     in   9      8 c + k
+solver_rd_data     out  136    four bank words, two cycles after the strobe
+chan_release       in   1      pulse, frees the oldest taken half
+drop               in   2      pulse per half, frees a taken half whose problem
+                               the matrix store has dropped
+=================  ===  =====  =================================================
+
+A half being read by the engine must not be read by the solver in the same
+cycle. If both name it, the engine's address is used.
+
+correlation_engine
+~~~~~~~~~~~~~~~~~~
+
+===================  ===  =====  ===============================================
+Port                 Dir  Width  Meaning
+===================  ===  =====  ===============================================
+clk, reset           in   1      dp_clk, dp_reset
+chan_valid           in   1      read_valid of the channel store
+chan_half            in   1      read_half
+chan_count           in   6      read_count
+chan_problem         in   5      read_problem
+chan_take            out  1      read_take, in the cycle the problem starts
+chan_rd_en           out  1      corr_rd_en
+chan_rd_half         out  1      corr_rd_half
+chan_rd_addr         out  9      corr_rd_addr
+chan_rd_data         in   136    corr_rd_data
+chan_rd_info         in   4      corr_rd_info
+matrix_free          in   2      half_free of the matrix store
+matrix_wr_en         out  1      matrix store write
+matrix_wr_half       out  1      half written, the channel half
+matrix_wr_addr       out  11     entry or info address
+matrix_wr_data       out  36     entry I [35:18], Q [17:0] or info word
+matrix_done          out  1      pulse, every word of the half is written
+matrix_done_half     out  1      its half
+matrix_done_count    out  6      n
+matrix_done_problem  out  5      problem p
+busy                 out  1      from take to done
+===================  ===  =====  ===============================================
+
+The engine takes a problem when the channel half is full and the matrix
+half with the same index is free.
+
+matrix_store
+~~~~~~~~~~~~
+
+===================  ===  =====  ===============================================
+Port                 Dir  Width  Meaning
+===================  ===  =====  ===============================================
+dp_clk, dp_reset     in   1      write clock and its reset
+sel_clk, sel_reset   in   1      read clock and its reset
+half_free            out  2      dp_clk, the half may be written
+wr_en                in   1      dp_clk write
+wr_half              in   1      half written
+wr_addr              in   11     word address
+wr_data              in   36     word
+done                 in   1      dp_clk, the half is complete
+done_half            in   1      its half
+done_count           in   6      n
+done_problem         in   5      problem p
+drop                 out  2      dp_clk pulse per half, a finished problem was
+                                 dropped by a selector reset
+problem_valid        out  1      sel_clk, a half is offered to the selector
+problem_ready        in   1      the selector takes it
+problem_half         out  1      its half
+problem_count        out  6      n
+problem_id           out  5      problem p
+matrix_rd_en         in   1      sel_clk read strobe
+matrix_rd_half       in   1      half read
+matrix_rd_addr       in   11     word address
+matrix_rd_data       out  36     word, two sel_clk cycles after the strobe
+matrix_release       in   1      sel_clk pulse, the selector is done with the
+                                 oldest half it took
+===================  ===  =====  ===============================================
+
+A finished half crosses to sel_clk through a handshake_cross that carries
+half, count and problem, and the release comes back through a pulse_cross.
+Halves are offered in the order they were finished and released in the order
+they were taken.
+
+Resets
+------
+
+A dp reset returns both channel halves and both matrix halves to free and
+stops the rebuild and the engine at once. A release that the selector sends
+for a problem it took before the dp reset is swallowed on the sel_clk side,
+because the dp side may already have filled that half again.
+
+While the selector is in reset, the matrix store returns every half that it
+held or was offering to free and pulses drop for each, and the channel store
+frees the same halves. A problem that finishes during the selector reset is
+dropped the same way. A selector reset that comes after a release but before
+the solver has received the group leaves that channel half held until the
+next dp reset, because the group is lost in the selector's FIFO. A lane
+reset resets dp_clk and sel_clk together and does not hit this case.
+
+An rx reset does not touch the lanes' stores.
+
+Resources and timing
+--------------------
+
+Out-of-context figures per lane, from the run records in runs/. The targets
+are a third above the clocks: 125 MHz for dp_clk, 167 MHz for rx_clk and
+100 MHz for sel_clk.
+
+==================  =======  =====  ======  ===  ======  ==========================
+Unit                LUT4     CCU2C  FF      EBR  MULT18  Fmax (target)
+==================  =======  =====  ======  ===  ======  ==========================
+candidate_store     284      0      162     12   0       dp 133.2 (125), rx 815 (167)
+channel_rebuild     984 (1)  218    1,469   4    6       143.9 (125)
+channel_store       671      0      759     8    0       154.2 (125)
+correlation_engine  580      548    3,088   0    12      129.7 (125)
+matrix_store        253      0      157     6    0       sel 133.8 (100), dp 230.9
+                                                         (125)
+lane total          2,772    766    5,635   30   18
+==================  =======  =====  ======  ===  ======  ==========================
+
+(1) plus 36 DPR16X4 for the raw ports. nextpnr counts 4,758 TRELLIS_COMB
+for the five units together (rebuild 1,706, engine 1,838, stores 286, 673
+and 255), against the plan's 1,600 for the rebuild with its candidate store
+and 3,400 for the engine with its stores. Fmax is in MHz, seed 1 of the
+static placer.
+
+yosys 0.69 maps each product onto a MULT18X18D without its input and output
+registers, so the operand and product registers stay in the fabric next to
+the multipliers. The worst path of the correlation engine is one of these
+register to multiplier to register paths.
+
+Every ram_sdp whose two clocks are the same (the channel store banks and the
+codebook copy) gets read-during-write bypass logic from yosys, about 60
+flip-flops and 40 LUTs per memory, although no unit here ever reads a word in
+the cycle it is written. A no_rw_check attribute on the memory of ram_sdp
+removes it (channel store: 361 instead of 671 LUT4, 314 instead of 759
+flip-flops).
+
+Tests
+-----
+
+tests/unit/channel_rebuild_smoke/run.sh runs the whole chain, candidate
+store to matrix store, on the model's eight unit problems and six random
+problems on a second codebook (n = 48, 20, 3, 1 and 0, full-scale
+coefficients, a candidate with all four beam slots unused, and the raw
+channel 2^33 that needs exponent 18). It checks every channel word, exponent,
+matrix entry and info word and the cycle counts above, and a second run with
+two planted errors must report both. The committed unit testbenches of
+tests/unit/run.sh cover the rebuild and the engine on their own.

@@ -1,0 +1,73 @@
+# Out-of-context run of channel_rebuild and the candidate store, 2026-12-21
+
+The rebuild runs on dp_clk at 93.75 MHz, so the target is 125 MHz. The
+candidate store is written on rx_clk (125 MHz, target 167 MHz) and read on
+dp_clk. On commit 9036e00 the rebuild reaches 143.9 MHz on seed 1 and 148.8
+and 147.1 MHz on seeds 2 and 3. The candidate store reaches 133.2 MHz on
+dp_clk and 815 MHz on rx_clk. These files have not changed since that
+commit.
+
+Tools: Yosys 0.69 (read_slang), nextpnr-ecp5 0.11.1.
+
+## Commands
+
+```
+yosys -p "read_slang rtl/mimo_pkg.sv rtl/common/ram_sdp.sv rtl/lane/channel_rebuild.sv --top channel_rebuild; \
+          synth_ecp5 -nowidelut -top channel_rebuild -json build/lane/ooc/channel_rebuild.json; \
+          tee -q -o build/lane/ooc/channel_rebuild.stat.txt stat"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+             --json build/lane/ooc/channel_rebuild.json --placer static --threads 1 --freq 125 --seed 1 \
+             --report build/lane/ooc/channel_rebuild.s1.report.json --log build/lane/ooc/channel_rebuild.s1.log
+python3 flow/check_synth.py build/lane/ooc/channel_rebuild.stat.txt --multipliers 6
+```
+
+The candidate store reads rtl/common/ram_sdp.sv and
+rtl/lane/candidate_store.sv, and its clocks were set by `--pre-pack` with
+`ctx.addClock("rx_clk", 167)` and `ctx.addClock("dp_clk", 125)`. check_synth
+passes for both (6 and 0 multipliers, no $mul cell).
+
+## Results
+
+| Unit | LUT4 | CCU2C | DPR16X4 | TRELLIS_COMB | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| channel_rebuild | 984 | 218 | 36 | 1,706 | 1,469 | 4 | 6 |
+| candidate_store | 284 | 0 | 0 | 286 | 162 | 12 | 0 |
+
+| Unit | Seed | Fmax | Worst path |
+|---|---|---|---|
+| channel_rebuild | 1 | 143.93 MHz | remaining-candidate carry chain into next_index, 6.95 ns |
+| channel_rebuild | 2 | 148.77 MHz | the same, 6.72 ns |
+| channel_rebuild | 3 | 147.12 MHz | the same, 6.80 ns |
+| candidate_store, dp_clk | 1 | 133.21 MHz | EBR read through the three-block select into the output register, 7.51 ns |
+| candidate_store, rx_clk | 1 | 815.00 MHz | valid flag set |
+
+## Cause and fixes
+
+The first complete rebuild was run on the uncommitted files of commit
+01577f6.
+
+| Version | Worst path | Fmax | LUT4 | TRELLIS_COMB |
+|---|---|---|---|---|
+| two shifter pairs, exponent by a 35-bit priority loop (01577f6) | magnitude register through the priority chain into the exponent | 125.61 MHz | 1,279 | 1,969 |
+| one shifter pair, ports drained one a cycle, exponent from the reversed word's lowest set bit (9036e00) | remaining-candidate search | 143.93 MHz | 984 | 1,706 |
+
+The priority loop over 35 bits became a long chain of LUTs. Only bits
+16 to 34 of the magnitude matter for s = max(0, L - 16), and the highest
+set bit of those 19 is the lowest set bit of the reversed word, which maps
+onto a carry chain. Draining one port a cycle halves the shifters, at the
+cost of 16 more cycles per problem (64 n + 54 instead of 64 n + 38).
+
+The candidate store first held each buffer in two 1,536-word memories,
+which needed a three-block select and a buffer select on every read bit:
+584 LUT4. With the buffer as the lowest address bit, each coefficient parity
+is one 3,072-word memory that yosys builds from six 1,024 x 18 blocks, and
+rewriting the valid flags as clear before set lets yosys use the flip-flops'
+synchronous reset: 284 LUT4, with the same 12 EBRs.
+
+The rebuild with its candidate store is 1,992 TRELLIS_COMB against the
+plan's 1,600. About 40 LUTs and 60 flip-flops of it are yosys's
+read-during-write bypass of the same-clock codebook ram_sdp, which a
+no_rw_check attribute in ram_sdp would remove.
+
+After each change the smoke test and the unit testbench (with FILL = 54)
+matched the model bit for bit. Nothing failed in the recorded runs.
