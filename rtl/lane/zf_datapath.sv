@@ -192,12 +192,25 @@ module zf_datapath
         end
     end
 
+    // A shifted sum fits w signed bits when its size minus the shift is below w,
+    // that is when its top magnitude bit lies below shift + w - 1. The limit is
+    // never negative for the shifts in use.
+    function automatic logic [5:0] limit(input logic signed [6:0] shift, input logic signed [6:0] width);
+        logic signed [7:0] sum;
+        sum = 8'(shift) + 8'(width);
+        return sum < 0 ? 6'd0 : sum > 8'sd63 ? 6'd63 : 6'(sum);
+    endfunction
+
     // accumulate
     localparam int SUM_BITS = 57;
 
     logic                       summed_valid;
     logic                       summed_last;
-    post_t                      summed_post;
+    logic [3:0]                 summed_format;
+    logic [8:0]                 summed_address;
+    logic [7:0]                 summed_tag;
+    logic [5:0]                 summed_amount;
+    logic [5:0]                 summed_limit16, summed_limit18, summed_limit19, summed_limit36;
     logic signed [SUM_BITS-1:0] sum_real, sum_imag;
     logic signed [SUM_BITS-1:0] base_real, base_imag;
     logic signed [SUM_BITS-1:0] addend_real, addend_imag;
@@ -231,8 +244,17 @@ module zf_datapath
         end
     end
 
-    always_ff @(posedge clk)
-        summed_post <= combined.post;
+    // The shift amount and the saturation limits are formed a stage early.
+    always_ff @(posedge clk) begin
+        summed_format  <= combined.post.format;
+        summed_address <= combined.post.address;
+        summed_tag     <= combined.post.tag;
+        summed_amount  <= 6'(combined.post.shift + 7'sd18);
+        summed_limit16 <= limit(combined.post.shift, 7'sd15);
+        summed_limit18 <= limit(combined.post.shift, 7'sd17);
+        summed_limit19 <= limit(combined.post.shift, 7'sd18);
+        summed_limit36 <= limit(combined.post.shift, 7'sd35);
+    end
 
     always_ff @(posedge clk) begin
         if (combined.valid) begin
@@ -283,21 +305,21 @@ module zf_datapath
     endfunction
 
     // size > limit, that is top bit >= limit, compared in every quarter at once
-    function automatic logic exceeds(input logic [19:0] tops, input logic [5:0] limit);
+    function automatic logic exceeds(input logic [19:0] tops, input logic [5:0] bound);
         logic [3:0] top_quarter;
         logic [3:0] reaches;
         top_quarter = {tops[19], tops[18] & !tops[19], tops[17] & !(|tops[19:18]), tops[16] & !(|tops[19:17])};
         for (int q = 0; q < 4; q++)
-            reaches[q] = {2'(q), tops[4*q +: 4]} >= limit;
+            reaches[q] = {2'(q), tops[4*q +: 4]} >= bound;
         return |(top_quarter & reaches);
     endfunction
 
     // the sum times 2^18, shifted right by 18 + shift, from 18 left to 45 right
     function automatic logic signed [39:0] floor_shift(input logic signed [SUM_BITS-1:0] value,
-                                                       input logic signed [6:0] amount);
+                                                       input logic [5:0] amount);
         logic signed [SUM_BITS+17:0] widened;
         widened     = {value, 18'd0};
-        floor_shift = 40'(widened >>> 6'(amount + 7'sd18));
+        floor_shift = 40'(widened >>> amount);
     endfunction
 
     logic               shifted;
@@ -317,14 +339,6 @@ module zf_datapath
     logic [5:0]         size_real, size_imag;
     logic               over16_real, over16_imag, over18_real, over18_imag, over19_real, over36_real;
 
-    // A shifted sum fits w signed bits when its size minus the shift is below w,
-    // that is when its top magnitude bit lies below shift + w - 1. The limit is
-    // never negative for the shifts in use.
-    function automatic logic [5:0] limit(input logic signed [6:0] shift, input logic signed [6:0] width);
-        logic signed [7:0] sum;
-        sum = 8'(shift) + 8'(width);
-        return sum < 0 ? 6'd0 : sum > 8'sd63 ? 6'd63 : 6'(sum);
-    endfunction
 
     assign sized_real = signed_size(tops_real);
     assign sized_imag = signed_size(tops_imag);
@@ -340,15 +354,15 @@ module zf_datapath
     end
 
     always_ff @(posedge clk) begin
-        shifted_format     <= summed_post.format;
-        shifted_address    <= summed_post.address;
-        shifted_tag        <= summed_post.tag;
-        limit16            <= limit(summed_post.shift, 7'sd15);
-        limit18            <= limit(summed_post.shift, 7'sd17);
-        limit19            <= limit(summed_post.shift, 7'sd18);
-        limit36            <= limit(summed_post.shift, 7'sd35);
-        shifted_value_real <= floor_shift(sum_real, summed_post.shift);
-        shifted_value_imag <= floor_shift(sum_imag, summed_post.shift);
+        shifted_format     <= summed_format;
+        shifted_address    <= summed_address;
+        shifted_tag        <= summed_tag;
+        limit16            <= summed_limit16;
+        limit18            <= summed_limit18;
+        limit19            <= summed_limit19;
+        limit36            <= summed_limit36;
+        shifted_value_real <= floor_shift(sum_real, summed_amount);
+        shifted_value_imag <= floor_shift(sum_imag, summed_amount);
         tops_real          <= quarter_tops(sum_real);
         tops_imag          <= quarter_tops(sum_imag);
 

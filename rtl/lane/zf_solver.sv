@@ -899,7 +899,8 @@ module zf_solver
         logic signed [6:0] second;
     } op_t;
 
-    op_t        ops [2];
+    op_t        ops_first;
+    op_t        ops_second;
     op_t        op_next;
     logic       ops_write;
     logic       ops_read;
@@ -923,11 +924,13 @@ module zf_solver
             root_idle <= !root_busy && !root_result_valid && !root_valid;
         end
     end
-    assign op_next        = ops[ops_read];
+    assign op_next        = ops_read ? ops_second : ops_first;
 
     always_ff @(posedge clk) begin
-        if (take)
-            ops[ops_write] <= '{phase, x, y[4:0], c, shape_terms, shape_slots, shape_first, shape_second};
+        if (take && !ops_write)
+            ops_first <= '{phase, x, y[4:0], c, shape_terms, shape_slots, shape_first, shape_second};
+        if (take && ops_write)
+            ops_second <= '{phase, x, y[4:0], c, shape_terms, shape_slots, shape_first, shape_second};
     end
 
     always_ff @(posedge clk or posedge reset) begin
@@ -1133,8 +1136,16 @@ module zf_solver
         return !(next inside {IDLE, RECEIVE, FINISH, DRAIN});
     endfunction
 
-    assign resume_x_end   = limit_of(resume, c, size);
-    assign resume_issuing = issuing_of(resume);
+    logic [3:0] resume_x;
+    logic [1:0] resume_kind;
+
+    // resume and c hold still while a phase drains
+    always_ff @(posedge clk) begin
+        resume_x       <= first_x(resume, c);
+        resume_x_end   <= limit_of(resume, c, size);
+        resume_issuing <= issuing_of(resume);
+        resume_kind    <= kind_of(resume);
+    end
 
     always_ff @(posedge clk) begin
         after_phase   <= next_phase;
@@ -1198,11 +1209,11 @@ module zf_solver
             DRAIN:
                 if (settled && fence && (!resume_root || root_idle)) begin
                     phase_d         = resume;
-                    x_d             = first_x(resume, c);
+                    x_d             = resume_x;
                     y_d             = '0;
                     x_end_d         = resume_x_end;
                     issuing_phase_d = resume_issuing;
-                    y_kind_d        = kind_of(resume);
+                    y_kind_d        = resume_kind;
                     resumed         = 1'b1;
                 end
 
@@ -1284,7 +1295,7 @@ module zf_solver
     always_ff @(posedge clk) begin
         if (phase == DRAIN) begin
             x_end_less <= resume_x_end - 1'b1;
-            has_ops    <= first_x(resume, c) < resume_x_end;
+            has_ops    <= resume_x < resume_x_end;
         end else begin
             x_end_less <= x_end - 1'b1;
             has_ops    <= x < x_end;

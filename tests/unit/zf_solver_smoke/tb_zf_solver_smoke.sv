@@ -152,13 +152,16 @@ module tb_zf_solver_smoke;
 
     assign chan_rd_data = store_stage[1];
 
-    // stalls on both output streams
+    // stalls on both output streams, none with +nostall
     int unsigned stall_seed = 1;
+    bit          stalls = 1'b1;
+
+    initial if ($test$plusargs("nostall")) stalls = 1'b0;
 
     always_ff @(posedge clk) begin
         stall_seed     <= stall_seed * 1103515245 + 12345;
-        weight_ready   <= stall_seed[20:18] != 0;
-        decision_ready <= stall_seed[24:23] != 0;
+        weight_ready   <= !stalls || stall_seed[20:18] != 0;
+        decision_ready <= !stalls || stall_seed[24:23] != 0;
     end
 
     // check every weight and decision word
