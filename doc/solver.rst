@@ -1,0 +1,242 @@
+Zero-forcing solver
+===================
+
+zf_solver turns one group from the selector into the 256 weight words and
+the decision record of its problem, on dp_clk. It copies the members'
+channels out of the channel store, then runs the steps of arithmetic.rst as
+a fixed sequence of phases on one complex multiply-accumulate pipeline
+(zf_datapath) with four multipliers. The reciprocal square roots run in
+zf_rsqrt, which borrows the pipeline's first multiplier for its three
+products. Every result matches model/fixed.py bit for bit.
+
+The solver takes one problem at a time. It accepts the next group once the
+last weight and the last decision word of the current one have been taken.
+
+Ports
+-----
+
+===============  ===  =====  ==================================================
+Port             Dir  Width  Meaning
+===============  ===  =====  ==================================================
+clk              in   1      dp_clk
+reset            in   1      dp_reset, asserted asynchronously
+group_valid      in   1      group stream word valid (units.rst)
+group_ready      out  1      the solver takes the word
+group_data       in   36     group stream word
+group_last       in   1      last word of the group
+noise            in   32     the carrier's noise register N, sampled with
+                             word 0 of the group
+chan_rd_en       out  1      channel store read strobe
+chan_rd_half     out  1      half being read, bit 9 of group word 0
+chan_rd_address  out  9      8 x compact index + port within the bank
+chan_rd_data     in   136    {bank 3, bank 2, bank 1, bank 0}, exactly two
+                             cycles after the strobe
+chan_release     out  1      one-cycle pulse once per problem, after the last
+                             channel word has been copied
+weight_valid     out  1      weight word valid
+weight_ready     in   1      the sink takes the word
+weight_problem   out  5      problem of group word 0
+weight_layer     out  3      layer 0 to 7
+weight_port      out  5      port 0 to 31
+weight_data      out  32     I [31:16], Q [15:0], each within +/-32,767
+decision_valid   out  1      decision record word valid
+decision_ready   in   1      the sink takes the word
+decision_data    out  32     decision record word (units.rst)
+decision_last    out  1      word 16 of the record
+===============  ===  =====  ==================================================
+
+group_ready is high only while the solver is waiting for or receiving a
+group, and low during reset. A group of K = 0 is word 0 alone with
+group_last set. A group whose group_last comes on word 0 is taken as K = 0,
+and a K field above 8 as 8. The stream words after the member words are the
+upper triangle of G in member order, as units.rst gives it.
+
+Weights leave layer by layer: layer 0 ports 0 to 31, then layer 1, up to
+layer 7. Layers at and above K are all zero. Both output streams hold their
+word while ready is low, and the decision record leaves while the weights
+are still being computed, so the two streams interleave in any way the
+sinks allow.
+
+Decision record
+---------------
+
+Word 0 carries the problem in [12:8], the stop reason of group word 0 bits
+[11:10] in [5:4] (flags bits 1:0, flags bits 3:2 zero) and K in [3:0]. Its
+target slot field [31:16] is zero and is filled in by lane_control. Words 1
+to 8 hold the candidate index of layers 0 to 7 in [7:0], or 0xFF for an
+unused layer. Words 9 to 16 hold the gain words of arithmetic.rst, zero for
+an unused layer.
+
+Operation
+---------
+
+Word 0 of the group gives the problem, K, the channel half and the stop
+reason, and the solver samples noise with it. The member words fill a small
+table of compact index, candidate index and exponent. Each G word is written
+into the work memory as the conjugate lower-triangle entry, so that the
+steps read G[i][k] for i > k directly. As soon as group_last arrives the
+channel copy starts: one read of all four banks every four cycles, written
+as four words into the channel memory, 32 cycles per member. chan_release
+is pulsed after the last write, or at the end of the group when K is 0.
+
+The arithmetic then runs phase by phase. A phase issues ops; an op is a run
+of terms followed by one result. Each term multiplies two 18-bit complex
+operands, read from the two copies of the work memory (or from the channel
+memory in the expansion), and adds the product into a 57-bit accumulator.
+After the last term the sum is shifted right by the op's shift (a floor
+shift, or a left shift of up to 18 bits) and is then saturated to 18 or 16
+bits, clamped, split into pieces, or handed to zf_rsqrt.
+
+Values wider than an 18-bit operand are kept as 17-bit pieces in words eight
+addresses apart (the sums num of step 2 and acc >> 17 of step 3, P, T[k][k],
+the squared magnitudes of step 6 and the gain intermediates). An op that
+uses them multiplies the pieces from the top down, and the accumulator
+shifts its sum left by 17 bits before it adds each lower piece. The
+unsigned values y, yy, u, v, kappa, lambda and the load are below 2^18. As
+operand B such a value is split into bits 16:0 and bit 17, which go to the
+two multipliers that a real operand leaves idle, and the combine stage adds
+the upper product shifted by 17 bits. As operand A it is fed as two pieces.
+No multiplier ever sees an operand of more than 18 signed bits.
+
+=================  =========================  ==================================
+Phase              Ops                        Result
+=================  =========================  ==================================
+NOISE_LOAD         K, only when N is nonzero  load_k, clamped to 2^18 - 1
+DIAGONAL           K, 4 terms                 P_k (pieces) and a job for y_k
+SQUARES            K(K+1)/2, 2 terms          yy for i >= k
+EQUILIBRATE        K(K+1)/2                   T[i][k] and the pieces of T[k][k]
+LAMBDA             K, only when N is nonzero  lambda_j
+PIVOT              one per column             a job for u_c from d_c
+NUMERATOR          K - 1 - c per column       the pieces of num
+INVERSE_DIAGONAL   one per column             M[c][c]
+FACTOR             K - 1 - c per column       L[i][c] from the num pieces
+INVERSE_SUM        K - d per diagonal d       the pieces of acc >> 17
+INVERSE_SCALE      K - d per diagonal d       M[k + d][k]
+COLUMN_NORM        K                          a job for v_k from c_k
+UNIT               K(K+1)/2                   U[i][k]
+COMBINE            K per column               acc[j][c] into the column buffer
+COMBINE_SCALE      K per column               B[j][c] = acc[j][c] >> beta_c
+LOADED_SQUARE      K per column, N nonzero    the pieces of abs(B[j][c])^2
+LOADED_SUM         one per column, N nonzero  a job for kappa_c from q_c
+LOADED_SCALE       K per column, N nonzero    B[j][c] scaled by kappa_c
+COEFFICIENT        K x K                      C[j][k]
+GAIN_ROOT          K                          g1
+GAIN_NORM          K                          g2, or its pieces when N is
+                                              nonzero
+GAIN_LOADED        K, only when N is nonzero  g2 times kappa
+EXPAND             8 x 32, K terms each       the weight words
+=================  =========================  ==================================
+
+The inverse runs diagonal by diagonal (d = 1 to K - 1) rather than column by
+column, because the entries of one diagonal do not depend on each other.
+COMBINE writes the raw 39-bit sums of a column into a small LUT-RAM buffer
+and tracks their largest signed size. COMBINE_SCALE then loads each sum
+back into the accumulator and shifts it by beta_c. The decision record's
+gain words are normalized one bit per cycle while the expansion runs.
+
+A phase that reads what the previous one wrote waits until the pipeline has
+drained. A phase that reads a rsqrt result also waits for zf_rsqrt, except
+SQUARES and UNIT, whose rows wait only for their own results. Independent
+phases follow each other directly.
+
+Work memory
+~~~~~~~~~~~
+
+Both copies of the work memory (ram_sdp, 512 x 36) receive every write, so
+that a term reads operand A from one and operand B from the other. A word
+holds I in [35:18] and Q in [17:0]. The K x K regions are indexed 8 i + k.
+
+=========  =========================================================
+Address    Content
+=========  =========================================================
+0x000      G, then T, then L (lower triangle)
+0x040      yy
+0x080      M
+0x0C0      U
+0x100      B
+0x140      C
+0x180      pieces, 8 p + member: num or abs(B)^2 or g1 (p 0 to 2), acc >> 17
+           or the loaded g2 (p 3, 4), P (p 5, 6)
+0x1C0      scalars, 8 row + member: y, u, v, kappa, lambda, load, T[k][k]
+           low and high piece
+=========  =========================================================
+
+The channel memory (ram_sdp, 512 x 36, the third EBR) holds member m's port
+n at 256 + 32 m + n. Its first 96 words are loaded from rtl/rsqrt_seed.mem
+at configuration and hold the rsqrt seeds, which zf_rsqrt reads through the
+same port whenever the expansion is not running. All three memories use
+their output register, so read data arrives two cycles after the address.
+
+Pipeline
+~~~~~~~~
+
+An op generator walks the loops of the current phase and passes each op,
+with its term count, slot count and the exponents of its final shift,
+through a two-entry queue to the term stage. The term stage issues one term
+per cycle, followed by idle slots where the op writes more than one piece.
+From there a term takes two cycles to read its operands, one to form them,
+one to multiply, one to combine the four products, one to accumulate and
+three to shift, saturate and write, ten cycles in all. A phase that must
+wait for the previous one therefore costs about fifteen cycles.
+
+zf_rsqrt normalizes its input and fetches the seed in a front end, and runs
+the three Newton products in a back end, so consecutive jobs overlap. It
+takes the first multiplier in cycles in which the pipeline issues no term,
+and stalls the term stage when it has waited three cycles. rtl/lane/rsqrt_unit.sv
+is not used here: it has its own multiplier and seed memory, and the solver
+has no multiplier or EBR left for them.
+
+Resets and special cases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A dp reset stops the solver at once and drops the problem in progress,
+including any weights and decision words not yet taken. group_ready is low
+while reset is asserted and rises one cycle after it ends.
+
+With K = 0 the solver copies nothing, pulses chan_release at the end of the
+group, sends 256 zero weights and a record with K = 0, no candidates and
+zero gains. With N = 0 the noise-load, lambda and loaded phases are
+skipped, so the gains and weights are those of unloaded zero-forcing.
+
+Cycles and resources
+--------------------
+
+Cycles from the first group word to the last weight or decision word, with
+both sinks always ready, measured in the smoke test on the unit problems
+and the generated ones:
+
+====  ==========  ===========================
+K     N = 0       N nonzero
+====  ==========  ===========================
+0     275
+1     510         626
+2     730         922
+3     1,039
+4     1,438       1,824
+5     1,933       2,437
+6     2,524
+7     3,224       4,006
+8     4,037       4,979
+====  ==========  ===========================
+
+At K = 8 the expansion takes 2,048 cycles and the rest about 2,000, of
+which about 700 are the drains between dependent phases and about 400 the
+waits for reciprocal square roots. arithmetic.rst estimates about 2,900
+cycles. The solver stays below the 9,000-cycle limit and inside the 9,408
+cycles of the next problem's correlation.
+
+The out-of-context run (runs/2026-12-21-ooc-zf_solver.md) uses 4
+MULT18X18D, 3 DP16KD, 3,445 LUT4 and 427 CCU2C after synthesis, and 5,081
+TRELLIS_COMB after placement, about twice the 2,600 LUTs of the estimate.
+Synthesized alone, zf_datapath takes 1,782 LUT4 and 286 CCU2C and zf_rsqrt
+341 LUT4 and 35 CCU2C. The rest is the phase sequencer, the channel copy,
+the queues and the decision record.
+
+Verification
+------------
+
+tests/unit/zf_solver_smoke/run.sh drives the eight solver problems of
+tests/cases/unit and sixteen generated ones (K = 1 to 8 twice, six of them
+with a nonzero noise register) through the solver in Verilator with random
+stalls on both outputs, and compares every weight word and decision word
+with the model. With --bad it corrupts one expected weight and must fail.
