@@ -1,10 +1,8 @@
-// Reciprocal square root for the solver, sharing one of the datapath multipliers.
-// The front end takes max(x, 1), normalizes it to z in [2^32, 2^34) and looks
-// the seed up in the channel memory. The back end runs the Newton step as three
-// products that it borrows from the datapath's first multiplier. The two ends
-// work on consecutive jobs, so a batch of jobs takes about eight cycles each
-// after the first, which takes about fifteen. Results leave in job order and
-// each waits until it is taken.
+// Reciprocal square root of the specification for the solver. The front end
+// takes max(x, 1), normalizes it to z in [2^32, 2^34) and looks the seed up in
+// the channel memory, while the back end runs the previous job's Newton step as
+// three products borrowed from the datapath's first multiplier. Results leave in
+// job order, about fifteen cycles after the job and eight after each other.
 module zf_rsqrt (
     input  logic               clk,
     input  logic               reset,

@@ -146,7 +146,7 @@ module zf_solver
     logic         copy_active;
     logic         copy_done;
     logic [2:0]   copy_arrive;
-    logic [5:0]   copy_arrive_index [3];
+    logic [5:0]   copy_arrive_index [2];
     logic [135:0] copy_word;
     logic [5:0]   copy_index;
     logic [2:0]   copy_bank;
