@@ -56,7 +56,7 @@ module correlation_engine
 
     // pipeline tags, index s is the tag s + 1 cycles after the read request
     logic [STAGES-1:0] tag_valid;
-    logic [2:0]        tag_diagonal;
+    logic [1:0]        tag_diagonal;
     logic [5:0]        tag_first;
     logic [STAGES-1:0] tag_last;
     logic [10:0]       tag_entry [STAGES];
@@ -153,7 +153,7 @@ module correlation_engine
     end
 
     always_ff @(posedge clk) begin
-        tag_diagonal <= {tag_diagonal[1:0], row == column};
+        tag_diagonal <= {tag_diagonal[0], row == column};
         tag_first    <= {tag_first[4:0], word == 3'd0};
         tag_last     <= {tag_last[STAGES-2:0], word == 3'd7};
         tag_entry[0] <= entry;
@@ -161,29 +161,23 @@ module correlation_engine
             tag_entry[stage] <= tag_entry[stage - 1];
     end
 
-    // stream words, registered from the store two cycles after the request
-    logic [33:0] stream [4];
-    logic [3:0]  stream_info;
-
-    always_ff @(posedge clk) begin
-        for (int bank = 0; bank < 4; bank++)
-            stream[bank] <= chan_rd_data[34 * bank +: 34];
-        stream_info <= chan_rd_info;
-    end
-
-    // Index 2 of the tags lines up with the registered stream words. Each
+    // Stream words come straight from the store's output registers, two
+    // cycles after the request, where index 1 of the tags lines up. Each
     // bank's row registers rotate by one word per cycle, so the head always
     // holds word k of row i when word k of h_j arrives.
+    logic [33:0] stream   [4];
     logic [33:0] row_word [4][8];
     logic [33:0] operand  [4];
 
     always_comb begin
-        for (int bank = 0; bank < 4; bank++)
-            operand[bank] = tag_diagonal[2] ? stream[bank] : row_word[bank][0];
+        for (int bank = 0; bank < 4; bank++) begin
+            stream[bank]  = chan_rd_data[34 * bank +: 34];
+            operand[bank] = tag_diagonal[1] ? stream[bank] : row_word[bank][0];
+        end
     end
 
     always_ff @(posedge clk) begin
-        if (tag_valid[2]) begin
+        if (tag_valid[1]) begin
             for (int bank = 0; bank < 4; bank++) begin
                 for (int position = 0; position < 7; position++)
                     row_word[bank][position] <= row_word[bank][position + 1];
@@ -204,6 +198,9 @@ module correlation_engine
     logic signed [34:0] common_product [4];
     logic signed [34:0] re_product     [4];
     logic signed [34:0] im_product     [4];
+    logic signed [34:0] common_late    [4];
+    logic signed [34:0] re_late        [4];
+    logic signed [34:0] im_late        [4];
     logic signed [35:0] term_re [4];
     logic signed [35:0] term_im [4];
     logic signed [37:0] bank_re [4];
@@ -228,9 +225,16 @@ module correlation_engine
             re_product[bank]     <= 35'(a_im[bank]) * 35'(b_diff[bank]);
             im_product[bank]     <= 35'(a_re[bank]) * 35'(b_sum[bank]);
 
+            // A second product register, fed by the multiplier alone, can
+            // sit next to it, because yosys leaves the multiplier's own
+            // output register unused.
+            common_late[bank] <= common_product[bank];
+            re_late[bank]     <= re_product[bank];
+            im_late[bank]     <= im_product[bank];
+
             // terms
-            term_re[bank] <= 36'(common_product[bank]) - 36'(re_product[bank]);
-            term_im[bank] <= 36'(common_product[bank]) - 36'(im_product[bank]);
+            term_re[bank] <= 36'(common_late[bank]) - 36'(re_late[bank]);
+            term_im[bank] <= 36'(common_late[bank]) - 36'(im_late[bank]);
 
             // bank sums over the eight words of an entry
             if (tag_first[5]) begin
@@ -270,7 +274,7 @@ module correlation_engine
                 info_pending <= 1'b0;
                 info_index   <= info_index + 1'b1;
             end
-            if (tag_valid[2] && tag_diagonal[2] && tag_last[2])
+            if (tag_valid[1] && tag_diagonal[1] && tag_last[1])
                 info_pending <= 1'b1;
             if (state == IDLE)
                 info_index <= '0;
@@ -278,8 +282,8 @@ module correlation_engine
     end
 
     always_ff @(posedge clk) begin
-        if (tag_valid[2] && tag_diagonal[2])
-            info_shift <= {stream_info, info_shift[31:4]};
+        if (tag_valid[1] && tag_diagonal[1])
+            info_shift <= {chan_rd_info, info_shift[31:4]};
 
         matrix_wr_half <= half;
         if (entry_write) begin
