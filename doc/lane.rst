@@ -341,10 +341,10 @@ Unit                LUT4     CCU2C  FF      EBR  MULT18  Fmax (target)
 candidate_store     284      0      162     12   0       dp 133.2 (125), rx 815 (167)
 channel_rebuild     984 (1)  218    1,469   4    6       143.9 (125)
 channel_store       671      0      759     8    0       154.2 (125)
-correlation_engine  580      548    3,088   0    12      129.7 (125)
+correlation_engine  580      548    3,367   0    12      150.9 (125)
 matrix_store        253      0      157     6    0       sel 133.8 (100), dp 230.9
                                                          (125)
-lane total          2,772    766    5,635   30   18
+lane total          2,772    766    5,914   30   18
 ==================  =======  =====  ======  ===  ======  ==========================
 
 (1) plus 36 DPR16X4 for the raw ports. nextpnr counts 4,758 TRELLIS_COMB
@@ -354,9 +354,11 @@ and 3,400 for the engine with its stores. Fmax is in MHz, seed 1 of the
 static placer.
 
 yosys 0.69 maps each product onto a MULT18X18D without its input and output
-registers, so the operand and product registers stay in the fabric next to
-the multipliers. The worst path of the correlation engine is one of these
-register to multiplier to register paths.
+registers, so the operand and product registers stay in the fabric. The
+engine therefore registers each product twice, and the second register,
+which only the multiplier feeds, can sit next to it. Its worst path is still
+an operand register through a multiplier into the first product register
+(6.6 ns).
 
 Every ram_sdp whose two clocks are the same (the channel store banks and the
 codebook copy) gets read-during-write bypass logic from yosys, about 60

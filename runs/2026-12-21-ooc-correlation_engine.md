@@ -2,10 +2,11 @@
 
 The engine and both of its stores run on dp_clk at 93.75 MHz, so the target
 is 125 MHz, and the matrix store's read side runs on sel_clk (target
-100 MHz). On commit 01577f6 the engine reaches 129.7 MHz on seed 1 and 146.5
-and 151.5 MHz on seeds 2 and 3. The channel store reaches 154.2 MHz and the
-matrix store 133.8 MHz on sel_clk and 230.9 MHz on dp_clk. These files have
-not changed since that commit.
+100 MHz). With the second product register (commit a6667cc) the engine
+reaches 150.9, 153.8 and 152.6 MHz on seeds 1 to 3. The first version
+(commit 01577f6) reached 129.7, 146.5 and 151.5 MHz. The channel store
+reaches 154.2 MHz and the matrix store 133.8 MHz on sel_clk and 230.9 MHz on
+dp_clk, both on commit 01577f6, and neither has changed since.
 
 Tools: Yosys 0.69 (read_slang), nextpnr-ecp5 0.11.1.
 
@@ -37,22 +38,37 @@ check_synth passes for all three (12, 0 and 0 multipliers, no $mul cell).
 
 | Unit | LUT4 | CCU2C | TRELLIS_COMB | FF | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|
-| correlation_engine | 580 | 548 | 1,838 | 3,088 | 0 | 12 |
+| correlation_engine | 580 | 548 | 1,838 | 3,367 | 0 | 12 |
 | channel_store | 671 | 0 | 673 | 759 | 8 | 0 |
 | matrix_store | 253 | 0 | 255 | 157 | 6 | 0 |
 
 | Unit | Seed | Fmax | Worst path |
 |---|---|---|---|
-| correlation_engine | 1 | 129.70 MHz | b_sum register, multiplier, product register, 7.71 ns |
-| correlation_engine | 2 | 146.50 MHz | a_im register, multiplier, product register, 6.83 ns |
-| correlation_engine | 3 | 151.47 MHz | a_sum register, multiplier, product register, 6.60 ns |
+| correlation_engine | 1 | 150.85 MHz | b_diff register, multiplier, product register, 6.63 ns |
+| correlation_engine | 2 | 153.78 MHz | the same path in bank 0, 6.50 ns |
+| correlation_engine | 3 | 152.58 MHz | the same path in bank 3, 6.55 ns |
 | channel_store | 1 | 154.18 MHz | EBR read into its output register, 6.49 ns |
 | matrix_store, sel_clk | 1 | 133.78 MHz | EBR read through the three-block select into the output register, 7.47 ns |
 | matrix_store, dp_clk | 1 | 230.89 MHz | selector reset synchronizer enable, 4.33 ns |
 
-The heap placer on seed 1 gave 147.86 MHz for the engine.
-
 Seed 1 of the engine:
+
+```
+Info:   clk-to-q  0.46  0.46 Source b_diff[2]_TRELLIS_FF_Q_14.Q
+Info:    routing  1.20  1.66 Net b_diff[2][10] (58,57) -> (58,58)
+Info:      logic  3.50  5.15 Source a_im[2]_MULT18X18D_B9.P32
+Info:    routing  1.48  6.63 Net a_im[2]_MULT18X18D_B9_P9[32] (58,58) -> (58,55)
+Info: 3.96 ns logic, 2.67 ns routing
+```
+
+## Cause and fixes
+
+Every worst path of the engine runs through a multiplier. Yosys 0.69 maps a
+product onto MULT18X18D without its input and output registers (the
+REG_INPUT and REG_OUTPUT parameters stay NONE), so the registered operands
+and products are fabric flip-flops. In the first version the product
+register also fed the term subtractors, and on seed 1 the placer put the
+operand register 23 rows away from its multiplier:
 
 ```
 Info:   clk-to-q  0.46  0.46 Source b_sum[0]_TRELLIS_FF_Q.Q
@@ -62,19 +78,17 @@ Info:    routing  1.67  7.71 Net a_re[0]_MULT18X18D_B9_P9[5] (54,34) -> (53,50)
 Info: 3.96 ns logic, 3.75 ns routing
 ```
 
-## Cause and notes
+| Version | Seed 1 | Seed 2 | Seed 3 | FF |
+|---|---|---|---|---|
+| stream register, operands, one product register (01577f6) | 129.70 MHz | 146.50 MHz | 151.47 MHz | 3,088 |
+| operands straight from the store's output registers, second product register (a6667cc) | 150.85 MHz | 153.78 MHz | 152.58 MHz | 3,367 |
 
-Every worst path of the engine runs through a multiplier. Yosys 0.69 maps a
-product onto MULT18X18D without its input and output registers (the
-REG_INPUT and REG_OUTPUT parameters stay NONE), so the registered operands
-and products are fabric flip-flops, and on seed 1 the placer put the operand
-register 23 rows away from its multiplier. We kept the pipeline as it is,
-because an extra register on
-each side of the multipliers would change the engine's fixed 11 cycles that
-the unit testbench checks, and every run meets 125 MHz. If the full die
-takes the margin back, the first change is a second operand and product
-register next to each multiplier (about 840 flip-flops per engine, two more
-cycles per problem).
+The second version takes the stream word from the channel store's output
+register without a register of its own and spends that cycle on a second
+product register, which only the multiplier feeds. The engine keeps its
+8 n (n + 1) / 2 + 11 cycles, and the unit testbench and the smoke test
+still match the model. The heap placer on seed 1 gave 147.86 MHz for the
+first version and was not run on the second.
 
 The EBR clock-to-output is 5.05 ns, since yosys leaves the block RAM without
 its output register (REGMODE NOREG). The fabric register behind every store
