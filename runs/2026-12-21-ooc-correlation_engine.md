@@ -85,7 +85,14 @@ Info: 3.96 ns logic, 3.75 ns routing
 
 The second version takes the stream word from the channel store's output
 register without a register of its own and spends that cycle on a second
-product register, which only the multiplier feeds. The engine keeps its
+product register, which only the multiplier feeds. The path from the
+store's output register through its half select, the diagonal select and
+the pre-adders now crosses the two modules, so we also placed the channel
+store and the engine together, with a wrapper in the build folder that only
+connects them and brings the other ports out (same commands, top
+engine_with_store). It reached 148.13 and 147.04 MHz on seeds 1 and 2, again
+limited by a multiplier path (6.75 ns), so the crossing path has more
+slack. The engine keeps its
 8 n (n + 1) / 2 + 11 cycles, and the unit testbench and the smoke test
 still match the model. The heap placer on seed 1 gave 147.86 MHz for the
 first version and was not run on the second.
