@@ -50,18 +50,8 @@ module mac_rx
     logic        own_match;
     logic        broadcast_match;
     logic        type_match;
-    logic [7:0]  own_byte;
-
-    always_comb begin
-        case (count[2:0])
-            3'd0:    own_byte = own_address[47:40];
-            3'd1:    own_byte = own_address[39:32];
-            3'd2:    own_byte = own_address[31:24];
-            3'd3:    own_byte = own_address[23:16];
-            3'd4:    own_byte = own_address[15:8];
-            default: own_byte = own_address[7:0];
-        endcase
-    end
+    logic [13:0] position;
+    logic [47:0] address_shift;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -77,6 +67,8 @@ module mac_rx
             own_match       <= 1'b0;
             broadcast_match <= 1'b0;
             type_match      <= 1'b0;
+            position        <= '0;
+            address_shift   <= '0;
             buffer_write    <= 1'b0;
             buffer_address  <= '0;
             buffer_data     <= '0;
@@ -110,6 +102,8 @@ module mac_rx
                     broadcast_match <= 1'b1;
                     type_match      <= 1'b1;
                     stored          <= buffer_ready;
+                    position        <= 14'd1;
+                    address_shift   <= own_address;
                     if (rx_valid) begin
                         if (rx_data == 8'hD5)
                             state <= FRAME;
@@ -124,16 +118,18 @@ module mac_rx
                         if (rx_error)
                             errored <= 1'b1;
 
-                        // destination address and EtherType
-                        if (count < 11'd6) begin
-                            if (rx_data != own_byte)
+                        // destination address and EtherType, by byte position
+                        position      <= position << 1;
+                        address_shift <= address_shift << 8;
+                        if (|position[5:0]) begin
+                            if (rx_data != address_shift[47:40])
                                 own_match <= 1'b0;
                             if (rx_data != 8'hFF)
                                 broadcast_match <= 1'b0;
                         end
-                        if (count == 11'd12 && rx_data != ETHERTYPE[15:8])
+                        if (position[12] && rx_data != ETHERTYPE[15:8])
                             type_match <= 1'b0;
-                        if (count == 11'd13 && rx_data != ETHERTYPE[7:0])
+                        if (position[13] && rx_data != ETHERTYPE[7:0])
                             type_match <= 1'b0;
 
                         // big-endian words, written on the odd byte

@@ -137,6 +137,7 @@ module register_bridge
     logic [15:0] done_address;
     logic [31:0] done_data;
     logic [7:0]  done_index;
+    logic        done_read;
     logic [7:0]  done_status;
     logic [7:0]  last_opcode;
     logic [15:0] last_address;
@@ -168,6 +169,7 @@ module register_bridge
     } address_class_t;
 
     write_target_t  write_target;
+    logic [31:0]    fallback_select;
     address_class_t address_class;
     logic           write_strobe;
 
@@ -238,7 +240,7 @@ module register_bridge
     assign work_read    = issue_active;
     assign work_read_address = issue_word;
     assign work_data    = buffer_read_data[work_half];
-    assign frame_applied = state == EXECUTE && write_back[2] && last_index == last_operation;
+
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -273,6 +275,7 @@ module register_bridge
             buffer_write_data    <= '0;
             issue_word      <= '0;
             issue_active    <= 1'b0;
+            frame_applied   <= 1'b0;
             return_valid    <= '0;
             return_header   <= '0;
             return_index[0] <= '0;
@@ -287,6 +290,7 @@ module register_bridge
             done_address    <= '0;
             done_data       <= '0;
             done_index      <= '0;
+            done_read       <= 1'b0;
             done_status     <= '0;
             last_opcode     <= '0;
             last_address    <= '0;
@@ -299,6 +303,9 @@ module register_bridge
 
             if (response_done)
                 send_busy <= 1'b0;
+
+            // the last operation's header word is written back next cycle
+            frame_applied <= state == EXECUTE && write_back[1] && done_index == last_operation;
 
             // execution pipeline
             if (issue_active) begin
@@ -326,6 +333,7 @@ module register_bridge
                 done_address <= op_address;
                 done_data    <= op_data;
                 done_index   <= op_index;
+                done_read    <= op_opcode == OPCODE_READ;
                 if (op_opcode != OPCODE_READ && op_opcode != OPCODE_WRITE)
                     done_status <= STATUS_UNKNOWN;
                 else if (address_class == CLASS_UNMAPPED)
@@ -342,7 +350,7 @@ module register_bridge
             if (write_back[1]) begin
                 buffer_write         <= 1'b1;
                 buffer_write_address <= {done_index, 1'b1};
-                buffer_write_data    <= done_opcode == OPCODE_READ ? read_value : done_data;
+                buffer_write_data    <= done_read ? read_value : done_data;
                 last_opcode          <= done_opcode;
                 last_address         <= done_address;
                 last_index           <= done_index;
@@ -498,10 +506,12 @@ module register_bridge
     // writes in the execute step, decoded a cycle earlier
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            write_strobe  <= 1'b0;
-            write_target  <= TARGET_NONE;
-            address_class <= CLASS_UNMAPPED;
+            write_strobe    <= 1'b0;
+            write_target    <= TARGET_NONE;
+            address_class   <= CLASS_UNMAPPED;
+            fallback_select <= '0;
         end else begin
+            fallback_select <= op_address[15:5] == 11'h002 ? 32'(1) << op_address[4:0] : '0;
             write_strobe <= return_valid[1] && !return_header[1] && op_opcode == OPCODE_WRITE;
             write_target <= TARGET_NONE;
             if (op_address[15:11] == 5'b00010)
@@ -539,8 +549,7 @@ module register_bridge
     end
 
     assign cutoff_zero    = op_data[3:0] == 4'd0;
-    assign write_op       = write_strobe && !(write_target == TARGET_CUTOFF && cutoff_zero)
-                          && !(write_target == TARGET_CODEBOOK && commit_pending);
+    assign write_op       = write_strobe;
     assign codebook_write = write_target == TARGET_CODEBOOK;
 
     function automatic logic [15:0] saturate_half(input logic [15:0] value);
@@ -575,18 +584,19 @@ module register_bridge
                         force_fallback <= op_data[8];
                     end
                     TARGET_FLOOR:    floor_value   <= op_data[15:0];
-                    TARGET_CUTOFF:   shadow_cutoff <= op_data[3:0];
+                    TARGET_CUTOFF:   if (!cutoff_zero) shadow_cutoff <= op_data[3:0];
                     TARGET_NOISE0:   noise0_value  <= op_data;
                     TARGET_NOISE1:   noise1_value  <= op_data;
                     TARGET_COMMIT:   if (op_data[0]) commit_pending <= 1'b1;
                     TARGET_MAC_HIGH: mac_high <= op_data[15:0];
                     TARGET_MAC_LOW:  mac_low  <= op_data;
-                    TARGET_FALLBACK: fallback[op_address[4]][op_address[3:0]]
-                                         <= {saturate_half(op_data[31:16]),
-                                             saturate_half(op_data[15:0])};
                     default: ;
                 endcase
             end
+            for (int entry = 0; entry < 32; entry++)
+                if (write_op && fallback_select[entry])
+                    fallback[entry / 16][entry % 16] <= {saturate_half(op_data[31:16]),
+                                                         saturate_half(op_data[15:0])};
         end
     end
 
@@ -615,7 +625,7 @@ module register_bridge
 
     // codebook staging copy
     ram_sdp #(.WIDTH(32), .DEPTH(2048)) codebook (
-        .wr_clk(clk), .wr_en(write_op && codebook_write),
+        .wr_clk(clk), .wr_en(write_op && codebook_write && !commit_pending),
         .wr_addr(op_address[10:0]), .wr_data(op_data),
         .rd_clk(dp_clk), .rd_en(codebook_rd_en), .rd_addr(codebook_rd_addr),
         .rd_data(codebook_rd_data)

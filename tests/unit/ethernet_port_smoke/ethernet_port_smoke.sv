@@ -6,7 +6,7 @@
 module ethernet_port_smoke;
     import mimo_pkg::*;
 
-    localparam int STREAM_MAX    = 1 << 16;
+    localparam int STREAM_MAX    = 1 << 18;
     localparam int DECISIONS_MAX = 2048;
 
     logic rx_clk = 1'b0;
@@ -61,6 +61,8 @@ module ethernet_port_smoke;
 
     logic [15:0] current_slot = 16'd100;
     int          soft_resets = 0;
+    int          first_slot;
+    int          expected_resets;
     logic [3:0]  soft_reset;
     logic        force_fallback;
     logic [1:0][15:0][31:0] fallback_weights;
@@ -213,6 +215,10 @@ module ethernet_port_smoke;
             cases = "tests/cases/ethernet_smoke";
         if (!$value$plusargs("log=%s", log_name))
             log_name = "ethernet_smoke.log";
+        if ($value$plusargs("slot=%d", first_slot))
+            current_slot = 16'(first_slot);
+        if (!$value$plusargs("soft_resets=%d", expected_resets))
+            expected_resets = 1;
         for (int i = 0; i < STREAM_MAX; i++)
             stream[i] = 16'hFFFF;
         for (int i = 0; i < DECISIONS_MAX; i++)
@@ -242,8 +248,8 @@ module ethernet_port_smoke;
         feed_decisions();
         #60000;
 
-        if (soft_resets != 1) begin
-            $display("error: %0d receive soft resets, expected 1", soft_resets);
+        if (soft_resets != expected_resets) begin
+            $display("error: %0d receive soft resets, expected %0d", soft_resets, expected_resets);
             errors++;
         end
         $fdisplay(log, "E %0d", errors);

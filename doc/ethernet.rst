@@ -1,0 +1,390 @@
+Ethernet port
+=============
+
+ethernet_port connects the image to the distributed unit (DU) over gigabit
+RGMII. Its receive half runs on rx_clk, the PHY's receive clock: the RGMII
+input registers, the receive MAC, a two-frame buffer and the request parser,
+which writes candidates into the lane stores and closes slots. Its transmit
+half runs on tx_clk: the register bridge, the decision builder, the transmit
+MAC and the RGMII output registers. Register frames cross from rx_clk to
+tx_clk through a small dual-clock FIFO, and a few settings and counts cross
+through handshakes. The register map, the statuses and the counters are
+given in interface.rst and the message formats in specification.rst. This
+page describes how the port implements them and the rules it had to decide.
+
+Ports
+-----
+
+Pulses last one cycle of their clock. Inputs marked "any" pass two flops on
+tx_clk inside the port.
+
+==================  ===  =======  ======  ==================================================
+Port                Dir  Width    Clock   Meaning
+==================  ===  =======  ======  ==================================================
+rx_clk              in   1                PHY receive clock (RXC through the top-level clock
+                                          buffer)
+rx_reset            in   1        rx_clk  receive domain reset
+tx_clk              in   1                125 MHz from the core PLL
+tx_reset            in   1        tx_clk  transmit domain reset
+dp_clk              in   1                read clock of the codebook staging copy
+rgmii_rxd           in   4        pins    RXD from the top-level input buffers
+rgmii_rx_ctl        in   1        pins    RX_CTL
+rgmii_txd           out  4        pins    TXD to the top-level output buffers
+rgmii_tx_ctl        out  1        pins    TX_CTL
+rgmii_txc           out  1        pins    forwarded TXC
+cand_wr_*           out  65       rx_clk  candidate writes, as in units.rst
+cand_clear_valid    out  1        rx_clk  clear the valid flags of cand_clear_buffer
+cand_clear_buffer   out  1        rx_clk
+slot_close_valid    out  1        rx_clk  a closed slot is offered
+slot_close_ready    in   1        rx_clk
+slot_close_buffer   out  1        rx_clk
+slot_close_target   out  16       rx_clk
+buffer_free_valid   in   1        rx_clk  pulse, the lanes released buffer_free_id
+buffer_free_id      in   1        rx_clk
+codebook_rd_en      in   1        dp_clk  staging copy read, data one dp_clk later
+codebook_rd_addr    in   11       dp_clk  16 beam + port
+codebook_rd_data    out  32       dp_clk  I [31:16], Q [15:0]
+shadow_floor        out  16       tx_clk  GROWTH_FLOOR as applied per frame
+shadow_cutoff       out  4        tx_clk  CUTOFF
+shadow_noise0, 1    out  32       tx_clk  NOISE0 and NOISE1 as applied per frame
+codebook_commit     out  1        tx_clk  commit pending, from the end of the frame that
+                                          commits until codebook_copy_done
+codebook_copy_done  in   1        tx_clk  pulse, the lanes have copied the codebook
+decision_valid      in   1        tx_clk  decision records, 17 words each
+decision_ready      out  1        tx_clk
+decision_data       in   32       tx_clk
+current_slot        in   16       tx_clk  the link sequencer's slot number
+time_seconds        in   48       tx_clk  the link sequencer's seconds (TIME)
+time_slot           in   10       tx_clk  slot in second (TIME)
+core_lock           in   1        any     STATUS bit 0, synchronized here
+link0_lock          in   1        any     STATUS bit 1, synchronized here
+link1_lock          in   1        any     STATUS bit 2, synchronized here
+tim_clk_present     in   1        any     STATUS bit 3, synchronized here
+reference_good      in   1        tx_clk  STATUS bit 4 and decisions flag bit 2
+fallback_active     in   1        tx_clk  STATUS bit 5 and decisions flag bit 1
+slot_frame_sent     in   1        tx_clk  pulse, counter 0x0018
+reference_fault     in   1        tx_clk  pulse, counter 0x0019
+pps_accepted        in   1        tx_clk  pulse, counter 0x001A
+recovery            in   1        tx_clk  pulse, counter 0x001B
+fallback_drop       in   1        tx_clk  pulse, counter 0x001C
+link0_status_word   in   32       tx_clk  shown as counter 0x001E
+link1_status_word   in   32       tx_clk  shown as counter 0x001F
+soft_reset          out  4        tx_clk  CONTROL bits 3:0 as pulses (rx, lane, link, tim)
+force_fallback      out  1        tx_clk  CONTROL bit 8
+fallback_weights    out  2x16x32  tx_clk  FALLBACK0 and FALLBACK1 as applied per frame,
+                                          [link][port]
+==================  ===  =======  ======  ==================================================
+
+The parameter VERSION sets the VERSION register. The counters 0x0010 to
+0x0017 and 0x001D are counted inside the port.
+
+The top level must read the ECP5 cell library (cells_bb.v from the Yosys
+installation) as a library before the RTL, because rgmii_rx and rgmii_tx
+instantiate IDDRX1F and ODDRX1F directly.
+
+Receive path
+------------
+
+rgmii_rx samples RXD and RX_CTL with one IDDRX1F each, clocked by rx_clk.
+The PHY is assumed to delay RXC internally, so both edges sample in the
+middle of the bit. Q0 (rising edge, first in time) carries bits 3:0 and
+RX_DV, Q1 carries bits 7:4 and RX_DV xor RX_ER. One more flop gives the MAC
+a byte, a valid and an error flag per rx_clk cycle.
+
+mac_rx waits for the line to go idle after a reset, then accepts any run of
+0x55 bytes followed by 0xD5. It passes the frame through the CRC-32 and writes
+it into the frame buffer as big-endian 16-bit words, so that every field of
+the messages sits at an even offset. At the end of the frame it decides in
+this order:
+
+#. a receive error inside the frame, or a length (FCS included) outside 64
+   to 1,518 bytes, drops the frame (0x0012),
+#. a register that is not 0xDEBB20E3 after the FCS has passed through it
+   counts an FCS error (0x0011),
+#. a destination other than the own or the broadcast address, or an
+   EtherType other than 0x88B5, drops the frame without a count,
+#. a frame that found no free buffer slot at its start is dropped (0x0012),
+#. any other frame is committed and counted (0x0010).
+
+The frame buffer holds two frames of up to 2,048 bytes (one EBR each) as a
+ring. A frame is written into the free slot as it arrives and the slot is
+simply reused when the frame is not committed, so no byte of a bad frame
+ever reaches the parser.
+
+Request parser
+--------------
+
+The parser takes committed frames in arrival order. It reads header words
+3 to 11 (source address to count), checks them, and then handles a request
+or streams a register frame into the crossing FIFO. A full request frame of
+three candidates takes about 710 rx_clk cycles, half of the 1,410 byte times
+it occupies on the line, so the two-frame buffer never fills from request
+traffic alone.
+
+Header checks
+~~~~~~~~~~~~~
+
+A frame fails its header and is counted in 0x0013 when any of these holds.
+The length is that of the whole frame with its FCS, and frames shorter than
+64 bytes arrive padded to 64.
+
+============  =================================================================
+Type          Rule
+============  =================================================================
+0x01          carrier above 1, count above 3, first index plus count above 48,
+              count 0 without the last-frame flag, or a length other than 64,
+              482, 936 or 1,390 bytes for counts 0 to 3
+0x02          count 0 or above 180, or a length other than the larger of 64
+              and 28 + 8 count bytes
+other         always
+============  =================================================================
+
+The reserved header byte is not checked.
+
+Slot buffers
+~~~~~~~~~~~~
+
+Each of the two slot buffers is free, collecting, closed (offered to the
+lanes) or held by the lanes. A request with target slot T, checked at the
+local slot number S (current_slot, crossed into rx_clk) and the cut-off lead
+D (CUTOFF), is handled by the first rule that applies:
+
+#. T - S <= D, as a signed 16-bit difference: late, dropped and counted
+   (0x0014).
+#. T is the collecting slot: its candidates are written.
+#. T is newer than the newest slot opened so far (signed 16-bit difference
+   above zero), or nothing has been opened yet, or that newest slot is
+   itself past its cut-off: the collecting slot is closed, and T opens in a
+   free buffer with a cand_clear pulse. With no free buffer T is refused,
+   the frame counted in 0x0015, and T becomes the newest slot so that its
+   later frames are refused and counted the same way.
+#. Otherwise the frame is dropped and counted in 0x0016.
+
+The third condition of rule 3 keeps the serial compare valid after more than
+32,768 slots (33 s) without a request. A frame for a refused slot still
+closes the collecting slot, because the DU has moved on from it.
+
+For an accepted frame the parser first writes one info word per candidate
+(priority and beam indices), for all candidates of the frame, and then the
+112 coefficient words of each candidate in subband and coefficient order. Info writes carry subband 0 and coefficient 0. After the writes, a
+last-frame flag marks its carrier, and when both carriers are marked the
+slot closes. The cut-off is tested between frames: when S reaches T - D for
+the collecting slot T, that slot closes before the next frame is parsed.
+Closed slots are offered on slot_close in the order they closed, and a
+buffer becomes free again on buffer_free.
+
+The source address of every accepted request is passed to tx_clk and becomes
+the destination of the decisions frames. Until the first request, decisions
+frames go to the broadcast address.
+
+Register path
+-------------
+
+A register frame crosses as 16-bit words (header words 3 to 11, then four
+words per operation), with a marker on the first word. The crossing is
+ethernet_fifo, a dual-clock FIFO of 16 words built like rtl/common/dc_fifo
+but with its write ready registered. The parser keeps up to eight words in
+its own queue ahead of it and issues frame buffer reads only while the queue
+has room, so the FIFO's ready never reaches an EBR address.
+
+The register bridge stores the operations of a frame in a response buffer
+and starts executing only when the whole frame is in. A CONTROL write that
+resets the receive side therefore cannot cut its own frame short, and a
+frame cut by an rx reset before it was whole is discarded without a response.
+Operations run in order, one every two tx_clk cycles, and a read sees every
+earlier write of the same frame. Each operation's data word is then replaced
+by the read value and its reserved byte by the status, and the buffer is sent
+as the response, addressed to the source of the register frame. There are
+two response buffers (one EBR each), so the next register frame is received
+and executed while the previous response is sent. A 180-operation frame
+takes about 1,100 tx_clk cycles to receive and execute, less than the 1,488
+cycles of its response on the line, so a run of long register frames sent
+back to back is answered in full.
+
+The receive ring still limits bursts. A frame leaves the ring only when the
+parser has streamed it into the crossing, at one 16-bit word per cycle (729
+cycles for 180 operations). Two more frames that end within that time, such
+as a 572-byte and a 64-byte register frame right behind a long one, find no
+free slot, and the second is dropped (0x0012). The DU therefore waits for
+each register response, as interface.rst asks.
+
+Settings, the commit and the fallback table change at their operation and
+read back at once, while the outputs towards the lanes and the link
+sequencer follow only at the end of the frame. TIME is sampled once when a
+frame starts executing. CUTOFF and the own address cross into rx_clk within
+a few cycles of their operation. Reads of the codebook staging copy return
+zero, because its read port belongs to the lanes.
+
+The receive events cross as 4-bit counts that saturate at 15, which is far
+more than the few events that can happen in one handshake of about ten
+cycles.
+
+Decision builder
+----------------
+
+The decision builder takes the lanes' 17-word records and stores each problem
+as nine 36-bit words in one EBR: the eight gains with the low four bits of
+the layer's candidate index above each, and a word with K, the flags and the
+high three bits of the eight indices. Index 0xFF is kept as 0x7F. The EBR
+holds two slots, because a fast lane can finish a problem of the next slot
+while a slow lane is still on the current one.
+
+A record joins the area of its target slot, or claims a free area. When both
+areas collect other slots, the one that started first is dropped and counted
+in 0x001D. A record whose problem number is 28 or more is dropped and counted
+there too. When one area is being sent and the other collects another slot,
+the record waits. A slot whose 28 problems are in is counted in 0x0017 and
+queued, and decisions frames leave in the order their slots completed.
+
+The frame is 1,200 bytes plus FCS. Its header carries type 0x81, a sequence
+number that counts decisions frames from 0 after a tx_clk reset, the target
+slot, carrier 0, first index 0, count 28 and a zero reserved byte. Header
+flag bit 0 is always set, bit 1 copies fallback_active and bit 2 is set when
+reference_good is low, both sampled when the frame starts.
+
+Transmit path
+-------------
+
+mac_tx sends a waiting decisions frame before a waiting register response.
+It sends seven 0x55 bytes and 0xD5 while it fetches the first bytes from the
+source, which answers each byte index three cycles later, then the frame,
+then the FCS (least significant byte first), and it keeps at least 12 idle
+byte times before the next preamble. rgmii_tx registers the byte once more
+and drives TXD and TX_CTL through ODDRX1F (bits 3:0 and TX_EN with the rising
+edge, bits 7:4 and TX_EN xor TX_ER with the falling edge). The forwarded
+clock comes from an ODDRX1F with D0 = 1 and D1 = 0, edge-aligned with the
+data, and the PHY is assumed to add the transmit delay.
+
+Crossings
+---------
+
+===========================  =====  =====  =================================
+Content                      From   To     Cell
+===========================  =====  =====  =================================
+current_slot, CUTOFF, own    tx     rx     handshake_cross, resent
+address (68 bits)                          continuously
+source of the last request   rx     tx     handshake_cross, resent while
+                                           valid
+receive event counts         rx     tx     event_counts and handshake_cross
+register frames              rx     tx     ethernet_fifo, 16 x 17 bits
+rx_reset                     rx     tx     sync_bits
+codebook staging copy        tx     dp     ram_sdp, written on tx_clk
+===========================  =====  =====  =================================
+
+The parser starts no frame before the first settings word has arrived after
+its reset.
+
+Resets
+------
+
+An rx reset clears the RGMII registers, the MAC, the frame buffer, the
+parser and the pending event counts. Frames in the buffer are lost without a
+response, and a register frame still in the crossing is discarded on both
+sides. A frame whose candidates were being written is cut, but its buffer is
+never offered, and it is cleared by cand_clear before it collects again. The
+parser comes out of reset with both slot buffers free and no newest slot.
+This is a weakness: if the lanes hold a buffer across the reset, the parser
+can open and clear it while the lanes still compute from it. lane_array has
+to ignore writes and clears to a buffer it holds, or the parser needs the
+lanes' ownership as a level rather than buffer_free pulses.
+
+A tx reset clears the register bridge (every register returns to its reset
+value), the decision builder and the transmit MAC. A frame on the wire is
+cut, so the DU sees a short frame with a bad FCS and drops it. The receive
+side keeps parsing requests meanwhile and keeps the last slot number and
+settings it received, and a register frame waits in the parser until the
+crossing FIFO is out of reset.
+
+Examples
+--------
+
+A request with no candidates and the last-frame flag, from the DU at
+02:00:00:00:00:02 for slot 0x1F45 on carrier 1 (sequence 0x0021). It is
+padded to 60 bytes before the FCS, 64 bytes in all::
+
+     0  02 00 00 00 00 01 02 00
+     8  00 00 00 02 88 b5 01 01
+    16  00 21 1f 45 01 00 00 00
+    24  00 00 00 00 00 00 00 00
+    32  00 00 00 00 00 00 00 00
+    40  00 00 00 00 00 00 00 00
+    48  00 00 00 00 00 00 00 00
+    56  00 00 00 00 00 0b df d9
+
+Bytes 0 to 13 are the Ethernet header, 14 to 23 the message header (type
+0x01, flags 0x01, sequence 0x0021, target slot 0x1F45, carrier 1, first index
+0, count 0, reserved 0), and 60 to 63 the FCS. The frame writes no candidate.
+It marks carrier 1 of slot 0x1F45 as complete, opening the slot first when
+it is new.
+
+A request with one candidate is 482 bytes. For candidate 46 on carrier 0 with
+priority 0x1234, beams 3, 17, unused (0x80) and 42, and coefficient m of
+subband b equal to I = 256 b + m, Q = -(256 b + m), it begins::
+
+     0  02 00 00 00 00 01 02 00
+     8  00 00 00 02 88 b5 01 00
+    16  00 20 1f 45 00 2e 01 00
+    24  12 34 03 11 80 2a 00 00
+    32  00 00 00 01 ff ff 00 02
+
+Its last eight bytes, 474 to 481, are 0d 07 f2 f9 a5 e2 3b 28: I = 0x0d07 and
+Q = 0xf2f9 of subband 13, coefficient 7, then the FCS. The parser writes one
+info word for index 46 with data 0x1234_0311_802a, then 112 coefficient
+words, the first two with data 0x0000_0000_0000 and 0x0000_0001_ffff.
+
+A register frame with four operations from the same DU (sequence 0x0102):
+write FALLBACK0 port 1 with 0x80001234, read it back, read the unmapped
+address 0x0009, and write the read-only ID::
+
+    request                             response
+     0  02 00 00 00 00 01 02 00          0  02 00 00 00 00 02 02 00
+     8  00 00 00 02 88 b5 02 00          8  00 00 00 01 88 b5 82 00
+    16  01 02 00 00 00 00 04 00         16  01 02 00 00 00 00 04 00
+    24  01 00 00 41 80 00 12 34         24  01 00 00 41 80 00 12 34
+    32  02 00 00 41 00 00 00 00         32  02 00 00 41 80 01 12 34
+    40  02 00 00 09 00 00 00 00         40  02 02 00 09 00 00 00 00
+    48  01 00 00 00 00 00 00 05         48  01 01 00 00 00 00 00 05
+    56  00 00 00 00 8a 3e 59 95         56  00 00 00 00 29 fe 8d c2
+
+The write is done (status 0) and its data echoed. The read returns
+0x80011234, because the I half 0x8000 was saturated to 0x8001. The read of
+0x0009 answers status 2 with zero data, and the write to ID is refused with
+status 1. The response goes back to 02:00:00:00:00:02, the source of the
+register frame.
+
+Resources and timing
+--------------------
+
+The port synthesizes to 3,824 LUT4 and 430 carry cells, 6,090 flops, 10
+distributed RAM cells, 9 EBRs and no multiplier. Run out of context at 167
+MHz on four seeds, the receive half reaches 160.5 to 165.6 MHz, limited by
+the frame buffer's EBR output, and the transmit half 147.4 to 157.8 MHz. Both
+pass the 125 MHz clocks. The run record in runs/ gives the paths and the
+changes that led there.
+
+Verification
+------------
+
+The smoke test in tests/unit/ethernet_port_smoke replays a receive stream
+generated by make_case.py on the RGMII pins, with tx_clk 200 ppm slow against
+rx_clk, and check.py compares every lane write, clear and slot offer, and
+every transmitted frame, against the generator's own model of the port, with
+the FCS checked by zlib. The stream holds three register frames with every
+status, requests of three slots with a bad FCS, a foreign address, a header
+error, a late target, a receive error, an out-of-order repeat and two refused
+frames, the cut-off close of a slot, four 180-operation register frames back
+to back, the register example of interface.rst, a register frame that resets
+the receive side, the examples above, and decision records of two slots
+interleaved with stalls. It ran with 1,026 lane events and 11 frames, all
+matching. The same bench replayed the DU frames of the model's short
+top-level case, with the register frames spaced as a DU that waits for each
+response, and fed the case's decision records. All 14 register responses and
+both decisions frames matched the case files byte for byte, once the
+decisions frames' sequence numbers, which the cases leave at zero, were set
+to 0 and 1. The checker was seen to fail on a changed expected word, a flipped
+byte in a transmitted frame, a truncated log and a missing log.
+
+It does not cover a tx reset in mid-frame, an rx reset in mid-request, the
+four-state behaviour after reset, or the IDDRX1F pairing of real silicon,
+which is assumed as above. The unit testbench written from the
+specification, and the top-level testbench, are separate.
