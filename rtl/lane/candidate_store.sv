@@ -67,16 +67,20 @@ module candidate_store (
     assign valid = flags;
 
     // memories
-    for (genvar word = 0; word < 2; word++) begin : words
+    for (genvar parity = 0; parity < 2; parity++) begin : parities
+        logic [31:0] data;
+
         ram_sdp #(.WIDTH(32), .DEPTH(3072), .OUTPUT_REGISTER(1)) coefficient_memory (
             .wr_clk(rx_clk),
-            .wr_en(write && write_word[word]),
+            .wr_en(write && write_word[parity]),
             .wr_addr({write_row, cand_wr_buffer}),
-            .wr_data(word == 0 ? write_even : write_odd),
+            .wr_data(parity == 0 ? write_even : write_odd),
             .rd_clk(dp_clk),
             .rd_en(rd_en),
             .rd_addr({rd_addr, rd_buffer}),
-            .rd_data(rd_data[32 * word +: 32])
+            .rd_data(data)
         );
     end
+
+    assign rd_data = {parities[1].data, parities[0].data};
 endmodule

@@ -108,7 +108,10 @@ module correlation_engine
                         word       <= '0;
                         row_base   <= '0;
                         entry      <= '0;
-                        state      <= chan_count == '0 ? FLUSH : ISSUE;
+                        if (chan_count == '0)
+                            state <= FLUSH;
+                        else
+                            state <= ISSUE;
                     end
                 end
 
