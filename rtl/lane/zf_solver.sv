@@ -399,7 +399,9 @@ module zf_solver
     logic [3:0]        size_less;
     logic [4:0]        shape_terms;
     logic [4:0]        shape_slots;
-    logic [3:0]        row_start;
+    logic [3:0]        members_left;
+    logic [3:0]        members_left_d;
+    logic [3:0]        members_past_c;
     logic              hold;
     logic              op_valid;
     logic              slot_last;
@@ -758,7 +760,6 @@ module zf_solver
     always_comb begin
         shape_terms  = 5'd1;
         shape_slots  = 5'd1;
-        row_start    = x > c ? x : c;
         case (phase)
             DIAGONAL: begin
                 shape_terms = 5'd4;
@@ -795,11 +796,11 @@ module zf_solver
                 shape_slots = shape_terms + 5'd1;
             end
             COLUMN_NORM: begin
-                shape_terms = 5'(size - x);
+                shape_terms = 5'(members_left);
                 shape_slots = shape_terms;
             end
             COMBINE: begin
-                shape_terms = 5'(size - row_start);
+                shape_terms = 5'(x > c ? members_left : members_past_c);
                 shape_slots = shape_terms;
             end
             LOADED_SQUARE:
@@ -1127,6 +1128,7 @@ module zf_solver
     logic       after_root;
     logic [3:0] after_c;
     logic [3:0] after_x;
+    logic [3:0] after_left;
     logic [3:0] after_x_end;
     logic       after_issuing;
     logic [1:0] after_kind;
@@ -1137,11 +1139,13 @@ module zf_solver
     endfunction
 
     logic [3:0] resume_x;
+    logic [3:0] resume_left;
     logic [1:0] resume_kind;
 
     // resume and c hold still while a phase drains
     always_ff @(posedge clk) begin
         resume_x       <= first_x(resume, c);
+        resume_left    <= size - first_x(resume, c);
         resume_x_end   <= limit_of(resume, c, size);
         resume_issuing <= issuing_of(resume);
         resume_kind    <= kind_of(resume);
@@ -1153,6 +1157,7 @@ module zf_solver
         after_root    <= next_root;
         after_c       <= next_c;
         after_x       <= first_x(after_phase, after_c);
+        after_left    <= size - first_x(after_phase, after_c);
         after_x_end   <= limit_of(after_phase, after_c, size);
         after_issuing <= issuing_of(after_phase);
         after_kind    <= kind_of(after_phase);
@@ -1175,6 +1180,7 @@ module zf_solver
         resume_d        = resume;
         resume_root_d   = resume_root;
         x_d             = x;
+        members_left_d  = members_left;
         y_d             = y;
         c_d             = c;
         x_end_d         = x_end;
@@ -1191,6 +1197,7 @@ module zf_solver
             RECEIVE:
                 if (group_take && group_last) begin
                     x_d             = '0;
+                    members_left_d  = count;
                     y_d             = '0;
                     issuing_phase_d = 1'b1;
                     enter           = 1'b1;
@@ -1210,6 +1217,7 @@ module zf_solver
                 if (settled && fence && (!resume_root || root_idle)) begin
                     phase_d         = resume;
                     x_d             = resume_x;
+                    members_left_d  = resume_left;
                     y_d             = '0;
                     x_end_d         = resume_x_end;
                     issuing_phase_d = resume_issuing;
@@ -1238,6 +1246,7 @@ module zf_solver
                     end else begin
                         y_d = phase == UNIT ? 6'(x) + 1'b1 : 6'd0;
                         x_d = x + 1'b1;
+                        members_left_d = members_left - 1'b1;
                         if (x_last) begin
                             c_d           = after_c;
                             resume_d      = after_phase;
@@ -1249,6 +1258,7 @@ module zf_solver
                             end else begin
                                 phase_d         = after_phase;
                                 x_d             = after_x;
+                                members_left_d  = after_left;
                                 y_d             = '0;
                                 x_end_d         = after_x_end;
                                 issuing_phase_d = after_issuing;
@@ -1266,6 +1276,7 @@ module zf_solver
             resume        <= IDLE;
             resume_root   <= 1'b0;
             x             <= '0;
+            members_left  <= '0;
             y             <= '0;
             c             <= '0;
             x_end         <= '0;
@@ -1277,6 +1288,7 @@ module zf_solver
             resume        <= resume_d;
             resume_root   <= resume_root_d;
             x             <= x_d;
+            members_left  <= members_left_d;
             y             <= y_d;
             c             <= c_d;
             x_end         <= x_end_d;
@@ -1300,7 +1312,8 @@ module zf_solver
             x_end_less <= x_end - 1'b1;
             has_ops    <= x < x_end;
         end
-        size_less <= size - 1'b1;
+        size_less      <= size - 1'b1;
+        members_past_c <= size - c;
     end
 
     assign settled = phase_age == 2'd2;
