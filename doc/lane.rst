@@ -374,7 +374,15 @@ tests/unit/channel_rebuild_smoke/run.sh runs the whole chain, candidate
 store to matrix store, on the model's eight unit problems and six random
 problems on a second codebook (n = 48, 20, 3, 1 and 0, full-scale
 coefficients, a candidate with all four beam slots unused, and the raw
-channel 2^33 that needs exponent 18). It checks every channel word, exponent,
-matrix entry and info word and the cycle counts above, and a second run with
-two planted errors must report both. The committed unit testbenches of
-tests/unit/run.sh cover the rebuild and the engine on their own.
+channel 2^33 that needs exponent 18). The problems run back to back, so
+rebuilds overlap correlations. Three more problems follow, and a selector
+reset while the selector holds the first of them must drop exactly that
+problem and let the other two through. The test checks every channel word,
+exponent, matrix entry and info word and the cycle counts above, and a
+second run with two planted errors must report both. The unit testbenches
+of tests/unit/run.sh cover the rebuild and the engine on their own,
+including a dp reset in mid-problem.
+
+Not covered: a dp reset while the selector holds a problem (the swallowed
+release), a selector reset in the window after a release, and drifting
+clocks between the two sides of a store.
