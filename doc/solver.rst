@@ -226,7 +226,7 @@ cycles. The solver stays below the 9,000-cycle limit and inside the 9,408
 cycles of the next problem's correlation.
 
 The out-of-context run (runs/2026-12-21-ooc-zf_solver.md) uses 4
-MULT18X18D, 3 DP16KD, 3,445 LUT4 and 427 CCU2C after synthesis, and 5,081
+MULT18X18D, 3 DP16KD, 3,467 LUT4 and 422 CCU2C after synthesis, and 5,085
 TRELLIS_COMB after placement, about twice the 2,600 LUTs of the estimate.
 Synthesized alone, zf_datapath takes 1,782 LUT4 and 286 CCU2C and zf_rsqrt
 341 LUT4 and 35 CCU2C. The rest is the phase sequencer, the channel copy,

@@ -1,8 +1,8 @@
 # Out-of-context run of zf_solver, 2026-12-21
 
 The solver runs on dp_clk at 93.75 MHz, so its out-of-context target is
-125 MHz. On commit d63ff00 it reaches 131.86 MHz on seed 1, and 129.80 and
-127.23 MHz on seeds 2 and 3.
+125 MHz. On commit 9540f62 it reaches 133.24 MHz on seed 1, and 129.77 and
+126.94 MHz on seeds 2 and 3.
 
 Tools: Yosys 0.69 (read_slang), nextpnr-ecp5 0.11.1. Files:
 rtl/mimo_pkg.sv, rtl/common/ram_sdp.sv, rtl/lane/zf_pkg.sv,
@@ -27,36 +27,36 @@ fails with `--multipliers 3`.
 
 | Resource | Used |
 |---|---|
-| LUT4 (synthesis) | 3,445, plus 427 CCU2C and 73 DPR16X4 |
-| TRELLIS_COMB (nextpnr) | 5,081 |
-| TRELLIS_FF | 2,298 |
+| LUT4 (synthesis) | 3,467, plus 422 CCU2C and 73 DPR16X4 |
+| TRELLIS_COMB (nextpnr) | 5,085 |
+| TRELLIS_FF | 2,314 |
 | DP16KD | 3 (two copies of the work memory, channels with the rsqrt seeds) |
 | MULT18X18D | 4, no $mul cell left |
 
 | Seed | Fmax |
 |---|---|
-| 1 | 131.86 MHz |
-| 2 | 129.80 MHz |
-| 3 | 127.23 MHz |
+| 1 | 133.24 MHz |
+| 2 | 129.77 MHz |
+| 3 | 126.94 MHz |
 
-The worst path of seed 1 runs from the phase register through the successor
-decode to the registered successor phase:
+The worst path of seed 1 runs from the channel copy's state into the flag
+that holds the expansion until the copy is done:
 
 ```
-Info:   clk-to-q  0.46  0.46 Source phase_TRELLIS_FF_Q_3.Q
-Info:      setup  0.36  7.58 Source after_phase_TRELLIS_FF_Q_1.LSR
-Info: 2.27 ns logic, 5.31 ns routing
+Info:   clk-to-q  0.46  0.46 Source chan_release_..._TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.51 Source op_expand_LUT4_C_B_TRELLIS_FF_Q.DI
+Info: 2.56 ns logic, 4.95 ns routing
 ```
 
-Seed 2's worst path is the operand stage, from the memory word through the
-mode select and the negation of a subtracted term (7.70 ns). Seed 3's runs
-from the member count into the flag that gates the squares and unit phases
-(7.86 ns).
+Seed 2's worst path runs from the op's phase through the term fields into
+the issued term (7.71 ns), and seed 3's from the column index into the
+registered successor column (7.88 ns).
 
 ## Cause and fixes
 
-Only the first and the last three rows were committed; the others are
-uncommitted steps between them, each checked on the smoke test first.
+Rows that name a commit were committed; the others are uncommitted steps
+between them, each checked on the smoke test first. The 5d9c5a7 row shows how
+far a netlist change that touches no logic can move seed 2.
 
 | Version | Worst path | Fmax (seed 1) |
 |---|---|---|
@@ -66,7 +66,9 @@ uncommitted steps between them, each checked on the smoke test first.
 | EBR output registers (read latency 2), exponents read when an op is generated | generator take into the op registers | 102.81 MHz |
 | op queue between generator and term stage, phase limits precomputed, rsqrt normalization in two stages, registered drain flags, subtraction moved to operand A (adafd47) | phase into the op queue | 125.88 MHz |
 | drained phases start settled, rsqrt front and back ends (7452d5b) | successor phase decode | 126.79 MHz, 120.50 and 122.09 MHz on seeds 2 and 3 |
-| register-based op queue, resumed-phase limits registered during the drain, shift amount and limits formed a stage early (d63ff00) | successor phase decode | 131.86 MHz |
+| register-based op queue, resumed-phase limits registered during the drain, shift amount and limits formed a stage early (d63ff00) | successor phase decode | 131.86 MHz, 129.80 and 127.23 MHz on seeds 2 and 3 |
+| comment and an unused register removed (5d9c5a7) | seed 2: generator x through the op size subtractors into the op queue | 127.32 MHz, 117.98 and 126.45 MHz on seeds 2 and 3 |
+| size minus x kept in a register beside x (9540f62) | copy state into the expansion hold | 133.24 MHz, 129.77 and 126.94 MHz on seeds 2 and 3 |
 
 Each change kept the smoke test (eight unit problems and sixteen generated
 ones) bit-exact against the model. The pipelining added cycles: K = 8
