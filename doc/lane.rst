@@ -341,14 +341,14 @@ Unit                LUT4     CCU2C  FF      EBR  MULT18  Fmax (target)
 candidate_store     284      0      162     12   0       dp 133.2 (125), rx 815 (167)
 channel_rebuild     984 (1)  218    1,469   4    6       143.9 (125)
 channel_store       671      0      759     8    0       154.2 (125)
-correlation_engine  580      548    3,367   0    12      150.9 (125)
+correlation_engine  582      548    3,367   0    12      130.1 (125)
 matrix_store        253      0      157     6    0       sel 133.8 (100), dp 230.9
                                                          (125)
-lane total          2,772    766    5,914   30   18
+lane total          2,774    766    5,914   30   18
 ==================  =======  =====  ======  ===  ======  ==========================
 
-(1) plus 36 DPR16X4 for the raw ports. nextpnr counts 4,758 TRELLIS_COMB
-for the five units together (rebuild 1,706, engine 1,838, stores 286, 673
+(1) plus 36 DPR16X4 for the raw ports. nextpnr counts 4,760 TRELLIS_COMB
+for the five units together (rebuild 1,706, engine 1,840, stores 286, 673
 and 255), against the plan's 1,600 for the rebuild with its candidate store
 and 3,400 for the engine with its stores. Fmax is in MHz, seed 1 of the
 static placer.
@@ -356,9 +356,10 @@ static placer.
 yosys 0.69 maps each product onto a MULT18X18D without its input and output
 registers, so the operand and product registers stay in the fabric. The
 engine therefore registers each product twice, and the second register,
-which only the multiplier feeds, can sit next to it. Its worst path is still
-an operand register through a multiplier into the first product register
-(6.6 ns).
+which only the multiplier feeds, can sit next to it. Its worst path is an
+operand register through a multiplier into the first product register, 7.7
+ns on seed 1 when the operand register is placed away from the multiplier
+and 6.6 to 6.8 ns on seeds 2 and 3.
 
 Every ram_sdp whose two clocks are the same (the channel store banks and the
 codebook copy) gets read-during-write bypass logic from yosys, about 60

@@ -2,9 +2,10 @@
 
 The engine and both of its stores run on dp_clk at 93.75 MHz, so the target
 is 125 MHz, and the matrix store's read side runs on sel_clk (target
-100 MHz). With the second product register (commit a6667cc) the engine
-reaches 150.9, 153.8 and 152.6 MHz on seeds 1 to 3. The first version
-(commit 01577f6) reached 129.7, 146.5 and 151.5 MHz. The channel store
+100 MHz). On commit 6438c72 the engine reaches 130.1, 147.8 and 151.9 MHz
+on seeds 1 to 3. The same logic one commit earlier (a6667cc) reached 150.9,
+153.8 and 152.6 MHz, and the first version (commit 01577f6) 129.7, 146.5
+and 151.5 MHz. The channel store
 reaches 154.2 MHz and the matrix store 133.8 MHz on sel_clk and 230.9 MHz on
 dp_clk, both on commit 01577f6, and neither has changed since.
 
@@ -38,15 +39,15 @@ check_synth passes for all three (12, 0 and 0 multipliers, no $mul cell).
 
 | Unit | LUT4 | CCU2C | TRELLIS_COMB | FF | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|
-| correlation_engine | 580 | 548 | 1,838 | 3,367 | 0 | 12 |
+| correlation_engine | 582 | 548 | 1,840 | 3,367 | 0 | 12 |
 | channel_store | 671 | 0 | 673 | 759 | 8 | 0 |
 | matrix_store | 253 | 0 | 255 | 157 | 6 | 0 |
 
 | Unit | Seed | Fmax | Worst path |
 |---|---|---|---|
-| correlation_engine | 1 | 150.85 MHz | b_diff register, multiplier, product register, 6.63 ns |
-| correlation_engine | 2 | 153.78 MHz | the same path in bank 0, 6.50 ns |
-| correlation_engine | 3 | 152.58 MHz | the same path in bank 3, 6.55 ns |
+| correlation_engine | 1 | 130.06 MHz | b_sum register, multiplier, product register, 7.69 ns |
+| correlation_engine | 2 | 147.84 MHz | operand register, multiplier, product register |
+| correlation_engine | 3 | 151.86 MHz | operand register, multiplier, product register |
 | channel_store | 1 | 154.18 MHz | EBR read into its output register, 6.49 ns |
 | matrix_store, sel_clk | 1 | 133.78 MHz | EBR read through the three-block select into the output register, 7.47 ns |
 | matrix_store, dp_clk | 1 | 230.89 MHz | selector reset synchronizer enable, 4.33 ns |
@@ -54,11 +55,11 @@ check_synth passes for all three (12, 0 and 0 multipliers, no $mul cell).
 Seed 1 of the engine:
 
 ```
-Info:   clk-to-q  0.46  0.46 Source b_diff[2]_TRELLIS_FF_Q_14.Q
-Info:    routing  1.20  1.66 Net b_diff[2][10] (58,57) -> (58,58)
-Info:      logic  3.50  5.15 Source a_im[2]_MULT18X18D_B9.P32
-Info:    routing  1.48  6.63 Net a_im[2]_MULT18X18D_B9_P9[32] (58,58) -> (58,55)
-Info: 3.96 ns logic, 2.67 ns routing
+Info:   clk-to-q  0.46  0.46 Source b_sum[3]_TRELLIS_FF_Q.Q
+Info:    routing  2.53  2.99 Net b_sum[3][0] (44,35) -> (53,58)
+Info:      logic  3.50  6.49 Source a_re[3]_MULT18X18D_B9.P30
+Info:    routing  1.20  7.69 Net a_re[3]_MULT18X18D_B9_P9[30] (53,58) -> (52,57)
+Info: 3.96 ns logic, 3.73 ns routing
 ```
 
 ## Cause and fixes
@@ -82,6 +83,7 @@ Info: 3.96 ns logic, 3.75 ns routing
 |---|---|---|---|---|
 | stream register, operands, one product register (01577f6) | 129.70 MHz | 146.50 MHz | 151.47 MHz | 3,088 |
 | operands straight from the store's output registers, second product register (a6667cc) | 150.85 MHz | 153.78 MHz | 152.58 MHz | 3,367 |
+| the same, with the idle state's next state written as if and else for Icarus (6438c72) | 130.06 MHz | 147.84 MHz | 151.86 MHz | 3,367 |
 
 The second version takes the stream word from the channel store's output
 register without a register of its own and spends that cycle on a second
@@ -94,7 +96,13 @@ engine_with_store). It reached 148.13 and 147.04 MHz on seeds 1 and 2, again
 limited by a multiplier path (6.75 ns), so the crossing path has more
 slack. The engine keeps its
 8 n (n + 1) / 2 + 11 cycles, and the unit testbench and the smoke test
-still match the model. The heap placer on seed 1 gave 147.86 MHz for the
+still match the model. The last change left the logic as it was and still
+moved seed 1 by 21 MHz, so on seed 1 the placement, not the logic, decides
+whether the operand register lands next to its multiplier. The output side
+is now short on every seed. A copy register on the operand side as well
+would take one more cycle per problem, and the unit testbench of
+tests/unit/correlation_engine holds the 11 cycles exact, so that change is
+left for when the full die needs it. The heap placer on seed 1 gave 147.86 MHz for the
 first version and was not run on the second.
 
 The EBR clock-to-output is 5.05 ns, since yosys leaves the block RAM without
