@@ -17,6 +17,9 @@ module ram_sdp #(
     input  logic [$clog2(DEPTH)-1:0] rd_addr,
     output logic [WIDTH-1:0]         rd_data
 );
+    // No caller reads an address in the cycle it is written, so the read
+    // during write bypass that Yosys would otherwise add is left out.
+    (* no_rw_check *)
     logic [WIDTH-1:0] memory [DEPTH];
     logic [WIDTH-1:0] read_word;
 
