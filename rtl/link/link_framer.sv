@@ -64,7 +64,7 @@ module link_framer
 
     for (genvar b = 0; b < 2; b++) begin : gen_buffer
         for (genvar k = 0; k < BANKS; k++) begin : gen_bank
-            ram_sdp #(.WIDTH(32), .DEPTH(512), .OUTPUT_REGISTER(1)) bank (
+            ebr_sdp #(.WIDTH(32), .DEPTH(512)) bank (
                 .wr_clk(dp_clk),
                 .wr_en(write_en && write_buffer == 1'(b) && write_addr[11:9] == 3'(k)),
                 .wr_addr(write_addr[8:0]),

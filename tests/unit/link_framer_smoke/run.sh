@@ -10,8 +10,8 @@ mkdir -p "$build"
 cd "$build"
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_link_framer \
-    "$root"/rtl/mimo_pkg.sv "$root"/rtl/common/ram_sdp.sv "$root"/rtl/link/link_framer.sv \
-    "$here"/tb_link_framer.sv -o sim > build.log 2>&1 \
+    "$root"/rtl/mimo_pkg.sv "$root"/rtl/common/ebr_sdp.sv "$root"/tests/top/models/DP16KD.sv \
+    "$root"/rtl/link/link_framer.sv "$here"/tb_link_framer.sv -o sim > build.log 2>&1 \
     || { tail -20 build.log; echo "link_framer_smoke: build failed"; exit 1; }
 
 timeout 300 ./obj_dir/sim > run.log 2>&1 || { cat run.log; echo "link_framer_smoke: simulation failed"; exit 1; }
