@@ -401,6 +401,9 @@ module zf_solver
     logic [4:0]        shape_slots;
     logic [3:0]        members_left;
     logic [3:0]        members_left_d;
+    logic              barrier_pending;
+    logic              barrier_d;
+    logic              drained;
     logic [3:0]        members_past_c;
     logic              hold;
     logic              op_valid;
@@ -898,6 +901,7 @@ module zf_solver
         logic [4:0]        slots;
         logic signed [6:0] first;
         logic signed [6:0] second;
+        logic              barrier;
     } op_t;
 
     op_t        ops_first;
@@ -911,7 +915,9 @@ module zf_solver
     assign generate_valid = issuing_phase && settled && has_ops && (!gated_phase || row_ready);
     assign take           = generate_valid && ops_count != 2'd2;
     assign op_done        = slot_last && !hold;
-    assign pop            = ops_count != 0 && (!op_valid || op_done);
+    // The first op of a phase that reads the previous one's results is held at the
+    // head of the queue until the pipeline has drained.
+    assign pop            = ops_count != 0 && (!op_valid || op_done) && (!op_next.barrier || drained);
     // The empty-pipeline flags are registered. Nothing enters the pipeline while a
     // phase drains, so a flag a cycle old is still true.
     logic root_idle;
@@ -919,9 +925,11 @@ module zf_solver
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             fence     <= 1'b0;
+            drained   <= 1'b0;
             root_idle <= 1'b0;
         end else begin
             fence     <= !take && ops_count == 0 && !op_valid && !issued.valid && !issue && !datapath_busy;
+            drained   <= !pop && !op_valid && !issued.valid && !issue && !datapath_busy;
             root_idle <= !root_busy && !root_result_valid && !root_valid;
         end
     end
@@ -929,9 +937,9 @@ module zf_solver
 
     always_ff @(posedge clk) begin
         if (take && !ops_write)
-            ops_first <= '{phase, x, y[4:0], c, shape_terms, shape_slots, shape_first, shape_second};
+            ops_first <= '{phase, x, y[4:0], c, shape_terms, shape_slots, shape_first, shape_second, barrier_pending};
         if (take && ops_write)
-            ops_second <= '{phase, x, y[4:0], c, shape_terms, shape_slots, shape_first, shape_second};
+            ops_second <= '{phase, x, y[4:0], c, shape_terms, shape_slots, shape_first, shape_second, barrier_pending};
     end
 
     always_ff @(posedge clk or posedge reset) begin
@@ -1125,6 +1133,7 @@ module zf_solver
     logic       resume_issuing;
     phase_t     after_phase;
     logic       after_fence;
+    logic       after_barrier;
     logic       after_root;
     logic [3:0] after_c;
     logic [3:0] after_x;
@@ -1153,7 +1162,8 @@ module zf_solver
 
     always_ff @(posedge clk) begin
         after_phase   <= next_phase;
-        after_fence   <= next_fence || next_root;
+        after_fence   <= next_root || next_fence && next_phase inside {COMBINE_SCALE, EXPAND, FINISH};
+        after_barrier <= next_fence;
         after_root    <= next_root;
         after_c       <= next_c;
         after_x       <= first_x(after_phase, after_c);
@@ -1181,6 +1191,7 @@ module zf_solver
         resume_root_d   = resume_root;
         x_d             = x;
         members_left_d  = members_left;
+        barrier_d       = take ? 1'b0 : barrier_pending;
         y_d             = y;
         c_d             = c;
         x_end_d         = x_end;
@@ -1257,6 +1268,7 @@ module zf_solver
                                 issuing_phase_d = 1'b0;
                             end else begin
                                 phase_d         = after_phase;
+                                barrier_d       = after_barrier;
                                 x_d             = after_x;
                                 members_left_d  = after_left;
                                 y_d             = '0;
@@ -1277,6 +1289,7 @@ module zf_solver
             resume_root   <= 1'b0;
             x             <= '0;
             members_left  <= '0;
+            barrier_pending <= 1'b0;
             y             <= '0;
             c             <= '0;
             x_end         <= '0;
@@ -1289,6 +1302,7 @@ module zf_solver
             resume_root   <= resume_root_d;
             x             <= x_d;
             members_left  <= members_left_d;
+            barrier_pending <= barrier_d;
             y             <= y_d;
             c             <= c_d;
             x_end         <= x_end_d;
@@ -1324,7 +1338,7 @@ module zf_solver
     always_ff @(posedge clk or posedge reset) begin
         if (reset)
             root_results <= '0;
-        else if (phase == RECEIVE || phase == DRAIN && resume == COLUMN_NORM)
+        else if (phase == RECEIVE || phase_d == COLUMN_NORM && phase != COLUMN_NORM)
             root_results <= '0;
         else if (root_result_ready)
             root_results <= root_results + 1'b1;
