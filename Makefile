@@ -18,7 +18,7 @@ RTL_PKGS := rtl/mimo_pkg.sv $(filter %_pkg.sv,$(RTL_ALL))
 RTL      := $(RTL_PKGS) $(filter-out %_pkg.sv,$(RTL_ALL))
 MEMS := rtl/rsqrt_seed.mem
 
-UNITS := rsqrt_unit greedy_selector correlation_engine zf_solver
+UNITS := rsqrt_unit channel_rebuild correlation_engine greedy_selector zf_solver
 
 .PHONY: test lint docs-check model-test constraints-test unit top-short synth pack mutants \
         quality cases ooc pnr pnr-seeds long reference clean

@@ -233,7 +233,7 @@ module channel_rebuild
     assign beam  = current_beams[{~slot, 3'd0} +: 8];
     assign issue = state == RUN && current_valid;
 
-    ram_sdp #(.WIDTH(32), .DEPTH(2048), .OUTPUT_REGISTER(1)) codebook (
+    ram_sdp #(.WIDTH(32), .DEPTH(2048), .OUTPUT_REGISTER(1), .NO_READ_DURING_WRITE(1)) codebook (
         .wr_clk(clk),
         .wr_en(codebook_wr_en),
         .wr_addr(codebook_wr_addr),

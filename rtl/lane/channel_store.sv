@@ -136,7 +136,7 @@ module channel_store (
                 assign info_bits = 2'b00;
             end
 
-            ram_sdp #(.WIDTH(36), .DEPTH(512), .OUTPUT_REGISTER(1)) bank_memory (
+            ram_sdp #(.WIDTH(36), .DEPTH(512), .OUTPUT_REGISTER(1), .NO_READ_DURING_WRITE(1)) bank_memory (
                 .wr_clk(clk),
                 .wr_en(wr_en[bank] && wr_half == 1'(half)),
                 .wr_addr(wr_addr),

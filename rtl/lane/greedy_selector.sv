@@ -382,7 +382,7 @@ module greedy_selector
         end
     end
 
-    ram_sdp #(.WIDTH(36), .DEPTH(512), .OUTPUT_REGISTER(1)) factor_store (
+    ram_sdp #(.WIDTH(36), .DEPTH(512), .OUTPUT_REGISTER(1), .NO_READ_DURING_WRITE(1)) factor_store (
         .wr_clk(clk), .wr_en(factor_wr_en), .wr_addr(factor_wr_addr), .wr_data(factor_wr_data),
         .rd_clk(clk), .rd_en(factor_rd_en), .rd_addr(factor_rd_addr), .rd_data(factor_rd_data)
     );

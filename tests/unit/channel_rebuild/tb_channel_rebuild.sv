@@ -7,7 +7,7 @@ module tb_channel_rebuild #(
     // The specification gives 64 cycles per candidate (32 ports x 4 beams on
     // two complex MACs) and no figure for the pipeline, so FILL is what this
     // rebuild shows from start to done. The count is held exact.
-    parameter int FILL = 38
+    parameter int FILL = 54
 );
     localparam int PORTS = 32;
     localparam int SUBBANDS = 7;
