@@ -56,10 +56,11 @@ Differences from ram_sdp
 ------------------------
 
 A read of the address being written on the same edge returns an unknown
-word. ram_sdp on one clock gets a bypass from Yosys for that case (about 445
-flip-flops in the channel store), and ebr_sdp has none, so a user must never
-read a word in the cycle it is written. There is no INIT_FILE, and memories
-are zero after configuration. WIDTH above 36 stops elaboration.
+word, as in ram_sdp with NO_READ_DURING_WRITE set. ebr_sdp has no bypass for
+that case, so a user must not read a word in the cycle it is written, and
+the DP16KD model gives an unknown word when one does. There is no INIT_FILE,
+and memories are zero after configuration. WIDTH above 36 stops
+elaboration.
 
 Tools
 -----
