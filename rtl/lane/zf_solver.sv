@@ -240,6 +240,7 @@ module zf_solver
     logic [35:0]  work_b_data;
     logic [35:0]  channel_data;
     logic [8:0]   channel_read_address;
+    logic         channel_read;
     logic [6:0]   seed_address;
 
     logic               root_result_valid;
@@ -265,23 +266,27 @@ module zf_solver
         end
     end
 
-    // The EBR output registers are used: their clock-to-out without them takes half a cycle.
+    // The EBR output registers are used: their clock-to-out without them takes half a
+    // cycle. A work memory is read only for a term.
     ram_sdp #(.WIDTH(36), .DEPTH(512), .OUTPUT_REGISTER(1)) work_a (
         .wr_clk(clk), .wr_en(work_write), .wr_addr(work_address), .wr_data(work_data),
-        .rd_clk(clk), .rd_en(1'b1), .rd_addr(issued.a_address), .rd_data(work_a_data)
+        .rd_clk(clk), .rd_en(issued.valid), .rd_addr(issued.a_address), .rd_data(work_a_data)
     );
 
     ram_sdp #(.WIDTH(36), .DEPTH(512), .OUTPUT_REGISTER(1)) work_b (
         .wr_clk(clk), .wr_en(work_write), .wr_addr(work_address), .wr_data(work_data),
-        .rd_clk(clk), .rd_en(1'b1), .rd_addr(issued.b_address), .rd_data(work_b_data)
+        .rd_clk(clk), .rd_en(issued.valid), .rd_addr(issued.b_address), .rd_data(work_b_data)
     );
 
     // Channels above address 256; the rsqrt seeds sit in the first 96 words.
+    // Reads are enabled only for a term or the seeds, so that no read meets the
+    // copy's write to the same address.
     assign channel_read_address = issued.a_channel ? issued.a_address : {2'd0, seed_address};
+    assign channel_read         = issued.a_channel ? issued.valid : 1'b1;
 
     ram_sdp #(.WIDTH(36), .DEPTH(512), .OUTPUT_REGISTER(1), .INIT_FILE(SEED_FILE)) channel (
         .wr_clk(clk), .wr_en(copy_write), .wr_addr(copy_address), .wr_data(copy_data),
-        .rd_clk(clk), .rd_en(1'b1), .rd_addr(channel_read_address), .rd_data(channel_data)
+        .rd_clk(clk), .rd_en(channel_read), .rd_addr(channel_read_address), .rd_data(channel_data)
     );
 
     // Datapath and rsqrt
