@@ -10,7 +10,8 @@ LPF    := constraints/mimo.lpf
 SEED   ?= 1
 SEEDS  ?= 1 2 3 4
 TOP    := mimo_top
-ECP5_CELLS := /usr/local/share/yosys/ecp5/cells_bb.v
+ECP5_DIR   := /usr/local/share/yosys/ecp5
+ECP5_CELLS := -v $(ECP5_DIR)/cells_bb.v -v $(ECP5_DIR)/cells_sim.v
 
 RTL_ALL  := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/ethernet/*.sv \
             rtl/timing/*.sv rtl/link/*.sv rtl/top/*.sv))
@@ -27,7 +28,7 @@ UNITS := rsqrt_unit channel_rebuild correlation_engine greedy_selector zf_solver
 test: lint docs-check model-test constraints-test unit top-short synth pack mutants
 
 lint:
-	verilator --lint-only -Wall flow/lint.vlt $(RTL) -v $(ECP5_CELLS) --top-module $(TOP)
+	verilator --lint-only -Wall flow/lint.vlt $(RTL) $(ECP5_CELLS) -I$(ECP5_DIR) --top-module $(TOP)
 
 docs-check:
 	$(PYTHON) flow/check_docs.py
@@ -51,7 +52,7 @@ top-short:
 $(BUILD)/synth/$(TOP).json: $(RTL) $(MEMS) flow/synth.ys
 	@mkdir -p $(BUILD)/synth
 	$(STAGE) synth --inputs $(RTL) $(MEMS) flow/synth.ys --outputs $@ -- \
-	    yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang $(RTL) -v $(ECP5_CELLS) --top $(TOP); script flow/synth.ys"
+	    yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang $(RTL) $(ECP5_CELLS) --allow-lib-module-redef -I $(ECP5_DIR) --top $(TOP); script flow/synth.ys"
 
 synth: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) flow/check_synth.py $(BUILD)/synth/stat.txt
