@@ -13,7 +13,7 @@ python3 flow/stage.py "pnr-seed$seed" --inputs "$netlist" constraints/mimo.lpf f
     --outputs "$out/report.json" "$out/routed.json" "$out/mimo_top.config" -- \
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
         --json "$netlist" --lpf constraints/mimo.lpf \
-        --placer static --seed "$seed" \
+        --placer heap --seed "$seed" \
         --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/mimo_top.config" \
         --log "$out/nextpnr.log" -q
 
