@@ -43,6 +43,8 @@ module link_receiver
     int          word_phase = 0;
 
     state_t      state = HUNT;
+    bit          in_payload;
+    logic [15:0] current_target;
     int          locked_phase = 0;
     int          header_index;
     int          payload_left;
@@ -70,12 +72,18 @@ module link_receiver
         ->link_frame_seen[LINK];
     endtask
 
+    // what the bench may watch while a frame is coming in
+    always @(state) in_payload = (state == PAYLOAD);
+
     task automatic take_word(input logic [15:0] word);
         case (state)
             HEADER: begin
                 crc_word(word);
                 case (header_index)
-                    0: frame.target = word;
+                    0: begin
+                        frame.target = word;
+                        current_target = word;
+                    end
                     1: frame.sequence_number = word;
                     2: frame.flags = word;
                     default: frame.length = word;

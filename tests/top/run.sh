@@ -75,8 +75,8 @@ case $mode in
         parameters=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500
                     --output-split 20000 -MAKEFLAGS OPT_FAST=-O0)
         case_folder=$root/tests/cases/top/short
-        limit_s=600
-        limit_us=12000
+        limit_s=900
+        limit_us=4000
         ;;
     reference)
         parameters=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500)
@@ -105,8 +105,10 @@ mkdir -p "$folder"
 # packages first, then every RTL file, the primitive models and the bench
 packages="$root/rtl/mimo_pkg.sv $(find "$root/rtl" -name '*_pkg.sv' ! -name mimo_pkg.sv | sort)"
 units=$(find "$root/rtl" -name '*.sv' ! -name '*_pkg.sv' | sort)
+# Verilator keeps the first of two modules with one name, so the models
+# come before Yosys's library, which declares DP16KD as an empty blackbox.
 sources=($packages $units
-         "$yosys_ecp5/cells_sim.v" "$here"/models/*.sv
+         "$here"/models/*.sv "$yosys_ecp5/cells_sim.v"
          "$here/tb_pkg.sv" "$here/clock_source.sv" "$here/phy_model.sv" "$here/timing_endpoint.sv"
          "$here/link_receiver.sv" "$here/device_status.sv" "$here/tb_top.sv")
 

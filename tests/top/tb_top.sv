@@ -246,6 +246,7 @@ module tb_top
     } operation_t;
 
     logic [15:0] own_sequence = OWN_SEQUENCE;
+    int          bad_fcs_sent = 0;
     bytes_t      own_expected[int];
     bit          own_data_free[int];
     bit          own_may_drop[int];
@@ -318,6 +319,7 @@ module tb_top
 
     task automatic send(input PhySend item);
         if (trace) note($sformatf("queue %s, %0d bytes", item.label, item.data.size()));
+        if (item.corrupt_fcs) bad_fcs_sent++;
         phy_queue.push_back(item);
         ->phy_queued;
     endtask
@@ -809,6 +811,7 @@ module tb_top
         wait_for_slot_frames(limit);
         #(SLOT_PS);
         dump_counters();
+        check_counters();
     endtask
 
     // two good words and one with a bad stop bit on each status pair
@@ -836,17 +839,30 @@ module tb_top
         check(ok[1] && value[1] == 32'h0201_A502, $sformatf("link 1 status register %08h, expected 0201a502", value[1]));
     endtask
 
-    // event counters, for the log
+    // event counters of the interface page, printed and checked
+    logic [31:0] counters[14];
+
     task automatic dump_counters();
         string names[14] = '{"frames accepted", "bad FCS", "dropped", "header rule", "late requests",
                              "no buffer", "out of order", "slots decided", "slot frames", "reference faults",
                              "recovery PPS", "returns from fallback", "weights not sent", "decisions dropped"};
         for (int i = 0; i < 14; i++) begin
-            logic [31:0] value;
             bit ok;
-            read_register(16'h0010 + 16'(i), value, ok);
-            note($sformatf("counter %04h %-22s %0d%s", 16'h0010 + i, names[i], value, ok ? "" : " (no answer)"));
+            read_register(16'h0010 + 16'(i), counters[i], ok);
+            check(ok, $sformatf("counter %04h answered", 16'h0010 + i));
+            note($sformatf("counter %04h %-22s %0d", 16'h0010 + i, names[i], counters[i]));
         end
+    endtask
+
+    task automatic check_counters();
+        check(counters[1] == 32'(bad_fcs_sent), $sformatf("bad FCS counter %0d, %0d sent", counters[1],
+                                                          bad_fcs_sent));
+        check(counters[3] == 0 && counters[4] == 0 && counters[5] == 0 && counters[6] == 0,
+              "no request broke a header rule or came late, without a buffer or out of order");
+        check(counters[7] == 32'(slot_targets.size()) && counters[8] == 32'(slot_targets.size())
+              && counters[12] == 0 && counters[13] == 0,
+              $sformatf("%0d slots decided and %0d slot frames, %0d not sent, %0d decisions dropped",
+                        counters[7], counters[8], counters[12], counters[13]));
     endtask
 
     task automatic check_time_registers();
@@ -1048,11 +1064,11 @@ module tb_top
             wait_until_slot(target - PACE_SLOTS);
             send_requests(target, 1'b0);
             start = $realtime;
-            while ((slot_frame_started(0, target) == null || slot_frame_started(1, target) == null)
-                   && $realtime - start < PACE_SLOTS * SLOT_PS)
-                #(1_000_000.0);
-            if (slot_frame_started(0, target) == null) begin
-                check(1'b0, "clock stop in mid-frame: no slot frame was sent to cut");
+            while (!(receiver0.in_payload && receiver1.in_payload && int'(receiver0.current_target) == target
+                     && int'(receiver1.current_target) == target) && $realtime - start < PACE_SLOTS * SLOT_PS)
+                #(200_000.0);
+            if (!receiver0.in_payload || !receiver1.in_payload) begin
+                check(1'b0, "clock stop in mid-frame: no slot frame was on the links to cut");
             end else begin
                 #(10_000_000.0);
                 events = timing_events.size();
@@ -1108,6 +1124,17 @@ module tb_top
                   "glitch during recovery: recovery waited for the good PPS after the glitch");
         end
 
+        // every fault and every recovery counted once, with the first lock
+        begin
+            int faults;
+            faults = 0;
+            foreach (fault_results[i]) faults += 1 + fault_results[i].later_faults;
+            dump_counters();
+            check(counters[9] == 32'(faults) && counters[10] == 32'(faults + 1) && counters[11] == 32'(faults + 1),
+                  $sformatf("%0d reference faults, %0d recovery PPS and %0d returns counted for %0d faults",
+                            counters[9], counters[10], counters[11], faults));
+        end
+
         $display("fault                        mark link 0 (us)  mark link 1 (us)  good PPS after (us)  fallback frames  later faults");
         foreach (fault_results[i])
             $display("%-28s %16.3f  %16.3f  %19.3f  %15d  %12d", fault_results[i].name,
@@ -1115,12 +1142,6 @@ module tb_top
                      fault_results[i].recovery_ps / 1.0e6, fault_results[i].repeats,
                      fault_results[i].later_faults);
     endtask
-
-    function automatic LinkFrame slot_frame_started(input int link, input int target);
-        foreach (seen[link][i])
-            if (!is_fallback(seen[link][i]) && int'(seen[link][i].target) == target) return seen[link][i];
-        return null;
-    endfunction
 
 
     initial begin
