@@ -267,13 +267,14 @@ module zf_solver
     end
 
     // The EBR output registers are used: their clock-to-out without them takes half a
-    // cycle. A work memory is read only for a term.
-    ram_sdp #(.WIDTH(36), .DEPTH(512), .OUTPUT_REGISTER(1)) work_a (
+    // cycle. A work memory is read only for a term, and never at an address that is
+    // being written, so the stores need no read-during-write bypass.
+    ram_sdp #(.WIDTH(36), .DEPTH(512), .OUTPUT_REGISTER(1), .NO_READ_DURING_WRITE(1)) work_a (
         .wr_clk(clk), .wr_en(work_write), .wr_addr(work_address), .wr_data(work_data),
         .rd_clk(clk), .rd_en(issued.valid), .rd_addr(issued.a_address), .rd_data(work_a_data)
     );
 
-    ram_sdp #(.WIDTH(36), .DEPTH(512), .OUTPUT_REGISTER(1)) work_b (
+    ram_sdp #(.WIDTH(36), .DEPTH(512), .OUTPUT_REGISTER(1), .NO_READ_DURING_WRITE(1)) work_b (
         .wr_clk(clk), .wr_en(work_write), .wr_addr(work_address), .wr_data(work_data),
         .rd_clk(clk), .rd_en(issued.valid), .rd_addr(issued.b_address), .rd_data(work_b_data)
     );
@@ -284,7 +285,7 @@ module zf_solver
     assign channel_read_address = issued.a_channel ? issued.a_address : {2'd0, seed_address};
     assign channel_read         = issued.a_channel ? issued.valid : 1'b1;
 
-    ram_sdp #(.WIDTH(36), .DEPTH(512), .OUTPUT_REGISTER(1), .INIT_FILE(SEED_FILE)) channel (
+    ram_sdp #(.WIDTH(36), .DEPTH(512), .OUTPUT_REGISTER(1), .NO_READ_DURING_WRITE(1), .INIT_FILE(SEED_FILE)) channel (
         .wr_clk(clk), .wr_en(copy_write), .wr_addr(copy_address), .wr_data(copy_data),
         .rd_clk(clk), .rd_en(channel_read), .rd_addr(channel_read_address), .rd_data(channel_data)
     );
@@ -426,8 +427,13 @@ module zf_solver
     logic [4:0]        op_slots;
     logic signed [6:0] shape_first;
     logic signed [6:0] shape_second;
+    logic [2:0]        first_source;
+    logic              second_f;
     logic signed [6:0] op_first;
     logic signed [6:0] op_second;
+    logic [3:0]        op_format;
+    logic [8:0]        op_address;
+    logic [7:0]        op_tag;
     logic [3:0]        i_row;
     logic [3:0]        j_index;
     logic [3:0]        size;
@@ -446,6 +452,11 @@ module zf_solver
         return {3'd7, row, member[2:0]};
     endfunction
 
+    // exponent that an op's shift takes
+    localparam logic [2:0] FIRST_A = 3'd0, FIRST_S = 3'd1, FIRST_B = 3'd2, FIRST_B_ROW = 3'd3,
+                           FIRST_E = 3'd4, FIRST_BETA = 3'd5, FIRST_BETA_X = 3'd6;
+
+    // memory regions and scalar rows
     localparam logic [2:0] GT = 3'd0, YY = 3'd1, MI = 3'd2, UN = 3'd3, BM = 3'd4, CM = 3'd5;
     localparam logic [2:0] SCALAR_Y = 3'd0, SCALAR_U = 3'd1, SCALAR_V = 3'd2, SCALAR_KAPPA = 3'd3,
                            SCALAR_LAMBDA = 3'd4, SCALAR_LOAD = 3'd5, SCALAR_DIAGONAL = 3'd6;
@@ -463,7 +474,6 @@ module zf_solver
         term.a_constant = CONSTANT_ZERO;
         term.a_mode     = A_COMPLEX;
         term.b_mode     = B_COMPLEX;
-        term.post.format = FORMAT_SATURATE;
         i_row           = '0;
         j_index         = '0;
 
@@ -471,8 +481,6 @@ module zf_solver
             NOISE_LOAD: begin
                 term.load         = LOAD_NOISE;
                 term.post.shift   = op_first * 7'sd2 - 7'sd18;
-                term.post.format  = FORMAT_CLAMP;
-                term.post.address = scalar(SCALAR_LOAD, op_x);
             end
 
             DIAGONAL: begin
@@ -498,9 +506,6 @@ module zf_solver
                         term.b_mode     = B_ONE;
                     end
                 endcase
-                term.post.format  = FORMAT_PIECES2_ROOT;
-                term.post.address = piece(3'd5, op_x);
-                term.post.tag     = root_job(ROOT_Y, op_x);
             end
 
             SQUARES: begin
@@ -510,8 +515,6 @@ module zf_solver
                 term.b_mode    = B_SPLIT;
                 term.b_address = scalar(SCALAR_Y, op_y[3:0]);
                 term.post.shift   = 7'sd17;
-                term.post.format  = FORMAT_RAW;
-                term.post.address = matrix(YY, op_x, op_y[3:0]);
             end
 
             EQUILIBRATE: begin
@@ -521,12 +524,9 @@ module zf_solver
                     term.shift        = t[0];
                     term.a_address    = piece(t[0] ? 3'd5 : 3'd6, op_x);
                     term.post.shift   = 7'sd32 - op_first * 7'sd2;
-                    term.post.format  = FORMAT_PIECES2;
-                    term.post.address = scalar(SCALAR_DIAGONAL, op_x);
                 end else begin
                     term.a_address    = matrix(GT, op_x, op_y[3:0]);
                     term.post.shift   = 7'sd30 - op_first - op_second;
-                    term.post.address = matrix(GT, op_x, op_y[3:0]);
                 end
             end
 
@@ -537,8 +537,6 @@ module zf_solver
                 term.b_mode    = B_SPLIT;
                 term.b_address = matrix(YY, op_x, op_x);
                 term.post.shift   = 7'sd32 - op_first * 7'sd2;
-                term.post.format  = FORMAT_RAW;
-                term.post.address = scalar(SCALAR_LAMBDA, op_x);
             end
 
             // d_c = (T[c][c] << 17) - sum over j < c of |L[c][j]|^2, with c = op_c
@@ -563,8 +561,6 @@ module zf_solver
                         term.b_address = matrix(GT, op_c, j_index);
                     end
                 end
-                term.post.format = FORMAT_ROOT;
-                term.post.tag    = root_job(ROOT_U, op_c);
             end
 
             // num = (T[i][c] << 17) - sum over j < c of L[i][j] conj(L[c][j]), with i = op_x
@@ -585,8 +581,6 @@ module zf_solver
                         term.b_address = matrix(GT, op_c, j_index);
                     end
                 end
-                term.post.format  = FORMAT_PIECES3;
-                term.post.address = piece(3'd0, op_x);
             end
 
             INVERSE_DIAGONAL: begin
@@ -595,7 +589,6 @@ module zf_solver
                 term.b_mode       = B_SPLIT;
                 term.b_address    = scalar(SCALAR_U, op_c);
                 term.post.shift   = 7'sd16 - op_first;
-                term.post.address = matrix(MI, op_c, op_c);
             end
 
             FACTOR: begin
@@ -604,7 +597,6 @@ module zf_solver
                 term.b_mode       = B_SPLIT;
                 term.b_address    = scalar(SCALAR_U, op_c);
                 term.post.shift   = 7'sd33 - op_first;
-                term.post.address = matrix(GT, op_x, op_c);
             end
 
             // acc = sum over j = k to i - 1 of L[i][j] M[j][k], with k = op_x and i = k + op_c
@@ -614,8 +606,6 @@ module zf_solver
                 term.a_address    = matrix(GT, i_row, j_index);
                 term.b_address    = matrix(MI, j_index, op_x);
                 term.post.shift   = 7'sd17;
-                term.post.format  = FORMAT_PIECES2;
-                term.post.address = piece(3'd3, i_row);
             end
 
             INVERSE_SCALE: begin
@@ -626,7 +616,6 @@ module zf_solver
                 term.b_mode       = B_SPLIT;
                 term.b_address    = scalar(SCALAR_U, i_row);
                 term.post.shift   = 7'sd16 - op_first;
-                term.post.address = matrix(MI, i_row, op_x);
             end
 
             COLUMN_NORM: begin
@@ -634,8 +623,6 @@ module zf_solver
                 term.a_address   = matrix(MI, i_row, op_x);
                 term.b_mode      = B_CONJUGATE;
                 term.b_address   = matrix(MI, i_row, op_x);
-                term.post.format = FORMAT_ROOT;
-                term.post.tag    = root_job(ROOT_V, op_x);
             end
 
             UNIT: begin
@@ -643,7 +630,6 @@ module zf_solver
                 term.b_mode       = B_SPLIT;
                 term.b_address    = scalar(SCALAR_V, op_x);
                 term.post.shift   = 7'sd16 - op_first;
-                term.post.address = matrix(UN, op_y[3:0], op_x);
             end
 
             // acc = sum over i >= max(j, c) of conj(M[i][j]) U[i][c], with j = op_x
@@ -653,23 +639,18 @@ module zf_solver
                 term.a_mode      = A_CONJUGATE;
                 term.a_address   = matrix(MI, i_row, op_x);
                 term.b_address   = matrix(UN, i_row, op_c);
-                term.post.format = FORMAT_BUFFER;
-                term.post.tag    = {5'd0, op_x[2:0]};
             end
 
             COMBINE_SCALE: begin
                 term.load         = LOAD_BUFFER;
                 term.a_address    = {6'd0, op_x[2:0]};
                 term.post.shift   = op_first;
-                term.post.address = matrix(BM, op_x, op_c);
             end
 
             LOADED_SQUARE: begin
                 term.a_address    = matrix(BM, op_x, op_c);
                 term.b_mode       = B_CONJUGATE;
                 term.b_address    = matrix(BM, op_x, op_c);
-                term.post.format  = FORMAT_PIECES3;
-                term.post.address = piece(3'd0, op_x);
             end
 
             // total = sum over j of lambda_j |B[j][c]|^2, by pieces from the top
@@ -689,8 +670,6 @@ module zf_solver
                 term.b_mode      = B_SPLIT;
                 term.b_address   = scalar(SCALAR_LAMBDA, j_index);
                 term.post.shift  = 7'sd45 - op_first * 7'sd2;
-                term.post.format = FORMAT_ROOT_LOADED;
-                term.post.tag    = root_job(ROOT_KAPPA, op_c);
             end
 
             LOADED_SCALE: begin
@@ -698,7 +677,6 @@ module zf_solver
                 term.b_mode       = B_SPLIT;
                 term.b_address    = scalar(SCALAR_KAPPA, op_c);
                 term.post.shift   = 7'sd17;
-                term.post.address = matrix(BM, op_x, op_c);
             end
 
             COEFFICIENT: begin
@@ -706,7 +684,6 @@ module zf_solver
                 term.b_mode       = B_SPLIT;
                 term.b_address    = scalar(SCALAR_Y, op_x);
                 term.post.shift   = 7'sd17 + 7'(alpha) - op_first;
-                term.post.address = matrix(CM, op_x, op_y[3:0]);
             end
 
             GAIN_ROOT: begin
@@ -715,8 +692,6 @@ module zf_solver
                 term.b_mode       = B_SPLIT;
                 term.b_address    = scalar(SCALAR_Y, op_x);
                 term.post.shift   = 7'sd33 - op_first * 7'sd2;
-                term.post.format  = FORMAT_PIECES2;
-                term.post.address = piece(3'd0, op_x);
             end
 
             GAIN_NORM: begin
@@ -725,9 +700,6 @@ module zf_solver
                 term.b_mode       = B_SPLIT;
                 term.b_address    = scalar(SCALAR_V, op_x);
                 term.post.shift   = 7'sd16;
-                term.post.format  = loaded ? FORMAT_PIECES2 : FORMAT_GAIN;
-                term.post.address = piece(3'd3, op_x);
-                term.post.tag     = {5'd0, op_x[2:0]};
             end
 
             GAIN_LOADED: begin
@@ -736,14 +708,10 @@ module zf_solver
                 term.b_mode      = B_SPLIT;
                 term.b_address   = scalar(SCALAR_KAPPA, op_x);
                 term.post.shift  = 7'sd17;
-                term.post.format = FORMAT_GAIN;
-                term.post.tag    = {5'd0, op_x[2:0]};
             end
 
             // w[n][k] = sum over j of conj(h_j[n]) C[j][k] for layer k = op_x and port n = op_y, zero for k >= K
             EXPAND: begin
-                term.post.format = FORMAT_WEIGHT;
-                term.post.tag    = {op_x[2:0], op_y[4:0]};
                 if (op_x < size) begin
                     term.a_channel   = 1'b1;
                     term.a_mode      = A_CONJUGATE;
@@ -759,6 +727,9 @@ module zf_solver
             default: ;
         endcase
 
+        term.post.format  = op_format;
+        term.post.address = op_address;
+        term.post.tag     = op_tag;
         term.first = t == 0;
         term.last  = t == op_terms - 1'b1;
         term.valid = op_valid && t < op_terms;
@@ -839,20 +810,37 @@ module zf_solver
         endcase
 
         // exponents of the op's final shift, read here to keep them off the term path
-        shape_first  = 7'(root_a[x[2:0]]);
-        shape_second = 7'(root_a[y[2:0]]);
-        case (phase)
-            NOISE_LOAD:                        shape_first = 7'(exponent[x[2:0]]);
-            INVERSE_DIAGONAL, FACTOR:          shape_first = 7'(root_b[c[2:0]]);
-            INVERSE_SCALE:                     shape_first = 7'(root_b[3'(x + c)]);
-            UNIT:                              shape_first = 7'(root_e[x[2:0]]);
-            COMBINE_SCALE, LOADED_SUM:         shape_first = 7'(beta[c[2:0]]);
-            EXPAND: begin
-                shape_first  = 7'(beta[x[2:0]]);
-                shape_second = loaded ? 7'(root_f[x[2:0]]) + 7'sd1 : 7'sd0;
-            end
-            default: ;
+        case (first_source)
+            FIRST_S:       shape_first = 7'(exponent[x[2:0]]);
+            FIRST_B:       shape_first = 7'(root_b[c[2:0]]);
+            FIRST_B_ROW:   shape_first = 7'(root_b[3'(x + c)]);
+            FIRST_E:       shape_first = 7'(root_e[x[2:0]]);
+            FIRST_BETA:    shape_first = 7'(beta[c[2:0]]);
+            FIRST_BETA_X:  shape_first = 7'(beta[x[2:0]]);
+            default:       shape_first = 7'(root_a[x[2:0]]);
         endcase
+        shape_second = 7'(root_a[y[2:0]]);
+        if (second_f)
+            shape_second = loaded ? 7'(root_f[x[2:0]]) + 7'sd1 : 7'sd0;
+    end
+
+    // Which exponent an op's shift takes, registered from the phase (or the phase
+    // a drain resumes) so that no phase decode sits in front of the exponent reads
+    phase_t source_phase;
+
+    assign source_phase = phase == DRAIN ? resume : phase;
+
+    always_ff @(posedge clk) begin
+        case (source_phase)
+            NOISE_LOAD:                first_source <= FIRST_S;
+            INVERSE_DIAGONAL, FACTOR:  first_source <= FIRST_B;
+            INVERSE_SCALE:             first_source <= FIRST_B_ROW;
+            UNIT:                      first_source <= FIRST_E;
+            COMBINE_SCALE, LOADED_SUM: first_source <= FIRST_BETA;
+            EXPAND:                    first_source <= FIRST_BETA_X;
+            default:                   first_source <= FIRST_A;
+        endcase
+        second_f <= source_phase == EXPAND;
     end
 
     // how the inner index runs: once, up to the row, over the members or over the ports
@@ -867,17 +855,6 @@ module zf_solver
         endcase
     endfunction
 
-    always_comb begin
-        case (y_kind)
-            Y_ROW:     y_last = y[3:0] == x;
-            Y_MEMBERS: y_last = y[3:0] == size_less;
-            Y_PORTS:   y_last = y[4:0] == 5'd31;
-            default:   y_last = 1'b1;
-        endcase
-    end
-
-    assign x_last = x == x_end_less;
-
     // op count of a phase, set when the phase starts
     function automatic logic [3:0] limit_of(input phase_t next, input logic [3:0] column, input logic [3:0] members);
         case (next)
@@ -888,6 +865,103 @@ module zf_solver
             default:                             return members;
         endcase
     endfunction
+
+    // Result of the op: the same for all of its terms, so formed when it is generated
+    logic [3:0] shape_format;
+    logic [8:0] shape_address;
+    logic [7:0] shape_tag;
+    logic [3:0] shape_row;
+
+    always_comb begin
+        shape_format  = FORMAT_SATURATE;
+        shape_address = '0;
+        shape_tag     = '0;
+        shape_row     = x + c;
+        case (phase)
+            NOISE_LOAD: begin
+                shape_format  = FORMAT_CLAMP;
+                shape_address = scalar(SCALAR_LOAD, x);
+            end
+            DIAGONAL: begin
+                shape_format  = FORMAT_PIECES2_ROOT;
+                shape_address = piece(3'd5, x);
+                shape_tag     = root_job(ROOT_Y, x);
+            end
+            SQUARES: begin
+                shape_format  = FORMAT_RAW;
+                shape_address = matrix(YY, x, y[3:0]);
+            end
+            EQUILIBRATE:
+                if (y[3:0] == x) begin
+                    shape_format  = FORMAT_PIECES2;
+                    shape_address = scalar(SCALAR_DIAGONAL, x);
+                end else begin
+                    shape_address = matrix(GT, x, y[3:0]);
+                end
+            LAMBDA: begin
+                shape_format  = FORMAT_RAW;
+                shape_address = scalar(SCALAR_LAMBDA, x);
+            end
+            PIVOT: begin
+                shape_format = FORMAT_ROOT;
+                shape_tag    = root_job(ROOT_U, c);
+            end
+            NUMERATOR: begin
+                shape_format  = FORMAT_PIECES3;
+                shape_address = piece(3'd0, x);
+            end
+            INVERSE_DIAGONAL:
+                shape_address = matrix(MI, c, c);
+            FACTOR:
+                shape_address = matrix(GT, x, c);
+            INVERSE_SUM: begin
+                shape_format  = FORMAT_PIECES2;
+                shape_address = piece(3'd3, shape_row);
+            end
+            INVERSE_SCALE:
+                shape_address = matrix(MI, shape_row, x);
+            COLUMN_NORM: begin
+                shape_format = FORMAT_ROOT;
+                shape_tag    = root_job(ROOT_V, x);
+            end
+            UNIT:
+                shape_address = matrix(UN, y[3:0], x);
+            COMBINE: begin
+                shape_format = FORMAT_BUFFER;
+                shape_tag    = {5'd0, x[2:0]};
+            end
+            COMBINE_SCALE, LOADED_SCALE:
+                shape_address = matrix(BM, x, c);
+            LOADED_SQUARE: begin
+                shape_format  = FORMAT_PIECES3;
+                shape_address = piece(3'd0, x);
+            end
+            LOADED_SUM: begin
+                shape_format = FORMAT_ROOT_LOADED;
+                shape_tag    = root_job(ROOT_KAPPA, c);
+            end
+            COEFFICIENT:
+                shape_address = matrix(CM, x, y[3:0]);
+            GAIN_ROOT: begin
+                shape_format  = FORMAT_PIECES2;
+                shape_address = piece(3'd0, x);
+            end
+            GAIN_NORM: begin
+                shape_format  = loaded ? FORMAT_PIECES2 : FORMAT_GAIN;
+                shape_address = piece(3'd3, x);
+                shape_tag     = {5'd0, x[2:0]};
+            end
+            GAIN_LOADED: begin
+                shape_format = FORMAT_GAIN;
+                shape_tag    = {5'd0, x[2:0]};
+            end
+            EXPAND: begin
+                shape_format = FORMAT_WEIGHT;
+                shape_tag    = {x[2:0], y[4:0]};
+            end
+            default: ;
+        endcase
+    end
 
     logic generate_valid;
     logic take;
@@ -906,6 +980,9 @@ module zf_solver
         logic [4:0]        slots;
         logic signed [6:0] first;
         logic signed [6:0] second;
+        logic [3:0]        format;
+        logic [8:0]        address;
+        logic [7:0]        tag;
         logic              barrier;
     } op_t;
 
@@ -942,9 +1019,11 @@ module zf_solver
 
     always_ff @(posedge clk) begin
         if (take && !ops_write)
-            ops_first <= '{phase, x, y[4:0], c, shape_terms, shape_slots, shape_first, shape_second, barrier_pending};
+            ops_first <= '{phase, x, y[4:0], c, shape_terms, shape_slots, shape_first, shape_second, shape_format,
+                          shape_address, shape_tag, barrier_pending};
         if (take && ops_write)
-            ops_second <= '{phase, x, y[4:0], c, shape_terms, shape_slots, shape_first, shape_second, barrier_pending};
+            ops_second <= '{phase, x, y[4:0], c, shape_terms, shape_slots, shape_first, shape_second, shape_format,
+                          shape_address, shape_tag, barrier_pending};
     end
 
     always_ff @(posedge clk or posedge reset) begin
@@ -1002,8 +1081,11 @@ module zf_solver
             op_c      <= op_next.c;
             op_terms  <= op_next.terms;
             op_slots  <= op_next.slots;
-            op_first  <= op_next.first;
-            op_second <= op_next.second;
+            op_first   <= op_next.first;
+            op_second  <= op_next.second;
+            op_format  <= op_next.format;
+            op_address <= op_next.address;
+            op_tag     <= op_next.tag;
         end
     end
 
@@ -1139,6 +1221,8 @@ module zf_solver
     phase_t     after_phase;
     logic       after_fence;
     logic       after_barrier;
+    logic       after_wait;
+    logic       after_ordered;
     logic       after_root;
     logic [3:0] after_c;
     logic [3:0] after_x;
@@ -1167,9 +1251,11 @@ module zf_solver
 
     always_ff @(posedge clk) begin
         after_phase   <= next_phase;
-        after_fence   <= next_root || next_fence && next_phase inside {COMBINE_SCALE, EXPAND, FINISH};
-        after_barrier <= next_fence;
-        after_root    <= next_root;
+        after_wait    <= next_root;
+        after_ordered <= next_fence;
+        after_fence   <= after_wait || after_ordered && after_phase inside {COMBINE_SCALE, EXPAND, FINISH};
+        after_barrier <= after_ordered;
+        after_root    <= after_wait;
         after_c       <= next_c;
         after_x       <= first_x(after_phase, after_c);
         after_left    <= size - first_x(after_phase, after_c);
@@ -1354,6 +1440,45 @@ module zf_solver
     always_ff @(posedge clk) begin
         row_ready   <= 5'(root_results) > 5'(x) + 5'd1 || root_results == size;
         gated_phase <= phase_d == SQUARES || phase_d == UNIT;
+    end
+
+    // The last-op flags of the current indices are registered: they are formed for
+    // the indices that a take will move to, so no compare sits behind the take.
+    logic [4:0] y_end_now;
+    logic       y_last_now;
+    logic       y_last_step;
+    logic       y_last_wrap;
+    logic       y_last_resumed;
+
+    always_comb begin
+        case (y_kind)
+            Y_ROW:     y_end_now = 5'(x);
+            Y_MEMBERS: y_end_now = 5'(size_less);
+            default:   y_end_now = 5'd31;
+        endcase
+        y_last_now     = y_kind == Y_ONCE || y[4:0] == y_end_now;
+        y_last_step    = y_kind == Y_ONCE || y[4:0] + 1'b1 == y_end_now;
+        y_last_wrap    = y_kind == Y_ONCE
+                      || y_kind == Y_MEMBERS && (phase == UNIT ? x + 1'b1 : 4'd0) == size_less;
+        y_last_resumed = resume_kind == Y_ONCE || resume_kind == Y_ROW && resume_x == 0
+                      || resume_kind == Y_MEMBERS && size_less == 0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (phase == DRAIN) begin
+            y_last <= y_last_resumed;
+            x_last <= resume_x + 1'b1 == resume_x_end;
+        end else if (!settled) begin
+            y_last <= y_last_now;
+            x_last <= x == x_end_less;
+        end else if (take) begin
+            if (!y_last) begin
+                y_last <= y_last_step;
+            end else begin
+                y_last <= y_last_wrap;
+                x_last <= x + 1'b1 == x_end_less;
+            end
+        end
     end
 
     // beta_c is the block exponent of the column just combined
