@@ -134,10 +134,13 @@ and tracks their largest signed size. COMBINE_SCALE then loads each sum
 back into the accumulator and shifts it by beta_c. The decision record's
 gain words are normalized one bit per cycle while the expansion runs.
 
-A phase that reads what the previous one wrote waits until the pipeline has
-drained. A phase that reads a rsqrt result also waits for zf_rsqrt, except
-SQUARES and UNIT, whose rows wait only for their own results. Independent
-phases follow each other directly.
+A phase that reads what the previous one wrote follows it through the op
+queue, but its first op waits at the head of the queue until the pipeline
+has drained. A phase that reads a rsqrt result, or whose shift takes a block
+exponent, waits in a drain state instead, because the generator reads the
+exponents as it makes the ops. SQUARES and UNIT are the exception: each of
+their rows waits only for its own rsqrt result. Independent phases follow
+each other directly.
 
 Work memory
 ~~~~~~~~~~~
@@ -166,6 +169,9 @@ n at 256 + 32 m + n. Its first 96 words are loaded from rtl/rsqrt_seed.mem
 at configuration and hold the rsqrt seeds, which zf_rsqrt reads through the
 same port whenever the expansion is not running. All three memories use
 their output register, so read data arrives two cycles after the address.
+A memory is read only for a term or a seed, and never at an address that is
+being written in the same cycle, so all three are built without the
+read-during-write bypass (NO_READ_DURING_WRITE).
 
 Pipeline
 ~~~~~~~~
@@ -209,24 +215,26 @@ and the generated ones:
 K     N = 0       N nonzero
 ====  ==========  ===========================
 0     275
-1     510         626
-2     730         922
-3     1,039
-4     1,438       1,824
-5     1,933       2,437
-6     2,524
-7     3,224       4,006
-8     4,037       4,979
+1     498         604
+2     714         894
+3     1,017
+4     1,410       1,780
+5     1,899       2,385
+6     2,484
+7     3,178       3,938
+8     3,985       4,903
 ====  ==========  ===========================
 
-At K = 8 the expansion takes 2,048 cycles and the rest about 2,000, of
-which about 700 are the drains between dependent phases and about 400 the
-waits for reciprocal square roots. arithmetic.rst estimates about 2,900
-cycles. The solver stays below the 9,000-cycle limit and inside the 9,408
-cycles of the next problem's correlation.
+At K = 8 the expansion takes 2,048 cycles and the rest about 1,940. Of
+these, about 400 are waits for reciprocal square roots on the dependency
+chain (the eight pivots and the batches of y and v), and most of the rest
+are pipeline latencies between dependent ops (about fifteen cycles each in
+the factor, the inverse and the combining columns). arithmetic.rst estimates
+about 2,900 cycles. The solver stays below the 9,000-cycle limit and inside
+the 9,408 cycles of the next problem's correlation.
 
 The out-of-context run (runs/2026-12-21-ooc-zf_solver.md) uses 4
-MULT18X18D, 3 DP16KD, 3,467 LUT4 and 422 CCU2C after synthesis, and 5,085
+MULT18X18D, 3 DP16KD, 3,423 LUT4 and 418 CCU2C after synthesis, and 5,029
 TRELLIS_COMB after placement, about twice the 2,600 LUTs of the estimate.
 Synthesized alone, zf_datapath takes 1,782 LUT4 and 286 CCU2C and zf_rsqrt
 341 LUT4 and 35 CCU2C. The rest is the phase sequencer, the channel copy,

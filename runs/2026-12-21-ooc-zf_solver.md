@@ -1,8 +1,8 @@
 # Out-of-context run of zf_solver, 2026-12-21
 
 The solver runs on dp_clk at 93.75 MHz, so its out-of-context target is
-125 MHz. On commit 9540f62 it reaches 133.24 MHz on seed 1, and 129.77 and
-126.94 MHz on seeds 2 and 3.
+125 MHz. On commit b433a76 it reaches 128.17 MHz on seed 1, and 126.18 and
+131.08 MHz on seeds 2 and 3.
 
 Tools: Yosys 0.69 (read_slang), nextpnr-ecp5 0.11.1. Files:
 rtl/mimo_pkg.sv, rtl/common/ram_sdp.sv, rtl/lane/zf_pkg.sv,
@@ -27,30 +27,29 @@ fails with `--multipliers 3`.
 
 | Resource | Used |
 |---|---|
-| LUT4 (synthesis) | 3,467, plus 422 CCU2C and 73 DPR16X4 |
-| TRELLIS_COMB (nextpnr) | 5,085 |
-| TRELLIS_FF | 2,314 |
+| LUT4 (synthesis) | 3,423, plus 418 CCU2C and 73 DPR16X4 |
+| TRELLIS_COMB (nextpnr) | 5,029 |
+| TRELLIS_FF | 2,227 |
 | DP16KD | 3 (two copies of the work memory, channels with the rsqrt seeds) |
 | MULT18X18D | 4, no $mul cell left |
 
 | Seed | Fmax |
 |---|---|
-| 1 | 133.24 MHz |
-| 2 | 129.77 MHz |
-| 3 | 126.94 MHz |
+| 1 | 128.17 MHz |
+| 2 | 126.18 MHz |
+| 3 | 131.08 MHz |
 
-The worst path of seed 1 runs from the channel copy's state into the flag
-that holds the expansion until the copy is done:
+On all three seeds the worst path runs from the phase register through the
+decode of the successor phase into the registered successor, which Yosys
+builds partly on the flip-flop's set/reset input:
 
 ```
-Info:   clk-to-q  0.46  0.46 Source chan_release_..._TRELLIS_FF_Q.Q
-Info:      setup  0.00  7.51 Source op_expand_LUT4_C_B_TRELLIS_FF_Q.DI
-Info: 2.56 ns logic, 4.95 ns routing
+Info:   clk-to-q  0.46  0.46 Source phase_TRELLIS_FF_Q_4.Q
+Info:      setup  0.36  7.80 Source after_phase_TRELLIS_FF_Q_1.LSR
+Info: 2.27 ns logic, 5.53 ns routing
 ```
 
-Seed 2's worst path runs from the op's phase through the term fields into
-the issued term (7.71 ns), and seed 3's from the column index into the
-registered successor column (7.88 ns).
+Seed 2's is the same path at 7.93 ns and seed 3's at 7.63 ns.
 
 ## Cause and fixes
 
@@ -69,18 +68,22 @@ far a netlist change that touches no logic can move seed 2.
 | register-based op queue, resumed-phase limits registered during the drain, shift amount and limits formed a stage early (d63ff00) | successor phase decode | 131.86 MHz, 129.80 and 127.23 MHz on seeds 2 and 3 |
 | comment and an unused register removed (5d9c5a7) | seed 2: generator x through the op size subtractors into the op queue | 127.32 MHz, 117.98 and 126.45 MHz on seeds 2 and 3 |
 | size minus x kept in a register beside x (9540f62) | copy state into the expansion hold | 133.24 MHz, 129.77 and 126.94 MHz on seeds 2 and 3 |
+| phases that only read memory results follow through the op queue behind a barrier (182575b) | successor-phase decode into its register | 127.91 MHz, 128.72 and 131.13 MHz on seeds 2 and 3 |
+| reads enabled only for a term (f33aa5a), a run on the clean checkout | successor-phase decode | 119.65 MHz, 124.29 MHz on seed 2 |
+| op result fields formed by the generator, registered exponent source and last-op flags, stores without the bypass (b433a76) | successor-phase decode | 128.17 MHz, 126.18 and 131.08 MHz on seeds 2 and 3 |
 
 Each change kept the smoke test (eight unit problems and sixteen generated
-ones) bit-exact against the model. The pipelining added cycles: K = 8
-went from 3,681 cycles in the first design to 4,227, and the changes of
-7452d5b brought it back to 4,037.
+ones) bit-exact against the model, and from f33aa5a on a simulation with
+the read-during-write collision check on all three stores stayed clean. The
+pipelining added cycles: K = 8 went from 3,681 cycles in the first design to
+4,227, and 7452d5b and 182575b brought it back to 3,985.
 
 The solver uses about twice the 2,600 LUTs of the estimate. Synthesized
 alone, zf_datapath takes 1,782 LUT4 and 286 CCU2C and zf_rsqrt 341 LUT4 and
-35 CCU2C. Each of the three ram_sdp instances (512 x 36, one clock, output
-register) synthesizes alone to 45 LUT4 and 119 flip-flops next to its DP16KD:
-a bypass for a read of the address being written, and the output register
-in fabric rather than in the DP16KD.
+35 CCU2C. A ram_sdp of the solver's shape (512 x 36, one clock, output
+register), synthesized alone, adds 45 LUT4 and 119 flip-flops to its DP16KD,
+with its read registers in fabric. ebr_sdp, which keeps the output register
+inside the DP16KD, was not tried.
 
 Not run: the solver placed inside a lane or the full design, and hold
 analysis, which nextpnr does not report for one clock out of context.
