@@ -81,9 +81,10 @@ pipelining added cycles: K = 8 went from 3,681 cycles in the first design to
 The solver uses about twice the 2,600 LUTs of the estimate. Synthesized
 alone, zf_datapath takes 1,782 LUT4 and 286 CCU2C and zf_rsqrt 341 LUT4 and
 35 CCU2C. A ram_sdp of the solver's shape (512 x 36, one clock, output
-register), synthesized alone, adds 45 LUT4 and 119 flip-flops to its DP16KD,
-with its read registers in fabric. ebr_sdp, which keeps the output register
-inside the DP16KD, was not tried.
+register, NO_READ_DURING_WRITE), synthesized alone, adds only its 36 output
+flip-flops in fabric to the DP16KD; with the bypass it added 45 LUT4 and 119
+flip-flops. ebr_sdp, which keeps the output register inside the DP16KD, was
+not tried.
 
 Not run: the solver placed inside a lane or the full design, and hold
 analysis, which nextpnr does not report for one clock out of context.
