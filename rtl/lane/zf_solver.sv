@@ -710,7 +710,8 @@ module zf_solver
                 term.post.shift  = 7'sd17;
             end
 
-            // w[n][k] = sum over j of conj(h_j[n]) C[j][k] for layer k = op_x and port n = op_y, zero for k >= K
+            // w[n][k] = sum over j of conj(h_j[n]) C[j][k] for layer k = op_x and port
+            // n = op_y, zero for k >= K
             EXPAND: begin
                 if (op_x < size) begin
                     term.a_channel   = 1'b1;
