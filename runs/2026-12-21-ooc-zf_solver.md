@@ -71,6 +71,7 @@ far a netlist change that touches no logic can move seed 2.
 | phases that only read memory results follow through the op queue behind a barrier (182575b) | successor-phase decode into its register | 127.91 MHz, 128.72 and 131.13 MHz on seeds 2 and 3 |
 | reads enabled only for a term (f33aa5a), a run on the clean checkout | successor-phase decode | 119.65 MHz, 124.29 MHz on seed 2 |
 | op result fields formed by the generator, registered exponent source and last-op flags, stores without the bypass (b433a76) | successor-phase decode | 128.17 MHz, 126.18 and 131.08 MHz on seeds 2 and 3 |
+| column tests of the successor decode registered (not kept) | store write enable, successor-phase decode | 127.76 MHz, 126.69 and 124.97 MHz on seeds 2 and 3 |
 
 Each change kept the smoke test (eight unit problems and sixteen generated
 ones) bit-exact against the model, and from f33aa5a on a simulation with
