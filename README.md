@@ -1,0 +1,120 @@
+# caenozoic-mimo: scheduler-precoder image
+
+The multi-user scheduler-precoder image of a 32-transmitter FDD radio unit, in
+SystemVerilog, for the LFE5U-85F, speed grade 7, CABGA554. Each 1 ms slot the
+distributed unit (DU) sends up to 48 candidates per carrier over gigabit
+RGMII. For each of the 28 subband problems (two carriers of 14 subbands) the
+image rebuilds the candidates' 32-port channels from a 128-beam codebook,
+forms their correlation matrix, greedily grows a group of up to eight users
+and solves power-normalized zero-forcing weights. The decisions go back to the
+DU in one frame per slot and the weights leave on two LVDS links, one per
+16-port beamforming device. Slot timing follows a timing endpoint's 125 MHz
+clock, PPS and seconds line, and both links fall back to a marked single beam
+when that reference is lost.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| doc/specification.rst | the design as built: formats, arithmetic of rebuild, correlation and selector, messages, link frames, registers, request rules, slot timing, resets, units, sizes and margins |
+| doc/arithmetic.rst | the solver's fixed-point steps and the gain word |
+| doc/interface.rst | every top-level port and register, and the outcome where requests meet |
+| doc/units.rst | internal interfaces between the units |
+| doc/pinout.rst, constraints/ | the frozen pin and bank plan, the LPF and the tables it is checked against |
+| doc/clocks.rst | clocks, PLL settings, edge clocks, crossings and resets |
+| doc/timing.rst | slot timing, reference loss, fallback and recovery as built |
+| doc/selector.rst, doc/solver.rst, doc/lane.rst, doc/ethernet.rst | unit documents |
+| doc/design_review.rst | the review record: failing cases, severities, fixes and covering tests |
+| doc/verification.rst | the testbenches, the protocol models and what they cover |
+| runs/ | records of the runs that decided something |
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is
+
+    make test
+
+It runs, in order: Verilator lint of all RTL, a docutils check of every
+document, the model's unit tests and the constraint tests (pytest), the check
+of the LPF against the frozen pin and clock tables, the unit testbenches
+against the model, the short top-level testbench, full synthesis with
+`synth_ecp5` (with a check of the multiplier count), nextpnr packing for the
+device with the constraint check on its log, and the planted faults of
+`tests/mutants/table.csv`, each of which must be caught.
+
+Tools: Yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, Verilator 5.046,
+Icarus Verilog 13, Python 3.11 with NumPy, pytest and docutils. `.ci/run`
+installs what is not on the machine. `build/` holds every output; a stage
+reruns when the content of its inputs changes (`flow/stage.py`).
+
+| Target | What it does |
+|---|---|
+| `make lint` | Verilator lint of the whole top level |
+| `make docs-check` | every document parses without a warning |
+| `make model-test` | pytest of the model and the constraint check |
+| `make unit`, `make unit-<unit>` | unit testbenches against the model |
+| `make top-short` | short top-level testbench |
+| `make synth`, `make pack` | synthesis and packing with their checks |
+| `make mutants` | planted faults, each must be caught |
+| `make quality` | the model's quality run (outside CI) |
+| `make cases` | regenerate tests/cases from the model |
+| `make pnr SEED=n`, `make pnr-seeds` | place and route on one seed or four (outside CI) |
+| `make long`, `make reference` | full-length top-level runs (outside CI) |
+| `make model` | the protocol models (rumur, outside CI) |
+
+## Status
+
+The figures below come from commit 6960214 and the run records it names,
+unless a line says otherwise. `make test` passed on a clean clone of that
+commit with an empty HOME in 1,002 s (CI aims at twenty minutes).
+
+### Met
+
+| Item | Figure | Where |
+|---|---|---|
+| Frozen pinout | 42 ports, every LOCATE, IOBUF and FREQUENCY line checked against constraints/pins.csv, clocks.csv and the Trellis I/O database | `make constraints-test`, runs/2026-12-21-pinout-check.md |
+| Model quality, 10,080 problems at 48 + 48 candidates, 41.7 to 69.9 dB spread | groups equal to float 99.84 % (bar 99 %), leakage at the member mean -70.7 dB, worst -51.0 dB (bar -30 dB) | runs/2026-12-21-model-quality.md |
+| Short top-level testbench, real top level, drifting clocks | 356 checks passed, 0 failed: every decision, register response and weight word on both links against the model | `make top-short` |
+| Unit testbenches against the model | rsqrt 3,208, rebuild 43, correlation 17, selector 43, solver 51 checks, none failed | `make unit` |
+| Correlation engine rate | 9,419 cycles at n = 48 (9,408 + 11 fill) | tests/unit/correlation_engine |
+| Multipliers | 104 MULT18X18D, no fabric multiplier | `make synth` |
+| Planted faults | 4 of 4 caught (one in the LPF, three in the RTL) | `make mutants`, tests/mutants/table.csv |
+| Out-of-context closure (a third above each clock) | selector 118.6 MHz (target 100), correlation 130.1, rebuild 143.9, solver 128.2 (target 125), framer 178.7, sequencer 169.9, slot timing 197.0, reference monitor 173.9 (target 167) | runs/2026-12-21-ooc-*.md |
+
+### Known issues
+
+Missed targets, failing tests and parts not yet built, each with its reason.
+
+1. Full-device place and route has not produced a routed result on a
+   committed netlist yet. The image uses 73,620 of 83,640 LUTs (88 %) after
+   packing, against the plan's 64 %. Every large unit is above its estimate
+   (selector about 5,700 LUTs against 3,800, solver 5,000 against 2,600,
+   Ethernet port 4,700 against 3,200), so the die is fuller than planned and
+   closure of the three named risks is in doubt. The static placer did not
+   legalise a 91 % netlist within 50 minutes, so `flow/pnr.sh` uses HeAP.
+2. The Ethernet port misses its out-of-context target of 167 MHz: receive
+   160.5 to 165.6 MHz, transmit 147.4 to 157.8 MHz (runs/2026-12-21-ooc-ethernet_port.md).
+   It meets the real 125 MHz out of context.
+3. The solver takes 3,985 cycles per problem at K = 8 against the estimate
+   of 2,900 (limit 9,000), which lengthens the back-to-back latency. The
+   full-load latency has not yet been measured on the top level.
+4. The receive side holds two fixed 2,048-byte frames, not the 4,096-byte
+   ring of the specification, so a full frame, a short frame and a full
+   frame at minimum gap lose the third (review finding 1 of the
+   specification review, high).
+5. Not built: the flash updater and the fallback image (the FLASH registers
+   answer status 2), PHY management over MDIO, and any use of the
+   status words beyond counting them. The status pair's format is assumed.
+6. Release items not yet done: four-seed place and route with hold, the
+   full-length Verilator runs at the real slot period, line coverage, the
+   netlist smoke test, a four-state Icarus run of the top level, the
+   bitstream, the interface timing budgets and routed bounds on the clock
+   crossings.
+7. The regularized path saturates its diagonal load once N reaches
+   2^(2 s_k); above about N = 2^18 the fixed weights no longer follow the
+   floating-point regularized solution (runs/2026-12-21-model-quality.md).
+8. The leakage figure seen from the layer side (strongest other member's
+   power from a layer) reaches -15.2 dB with 12 candidates; the bar is met
+   at the member, which is the statistic stated in the quality record.
+9. The DP16KD simulation model in tests/top/models is the project's own
+   reading of the primitive, because Yosys ships only a blackbox.
