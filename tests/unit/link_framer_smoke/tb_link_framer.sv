@@ -1,6 +1,4 @@
-// Smoke test of one framer: reset, a slot frame, a fallback frame, and a
-// slot frame aborted in its payload. The words are written to a file for
-// check_frames.py.
+// Link framer capture for check_frames.py
 `timescale 1ns / 1ps
 module tb_link_framer;
     logic dp_clk = 1'b0, sclk = 1'b0;
@@ -21,8 +19,20 @@ module tb_link_framer;
 
     link_framer #(.LINK(1'b0)) dut (.*);
 
+    localparam logic [1:0] SLOT = 2'd0, FALLBACK = 2'd1, ABORT = 2'd2;
+
+    // state numbers of link_framer's state_t
+    localparam int IDLE = 0, SYNC0 = 1, SYNC1 = 2, HEAD0 = 3, HEAD1 = 4, HEAD2 = 5, HEAD3 = 6;
+    localparam int PAYLOAD = 7, CRC_HIGH = 8, CRC_LOW = 9;
+    localparam int LAST_PAYLOAD = 7_167;
+
     function automatic logic [31:0] weight(input int buffer, input int address);
         return {16'((buffer * 20480 + address * 7) & 16'h7fff), 16'((address * 13 + 3 * buffer) & 16'h7fff)};
+    endfunction
+
+    // every pairing of -32,767 and +32,767 in I and Q
+    function automatic logic [31:0] extreme(input int address);
+        return {address[0] ? 16'h8001 : 16'h7fff, address[1] ? 16'h8001 : 16'h7fff};
     endfunction
 
     for (genvar q = 0; q < 16; q++) begin : gen_weights
@@ -30,42 +40,68 @@ module tb_link_framer;
     end
 
     // capture
-    int words;
-    int file;
+    // Every sclk cycle after the first reset is written, including the
+    // cycles of a later reset, together with the index of each taken command.
+    int words = 0, takes = 0;
+    int file, events;
+    bit capturing = 1'b0;
+    int errors = 0;
+
     initial begin
-        file = $fopen("words.txt", "w");
-        words = 0;
+        file   = $fopen("words.txt", "w");
+        events = $fopen("events.txt", "w");
     end
+
     always @(posedge sclk) begin
-        if (!sclk_reset) begin
+        if (command_valid && command_ready) begin
+            takes++;
+            if (sclk_reset) begin
+                $display("FAIL: command taken in reset");
+                errors++;
+            end
+            if (capturing)
+                $fdisplay(events, "command %0d %0d %04x %04x %0d %0d %0d", words, command_kind, command_target,
+                          command_flags, command_buffer, int'(dut.state), int'(dut.count));
+        end
+        if (capturing) begin
             $fdisplay(file, "%04x", link_word);
-            words <= words + 1;
+            words++;
         end
     end
 
-    task automatic fill(input int buffer, input logic link);
+    task automatic fill(input int buffer, input logic link, input bit extremes);
         for (int a = 0; a < 3584; a++) begin
             @(negedge dp_clk);
             weight_wr_en     = 1'b1;
             weight_wr_link   = link;
             weight_wr_buffer = 1'(buffer);
             weight_wr_addr   = 12'(a);
-            weight_wr_data   = link ? 32'h7fff7fff : weight(buffer, a);
+            weight_wr_data   = extremes ? extreme(a) : link ? 32'h7fff7fff : weight(buffer, a);
         end
         @(negedge dp_clk);
         weight_wr_en = 1'b0;
     endtask
 
-    task automatic command(input logic [1:0] kind, input logic [15:0] target,
-                           input logic buffer, input logic [15:0] flags);
-        @(negedge sclk);
+    // A command is offered from a falling edge and held until it is taken.
+    task automatic offer(input logic [1:0] kind, input logic [15:0] target,
+                         input logic buffer, input logic [15:0] flags);
+        int taken;
+        taken          = takes;
         command_valid  = 1'b1;
         command_kind   = kind;
         command_target = target;
         command_buffer = buffer;
         command_flags  = flags;
-        @(negedge sclk);
+        do
+            @(negedge sclk);
+        while (takes == taken);
         command_valid = 1'b0;
+    endtask
+
+    task automatic command(input logic [1:0] kind, input logic [15:0] target,
+                           input logic buffer, input logic [15:0] flags);
+        @(negedge sclk);
+        offer(kind, target, buffer, flags);
     endtask
 
     task automatic wait_done(input int buffer);
@@ -73,34 +109,107 @@ module tb_link_framer;
             @(negedge sclk);
     endtask
 
+    // Waits for a falling edge at which the framer is in the given state (and
+    // payload word), so that a command offered there is taken in it.
+    task automatic wait_state(input int state, input int count);
+        do
+            @(negedge sclk);
+        while (!(int'(dut.state) == state && (state != PAYLOAD || int'(dut.count) == count)));
+    endtask
+
+    task automatic begin_case(input string name);
+        repeat (20) @(negedge sclk);
+        $fdisplay(events, "case %0d %s", words, name);
+    endtask
+
+    // A slot frame from buffer 0, aborted when the framer is in the given
+    // state, or an abort with no frame at all for IDLE.
+    task automatic abort_case(input string name, input int state, input int count, input logic [15:0] target);
+        begin_case(name);
+        if (state != IDLE)
+            command(SLOT, target, 1'b0, 16'h0000);
+        wait_state(state, count);
+        offer(ABORT, target + 16'd1, 1'b0, 16'h0007);
+        repeat (150) @(negedge sclk);
+    endtask
+
     initial begin
         repeat (4) @(negedge dp_clk);
         dp_reset = 1'b0;
-        fill(0, 1'b0);
-        fill(0, 1'b1);
-        fill(1, 1'b0);
+        fill(0, 1'b0, 1'b0);
+        fill(0, 1'b1, 1'b0);
+        fill(1, 1'b0, 1'b0);
         @(negedge sclk);
         sclk_reset = 1'b0;
+        capturing  = 1'b1;
+        $fdisplay(events, "case %0d slot frame, fallback frame and abort in a payload", words);
         repeat (20) @(posedge sclk);
 
-        command(2'd0, 16'h1234, 1'b0, 16'h0000);
+        command(SLOT, 16'h1234, 1'b0, 16'h0000);
         wait_done(0);
         repeat (30) @(posedge sclk);
-        command(2'd1, 16'h1235, 1'b0, 16'h0005);
+        command(FALLBACK, 16'h1235, 1'b0, 16'h0005);
         repeat (100) @(posedge sclk);
-        command(2'd0, 16'h1236, 1'b1, 16'h0000);
+        command(SLOT, 16'h1236, 1'b1, 16'h0000);
         repeat (300) @(posedge sclk);
-        $display("abort command at word %0d", words);
-        command(2'd2, 16'h1237, 1'b0, 16'h0007);
+        command(ABORT, 16'h1237, 1'b0, 16'h0007);
         wait_done(1);
-        repeat (200) @(posedge sclk);
+        repeat (100) @(posedge sclk);
+
+        // abort at each part of a frame
+        abort_case("abort in SYNC0", SYNC0, 0, 16'h2000);
+        abort_case("abort in SYNC1", SYNC1, 0, 16'h2010);
+        abort_case("abort in HEAD0", HEAD0, 0, 16'h2020);
+        abort_case("abort in HEAD1", HEAD1, 0, 16'h2030);
+        abort_case("abort in HEAD2", HEAD2, 0, 16'h2040);
+        abort_case("abort in HEAD3", HEAD3, 0, 16'h2050);
+        abort_case("abort at payload word 0", PAYLOAD, 0, 16'h2060);
+        abort_case("abort at payload word 3584", PAYLOAD, 3584, 16'h2070);
+        abort_case("abort at the last payload word", PAYLOAD, LAST_PAYLOAD, 16'h2080);
+        abort_case("abort in CRC_HIGH", CRC_HIGH, 0, 16'h2090);
+        abort_case("abort in CRC_LOW", CRC_LOW, 0, 16'h20a0);
+        abort_case("abort while idle", IDLE, 0, 16'h20b0);
+
+        // Reset in a payload, with a slot command offered all through the
+        // reset and taken once the framer is ready.
+        begin_case("framer reset in a payload");
+        command(SLOT, 16'h3000, 1'b1, 16'h0000);
+        wait_state(PAYLOAD, 2000);
+        sclk_reset = 1'b1;
+        $fdisplay(events, "reset %0d", words);
+        command_valid  = 1'b1;
+        command_kind   = SLOT;
+        command_target = 16'h3001;
+        command_buffer = 1'b1;
+        command_flags  = 16'h0000;
+        repeat (20) @(negedge sclk);
+        if (command_ready) begin
+            $display("FAIL: command_ready high in reset");
+            errors++;
+        end
+        sclk_reset = 1'b0;
+        $fdisplay(events, "release %0d", words);
+        offer(SLOT, 16'h3001, 1'b1, 16'h0000);
+        wait_done(1);
+        repeat (50) @(posedge sclk);
+
+        // weights at both saturation limits pass unchanged
+        begin_case("extreme weights");
+        fill(0, 1'b0, 1'b1);
+        command(SLOT, 16'h4000, 1'b0, 16'h0000);
+        wait_done(0);
+        repeat (50) @(posedge sclk);
+
         $fclose(file);
+        $fclose(events);
         $display("captured %0d words", words);
+        if (errors != 0)
+            $fatal(1, "%0d errors", errors);
         $finish;
     end
 
     initial begin
-        #2ms;
+        #4ms;
         $display("FAIL: time-out");
         $fatal(1);
     end

@@ -1,30 +1,67 @@
 #!/bin/bash
 # Smoke test of slot timing, reference monitor and link sequencer: run.sh [--bad]
-# --bad feeds seconds words that step by two, which must make the test fail.
+# --bad feeds each case an input that its checks must reject.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/timing/timing_smoke
 mkdir -p "$build"
-cd "$build"
+cd "$build" || exit 1
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_timing \
-    "$root"/rtl/common/sync_bits.sv "$root"/rtl/common/reset_sync.sv \
-    "$root"/rtl/common/pulse_cross.sv "$root"/rtl/common/handshake_cross.sv \
-    "$root"/rtl/mimo_pkg.sv "$root"/rtl/timing/*.sv "$root"/tests/unit/timing_smoke/tb_timing.sv \
-    -o sim > build.log 2>&1 || { tail -20 build.log; echo "timing_smoke: build failed"; exit 1; }
+mode=${1:-}
+case $mode in
+    ""|--bad) ;;
+    *) echo "usage: tests/unit/timing_smoke/run.sh [--bad]" >&2; exit 2 ;;
+esac
 
-if [ "${1:-}" = "--bad" ]; then
-    if ./obj_dir/sim +bad > run.log 2>&1; then
-        echo "timing_smoke: the bad run passed"
-        exit 1
+fail() {
+    echo "$1"
+    echo "timing_smoke: 0 passed, 1 failed"
+    exit 1
+}
+
+# The locked group runs 10 slots per second and the outage group 2, so one
+# build each.
+for group in locked outages; do
+    long=0
+    [ $group = outages ] && long=1
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_timing \
+        -GLONG_OUTAGES=$long -Mdir obj_$group \
+        "$root"/rtl/common/sync_bits.sv "$root"/rtl/common/reset_sync.sv \
+        "$root"/rtl/common/pulse_cross.sv "$root"/rtl/common/handshake_cross.sv \
+        "$root"/rtl/mimo_pkg.sv "$root"/rtl/timing/*.sv "$root"/tests/unit/timing_smoke/tb_timing.sv \
+        -o sim > build_$group.log 2>&1 || { tail -20 build_$group.log; fail "timing_smoke: $group build failed"; }
+done
+
+passed=0
+failed=0
+for group in locked outages; do
+    log=run_$group${mode:+_bad}.log
+    timeout 170 ./obj_$group/sim ${mode:++bad} > "$log" 2>&1
+    status=$?
+    grep -v "^-" "$log"
+    result=$(grep -E "^timing_smoke $group: [0-9]+ passed, [0-9]+ failed$" "$log" | tail -n 1)
+    [ -n "$result" ] || fail "timing_smoke: no result line from the $group group (exit $status)"
+    group_passed=$(sed -E 's/.*: ([0-9]+) passed.*/\1/' <<<"$result")
+    group_failed=$(sed -E 's/.* ([0-9]+) failed$/\1/' <<<"$result")
+
+    if [ "$mode" = "--bad" ]; then
+        # Every case of the outage group has its own bad input. In the locked
+        # group no pair can lock, so the run as a whole must fail.
+        if [ $status -ne 0 ] && [ "$group_failed" -gt 0 ] && grep -q FAIL "$log" \
+                && { [ $group = locked ] || [ "$group_passed" -eq 0 ]; }; then
+            echo "$group group: the bad inputs failed as they must"
+            passed=$((passed + 1))
+        else
+            echo "$group group: a bad input was not caught ($result)"
+            failed=$((failed + 1))
+        fi
+    else
+        passed=$((passed + group_passed))
+        failed=$((failed + group_failed))
+        [ $status -eq 0 ] || [ "$group_failed" -gt 0 ] || failed=$((failed + 1))
     fi
-    grep FAIL run.log | head -3
-    echo "timing_smoke: the bad run failed as it must"
-    exit 0
-fi
+done
 
-timeout 300 ./obj_dir/sim > run.log 2>&1
-status=$?
-grep -v "^-" run.log
-exit $status
+echo "timing_smoke${mode:+ $mode}: $passed passed, $failed failed"
+[ $failed -eq 0 ] && [ $passed -gt 0 ]

@@ -1,21 +1,40 @@
-// Smoke test of slot timing, the reference monitor and the link sequencer
-// with short slots (1,000 cycles, 10 per second): first lock, slot frames,
-// missing, stray, glitched and wrong-seconds PPS, loss of tim_clk, recovery,
-// and a frozen seconds word that must not recover.
-`timescale 1ns / 1ps
-module tb_timing;
-    localparam int SLOT   = 1_000;
-    localparam int SECOND = 10_000;
-    localparam int SLOTS  = SECOND / SLOT;
+// Slot timing, reference monitor and link sequencer with short seconds
+`timescale 1ns / 1fs
+module tb_timing #(
+    parameter bit LONG_OUTAGES = 1'b0
+);
+    // The outage group runs the shortest second that slot_timing allows, two
+    // slots just over twice its 256-cycle accept limit.
+    localparam int SLOT   = LONG_OUTAGES ? 520 : 1_000;
+    localparam int SLOTS  = LONG_OUTAGES ? 2 : 10;
+    localparam int SECOND = SLOT * SLOTS;
+    localparam int TOLERANCE_STEP = 10_000;
     localparam realtime FLAG_LIMIT = 10us;
+    localparam realtime SLOT_TIME  = SLOT * 8ns;
 
-    // clocks: tx_clk runs 100 ppm slow against the reference
-    logic tim_free = 1'b0, tim_running = 1'b1, tx_clk = 1'b0, sclk = 1'b0;
+    // clocks
+    // The board oscillator's error is set per case. The time precision is
+    // 1 fs because at 1 ps a 100 ppm error on a 4 ns half period rounds away.
+    // sclk comes from tx_clk through the link PLL and shares its edges, which
+    // also halves the simulator's time steps.
+    real  tx_half = 4.0004;
+    logic tim_free = 1'b0, tim_running = 1'b1, endpoint_up = 1'b1, tx_clk = 1'b0, sclk = 1'b0;
     logic tim_clk;
 
-    always #4.0    tim_free = ~tim_free;
-    always #4.0004 tx_clk = ~tx_clk;
-    always #4.0    sclk = #1.3 ~sclk;
+    always #(tx_half) begin
+        tx_clk = ~tx_clk;
+        sclk   = ~sclk;
+    end
+
+    // The reference clock stops while the endpoint is off and comes back on
+    // its own 8 ns grid, so its seconds run on through the outage.
+    initial forever begin
+        #4.0 tim_free = ~tim_free;
+        if (!tim_free && !endpoint_up) begin
+            wait (endpoint_up);
+            #(8.0 * $ceil($realtime / 8.0) - $realtime);
+        end
+    end
 
     logic tim_running_gate = 1'b1;
     always @(negedge tim_free) tim_running_gate <= tim_running;
@@ -30,38 +49,46 @@ module tb_timing;
     logic [3:0] tim_divider = '0;
     always @(posedge tim_clk) tim_divider <= tim_divider + 1'b1;
 
-    // PPS source on the free-running reference clock. Pulse n belongs to the
-    // second starting at cycle n x SECOND and may be moved by shift_next.
+    // +bad steps the seconds by two in the locked group, so no pair of pulses
+    // can lock, and in the outage group gives each case an input that its
+    // own checks must reject
+    bit bad;
+    initial bad = $test$plusargs("bad");
+
+    // PPS source
+    // Pulse n starts the second at cycle n x SECOND and carries word_base + n,
+    // unless it is skipped, moved by shift_next, frozen or sent wrong.
     longint      cycle = 0;
+    longint      word_base = 5000;
     logic [47:0] second_word = 48'd5000;
     logic [49:0] frame;
     int          frame_left = 0;
     logic        pps_line = 1'b0;
+    logic        pps_on = !LONG_OUTAGES;
     logic        skip_next = 1'b0, wrong_next = 1'b0, freeze = 1'b0;
     int          shift_next = 0;
     longint      last_pulse = 0;
     longint      glitch_cycle = -1;
-    realtime     boundary_time, glitch_time;
+    logic        glitch_framed = 1'b0;
+    logic [47:0] glitch_word = '0;
+    realtime     boundary_time, glitch_time, pulse_time;
     event        boundary, glitch;
 
-    // +bad steps the seconds by two, so no pair of pulses can lock
-    bit bad;
-    initial bad = $test$plusargs("bad");
-
     always @(posedge tim_free) begin
-        longint pulse;
-        cycle <= cycle + 1;
-        if (cycle % SECOND == 0 && cycle > 0) begin
+        longint now, pulse;
+        now = longint'(($realtime - 4.0) / 8.0);
+        cycle <= now + 1;
+        if (now % SECOND == 0 && now > 0) begin
             boundary_time = $realtime;
             -> boundary;
         end
-        pulse = (cycle - shift_next) / SECOND;
-        if ((cycle - shift_next) % SECOND == 0 && cycle > shift_next && pulse > last_pulse) begin
+        pulse = (now - shift_next) / SECOND;
+        if ((now - shift_next) % SECOND == 0 && now > shift_next && pulse > last_pulse) begin
             last_pulse = pulse;
             if (!freeze)
-                second_word = 48'd5000 + 48'(bad ? 2 * pulse : pulse);
+                second_word = 48'(word_base + (bad && !LONG_OUTAGES ? 2 * pulse : pulse));
             shift_next <= 0;
-            if (skip_next) begin
+            if (skip_next || !pps_on) begin
                 skip_next <= 1'b0;
             end else begin
                 frame      <= {2'b10, wrong_next ? second_word + 48'd7 : second_word};
@@ -69,13 +96,26 @@ module tb_timing;
                 wrong_next <= 1'b0;
             end
         end
+
+        // A framed glitch is a whole pulse with its own word.
+        if (glitch_framed && now + 1 == glitch_cycle) begin
+            frame      <= {2'b10, glitch_word};
+            frame_left <= 50;
+        end
+
         if (frame_left > 0) begin
+            if (frame_left == 50)
+                pulse_time = $realtime;
+            if (now == glitch_cycle) begin
+                glitch_time = $realtime;
+                -> glitch;
+            end
             pps_line   <= frame[49];
             frame      <= {frame[48:0], 1'b0};
             frame_left <= frame_left - 1;
         end else begin
-            pps_line <= cycle == glitch_cycle;
-            if (cycle == glitch_cycle) begin
+            pps_line <= now == glitch_cycle;
+            if (now == glitch_cycle) begin
                 glitch_time = $realtime;
                 -> glitch;
             end
@@ -126,7 +166,7 @@ module tb_timing;
     logic        c_tim_lost, c_rx_lost, c_missing, c_outside, c_malformed, c_seconds;
     logic        c_rejected, c_recovered;
 
-    ref_monitor #(.SLOTS_PER_SECOND(SLOTS), .SECONDS_PER_STEP(10_000)) monitor (
+    ref_monitor #(.SLOTS_PER_SECOND(SLOTS), .SECONDS_PER_STEP(TOLERANCE_STEP)) monitor (
         .tx_clk, .tx_reset, .tim_toggle(tim_divider[3]), .rx_toggle(tim_divider[3]),
         .tim_present, .rx_present, .tim_hold, .rx_hold,
         .tim_locked(locked), .event_valid(event_valid_tx), .event_ready(event_ready_tx),
@@ -221,17 +261,36 @@ module tb_timing;
         end
     end
 
-    // checks
-    int      errors = 0;
-    int      commands_seen [2][3];
-    int      returns = 0, recoveries = 0, rejected = 0, late = 0, dropped = 0;
-    logic    reference_before = 1'b0;
-    realtime fall_time = 0, abort_time = 0;
+    // cases and checks
+    int    errors = 0, passed = 0, failed = 0, case_errors = 0;
+    string case_name = "start";
 
     task automatic fail(input string message);
-        $display("FAIL at %0t: %s", $realtime, message);
+        $display("FAIL at %0.3f us: %s: %s", $realtime / 1us, case_name, message);
         errors++;
     endtask
+
+    task automatic begin_case(input string name);
+        case_name   = name;
+        case_errors = errors;
+    endtask
+
+    task automatic end_case();
+        if (errors == case_errors) begin
+            passed++;
+            $display("case %s: pass", case_name);
+        end else begin
+            failed++;
+            $display("case %s: FAIL", case_name);
+        end
+    endtask
+
+    int      commands_seen [2][3];
+    int      returns = 0, recoveries = 0, rejected = 0, late = 0, dropped = 0;
+    int      seconds_faults = 0;
+    logic    reference_before = 1'b0, fallback_before_edge = 1'b1;
+    realtime fall_time = 0, abort_time = 0, good_time = 0, leave_time = 0;
+    int      good_boundaries = 0, good_fallback_frames = 0;
 
     always @(posedge sclk) begin
         for (int l = 0; l < 2; l++)
@@ -257,17 +316,83 @@ module tb_timing;
         if (debug)
             $display("%0t boundary, skip %b", $realtime, skip_next);
 
+    // Outage seconds as the monitor counts them: flywheel seconds since the
+    // reference went bad.
+    longint outage_seconds = 0;
+
+    // Every candidate decision is predicted from the recovery rule and the
+    // sequencer's own time, taken when the monitor takes the candidate.
+    int          decisions = 0, accepts = 0;
+    logic [47:0] candidate_word;
+    logic        candidate_pair, candidate_loaded;
+    longint      candidate_counted, candidate_tolerance;
+    bit          decided_accept, decided_pair;
+    longint      decided_difference, decided_tolerance;
+    realtime     decided_time;
+
+    function automatic longint magnitude(input longint value);
+        return value < 0 ? -value : value;
+    endfunction
+
     always @(posedge tx_clk) begin
-        reference_before <= reference_good;
+        bit predicted;
+        reference_before     <= reference_good;
+        fallback_before_edge <= fallback_active;
         if (debug && reference_before != reference_good)
             $display("%0t reference_good %b", $realtime, reference_good);
         if (reference_before && !reference_good)
             fall_time = $realtime;
-        returns    += int'(buffer_return_valid);
-        recoveries += int'(c_recovery);
-        rejected   += int'(c_rejected);
-        late       += int'(c_late);
-        dropped    += int'(c_drop);
+        if (!reference_before && reference_good) begin
+            good_time            = $realtime;
+            good_boundaries      = 0;
+            good_fallback_frames = 0;
+        end
+        if (fallback_before_edge && !fallback_active)
+            leave_time = $realtime;
+        if (tick_valid_tx && reference_good && fallback_active)
+            good_boundaries++;
+        if (c_fallback_frame && reference_good && fallback_active)
+            good_fallback_frames++;
+        returns        += int'(buffer_return_valid);
+        recoveries     += int'(c_recovery);
+        rejected       += int'(c_rejected);
+        late           += int'(c_late);
+        dropped        += int'(c_drop);
+        seconds_faults += int'(c_seconds);
+
+        if (reference_good)
+            outage_seconds = 0;
+        else if (second_tick)
+            outage_seconds++;
+
+        if (event_valid_tx && event_ready_tx && event_kind_tx[0]) begin
+            candidate_word      = event_word_tx;
+            candidate_pair      = event_pair_tx;
+            candidate_loaded    = seconds_valid;
+            candidate_counted   = longint'(seconds) + longint'(slot_in_second >= 10'(SLOTS / 2));
+            candidate_tolerance = (outage_seconds + TOLERANCE_STEP / 2) / TOLERANCE_STEP;
+        end
+
+        if (c_recovered || c_rejected) begin
+            decided_accept     = c_recovered;
+            decided_pair       = candidate_pair;
+            decided_difference = longint'(candidate_word) - candidate_counted;
+            decided_tolerance  = candidate_tolerance;
+            decided_time       = $realtime;
+            predicted = candidate_pair
+                     || (candidate_loaded && magnitude(decided_difference) <= candidate_tolerance);
+            if (debug)
+                $display("%0t decision %b pair %b word %0d counted %0d tolerance %0d", $realtime,
+                         decided_accept, decided_pair, candidate_word, candidate_counted,
+                         candidate_tolerance);
+            if (predicted != decided_accept)
+                fail($sformatf("word %0d against counted %0d, tolerance %0d s, pair %b: %s, the rule says %s",
+                               candidate_word, candidate_counted, candidate_tolerance, candidate_pair,
+                               decided_accept ? "accepted" : "rejected",
+                               predicted ? "accept" : "reject"));
+            decisions++;
+            accepts += int'(c_recovered);
+        end
     end
 
     task automatic wait_boundaries(input int count);
@@ -275,7 +400,17 @@ module tb_timing;
     endtask
 
     task automatic wait_slots(input real count);
-        #(count * 8us);
+        #(count * SLOT_TIME);
+    endtask
+
+    // Waits for the next candidate decision, at most one second.
+    task automatic wait_decision(input string what);
+        int previous;
+        previous = decisions;
+        for (int i = 0; i < SECOND && decisions == previous; i++)
+            @(posedge tx_clk);
+        if (decisions == previous)
+            fail({what, ": no candidate decision"});
     endtask
 
     // A fault must drop the reference and put an abort on both links within
@@ -314,14 +449,120 @@ module tb_timing;
         slot_done_valid = 1'b0;
     endtask
 
+    // After an accept the links must leave fallback at the first slot
+    // boundary with a good reference, and the next finished slot must go out
+    // on both links as a slot frame.
+    task automatic expect_leave(input string what, input realtime pulse);
+        int slot_frames [2], fallback_frames;
+        for (int i = 0; i < 3 * SLOT && fallback_active; i++)
+            @(posedge tx_clk);
+        @(posedge tx_clk);
+        if (fallback_active || !reference_good) begin
+            fail({what, ": links still in fallback two slots after the accept"});
+            return;
+        end
+        if (good_boundaries != 1)
+            fail($sformatf("%s: left fallback after %0d realigned slot boundaries", what, good_boundaries));
+        if (good_time > pulse)
+            $display("%s: reference good %0.2f us after pps_high, links out of fallback %0.2f us after it, %0d fallback frames in between",
+                 what, (good_time - pulse) / 1us, (leave_time - pulse) / 1us, good_fallback_frames);
+
+        slot_frames     = '{commands_seen[0][0], commands_seen[1][0]};
+        fallback_frames = commands_seen[0][1] + commands_seen[0][2];
+        send_slot(current_slot + 16'd2, 1'b0);
+        wait_slots(0.5);
+        if (commands_seen[0][0] != slot_frames[0] + 1 || commands_seen[1][0] != slot_frames[1] + 1)
+            fail({what, ": the next slot frame did not go out on both links"});
+        if (commands_seen[0][1] + commands_seen[0][2] != fallback_frames)
+            fail({what, ": fallback frame after leaving fallback"});
+    endtask
+
+    // endpoint
+    task automatic endpoint_off();
+        tim_running = 1'b0;
+        pps_on      = 1'b0;
+        endpoint_up = 1'b0;
+    endtask
+
+    // No boundary events come while the reference clock is stopped.
+    task automatic wait_seconds(input int count);
+        #(count * SECOND * 8ns);
+    endtask
+
+    // The clock comes back first, and pulses follow once the tim domain has
+    // left reset and been up for a slot, so the first pulse is a candidate
+    // with no pulse before it.
+    task automatic endpoint_on();
+        tim_running = 1'b1;
+        endpoint_up = 1'b1;
+        wait_boundaries(3);
+        wait_slots(0.5);
+        pps_on = 1'b1;
+    endtask
+
+    // Brings the reference back after a failed case, so the next case starts
+    // locked.
+    task automatic settle();
+        freeze      = 1'b0;
+        tim_running = 1'b1;
+        endpoint_up = 1'b1;
+        pps_on      = 1'b1;
+        for (int i = 0; i < 6 && !(reference_good && !fallback_active); i++)
+            wait_boundaries(1);
+        wait_slots(1.5);
+    endtask
+
+    // Outage that ends with the first pulse after the endpoint returns, and
+    // which that pulse must end by the tolerance rule (difference is word
+    // minus counted seconds) or, when pair is set, the pulse after it by the
+    // pair rule.
+    task automatic expect_return(input string what, input longint difference, input longint tolerance,
+                                 input bit pair);
+        realtime first_pulse;
+        int      accepts_before;
+        accepts_before = accepts;
+        wait_boundaries(1);
+        wait_decision(what);
+        first_pulse = pulse_time;
+        $display("%s: first pulse back, word %0d, counted %0d, tolerance %0d s after %0d flywheel seconds, %s",
+                 what, candidate_word, candidate_counted, decided_tolerance, outage_seconds,
+                 decided_accept ? "accepted" : "rejected");
+        if (decided_difference != difference || decided_tolerance != tolerance)
+            fail($sformatf("%s: difference %0d and tolerance %0d s, expected %0d and %0d s", what,
+                           decided_difference, decided_tolerance, difference, tolerance));
+        if (!pair) begin
+            if (!decided_accept || decided_pair)
+                fail({what, ": first pulse back not accepted by the tolerance rule"});
+        end else begin
+            if (decided_accept)
+                fail({what, ": first pulse back accepted"});
+            wait_boundaries(1);
+            wait_decision(what);
+            if (!decided_accept || !decided_pair)
+                fail({what, ": second pulse back not accepted by the pair rule"});
+        end
+        wait_slots(1.5);
+        expect_locked(what);
+        if (accepts != accepts_before + 1)
+            fail($sformatf("%s: %0d accepts", what, accepts - accepts_before));
+        else
+            $display("%s: recovered %0.2f us after the first pulse back", what,
+                     (good_time - first_pulse) / 1us);
+        expect_leave(what, pulse_time);
+    endtask
+
     int count_before, fallback_before;
 
-    initial begin
-        #100ns;
-        @(posedge tx_clk) tx_reset <= 1'b0;
-        @(posedge sclk) sclk_reset <= 1'b0;
+    task automatic summary();
+        if (LONG_OUTAGES)
+            $display("timing_smoke outages: %0d passed, %0d failed", passed, failed);
+        else
+            $display("timing_smoke locked: %0d passed, %0d failed", passed, failed);
+    endtask
 
-        // first lock needs two pulses one second apart
+    // locked group: faults, short outages and forced fallback
+    task automatic locked_group();
+        begin_case("first lock by the pair rule");
         wait_boundaries(1);
         wait_slots(2);
         if (reference_good)
@@ -329,8 +570,10 @@ module tb_timing;
         wait_boundaries(1);
         wait_slots(1.5);
         expect_locked("first lock");
+        end_case();
 
         // a slot frame for a later slot goes out, one for the running slot is dropped
+        begin_case("slot frame and late slot");
         count_before = commands_seen[0][0];
         send_slot(current_slot + 16'd2, 1'b0);
         wait_slots(0.5);
@@ -339,8 +582,10 @@ module tb_timing;
         if (commands_seen[0][0] != count_before + 1 || late != 1 || returns != 2)
             fail($sformatf("slot frames: %0d sent, %0d late, %0d returned",
                            commands_seen[0][0] - count_before, late, returns));
+        end_case();
 
         // missing PPS, weights dropped in fallback, recovery on the next pulse
+        begin_case("missing PPS");
         skip_next = 1'b1;
         wait_boundaries(1);
         expect_fault(boundary_time, "missing PPS");
@@ -355,8 +600,10 @@ module tb_timing;
         wait_boundaries(1);
         wait_slots(1.5);
         expect_locked("recovery after a missing PPS");
+        end_case();
 
         // pulses at the edges of the window are taken without moving the phase
+        begin_case("pulses 2 cycles late and early");
         wait_slots(2);
         shift_next = 2;
         wait_boundaries(1);
@@ -366,22 +613,29 @@ module tb_timing;
         wait_boundaries(1);
         wait_slots(1.5);
         expect_locked("pulse 2 cycles early");
+        end_case();
 
         // one cycle outside the window is a fault, and the next pulse recovers
+        begin_case("pulse 3 cycles late");
         shift_next = 3;
         wait_boundaries(1);
         expect_fault(boundary_time, "pulse 3 cycles late");
         wait_boundaries(1);
         wait_slots(1.5);
         expect_locked("recovery after a late pulse");
+        end_case();
+
+        begin_case("pulse 3 cycles early");
         shift_next = -3;
         wait_boundaries(1);
         expect_fault(boundary_time - 24ns, "pulse 3 cycles early");
         wait_boundaries(1);
         wait_slots(1.5);
         expect_locked("recovery after an early pulse");
+        end_case();
 
         // a glitch in mid-second, then a glitch while in fallback
+        begin_case("glitches while locked and in fallback");
         glitch_cycle = cycle + 3 * SLOT + 500;
         @(glitch);
         expect_fault(glitch_time, "glitch while locked");
@@ -394,27 +648,31 @@ module tb_timing;
         wait_boundaries(1);
         wait_slots(1.5);
         expect_locked("recovery after glitches");
+        end_case();
 
-        // wrong seconds word
+        begin_case("wrong seconds word");
         wrong_next = 1'b1;
         wait_boundaries(1);
         expect_fault(boundary_time, "wrong seconds word");
         wait_boundaries(1);
         wait_slots(1.5);
         expect_locked("recovery after a wrong seconds word");
+        end_case();
 
-        // tim_clk stops for 30 us
+        // 256 good toggles and one slot of presence come before a candidate
+        begin_case("tim_clk stopped for 20 us");
         wait_slots(3.3);
         tim_running = 1'b0;
         expect_fault($realtime, "loss of tim_clk");
         #20us;
         tim_running = 1'b1;
-        // 256 good toggles and one slot of presence come before a candidate
         wait_boundaries(2);
         wait_slots(1.5);
         expect_locked("recovery after tim_clk returns");
+        end_case();
 
         // forced fallback with a good reference
+        begin_case("forced fallback");
         count_before = commands_seen[0][2];
         force_fallback = 1'b1;
         wait_slots(3);
@@ -423,8 +681,10 @@ module tb_timing;
         force_fallback = 1'b0;
         wait_slots(1.5);
         expect_locked("forced fallback released");
+        end_case();
 
         // a frozen seconds word faults and is never accepted
+        begin_case("frozen seconds word");
         freeze = 1'b1;
         wait_boundaries(1);
         expect_fault(boundary_time, "frozen seconds word");
@@ -434,18 +694,185 @@ module tb_timing;
         if (reference_good || rejected != count_before + 3)
             fail("frozen seconds word recovered");
         $display("frozen word rejected %0d times", rejected - count_before);
+        end_case();
+    endtask
+
+    // outage group: power-on glitch and outages of thousands of seconds
+    localparam int LONG = 6_000;
+    localparam int EDGE = 4_000;
+
+    logic [47:0] frozen_word;
+    int          accepts_before, faults_before;
+
+    task automatic outage_group();
+        // The glitch takes the place of pulse 3, one second before the first
+        // real pulse, so only its word keeps it from pairing with that pulse.
+        begin_case("power-on glitch one second before the first pulse");
+        glitch_framed = bad;
+        glitch_word   = 48'(word_base + 3);
+        glitch_cycle  = 3 * SECOND + 1;
+        @(glitch);
+        wait_slots(1);
+        pps_on = 1'b1;
+        if (reference_good || decisions != 1 || accepts != 0)
+            fail($sformatf("glitch: %0d decisions, %0d accepts, reference good %b",
+                           decisions, accepts, reference_good));
+        wait_boundaries(1);
+        wait_decision("first pulse after the glitch");
+        if (reference_good || accepts != 0)
+            fail("locked on the pulse after the glitch");
+        wait_boundaries(1);
+        wait_decision("second pulse after the glitch");
+        if (!decided_accept || !decided_pair)
+            fail("second pulse after the glitch not accepted by the pair rule");
+        wait_slots(1.5);
+        expect_locked("power-on glitch");
+        $display("power-on glitch: rejected, lock %0.2f us after the second real pulse, %0.2f us after reset",
+                 (good_time - pulse_time) / 1us, (good_time - 100ns) / 1us);
+        expect_leave("power-on glitch", pulse_time);
+        end_case();
+
+        // PPS stops while tim_clk runs. The flywheel loses 0.6 s, so it counts
+        // one second less than the word, inside the 1 s tolerance.
+        begin_case("6,000 s without PPS, oscillator 100 ppm slow");
+        tx_half = 4.0004;
+        wait_slots(0.5);
+        pps_on = 1'b0;
+        wait_boundaries(1);
+        expect_fault(boundary_time, "PPS stopped");
+        wait_boundaries(LONG - 2);
+        if (bad)
+            word_base += 2;
+        pps_on = 1'b1;
+        expect_return("6,000 s without PPS", bad ? 3 : 1, 1, 1'b0);
+        end_case();
+        settle();
+
+        // The endpoint goes away. The flywheel gains 0.6 s and counts one
+        // second more than the word.
+        begin_case("6,000 s with the endpoint off, oscillator 100 ppm fast");
+        tx_half = 3.9996;
+        wait_slots(3.3);
+        endpoint_off();
+        expect_fault($realtime, "endpoint off");
+        wait_seconds(LONG - 4);
+        if (bad)
+            word_base -= 2;
+        endpoint_on();
+        expect_return("6,000 s with the endpoint off", bad ? -3 : -1, 1, 1'b0);
+        end_case();
+        settle();
+
+        // Below 5,000 s the tolerance is 0 s, so a count one second off waits
+        // for the pair rule.
+        begin_case("4,000 s with the endpoint off, oscillator 150 ppm slow");
+        tx_half = 4.0006;
+        wait_slots(3.3);
+        endpoint_off();
+        expect_fault($realtime, "endpoint off");
+        wait_seconds(EDGE - 4);
+        if (bad)
+            word_base -= 1;
+        endpoint_on();
+        expect_return("4,000 s with the endpoint off", bad ? 0 : 1, 0, 1'b1);
+        end_case();
+        settle();
+
+        begin_case("endpoint returns with a corrected time after 6,000 s");
+        tx_half = 4.0004;
+        wait_slots(3.3);
+        endpoint_off();
+        expect_fault($realtime, "endpoint off");
+        wait_seconds(LONG - 4);
+        if (!bad)
+            word_base += 1_000;
+        endpoint_on();
+        expect_return("corrected time", bad ? 1 : 1_001, 1, 1'b1);
+        end_case();
+        settle();
+
+        // The endpoint comes back with the word that it sent last before the
+        // outage, 6,000 s behind, and repeats it.
+        begin_case("frozen stale word after 6,000 s");
+        wait_slots(3.3);
+        freeze = 1'b1;
+        frozen_word = second_word;
+        endpoint_off();
+        expect_fault($realtime, "endpoint off");
+        wait_seconds(LONG - 4);
+        endpoint_on();
+        if (bad)
+            second_word = 48'(word_base + last_pulse + 2);
+        accepts_before  = accepts;
+        count_before    = rejected;
+        fallback_before = commands_seen[0][1];
+        wait_boundaries(5);
+        wait_slots(1.5);
+        if (accepts != accepts_before || reference_good || !fallback_active)
+            fail("frozen word accepted");
+        if (rejected != count_before + 5)
+            fail($sformatf("%0d of 5 frozen pulses rejected", rejected - count_before));
+        if (commands_seen[0][1] < fallback_before + 5 * SLOTS - 2)
+            fail($sformatf("%0d fallback frames in 5 flywheel seconds", commands_seen[0][1] - fallback_before));
+        $display("frozen stale word %0d: rejected %0d times, %0d fallback frames, fallback %b",
+                 frozen_word, rejected - count_before, commands_seen[0][1] - fallback_before, fallback_active);
+        end_case();
+
+        // The word moves again and is taken, then freezes at once. The new
+        // outage starts with a tolerance of 0 s, so the frozen word is never
+        // taken again (the failing case of the 2 s window).
+        begin_case("word freezes right after recovery");
+        freeze = 1'b0;
+        wait_boundaries(1);
+        wait_decision("word moving again");
+        if (!decided_accept)
+            fail("moving word after the frozen one not accepted");
+        if (!bad)
+            freeze = 1'b1;
+        wait_slots(1.5);
+        expect_locked("word moving again");
+        accepts_before = accepts;
+        faults_before  = seconds_faults;
+        count_before   = rejected;
+        wait_boundaries(1);
+        wait_slots(1);
+        if (seconds_faults != faults_before + 1 || reference_good)
+            fail("repeated word did not fault the lock");
+        wait_boundaries(4);
+        wait_slots(1.5);
+        if (accepts != accepts_before || reference_good || !fallback_active)
+            fail("repeated word accepted after the fault");
+        if (rejected != count_before + 4)
+            fail($sformatf("%0d of 4 repeated pulses rejected", rejected - count_before));
+        $display("word frozen after recovery: %0d seconds fault, rejected %0d times, fallback %b",
+                 seconds_faults - faults_before, rejected - count_before, fallback_active);
+        end_case();
+        settle();
+    endtask
+
+    initial begin
+        #100ns;
+        @(posedge tx_clk) tx_reset <= 1'b0;
+        @(posedge sclk) sclk_reset <= 1'b0;
+
+        if (LONG_OUTAGES)
+            outage_group();
+        else
+            locked_group();
 
         $display("link 0 took %0d slot, %0d fallback and %0d abort commands; %0d recoveries",
                  commands_seen[0][0], commands_seen[0][1], commands_seen[0][2], recoveries);
-        if (errors == 0)
-            $display("PASS");
-        else
+        summary();
+        if (failed != 0)
             $fatal(1, "%0d errors", errors);
         $finish;
     end
 
     initial begin
-        #5ms;
+        #(LONG_OUTAGES ? 600ms : 5ms);
+        $display("FAIL: time-out in %s", case_name);
+        failed++;
+        summary();
         $fatal(1, "time-out");
     end
 endmodule

@@ -1,0 +1,51 @@
+# Link framer smoke test
+
+The testbench drives one link_framer through a sequence of cases and writes
+every sclk word after the first reset to `words.txt`, with the case starts,
+the taken commands (with the framer's state and payload word at the take) and
+the reset edges in `events.txt`. `check_frames.py` runs a receiver over the
+capture as the device would, hunting for sync, counting the payload, dropping
+a frame on 0x8000 and checking the CRC with zlib.crc32, and then checks each
+case in its own span of words. `run.sh` ends with
+`link_framer_smoke: N passed, M failed`. `run.sh --bad` plants one fault per
+case in a copy of the capture and passes only when each fault fails its own
+case and no other.
+
+## Cases
+
+Every abort case starts a slot frame from buffer 0 and offers the abort
+command at a falling edge where the framer is in the named state, so that it
+is taken in that state. Latencies are in sclk cycles from the edge that takes
+the command to the first abort word, to the flags word of the first fallback
+frame (the mark) and to the last word of the second fallback frame.
+
+| Case | What the receiver must see | Abort words | Mark | End |
+|---|---|---|---|---|
+| slot frame, fallback frame and abort in a payload | reset words, five frames as listed in `check_frames.py` | | | |
+| abort in SYNC0 to HEAD3 | header whole, two abort words, idle or sync, two fallback frames | 11 to 6 | 18 to 13 | 94 to 89 |
+| abort at payload word 0 or 3,584 | words up to and including that one, two abort words, idle or sync, two fallback frames | 6 | 13 | 89 |
+| abort at the last payload word | whole payload, the two abort words in place of the CRC, so the frame fails its CRC | 6 | 13 | 89 |
+| abort in CRC_HIGH or CRC_LOW | whole frame with a good CRC, no abort word, two fallback frames | none | 12, 11 | 88, 87 |
+| abort while idle | no abort word, two fallback frames | none | 11 | 87 |
+| framer reset in a payload | idle through the reset, two abort words before the next sync, the next frame whole with sequence 1 | 5 after the reset ends | | |
+| extreme weights | a whole slot frame whose 7,168 words equal the buffer, every pairing of -32,767 and +32,767, no 0x8000 | | | |
+
+Every fallback frame must carry the commanded target and flags (fallback,
+reference fault and cancel), the 16 fallback weights and a good CRC, follow
+the slot frame's sequence number and come back to back with its twin. No word
+may appear outside a frame other than idle and the abort words.
+
+In the reset case a slot command is offered through the whole reset. It is
+not taken while command_ready is low and is taken in the first cycle after
+ready returns.
+
+An abort taken at the last payload word is not covered by the specification's
+rule. The payload is already complete, so the framer puts its abort words
+where the CRC belongs. The device drops the frame as a CRC error rather than
+as an abort.
+
+## Not covered
+
+Only link 0 is built. The capture is checked against the receiver model of
+this test, not against the top-level link receiver. `run.sh` uses Verilator
+only. The whole test also passes when run by hand in Icarus.

@@ -1,0 +1,63 @@
+# Timing smoke test
+
+The testbench runs slot_timing, ref_monitor and link_sequencer with short
+seconds, a PPS source with a seconds word, and two framer stand-ins that take
+every command and finish a slot frame 200 cycles later. `run.sh` builds it
+twice, once per group, prints a line for every case and ends with
+`timing_smoke: N passed, M failed`. `run.sh --bad` feeds every case an input
+that its own checks must reject, and passes only when they do.
+
+| Group | Second | Cases |
+|---|---|---|
+| locked | 10 slots of 1,000 cycles | faults while locked, short outages, forced fallback |
+| outages | 2 slots of 520 cycles | power-on glitch, outages of 4,000 and 6,000 s |
+
+The outage group uses the shortest slot that slot_timing accepts (more than
+twice its 256-cycle accept limit), so that its 28,000 s of outage take about
+90 s of simulation. tx_clk runs 100 ppm slow unless a case sets another
+error, and sclk shares its edges. The time precision is 1 fs, because at 1 ps
+the 100 ppm error on a 4 ns half period rounds away.
+
+Every case checks that both links take every command in the same cycle. Every
+recovery candidate is also judged by the testbench from the sequencer's
+seconds, rounded to the nearest second, and the flywheel seconds since the
+reference went bad, and the monitor's accept or reject must agree. With the
+monitor's tolerance step changed from 10,000 to 20,000 s this check failed on
+the first long outage, as it must.
+
+## Outage cases
+
+A recovery is checked to the end: the word and counted seconds, the rule that
+took the pulse, the seconds loaded from the word, the links leaving fallback
+at the first realigned slot boundary, and the next finished slot going out as
+a slot frame on both links. The table gives the figures of the last run. A
+short second is 8.32 us, so a recovery on the pulse after the first one back
+takes one second more.
+
+| Case | Outage | First pulse back | Result |
+|---|---|---|---|
+| power-on glitch one second before the first pulse | none | glitch rejected, first real pulse rejected | locked on the second real pulse by the pair rule, 0.55 us after it |
+| PPS stopped, tim_clk running, 100 ppm slow | 6,000 s (5,999 flywheel seconds) | word 11007, counted 11006, tolerance 1 s | accepted, reference good 0.55 us after pps_high |
+| endpoint off, 100 ppm fast | 6,000 s (6,001 flywheel seconds) | word 17011, counted 17012, tolerance 1 s | accepted, reference good 0.55 us after pps_high |
+| endpoint off, 150 ppm slow | 4,000 s (4,000 flywheel seconds) | word 21015, counted 21014, tolerance 0 s, rejected | pair rule on the next pulse, 8.87 us after the first |
+| endpoint returns 1,000 s ahead | 6,000 s | word 28020, counted 27019, rejected | pair rule on the next pulse, 8.87 us after the first |
+| endpoint returns with its last word frozen | 6,000 s | word 28024, 6,000 s behind | rejected 5 times, 11 fallback frames, still in fallback |
+| word moves, is taken, then freezes | continues the case above | taken by the tolerance rule | one seconds fault, then rejected 4 times, still in fallback |
+
+In every recovery the links left fallback 4.24 us after pps_high, at the
+first slot boundary of the realigned counters. The flag came 0.09 us after a
+missing pulse and 0.98 to 1.02 us after the endpoint went off, and the abort
+reached both links 0.04 to 0.05 us after the flag.
+
+Between the accept and that boundary the sequencer's flywheel, still in its
+old phase, passes one more boundary and sends one more fallback frame, tagged
+with the flywheel's slot number. The tests count it and let it pass.
+
+## Not covered
+
+The real second of 125,000,000 cycles and 1,000 slots is not simulated, so
+the rounding of the counted seconds is seen at half-second steps only. The
+rx_clk monitor, link_phy, status_receiver and clock_reset are not part of
+this test. `run.sh` uses Verilator only. Run by hand in Icarus, the locked
+group passes, and the outage group was run only as far as its first case,
+which passes.
