@@ -426,13 +426,13 @@ The last runs, on the files of commit 6960214:
 ========================  ================  =========  ==================================
 Run                       Result            Simulated  Wall time (build, simulation)
 ========================  ================  =========  ==================================
-``run.sh short``          356 passed        1.5 ms     55 s, 105 s
+``run.sh short``          356 passed        1.5 ms     60 s, 105 s
 ``run.sh short --bad``    355 passed,       1.5 ms     build reused, 105 s
                           1 failed
 ``run.sh long``           1,689 passed      48.8 ms    5 min, 760 s
 ``run.sh reference``      2,298 passed      17.5 ms    5 min, 258 s
-``run.sh pieces``         83 passed         0.6 ms     about 1 min
-``run.sh pieces --bad``   79 passed,        0.6 ms     about 1 min
+``run.sh pieces``         83 passed         0.6 ms     about 1 min, 1 s
+``run.sh pieces --bad``   79 passed,        0.6 ms     build reused, 1 s
                           4 failed
 ========================  ================  =========  ==================================
 
