@@ -3,12 +3,12 @@ Ethernet port
 
 ethernet_port connects the image to the distributed unit (DU) over gigabit
 RGMII. Its receive half runs on rx_clk, the PHY's receive clock: the RGMII
-input registers, the receive MAC, a two-frame buffer and the request parser,
-which writes candidates into the lane stores and closes slots. Its transmit
-half runs on tx_clk: the register bridge, the decision builder, the transmit
-MAC and the RGMII output registers. Register frames cross from rx_clk to
-tx_clk through a small dual-clock FIFO, and a few settings and counts cross
-through handshakes. The register map, the statuses and the counters are
+input registers, the receive MAC, a 4,096-byte receive ring and the request
+parser, which writes candidates into the lane stores and closes slots. Its
+transmit half runs on tx_clk: the register bridge, the decision builder, the
+transmit MAC and the RGMII output registers. Register frames cross from
+rx_clk to tx_clk through a small dual-clock FIFO, and a few settings and
+counts cross through handshakes. The register map, the statuses and the counters are
 given in interface.rst and the message formats in specification.rst. This
 page describes how the port implements them and the rules it had to decide.
 
@@ -103,13 +103,36 @@ this order:
    counts an FCS error (0x0011),
 #. a destination other than the own or the broadcast address, or an
    EtherType other than 0x88B5, drops the frame without a count,
-#. a frame that found no free buffer slot at its start is dropped (0x0012),
+#. a frame that found no room in the receive ring at its start is dropped
+   (0x0012),
 #. any other frame is committed and counted (0x0010).
 
-The frame buffer holds two frames of up to 2,048 bytes (one EBR each) as a
-ring. A frame is written into the free slot as it arrives and the slot is
-simply reused when the frame is not committed, so no byte of a bad frame
-ever reaches the parser.
+Receive ring
+~~~~~~~~~~~~
+
+frame_buffer holds 4,096 bytes as 1,024 words of four bytes in two EBRs
+(rtl/common/ebr_sdp), and a FIFO of 16 descriptors in distributed RAM. A
+frame is written from the committed write pointer as it arrives. Only a
+committed frame pushes a descriptor, its length and the word after its end,
+and moves the write pointer there. Any other frame leaves the pointer where
+it was and the next frame writes over it, so no byte of a dropped frame ever
+reaches the parser. Committed frames therefore lie back to back, and the
+frame at the head of the FIFO starts where the last released one ended.
+
+A frame is written only when, at its start, the ring has at least 1,518
+bytes free (380 words, room for the longest frame) and fewer than 16 frames
+are held. Otherwise it is dropped at its end and counted in 0x0012. A frame
+that grows past 1,518 bytes stops being written and is dropped the same way,
+so a frame never reaches into the space of a held one. For example, full,
+short and full frames at the minimum gap take 348 + 16 + 348 words. The
+third starts about 100 byte times after the first has ended, while the
+parser is still copying the first, and finds 660 words free.
+
+The parser gives each 16-bit word by its offset in the frame and gets it
+five cycles later. One register adds the frame's start, the EBR read has
+its own output register, a fabric register selects between the two blocks,
+and a last one picks the half word. A release moves the read pointer to
+the end of the head frame.
 
 Request parser
 --------------
@@ -118,8 +141,7 @@ The parser takes committed frames in arrival order. It reads header words
 3 to 11 (source address to count), checks them, and then handles a request
 or streams a register frame into the crossing FIFO. A full request frame of
 three candidates takes about 710 rx_clk cycles, half of the 1,410 byte times
-it occupies on the line, so the two-frame buffer never fills from request
-traffic alone.
+it occupies on the line, so request traffic alone never fills the ring.
 
 Header checks
 ~~~~~~~~~~~~~
@@ -171,7 +193,15 @@ last-frame flag marks its carrier, and when both carriers are marked the
 slot closes. The cut-off is tested between frames: when S reaches T - D for
 the collecting slot T, that slot closes before the next frame is parsed.
 Closed slots are offered on slot_close in the order they closed, and a
-buffer becomes free again on buffer_free.
+buffer held by the lanes becomes free again on buffer_free.
+
+An announcement on buffer_free frees a buffer only when the parser counts it
+as held by the lanes. For a free buffer it is a repeat and changes nothing.
+A buffer that is collecting, or closed and not yet taken by the lanes, also
+ignores it, because that buffer must still go to the lanes and come back
+with their usual release. Lane control announces every buffer that it does
+not hold at the end of its reset guard time and after each rx reset, so
+these cases arise after a reset on either side.
 
 The source address of every accepted request is passed to tx_clk and becomes
 the destination of the decisions frames. Until the first request, decisions
@@ -201,12 +231,13 @@ takes about 1,100 tx_clk cycles to receive and execute, less than the 1,488
 cycles of its response on the line, so a run of long register frames sent
 back to back is answered in full.
 
-The receive ring still limits bursts. A frame leaves the ring only when the
-parser has streamed it into the crossing, at one 16-bit word per cycle (729
-cycles for 180 operations). Two more frames that end within that time, such
-as a 572-byte and a 64-byte register frame right behind a long one, find no
-free slot, and the second is dropped (0x0012). The DU therefore waits for
-each register response, as interface.rst asks.
+The receive ring still limits bursts. While the bridge has no free response
+buffer the parser waits inside a register frame, and every frame behind it
+stays in the ring. Once less than 1,518 bytes are free, the next frame is
+dropped (0x0012). Twelve 180-operation register frames at the minimum gap
+were all answered in the smoke bench, but the margin with request frames
+mixed in has not been worked out, so the DU still waits for each register
+response, as interface.rst asks.
 
 Settings, the commit and the fallback table change at their operation and
 read back at once, while the outputs towards the lanes and the link
@@ -281,12 +312,17 @@ An rx reset clears the RGMII registers, the MAC, the frame buffer, the
 parser and the pending event counts. Frames in the buffer are lost without a
 response, and a register frame still in the crossing is discarded on both
 sides. A frame whose candidates were being written is cut, but its buffer is
-never offered, and it is cleared by cand_clear before it collects again. The
-parser comes out of reset with both slot buffers free and no newest slot.
-This is a weakness: if the lanes hold a buffer across the reset, the parser
-can open and clear it while the lanes still compute from it. lane_array has
-to ignore writes and clears to a buffer it holds, or the parser needs the
-lanes' ownership as a level rather than buffer_free pulses.
+never offered, and it is cleared by cand_clear before it collects again.
+
+The parser comes out of reset with no newest slot and with both slot buffers
+counted as held by the lanes, because the lanes may still be rebuilding from
+one of them. The announcement that lane control sends once the receive side
+is out of reset frees every buffer that the lanes do not hold, and a buffer
+they hold comes back later with the usual release, so the parser never
+clears or writes a buffer before the lanes have given it up. A request for a
+new slot that arrives before the announcement finds no free buffer and is
+refused (0x0015). This holds at power-on too, where the announcement comes
+when both sides are out of reset.
 
 A tx reset clears the register bridge (every register returns to its reset
 value), the decision builder and the transmit MAC. A frame on the wire is
@@ -355,10 +391,14 @@ register frame.
 Resources and timing
 --------------------
 
-The port synthesizes to 3,824 LUT4 and 430 carry cells, 6,090 flops, 10
+The port synthesizes to 3,913 LUT4 and 463 carry cells, 6,297 flops, 16
 distributed RAM cells, 9 EBRs and no multiplier. Run out of context at 167
-MHz on four seeds, the receive half reaches 160.5 to 165.6 MHz, limited by
-the frame buffer's EBR output, and the transmit half 147.4 to 157.8 MHz. Both
+MHz, the receive half reaches 170.7, 163.4 and 178.0 MHz on seeds 1, 3 and
+5, and the transmit half 147.7 to 150.0 MHz. On seeds 2 and 4 the static
+placer did not converge within 20 minutes. No path of the receive ring is
+among the worst any more. The receive half misses on seed 3 in the write
+side of ethernet_fifo, whose registered ready still decodes the
+synchronized read pointer, subtracts and compares in one cycle. Both halves
 pass the 125 MHz clocks. The run record in runs/ gives the paths and the
 changes that led there.
 
@@ -369,20 +409,47 @@ The smoke test in tests/unit/ethernet_port_smoke replays a receive stream
 generated by make_case.py on the RGMII pins, with tx_clk 200 ppm slow against
 rx_clk, and check.py compares every lane write, clear and slot offer, and
 every transmitted frame, against the generator's own model of the port, with
-the FCS checked by zlib. The stream holds three register frames with every
-status, requests of three slots with a bad FCS, a foreign address, a header
-error, a late target, a receive error, an out-of-order repeat and two refused
-frames, the cut-off close of a slot, four 180-operation register frames back
-to back, the register example of interface.rst, a register frame that resets
-the receive side, the examples above, and decision records of two slots
-interleaved with stalls. It ran with 1,026 lane events and 11 frames, all
-matching. The same bench replayed the DU frames of the model's short
-top-level case, with the register frames spaced as a DU that waits for each
-response, and fed the case's decision records. All 14 register responses and
-both decisions frames matched the case files byte for byte, once the
-decisions frames' sequence numbers, which the cases leave at zero, were set
-to 0 and 1. The checker was seen to fail on a changed expected word, a flipped
-byte in a transmitted frame, a truncated log and a missing log.
+the FCS checked by zlib. The bench stands in for lane control on the
+candidate buffers. It announces every buffer that it does not hold after
+each rx reset, releases the buffers it holds when the stream says so, and
+counts any write or clear of a buffer that it holds as an error.
+
+The stream holds three register frames with every status, requests of three
+slots with a bad FCS, a foreign address, a header error, a late target, a
+receive error, an out-of-order repeat and two refused frames, the cut-off
+close of a slot, four 180-operation register frames back to back, the
+register example of interface.rst, and the examples above. A register frame
+resets the receive side while the lanes hold buffer 0, so the next request
+must open buffer 1 and one for a newer slot must be refused. The receive
+ring is tested in one collecting slot with full, short and full frames at
+the minimum gap, a bad FCS in the middle of a burst at the minimum gap, and
+two bursts that overfill the ring. For those, a tx reset first clears the
+counters, and tx_clk is then stopped, so that the parser waits inside a
+register frame and every frame behind it stays in the ring. The first burst
+leaves 645 words held, so the next two frames are dropped. The second leaves
+644 words, so the next frame finds 1,520 bytes free and is kept, and the two
+after it are dropped. One frame of each dropped pair is a register frame
+that writes GROWTH_FLOOR, which a later read shows unchanged, and the
+counters read at the end show 10 frames accepted and 4 dropped. Decision
+records of two slots, interleaved with stalls, close the stream.
+
+With the DP16KD model in tests/top/models as it stands, the run fails. The
+model gives an unknown read word when the other block of an ebr_sdp is
+written at the same offset on the same edge, which the ring does whenever
+the parser reads 2,048 bytes behind the MAC. With that check limited to a
+block whose byte enables are set, the run had 3,286 lane events and 18
+frames, all matching. The new cases were seen to fail on the previous
+receive side (the third frame of full, short and full is lost, and buffer 0
+is cleared while the lanes hold it) and on a room limit one word above or
+below 644. The checker was seen to fail on a changed expected word, a
+truncated log and a missing log.
+
+The same bench, with the same model change, replayed the DU frames of the
+model's short top-level case at the minimum gap, twelve 180-operation
+register frames back to back included, and fed the case's decision records.
+All 14 register responses and both decisions frames matched the case files
+byte for byte, once the decisions frames' sequence numbers, which the cases
+leave at zero, were set to 0 and 1.
 
 It does not cover a tx reset in mid-frame, an rx reset in mid-request, the
 four-state behaviour after reset, or the IDDRX1F pairing of real silicon,

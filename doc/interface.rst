@@ -447,7 +447,8 @@ Address  Counts
          bytes, own or broadcast destination, EtherType 0x88B5)
 0x0011   frames with a bad FCS, whatever their destination
 0x0012   frames dropped for a receive error, a length outside 64 to 1,518
-         bytes, or no room in the receive ring
+         bytes, or no room in the receive ring (less than 1,518 bytes
+         free, or 16 frames already held, when the frame starts)
 0x0013   request or register frames that break a header rule, and frames
          of an unknown message type
 0x0014   late request frames
@@ -540,6 +541,9 @@ before a waiting register response.
      - The frame that holds the write runs to its end and is answered,
        because the bridge is on tx_clk, which no soft reset touches. An rx
        reset also loses the frames waiting in the receive ring, unanswered.
+       A slot buffer that the lanes hold stays theirs until they release
+       it, and a request for a new slot is refused (0x0015) until the lanes
+       have announced a free buffer after the reset.
        A lane reset loses the slots in the lanes with no decisions frame
        and no slot frame. Their partial decision records are dropped and
        counted in 0x001D when their place is needed. A link reset cuts the
@@ -562,10 +566,9 @@ Not yet built
 
 The RTL does not yet join the lane units into lanes. Channel rebuild and the
 correlation engine are not written, and the selector and solver exist only as
-units. Neither the receive ring in the form that the specification gives, nor
-the flash updater, nor the fallback image is built. The flash window
-therefore answers as unmapped, VERSION bit 31 is never set, and reconfig_n is
-never driven.
+units. Neither the flash updater nor the fallback image is built. The flash
+window therefore answers as unmapped, VERSION bit 31 is never set, and
+reconfig_n is never driven.
 
 Nothing on this page has been run against a top-level testbench. The example
 register frame above was run once through the ethernet_port smoke bench. The

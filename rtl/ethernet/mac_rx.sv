@@ -1,8 +1,8 @@
 // Receive MAC. It finds the start of frame after the preamble, checks the
-// FCS and the length, and writes every frame into the frame buffer as it
-// arrives. At the end of the frame the buffer slot is committed only when
-// the FCS is good, the length is within limits, the destination is our own
-// or the broadcast address and the EtherType is ours; otherwise the slot is
+// FCS and the length, and writes every frame that finds room in the receive
+// ring as it arrives. At the end of the frame it is committed only when the
+// FCS is good, the length is within limits, the destination is our own or
+// the broadcast address and the EtherType is ours; otherwise its space is
 // reused and the reason counted.
 module mac_rx
     import mimo_pkg::*;

@@ -83,7 +83,9 @@ module request_parser
 
     state_t        state;
 
-    // reads issued from registers, data two cycles after the read
+    // reads issued from registers, data five cycles after the read
+    localparam int READ_LATENCY = 5;
+
     typedef enum logic [1:0] {
         READ_NONE,
         READ_HEADER,
@@ -103,8 +105,9 @@ module request_parser
     logic          issue_read;
     logic [9:0]    issue_address;
     read_tag_t     issue_tag;
-    read_tag_t     pipe_tag;
+    read_tag_t     pipe_tag [READ_LATENCY-1];
     read_tag_t     data_tag;
+    logic          reads_idle;
 
     // header fields
     logic [47:0]   source;
@@ -263,8 +266,10 @@ module request_parser
             carrier           <= '0;
             first_index       <= '0;
             count             <= '0;
-            buffer_state[0]   <= BUFFER_FREE;
-            buffer_state[1]   <= BUFFER_FREE;
+            // The lanes may still be rebuilding from either buffer, so both
+            // count as theirs until they announce them free.
+            buffer_state[0]   <= BUFFER_LANES;
+            buffer_state[1]   <= BUFFER_LANES;
             buffer_target[0]  <= '0;
             buffer_target[1]  <= '0;
             collecting        <= 1'b0;
@@ -361,7 +366,7 @@ module request_parser
                 // wait for the last header word and the registered distances,
                 // then register the checks
                 CHECK: begin
-                    if (!issue_read && pipe_tag.kind == READ_NONE && data_tag.kind == READ_NONE)
+                    if (reads_idle)
                         settled <= 1'b1;
                     if (settled) begin
                         settled     <= 1'b0;
@@ -489,7 +494,7 @@ module request_parser
                 end
 
                 DRAIN: begin
-                    if (!issue_read && pipe_tag.kind == READ_NONE && data_tag.kind == READ_NONE)
+                    if (reads_idle)
                         state <= FINISH;
                 end
 
@@ -547,6 +552,9 @@ module request_parser
                     offer_id    <= close_id;
                 end
             end
+            // An announcement frees only a buffer that the lanes hold. For a
+            // free buffer it is a repeat, and a collecting or closed buffer
+            // must first reach the lanes and come back by the usual release.
             if (buffer_free_valid && buffer_state[buffer_free_id] == BUFFER_LANES)
                 buffer_state[buffer_free_id] <= BUFFER_FREE;
         end
@@ -588,10 +596,18 @@ module request_parser
         end
     end
 
-    // candidate words, two cycles after their reads
+    always_comb begin
+        reads_idle = !issue_read && data_tag.kind == READ_NONE;
+        for (int i = 0; i < READ_LATENCY - 1; i++)
+            if (pipe_tag[i].kind != READ_NONE)
+                reads_idle = 1'b0;
+    end
+
+    // candidate words, five cycles after their reads
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            pipe_tag          <= '0;
+            for (int i = 0; i < READ_LATENCY - 1; i++)
+                pipe_tag[i] <= '0;
             data_tag          <= '0;
             info_high         <= '0;
             info_middle       <= '0;
@@ -606,8 +622,10 @@ module request_parser
             cand_wr_coef      <= '0;
             cand_wr_data      <= '0;
         end else begin
-            pipe_tag      <= issue_read ? issue_tag : '0;
-            data_tag      <= pipe_tag;
+            pipe_tag[0]   <= issue_read ? issue_tag : '0;
+            for (int i = 1; i < READ_LATENCY - 1; i++)
+                pipe_tag[i] <= pipe_tag[i - 1];
+            data_tag      <= pipe_tag[READ_LATENCY - 2];
             cand_wr_valid <= 1'b0;
 
             if (data_tag.kind == READ_CANDIDATE) begin

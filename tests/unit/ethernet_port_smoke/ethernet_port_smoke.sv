@@ -13,9 +13,12 @@ module ethernet_port_smoke;
     logic tx_clk = 1'b0;
     logic dp_clk = 1'b0;
 
-    // tx_clk runs 200 ppm slow against rx_clk
+    // tx_clk runs 200 ppm slow against rx_clk, and stops low on request so
+    // that register frames back up into the receive ring
+    bit tx_stopped = 1'b0;
+
     always #4.0 rx_clk = ~rx_clk;
-    always #4.0008 tx_clk = ~tx_clk;
+    always #4.0008 if (!tx_stopped || tx_clk) tx_clk = ~tx_clk;
     always #5.3333 dp_clk = ~dp_clk;
 
     logic rx_reset_request = 1'b1;
@@ -95,10 +98,16 @@ module ethernet_port_smoke;
     string       cases;
     string       log_name;
     logic [1:0]  held = '0;
+    int          errors = 0;
     bit          stream_done = 1'b0;
 
-    // lane stores
+    // lane stores, which the port must not touch while the lanes hold them
     always @(posedge rx_clk) begin
+        if ((cand_wr_valid && held[cand_wr_buffer]) || (cand_clear_valid && held[cand_clear_buffer])) begin
+            $display("error: write or clear of buffer %0d, which the lanes hold",
+                     cand_wr_valid ? cand_wr_buffer : cand_clear_buffer);
+            errors++;
+        end
         if (cand_wr_valid)
             $fdisplay(log, "W %0d %0d %0d %0d %0d %0d %012x", cand_wr_buffer, cand_wr_carrier,
                       cand_wr_index, cand_wr_info, cand_wr_subband, cand_wr_coef, cand_wr_data);
@@ -110,9 +119,14 @@ module ethernet_port_smoke;
         end
     end
 
-    task automatic release_buffers();
+    bit free_busy = 1'b0;
+
+    task automatic announce_free(input logic [1:0] buffers);
+        while (free_busy)
+            @(posedge rx_clk);
+        free_busy = 1'b1;
         for (int b = 0; b < 2; b++) begin
-            if (held[b]) begin
+            if (buffers[b]) begin
                 @(posedge rx_clk);
                 buffer_free_valid <= 1'b1;
                 buffer_free_id    <= 1'(b);
@@ -122,7 +136,18 @@ module ethernet_port_smoke;
                 repeat (4) @(posedge rx_clk);
             end
         end
+        free_busy = 1'b0;
     endtask
+
+    task automatic release_buffers();
+        announce_free(held);
+    endtask
+
+    // after each receive reset the lanes announce every buffer they do not hold
+    always @(negedge rx_reset) begin
+        repeat (8) @(posedge rx_clk);
+        announce_free(~held);
+    end
 
     // CONTROL bit 0 resets the receive side for a microsecond
     always @(posedge tx_clk) begin
@@ -144,6 +169,14 @@ module ethernet_port_smoke;
                 release_buffers();
             if (entry[15:12] == 4'd2)
                 current_slot = 16'd111;
+            if (entry[15:12] == 4'd3)
+                tx_reset_request = 1'b1;
+            if (entry[15:12] == 4'd4)
+                tx_reset_request = 1'b0;
+            if (entry[15:12] == 4'd5)
+                tx_stopped = 1'b1;
+            if (entry[15:12] == 4'd6)
+                tx_stopped = 1'b0;
             @(negedge rx_clk);
             #2;
             rgmii_rxd    = entry[3:0];
@@ -179,7 +212,6 @@ module ethernet_port_smoke;
     byte        tx_frame [$];
     int         idle_cycles = 100;
     int         frames_seen = 0;
-    int         errors = 0;
 
     always @(posedge tx_clk) begin
         #2;

@@ -16,6 +16,16 @@ ETHERTYPE = b"\x88\xb5"
 
 COMMAND_FREE = 1
 COMMAND_SLOT = 2
+COMMAND_TX_RESET = 3
+COMMAND_TX_RESET_END = 4
+COMMAND_TX_STOP = 5
+COMMAND_TX_RUN = 6
+
+
+# ring words (four bytes) that a frame of this many bytes takes
+def ring_words(length):
+    return (length + 3) // 4
+
 
 
 def header(kind, flags, sequence, target, carrier, first, count, reserved=0):
@@ -44,11 +54,11 @@ def candidate_bytes(item):
     return data
 
 
-def request(rng, target, carrier, first, count, last, sequence, destination=OWN):
+def request(rng, target, carrier, first, count, last, sequence, destination=OWN, source=UNIT):
     items = [candidate(rng) for _ in range(count)]
     payload = header(0x01, int(last), sequence, target, carrier, first, count)
     payload += b"".join(candidate_bytes(item) for item in items)
-    return frame(destination, UNIT, payload), items
+    return frame(destination, source, payload), items
 
 
 def writes(buffer, carrier, first, items):
@@ -278,14 +288,21 @@ def main():
     transmitted.append(reply)
 
     # a soft reset of the receive side requested by a register frame, which
-    # still gets its whole response, then a request after the reset
+    # still gets its whole response. The lanes still hold slot 113 in buffer
+    # 0 and announce only buffer 1, so slot 120 opens there and slot 121
+    # finds no free buffer until the lanes release both.
     received, reply = register_frame(registers, [(0x01, 0x0002, 0x1), (0x02, 0x0000, 0)], 0x0400)
     send(received, gap=3000)
     transmitted.append(reply)
     data, items = request(rng, 120, 1, 10, 1, False, 14)
     send(data, gap=400)
-    expected.append("C 0")
-    expected += writes(0, 1, 10, items)
+    expected.append("C 1")
+    expected += writes(1, 1, 10, items)
+    data, _ = request(rng, 121, 0, 0, 1, False, 15)
+    send(data, gap=400)
+    expected.append("S 1 120")
+    command(COMMAND_FREE)
+    stream.extend([0] * 200)
 
     # the examples of doc/ethernet.rst: a register frame, a request with one
     # candidate and a request with none but the last-frame flag
@@ -298,10 +315,111 @@ def main():
             [((256 * b + k) & 0x7FFF, -(256 * b + k)) for b in range(14) for k in range(8)])
     payload = header(0x01, 0, 0x0020, 0x1F45, 0, 46, 1) + candidate_bytes(item)
     send(frame(OWN, EXAMPLE, payload))
-    expected.append("S 0 120")
-    expected.append("C 1")
-    expected += writes(1, 0, 46, [item])
+    expected.append("C 0")
+    expected += writes(0, 0, 46, [item])
     send(frame(OWN, EXAMPLE, header(0x01, 1, 0x0021, 0x1F45, 1, 0, 0)), gap=400)
+
+    # The rest goes into slot 0x1F45, still collecting in buffer 0. A full
+    # request, a 64-byte register frame and a full request at the minimum
+    # gap: the third starts while the first is still being written into
+    # the lanes.
+    slot = 0x1F45
+    data, items = request(rng, slot, 0, 0, 3, False, 0x30, source=EXAMPLE)
+    send(data, gap=12)
+    expected += writes(0, 0, 0, items)
+    received, reply = register_frame(registers, [(0x02, 0x0000, 0)], 0x0500)
+    send(received, gap=12)
+    transmitted.append(reply)
+    data, items = request(rng, slot, 0, 3, 3, False, 0x31, source=EXAMPLE)
+    send(data, gap=400)
+    expected += writes(0, 0, 3, items)
+
+    # a bad FCS in the middle of a burst at the minimum gap
+    data, items = request(rng, slot, 0, 6, 3, False, 0x32, source=EXAMPLE)
+    send(data, gap=12)
+    expected += writes(0, 0, 6, items)
+    data, _ = request(rng, slot, 0, 9, 3, False, 0x33, source=EXAMPLE)
+    send(data[:-1] + bytes([data[-1] ^ 0x80]), gap=12)
+    data, items = request(rng, slot, 0, 12, 3, False, 0x34, source=EXAMPLE)
+    send(data, gap=400)
+    expected += writes(0, 0, 12, items)
+    stream.extend([0] * 3000)
+
+    # A tx reset in a quiet moment clears the registers and counters, so the
+    # counters read at the end count only the frames below.
+    command(COMMAND_TX_RESET)
+    stream.extend([0] * 100)
+    command(COMMAND_TX_RESET_END)
+    stream.extend([0] * 2000)
+    registers = Registers()
+
+    # Overfilling the ring. With tx_clk stopped the bridge takes no register
+    # words, so the parser stops in the first register frame and every frame
+    # behind it stays in the ring. The first burst leaves 645 words held, so
+    # the next frame starts with 379 words (1,516 bytes) free and is dropped,
+    # and so is every frame after it.
+    def overfill(frames):
+        held = 0
+        for data in frames:
+            send(data, gap=12)
+            if held <= 1024 - 380:
+                held += ring_words(len(data))
+                registers.counters[0] += 1
+            else:
+                registers.counters[2] += 1
+        return held
+
+    def floor_write(sequence):
+        received, _ = register_frame(Registers(), [(0x01, 0x0004, 0x1111)], sequence)
+        return received
+
+    command(COMMAND_TX_STOP)
+    stream.extend([0] * 100)
+    operations = [(0x02, 0x0004, 0), (0x02, 0x0000, 0)] * 3
+    stalling, stalling_reply = register_frame(registers, operations, 0x0600)
+    data_a, items_a = request(rng, slot, 0, 15, 3, False, 0x35, source=EXAMPLE)
+    data_b, items_b = request(rng, slot, 0, 18, 1, False, 0x36, source=EXAMPLE)
+    operations = [(0x02, 0x0040 + k % 32, 0) for k in range(75)]
+    long_frame, long_reply = register_frame(registers, operations, 0x0601)
+    data_z, _ = request(rng, slot, 0, 19, 3, False, 0x37, source=EXAMPLE)
+    held = overfill([stalling, data_a, data_b, long_frame, floor_write(0x0602), data_z])
+    assert held == 645
+    command(COMMAND_TX_RUN)
+    transmitted.append(stalling_reply)
+    expected += writes(0, 0, 15, items_a)
+    expected += writes(0, 0, 18, items_b)
+    transmitted.append(long_reply)
+    stream.extend([0] * 6000)
+    received, reply = register_frame(registers, [(0x02, 0x0004, 0)], 0x0603)
+    registers.counters[0] += 1
+    send(received, gap=3000)
+    transmitted.append(reply)
+
+    # The second burst leaves exactly 644 words held, so the next frame
+    # starts with 380 words (1,520 bytes) free and is kept. The two frames
+    # after it are dropped. The last register frame reads the counters.
+    command(COMMAND_TX_STOP)
+    stream.extend([0] * 100)
+    operations = [(0x02, 0x0004, 0), (0x02, 0x0001, 0)] * 3
+    stalling, stalling_reply = register_frame(registers, operations, 0x0700)
+    data_a, items_a = request(rng, slot, 0, 21, 3, False, 0x38, source=EXAMPLE)
+    operations = [(0x02, 0x0000, 0) for _ in range(135)]
+    long_frame, long_reply = register_frame(registers, operations, 0x0701)
+    data_x, items_x = request(rng, slot, 0, 24, 1, False, 0x39, source=EXAMPLE)
+    data_z, _ = request(rng, slot, 0, 25, 1, False, 0x3A, source=EXAMPLE)
+    held = overfill([stalling, data_a, long_frame, data_x, floor_write(0x0702), data_z])
+    assert held == 765
+    command(COMMAND_TX_RUN)
+    transmitted.append(stalling_reply)
+    expected += writes(0, 0, 21, items_a)
+    transmitted.append(long_reply)
+    expected += writes(0, 0, 24, items_x)
+    stream.extend([0] * 6000)
+    registers.counters[0] += 1
+    operations = [(0x02, 0x0004, 0)] + [(0x02, 0x0010 + n, 0) for n in range(8)]
+    received, reply = register_frame(registers, operations, 0x0703)
+    send(received, gap=3000)
+    transmitted.append(reply)
 
     # decision records of slots 110 and 111, interleaved
     first = decision_records(rng, 110)
