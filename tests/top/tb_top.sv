@@ -371,6 +371,11 @@ module tb_top
 
     bit trace;
 
+    function automatic string byte_pair(input bytes_t received, input bytes_t expected, input int index);
+        if (index < 0 || index >= received.size() || index >= expected.size()) return "";
+        return $sformatf(" (%02h, expected %02h)", received[index], expected[index]);
+    endfunction
+
     task automatic take_tx_frame(input EthernetFrame frame);
         int kind, index, target;
         logic [15:0] sequence_number;
@@ -406,8 +411,9 @@ module tb_top
                 check(1'b0, $sformatf("response to unknown DU sequence %0d", sequence_number));
             end else begin
                 index = first_difference(frame.data, expected_response[sequence_number], 1'b0, 1'b0);
-                check(index < 0, $sformatf("response %0d differs at byte %0d (%0d bytes)", sequence_number,
-                                           index, frame.data.size()));
+                check(index < 0, $sformatf("response %0d differs at byte %0d of %0d%s", sequence_number,
+                                           index, frame.data.size(),
+                                           byte_pair(frame.data, expected_response[sequence_number], index)));
                 responses_compared++;
             end
         end else if (kind == 8'h81) begin
@@ -415,8 +421,9 @@ module tb_top
                 check(1'b0, $sformatf("decisions frame for unexpected slot %0d", target));
             end else begin
                 index = first_difference(frame.data, expected_decision[target], 1'b1, 1'b0);
-                check(index < 0, $sformatf("decisions of slot %0d differ at byte %0d (%0d bytes)", target,
-                                           index, frame.data.size()));
+                check(index < 0, $sformatf("decisions of slot %0d differ at byte %0d of %0d%s", target,
+                                           index, frame.data.size(),
+                                           byte_pair(frame.data, expected_decision[target], index)));
                 check(!decision_time.exists(target), $sformatf("second decisions frame for slot %0d", target));
                 decision_time[target] = frame.end_time;
                 decisions_compared++;
