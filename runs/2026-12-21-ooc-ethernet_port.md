@@ -102,3 +102,80 @@ the port.
 
 Not checked: the in-context timing of the RGMII pins, hold, and any seed
 beyond the four above.
+
+## Receive ring in ebr_sdp
+
+The two fixed frames of the frame buffer were replaced by a 4,096-byte ring
+in two ebr_sdp blocks, which are DP16KD with their own output register on,
+and a descriptor FIFO. The parser now reads five cycles after the address
+instead of two. The EBR clock-to-output path that limited every seed above
+is gone, and the receive half passes 167 MHz on two of three seeds.
+
+The "before" runs used the files of commit b1c389d, whose Ethernet RTL is
+that of 4620468, and the "after" runs the files of commit 6b60b8f (seed 1 was
+repeated on that commit with the same result as on its working copy). Tools
+as above. Synthesis now also reads cells_sim.v for the declaration of
+DP16KD, and nextpnr ran with one thread:
+
+```
+yosys -p "read_verilog -lib +/ecp5/cells_bb.v; \
+          read_slang rtl/mimo_pkg.sv rtl/common/*.sv rtl/ethernet/crc32_pkg.sv ... \
+            -v /usr/local/share/yosys/ecp5/cells_sim.v --allow-lib-module-redef \
+            -I /usr/local/share/yosys/ecp5 --top ethernet_port; \
+          hierarchy -top ethernet_port; techmap -autoproc -map flow/ethernet_ooc_ddr.v; \
+          synth_ecp5 -nowidelut -top ethernet_port -json build/ethernet/ring/after/ooc.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+             --json build/ethernet/ring/after/ooc.json --placer static --threads 1 \
+             --freq 167 --seed 1 --report ... --log ...
+```
+
+Synthesis with the real DDR cells:
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4 | 3,824 | 3,913 |
+| CCU2C | 430 | 463 |
+| TRELLIS_FF | 6,090 | 6,297 |
+| TRELLIS_DPR16X4 | 10 | 16 |
+| DP16KD | 9 | 9 |
+| MULT18X18D | 0 | 0 |
+
+The extra flops are the three longer read stages of the parser and the
+ring's address, data and pointer registers. The six extra distributed RAM
+cells hold the 16 descriptors.
+
+| Seed | rx_clk before | rx_clk after | tx_clk after |
+|---|---|---|---|
+| 1 | 160.54 MHz | 170.71 MHz | 149.14 MHz |
+| 2 | 164.55 MHz | placer stopped | |
+| 3 | 162.47 MHz | 163.35 MHz (fail) | 149.95 MHz |
+| 4 | 162.34 MHz | placer stopped | |
+| 5 | 166.00 MHz | 178.03 MHz | 147.71 MHz |
+
+All at 167 MHz. The tx_clk half did not change and stays at 147 to 158 MHz.
+The worst rx path before was the EBR output on every seed. After, seeds 1
+and 3 end in the write side of ethernet_fifo, where the synchronized Gray
+read pointer is decoded, subtracted and compared into the registered ready
+in one cycle, and seed 5 in the parser's slot-buffer update:
+
+```
+before, seed 1
+Info:   clk-to-q  5.05  5.05 Source frames.storage.memory.0.1.DOB4
+Info:      setup  0.00  6.23 Source frames.storage.rd_data_TRELLIS_FF_Q_14.M
+after, seed 3
+Info:   clk-to-q  0.46  0.46 Source register_fifo.wr_pointer_TRELLIS_FF_Q_DI_LUT4_Z_3_D_...
+Info:      setup  0.00  6.12 Source register_fifo.wr_pointer_TRELLIS_FF_Q_DI_LUT4_Z_3_D_...
+Info: 1.71 ns logic, 4.41 ns routing
+```
+
+On seeds 2 and 4 of the new netlist the static placer did not converge. It
+ran 9,033 and 10,120 iterations in 20 minutes with its penalty rising past
+8,500, where the other seeds finish in about 500. Both runs were stopped at
+that limit and not investigated further. The first runs used nextpnr's
+default thread count, and every seed that finished gave the same figures
+with one thread.
+
+A trial that registers the decoded read pointer in ethernet_fifo, so that
+its full test starts from a flop, gave 172.62 and 177.30 MHz on seeds 1 and
+3. It is not part of this change. Hold and the in-context timing were not
+checked.
