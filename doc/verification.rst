@@ -502,3 +502,364 @@ Not covered
 * ODDRX2F, IDDRX1F, ODDRX1F and the PLL follow our reading of the
   primitives, checked only against each other in the piece benches, and no
   board has run them.
+
+Protocol models
+---------------
+
+The buffer handovers between the receive side, the lanes, the link
+sequencer and the framers, and the link frame protocol, are checked with
+Murphi models in ``formal/``. rumur v2025.02.02 turns each model into a C
+verifier, which is compiled with ``cc -O2 -mcx16`` and searches every
+reachable state on one thread. ``make -C formal`` runs every variant in
+``build/formal/`` in about eight minutes
+on one core. It is not part of CI.
+``formal/README.md`` lists the files, the options and how a run is judged.
+
+The models are at the smallest size at which requests meet: two candidate
+buffers, two weight buffers, two links, and finished slots that target the
+next slot or the one after. Resets and faults come at any step, as often as
+the search likes.
+
+=============  ===============================================  ======================
+Model          Units and crossings                              Resets and faults
+=============  ===============================================  ======================
+candidates.m   request_parser's two slot buffers and its        rx, dp
+               offer queue, close_cross, free_cross,
+               lane_control's acceptance, release and
+               announcements
+weights.m      lane_control's two weight buffers and guard      dp, link 0, reference
+               time, done_cross, link_sequencer's take,         faults
+               return and fallback logic, the return path,
+               both command crossings, both framers and their
+               done pulses
+link_frames.m  link_sequencer's per-slot decision and fallback  link 0, reference
+               logic, both command crossings, both framers      faults and recoveries
+               word by word, and the device on each link
+=============  ===============================================  ======================
+
+The first model held the candidate and the weight buffers together. On two
+threads, with every reset allowed, it had passed 104 million states after
+40 minutes, and with a single reset 88 million states after 30 minutes, so
+it was stopped and cut at lane_control. Each half leaves the other half's side free to do anything
+that it could do: in candidates.m a released slot may finish and a weight
+buffer may come back at any time, and in weights.m a closed slot is always
+waiting.
+
+Time in the models
+~~~~~~~~~~~~~~~~~~
+
+The models have no clock. Each rule is one step of one domain, and steps of
+different domains interleave in every order. Where the RTL relies on time we
+wrote the rule down as a condition:
+
+* A reset is seen in another domain after any delay, and its end is seen at
+  once, because the two-flop view of the end settles before any word sent
+  after the end can arrive. While a domain is in reset, its own views of the
+  other domain read as in reset, as the synchronizers' reset values do.
+* A word sent towards a domain in reset is lost, and so is a word still in
+  flight when the far side already sees a reset of the sender. A toggle
+  arrives within a few cycles and a reset lasts at least three.
+* The RTL has more than one synchronizer for some resets in one domain
+  (lane_control's rx_in_reset and the syncs inside close_cross and
+  free_cross, or link_sequencer's link_in_reset and the command crossing's
+  ready). Each pair can differ by one cycle, and the models use one view. For
+  link_in_reset this gives the same outcomes, because an issue's own setting
+  of the outstanding bits wins over the clear in that cycle.
+* The guard time after a lane reset ends only when every slot frame from
+  before the reset is out and its buffer has come back. It is 213 us, and a
+  frame takes 57.4 us.
+* A slot boundary comes only when both framers have had the chance to send
+  what the sequencer decided: both command crossings are empty, each framer
+  out of reset is idle with nothing held, the sequencer has no fallback or
+  abort that it could give now, and no finished slot that it must drop. Each
+  of these takes a few cycles against 125,000 in a slot. A slot frame
+  therefore never straddles a boundary in the model.
+* The handshake's acknowledge is not modelled. A source is busy until the
+  far side has taken its word.
+
+Decisions
+~~~~~~~~~
+
+Where the protocol leaves something open we took what the RTL does, or
+chose as follows:
+
+* The device on each link is assumed, since its documentation was not
+  available. It keeps at most one slot frame per target, applies the frame
+  of slot N at boundary N, applies a fallback frame at once and drops its
+  queue (cancel flag), and drops a frame at an abort word or when a framer
+  reset cuts it, since the idle and abort words then fail its CRC.
+* A device behind a link in reset is left out of the checks at a boundary,
+  since nothing can reach it.
+* A reference fault marks every slot that has finished by then (in the
+  sequencer, a crossing, a framer or a device queue) as computed before it.
+  A slot still in the lanes counts as computed after it. After a real loss
+  the recovery needs a good PPS at least a second later and the lanes finish
+  within 1.5 ms, so such a slot ends in fallback and is dropped. The models
+  let the reference come back at any time.
+* The framer's sync and header are one step, the two abort words one step
+  and a fallback frame's payload one step. There are no bit errors, so the
+  second fallback frame and the second abort word serve no property here.
+  The framer still counts its two fallback frames, as the RTL does.
+* The receive side's frames are reduced to a request for a newer slot and
+  the close of the collecting slot (last-frame flags or cut-off). A request
+  for the collecting slot writes only the collecting buffer, which the
+  collecting check covers.
+* After the DU stops sending, no reset or fault comes. The recoveries, the
+  ends of resets and the flywheel boundaries go on.
+
+Properties
+~~~~~~~~~~
+
+Invariants hold in every reachable state. A message check fails when a unit
+gets a message that its state does not expect. A liveness property holds
+when from every reachable state a state with the property can be reached.
+
+=============  ==========  ================================================
+Model          Kind        Property
+=============  ==========  ================================================
+candidates.m   invariant   lanes hold only buffers that the receive side
+                           gave them (no buffer has two owners)
+candidates.m   invariant   receive side never collects into a buffer that
+                           the lanes read
+candidates.m   message     release of a buffer that the receive side
+                           already holds, and lanes start a slot in a
+                           candidate buffer that they hold
+candidates.m   liveness    every candidate buffer comes back once traffic
+                           stops
+weights.m      invariant   lanes never write a weight buffer that a framer
+                           reads
+weights.m      invariant   a weight buffer has one owner (free or written
+                           in lane_control, or held by a done word, the
+                           sequencer, a command or a framer)
+weights.m      invariant   slot frames carry the weights of the slot that
+                           was commanded (no later slot has started in the
+                           buffer)
+weights.m      message     return of a weight buffer that is already free
+                           or that the lanes are writing, slot done for a
+                           weight buffer that the framers hold, slot command
+                           while the framer holds one
+weights.m      liveness    every weight buffer comes back once traffic
+                           stops
+link_frames.m  boundary    weights finished before a reference fault applied
+                           after it
+link_frames.m  boundary    one link holds the fallback and the other
+                           weights, and the links hold the weights of
+                           different slots
+link_frames.m  boundary    a link holds weights at a boundary while the
+                           reference is bad
+link_frames.m  message     slot command while the framer holds one
+link_frames.m  liveness    a reference fault reaches both devices
+link_frames.m  liveness    the links can always go quiet (no deadlock)
+=============  ==========  ================================================
+
+Results
+~~~~~~~
+
+The last run of ``make -C formal``, on rumur v2025.02.02 and one core:
+
+======================================  ========================================  ==========  ======
+Variant                                 Outcome                                   States      Time
+======================================  ========================================  ==========  ======
+candidates built                        fails: lanes hold a buffer the receive    218         0 s
+                                        side does not know as theirs (case 1)
+candidates built, messages only         release of a buffer that the receive      2,175       0 s
+                                        side already holds, as expected
+candidates with fix A                   case 2, as expected                       1,513       0 s
+candidates with fixes A and B           case 3, as expected                       1,718       0 s
+candidates with fixes A to C            case 4, as expected                       2,343       0 s
+candidates with fixes A to D            pass                                      23,574      0 s
+weights built                           pass                                      2,870,544   95 s
+link_frames built                       fails: weights finished before a fault    4,138       0 s
+                                        applied after it (case 5)
+link_frames built, no link reset        pass                                      524,016     12 s
+link_frames with fix E                  case 6, as expected                       9,142       0 s
+link_frames with fix F                  case 5, as expected                       4,279       0 s
+link_frames with fixes E and F          pass                                      1,996,196   47 s
+======================================  ========================================  ==========  ======
+
+Each property was seen to fail once on a planted fault, each run stopping
+on the expected property:
+
+=============  ==================================================  ==========================================
+Model          Planted fault                                       Property that failed
+=============  ==================================================  ==========================================
+candidates.m   candidate buffer released as the slot starts        receive side never collects into a buffer
+                                                                   that the lanes read
+candidates.m   receive side ignores every free                     every candidate buffer comes back
+weights.m      guard time ends while frames are out                lanes never write a weight buffer that a
+                                                                   framer reads, and (checked alone) slot
+                                                                   frames carry the weights of the slot
+weights.m      buffer returned when the first framer is done       a weight buffer has one owner
+weights.m      no done pulse for a held frame dropped by an abort  every weight buffer comes back (3,643,560
+                                                                   states, 141 s)
+weights.m      slot frame issued while the framers hold a buffer   slot command while the framer holds one
+link_frames.m  devices ignore the cancel flag                      weights finished before a fault applied
+                                                                   after it
+link_frames.m  link 1's device applies one boundary late           one link holds the fallback and the other
+                                                                   weights, and (checked alone) the links
+                                                                   hold the weights of different slots
+link_frames.m  no fallback frames after an abort                   a link holds weights at a boundary while
+                                                                   the reference is bad
+link_frames.m  slot frame issued while the framers hold one        slot command while the framer holds one
+link_frames.m  link 1 stuck in a fallback frame's header           a reference fault reaches both devices
+link_frames.m  no done pulse at the end of a payload               the links can always go quiet
+=============  ==================================================  ==========================================
+
+The candidates built run stops on case 1 before it can reach the others.
+The fixed variants show that each later case is there, and that fixes A to
+D together remove all four. The weights model passes as built. Its guard
+time condition is an assumption of the model, and the planted guard fault
+shows what breaks without it.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each case is the model's shortest trace, told as events. The DU's slots are
+A, B and so on, and buffer 0 is the first free one.
+
+Case 1, an rx reset frees the lanes' buffer. request_parser's reset sets
+both slot buffers to free, also a buffer that the lanes hold, which the
+specification's rx row does not allow. The plain form: slot A collects in
+buffer 0 and closes, the lanes take it, and while they rebuild from buffer 0
+an rx reset comes. The next request opens buffer 0 and overwrites A's
+candidates under the lanes. The model's shortest trace is a variant of it:
+A is offered, the rx reset comes while the close word is in close_cross, the
+word reaches dp before dp sees the reset, and lane_control starts A in
+buffer 0 after the reset, which request_parser counts as free. Any rx reset
+in mid-traffic can hit this, since the lanes hold a candidate buffer for
+most of every slot.
+
+Case 2, a start after the close word was withdrawn. lane_control decides to
+take a closed slot in IDLE and starts it in START after the settings
+snapshot has come back from tx_clk, without looking at closed_valid again.
+With fix A: A is offered in buffer 0, an rx reset comes, the close word
+reaches dp and lane_control takes it, dp sees the rx reset and close_cross
+drops the word, the rx reset ends and lane_control announces both buffers
+free, since it holds neither yet. The snapshot arrives and lane_control
+starts A from buffer 0 anyway. The announcement frees buffer 0 at the
+receive side, and the next slot collects into it while the lanes rebuild
+from it. The rx reset has to fall inside the snapshot's round trip through two
+crossings, which by reading is a few tens of cycles (not measured), so this
+is rare. A source reset of handshake_cross
+can also show a one-cycle dst_valid with the held word cleared to zero, when
+the request toggle's reset value is seen a cycle before the reset itself.
+That was found by reading the cell, not by the model, and fix B covers it
+for the close crossing too.
+
+Case 3, an announcement frees a buffer whose close is waiting. After a lane
+reset lane_control announces every buffer that it does not hold, twice. The
+first comes a few cycles after its own reset ends, because rx_reset_sync
+leaves reset at 1 and lane_control takes its fall for the end of an rx
+reset. The second comes when the guard time ends. With fixes A and B: a lane reset ends and both buffers are
+announced free. Slot A closes in buffer 0 and is offered, and its close word
+waits at dp for the guard time. The announcement of buffer 0 arrives and
+request_parser, which has buffer 0 as the lanes', frees it. The guard time
+ends and the lanes start A from buffer 0, while the receive side opens its
+next slot in buffer 0. The guard-time announcement does the same to every
+slot offered during the 213 us guard time, so this is likely after any lane
+reset in mid-traffic.
+
+Case 4, a stale announcement. With fixes A to C: an announcement of buffer 0,
+made when the lanes held nothing, still waits in lane_control. A is offered
+in buffer 0, an rx reset comes, and the lanes take and start A from a close
+word that reached dp before dp saw the reset. The rx reset ends, and the new
+announcement leaves buffer 0 out, but the old one goes out first and frees
+buffer 0 under the lanes. In the RTL an announcement waits only while the
+free crossing is busy or the receive side is in reset, and the lanes start
+nothing until the guard time has ended, so we do not think the RTL can reach
+this. The model has no time and does, and fix D closes it without relying on
+time.
+
+Case 5, one link in reset holds the fault's abort away from the other. The
+sequencer gives a command only when both command crossings are ready, and a
+crossing is not ready while its framer is in reset. As built: slot N's frame
+is commanded on both links and link 0 resets (its PLL unlocks), so link 0
+loses the frame. A reference fault is flagged, and the abort waits for link
+0. Link 1 sends slot N whole, its device queues it, and at boundary N, with
+link 0 still in reset, link 1's device applies slot N's weights, which were
+finished before the fault, and holds weights while the reference is bad.
+
+Case 6, a reset of one link alone splits the links. With fix E: slot N's
+frame is commanded on both links, link 0 resets and loses it, and the reset
+ends. Link 1 sends slot N whole, and at boundary N link 1's device applies
+slot N while link 0's device keeps what it held. The RTL as built does the
+same. The specification's sclk row says that a link leaving reset sends the
+next commanded frame whole, but nothing tells the other link. A reset of
+both links together (CONTROL bit 2) should not split them, since both lose
+the same frame, but it was not modelled. Without link resets the link frame
+protocol passes every check.
+
+Proposed fixes
+~~~~~~~~~~~~~~
+
+With these changes every model passes. They are proposals for the owners of
+the units and the specification, and no RTL has been changed.
+
+=====  =====================  ====================================================
+Fix    Unit                   Change
+=====  =====================  ====================================================
+A      request_parser         An rx reset leaves both slot buffers unknown rather
+                              than free. An unknown buffer becomes free only by
+                              the lanes' release or announcement.
+B      lane_control           START starts the slot only if closed_valid is still
+                              high, and goes back to IDLE otherwise.
+C      request_parser,        request_parser frees every buffer that it has given
+       lane_control           the lanes, and every unknown one, when it sees a dp
+                              reset (a new sync of dp_reset into rx_clk).
+                              Announcements free only unknown buffers, and
+                              lane_control sends none at the end of the guard
+                              time. The one after its own reset stays, for an rx
+                              reset that fell inside the lane reset.
+D      lane_control           When lane_control sees an rx reset begin, it drops
+                              every announcement that it has not yet sent.
+E      link_sequencer         Abort and fallback commands go to each link as soon
+                              as that link's crossing is ready. Slot frames still
+                              go to both links in the same cycle.
+F      link_sequencer         A link reset counts as a fault. The sequencer leaves
+                              normal mode (abort and fallback on both links), owes
+                              the reset link an abort and a fallback frame for when
+                              it leaves reset, and returns to weights at the first
+                              boundary after the reset with a good reference.
+=====  =====================  ====================================================
+
+Directed cases
+~~~~~~~~~~~~~~
+
+Each case above should become a top-level case. None has been added to the
+testbenches yet. Each is expected to fail on the RTL as built.
+
+* Case 1. With slot A in the lanes (100 us after its last request), write
+  CONTROL bit 0, then send slot B's requests at once. A's decisions and
+  every weight word of A must equal the model's. As built, B opens in buffer
+  0 and A's later problems read B's candidates.
+* Case 2. Assert the rx reset from the bench a few dp_clk cycles after
+  lane_control leaves IDLE for slot A (``state == SNAPSHOT_WAIT``), since a
+  CONTROL write cannot be timed to that. Then run slots B and C. Every slot
+  must compute with its own candidates, and A either not at all or whole.
+* Case 3. Write CONTROL bit 1 in mid-traffic, with the lane guard time
+  shortened, and keep sending one slot per slot time. The slot that closes
+  during the lane reset or its guard time, and the two after it, must equal
+  the model's.
+* Cases 5 and 6. Drop link 0's PLL lock for 10 us while slot N's frame is on
+  both links, with a reference fault (a stopped tim_clk) during link 1's
+  frame for case 5 and without one for case 6. The bench's check that both
+  links carry the same frames must hold, and no slot frame may finish on
+  link 1 after the fault. link_sequencer's unit bench can run the same
+  sequences with link_in_reset driven directly.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Time, except as the conditions above. In particular frames that finish
+  after their target boundary, and the 10 us from a cause to its flag.
+* tx, sel and tim resets, a reset of link 1 alone, and CONTROL bit 8
+  (forced fallback). The recovery rules for the PPS are reduced to the
+  reference coming back at any time.
+* The contents of the buffers: candidate valid flags, weights, CRCs, frame
+  sequence numbers, the fallback table and the settings snapshot. Register
+  frames, the receive ring, late and refused requests and the decisions
+  stream.
+* Bit errors on the links, and the device's status line.
+* The joint model of candidate and weight buffers, for its size. The halves
+  meet only at lane_control, and each half's environment allows more than
+  the other half does.

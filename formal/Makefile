@@ -1,0 +1,29 @@
+# Protocol models, checked with rumur
+BUILD ?= ../build/formal
+export TMPDIR ?= /tmp
+
+CANDIDATES  := built built_release fix_a fix_ab fix_abc fixed plant_release plant_ignore
+WEIGHTS     := built plant_guard plant_guard_data plant_return plant_drop plant_issue
+LINK_FRAMES := built built_no_reset fix_e fix_f fixed plant_cancel plant_late plant_late_slot plant_abort \
+               plant_issue plant_stuck plant_done
+
+.PHONY: all candidates weights link_frames clean
+
+all:
+	@status=0; \
+	for variant in $(CANDIDATES); do ./run.sh candidates $$variant $(BUILD) || status=1; done; \
+	for variant in $(WEIGHTS); do ./run.sh weights $$variant $(BUILD) || status=1; done; \
+	for variant in $(LINK_FRAMES); do ./run.sh link_frames $$variant $(BUILD) || status=1; done; \
+	exit $$status
+
+candidates:
+	@status=0; for variant in $(CANDIDATES); do ./run.sh candidates $$variant $(BUILD) || status=1; done; exit $$status
+
+weights:
+	@status=0; for variant in $(WEIGHTS); do ./run.sh weights $$variant $(BUILD) || status=1; done; exit $$status
+
+link_frames:
+	@status=0; for variant in $(LINK_FRAMES); do ./run.sh link_frames $$variant $(BUILD) || status=1; done; exit $$status
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,9 @@
+-- candidates.m with fix A
+-- expect: lanes hold only buffers that the receive side gave them
+const
+  FIX_RX_RESET_UNKNOWN : true;
+  FIX_START_RECHECK    : false;
+  FIX_LANE_RESET_FREE  : false;
+  FIX_ANNOUNCE_DROP    : false;
+  PLANT                : 0;
+  CHECK                : 0;

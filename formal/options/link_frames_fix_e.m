@@ -1,0 +1,8 @@
+-- link_frames.m with fix E
+-- expect: one link holds the fallback and the other weights
+const
+  FIX_PER_LINK_FALLBACK   : true;
+  FIX_LINK_RESET_FALLBACK : false;
+  LINK_RESET              : true;
+  PLANT                   : 0;
+  CHECK                   : 0;

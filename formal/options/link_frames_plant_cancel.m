@@ -1,0 +1,8 @@
+-- link_frames.m without link resets, with the cancel flag ignored by the devices
+-- expect: weights finished before a reference fault applied after it
+const
+  FIX_PER_LINK_FALLBACK   : false;
+  FIX_LINK_RESET_FALLBACK : false;
+  LINK_RESET              : false;
+  PLANT                   : 1;
+  CHECK                   : 1;
