@@ -281,7 +281,9 @@ module lane_array
 
     logic rx_in_reset;
 
-    sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) rx_reset_sync (
+    // Starts low, so that leaving a lane reset alone is not taken for the end
+    // of a receive reset.
+    sync_bits #(.WIDTH(1), .RESET_VALUE(1'b0)) rx_reset_sync (
         .clk(dp_clk), .reset(dp_reset), .d(rx_reset), .q(rx_in_reset)
     );
 

@@ -138,7 +138,12 @@ module lane_control
 
     // slot acceptance
     assign snapshot_ready = state == SNAPSHOT_WAIT;
-    assign closed_ready   = state == START;
+    // The close word can be withdrawn between IDLE and START by a receive
+    // reset that empties its crossing, so START checks it again.
+    logic starting;
+
+    assign starting     = state == START && closed_valid;
+    assign closed_ready = starting;
     assign codebook_rd_en = state == COPY;
     assign codebook_rd_addr = copy_index[10:0];
 
@@ -197,13 +202,13 @@ module lane_control
                 end
 
                 START: begin
-                    lane_slot_start  <= 1'b1;
+                    lane_slot_start  <= closed_valid;
                     lane_slot_buffer <= closed_buffer;
                     lane_slot_tag    <= tag;
                     lane_slot_floor  <= snapshot_held[15:0];
                     lane_slot_noise0 <= snapshot_held[47:16];
                     lane_slot_noise1 <= snapshot_held[79:48];
-                    slot_accepted    <= 1'b1;
+                    slot_accepted    <= closed_valid;
                     state            <= IDLE;
                 end
 
@@ -321,6 +326,15 @@ module lane_control
 
     assign free_valid  = free_busy;
 
+    // A buffer whose close is waiting at the crossing is not announced.
+    logic [1:0] offered;
+
+    always_comb begin
+        offered = '0;
+        if (closed_valid)
+            offered[closed_buffer] = 1'b1;
+    end
+
     always_comb begin
         held = '0;
         for (int t = 0; t < 2; t++)
@@ -341,7 +355,7 @@ module lane_control
             free_busy          <= 1'b0;
             free_id            <= 1'b0;
             announce           <= '0;
-            rx_in_reset_last   <= 1'b1;
+            rx_in_reset_last   <= 1'b0;
             report_busy        <= 1'b0;
             report_tag         <= 1'b0;
             for (int t = 0; t < 2; t++) begin
@@ -356,7 +370,7 @@ module lane_control
             if (guard_done && !guard_done_last)
                 buffer_free <= 2'b11;
 
-            if (state == START) begin
+            if (starting) begin
                 slot_active[tag]      <= 1'b1;
                 buffer_free[tag]      <= 1'b0;
                 slot_target[tag]      <= closed_target;
@@ -386,8 +400,10 @@ module lane_control
             // which buffers the lanes hold, so every buffer not held here is
             // announced free once; the receive side ignores a repeat.
             rx_in_reset_last <= rx_in_reset;
-            if ((guard_done && !guard_done_last) || (rx_in_reset_last && !rx_in_reset))
-                announce <= ~held;
+            if (rx_in_reset && !rx_in_reset_last)
+                announce <= '0;
+            else if ((guard_done && !guard_done_last) || (rx_in_reset_last && !rx_in_reset))
+                announce <= ~held & ~offered;
 
             if (free_busy && free_ready)
                 free_busy <= 1'b0;
