@@ -19,13 +19,17 @@ RTL_PKGS := rtl/mimo_pkg.sv $(filter %_pkg.sv,$(RTL_ALL))
 RTL      := $(RTL_PKGS) $(filter-out %_pkg.sv,$(RTL_ALL))
 MEMS := rtl/rsqrt_seed.mem
 
-UNITS := rsqrt_unit channel_rebuild correlation_engine greedy_selector zf_solver
+UNITS  := rsqrt_unit channel_rebuild correlation_engine greedy_selector zf_solver
+SMOKES := ebr_sdp ethernet_port_smoke link_framer_smoke timing_smoke
 
-.PHONY: test lint docs-check model-test constraints-test unit top-short synth pack mutants \
-        quality cases ooc pnr pnr-seeds long reference clean
+.PHONY: test checks lint docs-check model-test constraints-test unit smoke top-short synth pack mutants \
+        quality cases ooc pnr pnr-seeds long reference model clean
 
-# CI entry point
-test: lint docs-check model-test constraints-test unit top-short synth pack mutants
+# CI entry point, four checks at a time
+test:
+	$(MAKE) -j4 -O checks
+
+checks: lint docs-check model-test constraints-test unit smoke top-short synth pack mutants
 
 lint:
 	verilator --lint-only -Wall flow/lint.vlt $(RTL) $(ECP5_CELLS) -I$(ECP5_DIR) --top-module $(TOP)
@@ -44,6 +48,9 @@ unit:
 
 unit-%:
 	tests/unit/run.sh $*
+
+smoke:
+	@status=0; for test in $(SMOKES); do tests/unit/$$test/run.sh || status=1; done; exit $$status
 
 top-short:
 	tests/top/run.sh short
@@ -80,6 +87,9 @@ pnr-seeds: $(BUILD)/synth/$(TOP).json
 
 long:
 	tests/top/run.sh long
+
+model:
+	$(MAKE) -C formal
 
 reference:
 	tests/top/run.sh reference

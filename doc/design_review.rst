@@ -30,49 +30,61 @@ All eight findings were accepted and the plan was changed to the fix shown.
      - high
      - Row-by-row order. Row i is held in registers and h_j is streamed
        through the one read port, keeping 4 CMAC per cycle.
-     - not yet built (correlation unit test counting 9,408 cycles at n = 48)
+     - tests/unit/correlation_engine (``make unit``): 9,419 cycles at
+       n = 48, that is 9,408 plus a fill of 11, held exact; run and passed
    * - 2
      - 18-bit channels need a 19-bit pre-sum in the three-multiplier form,
        so 24 multipliers per engine and 152 of 156 in the device.
      - high
      - Rebuilt channels are 17-bit I/Q, so every pre-sum fits 18 bits and
        104 multipliers hold.
-     - not yet built (synthesis report with 104 MULT18X18D)
+     - ``make synth`` (flow/check_synth.py): 104 MULT18X18D and no
+       fabric multiplier; run and passed
    * - 3
      - One exponent per problem leaves a user 40 dB down with 7 to 13 LSB of
        energy, giving -21 dB leakage, and scales the column norm to 16.
      - high
      - Each candidate is normalized with its own exponent at the rebuild.
        The exponent enters only the score and the gains.
-     - not yet built (model quality run over 40 dB spread, column-norm check)
+     - runs/2026-12-21-model-quality.md (41.7 to 69.9 dB spread, column
+       norms 0.99764 to 1.00213); near-far pairs of 40 to 60 dB in the
+       correlation and selector unit testbenches; all run and passed
    * - 4
      - Loss at 0.10 ms into a slot. The frame in flight completes and the
        first marked header leaves about 900 us after the loss.
      - high
      - The sequencer aborts frames in flight and sends a short marked
        fallback frame that cancels queued frames.
-     - not yet built (top-level flag-to-mark test)
+     - ``tests/top/run.sh reference`` (loss in mid-frame and between
+       frames, mark on both links in 0.20 to 1.16 us) and
+       tests/unit/timing_smoke; run and passed
    * - 5
      - An early PPS at cycle 124,062,500 cuts slot 992 short and hides the
        missing pulse. A one-cycle glitch reads as a well-formed PPS.
      - high
      - While locked a PPS is taken only in a small window and with seconds
        one above the last. Anything else is a reference fault.
-     - not yet built (early, late, glitch and wrong-seconds cases)
+     - ``tests/top/run.sh reference`` (early, late, glitch, wrong seconds,
+       glitch during recovery) and tests/unit/timing_smoke; run and passed.
+       A late pulse just after a missing-pulse fault is taken as the
+       recovery pulse and moves the phase, listed in the README
    * - 6
      - Loss of tim_clk resets the divider that shows its activity, so the
        reset is never released and recovery needs a reload.
      - high
      - Activity dividers are reset only at power-on. The monitor releases a
        loss reset after a run of good toggles.
-     - not yet built (long run with loss and return of the reference)
+     - ``tests/top/run.sh reference`` (clock stop and return) and
+       tests/unit/timing_smoke; run and passed. Loss and return of rx_clk
+       at top level is not yet built
    * - 7
      - Shadows applied on the slot tick land inside a lane's computation:
        problems 0 to 5 use old beams and problem 6 new ones.
      - medium
      - Lanes sample the shadows at slot acceptance. A new codebook is
        copied from a staging copy at acceptance.
-     - not yet built (shadow writes at several phases against the model)
+     - not yet built at top level (codebook and floor writes during
+       traffic); the snapshot path is run in every top-level case
    * - 8
      - Two swapped RXD LOCATE lines or dp_clk at 9.375 MHz pass lint,
        testbench, synthesis and packing.

@@ -74,7 +74,7 @@ module ebr_sdp #(
             .GSR("DISABLED")
         ) block (
             // write port, byte enables on ADA0 to ADA3
-            .CLKA(wr_clk), .CEA(1'b1), .OCEA(1'b1), .WEA(1'b1), .RSTA(1'b0),
+            .CLKA(wr_clk), .CEA(write_block), .OCEA(1'b1), .WEA(1'b1), .RSTA(1'b0),
             .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
             .ADA0(write_block), .ADA1(write_block), .ADA2(write_block), .ADA3(write_block),
             .ADA4(1'b0),

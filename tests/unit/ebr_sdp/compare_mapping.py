@@ -3,8 +3,10 @@ import json
 import sys
 
 # Pins and parameters that differ on purpose: the output register is on, so
-# the low half's output enable (OCEA) is driven high as well.
-EXPECTED_PINS = {"OCEA": ("0", "1")}
+# the low half's output enable (OCEA) is driven high as well, and the write
+# port is enabled (CEA) only for a write to its own block, so that a block
+# that is not written never meets a read of its other port.
+EXPECTED_PINS = {"OCEA": ("0", "1"), "CEA": ("1", "wr_en[0]")}
 EXPECTED_PARAMETERS = {"REGMODE_A": ("NOREG", "OUTREG"), "REGMODE_B": ("NOREG", "OUTREG")}
 
 
