@@ -460,8 +460,8 @@ coefficients after, reading one 16-bit word per rx_clk cycle, so a frame of
 three candidates takes about 700 cycles. Register frames go word by word
 into a dual-clock FIFO to the register bridge, and frames behind one wait
 until the bridge has taken it. Slots are offered to the lanes in the order
-in which they closed. The ring of the request rules is not yet built. The
-current frame buffer holds two fixed places of 2,048 bytes.
+in which they closed. The ring holds 4,096 bytes in two EBRs with a
+16-entry descriptor FIFO (ethernet.rst).
 
 Register bridge (register_bridge). On tx_clk, the bridge receives a whole
 register frame into its response buffer (one EBR), runs its operations in
@@ -483,7 +483,7 @@ sequencer when all 28 problems are written. Two slots can be in the lanes at
 once. After a reset it writes no framer buffer until a guard time has
 passed.
 
-Channel rebuild (not yet built). For each valid candidate the rebuild reads
+Channel rebuild (channel_rebuild, candidate_store, lane.rst). For each valid candidate the rebuild reads
 the 16 entries of each of its four beams from its own codebook copy, one
 read per cycle feeding both polarizations, and forms the 32 ports on six
 multipliers (two complex MACs per cycle in the three-multiplier form). It
@@ -491,7 +491,8 @@ then finds the candidate's exponent and writes the 17-bit channel into one
 half of the channel store. It holds the lane's slice of both candidate
 buffers (2 x 6 EBRs) and its codebook copy (4 EBRs).
 
-Correlation engine (not yet built). The engine works row by row over the
+Correlation engine (correlation_engine, channel_store, matrix_store,
+lane.rst). The engine works row by row over the
 upper triangle of R. The channel store is banked by port, four banks of
 eight ports. Row i's words are held in registers while h_j streams through
 each bank's one read port, so each bank does eight complex MACs per entry and
@@ -499,8 +500,7 @@ one entry leaves every eight cycles, four complex MACs per cycle on 12
 multipliers. Entries and the candidates' priority, exponent and index go
 into a matrix store half, written on dp_clk and read on sel_clk.
 
-Greedy selector (greedy_selector, written with a unit testbench, not yet
-joined into a lane). On sel_clk, the selector loads a problem from the
+Greedy selector (greedy_selector, selector.rst). On sel_clk, the selector loads a problem from the
 matrix store half and runs the growth of the specification. Each iteration
 takes the best score key, checks the growth floor, computes the reciprocal
 square root of the winner's residual and runs an update pass in which three
@@ -508,8 +508,7 @@ multiplier lanes form r_i[k], the new residual and the score of every other
 candidate. The next winner is known when the last score of a pass has been
 compared. The group goes back to dp_clk through a small dual-clock FIFO.
 
-Zero-forcing solver (zf_solver, written with a unit testbench, not yet
-joined into a lane). On dp_clk, the solver copies the members' channels into
+Zero-forcing solver (zf_solver, solver.rst). On dp_clk, the solver copies the members' channels into
 its own memory, which frees the channel store half for the next rebuild, and
 runs the steps of arithmetic.rst as a fixed sequence of phases on one
 complex multiply-accumulate pipeline of four multipliers. The reciprocal
@@ -563,24 +562,29 @@ its own clock. The settings, sites and reset table are in clocks.rst.
 Sizes and margins
 -----------------
 
-All figures are at 48 candidates per carrier and come from arithmetic. No
-run recorded in runs/ has yet measured a cycle count, latency or resource
-figure of the image, and the selector and solver figures are estimates from counting their
-operations (the selector's in design_review.rst, the solver's in
-arithmetic.rst).
+All figures are at 48 candidates per carrier. The derivation below uses the
+plan's estimates for the selector and the solver. The unit testbenches
+measured the cycles in the last column (tests/unit, doc/verification.rst), and
+the long top-level run measured the latency (runs/2026-12-21-top-testbench.md).
 
-================  =====================================================  ==============  =======
-Lane unit         Arithmetic per problem                                 Cycles          Time
-================  =====================================================  ==============  =======
-Channel rebuild   48 x 32 ports x 4 beams = 6,144 complex MACs at 2 per  3,072 dp_clk    32.8 us
-                  cycle
-Correlation       1,176 entries x 32 ports = 37,632 complex MACs at 4    9,408 dp_clk    100.4 us
-                  per cycle, plus pipeline fill                          and fill
-Selector          sum over k of (47 - k)(k + 3) = 2,220 update cycles,   about 2,924     39.0 us
-(estimate)        plus 8 x 88 for scans and reciprocal square roots      sel_clk
-Solver            2,048 complex MACs of expansion and about 370 of the   about 2,900     30.9 us
-(estimate)        K x K steps at 1 per cycle, plus scaling               dp_clk
-================  =====================================================  ==============  =======
+================  ==============================================  ============  ========  =================
+Lane unit         Arithmetic per problem                          Cycles        Time      Measured cycles
+================  ==============================================  ============  ========  =================
+Channel rebuild   48 x 32 ports x 4 beams = 6,144 complex MACs    3,072 dp_clk  32.8 us   3,126 (64 n + 54)
+                  at 2 per cycle
+Correlation       1,176 entries x 32 ports = 37,632 complex       9,408 dp_clk  100.4 us  9,419 (fill 11)
+                  MACs at 4 per cycle, plus pipeline fill         and fill
+Selector          sum over k of (47 - k)(k + 3) = 2,220 update    about 2,924   39.0 us   2,287 to 2,524
+(estimate)        cycles, plus 8 x 88 for scans and rsqrt         sel_clk
+Solver            2,048 complex MACs of expansion and about 370   about 2,900   30.9 us   3,985 (42.5 us)
+(estimate)        of the K x K steps, plus scaling                dp_clk
+================  ==============================================  ============  ========  =================
+
+With the measured figures a lane is busy 33.3 + 702.6 + 33.7 + 42.5 =
+812.1 us from acceptance to its last solver. The long top-level run
+(20 slots at 48 + 48 candidates, one slot per millisecond) measured a
+latency of 871.5 to 895.7 us for every slot and last-word intervals of 997.5
+to 1,003.7 us.
 
 Correlation paces a lane. Its seven problems take 7 x 9,408 = 65,856 dp_clk
 cycles, 702.5 us or 70 % of a slot, and every 100 cycles of fill per problem
