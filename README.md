@@ -64,57 +64,76 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 
 ## Status
 
-The figures below come from commit 6960214 and the run records it names,
-unless a line says otherwise. `make test` passed on a clean clone of that
-commit with an empty HOME in 1,002 s (CI aims at twenty minutes).
+The figures below come from commit bb4ba8d and the run records they name.
+`make test` passed on a clean clone of commit 6960214 with an empty HOME in
+1,002 s; the smoke tests were added to it after that run.
 
 ### Met
 
 | Item | Figure | Where |
 |---|---|---|
 | Frozen pinout | 42 ports, every LOCATE, IOBUF and FREQUENCY line checked against constraints/pins.csv, clocks.csv and the Trellis I/O database | `make constraints-test`, runs/2026-12-21-pinout-check.md |
-| Model quality, 10,080 problems at 48 + 48 candidates, 41.7 to 69.9 dB spread | groups equal to float 99.84 % (bar 99 %), leakage at the member mean -70.7 dB, worst -51.0 dB (bar -30 dB) | runs/2026-12-21-model-quality.md |
-| Short top-level testbench, real top level, drifting clocks | 356 checks passed, 0 failed: every decision, register response and weight word on both links against the model | `make top-short` |
+| Model quality, 10,080 problems at 48 + 48 candidates, 41.7 to 69.9 dB spread | groups equal to float 99.84 % (bar 99 %); leakage at the member mean -70.7 dB, worst -51.0 dB (bar -30 dB); column norms 0.99764 to 1.00213 | runs/2026-12-21-model-quality.md |
+| Short top-level run, real top level, drifting clocks, bad FCS, stalls, rx reset | 356 checks passed, 0 failed: every decision, register response and weight word on both links against the model | `make top-short` |
+| Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 871.5 to 895.7 us against 1,500 us; last-word intervals 997.5 to 1,003.7 us | `make long`, runs/2026-12-21-top-testbench.md |
+| Reference loss and return at top level | 2,298 passed, 0 failed; eight faults, each marked on both links in 0.20 to 1.16 us (bound 10 us), recovery without a reload | `make reference`, runs/2026-12-21-top-testbench.md |
 | Unit testbenches against the model | rsqrt 3,208, rebuild 43, correlation 17, selector 43, solver 51 checks, none failed | `make unit` |
+| Smoke tests | receive ring and parser, framer (aborts in every part of a frame), timing (outages of 4,000 and 6,000 s, corrected and frozen words, power-on glitch), ebr_sdp; none failed | `make smoke` |
 | Correlation engine rate | 9,419 cycles at n = 48 (9,408 + 11 fill) | tests/unit/correlation_engine |
 | Multipliers | 104 MULT18X18D, no fabric multiplier | `make synth` |
 | Planted faults | 4 of 4 caught (one in the LPF, three in the RTL) | `make mutants`, tests/mutants/table.csv |
-| Out-of-context closure (a third above each clock) | selector 118.6 MHz (target 100), correlation 130.1, rebuild 143.9, solver 128.2 (target 125), framer 178.7, sequencer 169.9, slot timing 197.0, reference monitor 173.9 (target 167) | runs/2026-12-21-ooc-*.md |
+| Out-of-context closure, a third above each clock | selector 118.6 MHz (target 100); correlation 130.1, rebuild 143.9, solver 128.2 (target 125); framer 178.7, sequencer 169.9, slot timing 197.0, reference monitor 173.9 (target 167) | runs/2026-12-21-ooc-*.md |
 
 ### Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. Full-device place and route has not produced a routed result on a
-   committed netlist yet. The image uses 73,620 of 83,640 LUTs (88 %) after
-   packing, against the plan's 64 %. Every large unit is above its estimate
-   (selector about 5,700 LUTs against 3,800, solver 5,000 against 2,600,
-   Ethernet port 4,700 against 3,200), so the die is fuller than planned and
-   closure of the three named risks is in doubt. The static placer did not
-   legalise a 91 % netlist within 50 minutes, so `flow/pnr.sh` uses HeAP.
+1. The full device has not been routed yet (runs/2026-12-21-pnr-attempts.md).
+   The image needs 73,620 of 83,640 LUTs (88 %) after packing, against the
+   plan's 64 %, because every large unit is above its estimate (selector
+   about 5,700 LUTs against 3,800, solver 5,000 against 2,600, Ethernet port
+   4,700 against 3,200) and LUT RAM costs about six LUTs per cell. At that
+   density the static placer did not legalise and HeAP takes hours, so
+   `flow/pnr.sh` uses HeAP and the first routed result, the four-seed
+   closure and hold are all owed. The die has to become smaller first.
 2. The Ethernet port misses its out-of-context target of 167 MHz: receive
-   160.5 to 165.6 MHz, transmit 147.4 to 157.8 MHz (runs/2026-12-21-ooc-ethernet_port.md).
-   It meets the real 125 MHz out of context.
-3. The solver takes 3,985 cycles per problem at K = 8 against the estimate
-   of 2,900 (limit 9,000), which lengthens the back-to-back latency. The
-   full-load latency has not yet been measured on the top level.
-4. The receive side holds two fixed 2,048-byte frames, not the 4,096-byte
-   ring of the specification, so a full frame, a short frame and a full
-   frame at minimum gap lose the third (review finding 1 of the
-   specification review, high).
-5. Not built: the flash updater and the fallback image (the FLASH registers
-   answer status 2), PHY management over MDIO, and any use of the
+   163.4 to 178.0 MHz (seed 3 fails, seeds 2 and 4 did not place), transmit
+   147.7 to 150.0 MHz (runs/2026-12-21-ooc-ethernet_port.md). It meets the
+   real 125 MHz out of context.
+3. The solver takes 3,985 cycles per problem at K = 8 against the estimate of
+   2,900 (limit 9,000). The measured latency stays inside the bound.
+4. The protocol models (`make model`, formal/) fail on the RTL as built:
+   a reset of one link alone can let the two links apply different slots,
+   and one link in reset holds back the abort of the other after a fault
+   (link_sequencer). Their candidate-buffer findings are fixed in
+   request_parser and lane_control except one: after a lane reset the lanes
+   can still announce a buffer whose close is in the crossing but not yet
+   visible. The traces and proposed fixes are in doc/verification.rst.
+5. A late PPS that follows a missing-PPS fault is taken as the recovery
+   pulse, so the slot phase moves and the next on-time PPS raises a second
+   fault (reference run). A candidate should come at least one slot after
+   the fault; not changed yet.
+6. handshake_cross clears its held word on a source reset while a transfer
+   can be in flight, so the destination can take zeros (seen in an Ethernet
+   smoke run during a tx reset). Not fixed yet.
+7. Top-level coverage still missing: codebook, floor and noise writes during
+   traffic; resets of the lane, link, tim and tx domains alone; loss of
+   rx_clk; forced fallback and non-zero fallback weights.
+8. Not built: the flash updater and the fallback image (the FLASH registers
+   answer status 2), PHY management over MDIO, and any use of the link
    status words beyond counting them. The status pair's format is assumed.
-6. Release items not yet done: four-seed place and route with hold, the
-   full-length Verilator runs at the real slot period, line coverage, the
-   netlist smoke test, a four-state Icarus run of the top level, the
-   bitstream, the interface timing budgets and routed bounds on the clock
-   crossings.
-7. The regularized path saturates its diagonal load once N reaches
-   2^(2 s_k); above about N = 2^18 the fixed weights no longer follow the
-   floating-point regularized solution (runs/2026-12-21-model-quality.md).
-8. The leakage figure seen from the layer side (strongest other member's
-   power from a layer) reaches -15.2 dB with 12 candidates; the bar is met
-   at the member, which is the statistic stated in the quality record.
-9. The DP16KD simulation model in tests/top/models is the project's own
-   reading of the primitive, because Yosys ships only a blackbox.
+9. Release items not yet done: line coverage, the netlist smoke test, a
+   four-state Icarus run of the top level, the bitstream, the interface
+   timing budgets and routed bounds on the clock crossings.
+10. The regularized path saturates its diagonal load once N reaches
+    2^(2 s_k); above about N = 2^18 the fixed weights no longer follow the
+    floating-point regularized solution (runs/2026-12-21-model-quality.md).
+11. The leakage figure seen from the layer side (strongest other member's
+    power from a layer) reaches -15.2 dB with 12 candidates; the bar is met
+    at the member, which is the statistic of the quality record.
+12. The DP16KD simulation model in tests/top/models is the project's own
+    reading of the primitive, because Yosys ships only a blackbox, and the
+    other primitive models are checked only against each other.
+13. The receive ring holds at most 16 frames, so a burst of short frames
+    behind a stalled parser is cut there; the DU must wait for each register
+    response while requests flow (doc/interface.rst).
