@@ -2,7 +2,9 @@
 // is captured on acceptance and held until the destination has taken it and
 // the acknowledge toggle has come back, so the destination samples a stable
 // word. While either side is in reset both sides drop the transfer in flight
-// and the source is not ready.
+// and the source is not ready. A reset moves its side's toggle back to zero,
+// so each side must see the other's reset before it can see that toggle
+// edge: the toggles pass three flops and the resets two.
 module handshake_cross #(
     parameter int WIDTH = 8
 ) (
@@ -21,11 +23,13 @@ module handshake_cross #(
     logic             request_toggle;
     logic             acknowledge_toggle;
     logic             acknowledge_seen;
+    logic             acknowledge_near;
     logic             busy;
     logic [WIDTH-1:0] held;
     logic             dst_in_reset_at_src;
     logic             src_in_reset_at_dst;
     logic             request_seen;
+    logic             request_near;
     logic             request_last;
     logic             pending;
 
@@ -34,8 +38,15 @@ module handshake_cross #(
         .clk(src_clk), .reset(src_reset), .d(dst_reset), .q(dst_in_reset_at_src)
     );
     sync_bits #(.WIDTH(1)) acknowledge_sync (
-        .clk(src_clk), .reset(src_reset), .d(acknowledge_toggle), .q(acknowledge_seen)
+        .clk(src_clk), .reset(src_reset), .d(acknowledge_toggle), .q(acknowledge_near)
     );
+
+    always_ff @(posedge src_clk or posedge src_reset) begin
+        if (src_reset)
+            acknowledge_seen <= 1'b0;
+        else
+            acknowledge_seen <= acknowledge_near;
+    end
 
     assign src_ready = !busy && !dst_in_reset_at_src;
 
@@ -61,8 +72,15 @@ module handshake_cross #(
         .clk(dst_clk), .reset(dst_reset), .d(src_reset), .q(src_in_reset_at_dst)
     );
     sync_bits #(.WIDTH(1)) request_sync (
-        .clk(dst_clk), .reset(dst_reset), .d(request_toggle), .q(request_seen)
+        .clk(dst_clk), .reset(dst_reset), .d(request_toggle), .q(request_near)
     );
+
+    always_ff @(posedge dst_clk or posedge dst_reset) begin
+        if (dst_reset)
+            request_seen <= 1'b0;
+        else
+            request_seen <= request_near;
+    end
 
     always_ff @(posedge dst_clk or posedge dst_reset) begin
         if (dst_reset) begin
