@@ -113,9 +113,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    pulse, so the slot phase moves and the next on-time PPS raises a second
    fault (reference run). A candidate should come at least one slot after
    the fault; not changed yet.
-6. handshake_cross clears its held word on a source reset while a transfer
-   can be in flight, so the destination can take zeros (seen in an Ethernet
-   smoke run during a tx reset). Not fixed yet.
+6. pulse_cross can give a false pulse when only its source side is reset
+   (the matrix store guards against it by applying releases two cycles
+   late). handshake_cross had the same fault, where a source reset could
+   pass a zero word, and was fixed by seeing the reset before the toggle.
 7. Top-level coverage still missing: codebook, floor and noise writes during
    traffic; resets of the lane, link, tim and tx domains alone; loss of
    rx_clk; forced fallback and non-zero fallback weights.
