@@ -145,7 +145,7 @@ From and to                 Carries                                Method       
 ==========================  =====================================  ===============================================  ======================================
 rx to dp                    candidates, slot close                 dual-clock EBR lane stores, buffer ownership     ram_sdp, handshake_cross
                                                                    by toggle handshake
-dp to rx                    buffer freed by the lanes              toggle                                           pulse_cross
+dp to rx                    buffer freed by the lanes              toggle handshake with a held buffer number       handshake_cross
 dp to sel to dp             correlation matrix, chosen group       double-buffered dual-clock EBR, small            ram_sdp, dc_fifo
                             and its G                              dual-clock FIFO back
 dp to sclk_left and right   slot weights                           double-buffered dual-clock EBR in each framer    ram_sdp
@@ -157,7 +157,7 @@ tim to tx                   slot tick and number, PPS state,       toggle handsh
                             tim_clk activity
 rx to tx                    rx_clk activity                        two-flop synchronizer on a divided toggle        sync_bits
 sel and dp to tx            decisions, slot done                   dual-clock FIFO, handshake                       dc_fifo, handshake_cross
-tx to dp                    buffer returned by both framers        toggle                                           pulse_cross
+tx to dp                    buffer returned by both framers        toggle handshake with a held buffer number       handshake_cross
 rx to tx, tx to rx          register requests and responses        request and acknowledge handshake                handshake_cross
 tx to dp                    codebook staging copy, shadow          dual-clock EBR, handshake at slot acceptance     ram_sdp, handshake_cross
                             settings

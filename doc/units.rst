@@ -43,6 +43,8 @@ handshake_cross        a held word with valid/ready on both sides
 dc_fifo                dual-clock FIFO with Gray-coded pointers
 ram_sdp                simple dual-port RAM, one write port and one
                        registered read port on their own clocks, for EBR
+ebr_sdp                the same from DP16KD blocks with their own output
+                       register, two-cycle read (three above 512 words)
 =====================  ======================================================
 
 Receive side to lanes (rx_clk)
