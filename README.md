@@ -65,8 +65,8 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 ## Status
 
 The figures below come from commit bb4ba8d and the run records they name.
-`make test` passed on a clean clone of commit 6960214 with an empty HOME in
-1,002 s; the smoke tests were added to it after that run.
+`make test` (four checks at a time) passed on a clean clone of commit
+bb4ba8d with an empty HOME in 707 s on this machine's 15 cores.
 
 ### Met
 
