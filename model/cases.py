@@ -223,51 +223,150 @@ class Case:
     def send(self, kind, slot, frame):
         self.out.add("du_frames.txt", frame_line(kind, slot, frame))
 
-    def register_frame(self, operations):
+    def register_frame(self, operations, refused=()):
+        """One register frame and its response. Operations listed in refused are answered with status 1."""
         header = message_header(0x02, 0, self.sequence, 0, 0, 0, len(operations))
         self.sequence += 1
         body = b"".join(struct.pack(">BBHI", opcode, 0, address, data) for opcode, address, data in operations)
         self.send(0x02, 0, ethernet(header, body))
-        answers = b"".join(struct.pack(">BBHI", opcode, 0, address, 0x4D494D4F if address == 0 else data)
-                           for opcode, address, data in operations)
+        answers = b"".join(struct.pack(">BBHI", opcode, 1 if number in refused else 0, address,
+                                       0x4D494D4F if address == 0 else data)
+                           for number, (opcode, address, data) in enumerate(operations))
         response = ethernet(b"\x82" + header[1:], answers, destination=DU_MAC, source=IMAGE_MAC)
         self.out.add("responses.txt", frame_line(0x82, 0, response))
+
+    def requests(self, target, slot):
+        """The request frames of one slot, carrier 0 first, the last of each carrier flagged."""
+        frames = []
+        for carrier_index, carrier in enumerate(slot):
+            pieces = runs([int(index) for index in np.flatnonzero(carrier.valid)])
+            for piece_number, piece in enumerate(pieces):
+                last = piece_number == len(pieces) - 1
+                header = message_header(0x01, 1 if last else 0, self.sequence, target, carrier_index,
+                                        piece[0], len(piece))
+                self.sequence += 1
+                body = b"".join(candidate_bytes(carrier, index) for index in piece)
+                frames.append(ethernet(header, body))
+        return frames
 
 
 def frame_line(kind, slot, frame):
     return " ".join(["%02x" % kind, "%04x" % (slot & 0xFFFF), "%04x" % len(frame)] + ["%02x" % byte for byte in frame])
 
 
-def write_case(folder, name, slots, first_slot, floor, noise, description):
-    case = Case(folder, name)
-    codebook_i, codebook_q = drops.codebook()
+def codebook_words(codebook_i, codebook_q, beams=range(drops.BEAMS)):
+    """Staging writes of the given beams, in register order."""
+    return [(0x01, 0x1000 + drops.ARRAY * beam + port,
+             ((int(codebook_i[beam, port]) & 0xFFFF) << 16) | (int(codebook_q[beam, port]) & 0xFFFF))
+            for beam in beams for port in range(drops.ARRAY)]
 
-    # codebook download, settings and commit
-    words = [(0x01, 0x1000 + index, ((int(i) & 0xFFFF) << 16) | (int(q) & 0xFFFF))
-             for index, (i, q) in enumerate(zip(codebook_i.ravel(), codebook_q.ravel()))]
+
+def configure(case, codebook_i, codebook_q, floor, noise):
+    """Codebook download, settings and commit, each frame answered before the next."""
+    words = codebook_words(codebook_i, codebook_q)
     for start in range(0, len(words), 180):
         case.register_frame(words[start:start + 180])
     case.register_frame([(0x02, 0x0000, 0), (0x01, 0x0004, floor), (0x01, 0x0006, noise), (0x01, 0x0007, noise)])
     case.register_frame([(0x01, 0x0008, 1)])
 
-    for number, slot in enumerate(slots):
-        target = first_slot + number
-        for carrier_index, carrier in enumerate(slot):
-            pieces = runs([int(index) for index in np.flatnonzero(carrier.valid)])
-            for piece_number, piece in enumerate(pieces):
-                last = piece_number == len(pieces) - 1
-                header = message_header(0x01, 1 if last else 0, case.sequence, target, carrier_index,
-                                        piece[0], len(piece))
-                case.sequence += 1
-                body = b"".join(candidate_bytes(carrier, index) for index in piece)
-                case.send(0x01, target, ethernet(header, body))
-        write_expected(case, target, slot, floor, noise, codebook_i, codebook_q)
 
+def write_settings(case, slots, first_slot, floor, noise, description, spacing=1):
     settings = [("slots", len(slots)), ("first_slot", first_slot), ("floor", floor), ("noise", noise),
                 ("candidates0", int(slots[0][0].valid.sum())), ("candidates1", int(slots[0][1].valid.sum())),
                 ("cutoff_lead", 2)]
+    if spacing != 1:
+        settings.append(("slot_spacing", spacing))
     case.out.add("case.txt", "\n".join("%s %d" % item for item in settings))
     case.out.add("case.txt", "// " + description)
+
+
+def write_case(folder, name, slots, first_slot, floor, noise, description, spacing=1):
+    case = Case(folder, name)
+    codebook_i, codebook_q = drops.codebook()
+    configure(case, codebook_i, codebook_q, floor, noise)
+
+    for number, slot in enumerate(slots):
+        target = first_slot + spacing * number
+        for frame in case.requests(target, slot):
+            case.send(0x01, target, frame)
+        write_expected(case, target, slot, floor, noise, codebook_i, codebook_q)
+
+    write_settings(case, slots, first_slot, floor, noise, description, spacing)
+    case.out.close()
+
+
+# Settings written during traffic
+
+SETTINGS_FLOOR = 0xC000
+
+
+def second_codebook():
+    """The codebook that the settings case switches to: every beam 4k + 2 takes the vector of beam 4k + 3."""
+    codebook_i, codebook_q = drops.codebook()
+    moved = list(range(2, drops.BEAMS, 4))
+    codebook_i[moved] = codebook_i[[beam + 1 for beam in moved]]
+    codebook_q[moved] = codebook_q[[beam + 1 for beam in moved]]
+    return codebook_i, codebook_q, moved
+
+
+def write_settings_case(folder, name, first_slot=10, spacing=3):
+    """Four slots of the short cell, with a new codebook downloaded during slot 1's requests and committed
+    after them, a refused staging write before slot 2, and a new growth floor after slot 2's requests.
+    Targets are spacing slots apart, so that the lanes are idle when each slot closes."""
+    case = Case(folder, name)
+    old_i, old_q = drops.codebook()
+    new_i, new_q, moved = second_codebook()
+    short = short_drops(5)
+    slots = [short[0], short[1], short[1], short[1]]
+    configure(case, old_i, old_q, DEFAULT_FLOOR, 0)
+
+    # The lanes take the shadow settings and any pending commit when they
+    # accept a slot, so a setting written after slot n's requests applies
+    # from slot n + 1 on, and the commit stays pending until then.
+    codebook = (old_i, old_q)
+    floor = DEFAULT_FLOOR
+    pending = None
+    expected = []
+    download = codebook_words(new_i, new_q, moved)
+    for number, slot in enumerate(slots):
+        target = first_slot + spacing * number
+        if pending is not None:
+            codebook, pending = pending, None
+        frames = case.requests(target, slot)
+        if number == 1:
+            # download frames between the request frames, commit after the last
+            pieces = [download[start:start + 180] for start in range(0, len(download), 180)]
+            assert len(pieces) < len(frames)
+            for index, frame in enumerate(frames):
+                case.send(0x01, target, frame)
+                if index < len(pieces):
+                    case.register_frame(pieces[index])
+            case.register_frame([(0x01, 0x0008, 1)])
+            pending = (new_i, new_q)
+            # a staging write while the commit is pending is refused
+            beam = moved[0]
+            case.register_frame([(0x01, 0x1000 + drops.ARRAY * beam, 0x12345678), (0x02, 0x0008, 1)], refused={0})
+        else:
+            for frame in frames:
+                case.send(0x01, target, frame)
+        if number == 2:
+            case.register_frame([(0x01, 0x0004, SETTINGS_FLOOR)])
+        expected.append(write_expected(case, target, slot, floor, 0, *codebook))
+        if number == 2:
+            floor = SETTINGS_FLOOR
+
+    # each switch must show in the results of the same candidates
+    groups = [[records[42 * p:42 * p + 10] for p in range(28)] for records, _ in expected]
+    assert expected[1][1] != expected[2][1] and expected[1][0] != expected[2][0], "the codebook changes nothing"
+    assert groups[2] != groups[3], "the growth floor changes no group"
+
+    # after the copy, a staging write is taken again (it rewrites the word it holds)
+    case.register_frame(codebook_words(new_i, new_q, moved[:1])[:1] + [(0x02, 0x0008, 0)])
+
+    write_settings(case, slots, first_slot, DEFAULT_FLOOR, 0,
+                   "four slots of the short cell, %d slots apart; a new codebook (beams 4k + 2 moved) is downloaded "
+                   "between the second slot's requests and committed after them, and growth floor 0x%04X is written "
+                   "after the third slot's" % (spacing, SETTINGS_FLOOR), spacing)
     case.out.close()
 
 
@@ -296,6 +395,7 @@ def write_expected(case, target, slot, floor, noise, codebook_i, codebook_q):
     for link in range(2):
         case.out.add("link%d.txt" % link, " ".join(["%04x" % target, "%04x" % len(links[link])]
                                                    + ["%04x" % w for w in links[link]]))
+    return records, links
 
 
 def main():
@@ -309,6 +409,9 @@ def main():
                "two slots, five candidates on carrier 0 (indices 0 to 2, 6, 7) and four on carrier 1")
     write_case(output / "top", "full", [drops.slot_drop(seed) for seed in (500, 501, 502)], 10, DEFAULT_FLOOR, 0,
                "three slots, 48 candidates on each carrier")
+    write_settings_case(output / "top", "settings")
+    write_case(output / "top", "resets", short_drops(5) * 5, 10, DEFAULT_FLOOR, 0,
+               "ten slots of the short cell, three slots apart, for the domain resets", spacing=3)
     if options.long:
         write_case(output / "top", "long", [drops.slot_drop(600 + n) for n in range(options.long)], 10,
                    DEFAULT_FLOOR, 0, "%d slots, 48 candidates on each carrier" % options.long)

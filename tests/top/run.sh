@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Top-level testbench: run.sh short [--bad] | long | reference | pieces
+# Top-level testbench: run.sh short [--bad] | settings [--bad] | resets | long | reference | pieces
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -78,6 +78,20 @@ case $mode in
         limit_s=900
         limit_us=4000
         ;;
+    settings)
+        parameters=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500
+                    --output-split 20000 -MAKEFLAGS OPT_FAST=-O0)
+        case_folder=$root/tests/cases/top/settings
+        limit_s=600
+        limit_us=4000
+        ;;
+    resets)
+        parameters=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500
+                    --output-split 20000 -MAKEFLAGS OPT_FAST=-O0)
+        case_folder=$root/tests/cases/top/resets
+        limit_s=1200
+        limit_us=8000
+        ;;
     reference)
         parameters=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500)
         case_folder=$root/tests/cases/top/short
@@ -93,7 +107,7 @@ case $mode in
         python3 "$root/model/cases.py" --output "$build/long/cases" --long 20 || exit 1
         ;;
     *)
-        echo "usage: $0 short [--bad] | long | reference | pieces"
+        echo "usage: $0 short [--bad] | settings [--bad] | resets | long | reference | pieces"
         exit 2
         ;;
 esac

@@ -190,7 +190,9 @@ module tb_top
         foreach (setting[name]) note($sformatf("case %s = %0d", name, setting[name]));
         if (!setting.exists("slots") || !setting.exists("first_slot") || !setting.exists("cutoff_lead"))
             $fatal(1, "case.txt lacks slots, first_slot or cutoff_lead");
-        for (int n = 0; n < setting["slots"]; n++) slot_targets.push_back(setting["first_slot"] + n);
+        if (!setting.exists("slot_spacing")) setting["slot_spacing"] = 1;
+        for (int n = 0; n < setting["slots"]; n++)
+            slot_targets.push_back(setting["first_slot"] + n * setting["slot_spacing"]);
 
         read_frames("du_frames.txt", du_frames, du_types, du_targets);
 
@@ -230,8 +232,24 @@ module tb_top
                         du_frames.size(), expected_response.size(), expected_decision.size(),
                         expected_link[0].size(), expected_link[1].size()));
 
-        // one flipped word, to show that the comparison catches it
-        if (bad_input) begin
+        // The settings run expects the third slot to repeat the second, as if
+        // the commit had not reached the lanes, and one refused write to pass.
+        if (bad_input && scenario == "settings") begin
+            int old_slot, new_slot;
+            old_slot = slot_targets[1];
+            new_slot = slot_targets[2];
+            for (int link = 0; link < 2; link++) expected_link[link][new_slot] = expected_link[link][old_slot];
+            expected_decision[new_slot] = expected_decision[old_slot];
+            expected_decision[new_slot][18] = 8'(new_slot >> 8);
+            expected_decision[new_slot][19] = 8'(new_slot);
+            foreach (expected_response[sequence_number])
+                for (int i = 24; i + 8 <= expected_response[sequence_number].size(); i += 8)
+                    if (expected_response[sequence_number][i + 1] == 8'h01)
+                        expected_response[sequence_number][i + 1] = 8'h00;
+            note($sformatf("bad input: slot %0d expected with the results of slot %0d, refused writes expected taken",
+                           new_slot, old_slot));
+        end else if (bad_input) begin
+            // one flipped word, to show that the comparison catches it
             expected_link[0][slot_targets[0]][100] = expected_link[0][slot_targets[0]][100] ^ 16'h0001;
             note("bad input: expected link 0 word 100 of the first slot flipped");
         end
@@ -442,6 +460,23 @@ module tb_top
         end
     end
 
+    // What each slot must show. A slot that the lanes lose or that is never
+    // sent has no decisions and no slot frame, one whose weights are
+    // dropped has decisions only, and a slot cut on the links by a link
+    // reset may or may not be sent again.
+    typedef enum int {
+        SLOT_WHOLE,
+        SLOT_LOST,
+        SLOT_NO_WEIGHTS,
+        SLOT_ANY_FRAME
+    } slot_rule_t;
+
+    slot_rule_t slot_rule[int];
+
+    function automatic slot_rule_t rule_of(input int target);
+        return slot_rule.exists(target) ? slot_rule[target] : SLOT_WHOLE;
+    endfunction
+
     // link frames
 
     LinkFrame seen[2][$];
@@ -530,11 +565,21 @@ module tb_top
                 end
             end
             if (every_slot_whole)
-                foreach (slot_targets[n])
-                    check(slot_frames[link].exists(slot_targets[n]) && slot_frames[link][slot_targets[n]] == 1,
-                          $sformatf("link %0d carried slot %0d whole %0d times", link, slot_targets[n],
-                                    slot_frames[link].exists(slot_targets[n])
-                                    ? slot_frames[link][slot_targets[n]] : 0));
+                foreach (slot_targets[n]) begin
+                    int whole;
+                    whole = slot_frames[link].exists(slot_targets[n]) ? slot_frames[link][slot_targets[n]] : 0;
+                    case (rule_of(slot_targets[n]))
+                        SLOT_WHOLE:
+                            check(whole == 1, $sformatf("link %0d carried slot %0d whole %0d times", link,
+                                                        slot_targets[n], whole));
+                        SLOT_ANY_FRAME:
+                            check(whole <= 1, $sformatf("link %0d carried slot %0d whole %0d times, at most once",
+                                                        link, slot_targets[n], whole));
+                        default:
+                            check(whole == 0, $sformatf("link %0d carried slot %0d whole %0d times, expected none",
+                                                        link, slot_targets[n], whole));
+                    endcase
+                end
             check(receivers_unexpected(link) == 0,
                   $sformatf("link %0d: %0d unexpected words between frames", link, receivers_unexpected(link)));
         end
@@ -565,6 +610,7 @@ module tb_top
             realtime last_word, latency;
             int target;
             target = slot_targets[n];
+            if (rule_of(target) != SLOT_WHOLE) continue;
             a = slot_frame(0, target);
             b = slot_frame(1, target);
             if (a == null || b == null || !last_request.exists(target) || !last_request[target].done) begin
@@ -766,10 +812,15 @@ module tb_top
         while ($realtime - start < limit_ps) begin
             bit all;
             all = 1'b1;
-            foreach (slot_targets[n])
-                if (slot_frame(0, slot_targets[n]) == null || slot_frame(1, slot_targets[n]) == null
-                    || !decision_time.exists(slot_targets[n]))
+            foreach (slot_targets[n]) begin
+                slot_rule_t rule;
+                rule = rule_of(slot_targets[n]);
+                if (rule == SLOT_WHOLE
+                    && (slot_frame(0, slot_targets[n]) == null || slot_frame(1, slot_targets[n]) == null))
                     all = 1'b0;
+                if (rule != SLOT_LOST && !decision_time.exists(slot_targets[n]))
+                    all = 1'b0;
+            end
             if (all) return;
             #(SLOT_PS / 10.0);
         end
@@ -778,7 +829,12 @@ module tb_top
 
     task automatic check_responses();
         foreach (slot_targets[n])
-            check(decision_time.exists(slot_targets[n]), $sformatf("decisions frame of slot %0d", slot_targets[n]));
+            if (rule_of(slot_targets[n]) == SLOT_LOST)
+                check(!decision_time.exists(slot_targets[n]),
+                      $sformatf("no decisions frame of slot %0d", slot_targets[n]));
+            else
+                check(decision_time.exists(slot_targets[n]),
+                      $sformatf("decisions frame of slot %0d", slot_targets[n]));
         foreach (expected_response[sequence_number])
             check(responses_seen.exists(sequence_number), $sformatf("DU frame %0d answered", sequence_number));
         foreach (own_expected[sequence_number])
@@ -819,6 +875,298 @@ module tb_top
         #(SLOT_PS);
         dump_counters();
         check_counters();
+    endtask
+
+    // slot acceptances as lane control reports them on tx_clk
+    realtime accepted_times[$];
+
+    always @(posedge dut.tx_clk) if (dut.slot_accepted === 1'b1) accepted_times.push_back($realtime);
+
+    function automatic int accepted_before(input realtime when);
+        int count;
+        count = 0;
+        foreach (accepted_times[i]) if (accepted_times[i] < when) count++;
+        return count;
+    endfunction
+
+    function automatic bit closes_slot(input int index);
+        return index >= 0 && du_types[index] == 1 && du_frames[index][15][0] && du_frames[index][20] == 8'h01;
+    endfunction
+
+    // The case's frames from first to last in their order. The first
+    // request of a slot waits for that slot's pace, and every register frame
+    // is answered before the next frame goes. The lanes take the settings
+    // when they accept a slot, which can be tens of microseconds after its
+    // last byte while they finish the slot before, and nothing at the ports
+    // shows it. A register frame right after a slot's last request therefore
+    // waits until the bench sees that acceptance inside the image, since the
+    // case expects the slot to keep the old settings.
+    task automatic play_frames(input int first, input int last, input bit paced);
+        int target, slots_closed;
+        target = -1;
+        slots_closed = 0;
+        for (int i = first; i < last; i++) begin
+            PhySend item;
+            if (du_types[i] == 1) begin
+                if (paced && du_targets[i] != target) begin
+                    int now;
+                    wait_until_slot(du_targets[i] - PACE_SLOTS);
+                    now = local_slot(lock_pulse, endpoint.cycle);
+                    check(slots_until(now, du_targets[i]) > setting["cutoff_lead"],
+                          $sformatf("slot %0d requests sent in local slot %0d", du_targets[i], now));
+                end
+                target = du_targets[i];
+                item = du_item(i, $sformatf("slot %0d request %0d", target, i));
+                send(item);
+                if (closes_slot(i)) begin
+                    last_request[target] = item;
+                    slots_closed++;
+                end
+            end else begin
+                bit arrived;
+                item = du_item(i, $sformatf("register frame %0d", i));
+                if (closes_slot(i - 1)) begin
+                    realtime start;
+                    start = $realtime;
+                    while (accepted_times.size() < slots_closed && $realtime - start < 2.0 * SLOT_PS)
+                        #(100_000.0);
+                    check(accepted_times.size() == slots_closed,
+                          $sformatf("lanes accepted slot %0d before %s (%0d acceptances for %0d slots)", target,
+                                    item.label, accepted_times.size(), slots_closed));
+                    if (accepted_times.size() > 0 && last_request.exists(target))
+                        note($sformatf("slot %0d accepted %.3f us after its last request", target,
+                                       (accepted_times[accepted_times.size() - 1] - last_request[target].end_time)
+                                       / 1.0e6));
+                end
+                send(item);
+                wait_sent(item);
+                wait_response(frame_sequence(item), 200_000_000.0, arrived);
+                check(arrived, $sformatf("%s answered", item.label));
+            end
+        end
+    endtask
+
+    // Settings written during traffic. The case interleaves a codebook
+    // download with one slot's requests, commits it after them, tries a
+    // staging write while the commit is pending and writes a new growth
+    // floor after a later slot's requests.
+    task automatic run_settings();
+        bit locked;
+        int first_request;
+        realtime limit;
+
+        power_up();
+        first_request = 0;
+        while (first_request < du_frames.size() && du_types[first_request] != 1) first_request++;
+        play_frames(0, first_request, 1'b0);
+
+        wait_for_lock(3.0 * SECOND_CYCLES * 8_000.0, locked);
+        check(locked, "reference good after power-up");
+        if (!locked) return;
+        play_frames(first_request, du_frames.size(), 1'b1);
+
+        limit = (PACE_SLOTS + 4) * SLOT_PS + LATENCY_BOUND_PS;
+        wait_for_slot_frames(limit);
+        #(SLOT_PS);
+        dump_counters();
+        check_counters();
+    endtask
+
+    // domain resets as the image sees them
+    realtime dp_reset_rise[$], dp_reset_fall[$];
+    realtime link_reset_rise[2][$], link_reset_fall[2][$];
+    realtime tim_reset_rise[$], tim_reset_fall[$];
+    realtime first_weight_write = 0;
+
+    always @(posedge dut.dp_reset) begin
+        dp_reset_rise.push_back($realtime);
+        first_weight_write = 0;
+    end
+    always @(negedge dut.dp_reset) dp_reset_fall.push_back($realtime);
+    always @(posedge dut.sclk_left_reset) link_reset_rise[0].push_back($realtime);
+    always @(negedge dut.sclk_left_reset) link_reset_fall[0].push_back($realtime);
+    always @(posedge dut.sclk_right_reset) link_reset_rise[1].push_back($realtime);
+    always @(negedge dut.sclk_right_reset) link_reset_fall[1].push_back($realtime);
+    always @(posedge dut.tim_reset) tim_reset_rise.push_back($realtime);
+    always @(negedge dut.tim_reset) tim_reset_fall.push_back($realtime);
+    always @(posedge dut.dp_clk) if (dut.weight_wr_en === 1'b1 && first_weight_write == 0) first_weight_write = $realtime;
+
+    task automatic write_control(input logic [31:0] value, input string label);
+        operation_t operations[$];
+        PhySend item;
+        bit arrived;
+        operations.push_back('{8'h01, 16'h0002, value});
+        item = register_frame(operations, label);
+        send(item);
+        wait_response(frame_sequence(item), 200_000_000.0, arrived);
+        check(arrived, $sformatf("%s answered", label));
+    endtask
+
+    task automatic send_paced(input int target);
+        int now;
+        wait_until_slot(target - PACE_SLOTS);
+        now = local_slot(lock_pulse, endpoint.cycle);
+        check(slots_until(now, target) > setting["cutoff_lead"],
+              $sformatf("slot %0d requests sent in local slot %0d", target, now));
+        send_requests(target, 1'b0);
+    endtask
+
+    task automatic wait_accepted(input int count, input realtime limit_ps, output bit accepted);
+        realtime start;
+        start = $realtime;
+        while (accepted_times.size() < count && $realtime - start < limit_ps) #(100_000.0);
+        accepted = accepted_times.size() >= count;
+    endtask
+
+    task automatic wait_both_sent(input int target, input realtime limit_ps);
+        realtime start;
+        start = $realtime;
+        while ((slot_frame(0, target) == null || slot_frame(1, target) == null) && $realtime - start < limit_ps)
+            #(1_000_000.0);
+        check(slot_frame(0, target) != null && slot_frame(1, target) != null,
+              $sformatf("slot %0d sent on both links", target));
+    endtask
+
+    // Each domain reset alone in mid-traffic: the lanes while a slot
+    // computes, both links while a slot frame is in its payload, and slot
+    // timing between frames. The slots before and after each one must be
+    // computed and sent as the model says.
+    task automatic run_resets();
+        bit locked, accepted;
+        int first_request, t[$], events, aborted[2], between[2], single[2], resets_before;
+        int link_resets_before[2];
+        realtime reset_at, start;
+
+        t = slot_targets;
+        check(t.size() >= 10, $sformatf("resets case has %0d slots, needs 10", t.size()));
+        if (t.size() < 10) return;
+        power_up();
+        first_request = 0;
+        while (first_request < du_frames.size() && du_types[first_request] != 1) first_request++;
+        play_frames(0, first_request, 1'b0);
+        wait_for_lock(3.0 * SECOND_CYCLES * 8_000.0, locked);
+        check(locked, "reference good after power-up");
+        if (!locked) return;
+
+        send_paced(t[0]);
+
+        // lane reset while the next slot computes
+        send_paced(t[1]);
+        wait_accepted(2, SLOT_PS, accepted);
+        check(accepted, $sformatf("lanes accepted slot %0d", t[1]));
+        #(40_000_000.0);
+        check(!decision_time.exists(t[1]), $sformatf("slot %0d still in the lanes at the lane reset", t[1]));
+        resets_before = dp_reset_fall.size();
+        write_control(32'h0000_0002, "lane reset");
+        check(dp_reset_rise.size() == resets_before + 1 && dp_reset_fall.size() == resets_before + 1,
+              $sformatf("%0d lane resets by CONTROL bit 1", dp_reset_fall.size() - resets_before));
+        slot_rule[t[1]] = SLOT_LOST;
+
+        // A slot that closes in the guard time waits for its end, then
+        // computes whole. The spec's guard is 20,000 dp_clk cycles.
+        send_requests(t[2], 1'b0);
+        wait_accepted(3, 4.0 * SLOT_PS, accepted);
+        check(accepted, $sformatf("lanes accepted slot %0d after the guard time", t[2]));
+        if (dp_reset_fall.size() > resets_before) begin
+            realtime fall;
+            fall = dp_reset_fall[dp_reset_fall.size() - 1];
+            start = $realtime;
+            while (first_weight_write == 0 && $realtime - start < 4.0 * SLOT_PS) #(1_000_000.0);
+            check(first_weight_write - fall > 20_000 * 10_666.0 * 0.999,
+                  $sformatf("first link buffer write %.3f us after the lane reset", (first_weight_write - fall) / 1.0e6));
+            note($sformatf("lane reset: slot %0d accepted %.3f us and first link buffer write %.3f us after it ended",
+                           t[2], (accepted_times[accepted_times.size() - 1] - fall) / 1.0e6,
+                           (first_weight_write - fall) / 1.0e6));
+        end
+        send_paced(t[3]);
+
+        // link reset while a slot frame is in its payload on both links
+        send_paced(t[4]);
+        start = $realtime;
+        while (!(receiver0.in_payload && receiver1.in_payload && int'(receiver0.current_target) == t[4]
+                 && int'(receiver1.current_target) == t[4]) && $realtime - start < 6.0 * SLOT_PS)
+            #(200_000.0);
+        check(receiver0.in_payload && receiver1.in_payload, $sformatf("slot %0d frame in its payload", t[4]));
+        #(10_000_000.0);
+        aborted = '{receiver0.frames_aborted, receiver1.frames_aborted};
+        between = '{receiver0.abort_words_between, receiver1.abort_words_between};
+        single  = '{receiver0.single_aborts, receiver1.single_aborts};
+        reset_at = $realtime;
+        link_resets_before = '{link_reset_rise[0].size(), link_reset_rise[1].size()};
+        write_control(32'h0000_0004, "link reset");
+        #(20_000_000.0);
+        slot_rule[t[4]] = SLOT_ANY_FRAME;
+        for (int link = 0; link < 2; link++) begin
+            LinkFrame cut;
+            check(link_reset_rise[link].size() == link_resets_before[link] + 1,
+                  $sformatf("link %0d reset %0d times by CONTROL bit 2", link,
+                            link_reset_rise[link].size() - link_resets_before[link]));
+            cut = first_frame_after(link, reset_at - 60_000_000.0);
+            check(cut != null && cut.aborted && int'(cut.target) == t[4],
+                  $sformatf("link %0d frame of slot %0d cut by the link reset", link, t[4]));
+        end
+        // the payload ends on the first abort word, the second is seen between frames
+        check(receiver0.frames_aborted == aborted[0] + 1 && receiver1.frames_aborted == aborted[1] + 1
+              && receiver0.abort_words_between == between[0] + 1 && receiver1.abort_words_between == between[1] + 1
+              && receiver0.single_aborts == single[0] && receiver1.single_aborts == single[1],
+              $sformatf("two abort words on each link after the link reset (aborted %0d %0d, between %0d %0d, single %0d %0d)",
+                        receiver0.frames_aborted - aborted[0], receiver1.frames_aborted - aborted[1],
+                        receiver0.abort_words_between - between[0], receiver1.abort_words_between - between[1],
+                        receiver0.single_aborts - single[0], receiver1.single_aborts - single[1]));
+        send_paced(t[5]);
+        wait_both_sent(t[5], 6.0 * SLOT_PS);
+        for (int link = 0; link < 2; link++) begin
+            LinkFrame cut, after;
+            cut = first_frame_after(link, reset_at - 60_000_000.0);
+            after = (cut == null) ? null : first_frame_after(link, cut.sync_time);
+            check(after != null && !after.aborted && after.crc_good,
+                  $sformatf("link %0d sends the next frame whole after the link reset", link));
+            if (cut != null && after != null)
+                note($sformatf("link reset: link %0d cut slot %0d %.3f us into its frame, next frame slot %0d flags %0h length %0d",
+                               link, cut.target, (link_reset_rise[link][link_reset_rise[link].size() - 1] - cut.sync_time)
+                               / 1.0e6, after.target, after.flags, after.length));
+        end
+
+        // tim reset between frames, then a slot after the recovery
+        events = timing_events.size();
+        resets_before = tim_reset_rise.size();
+        write_control(32'h0000_0008, "tim reset");
+        check(tim_reset_rise.size() == resets_before + 1,
+              $sformatf("%0d tim resets by CONTROL bit 3", tim_reset_rise.size() - resets_before));
+        if (tim_reset_rise.size() > resets_before) begin
+            TimingEvent event_seen;
+            event_seen = new;
+            event_seen.kind = FAULT_NONE;
+            event_seen.time_ps = tim_reset_rise[tim_reset_rise.size() - 1];
+            timing_events.push_back(event_seen);
+            observe_fault("tim reset", events, 1'b0, 0, 1'b0);
+            if (fault_results.size() > 0)
+                note($sformatf("tim reset: marked %.3f and %.3f us after it, good PPS %.3f us after it",
+                               fault_results[0].mark_ps[0] / 1.0e6, fault_results[0].mark_ps[1] / 1.0e6,
+                               fault_results[0].recovery_ps / 1.0e6));
+        end
+        for (int n = 6; n < t.size(); n++) begin
+            if (slots_until(local_slot(lock_pulse, endpoint.cycle), t[n]) <= PACE_SLOTS) begin
+                note($sformatf("slot %0d not sent, its time passed during the recovery", t[n]));
+                slot_rule[t[n]] = SLOT_LOST;
+                continue;
+            end
+            send_paced(t[n]);
+        end
+
+        wait_for_slot_frames((PACE_SLOTS + 4) * SLOT_PS + LATENCY_BOUND_PS);
+        #(SLOT_PS);
+        dump_counters();
+        begin
+            int decided;
+            decided = 0;
+            foreach (t[n]) if (rule_of(t[n]) != SLOT_LOST) decided++;
+            check(counters[1] == 0 && counters[3] == 0 && counters[4] == 0 && counters[5] == 0 && counters[6] == 0,
+                  "no request had a bad FCS, broke a header rule or came late, without a buffer or out of order");
+            check(counters[7] == 32'(decided) && counters[13] == 0,
+                  $sformatf("%0d slots decided for %0d expected, %0d decisions dropped", counters[7], decided,
+                            counters[13]));
+        end
     endtask
 
     // two good words and one with a bad stop bit on each status pair
@@ -941,7 +1289,7 @@ module tb_top
     // Waits for the fault to be logged by the endpoint, for the marked
     // fallback on both links and for recovery on the next good PPS
     task automatic observe_fault(input string name, input int events_before, input bit expect_abort,
-                                 input int later_faults_allowed = 0);
+                                 input int later_faults_allowed = 0, input bit settle_after = 1'b1);
         fault_result_t result;
         TimingEvent fault_event;
         realtime start, recovered_at;
@@ -1008,7 +1356,7 @@ module tb_top
             #(2.0 * SLOT_PS);
             check(fallback_frames_between(0, $realtime - SLOT_PS, $realtime) == 0,
                   $sformatf("%s: link 0 stopped sending fallback frames after recovery", name));
-            settle(result.later_faults);
+            if (settle_after) settle(result.later_faults);
             check(result.later_faults == later_faults_allowed,
                   $sformatf("%s: %0d later faults, expected %0d", name, result.later_faults,
                             later_faults_allowed));
@@ -1173,6 +1521,22 @@ module tb_top
                            responses_compared, decisions_compared, skew / 1000.0));
         end else if (scenario == "long") begin
             run_traffic(1'b0);
+            check_responses();
+            check_link_frames(1'b1);
+            check_links_together(skew);
+            report_latency();
+            note($sformatf("%0d responses and %0d decisions frames compared, worst link skew %.1f ns",
+                           responses_compared, decisions_compared, skew / 1000.0));
+        end else if (scenario == "settings") begin
+            run_settings();
+            check_responses();
+            check_link_frames(1'b1);
+            check_links_together(skew);
+            report_latency();
+            note($sformatf("%0d responses and %0d decisions frames compared, worst link skew %.1f ns",
+                           responses_compared, decisions_compared, skew / 1000.0));
+        end else if (scenario == "resets") begin
+            run_resets();
             check_responses();
             check_link_frames(1'b1);
             check_links_together(skew);

@@ -99,11 +99,41 @@ i, j). Only entries of members are listed. Weights of unused layers are zero.
 7, index 1 with priority zero) and 4 on carrier 1. It is meant for CI.
 `full` has three slots with 48 candidates on each carrier.
 
+`settings` has four slots of the short cell at targets 10, 13, 16 and 19
+(the first slot of `short`, then its second three times), and changes the
+settings during the traffic:
+
+1. The frames of a second codebook go between the request frames of slot
+   13. In that codebook every beam 4k + 2 takes the vector of beam 4k + 3,
+   which is 512 staging words in frames of 180, 180 and 152 operations.
+2. A commit follows slot 13's last request, and then a frame with a staging
+   write (beam 2, port 0) and a read of CODEBOOK_COMMIT. The write is
+   refused with status 1 and the read returns 1, because the commit is
+   still pending.
+3. Slot 16 and slot 19 use the new codebook, and slot 13 the old one.
+4. A GROWTH_FLOOR write of 0xC000 follows slot 16's last request, so slot
+   19 uses the new floor, which stops the growth in 16 of its 28 problems.
+5. A last frame writes the same staging word again and reads
+   CODEBOOK_COMMIT, now taken with status 0 and read as 0.
+
+The lanes take the settings when they accept a slot, so the testbench must
+send a register frame that follows a slot's last request only after the
+lanes have accepted that slot. `model/cases.py` checks that the new codebook
+changes slot 16 against slot 13 and that the new floor changes a group of
+slot 19 against slot 16.
+
+`resets` has ten slots of the short cell at targets 10, 13, up to 37,
+the two slots of `short` in turn, with the settings of `short`. The
+testbench resets one domain at a time during these slots.
+
 ### case.txt
 
 One setting per line as a name and a decimal value: `slots`, `first_slot`
 (target slot of the first slot), `floor`, `noise`, `candidates0`,
-`candidates1` and `cutoff_lead`.
+`candidates1` and `cutoff_lead`. A case whose targets are not consecutive
+adds `slot_spacing`, and slot n then targets `first_slot` + n x
+`slot_spacing`. `floor` and `noise` are the values of the configuration
+frames.
 
 ### Frame files
 
@@ -132,6 +162,9 @@ order:
 3. one register frame that writes 1 to CODEBOOK_COMMIT,
 4. for each slot, the request frames of carrier 0 and then carrier 1, with
    the last-frame flag on each carrier's final frame.
+
+In `settings` further register frames follow among the requests, in the
+order in which they must be sent, as listed above.
 
 The DU sequence number counts every frame from 0. The register frames carry
 target slot 0. The testbench must send slot T's requests while the local
