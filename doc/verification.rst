@@ -311,6 +311,15 @@ Command                     Slot, second        Case      Content
                                                           ``build/top/long/``
 ``run.sh reference``        100 us, 7 slots     short     loss and return of the reference and
                                                           every PPS fault, below
+``run.sh settings``         100 us, 7 slots     settings  codebook and growth floor written during
+                                                          traffic, below
+``run.sh settings --bad``   as settings         settings  the third slot expected equal to the
+                                                          second and the refused write taken,
+                                                          must fail
+``run.sh resets``           100 us, 7 slots     resets    lane, link and tim resets in
+                                                          mid-traffic, below
+``run.sh resets --bad``     as resets           resets    the lost slot expected whole and two
+                                                          abort words between frames, must fail
 ``run.sh pieces``           none                none      the models on their own
 ==========================  ==================  ========  ========================================
 
@@ -418,6 +427,93 @@ which is a second fault, and the image recovers on the pulse after. The
 bench expects exactly this one later fault. It follows the specification's
 recovery rule, which sets no bound on the candidate's timing.
 
+Settings during traffic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The settings run plays the ``settings`` case, whose frames and expected
+results the model writes with the settings in force for each slot (see
+``tests/cases/README.md``). Its targets are three slots apart, so that each
+slot finds the lanes idle or nearly so. After the configuration frames and
+the lock, the bench sends every frame in the case's order. A register frame
+is sent only after the previous one has been answered, and a request frame
+at once, so the codebook download is interleaved with slot 13's requests.
+The first request of a slot waits for its pace as in the short run.
+
+The lanes sample the settings and any pending commit when they accept a
+slot, and nothing at the ports shows when that happens. A register frame
+that directly follows a slot's last request is therefore held back until
+the bench sees the acceptance inside the image (mimo_top's slot_accepted),
+within two slots, and that wait is itself a check. In the last run slot 13
+was accepted 2.3 us after its last request byte, slot 19 4.0 us after, and
+slot 16 25.8 us after, because the lanes were still finishing slot 13. An
+earlier version of the bench sent the floor write a fixed 20 us after the
+slot, and slot 16 then took the new floor, as the specification's rule
+says it must.
+
+The checks are those of the short run: every response byte for byte (the
+refused staging write included), every decisions frame, every weight word
+of the four slots on both links, one whole frame per slot, latency and the
+counters. The window in which a staging write is refused lasts from the
+commit until the next acceptance, which here is the whole gap between slot
+13's requests and slot 16's, so the refused write is easy to place in it.
+No write is tried during the 2,048-cycle copy itself.
+
+Domain resets
+~~~~~~~~~~~~~
+
+The resets run plays the ``resets`` case, ten slots of the short cell three
+slots apart, and resets one domain at a time through CONTROL while traffic
+runs. Each step checks what the specification's table of resets of one
+domain says for the slot in flight, and the slots before and after are
+compared word for word as in the short run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Reset
+     - Injection
+     - Passes when
+   * - lanes (bit 1, dp and sel)
+     - 40 us after the lanes accepted slot 13, while it computes. Slot 16's
+       requests follow at once, so it closes during the guard time.
+     - slot 13 has no decisions frame and no slot frame, dp_reset pulses
+       once, the first link buffer write comes more than 20,000 dp_clk
+       cycles (213 us) after dp_reset falls, and slots 16 and 19 are whole
+       and equal to the model
+   * - links (bit 2, both sclk domains)
+     - 10 us into slot 22's payload on both links
+     - each link resets once, slot 22's frame ends aborted on both links,
+       each link then shows one more abort word between frames and no single
+       abort, the next frame on each link is whole with a good CRC, and slot
+       25 is whole and equal to the model
+   * - slot timing (bit 3, tim)
+     - between frames, after slot 25
+     - as for a reference fault: the marked fallback on both links within
+       10 us of tim_reset rising, sent twice, no slot frame after it, and
+       recovery on a good PPS within 3 slots, with TIME in step and no
+       fallback frame two slots later. Slots 34 and 37, sent after the
+       recovery, are whole and equal to the model.
+   * - rx (bit 0)
+     - in the short run
+     - as described there
+
+A slot that the recovery makes late is not sent, and the bench notes it
+(slots 28 and 31 in the last run). Slot 22 may or may not be sent again
+after the link reset, and it was not. The checks of the short run that do
+not depend on the slot in flight (responses, decisions, both links in step,
+latency of the whole slots) apply as well, with these counters: no bad FCS,
+header, late, no-buffer or out-of-order request, one slot decided for each
+slot that is not lost, and no decisions dropped.
+
+Only the rx reset is followed by an access in the first cycle after it ends.
+For the lanes the nearest case is slot 16, whose close word waits at the
+lanes' port through the guard time and is taken when it ends. A link or tim
+reset lasts a few cycles from a register write, and the bench cannot place a
+frame command or a PPS edge on the first cycle after it. A tx reset cannot
+be made alone, since tx_reset comes only from the board reset and the core
+PLL lock, which reset every domain.
+
 Results
 ~~~~~~~
 
@@ -435,6 +531,36 @@ Run                       Result            Simulated  Wall time (build, simulat
 ``run.sh pieces --bad``   79 passed,        0.6 ms     build reused, 1 s
                           4 failed
 ========================  ================  =========  ==================================
+
+The settings and resets runs were added later and last run on the files
+of commit 1378aaa with the bench of this page:
+
+==========================  ================  =========  ==================================
+Run                         Result            Simulated  Wall time (build, simulation)
+==========================  ================  =========  ==================================
+``run.sh settings``         409 passed        2.2 ms     77 s, 134 s
+``run.sh settings --bad``   405 passed,       2.2 ms     83 s, 162 s
+                            4 failed
+``run.sh resets``           596 passed        4.0 ms     71 s, 242 s
+``run.sh resets --bad``     591 passed,       6.1 ms     about 70 s, 384 s
+                            6 failed
+``run.sh short``            356 passed        1.5 ms     65 s, 92 s
+``run.sh short --bad``      355 passed,       1.5 ms     68 s, 92 s
+                            1 failed
+==========================  ================  =========  ==================================
+
+The flipped resets run fails on the lost slot 13 (no decisions frame, no
+slot frame on either link, no latency, one slot fewer decided) and on the
+abort count after the link reset, and it simulates longer because it waits
+for slot 13 until its limit. The flipped settings run fails on exactly what
+was planted: the refused
+write's status byte (response 26, byte 25), slot 16's decisions and 3,528
+and 3,530 weight words of slot 16 on the two links. In the resets run the
+lanes took slot 16 213.5 us after the lane reset ended and wrote the first
+link buffer word 226.0 us after it, the link reset cut slot 22 11.2 us into
+its frame on both links and slot 25 followed whole, and the tim reset was
+marked on both links 0.197 and 0.198 us after tim_reset rose, with the good
+PPS 260.8 us later.
 
 The flipped run fails on exactly the flipped word ("link 0 slot 10: 1 of
 7,168 words differ, first at 100 (0d32, expected 0d33)"). The pieces' flipped
@@ -482,14 +608,18 @@ glitch during recovery     1.132 us    1.133 us    699.7 us         10        0
 Not covered
 ~~~~~~~~~~~
 
-* Resets of the dp, sel, tim, sclk and tx domains at the top level. Only the
-  rx domain is reset in mid-traffic with an access in the first cycle after,
-  and the tim domain through the loss of tim_clk.
+* A tx reset alone, a reset of one link alone (through its PLL lock), and a
+  dp or sel reset without the other. An access in the first cycle after a
+  lane, link or tim reset (see Domain resets). A lane reset during the
+  codebook copy, and a link reset between frames or in a fallback frame.
 * Loss of rx_clk or of the PHY link during traffic, and the PHY's in-band
   status.
-* Codebook, floor and noise writes during request traffic, at several phases
-  of a slot. The runs use the case's settings, written before the first
-  request.
+* Noise writes during traffic, and codebook or floor writes at phases other
+  than those of the settings run: during a slot's own requests (before it
+  closes, with the lanes busy on the slot before) and during the codebook
+  copy. Nothing at the ports shows when a slot has been accepted
+  (CODEBOOK_COMMIT shows only that a copy has ended), so a floor written
+  right after a slot's requests can apply to that slot or to the next one.
 * Fallback weights other than zero, and CONTROL bit 8 (forced fallback).
 * The flash updater, MDIO and PROGRAMN, which the image does not drive yet.
 * Jitter, static PLL phase and a slow lock. Both link PLLs lock at the same

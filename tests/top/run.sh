@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Top-level testbench: run.sh short [--bad] | settings [--bad] | resets | long | reference | pieces
+# Top-level testbench: run.sh short [--bad] | settings [--bad] | resets [--bad] | long | reference | pieces
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -107,7 +107,7 @@ case $mode in
         python3 "$root/model/cases.py" --output "$build/long/cases" --long 20 || exit 1
         ;;
     *)
-        echo "usage: $0 short [--bad] | settings [--bad] | resets | long | reference | pieces"
+        echo "usage: $0 short [--bad] | settings [--bad] | resets [--bad] | long | reference | pieces"
         exit 2
         ;;
 esac

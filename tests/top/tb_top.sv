@@ -232,7 +232,7 @@ module tb_top
                         du_frames.size(), expected_response.size(), expected_decision.size(),
                         expected_link[0].size(), expected_link[1].size()));
 
-        // The settings run expects the third slot to repeat the second, as if
+        // The bad settings input expects the third slot to repeat the second, as if
         // the commit had not reached the lanes, and one refused write to pass.
         if (bad_input && scenario == "settings") begin
             int old_slot, new_slot;
@@ -248,7 +248,7 @@ module tb_top
                         expected_response[sequence_number][i + 1] = 8'h00;
             note($sformatf("bad input: slot %0d expected with the results of slot %0d, refused writes expected taken",
                            new_slot, old_slot));
-        end else if (bad_input) begin
+        end else if (bad_input && scenario != "resets") begin
             // one flipped word, to show that the comparison catches it
             expected_link[0][slot_targets[0]][100] = expected_link[0][slot_targets[0]][100] ^ 16'h0001;
             note("bad input: expected link 0 word 100 of the first slot flipped");
@@ -1060,10 +1060,11 @@ module tb_top
         write_control(32'h0000_0002, "lane reset");
         check(dp_reset_rise.size() == resets_before + 1 && dp_reset_fall.size() == resets_before + 1,
               $sformatf("%0d lane resets by CONTROL bit 1", dp_reset_fall.size() - resets_before));
-        slot_rule[t[1]] = SLOT_LOST;
+        // The bad input expects the lost slot whole.
+        if (!bad_input) slot_rule[t[1]] = SLOT_LOST;
 
         // A slot that closes in the guard time waits for its end, then
-        // computes whole. The spec's guard is 20,000 dp_clk cycles.
+        // computes whole. The guard is 20,000 dp_clk cycles.
         send_requests(t[2], 1'b0);
         wait_accepted(3, 4.0 * SLOT_PS, accepted);
         check(accepted, $sformatf("lanes accepted slot %0d after the guard time", t[2]));
@@ -1105,9 +1106,11 @@ module tb_top
             check(cut != null && cut.aborted && int'(cut.target) == t[4],
                   $sformatf("link %0d frame of slot %0d cut by the link reset", link, t[4]));
         end
-        // the payload ends on the first abort word, the second is seen between frames
+        // The payload ends on the first abort word and the second is seen
+        // between frames. The bad input expects both between frames.
         check(receiver0.frames_aborted == aborted[0] + 1 && receiver1.frames_aborted == aborted[1] + 1
-              && receiver0.abort_words_between == between[0] + 1 && receiver1.abort_words_between == between[1] + 1
+              && receiver0.abort_words_between == between[0] + 1 + int'(bad_input)
+              && receiver1.abort_words_between == between[1] + 1 + int'(bad_input)
               && receiver0.single_aborts == single[0] && receiver1.single_aborts == single[1],
               $sformatf("two abort words on each link after the link reset (aborted %0d %0d, between %0d %0d, single %0d %0d)",
                         receiver0.frames_aborted - aborted[0], receiver1.frames_aborted - aborted[1],
