@@ -23,7 +23,7 @@ UNITS  := rsqrt_unit channel_rebuild correlation_engine greedy_selector zf_solve
 SMOKES := ebr_sdp ethernet_port_smoke link_framer_smoke timing_smoke
 
 .PHONY: test checks lint docs-check model-test constraints-test unit smoke top-short synth pack mutants \
-        quality cases ooc pnr pnr-seeds long reference model clean
+        quality cases ooc pnr pnr-seeds long reference settings resets model clean
 
 # CI entry point, four checks at a time
 test:
@@ -93,6 +93,12 @@ model:
 
 reference:
 	tests/top/run.sh reference
+
+settings:
+	tests/top/run.sh settings
+
+resets:
+	tests/top/run.sh resets
 
 clean:
 	rm -rf $(BUILD)/*
