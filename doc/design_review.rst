@@ -83,8 +83,9 @@ All eight findings were accepted and the plan was changed to the fix shown.
      - medium
      - Lanes sample the shadows at slot acceptance. A new codebook is
        copied from a staging copy at acceptance.
-     - not yet built at top level (codebook and floor writes during
-       traffic); the snapshot path is run in every top-level case
+     - ``tests/top/run.sh settings`` (a codebook downloaded between one
+       slot's requests and committed after them, a floor written between
+       slots, every word against the model): 409 passed; run outside CI
    * - 8
      - Two swapped RXD LOCATE lines or dp_clk at 9.375 MHz pass lint,
        testbench, synthesis and packing.
@@ -146,18 +147,19 @@ amended by findings 6 and 8 of the specification review below.
      - medium
      - CODEBOOK_COMMIT marks the staging copy complete. All four lanes copy
        it at the next acceptance and staging writes are refused meanwhile.
-     - tests/model/test_solver.py (regularized weights against the
-       unscaled floating-point twin, load reference) and
-       tests/unit/zf_solver (loaded solves, N = 4,096); run and passed at top level (download, commit and floor writes
-       during traffic); the refused staging write is in
-       tests/unit/ethernet_port_smoke
+     - ``tests/top/run.sh settings``: the slot whose requests enclose the
+       download computes with the old codebook, later slots with the new
+       one, and a staging write after the commit is refused; 409 passed,
+       run outside CI
    * - 5
      - With regularization, a user 42 dB weaker (exponent 7 lower) is
        loaded 2^14 = 16,384 times too lightly.
      - medium
      - The diagonal load is the noise register shifted by -2 s per member,
        with saturation.
-     - not yet built
+     - tests/model/test_solver.py (regularized weights against the
+       unscaled floating-point twin, load reference) and
+       tests/unit/zf_solver (loaded solves, N = 4,096); run and passed
 
 Review of the specification
 ---------------------------
@@ -324,8 +326,9 @@ Status of these findings at the time of writing:
 5   fixed (CUTOFF applies at once); directed test not yet built
 6   fixed (nearest second, round(outage x 100e-6)); tests/unit/timing_smoke;
     run and passed
-7   specified; rx reset in ``make top-short``; lane, link and tim resets at
-    top level not yet built; the protocol models found further reset races
+7   specified; rx reset in ``make top-short``, lane, link and tim resets
+    alone in ``tests/top/run.sh resets`` (596 passed); a tx reset alone
+    cannot be made; the protocol models found further reset races
     (verification.rst, "Protocol models")
 8   fixed (only the pair rule locks after power-on); tests/unit/timing_smoke;
     run and passed

@@ -60,6 +60,7 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 | `make cases` | regenerate tests/cases from the model |
 | `make pnr SEED=n`, `make pnr-seeds` | place and route on one seed or four (outside CI) |
 | `make long`, `make reference` | full-length top-level runs (outside CI) |
+| `make settings`, `make resets` | settings during traffic and each domain reset alone (outside CI) |
 | `make model` | the protocol models (rumur, outside CI) |
 
 ## Status
@@ -76,6 +77,8 @@ bb4ba8d with an empty HOME in 707 s on this machine's 15 cores.
 | Model quality, 10,080 problems at 48 + 48 candidates, 41.7 to 69.9 dB spread | groups equal to float 99.84 % (bar 99 %); leakage at the member mean -70.7 dB, worst -51.0 dB (bar -30 dB); column norms 0.99764 to 1.00213 | runs/2026-12-21-model-quality.md |
 | Short top-level run, real top level, drifting clocks, bad FCS, stalls, rx reset | 356 checks passed, 0 failed: every decision, register response and weight word on both links against the model | `make top-short` |
 | Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 871.5 to 895.7 us against 1,500 us; last-word intervals 997.5 to 1,003.7 us | `make long`, runs/2026-12-21-top-testbench.md |
+| Settings during traffic at top level | 409 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, a refused staging write, a floor written between slots | `make settings`, runs/2026-12-21-top-settings-resets.md |
+| Each domain reset alone at top level | 596 passed, 0 failed: lane reset while a slot computes, link reset in a payload, tim reset between frames | `make resets`, runs/2026-12-21-top-settings-resets.md |
 | Reference loss and return at top level | 2,298 passed, 0 failed; eight faults, each marked on both links in 0.20 to 1.16 us (bound 10 us), recovery without a reload | `make reference`, runs/2026-12-21-top-testbench.md |
 | Unit testbenches against the model | rsqrt 3,208, rebuild 43, correlation 17, selector 43, solver 51 checks, none failed | `make unit` |
 | Smoke tests | receive ring and parser, framer (aborts in every part of a frame), timing (outages of 4,000 and 6,000 s, corrected and frozen words, power-on glitch), ebr_sdp; none failed | `make smoke` |
@@ -117,9 +120,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    (the matrix store guards against it by applying releases two cycles
    late). handshake_cross had the same fault, where a source reset could
    pass a zero word, and was fixed by seeing the reset before the toggle.
-7. Top-level coverage still missing: codebook, floor and noise writes during
-   traffic; resets of the lane, link, tim and tx domains alone; loss of
-   rx_clk; forced fallback and non-zero fallback weights.
+7. Top-level coverage still missing: a tx reset alone (tx_reset comes only
+   with every other domain's), one link alone, an access in the first cycle
+   after a lane, link or tim reset, loss of rx_clk, noise writes, writes
+   during the codebook copy, forced fallback and non-zero fallback weights.
+   The settings and resets runs are outside CI.
 8. Not built: the flash updater and the fallback image (the FLASH registers
    answer status 2), PHY management over MDIO, and any use of the link
    status words beyond counting them. The status pair's format is assumed.
