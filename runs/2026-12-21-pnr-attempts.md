@@ -25,9 +25,15 @@ after packing, so the 1,214 of them take about 7,300 of the 73,620.
 | 1 | A | `--placer static` | analytic phase stopped at 9.9 % COMB overlap; strict legalisation still running after 50 minutes, stopped |
 | 2 | A | `--placer heap` | first HeAP iteration 1,493 s, then about 60 s each; placed after 38 iterations and detailed placement; router1 still had 336,000 arcs to route after 125,000 iterations (about 100 fewer per 1,000 iterations), stopped |
 | 3 | A | `--placer heap --placer-heap-beta 0.97` | no first iteration after 20 minutes, stopped |
-| 4 | B | `--placer heap` (flow/pnr.sh, seed 1) | first iteration 468 s, second not finished after 45 minutes |
-| 5 | B | `--placer heap --router router2`, seed 2 | first iteration 785 s, still placing |
-| 6 | B | `--placer heap --placer-heap-no-ctrl-set --router router2`, seed 3 | still in its first iteration |
+| 4 | B | `--placer heap` (flow/pnr.sh, seed 1) | first iteration 468 s, second not finished after 55 minutes, stopped |
+| 5 | B | `--placer heap --router router2`, seed 2 | first iteration 785 s, second not finished after 50 minutes, stopped |
+| 6 | B | `--placer heap --placer-heap-no-ctrl-set --router router2`, seed 3 | first iteration 768 s, second not finished after 25 minutes, stopped |
+| 7 | A | `--placer heap --router router2`, seed 1 | the same placement path as run 2 (first iteration about 25 minutes, then about 40 s each); in detailed placement when this record was last updated |
+
+Netlist B stalls in HeAP's second iteration on every seed tried, while
+netlist A passes it in about a minute. We did not find the cause; B differs
+from A in the framers' DP16KD blocks (ebr_sdp, instantiated directly), the
+removed read-during-write bypasses and about 3,000 fewer LUTs.
 
 HeAP spreads cells to a maximum density of 0.9 by default, and netlist A
 needs 0.91 of the COMB sites, which explains run 2's slow start. Run 1's
