@@ -65,9 +65,12 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 
 ## Status
 
-The figures below come from commit bb4ba8d and the run records they name.
-`make test` (four checks at a time) passed on a clean clone of commit
-bb4ba8d with an empty HOME in 707 s on this machine's 15 cores.
+The figures below come from the run records they name, each of which gives
+its commit; the figures of the CI checks (lint, documents, model, units,
+smoke tests, short top-level run, synthesis, packing and planted faults)
+come from commit f3c93dd, on which `make test` (four checks at a time)
+passed on a clean clone with an empty HOME in 636 s on this machine's 15
+cores.
 
 ### Met
 
