@@ -28,7 +28,7 @@ after packing, so the 1,214 of them take about 7,300 of the 73,620.
 | 4 | B | `--placer heap` (flow/pnr.sh, seed 1) | first iteration 468 s, second not finished after 55 minutes, stopped |
 | 5 | B | `--placer heap --router router2`, seed 2 | first iteration 785 s, second not finished after 50 minutes, stopped |
 | 6 | B | `--placer heap --placer-heap-no-ctrl-set --router router2`, seed 3 | first iteration 768 s, second not finished after 25 minutes, stopped |
-| 7 | A | `--placer heap --router router2`, seed 1 | the same placement path as run 2 (first iteration about 25 minutes, then about 40 s each); in detailed placement when this record was last updated |
+| 7 | A | `--placer heap --router router2`, seed 1 | placed in about 85 minutes (first HeAP iteration about 25 minutes, then about 40 s each, then detailed placement); router2 at its third iteration after 15 minutes with 121,126 of 1,739,661 wires overused (153,534 after the first), still routing when the session stopped |
 
 Netlist B stalls in HeAP's second iteration on every seed tried, while
 netlist A passes it in about a minute. We did not find the cause; B differs
