@@ -500,6 +500,15 @@ one entry leaves every eight cycles, four complex MACs per cycle on 12
 multipliers. Entries and the candidates' priority, exponent and index go
 into a matrix store half, written on dp_clk and read on sel_clk.
 
+Shared back-end (back_end, lane.rst). The two lanes of a carrier share one
+selector and one solver. The selector takes the lanes' problems in turn from
+their matrix stores, the lane not served last first when both offer one, and
+the lane whose problem is in hand keeps the matrix read port until the next
+take. The group carries its problem number, so the solver reads that lane's
+channel store and settings, and every weight word and decision record goes to
+lane control as coming from the lane of its problem. Within a lane the
+problems pass the selector and the solver in order.
+
 Greedy selector (greedy_selector, selector.rst). On sel_clk, the selector loads a problem from the
 matrix store half and runs the growth of the specification. Each iteration
 takes the best score key, checks the growth floor, computes the reciprocal
@@ -580,18 +589,20 @@ Solver            2,048 complex MACs of expansion and about 370   about 2,900   
 (estimate)        of the K x K steps, plus scaling                dp_clk
 ================  ==============================================  ============  ========  =================
 
-With the measured figures a lane is busy 33.3 + 702.6 + 33.7 + 42.5 =
-812.1 us from acceptance to its last solver. The long top-level run
-(20 slots at 48 + 48 candidates, one slot per millisecond) measured a
-latency of 871.5 to 895.7 us for every slot and last-word intervals of 997.5
-to 1,003.7 us.
+The two lanes of a carrier share one selector and one solver. A back-end
+therefore serves 14 problems per slot, which take 14 x 33.7 = 471 us of
+selector and 14 x 42.5 = 595 us of solver time at the measured figures. In
+each correlation period (100.4 us) the two lanes bring two problems, which
+need 67.3 us of the selector and 85.0 us of the solver, so each keeps the
+correlation pace.
 
 Correlation paces a lane. Its seven problems take 7 x 9,408 = 65,856 dp_clk
 cycles, 702.5 us or 70 % of a slot, and every 100 cycles of fill per problem
-add 7.5 us. Selector and solver of one problem take 39.0 + 30.9 = 69.9 us
-and run during the next correlation (100.4 us), with 30 % to spare. From
-acceptance to its last solver a lane is busy 32.8 + 702.5 + 39.0 + 30.9 =
-805.2 us, and 21.9 us more when a codebook copy comes first.
+add 7.5 us. The lanes of a carrier end their last correlations together, so
+the later of the two last problems waits for the other's selector and solver
+pass. From the end of the last correlation the back-end needs 33.7 + 42.5 +
+42.5 = 118.7 us to the last solver end, against 76.2 us with one back-end per
+lane.
 
 Latency runs from a slot's last request byte to its last weight word on both
 links:
@@ -603,29 +614,35 @@ Last frame into the lane stores, about 700 rx_clk cycles    5.6 us
 Slot close, acceptance and settings snapshot (crossings)    0.3 us
 First rebuild                                               32.8 us
 Seven correlations                                          702.5 us
-Last selector                                               39.0 us
-Last solver                                                 30.9 us
+Last two problems of a carrier, selector and solver         118.7 us
 Slot done to framer command (crossings)                     0.2 us
 Slot frame up to its last weight word, 7,174 words          57.4 us
-Isolated slot, against 1,500 us                             868.7 us
+Isolated slot, against 1,500 us                             917.5 us
 ==========================================================  ========
 
-A pending codebook commit adds 21.9 us (890.6 us). A slot sent right behind
+A pending codebook commit adds 21.9 us (939.4 us). A slot sent right behind
 another ends its requests 361.0 us after the first. Lane control allows two
 slots in the lanes, and each lane takes the second slot once its last rebuild
 of the first is done. The second slot's correlations then start when the
 first slot's end, at 5.6 + 0.3 + 32.8 + 702.5 = 741.2 us, and its last
-weight word leaves at 741.2 + 702.5 + 39.0 + 30.9 + 0.2 + 57.4 = 1,571.2 us,
-which is 1,210.2 us after its own last byte (289.8 us to spare). If the
-lanes took a slot only when idle, the figure would be 811.1 + 0.3 + 32.8 +
-702.5 + 39.0 + 30.9 + 0.2 + 57.4 - 361.0 = 1,313.2 us.
+weight word leaves at 741.2 + 702.5 + 118.7 + 0.2 + 57.4 = 1,620.0 us, which
+is 1,259.0 us after its own last byte (241.0 us to spare). If the lanes took
+a slot only when idle, the figure would be 859.9 + 0.3 + 32.8 + 702.5 +
+118.7 + 0.2 + 57.4 - 361.0 = 1,410.8 us.
 
-The unit testbenches allow the selector 7,000 sel_clk cycles (93.3 us) and
-the solver 9,408 dp_clk cycles (100.4 us) per problem. At those limits the
-isolated slot takes 992.5 us and the slot behind another 1,334.0 us, but
-1,560.8 us if the lanes took a slot only when idle, which breaks the bound.
-The lanes must therefore take the next slot while the previous one is still
-in correlation.
+The sums above leave out the waits of a rebuild for its channel half, which
+the solver frees only after its copy. The event model model/schedule.py
+includes them and gives 918.8 us for the isolated slot and 1,261.1 us for
+the slot behind another. With a noise load the solver takes 4,858 cycles,
+and the model gives 956.4 and 1,320.9 us.
+
+The unit testbenches allow the selector 3,765 sel_clk cycles (50.2 us, half
+a correlation period) and the solver 5,000 dp_clk cycles (53.3 us) per
+problem. At those limits the model gives 994.2 us for the isolated slot and
+1,379.8 us for the slot behind another. The solver limit of 9,408 cycles
+that served one back-end per lane would give more than 1,500 us once shared
+(tests/model/test_schedule.py). The lanes must take the next slot while the
+previous one is still in correlation.
 
 .. list-table::
    :header-rows: 1
@@ -656,8 +673,8 @@ in correlation.
        Ethernet 2 + 4 + 1 + 1 = 8 and timing 0 as written
      - 176 of 208 (85 %)
    * - Multipliers
-     - 4 x (6 + 12 + 4 + 4)
-     - 104 of 156 (67 %)
+     - 4 x (6 + 12) in the lanes and 2 x (4 + 4) in the back-ends
+     - 88 of 156 (56 %)
    * - Pins
      - 28 single-ended + 14 differential x 2
      - 56 of 259 (22 %)

@@ -3,7 +3,7 @@
 /* verilator lint_off SYNCASYNCNET */
 /* verilator lint_off UNUSEDSIGNAL */
 module tb_greedy_selector #(
-    parameter int CYCLE_LIMIT = 7000
+    parameter int CYCLE_LIMIT = 3765
 );
     localparam int STORE_WORDS = 1224;
     localparam int WAIT_LIMIT = 50_000;

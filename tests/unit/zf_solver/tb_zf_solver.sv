@@ -3,7 +3,7 @@
 /* verilator lint_off SYNCASYNCNET */
 /* verilator lint_off UNUSEDSIGNAL */
 module tb_zf_solver #(
-    parameter int CYCLE_LIMIT = 9408
+    parameter int CYCLE_LIMIT = 5000
 );
     localparam int PORTS = 32;
     localparam int LAYERS = 8;
