@@ -8,7 +8,8 @@ one subband, rebuilds their 32-port channels and writes them into a half of
 the channel store. correlation_engine then forms the upper triangle of R from
 that half and writes it, with each candidate's info word, into the matching
 half of the matrix store, which the selector reads on sel_clk. The channel
-half stays held until the solver has copied its members.
+half stays held until the solver has copied its members. The selector is
+shared with the lane of the same subbands on the other carrier.
 
 A problem keeps one half index from the rebuild to the solver: the channel
 half that the rebuild fills is also the matrix half that the engine writes,
@@ -310,46 +311,40 @@ half, count and problem, and the release comes back through a pulse_cross.
 Halves are offered in the order they were finished and released in the order
 they were taken.
 
-Shared back-end
+Shared selector
 ---------------
 
-The two lanes of a carrier share one greedy_selector, one group FIFO and one
-zf_solver (back_end, one per carrier). Each unit on its own keeps the
-correlation pace with room to spare, so one of each serves both lanes.
+Lanes s and s + 2 hold the same subbands of the two carriers and share one
+greedy_selector (shared_selector). Each lane keeps its own group FIFO and
+solver. A selector alone keeps the correlation pace with room to spare, so
+one serves two lanes, and pairing across the carriers means that a carrier
+with few candidates leaves its partner's selector nearly free.
 
-The selector takes problems from both matrix stores. While it is idle it
-grants the lane that offers a problem, or, when both do, the lane it did not
-serve last. At the take the grant becomes the owner. The owner's matrix store
-gets the read strobes and the release, and its read data goes to the
-selector, until the next take. The release pulse comes one cycle after the
-last group word is pushed and the selector is idle at least two cycles
-later, so the release always reaches the store that holds the half. The
-growth floor is read from the granted lane's settings at the take.
+While the selector is idle it grants the lane that offers a problem, or,
+when both do, the lane it did not serve last. Only the granted matrix store
+sees problem_ready. At the take the grant becomes the owner. The owner's
+matrix store gets the read strobes and the release, and its read data goes
+to the selector, until the next take. The release pulse comes one cycle
+after the last group word is pushed and the selector is idle at least two
+cycles later, so the release always reaches the store that holds the half.
+The growth floor is read from the granted lane's settings at the take.
 
-The group header carries the problem p, so the back-end needs no side
-channel to follow it. Lane 2c + 1 owns p >= 14 c + 7 on carrier c. At the
-header word the solver's lane is registered, and that lane's channel store
-gets the solver's reads and its chan_release. The noise comes from that
-lane's settings while the header waits at the head of the FIFO. Each weight
-word and each decision record goes to lane_control on the stream of the lane
-that owns its problem, with the tag from that lane's settings, so
-lane_control still sees four lane streams. A record stays on its lane until
-its last word.
+The group header carries the problem p, and the group goes to lane s + 2
+when p >= 14 and to lane s otherwise, on that lane's FIFO only, until its
+last word. A full FIFO on one lane therefore holds the selector, and with it
+the other lane, until the solver takes words. A lane's problems reach the
+selector in order and it takes one at a time, so every store still releases
+its halves in the order it handed them out.
 
-A lane's problems reach the selector in order, and the selector and the
-solver each take one at a time, so every store still releases its halves
-in the order it handed them out. Between the two lanes the order is that of
-arrival at the selector.
-
-back_end
-~~~~~~~~
+shared_selector
+~~~~~~~~~~~~~~~
 
 ===================  ===  =====  ===============================================
 Port                 Dir  Width  Meaning
 ===================  ===  =====  ===============================================
-dp_clk, dp_reset     in   1      solver clock and its reset
-sel_clk, sel_reset   in   1      selector clock and its reset
-problem_valid        in   2      sel_clk, per lane, from its matrix store
+clk, reset           in   1      sel_clk, sel_reset
+problem_valid        in   2      per lane (bit 0 lane s, bit 1 lane s + 2),
+                                 from its matrix store
 problem_ready        out  2      the granted lane's problem is taken
 problem_half         in   2      per lane
 problem_count        in   2x6    per lane
@@ -360,31 +355,14 @@ matrix_rd_half       out  1      to both lanes
 matrix_rd_addr       out  11     to both lanes
 matrix_rd_data       in   2x36   per lane, the owner's is used
 matrix_release       out  2      to the owner only
-chan_rd_en           out  2      dp_clk, to the group's lane only
-chan_rd_half         out  1      to both lanes
-chan_rd_addr         out  9      to both lanes
-chan_rd_data         in   2x136  per lane, the group's lane is used
-chan_release         out  2      to the group's lane only
-noise_problem        out  5      problem of the group at the FIFO head
-noise_value          in   2x32   per lane, its noise for that problem
-problem_tags         in   2x7    per lane, the buffer tag of each place
-weight_valid         out  2      valid on the lane of weight_problem
-weight_ready         in   2      per lane, from lane_control
-weight_tag           out  2      per lane
-weight_problem,      out  5, 3,  shared by both lanes
-weight_layer,             5, 32
-weight_port,
-weight_data
-decision_valid       out  2      valid on the lane of the record's problem
-decision_ready       in   2      per lane
-decision_tag         out  2      both carry the record's tag
-decision_data,       out  32, 1  shared by both lanes
-decision_last
+group_valid          out  2      valid on the lane of the group's problem
+group_ready          in   2      per lane, from its group FIFO
+group_data           out  36     to both lanes
+group_last           out  1      to both lanes
 ===================  ===  =====  ===============================================
 
-The lane itself exports its matrix store's offer and read port, its channel
-store's solver read port and release, a noise lookup by problem, the floor of
-the problem its matrix store offers and its seven buffer tags.
+The lane exports its matrix store's offer, read port and release, the floor
+of the problem its store offers, and takes the group stream into its FIFO.
 
 Resets
 ------
@@ -399,10 +377,9 @@ held or was offering to free and pulses drop for each, and the channel store
 frees the same halves. A problem that finishes during the selector reset is
 dropped the same way. A selector reset that comes after a release but before
 the solver has received the group leaves that channel half held until the
-next dp reset, because the group is lost in the selector's FIFO. With a
-shared back-end a selector reset drops the problems of both lanes of the
-carrier. A lane reset resets dp_clk and sel_clk together and does not hit
-this case.
+next dp reset, because the group is lost in the selector's FIFO. A selector
+reset drops the problems of both lanes that share it. A lane reset resets
+dp_clk and sel_clk together and does not hit this case.
 
 An rx reset does not touch the lanes' stores.
 

@@ -500,22 +500,18 @@ one entry leaves every eight cycles, four complex MACs per cycle on 12
 multipliers. Entries and the candidates' priority, exponent and index go
 into a matrix store half, written on dp_clk and read on sel_clk.
 
-Shared back-end (back_end, lane.rst). The two lanes of a carrier share one
-selector and one solver. The selector takes the lanes' problems in turn from
-their matrix stores, the lane not served last first when both offer one, and
-the lane whose problem is in hand keeps the matrix read port until the next
-take. The group carries its problem number, so the solver reads that lane's
-channel store and settings, and every weight word and decision record goes to
-lane control as coming from the lane of its problem. Within a lane the
-problems pass the selector and the solver in order.
-
-Greedy selector (greedy_selector, selector.rst). On sel_clk, the selector loads a problem from the
-matrix store half and runs the growth of the specification. Each iteration
+Greedy selector (greedy_selector, shared_selector, selector.rst). Lanes s and
+s + 2, which hold the same subbands of the two carriers, share one selector.
+It takes their problems in turn, the lane not served last first when both
+offer one, and sends each group back on the stream of the lane that owns its
+problem. On sel_clk, the selector loads a problem from the matrix store half
+and runs the growth of the specification. Each iteration
 takes the best score key, checks the growth floor, computes the reciprocal
 square root of the winner's residual and runs an update pass in which three
 multiplier lanes form r_i[k], the new residual and the score of every other
 candidate. The next winner is known when the last score of a pass has been
-compared. The group goes back to dp_clk through a small dual-clock FIFO.
+compared. The group goes back to its lane's solver on dp_clk through a
+small dual-clock FIFO.
 
 Zero-forcing solver (zf_solver, solver.rst). On dp_clk, the solver copies the members' channels into
 its own memory, which frees the channel store half for the next rebuild, and
@@ -589,20 +585,20 @@ Solver            2,048 complex MACs of expansion and about 370   about 2,900   
 (estimate)        of the K x K steps, plus scaling                dp_clk
 ================  ==============================================  ============  ========  =================
 
-The two lanes of a carrier share one selector and one solver. A back-end
-therefore serves 14 problems per slot, which take 14 x 33.7 = 471 us of
-selector and 14 x 42.5 = 595 us of solver time at the measured figures. In
-each correlation period (100.4 us) the two lanes bring two problems, which
-need 67.3 us of the selector and 85.0 us of the solver, so each keeps the
-correlation pace.
+Lanes s and s + 2 share their selector, so at 48 + 48 candidates it serves
+two problems per correlation period (100.4 us), which take 2 x 33.7 = 67.3
+us. With the measured figures a lane is busy 33.3 + 702.6 + 33.7 + 42.5 =
+812.1 us from acceptance to its last solver, and 33.7 us more when its last
+problem waits for the other carrier's. The long top-level run (20 slots at
+48 + 48 candidates, one slot per millisecond) measured a latency of 871.5 to
+895.7 us with one selector per lane (runs/2026-12-21-top-testbench.md).
 
 Correlation paces a lane. Its seven problems take 7 x 9,408 = 65,856 dp_clk
 cycles, 702.5 us or 70 % of a slot, and every 100 cycles of fill per problem
-add 7.5 us. The lanes of a carrier end their last correlations together, so
-the later of the two last problems waits for the other's selector and solver
-pass. From the end of the last correlation the back-end needs 33.7 + 42.5 +
-42.5 = 118.7 us to the last solver end, against 76.2 us with one back-end per
-lane.
+add 7.5 us. Selector and solver of one problem take 39.0 + 30.9 = 69.9 us
+and run during the next correlation (100.4 us), with 30 % to spare. From
+acceptance to its last solver a lane is busy 32.8 + 702.5 + 39.0 + 30.9 =
+805.2 us, and 21.9 us more when a codebook copy comes first.
 
 Latency runs from a slot's last request byte to its last weight word on both
 links:
@@ -614,35 +610,43 @@ Last frame into the lane stores, about 700 rx_clk cycles    5.6 us
 Slot close, acceptance and settings snapshot (crossings)    0.3 us
 First rebuild                                               32.8 us
 Seven correlations                                          702.5 us
-Last two problems of a carrier, selector and solver         118.7 us
+Last selector                                               39.0 us
+Last solver                                                 30.9 us
 Slot done to framer command (crossings)                     0.2 us
 Slot frame up to its last weight word, 7,174 words          57.4 us
-Isolated slot, against 1,500 us                             917.5 us
+Isolated slot, against 1,500 us                             868.7 us
 ==========================================================  ========
 
-A pending codebook commit adds 21.9 us (939.4 us). A slot sent right behind
-another ends its requests 361.0 us after the first. Lane control allows two
-slots in the lanes, and each lane takes the second slot once its last rebuild
-of the first is done. The second slot's correlations then start when the
-first slot's end, at 5.6 + 0.3 + 32.8 + 702.5 = 741.2 us, and its last
-weight word leaves at 741.2 + 702.5 + 118.7 + 0.2 + 57.4 = 1,620.0 us, which
-is 1,259.0 us after its own last byte (241.0 us to spare). If the lanes took
-a slot only when idle, the figure would be 859.9 + 0.3 + 32.8 + 702.5 +
-118.7 + 0.2 + 57.4 - 361.0 = 1,410.8 us.
+The table uses the plan's estimates for one selector per lane. A pending
+codebook commit adds 21.9 us (890.6 us), and a shared selector adds one
+selector pass (33.7 us measured) when both carriers end their last problems
+together. A slot sent right behind another ends its requests 361.0 us after
+the first. Lane control allows two slots in the lanes, and each lane takes
+the second slot once its last rebuild of the first is done. The second
+slot's correlations then start when the first slot's end, at 5.6 + 0.3 +
+32.8 + 702.5 = 741.2 us, and its last weight word leaves at 741.2 + 702.5 +
+39.0 + 30.9 + 0.2 + 57.4 = 1,571.2 us, which is 1,210.2 us after its own last
+byte (289.8 us to spare). If the lanes took a slot only when idle, the figure
+would be 811.1 + 0.3 + 32.8 + 702.5 + 39.0 + 30.9 + 0.2 + 57.4 - 361.0 =
+1,313.2 us.
 
-The sums above leave out the waits of a rebuild for its channel half, which
-the solver frees only after its copy. The event model model/schedule.py
-includes them and gives 918.8 us for the isolated slot and 1,261.1 us for
-the slot behind another. With a noise load the solver takes 4,858 cycles,
-and the model gives 956.4 and 1,320.9 us.
+These sums leave out two effects. A rebuild waits for its channel half until
+the solver has copied the problem two places before, and a slot with fewer
+candidates on one carrier ends its requests sooner (361.0 us x (n0 + n1) /
+96) without starting any earlier. The event model model/schedule.py includes
+both, with the measured unit times, the solver's 918 extra cycles under a
+noise load and the shared selectors. Its worst case is a slot at 48 + 0
+candidates right behind another, loaded, at 1,408.9 us, the same as with
+one selector per lane, because each busy lane then shares its selector with
+an empty one. At 48 + 48 the slot behind another takes 1,262.0 us (1,228.4
+us with one selector per lane) and an isolated slot 919.7 us.
 
-The unit testbenches allow the selector 3,765 sel_clk cycles (50.2 us, half
-a correlation period) and the solver 5,000 dp_clk cycles (53.3 us) per
-problem. At those limits the model gives 994.2 us for the isolated slot and
-1,379.8 us for the slot behind another. The solver limit of 9,408 cycles
-that served one back-end per lane would give more than 1,500 us once shared
-(tests/model/test_schedule.py). The lanes must take the next slot while the
-previous one is still in correlation.
+The unit testbenches allow the selector 3,765 sel_clk cycles at n = 48 (50.2
+us, half a correlation period) and the solver 5,000 dp_clk cycles at K = 8
+under a load (53.3 us). At those limits the model's worst case is 1,426.4
+us. The earlier limits of 7,000 and 9,408 cycles give 1,691.8 us even with
+one selector per lane (tests/model/test_schedule.py). The lanes must take
+the next slot while the previous one is still in correlation.
 
 .. list-table::
    :header-rows: 1
@@ -669,12 +673,12 @@ previous one is still in correlation.
        both links
      - 1.5 us of 10 us
    * - EBR
-     - lanes 4 x (12 + 4 + 8 + 6 + 2 + 3) = 140, framers 2 x 14 = 28,
-       Ethernet 2 + 4 + 1 + 1 = 8 and timing 0 as written
-     - 176 of 208 (85 %)
+     - lanes 4 x (12 + 4 + 8 + 6 + 3) = 132, selectors 2 x 2 = 4,
+       framers 2 x 14 = 28, Ethernet 2 + 4 + 2 + 1 = 9 and timing 0
+     - 173 of 208 (83 %)
    * - Multipliers
-     - 4 x (6 + 12) in the lanes and 2 x (4 + 4) in the back-ends
-     - 88 of 156 (56 %)
+     - 4 x (6 + 12 + 4) in the lanes and 2 x 4 in the selectors
+     - 96 of 156 (62 %)
    * - Pins
      - 28 single-ended + 14 differential x 2
      - 56 of 259 (22 %)
@@ -683,17 +687,27 @@ previous one is still in correlation.
      - 53,800 of 83,640 (64 %)
 
 The Ethernet EBRs are the frame buffer (2), the codebook staging copy (4),
-the register response buffer (1) and the decisions store (1). The plan kept
-10 for the Ethernet side and 2 for timing, which gives 182 (87.5 %). The
-selector's reciprocal square root keeps its seed table in one EBR, which the
-lane figure includes, and the solver reads its seeds from its channel memory.
-The selector as written uses three multiplier lanes and one multiplier for
-its reciprocal square root, and the solver four, so each matches the plan's
-four as long as every product fits one MULT18X18D. No synthesis has counted
-them yet. The 259 user I/O are the PIO balls that the Trellis I/O database
+the two register response buffers (1 each) and the decisions store (1). The
+plan kept 10 for the Ethernet side and 2 for timing. The selector's
+reciprocal square root keeps its seed table in one EBR, which the selector
+figure includes, and the solver reads its seeds from its channel memory.
+The selector uses three multiplier lanes and one multiplier for its
+reciprocal square root, and the solver four, so each matches the plan's four.
+``make synth`` counts the EBRs and multipliers above and no fabric
+multiplier. The 259 user I/O are the PIO balls that the Trellis I/O database
 lists for CABGA554 (banks 0 to 4 and 6 to 8 hold 32, 40, 32, 48, 14, 48, 32
-and 13). No synthesis of the whole image has been run, so the LUT figure is
-not yet checked.
+and 13).
+
+With one selector per lane the synthesized image had 46,971 LUT4, 7,862
+CCU2C and 1,220 DPR16X4 (yosys 0.69, ``synth_ecp5 -nowidelut``), which
+nextpnr packed into 73,620 of the 83,640 LUT places (88 %). Neither placer
+made a routable placement at that density (runs/2026-12-21-pnr-attempts.md),
+which is why the two carriers share their selectors. The largest units as
+synthesized are the selector (about 5,400 LUT places, counting a carry cell
+as two and a LUT RAM cell as six, against the estimate of 3,800) and the
+solver (about 4,900 against 2,600). Sharing the solvers too would save
+another 9,700, but a solve under a noise load then falls behind two lanes'
+correlations (doc/design_review.rst).
 
 Update and fallback image
 -------------------------

@@ -153,14 +153,14 @@ buffer                  1       slot buffer (slot frames)
 flags                   16      header flags
 ======================  ======  ==============================================
 
-Inside a lane and its back-end (dp_clk and sel_clk)
----------------------------------------------------
+Inside a lane (dp_clk and sel_clk)
+----------------------------------
 
-Each lane is channel_rebuild and correlation_engine with their stores, and
-the two lanes of a carrier share one greedy_selector and one zf_solver
-(back_end, lane.rst). The correlation engine writes a matrix store half per
-problem (ram_sdp, dp_clk write, sel_clk read) and the selector hands its group
-to the solver through a dc_fifo.
+Each lane is channel_rebuild, correlation_engine and zf_solver, and lanes s
+and s + 2 share one greedy_selector (shared_selector, lane.rst). The
+correlation engine writes a matrix store half per problem (ram_sdp, dp_clk
+write, sel_clk read) and the selector hands each group to its lane's solver
+through that lane's dc_fifo.
 
 Matrix store half, 36-bit words (I [35:18], Q [17:0]):
 

@@ -6,7 +6,7 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("stat")
-parser.add_argument("--multipliers", type=int, default=88)
+parser.add_argument("--multipliers", type=int, default=96)
 args = parser.parse_args()
 
 try:

@@ -405,11 +405,8 @@ def main():
     options = parser.parse_args()
     output = pathlib.Path(options.output)
     write_units(output / "unit")
-    # Three test slots apart, because a slot of small problems keeps a shared
-    # back-end busy for more than two of the short run's 100 us slots.
     write_case(output / "top", "short", short_drops(5), 10, DEFAULT_FLOOR, 0,
-               "two slots, five candidates on carrier 0 (indices 0 to 2, 6, 7) and four on carrier 1,"
-               " three slots apart", spacing=3)
+               "two slots, five candidates on carrier 0 (indices 0 to 2, 6, 7) and four on carrier 1")
     write_case(output / "top", "full", [drops.slot_drop(seed) for seed in (500, 501, 502)], 10, DEFAULT_FLOOR, 0,
                "three slots, 48 candidates on each carrier")
     write_settings_case(output / "top", "settings")

@@ -1,12 +1,13 @@
 // One lane: candidate store, channel rebuild, channel store, correlation
-// engine and matrix store. The selector and the solver sit in a back-end that
-// two lanes share (back_end), which reads this lane's matrix and channel
-// stores and its settings. A slot start issues the lane's seven problems to
-// the rebuild in order; each problem's settings (link buffer tag, growth
-// floor, noise) are kept in a table indexed by its place in the slot. A
-// problem is issued seven places after the last one that used its entry, and
-// the back-end takes a lane's problems in order, so an entry is never
-// rewritten while it is read.
+// engine, matrix store and zero-forcing solver. The greedy selector is shared
+// with the lane of the same subbands on the other carrier (shared_selector):
+// it reads this lane's matrix store and returns the lane's groups on their
+// own stream. A slot start issues the lane's seven problems to the rebuild in
+// order; each problem's settings (link buffer tag, growth floor, noise) are
+// kept in a table indexed by its place in the slot, which later stages read
+// while the problem is in flight. A problem is issued seven places after the
+// last one that used its table entry, and the channel halves keep at most
+// three problems in flight, so an entry is never rewritten while it is read.
 module lane
     import mimo_pkg::*;
 #(
@@ -44,7 +45,7 @@ module lane
     input  logic [31:0] slot_noise,
     output logic        rebuild_done,
 
-    // problems to the shared selector (sel_clk)
+    // problems to the shared selector and its groups back (sel_clk)
     output logic         problem_valid,
     input  logic         problem_ready,
     output logic         problem_half,
@@ -56,18 +57,25 @@ module lane
     input  logic [10:0]  matrix_rd_addr,
     output logic [35:0]  matrix_rd_data,
     input  logic         matrix_release,
+    input  logic         group_valid,
+    output logic         group_ready,
+    input  logic [35:0]  group_data,
+    input  logic         group_last,
 
-    // channels to the shared solver (dp_clk)
-    input  logic         solver_rd_en,
-    input  logic         solver_rd_half,
-    input  logic [8:0]   solver_rd_addr,
-    output logic [135:0] solver_rd_data,
-    input  logic         chan_release,
+    // weights and decisions (dp_clk)
+    output logic        weight_valid,
+    input  logic        weight_ready,
+    output logic        weight_tag,
+    output logic [4:0]  weight_problem,
+    output logic [2:0]  weight_layer,
+    output logic [4:0]  weight_port,
+    output logic [31:0] weight_data,
 
-    // per-problem settings of the lane (dp_clk)
-    input  logic [4:0]   noise_problem,
-    output logic [31:0]  noise_value,
-    output logic [PROBLEMS_PER_LANE-1:0] problem_tags
+    output logic        decision_valid,
+    input  logic        decision_ready,
+    output logic        decision_tag,
+    output logic [31:0] decision_data,
+    output logic        decision_last
 );
     localparam logic [4:0] BASE = 5'(LANE * PROBLEMS_PER_LANE);
 
@@ -76,7 +84,7 @@ module lane
     endfunction
 
     // per-problem settings
-    logic [PROBLEMS_PER_LANE-1:0] setting_tag;
+    logic        setting_tag   [PROBLEMS_PER_LANE];
     logic [15:0] setting_floor [PROBLEMS_PER_LANE];
     logic [31:0] setting_noise [PROBLEMS_PER_LANE];
 
@@ -185,6 +193,10 @@ module lane
     logic [8:0]   corr_rd_addr;
     logic [135:0] corr_rd_data;
     logic [3:0]   corr_rd_info;
+    logic         solver_rd_en, solver_rd_half;
+    logic [8:0]   solver_rd_addr;
+    logic [135:0] solver_rd_data;
+    logic         chan_release;
     logic [1:0]   drop;
 
     channel_store channels (
@@ -221,6 +233,7 @@ module lane
         .busy(correlation_busy)
     );
 
+
     matrix_store matrices (
         .dp_clk, .dp_reset, .sel_clk, .sel_reset,
         .half_free, .wr_en(matrix_wr_en), .wr_half(matrix_wr_half), .wr_addr(matrix_wr_addr),
@@ -230,17 +243,74 @@ module lane
         .matrix_rd_en, .matrix_rd_half, .matrix_rd_addr, .matrix_rd_data, .matrix_release
     );
 
-    // settings read by the shared back-end
-    // The floor is read from the dp_clk settings table on sel_clk. The entry
-    // was written at the problem's issue, long before the matrix store offers
-    // the problem, and stays until seven problems later.
-    function automatic logic [2:0] place_clamped(input logic [4:0] problem);
-        logic [2:0] offset;
-        offset = place(problem);
-        return offset < 3'(PROBLEMS_PER_LANE) ? offset : 3'd0;
-    endfunction
+    // floor of the offered problem, for the shared selector
+    // The floor is read from the dp_clk settings table. The entry was written
+    // at the problem's issue, long before the matrix store offers the problem
+    // to the selector, and stays until seven problems later.
+    assign problem_floor = setting_floor[place(problem_id)];
 
-    assign problem_floor = setting_floor[place_clamped(problem_id)];
-    assign noise_value   = setting_noise[place_clamped(noise_problem)];
-    assign problem_tags  = setting_tag;
+    logic        solver_group_valid, solver_group_ready, solver_group_last;
+    logic [35:0] solver_group_data;
+
+    dc_fifo #(.WIDTH(37), .DEPTH_LOG2(6)) group_fifo (
+        .wr_clk(sel_clk), .wr_reset(sel_reset),
+        .wr_valid(group_valid), .wr_ready(group_ready), .wr_data({group_last, group_data}),
+        .rd_clk(dp_clk), .rd_reset(dp_reset),
+        .rd_valid(solver_group_valid), .rd_ready(solver_group_ready),
+        .rd_data({solver_group_last, solver_group_data})
+    );
+
+    // zero-forcing solver
+    // The noise follows the group's problem, read from word 0 while it waits
+    // at the head of the FIFO and held for the rest of the problem.
+    logic        group_first;
+    logic [31:0] noise_held;
+    logic [31:0] solver_noise;
+
+    assign solver_noise = group_first ? setting_noise[place(solver_group_data[4:0])] : noise_held;
+
+    always_ff @(posedge dp_clk or posedge dp_reset) begin
+        if (dp_reset) begin
+            group_first <= 1'b1;
+            noise_held  <= '0;
+        end else if (solver_group_valid && solver_group_ready) begin
+            if (group_first)
+                noise_held <= setting_noise[place(solver_group_data[4:0])];
+            group_first <= solver_group_last;
+        end
+    end
+
+    logic        solver_decision_valid;
+    logic [31:0] solver_decision_data;
+    logic        decision_first;
+    logic        decision_tag_held;
+
+    zf_solver solver (
+        .clk(dp_clk), .reset(dp_reset),
+        .group_valid(solver_group_valid), .group_ready(solver_group_ready),
+        .group_data(solver_group_data), .group_last(solver_group_last),
+        .noise(solver_noise),
+        .chan_rd_en(solver_rd_en), .chan_rd_half(solver_rd_half),
+        .chan_rd_address(solver_rd_addr), .chan_rd_data(solver_rd_data), .chan_release,
+        .weight_valid, .weight_ready, .weight_problem, .weight_layer, .weight_port, .weight_data,
+        .decision_valid(solver_decision_valid), .decision_ready,
+        .decision_data(solver_decision_data), .decision_last
+    );
+
+    assign weight_tag     = setting_tag[place(weight_problem)];
+    assign decision_valid = solver_decision_valid;
+    assign decision_data  = solver_decision_data;
+    assign decision_tag   = decision_first ? setting_tag[place(solver_decision_data[12:8])]
+                                           : decision_tag_held;
+
+    always_ff @(posedge dp_clk or posedge dp_reset) begin
+        if (dp_reset) begin
+            decision_first    <= 1'b1;
+            decision_tag_held <= 1'b0;
+        end else if (solver_decision_valid && decision_ready) begin
+            if (decision_first)
+                decision_tag_held <= setting_tag[place(solver_decision_data[12:8])];
+            decision_first <= decision_last;
+        end
+    end
 endmodule

@@ -1,7 +1,7 @@
-// The four lanes, the two back-ends they share, their slot control and every
+// The four lanes, the two selectors they share, their slot control and every
 // crossing between the lanes and the receive side, the register bridge and
 // the link sequencer. Lane L takes carrier L / 2 and subbands 7 (L mod 2) to
-// 7 (L mod 2) + 6, and lanes 2 c and 2 c + 1 share back-end c.
+// 7 (L mod 2) + 6, and lanes s and s + 2 share selector s.
 module lane_array
     import mimo_pkg::*;
 #(
@@ -240,32 +240,19 @@ module lane_array
     logic [3:0]  lane_decision_valid, lane_decision_ready, lane_decision_tag, lane_decision_last;
     logic [31:0] lane_decision_data [4];
 
-    // lane stores seen by the back-ends
-    logic [3:0]   lane_problem_valid, lane_problem_ready, lane_problem_half;
-    logic [5:0]   lane_problem_count [4];
-    logic [4:0]   lane_problem_id [4];
-    logic [15:0]  lane_problem_floor [4];
-    logic [3:0]   lane_matrix_rd_en, lane_matrix_release;
-    logic [35:0]  lane_matrix_rd_data [4];
-    logic [3:0]   lane_chan_rd_en, lane_chan_release;
-    logic [135:0] lane_chan_rd_data [4];
-    logic [31:0]  lane_noise_value [4];
-    logic [PROBLEMS_PER_LANE-1:0] lane_problem_tags [4];
-
-    logic         pair_matrix_rd_half [2];
-    logic [10:0]  pair_matrix_rd_addr [2];
-    logic         pair_chan_rd_half [2];
-    logic [8:0]   pair_chan_rd_addr [2];
-    logic [4:0]   pair_noise_problem [2];
-
-    // Both lanes of a pair see the pair's one weight and decision stream;
-    // only the owning lane's valid is set.
-    logic [4:0]   pair_weight_problem [2];
-    logic [2:0]   pair_weight_layer [2];
-    logic [4:0]   pair_weight_port [2];
-    logic [31:0]  pair_weight_data [2];
-    logic [31:0]  pair_decision_data [2];
-    logic [1:0]   pair_decision_last;
+    // matrix stores and group streams of the lanes, selector s serving lanes s
+    // and s + 2
+    logic [3:0]  lane_problem_valid, lane_problem_ready, lane_problem_half;
+    logic [5:0]  lane_problem_count [4];
+    logic [4:0]  lane_problem_id [4];
+    logic [15:0] lane_problem_floor [4];
+    logic [3:0]  lane_matrix_rd_en, lane_matrix_release;
+    logic [35:0] lane_matrix_rd_data [4];
+    logic [3:0]  lane_group_valid, lane_group_ready;
+    logic        pair_matrix_rd_half [2];
+    logic [10:0] pair_matrix_rd_addr [2];
+    logic [35:0] pair_group_data [2];
+    logic        pair_group_last [2];
 
     for (genvar lane_index = 0; lane_index < 4; lane_index++) begin : lanes
         lane #(.LANE(lane_index)) lane_unit (
@@ -298,75 +285,59 @@ module lane_array
             .problem_id(lane_problem_id[lane_index]),
             .problem_floor(lane_problem_floor[lane_index]),
             .matrix_rd_en(lane_matrix_rd_en[lane_index]),
-            .matrix_rd_half(pair_matrix_rd_half[lane_index / 2]),
-            .matrix_rd_addr(pair_matrix_rd_addr[lane_index / 2]),
+            .matrix_rd_half(pair_matrix_rd_half[lane_index % 2]),
+            .matrix_rd_addr(pair_matrix_rd_addr[lane_index % 2]),
             .matrix_rd_data(lane_matrix_rd_data[lane_index]),
             .matrix_release(lane_matrix_release[lane_index]),
+            .group_valid(lane_group_valid[lane_index]),
+            .group_ready(lane_group_ready[lane_index]),
+            .group_data(pair_group_data[lane_index % 2]),
+            .group_last(pair_group_last[lane_index % 2]),
 
-            .solver_rd_en(lane_chan_rd_en[lane_index]),
-            .solver_rd_half(pair_chan_rd_half[lane_index / 2]),
-            .solver_rd_addr(pair_chan_rd_addr[lane_index / 2]),
-            .solver_rd_data(lane_chan_rd_data[lane_index]),
-            .chan_release(lane_chan_release[lane_index]),
+            .weight_valid(lane_weight_valid[lane_index]),
+            .weight_ready(lane_weight_ready[lane_index]),
+            .weight_tag(lane_weight_tag[lane_index]),
+            .weight_problem(lane_weight_problem[lane_index]),
+            .weight_layer(lane_weight_layer[lane_index]),
+            .weight_port(lane_weight_port[lane_index]),
+            .weight_data(lane_weight_data[lane_index]),
 
-            .noise_problem(pair_noise_problem[lane_index / 2]),
-            .noise_value(lane_noise_value[lane_index]),
-            .problem_tags(lane_problem_tags[lane_index])
+            .decision_valid(lane_decision_valid[lane_index]),
+            .decision_ready(lane_decision_ready[lane_index]),
+            .decision_tag(lane_decision_tag[lane_index]),
+            .decision_data(lane_decision_data[lane_index]),
+            .decision_last(lane_decision_last[lane_index])
         );
     end
 
-    // one selector and one solver per carrier
-    for (genvar pair = 0; pair < 2; pair++) begin : back_ends
-        back_end #(.PAIR(pair)) back_end_unit (
-            .dp_clk, .dp_reset, .sel_clk, .sel_reset,
+    for (genvar pair = 0; pair < 2; pair++) begin : selectors
+        logic [1:0] matrix_rd_en, matrix_release, group_valid;
 
-            .problem_valid(lane_problem_valid[2 * pair +: 2]),
-            .problem_ready(lane_problem_ready[2 * pair +: 2]),
-            .problem_half(lane_problem_half[2 * pair +: 2]),
-            .problem_count('{lane_problem_count[2 * pair], lane_problem_count[2 * pair + 1]}),
-            .problem_id('{lane_problem_id[2 * pair], lane_problem_id[2 * pair + 1]}),
-            .problem_floor('{lane_problem_floor[2 * pair], lane_problem_floor[2 * pair + 1]}),
-            .matrix_rd_en(lane_matrix_rd_en[2 * pair +: 2]),
+        shared_selector selector_unit (
+            .clk(sel_clk), .reset(sel_reset),
+            .problem_valid({lane_problem_valid[pair + 2], lane_problem_valid[pair]}),
+            .problem_ready({lane_problem_ready[pair + 2], lane_problem_ready[pair]}),
+            .problem_half({lane_problem_half[pair + 2], lane_problem_half[pair]}),
+            .problem_count('{lane_problem_count[pair], lane_problem_count[pair + 2]}),
+            .problem_id('{lane_problem_id[pair], lane_problem_id[pair + 2]}),
+            .problem_floor('{lane_problem_floor[pair], lane_problem_floor[pair + 2]}),
+            .matrix_rd_en,
             .matrix_rd_half(pair_matrix_rd_half[pair]),
             .matrix_rd_addr(pair_matrix_rd_addr[pair]),
-            .matrix_rd_data('{lane_matrix_rd_data[2 * pair], lane_matrix_rd_data[2 * pair + 1]}),
-            .matrix_release(lane_matrix_release[2 * pair +: 2]),
-
-            .chan_rd_en(lane_chan_rd_en[2 * pair +: 2]),
-            .chan_rd_half(pair_chan_rd_half[pair]),
-            .chan_rd_addr(pair_chan_rd_addr[pair]),
-            .chan_rd_data('{lane_chan_rd_data[2 * pair], lane_chan_rd_data[2 * pair + 1]}),
-            .chan_release(lane_chan_release[2 * pair +: 2]),
-
-            .noise_problem(pair_noise_problem[pair]),
-            .noise_value('{lane_noise_value[2 * pair], lane_noise_value[2 * pair + 1]}),
-            .problem_tags('{lane_problem_tags[2 * pair], lane_problem_tags[2 * pair + 1]}),
-
-            .weight_valid(lane_weight_valid[2 * pair +: 2]),
-            .weight_ready(lane_weight_ready[2 * pair +: 2]),
-            .weight_tag(lane_weight_tag[2 * pair +: 2]),
-            .weight_problem(pair_weight_problem[pair]),
-            .weight_layer(pair_weight_layer[pair]),
-            .weight_port(pair_weight_port[pair]),
-            .weight_data(pair_weight_data[pair]),
-
-            .decision_valid(lane_decision_valid[2 * pair +: 2]),
-            .decision_ready(lane_decision_ready[2 * pair +: 2]),
-            .decision_tag(lane_decision_tag[2 * pair +: 2]),
-            .decision_data(pair_decision_data[pair]),
-            .decision_last(pair_decision_last[pair])
+            .matrix_rd_data('{lane_matrix_rd_data[pair], lane_matrix_rd_data[pair + 2]}),
+            .matrix_release,
+            .group_valid,
+            .group_ready({lane_group_ready[pair + 2], lane_group_ready[pair]}),
+            .group_data(pair_group_data[pair]),
+            .group_last(pair_group_last[pair])
         );
-    end
 
-    always_comb begin
-        for (int lane = 0; lane < 4; lane++) begin
-            lane_weight_problem[lane] = pair_weight_problem[lane / 2];
-            lane_weight_layer[lane]   = pair_weight_layer[lane / 2];
-            lane_weight_port[lane]    = pair_weight_port[lane / 2];
-            lane_weight_data[lane]    = pair_weight_data[lane / 2];
-            lane_decision_data[lane]  = pair_decision_data[lane / 2];
-            lane_decision_last[lane]  = pair_decision_last[lane / 2];
-        end
+        assign lane_matrix_rd_en[pair]       = matrix_rd_en[0];
+        assign lane_matrix_rd_en[pair + 2]   = matrix_rd_en[1];
+        assign lane_matrix_release[pair]     = matrix_release[0];
+        assign lane_matrix_release[pair + 2] = matrix_release[1];
+        assign lane_group_valid[pair]        = group_valid[0];
+        assign lane_group_valid[pair + 2]    = group_valid[1];
     end
 
     logic rx_in_reset;

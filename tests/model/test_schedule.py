@@ -4,25 +4,31 @@ import schedule
 BOUND_US = 1500.0
 
 
-def test_shared_back_end_meets_bound_at_unit_limits():
-    isolated, behind = schedule.latencies(True, selector_cycles=3765, solver_cycles=5000)
-    assert isolated < BOUND_US
-    assert behind < BOUND_US
+def worst(sharing, **limits):
+    return max(max(schedule.latencies(sharing, candidates, loaded, **limits))
+               for candidates in schedule.CASES for loaded in (False, True))
 
 
-def test_shared_back_end_at_measured_times():
-    isolated, behind = schedule.latencies(True)
-    assert 900.0 < isolated < 940.0
-    assert behind < BOUND_US
+def test_shared_selectors_meet_bound_at_measured_times():
+    assert worst("selector") < BOUND_US
 
 
-def test_old_solver_limit_breaks_bound_when_shared():
-    # the 9,408-cycle solver limit of own back-ends is too loose once shared
-    _, behind = schedule.latencies(True, selector_cycles=3765, solver_cycles=9408)
+def test_shared_selectors_meet_bound_at_unit_limits():
+    assert worst("selector", selector_limit=3765, solver_limit=5000) < BOUND_US
+
+
+def test_shared_solvers_break_bound():
+    # one back-end per carrier: a loaded solve paces the pair (48 + 0, slots back to back)
+    _, behind = schedule.latencies("carrier", (48, 0), True)
     assert behind > BOUND_US
+
+
+def test_old_unit_limits_break_bound():
+    # the limits of 7,000 and 9,408 cycles leave a slot behind a full one late
+    assert worst("own", selector_limit=7000, solver_limit=9408) > BOUND_US
 
 
 def test_own_back_ends_match_long_run():
     # the long top-level run with own back-ends measured 871.5 to 895.7 us
-    isolated, _ = schedule.latencies(False)
+    isolated, _ = schedule.latencies("own")
     assert 865.0 < isolated < 900.0
