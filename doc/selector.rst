@@ -143,11 +143,17 @@ n = 1                                  49
 n = 0                                  4
 =====================================  ==========
 
-The limit is one correlation of the next problem, 9,408 dp_clk cycles or
-7,500 sel_clk cycles. A pass over m candidates at member k takes
-ceil(m / 3) L + 24 to 26 cycles, each decision 14 to 16 cycles (mostly the
-rsqrt latency) and the output about K (K + 1) / 2 + K + 6 cycles. Stalls
-on group_ready lengthen only the output.
+The selector is shared by two lanes, so its limit is half a correlation
+period, 3,765 sel_clk cycles at n = 48, and the unit testbench scales it to
+other n with the formula below (specification.rst, Sizes and margins).
+
+A pass over m candidates at member k takes ceil(m / 3) L + 24 to 26 cycles,
+each decision 14 to 16 cycles (mostly the rsqrt latency) and the output
+about K (K + 1) / 2 + K + 6 cycles. Stalls on group_ready lengthen only the
+output. The testbench and model/schedule.py take the upper figures, K =
+min(8, n), 2 n + 20 cycles for the load and 8 cycles more, which gives 54
+cycles at n = 1, 989 at n = 16 and 2,560 at n = 48, above every row of the
+table.
 
 Reciprocal square root unit
 ---------------------------

@@ -230,8 +230,9 @@ these, about 400 are waits for reciprocal square roots on the dependency
 chain (the eight pivots and the batches of y and v), and most of the rest
 are pipeline latencies between dependent ops (about fifteen cycles each in
 the factor, the inverse and the combining columns). arithmetic.rst estimates
-about 2,900 cycles. The solver stays below the 9,000-cycle limit and inside
-the 9,408 cycles of the next problem's correlation.
+about 2,900 cycles. The solver stays below its limit of 5,000 cycles under a
+load, which keeps the slot latency inside the bound (specification.rst, Sizes
+and margins).
 
 The out-of-context run (runs/2026-12-21-ooc-zf_solver.md) uses 4
 MULT18X18D, 3 DP16KD, 3,423 LUT4 and 418 CCU2C after synthesis, and 5,029

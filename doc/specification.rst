@@ -630,23 +630,30 @@ byte (289.8 us to spare). If the lanes took a slot only when idle, the figure
 would be 811.1 + 0.3 + 32.8 + 702.5 + 39.0 + 30.9 + 0.2 + 57.4 - 361.0 =
 1,313.2 us.
 
-These sums leave out two effects. A rebuild waits for its channel half until
-the solver has copied the problem two places before, and a slot with fewer
+These sums leave out three effects. A rebuild waits for its channel half
+until the solver has copied the problem two places before. A slot with fewer
 candidates on one carrier ends its requests sooner (361.0 us x (n0 + n1) /
-96) without starting any earlier. The event model model/schedule.py includes
-both, with the measured unit times, the solver's 918 extra cycles under a
-noise load and the shared selectors. Its worst case is a slot at 48 + 0
-candidates right behind another, loaded, at 1,408.9 us, the same as with
-one selector per lane, because each busy lane then shares its selector with
-an empty one. At 48 + 48 the slot behind another takes 1,262.0 us (1,228.4
-us with one selector per lane) and an isolated slot 919.7 us.
+96) without starting any earlier. A lane's group FIFO and the selector's own
+output buffer hold 72 words, less than two groups of eight members (45 words
+each), so a lane whose solver is behind can hold the shared selector. The
+event model model/schedule.py includes all three, with unit times at or
+above every measured figure (the selector formula of selector.rst, 4,006
+solver cycles at K = 8 and 918 more under a noise load, a 3.36 us copy), for
+every ordered pair of slots from 48 + 48, 48 + 24, 48 + 8, 48 + 0, 24 + 0,
+8 + 8 and 8 + 0 candidates. Its worst case is a loaded 48 + 0 slot right
+behind a 48 + 48 one, at 1,409.6 us, the same as with one selector per lane,
+because each busy lane then shares its selector with an empty one. A loaded
+48 + 48 slot takes 920.7 us alone and 1,263.0 us behind another (1,228.8 us
+with one selector per lane). The review's own model, which also follows the
+arbitration phase, found up to 1,418.4 us (doc/design_review.rst).
 
-The unit testbenches allow the selector 3,765 sel_clk cycles at n = 48 (50.2
-us, half a correlation period) and the solver 5,000 dp_clk cycles at K = 8
-under a load (53.3 us). At those limits the model's worst case is 1,426.4
-us. The earlier limits of 7,000 and 9,408 cycles give 1,691.8 us even with
-one selector per lane (tests/model/test_schedule.py). The lanes must take
-the next slot while the previous one is still in correlation.
+The unit testbenches allow the selector 3,765 sel_clk cycles at n = 48
+(50.2 us, half a correlation period), scaled to other n by the same formula,
+and the solver 5,000 dp_clk cycles at K = 8 under a load (53.3 us). At those
+limits the model's worst case is 1,434.5 us. The earlier limits of 7,000
+and 9,408 cycles give 1,754.9 us even with one selector per lane
+(tests/model/test_schedule.py). The lanes must take the next slot while the
+previous one is still in correlation.
 
 .. list-table::
    :header-rows: 1

@@ -118,9 +118,10 @@ Unit                Bound per problem                          Measured
 rsqrt_unit          none, one value at a time                  12 cycles latency
 correlation_engine  exactly 8 n (n + 1) / 2 + 11 dp_clk        9,419 at n = 48,
                     from take to done, at most 11 for n = 0    2 at n = 0
-greedy_selector     7,000 sel_clk from accept to the last      2,291 to 2,540 at
-                    group word                                 n = 48
-zf_solver           9,408 dp_clk from the first group word to  4,006 at K = 8,
+greedy_selector     3,765 sel_clk from accept to the last      2,291 to 2,540 at
+                    group word at n = 48, scaled to other n    n = 48
+                    by the formula of selector.rst
+zf_solver           5,000 dp_clk from the first group word to  4,006 at K = 8,
                     the last output word                       4,858 with a load
 channel_rebuild     exactly 64 n + 38 dp_clk from start to     3,110 at n = 48
                     done, at most 38 for n = 0

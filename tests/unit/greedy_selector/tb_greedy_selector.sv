@@ -3,8 +3,26 @@
 /* verilator lint_off SYNCASYNCNET */
 /* verilator lint_off UNUSEDSIGNAL */
 module tb_greedy_selector #(
-    parameter int CYCLE_LIMIT = 3765
+    parameter int CYCLE_LIMIT = 3700
 );
+    // The limit holds at n = 48 and scales with the cycle formula of
+    // selector.rst, which model/schedule.py uses for the slot latency.
+    function automatic int cycle_formula(input int n);
+        int members;
+        int total;
+        members = n < 8 ? n : 8;
+        if (members == 0)
+            return 4;
+        total = 2 * n + 20 + 16 * members + members * (members + 1) / 2 + members + 6 + 8;
+        for (int k = 0; k < members - 1; k++)
+            total += (n - k - 1 + 2) / 3 * ((4 * k > 1 ? 4 * k : 1) + 8) + 26;
+        return total;
+    endfunction
+
+    function automatic int cycle_bound(input int n);
+        return CYCLE_LIMIT * cycle_formula(n) / cycle_formula(48);
+    endfunction
+
     localparam int STORE_WORDS = 1224;
     localparam int WAIT_LIMIT = 50_000;
     localparam int MAX_CASES = 256;
@@ -272,15 +290,16 @@ module tb_greedy_selector #(
         for (int index = 0; index < case_count; index++) begin
             bit    good;
             string verdict;
-            good = case_done[index] && case_errors[index] == 0 && (!timed || case_cycles[index] <= CYCLE_LIMIT);
+            good = case_done[index] && case_errors[index] == 0 && (!timed || case_cycles[index] <= cycle_bound(case_n[index]));
             if (good)
                 passed++;
             else
                 failed++;
             verdict = good ? "" : !case_done[index] ? ", FAIL no group" : case_errors[index] != 0
                     ? ", FAIL mismatch" : ", FAIL over the cycle limit";
-            $display("%-6s %-18s n = %2d K = %0d: %0d cycles%s", pass, case_name[index], case_n[index],
-                     stream_words[stream_first[index]][8:5], case_cycles[index], verdict);
+            $display("%-6s %-18s n = %2d K = %0d: %0d cycles (limit %0d)%s", pass, case_name[index],
+                     case_n[index], stream_words[stream_first[index]][8:5], case_cycles[index],
+                     cycle_bound(case_n[index]), verdict);
         end
     endtask
 
