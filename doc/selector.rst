@@ -143,9 +143,10 @@ n = 1                                  49
 n = 0                                  4
 =====================================  ==========
 
-The selector is shared by two lanes, so its limit is half a correlation
-period, 3,765 sel_clk cycles at n = 48, and the unit testbench scales it to
-other n with the formula below (specification.rst, Sizes and margins).
+The selector is shared by two lanes, so its limit is a little under half a
+correlation period, 3,700 sel_clk cycles at n = 48, and the unit testbench
+scales it to other n with the formula below (specification.rst, Sizes and
+margins).
 
 A pass over m candidates at member k takes ceil(m / 3) L + 24 to 26 cycles,
 each decision 14 to 16 cycles (mostly the rsqrt latency) and the output

@@ -647,10 +647,11 @@ because each busy lane then shares its selector with an empty one. A loaded
 with one selector per lane). The review's own model, which also follows the
 arbitration phase, found up to 1,418.4 us (doc/design_review.rst).
 
-The unit testbenches allow the selector 3,765 sel_clk cycles at n = 48
-(50.2 us, half a correlation period), scaled to other n by the same formula,
+The unit testbenches allow the selector 3,700 sel_clk cycles at n = 48
+(49.3 us, a little under half a correlation period), scaled to other n by
+the same formula,
 and the solver 5,000 dp_clk cycles at K = 8 under a load (53.3 us). At those
-limits the model's worst case is 1,434.5 us. The earlier limits of 7,000
+limits the model's worst case is 1,431.8 us. The earlier limits of 7,000
 and 9,408 cycles give 1,754.9 us even with one selector per lane
 (tests/model/test_schedule.py). The lanes must take the next slot while the
 previous one is still in correlation.

@@ -118,7 +118,7 @@ Unit                Bound per problem                          Measured
 rsqrt_unit          none, one value at a time                  12 cycles latency
 correlation_engine  exactly 8 n (n + 1) / 2 + 11 dp_clk        9,419 at n = 48,
                     from take to done, at most 11 for n = 0    2 at n = 0
-greedy_selector     3,765 sel_clk from accept to the last      2,291 to 2,540 at
+greedy_selector     3,700 sel_clk from accept to the last      2,291 to 2,540 at
                     group word at n = 48, scaled to other n    n = 48
                     by the formula of selector.rst
 zf_solver           5,000 dp_clk from the first group word to  4,006 at K = 8,
