@@ -1,4 +1,4 @@
-"""Writes the back-end smoke problems from the bit-exact model into a build folder."""
+"""Writes the shared selector smoke problems from the bit-exact model into a build folder."""
 
 import argparse
 import importlib.util
@@ -6,102 +6,87 @@ import pathlib
 import random
 import sys
 
-import numpy as np
-
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
-
-import drops  # noqa: E402
-import fixed  # noqa: E402
 
 spec = importlib.util.spec_from_file_location("unit_vectors", ROOT / "tests" / "unit" / "vectors.py")
 unit = importlib.util.module_from_spec(spec)
 spec.loader.exec_module(unit)
 
-PORTS = drops.PORTS
-GROUP = drops.GROUP
-FLOOR = 0x400
+GROUP = unit.GROUP
+FLOOR = unit.FLOOR
 
 # Phases of the bench, in the order it runs them
-ROUND_ROBIN, ONE_LANE, UNBALANCED, TAGS_NOISE, DECISION_STALLS, THROUGHPUT = range(6)
+ROUND_ROBIN, ONE_LANE, UNBALANCED, FLOORS, STALLS, THROUGHPUT = range(6)
 
 
-def generated(seed, subband, count, floor=FLOOR, noise=0):
-    """One problem of a model drop, cut to its first count candidates."""
-    drop = drops.slot_drop(seed)[seed % 2]
-    drop.valid = np.zeros(len(drop.priority), dtype=bool)
-    drop.valid[:count] = True
-    result = fixed.problem(drop, *drops.codebook(), subband, floor, noise)
-    n = len(result.candidates)
-    entries = {(i, j): (result.correlation_i[i, j], result.correlation_q[i, j])
-               for i in range(n) for j in range(i, n)}
-    selection = result.selection
-    members = [(m, result.candidates[m], int(result.rebuilt.exponent[m])) for m in selection.members]
-    weights = [[(result.solution.weight_i[port, layer], result.solution.weight_q[port, layer])
-                for port in range(PORTS)] for layer in range(GROUP)]
-    return dict(name="s%d_b%d_n%d" % (seed, subband, n), n=n, floor=floor, noise=noise,
-                priority=[int(drop.priority[c]) for c in result.candidates],
-                exponent=[int(e) for e in result.rebuilt.exponent], candidate=result.candidates,
-                h_i=result.rebuilt.h_i, h_q=result.rebuilt.h_q, entries=entries,
-                stop=unit.STOP_CODES[selection.stop], members=members, weights=weights,
-                gains=list(result.solution.gain) + [0] * (GROUP - len(result.solution.gain)))
+def problem(name, channels, floor, entries=None, result=None):
+    """Matrix entries and the model's group (stop code, members, G) of one problem."""
+    if result is None:
+        entries, result = unit.model_selection(name, channels, floor)
+    return dict(name=name, channels=channels, floor=floor, entries=entries, result=result)
 
 
-def committed():
-    """The problems of tests/cases/unit with the model's expected groups, weights and gains."""
-    problems = unit.committed_problems()
-    noise_of = {record[0]: record[2] for record in unit.committed("solver_problems.txt")}
-    gains_of = {}
-    for record in unit.committed("solver_members.txt"):
-        gains_of.setdefault(record[0], []).append(record[-1])
-    rows_of = {}
-    for record in unit.committed("solver_weights.txt"):
-        rows_of.setdefault(record[0], {})[record[1]] = record[2:]
+def generated(seed, subband, count, floor=FLOOR):
+    """One subband of a model drop, cut to its first count candidates."""
+    channels = unit.from_drop(unit.slot_carrier(seed, seed % 2), subband).subset(range(count))
+    return problem("s%d_b%d_n%d" % (seed, subband, count), channels, floor)
 
-    result = {}
-    for problem, content in problems.items():
-        channels = content["channels"]
-        rows = rows_of[problem]
+
+def committed(content, number, floor=None):
+    """A problem of tests/cases/unit, with its committed group or the model's at another floor."""
+    channels = content["channels"]
+    if floor is None or floor == content["floor"]:
         members = [tuple(member) for member in content["members"]]
-        assert len(members) == content["count"], problem
-        result[problem] = dict(
-            name="case%d" % problem, n=content["n"], floor=content["floor"], noise=noise_of[problem],
-            priority=list(channels.priority), exponent=list(channels.exponent), candidate=list(channels.candidate),
-            h_i=channels.h_i, h_q=channels.h_q, entries=content["entries"], stop=content["stop"],
-            members=members,
-            weights=[[(unit.signed(rows[port][2 * layer], 16), unit.signed(rows[port][2 * layer + 1], 16))
-                      for port in range(PORTS)] for layer in range(GROUP)],
-            gains=gains_of.get(problem, []) + [0] * (GROUP - len(members)))
-    return result
+        assert len(members) == content["count"], number
+        return problem("case%d" % number, channels, content["floor"], content["entries"],
+                       (content["stop"], members, content["gram"]))
+    return problem("case%d_f%x" % (number, floor), channels, floor)
+
+
+def stopping_floor(channels, member):
+    """The lowest floor that stops the growth at the given member, from the model's trace."""
+    ratio, _ = unit.floor_between(channels, member)
+    assert min(ratio[:member]) > ratio[member] + 1, ratio
+    return ratio[member] + 1
 
 
 def schedule():
     """(phase, lane, problem) in the order each lane offers them."""
-    case = committed()
+    case = unit.committed_problems()
     plan = []
 
     def add(phase, lane, problems):
         plan.extend((phase, lane, problem) for problem in problems)
 
-    add(ROUND_ROBIN, 0, [case[0], case[2], case[4], case[6], generated(301, 2, 48), generated(302, 5, 17)])
-    add(ROUND_ROBIN, 1, [case[1], case[3], case[7], generated(303, 9, 48), generated(304, 11, 9),
-                         generated(305, 0, 1)])
+    add(ROUND_ROBIN, 0, [committed(case[0], 0), committed(case[2], 2), committed(case[4], 4),
+                         generated(301, 2, 48), generated(302, 5, 17)])
+    add(ROUND_ROBIN, 1, [committed(case[1], 1), committed(case[3], 3), committed(case[7], 7),
+                         generated(303, 9, 48), generated(304, 11, 9), generated(305, 0, 1)])
 
     add(ONE_LANE, 1, [generated(311, 4, 48), generated(312, 7, 0), generated(313, 12, 24)])
 
     add(UNBALANCED, 0, [generated(321, 1, 48), generated(322, 3, 36), generated(323, 6, 48), generated(324, 8, 12)])
     add(UNBALANCED, 1, [generated(325, 10, 48), generated(326, 13, 5), generated(327, 2, 40)])
 
-    # the same places of the two lanes hold different noise
-    add(TAGS_NOISE, 0, [case[5], generated(331, 5, 48), generated(332, 9, 48, noise=1 << 20)])
-    add(TAGS_NOISE, 1, [generated(333, 3, 48, noise=1 << 16), generated(334, 6, 48, noise=4096),
-                        generated(335, 12, 48)])
+    # The two lanes hold the same matrix at each place with different floors,
+    # so a floor taken from the wrong lane changes the group.
+    stopping = unit.from_drop(unit.slot_carrier(12, 0), 3)
+    second = unit.from_drop(unit.slot_carrier(336, 0), 8)
+    pairs = [(problem("floor3_high", stopping, stopping_floor(stopping, 3)), problem("floor3_low", stopping, FLOOR)),
+             (committed(case[6], 6, FLOOR), committed(case[6], 6)),
+             (committed(case[5], 5), committed(case[5], 5, stopping_floor(case[5]["channels"], 5))),
+             (problem("floor6_high", second, stopping_floor(second, 6)), problem("floor6_low", second, FLOOR))]
+    for first, other in pairs:
+        assert first["result"][:2] != other["result"][:2], (first["name"], other["name"])
+    add(FLOORS, 0, [first for first, _ in pairs])
+    add(FLOORS, 1, [other for _, other in pairs])
 
-    add(DECISION_STALLS, 0, [generated(341, 1, 8), generated(342, 4, 20), generated(343, 7, 48)])
-    add(DECISION_STALLS, 1, [generated(344, 10, 48), generated(345, 13, 12), generated(346, 0, 30)])
+    add(STALLS, 0, [generated(341, 1, 8), generated(342, 4, 20), generated(343, 7, 48)])
+    add(STALLS, 1, [generated(344, 10, 48), generated(345, 13, 12), generated(346, 0, 30)])
 
     full = [generated(351 + index, index, 48) for index in range(14)]
-    assert all(len(problem["members"]) == GROUP for problem in full), "throughput problem below K = 8"
+    assert all(len(problem["result"][1]) == GROUP for problem in full), "throughput problem below K = 8"
     add(THROUGHPUT, 0, full[0::2])
     add(THROUGHPUT, 1, full[1::2])
     return plan
@@ -110,39 +95,37 @@ def schedule():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=pathlib.Path)
+    parser.add_argument("--bad", action="store_true", help="flip the last G word of the first floor problem of lane 1")
     options = parser.parse_args()
 
     generator = random.Random(11)
     plan = schedule()
     lines = [str(len(plan))]
+    flipped = False
     for phase, lane, problem in plan:
-        n = problem["n"]
-        lines.append("%s %d %d %d %x %x %d %d" % (problem["name"], phase, lane, n, problem["floor"],
-                                                  problem["noise"], len(problem["members"]), problem["stop"]))
+        channels = problem["channels"]
+        n = channels.count
+        stop, members, _ = problem["result"]
+
+        # problem number and half are left zero, the bench fills them in
+        stream = unit.group_stream(0, 0, problem["result"])
+        if options.bad and not flipped and phase == FLOORS and lane == 1:
+            stream[-1] ^= 1
+            flipped = True
+        lines.append("%s %d %d %d %x %d %d %d" % (problem["name"], phase, lane, n, problem["floor"], len(members),
+                                                  stop, len(stream)))
 
         # matrix store half, unused words random
         store = [generator.getrandbits(36) for _ in range(unit.STORE_WORDS)]
         for i in range(n):
             for j in range(i, n):
                 store[unit.matrix_address(i, j)] = unit.matrix_word(*problem["entries"][i, j])
-            store[unit.MATRIX_ENTRIES + i] = unit.info_word(problem["priority"][i], problem["exponent"][i],
-                                                            problem["candidate"][i])
+            store[unit.MATRIX_ENTRIES + i] = unit.info_word(channels.priority[i], channels.exponent[i],
+                                                            channels.candidate[i])
         lines.extend("%x" % word for word in store)
-
-        for c in range(n):
-            for port in range(PORTS):
-                lines.append("%x %x" % (unit.mask(problem["h_i"][c, port], 17), unit.mask(problem["h_q"][c, port], 17)))
-
-        for layer in range(GROUP):
-            for port in range(PORTS):
-                weight_i, weight_q = problem["weights"][layer][port]
-                lines.append("%x" % ((unit.mask(weight_i, 16) << 16) | unit.mask(weight_q, 16)))
-
-        # the bench puts the problem number into word 0
-        record = unit.decision_record(0, (problem["stop"], problem["members"], None), problem["gains"])
-        lines.extend("%x" % word for word in record)
-        print("phase %d lane %d %-14s n = %2d K = %d stop %d N = %d" % (
-            phase, lane, problem["name"], n, len(problem["members"]), problem["stop"], problem["noise"]))
+        lines.extend("%x" % word for word in stream)
+        print("phase %d lane %d %-16s n = %2d floor %04x K = %d stop %d" % (
+            phase, lane, problem["name"], n, problem["floor"], len(members), stop))
 
     options.folder.mkdir(parents=True, exist_ok=True)
     (options.folder / "vectors.txt").write_text("\n".join(lines) + "\n")
