@@ -201,6 +201,25 @@ Not covered
   testbenches run each store's clocks at fixed periods.
 * The lane wrapper and lane_control, which the top-level testbench covers.
 
+Shared selector smoke test
+--------------------------
+
+``tests/unit/shared_selector_smoke/run.sh`` runs shared_selector on sel_clk
+between two modelled matrix stores and two group sinks with random stalls,
+once for lanes 0 and 2 and once for lanes 1 and 3. Every group word is
+compared with the model's group stream. Seven cases are counted: turns when
+both lanes offer, one lane alone and then unbalanced offers, releases to the
+owning lane in order, group order per lane, the owning lane's growth floor
+(the same matrix with different floors on the two lanes), groups held to
+their lane while a stalled lane holds the selector, and 14 problems at n =
+48 within 14 x 3,700 sel_clk cycles (32,570 measured). With ``--bad`` one
+expected word is flipped and the run must fail (10 passed, 4 failed). Eleven
+faults planted one at a time in copies of the RTL were each caught, among
+them a grant that ignores the last lane served, the release sent to the
+grant instead of the owner, the floor of lane s only, and the lane test p >
+14 instead of p >= 14, which only the second pair catches. The sinks do not
+model the group FIFO, and resets and the dp_clk side are not covered.
+
 Top-level testbench
 -------------------
 
