@@ -567,10 +567,11 @@ its own clock. The settings, sites and reset table are in clocks.rst.
 Sizes and margins
 -----------------
 
-All figures are at 48 candidates per carrier. The derivation below uses the
-plan's estimates for the selector and the solver. The unit testbenches
-measured the cycles in the last column (tests/unit, doc/verification.rst), and
-the long top-level run measured the latency (runs/2026-12-21-top-testbench.md).
+All figures are at 48 candidates per carrier unless they say otherwise. The
+derivation below uses the plan's estimates for the selector and the solver.
+The unit testbenches measured the cycles in the last column (tests/unit,
+doc/verification.rst), and the long top-level run measured the latency
+(runs/2026-12-21-shared-selector.md).
 
 ================  ==============================================  ============  ========  =================
 Lane unit         Arithmetic per problem                          Cycles        Time      Measured cycles
@@ -590,8 +591,10 @@ two problems per correlation period (100.4 us), which take 2 x 33.7 = 67.3
 us. With the measured figures a lane is busy 33.3 + 702.6 + 33.7 + 42.5 =
 812.1 us from acceptance to its last solver, and 33.7 us more when its last
 problem waits for the other carrier's. The long top-level run (20 slots at
-48 + 48 candidates, one slot per millisecond) measured a latency of 871.5 to
-895.7 us with one selector per lane (runs/2026-12-21-top-testbench.md).
+48 + 48 candidates, one slot per millisecond) measured a latency of 899.6 to
+927.1 us with the shared selectors (runs/2026-12-21-shared-selector.md),
+against 871.5 to 895.7 us with one selector per lane
+(runs/2026-12-21-top-testbench.md).
 
 Correlation paces a lane. Its seven problems take 7 x 9,408 = 65,856 dp_clk
 cycles, 702.5 us or 70 % of a slot, and every 100 cycles of fill per problem
