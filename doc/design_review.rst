@@ -1,13 +1,15 @@
 Design review
 =============
 
-There have been three design reviews: of the plan, of the plan again after
-its first fixes, and of the specification as it now stands together with the
-proposed recovery rule. The reviews only read the documents. Each case was
-worked by hand or with small Python scripts that evaluate the specification's
-formulas and budgets. Nothing was run on RTL. Every finding gives the case
-that fails, in numbers. A covering test is named only where it exists in the
-repository, otherwise the row says "not yet built".
+There have been four design reviews: of the plan, of the plan again after
+its first fixes, of the specification as it now stands together with the
+proposed recovery rule, and of the change that gives each pair of lanes one
+shared selector and solver. The first three only read the documents, and each
+case was worked by hand or with small Python scripts that evaluate the
+specification's formulas and budgets. The fourth also read the lane RTL and
+ran a schedule model and one unit test, as its section says. Every finding
+gives the case that fails, in numbers. A covering test is named only where it
+exists in the repository, otherwise the row says "not yet built".
 
 First review of the plan
 ------------------------
@@ -425,3 +427,178 @@ All figures are at 48 candidates per carrier.
    * - Pins
      - 28 single-ended ports + 14 differential ports x 2.
      - 56 of 259 user I/O
+
+Review of the shared back-end
+-----------------------------
+
+In the changed plan lanes 0 and 1 share one greedy_selector, group FIFO and
+zf_solver, and lanes 2 and 3 share the other. A grant picks the lane whose
+matrix store the selector takes next, and the solver routes its channel
+reads, chan_release, weights and decision records by the problem p of group
+word 0 (lane p / 7). We read the changed plan, the specification, lane.rst,
+selector.rst, solver.rst and the RTL of the lane units and lane_control. We
+ran tests/unit/zf_solver_smoke in a build folder of our own on its sixteen
+generated problems, which pass (K = 8 takes 3,985 cycles with zero noise
+and 4,903 with a nonzero noise register). The schedule was worked with a
+time-stepped Python model of the four lanes, which is not committed. It uses
+the measured unit times (rebuild 3,126 and correlation 9,419 dp_clk cycles
+at n = 48, selector 2,524 sel_clk cycles, channel copy about 311 dp_clk
+cycles), accepts a slot only when all four lanes are ready, as lane_control
+does, holds a channel half until the solver's copy and a matrix half until
+the selector's last group word, and limits the group FIFO to 64 words. It
+gives the plan's figures to within 1.6 us (isolated slot 919.4 us, slot
+behind another 1,261.7 us, own back-ends 876.9 and 1,219.2 us). Selector
+times at other values of n come from the cycle formula of selector.rst and
+were not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 38 7 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With a nonzero noise register the solver takes 4,903 dp_clk cycles
+       (52.3 us) at K = 8, not the 3,985 that the plan counts with the loaded
+       path included. Two problems then need 104.6 us of solver per 100.5 us
+       correlation period, so the solver paces the pair. Two slots are sent
+       back to back with 48 candidates on carrier 0 and none on carrier 1,
+       and the second slot's requests end 181.2 us after the first's. The
+       second slot's last weight word leaves 1,514.8 us after its last byte.
+       With 8 candidates on carrier 0, all chosen, none on carrier 1 and the
+       slots 30.9 us apart, it leaves after 1,514.5 us, because the two
+       slots' 28 solves alone take 1,464 us. Own back-ends give 1,409.0 and
+       782.3 us in these cases.
+     - high
+     - Bring the loaded solve at K = 8 down to at most 4,711 cycles (192
+       fewer), for example by issuing the independent ops of NOISE_LOAD,
+       LAMBDA and the loaded phases into the drain waits of the phases
+       before them, or keep one solver per lane. At 4,711 cycles the model
+       gives 1,459 us in both cases.
+     - tests/unit/zf_solver_smoke shows the 4,903 cycles (generated
+       problem 15); run and passed. A top-level run of both cases with
+       NOISE0 nonzero is not yet built
+   * - 2
+     - The plan's worst case, a full slot behind another, is not the worst.
+       The second slot starts when the lanes have rebuilt the first,
+       whatever its own request time, so a second slot with fewer
+       candidates on the other carrier ends its requests sooner and waits
+       longer. With zero noise and the measured unit times, 48 + 0
+       candidates 181.2 us behind a slot with 48 on carrier 0 give
+       1,441.7 us (plan 1,260.1 us), and 8 + 0 candidates 30.9 us behind
+       give 1,240.7 us. Own back-ends already give 1,399.2 us in the first
+       case, which the specification's 1,210.2 us also misses.
+     - medium
+     - The specification's latency table takes the shortest request time of
+       the second slot, 181.2 us for 48 + 0 and 30.9 us for 8 + 0
+       candidates, and the long top-level run adds both pairs of slots.
+     - not yet built (long top-level run with 48 + 0 and 8 + 0 slots back
+       to back)
+   * - 3
+     - The plan's unit limits (selector 3,768 sel_clk, solver 4,711 dp_clk
+       cycles per problem, half a correlation period each) keep the pair's
+       load below one but do not keep the bound. With both units at those
+       limits the 48 + 0 case of row 2 takes 1,496 to 1,501 us in the model,
+       and the solver as built exceeds its limit by 192 cycles (row 1).
+       Today's limits of 7,000 and 9,408 cycles give 1,696 us for an
+       isolated slot on a shared back-end, and at one slot per millisecond
+       each slot leaves 405 us later than the one before. They also fail
+       with own back-ends, 1,510 to 1,517 us behind a full slot against the
+       specification's 1,334.0 us, because a channel half is free only
+       after the solver's copy, and that copy must end within 67.1 us of
+       its correlation for the rebuild of problem i + 2 to be done when
+       correlation i + 1 ends.
+     - medium
+     - The unit testbenches allow the selector 3,000 sel_clk cycles (40.0 us,
+       measured at most 2,524) and the solver 4,711 dp_clk cycles (50.3 us)
+       per problem, at n = 48 and K = 8 with a nonzero noise register. With
+       both units at these limits the model gives 1,285 us behind a full
+       slot, 1,465 us for 48 + 0 and 1,459 us for 8 + 0. The specification
+       derives the limits from these cases, not from half a correlation
+       period.
+     - CYCLE_LIMIT of tests/unit/greedy_selector (7,000) and
+       tests/unit/zf_solver (9,408), to be lowered. The solver fails the new
+       limit until row 1 is fixed
+   * - 4
+     - zf_solver samples its noise input in the cycle in which it takes word
+       0, which is the edge at which the plan registers the solver's lane.
+       A noise multiplexer driven by that register still holds the previous
+       group's lane. The groups of a pair alternate between the lanes, and
+       when lane 0 leads, as in the model, p = 7 (lane 1, place 0) follows
+       p = 0 and is looked up in lane 0's table at place 7, past the end of
+       its seven entries, in every slot (p = 21 likewise in lane 2's).
+       With a nonzero noise register its loaded weights differ from the
+       model. The other problems read the other lane's entry for the same
+       carrier, which is wrong only when the two lanes hold different slots
+       and the noise changed between them.
+     - medium
+     - Decode the lane from bits [4:0] of the word at the FIFO head while
+       the solver waits for word 0, as lane.sv does with group_first. Use
+       it for the noise lookup in that cycle and register it for the
+       channel reads and chan_release.
+     - not yet built (top-level settings case with NOISE0 nonzero, and
+       changed between two slots sent back to back)
+   * - 5
+     - The plan does not say that only the granted matrix store sees
+       problem_ready. Both offers are valid and the selector takes lane 0's.
+       If lane 1's handshake_cross also sees ready, its word is taken, its
+       half goes to HALF_SELECTOR with one release outstanding, and no
+       release ever comes. Its problem has no decision, the slot is never
+       done, and lane 1 runs on one matrix half until the next lane reset.
+     - low
+     - Each store's problem_ready is the selector's problem_ready with the
+       grant for that lane. One grant signal drives problem_valid, half,
+       count, id, floor and the gated ready in the same cycle, and
+       matrix_release goes to the owner only.
+     - not yet built (test of the pair arbiter with both offers rising in
+       the same cycle and one cycle apart)
+
+Checked and found sound. At one slot per millisecond with 48 + 48
+candidates every slot's latency stays at 919.4 us (963.7 us with a nonzero
+noise register) over eight slots in the model. With K = 1 everywhere the
+shared back-end costs 6.4 us (815.4 us isolated, 1,157.8 us behind a full
+slot). A codebook commit adds 21.8 us to an isolated slot and nothing to a
+slot behind another, because the copy falls inside lane 0's last
+correlation. The plan's model lets each lane take its next slot alone.
+lane_control waits for all four lanes, so lane 1's lag moves the acceptance
+of a slot behind a full one to 655.8 us (613.2 us with own back-ends), and
+the two models differ by only 1.6 us in latency. Both lanes
+of a pair serve one carrier, so they always have the same n, and the other
+carrier's count changes only the request time (row 2). Lane 1's third
+correlation starts 12.9 us late once, because its rebuild waits for the
+channel half that the second solve of the pair frees. After that lane 1 runs
+12.9 us behind lane 0 with its correlations back to back, its problems reach
+the selector after lane 0's, and its last solve ends 42.5 us after lane 0's,
+so the pair cannot drift further apart. Its matrix halves come back at least
+45 us before correlation i + 2 needs them. A 64-word group FIFO holds one K = 8
+group (45 words) and 19 words of the next, and FIFOs of 128 and 4,096 words
+give the same latencies, because the solver takes each waiting group before
+the selector has finished the next. matrix_release leaves one cycle after
+the last group word enters the selector's own output FIFO, and problem_ready
+rises at least two cycles later, so the owner cannot change before the
+release has been routed. The selector samples problem_floor only at the
+handshake. chan_release is registered after the lane register is written,
+and the solver takes no new group until its weights and record have left,
+so it always reaches the lane of its group. Within a lane the problems pass
+the selector, the FIFO and the solver in order, so the oldest-taken-half
+release and the drop rule still pick the right half. A settings entry is
+rewritten only when problem q + 7 is issued, which needs the release of
+q + 5 and therefore comes after q has left the solver, so the tag lookups by
+p stay right when the two lanes of a pair hold different slots. The pair's
+decision route is held from word 0 to decision_last, and lane_control's
+lock ends on the same handshake. lane_control assumes nothing about how many
+lanes of a pair are valid. Its four-way weight round robin and decision poll
+take any mix, and slot done counts 28 records and 7,168 weights per tag in
+any order. dp_reset and sel_reset come from the same sources in
+clock_reset, so the window after a release in which a selector reset alone
+would hold a channel half cannot occur. A release for a problem taken
+before a dp reset is still swallowed in the owner's matrix store, and rx and
+tx resets do not reach the back-end. The lane bit p >= 7 (2 pair + 1), the
+area saving of 2 x (5,409 + 4,854 + 430) = 21,386 LUT4-equivalents, 88
+multipliers and 10 fewer EBRs follow from the figures given. Not checked:
+the timing of the 136-bit channel read multiplexer and the LUT figure after
+the change (no synthesis was run), and drifting clocks between the two
+lanes of a pair.
