@@ -1,13 +1,15 @@
 Design review
 =============
 
-There have been four design reviews: of the plan, of the plan again after
+There have been five design reviews: of the plan, of the plan again after
 its first fixes, of the specification as it now stands together with the
-proposed recovery rule, and of the change that gives each pair of lanes one
-shared selector and solver. The first three only read the documents, and each
-case was worked by hand or with small Python scripts that evaluate the
-specification's formulas and budgets. The fourth also read the lane RTL and
-ran a schedule model and one unit test, as its section says. Every finding
+proposed recovery rule, of the change that gives each pair of lanes one
+shared selector and solver, and of the change that shares only the selector
+between the lanes of the same subbands on the two carriers. The first three
+only read the documents, and each case was worked by hand or with small
+Python scripts that evaluate the specification's formulas and budgets. The
+last two also read the lane RTL and ran schedule models, and the fourth ran
+one unit test, as their sections say. Every finding
 gives the case that fails, in numbers. A covering test is named only where it
 exists in the repository, otherwise the row says "not yet built".
 
@@ -602,3 +604,141 @@ multipliers and 10 fewer EBRs follow from the figures given. Not checked:
 the timing of the 136-bit channel read multiplexer and the LUT figure after
 the change (no synthesis was run), and drifting clocks between the two
 lanes of a pair.
+
+Review of the shared selector
+-----------------------------
+
+The plan was changed again after the review above. Each lane now keeps its
+own group FIFO and zf_solver, and only the greedy_selector is shared, by
+lanes s and s + 2, which hold the same subbands of the two carriers. The
+group goes to lane s + 2 when its problem p is 14 or more and to lane s
+otherwise. We read the changed plan, the specification (units, sizes and
+margins, resets of one domain, request rules), lane.rst, selector.rst,
+solver.rst, the cycle bounds of verification.rst, and the proposed
+shared_selector.sv, lane.sv, lane_array.sv, model/schedule.py and
+tests/model/test_schedule.py. The model's test passes (five cases). We also
+ran a copy of the model with three additions: the two slots of a pair may
+have different candidate counts, a group is only finished once the lane's
+64-word FIFO and the selector's own 8-word FIFO hold it, and the selector
+time may be set per n. Each second slot follows its first by its own request
+time, 361.0 us x (n0 + n1) / 96, which is the shortest gap it can have. No
+RTL was simulated or synthesized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 38 7 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The selector testbench checks one CYCLE_LIMIT of 3,765 sel_clk cycles
+       against every problem, so it passes a selector that takes 3,765
+       cycles at n = 8 or n = 1. The model's run at the limits instead scales
+       the n = 48 figure down with n (855 cycles at n = 8). With every
+       selection at 3,765 cycles, a slot at 48 + 8 candidates followed
+       184.3 us later by one at 48 + 1 leaves its last weight word 1,734.6 us
+       after its last byte with a noise load and 1,735.6 us without. The
+       carrier 1 lane takes half of the selector that the n = 48 lane needs,
+       so the rebuild of problem i + 2 of lane s ends about 36 us after
+       correlation i + 1. One selector per lane gives 1,426.4 us at
+       the same limits. The n = 48 limit is also exactly half a correlation
+       period, so two selections at the limit leave 5 sel_clk cycles per
+       period for both takes.
+     - medium
+     - Make the selector's limit depend on n. We suggest 3,700 x f(n) /
+       f(48), rounded up, with f the cycle sum of selector.rst at its upper
+       figures (2n + 16 to load, 16 per decision, ceil(m / 3) L + 26 per
+       pass and K (K + 1) / 2 + K + 6 to output). This gives 61 cycles at
+       n = 1, 870 at n = 8, 1,993 at n = 24 and 3,700 at n = 48. The
+       model's run at the limits uses the same figures, and with the solver
+       at 5,000 - 256 (8 - K) it gives at most 1,448.6 us, 48 + 48 followed
+       by 8 + 48 with the FIFO stall of row 2. The solver's single limit
+       does no such harm, because each lane has its own solver (1,409.9 us
+       with every solve at 5,000 cycles).
+     - not yet built (per-n bound in tests/unit/greedy_selector and a model
+       test at those limits)
+   * - 2
+     - The plan says that the lanes contend only when both carriers are
+       loaded. At 48 + 8 candidates with a noise load, the n = 8 lane is paced
+       by its solver (52.3 us a problem against 9.2 us of rebuild and
+       correlation). While it solves problem q, group q + 1 (45 words) waits
+       in its FIFO and group q + 2 fills the other 19 words and the
+       selector's 8-word FIFO. The selector then stays in its output for
+       most of the solve, and lane s's n = 48 problem waits behind it. The
+       plan's model has no FIFO limit. With the 64-word FIFO added, an
+       isolated 48 + 8 slot takes 895.6 us (plan model 886.1), 48 + 8 behind
+       48 + 8 takes 1,404.8 us (1,378.8), and 48 + 8 followed by 48 + 0
+       takes 1,418.3 us, above the plan's worst case of 1,408.9 us. The
+       effect depends on phase and comes and goes when the copy time moves
+       by 0.1 us. Over copy times of 3.0 to 3.4 us and 5 to 16 candidates
+       on carrier 1 it costs at most 26.1 us, and the worst latency is
+       1,418.4 us.
+     - low
+     - Give each lane's group FIFO 128 words (DEPTH_LOG2 = 7). A lane has at
+       most two groups waiting, because problem q + 2 is not rebuilt until
+       the solver has copied problem q, so 90 words always fit and the
+       selector never waits for a FIFO. The model then gives 1,408.9 us in
+       every case. Otherwise the model must carry the FIFO limit and the
+       plan's worst case becomes 1,418.4 us.
+     - not yet built (model with the FIFO limit, and a top-level case at
+       48 + 8 with NOISE1 nonzero)
+   * - 3
+     - The model's selector time is a sum that counts n cycles for the load,
+       where selector.rst gives 2n + 16, scaled so that n = 48 gives 2,524. That is below
+       the unit at small n: 24.7 cycles at n = 1, where the testbench
+       measured 49, and 573 at n = 8, where selector.rst's figures give 599.
+       verification.rst also records up to 2,540 selector cycles at n = 48
+       and 4,006 solver cycles at K = 8 without a load, against the model's
+       2,524 and 3,985. The solver releases its channel half after the 45
+       group words and 32 cycles per member, about 3.3 us, where the model
+       takes 3.0 us. Together these raise the worst case by 0.4 us, to
+       1,409.3 us. The solver times for K < 8 are safe, because 3,985 - 256
+       (8 - K), plus 918 with a load, is above every row of solver.rst
+       (K = 1: 2,193 and 3,111 against 498 and 604; K = 7: 3,729 and 4,647
+       against 3,178 and 3,938).
+     - low
+     - Take the selector time from selector.rst's sum at its upper figures
+       plus 8 cycles (50 at n = 1, 607 at n = 8, 2,556 at n = 48), the
+       solver's 4,006 cycles at K = 8 and a copy of 3.36 us. The model's
+       test checks that no unit time is below a measured row.
+     - not yet built (check against the measured rows in
+       tests/model/test_schedule.py)
+
+Checked and found sound. shared_selector.sv drives problem_ready, problem
+valid, half, count, id and floor from one grant, changes the owner only at a
+take, and sends the read strobes and the release to the owner only.
+greedy_selector samples count, id, half and floor only at that handshake,
+and the floor comes from the granted lane's own table. The header carries
+the global p (the lane's base plus its place). Lane s holds p = 7s to 7s + 6
+and lane s + 2 holds p = 7s + 14 to 7s + 20, so the compare p >= 14 routes
+both pairs correctly, where bit 4 alone would send p = 14 and 15 to lane 0.
+The route is held from the header to group_last, so a full FIFO on the other
+lane cannot split a group, and a K = 0 group is its own last word. Within a
+lane the store offers its halves in order and the selector takes one problem
+at a time, so groups reach the lane's FIFO and solver in order. The
+matrix half of problem i comes back at most 2 x 33.7 = 67.3 us after its
+correlation, against the 100.4 us before correlation i + 2 needs it. The
+channel half binds first. Its copy can end 70.7 us after the correlation,
+so the rebuild of i + 2 ends up to 3.6 us after correlation i + 1, and this
+is where the model's 33.6 us extra for an isolated 48 + 48 slot comes from.
+Over every ordered pair of twelve candidate counts, loaded and not, the
+worst case without the FIFO limit is 48 + 48 followed by 48 + 0 at 1,408.9
+us, the same as with one selector per lane. At one slot per millisecond
+every one of eight slots takes 919.7 us at 48 + 48, 895.6 us at 48 + 8 with
+the FIFO limit and 454.1 us at 8 + 8, all loaded, and 952.1 us at 48 + 48
+at the limits of row 1. A 0 + 0 slot right behind a loaded 48 + 48 slot
+takes 1,064.4 us in the model. The model does not queue its link frame
+behind the first slot's, but its K = 0 solves (1,937 cycles against 275)
+cover that wait, since the frame would end about 977 us after its last
+byte. dp_reset and sel_reset still come from one source in clock_reset,
+and the selector's reset drops every problem of the four lanes. rx and tx
+resets do not reach the selector. shared_selector resets its owner, its
+last-served lane and its route to the first word of a group. The area
+figure of 72,500 - 2 x 5,409 = 61,682 LUT4-equivalents (73.7 %), 96
+multipliers and 173 EBRs follow from the figures given. Not checked: the
+LUT figure and routability after the change (no synthesis or placement was
+run), the 36-bit read-data multiplexer's timing at sel_clk, and the shared
+selector under drifting clocks.
