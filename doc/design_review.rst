@@ -1,13 +1,17 @@
 Design review
 =============
 
-There have been three design reviews: of the plan, of the plan again after
-its first fixes, and of the specification as it now stands together with the
-proposed recovery rule. The reviews only read the documents. Each case was
-worked by hand or with small Python scripts that evaluate the specification's
-formulas and budgets. Nothing was run on RTL. Every finding gives the case
-that fails, in numbers. A covering test is named only where it exists in the
-repository, otherwise the row says "not yet built".
+There have been five design reviews: of the plan, of the plan again after
+its first fixes, of the specification as it now stands together with the
+proposed recovery rule, of the change that gives each pair of lanes one
+shared selector and solver, and of the change that shares only the selector
+between the lanes of the same subbands on the two carriers. The first three
+only read the documents, and each case was worked by hand or with small
+Python scripts that evaluate the specification's formulas and budgets. The
+last two also read the lane RTL and ran schedule models, and the fourth ran
+one unit test, as their sections say. Every finding
+gives the case that fails, in numbers. A covering test is named only where it
+exists in the repository, otherwise the row says "not yet built".
 
 First review of the plan
 ------------------------
@@ -425,3 +429,316 @@ All figures are at 48 candidates per carrier.
    * - Pins
      - 28 single-ended ports + 14 differential ports x 2.
      - 56 of 259 user I/O
+
+Review of the shared back-end
+-----------------------------
+
+In the changed plan lanes 0 and 1 share one greedy_selector, group FIFO and
+zf_solver, and lanes 2 and 3 share the other. A grant picks the lane whose
+matrix store the selector takes next, and the solver routes its channel
+reads, chan_release, weights and decision records by the problem p of group
+word 0 (lane p / 7). We read the changed plan, the specification, lane.rst,
+selector.rst, solver.rst and the RTL of the lane units and lane_control. We
+ran tests/unit/zf_solver_smoke in a build folder of our own on its sixteen
+generated problems, which pass (K = 8 takes 3,985 cycles with zero noise
+and 4,903 with a nonzero noise register). The schedule was worked with a
+time-stepped Python model of the four lanes, which is not committed. It uses
+the measured unit times (rebuild 3,126 and correlation 9,419 dp_clk cycles
+at n = 48, selector 2,524 sel_clk cycles, channel copy about 311 dp_clk
+cycles), accepts a slot only when all four lanes are ready, as lane_control
+does, holds a channel half until the solver's copy and a matrix half until
+the selector's last group word, and limits the group FIFO to 64 words. It
+gives the plan's figures to within 1.6 us (isolated slot 919.4 us, slot
+behind another 1,261.7 us, own back-ends 876.9 and 1,219.2 us). Selector
+times at other values of n come from the cycle formula of selector.rst and
+were not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 38 7 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With a nonzero noise register the solver takes 4,903 dp_clk cycles
+       (52.3 us) at K = 8, not the 3,985 that the plan counts with the loaded
+       path included. Two problems then need 104.6 us of solver per 100.5 us
+       correlation period, so the solver paces the pair. Two slots are sent
+       back to back with 48 candidates on carrier 0 and none on carrier 1,
+       and the second slot's requests end 181.2 us after the first's. The
+       second slot's last weight word leaves 1,514.8 us after its last byte.
+       With 8 candidates on carrier 0, all chosen, none on carrier 1 and the
+       slots 30.9 us apart, it leaves after 1,514.5 us, because the two
+       slots' 28 solves alone take 1,464 us. Own back-ends give 1,409.0 and
+       782.3 us in these cases.
+     - high
+     - Bring the loaded solve at K = 8 down to at most 4,711 cycles (192
+       fewer), for example by issuing the independent ops of NOISE_LOAD,
+       LAMBDA and the loaded phases into the drain waits of the phases
+       before them, or keep one solver per lane. At 4,711 cycles the model
+       gives 1,459 us in both cases.
+     - tests/unit/zf_solver_smoke shows the 4,903 cycles (generated
+       problem 15); run and passed. A top-level run of both cases with
+       NOISE0 nonzero is not yet built
+   * - 2
+     - The plan's worst case, a full slot behind another, is not the worst.
+       The second slot starts when the lanes have rebuilt the first,
+       whatever its own request time, so a second slot with fewer
+       candidates on the other carrier ends its requests sooner and waits
+       longer. With zero noise and the measured unit times, 48 + 0
+       candidates 181.2 us behind a slot with 48 on carrier 0 give
+       1,441.7 us (plan 1,260.1 us), and 8 + 0 candidates 30.9 us behind
+       give 1,240.7 us. Own back-ends already give 1,399.2 us in the first
+       case, which the specification's 1,210.2 us also misses.
+     - medium
+     - The specification's latency table takes the shortest request time of
+       the second slot, 181.2 us for 48 + 0 and 30.9 us for 8 + 0
+       candidates, and the long top-level run adds both pairs of slots.
+     - not yet built (long top-level run with 48 + 0 and 8 + 0 slots back
+       to back)
+   * - 3
+     - The plan's unit limits (selector 3,768 sel_clk, solver 4,711 dp_clk
+       cycles per problem, half a correlation period each) keep the pair's
+       load below one but do not keep the bound. With both units at those
+       limits the 48 + 0 case of row 2 takes 1,496 to 1,501 us in the model,
+       and the solver as built exceeds its limit by 192 cycles (row 1).
+       Today's limits of 7,000 and 9,408 cycles give 1,696 us for an
+       isolated slot on a shared back-end, and at one slot per millisecond
+       each slot leaves 405 us later than the one before. They also fail
+       with own back-ends, 1,510 to 1,517 us behind a full slot against the
+       specification's 1,334.0 us, because a channel half is free only
+       after the solver's copy, and that copy must end within 67.1 us of
+       its correlation for the rebuild of problem i + 2 to be done when
+       correlation i + 1 ends.
+     - medium
+     - The unit testbenches allow the selector 3,000 sel_clk cycles (40.0 us,
+       measured at most 2,524) and the solver 4,711 dp_clk cycles (50.3 us)
+       per problem, at n = 48 and K = 8 with a nonzero noise register. With
+       both units at these limits the model gives 1,285 us behind a full
+       slot, 1,465 us for 48 + 0 and 1,459 us for 8 + 0. The specification
+       derives the limits from these cases, not from half a correlation
+       period.
+     - CYCLE_LIMIT of tests/unit/greedy_selector (7,000) and
+       tests/unit/zf_solver (9,408), to be lowered. The solver fails the new
+       limit until row 1 is fixed
+   * - 4
+     - zf_solver samples its noise input in the cycle in which it takes word
+       0, which is the edge at which the plan registers the solver's lane.
+       A noise multiplexer driven by that register still holds the previous
+       group's lane. The groups of a pair alternate between the lanes, and
+       when lane 0 leads, as in the model, p = 7 (lane 1, place 0) follows
+       p = 0 and is looked up in lane 0's table at place 7, past the end of
+       its seven entries, in every slot (p = 21 likewise in lane 2's).
+       With a nonzero noise register its loaded weights differ from the
+       model. The other problems read the other lane's entry for the same
+       carrier, which is wrong only when the two lanes hold different slots
+       and the noise changed between them.
+     - medium
+     - Decode the lane from bits [4:0] of the word at the FIFO head while
+       the solver waits for word 0, as lane.sv does with group_first. Use
+       it for the noise lookup in that cycle and register it for the
+       channel reads and chan_release.
+     - not yet built (top-level settings case with NOISE0 nonzero, and
+       changed between two slots sent back to back)
+   * - 5
+     - The plan does not say that only the granted matrix store sees
+       problem_ready. Both offers are valid and the selector takes lane 0's.
+       If lane 1's handshake_cross also sees ready, its word is taken, its
+       half goes to HALF_SELECTOR with one release outstanding, and no
+       release ever comes. Its problem has no decision, the slot is never
+       done, and lane 1 runs on one matrix half until the next lane reset.
+     - low
+     - Each store's problem_ready is the selector's problem_ready with the
+       grant for that lane. One grant signal drives problem_valid, half,
+       count, id, floor and the gated ready in the same cycle, and
+       matrix_release goes to the owner only.
+     - not yet built (test of the pair arbiter with both offers rising in
+       the same cycle and one cycle apart)
+
+Checked and found sound. At one slot per millisecond with 48 + 48
+candidates every slot's latency stays at 919.4 us (963.7 us with a nonzero
+noise register) over eight slots in the model. With K = 1 everywhere the
+shared back-end costs 6.4 us (815.4 us isolated, 1,157.8 us behind a full
+slot). A codebook commit adds 21.8 us to an isolated slot and nothing to a
+slot behind another, because the copy falls inside lane 0's last
+correlation. The plan's model lets each lane take its next slot alone.
+lane_control waits for all four lanes, so lane 1's lag moves the acceptance
+of a slot behind a full one to 655.8 us (613.2 us with own back-ends), and
+the two models differ by only 1.6 us in latency. Both lanes
+of a pair serve one carrier, so they always have the same n, and the other
+carrier's count changes only the request time (row 2). Lane 1's third
+correlation starts 12.9 us late once, because its rebuild waits for the
+channel half that the second solve of the pair frees. After that lane 1 runs
+12.9 us behind lane 0 with its correlations back to back, its problems reach
+the selector after lane 0's, and its last solve ends 42.5 us after lane 0's,
+so the pair cannot drift further apart. Its matrix halves come back at least
+45 us before correlation i + 2 needs them. A 64-word group FIFO holds one K = 8
+group (45 words) and 19 words of the next, and FIFOs of 128 and 4,096 words
+give the same latencies, because the solver takes each waiting group before
+the selector has finished the next. matrix_release leaves one cycle after
+the last group word enters the selector's own output FIFO, and problem_ready
+rises at least two cycles later, so the owner cannot change before the
+release has been routed. The selector samples problem_floor only at the
+handshake. chan_release is registered after the lane register is written,
+and the solver takes no new group until its weights and record have left,
+so it always reaches the lane of its group. Within a lane the problems pass
+the selector, the FIFO and the solver in order, so the oldest-taken-half
+release and the drop rule still pick the right half. A settings entry is
+rewritten only when problem q + 7 is issued, which needs the release of
+q + 5 and therefore comes after q has left the solver, so the tag lookups by
+p stay right when the two lanes of a pair hold different slots. The pair's
+decision route is held from word 0 to decision_last, and lane_control's
+lock ends on the same handshake. lane_control assumes nothing about how many
+lanes of a pair are valid. Its four-way weight round robin and decision poll
+take any mix, and slot done counts 28 records and 7,168 weights per tag in
+any order. dp_reset and sel_reset come from the same sources in
+clock_reset, so the window after a release in which a selector reset alone
+would hold a channel half cannot occur. A release for a problem taken
+before a dp reset is still swallowed in the owner's matrix store, and rx and
+tx resets do not reach the back-end. The lane bit p >= 7 (2 pair + 1), the
+area saving of 2 x (5,409 + 4,854 + 430) = 21,386 LUT4-equivalents, 88
+multipliers and 10 fewer EBRs follow from the figures given. Not checked:
+the timing of the 136-bit channel read multiplexer and the LUT figure after
+the change (no synthesis was run), and drifting clocks between the two
+lanes of a pair.
+
+Review of the shared selector
+-----------------------------
+
+The plan was changed again after the review above. Each lane now keeps its
+own group FIFO and zf_solver, and only the greedy_selector is shared, by
+lanes s and s + 2, which hold the same subbands of the two carriers. The
+group goes to lane s + 2 when its problem p is 14 or more and to lane s
+otherwise. We read the changed plan, the specification (units, sizes and
+margins, resets of one domain, request rules), lane.rst, selector.rst,
+solver.rst, the cycle bounds of verification.rst, and the proposed
+shared_selector.sv, lane.sv, lane_array.sv, model/schedule.py and
+tests/model/test_schedule.py. The model's test passes (five cases). We also
+ran a copy of the model with three additions: the two slots of a pair may
+have different candidate counts, a group is only finished once the lane's
+64-word FIFO and the selector's own 8-word FIFO hold it, and the selector
+time may be set per n. Each second slot follows its first by its own request
+time, 361.0 us x (n0 + n1) / 96, which is the shortest gap it can have. No
+RTL was simulated or synthesized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 38 7 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The selector testbench checks one CYCLE_LIMIT of 3,765 sel_clk cycles
+       against every problem, so it passes a selector that takes 3,765
+       cycles at n = 8 or n = 1. The model's run at the limits instead scales
+       the n = 48 figure down with n (855 cycles at n = 8). With every
+       selection at 3,765 cycles, a slot at 48 + 8 candidates followed
+       184.3 us later by one at 48 + 1 leaves its last weight word 1,734.6 us
+       after its last byte with a noise load and 1,735.6 us without. The
+       carrier 1 lane takes half of the selector that the n = 48 lane needs,
+       so the rebuild of problem i + 2 of lane s ends about 36 us after
+       correlation i + 1. One selector per lane gives 1,426.4 us at
+       the same limits. The n = 48 limit is also exactly half a correlation
+       period, so two selections at the limit leave 5 sel_clk cycles per
+       period for both takes.
+     - medium
+     - Make the selector's limit depend on n. We suggest 3,700 x f(n) /
+       f(48), rounded up, with f the cycle sum of selector.rst at its upper
+       figures (2n + 16 to load, 16 per decision, ceil(m / 3) L + 26 per
+       pass and K (K + 1) / 2 + K + 6 to output). This gives 61 cycles at
+       n = 1, 870 at n = 8, 1,993 at n = 24 and 3,700 at n = 48. The
+       model's run at the limits uses the same figures, and with the solver
+       at 5,000 - 256 (8 - K) it gives at most 1,448.6 us, 48 + 48 followed
+       by 8 + 48 with the FIFO stall of row 2. The solver's single limit
+       does no such harm, because each lane has its own solver (1,409.9 us
+       with every solve at 5,000 cycles).
+     - not yet built (per-n bound in tests/unit/greedy_selector and a model
+       test at those limits)
+   * - 2
+     - The plan says that the lanes contend only when both carriers are
+       loaded. At 48 + 8 candidates with a noise load, the n = 8 lane is paced
+       by its solver (52.3 us a problem against 9.2 us of rebuild and
+       correlation). While it solves problem q, group q + 1 (45 words) waits
+       in its FIFO and group q + 2 fills the other 19 words and the
+       selector's 8-word FIFO. The selector then stays in its output for
+       most of the solve, and lane s's n = 48 problem waits behind it. The
+       plan's model has no FIFO limit. With the 64-word FIFO added, an
+       isolated 48 + 8 slot takes 895.6 us (plan model 886.1), 48 + 8 behind
+       48 + 8 takes 1,404.8 us (1,378.8), and 48 + 8 followed by 48 + 0
+       takes 1,418.3 us, above the plan's worst case of 1,408.9 us. The
+       effect depends on phase and comes and goes when the copy time moves
+       by 0.1 us. Over copy times of 3.0 to 3.4 us and 5 to 16 candidates
+       on carrier 1 it costs at most 26.1 us, and the worst latency is
+       1,418.4 us.
+     - low
+     - Give each lane's group FIFO 128 words (DEPTH_LOG2 = 7). A lane has at
+       most two groups waiting, because problem q + 2 is not rebuilt until
+       the solver has copied problem q, so 90 words always fit and the
+       selector never waits for a FIFO. The model then gives 1,408.9 us in
+       every case. Otherwise the model must carry the FIFO limit and the
+       plan's worst case becomes 1,418.4 us.
+     - not yet built (model with the FIFO limit, and a top-level case at
+       48 + 8 with NOISE1 nonzero)
+   * - 3
+     - The model's selector time is a sum that counts n cycles for the load,
+       where selector.rst gives 2n + 16, scaled so that n = 48 gives 2,524. That is below
+       the unit at small n: 24.7 cycles at n = 1, where the testbench
+       measured 49, and 573 at n = 8, where selector.rst's figures give 599.
+       verification.rst also records up to 2,540 selector cycles at n = 48
+       and 4,006 solver cycles at K = 8 without a load, against the model's
+       2,524 and 3,985. The solver releases its channel half after the 45
+       group words and 32 cycles per member, about 3.3 us, where the model
+       takes 3.0 us. Together these raise the worst case by 0.4 us, to
+       1,409.3 us. The solver times for K < 8 are safe, because 3,985 - 256
+       (8 - K), plus 918 with a load, is above every row of solver.rst
+       (K = 1: 2,193 and 3,111 against 498 and 604; K = 7: 3,729 and 4,647
+       against 3,178 and 3,938).
+     - low
+     - Take the selector time from selector.rst's sum at its upper figures
+       plus 8 cycles (50 at n = 1, 607 at n = 8, 2,556 at n = 48), the
+       solver's 4,006 cycles at K = 8 and a copy of 3.36 us. The model's
+       test checks that no unit time is below a measured row.
+     - not yet built (check against the measured rows in
+       tests/model/test_schedule.py)
+
+Checked and found sound. shared_selector.sv drives problem_ready, problem
+valid, half, count, id and floor from one grant, changes the owner only at a
+take, and sends the read strobes and the release to the owner only.
+greedy_selector samples count, id, half and floor only at that handshake,
+and the floor comes from the granted lane's own table. The header carries
+the global p (the lane's base plus its place). Lane s holds p = 7s to 7s + 6
+and lane s + 2 holds p = 7s + 14 to 7s + 20, so the compare p >= 14 routes
+both pairs correctly, where bit 4 alone would send p = 14 and 15 to lane 0.
+The route is held from the header to group_last, so a full FIFO on the other
+lane cannot split a group, and a K = 0 group is its own last word. Within a
+lane the store offers its halves in order and the selector takes one problem
+at a time, so groups reach the lane's FIFO and solver in order. The
+matrix half of problem i comes back at most 2 x 33.7 = 67.3 us after its
+correlation, against the 100.4 us before correlation i + 2 needs it. The
+channel half binds first. Its copy can end 70.7 us after the correlation,
+so the rebuild of i + 2 ends up to 3.6 us after correlation i + 1, and this
+is where the model's 33.6 us extra for an isolated 48 + 48 slot comes from.
+Over every ordered pair of twelve candidate counts, loaded and not, the
+worst case without the FIFO limit is 48 + 48 followed by 48 + 0 at 1,408.9
+us, the same as with one selector per lane. At one slot per millisecond
+every one of eight slots takes 919.7 us at 48 + 48, 895.6 us at 48 + 8 with
+the FIFO limit and 454.1 us at 8 + 8, all loaded, and 952.1 us at 48 + 48
+at the limits of row 1. A 0 + 0 slot right behind a loaded 48 + 48 slot
+takes 1,064.4 us in the model. The model does not queue its link frame
+behind the first slot's, but its K = 0 solves (1,937 cycles against 275)
+cover that wait, since the frame would end about 977 us after its last
+byte. dp_reset and sel_reset still come from one source in clock_reset,
+and the selector's reset drops every problem of the four lanes. rx and tx
+resets do not reach the selector. shared_selector resets its owner, its
+last-served lane and its route to the first word of a group. The area
+figure of 72,500 - 2 x 5,409 = 61,682 LUT4-equivalents (73.7 %), 96
+multipliers and 173 EBRs follow from the figures given. Not checked: the
+LUT figure and routability after the change (no synthesis or placement was
+run), the 36-bit read-data multiplexer's timing at sel_clk, and the shared
+selector under drifting clocks.
