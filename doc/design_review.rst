@@ -605,6 +605,14 @@ the timing of the 136-bit channel read multiplexer and the LUT figure after
 the change (no synthesis was run), and drifting clocks between the two
 lanes of a pair.
 
+Outcome. Row 1 ended this version of the change: we kept a solver in every
+lane and shared only the selector (next section). Rows 2 and 3 went into
+model/schedule.py, which now takes the worst case over every ordered pair of
+slots with the second one's own request time, and into the unit limits of
+the next section. Row 4 no longer applies, because each lane keeps its own
+solver and noise lookup. Row 5 is built into shared_selector, which sends
+problem_ready to the granted store only.
+
 Review of the shared selector
 -----------------------------
 
@@ -742,3 +750,20 @@ multipliers and 173 EBRs follow from the figures given. Not checked: the
 LUT figure and routability after the change (no synthesis or placement was
 run), the 36-bit read-data multiplexer's timing at sel_clk, and the shared
 selector under drifting clocks.
+
+Outcome. Row 1 is fixed as proposed, with our own reading of the formula
+(2 n + 20 cycles for the load, which keeps it above the measured 49 cycles
+at n = 1): tests/unit/greedy_selector checks each case against 3,700 x f(n)
+/ f(48) and reports the limit it used (43 passed, and 40 passed with 3 failed
+when the n = 48 limit is lowered to 2,400), and model/schedule.py scales the
+selector the same way, giving 1,431.8 us at the limits. Row 2 is in the
+model, which holds a group in the selector until it fits behind the groups
+of its lane that the solver has not taken. With it the worst case is 1,409.6
+us, and the review's own model, which also follows the arbitration phase,
+found up to 1,418.4 us. Both are inside the bound, so the group FIFOs stay
+at 64 words, which saves about 960 LUT places against 128. Row 3 is fixed as
+proposed: the model's selector formula is at or above every measured row,
+the solver takes 4,006 cycles and 918 more under a load, the copy 3.36 us,
+and tests/model/test_schedule.py checks the formula against the measured
+rows (it fails when the load term is lowered by 20 cycles). The top-level
+cases with a noise load that both reviews ask for are not yet built.
