@@ -69,9 +69,9 @@ All eight findings were accepted and the plan was changed to the fix shown.
      - While locked a PPS is taken only in a small window and with seconds
        one above the last. Anything else is a reference fault.
      - ``tests/top/run.sh reference`` (early, late, glitch, wrong seconds,
-       glitch during recovery) and tests/unit/timing_smoke; run and passed.
-       A late pulse just after a missing-pulse fault is taken as the
-       recovery pulse and moves the phase, listed in the README
+       glitch during recovery) and tests/unit/timing_smoke, which also
+       covers pulses half a slot and a slot and 2 or 3 cycles late after a
+       missing pulse; run and passed
    * - 6
      - Loss of tim_clk resets the divider that shows its activity, so the
        reset is never released and recovery needs a reload.

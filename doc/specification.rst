@@ -253,15 +253,20 @@ and so is the loss of tim_clk (no toggle of a divided tim_clk for 1 us on
 tx_clk). Either is flagged within 10 us. The slot phase never moves outside
 recovery.
 
-A PPS is a recovery candidate when it is well formed and tim_clk has been
-present for at least one slot before it. After a loss the image keeps
-counting seconds on the board oscillator. A candidate is accepted when its
-seconds word equals that count rounded to the nearest second, within
-round(outage in seconds x 100e-6) seconds, or when it is the second of two
-consecutive candidates 125,000,000 +/- 2 tim_clk cycles apart whose words
-differ by exactly one. After power-on only the second rule can lock. On
-acceptance the seconds counter is loaded from the word, the slot counters
-realign at that PPS, and both links leave fallback at the next slot boundary.
+A PPS is a recovery candidate when it is well formed and its pps_high comes at
+least one slot (125,000 tim_clk cycles) after the end of the tim domain reset
+and at least one slot after the cycle in which the last reference fault
+dropped the lock. A missing PPS drops the lock 3 cycles after the expected
+pps_high, so a pulse less than 125,003 cycles late is not a candidate. It
+raises no further fault and leaves the slot phase as it was, and recovery
+waits for the next pulse. After a loss the image keeps counting seconds on the
+board oscillator. A candidate is accepted when its seconds word equals that
+count rounded to the nearest second, within round(outage in seconds x 100e-6)
+seconds, or when it is the second of two consecutive candidates 125,000,000
++/- 2 tim_clk cycles apart whose words differ by exactly one. After power-on
+only the second rule can lock. On acceptance the seconds counter is loaded
+from the word, the slot counters realign at that PPS, and both links leave
+fallback at the next slot boundary.
 
 Resets of one domain
 --------------------

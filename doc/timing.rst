@@ -148,12 +148,16 @@ abort command on both links.
 Recovery
 --------
 
-A PPS is a recovery candidate when it is well formed, the tim domain has been
-out of reset for at least one slot before its pps_high, and no other pulse
-came within 256 cycles before it. slot_timing offers every candidate's word to
-the monitor at the end of its frame and marks it when it is the second of two
-consecutive well-formed pulses 125,000,000 +/- 2 tim_clk cycles apart whose
-words differ by exactly one. A pulse that faulted the lock is never offered.
+A PPS is a recovery candidate when it is well formed, its pps_high comes at
+least one slot after both the end of the tim domain reset and the last fault
+that dropped the lock, and no other pulse came within 256 cycles before it.
+slot_timing counts that slot with one counter, which starts at the reset and
+restarts at every fault. The fault cycle counts as the first cycle, so a
+pps_high exactly 125,000 cycles after it is the first pulse that can be a
+candidate. slot_timing offers every candidate's word to the monitor at the end
+of its frame and marks it when it is the second of two consecutive well-formed
+pulses 125,000,000 +/- 2 tim_clk cycles apart whose words differ by exactly
+one. A pulse that faulted the lock is never offered.
 
 The monitor accepts a candidate when it is marked as such a pair, or when the
 sequencer's seconds have been loaded from a tick since reset and the word
@@ -163,6 +167,17 @@ flywheel is in the second half of its second. The outage counts the
 sequencer's seconds since the reference went bad, so the window is 0 s up to
 5,000 s of outage, 1 s up to 15,000 s and so on. After power-on only the pair
 rule can lock, because the seconds have never been loaded.
+
+The slot after a fault keeps a late pulse from being taken for recovery. A
+PPS 1,000 cycles late is flagged missing 3 cycles after its expected cycle,
+and 997 cycles later it arrives well formed, with the seconds that the
+sequencer counted. Without the slot it would pass the seconds rule, the phase
+would move by 1,000 cycles and the next on-time pulse would fault as outside
+the window. slot_timing does not offer it, the links stay in fallback, and the
+on-time pulse a second after the missing one recovers in the old phase. The
+late pulse still counts as the previous pulse for the pair rule and for the
+256-cycle check. A pulse that is 125,003 cycles late or more is a candidate,
+and if it is accepted the phase moves to it, as in any recovery.
 
 An accept goes back to tim_clk by pulse_cross and must arrive within 256
 cycles of its pps_high. slot_timing then loads the seconds counter from the
@@ -390,11 +405,15 @@ tests/unit/timing_smoke runs slot_timing, ref_monitor and link_sequencer with
 1,000-cycle slots and 10 slots per second, tx_clk 100 ppm slow. It covers the
 first lock by the pair rule, a slot frame and a late slot, a missing pulse,
 pulses 2 cycles early and late (taken) and 3 cycles early and late (flagged),
-a glitch while locked and one in fallback, a wrong seconds word, a 20 us loss
-of tim_clk, forced fallback and a frozen seconds word, and checks that both
-links take every command in the same cycle. tests/unit/link_framer_smoke
-captures a framer's words through reset, a slot frame, a fallback frame and an
-abort in a payload, and check_frames.py checks the frames and CRCs with
-zlib.crc32. Both pass in Verilator and in Icarus, and each run.sh has a --bad
-mode that must fail. Neither covers the tolerance steps of long outages, the
-rx_clk monitor, link_phy, status_receiver or clock_reset.
+a missing pulse followed by a pulse half a slot late (one fault, recovery on
+the next on-time pulse in the old phase), pulses a slot plus 2 cycles late
+(not a candidate) and a slot plus 3 cycles late (taken, phase moved, one fault
+at the next on-time pulse), a glitch while locked and one in fallback, a wrong
+seconds word, a 20 us loss of tim_clk, forced fallback and a frozen seconds
+word, and checks that both links take every command in the same cycle.
+tests/unit/link_framer_smoke captures a framer's words through reset, a slot
+frame, a fallback frame and an abort in a payload, and check_frames.py checks
+the frames and CRCs with zlib.crc32. Both pass in Verilator and in Icarus, and
+each run.sh has a --bad mode that must fail. Neither covers the tolerance
+steps of long outages, the rx_clk monitor, link_phy, status_receiver or
+clock_reset.

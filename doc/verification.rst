@@ -420,12 +420,11 @@ glitch during recovery     tim_clk stops for 1 slot just after a pulse, and a gl
                            pulse
 =========================  =========================================================
 
-A late pulse is well formed and carries the seconds that the image counted
-through the fault, so the image takes it as the recovery pulse and realigns
-to it, 1,000 cycles off. The next on-time pulse is then outside the window,
-which is a second fault, and the image recovers on the pulse after. The
-bench expects exactly this one later fault. It follows the specification's
-recovery rule, which sets no bound on the candidate's timing.
+A late pulse is flagged as missing at its window's end and then arrives well
+formed, with the seconds that the image counted through the fault. It comes
+less than a slot after the fault, so it is no recovery candidate, and the
+image recovers on the next on-time pulse. The bench expects no later fault
+for any of the faults above.
 
 Settings during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -532,6 +531,11 @@ Run                       Result            Simulated  Wall time (build, simulat
                           4 failed
 ========================  ================  =========  ==================================
 
+After the recovery rule gained its slot after a fault, ``run.sh reference``
+passed 2,331 checks and ``run.sh short`` 356, none failed, in 292 s and
+106 s of simulation (runs/2026-12-21-late-pps-recovery.md). The long run was
+not repeated.
+
 The settings and resets runs were added later and last run on the files
 of commit 1378aaa with the bench of this page:
 
@@ -588,22 +592,29 @@ that the lanes make before they start it. We did not trace it further.
 
 Reference faults. Every fault was marked on both links well inside 10 us,
 the marked fallback frame went out twice, and the image recovered on the
-pulse given below without a reload. The counters showed 9 reference faults
-and 10 recovery pulses, the first lock included.
+pulse given below without a reload. The figures are from the reference run
+after the recovery rule gained its slot after a fault (2,331 passed, 0
+failed, 17.5 ms simulated, 292 s of simulation). The counters showed 8
+reference faults and 9 recovery pulses, the first lock included.
 
 =========================  ==========  ==========  ===============  ========  ======
 Fault                      Mark,       Mark,       Recovery pulse   Fallback  Later
                            link 0      link 1      after the fault  frames    faults
 =========================  ==========  ==========  ===============  ========  ======
-clock stop in mid-frame    1.156 us    1.158 us    396.8 us         7         0
-clock stop between frames  1.134 us    1.135 us    847.8 us         12        0
-missing PPS                0.227 us    0.228 us    700.0 us         10        0
-early PPS                  0.198 us    0.199 us    708.0 us         11        0
-late PPS                   0.224 us    0.226 us    8.0 us           3         1
-one-cycle glitch           0.202 us    0.203 us    129.3 us         4         0
-wrong seconds word         0.605 us    0.606 us    700.0 us         10        0
-glitch during recovery     1.132 us    1.133 us    699.7 us         10        0
+clock stop in mid-frame    1.172 us    1.173 us    395.4 us         7         0
+clock stop between frames  1.150 us    1.151 us    846.4 us         12        0
+missing PPS                0.243 us    0.244 us    700.0 us         10        0
+early PPS                  0.206 us    0.207 us    708.0 us         11        0
+late PPS                   0.240 us    0.242 us    700.0 us         10        0
+one-cycle glitch           0.210 us    0.211 us    624.3 us         10        0
+wrong seconds word         0.613 us    0.614 us    700.0 us         10        0
+glitch during recovery     1.180 us    1.181 us    699.1 us         10        0
 =========================  ==========  ==========  ===============  ========  ======
+
+Before that change the late pulse, 8.0 us after the fault, was taken as the
+recovery pulse, and the next on-time pulse raised one later fault. The
+glitch now falls at another point of the second, because the run before it
+no longer has that extra fault.
 
 Not covered
 ~~~~~~~~~~~

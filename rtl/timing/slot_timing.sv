@@ -1,9 +1,10 @@
 // PPS and seconds decoder and slot counters on tim_clk. While locked, a PPS
 // must fall within WINDOW cycles of the second boundary and carry the next
 // seconds word, and anything else drops the lock and reports the cause. While
-// unlocked, every well-formed PPS seen with tim_clk up for a slot is offered
-// to the tx side as a recovery candidate, and an accept that comes back
-// within ACCEPT_CYCLES of its pps_high realigns the counters to that pulse.
+// unlocked, every well-formed PPS that comes a slot or more after both the
+// reset and the last fault is offered to the tx side as a recovery candidate,
+// and an accept that comes back within ACCEPT_CYCLES of its pps_high
+// realigns the counters to that pulse.
 module slot_timing #(
     parameter int CYCLES_PER_SLOT   = 125_000,
     parameter int CYCLES_PER_SECOND = 125_000_000,
@@ -126,21 +127,9 @@ module slot_timing #(
         end
     end
 
-    // time since reset and since the last pps_high
-    logic                   alive;
-    logic [SLOT_BITS-1:0]   alive_count;
+    // time since the last pps_high
     logic [SECOND_BITS-1:0] since_pps;
     logic                   since_valid;
-
-    always_ff @(posedge tim_clk or posedge tim_reset) begin
-        if (tim_reset) begin
-            alive       <= 1'b0;
-            alive_count <= '0;
-        end else if (!alive) begin
-            alive_count <= alive_count + 1'b1;
-            alive       <= alive_count == LAST_CYCLE;
-        end
-    end
 
     always_ff @(posedge tim_clk or posedge tim_reset) begin
         if (tim_reset) begin
@@ -241,6 +230,10 @@ module slot_timing #(
     logic        fault;
     logic [4:0]  fault_kind;
 
+    // quiet for a slot since reset and since the last fault
+    logic                 settled;
+    logic [SLOT_BITS-1:0] settle_count;
+
     assign realign = accept && candidate_pending && !locked;
 
     always_comb begin
@@ -260,6 +253,23 @@ module slot_timing #(
                 fault      = 1'b1;
                 fault_kind = EVENT_MISSING;
             end
+        end
+    end
+
+    // The count restarts at 1 in the fault cycle, so that a pps_high exactly
+    // CYCLES_PER_SLOT cycles after the fault is the first candidate, as it is
+    // after the end of a reset. A late pulse just after a missing-pulse fault
+    // would otherwise be taken and move the phase.
+    always_ff @(posedge tim_clk or posedge tim_reset) begin
+        if (tim_reset) begin
+            settled      <= 1'b0;
+            settle_count <= '0;
+        end else if (fault) begin
+            settled      <= 1'b0;
+            settle_count <= SLOT_BITS'(1);
+        end else if (!settled) begin
+            settle_count <= settle_count + 1'b1;
+            settled      <= settle_count == LAST_CYCLE;
         end
     end
 
@@ -310,7 +320,7 @@ module slot_timing #(
             if (pps_start) begin
                 pair_timing       <= since_valid && since_pps >= PAIR_LOW && since_pps <= PAIR_HIGH;
                 too_close         <= since_valid && since_pps < SECOND_BITS'(ACCEPT_CYCLES);
-                candidate_alive   <= alive && !locked;
+                candidate_alive   <= settled && !locked;
                 candidate_pending <= 1'b0;
                 expected_word     <= early_in_window ? seconds + 1'b1 : seconds;
                 checking          <= locked && in_window;

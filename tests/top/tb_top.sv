@@ -1448,11 +1448,10 @@ module tb_top
         observe_fault("early PPS", events, 1'b0);
 
         events = timing_events.size();
+        // The late pulse comes less than a slot after the missing-pulse fault,
+        // so it is no candidate and the next on-time PPS recovers.
         add_fault(FAULT_LATE_PPS, next_pulse_index(), 0, 1_000);
-        // The late pulse itself is well formed and carries the counted
-        // seconds, so the image recovers on it and the next on-time PPS falls
-        // outside its window once.
-        observe_fault("late PPS", events, 1'b0, 1);
+        observe_fault("late PPS", events, 1'b0);
 
         events = timing_events.size();
         add_fault(FAULT_GLITCH, -1, endpoint.cycle + SECOND_CYCLES / 3, 0);

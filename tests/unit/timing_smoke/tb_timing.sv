@@ -287,7 +287,7 @@ module tb_timing #(
 
     int      commands_seen [2][3];
     int      returns = 0, recoveries = 0, rejected = 0, late = 0, dropped = 0;
-    int      seconds_faults = 0;
+    int      seconds_faults = 0, pps_faults = 0;
     logic    reference_before = 1'b0, fallback_before_edge = 1'b1;
     realtime fall_time = 0, abort_time = 0, good_time = 0, leave_time = 0;
     int      good_boundaries = 0, good_fallback_frames = 0;
@@ -359,6 +359,7 @@ module tb_timing #(
         late           += int'(c_late);
         dropped        += int'(c_drop);
         seconds_faults += int'(c_seconds);
+        pps_faults     += int'(c_missing) + int'(c_outside) + int'(c_malformed) + int'(c_seconds);
 
         if (reference_good)
             outage_seconds = 0;
@@ -552,6 +553,24 @@ module tb_timing #(
     endtask
 
     int count_before, fallback_before;
+    int phase_before, phase_after, pps_faults_before, decisions_before;
+
+    // Phase of the slot counters just after a second boundary of the source.
+    // A recovery on an on-time pulse gives the same phase every time.
+    task automatic boundary_phase(output int phase);
+        @(boundary);
+        #1ns;
+        phase = int'(timing.slot_in_second) * SLOT + int'(timing.slot_cycle);
+    endtask
+
+    // Expects the given number of PPS faults and candidate decisions since
+    // the start of the case.
+    task automatic expect_counts(input string what, input int faults, input int candidates);
+        if (pps_faults != pps_faults_before + faults || decisions != decisions_before + candidates)
+            fail($sformatf("%s: %0d PPS faults and %0d candidates, expected %0d and %0d", what,
+                           pps_faults - pps_faults_before, decisions - decisions_before, faults,
+                           candidates));
+    endtask
 
     task automatic summary();
         if (LONG_OUTAGES)
@@ -633,6 +652,68 @@ module tb_timing #(
         wait_slots(1.5);
         expect_locked("recovery after an early pulse");
         end_case();
+
+        // A pulse whose pps_high comes less than a slot after the missing-pulse
+        // fault (3 cycles after the expected one) is no candidate, so the
+        // on-time pulse after it recovers in the old phase.
+        begin_case("missing PPS, then a pulse half a slot late");
+        boundary_phase(phase_before);
+        pps_faults_before = pps_faults;
+        decisions_before  = decisions;
+        shift_next = SLOT / 2;
+        wait_boundaries(1);
+        wait_slots(1);
+        expect_counts("after the late pulse", 1, 0);
+        if (reference_good)
+            fail("reference good after the late pulse");
+        wait_boundaries(1);
+        wait_slots(1.5);
+        expect_locked("recovery on the on-time pulse");
+        boundary_phase(phase_after);
+        wait_slots(1.5);
+        expect_counts("a second after recovery", 1, 1);
+        if (phase_after != phase_before)
+            fail($sformatf("phase moved from %0d to %0d cycles", phase_before, phase_after));
+        expect_locked("on-time pulse after recovery");
+        end_case();
+        settle();
+
+        // The rule at its edge: SLOT + 2 cycles late is one cycle short of a
+        // slot after the fault, SLOT + 3 is a candidate, taken by the seconds
+        // rule, and then the on-time pulse faults once.
+        begin_case("missing PPS, then pulses a slot late");
+        boundary_phase(phase_before);
+        pps_faults_before = pps_faults;
+        decisions_before  = decisions;
+        shift_next = SLOT + 2;
+        wait_boundaries(1);
+        wait_slots(2);
+        expect_counts("pulse SLOT + 2 cycles late", 1, 0);
+        wait_boundaries(1);
+        wait_slots(1.5);
+        expect_locked("recovery after the pulse SLOT + 2 cycles late");
+        expect_counts("recovery after the pulse SLOT + 2 cycles late", 1, 1);
+        shift_next = SLOT + 3;
+        wait_boundaries(1);
+        wait_slots(3.5);
+        expect_counts("pulse SLOT + 3 cycles late", 2, 2);
+        if (!decided_accept)
+            fail("pulse SLOT + 3 cycles late not accepted");
+        expect_locked("lock on the pulse SLOT + 3 cycles late");
+        boundary_phase(phase_after);
+        if (phase_after != (phase_before - SLOT - 3 + SECOND) % SECOND)
+            fail($sformatf("phase %0d after the late lock, expected %0d", phase_after,
+                           (phase_before - SLOT - 3 + SECOND) % SECOND));
+        wait_slots(1);
+        expect_counts("on-time pulse after the late lock", 3, 2);
+        wait_boundaries(1);
+        wait_slots(1.5);
+        expect_locked("recovery after the late lock");
+        boundary_phase(phase_after);
+        if (phase_after != phase_before)
+            fail($sformatf("phase %0d after recovery, expected %0d", phase_after, phase_before));
+        end_case();
+        settle();
 
         // a glitch in mid-second, then a glitch while in fallback
         begin_case("glitches while locked and in fallback");

@@ -9,7 +9,7 @@ that its own checks must reject, and passes only when they do.
 
 | Group | Second | Cases |
 |---|---|---|
-| locked | 10 slots of 1,000 cycles | faults while locked, short outages, forced fallback |
+| locked | 10 slots of 1,000 cycles | faults while locked, late pulses after a missing one, short outages, forced fallback |
 | outages | 2 slots of 520 cycles | power-on glitch, outages of 4,000 and 6,000 s |
 
 The outage group uses the shortest slot that slot_timing accepts (more than
@@ -24,6 +24,23 @@ seconds, rounded to the nearest second, and the flywheel seconds since the
 reference went bad, and the monitor's accept or reject must agree. With the
 monitor's tolerance step changed from 10,000 to 20,000 s this check failed on
 the first long outage, as it must.
+
+## Late pulses after a missing one
+
+A pulse that comes after its window has closed is flagged as missing, and it
+may be a candidate only a slot after that fault. Two cases check the rule by
+the fault and candidate counts and by the phase of the slot counters at the
+source's second boundary.
+
+| Pulse after the missing one | Result in the last run |
+|---|---|
+| 500 cycles late | one fault, no candidate, recovery on the next on-time pulse, phase unchanged, no fault a second later |
+| SLOT + 2 cycles late | one fault, no candidate, recovery on the next on-time pulse |
+| SLOT + 3 cycles late | one fault, taken by the seconds rule, phase moved by SLOT + 3 cycles, one outside fault at the next on-time pulse and recovery on the one after in the old phase |
+
+On the slot timing before the rule, the first two cases failed: the pulse
+500 cycles late was taken and moved the phase by 500 cycles, the next on-time
+pulse raised a second fault, and the pulse SLOT + 2 cycles late was taken.
 
 ## Outage cases
 
