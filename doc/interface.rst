@@ -460,9 +460,10 @@ Address  Counts
 0x0018   slot frames commanded, one count per slot for both links
 0x0019   reference faults (reference good falling, whatever the cause)
 0x001A   recovery PPS accepted
-0x001B   returns from fallback to weights on both links
+0x001B   returns from fallback to weights on both links, after a
+         reference fault, a forced fallback or a link reset
 0x001C   finished slots whose weights were not sent, because fallback was
-         active or their target slot had begun
+         active (a link reset included) or their target slot had begun
 0x001D   decisions slots dropped incomplete, when a record for a third
          slot needed their place, and records with a bad problem number
 0x001E   link 0 status: [31:24] status words received, [23:16] words
@@ -547,7 +548,11 @@ before a waiting register response.
        A lane reset loses the slots in the lanes with no decisions frame
        and no slot frame. Their partial decision records are dropped and
        counted in 0x001D when their place is needed. A link reset cuts the
-       frame in flight on both links together. A tim reset flags the
+       frame in flight on both links together, and the links hold the
+       marked fallback (without the reference fault flag, STATUS bit 5 set)
+       until the first slot boundary after the reset. The cut slot is not
+       sent again. A reset of one link alone (its PLL unlocked) does the
+       same, and the other link's frame is aborted. A tim reset flags the
        reference lost and holds fallback until the next good PPS has been
        accepted, which takes up to about one second.
    * - FALLBACK writes while a fallback frame is being sent

@@ -300,7 +300,14 @@ dp, sel    The slots in the lanes are lost, with no decisions and no link
 tim        Slot counting stops and the reference is flagged lost. Recovery
            follows the rules above once tim_clk and PPS are good.
 sclk       The link stops sending. On leaving reset it sends the abort word
-           twice, then idle, and sends the next commanded frame whole.
+           twice, then idle, and sends the next commanded frame whole. A
+           reset of either link takes both links out of normal mode, as a
+           reference fault does but without the reference fault flag. The
+           other link's frame in flight is aborted at once and each link
+           sends the fallback frame twice, the reset link as soon as it
+           leaves reset. The slot frame that the reset cut is not sent
+           again. Weights return at the first slot boundary after the reset
+           at which the reference is good.
 =========  ==================================================================
 
 Registers
@@ -523,14 +530,17 @@ of the problem, and the decision record leaves while it runs.
 Link sequencer (link_sequencer). On tx_clk, the sequencer owns the link slot
 clock. It follows the slot ticks of slot timing while the reference is good
 and runs on a flywheel of 125,000 cycles otherwise. It gives both framers
-the same command in the same cycle, so the two links change on the same
-slot. A finished slot goes out as a slot frame at once, unless fallback is
-active or its target slot has begun, and then it is dropped. On a reference
-fault or a forced fallback it commands an abort and the fallback frame on
-both links, and every flywheel slot repeats the fallback frame. It leaves
-fallback at the first slot boundary at which the reference is good again,
-and returns a weight buffer to lane control once both framers are done with
-it.
+each slot frame command in the same cycle, so the two links change on the
+same slot. A finished slot goes out as a slot frame at once, unless fallback
+is active or its target slot has begun, and then it is dropped. A reference
+fault, a forced fallback or a reset of either link takes it out of normal
+mode. It then commands an abort and the fallback frame on each link as soon
+as that link's command crossing can take them, so a link in reset never
+holds back the other link's abort, and a link in reset is owed both until
+it leaves reset. Every slot boundary in fallback repeats the fallback frame.
+It leaves fallback at the first slot boundary at which the reference is
+good, no fallback is forced and both links are out of reset, and returns a
+weight buffer to lane control once both framers are done with it.
 
 Link framers (link_framer, link_phy, status_receiver). Each link has its own
 framer on its own sclk, with two slot buffers of 3,584 x 32 bits (seven EBRs

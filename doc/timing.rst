@@ -6,9 +6,11 @@ on tim_clk, decodes the PPS and seconds line and counts slots. The reference
 monitor and the link sequencer run on tx_clk, which comes from the board
 oscillator and keeps running when the reference goes away. The monitor decides
 whether the reference is good, and the sequencer turns slot boundaries and
-finished slots into one frame command per decision, given to both link framers
-in the same cycle. Each framer builds its link's words on its own sclk and
-hands them to link_phy, which serializes them on the bank's edge clock.
+finished slots into one frame command per decision. A slot frame command goes
+to both link framers in the same cycle, and an abort or fallback command to
+each framer as soon as its crossing can take it. Each framer builds its
+link's words on its own sclk and hands them to link_phy, which serializes
+them on the bank's edge clock.
 
 All numbers below are for the real clocks. mimo_top takes
 TIM_CYCLES_PER_SLOT, TIM_CYCLES_PER_SECOND and FLYWHEEL_CYCLES_PER_SLOT as
@@ -41,9 +43,10 @@ counted. A new slot frame is started only when both framers have finished
 the previous one, and its buffer is returned when both have reported it done.
 
 The fallback table from the register bridge is copied at every slot boundary
-of the sequencer. The copy is taken only while both command crossings are
-idle, and a framer copies it again when it takes a fallback command, so the
-bus is always still while it crosses into sclk.
+of the sequencer. The copy is taken only while no command crossing holds a
+command (each is ready or its link is in reset), and a framer copies it again
+when it takes a fallback command, so the bus is always still while it crosses
+into sclk.
 
 Locked checks
 -------------
@@ -101,8 +104,9 @@ and holds the rx domain.
 Fallback
 --------
 
-The sequencer is in fallback while the reference is not good or CONTROL bit 8
-forces it. It starts in fallback after reset.
+The sequencer is in fallback while the reference is not good, CONTROL bit 8
+forces it or either link is in reset (link_in_reset, the framer's reset seen
+on tx_clk). It starts in fallback after reset.
 
 =====================  ===================================  ====================================
 Sequencer state        Slot boundaries                      Commands
@@ -112,9 +116,19 @@ fallback, reference    flywheel, 125,000 tx_clk cycles,     fallback frame at ev
 bad                    from the phase of the last tick      finished slots dropped and counted
 fallback, forced       tim_clk ticks while the reference    as above
                        is good, else the flywheel
+fallback, link reset   as above                             as above, and the reset link gets
+                                                            its abort when it leaves reset
 =====================  ===================================  ====================================
 
-Leaving normal mode sends an abort command to both framers at once. A framer
+Leaving normal mode gives each framer an abort command as soon as its command
+crossing is ready. Both crossings are ready in the same cycle unless a link is
+in reset, so normally both framers take the abort in the same sclk cycle. A
+link in reset keeps an abort and a fallback frame owed to it, and gets them
+once its reset is no longer seen and its crossing is ready, so a link that
+was reset alone starts from the marked fallback like the other one. The
+crossings share one command word, so when one link owes an abort and the
+other only a fallback frame, the abort goes first and the fallback command
+follows a few cycles later. A framer
 in the payload of a slot frame puts two abort words (0x8000) into it at once.
 A framer in a header finishes the header and puts the two abort words where
 the payload would start, and one in a CRC lets the CRC finish. The framer then

@@ -139,8 +139,10 @@ gains of layers 0 to 7. The flags carry the selector's stop reason in bits
 Sequencer to framers
 --------------------
 
-link_sequencer passes the same command to both framers through one
-handshake_cross each. A framer reports through pulse_cross when it has
+link_sequencer passes its commands to the framers through one
+handshake_cross each. A slot frame command goes to both in the same cycle,
+and an abort or fallback command to each as soon as its crossing is ready.
+A framer reports through pulse_cross when it has
 finished, or dropped, the frame of a buffer.
 
 ======================  ======  ==============================================

@@ -1,4 +1,4 @@
--- link_frames.m with fix E
+-- link_frames.m with fix E only
 -- expect: one link holds the fallback and the other weights
 const
   FIX_PER_LINK_FALLBACK   : true;

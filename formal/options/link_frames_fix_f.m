@@ -1,4 +1,4 @@
--- link_frames.m with fix F
+-- link_frames.m with fix F only
 -- expect: weights finished before a reference fault applied after it
 const
   FIX_PER_LINK_FALLBACK   : false;

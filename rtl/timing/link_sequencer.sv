@@ -1,9 +1,11 @@
 // Slot clock and frame decisions of both links on tx_clk. Slot boundaries
 // follow the tim_clk ticks while the reference is good and a flywheel of
 // CYCLES_PER_SLOT cycles otherwise. In normal mode each finished slot is sent
-// as a slot frame unless its target slot has begun. On a fault both links get
-// an abort and the marked fallback frame, and every flywheel slot repeats the
-// fallback frame. Every command goes to both framers in the same cycle.
+// as a slot frame to both framers in the same cycle, unless its target slot
+// has begun. A reference fault, a forced fallback or a reset of either link
+// leaves normal mode: each link gets an abort and the marked fallback frame as
+// soon as its own crossing can take them, and every slot out of normal mode
+// repeats the fallback frame.
 module link_sequencer #(
     parameter int CYCLES_PER_SLOT  = 125_000,
     parameter int SLOTS_PER_SECOND = 1_000
@@ -71,7 +73,7 @@ module link_sequencer #(
     logic [CYCLE_BITS-1:0] flywheel;
     logic                  wants_fallback;
 
-    assign wants_fallback = !reference_good || force_fallback;
+    assign wants_fallback = !reference_good || force_fallback || |link_in_reset;
 
     always_ff @(posedge tx_clk or posedge tx_reset) begin
         if (tx_reset) begin
@@ -116,8 +118,8 @@ module link_sequencer #(
         end
     end
 
-    // The mode changes only at a boundary, except that a fault or a forced
-    // fallback leaves normal mode at once through an abort.
+    // The mode changes only at a boundary, except that a fault, a forced
+    // fallback or a link reset leaves normal mode at once through an abort.
     logic normal;
     logic enter_fallback;
     logic leave_fallback;
@@ -187,15 +189,23 @@ module link_sequencer #(
     end
 
     // commands
+    logic [1:0]  link_free;
     logic        can_issue;
+    logic        crossings_still;
     logic        table_pending;
-    logic        fallback_pending;
-    logic        fallback_abort;
+    logic [1:0]  fallback_pending;
+    logic [1:0]  fallback_abort;
     logic [15:0] fallback_target;
     logic [15:0] fallback_flags;
     logic        slot_begun;
     logic        take_slot;
     logic        issue_slot;
+
+    // A link that its crossing shows ready but whose reset is still seen is
+    // not free, so a command is never lost to the reset's end.
+    assign link_free       = command_ready & ~command_valid & ~link_in_reset;
+    assign can_issue       = &link_free;
+    assign crossings_still = &(command_ready | link_in_reset) && !(|command_valid);
 
     // The late check is registered, so a finished slot waits one cycle after
     // it arrives and after every boundary before it is judged.
@@ -215,10 +225,9 @@ module link_sequencer #(
         end
     end
 
-    assign can_issue  = &command_ready && !(|command_valid);
     assign take_slot  = slot_done_valid && slot_waiting && !slot_done_ready && !slot_tick
                      && (!normal || enter_fallback || slot_begun
-                         || (can_issue && !table_pending && !fallback_pending
+                         || (can_issue && !table_pending && fallback_pending == '0
                              && outstanding == '0));
     assign issue_slot = take_slot && normal && !enter_fallback && !slot_begun;
 
@@ -233,12 +242,26 @@ module link_sequencer #(
         end
     end
 
+    // Fallback commands per link. The crossings share one command word, so
+    // links that owe different kinds are served in turn, an abort first.
+    logic       fallback_allowed;
+    logic [1:0] fallback_ready;
+    logic [1:0] abort_ready;
+    logic [1:0] fallback_issue;
+    logic       issue_abort;
+
+    assign fallback_allowed = !table_pending && !enter_fallback && !slot_tick;
+    assign fallback_ready   = fallback_allowed ? fallback_pending & link_free : 2'b00;
+    assign abort_ready      = fallback_ready & fallback_abort;
+    assign issue_abort      = abort_ready != '0;
+    assign fallback_issue   = issue_abort ? abort_ready : fallback_ready;
+
     always_ff @(posedge tx_clk or posedge tx_reset) begin
         if (tx_reset) begin
             // A fallback frame goes out as soon as the framers leave reset.
             table_pending        <= 1'b1;
-            fallback_pending     <= 1'b1;
-            fallback_abort       <= 1'b1;
+            fallback_pending     <= 2'b11;
+            fallback_abort       <= 2'b11;
             fallback_target      <= '0;
             fallback_flags       <= FALLBACK_FLAGS | REFERENCE_FLAG;
             fallback_weights     <= '0;
@@ -265,45 +288,53 @@ module link_sequencer #(
             if (slot_tick)
                 table_pending <= 1'b1;
 
-            if (enter_fallback) begin
-                fallback_pending <= 1'b1;
-                fallback_abort   <= 1'b1;
-                fallback_target  <= current_slot;
-                fallback_flags   <= FALLBACK_FLAGS | (reference_good ? 16'd0 : REFERENCE_FLAG);
-            end else if (!normal && !leave_fallback && slot_tick) begin
-                fallback_pending <= 1'b1;
-                fallback_target  <= current_slot;
-                fallback_flags   <= FALLBACK_FLAGS | (reference_good ? 16'd0 : REFERENCE_FLAG);
-            end
-
             if (take_slot)
                 slot_done_ready <= 1'b1;
 
-            // The table is copied only while both crossings are idle, so it
-            // stays still while a framer takes its own copy of it.
-            if (can_issue) begin
-                if (table_pending && !slot_tick) begin
-                    table_pending    <= 1'b0;
-                    fallback_weights <= fallback_table;
-                end else if (fallback_pending && !table_pending && !enter_fallback && !slot_tick) begin
-                    fallback_pending     <= 1'b0;
-                    fallback_abort       <= 1'b0;
-                    command_valid        <= 2'b11;
-                    command_kind         <= fallback_abort ? mimo_pkg::FRAME_ABORT : mimo_pkg::FRAME_FALLBACK;
-                    command_target       <= fallback_target;
-                    command_buffer       <= 1'b0;
-                    command_flags        <= fallback_flags;
-                    count_fallback_frame <= 1'b1;
-                    count_abort          <= fallback_abort;
-                end else if (issue_slot) begin
-                    command_valid    <= 2'b11;
-                    command_kind     <= mimo_pkg::FRAME_SLOT;
-                    command_target   <= slot_done_target;
-                    command_buffer   <= slot_done_buffer;
-                    command_flags    <= '0;
-                    count_slot_frame <= 1'b1;
-                end
+            // The table is copied only while no crossing holds a command, so
+            // it stays still while a framer takes its own copy of it.
+            if (table_pending && !slot_tick && crossings_still) begin
+                table_pending    <= 1'b0;
+                fallback_weights <= fallback_table;
+            end else if (fallback_issue != '0) begin
+                fallback_pending <= fallback_pending & ~fallback_issue;
+                fallback_abort   <= fallback_abort & ~fallback_issue;
+                command_valid    <= fallback_issue;
+                command_kind     <= issue_abort ? mimo_pkg::FRAME_ABORT : mimo_pkg::FRAME_FALLBACK;
+                command_target   <= fallback_target;
+                command_buffer   <= 1'b0;
+                command_flags    <= fallback_flags;
+
+                // counted once per decision, when its last link is served
+                count_fallback_frame <= (fallback_pending & ~fallback_issue) == '0;
+                count_abort          <= issue_abort && (fallback_abort & ~fallback_issue) == '0;
+            end else if (issue_slot) begin
+                command_valid    <= 2'b11;
+                command_kind     <= mimo_pkg::FRAME_SLOT;
+                command_target   <= slot_done_target;
+                command_buffer   <= slot_done_buffer;
+                command_flags    <= '0;
+                count_slot_frame <= 1'b1;
             end
+
+            if (enter_fallback) begin
+                fallback_pending <= 2'b11;
+                fallback_abort   <= 2'b11;
+                fallback_target  <= current_slot;
+                fallback_flags   <= FALLBACK_FLAGS | (reference_good ? 16'd0 : REFERENCE_FLAG);
+            end else if (!normal && !leave_fallback && slot_tick) begin
+                fallback_pending <= 2'b11;
+                fallback_target  <= current_slot;
+                fallback_flags   <= FALLBACK_FLAGS | (reference_good ? 16'd0 : REFERENCE_FLAG);
+            end
+
+            // A link in reset is owed an abort and the fallback frame for
+            // when it leaves, whatever it was sent before the reset was seen.
+            for (int l = 0; l < 2; l++)
+                if (link_in_reset[l]) begin
+                    fallback_pending[l] <= 1'b1;
+                    fallback_abort[l]   <= 1'b1;
+                end
         end
     end
 endmodule
