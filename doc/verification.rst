@@ -484,8 +484,9 @@ compared word for word as in the short run.
      - 10 us into slot 22's payload on both links
      - each link resets once, slot 22's frame ends aborted on both links,
        each link then shows one more abort word between frames and no single
-       abort, the next frame on each link is whole with a good CRC, and slot
-       25 is whole and equal to the model
+       abort, the next frame on each link is the marked fallback frame
+       (flags fallback and cancel) whole with a good CRC, slot 22 is not sent
+       again, and slot 25 is whole and equal to the model
    * - slot timing (bit 3, tim)
      - between frames, after slot 25
      - as for a reference fault: the marked fallback on both links within
@@ -493,13 +494,26 @@ compared word for word as in the short run.
        recovery on a good PPS within 3 slots, with TIME in step and no
        fallback frame two slots later. Slots 34 and 37, sent after the
        recovery, are whole and equal to the model.
+   * - link 0 alone (its PLL's LOCK forced low for 10 us)
+     - 10 us into the payload of the last slot (37) on both links, after
+       the tim reset's recovery
+     - link 0 resets once and link 1 not at all, slot 37's frame ends
+       aborted on both links, each link then sends the marked fallback frame
+       twice (flags fallback and cancel), link 1's first one before link 0
+       leaves reset, neither link carries slot 37 whole, and fallback ends
+       within a slot and 2 us of link 0 leaving reset
    * - rx (bit 0)
      - in the short run
      - as described there
 
 A slot that the recovery makes late is not sent, and the bench notes it
-(slots 28 and 31 in the last run). Slot 22 may or may not be sent again
-after the link reset, and it was not. The checks of the short run that do
+(slots 28 and 31 in the last run). After the reset of link 0 alone, each
+link sends its fallback frames on its own time, and link 1 sends one more
+when a slot boundary passes before link 0 is served. The check that both
+links carry the same frames therefore leaves out the frames that start
+between link 0's lock drop and the return to weights, and compares the
+sequence numbers after it by their difference, since link 0's restart from
+its reset. The checks of the short run that do
 not depend on the slot in flight (responses, decisions, both links in step,
 latency of the whole slots) apply as well, with these counters: no bad FCS,
 header, late, no-buffer or out-of-order request, one slot decided for each
@@ -566,6 +580,33 @@ its frame on both links and slot 25 followed whole, and the tim reset was
 marked on both links 0.197 and 0.198 us after tim_reset rose, with the good
 PPS 260.8 us later.
 
+With fixes E and F in link_sequencer, the runs were made again on the
+files of commit 5ac77c2 with the new sequencer and this bench, except the
+reference run and the timing smoke test, which ran on commit e9b5483 with
+the new sequencer (before the recovery change of 5ac77c2):
+
+=================================  ================  =========  ======================
+Run                                Result            Simulated  Wall time (in all)
+=================================  ================  =========  ======================
+``run.sh resets``                  625 passed        4.1 ms     6.5 min
+``run.sh resets``, sequencer       594 passed,       4.0 ms     6.0 min
+before E and F                     8 failed
+``run.sh short``                   356 passed        1.5 ms     3.1 min
+``run.sh reference``               2,298 passed      17.5 ms    13.6 min
+timing_smoke                       18 passed         none       2.1 min
+=================================  ================  =========  ======================
+
+On the sequencer before E and F the resets run fails where the two fixes
+change what the links show: no fallback frame after either link reset, no
+fallback while link 0 is in reset, link 1 sending slot 37 whole while link
+0 lost it, and the frame lists of the two links differing there. With E
+and F, link 1 was marked 0.23 us after link 0's lock dropped, link 0 was
+in reset for 12.2 us and marked 12.4 us after the drop, and weights came
+back 94.5 us after link 0 left reset, at the next boundary. After the
+CONTROL link reset both links sent the fallback frame (target slot 19,
+flags 5) as their next frame. The recovery after the tim reset made slots
+28 and 31 late, as before.
+
 The flipped run fails on exactly the flipped word ("link 0 slot 10: 1 of
 7,168 words differ, first at 100 (0d32, expected 0d33)"). The pieces' flipped
 runs change one word on the link, one expected RGMII byte and one expected
@@ -619,8 +660,9 @@ no longer has that extra fault.
 Not covered
 ~~~~~~~~~~~
 
-* A tx reset alone, a reset of one link alone (through its PLL lock), and a
-  dp or sel reset without the other. An access in the first cycle after a
+* A tx reset alone, a reset of link 1 alone, a reset of one link together
+  with a reference fault (case 5 of the protocol models), and a dp or sel
+  reset without the other. An access in the first cycle after a
   lane, link or tim reset (see Domain resets). A lane reset during the
   codebook copy, and a link reset between frames or in a fallback frame.
 * Loss of rx_clk or of the PHY link during traffic, and the PHY's in-band
@@ -810,12 +852,11 @@ candidates with fixes A and B           case 3, as expected                     
 candidates with fixes A to C            case 4, as expected                       2,343       0 s
 candidates with fixes A to D            pass                                      23,574      0 s
 weights built                           pass                                      2,870,544   95 s
-link_frames built                       fails: weights finished before a fault    4,138       0 s
-                                        applied after it (case 5)
-link_frames built, no link reset        pass                                      524,016     12 s
-link_frames with fix E                  case 6, as expected                       9,142       0 s
-link_frames with fix F                  case 5, as expected                       4,279       0 s
-link_frames with fixes E and F          pass                                      1,996,196   47 s
+link_frames built (fixes E and F)       pass                                      1,996,196   58 s
+link_frames built, no link reset        pass                                      869,984     26 s
+link_frames before fixes E and F        case 5, as expected                       4,138       0 s
+link_frames with fix E only             case 6, as expected                       9,142       0 s
+link_frames with fix F only             case 5, as expected                       4,279       0 s
 ======================================  ========================================  ==========  ======
 
 Each property was seen to fail once on a planted fault, each run stopping
@@ -845,6 +886,15 @@ link_frames.m  slot frame issued while the framers hold one        slot command 
 link_frames.m  link 1 stuck in a fallback frame's header           a reference fault reaches both devices
 link_frames.m  no done pulse at the end of a payload               the links can always go quiet
 =============  ==================================================  ==========================================
+
+The link_frames rows and its planted faults were run again after fixes E
+and F were built (``make -C formal link_frames``, 3 minutes), with the
+planted faults now on the model as built. Each planted fault was found as
+listed. The other rows are from the earlier run. weights.m still gives
+abort and fallback commands to both links together and does not count a
+link reset as a fault. A version of it with fixes E and F passed as built
+(7,489,160 states, 272 s), but its planted dropped-done run found no result
+within 300 s, so it was not kept.
 
 The candidates built run stops on case 1 before it can reach the others.
 The fixed variants show that each later case is there, and that fixes A to
@@ -912,20 +962,22 @@ this. The model has no time and does, and fix D closes it without relying on
 time.
 
 Case 5, one link in reset holds the fault's abort away from the other. The
-sequencer gives a command only when both command crossings are ready, and a
-crossing is not ready while its framer is in reset. As built: slot N's frame
+sequencer gave a command only when both command crossings were ready, and a
+crossing is not ready while its framer is in reset. Before fixes E and F:
+slot N's frame
 is commanded on both links and link 0 resets (its PLL unlocks), so link 0
 loses the frame. A reference fault is flagged, and the abort waits for link
 0. Link 1 sends slot N whole, its device queues it, and at boundary N, with
 link 0 still in reset, link 1's device applies slot N's weights, which were
 finished before the fault, and holds weights while the reference is bad.
 
-Case 6, a reset of one link alone splits the links. With fix E: slot N's
-frame is commanded on both links, link 0 resets and loses it, and the reset
-ends. Link 1 sends slot N whole, and at boundary N link 1's device applies
-slot N while link 0's device keeps what it held. The RTL as built does the
-same. The specification's sclk row says that a link leaving reset sends the
-next commanded frame whole, but nothing tells the other link. A reset of
+Case 6, a reset of one link alone splits the links. With fix E only: slot
+N's frame is commanded on both links, link 0 resets and loses it, and the
+reset ends. Link 1 sends slot N whole, and at boundary N link 1's device
+applies slot N while link 0's device keeps what it held. The RTL before fix
+F did the same. The specification's sclk row then said only that a link
+leaving reset sends the next commanded frame whole, and nothing told the
+other link. A reset of
 both links together (CONTROL bit 2) should not split them, since both lose
 the same frame, but it was not modelled. Without link resets the link frame
 protocol passes every check.
@@ -933,8 +985,9 @@ protocol passes every check.
 Proposed fixes
 ~~~~~~~~~~~~~~
 
-With these changes every model passes. They are proposals for the owners of
-the units and the specification, and no RTL has been changed.
+With these changes every model passes. Fixes E and F are built in
+link_sequencer, and the specification's sclk row and sequencer paragraph
+describe them. The rows below keep the changes as they were proposed.
 
 =====  =====================  ====================================================
 Fix    Unit                   Change
@@ -966,8 +1019,9 @@ F      link_sequencer         A link reset counts as a fault. The sequencer leav
 Directed cases
 ~~~~~~~~~~~~~~
 
-Each case above should become a top-level case. None has been added to the
-testbenches yet. Each is expected to fail on the RTL as built.
+Each case above should become a top-level case. Case 6 is checked in the
+resets run (a reset of link 0 alone, see "Domain resets"). The others have
+not been added to the testbenches yet.
 
 * Case 1. With slot A in the lanes (100 us after its last request), write
   CONTROL bit 0, then send slot B's requests at once. A's decisions and
@@ -981,12 +1035,13 @@ testbenches yet. Each is expected to fail on the RTL as built.
   shortened, and keep sending one slot per slot time. The slot that closes
   during the lane reset or its guard time, and the two after it, must equal
   the model's.
-* Cases 5 and 6. Drop link 0's PLL lock for 10 us while slot N's frame is on
-  both links, with a reference fault (a stopped tim_clk) during link 1's
-  frame for case 5 and without one for case 6. The bench's check that both
-  links carry the same frames must hold, and no slot frame may finish on
-  link 1 after the fault. link_sequencer's unit bench can run the same
-  sequences with link_in_reset driven directly.
+* Case 5. Drop link 0's PLL lock for 10 us while slot N's frame is on both
+  links, with a reference fault (a stopped tim_clk) during link 1's frame.
+  No slot frame may finish on link 1 after the fault. With fix F the link
+  reset alone already aborts link 1, so the fault must come while link 0 is
+  still in reset for the case to test fix E. link_sequencer's unit bench can
+  run the same sequence with link_in_reset driven directly, which it does
+  not do yet.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -461,14 +461,12 @@ module tb_top
     end
 
     // What each slot must show. A slot that the lanes lose or that is never
-    // sent has no decisions and no slot frame, one whose weights are
-    // dropped has decisions only, and a slot cut on the links by a link
-    // reset may or may not be sent again.
+    // sent has no decisions and no slot frame, and one whose weights are
+    // dropped, or cut on the links by a link reset, has decisions only.
     typedef enum int {
         SLOT_WHOLE,
         SLOT_LOST,
-        SLOT_NO_WEIGHTS,
-        SLOT_ANY_FRAME
+        SLOT_NO_WEIGHTS
     } slot_rule_t;
 
     slot_rule_t slot_rule[int];
@@ -497,20 +495,43 @@ module tb_top
         return frame.flags[0];
     endfunction
 
+    // Link 0's own reset restarts its frame sequence numbers, and each link
+    // sends its fallback frames on its own time until weights return, link 1
+    // one more when a boundary passes before link 0 is served. Frames that
+    // start in that window are left out here and checked by the case, and
+    // after it the sequence numbers keep the difference of the first frame.
+    realtime one_link_reset_from = -1.0, one_link_reset_to = -1.0;
+
+    function automatic bit in_one_link_reset(input LinkFrame frame);
+        return one_link_reset_from >= 0 && frame.sync_time > one_link_reset_from
+            && frame.sync_time < one_link_reset_to;
+    endfunction
+
     // Both links must carry the same frames in the same order
     task automatic check_links_together(output real worst_skew_ps);
+        LinkFrame kept[2][$];
         int count;
+        bit rebased;
+        logic [15:0] sequence_offset;
         worst_skew_ps = 0;
-        check(seen[0].size() == seen[1].size(),
-              $sformatf("link 0 carried %0d frames and link 1 %0d", seen[0].size(), seen[1].size()));
-        count = (seen[0].size() < seen[1].size()) ? seen[0].size() : seen[1].size();
+        rebased = 1'b0;
+        sequence_offset = '0;
+        for (int link = 0; link < 2; link++)
+            foreach (seen[link][i]) if (!in_one_link_reset(seen[link][i])) kept[link].push_back(seen[link][i]);
+        check(kept[0].size() == kept[1].size(),
+              $sformatf("link 0 carried %0d frames and link 1 %0d", kept[0].size(), kept[1].size()));
+        count = (kept[0].size() < kept[1].size()) ? kept[0].size() : kept[1].size();
         for (int i = 0; i < count; i++) begin
             LinkFrame a, b;
             real skew;
-            a = seen[0][i];
-            b = seen[1][i];
+            a = kept[0][i];
+            b = kept[1][i];
+            if (!rebased && one_link_reset_from >= 0 && a.sync_time > one_link_reset_from) begin
+                rebased = 1'b1;
+                sequence_offset = a.sequence_number - b.sequence_number;
+            end
             check(a.target == b.target && a.flags == b.flags && a.length == b.length
-                  && a.sequence_number == b.sequence_number && a.aborted == b.aborted,
+                  && a.sequence_number - b.sequence_number == sequence_offset && a.aborted == b.aborted,
                   $sformatf("frame %0d: link 0 slot %0d flags %0h length %0d, link 1 slot %0d flags %0h length %0d",
                             i, a.target, a.flags, a.length, b.target, b.flags, b.length));
             skew = (a.sync_time > b.sync_time) ? a.sync_time - b.sync_time : b.sync_time - a.sync_time;
@@ -572,9 +593,6 @@ module tb_top
                         SLOT_WHOLE:
                             check(whole == 1, $sformatf("link %0d carried slot %0d whole %0d times", link,
                                                         slot_targets[n], whole));
-                        SLOT_ANY_FRAME:
-                            check(whole <= 1, $sformatf("link %0d carried slot %0d whole %0d times, at most once",
-                                                        link, slot_targets[n], whole));
                         default:
                             check(whole == 0, $sformatf("link %0d carried slot %0d whole %0d times, expected none",
                                                         link, slot_targets[n], whole));
@@ -1096,7 +1114,7 @@ module tb_top
         link_resets_before = '{link_reset_rise[0].size(), link_reset_rise[1].size()};
         write_control(32'h0000_0004, "link reset");
         #(20_000_000.0);
-        slot_rule[t[4]] = SLOT_ANY_FRAME;
+        slot_rule[t[4]] = SLOT_NO_WEIGHTS;
         for (int link = 0; link < 2; link++) begin
             LinkFrame cut;
             check(link_reset_rise[link].size() == link_resets_before[link] + 1,
@@ -1122,8 +1140,9 @@ module tb_top
             LinkFrame cut, after;
             cut = first_frame_after(link, reset_at - 60_000_000.0);
             after = (cut == null) ? null : first_frame_after(link, cut.sync_time);
-            check(after != null && !after.aborted && after.crc_good,
-                  $sformatf("link %0d sends the next frame whole after the link reset", link));
+            check(after != null && !after.aborted && after.crc_good && is_fallback(after)
+                  && after.flags == 16'h0005,
+                  $sformatf("link %0d sends the marked fallback frame whole after the link reset", link));
             if (cut != null && after != null)
                 note($sformatf("link reset: link %0d cut slot %0d %.3f us into its frame, next frame slot %0d flags %0h length %0d",
                                link, cut.target, (link_reset_rise[link][link_reset_rise[link].size() - 1] - cut.sync_time)
@@ -1148,13 +1167,72 @@ module tb_top
                                fault_results[0].mark_ps[0] / 1.0e6, fault_results[0].mark_ps[1] / 1.0e6,
                                fault_results[0].recovery_ps / 1.0e6));
         end
-        for (int n = 6; n < t.size(); n++) begin
+        for (int n = 6; n < 9; n++) begin
             if (slots_until(local_slot(lock_pulse, endpoint.cycle), t[n]) <= PACE_SLOTS) begin
                 note($sformatf("slot %0d not sent, its time passed during the recovery", t[n]));
                 slot_rule[t[n]] = SLOT_LOST;
                 continue;
             end
             send_paced(t[n]);
+        end
+
+        // Link 0 alone reset while a slot frame is in its payload on both
+        // links. Link 1 must be aborted at once, both links must hold the
+        // marked fallback for that slot, and weights return at the next
+        // boundary.
+        check(slots_until(local_slot(lock_pulse, endpoint.cycle), t[9]) > PACE_SLOTS,
+              $sformatf("slot %0d can still be sent for the reset of link 0 alone", t[9]));
+        send_paced(t[9]);
+        start = $realtime;
+        while (!(receiver0.in_payload && receiver1.in_payload && int'(receiver0.current_target) == t[9]
+                 && int'(receiver1.current_target) == t[9]) && $realtime - start < 6.0 * SLOT_PS)
+            #(200_000.0);
+        check(receiver0.in_payload && receiver1.in_payload, $sformatf("slot %0d frame in its payload", t[9]));
+        #(10_000_000.0);
+        reset_at = $realtime;
+        link_resets_before = '{link_reset_rise[0].size(), link_reset_rise[1].size()};
+        force dut.clocks.link_pll_left.LOCK = 1'b0;
+        #(10_000_000.0);
+        check(dut.fallback_active === 1'b1, "fallback active while link 0 is in reset");
+        release dut.clocks.link_pll_left.LOCK;
+        slot_rule[t[9]] = SLOT_NO_WEIGHTS;
+        start = $realtime;
+        while (link_reset_fall[0].size() <= link_resets_before[0] && $realtime - start < SLOT_PS) #(100_000.0);
+        while (dut.fallback_active !== 1'b0 && $realtime - start < 3.0 * SLOT_PS) #(100_000.0);
+        one_link_reset_from = reset_at;
+        one_link_reset_to = $realtime;
+        check(link_reset_rise[0].size() == link_resets_before[0] + 1
+              && link_reset_fall[0].size() == link_resets_before[0] + 1
+              && link_reset_rise[1].size() == link_resets_before[1],
+              $sformatf("link 0 reset %0d times and link 1 %0d times by link 0's PLL lock",
+                        link_reset_rise[0].size() - link_resets_before[0],
+                        link_reset_rise[1].size() - link_resets_before[1]));
+        if (link_reset_fall[0].size() > link_resets_before[0]) begin
+            realtime link0_back;
+            link0_back = link_reset_fall[0][link_reset_fall[0].size() - 1];
+            check(dut.fallback_active === 1'b0 && one_link_reset_to - link0_back < SLOT_PS + 2_000_000.0,
+                  $sformatf("weights again %.3f us after link 0 left reset", (one_link_reset_to - link0_back) / 1.0e6));
+            for (int link = 0; link < 2; link++) begin
+                LinkFrame cut, first, second;
+                cut = first_frame_after(link, reset_at - 60_000_000.0);
+                first = (cut == null) ? null : first_frame_after(link, cut.sync_time);
+                second = (first == null) ? null : first_frame_after(link, first.sync_time);
+                check(cut != null && cut.aborted && int'(cut.target) == t[9],
+                      $sformatf("link %0d frame of slot %0d cut after link 0's reset", link, t[9]));
+                check(first != null && second != null && is_fallback(first) && is_fallback(second)
+                      && !first.aborted && !second.aborted && first.flags == 16'h0005 && second.flags == 16'h0005,
+                      $sformatf("link %0d sends the marked fallback frame twice after link 0's reset", link));
+                if (link == 1 && first != null)
+                    check(first.header_time < link0_back,
+                          $sformatf("link 1 marked %.3f us after link 0's lock dropped, %.3f us before link 0 left reset",
+                                    (first.header_time - reset_at) / 1.0e6, (link0_back - first.header_time) / 1.0e6));
+                if (first != null)
+                    note($sformatf("link 0 reset alone: link %0d marked %.3f us after the lock dropped", link,
+                                   (first.header_time - reset_at) / 1.0e6));
+            end
+            note($sformatf("link 0 reset alone: link 0 in reset for %.3f us, weights again %.3f us after it",
+                           (link0_back - link_reset_rise[0][link_reset_rise[0].size() - 1]) / 1.0e6,
+                           (one_link_reset_to - link0_back) / 1.0e6));
         end
 
         wait_for_slot_frames((PACE_SLOTS + 4) * SLOT_PS + LATENCY_BOUND_PS);
