@@ -6,9 +6,11 @@ on tim_clk, decodes the PPS and seconds line and counts slots. The reference
 monitor and the link sequencer run on tx_clk, which comes from the board
 oscillator and keeps running when the reference goes away. The monitor decides
 whether the reference is good, and the sequencer turns slot boundaries and
-finished slots into one frame command per decision, given to both link framers
-in the same cycle. Each framer builds its link's words on its own sclk and
-hands them to link_phy, which serializes them on the bank's edge clock.
+finished slots into one frame command per decision. A slot frame command goes
+to both link framers in the same cycle, and an abort or fallback command to
+each framer as soon as its crossing can take it. Each framer builds its
+link's words on its own sclk and hands them to link_phy, which serializes
+them on the bank's edge clock.
 
 All numbers below are for the real clocks. mimo_top takes
 TIM_CYCLES_PER_SLOT, TIM_CYCLES_PER_SECOND and FLYWHEEL_CYCLES_PER_SLOT as
@@ -41,9 +43,10 @@ counted. A new slot frame is started only when both framers have finished
 the previous one, and its buffer is returned when both have reported it done.
 
 The fallback table from the register bridge is copied at every slot boundary
-of the sequencer. The copy is taken only while both command crossings are
-idle, and a framer copies it again when it takes a fallback command, so the
-bus is always still while it crosses into sclk.
+of the sequencer. The copy is taken only while no command crossing holds a
+command (each is ready or its link is in reset), and a framer copies it again
+when it takes a fallback command, so the bus is always still while it crosses
+into sclk.
 
 Locked checks
 -------------
@@ -101,8 +104,9 @@ and holds the rx domain.
 Fallback
 --------
 
-The sequencer is in fallback while the reference is not good or CONTROL bit 8
-forces it. It starts in fallback after reset.
+The sequencer is in fallback while the reference is not good, CONTROL bit 8
+forces it or either link is in reset (link_in_reset, the framer's reset seen
+on tx_clk). It starts in fallback after reset.
 
 =====================  ===================================  ====================================
 Sequencer state        Slot boundaries                      Commands
@@ -112,9 +116,19 @@ fallback, reference    flywheel, 125,000 tx_clk cycles,     fallback frame at ev
 bad                    from the phase of the last tick      finished slots dropped and counted
 fallback, forced       tim_clk ticks while the reference    as above
                        is good, else the flywheel
+fallback, link reset   as above                             as above, and the reset link gets
+                                                            its abort when it leaves reset
 =====================  ===================================  ====================================
 
-Leaving normal mode sends an abort command to both framers at once. A framer
+Leaving normal mode gives each framer an abort command as soon as its command
+crossing is ready. Both crossings are ready in the same cycle unless a link is
+in reset, so normally both framers take the abort in the same sclk cycle. A
+link in reset keeps an abort and a fallback frame owed to it, and gets them
+once its reset is no longer seen and its crossing is ready, so a link that
+was reset alone starts from the marked fallback like the other one. The
+crossings share one command word, so when one link owes an abort and the
+other only a fallback frame, the abort goes first and the fallback command
+follows a few cycles later. A framer
 in the payload of a slot frame puts two abort words (0x8000) into it at once.
 A framer in a header finishes the header and puts the two abort words where
 the payload would start, and one in a CRC lets the CRC finish. The framer then
@@ -148,12 +162,16 @@ abort command on both links.
 Recovery
 --------
 
-A PPS is a recovery candidate when it is well formed, the tim domain has been
-out of reset for at least one slot before its pps_high, and no other pulse
-came within 256 cycles before it. slot_timing offers every candidate's word to
-the monitor at the end of its frame and marks it when it is the second of two
-consecutive well-formed pulses 125,000,000 +/- 2 tim_clk cycles apart whose
-words differ by exactly one. A pulse that faulted the lock is never offered.
+A PPS is a recovery candidate when it is well formed, its pps_high comes at
+least one slot after both the end of the tim domain reset and the last fault
+that dropped the lock, and no other pulse came within 256 cycles before it.
+slot_timing counts that slot with one counter, which starts at the reset and
+restarts at every fault. The fault cycle counts as the first cycle, so a
+pps_high exactly 125,000 cycles after it is the first pulse that can be a
+candidate. slot_timing offers every candidate's word to the monitor at the end
+of its frame and marks it when it is the second of two consecutive well-formed
+pulses 125,000,000 +/- 2 tim_clk cycles apart whose words differ by exactly
+one. A pulse that faulted the lock is never offered.
 
 The monitor accepts a candidate when it is marked as such a pair, or when the
 sequencer's seconds have been loaded from a tick since reset and the word
@@ -163,6 +181,17 @@ flywheel is in the second half of its second. The outage counts the
 sequencer's seconds since the reference went bad, so the window is 0 s up to
 5,000 s of outage, 1 s up to 15,000 s and so on. After power-on only the pair
 rule can lock, because the seconds have never been loaded.
+
+The slot after a fault keeps a late pulse from being taken for recovery. A
+PPS 1,000 cycles late is flagged missing 3 cycles after its expected cycle,
+and 997 cycles later it arrives well formed, with the seconds that the
+sequencer counted. Without the slot it would pass the seconds rule, the phase
+would move by 1,000 cycles and the next on-time pulse would fault as outside
+the window. slot_timing does not offer it, the links stay in fallback, and the
+on-time pulse a second after the missing one recovers in the old phase. The
+late pulse still counts as the previous pulse for the pair rule and for the
+256-cycle check. A pulse that is 125,003 cycles late or more is a candidate,
+and if it is accepted the phase moves to it, as in any recovery.
 
 An accept goes back to tim_clk by pulse_cross and must arrive within 256
 cycles of its pps_high. slot_timing then loads the seconds counter from the
@@ -390,11 +419,15 @@ tests/unit/timing_smoke runs slot_timing, ref_monitor and link_sequencer with
 1,000-cycle slots and 10 slots per second, tx_clk 100 ppm slow. It covers the
 first lock by the pair rule, a slot frame and a late slot, a missing pulse,
 pulses 2 cycles early and late (taken) and 3 cycles early and late (flagged),
-a glitch while locked and one in fallback, a wrong seconds word, a 20 us loss
-of tim_clk, forced fallback and a frozen seconds word, and checks that both
-links take every command in the same cycle. tests/unit/link_framer_smoke
-captures a framer's words through reset, a slot frame, a fallback frame and an
-abort in a payload, and check_frames.py checks the frames and CRCs with
-zlib.crc32. Both pass in Verilator and in Icarus, and each run.sh has a --bad
-mode that must fail. Neither covers the tolerance steps of long outages, the
-rx_clk monitor, link_phy, status_receiver or clock_reset.
+a missing pulse followed by a pulse half a slot late (one fault, recovery on
+the next on-time pulse in the old phase), pulses a slot plus 2 cycles late
+(not a candidate) and a slot plus 3 cycles late (taken, phase moved, one fault
+at the next on-time pulse), a glitch while locked and one in fallback, a wrong
+seconds word, a 20 us loss of tim_clk, forced fallback and a frozen seconds
+word, and checks that both links take every command in the same cycle.
+tests/unit/link_framer_smoke captures a framer's words through reset, a slot
+frame, a fallback frame and an abort in a payload, and check_frames.py checks
+the frames and CRCs with zlib.crc32. Both pass in Verilator and in Icarus, and
+each run.sh has a --bad mode that must fail. Neither covers the tolerance
+steps of long outages, the rx_clk monitor, link_phy, status_receiver or
+clock_reset.

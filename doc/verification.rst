@@ -440,12 +440,11 @@ glitch during recovery     tim_clk stops for 1 slot just after a pulse, and a gl
                            pulse
 =========================  =========================================================
 
-A late pulse is well formed and carries the seconds that the image counted
-through the fault, so the image takes it as the recovery pulse and realigns
-to it, 1,000 cycles off. The next on-time pulse is then outside the window,
-which is a second fault, and the image recovers on the pulse after. The
-bench expects exactly this one later fault. It follows the specification's
-recovery rule, which sets no bound on the candidate's timing.
+A late pulse is flagged as missing at its window's end and then arrives well
+formed, with the seconds that the image counted through the fault. It comes
+less than a slot after the fault, so it is no recovery candidate, and the
+image recovers on the next on-time pulse. The bench expects no later fault
+for any of the faults above.
 
 Settings during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -505,8 +504,9 @@ compared word for word as in the short run.
      - 10 us into slot 22's payload on both links
      - each link resets once, slot 22's frame ends aborted on both links,
        each link then shows one more abort word between frames and no single
-       abort, the next frame on each link is whole with a good CRC, and slot
-       25 is whole and equal to the model
+       abort, the next frame on each link is the marked fallback frame
+       (flags fallback and cancel) whole with a good CRC, slot 22 is not sent
+       again, and slot 25 is whole and equal to the model
    * - slot timing (bit 3, tim)
      - between frames, after slot 25
      - as for a reference fault: the marked fallback on both links within
@@ -514,13 +514,26 @@ compared word for word as in the short run.
        recovery on a good PPS within 3 slots, with TIME in step and no
        fallback frame two slots later. Slots 34 and 37, sent after the
        recovery, are whole and equal to the model.
+   * - link 0 alone (its PLL's LOCK forced low for 10 us)
+     - 10 us into the payload of the last slot (37) on both links, after
+       the tim reset's recovery
+     - link 0 resets once and link 1 not at all, slot 37's frame ends
+       aborted on both links, each link then sends the marked fallback frame
+       twice (flags fallback and cancel), link 1's first one before link 0
+       leaves reset, neither link carries slot 37 whole, and fallback ends
+       within a slot and 2 us of link 0 leaving reset
    * - rx (bit 0)
      - in the short run
      - as described there
 
 A slot that the recovery makes late is not sent, and the bench notes it
-(slots 28 and 31 in the last run). Slot 22 may or may not be sent again
-after the link reset, and it was not. The checks of the short run that do
+(slots 28 and 31 in the last run). After the reset of link 0 alone, each
+link sends its fallback frames on its own time, and link 1 sends one more
+when a slot boundary passes before link 0 is served. The check that both
+links carry the same frames therefore leaves out the frames that start
+between link 0's lock drop and the return to weights, and compares the
+sequence numbers after it by their difference, since link 0's restart from
+its reset. The checks of the short run that do
 not depend on the slot in flight (responses, decisions, both links in step,
 latency of the whole slots) apply as well, with these counters: no bad FCS,
 header, late, no-buffer or out-of-order request, one slot decided for each
@@ -552,6 +565,11 @@ Run                       Result            Simulated  Wall time (build, simulat
                           4 failed
 ========================  ================  =========  ==================================
 
+After the recovery rule gained its slot after a fault, ``run.sh reference``
+passed 2,331 checks and ``run.sh short`` 356, none failed, in 292 s and
+106 s of simulation (runs/2026-12-21-late-pps-recovery.md). The long run was
+not repeated.
+
 The settings and resets runs were added later and last run on the files
 of commit 1378aaa with the bench of this page:
 
@@ -582,6 +600,33 @@ its frame on both links and slot 25 followed whole, and the tim reset was
 marked on both links 0.197 and 0.198 us after tim_reset rose, with the good
 PPS 260.8 us later.
 
+With fixes E and F in link_sequencer, the runs were made again on the
+files of commit 5ac77c2 with the new sequencer and this bench, except the
+reference run and the timing smoke test, which ran on commit e9b5483 with
+the new sequencer (before the recovery change of 5ac77c2):
+
+=================================  ================  =========  ======================
+Run                                Result            Simulated  Wall time (in all)
+=================================  ================  =========  ======================
+``run.sh resets``                  625 passed        4.1 ms     6.5 min
+``run.sh resets``, sequencer       594 passed,       4.0 ms     6.0 min
+before E and F                     8 failed
+``run.sh short``                   356 passed        1.5 ms     3.1 min
+``run.sh reference``               2,298 passed      17.5 ms    13.6 min
+timing_smoke                       18 passed         none       2.1 min
+=================================  ================  =========  ======================
+
+On the sequencer before E and F the resets run fails where the two fixes
+change what the links show: no fallback frame after either link reset, no
+fallback while link 0 is in reset, link 1 sending slot 37 whole while link
+0 lost it, and the frame lists of the two links differing there. With E
+and F, link 1 was marked 0.23 us after link 0's lock dropped, link 0 was
+in reset for 12.2 us and marked 12.4 us after the drop, and weights came
+back 94.5 us after link 0 left reset, at the next boundary. After the
+CONTROL link reset both links sent the fallback frame (target slot 19,
+flags 5) as their next frame. The recovery after the tim reset made slots
+28 and 31 late, as before.
+
 The flipped run fails on exactly the flipped word ("link 0 slot 10: 1 of
 7,168 words differ, first at 100 (0d32, expected 0d33)"). The pieces' flipped
 runs change one word on the link, one expected RGMII byte and one expected
@@ -608,28 +653,36 @@ that the lanes make before they start it. We did not trace it further.
 
 Reference faults. Every fault was marked on both links well inside 10 us,
 the marked fallback frame went out twice, and the image recovered on the
-pulse given below without a reload. The counters showed 9 reference faults
-and 10 recovery pulses, the first lock included.
+pulse given below without a reload. The figures are from the reference run
+after the recovery rule gained its slot after a fault (2,331 passed, 0
+failed, 17.5 ms simulated, 292 s of simulation). The counters showed 8
+reference faults and 9 recovery pulses, the first lock included.
 
 =========================  ==========  ==========  ===============  ========  ======
 Fault                      Mark,       Mark,       Recovery pulse   Fallback  Later
                            link 0      link 1      after the fault  frames    faults
 =========================  ==========  ==========  ===============  ========  ======
-clock stop in mid-frame    1.156 us    1.158 us    396.8 us         7         0
-clock stop between frames  1.134 us    1.135 us    847.8 us         12        0
-missing PPS                0.227 us    0.228 us    700.0 us         10        0
-early PPS                  0.198 us    0.199 us    708.0 us         11        0
-late PPS                   0.224 us    0.226 us    8.0 us           3         1
-one-cycle glitch           0.202 us    0.203 us    129.3 us         4         0
-wrong seconds word         0.605 us    0.606 us    700.0 us         10        0
-glitch during recovery     1.132 us    1.133 us    699.7 us         10        0
+clock stop in mid-frame    1.172 us    1.173 us    395.4 us         7         0
+clock stop between frames  1.150 us    1.151 us    846.4 us         12        0
+missing PPS                0.243 us    0.244 us    700.0 us         10        0
+early PPS                  0.206 us    0.207 us    708.0 us         11        0
+late PPS                   0.240 us    0.242 us    700.0 us         10        0
+one-cycle glitch           0.210 us    0.211 us    624.3 us         10        0
+wrong seconds word         0.613 us    0.614 us    700.0 us         10        0
+glitch during recovery     1.180 us    1.181 us    699.1 us         10        0
 =========================  ==========  ==========  ===============  ========  ======
+
+Before that change the late pulse, 8.0 us after the fault, was taken as the
+recovery pulse, and the next on-time pulse raised one later fault. The
+glitch now falls at another point of the second, because the run before it
+no longer has that extra fault.
 
 Not covered
 ~~~~~~~~~~~
 
-* A tx reset alone, a reset of one link alone (through its PLL lock), and a
-  dp or sel reset without the other. An access in the first cycle after a
+* A tx reset alone, a reset of link 1 alone, a reset of one link together
+  with a reference fault (case 5 of the protocol models), and a dp or sel
+  reset without the other. An access in the first cycle after a
   lane, link or tim reset (see Domain resets). A lane reset during the
   codebook copy, and a link reset between frames or in a fallback frame.
 * Loss of rx_clk or of the PHY link during traffic, and the PHY's in-band
@@ -819,12 +872,11 @@ candidates with fixes A and B           case 3, as expected                     
 candidates with fixes A to C            case 4, as expected                       2,343       0 s
 candidates with fixes A to D            pass                                      23,574      0 s
 weights built                           pass                                      2,870,544   95 s
-link_frames built                       fails: weights finished before a fault    4,138       0 s
-                                        applied after it (case 5)
-link_frames built, no link reset        pass                                      524,016     12 s
-link_frames with fix E                  case 6, as expected                       9,142       0 s
-link_frames with fix F                  case 5, as expected                       4,279       0 s
-link_frames with fixes E and F          pass                                      1,996,196   47 s
+link_frames built (fixes E and F)       pass                                      1,996,196   58 s
+link_frames built, no link reset        pass                                      869,984     26 s
+link_frames before fixes E and F        case 5, as expected                       4,138       0 s
+link_frames with fix E only             case 6, as expected                       9,142       0 s
+link_frames with fix F only             case 5, as expected                       4,279       0 s
 ======================================  ========================================  ==========  ======
 
 Each property was seen to fail once on a planted fault, each run stopping
@@ -854,6 +906,15 @@ link_frames.m  slot frame issued while the framers hold one        slot command 
 link_frames.m  link 1 stuck in a fallback frame's header           a reference fault reaches both devices
 link_frames.m  no done pulse at the end of a payload               the links can always go quiet
 =============  ==================================================  ==========================================
+
+The link_frames rows and its planted faults were run again after fixes E
+and F were built (``make -C formal link_frames``, 3 minutes), with the
+planted faults now on the model as built. Each planted fault was found as
+listed. The other rows are from the earlier run. weights.m still gives
+abort and fallback commands to both links together and does not count a
+link reset as a fault. A version of it with fixes E and F passed as built
+(7,489,160 states, 272 s), but its planted dropped-done run found no result
+within 300 s, so it was not kept.
 
 The candidates built run stops on case 1 before it can reach the others.
 The fixed variants show that each later case is there, and that fixes A to
@@ -921,20 +982,22 @@ this. The model has no time and does, and fix D closes it without relying on
 time.
 
 Case 5, one link in reset holds the fault's abort away from the other. The
-sequencer gives a command only when both command crossings are ready, and a
-crossing is not ready while its framer is in reset. As built: slot N's frame
+sequencer gave a command only when both command crossings were ready, and a
+crossing is not ready while its framer is in reset. Before fixes E and F:
+slot N's frame
 is commanded on both links and link 0 resets (its PLL unlocks), so link 0
 loses the frame. A reference fault is flagged, and the abort waits for link
 0. Link 1 sends slot N whole, its device queues it, and at boundary N, with
 link 0 still in reset, link 1's device applies slot N's weights, which were
 finished before the fault, and holds weights while the reference is bad.
 
-Case 6, a reset of one link alone splits the links. With fix E: slot N's
-frame is commanded on both links, link 0 resets and loses it, and the reset
-ends. Link 1 sends slot N whole, and at boundary N link 1's device applies
-slot N while link 0's device keeps what it held. The RTL as built does the
-same. The specification's sclk row says that a link leaving reset sends the
-next commanded frame whole, but nothing tells the other link. A reset of
+Case 6, a reset of one link alone splits the links. With fix E only: slot
+N's frame is commanded on both links, link 0 resets and loses it, and the
+reset ends. Link 1 sends slot N whole, and at boundary N link 1's device
+applies slot N while link 0's device keeps what it held. The RTL before fix
+F did the same. The specification's sclk row then said only that a link
+leaving reset sends the next commanded frame whole, and nothing told the
+other link. A reset of
 both links together (CONTROL bit 2) should not split them, since both lose
 the same frame, but it was not modelled. Without link resets the link frame
 protocol passes every check.
@@ -942,8 +1005,9 @@ protocol passes every check.
 Proposed fixes
 ~~~~~~~~~~~~~~
 
-With these changes every model passes. They are proposals for the owners of
-the units and the specification, and no RTL has been changed.
+With these changes every model passes. Fixes E and F are built in
+link_sequencer, and the specification's sclk row and sequencer paragraph
+describe them. The rows below keep the changes as they were proposed.
 
 =====  =====================  ====================================================
 Fix    Unit                   Change
@@ -975,8 +1039,9 @@ F      link_sequencer         A link reset counts as a fault. The sequencer leav
 Directed cases
 ~~~~~~~~~~~~~~
 
-Each case above should become a top-level case. None has been added to the
-testbenches yet. Each is expected to fail on the RTL as built.
+Each case above should become a top-level case. Case 6 is checked in the
+resets run (a reset of link 0 alone, see "Domain resets"). The others have
+not been added to the testbenches yet.
 
 * Case 1. With slot A in the lanes (100 us after its last request), write
   CONTROL bit 0, then send slot B's requests at once. A's decisions and
@@ -990,12 +1055,13 @@ testbenches yet. Each is expected to fail on the RTL as built.
   shortened, and keep sending one slot per slot time. The slot that closes
   during the lane reset or its guard time, and the two after it, must equal
   the model's.
-* Cases 5 and 6. Drop link 0's PLL lock for 10 us while slot N's frame is on
-  both links, with a reference fault (a stopped tim_clk) during link 1's
-  frame for case 5 and without one for case 6. The bench's check that both
-  links carry the same frames must hold, and no slot frame may finish on
-  link 1 after the fault. link_sequencer's unit bench can run the same
-  sequences with link_in_reset driven directly.
+* Case 5. Drop link 0's PLL lock for 10 us while slot N's frame is on both
+  links, with a reference fault (a stopped tim_clk) during link 1's frame.
+  No slot frame may finish on link 1 after the fault. With fix F the link
+  reset alone already aborts link 1, so the fault must come while link 0 is
+  still in reset for the case to test fix E. link_sequencer's unit bench can
+  run the same sequence with link_in_reset driven directly, which it does
+  not do yet.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
