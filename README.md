@@ -79,14 +79,15 @@ cores.
 | Frozen pinout | 42 ports, every LOCATE, IOBUF and FREQUENCY line checked against constraints/pins.csv, clocks.csv and the Trellis I/O database | `make constraints-test`, runs/2026-12-21-pinout-check.md |
 | Model quality, 10,080 problems at 48 + 48 candidates, 41.7 to 69.9 dB spread | groups equal to float 99.84 % (bar 99 %); leakage at the member mean -70.7 dB, worst -51.0 dB (bar -30 dB); column norms 0.99764 to 1.00213 | runs/2026-12-21-model-quality.md |
 | Short top-level run, real top level, drifting clocks, bad FCS, stalls, rx reset | 356 checks passed, 0 failed: every decision, register response and weight word on both links against the model | `make top-short` |
-| Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 871.5 to 895.7 us against 1,500 us; last-word intervals 997.5 to 1,003.7 us | `make long`, runs/2026-12-21-top-testbench.md |
+| Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 899.6 to 927.1 us against 1,500 us; last-word intervals 874.4 to 1,006.3 us | `make long`, runs/2026-12-21-shared-selector.md |
+| Latency model, every ordered pair of two slots from seven candidate mixes, loaded and not | worst 1,409.6 us against 1,500 us; 1,431.8 us with every unit at its testbench limit | `pytest tests/model/test_schedule.py`, runs/2026-12-21-shared-selector.md |
 | Settings during traffic at top level | 409 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, a refused staging write, a floor written between slots | `make settings`, runs/2026-12-21-top-settings-resets.md |
 | Each domain reset alone at top level | 596 passed, 0 failed: lane reset while a slot computes, link reset in a payload, tim reset between frames | `make resets`, runs/2026-12-21-top-settings-resets.md |
 | Reference loss and return at top level | 2,298 passed, 0 failed; eight faults, each marked on both links in 0.20 to 1.16 us (bound 10 us), recovery without a reload | `make reference`, runs/2026-12-21-top-testbench.md |
-| Unit testbenches against the model | rsqrt 3,208, rebuild 43, correlation 17, selector 43, solver 51 checks, none failed | `make unit` |
-| Smoke tests | receive ring and parser, framer (aborts in every part of a frame), timing (outages of 4,000 and 6,000 s, corrected and frozen words, power-on glitch), ebr_sdp; none failed | `make smoke` |
+| Unit testbenches against the model | rsqrt 3,208, rebuild 43, correlation 17, selector 43, solver 51 checks, none failed; selector within 3,700 cycles at n = 48 scaled with n, solver within 5,000 | `make unit` |
+| Smoke tests | receive ring and parser, framer (aborts in every part of a frame), timing (outages of 4,000 and 6,000 s, corrected and frozen words, power-on glitch), ebr_sdp, shared selector (14 checks for both lane pairs); none failed | `make smoke` |
 | Correlation engine rate | 9,419 cycles at n = 48 (9,408 + 11 fill) | tests/unit/correlation_engine |
-| Multipliers | 104 MULT18X18D, no fabric multiplier | `make synth` |
+| Multipliers | 96 MULT18X18D, no fabric multiplier | `make synth` |
 | Planted faults | 4 of 4 caught (one in the LPF, three in the RTL) | `make mutants`, tests/mutants/table.csv |
 | Out-of-context closure, a third above each clock | selector 118.6 MHz (target 100); correlation 130.1, rebuild 143.9, solver 128.2 (target 125); framer 178.7, sequencer 169.9, slot timing 197.0, reference monitor 173.9 (target 167) | runs/2026-12-21-ooc-*.md |
 
@@ -107,7 +108,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    147.7 to 150.0 MHz (runs/2026-12-21-ooc-ethernet_port.md). It meets the
    real 125 MHz out of context.
 3. The solver takes 3,985 cycles per problem at K = 8 against the estimate of
-   2,900 (limit 9,000). The measured latency stays inside the bound.
+   2,900, and 4,858 to 4,903 under a noise load (limit 5,000). The latency
+   model stays inside the bound with it, but no top-level run has a noise
+   load yet, nor the unbalanced cases (48 + 0 behind 48 + 48, 48 + 8 loaded)
+   that the reviews of the shared selector ask for.
 4. The protocol models (`make model`, formal/) fail on the RTL as built:
    a reset of one link alone can let the two links apply different slots,
    and one link in reset holds back the abort of the other after a fault
