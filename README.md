@@ -82,8 +82,8 @@ cores.
 | Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 899.6 to 927.1 us against 1,500 us; last-word intervals 874.4 to 1,006.3 us | `make long`, runs/2026-12-21-shared-selector.md |
 | Latency model, every ordered pair of two slots from seven candidate mixes, loaded and not | worst 1,409.6 us against 1,500 us; 1,431.8 us with every unit at its testbench limit | `pytest tests/model/test_schedule.py`, runs/2026-12-21-shared-selector.md |
 | Settings during traffic at top level | 409 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, a refused staging write, a floor written between slots | `make settings`, runs/2026-12-21-top-settings-resets.md |
-| Each domain reset alone at top level | 596 passed, 0 failed: lane reset while a slot computes, link reset in a payload, tim reset between frames | `make resets`, runs/2026-12-21-top-settings-resets.md |
-| Reference loss and return at top level | 2,298 passed, 0 failed; eight faults, each marked on both links in 0.20 to 1.16 us (bound 10 us), recovery without a reload | `make reference`, runs/2026-12-21-top-testbench.md |
+| Each domain reset alone at top level | 625 passed, 0 failed: lane reset while a slot computes, link reset in a payload and link 0 alone (marked fallback on both links, the cut slot never sent), tim reset between frames | `make resets`, doc/verification.rst |
+| Reference loss and return at top level | 2,331 passed, 0 failed; eight faults, each marked on both links in 0.21 to 1.18 us (bound 10 us), recovery without a reload, a late PPS after a missing one not taken | `make reference`, runs/2026-12-21-late-pps-recovery.md |
 | Unit testbenches against the model | rsqrt 3,208, rebuild 43, correlation 17, selector 43, solver 51 checks, none failed; selector within 3,700 cycles at n = 48 scaled with n, solver within 5,000 | `make unit` |
 | Smoke tests | receive ring and parser, framer (aborts in every part of a frame), timing (outages of 4,000 and 6,000 s, corrected and frozen words, power-on glitch), ebr_sdp, shared selector (14 checks for both lane pairs); none failed | `make smoke` |
 | Correlation engine rate | 9,419 cycles at n = 48 (9,408 + 11 fill) | tests/unit/correlation_engine |
@@ -112,41 +112,39 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    model stays inside the bound with it, but no top-level run has a noise
    load yet, nor the unbalanced cases (48 + 0 behind 48 + 48, 48 + 8 loaded)
    that the reviews of the shared selector ask for.
-4. The protocol models (`make model`, formal/) fail on the RTL as built:
-   a reset of one link alone can let the two links apply different slots,
-   and one link in reset holds back the abort of the other after a fault
-   (link_sequencer). Their candidate-buffer findings are fixed in
-   request_parser and lane_control except one: after a lane reset the lanes
-   can still announce a buffer whose close is in the crossing but not yet
-   visible. The traces and proposed fixes are in doc/verification.rst.
-5. A late PPS that follows a missing-PPS fault is taken as the recovery
-   pulse, so the slot phase moves and the next on-time PPS raises a second
-   fault (reference run). A candidate should come at least one slot after
-   the fault; not changed yet.
-6. pulse_cross can give a false pulse when only its source side is reset
+4. The protocol models (`make model`, formal/) still fail on the RTL as
+   built in one candidate-buffer case: after a lane reset the lanes can
+   still announce a buffer whose close is in the crossing but not yet
+   visible (fix C in doc/verification.rst, not built). The link_frames model
+   passes on the RTL as built, with fixes E and F in link_sequencer: a link
+   reset is a fault that takes both links to the marked fallback, and each
+   link gets its abort without waiting for the other. weights.m still
+   models the earlier fallback rule.
+5. pulse_cross can give a false pulse when only its source side is reset
    (the matrix store guards against it by applying releases two cycles
    late). handshake_cross had the same fault, where a source reset could
    pass a zero word, and was fixed by seeing the reset before the toggle.
-7. Top-level coverage still missing: a tx reset alone (tx_reset comes only
-   with every other domain's), one link alone, an access in the first cycle
+6. Top-level coverage still missing: a tx reset alone (tx_reset comes only
+   with every other domain's), a reset of link 1 alone, a link reset during
+   a reference fault, an access in the first cycle
    after a lane, link or tim reset, loss of rx_clk, noise writes, writes
    during the codebook copy, forced fallback and non-zero fallback weights.
    The settings and resets runs are outside CI.
-8. Not built: the flash updater and the fallback image (the FLASH registers
+7. Not built: the flash updater and the fallback image (the FLASH registers
    answer status 2), PHY management over MDIO, and any use of the link
    status words beyond counting them. The status pair's format is assumed.
-9. Release items not yet done: line coverage, the netlist smoke test, a
+8. Release items not yet done: line coverage, the netlist smoke test, a
    four-state Icarus run of the top level, the bitstream, the interface
    timing budgets and routed bounds on the clock crossings.
-10. The regularized path saturates its diagonal load once N reaches
+9. The regularized path saturates its diagonal load once N reaches
     2^(2 s_k); above about N = 2^18 the fixed weights no longer follow the
     floating-point regularized solution (runs/2026-12-21-model-quality.md).
-11. The leakage figure seen from the layer side (strongest other member's
+10. The leakage figure seen from the layer side (strongest other member's
     power from a layer) reaches -15.2 dB with 12 candidates; the bar is met
     at the member, which is the statistic of the quality record.
-12. The DP16KD simulation model in tests/top/models is the project's own
+11. The DP16KD simulation model in tests/top/models is the project's own
     reading of the primitive, because Yosys ships only a blackbox, and the
     other primitive models are checked only against each other.
-13. The receive ring holds at most 16 frames, so a burst of short frames
+12. The receive ring holds at most 16 frames, so a burst of short frames
     behind a stalled parser is cut there; the DU must wait for each register
     response while requests flow (doc/interface.rst).

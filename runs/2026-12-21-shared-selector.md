@@ -88,6 +88,13 @@ With one selector per lane the same run gave 871.5 to 895.7 us
 (runs/2026-12-21-top-testbench.md). The model gives 910.9 us for an
 unloaded 48 + 48 slot. The first slot also waits for the codebook commit.
 
+The same runs on d1f852f, which adds the link sequencer's fixes E and F
+(689225d, d601359) and the late-PPS rule (5ac77c2) to the shared selector:
+short 356 passed, settings 409 passed, resets 625 passed, reference 2,331
+passed and long 1,689 passed, none failed, with the same latencies (899.6
+to 927.1 us) and last-word intervals (874.4 to 1,006.3 us). `make test`
+passed on that tree in the build folder of these runs.
+
 ## Not run
 
 The top-level cases that the reviews ask for are not built: a loaded 48 + 0
