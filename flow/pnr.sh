@@ -9,11 +9,14 @@ netlist=build/synth/mimo_top.json
 out=build/pnr/seed$seed
 mkdir -p "$out"
 
-python3 flow/stage.py "pnr-seed$seed" --inputs "$netlist" constraints/mimo.lpf flow/pnr.sh \
+# The static placer with the lane floorplan and router2: without the
+# floorplan the lanes crowd the middle DSP row and neither router converges
+# (runs/2026-12-21-pnr-shared-selector.md).
+python3 flow/stage.py "pnr-seed$seed" --inputs "$netlist" constraints/mimo.lpf flow/pnr.sh flow/floorplan.py \
     --outputs "$out/report.json" "$out/routed.json" "$out/mimo_top.config" -- \
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
         --json "$netlist" --lpf constraints/mimo.lpf \
-        --placer heap --seed "$seed" \
+        --placer static --router router2 --pre-place flow/floorplan.py --seed "$seed" \
         --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/mimo_top.config" \
         --log "$out/nextpnr.log" -q
 

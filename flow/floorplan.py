@@ -1,0 +1,39 @@
+# nextpnr --pre-place script: one quadrant per lane, one half per selector
+import re
+
+# Lane 2c + s takes carrier c and subbands 7s to 7s + 6. Each lane gets a
+# full-height strip, so that its multipliers and EBRs spread over all three
+# DSP rows (y = 10, 34, 58) and all four EBR rows (22, 46, 70, 82); in
+# quadrants the lower lanes filled the one DSP row of their half. Lanes s
+# and s + 2 share selector s and sit side by side in half s.
+REGIONS = {
+    "lane0": (2, 2, 32, 92),
+    "lane2": (33, 2, 62, 92),
+    "lane1": (63, 2, 93, 92),
+    "lane3": (94, 2, 123, 92),
+    "selector0": (2, 2, 62, 92),
+    "selector1": (63, 2, 123, 92),
+}
+
+PATTERNS = [
+    (re.compile(r"lanes\.lanes\[(\d)\]\."), "lane"),
+    (re.compile(r"lanes\.selectors\[(\d)\]\."), "selector"),
+]
+
+for name, (x0, y0, x1, y1) in REGIONS.items():
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+
+counts = {}
+for cell_name, cell in ctx.cells:
+    for pattern, prefix in PATTERNS:
+        match = pattern.match(cell_name)
+        if match:
+            region = prefix + match.group(1)
+            ctx.constrainCellToRegion(cell_name, region)
+            counts[region] = counts.get(region, 0) + 1
+            break
+
+for region in REGIONS:
+    if counts.get(region, 0) == 0:
+        raise RuntimeError(f"floorplan: no cell matched region {region}")
+print("floorplan: " + ", ".join(f"{region} {counts[region]}" for region in REGIONS))

@@ -22,6 +22,7 @@ when that reference is lost.
 | doc/units.rst | internal interfaces between the units |
 | doc/pinout.rst, constraints/ | the frozen pin and bank plan, the LPF and the tables it is checked against |
 | doc/clocks.rst | clocks, PLL settings, edge clocks, crossings and resets |
+| doc/floorplan.rst, flow/floorplan.py | the placement regions of the lanes and the shared selectors |
 | doc/timing.rst | slot timing, reference loss, fallback and recovery as built |
 | doc/selector.rst, doc/solver.rst, doc/lane.rst, doc/ethernet.rst | unit documents |
 | doc/design_review.rst | the review record: failing cases, severities, fixes and covering tests |
