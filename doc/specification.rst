@@ -709,8 +709,9 @@ previous one is still in correlation.
      - 28 single-ended + 14 differential x 2
      - 56 of 259 (22 %)
    * - LUTs
-     - the requirements' estimate
-     - 53,800 of 83,640 (64 %)
+     - TRELLIS_COMB after packing (``make pack``), against the
+       requirements' estimate of 53,800
+     - 62,627 of 83,640 (74 %)
 
 The Ethernet EBRs are the frame buffer (2), the codebook staging copy (4),
 the two register response buffers (1 each) and the decisions store (1). The

@@ -69,9 +69,9 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 The figures below come from the run records they name, each of which gives
 its commit; the figures of the CI checks (lint, documents, model, units,
 smoke tests, short top-level run, synthesis, packing and planted faults)
-come from commit f3c93dd, on which `make test` (four checks at a time)
-passed on a clean clone with an empty HOME in 636 s on this machine's 15
-cores.
+come from commit 4cf5236, on which `.ci/run` (`make test`, four checks at a
+time) passed on a clean clone with an empty HOME in 538 s on this machine's
+15 cores. The commits after it change only documents and run records.
 
 ### Met
 
@@ -96,14 +96,20 @@ cores.
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. The full device has not been routed yet (runs/2026-12-21-pnr-attempts.md).
-   The image needs 73,620 of 83,640 LUTs (88 %) after packing, against the
-   plan's 64 %, because every large unit is above its estimate (selector
-   about 5,700 LUTs against 3,800, solver 5,000 against 2,600, Ethernet port
-   4,700 against 3,200) and LUT RAM costs about six LUTs per cell. At that
-   density the static placer did not legalise and HeAP takes hours, so
-   `flow/pnr.sh` uses HeAP and the first routed result, the four-seed
-   closure and hold are all owed. The die has to become smaller first.
+1. The full device has not been routed yet
+   (runs/2026-12-21-pnr-shared-selector.md, runs/2026-12-21-pnr-attempts.md).
+   Sharing each selector between the carriers brought the packed image from
+   73,620 to 62,627 of 83,640 LUTs (74 %), and a floorplan of one
+   full-height strip per lane (flow/floorplan.py, doc/floorplan.rst) with
+   the static placer and router2 brought router2's overuse from about
+   100,000 wires to 1,200, but every run then stalled or turned upwards
+   again, and router1 on the same placement was far from done when the runs
+   were stopped. The placement-stage estimates are far below the clocks
+   (dp_clk 44.4 MHz against 93.75 MHz on seed 3), so closure, the four
+   seeds and hold are all open. The lanes have to become smaller next: the
+   solver is the largest and most congested unit, and sharing it needs a
+   channel staging buffer to keep the latency bound under a noise load
+   (doc/design_review.rst).
 2. The Ethernet port misses its out-of-context target of 167 MHz: receive
    163.4 to 178.0 MHz (seed 3 fails, seeds 2 and 4 did not place), transmit
    147.7 to 150.0 MHz (runs/2026-12-21-ooc-ethernet_port.md). It meets the

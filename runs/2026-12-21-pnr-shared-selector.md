@@ -1,9 +1,10 @@
 # Full-device place and route with the shared selectors, 2026-12-21
 
 nextpnr-ecp5 0.11.1, `--85k --package CABGA554 --speed 7`, the frozen LPF.
-The netlist is `make synth` of the RTL named in each table, with 40,062
-LUT4, 6,815 CCU2C, 948 DPR16X4, 51,540 TRELLIS_FF, 173 DP16KD and 96
-MULT18X18D, which nextpnr packs into 62,576 TRELLIS_COMB (74 %).
+The netlist is `make synth` of the RTL named in each table. That of
+d1f852f has 40,062 LUT4, 6,815 CCU2C, 948 DPR16X4, 51,540 TRELLIS_FF, 173
+DP16KD and 96 MULT18X18D, which nextpnr packs into 62,627 TRELLIS_COMB
+(74 %); that of b38b58d packs into 62,576.
 
 ## Attempts without a floorplan
 
@@ -72,11 +73,54 @@ sat around the middle of the die (x = 42 to 74, y = 49 to 61), where lanes 2
 and 1 meet and the Ethernet port's cells sit, and in the gap variant the
 solver of lane 1 held the most overused wires.
 
-ROUTER1_RESULTS
+Router1 on the strips (`--placer static --pre-place flow/floorplan.py`,
+seed 6) behaved far better than on the unconstrained placements, where it
+ripped up about half of what it routed: 292,639 arcs to route, 269,158 left
+after 45,000 iterations, 236,445 after 100,000 and 234,563 after 106,000,
+with four of five arcs routed without a ripup. It slowed from about 3 s to
+90 s per 1,000 iterations as the remaining arcs grew harder, and it was
+still routing when the session's runs were stopped. Router1 on seeds 2 to 4
+with the same options had just begun routing then. Seed 1 of the static
+placer stayed in its refinement at iteration 5 for more than 20 minutes in
+both runs that used it.
 
 ## Timing at placement
 
-TIMING_RESULTS
+nextpnr writes no clock figures into its report without routing, so these
+are the log's estimates after placement (flow/floorplan.py, static placer,
+seed 3; a `--no-route` run gave the same figures):
+
+| Clock | Estimate | Target |
+|---|---|---|
+| dp_clk | 44.44 MHz | 93.75 MHz |
+| sel_clk | 78.63 MHz | 75 MHz |
+| tx_clk | 70.66 MHz | 125 MHz |
+| rgmii_rxc | 74.81 MHz | 125 MHz |
+| tim_clk | 71.11 MHz | 125 MHz |
+| sclk_left | 67.03 MHz | 125 MHz |
+| sclk_right | 70.73 MHz | 125 MHz |
+
+Without the floorplan the same estimates were 52.8 to 60.8 MHz for dp_clk
+and 73.5 to 81.3 MHz for sel_clk. The units met their clocks by a third out
+of context (runs/2026-12-21-ooc-*.md), so most of the loss is wiring across
+the full die. The worst paths are not known, because nextpnr prints them
+only after routing.
+
+Utilization after placement (flow/run_summary.py on the `--no-route` run):
+
+```
+  TRELLIS_COMB    62627 /  83640
+  TRELLIS_FF      51540 /  83640
+  TRELLIS_RAMW      948 /  10455
+  DP16KD            173 /    208
+  MULT18X18D         96 /    156
+  TRELLIS_IO         42 /    365
+  EHXPLLL             3 /      4
+```
+
+runs/2026-12-21-pnr-shared-selector.png is that placement, one pixel block
+per tile coloured by the unit that holds most of its cells (grey where the
+packer's cells carry no source name).
 
 ## Outcome
 
