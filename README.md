@@ -136,7 +136,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    a reference fault, an access in the first cycle
    after a lane, link or tim reset, loss of rx_clk, noise writes, writes
    during the codebook copy, forced fallback and non-zero fallback weights.
-   The settings and resets runs are outside CI.
+   The settings and resets runs are outside CI. The shared selector's smoke
+   test runs sel_clk alone, with no reset in mid-traffic and no drift
+   against dp_clk. The reference run's check that no second fault follows
+   a late PPS was not seen to fail on the RTL before the fix (the timing
+   smoke case that covers it was).
 7. Not built: the flash updater and the fallback image (the FLASH registers
    answer status 2), PHY management over MDIO, and any use of the link
    status words beyond counting them. The status pair's format is assumed.
@@ -144,8 +148,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    four-state Icarus run of the top level, the bitstream, the interface
    timing budgets and routed bounds on the clock crossings.
 9. The regularized path saturates its diagonal load once N reaches
-    2^(2 s_k); above about N = 2^18 the fixed weights no longer follow the
-    floating-point regularized solution (runs/2026-12-21-model-quality.md).
+   2^(2 s_k); above about N = 2^18 the fixed weights no longer follow the
+   floating-point regularized solution (runs/2026-12-21-model-quality.md).
 10. The leakage figure seen from the layer side (strongest other member's
     power from a layer) reaches -15.2 dB with 12 candidates; the bar is met
     at the member, which is the statistic of the quality record.
