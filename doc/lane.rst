@@ -34,9 +34,12 @@ codebook entry, so it adds nothing.
 The next candidate is found in the same period. At cycle 52 the lowest
 remaining valid flag is taken, at cycle 56 its info row is read (beams and
 priority), and in cycles 60 to 63 its four coefficient rows. The rows rotate
-through four registers, one step per cycle, and a new row replaces the old
-row of the same beam slot in the cycle of that row's last use, so the
-candidates follow each other without a gap.
+one step per cycle through an eight-word LUT RAM, read at a head pointer and
+written four words ahead of it, and a new row replaces the old row of the
+same beam slot in the cycle of that row's last use, so the candidates follow
+each other without a gap. Head and tail never share an address, so the
+asynchronous read always returns a row written at least four cycles
+earlier.
 
 Every fourth cycle a raw port pair leaves the accumulators and goes into two
 16 x 70-bit LUT RAMs, one per polarization, and its magnitude bits are ORed
@@ -72,17 +75,19 @@ product h_i conj(h_j) per cycle on three MULT18X18D:
     re = b_re (a_re + a_im) - a_im (b_re - b_im)
     im = b_re (a_re + a_im) - a_re (b_re + b_im)
 
-with a = h_i from the row registers and b = h_j from the stream. Every
+with a = h_i from the row RAM and b = h_j from the stream. Every
 pre-sum of 17-bit operands fits 18 bits. The four banks sum their eight
 products exactly (38 bits), the bank sums are added in two stages to the
 40-bit R_ij, and floor(R_ij / 2^22) is written as I [35:18], Q [17:0].
 
-While the diagonal entry (i, i) streams h_i, its words are shifted into the
-row registers of each bank, and the diagonal is formed from the stream word
-alone (a = b). The later entries of the row take a from the row registers,
-which rotate by one word per cycle. The first entry of the next row is its
-own diagonal, so row changes cost no cycles and only one set of row
-registers is needed.
+While the diagonal entry (i, i) streams h_i, its words are written into the
+row RAM of each bank, and the diagonal is formed from the stream word alone
+(a = b). The row RAM is 16 x 34 bits of LUT RAM, read at a head pointer and
+written eight words ahead of it, and the later entries of the row take a
+from its head, which advances by one word per cycle. The first entry of the
+next row is its own diagonal, so row changes cost no cycles and only one row
+per bank is held. The pointer is never aligned to a problem, because every
+diagonal rewrites all eight words relative to wherever it stands.
 
 The candidate's info word arrives in bits [35:34] of the bank 0 and bank 1
 words of its diagonal entry and is written to address 1,176 + i in a cycle

@@ -210,17 +210,28 @@ module channel_rebuild
             row_arrive <= {row_arrive[0], row_read};
     end
 
-    // Coefficient rows rotate through four registers, one step per cycle.
-    // A new row replaces the old one of the same beam slot at the tail in the
-    // cycle of that old row's last use, so the head is always the row of the
-    // beam slot whose codebook entry arrives.
-    logic [63:0] coefficient_row [4];
+    // Coefficient rows rotate through an eight-word LUT RAM, one step per
+    // cycle, read at the head and written four words ahead of it. A new row
+    // replaces the old one of the same beam slot at the tail in the cycle of
+    // that old row's last use, so the head is always the row of the beam slot
+    // whose codebook entry arrives. Head and tail never share an address, so
+    // the asynchronous read never sees the word being written.
+    logic [63:0] coefficient_row [8];
+    logic [63:0] coefficient_head;
+    logic [2:0]  head_pointer;
+
+    assign coefficient_head = coefficient_row[head_pointer];
+
+    // reset only for four-state runs, since every candidate loads its rows
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            head_pointer <= '0;
+        else
+            head_pointer <= head_pointer + 1'b1;
+    end
 
     always_ff @(posedge clk) begin
-        coefficient_row[0] <= coefficient_row[1];
-        coefficient_row[1] <= coefficient_row[2];
-        coefficient_row[2] <= coefficient_row[3];
-        coefficient_row[3] <= row_arrive[1] ? cand_rd_data : coefficient_row[0];
+        coefficient_row[{~head_pointer[2], head_pointer[1:0]}] <= row_arrive[1] ? cand_rd_data : coefficient_head;
     end
 
     // codebook copy and reads
@@ -296,10 +307,10 @@ module channel_rebuild
         v_sum  <= 17'(entry_re) + 17'(entry_im);
         v_diff <= 17'(entry_im) - 17'(entry_re);
         for (int polarization = 0; polarization < 2; polarization++) begin
-            c_re[polarization]  <= $signed(coefficient_row[0][32 * polarization + 16 +: 16]);
-            c_im[polarization]  <= $signed(coefficient_row[0][32 * polarization +: 16]);
-            c_sum[polarization] <= 17'($signed(coefficient_row[0][32 * polarization + 16 +: 16]))
-                                 + 17'($signed(coefficient_row[0][32 * polarization +: 16]));
+            c_re[polarization]  <= $signed(coefficient_head[32 * polarization + 16 +: 16]);
+            c_im[polarization]  <= $signed(coefficient_head[32 * polarization +: 16]);
+            c_sum[polarization] <= 17'($signed(coefficient_head[32 * polarization + 16 +: 16]))
+                                 + 17'($signed(coefficient_head[32 * polarization +: 16]));
         end
 
         for (int polarization = 0; polarization < 2; polarization++) begin

@@ -1,8 +1,8 @@
 // Correlation engine of one lane. It walks the upper triangle of R row by
 // row, reading word k of h_j from all four channel banks each cycle, so each
 // bank does one complex MAC per cycle and one entry leaves every 8 cycles.
-// While the diagonal entry (i, i) streams h_i, its words are shifted into the
-// row registers and the diagonal is formed from the stream alone, so the
+// While the diagonal entry (i, i) streams h_i, its words are written into a
+// small row RAM per bank and the diagonal is formed from the stream alone, so the
 // following entries of row i need no second read port and row changes cost
 // no cycles. Entries go to the matrix store with the candidates' info words,
 // which arrive in the spare bits of the diagonal reads.
@@ -166,26 +166,43 @@ module correlation_engine
 
     // Stream words come straight from the store's output registers, two
     // cycles after the request, where index 1 of the tags lines up. Each
-    // bank's row registers rotate by one word per cycle, so the head always
-    // holds word k of row i when word k of h_j arrives.
-    logic [33:0] stream   [4];
-    logic [33:0] row_word [4][8];
-    logic [33:0] operand  [4];
+    // bank's row rotates by one word per cycle through a 16-word LUT RAM, read
+    // at the head and written eight words ahead of it. The two addresses never
+    // meet, so the asynchronous read never sees the word being written, and
+    // the head always holds word k of row i when word k of h_j arrives.
+    logic [33:0]  stream  [4];
+    logic [33:0]  operand [4];
+    logic [135:0] head;
+    logic [3:0]   head_pointer;
+    logic [3:0]   tail_pointer;
+
+    assign tail_pointer = {~head_pointer[3], head_pointer[2:0]};
 
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
             stream[bank]  = chan_rd_data[34 * bank +: 34];
-            operand[bank] = tag_diagonal[1] ? stream[bank] : row_word[bank][0];
+            operand[bank] = tag_diagonal[1] ? stream[bank] : head[34 * bank +: 34];
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (tag_valid[1]) begin
-            for (int bank = 0; bank < 4; bank++) begin
-                for (int position = 0; position < 7; position++)
-                    row_word[bank][position] <= row_word[bank][position + 1];
-                row_word[bank][7] <= operand[bank];
-            end
+    // The pointer needs no alignment to a problem, because every diagonal
+    // rewrites all eight words relative to wherever it stands. It is reset
+    // only to keep four-state runs free of unknowns.
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            head_pointer <= '0;
+        else if (tag_valid[1])
+            head_pointer <= head_pointer + 1'b1;
+    end
+
+    for (genvar bank = 0; bank < 4; bank++) begin : row_bank
+        logic [33:0] row_word [16];
+
+        assign head[34 * bank +: 34] = row_word[head_pointer];
+
+        always_ff @(posedge clk) begin
+            if (tag_valid[1])
+                row_word[tail_pointer] <= operand[bank];
         end
     end
 
