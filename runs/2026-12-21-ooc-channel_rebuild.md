@@ -71,3 +71,48 @@ no_rw_check attribute in ram_sdp would remove.
 
 After each change the smoke test and the unit testbench (with FILL = 54)
 matched the model bit for bit. Nothing failed in the recorded runs.
+
+## Coefficient rows in LUT RAM, 2026-12-22
+
+The four coefficient rows (`coefficient_row`, 64 bits each) rotate one step
+every cycle and were 256 flip-flops with no logic between them. They are
+now an eight-word memory with an asynchronous read at a free-running head
+pointer and a write four words ahead of it, which yosys maps onto sixteen
+TRELLIS_DPR16X4. The write address is the read address with bit 2
+inverted, so the two never meet, and the head reaches the operand
+registers in the same cycle as before. Every candidate loads its four rows
+before their first use, so the pointer is reset only for four-state runs.
+
+The same commands were run into build/rings/ on commit 5545782 (before) and
+on commit 2238fcf (after), with packed figures from `--pack-only`. The
+before figures differ from the table above because ram_sdp has dropped its
+read-during-write bypass since then.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 | 939 | 946 |
+| CCU2C | 218 | 218 |
+| TRELLIS_FF | 1,392 | 1,139 |
+| TRELLIS_DPR16X4 | 36 | 52 |
+| packed TRELLIS_COMB | 1,661 | 1,764 |
+| packed TRELLIS_FF | 1,392 | 1,139 |
+| packed TRELLIS_RAMW | 36 | 52 |
+| Fmax, seed 1 | 151.98 MHz | 149.93 MHz |
+| Fmax, seed 2 | 148.39 MHz | 149.43 MHz |
+| Fmax, seed 3 | 148.50 MHz | 147.32 MHz |
+
+Before the change every worst path ran through a multiplier. After it,
+seed 1 ends on the exponent search (magnitude register to exponent, 6.67
+ns), seed 2 on a multiplier (c_im to re_product, 6.69 ns) and seed 3 on the
+remaining-candidate search into next_index (6.79 ns). None runs through the
+coefficient RAM, and the spread of about 2 MHz either way is placement.
+
+| Run | Result |
+|---|---|
+| `tests/unit/run.sh channel_rebuild` | 43 passed, 0 failed, output identical to the run before the change |
+| `tests/unit/channel_rebuild_smoke/run.sh` | 17 passed, 0 failed, identical |
+| `tests/top/run.sh short` | 356 passed, 0 failed |
+
+No check was planted in the rebuild's rows for this change. The smoke test
+and the unit testbench compare every channel word with the model, so a row
+one step off would show there, but that was not run.

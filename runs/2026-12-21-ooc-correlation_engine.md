@@ -118,3 +118,55 @@ the rebuild writes, so the bypass is never used.
 
 Nothing failed in these runs. Paths between clocks and from ports are not
 timed out of context.
+
+## Row RAM, 2026-12-22
+
+The full image filled 93 % of the slices in placement, and the engine's row
+registers (`row_word`, 4 banks x 8 words x 34 bits) were its largest
+structure of flip-flops alone. Each bank's row only rotates, one word per
+cycle of `tag_valid[1]`, so it became a 16 x 34-bit memory with an
+asynchronous read at a head pointer and a write eight words ahead of it.
+Yosys maps each bank onto nine TRELLIS_DPR16X4. Because the write address
+is the read address with its top bit inverted, the two never meet and the
+head is read exactly where the last register stood, in the same cycle. The
+pointer advances on `tag_valid[1]` like the old shift, and it is reset only
+for four-state runs, since every diagonal rewrites the whole row.
+
+The same commands as above were run into build/rings/ on commit 5545782
+(before) and on commit 2238fcf (after). The packed
+figures are from `nextpnr-ecp5 --pack-only`.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 | 582 | 583 |
+| CCU2C | 548 | 548 |
+| TRELLIS_FF | 3,367 | 2,283 |
+| TRELLIS_DPR16X4 | 0 | 36 |
+| packed TRELLIS_COMB | 1,840 | 2,057 |
+| packed TRELLIS_FF | 3,367 | 2,283 |
+| packed TRELLIS_RAMW | 0 | 36 |
+| Fmax, seed 1 | 130.06 MHz | 149.66 MHz |
+| Fmax, seed 2 | 147.84 MHz | 148.08 MHz |
+| Fmax, seed 3 | 151.86 MHz | 151.19 MHz |
+
+The row now costs 36 DPR16X4, which nextpnr counts as 216 TRELLIS_COMB and
+36 TRELLIS_RAMW, in place of 1,088 flip-flops. Every worst path after the
+change is still an operand register through a multiplier into its product
+register (b_sum or a_sum, 6.61 to 6.75 ns), none of them through the row
+RAM. The seed 1 gain is placement spread of the kind described above, not a
+faster path. The before figures match the earlier runs of 6438c72 exactly.
+
+| Run | Result |
+|---|---|
+| `tests/unit/run.sh correlation_engine` | 17 passed, 0 failed, output identical to the run before the change |
+| the same, head read at pointer + 1 (copy in the build folder) | 2 passed, 15 failed |
+| the same, pointer reset to 1 instead of 0 (copy in the build folder) | 17 passed, 0 failed |
+| `tests/unit/channel_rebuild_smoke/run.sh` | 17 passed, 0 failed, identical |
+| `tests/top/run.sh short` | 356 passed, 0 failed |
+| `make lint` | no warning |
+
+The reset value of the pointer makes no difference, as expected, while a
+head one word off fails 15 of 17 checks. Simulation cannot show the
+hazard that the offset write avoids, since a model reads the old word even
+at the address being written. A slice count of the placed unit and the
+full image's placement were not run.
