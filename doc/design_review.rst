@@ -1,11 +1,12 @@
 Design review
 =============
 
-There have been five design reviews: of the plan, of the plan again after
+There have been six design reviews: of the plan, of the plan again after
 its first fixes, of the specification as it now stands together with the
 proposed recovery rule, of the change that gives each pair of lanes one
-shared selector and solver, and of the change that shares only the selector
-between the lanes of the same subbands on the two carriers. The first three
+shared selector and solver, of the change that shares only the selector
+between the lanes of the same subbands on the two carriers, and of a change
+that would hold the fallback beam in distributed RAM. The first three
 only read the documents, and each case was worked by hand or with small
 Python scripts that evaluate the specification's formulas and budgets. The
 last two also read the lane RTL and ran schedule models, and the fourth ran
@@ -767,3 +768,159 @@ the solver takes 4,006 cycles and 918 more under a load, the copy 3.36 us,
 and tests/model/test_schedule.py checks the formula against the measured
 rows (it fails when the load term is lowered by 20 cycles). The top-level
 cases with a noise load that both reviews ask for are not yet built.
+
+Review of the fallback beam in distributed RAM
+----------------------------------------------
+
+The image does not route yet, and the fallback beam is one of its larger
+flip-flop structures. The register bridge holds the FALLBACK registers twice
+(as written and as applied per frame), the link sequencer copies the applied
+table at every slot boundary, and each framer copies its half into a
+512-bit ring, so 4,096 flip-flops and buses of 1,024 and 2 x 512 bits cross
+the die. The proposed change holds the written and applied tables in 32 x 32
+LUT RAMs in the bridge with a valid mask cleared by the tx_clk reset, copies
+written to applied in 32 cycles after a frame that wrote the table, and has
+the sequencer copy the applied table at every boundary into the spare half
+of a two-half LUT RAM in each framer, written on tx_clk and read on sclk.
+The half travels in the fallback and abort command words, and a command
+that falls due during a copy waits for it (up to 33 cycles). We read the
+proposal, the specification (link frames, registers, slot timing, resets,
+units), timing.rst, interface.rst, units.rst, clocks.rst, the bridge,
+sequencer, framer and top-level RTL and the top-level testbench's fallback
+checks. We synthesized the three units as built and ran nextpnr on a small
+LUT RAM written on one clock and read on another. The proposed RTL was not
+written, synthesized or simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 38 7 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A frame that writes FALLBACK ends at t0, and the copy to the applied
+       table runs from t0 + 1 to t0 + 32. A next frame that only reads
+       FALLBACK executes at about t0 + 15. The read needs the written
+       table's one read port, which the copy holds, so the read returns the
+       wrong entry or the applied table gets one. The bridge's pipeline has
+       no stall, so holding only the next write does not work.
+     - high
+     - Keep the next frame out of execution until the copy ends, at most
+       32 cycles (1,100 + 32 cycles against the 1,488-cycle response time).
+     - not yet built (bridge bench with back-to-back frames at the
+       smallest gap)
+   * - 2
+     - A register frame ends at boundary + 1 to + 32 while the sequencer is
+       copying the applied table. Its busy level only stops the sequencer
+       from starting, so the bridge overwrites entry j before the sequencer
+       reads it for every j past the meeting point. Low ports of link 0 get
+       the old beam, the rest the new one, and the two links differ.
+     - high
+     - Interlock both copies, and hold both tables as 16 x 64 (port q of
+       both links in one entry), so each copy takes 16 cycles and both
+       links always get one version.
+     - not yet built (sweep of the frame end over boundary + 0 to + 40)
+   * - 3
+     - After a tx reset the LUT RAMs keep stale words. If the valid mask is
+       copied in one step while the data go entry by entry, stale words read
+       as valid during the copy.
+     - low
+     - Copy each valid bit with its entry.
+     - not yet built
+   * - 4
+     - On recovery the first tick follows the last flywheel boundary by the
+       accumulated drift, 0 to 3 cycles in the top-level bench, so about
+       half the recoveries land inside the 33-cycle copy. The plan does not
+       say what a boundary during a copy does. The boundary's fallback
+       command then leaves after the sequencer has left fallback, and both
+       links get a fallback frame after STATUS bit 5 has cleared.
+     - medium
+     - A boundary during a copy restarts it into the same half, which flips
+       once. Clear the owed fallback frame when fallback ends, and guard
+       each half by a count of at least 128 sclk cycles since it was last
+       named, not by counting boundaries.
+     - not yet built (timing smoke case with a tick 1 to 40 cycles after a
+       flywheel boundary)
+   * - 5
+     - nextpnr 0.11.1 reports no path from a LUT RAM's write clock to a
+       flip-flop on another clock that reads it asynchronously (a
+       flip-flop-to-flip-flop crossing of the same size is reported, 1.40
+       ns). The crossing's bound cannot come from the timing report.
+     - medium
+     - State the bound in cycles (128 sclk cycles, 1,024 ns, against less
+       than a tx_clk period plus the RAM's write-to-output delay), check it
+       with a simulation assertion, and check in the routed netlist that
+       every such RAM's write clock is tx_clk.
+     - not yet built (assertion seen to fail on a planted violation)
+   * - 6
+     - Link 1's sclk is reset at T + 10, during a copy from T to T + 33. If
+       the framer's new write port is reset or gated by its link reset,
+       link 1 misses part of the copy and its next fallback frame differs
+       from link 0's.
+     - medium
+     - The write port runs on tx_clk and tx_reset only and is never gated
+       by a link reset.
+     - not yet built (resets case: link 1 reset over a boundary after a
+       table change)
+   * - 7
+     - The top-level bench checks every fallback frame for zero weights and
+       no case writes FALLBACK, so none of rows 1, 2, 4, 6 and 8 could fail
+       at the top level: a wrong half or a torn table still reads as zero.
+     - high
+     - A case with distinct, port-coded beams per link that change between
+       boundaries, each frame checked against the table applied at the last
+       boundary before its command, on both links.
+     - not yet built (README known issue 6 lists non-zero fallback weights)
+   * - 8
+     - One frame writes the 16 FALLBACK0 entries and then sets force
+       fallback. Force acts at its own operation, so the abort names the
+       half copied at the last boundary and both links send the old beam
+       twice until the next boundary. The design as built does the same.
+     - low
+     - Write the rule in interface.rst's table of where requests meet.
+     - not yet built
+   * - 9
+     - The longest wait is 32 cycles of bridge copy plus 33 of sequencer
+       copy, 65 cycles (0.52 us), not 33. Loss to marked frame grows from
+       1.5 us to at most 2.0 us (bound 10 us).
+     - low
+     - Correct the figures of timing.rst with the change.
+     - not yet built
+   * - 10
+     - The saving. Removed: 4,096 table flip-flops, about 256 read-back
+       flip-flops, about 1,024 ring LUTs and 256 read-back LUTs. Added: 64
+       DPR16X4, about 210 LUTs and 270 flip-flops. About 700 LUTs and 4,080
+       flip-flops net, not 2,280 LUT equivalents. The larger gain is about
+       2,048 long nets replaced by about 80.
+     - low
+     - Restate the saving and synthesize both versions.
+     - not yet built
+   * - 11
+     - The link_frames and weights protocol models assume that a boundary
+       comes only after both framers could send, which row 4 breaks, and
+       they have no beam half.
+     - medium
+     - Add the half and the guard to the link_frames model.
+     - not yet built
+
+Checked and found sound. After a tx reset or power-on both tables read zero
+through their cleared masks, and the sequencer's first copy into the spare
+half ends before any framer can take a command (the framers leave reset at
+least 268 tx_clk cycles later), so the first fallback frames carry zeros. A
+tx reset also resets both sclk domains. A framer reset alone needs no half
+state, because the next command names the half. A framer reads a half for
+at most about 95 sclk cycles after the command that names it, against
+12,500 cycles per slot in the short top-level runs and 125,000 at 1 ms. The
+two halves are separate RAMs, so writing one never disturbs the other. The
+bus removal is a real gain in wiring. Not checked: whether a glitch on the
+unselected half's read can reach an sclk flip-flop, the packing of a tx_clk
+RAM next to sclk logic, and the bridge's cycles per operation against
+interface.rst.
+
+Outcome. The change was not built. It needs rows 1, 2, 4 and 6 in the plan
+and the test of row 7 first, and its gain in LUTs is a third of the first
+estimate.
+
