@@ -60,7 +60,10 @@ and no rsqrt are run for it.
 An update pass then takes every candidate of the list except the winner. A
 dispatcher reads each one's energy, priority, exponent and R_iw (conjugated
 when the candidate's index is above the winner's) into a four-entry FIFO, and
-the three lanes take candidates from it in turn. Each lane computes num_i,
+the three lanes take candidates from it in turn. Only the index is carried
+through the matrix read latency, and the tables are read when R_iw returns.
+This gives the values of the fetch, because a candidate's energy is written
+back only after its own result. Each lane computes num_i,
 r_i[k] = sat18((num_i y1) >> (37 - a)), the energy update and the new score
 priority x e_i, and writes r_i[k] into the factor store. A collector takes one
 lane result per cycle, writes the energy back, keeps the candidate for the
@@ -110,6 +113,14 @@ left a lane runs two tail slots of 9 cycles to finish B and C, without
 products of A. The loader's first scores and the floor product use lane 0
 between passes.
 
+A lane holds C's index, energy and exponent in one register, taken in the
+cycle after its low score product is issued. C cannot change in that cycle,
+even when the loader offers a score every other cycle. The lane reads r_w[j]
+from its row copy when the product needs it, since the copy is written only
+between passes. The slot shape (4k, the start of the later stages and the
+last position) and the saturation mask are registered once in the selector
+and shared by the three lanes.
+
 Resources and timing
 --------------------
 
@@ -120,13 +131,13 @@ MULT18X18D          4                 three lanes, rsqrt_unit
 DP16KD              2                 factor rows (512 x 36, 8 c + j),
                                       rsqrt seed table
 LUT RAM             136 DPR16X4       tables, lists, FIFOs, row copies
-LUT4 + CCU2C        3,638 + 520       synthesis of commit c7fed40
-TRELLIS_COMB        5,700             after packing
-TRELLIS_FF          4,576
+LUT4 + CCU2C        3,583 + 514       synthesis
+TRELLIS_COMB        5,625             after packing
+TRELLIS_FF          3,897
 ==================  ================  ==================================
 
-Out of context at 100 MHz on grade 7 the unit reached 118.6, 119.5 and
-117.3 MHz on seeds 1 to 3 (runs/2026-12-21-ooc-greedy_selector.md). The
+Out of context at 100 MHz on grade 7 the unit reached 121.3, 124.0 and
+124.8 MHz on seeds 1 to 3 (runs/2026-12-21-ooc-greedy_selector.md). The
 selector takes about 1.5 times the 3,800 LUTs of the plan's estimate.
 
 Cycles from the cycle a problem is taken to the cycle its last group word is

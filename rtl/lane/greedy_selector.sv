@@ -204,6 +204,18 @@ module greedy_selector
     logic [2:0]  pass_member;
     logic [16:0] pass_y1;
     logic [4:0]  pass_shift;
+    logic [5:0]  pass_mac_length, pass_stage_base, pass_full_last;
+    logic [35:0] pass_above_mask;
+
+    // Slot shape and saturation mask of the pass, shared by the lanes. They
+    // follow pass_member and pass_shift a cycle late, which is still before
+    // the first lane start.
+    always_ff @(posedge clk) begin
+        pass_mac_length <= 6'(pass_member) << 2;
+        pass_stage_base <= pass_member == 3'd0 ? 6'd1 : 6'(pass_member) << 2;
+        pass_full_last  <= pass_member == 3'd0 ? 6'd8 : (6'(pass_member) << 2) + 6'd7;
+        pass_above_mask <= {36{1'b1}} << (6'd17 + 6'(pass_shift));
+    end
 
     // Dispatcher: the current list without the winner, each candidate with
     // its energy, priority, exponent and R_iw read ahead into a small FIFO
@@ -214,7 +226,7 @@ module greedy_selector
     logic          fetch_valid;
     logic [5:0]    fetch_candidate;
     logic [LAST:0] flight, flight_conjugate;
-    logic [51:0]   flight_job [READ_LATENCY];
+    logic [5:0]    flight_index [READ_LATENCY];
     logic [2:0]    in_flight;
     logic [2:0]    job_count;
     logic [1:0]    job_read, job_write;
@@ -248,16 +260,21 @@ module greedy_selector
     always_ff @(posedge clk) begin
         fetch_candidate  <= dispatch_candidate;
         flight_conjugate <= {flight_conjugate[LAST-1:0], fetch_candidate > winner};
-        flight_job[0]    <= {table_info[20:16], table_info[15:0], table_energy, fetch_candidate};
+        flight_index[0]  <= fetch_candidate;
         for (int i = 1; i < READ_LATENCY; i++)
-            flight_job[i] <= flight_job[i - 1];
+            flight_index[i] <= flight_index[i - 1];
     end
 
     // R_iw below the diagonal is the conjugate of the stored entry, and a
     // negated -131,072 needs the 19th bit
     assign job_im   = flight_conjugate[LAST] ? -19'(stored_im) : 19'(stored_im);
     assign job_push = flight[LAST];
-    assign job_new  = {job_im, stored_re, flight_job[LAST]};
+
+    // The tables are read when R_iw returns rather than at the fetch, so only
+    // the index rides through the read latency. The data are the same, since
+    // a candidate's energy is written back only after its own result.
+    assign job_new  = {job_im, stored_re, table_info[20:16], table_info[15:0], table_energy,
+                       flight_index[LAST]};
     assign job_head = job_fifo[job_read];
 
     always_ff @(posedge clk or posedge reset) begin
@@ -319,6 +336,10 @@ module greedy_selector
             .member(pass_member),
             .y1(pass_y1),
             .shift(pass_shift),
+            .mac_length(pass_mac_length),
+            .stage_base(pass_stage_base),
+            .full_last(pass_full_last),
+            .above_mask(pass_above_mask),
             .row_write(row_pending[1]),
             .row_column(row_pending_column[1]),
             .row_data(factor_rd_data),
@@ -740,7 +761,7 @@ module greedy_selector
         request_info  = 1'b0;
         request_low   = load_index;
         request_high  = load_index;
-        table_address = fetch_candidate;
+        table_address = flight_index[LAST];
         case (state)
             STATE_LOAD: begin
                 request_valid = load_issuing;

@@ -13,6 +13,10 @@ module greedy_selector_lane (
     input  logic [2:0]         member,
     input  logic [16:0]        y1,
     input  logic [4:0]         shift,
+    input  logic [5:0]         mac_length,
+    input  logic [5:0]         stage_base,
+    input  logic [5:0]         full_last,
+    input  logic [35:0]        above_mask,
 
     // winner's factor row, written before the pass
     input  logic               row_write,
@@ -84,19 +88,10 @@ module greedy_selector_lane (
     // the next position, so the operand select leaves flip-flops.
     slot_t      slot, slot_next, pending_slot;
     logic [5:0] position, position_next;
-    logic [5:0] mac_length, stage_base, full_last;
     logic [5:0] last_next;
     logic       boundary, take_point;
     logic       queue_load, energy_update;
     logic       tail_more;
-
-    always_ff @(posedge clk) begin
-        if (start) begin
-            mac_length <= 6'(member) << 2;
-            stage_base <= member == 3'd0 ? 6'd1 : 6'(member) << 2;
-            full_last  <= member == 3'd0 ? 6'd8 : (6'(member) << 2) + 6'd7;
-        end
-    end
 
     always_comb begin
         slot_next     = slot;
@@ -263,6 +258,7 @@ module greedy_selector_lane (
     logic [2:0]  read_column;
     logic [1:0]  read_pending;
     logic [2:0]  pending_column [2];
+    logic [2:0]  y_column;
     logic [35:0] x_word, y_word;
     logic [35:0] row_ram [8];
 
@@ -295,10 +291,14 @@ module greedy_selector_lane (
         pending_column[0] <= read_slot ? read_column : 3'd0;
         pending_column[1] <= pending_column[0];
         if (read_pending[1]) begin
-            x_word <= factor_rd_data;
-            y_word <= row_ram[pending_column[1]];
+            x_word   <= factor_rd_data;
+            y_column <= pending_column[1];
         end
     end
+
+    // The winner's row is written only between passes, so r_w[j] is read
+    // from row_ram at the held column instead of being held itself
+    assign y_word = row_ram[y_column];
 
     // Operands and product
     logic signed [17:0] scale_queue [4];
@@ -342,9 +342,9 @@ module greedy_selector_lane (
     // Product tags and score bookkeeping follow the operands by two cycles
     op_t         tag [2];
     logic        meta_valid [3];
-    logic [5:0]  meta_candidate [3];
-    logic [24:0] meta_energy [3];
-    logic [4:0]  meta_exponent [3];
+    logic [5:0]  meta_candidate;
+    logic [24:0] meta_energy;
+    logic [4:0]  meta_exponent;
     logic        tag_im [2];
     logic        scale_im;
 
@@ -368,15 +368,17 @@ module greedy_selector_lane (
     end
 
     always_ff @(posedge clk) begin
-        tag_im[0]         <= scale_im;
-        tag_im[1]         <= tag_im[0];
-        meta_candidate[0] <= c_candidate;
-        meta_energy[0]    <= c_energy;
-        meta_exponent[0]  <= c_exponent;
-        for (int i = 1; i < 3; i++) begin
-            meta_candidate[i] <= meta_candidate[i - 1];
-            meta_energy[i]    <= meta_energy[i - 1];
-            meta_exponent[i]  <= meta_exponent[i - 1];
+        tag_im[0] <= scale_im;
+        tag_im[1] <= tag_im[0];
+
+        // C is taken once, in the cycle after its low score operation. No
+        // boundary falls between the two and the loader changes C at most
+        // every other cycle, so this is still the C that was scored. The next
+        // capture comes no earlier than the edge that takes the result.
+        if (tag[0][SCORE_LOW]) begin
+            meta_candidate <= c_candidate;
+            meta_energy    <= c_energy;
+            meta_exponent  <= c_exponent;
         end
     end
 
@@ -430,13 +432,7 @@ module greedy_selector_lane (
     logic               scale_sum_im, window_im;
     logic [17:0]        window;
     logic               window_negative, window_over;
-    logic [35:0]        above_mask;
     logic signed [17:0] r_new;
-
-    always_ff @(posedge clk) begin
-        if (start)
-            above_mask <= {36{1'b1}} << (6'd17 + 6'(shift));
-    end
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -519,9 +515,9 @@ module greedy_selector_lane (
         if (tag[1][SCORE_LOW])
             score_hold <= product;
         if (tag[1][SCORE_HIGH] && meta_valid[2]) begin
-            result_candidate <= meta_candidate[2];
-            result_energy    <= meta_energy[2];
-            result_exponent  <= meta_exponent[2];
+            result_candidate <= meta_candidate;
+            result_energy    <= meta_energy;
+            result_exponent  <= meta_exponent;
             result_score     <= (41'(product) << 17) + 41'(score_hold);
         end
     end
