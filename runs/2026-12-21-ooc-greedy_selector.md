@@ -75,3 +75,75 @@ about 1,100 LUTs but would put n = 48, K = 8 near 3,400 cycles, above the
 2,300 to 2,700 planned for it.
 
 Not run: the selector inside the full design, and any check of hold times.
+
+## Shorter delay pipelines, 2026-12-22
+
+Four pipelines of the selector carried more than they needed to, and each
+was cut down without changing a port, a cycle or an output:
+
+* The dispatcher carried each candidate's energy, priority and exponent
+  (52 bits with the index) through the four cycles of the matrix read. It
+  now carries the 6-bit index and reads the tables when R_iw returns. The
+  energy cannot have changed in between, because the collector writes a
+  candidate's energy only after that candidate's own result.
+* Each lane delayed C's index, energy and exponent by three stages to meet
+  its score product. It now takes them once, in the cycle after the low
+  score operation. No slot boundary falls there, and the loader changes C
+  at most every other cycle, so the captured values are the scored ones.
+* Each lane held r_w[j] in a 36-bit register. It now holds the 3-bit column
+  and reads its row copy, which is written only between passes.
+* The slot shape (mac_length, stage_base, full_last) and the saturation mask
+  were registered in each lane at its start. They are now registered once in
+  the selector from pass_member and pass_shift and fed to all three lanes.
+
+By their nominal widths these remove 184, 216, 99 and 108 flip-flops, 607
+in all. Synthesis shows 596 fewer, and the difference was not broken down
+(some bits of the shape and mask are constant and were never flip-flops).
+
+The commands above were run into build/selector/before/ on commit b8fc97d
+and into build/selector/after/ on commit 13ce495. The before figures differ
+from those of c7fed40 at the top of this record, because the factor store
+lost its read-during-write bypass in between (commit 4c2b15d).
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 | 3,558 | 3,583 |
+| CCU2C | 520 | 514 |
+| TRELLIS_DPR16X4 | 136 | 136 |
+| TRELLIS_FF | 4,493 | 3,897 |
+| packed TRELLIS_COMB | 5,620 | 5,625 |
+| Fmax, seed 1 | 121.88 MHz | 121.29 MHz |
+| Fmax, seed 2 | 122.47 MHz | 123.95 MHz |
+| Fmax, seed 3 | 119.65 MHz | 124.75 MHz |
+
+The worst paths after the change are the ones seen before: a lane's take
+into the factor store read address on seed 1 (8.24 ns), the G word into the
+group FIFO on seed 2 (8.07 ns), and on seed 3 the loader's index compare
+through the state logic into a dispatcher enable (8.02 ns). None runs
+through the new table read. Seed 1:
+
+```
+Info:   clk-to-q  0.46  0.46 Source job_pop_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+Info:      setup  0.19  8.24 Source factor_store.unchecked.memory.0.0.ADB5
+Info: 2.11 ns logic, 6.14 ns routing
+```
+
+The Fmax changes are within the spread between seeds and are placement,
+not logic.
+
+| Run | Result |
+|---|---|
+| `tests/unit/run.sh greedy_selector` | 43 passed, 0 failed, log identical to the run before the change apart from wall time |
+| the same with `--drops=100` | 243 passed, 0 failed, cycle counts identical |
+| the same, tables read one stage early (`flight_index[LAST - 1]`, copy in the build folder) | 2 passed, 44 failed |
+| the same, C captured a cycle late (`tag[1][SCORE_LOW]`, copy in the build folder) | 4 passed, 42 failed |
+| `tests/unit/greedy_selector_smoke/run.sh` | 21 passed, 0 failed |
+| `tests/unit/shared_selector_smoke/run.sh` | 14 passed, 0 failed, output identical to the run before the change |
+| `tests/top/run.sh short` | 356 passed, 0 failed |
+| `make lint` | no warning |
+| `flow/check_synth.py` on both stat files | passes |
+
+Both planted faults were caught. A capture one cycle late can only differ
+where the loader offers a score every other cycle, so the second fault shows
+that the testbench reaches that case. Not run: the selector inside the full image's
+placement, a slice count of the placed unit, and any check of hold times.
