@@ -9,6 +9,7 @@ import numpy as np
 
 import drops
 import fixed
+import schedule
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 IMAGE_MAC = bytes([0x02, 0, 0, 0, 0, 0x01])
@@ -236,14 +237,15 @@ class Case:
         self.out.add("responses.txt", frame_line(0x82, 0, response))
 
     def requests(self, target, slot):
-        """The request frames of one slot, carrier 0 first, the last of each carrier flagged."""
+        """The request frames of one slot, carrier 0 first, the last of each carrier flagged.
+        A carrier without candidates sends one count-zero frame with the flag."""
         frames = []
         for carrier_index, carrier in enumerate(slot):
-            pieces = runs([int(index) for index in np.flatnonzero(carrier.valid)])
+            pieces = runs([int(index) for index in np.flatnonzero(carrier.valid)]) or [[]]
             for piece_number, piece in enumerate(pieces):
                 last = piece_number == len(pieces) - 1
                 header = message_header(0x01, 1 if last else 0, self.sequence, target, carrier_index,
-                                        piece[0], len(piece))
+                                        piece[0] if piece else 0, len(piece))
                 self.sequence += 1
                 body = b"".join(candidate_bytes(carrier, index) for index in piece)
                 frames.append(ethernet(header, body))
@@ -261,19 +263,29 @@ def codebook_words(codebook_i, codebook_q, beams=range(drops.BEAMS)):
             for beam in beams for port in range(drops.ARRAY)]
 
 
+def noise_pair(noise):
+    """NOISE0 and NOISE1 from one value for both carriers or a pair."""
+    return tuple(noise) if isinstance(noise, (tuple, list)) else (noise, noise)
+
+
 def configure(case, codebook_i, codebook_q, floor, noise):
     """Codebook download, settings and commit, each frame answered before the next."""
     words = codebook_words(codebook_i, codebook_q)
     for start in range(0, len(words), 180):
         case.register_frame(words[start:start + 180])
-    case.register_frame([(0x02, 0x0000, 0), (0x01, 0x0004, floor), (0x01, 0x0006, noise), (0x01, 0x0007, noise)])
+    noise0, noise1 = noise_pair(noise)
+    case.register_frame([(0x02, 0x0000, 0), (0x01, 0x0004, floor), (0x01, 0x0006, noise0),
+                         (0x01, 0x0007, noise1)])
     case.register_frame([(0x01, 0x0008, 1)])
 
 
 def write_settings(case, slots, first_slot, floor, noise, description, spacing=1):
-    settings = [("slots", len(slots)), ("first_slot", first_slot), ("floor", floor), ("noise", noise),
+    noise0, noise1 = noise_pair(noise)
+    settings = [("slots", len(slots)), ("first_slot", first_slot), ("floor", floor), ("noise", noise0),
                 ("candidates0", int(slots[0][0].valid.sum())), ("candidates1", int(slots[0][1].valid.sum())),
                 ("cutoff_lead", 2)]
+    if noise1 != noise0:
+        settings.append(("noise1", noise1))
     if spacing != 1:
         settings.append(("slot_spacing", spacing))
     case.out.add("case.txt", "\n".join("%s %d" % item for item in settings))
@@ -375,7 +387,8 @@ def write_expected(case, target, slot, floor, noise, codebook_i, codebook_q):
     links = [[], []]
     for p in range(28):
         carrier_index, subband = divmod(p, drops.SUBBANDS)
-        result = fixed.problem(slot[carrier_index], codebook_i, codebook_q, subband, floor, noise)
+        result = fixed.problem(slot[carrier_index], codebook_i, codebook_q, subband, floor,
+                               noise_pair(noise)[carrier_index])
         selection, solution = result.selection, result.solution
         members = [result.candidates[compact] for compact in selection.members]
         layers = members + [0xFF] * (8 - len(members))
@@ -398,10 +411,99 @@ def write_expected(case, target, slot, floor, noise, codebook_i, codebook_q):
     return records, links
 
 
+# Noise load and unbalanced slots
+
+# Candidate counts of carriers 0 and 1, slot by slot, at one slot per
+# millisecond: each unbalanced pair of the shared-selector review, and an
+# empty slot.
+LOAD_SEQUENCE = [(48, 48), (48, 48), (48, 0), (48, 48), (0, 48), (48, 48), (48, 8), (8, 48),
+                 (48, 48), (0, 0), (48, 48), (48, 8), (48, 0), (48, 48), (48, 48), (8, 48)]
+LOAD_PAIRS = [((48, 48), (48, 48)), ((48, 48), (48, 0)), ((48, 48), (0, 48)), ((48, 8), (8, 48)),
+              ((8, 48), (48, 48)), ((48, 48), (0, 0)), ((48, 8), (48, 0))]
+EIGHT_CANDIDATES = [2, 3, 4, 19, 20, 33, 46, 47]
+
+# At 48 candidates the members' exponents run from 7 to 13, so their loads
+# N >> (2 s - 18) lie between 8 and 32,768 and their energies 2 to 36 dB
+# above them. The 8-candidate carriers also choose users down to exponent 2,
+# and about a quarter of their members' loads stop at the limit, so that
+# path runs too. The carriers differ, so a swapped noise lookup shows.
+LOAD_NOISE = (2048, 3072)
+
+
+def load_slot(seed, counts):
+    slot = drops.slot_drop(seed)
+    for carrier, count in zip(slot, counts):
+        carrier.valid[:] = False
+        carrier.valid[{48: slice(None), 8: EIGHT_CANDIDATES, 0: []}[count]] = True
+    return slot
+
+
+def check_load(slots, noise):
+    """Every member gets a nonzero load, and the load changes every solved problem's weights.
+    Returns the solved problems, the members, those at the load limit and the lowest ratio of
+    energy to load of the others in dB."""
+    codebook_i, codebook_q = drops.codebook()
+    solved = members = limited = 0
+    lowest = None
+    for slot in slots:
+        for p in range(28):
+            carrier, subband = divmod(p, drops.SUBBANDS)
+            loaded = fixed.problem(slot[carrier], codebook_i, codebook_q, subband, DEFAULT_FLOOR, noise[carrier])
+            if not loaded.selection.members:
+                continue
+            plain = fixed.problem(slot[carrier], codebook_i, codebook_q, subband, DEFAULT_FLOOR, 0)
+            trace = loaded.solution.trace
+            for k, load in enumerate(trace["load"]):
+                assert load >= 1, (p, k, load)
+                members += 1
+                if load == fixed.LOAD_LIMIT:
+                    limited += 1
+                    continue
+                ratio = 10 * np.log10((trace["P"][k] - 2 - load) / load)
+                lowest = ratio if lowest is None else min(lowest, ratio)
+            assert plain.selection.members == loaded.selection.members
+            assert not (np.array_equal(plain.solution.weight_i, loaded.solution.weight_i)
+                        and np.array_equal(plain.solution.weight_q, loaded.solution.weight_q)), p
+            solved += 1
+    return solved, members, limited, lowest
+
+
+def load_latencies(sequence):
+    """The schedule model's latency of each slot behind the one before it, at one slot per
+    millisecond and with the second slot's requests right behind the first's, under a load."""
+    rows = [(sequence[0], None, schedule.latencies("selector", sequence[0], True)[0], None)]
+    for first, second in zip(sequence, sequence[1:]):
+        gap = 1000.0 - schedule.request_time(first) + schedule.request_time(second)
+        paced = (schedule.BEFORE + schedule.last_solver("selector", [first, second], [0.0, gap], True)
+                 + schedule.AFTER - gap)
+        behind = schedule.latencies("selector", second, True, first=first)[1]
+        rows.append((second, first, paced, behind))
+    return rows
+
+
+def write_load_case(folder, name="load", first_slot=10):
+    slots = [load_slot(700 + number, counts) for number, counts in enumerate(LOAD_SEQUENCE)]
+    pairs = list(zip(LOAD_SEQUENCE, LOAD_SEQUENCE[1:]))
+    assert all(pair in pairs for pair in LOAD_PAIRS), "a pair of the review is missing"
+    solved, members, limited, lowest = check_load(slots, LOAD_NOISE)
+    write_case(folder, name, slots, first_slot, DEFAULT_FLOOR, LOAD_NOISE,
+               "%d slots at one per millisecond with NOISE0 %d and NOISE1 %d, candidates per carrier %s"
+               % (len(slots), LOAD_NOISE[0], LOAD_NOISE[1],
+                  ", ".join("%d + %d" % counts for counts in LOAD_SEQUENCE)))
+    print("load case: %d slots, %d problems solved with a load, %d members, %d at the load limit, "
+          "the others at least %.1f dB above the noise" % (len(slots), solved, members, limited, lowest))
+    print("slot  candidates  behind    model at 1 ms (us)  model right behind (us)")
+    for number, (counts, first, paced, behind) in enumerate(load_latencies(LOAD_SEQUENCE)):
+        print("%4d  %2d + %-2d     %-8s  %18.1f  %23s" % (first_slot + number, counts[0], counts[1],
+                                                        "-" if first is None else "%d + %d" % first, paced,
+                                                        "-" if behind is None else "%.1f" % behind))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--output", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--long", type=int, default=0, help="also write a full-load case of this many slots")
+    parser.add_argument("--load", action="store_true", help="also write the noise-load case of unbalanced slots")
     options = parser.parse_args()
     output = pathlib.Path(options.output)
     write_units(output / "unit")
@@ -415,6 +517,8 @@ def main():
     if options.long:
         write_case(output / "top", "long", [drops.slot_drop(600 + n) for n in range(options.long)], 10,
                    DEFAULT_FLOOR, 0, "%d slots, 48 candidates on each carrier" % options.long)
+    if options.load:
+        write_load_case(output / "top")
 
 
 if __name__ == "__main__":

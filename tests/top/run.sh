@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Top-level testbench: run.sh short [--bad] | settings [--bad] | resets [--bad] | long | reference | pieces
+# Top-level testbench: run.sh short [--bad] | settings [--bad] | resets [--bad] | long | load [--bad] | reference | pieces
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -106,8 +106,16 @@ case $mode in
         mkdir -p "$build/long"
         python3 "$root/model/cases.py" --output "$build/long/cases" --long 20 || exit 1
         ;;
+    load)
+        parameters=(-GSLOT_CYCLES=125000 -GSLOTS_PER_SECOND=25 -GPHY_RESET_CYCLES=500)
+        case_folder=$build/load/cases/top/load
+        limit_s=7200
+        limit_us=120000
+        mkdir -p "$build/load"
+        python3 "$root/model/cases.py" --output "$build/load/cases" --load || exit 1
+        ;;
     *)
-        echo "usage: $0 short [--bad] | settings [--bad] | resets [--bad] | long | reference | pieces"
+        echo "usage: $0 short [--bad] | settings [--bad] | resets [--bad] | long | load [--bad] | reference | pieces"
         exit 2
         ;;
 esac

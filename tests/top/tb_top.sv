@@ -2,7 +2,7 @@
 // from a model case, the timing endpoint drives tim_clk and the PPS line, and
 // one receiver per link takes the weight frames. Decisions, register
 // responses and every weight word are compared with the case, and the
-// scenario (short, long or reference) sets the traffic and the faults.
+// scenario (short, long, load or reference) sets the traffic and the faults.
 `timescale 1ps/1fs
 module tb_top
     import tb_pkg::*;
@@ -17,6 +17,7 @@ module tb_top
     localparam real    SLOT_PS       = SLOT_CYCLES * 8_000.0;
     localparam real    LATENCY_BOUND_PS = 1_500_000_000.0;
     localparam real    FLAG_BOUND_PS    = 10_000_000.0;
+    localparam real    SLOT_FRAME_PS    = 7_176 * 8_000.0 * 0.999;
     localparam logic [15:0] OWN_SEQUENCE = 16'h8000;
 
     string scenario;
@@ -110,6 +111,11 @@ module tb_top
     logic [15:0] expected_link[2][int][$];
     int          setting[string];
     int          slot_targets[$];
+    int          candidate_count[2][int];
+
+    function automatic int candidates_of(input int target, input int carrier);
+        return candidate_count[carrier].exists(target) ? candidate_count[carrier][target] : -1;
+    endfunction
 
     function automatic void parse_hex(input string line, output logic [31:0] values[$]);
         logic [31:0] value;
@@ -195,6 +201,14 @@ module tb_top
             slot_targets.push_back(setting["first_slot"] + n * setting["slot_spacing"]);
 
         read_frames("du_frames.txt", du_frames, du_types, du_targets);
+        foreach (du_frames[i])
+            if (du_types[i] == 1 && du_frames[i][20] < 2) begin
+                int target, carrier;
+                target = du_targets[i];
+                carrier = du_frames[i][20];
+                candidate_count[carrier][target] = (candidates_of(target, carrier) < 0 ? 0
+                                                    : candidates_of(target, carrier)) + int'(du_frames[i][22]);
+            end
 
         // responses are keyed by their sequence number, decisions by target slot
         read_frames("responses.txt", frames, types, targets);
@@ -248,6 +262,27 @@ module tb_top
                         expected_response[sequence_number][i + 1] = 8'h00;
             note($sformatf("bad input: slot %0d expected with the results of slot %0d, refused writes expected taken",
                            new_slot, old_slot));
+        end else if (bad_input && scenario == "load") begin
+            // a link 1 weight of the first slot without carrier 1, and K of
+            // problem 0 of the first slot without candidates
+            bit flipped_link, flipped_decision;
+            flipped_link = 1'b0;
+            flipped_decision = 1'b0;
+            foreach (slot_targets[n]) begin
+                int target;
+                target = slot_targets[n];
+                if (!flipped_link && candidates_of(target, 0) > 0 && candidates_of(target, 1) == 0) begin
+                    expected_link[1][target][100] = expected_link[1][target][100] ^ 16'h0001;
+                    flipped_link = 1'b1;
+                    note($sformatf("bad input: expected link 1 word 100 of slot %0d flipped", target));
+                end
+                if (!flipped_decision && candidates_of(target, 0) == 0 && candidates_of(target, 1) == 0) begin
+                    expected_decision[target][24] = expected_decision[target][24] ^ 8'h01;
+                    flipped_decision = 1'b1;
+                    note($sformatf("bad input: expected K of problem 0 of slot %0d flipped", target));
+                end
+            end
+            check(flipped_link && flipped_decision, "bad input: the case has a slot without carrier 1 and an empty slot");
         end else if (bad_input && scenario != "resets") begin
             // one flipped word, to show that the comparison catches it
             expected_link[0][slot_targets[0]][100] = expected_link[0][slot_targets[0]][100] ^ 16'h0001;
@@ -478,6 +513,7 @@ module tb_top
     // link frames
 
     LinkFrame seen[2][$];
+    PhySend   first_request[int];
     PhySend   last_request[int];
 
     for (genvar link = 0; link < 2; link++) begin : gen_collect
@@ -702,8 +738,8 @@ module tb_top
         end
     endtask
 
-    task automatic wait_until_slot(input int slot);
-        while (slots_until(local_slot(lock_pulse, endpoint.cycle), slot) > 0) #(SLOT_PS / 20.0);
+    task automatic wait_until_slot(input int slot, input realtime step_ps = SLOT_PS / 20.0);
+        while (slots_until(local_slot(lock_pulse, endpoint.cycle), slot) > 0) #(step_ps);
     endtask
 
     // scenario steps
@@ -818,6 +854,7 @@ module tb_top
             if (with_errors && carrier_seen == 0 && du_frames[i][20] == 8'h01) item.gap_bytes = 1_250;
             carrier_seen = du_frames[i][20];
             send(item);
+            if (last == null) first_request[target] = item;
             last = item;
         end
         check(last != null, $sformatf("case has requests for slot %0d", target));
@@ -862,7 +899,7 @@ module tb_top
 
     // scenarios
 
-    task automatic run_traffic(input bit with_errors);
+    task automatic run_traffic(input bit with_errors, input realtime pace_step_ps = SLOT_PS / 20.0);
         bit locked;
         realtime limit;
 
@@ -881,7 +918,7 @@ module tb_top
 
         foreach (slot_targets[n]) begin
             int now;
-            wait_until_slot(slot_targets[n] - PACE_SLOTS);
+            wait_until_slot(slot_targets[n] - PACE_SLOTS, pace_step_ps);
             now = local_slot(lock_pulse, endpoint.cycle);
             check(slots_until(now, slot_targets[n]) > setting["cutoff_lead"],
                   $sformatf("slot %0d requests sent in local slot %0d", slot_targets[n], now));
@@ -906,6 +943,76 @@ module tb_top
         foreach (accepted_times[i]) if (accepted_times[i] < when) count++;
         return count;
     endfunction
+
+    // Slot rate at the real period. Each slot's first request must leave one
+    // slot after the one before, the lanes must take each slot within a slot
+    // of its last request byte, and the last weight words must come in slot
+    // order, at least one slot frame apart.
+    task automatic check_rate();
+        realtime previous_pace, previous_word;
+        real     worst_accept;
+        int      count;
+        check(accepted_times.size() == slot_targets.size(),
+              $sformatf("%0d acceptances for %0d slots", accepted_times.size(), slot_targets.size()));
+        previous_pace = 0;
+        previous_word = 0;
+        worst_accept = 0;
+        count = 0;
+        $display("slot   candidates   first request (us)   pace (us)   accepted after last request (us)");
+        foreach (slot_targets[n]) begin
+            LinkFrame a, b;
+            realtime pace, accept, last_word;
+            int target;
+            target = slot_targets[n];
+            if (!first_request.exists(target) || !last_request.exists(target) || n >= accepted_times.size()) begin
+                check(1'b0, $sformatf("slot %0d: no rate figures, its requests or acceptance are missing", target));
+                continue;
+            end
+            pace = previous_pace > 0 ? first_request[target].start_time - previous_pace : 0;
+            accept = accepted_times[n] - last_request[target].end_time;
+            $display("%5d   %2d + %-2d      %18.3f   %9s   %32.3f", target,
+                     candidates_of(target, 0), candidates_of(target, 1),
+                     first_request[target].start_time / 1.0e6,
+                     previous_pace > 0 ? $sformatf("%.3f", pace / 1.0e6) : "-", accept / 1.0e6);
+            if (previous_pace > 0)
+                check(pace > SLOT_PS - 2_000_000.0 && pace < SLOT_PS + 2_000_000.0,
+                      $sformatf("slot %0d requests %.3f us after the slot before, against one slot of %.3f us",
+                                target, pace / 1.0e6, SLOT_PS / 1.0e6));
+            check(accept > 0 && accept <= SLOT_PS,
+                  $sformatf("slot %0d accepted %.3f us after its last request byte, against one slot", target,
+                            accept / 1.0e6));
+            if (accept > worst_accept) worst_accept = accept;
+            a = slot_frame(0, target);
+            b = slot_frame(1, target);
+            if (a != null && b != null) begin
+                last_word = (a.last_payload_time > b.last_payload_time) ? a.last_payload_time : b.last_payload_time;
+                if (previous_word > 0)
+                    check(last_word - previous_word >= SLOT_FRAME_PS,
+                          $sformatf("slot %0d last weight word %.3f us after the slot before", target,
+                                    (last_word - previous_word) / 1.0e6));
+                previous_word = last_word;
+            end
+            previous_pace = first_request[target].start_time;
+            count++;
+        end
+        note($sformatf("%0d slots at one per %.3f us, accepted at most %.3f us after their last request byte",
+                       count, SLOT_PS / 1.0e6, worst_accept / 1.0e6));
+    endtask
+
+    // the noise load that the case writes
+    task automatic check_noise_registers();
+        logic [31:0] value[2];
+        bit ok[2];
+        int expected[2];
+        expected[0] = setting.exists("noise") ? setting["noise"] : 0;
+        expected[1] = setting.exists("noise1") ? setting["noise1"] : expected[0];
+        for (int carrier = 0; carrier < 2; carrier++) begin
+            read_register(16'h0006 + 16'(carrier), value[carrier], ok[carrier]);
+            check(ok[carrier] && value[carrier] == 32'(expected[carrier]) && value[carrier] != 0,
+                  $sformatf("NOISE%0d reads %0d, case %0d, must be nonzero", carrier, value[carrier],
+                            expected[carrier]));
+        end
+    endtask
 
     function automatic bit closes_slot(input int index);
         return index >= 0 && du_types[index] == 1 && du_frames[index][15][0] && du_frames[index][20] == 8'h01;
@@ -1587,7 +1694,9 @@ module tb_top
         trace = $test$plusargs("trace");
         load_case();
         dut.clocks.link_pll_right.start_offset = 1_234.0;
-        endpoint.first_seconds = first_seconds_word(setting["first_slot"]);
+        // The load run locks two slots earlier, so that its first requests
+        // also wait for a slot boundary and every slot is paced alike.
+        endpoint.first_seconds = first_seconds_word(setting["first_slot"] - (scenario == "load" ? 2 : 0));
         note($sformatf("scenario %s, slot %0d cycles, %0d slots per second, first PPS seconds %0d",
                        scenario, SLOT_CYCLES, SLOTS_PER_SECOND, endpoint.first_seconds));
 
@@ -1605,6 +1714,16 @@ module tb_top
             check_link_frames(1'b1);
             check_links_together(skew);
             report_latency();
+            note($sformatf("%0d responses and %0d decisions frames compared, worst link skew %.1f ns",
+                           responses_compared, decisions_compared, skew / 1000.0));
+        end else if (scenario == "load") begin
+            run_traffic(1'b0, 1_000_000.0);
+            check_noise_registers();
+            check_responses();
+            check_link_frames(1'b1);
+            check_links_together(skew);
+            report_latency();
+            check_rate();
             note($sformatf("%0d responses and %0d decisions frames compared, worst link skew %.1f ns",
                            responses_compared, decisions_compared, skew / 1000.0));
         end else if (scenario == "settings") begin

@@ -4,7 +4,8 @@ Every file here is written by `python3 model/cases.py` from the fixed-point
 model and must not be edited by hand. A test in `tests/model` regenerates the
 files and fails when the committed copies differ. Larger sets go to `build/`:
 `python3 model/cases.py --output build/model/cases --long 20` adds a 20-slot
-full-load case.
+full-load case, and `--load` a 16-slot case with a noise load and unequal
+candidate counts on the two carriers (doc/verification.rst).
 
 All files are text. The first line is a `//` comment, which `$readmemh`
 skips and a `$fscanf` loop must read past with `$fgets`. Every other line is
@@ -133,7 +134,8 @@ One setting per line as a name and a decimal value: `slots`, `first_slot`
 `candidates1` and `cutoff_lead`. A case whose targets are not consecutive
 adds `slot_spacing`, and slot n then targets `first_slot` + n x
 `slot_spacing`. `floor` and `noise` are the values of the configuration
-frames.
+frames, `noise` for both NOISE0 and NOISE1 unless a `noise1` line gives
+NOISE1. `candidates0` and `candidates1` count the first slot only.
 
 ### Frame files
 
@@ -161,7 +163,8 @@ order:
    NOISE1,
 3. one register frame that writes 1 to CODEBOOK_COMMIT,
 4. for each slot, the request frames of carrier 0 and then carrier 1, with
-   the last-frame flag on each carrier's final frame.
+   the last-frame flag on each carrier's final frame. A carrier without
+   candidates sends one request with count zero and the flag.
 
 In `settings` further register frames follow among the requests, in the
 order in which they must be sent, as listed above.
