@@ -329,6 +329,13 @@ Command                     Slot, second        Case      Content
                                                           both carriers, written by
                                                           ``model/cases.py --long 20`` into
                                                           ``build/top/long/``
+``run.sh load``             1 ms, 25 slots      load      16 consecutive slots with a noise load
+                                                          and unequal carriers, below, written by
+                                                          ``model/cases.py --load`` into
+                                                          ``build/top/load/``
+``run.sh load --bad``       as load             load      one link 1 word of the first 48 + 0
+                                                          slot and K of a problem of the empty
+                                                          slot flipped, must fail
 ``run.sh reference``        100 us, 7 slots     short     loss and return of the reference and
                                                           every PPS fault, below
 ``run.sh settings``         100 us, 7 slots     settings  codebook and growth floor written during
@@ -547,6 +554,79 @@ frame command or a PPS edge on the first cycle after it. A tx reset cannot
 be made alone, since tx_reset comes only from the board reset and the core
 PLL lock, which reset every domain.
 
+Noise load and unbalanced slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The load run plays a case that ``model/cases.py --load`` writes before each
+run. Its configuration sets NOISE0 to 2,048 and NOISE1 to 3,072, so every
+problem with at least one member is solved on the regularized path (4,858
+to 4,903 dp_clk cycles at K = 8 against 3,985 without a load). The two
+values differ so that a problem solved with the other carrier's noise shows
+in its weights. The 16 slots target slots 10 to 25, one per millisecond,
+with these candidate counts on carriers 0 and 1:
+
+=======  =======================================================
+Slots    Candidates
+=======  =======================================================
+10, 11   48 + 48, 48 + 48
+12 - 15  48 + 0, 48 + 48, 0 + 48, 48 + 48
+16 - 19  48 + 8, 8 + 48, 48 + 48, 0 + 0
+20 - 25  48 + 48, 48 + 8, 48 + 0, 48 + 48, 48 + 48, 8 + 48
+=======  =======================================================
+
+So the run holds the pairs that the review of the shared selector asks for
+(doc/design_review.rst): 48 + 0 and 0 + 48 right after 48 + 48, 48 + 8
+followed by 8 + 48 and by 48 + 0, and 48 + 48 back to back, with a slot
+without candidates after a full one. A carrier without candidates sends one
+request with count zero and the last-frame flag, as the request rules
+require. The 8-candidate carriers use indices 2 to 4, 19, 20, 33, 46 and 47
+of their drop, which gives request frames of three, two, one and two
+candidates.
+
+We chose the noise values from the model. At 48 candidates the members'
+exponents run from 7 to 13, so their loads lie between 8 and 32,768 and
+their energies (4 G_kk) 1.7 to 35.7 dB above the load, which is the range in
+which regularization changes the weights without swamping them. The
+8-candidate carriers also choose users down to exponent 2, and 102 of their
+420 members reach the load limit of 2^18 - 1, so the held load of
+arithmetic.rst is run as well. Before it writes the case, the generator
+checks that every member of every solved problem gets a load of at least 1,
+and that the load changes the weights of each of the 378 solved problems
+against N = 0, so a solve on the unloaded path cannot pass the word
+compare.
+
+The bench locks two slots earlier than in the other runs and polls every
+microsecond, so each slot's first request leaves on the slot boundary four
+slots ahead of its target. The checks of the long run apply: every response,
+every decisions frame and every weight word on both links, one whole frame
+per slot, and the latency bound. The load run adds these:
+
+=======================================  ======================================
+Check                                    Passes when
+=======================================  ======================================
+noise load                               NOISE0 and NOISE1 read back nonzero and
+                                         equal to the case after the traffic
+pace                                     the first requests of consecutive
+                                         slots leave one slot apart, within 2 us
+acceptance                               the lanes take each slot (slot_accepted)
+                                         at most one slot after its last
+                                         request byte, one acceptance per slot
+last weight words                        in slot order and at least one slot
+                                         frame (7,176 words) apart
+=======================================  ======================================
+
+The interval between the last weight words of two slots has no bound of its
+own. Requests take 0 to 361 us, so the interval follows the request lengths
+and the two slots' latencies, and an empty slot's frame goes out right
+behind the full slot before it. The slot rate is therefore judged by the
+pace, the acceptances and the counters (no late, refused or out-of-order
+request, 16 slots decided and 16 slot frames sent), and the intervals are
+printed for reading.
+
+With ``--bad`` the bench flips one expected link 1 word of the first slot
+without carrier 1 candidates (slot 12) and K of problem 0 of the first slot
+without any candidates (slot 19).
+
 Results
 ~~~~~~~
 
@@ -677,9 +757,40 @@ recovery pulse, and the next on-time pulse raised one later fault. The
 glitch now falls at another point of the second, because the run before it
 no longer has that extra fault.
 
+Noise load. The load run on the files of commit 211bfe6 passed 1,433
+checks, none failed, in 47 ms simulated (684 s of simulation after an
+11-minute build). Every decisions frame and weight word of the 16 slots
+matched the model on both links, and the flipped run failed on exactly its
+two words (1,432 passed, 2 failed). The short run on the same files passed
+356 checks. The figures, with the model's for each pair, are in
+runs/2026-12-22-top-load.md:
+
+=====================================  ====================
+Figure                                 Load run, 16 slots
+=====================================  ====================
+latency, first slot (codebook copy)    937.5 us
+latency, 48 + 48                       911.8 to 916.4 us
+latency, 48 + 0, 0 + 48 and 48 + 8     880.0 to 884.7 us
+latency, 8 + 48                        887.5 and 892.4 us
+latency, 0 + 0 behind 48 + 48          333.5 us
+first requests of consecutive slots    999.0 to 1,000.0 us
+acceptance after the last request      2.0 to 27.8 us
+byte
+interval between last weight words     57.5 to 1,938.0 us
+=====================================  ====================
+
+At one slot per millisecond no slot waited for the one before, so the
+unbalanced pairs cost nothing here. The model's figures of up to 1,414.1
+us for these pairs need the second slot's requests right behind the
+first's, which no run has sent yet. The two 8 + 48 slots took 0.7 and 5.6
+us more than model/schedule.py gives for them at this pace, although the
+model's unit times are meant to be at or above the image's.
+
 Not covered
 ~~~~~~~~~~~
 
+* Slots sent right behind one another under a noise load, which is where
+  the model puts the worst latency. The load run keeps the 1 ms pace.
 * A tx reset alone, a reset of link 1 alone, a reset of one link together
   with a reference fault (case 5 of the protocol models), and a dp or sel
   reset without the other. An access in the first cycle after a
