@@ -23,7 +23,7 @@ UNITS  := rsqrt_unit channel_rebuild correlation_engine greedy_selector zf_solve
 SMOKES := ebr_sdp ethernet_port_smoke link_framer_smoke timing_smoke shared_selector_smoke
 
 .PHONY: test checks lint docs-check model-test constraints-test unit smoke top-short synth pack mutants \
-        quality cases ooc pnr pnr-seeds long reference settings resets model clean
+        quality cases ooc pnr pnr-seeds long load reference settings resets model clean
 
 # CI entry point, four checks at a time
 test:
@@ -87,6 +87,9 @@ pnr-seeds: $(BUILD)/synth/$(TOP).json
 
 long:
 	tests/top/run.sh long
+
+load:
+	tests/top/run.sh load
 
 model:
 	$(MAKE) -C formal
