@@ -301,6 +301,19 @@ module channel_rebuild
     assign entry_re = tag_unused[1] ? 16'sd0 : $signed(beam_entry[31:16]);
     assign entry_im = tag_unused[1] ? 16'sd0 : $signed(beam_entry[15:0]);
 
+    // Each product register is the output register of its multiplier block.
+    for (genvar polarization = 0; polarization < 2; polarization++) begin : multipliers
+        mult18 #(.A_WIDTH(16), .B_WIDTH(17), .STAGES(1)) common_multiplier (
+            .clk(clk), .a(v_re), .b(c_sum[polarization]), .product(common_product[polarization])
+        );
+        mult18 #(.A_WIDTH(16), .B_WIDTH(17), .STAGES(1)) re_multiplier (
+            .clk(clk), .a(c_im[polarization]), .b(v_sum), .product(re_product[polarization])
+        );
+        mult18 #(.A_WIDTH(16), .B_WIDTH(17), .STAGES(1)) im_multiplier (
+            .clk(clk), .a(c_re[polarization]), .b(v_diff), .product(im_product[polarization])
+        );
+    end
+
     always_ff @(posedge clk) begin
         // operands
         v_re   <= entry_re;
@@ -314,11 +327,6 @@ module channel_rebuild
         end
 
         for (int polarization = 0; polarization < 2; polarization++) begin
-            // products
-            common_product[polarization] <= 33'(v_re) * 33'(c_sum[polarization]);
-            re_product[polarization]     <= 33'(c_im[polarization]) * 33'(v_sum);
-            im_product[polarization]     <= 33'(c_re[polarization]) * 33'(v_diff);
-
             // terms
             term_re[polarization] <= 34'(common_product[polarization]) - 34'(re_product[polarization]);
             term_im[polarization] <= 34'(common_product[polarization]) + 34'(im_product[polarization]);

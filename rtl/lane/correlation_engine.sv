@@ -209,15 +209,6 @@ module correlation_engine
     // three-multiplier conjugate product a conj(b), a from the row, b streamed:
     // re = b_re (a_re + a_im) - a_im (b_re - b_im),
     // im = b_re (a_re + a_im) - a_re (b_re + b_im)
-    logic signed [16:0] b_re   [4];
-    logic signed [16:0] a_re   [4];
-    logic signed [16:0] a_im   [4];
-    logic signed [17:0] a_sum  [4];
-    logic signed [17:0] b_sum  [4];
-    logic signed [17:0] b_diff [4];
-    logic signed [34:0] common_product [4];
-    logic signed [34:0] re_product     [4];
-    logic signed [34:0] im_product     [4];
     logic signed [34:0] common_late    [4];
     logic signed [34:0] re_late        [4];
     logic signed [34:0] im_late        [4];
@@ -230,28 +221,43 @@ module correlation_engine
     logic signed [17:0] entry_re;
     logic signed [17:0] entry_im;
 
+    // The product and late product registers are each multiplier block's
+    // pipeline and output registers. The operands stay in fabric registers,
+    // because the block's input registers would put the row RAM read, the
+    // operand select and a pre-adder on one path into the block, which missed
+    // 125 MHz out of context.
+    for (genvar bank = 0; bank < 4; bank++) begin : multipliers
+        logic signed [16:0] a_re;
+        logic signed [16:0] a_im;
+        logic signed [16:0] b_re;
+        logic signed [17:0] a_sum;
+        logic signed [17:0] b_sum;
+        logic signed [17:0] b_diff;
+
+        // operands
+        always_ff @(posedge clk) begin
+            a_re   <= $signed(operand[bank][33:17]);
+            a_im   <= $signed(operand[bank][16:0]);
+            a_sum  <= 18'($signed(operand[bank][33:17])) + 18'($signed(operand[bank][16:0]));
+            b_re   <= $signed(stream[bank][33:17]);
+            b_sum  <= 18'($signed(stream[bank][33:17])) + 18'($signed(stream[bank][16:0]));
+            b_diff <= 18'($signed(stream[bank][33:17])) - 18'($signed(stream[bank][16:0]));
+        end
+
+        // products
+        mult18 #(.A_WIDTH(17), .B_WIDTH(18), .STAGES(2)) common_multiplier (
+            .clk(clk), .a(b_re), .b(a_sum), .product(common_late[bank])
+        );
+        mult18 #(.A_WIDTH(17), .B_WIDTH(18), .STAGES(2)) re_multiplier (
+            .clk(clk), .a(a_im), .b(b_diff), .product(re_late[bank])
+        );
+        mult18 #(.A_WIDTH(17), .B_WIDTH(18), .STAGES(2)) im_multiplier (
+            .clk(clk), .a(a_re), .b(b_sum), .product(im_late[bank])
+        );
+    end
+
     always_ff @(posedge clk) begin
         for (int bank = 0; bank < 4; bank++) begin
-            // operands
-            a_re[bank]   <= $signed(operand[bank][33:17]);
-            a_im[bank]   <= $signed(operand[bank][16:0]);
-            a_sum[bank]  <= 18'($signed(operand[bank][33:17])) + 18'($signed(operand[bank][16:0]));
-            b_re[bank]   <= $signed(stream[bank][33:17]);
-            b_sum[bank]  <= 18'($signed(stream[bank][33:17])) + 18'($signed(stream[bank][16:0]));
-            b_diff[bank] <= 18'($signed(stream[bank][33:17])) - 18'($signed(stream[bank][16:0]));
-
-            // products
-            common_product[bank] <= 35'(b_re[bank]) * 35'(a_sum[bank]);
-            re_product[bank]     <= 35'(a_im[bank]) * 35'(b_diff[bank]);
-            im_product[bank]     <= 35'(a_re[bank]) * 35'(b_sum[bank]);
-
-            // A second product register, fed by the multiplier alone, can
-            // sit next to it, because yosys leaves the multiplier's own
-            // output register unused.
-            common_late[bank] <= common_product[bank];
-            re_late[bank]     <= re_product[bank];
-            im_late[bank]     <= im_product[bank];
-
             // terms
             term_re[bank] <= 36'(common_late[bank]) - 36'(re_late[bank]);
             term_im[bank] <= 36'(common_late[bank]) - 36'(im_late[bank]);

@@ -8,11 +8,11 @@ here=$root/tests/unit
 
 case $unit in
     channel_rebuild)
-        sources="rtl/mimo_pkg.sv rtl/common/ram_sdp.sv rtl/lane/candidate_store.sv rtl/lane/channel_store.sv
-                 rtl/lane/channel_rebuild.sv" ;;
+        sources="rtl/mimo_pkg.sv rtl/common/mult18.sv rtl/common/ram_sdp.sv rtl/lane/candidate_store.sv
+                 rtl/lane/channel_store.sv rtl/lane/channel_rebuild.sv" ;;
     correlation_engine)
         sources="rtl/mimo_pkg.sv rtl/common/ram_sdp.sv rtl/common/sync_bits.sv rtl/common/pulse_cross.sv
-                 rtl/common/handshake_cross.sv rtl/lane/channel_store.sv rtl/lane/matrix_store.sv
+                 rtl/common/handshake_cross.sv rtl/common/mult18.sv rtl/lane/channel_store.sv rtl/lane/matrix_store.sv
                  rtl/lane/correlation_engine.sv" ;;
     greedy_selector)
         sources="rtl/mimo_pkg.sv rtl/common/ram_sdp.sv rtl/lane/rsqrt_unit.sv rtl/lane/greedy_selector_lane.sv
