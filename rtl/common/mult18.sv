@@ -63,9 +63,8 @@ module mult18 #(
             .C12(1'b0), .C13(1'b0), .C14(1'b0), .C15(1'b0), .C16(1'b0), .C17(1'b0),
             .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
 
-            // The shift inputs have only dedicated routing from the next block,
-            // so they are left open, as are the clocks and enables that no
-            // register uses. A constant tied to them cannot be routed.
+            // Unused inputs stay open, as Yosys leaves them on the blocks it
+            // infers, because nextpnr failed to route constants tied to them.
             .SRIA0(), .SRIA1(), .SRIA2(), .SRIA3(), .SRIA4(), .SRIA5(),
             .SRIA6(), .SRIA7(), .SRIA8(), .SRIA9(), .SRIA10(), .SRIA11(),
             .SRIA12(), .SRIA13(), .SRIA14(), .SRIA15(), .SRIA16(), .SRIA17(),
