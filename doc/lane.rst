@@ -399,27 +399,31 @@ are a third above the clocks: 125 MHz for dp_clk, 167 MHz for rx_clk and
 Unit                LUT4     CCU2C  FF      EBR  MULT18  Fmax (target)
 ==================  =======  =====  ======  ===  ======  ==========================
 candidate_store     284      0      162     12   0       dp 133.2 (125), rx 815 (167)
-channel_rebuild     984 (1)  218    1,469   4    6       143.9 (125)
+channel_rebuild     947 (1)  218    941     4    6       144.1 (125)
 channel_store       671      0      759     8    0       154.2 (125)
-correlation_engine  582      548    3,367   0    12      130.1 (125)
+correlation_engine  589 (2)  548    1,443   0    12      161.8 (125)
 matrix_store        253      0      157     6    0       sel 133.8 (100), dp 230.9
                                                          (125)
-lane total          2,774    766    5,914   30   18
+lane total          2,744    766    3,462   30   18
 ==================  =======  =====  ======  ===  ======  ==========================
 
-(1) plus 36 DPR16X4 for the raw ports. nextpnr counts 4,760 TRELLIS_COMB
-for the five units together (rebuild 1,706, engine 1,840, stores 286, 673
-and 255), against the plan's 1,600 for the rebuild with its candidate store
-and 3,400 for the engine with its stores. Fmax is in MHz, seed 1 of the
-static placer.
+(1) plus 52 DPR16X4 for the coefficient rows and the raw ports. (2) plus 36
+DPR16X4 for the rows. nextpnr counts 5,042 TRELLIS_COMB for the five units
+together (rebuild 1,765, engine 2,063, stores 286, 673 and 255), against
+the plan's 1,600 for the rebuild with its candidate store and 3,400 for the
+engine with its stores. Fmax is in MHz, seed 1 of the static placer.
 
-yosys 0.69 maps each product onto a MULT18X18D without its input and output
-registers, so the operand and product registers stay in the fabric. The
-engine therefore registers each product twice, and the second register,
-which only the multiplier feeds, can sit next to it. Its worst path is an
-operand register through a multiplier into the first product register, 7.7
-ns on seed 1 when the operand register is placed away from the multiplier
-and 6.6 to 6.8 ns on seeds 2 and 3.
+yosys 0.69 maps a ``*`` onto a MULT18X18D without the block's own
+registers, so both units instantiate the block through mult18, which sets
+them directly. The engine's product and late product registers are the
+block's pipeline and output registers, and the rebuild's product register
+is its output register. The operand registers stay in the fabric next to
+their pre-adders, because with the block's input registers the row RAM
+read, the operand select and the pre-adder form one path into the block's
+pins, which missed 125 MHz out of context. This saves 840 flip-flops per
+engine and 198 per rebuild. The engine's worst path is now the row RAM read
+into an a_sum register (about 6.2 ns), and no worst path of either unit
+runs through a multiplier.
 
 Every ram_sdp whose two clocks are the same (the channel store banks and the
 codebook copy) gets read-during-write bypass logic from yosys, about 60
@@ -442,8 +446,14 @@ problem and let the other two through. The test checks every channel word,
 exponent, matrix entry and info word and the cycle counts above, and a
 second run with two planted errors must report both. The unit testbenches
 of tests/unit/run.sh cover the rebuild and the engine on their own,
-including a dp reset in mid-problem.
+including a dp reset in mid-problem. ``make netlist-correlation`` runs the
+engine's testbench on its synthesized netlist, with a MULT18X18D model of
+our own in tests/unit/models/. It passes like the RTL run and fails, as it
+should, with that model's pipeline one register short (``--short-pipeline``).
 
 Not covered: a dp reset while the selector holds a problem (the swallowed
 release), a selector reset in the window after a release, and drifting
 clocks between the two sides of a store.
+The rebuild's netlist run (``tests/unit/netlist/run.sh channel_rebuild``)
+fails every problem's first candidate, with the codebook's read data held
+at one value, and its cause is not known.

@@ -116,3 +116,53 @@ coefficient RAM, and the spread of about 2 MHz either way is placement.
 No check was planted in the rebuild's rows for this change. The smoke test
 and the unit testbench compare every channel word with the model, so a row
 one step off would show there, but that was not run.
+
+## Products in the multiplier blocks, 2026-12-22
+
+The rebuild's six products were registered once in the fabric, behind
+multipliers that Yosys maps without their own registers. They now go
+through rtl/common/mult18.sv with STAGES 1, so each product register is the
+block's output register (commit 71bcf97). The operand registers stay in the
+fabric for the reason given in the correlation engine's record: with the
+block's input registers, the pre-adders and the row RAM read would end at
+the block's pins. The beam entry's three operand registers also feed two
+blocks each, so inside the blocks they would be held twice.
+
+Same commands as above, with `rtl/common/mult18.sv` and
+`-v /usr/local/share/yosys/ecp5/cells_bb.v --allow-lib-module-redef` added
+to read_slang, run into build/dsp/ on commits 758cd68 and 71bcf97.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 | 946 | 947 |
+| CCU2C | 218 | 218 |
+| TRELLIS_FF | 1,139 | 941 |
+| packed TRELLIS_COMB | 1,764 | 1,765 |
+| MULT18X18D | 6 | 6 |
+| Fmax, seed 1 | 149.93 MHz | 144.13 MHz |
+| Fmax, seed 2 | 149.43 MHz | 144.78 MHz |
+| Fmax, seed 3 | 147.32 MHz | 146.69 MHz |
+
+The saving is 198 flip-flops per rebuild and 792 in the image. After the
+change, seeds 1 and 2 end on the exponent search (magnitude to exponent,
+6.94 and 6.91 ns) and seed 3 on the remaining-candidate search into
+next_index (6.82 ns). No worst path runs through a multiplier. We take the
+lower figures on seeds 1 and 2 to be placement of the exponent search,
+which the change did not touch.
+
+| Run | Result |
+|---|---|
+| `tests/unit/run.sh channel_rebuild` | channel_rebuild: 43 passed, 0 failed, output identical to 758cd68 |
+| `tests/unit/channel_rebuild_smoke/run.sh` | channel_rebuild_smoke: 17 passed, 0 failed |
+| `tests/top/run.sh short` | top_short: 356 passed, 0 failed |
+| check_synth, `--multipliers 6` | LUT4 947, TRELLIS_FF 941, DP16KD 4, MULT18X18D 6, passes |
+| `tests/unit/netlist/run.sh channel_rebuild` | channel_rebuild netlist: 2 passed, 41 failed |
+
+The netlist run of the rebuild fails, and it fails in exactly the same way
+on 758cd68, before this change. In every problem the first candidate's 32
+ports come out equal, because the codebook's read data (beam_entry, from
+four DP16KD in cells_sim.v) stays at one value through that candidate while
+the RTL's changes every cycle. Later candidates match. We have not found
+whether this is the simulation model of DP16KD or a real difference of the
+mapped codebook, so no make target runs the rebuild's netlist, and the
+question is open.

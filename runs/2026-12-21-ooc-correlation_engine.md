@@ -170,3 +170,98 @@ head one word off fails 15 of 17 checks. Simulation cannot show the
 hazard that the offset write avoids, since a model reads the old word even
 at the address being written. A slice count of the placed unit and the
 full image's placement were not run.
+
+## Products in the multiplier blocks, 2026-12-22
+
+The full image filled 93 % of the slices in placement, and every multiplier
+of the engine still had its operand, product and late product registers in
+the fabric, about 315 flip-flops per bank. Yosys 0.69 leaves the registers
+of MULT18X18D unused when it maps a `*`, so the products now go through
+rtl/common/mult18.sv, which instantiates the block directly under
+`SYNTHESIS` (defined by read_slang, not by Verilator) and is plain
+registered logic otherwise. Its STAGES parameter picks the output register
+alone, the pipeline and output registers, or those and the input registers.
+
+We first put all three stages into the block (STAGES 3, uncommitted). That
+saves 1,260 flip-flops, but it missed 125 MHz on seed 2. The operand
+register no longer breaks the path from the head pointer through the row
+RAM, the operand select and the pre-adder's carry chain, and that path now
+ends at the block's input pins, which sit in a fixed row away from the
+logic:
+
+```
+Info:   clk-to-q  0.46  0.46 Source head_pointer_TRELLIS_FF_Q_2.Q
+Info:    routing  1.47  1.93 Net head_pointer[3] (66,43) -> (52,43)
+Info:      logic  0.21  2.13 Source row_bank[2].row_word.0.1$DPRAM_COMB1.F
+Info:    routing  0.80  2.94 Net row_bank[2].row_word.0.1_DO_1[0] (52,43) -> (52,41)
+Info:      logic  0.21  3.15 Source multipliers[2].a_im_LUT4_Z_11.F
+Info:    routing  2.10  5.25 Net operand[39] (52,41) -> (50,57)
+...
+Info:    routing  1.85  8.16 Net multipliers[2].a_sum[15] (52,57) -> (69,58)
+Info:      setup  0.06  8.23 Source multipliers[2].common_multiplier.multiplier.B15
+Info: 2.00 ns logic, 6.22 ns routing
+```
+
+The committed engine (71bcf97) keeps the six operand registers per bank in
+the fabric, next to their pre-adders, and uses STAGES 2, so the product and
+late product registers are the block's pipeline and output registers. This
+saves 840 flip-flops per engine and 3,360 in the image. The cycle count,
+ports and results are unchanged. In the first attempt the block's unused
+shift inputs, clocks, enables and resets were tied to constants, and
+nextpnr could not route its ground net ("Failed to find a route for arc
+355 of net $PACKER_GND_NET"). They are now left open, as Yosys leaves them
+on the blocks it infers. Which pin could not be reached was not traced.
+
+The commands are those above with `rtl/common/mult18.sv` and
+`-v /usr/local/share/yosys/ecp5/cells_bb.v --allow-lib-module-redef` added
+to read_slang, run into build/dsp/ on commit 758cd68 (before) and on
+71bcf97 (after). The placed after netlist is cell for cell the one that
+71bcf97 gives.
+
+| Figure | Before | All three stages (not kept) | After |
+|---|---|---|---|
+| LUT4 | 583 | 584 | 589 |
+| CCU2C | 548 | 548 | 548 |
+| TRELLIS_FF | 2,283 | 1,023 | 1,443 |
+| packed TRELLIS_COMB | 2,057 | 2,058 | 2,063 |
+| MULT18X18D | 12 | 12 | 12 |
+| Fmax, seed 1 | 149.66 MHz | 134.88 MHz | 161.84 MHz |
+| Fmax, seed 2 | 148.08 MHz | 121.58 MHz, fails | 159.13 MHz |
+| Fmax, seed 3 | 151.19 MHz | 142.78 MHz | 164.12 MHz |
+
+Every worst path after the change is the head pointer through the row RAM,
+the operand select and the pre-adder into an a_sum register (6.09 to 6.28
+ns), and none of them runs through a multiplier. nextpnr 0.11.1 carries
+timing cases for the block with no registers, input, pipeline, output or
+all registers, and we did not check in its source which case it applies to
+the pipeline and output registers together.
+
+| Run | Result |
+|---|---|
+| `tests/unit/run.sh correlation_engine` | 17 passed, 0 failed, output identical to 758cd68 |
+| `tests/unit/netlist/run.sh correlation_engine` (`make netlist-correlation`) | correlation_engine netlist: 17 passed, 0 failed, output identical to the RTL run |
+| the same with `--short-pipeline` | correlation_engine netlist: 1 passed, 16 failed |
+| the same two on the all-three-stages version | 17 passed, 0 failed and 1 passed, 16 failed |
+| `tests/unit/channel_rebuild_smoke/run.sh` | channel_rebuild_smoke: 17 passed, 0 failed |
+| `tests/top/run.sh short` | top_short: 356 passed, 0 failed |
+| `make lint` | no warning |
+| `make synth` (check_synth) on 758cd68 | LUT4 40106, TRELLIS_FF 45000, DP16KD 173, MULT18X18D 96, passes |
+| `make synth` (check_synth) with the engine and rebuild changes | LUT4 40125, TRELLIS_FF 40848, DP16KD 173, MULT18X18D 96, passes |
+| check_synth on the engine alone, `--multipliers 12` | LUT4 589, TRELLIS_FF 1443, MULT18X18D 12, passes |
+
+The netlist run synthesizes the engine alone with synth_ecp5, writes it with
+write_verilog and runs the unit testbench on it in Verilator, with
+cells_sim.v read in place and tests/unit/models/MULT18X18D.sv for the
+multiplier, which cells_sim.v does not model. That model is our own reading
+of the block's registers and covers only the modes that mult18 uses. Its
+`MULT18X18D_SHORT_PIPELINE` define drops one register, and the run then
+fails as it should. The run takes about 50 s on two cores, so it is part of
+`make test`. check_synth needed no change, since the instantiated blocks
+are counted as MULT18X18D like the inferred ones. The image loses 4,152
+flip-flops, exactly four engines' 840 and four rebuilds' 198.
+
+Not run: the full image's placement with this change, a slice count of the
+placed engine, and the engine placed with its channel store (the path from
+the store's output register to the operand registers is as before). The
+model's reading of the block was not compared with the vendor's own
+simulation library, which is not installed.
