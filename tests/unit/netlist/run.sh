@@ -6,8 +6,6 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 unit=${1:-}
 cells=/usr/local/share/yosys/ecp5
 
-# The rebuild's netlist still fails every problem's first candidate, with the
-# codebook read stuck, so no make target runs it.
 case $unit in
     channel_rebuild)
         design="rtl/mimo_pkg.sv rtl/common/mult18.sv rtl/common/ram_sdp.sv rtl/lane/channel_rebuild.sv"
@@ -19,16 +17,18 @@ case $unit in
                rtl/common/handshake_cross.sv rtl/lane/channel_store.sv rtl/lane/matrix_store.sv"
         multipliers=12 ;;
     *)
-        echo "usage: tests/unit/netlist/run.sh channel_rebuild|correlation_engine [--short-pipeline]" >&2
+        echo "usage: tests/unit/netlist/run.sh channel_rebuild|correlation_engine [--short-pipeline] [--ebr-register]" >&2
         exit 2 ;;
 esac
 
-# --short-pipeline takes one register out of the model's pipeline, which must fail
+# --short-pipeline takes one register out of the multiplier model's pipeline
+# and --ebr-register turns on every block RAM output register, and either must fail
 defines=()
 name=$unit
 for option in "${@:2}"; do
     case $option in
-        --short-pipeline) defines+=(-DMULT18X18D_SHORT_PIPELINE); name=${unit}_short ;;
+        --short-pipeline) defines+=(-DMULT18X18D_SHORT_PIPELINE); name=${name}_short ;;
+        --ebr-register) defines+=(-DDP16KD_EXTRA_REGISTER); name=${name}_ebr ;;
         *) echo "unknown option $option" >&2; exit 2 ;;
     esac
 done
@@ -41,7 +41,8 @@ fail() {
 }
 
 cd "$root" || exit 1
-for file in $design $bench "$cells/cells_bb.v" "$cells/cells_sim.v" tests/unit/models/MULT18X18D.sv; do
+for file in $design $bench "$cells/cells_bb.v" "$cells/cells_sim.v" tests/unit/models/MULT18X18D.sv \
+    tests/unit/netlist/DP16KD.sv; do
     [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$build"
@@ -57,11 +58,14 @@ python3 flow/check_synth.py "$build/stat.txt" --multipliers $multipliers || fail
 python3 tests/unit/vectors.py "$unit" "$build/vectors" --drops 0 >"$build/vectors.log" 2>&1 \
     || { cat "$build/vectors.log" >&2; fail "vector generation failed"; }
 
-# The netlist takes the ECP5 library models and our own MULT18X18D, which
-# the library does not model.
+# The netlist takes the ECP5 library models and our own MULT18X18D and
+# DP16KD. The library has no MULT18X18D, and its DP16KD is an empty blackbox
+# whose outputs are never driven. Our models must come before cells_sim.v,
+# because Verilator keeps the first of two modules with one name.
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
     --build-jobs 2 -j 2 "${defines[@]}" -I"$cells" -Irtl --top-module tb_$unit -Mdir "$build/obj" -o sim \
-    flow/lint.vlt $bench "$build/$unit.v" tests/unit/models/MULT18X18D.sv "$cells/cells_sim.v" \
+    flow/lint.vlt $bench "$build/$unit.v" tests/unit/models/MULT18X18D.sv tests/unit/netlist/DP16KD.sv \
+    "$cells/cells_sim.v" \
     "tests/unit/$unit/tb_$unit.sv" >"$build/verilator.log" 2>&1 \
     || { tail -n 30 "$build/verilator.log" >&2; fail "verilator build failed"; }
 
