@@ -23,13 +23,13 @@ UNITS  := rsqrt_unit channel_rebuild correlation_engine greedy_selector zf_solve
 SMOKES := ebr_sdp ethernet_port_smoke link_framer_smoke timing_smoke shared_selector_smoke
 
 .PHONY: test checks lint docs-check model-test constraints-test unit smoke top-short synth pack mutants \
-        netlist-correlation quality cases ooc pnr pnr-seeds long load reference settings resets model clean
+        netlist-correlation netlist-rebuild quality cases ooc pnr pnr-seeds long load reference settings resets model clean
 
 # CI entry point, four checks at a time
 test:
 	$(MAKE) -j4 -O checks
 
-checks: lint docs-check model-test constraints-test unit smoke top-short synth pack mutants netlist-correlation
+checks: lint docs-check model-test constraints-test unit smoke top-short synth pack mutants netlist-correlation netlist-rebuild
 
 lint:
 	verilator --lint-only -Wall flow/lint.vlt $(RTL) $(ECP5_CELLS) -I$(ECP5_DIR) --top-module $(TOP)
@@ -55,9 +55,12 @@ smoke:
 top-short:
 	tests/top/run.sh short
 
-# unit testbench on the synthesized engine
+# unit testbenches on the synthesized engine and rebuild
 netlist-correlation:
 	tests/unit/netlist/run.sh correlation_engine
+
+netlist-rebuild:
+	tests/unit/netlist/run.sh channel_rebuild
 
 # full synthesis and packing
 $(BUILD)/synth/$(TOP).json: $(RTL) $(MEMS) flow/synth.ys

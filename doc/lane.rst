@@ -446,14 +446,15 @@ problem and let the other two through. The test checks every channel word,
 exponent, matrix entry and info word and the cycle counts above, and a
 second run with two planted errors must report both. The unit testbenches
 of tests/unit/run.sh cover the rebuild and the engine on their own,
-including a dp reset in mid-problem. ``make netlist-correlation`` runs the
-engine's testbench on its synthesized netlist, with a MULT18X18D model of
-our own in tests/unit/models/. It passes like the RTL run and fails, as it
-should, with that model's pipeline one register short (``--short-pipeline``).
+including a dp reset in mid-problem. ``make netlist-correlation`` and
+``make netlist-rebuild`` run the engine's and the rebuild's testbenches on
+their synthesized netlists, with a MULT18X18D model of our own in
+tests/unit/models/ and a DP16KD model of our own in tests/unit/netlist/,
+because the DP16KD of the Yosys library is a blackbox. Both pass like the
+RTL runs, and they fail, as they should, with the multiplier model's
+pipeline one register short (``--short-pipeline``) and, for the rebuild,
+with every EBR output register turned on (``--ebr-register``).
 
 Not covered: a dp reset while the selector holds a problem (the swallowed
 release), a selector reset in the window after a release, and drifting
 clocks between the two sides of a store.
-The rebuild's netlist run (``tests/unit/netlist/run.sh channel_rebuild``)
-fails every problem's first candidate, with the codebook's read data held
-at one value, and its cause is not known.
