@@ -711,7 +711,7 @@ previous one is still in correlation.
    * - LUTs
      - TRELLIS_COMB after packing (``make pack``), against the
        requirements' estimate of 53,800
-     - 62,627 of 83,640 (74 %)
+     - 63,896 of 83,640 (76 %)
 
 The Ethernet EBRs are the frame buffer (2), the codebook staging copy (4),
 the two register response buffers (1 each) and the decisions store (1). The
@@ -734,7 +734,12 @@ synthesized are the selector (about 5,400 LUT places, counting a carry cell
 as two and a LUT RAM cell as six, against the estimate of 3,800) and the
 solver (about 4,900 against 2,600). Sharing the solvers too would save
 another 9,700, but a solve under a noise load then falls behind two lanes'
-correlations (doc/design_review.rst).
+correlations (doc/design_review.rst). Since then the correlation engine's
+and the rebuild's row registers have become LUT RAMs, the selector's delay
+pipelines carry only candidate indices, and the engine's and the rebuild's
+products sit in the multipliers' own registers. Together these took the
+flip-flops from 51,540 to 40,848 and added 1,269 LUT places, most of them
+LUT RAM.
 
 Update and fallback image
 -------------------------

@@ -89,8 +89,10 @@ time) passed on a clean clone with an empty HOME in 538 s on this machine's
 | Smoke tests | receive ring and parser, framer (aborts in every part of a frame), timing (outages of 4,000 and 6,000 s, corrected and frozen words, power-on glitch), ebr_sdp, shared selector (14 checks for both lane pairs); none failed | `make smoke` |
 | Correlation engine rate | 9,419 cycles at n = 48 (9,408 + 11 fill) | tests/unit/correlation_engine |
 | Multipliers | 96 MULT18X18D, no fabric multiplier | `make synth` |
+| Netlist runs | the correlation engine's and the rebuild's unit testbenches on their synthesized netlists, 17 and 43 checks passed, none failed; each fails on a planted pipeline fault | `make netlist-correlation netlist-rebuild`, runs/2026-12-22-rebuild-netlist.md |
+| Noise load and unbalanced slots at top level, 16 slots at 1 ms | 1,433 passed, 0 failed with NOISE0 = 2,048 and NOISE1 = 3,072 (every solve regularized), 48 + 0 and 0 + 48 behind 48 + 48, 48 + 8, 8 + 48 and an empty slot; latency 333.5 to 937.5 us, every slot accepted within 28 us | `make load`, runs/2026-12-22-top-load.md |
 | Planted faults | 4 of 4 caught (one in the LPF, three in the RTL) | `make mutants`, tests/mutants/table.csv |
-| Out-of-context closure, a third above each clock | selector 118.6 MHz (target 100); correlation 130.1, rebuild 143.9, solver 128.2 (target 125); framer 178.7, sequencer 169.9, slot timing 197.0, reference monitor 173.9 (target 167) | runs/2026-12-21-ooc-*.md |
+| Out-of-context closure, a third above each clock | selector 121.3 MHz (target 100); correlation 159.1, rebuild 144.1, solver 128.2 (target 125); framer 178.7, sequencer 169.9, slot timing 197.0, reference monitor 173.9 (target 167) | runs/2026-12-21-ooc-*.md |
 
 ### Known issues
 
@@ -115,10 +117,15 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    147.7 to 150.0 MHz (runs/2026-12-21-ooc-ethernet_port.md). It meets the
    real 125 MHz out of context.
 3. The solver takes 3,985 cycles per problem at K = 8 against the estimate of
-   2,900, and 4,858 to 4,903 under a noise load (limit 5,000). The latency
-   model stays inside the bound with it, but no top-level run has a noise
-   load yet, nor the unbalanced cases (48 + 0 behind 48 + 48, 48 + 8 loaded)
-   that the reviews of the shared selector ask for.
+   2,900, and 4,858 to 4,903 under a noise load (limit 5,000). The load run
+   (runs/2026-12-22-top-load.md) plays the unbalanced cases at the 1 ms
+   pace, where no slot waits for the one before, so the model's worst cases,
+   which send a slot's requests right behind the previous slot's, have not
+   run at top level. In that run two 8 + 48 slots took 0.7 and 5.6 us longer
+   than model/schedule.py gives, so the model is not a strict upper bound,
+   and the model gives 1,414.1 us for 0 + 48 right behind a loaded 48 + 48,
+   a case missing from its list, above the 1,409.6 us the specification
+   quotes (still under 1,500 us).
 4. The protocol models (`make model`, formal/) still fail on the RTL as
    built in one candidate-buffer case: after a lane reset the lanes can
    still announce a buffer whose close is in the crossing but not yet
@@ -134,8 +141,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 6. Top-level coverage still missing: a tx reset alone (tx_reset comes only
    with every other domain's), a reset of link 1 alone, a link reset during
    a reference fault, an access in the first cycle
-   after a lane, link or tim reset, loss of rx_clk, noise writes, writes
-   during the codebook copy, forced fallback and non-zero fallback weights.
+   after a lane, link or tim reset, loss of rx_clk, noise writes during
+   traffic, writes during the codebook copy, forced fallback and non-zero
+   fallback weights.
    The settings and resets runs are outside CI. The shared selector's smoke
    test runs sel_clk alone, with no reset in mid-traffic and no drift
    against dp_clk. The reference run's check that no second fault follows
@@ -144,18 +152,24 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 7. Not built: the flash updater and the fallback image (the FLASH registers
    answer status 2), PHY management over MDIO, and any use of the link
    status words beyond counting them. The status pair's format is assumed.
-8. Release items not yet done: line coverage, the netlist smoke test, a
-   four-state Icarus run of the top level, the bitstream, the interface
-   timing budgets and routed bounds on the clock crossings.
+8. Release items not yet done: line coverage, a netlist smoke test of the
+   whole image (only the correlation engine's and the rebuild's netlists
+   run, `make netlist-correlation netlist-rebuild`), a four-state Icarus
+   run of the top level, the bitstream, the interface timing budgets and
+   routed bounds on the clock crossings.
 9. The regularized path saturates its diagonal load once N reaches
    2^(2 s_k); above about N = 2^18 the fixed weights no longer follow the
    floating-point regularized solution (runs/2026-12-21-model-quality.md).
 10. The leakage figure seen from the layer side (strongest other member's
     power from a layer) reaches -15.2 dB with 12 candidates; the bar is met
     at the member, which is the statistic of the quality record.
-11. The DP16KD simulation model in tests/top/models is the project's own
-    reading of the primitive, because Yosys ships only a blackbox, and the
-    other primitive models are checked only against each other.
+11. The DP16KD simulation models in tests/top/models (36-bit mode) and
+    tests/unit/netlist (9, 18 and 36-bit modes, of which only the 9-bit mode
+    has run) and the MULT18X18D model in tests/unit/models are the
+    project's own reading of the primitives, because Yosys ships only
+    blackboxes for them. They have not been compared with each other or
+    with the vendor's models, and the other primitive models are checked
+    only against each other.
 12. The receive ring holds at most 16 frames, so a burst of short frames
     behind a stalled parser is cut there; the DU must wait for each register
     response while requests flow (doc/interface.rst).
