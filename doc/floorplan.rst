@@ -4,9 +4,14 @@ Floorplan
 Each lane is held in a full-height strip of the die, and each shared
 selector in the half that holds its two lanes. flow/floorplan.py makes the
 regions before placement (``--pre-place``), and flow/pnr.sh runs it with the
-static placer and router2. Nothing else is constrained: the Ethernet port,
-the link framers, slot timing and lane control are placed freely, and the
-frozen pins keep the PHY on the top edge and the links on the left and right.
+static placer and router2. The lanes' and selectors' LUT RAM cells
+(TRELLIS_RAMW and the LUTs in DPRAM or RAMW_BLOCK mode) are left out of the
+regions. With them in, the static placer's legaliser ran for more than 40
+minutes without finishing on two netlists, and without them it takes a few
+minutes; the annealer still pulls them next to their lane. Nothing else is
+constrained: the Ethernet port, the link framers, slot timing and lane
+control are placed freely, and the frozen pins keep the PHY on the top edge
+and the links on the left and right.
 
 =========  ==============  ======================================
 Region     Tiles (x, y)    Cells
@@ -31,3 +36,10 @@ DSP row. With one quadrant per lane the two lower lanes filled that row (50
 of its 52 multipliers) and routing stalled at about 9,000 overused wires.
 The strips spread the multipliers and brought the overuse down further
 (runs/2026-12-21-pnr-shared-selector.md).
+
+With the flip-flop cuts of 2026-12-22 (40,848 flip-flops) the strips gave
+the first routed image on seed 2 (runs/2026-12-22-pnr-routed.md). Its worst
+paths are the control paths that cross between regions, and the link
+framers sit in the middle of the die, away from their pins, so the next
+floorplan step is to hold the framers, the Ethernet port and lane control
+near their pins and their lanes.

@@ -1,4 +1,4 @@
-# nextpnr --pre-place script: one quadrant per lane, one half per selector
+# nextpnr --pre-place script: one strip per lane, one half per selector
 import re
 
 # Lane 2c + s takes carrier c and subbands 7s to 7s + 6. Each lane gets a
@@ -23,11 +23,29 @@ PATTERNS = [
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
+
+# LUT RAM cells stay free: with them held in the strips, the static placer's
+# legaliser ran for over 40 minutes without finishing on some netlists, and
+# the annealer still pulls them next to their lane.
+def is_lut_ram(cell):
+    if cell.type == "TRELLIS_RAMW":
+        return True
+    for key, value in cell.params:
+        if key == "MODE":
+            text = value.as_string() if hasattr(value, "as_string") else str(value)
+            return text in ("DPRAM", "RAMW_BLOCK")
+    return False
+
+
 counts = {}
+free = 0
 for cell_name, cell in ctx.cells:
     for pattern, prefix in PATTERNS:
         match = pattern.match(cell_name)
         if match:
+            if is_lut_ram(cell):
+                free += 1
+                break
             region = prefix + match.group(1)
             ctx.constrainCellToRegion(cell_name, region)
             counts[region] = counts.get(region, 0) + 1
@@ -36,4 +54,6 @@ for cell_name, cell in ctx.cells:
 for region in REGIONS:
     if counts.get(region, 0) == 0:
         raise RuntimeError(f"floorplan: no cell matched region {region}")
-print("floorplan: " + ", ".join(f"{region} {counts[region]}" for region in REGIONS))
+if free == 0:
+    raise RuntimeError("floorplan: no LUT RAM cell found in the lanes, the MODE test has gone stale")
+print("floorplan: " + ", ".join(f"{region} {counts[region]}" for region in REGIONS) + f", LUT RAM cells free {free}")

@@ -11,24 +11,26 @@ BELS = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "A
         "TRELLIS_IO", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "IOLOGIC", "SIOLOGIC", "DCCA"]
 
 COLOURS = {
-    "correlation": (220, 60, 50), "channel": (240, 150, 40), "candidate": (200, 180, 60),
-    "matrix": (250, 110, 110), "greedy": (60, 120, 220), "rsqrt": (100, 170, 250),
-    "zf": (60, 180, 90), "lane": (150, 90, 200), "link": (30, 200, 200), "ethernet": (200, 90, 160),
-    "mac": (200, 90, 160), "request": (200, 90, 160), "register": (170, 70, 140),
-    "frame": (210, 120, 180), "decision": (180, 110, 170), "rgmii": (200, 90, 160),
-    "slot": (120, 120, 40), "ref": (120, 120, 40), "timing": (120, 120, 40),
+    "lane0": (220, 60, 50), "lane1": (240, 150, 40), "lane2": (60, 180, 90), "lane3": (60, 120, 220),
+    "selector0": (150, 90, 200), "selector1": (200, 90, 160), "lane control": (200, 180, 60),
+    "ethernet": (30, 200, 200), "links": (120, 120, 40), "timing": (250, 110, 110),
 }
 
+UNITS = [
+    (re.compile(r"lanes\.lanes\[(\d)\]\."), "lane"),
+    (re.compile(r"lanes\.selectors\[(\d)\]\."), "selector"),
+    (re.compile(r"lanes\."), "lane control"),
+    (re.compile(r"ethernet\."), "ethernet"),
+    (re.compile(r"gen_link\["), "links"),
+    (re.compile(r"(timing|sequencer|monitor|tick_cross|accept_cross)\."), "timing"),
+]
 
-def unit_of(cell):
-    source = cell.get("attributes", {}).get("src", "")
-    match = re.search(r"([A-Za-z0-9_]+)\.sv", source)
-    if not match:
-        return "other"
-    stem = match.group(1)
-    for key in COLOURS:
-        if stem.startswith(key):
-            return key
+
+def unit_of(name):
+    for pattern, unit in UNITS:
+        match = pattern.match(name)
+        if match:
+            return unit + (match.group(1) if match.groups() else "")
     return "other"
 
 
@@ -50,14 +52,15 @@ def placement_picture(routed, path, scale=4):
     design = json.load(open(routed))
     module = list(design["modules"].values())[0]
     tiles = {}
-    for cell in module["cells"].values():
+    for name, cell in module["cells"].items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if not match:
             continue
         key = (int(match.group(1)), int(match.group(2)))
-        tiles.setdefault(key, {}).setdefault(unit_of(cell), 0)
-        tiles[key][unit_of(cell)] += 1
+        unit = unit_of(name)
+        tiles.setdefault(key, {}).setdefault(unit, 0)
+        tiles[key][unit] += 1
     width, height = 127 * scale, 96 * scale
     pixels = [[255] * (3 * width) for _ in range(height)]
     for (x, y), units in tiles.items():
@@ -77,7 +80,6 @@ def main():
     parser.add_argument("--routed")
     parser.add_argument("--png")
     parser.add_argument("--targets", nargs="*", default=[], help="clock=MHz pairs that must be met")
-    parser.add_argument("--paths", type=int, default=3)
     args = parser.parse_args()
 
     report = json.load(open(args.report))
@@ -100,12 +102,18 @@ def main():
             print(f"  {name}: no such clock in the report")
             failed = True
 
-    print("Worst paths:")
-    for path in report["critical_paths"][:args.paths]:
+    print("Worst path of each clock:")
+    crossings = 0
+    for path in report["critical_paths"]:
+        if path["from"] != path["to"]:
+            crossings += 1
+            continue
         total = sum(step["delay"] for step in path["path"])
         first = path["path"][0]["from"]["cell"] if path["path"] else "?"
         last = path["path"][-1]["to"]["cell"] if path["path"] else "?"
-        print(f"  {path['from']} -> {path['to']}: {total:.2f} ns, {first} -> {last}")
+        print(f"  {path['from']}: {total:.2f} ns, {first} -> {last}")
+    print(f"Cross-domain and I/O paths in the report: {crossings}")
+    print("Colours: " + ", ".join(f"{unit} {colour}" for unit, colour in COLOURS.items()) + ", other grey")
 
     if args.routed and args.png:
         placement_picture(args.routed, args.png)

@@ -77,6 +77,7 @@ time) passed on a clean clone with an empty HOME in 538 s on this machine's
 
 | Item | Figure | Where |
 |---|---|---|
+| Placed and routed on the device | seed 2: 63,896 LUT places (76 %), 40,848 flip-flops, 173 EBR, 96 MULT18X18D, 42 I/O; router2 converged after 98 iterations (timing not met, known issue 1) | `make pnr SEED=2`, runs/2026-12-22-pnr-routed.md |
 | Frozen pinout | 42 ports, every LOCATE, IOBUF and FREQUENCY line checked against constraints/pins.csv, clocks.csv and the Trellis I/O database | `make constraints-test`, runs/2026-12-21-pinout-check.md |
 | Model quality, 10,080 problems at 48 + 48 candidates, 41.7 to 69.9 dB spread | groups equal to float 99.84 % (bar 99 %); leakage at the member mean -70.7 dB, worst -51.0 dB (bar -30 dB); column norms 0.99764 to 1.00213 | runs/2026-12-21-model-quality.md |
 | Short top-level run, real top level, drifting clocks, bad FCS, stalls, rx reset | 356 checks passed, 0 failed: every decision, register response and weight word on both links against the model | `make top-short` |
@@ -98,20 +99,22 @@ time) passed on a clean clone with an empty HOME in 538 s on this machine's
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. The full device has not been routed yet
-   (runs/2026-12-21-pnr-shared-selector.md, runs/2026-12-21-pnr-attempts.md).
-   Sharing each selector between the carriers brought the packed image from
-   73,620 to 62,627 of 83,640 LUTs (74 %), and a floorplan of one
-   full-height strip per lane (flow/floorplan.py, doc/floorplan.rst) with
-   the static placer and router2 brought router2's overuse from about
-   100,000 wires to 1,200, but every run then stalled or turned upwards
-   again, and router1 on the same placement was far from done when the runs
-   were stopped. The placement-stage estimates are far below the clocks
-   (dp_clk 44.4 MHz against 93.75 MHz on seed 3), so closure, the four
-   seeds and hold are all open. The lanes have to become smaller next: the
-   solver is the largest and most congested unit, and sharing it needs a
-   channel staging buffer to keep the latency bound under a noise load
-   (doc/design_review.rst).
+1. Timing does not close on the full device. The image places and routes
+   (runs/2026-12-22-pnr-routed.md, seed 2 of commit 5624fc3's netlist,
+   `make pnr SEED=2`), but dp_clk reaches 49.8 MHz against 93.75 MHz,
+   sel_clk 58.7 against 75, tx_clk 75.5, rgmii_rxc 77.0, sclk_left 84.0,
+   sclk_right 97.3 and tim_clk 115.1 against 125 MHz. The worst paths are
+   control paths that cross the lane regions in one cycle (the weight round
+   robin of lane control, the selector's handshake with the group FIFOs,
+   the candidate store write port, the bridge's register decode), and the
+   link framers sit in the middle of the die, away from their pins. Only one
+   of five seeds routed, so the image routes only just, at 76 % of the LUT
+   places. The routed result needed the strip floorplan with the LUT RAM
+   cells left free, the static placer and router2, and flow/pnr.sh passes
+   `--timing-allow-fail` so that nextpnr's status lets its checks run.
+   Hold, the other seeds and the crossing bounds in routed delays are not
+   checked. A change that would hold the fallback beam in LUT RAM was
+   reviewed and not built (doc/design_review.rst).
 2. The Ethernet port misses its out-of-context target of 167 MHz: receive
    163.4 to 178.0 MHz (seed 3 fails, seeds 2 and 4 did not place), transmit
    147.7 to 150.0 MHz (runs/2026-12-21-ooc-ethernet_port.md). It meets the
