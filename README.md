@@ -60,7 +60,8 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 | `make quality` | the model's quality run (outside CI) |
 | `make cases` | regenerate tests/cases from the model |
 | `make pnr SEED=n`, `make pnr-seeds` | place and route on one seed or four (outside CI) |
-| `make long`, `make reference` | full-length top-level runs (outside CI) |
+| `make long`, `make load`, `make reference` | full-length top-level runs, the load run with a noise load and unbalanced slots (outside CI) |
+| `make netlist-correlation`, `make netlist-rebuild` | unit testbenches on the synthesized engine and rebuild |
 | `make settings`, `make resets` | settings during traffic and each domain reset alone (outside CI) |
 | `make model` | the protocol models (rumur, outside CI) |
 
@@ -68,10 +69,10 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 
 The figures below come from the run records they name, each of which gives
 its commit; the figures of the CI checks (lint, documents, model, units,
-smoke tests, short top-level run, synthesis, packing and planted faults)
-come from commit 4cf5236, on which `.ci/run` (`make test`, four checks at a
-time) passed on a clean clone with an empty HOME in 538 s on this machine's
-15 cores. The commits after it change only documents and run records.
+smoke tests, short top-level run, synthesis, packing, planted faults and
+the two netlist runs) come from commit 25c8bc3, on which `.ci/run` (`make
+test`, four checks at a time) passed on a clean clone with an empty HOME in
+475 s on this machine's 15 cores.
 
 ### Met
 
