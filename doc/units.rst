@@ -198,3 +198,13 @@ The solver emits every word of its problem (8 layers x 32 ports, unused
 layers zero) on a valid/ready weight stream (problem, layer, port, data) and
 one 17-word decision record with target slot zero, which lane_control fills
 in.
+
+lane_control takes each lane's weight stream into a two-entry register
+slice whose ready is a flip-flop, and a round robin over the four slices
+writes one word per dp_clk cycle to the framer buffers, each lane in turn. A
+lane's weight_ready therefore never depends on another lane's weight_valid.
+A word accepted from a lane in cycle n is on weight_wr_en in cycle n + 2 at
+the earliest, and it counts towards the slot's 7,168 words in the cycle
+after that write. The decision records need no slice, because a lane's
+decision_ready is formed from lane_control's own registers and the decision
+FIFO's fill, not from any lane's valid.

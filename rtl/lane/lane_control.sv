@@ -224,15 +224,65 @@ module lane_control
     end
 
     // weight merge
-    logic [1:0] weight_turn;
-    logic [1:0] weight_pick;
-    logic       weight_any;
+    // Each lane's words enter a two-entry slice whose ready is a flip-flop,
+    // and the round robin picks among the slices. The lanes are placed in
+    // strips across the die, so a ready formed from the other lanes' valids
+    // in the same cycle cannot close at dp_clk.
+    typedef struct packed {
+        logic        tag;
+        logic [4:0]  problem;
+        logic [2:0]  layer;
+        logic [4:0]  port;
+        logic [31:0] data;
+    } weight_word_t;
+
+    weight_word_t weight_head [4];
+    weight_word_t weight_spare [4];
+    logic [3:0]   weight_head_valid;
+    logic [3:0]   weight_spare_valid;
+    logic [3:0]   weight_take;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : weight_slices
+        weight_word_t incoming;
+        logic         accept;
+
+        assign incoming = {lane_weight_tag[lane], lane_weight_problem[lane], lane_weight_layer[lane],
+                           lane_weight_port[lane], lane_weight_data[lane]};
+        assign accept   = lane_weight_valid[lane] && lane_weight_ready[lane];
+
+        always_ff @(posedge clk or posedge reset) begin
+            if (reset) begin
+                weight_head_valid[lane]  <= 1'b0;
+                weight_spare_valid[lane] <= 1'b0;
+                lane_weight_ready[lane]  <= 1'b0;
+            end else if (weight_take[lane] || !weight_head_valid[lane]) begin
+                weight_head_valid[lane]  <= weight_spare_valid[lane] || accept;
+                weight_spare_valid[lane] <= 1'b0;
+                lane_weight_ready[lane]  <= 1'b1;
+            end else if (accept) begin
+                weight_spare_valid[lane] <= 1'b1;
+                lane_weight_ready[lane]  <= 1'b0;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (weight_take[lane] || !weight_head_valid[lane])
+                weight_head[lane] <= weight_spare_valid[lane] ? weight_spare[lane] : incoming;
+            if (lane_weight_ready[lane])
+                weight_spare[lane] <= incoming;
+        end
+    end
+
+    logic [1:0]   weight_turn;
+    logic [1:0]   weight_pick;
+    logic         weight_any;
+    weight_word_t weight_picked;
 
     always_comb begin
         weight_pick = weight_turn;
         weight_any  = 1'b0;
         for (int offset = 3; offset >= 0; offset--) begin
-            if (lane_weight_valid[2'(weight_turn + 2'(offset))]) begin
+            if (weight_head_valid[2'(weight_turn + 2'(offset))]) begin
                 weight_pick = 2'(weight_turn + 2'(offset));
                 weight_any  = 1'b1;
             end
@@ -240,10 +290,12 @@ module lane_control
     end
 
     always_comb begin
-        lane_weight_ready = '0;
+        weight_take = '0;
         if (weight_any)
-            lane_weight_ready[weight_pick] = 1'b1;
+            weight_take[weight_pick] = 1'b1;
     end
+
+    assign weight_picked = weight_head[weight_pick];
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -257,11 +309,10 @@ module lane_control
     end
 
     always_ff @(posedge clk) begin
-        weight_wr_link   <= lane_weight_port[weight_pick][4];
-        weight_wr_buffer <= lane_weight_tag[weight_pick];
-        weight_wr_addr   <= {lane_weight_problem[weight_pick], lane_weight_layer[weight_pick],
-                             lane_weight_port[weight_pick][3:0]};
-        weight_wr_data   <= lane_weight_data[weight_pick];
+        weight_wr_link   <= weight_picked.port[4];
+        weight_wr_buffer <= weight_picked.tag;
+        weight_wr_addr   <= {weight_picked.problem, weight_picked.layer, weight_picked.port[3:0]};
+        weight_wr_data   <= weight_picked.data;
     end
 
     // decision merge
@@ -320,7 +371,7 @@ module lane_control
         for (int t = 0; t < 2; t++) begin
             record_done[t] = decision_take && lane_decision_last[decision_lane]
                            && lane_decision_tag[decision_lane] == 1'(t);
-            weight_done[t] = weight_any && lane_weight_tag[weight_pick] == 1'(t);
+            weight_done[t] = weight_wr_en && weight_wr_buffer == 1'(t);
         end
     end
 
