@@ -341,6 +341,46 @@ the other lane, until the solver takes words. A lane's problems reach the
 selector in order and it takes one at a time, so every store still releases
 its halves in the order it handed them out.
 
+The selector sits in its own half of the die and the group FIFOs of its two
+lanes in two strips of that half, so the group stream crosses the die in
+flip-flops only. The FIFO's write side registers its room (dc_fifo with
+WRITE_SLACK = 5), and lane_array registers that flag again on the
+selector's side, where it serves as the selector's group_ready. Each word taken on
+it goes out through a register in lane_array and into an input register in
+the lane, which writes it into the FIFO without a handshake. The room seen
+at the selector was measured four cycles before the word that it lets out
+reaches the FIFO, and four earlier words can still be on their way, so the
+flag is high only while at least five words are free. The FIFO still fills
+to all 64 words.
+
+The four group FIFOs see the same two resets, so their reset synchronizers
+are identical, and synthesis merged them into the one of lane 3. Logic that
+used the merged flag was then named after lane 3 and the floorplan placed
+it with lane 3, which is how the worst sel_clk path of the first routed
+image ran from selector 0 to x = 91 to 94 and back. Each dc_fifo therefore
+copies the synchronized reset of the other side into a kept flip-flop of
+its own, and its pointer and flag logic reads only that copy. A flush now
+starts and ends one cycle later on each side.
+
+======================================  =================  ====================
+Group handshake                         Before             Now
+======================================  =================  ====================
+Selector's take to the FIFO write       same cycle         2 sel_clk cycles
+                                                           later
+Solver's read to the selector's         Gray pointer       Gray pointer
+group_ready                             crossing           crossing and 2
+                                                           sel_clk cycles
+group_ready high while the FIFO counts  fewer than 64      fewer than 60 words
+                                        words
+======================================  =================  ====================
+
+Every group word therefore reaches the solver two sel_clk cycles (26.7 ns)
+later than before. The selector's own cycle counts, which the unit testbench
+measures with group_ready high, and their limits in selector.rst do not
+change. The selector is held only while a FIFO counts 60 words or more,
+four words sooner than before, and since a group has at most 45 words that
+needs a second group waiting behind the first.
+
 shared_selector
 ~~~~~~~~~~~~~~~
 
@@ -361,13 +401,16 @@ matrix_rd_addr       out  11     to both lanes
 matrix_rd_data       in   2x36   per lane, the owner's is used
 matrix_release       out  2      to the owner only
 group_valid          out  2      valid on the lane of the group's problem
-group_ready          in   2      per lane, from its group FIFO
+group_ready          in   2      per lane, the registered room of its group
+                                 FIFO (lane_array)
 group_data           out  36     to both lanes
 group_last           out  1      to both lanes
 ===================  ===  =====  ===============================================
 
 The lane exports its matrix store's offer, read port and release, the floor
 of the problem its store offers, and takes the group stream into its FIFO.
+On the lane, group_valid writes a word without a handshake, and group_room
+replaces group_ready.
 
 Resets
 ------
@@ -384,7 +427,9 @@ dropped the same way. A selector reset that comes after a release but before
 the solver has received the group leaves that channel half held until the
 next dp reset, because the group is lost in the selector's FIFO. A selector
 reset drops the problems of both lanes that share it. A lane reset resets
-dp_clk and sel_clk together and does not hit this case.
+dp_clk and sel_clk together and does not hit this case. Group words that
+are in the registers between the selector and a FIFO when that FIFO is
+emptied by a reset of either side are dropped with the FIFO's contents.
 
 An rx reset does not touch the lanes' stores.
 

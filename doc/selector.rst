@@ -167,6 +167,11 @@ min(8, n), 2 n + 20 cycles for the load and 8 cycles more, which gives 54
 cycles at n = 1, 989 at n = 16 and 2,560 at n = 48, above every row of the
 table.
 
+In the lane array the selector's group_ready is a registered copy of the
+FIFO's room, and each word reaches the lane's FIFO two cycles after it is
+taken (lane.rst, Shared selector). The counts above end at the take, so
+neither they nor the limits change.
+
 Reciprocal square root unit
 ---------------------------
 

@@ -1,10 +1,14 @@
 // Dual-clock FIFO with Gray-coded pointers. Each side sees the other side's
 // reset through a synchronizer and holds both pointers in reset with it, so
 // a reset on either side empties the FIFO and neither port accepts a
-// transfer until both sides are out of reset.
+// transfer until both sides are out of reset. With WRITE_SLACK = m above
+// zero, wr_ready comes from a flip-flop and is high only while m or more
+// words are free, and every wr_valid is written, so a writer may send a word
+// up to m - 2 cycles after the cycle in which it saw wr_ready high.
 module dc_fifo #(
     parameter int WIDTH = 32,
-    parameter int DEPTH_LOG2 = 4
+    parameter int DEPTH_LOG2 = 4,
+    parameter int WRITE_SLACK = 0
 ) (
     input  logic             wr_clk,
     input  logic             wr_reset,
@@ -43,13 +47,49 @@ module dc_fifo #(
         .clk(wr_clk), .reset(wr_reset), .d(rd_gray), .q(rd_gray_at_wr)
     );
 
-    assign wr_flush         = rd_reset_at_wr;
+    // Each side takes the other side's reset into a kept flip-flop of its
+    // own. FIFOs that share both resets have identical synchronizers, which
+    // synthesis merges into one, and the pointer logic of every such FIFO
+    // would then be named after, and placed with, the one that survives.
+    (* keep *)
+    always_ff @(posedge wr_clk or posedge wr_reset) begin
+        if (wr_reset)
+            wr_flush <= 1'b1;
+        else
+            wr_flush <= rd_reset_at_wr;
+    end
+
+    logic                wr_take;
+    logic [DEPTH_LOG2:0] wr_fill;
+
     assign rd_pointer_at_wr = gray_to_binary(rd_gray_at_wr);
-    assign wr_ready         = !wr_flush
-                            && (wr_pointer - rd_pointer_at_wr) != (DEPTH_LOG2 + 1)'(DEPTH);
+    assign wr_fill          = wr_pointer - rd_pointer_at_wr;
+
+    if (WRITE_SLACK == 0) begin : exact_ready
+        assign wr_ready = !wr_flush && wr_fill != (DEPTH_LOG2 + 1)'(DEPTH);
+        assign wr_take  = wr_valid && wr_ready;
+    end else begin : early_ready
+        always_ff @(posedge wr_clk or posedge wr_reset) begin
+            if (wr_reset)
+                wr_ready <= 1'b0;
+            else
+                wr_ready <= !wr_flush && 32'(wr_fill) <= DEPTH - WRITE_SLACK;
+        end
+
+        assign wr_take = wr_valid && !wr_flush;
+
+`ifndef SYNTHESIS
+        /* verilator lint_off SYNCASYNCNET */
+        always @(posedge wr_clk) begin
+            if (!wr_reset && wr_take && wr_fill == (DEPTH_LOG2 + 1)'(DEPTH))
+                $error("dc_fifo written while full");
+        end
+        /* verilator lint_on SYNCASYNCNET */
+`endif
+    end
 
     always_ff @(posedge wr_clk) begin
-        if (wr_valid && wr_ready)
+        if (wr_take)
             memory[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
     end
 
@@ -60,7 +100,7 @@ module dc_fifo #(
         end else if (wr_flush) begin
             wr_pointer <= '0;
             wr_gray    <= '0;
-        end else if (wr_valid && wr_ready) begin
+        end else if (wr_take) begin
             wr_pointer <= wr_pointer + 1'b1;
             wr_gray    <= (wr_pointer + 1'b1) ^ ((wr_pointer + 1'b1) >> 1);
         end
@@ -74,7 +114,14 @@ module dc_fifo #(
         .clk(rd_clk), .reset(rd_reset), .d(wr_gray), .q(wr_gray_at_rd)
     );
 
-    assign rd_flush         = wr_reset_at_rd;
+    (* keep *)
+    always_ff @(posedge rd_clk or posedge rd_reset) begin
+        if (rd_reset)
+            rd_flush <= 1'b1;
+        else
+            rd_flush <= wr_reset_at_rd;
+    end
+
     assign wr_pointer_at_rd = gray_to_binary(wr_gray_at_rd);
     assign rd_valid         = !rd_flush && wr_pointer_at_rd != rd_pointer;
     assign rd_data          = memory[rd_pointer[DEPTH_LOG2-1:0]];

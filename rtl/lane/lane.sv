@@ -58,7 +58,7 @@ module lane
     output logic [35:0]  matrix_rd_data,
     input  logic         matrix_release,
     input  logic         group_valid,
-    output logic         group_ready,
+    output logic         group_room,
     input  logic [35:0]  group_data,
     input  logic         group_last,
 
@@ -249,12 +249,33 @@ module lane
     // to the selector, and stays until seven problems later.
     assign problem_floor = setting_floor[place(problem_id)];
 
+    // group stream input register
+    // Words come without a handshake, and the selector sees group_room
+    // through its own register, so a word can reach the FIFO three cycles
+    // after the room it was sent on. The room therefore needs five free words.
+    localparam int GROUP_SLACK = 5;
+
+    logic        group_in_valid, group_in_last;
+    logic [35:0] group_in_data;
+
+    always_ff @(posedge sel_clk or posedge sel_reset) begin
+        if (sel_reset)
+            group_in_valid <= 1'b0;
+        else
+            group_in_valid <= group_valid;
+    end
+
+    always_ff @(posedge sel_clk) begin
+        group_in_data <= group_data;
+        group_in_last <= group_last;
+    end
+
     logic        solver_group_valid, solver_group_ready, solver_group_last;
     logic [35:0] solver_group_data;
 
-    dc_fifo #(.WIDTH(37), .DEPTH_LOG2(6)) group_fifo (
+    dc_fifo #(.WIDTH(37), .DEPTH_LOG2(6), .WRITE_SLACK(GROUP_SLACK)) group_fifo (
         .wr_clk(sel_clk), .wr_reset(sel_reset),
-        .wr_valid(group_valid), .wr_ready(group_ready), .wr_data({group_last, group_data}),
+        .wr_valid(group_in_valid), .wr_ready(group_room), .wr_data({group_in_last, group_in_data}),
         .rd_clk(dp_clk), .rd_reset(dp_reset),
         .rd_valid(solver_group_valid), .rd_ready(solver_group_ready),
         .rd_data({solver_group_last, solver_group_data})

@@ -248,7 +248,7 @@ module lane_array
     logic [15:0] lane_problem_floor [4];
     logic [3:0]  lane_matrix_rd_en, lane_matrix_release;
     logic [35:0] lane_matrix_rd_data [4];
-    logic [3:0]  lane_group_valid, lane_group_ready;
+    logic [3:0]  lane_group_valid, lane_group_room;
     logic        pair_matrix_rd_half [2];
     logic [10:0] pair_matrix_rd_addr [2];
     logic [35:0] pair_group_data [2];
@@ -290,7 +290,7 @@ module lane_array
             .matrix_rd_data(lane_matrix_rd_data[lane_index]),
             .matrix_release(lane_matrix_release[lane_index]),
             .group_valid(lane_group_valid[lane_index]),
-            .group_ready(lane_group_ready[lane_index]),
+            .group_room(lane_group_room[lane_index]),
             .group_data(pair_group_data[lane_index % 2]),
             .group_last(pair_group_last[lane_index % 2]),
 
@@ -310,8 +310,15 @@ module lane_array
         );
     end
 
+    // The selector sits in its own half of the die and its lanes' group FIFOs
+    // in two strips, so the group handshake is cut into flip-flops at both
+    // ends: the FIFO's room is registered again here, and each word taken on
+    // it goes out through a register to the lane's input register.
     for (genvar pair = 0; pair < 2; pair++) begin : selectors
-        logic [1:0] matrix_rd_en, matrix_release, group_valid;
+        logic [1:0]  matrix_rd_en, matrix_release, group_valid;
+        logic [1:0]  group_room, send_valid;
+        logic [35:0] group_data, send_data;
+        logic        group_last, send_last;
 
         shared_selector selector_unit (
             .clk(sel_clk), .reset(sel_reset),
@@ -327,17 +334,36 @@ module lane_array
             .matrix_rd_data('{lane_matrix_rd_data[pair], lane_matrix_rd_data[pair + 2]}),
             .matrix_release,
             .group_valid,
-            .group_ready({lane_group_ready[pair + 2], lane_group_ready[pair]}),
-            .group_data(pair_group_data[pair]),
-            .group_last(pair_group_last[pair])
+            .group_ready(group_room),
+            .group_data,
+            .group_last
         );
+
+        // group stream output register
+        always_ff @(posedge sel_clk or posedge sel_reset) begin
+            if (sel_reset) begin
+                group_room <= '0;
+                send_valid <= '0;
+            end else begin
+                group_room <= {lane_group_room[pair + 2], lane_group_room[pair]};
+                send_valid <= group_valid & group_room;
+            end
+        end
+
+        always_ff @(posedge sel_clk) begin
+            send_data <= group_data;
+            send_last <= group_last;
+        end
+
+        assign pair_group_data[pair] = send_data;
+        assign pair_group_last[pair] = send_last;
 
         assign lane_matrix_rd_en[pair]       = matrix_rd_en[0];
         assign lane_matrix_rd_en[pair + 2]   = matrix_rd_en[1];
         assign lane_matrix_release[pair]     = matrix_release[0];
         assign lane_matrix_release[pair + 2] = matrix_release[1];
-        assign lane_group_valid[pair]        = group_valid[0];
-        assign lane_group_valid[pair + 2]    = group_valid[1];
+        assign lane_group_valid[pair]        = send_valid[0];
+        assign lane_group_valid[pair + 2]    = send_valid[1];
     end
 
     logic rx_in_reset;
