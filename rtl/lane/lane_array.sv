@@ -314,11 +314,16 @@ module lane_array
     // in two strips, so the group handshake is cut into flip-flops at both
     // ends: the FIFO's room is registered again here, and each word taken on
     // it goes out through a register to the lane's input register.
+    // The registers' names are kept, because synthesis otherwise names them
+    // after the lanes' nets and the floorplan places them in the lane strips.
     for (genvar pair = 0; pair < 2; pair++) begin : selectors
         logic [1:0]  matrix_rd_en, matrix_release, group_valid;
-        logic [1:0]  group_room, send_valid;
-        logic [35:0] group_data, send_data;
-        logic        group_last, send_last;
+        logic [35:0] group_data;
+        logic        group_last;
+
+        (* keep *) logic [1:0]  group_room, send_valid;
+        (* keep *) logic [35:0] send_data;
+        (* keep *) logic        send_last;
 
         shared_selector selector_unit (
             .clk(sel_clk), .reset(sel_reset),
