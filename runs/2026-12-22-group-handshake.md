@@ -94,8 +94,9 @@ lane strips of the selector's own half, one LUT away from the selector.
 
 The selector testbenches exercise greedy_selector and shared_selector,
 which did not change, and were run before the kept reset copies. The short
-and long runs include the kept reset copies but not the keep attributes in
-lane_array, which change names only. `make lint` passed on the final RTL.
+and long runs include the kept reset copies, and the long run was made
+before the keep attributes in lane_array, which change names only. `make lint`
+and the short run passed on the final RTL.
 
 A scratch testbench in the build folder drove a 64-word dc_fifo with
 WRITE_SLACK = 5 through the same two registers on the ready and two on the
