@@ -10,6 +10,10 @@ module sync_bits #(
 );
     (* keep *) logic [WIDTH-1:0] meta;
 
+    // Keep on the process, not only on the wire: otherwise synthesis merges
+    // identical synchronizers of different lanes into one, which then sits
+    // in one lane's region and drives the others across the die.
+    (* keep *)
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             meta <= RESET_VALUE;
