@@ -114,7 +114,14 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    cells left free, the static placer and router2, and flow/pnr.sh passes
    `--timing-allow-fail` so that nextpnr's status lets its checks run.
    Hold, the other seeds and the crossing bounds in routed delays are not
-   checked. A change that would hold the fallback beam in LUT RAM was
+   checked. The registered weight merge, the registered group handshake and
+   the kept synchronizers that followed (commit 1e69862) have not been
+   placed and routed: the static placer's legaliser had not finished on
+   their netlist after 15 minutes, as on two earlier netlists for more than
+   35, for a reason not found. The floorplan assigns cells to regions by
+   their names, and synthesis can name one lane's logic after another's
+   nets, so it needs a sturdier rule. No top-level test fills a group FIFO
+   up to its new slack of five words. A change that would hold the fallback beam in LUT RAM was
    reviewed and not built (doc/design_review.rst).
 2. The Ethernet port misses its out-of-context target of 167 MHz: receive
    163.4 to 178.0 MHz (seed 3 fails, seeds 2 and 4 did not place), transmit

@@ -148,3 +148,21 @@ registers on the control paths that cross regions (the weight round robin,
 the group FIFO handshake, the candidate store write port and rx_reset
 fan-out, the bridge's register decode), regions for the framers and the
 Ethernet port near their pins, and more seeds.
+
+## After this run
+
+Three changes followed, aimed at the worst paths above: a register slice
+per lane in front of lane control's weight merge
+(runs/2026-12-22-weight-merge.md), a registered handshake between each
+selector and its lanes' group FIFOs, with each FIFO keeping its own copy of
+the other side's reset (runs/2026-12-22-group-handshake.md), and a keep on
+every synchronizer process in sync_bits. Synthesis had merged the identical
+reset synchronizers of the four lanes' group FIFOs into the one named after
+lane 3, which the floorplan then held in lane 3's strip, so the sel_clk path
+above ran from selector 0 across the die to x = 91 to 94 and back. The
+netlist of commit 1e69862 has 40,287 LUT4 and 41,488 flip-flops. Its
+placement on seeds 1 to 4 (`make pnr-seeds`) was still in the static
+placer's legaliser after 15 minutes when this record was written, as the
+netlists of b8fc97d and 758cd68 had been for more than 35 minutes, while
+those of d1f852f and 5624fc3 legalised in a few minutes; the cause is not
+known. The effect of the three changes on the routed clocks is not measured.
