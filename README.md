@@ -82,7 +82,7 @@ test`, four checks at a time) passed on a clean clone with an empty HOME in
 | Frozen pinout | 42 ports, every LOCATE, IOBUF and FREQUENCY line checked against constraints/pins.csv, clocks.csv and the Trellis I/O database | `make constraints-test`, runs/2026-12-21-pinout-check.md |
 | Model quality, 10,080 problems at 48 + 48 candidates, 41.7 to 69.9 dB spread | groups equal to float 99.84 % (bar 99 %); leakage at the member mean -70.7 dB, worst -51.0 dB (bar -30 dB); column norms 0.99764 to 1.00213 | runs/2026-12-21-model-quality.md |
 | Short top-level run, real top level, drifting clocks, bad FCS, stalls, rx reset | 356 checks passed, 0 failed: every decision, register response and weight word on both links against the model | `make top-short` |
-| Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 899.6 to 927.1 us against 1,500 us; last-word intervals 874.4 to 1,006.3 us | `make long`, runs/2026-12-21-shared-selector.md; rerun on 08a5093 with the same figures, and on the branches of the registered weight merge and group handshake with worst latencies of 927.119 and 927.127 us (runs/2026-12-22-weight-merge.md, runs/2026-12-22-group-handshake.md) |
+| Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 899.6 to 927.1 us against 1,500 us; last-word intervals 874.4 to 1,006.3 us | `make long`, runs/2026-12-21-shared-selector.md; rerun on 08a5093 with the same figures and on 1e69862, 1,689 passed with a worst latency of 927.151 us, and on the branches of the registered weight merge and group handshake with worst latencies of 927.119 and 927.127 us (runs/2026-12-22-weight-merge.md, runs/2026-12-22-group-handshake.md) |
 | Latency model, every ordered pair of two slots from seven candidate mixes, loaded and not | worst 1,409.6 us against 1,500 us; 1,431.8 us with every unit at its testbench limit | `pytest tests/model/test_schedule.py`, runs/2026-12-21-shared-selector.md |
 | Settings during traffic at top level | 409 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, a refused staging write, a floor written between slots | `make settings`, runs/2026-12-21-top-settings-resets.md |
 | Each domain reset alone at top level | 625 passed, 0 failed: lane reset while a slot computes, link reset in a payload and link 0 alone (marked fallback on both links, the cut slot never sent), tim reset between frames | `make resets`, doc/verification.rst |
