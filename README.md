@@ -117,7 +117,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    checked. The registered weight merge, the registered group handshake and
    the kept synchronizers that followed (commit 1e69862) have not been
    placed and routed: the static placer's legaliser had not finished on
-   their netlist after 15 minutes, as on two earlier netlists for more than
+   their netlist after 25 minutes, when the runs were stopped, as on two earlier netlists for more than
    35, for a reason not found. The floorplan assigns cells to regions by
    their names, and synthesis can name one lane's logic after another's
    nets, so it needs a sturdier rule. No top-level test fills a group FIFO

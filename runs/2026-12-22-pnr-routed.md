@@ -162,7 +162,7 @@ lane 3, which the floorplan then held in lane 3's strip, so the sel_clk path
 above ran from selector 0 across the die to x = 91 to 94 and back. The
 netlist of commit 1e69862 has 40,287 LUT4 and 41,488 flip-flops. Its
 placement on seeds 1 to 4 (`make pnr-seeds`) was still in the static
-placer's legaliser after 15 minutes when this record was written, as the
+placer's legaliser after 25 minutes and was stopped, as the
 netlists of b8fc97d and 758cd68 had been for more than 35 minutes, while
 those of d1f852f and 5624fc3 legalised in a few minutes; the cause is not
 known. The effect of the three changes on the routed clocks is not measured.
