@@ -70,9 +70,10 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 The figures below come from the run records they name, each of which gives
 its commit; the figures of the CI checks (lint, documents, model, units,
 smoke tests, short top-level run, synthesis, packing, planted faults and
-the two netlist runs) come from commit 25c8bc3, on which `.ci/run` (`make
+the two netlist runs) come from commit aaedfbc, on which `.ci/run` (`make
 test`, four checks at a time) passed on a clean clone with an empty HOME in
-475 s on this machine's 15 cores.
+549 s on this machine's 15 cores. The commit after it changes only this
+README.
 
 ### Met
 
