@@ -47,8 +47,12 @@ python3 flow/run_summary.py "$out/report.json" --log "$out/nextpnr.log" --routed
 summary_status=${PIPESTATUS[0]}
 python3 flow/check_crossings.py "$out/report.json" --table doc/clocks.rst | tee "$out/crossings.txt"
 crossings_status=${PIPESTATUS[0]}
+python3 flow/timing_paths.py "$out/report.json" --top 25 > "$out/paths.txt"
+paths_status=$?
+head -n 1 "$out/paths.txt"
+grep -E "^(==|timing_paths)| failing endpoints" "$out/paths.txt"
 
 echo "pnr seed $seed: nextpnr $nextpnr_status, constraints $constraints_status, timing $summary_status," \
-    "crossings $crossings_status"
+    "crossings $crossings_status, paths $paths_status"
 [ "$nextpnr_status" -eq 0 ] && [ "$constraints_status" -eq 0 ] && [ "$summary_status" -eq 0 ] \
-    && [ "$crossings_status" -eq 0 ]
+    && [ "$crossings_status" -eq 0 ] && [ "$paths_status" -eq 0 ]

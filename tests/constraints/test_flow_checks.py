@@ -305,3 +305,44 @@ def test_crossings_fail_on_late_synchronizer_input(tmp_path):
     late["endpoints"][0]["delay"] = [7.8, 7.9]
     code, output = check_planted(tmp_path, good_nets() + [late], table)
     assert code == 0, output
+
+
+PATHS = os.path.join(REPO, "flow", "timing_paths.py")
+
+
+def endpoint_report(worst_arrival, reported_arrival):
+    """Two tx_clk endpoints and a critical path whose total is reported_arrival."""
+    nets = [
+        {"net": "a", "driver": "unit.lut_a", "port": "F", "event": "posedge $glbnet$tx_clk", "sources": [],
+         "endpoints": [{"cell": "unit.count_TRELLIS_FF_Q_1", "port": "DI", "event": "posedge $glbnet$tx_clk",
+                        "delay": [1.0, worst_arrival]}]},
+        {"net": "b", "driver": "unit.lut_b", "port": "F", "event": "posedge $glbnet$tx_clk", "sources": [],
+         "endpoints": [{"cell": "unit.state_TRELLIS_FF_Q", "port": "CE", "event": "posedge $glbnet$tx_clk",
+                        "delay": [1.0, 3.0]}]},
+    ]
+    content = report(fmax=1000.0 / worst_arrival, nets=nets)
+    content["critical_paths"] = [{"from": "posedge $glbnet$tx_clk", "to": "posedge $glbnet$tx_clk",
+                                  "path": [{"type": "logic", "delay": reported_arrival}]}]
+    return content
+
+
+def test_paths_lists_failing_endpoints(tmp_path):
+    code, output = run(PATHS, write(tmp_path, "r.json", endpoint_report(9.0, 9.0)))
+    assert code == 0, output
+    assert "worst slack -1.000 ns" in output
+    assert "1 failing endpoints of 2" in output
+    assert "unit.count" in output
+
+
+def test_paths_fail_when_worst_differs_from_report(tmp_path):
+    code, output = run(PATHS, write(tmp_path, "r.json", endpoint_report(9.0, 7.0)))
+    assert code == 1, output
+    assert "differs from the report" in output
+
+
+def test_paths_fail_without_detailed_timing(tmp_path):
+    content = endpoint_report(9.0, 9.0)
+    del content["detailed_net_timings"]
+    code, output = run(PATHS, write(tmp_path, "r.json", content))
+    assert code != 0, output
+    assert "detailed_net_timings" in output
