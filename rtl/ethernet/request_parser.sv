@@ -107,8 +107,21 @@ module request_parser
     logic [9:0]    issue_address;
     read_tag_t     issue_tag;
     read_tag_t     pipe_tag [READ_LATENCY-1];
+    /* verilator lint_off UNUSEDSIGNAL */
     read_tag_t     data_tag;
+    read_tag_t     tag_ahead;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic          reads_idle;
+
+    // candidate word kinds, decoded a cycle ahead of their data
+    logic          candidate_ahead;
+    logic          data_candidate;
+    logic          data_info_last;
+    logic          data_info_high;
+    logic          data_info_middle;
+    logic          data_coefficient_i;
+    logic          data_coefficient_q;
+    logic          data_first_coefficient;
 
     // header fields
     logic [47:0]   source;
@@ -644,12 +657,22 @@ module request_parser
                 reads_idle = 1'b0;
     end
 
+    assign tag_ahead       = pipe_tag[READ_LATENCY - 2];
+    assign candidate_ahead = tag_ahead.kind == READ_CANDIDATE;
+
     // candidate words, five cycles after their reads
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             for (int i = 0; i < READ_LATENCY - 1; i++)
                 pipe_tag[i] <= '0;
-            data_tag          <= '0;
+            data_tag               <= '0;
+            data_candidate         <= 1'b0;
+            data_info_last         <= 1'b0;
+            data_info_high         <= 1'b0;
+            data_info_middle       <= 1'b0;
+            data_coefficient_i     <= 1'b0;
+            data_coefficient_q     <= 1'b0;
+            data_first_coefficient <= 1'b0;
             info_high         <= '0;
             info_middle       <= '0;
             coefficient_i     <= '0;
@@ -669,34 +692,43 @@ module request_parser
             data_tag      <= pipe_tag[READ_LATENCY - 2];
             cand_wr_valid <= 1'b0;
 
-            if (data_tag.kind == READ_CANDIDATE) begin
+            // The word kind is decoded from the tag a cycle early, so the
+            // candidate write registers take one registered enable each.
+            data_candidate         <= candidate_ahead;
+            data_info_high         <= candidate_ahead && tag_ahead.info && tag_ahead.offset[1:0] == 2'd0;
+            data_info_middle       <= candidate_ahead && tag_ahead.info && tag_ahead.offset[1:0] == 2'd1;
+            data_info_last         <= candidate_ahead && tag_ahead.info && tag_ahead.offset[1];
+            data_coefficient_i     <= candidate_ahead && !tag_ahead.info && tag_ahead.offset[0];
+            data_coefficient_q     <= candidate_ahead && !tag_ahead.info && !tag_ahead.offset[0];
+            data_first_coefficient <= candidate_ahead && !tag_ahead.info && tag_ahead.offset == 8'd3;
+
+            if (data_candidate) begin
                 cand_wr_buffer  <= write_buffer;
                 cand_wr_carrier <= carrier[0];
                 cand_wr_index   <= 6'(first_index + 8'(data_tag.candidate));
-                if (data_tag.info) begin
-                    case (data_tag.offset[1:0])
-                        2'd0:    info_high <= frame_data;
-                        2'd1:    info_middle <= frame_data;
-                        default: begin
-                            cand_wr_valid   <= 1'b1;
-                            cand_wr_info    <= 1'b1;
-                            cand_wr_subband <= '0;
-                            cand_wr_coef    <= '0;
-                            cand_wr_data    <= {info_high, info_middle, frame_data};
-                        end
-                    endcase
-                end else if (data_tag.offset[0]) begin
-                    coefficient_i <= frame_data;
-                    if (data_tag.offset == 8'd3)
-                        coefficient_index <= '0;
-                end else begin
-                    cand_wr_valid     <= 1'b1;
-                    cand_wr_info      <= 1'b0;
-                    cand_wr_subband   <= coefficient_index[6:3];
-                    cand_wr_coef      <= coefficient_index[2:0];
-                    cand_wr_data      <= {16'd0, coefficient_i, frame_data};
-                    coefficient_index <= coefficient_index + 1'b1;
-                end
+            end
+            if (data_info_high)
+                info_high <= frame_data;
+            if (data_info_middle)
+                info_middle <= frame_data;
+            if (data_info_last) begin
+                cand_wr_valid   <= 1'b1;
+                cand_wr_info    <= 1'b1;
+                cand_wr_subband <= '0;
+                cand_wr_coef    <= '0;
+                cand_wr_data    <= {info_high, info_middle, frame_data};
+            end
+            if (data_coefficient_i)
+                coefficient_i <= frame_data;
+            if (data_first_coefficient)
+                coefficient_index <= '0;
+            if (data_coefficient_q) begin
+                cand_wr_valid     <= 1'b1;
+                cand_wr_info      <= 1'b0;
+                cand_wr_subband   <= coefficient_index[6:3];
+                cand_wr_coef      <= coefficient_index[2:0];
+                cand_wr_data      <= {16'd0, coefficient_i, frame_data};
+                coefficient_index <= coefficient_index + 1'b1;
             end
         end
     end
