@@ -79,7 +79,10 @@ every candidate updated.
 The group stream is built last: word 0 (problem, K, half and stop reason), the
 K member words from the table, and G in member order read from the matrix
 store with the conjugate rule. Words are read only when the eight-word output
-FIFO has room for them, which is enough for one word a cycle.
+FIFO has room for them, which is enough for one word a cycle. Each word
+waits one cycle in a register before it is written into the FIFO, because
+the member words come straight from the info table's read port, whose EBR
+has no output register.
 
 Lane schedule
 -------------
@@ -156,17 +159,20 @@ on seeds 1 and 2 (runs/2026-12-23-lane-area.md). The selector takes about
 1.13 times the 3,800 LUTs of the plan's estimate.
 
 Cycles from the cycle a problem is taken to the cycle its last group word is
-taken, with group_ready high, measured in the unit testbench:
+taken, with group_ready high, measured in the unit testbench. The register
+in front of the group FIFO added one cycle to every case of the testbench
+(2,346 to 2,347 at n = 48, K = 8); the random row was measured before it
+and is given here with that cycle added:
 
 =====================================  ==========
 Problem                                Cycles
 =====================================  ==========
-n = 48, K = 8, model drops             2,287 to 2,429
-n = 48, K = 8, full-scale channels     2,524
-n = 48, K = 8, 247 random problems     690 to 2,524
-n = 48, all priorities zero            104
-n = 1                                  49
-n = 0                                  4
+n = 48, K = 8, model drops             2,288 to 2,430
+n = 48, K = 8, full-scale channels     2,525
+n = 48, K = 8, 247 random problems     691 to 2,525
+n = 48, all priorities zero            105
+n = 1                                  50
+n = 0                                  5
 =====================================  ==========
 
 The selector is shared by two lanes, so its limit is a little under half a
@@ -176,7 +182,7 @@ margins).
 
 A pass over m candidates at member k takes ceil(m / 3) L + 24 to 26 cycles,
 each decision 14 to 16 cycles (mostly the rsqrt latency) and the output
-about K (K + 1) / 2 + K + 6 cycles. Stalls on group_ready lengthen only the
+about K (K + 1) / 2 + K + 7 cycles. Stalls on group_ready lengthen only the
 output. The testbench and model/schedule.py take the upper figures, K =
 min(8, n), 2 n + 20 cycles for the load and 8 cycles more, which gives 54
 cycles at n = 1, 989 at n = 16 and 2,560 at n = 48, above every row of the

@@ -684,6 +684,8 @@ module greedy_selector
     logic [36:0]   group_fifo [GROUP_DEPTH];
     logic          group_push, group_pop, group_room;
     logic [36:0]   group_new;
+    logic          group_staged;
+    logic [36:0]   group_stage;
 
     assign last_member       = 3'(members - 4'd1);
     assign out_row_member    = member_list[out_row];
@@ -758,43 +760,51 @@ module greedy_selector
     end
 
     assign group_pop        = group_valid && group_ready;
-    assign group_count_next = group_count + 4'(group_push) - 4'(group_pop);
+    assign group_count_next = group_count + 4'(group_staged) - 4'(group_pop);
     assign out_flight_next  = {out_flight[LAST-1:0], out_gram_issue};
 
-    // The room test is registered from the next count and flight, so that the
-    // output's pushes and the member lookup behind them start from a flop.
+    // The room test is registered from the next count, the staged word and
+    // the flight, so that the output's pushes and the member lookup behind
+    // them start from a flop.
     always_ff @(posedge clk or posedge reset) begin
         if (reset)
             group_room <= 1'b1;
         else
-            group_room <= 5'(group_count_next) + 5'($countones(out_flight_next)) < 5'(GROUP_DEPTH);
+            group_room <= 5'(group_count_next) + 5'(group_push) + 5'($countones(out_flight_next))
+                          < 5'(GROUP_DEPTH);
     end
 
+    // Each word waits a cycle in a register before the FIFO, because the
+    // member words come straight from the info table's read port.
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
+            group_staged   <= 1'b0;
             group_count    <= '0;
             group_read     <= '0;
             group_write    <= '0;
             matrix_release <= 1'b0;
         end else begin
-            if (group_push)
+            group_staged <= group_push;
+            if (group_staged)
                 group_write <= group_write + 3'd1;
             if (group_pop)
                 group_read <= group_read + 3'd1;
             group_count    <= group_count_next;
-            matrix_release <= group_push && group_new[36];
+            matrix_release <= group_staged && group_stage[36];
         end
     end
 
     always_ff @(posedge clk) begin
         if (group_push)
-            group_fifo[group_write] <= group_new;
+            group_stage <= group_new;
+        if (group_staged)
+            group_fifo[group_write] <= group_stage;
     end
 
     assign group_valid = group_count != '0;
     assign group_data  = group_fifo[group_read][35:0];
     assign group_last  = group_fifo[group_read][36];
-    assign output_done = state == STATE_OUTPUT && out_final && group_count == '0;
+    assign output_done = state == STATE_OUTPUT && out_final && !group_staged && group_count == '0;
 
     // Shared reads of the matrix store and of the candidate tables
     always_comb begin
