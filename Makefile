@@ -37,7 +37,7 @@ checks: lint docs-check model-test constraints-test unit smoke board-units top-s
 lint:
 	verilator --lint-only -Wall flow/lint.vlt $(RTL) $(ECP5_CELLS) -I$(ECP5_DIR) --top-module $(TOP)
 	verilator --lint-only -Wall flow/lint.vlt $(RTL) $(ECP5_CELLS) -I$(ECP5_DIR) --top-module $(TOP) -GFALLBACK_IMAGE=1
-	verilator --lint-only -Wall flow/lint.vlt rtl/ethernet/crc32_pkg.sv rtl/flash/flash_updater.sv --top-module flash_updater
+	verilator --lint-only -Wall flow/lint.vlt rtl/ethernet/crc32_pkg.sv rtl/common/ebr_sdp.sv rtl/flash/flash_updater.sv $(ECP5_CELLS) -I$(ECP5_DIR) --top-module flash_updater
 
 docs-check:
 	$(PYTHON) flow/check_docs.py

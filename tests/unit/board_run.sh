@@ -28,8 +28,8 @@ case $unit in
         planted_to='localparam int HALF_PERIOD = 25;'
         limit=300 ;;
     flash_updater)
-        sources="rtl/ethernet/crc32_pkg.sv rtl/flash/flash_updater.sv"
-        extra="tests/top/spi_flash.sv"
+        sources="rtl/ethernet/crc32_pkg.sv rtl/common/ebr_sdp.sv rtl/flash/flash_updater.sv"
+        extra="tests/top/models/DP16KD.sv tests/top/spi_flash.sv"
         planted_file=rtl/flash/flash_updater.sv
         planted_from='assign in_region    = flash_address\[23:22\] == REGION_BASE\[23:22\];'
         planted_to='assign in_region    = !flash_address[23];'

@@ -30,7 +30,7 @@ fi
 
 obj=obj${mode:+_bad}
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_flash_updater -Mdir "$obj" \
-    "$root"/rtl/ethernet/crc32_pkg.sv "$source" \
+    "$root"/rtl/ethernet/crc32_pkg.sv "$root"/rtl/common/ebr_sdp.sv "$source" "$root"/tests/top/models/DP16KD.sv \
     "$root"/tests/unit/flash_updater_smoke/flash_stub.sv "$root"/tests/unit/flash_updater_smoke/tb_flash_updater.sv \
     -o sim > "build${mode:+_bad}.log" 2>&1 || { tail -20 "build${mode:+_bad}.log"; fail "flash_updater_smoke: build failed"; }
 
