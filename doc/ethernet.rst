@@ -252,9 +252,12 @@ mixed in has not been worked out, so the DU still waits for each register
 response, as interface.rst asks.
 
 Operations at 0x0100 to 0x01FF leave on the peripheral bus in the cycle in
-which a write to the bridge's own registers would take effect, and their
-answer comes back two cycles later, when the write-back takes the read value
-(specification, PHY management).
+which a write to the bridge's own registers would take effect, from
+registers that carry nothing else (per_address and per_write_data are not
+op_address and op_data). The answer comes back into a landing register four
+cycles later, and every operation's write-back waits in a result stage for
+it, five and six cycles after the operation's data word returns. The bus
+and its cycles are in the specification's peripheral bus section.
 
 The execution is a pipeline with no logic between a memory output and the
 next register. An operation's two words return three cycles after their

@@ -1122,7 +1122,13 @@ leave a setup margin of 16 ns but a hold margin made of the minimum delays
 alone.
 
 All counts below are tx_clk cycles from the edge at which the command
-write is taken (the cycle of its strobe).
+write is taken (the cycle of the updater's strobe, one after the bridge's).
+The write is decided at that edge, and the command starts one cycle later
+with its first gap one cycle shorter, so chip select falls at the count
+below. USRMCLKTS therefore goes low 16 cycles before chip select rather than
+17, and reconfig_n falls two cycles after the RELOAD write's edge rather
+than one. The clock is held low until chip select falls and the device
+takes reconfig_n asynchronously, so neither shift can be seen.
 
 =====================================  =====================================
 Step                                   Cycles
@@ -1176,7 +1182,8 @@ Resets
 ~~~~~~
 
 The updater is reset by tx_reset and by the flash reset, CONTROL bit 4,
-which resets the updater alone on the next tx_clk edge. A reset during a
+which passes the peripheral bus's landing stage with the operations and
+resets the updater alone on the next tx_clk edge. A reset during a
 command ends the SPI command at once. Chip select is high, the clock low and
 USRMCLKTS high from the first tx_clk cycle after the reset, every register
 and flag returns to zero (no match recorded, page buffer empty) and
@@ -1253,11 +1260,38 @@ Peripheral bus
 
 The bridge forwards every operation at 0x0100 to 0x01FF on a small bus to
 peripherals, which decodes 16-word windows and passes the operation to the
-unit that owns its window. The unit answers in the cycle after its strobe,
-peripherals registers the answer once more, and the bridge takes read data
-and status exactly two cycles after its strobe, in time for the write-back
-of the operation. An operation's cycles and response bytes are therefore
-the same as for the bridge's own registers.
+unit that owns its window. The units sit far apart on the die (the flash
+updater by the flash pins at the bottom, PHY management by the PHY at the
+top, link status beside the status receivers), so the bus is registered at
+both ends and no cycle has to cross the die with logic on it. The bus
+leaves the bridge from registers that carry nothing else. Each window has
+its own copy of the strobe, address and data, loaded only for that window,
+so each copy can be placed beside its unit. The unit answers in the cycle
+after its window's strobe, peripherals registers the answer once more, and
+the bridge takes it into a register of its own. Taking the bridge's strobe
+(per_valid) as cycle T:
+
+=====  ========================================================
+Cycle  Step
+=====  ========================================================
+T      per_valid, per_write, per_address and per_write_data from
+       the bridge's registers
+T + 1  the window's strobe, address and data in peripherals
+T + 2  the unit's answer (reg_read_data, reg_status)
+T + 3  per_read_data and per_status from peripherals
+T + 4  the answer in the bridge's landing register, taken into
+       the operation's write-back
+=====  ========================================================
+
+Every operation's write-back waits for this, whether it goes to a
+peripheral or not, so the write-backs of consecutive operations never meet.
+A register frame therefore ends two cycles later than when the bridge took
+the answer at T + 2, which no DU can see: a 180-operation frame still takes
+about 1,100 cycles to receive and run against the 1,488 cycles of its
+response on the line (Ethernet port, register bridge). The flash reset
+(CONTROL bit 4) takes the same landing stage as the bus, so it keeps its
+place among the operations of a frame. An operation's response bytes are the
+same as for the bridge's own registers.
 
 ==============  ====  ====  ================================================
 Signal          Dir   Bits  Meaning
@@ -1274,8 +1308,9 @@ per_status      in    2     0 done, 1 refused, 2 unmapped
 Directions are the bridge's. A unit has the same signals per window, named
 reg_valid, reg_write, reg_address (4 bits), reg_write_data, reg_read_data
 and reg_status, with its answer registered. A unit never stalls the bus,
-and a refused operation changes nothing. At most one operation is in flight,
-because the bridge strobes at most every second cycle. An unknown opcode is
+and a refused operation changes nothing. The bridge strobes at most every
+second cycle, and a unit may rely on that: the flash updater tests its
+registers for a command in the cycle after they change. An unknown opcode is
 answered by the bridge with status 3 and never reaches the bus.
 
 ==========  ==============  ===========================
@@ -1312,12 +1347,13 @@ from the board's pull-up. A write frame of PHY 5, register 13 and data
 
     11111111111111111111111111111111 01 01 00101 01101 10 1010010111000011
 
-Let T be the tx_clk cycle of the bridge's strobe of the MDIO_COMMAND write.
-Bit i goes onto the line at cycle T + 1 + 52 i, MDC rises at T + 27 + 52 i
-and falls at T + 53 + 52 i, where bit i + 1 goes onto the line. After bit 63
-MDC stays low, the image releases MDIO and busy clears, all at cycle
-T + 3329. A frame takes 3,328 cycles (26.6 us), and MDC runs only during
-frames. MDC is tx_clk / 52 (2.404 MHz) rather than the clause's 2.5 MHz.
+Let T be the tx_clk cycle of the bridge's strobe of the MDIO_COMMAND write,
+so that the unit's own strobe is at T + 1 (peripheral bus above). Bit i goes
+onto the line at cycle T + 2 + 52 i, MDC rises at T + 28 + 52 i and falls at
+T + 54 + 52 i, where bit i + 1 goes onto the line. After bit 63 MDC stays
+low, the image releases MDIO and busy clears, all at cycle T + 3330. A frame
+takes 3,328 cycles (26.6 us), and MDC runs only during frames. MDC is
+tx_clk / 52 (2.404 MHz) rather than the clause's 2.5 MHz.
 Its 208 ns high and low times and 416 ns period meet the clause's minimums
 of 160 ns and 400 ns with 4 % to spare, which covers the board
 oscillator's offset. At tx_clk / 50 the period would be exactly 400 ns, and

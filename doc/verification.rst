@@ -275,6 +275,8 @@ raised three cycles late (MDC timing), a write turnaround of 11 (line bits),
 the answer flag taken from data bit 15 (MDIO_DATA of the answered read,
 whose data 0xC04D has bit 15 set for this reason) and the answer select of
 peripherals fixed to the MDIO window (the unmapped windows). The bench
+takes each answer in the third cycle after its strobe, where the register
+bridge's landing register takes it (specification, peripheral bus), and
 changes per_address after the strobe, so an answer taken from the wrong
 cycle shows. The top-level MDIO path (the tristate pad and the bridge's
 window) is not covered by this bench.
@@ -345,9 +347,9 @@ testbench written from the register window and the specification, apart
 from the units' own smoke benches. ``tests/unit/board_run.sh <unit>`` builds
 one with Verilator and runs it, and ``make board-units`` runs all three,
 each also on a copy of the design with one planted fault, which must make
-the bench fail. Each bench drives the peripheral bus as the register
-bridge does (a one-cycle strobe, the answer taken in the next cycle) and
-talks to the same board models as the top-level bench.
+the bench fail. Each bench drives the unit's window as peripherals does (a
+one-cycle strobe, the answer taken in the next cycle) and talks to the same
+board models as the top-level bench.
 
 .. list-table::
    :header-rows: 1

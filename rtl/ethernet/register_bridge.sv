@@ -5,7 +5,8 @@
 // and the buffer is then sent as the response frame. The bridge also keeps
 // the event counters, the shadow settings, the fallback weights and the
 // codebook staging copy that the lanes read on dp_clk. Operations at 0x0100
-// to 0x01FF go out on the peripheral bus and are answered two cycles later.
+// to 0x01FF go out on the peripheral bus from registers of their own, and
+// their answer lands in a register here four cycles after the strobe.
 module register_bridge
     import mimo_pkg::*;
 #(
@@ -68,7 +69,7 @@ module register_bridge
     input  logic [10:0]             codebook_rd_addr,
     output logic [31:0]             codebook_rd_data,
 
-    // peripheral window, answered two cycles after per_valid
+    // peripheral window, answered four cycles after per_valid
     output logic                    per_valid,
     output logic                    per_write,
     output logic [7:0]              per_address,
@@ -161,9 +162,10 @@ module register_bridge
     logic [2:0]  return_header;
     logic [7:0]  return_index [3];
     logic        execute_step;
-    logic [2:0]  write_back;
+    logic [4:0]  write_back;
     logic [7:0]  op_opcode;
     logic [15:0] op_address;
+    logic [5:0]  lookup_address;
     logic        op_low;
     logic        op_table;
     logic [31:0] op_data;
@@ -176,6 +178,16 @@ module register_bridge
     logic        done_read;
     logic [7:0]  done_status;
     logic        done_peripheral;
+    logic [7:0]  result_opcode;
+    logic [15:0] result_address;
+    logic [7:0]  result_index;
+    logic [7:0]  result_status;
+    logic [31:0] result_data;
+    logic        result_last;
+    logic        result_peripheral;
+    logic        result_peripheral_read;
+    logic [31:0] answer_data;
+    logic [1:0]  answer_status;
     logic [7:0]  last_opcode;
     logic [15:0] last_address;
     logic [7:0]  last_index;
@@ -318,8 +330,9 @@ module register_bridge
     // output register and a fabric register behind the buffer select. Its
     // write takes effect in the cycle after its data word returns
     // (execute_step), before the next operation samples the read values,
-    // and its two words are written back three and four cycles later, once
-    // the read value has passed the read stages.
+    // and its two words are written back five and six cycles later, once
+    // the read value has passed the read stages and a peripheral's answer
+    // has come back.
     assign last_issue   = issue_word == {last_operation, 1'b1};
     assign work_read    = issue_active;
     assign work_read_address = issue_word;
@@ -370,6 +383,7 @@ module register_bridge
             write_back      <= '0;
             op_opcode       <= '0;
             op_address      <= '0;
+            lookup_address  <= '0;
             op_low          <= 1'b0;
             op_table        <= 1'b0;
             op_data         <= '0;
@@ -382,6 +396,16 @@ module register_bridge
             done_read       <= 1'b0;
             done_status     <= '0;
             done_peripheral <= 1'b0;
+            result_opcode   <= '0;
+            result_address  <= '0;
+            result_index    <= '0;
+            result_status   <= '0;
+            result_data     <= '0;
+            result_last     <= 1'b0;
+            result_peripheral      <= 1'b0;
+            result_peripheral_read <= 1'b0;
+            answer_data     <= '0;
+            answer_status   <= '0;
             last_opcode     <= '0;
             last_address    <= '0;
             last_index      <= '0;
@@ -396,7 +420,7 @@ module register_bridge
                 send_busy <= 1'b0;
 
             // the last operation's header word is written back next cycle
-            frame_applied <= state == EXECUTE && write_back[1] && done_last;
+            frame_applied <= state == EXECUTE && write_back[3] && result_last;
 
             // execution pipeline, started a cycle after the frame is in
             if (issue_active) begin
@@ -416,11 +440,15 @@ module register_bridge
             return_index[1]  <= return_index[0];
             return_index[2]  <= return_index[1];
             execute_step     <= return_valid[2] && !return_header[2];
-            write_back       <= {write_back[1:0], execute_step};
+            write_back       <= {write_back[3:0], execute_step};
 
             if (return_valid[2] && return_header[2]) begin
                 op_opcode  <= work_word[31:24];
                 op_address <= work_word[15:0];
+                // The read stages take their own copy, loaded only for the
+                // addresses they serve, which halves op_address's load.
+                if (work_word[OP_LOW] || work_word[OP_TABLE])
+                    lookup_address <= work_word[5:0];
                 op_index   <= return_index[2];
                 op_low     <= work_word[OP_LOW];
                 op_table   <= work_word[OP_TABLE];
@@ -449,22 +477,36 @@ module register_bridge
                     done_status <= '0;
             end
 
-            // The source of the data word is picked a cycle ahead. A
-            // peripheral's answer arrives in this cycle, two after per_valid.
+            // The source of the data word is picked a cycle ahead, and the
+            // operation then waits two cycles more in the result stage for a
+            // peripheral's answer, which lands in answer_data four cycles
+            // after per_valid. Every operation takes the same path, so the
+            // write-backs of consecutive operations never meet.
             pick_data       <= write_back[0] && !done_read;
             pick_peripheral <= write_back[0] && done_read && done_peripheral;
             pick_read       <= write_back[0] && done_read && !done_peripheral;
+            answer_data     <= per_read_data;
+            answer_status   <= per_status;
             if (write_back[1]) begin
-                writeback_write   <= 1'b1;
-                writeback_address <= {done_index, 1'b1};
-                writeback_data    <= (pick_data ? done_data : '0) | (pick_peripheral ? per_read_data : '0)
-                                   | (pick_read ? read_value : '0);
-                last_opcode          <= done_opcode;
-                last_address         <= done_address;
-                last_index           <= done_index;
-                last_status          <= done_peripheral ? 8'(per_status) : done_status;
+                result_data            <= (pick_data ? done_data : '0) | (pick_read ? read_value : '0);
+                result_peripheral      <= done_peripheral;
+                result_peripheral_read <= pick_peripheral;
+                result_opcode          <= done_opcode;
+                result_address         <= done_address;
+                result_index           <= done_index;
+                result_status          <= done_status;
+                result_last            <= done_last;
             end
-            if (write_back[2]) begin
+            if (write_back[3]) begin
+                writeback_write   <= 1'b1;
+                writeback_address <= {result_index, 1'b1};
+                writeback_data    <= result_data | (result_peripheral_read ? answer_data : '0);
+                last_opcode       <= result_opcode;
+                last_address      <= result_address;
+                last_index        <= result_index;
+                last_status       <= result_peripheral ? 8'(answer_status) : result_status;
+            end
+            if (write_back[4]) begin
                 writeback_write   <= 1'b1;
                 writeback_address <= {last_index, 1'b0};
                 writeback_data    <= {last_opcode, last_status, last_address};
@@ -575,9 +617,9 @@ module register_bridge
 
     always_ff @(posedge clk) begin
         if (fallback_write)
-            fallback_copy[op_address[4:0]] <= fallback_word;
-        fallback_read  <= fallback_copy[op_address[4:0]];
-        fallback_valid <= fallback_written[op_address[4:0]];
+            fallback_copy[lookup_address[4:0]] <= fallback_word;
+        fallback_read  <= fallback_copy[lookup_address[4:0]];
+        fallback_valid <= fallback_written[lookup_address[4:0]];
     end
 
     always_ff @(posedge clk or posedge reset) begin
@@ -589,7 +631,7 @@ module register_bridge
             fallback_hit   <= return_valid[2] && return_header[2] && work_word[OP_FALLBACK_WRITE];
             fallback_write <= fallback_hit;
             if (fallback_write)
-                fallback_written[op_address[4:0]] <= 1'b1;
+                fallback_written[lookup_address[4:0]] <= 1'b1;
         end
     end
 
@@ -672,14 +714,14 @@ module register_bridge
     // A counter read takes base, pending count and the amount in flight in
     // the first read stage and adds them in the second.
     always_ff @(posedge clk) begin
-        if (op_address[3:0] == 4'd14)
+        if (lookup_address[3:0] == 4'd14)
             counter_base <= link_status[0];
-        else if (op_address[3:0] == 4'd15)
+        else if (lookup_address[3:0] == 4'd15)
             counter_base <= link_status[1];
         else
-            counter_base <= base_written[op_address[3:0]] ? base_for_read[op_address[3:0]] : '0;
-        counter_pending <= op_address[3:0] < 4'(COUNTERS) ? pending[op_address[3:0]] : '0;
-        counter_flight  <= taken_index == op_address[3:0] ? taken_pending : '0;
+            counter_base <= base_written[lookup_address[3:0]] ? base_for_read[lookup_address[3:0]] : '0;
+        counter_pending <= lookup_address[3:0] < 4'(COUNTERS) ? pending[lookup_address[3:0]] : '0;
+        counter_flight  <= taken_index == lookup_address[3:0] ? taken_pending : '0;
     end
 
     // Read values pass three 4:1 stages, because a wider mux in one cycle
@@ -716,16 +758,16 @@ module register_bridge
 
     always_ff @(posedge clk) begin
         for (int q = 0; q < 4; q++)
-            read_quad[q] <= readable[4 * q + 32'(op_address[1:0])];
-        time_quad <= op_address[3:2] == 2'd0 ? time_word[op_address[1:0]] : '0;
-        read_group[0] <= read_quad[op_address[3:2]];
+            read_quad[q] <= readable[4 * q + 32'(lookup_address[1:0])];
+        time_quad <= lookup_address[3:2] == 2'd0 ? time_word[lookup_address[1:0]] : '0;
+        read_group[0] <= read_quad[lookup_address[3:2]];
         read_group[1] <= counter_base + 32'(9'(counter_pending) + 9'(counter_flight));
         read_group[2] <= time_quad;
         read_group[3] <= fallback_valid ? fallback_read : '0;
 
         read_none <= 1'b0;
-        if (op_low && op_address[5:4] != 2'd3)
-            read_select <= op_address[5:4];
+        if (op_low && lookup_address[5:4] != 2'd3)
+            read_select <= lookup_address[5:4];
         else if (op_table)
             read_select <= 2'd3;
         else
@@ -758,6 +800,8 @@ module register_bridge
             fallback_enable <= '0;
             per_valid       <= 1'b0;
             per_write       <= 1'b0;
+            per_address     <= '0;
+            per_write_data  <= '0;
         end else begin
             for (int entry = 0; entry < 32; entry++)
                 fallback_select[entry] <= return_valid[2] && return_header[2]
@@ -765,10 +809,16 @@ module register_bridge
             fallback_enable <= fallback_select;
             write_strobe <= return_valid[2] && !return_header[2] && op_opcode == OPCODE_WRITE;
 
-            // peripheral window
+            // Peripheral window. The bus leaves from registers of its own,
+            // loaded only for the window, so they are not merged with
+            // op_address and op_data and carry no other load.
             per_valid <= return_valid[2] && !return_header[2] && op_address[15:8] == 8'h01
                          && (op_opcode == OPCODE_READ || op_opcode == OPCODE_WRITE);
             per_write <= op_opcode == OPCODE_WRITE;
+            if (return_valid[2] && !return_header[2] && op_address[15:8] == 8'h01) begin
+                per_address    <= op_address[7:0];
+                per_write_data <= work_word[31:0];
+            end
 
             write_target <= TARGET_NONE;
             if (op_address[15:11] == 5'b00010)
@@ -803,8 +853,6 @@ module register_bridge
         end
     end
 
-    assign per_address    = op_address[7:0];
-    assign per_write_data = op_data;
     assign cutoff_zero    = op_data[3:0] == 4'd0;
     assign write_op       = write_strobe;
     assign codebook_write = write_target == TARGET_CODEBOOK;

@@ -48,9 +48,10 @@ module tb_mdio_master_smoke;
         end
     endtask
 
-    // One bus operation. The answer is taken in the second cycle after the
-    // strobe, where the register bridge takes it. The bench drives and
-    // samples on the falling edge to stay clear of the rising one.
+    // One bus operation. The answer is taken in the third cycle after the
+    // strobe, where the register bridge's landing register takes it. The
+    // bench drives and samples on the falling edge to stay clear of the
+    // rising one.
     task automatic access(input bit write, input logic [7:0] address, input logic [31:0] data,
                           output logic [31:0] read_data, output logic [1:0] status);
         @(negedge clk);
@@ -63,7 +64,7 @@ module tb_mdio_master_smoke;
         per_write      = 1'b0;
         per_address    = address ^ 8'hF0;
         per_write_data = '0;
-        @(negedge clk);
+        repeat (2) @(negedge clk);
         read_data = per_read_data;
         status    = per_status;
     endtask
