@@ -126,8 +126,9 @@ module flash_updater
 
     assign hold_done = start_count[HOLD_BITS];
 
+    // busy is state != IDLE, kept as a flop of its own because every
+    // register write and command test reads it
     logic busy;
-    assign busy = state != IDLE;
 
     // command tests, registered a cycle after the registers they read, which
     // is in time because the bus strobes at most every second cycle
@@ -218,7 +219,12 @@ module flash_updater
     // transfer contents
     logic [7:0]  opcode;
     logic [23:0] command_address;
-    logic [23:0] last_byte;
+    logic [23:0] last_byte, program_last, check_last;
+
+    always_ff @(posedge tx_clk) begin
+        program_last <= 24'd3 + {15'd0, program_words, 2'b00};
+        check_last   <= 24'd3 + check_length;
+    end
 
     always_comb begin
         case (step)
@@ -244,19 +250,19 @@ module flash_updater
             default:
                 case (operation)
                     COMMAND_ERASE:   last_byte = 24'd3;
-                    COMMAND_PROGRAM: last_byte = 24'd3 + {15'd0, program_words, 2'b00};
+                    COMMAND_PROGRAM: last_byte = program_last;
                     COMMAND_READ:    last_byte = 24'd7;
                     COMMAND_RECORD:  last_byte = 24'd15;
-                    default:         last_byte = 24'd3 + check_length;
+                    default:         last_byte = check_last;
                 endcase
         endcase
     end
 
-    // Byte stages. Everything below follows byte_index, step and operation,
-    // which hold for the 32 cycles of a byte, so each stage may lag them by
-    // a few cycles: the next byte is ready five cycles after byte_index
-    // moves, and the tests of a received byte settle long before its gap
-    // ends.
+    // Byte stages. Everything below and the last byte above follow
+    // byte_index, step, operation and the lengths, which hold for the 32
+    // cycles of a byte, so each stage may lag them by a few cycles: the next
+    // byte is ready five cycles after byte_index moves, and the tests of a
+    // received byte settle long before its gap ends.
     logic [23:0] last_index;
     logic        final_byte;
     logic [23:0] transfer_address;
@@ -393,6 +399,7 @@ module flash_updater
             // A reset starts with status reads until the part is idle, as an
             // erase or program that the reset cut goes on inside the part.
             state            <= GAP;
+            busy             <= 1'b1;
             step             <= STEP_POLL;
             step_pending     <= 1'b1;
             operation        <= COMMAND_RECOVER;
@@ -463,6 +470,7 @@ module flash_updater
             if (command_taken) begin
                 operation <= taken_code;
                 timed_out <= 1'b0;
+                busy      <= 1'b1;
                 if (taken_reload) begin
                     state  <= RELOADING;
                     reload <= 1'b1;
@@ -618,8 +626,10 @@ module flash_updater
 
                 // the clock is released for a cycle before the CHECK that
                 // follows a start record, too
-                if (finish)
+                if (finish) begin
                     state <= IDLE;
+                    busy  <= 1'b0;
+                end
                 if (act_main_end || poll_finish)
                     clock_enabled <= 1'b0;
             end
