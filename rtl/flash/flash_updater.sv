@@ -130,8 +130,10 @@ module flash_updater
     // register write and command test reads it
     logic busy;
 
-    // command tests, registered a cycle after the registers they read, which
-    // is in time because the bus strobes at most every second cycle
+    // Command tests, registered a cycle after the registers they read,
+    // which is in time because the bus strobes at most every second cycle.
+    // length_allowed is written with check_length instead, because the end
+    // of a start record check clears that in a cycle of its own.
     logic in_region, erase_allowed, program_allowed, page_full, length_allowed;
     logic fallback_seen;
 
@@ -141,8 +143,11 @@ module flash_updater
         erase_allowed   <= in_region && flash_address[15:0] == '0;
         program_allowed <= in_region && flash_address[7:0] == '0 && page_count != '0;
         page_full       <= page_count == 7'(PAGE_WORDS);
-        fallback_seen   <= fallback_active;
     end
+
+    // fallback state from the link sequencer, landed here
+    always_ff @(posedge tx_clk)
+        fallback_seen <= fallback_active;
 
     function automatic logic length_fits(input logic [23:0] length);
         return length != '0 && length <= REGION_BYTES;
