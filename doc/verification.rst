@@ -268,7 +268,7 @@ tests/cases/mdio_smoke/frames.txt. It also checks that the image leaves the
 line alone from the read turnaround on, MDC's 25-cycle halves, that MDIO
 changes only as MDC falls, the refusal of a second command while busy,
 MDIO_DATA after each frame, the unmapped windows, the power-on hold and
-PHY_CONTROL (37 checks). With ``--bad`` one expected bit of the write frame
+PHY_CONTROL (40 checks). With ``--bad`` one expected bit of the write frame
 is flipped, and the run must then fail on that frame's bit comparison. Four
 faults planted one at a time in copies of the RTL were each caught: MDC
 raised three cycles late (MDC timing), a write turnaround of 11 (line bits),
