@@ -322,6 +322,18 @@ The lanes get the buffer through close_cross after the slot is closed, and
 they hand it back through free_cross when the last rebuild is done. While the
 lanes own the buffer its flags are therefore as stable as a handshake's held
 word, and the same bound applies, taken from close_cross's request toggle.
+
+The order on the receive side is what makes this hold: every flag of a slot
+must be set before close_cross's request toggle leaves. A flag is set on the
+fourth rx_clk edge after the parser's write register has presented the info
+word (lane_array's write register, the store's write port register, the
+store's strobe register, then the flag). A frame's info words come first and
+its 224 coefficient words per candidate follow, and the parser offers the
+close only from FINISH, after the last coefficient read. The toggle therefore
+leaves at least 224 rx_clk cycles after the last info word, against the four
+that the flag needs. A close from the cut-off or from a newer slot comes
+later still, between frames or in the next frame's header.
+
 Note that the report gives the delay of the last net before the dp_clk flop,
 not of the LUTs between the flags and that net. nextpnr's cross-domain path
 for rx_clk to dp_clk shows the whole path, which was 3.67 ns on the first
@@ -386,6 +398,16 @@ board_reset_n and the core lock into one LUT, as launched by no clock, and
 without this rule the tx to sel row would not be found. The dividers that make the rx_clk and tim_clk
 activity toggles are reset only at power-on (by the core lock), never by the
 domain reset that a loss asserts, so the monitor sees the clock come back.
+
+rx_reset reaches the Ethernet port, lane_array and one flop in each lane's
+candidate store. That flop is the lane's own copy of the reset, set
+asynchronously by rx_reset and cleared on the next rx_clk edge, and it resets
+the store's write and flag strobes. The rx_reset net therefore ends at four
+flops in the lanes rather than at every write register of four lane strips.
+The copy is released one rx_clk cycle after rx_reset. lane_array's write
+registers are themselves held by rx_reset, so in that cycle no write reaches
+the store. A keep attribute on the copy's process stops Yosys from merging
+the four copies, which have the same inputs, into one flop.
 
 Pin test
 --------

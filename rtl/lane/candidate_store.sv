@@ -27,10 +27,26 @@ module candidate_store (
 );
     localparam logic [2:0] INFO_ROW = 3'd7;
 
+    // lane copy of rx_reset
+    // Each lane keeps its own registered copy, so the domain reset net ends
+    // at one flop per lane. The copy is released one rx_clk cycle after
+    // rx_reset, and lane_array's write registers are held by rx_reset
+    // itself, so no write can reach this port in that cycle. The keep on the
+    // process stops synthesis from merging the four copies into one flop.
+    logic write_reset;
+
+    (* keep *)
+    always_ff @(posedge rx_clk or posedge rx_reset) begin
+        if (rx_reset)
+            write_reset <= 1'b1;
+        else
+            write_reset <= 1'b0;
+    end
+
     // The write port is registered again inside the lane, because the
     // receive side sits at the top edge and the far lanes are most of the die
-    // away. The valid bits take rx_reset as their asynchronous reset, so the
-    // reset never enters the write logic as data.
+    // away. Only write and clear take the reset, so the reset never enters
+    // the write logic as data.
     logic        write;
     logic        write_buffer;
     logic [5:0]  write_index;
@@ -41,8 +57,8 @@ module candidate_store (
     logic        clear;
     logic        clear_buffer;
 
-    always_ff @(posedge rx_clk or posedge rx_reset) begin
-        if (rx_reset) begin
+    always_ff @(posedge rx_clk or posedge write_reset) begin
+        if (write_reset) begin
             write <= 1'b0;
             clear <= 1'b0;
         end else begin
@@ -73,6 +89,21 @@ module candidate_store (
     assign write_even = write_data[31:0];
     assign write_odd  = write_info ? {16'd0, write_data[47:32]} : write_data[31:0];
 
+    // flag strobes
+    // The index is decoded into registered strobes, so no path runs from the
+    // write index through a decoder to the flags in one cycle. Each flag
+    // then needs one LUT of a clear, a row strobe, a column strobe and its
+    // own value. Flags are set and cleared one cycle after the write port
+    // register, four rx_clk cycles after the parser's own register.
+    logic [1:0]      clear_strobe;
+    logic [1:0][5:0] row_strobe;
+    logic [7:0]      column_strobe;
+
+    always_ff @(posedge rx_clk) begin
+        for (int column = 0; column < 8; column++)
+            column_strobe[column] <= write_index[2:0] == 3'(column);
+    end
+
     // Valid flags are left alone by an rx reset, because a buffer that the
     // lanes hold must stay intact. The parser clears a buffer when it opens
     // a slot in it. They are read on dp_clk only while the lanes own the
@@ -82,17 +113,25 @@ module candidate_store (
     initial flags = '0;
 
     for (genvar buffer = 0; buffer < 2; buffer++) begin : valid_flags
-        logic reset_flags;
-        logic set;
+        always_ff @(posedge rx_clk or posedge write_reset) begin
+            if (write_reset) begin
+                clear_strobe[buffer] <= 1'b0;
+                row_strobe[buffer]   <= '0;
+            end else begin
+                clear_strobe[buffer] <= clear && clear_buffer == 1'(buffer);
+                for (int row = 0; row < 6; row++)
+                    row_strobe[buffer][row] <= write && write_info && write_buffer == 1'(buffer)
+                                            && write_index[5:3] == 3'(row);
+            end
+        end
 
-        assign reset_flags = clear && clear_buffer == 1'(buffer);
-        assign set         = write && write_info && write_buffer == 1'(buffer);
-
-        always_ff @(posedge rx_clk) begin
-            if (reset_flags)
-                flags[buffer] <= '0;
-            else if (set)
-                flags[buffer][write_index] <= 1'b1;
+        for (genvar index = 0; index < 48; index++) begin : flag
+            always_ff @(posedge rx_clk) begin
+                if (clear_strobe[buffer])
+                    flags[buffer][index] <= 1'b0;
+                else if (row_strobe[buffer][index / 8] && column_strobe[index % 8])
+                    flags[buffer][index] <= 1'b1;
+            end
         end
     end
 
