@@ -323,8 +323,8 @@ they hand it back through free_cross when the last rebuild is done. While the
 lanes own the buffer its flags are therefore as stable as a handshake's held
 word, and the same bound applies, taken from close_cross's request toggle.
 
-The order on the receive side is what makes this hold: every flag of a slot
-must be set before close_cross's request toggle leaves. A flag is set on the
+This holds only if every flag of a slot is set before close_cross's request
+toggle leaves. A flag is set on the
 fourth rx_clk edge after the parser's write register has presented the info
 word (lane_array's write register, the store's write port register, the
 store's strobe register, then the flag). A frame's info words come first and
@@ -400,14 +400,15 @@ activity toggles are reset only at power-on (by the core lock), never by the
 domain reset that a loss asserts, so the monitor sees the clock come back.
 
 rx_reset reaches the Ethernet port, lane_array and one flop in each lane's
-candidate store. That flop is the lane's own copy of the reset, set
-asynchronously by rx_reset and cleared on the next rx_clk edge, and it resets
-the store's write and flag strobes. The rx_reset net therefore ends at four
-flops in the lanes rather than at every write register of four lane strips.
-The copy is released one rx_clk cycle after rx_reset. lane_array's write
-registers are themselves held by rx_reset, so in that cycle no write reaches
-the store. A keep attribute on the copy's process stops Yosys from merging
-the four copies, which have the same inputs, into one flop.
+candidate store. That flop is the lane's own copy of the reset. It is set
+asynchronously by rx_reset and released on the first rx_clk edge after
+rx_reset falls, and it resets the store's write port register and its flag
+strobes. The rx_reset net therefore ends at four flops in the lanes rather
+than at every write register of four lane strips. lane_array's write registers
+are themselves held by rx_reset, so in the one cycle by which the copy trails
+rx_reset no write reaches the store. A keep attribute on the copy's process
+stops Yosys from merging the four copies, which have the same inputs, into one
+flop.
 
 Pin test
 --------

@@ -519,17 +519,18 @@ RTL runs, and they fail, as they should, with the multiplier model's
 pipeline one register short (``--short-pipeline``) and, for the rebuild,
 with every EBR output register turned on (``--ebr-register``).
 
-tests/unit/candidate_store/run.sh (``make smoke-candidate_store``) drives
-the store alone with random writes and clears on rx_clk and checks the valid
-flags against a model in every rx_clk cycle, then reads back every word
-written on dp_clk. Twenty rx resets fall at random points of a cycle while
-writes are in flight, twelve of them with writes offered during the reset
-too. After each one the bench offers a write in the first cycle after the
-release, which must be ignored, and one in the second, which must be taken. The run takes about 18,000 writes and checks about 90,000
-flag vectors and 60,000 words. It fails with ``--bad``, which flips one flag
-of the model, on the store before the strobes, whose flags follow a write
-one cycle earlier, and on a copy whose write register takes rx_reset in
-place of the lane's copy, which takes the write in the first cycle.
+tests/unit/candidate_store/run.sh (``make smoke-candidate_store``) drives the
+store alone with random writes and clears on rx_clk and checks the valid flags
+against a model in every rx_clk cycle, then reads back every word written on
+dp_clk. Twenty rx resets fall at random points of a cycle while writes are in
+flight, twelve of them with writes offered during the reset too. After each
+one the bench offers a write in the first cycle after the release, which must
+be ignored, and one in the second, which must be taken. The run takes about
+18,000 writes and checks about 90,000 flag vectors and 60,000 words. It fails
+with ``--bad``, which flips one flag of the model, on the store before the
+strobes, whose flags follow a write one cycle earlier, and on a copy whose
+write register takes rx_reset in place of the lane's copy, which takes the
+write in the first cycle.
 
 Not covered: a dp reset while the selector holds a problem (the swallowed
 release), a selector reset in the window after a release, and drifting
