@@ -134,16 +134,19 @@ lanes only start a problem on a buffer that the receive side has closed and
 no longer writes, so the flags are steady for many cycles before they are
 sampled. The clock plan gives the order of the last flag and the close.
 
-The store registers its write port as it arrives from lane_array and
-writes the memories from that register. For the flags it decodes the
-candidate index into a second set of registers, the strobes: one clear
-strobe per buffer, a row strobe per buffer for each group of eight
-candidates, and a column strobe for the index within the group. Each flag
-then needs one LUT of its own value, its clear, its row strobe and its
-column strobe. Before the strobes, the index went from its register through
-the decoder to all 96 flags in one cycle, and on the full device that path
+The store registers its write port as it arrives from lane_array, then
+registers it a second time. The second register holds the EBR address, the
+write enables and both data words, and the decoded candidate index as
+strobes: one clear strobe per buffer, a row strobe per buffer for each group
+of eight candidates, and a column strobe for the index within the group.
+Each flag then needs one LUT of its own value, its clear, its row strobe and
+its column strobe, and the EBRs take their write port straight from
+flip-flops. Before the strobes, the index went from its register through the
+decoder to all 96 flags in one cycle, and on the full device that path
 crossed the lane's strip (7.64 ns on the worst routed rgmii_rxc path of
-commit d09841b).
+commit d09841b). With the strobes alone, the next worst path ran from
+write_info, which has 45 loads, through the row select into an EBR
+address (8.47 ns).
 
 Ports
 -----
@@ -178,16 +181,15 @@ rd_data            out  64     odd word [63:32], even word [31:0], two cycles
 valid              out  96     valid flags, buffer b in [48b + 47 : 48b]
 =================  ===  =====  =================================================
 
-The store takes a write on an rx_clk edge, writes its memory word on the next
-edge and, for an info word, sets its valid flag on the edge after that. A
-clear taken on the same edge as an info word acts on the edge of that word's
-flag and wins over it in its own buffer. Writes are ignored while the
-store's copy of rx_reset is asserted, which is from the assertion of
-rx_reset to the first rx_clk edge after its release, so the store takes
-writes from the second edge after rx_reset falls. When rx_reset is asserted,
-a write taken on the last edge loses its memory word and its flag, and one
-taken on the edge before loses its flag. An rx reset leaves the valid flags
-alone, so a buffer that the lanes hold stays intact. The parser clears a
+The store takes a write on an rx_clk edge and writes its memory word and, for
+an info word, sets its valid flag two edges later. A clear taken on the same
+edge as an info word acts on the edge of that word's flag and wins over it in
+its own buffer. Writes are ignored while the store's copy of rx_reset is
+asserted, which is from the assertion of rx_reset to the first rx_clk edge
+after its release, so the store takes writes from the second edge after
+rx_reset falls. When rx_reset is asserted, a write taken on either of the last
+two edges loses its memory word and its flag. An rx reset leaves the valid
+flags alone, so a buffer that the lanes hold stays intact. The parser clears a
 buffer when it opens a slot in it.
 
 channel_rebuild
@@ -527,10 +529,12 @@ flight, twelve of them with writes offered during the reset too. After each
 one the bench offers a write in the first cycle after the release, which must
 be ignored, and one in the second, which must be taken. The run takes about
 18,000 writes and checks about 90,000 flag vectors and 60,000 words. It fails
-with ``--bad``, which flips one flag of the model, on the store before the
-strobes, whose flags follow a write one cycle earlier, and on a copy whose
-write register takes rx_reset in place of the lane's copy, which takes the
-write in the first cycle.
+with ``--bad``, which flips one flag of the model, and on three other stores:
+the one before the strobes, whose flags follow a write one cycle earlier, the
+one with the strobes but without the registered EBR port, which writes a word
+that an rx reset one cycle later should have dropped, and a copy whose write
+register takes rx_reset in place of the lane's copy, which takes the write in
+the first cycle.
 
 Not covered: a dp reset while the selector holds a problem (the swallowed
 release), a selector reset in the window after a release, and drifting

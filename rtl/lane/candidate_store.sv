@@ -77,24 +77,42 @@ module candidate_store (
         clear_buffer  <= cand_clear_buffer;
     end
 
-    // write decode
-    logic [10:0] write_row;
-    logic [1:0]  write_word;
-    logic [31:0] write_even;
-    logic [31:0] write_odd;
+    // memory write registers
+    // The row select and the odd word's multiplexer are registered, so the
+    // EBR write ports take address, enables and data straight from
+    // flip-flops. On the full device write_info drives about 45 loads, and
+    // its route to the row select plus the route on to the EBRs missed
+    // 125 MHz. A word is now written two rx_clk edges after the port has
+    // taken it, on the same edge as its flag.
+    logic [1:0]  memory_write;
+    logic [11:0] memory_address;
+    logic [31:0] memory_even;
+    logic [31:0] memory_odd;
 
-    assign write_row  = write_info ? {write_index, INFO_ROW, 2'd0}
-                                   : {write_index, write_subband, write_coef[2:1]};
-    assign write_word = write_info ? 2'b11 : {write_coef[0], ~write_coef[0]};
-    assign write_even = write_data[31:0];
-    assign write_odd  = write_info ? {16'd0, write_data[47:32]} : write_data[31:0];
+    always_ff @(posedge rx_clk or posedge write_reset) begin
+        if (write_reset)
+            memory_write <= '0;
+        else if (!write)
+            memory_write <= '0;
+        else if (write_info)
+            memory_write <= 2'b11;
+        else
+            memory_write <= {write_coef[0], ~write_coef[0]};
+    end
+
+    always_ff @(posedge rx_clk) begin
+        memory_address <= write_info ? {write_index, INFO_ROW, 2'd0, write_buffer}
+                                     : {write_index, write_subband, write_coef[2:1], write_buffer};
+        memory_even    <= write_data[31:0];
+        memory_odd     <= write_info ? {16'd0, write_data[47:32]} : write_data[31:0];
+    end
 
     // flag strobes
     // The index is decoded into registered strobes, so no path runs from the
     // write index through a decoder to the flags in one cycle. Each flag
     // then needs one LUT of a clear, a row strobe, a column strobe and its
     // own value. Flags are set and cleared one cycle after the write port
-    // register, four rx_clk cycles after the parser's own register.
+    // register, four rx_clk edges after the parser's own register.
     logic [1:0]      clear_strobe;
     logic [1:0][5:0] row_strobe;
     logic [7:0]      column_strobe;
@@ -143,9 +161,9 @@ module candidate_store (
 
         ram_sdp #(.WIDTH(32), .DEPTH(3072), .OUTPUT_REGISTER(1)) coefficient_memory (
             .wr_clk(rx_clk),
-            .wr_en(write && write_word[parity]),
-            .wr_addr({write_row, write_buffer}),
-            .wr_data(parity == 0 ? write_even : write_odd),
+            .wr_en(memory_write[parity]),
+            .wr_addr(memory_address),
+            .wr_data(parity == 0 ? memory_even : memory_odd),
             .rd_clk(dp_clk),
             .rd_en(rd_en),
             .rd_addr({rd_addr, rd_buffer}),

@@ -35,8 +35,8 @@ module tb_candidate_store #(
     candidate_store dut (.*);
 
     // model
-    // A write that the port takes at an rx_clk edge reaches the memory at the
-    // next edge and its flag at the one after. The port takes writes while
+    // A write that the port takes at an rx_clk edge reaches the memory and
+    // its flag two edges later. The port takes writes while
     // rx_reset was low at the previous edge as well, and a write still on
     // its way when rx_reset is asserted is dropped.
     typedef struct packed {
@@ -104,14 +104,14 @@ module tb_candidate_store #(
             flag_planted = 1;
         end
 
-        if (taken.write) begin
+        if (strobe.write) begin
             for (int parity = 0; parity < 2; parity++) begin
-                if (taken.info) begin
-                    memory[parity][row_of(taken)] = parity == 0 ? taken.data[31:0] : {16'd0, taken.data[47:32]};
-                    known[parity][row_of(taken)]  = 1;
-                end else if (taken.coef[0] == 1'(parity)) begin
-                    memory[parity][row_of(taken)] = taken.data[31:0];
-                    known[parity][row_of(taken)]  = 1;
+                if (strobe.info) begin
+                    memory[parity][row_of(strobe)] = parity == 0 ? strobe.data[31:0] : {16'd0, strobe.data[47:32]};
+                    known[parity][row_of(strobe)]  = 1;
+                end else if (strobe.coef[0] == 1'(parity)) begin
+                    memory[parity][row_of(strobe)] = strobe.data[31:0];
+                    known[parity][row_of(strobe)]  = 1;
                 end
             end
         end
