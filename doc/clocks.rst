@@ -402,13 +402,13 @@ domain reset that a loss asserts, so the monitor sees the clock come back.
 rx_reset reaches the Ethernet port, lane_array and one flop in each lane's
 candidate store. That flop is the lane's own copy of the reset. It is set
 asynchronously by rx_reset and released on the first rx_clk edge after
-rx_reset falls, and it resets the store's write port register and its flag
-strobes. The rx_reset net therefore ends at four flops in the lanes rather
-than at every write register of four lane strips. lane_array's write registers
-are themselves held by rx_reset, so in the one cycle by which the copy trails
-rx_reset no write reaches the store. A keep attribute on the copy's process
-stops Yosys from merging the four copies, which have the same inputs, into one
-flop.
+rx_reset falls, and it resets the store's write and clear register, its EBR
+write enables and its flag strobes. The rx_reset net therefore ends at four
+flops in the lanes rather than at every write register of four lane strips.
+lane_array's write registers are themselves held by rx_reset, so in the one
+cycle by which the copy trails rx_reset no write reaches the store. A keep
+attribute on the copy's process stops Yosys from merging the four copies,
+which have the same inputs, into one flop.
 
 Pin test
 --------
