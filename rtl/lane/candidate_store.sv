@@ -82,8 +82,8 @@ module candidate_store (
     // EBR write ports take address, enables and data straight from
     // flip-flops. On the full device write_info drives about 45 loads, and
     // its route to the row select plus the route on to the EBRs missed
-    // 125 MHz. A word is now written two rx_clk edges after the port has
-    // taken it, on the same edge as its flag.
+    // 125 MHz. A word is written two rx_clk edges after the port has taken
+    // it, on the same edge as its flag.
     logic [1:0]  memory_write;
     logic [11:0] memory_address;
     logic [31:0] memory_even;
@@ -111,8 +111,8 @@ module candidate_store (
     // The index is decoded into registered strobes, so no path runs from the
     // write index through a decoder to the flags in one cycle. Each flag
     // then needs one LUT of a clear, a row strobe, a column strobe and its
-    // own value. Flags are set and cleared one cycle after the write port
-    // register, four rx_clk edges after the parser's own register.
+    // own value. A flag is set or cleared two rx_clk edges after the port
+    // has taken the write, four edges after the parser's own register.
     logic [1:0]      clear_strobe;
     logic [1:0][5:0] row_strobe;
     logic [7:0]      column_strobe;
