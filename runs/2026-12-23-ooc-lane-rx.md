@@ -98,6 +98,7 @@ fixes every EBR, so the placer question above does not arise).
 | d09841b (earlier record) | 39,618 | 42,928 | 3 | 130.92 MHz | lane 2's write index to a flag, 7.64 ns | 786 nets, 0 problems |
 | strobes | 39,691 | 43,020 | 1 | 111.99 MHz | the parser's carrier to slot_close_buffer, five LUTs, 8.93 ns | 786 nets, 0 problems |
 | strobes | 39,691 | 43,020 | 3 | 118.09 MHz | lane 1's write_info, row select, EBR address, 8.47 ns | 786 nets, 0 problems |
+| registered port | 39,615 | 43,332 | 1 | not routed: overuse fell to 9 wires at iteration 120, rose to 73 at 345, stopped after 30 minutes | | |
 | registered port | 39,615 | 43,332 | 3 | 117.81 MHz | the parser's queue_push through the enable of its cand_wr registers into cand_wr_info, two LUTs, 8.49 ns | 786 nets, 0 problems |
 
 rgmii_rxc still misses 125 MHz on these seeds, and the figure moves by
@@ -122,7 +123,7 @@ of eadce0a.
 
 ## Not done
 
-Seeds 2 and 4 of the full image were not run, nor seed 1 on eadce0a when
-this record was written. The out-of-context runs keep no floorplan, so
+Seeds 2 and 4 of the full image were not run, and seed 1 on eadce0a did
+not route, as seeds 2 and 3 of earlier commits did not. The out-of-context runs keep no floorplan, so
 their figures are those of a compact placement, which a lane strip
 stretches.
