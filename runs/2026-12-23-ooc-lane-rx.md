@@ -123,7 +123,7 @@ of eadce0a.
 
 ## Not done
 
-Seeds 2 and 4 of the full image were not run, and seed 1 on eadce0a did
-not route, as seeds 2 and 3 of earlier commits did not. The out-of-context runs keep no floorplan, so
-their figures are those of a compact placement, which a lane strip
-stretches.
+Seeds 2 and 4 of the full image were not run, and seed 1 on eadce0a did not
+route, as seeds 2 and 3 of earlier commits did not. The out-of-context runs
+keep no floorplan, so their figures are those of a compact placement, which
+a lane strip stretches.
