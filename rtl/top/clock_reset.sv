@@ -103,8 +103,19 @@ module clock_reset (
     assign core_down = !board_reset_n || !core_lock;
 
     reset_sync tx_sync (.clk(tx_clk), .async_reset(core_down), .reset(tx_reset));
-    reset_sync dp_sync (.clk(dp_clk), .async_reset(core_down || soft_reset[1]), .reset(dp_reset));
-    reset_sync sel_sync (.clk(sel_clk), .async_reset(core_down || soft_reset[1]), .reset(sel_reset));
+
+    // dp and sel reset group
+    // A reset of either domain resets both. The domain resets come from the
+    // last flop of their own group chain, never through a gate, because
+    // dp_reset and sel_reset reach thousands of LSR pins on critical paths.
+    // Only the requests are ORed, and the group chains feed nothing back.
+    logic dp_request, sel_request;
+
+    reset_sync dp_sync (.clk(dp_clk), .async_reset(core_down || soft_reset[1]), .reset(dp_request));
+    reset_sync sel_sync (.clk(sel_clk), .async_reset(core_down || soft_reset[1]), .reset(sel_request));
+    reset_sync dp_group_sync (.clk(dp_clk), .async_reset(dp_request || sel_request), .reset(dp_reset));
+    reset_sync sel_group_sync (.clk(sel_clk), .async_reset(dp_request || sel_request), .reset(sel_reset));
+
     reset_sync rx_sync (
         .clk(rx_clk), .async_reset(core_down || rx_hold || soft_reset[0]), .reset(rx_reset)
     );
