@@ -22,9 +22,10 @@ MEMS := rtl/rsqrt_seed.mem
 
 UNITS  := rsqrt_unit channel_rebuild correlation_engine greedy_selector zf_solver
 SMOKES := ebr_sdp ethernet_port_smoke link_framer_smoke timing_smoke shared_selector_smoke mdio_master_smoke \
-          flash_updater_smoke link_status_smoke pulse_cross candidate_handover ethernet_fifo
+          flash_updater_smoke link_status_smoke pulse_cross candidate_handover ethernet_fifo \
+          handshake_drop decision_builder reset_group
 
-.PHONY: test checks lint docs-check model-test constraints-test unit smoke board-units top-short synth pack floorplan-check mutants \
+.PHONY: test checks lint docs-check model-test constraints-test unit smoke planted-resets board-units top-short synth pack floorplan-check mutants \
         netlist-correlation netlist-rebuild quality cases ooc pnr pnr-seeds long load latency reference settings resets board model clean \
         synth-fallback pnr-fallback flash-image
 
@@ -32,7 +33,7 @@ SMOKES := ebr_sdp ethernet_port_smoke link_framer_smoke timing_smoke shared_sele
 test:
 	$(MAKE) -j4 -O checks
 
-checks: lint docs-check model-test constraints-test unit smoke board-units top-short synth pack floorplan-check mutants netlist-correlation netlist-rebuild
+checks: lint docs-check model-test constraints-test unit smoke planted-resets board-units top-short synth pack floorplan-check mutants netlist-correlation netlist-rebuild
 
 lint:
 	verilator --lint-only -Wall flow/lint.vlt $(RTL) $(ECP5_CELLS) -I$(ECP5_DIR) --top-module $(TOP)
@@ -70,6 +71,18 @@ board-unit-%:
 
 smoke-%:
 	tests/unit/$*/run.sh
+
+# The reset benches on their planted faults, each of which must fail its
+# checks (exit code 1). Code 2 means the bench could not run, which fails too.
+PLANTED_RESETS := handshake_drop:--planted decision_builder:--planted=1 decision_builder:--planted=2 \
+                  reset_group:--planted
+
+planted-resets:
+	@status=0; for run in $(PLANTED_RESETS); do \
+	    tests/unit/$${run%%:*}/run.sh $${run#*:} > /dev/null 2>&1; code=$$?; \
+	    if [ $$code -eq 1 ]; then echo "$$run: planted fault caught"; \
+	    else echo "$$run: planted fault not caught (exit code $$code)"; status=1; fi; \
+	done; exit $$status
 
 top-short:
 	tests/top/run.sh short

@@ -4,7 +4,10 @@
 // word. While either side is in reset both sides drop the transfer in flight
 // and the source is not ready. A reset moves its side's toggle back to zero,
 // so each side must see the other's reset before it can see that toggle
-// edge: the toggles pass three flops and the resets two.
+// edge: the toggles pass three flops and the resets two. src_dropped pulses
+// once when a destination reset clears a transfer whose acknowledge had not
+// come back, which includes a word the destination took just before its
+// reset.
 module handshake_cross #(
     parameter int WIDTH = 8
 ) (
@@ -13,6 +16,7 @@ module handshake_cross #(
     input  logic             src_valid,
     output logic             src_ready,
     input  logic [WIDTH-1:0] src_data,
+    output logic             src_dropped,
 
     input  logic             dst_clk,
     input  logic             dst_reset,
@@ -55,15 +59,20 @@ module handshake_cross #(
             request_toggle <= 1'b0;
             busy           <= 1'b0;
             held           <= '0;
-        end else if (dst_in_reset_at_src) begin
-            request_toggle <= acknowledge_seen;
-            busy           <= 1'b0;
-        end else if (src_valid && src_ready) begin
-            held           <= src_data;
-            request_toggle <= ~request_toggle;
-            busy           <= 1'b1;
-        end else if (busy && acknowledge_seen == request_toggle) begin
-            busy <= 1'b0;
+            src_dropped    <= 1'b0;
+        end else begin
+            src_dropped <= 1'b0;
+            if (dst_in_reset_at_src) begin
+                request_toggle <= acknowledge_seen;
+                busy           <= 1'b0;
+                src_dropped    <= busy;
+            end else if (src_valid && src_ready) begin
+                held           <= src_data;
+                request_toggle <= ~request_toggle;
+                busy           <= 1'b1;
+            end else if (busy && acknowledge_seen == request_toggle) begin
+                busy <= 1'b0;
+            end
         end
     end
 

@@ -4,7 +4,9 @@
 // A slot is queued for sending once all 28 problems are in; a record for a
 // third slot evicts the older incomplete one. Each problem takes nine
 // 36-bit words: the eight gains with the low index nibbles above them, then
-// K, flags and the high index bits.
+// K, flags and the high index bits. A record starts only at a word marked
+// first, so a record cut by a reset on either side is dropped whole, and a
+// lane reset frees every area still collecting.
 module decision_builder
     import mimo_pkg::*;
 (
@@ -13,7 +15,8 @@ module decision_builder
 
     input  logic        decision_valid,
     output logic        decision_ready,
-    input  logic [31:0] decision_data,
+    input  logic [32:0] decision_data,
+    input  logic        lanes_in_reset,
 
     input  logic [47:0] destination,
     input  logic [47:0] own_address,
@@ -89,9 +92,42 @@ module decision_builder
     logic             problem_valid;
     logic [1:0]       mask_clear;
     logic [1:0]       mask_set;
+    logic             decision_take;
+    logic             record_start;
+    logic             lanes_in_reset_last;
+    logic             lane_reset_edge;
+    logic             areas_free;
+    logic             record_cut;
 
-    assign decision_ready = running && (intake == HEAD || intake == BODY);
+    // Nothing is taken while the lanes are in reset, so no word can slip
+    // past the area free at the reset's edge.
+    assign decision_ready = running && !lanes_in_reset && (intake == HEAD || intake == BODY);
+    assign decision_take  = decision_valid && decision_ready;
+    assign record_start   = decision_take && decision_data[32];
     assign becomes_ready  = intake == FINISH && !record_discard && complete;
+
+    // lane reset
+    // The areas are freed a cycle after the edge. No word is taken from the
+    // edge on, so a record in FINISH has completed by then, and a record
+    // taken before the edge and not yet finished is cut and discarded, also
+    // one that would claim an area in the edge cycle. The edge flop resets
+    // high, so that power-on and a tx reset are not taken for a lane reset.
+    assign lane_reset_edge = lanes_in_reset && !lanes_in_reset_last;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            lanes_in_reset_last <= 1'b1;
+            areas_free          <= 1'b0;
+            record_cut          <= 1'b0;
+        end else begin
+            lanes_in_reset_last <= lanes_in_reset;
+            areas_free          <= lane_reset_edge;
+            if (lanes_in_reset)
+                record_cut <= 1'b1;
+            else if (record_start)
+                record_cut <= 1'b0;
+        end
+    end
 
     // The end of a frame is taken a cycle late, which the MAC's inter-frame
     // gap covers, because it comes from the MAC and fans out into the send
@@ -129,11 +165,13 @@ module decision_builder
             area_mask[1] <= '0;
         end else begin
             for (int a = 0; a < 2; a++) begin
-                mask_clear[a] <= intake == RESOLVE && problem_valid && match == '0
-                              && (free != '0 ? 1'(a) == !free[0]
-                                             : area_state[0] == AREA_COLLECT
-                                               && area_state[1] == AREA_COLLECT && 1'(a) == older_area);
-                mask_set[a]   <= intake == BODY && decision_valid && record_word == 5'd16
+                mask_clear[a] <= (intake == RESOLVE && !record_cut && !lanes_in_reset
+                                  && problem_valid && match == '0
+                                  && (free != '0 ? 1'(a) == !free[0]
+                                                 : area_state[0] == AREA_COLLECT
+                                                   && area_state[1] == AREA_COLLECT && 1'(a) == older_area))
+                              || (lane_reset_edge && area_state[a] == AREA_COLLECT);
+                mask_set[a]   <= intake == BODY && decision_take && !decision_data[32] && record_word == 5'd16
                               && !record_discard && record_area == 1'(a);
                 if (mask_clear[a])
                     area_mask[a] <= '0;
@@ -184,24 +222,18 @@ module decision_builder
             slot_dropped  <= 1'b0;
 
             case (intake)
-                HEAD: begin
-                    if (decision_valid && decision_ready) begin
-                        record_target  <= decision_data[31:16];
-                        record_problem <= decision_data[12:8];
-                        record_flags   <= decision_data[7:4];
-                        record_k       <= decision_data[3:0];
-                        record_word    <= 5'd1;
-                        gain_word      <= '0;
-                        intake         <= MATCH;
-                    end
-                end
+                // words up to the next first word are dropped
+                HEAD: ;
 
                 MATCH: intake <= RESOLVE;
 
                 // pick the area of this record's slot
                 RESOLVE: begin
                     record_base <= {record_problem, 3'b000} + 8'(record_problem);
-                    if (!problem_valid) begin
+                    if (record_cut || lanes_in_reset) begin
+                        record_discard <= 1'b1;
+                        intake         <= BODY;
+                    end else if (!problem_valid) begin
                         record_discard <= 1'b1;
                         slot_dropped   <= 1'b1;
                         intake         <= BODY;
@@ -228,7 +260,7 @@ module decision_builder
                 end
 
                 BODY: begin
-                    if (decision_valid) begin
+                    if (decision_take && !decision_data[32]) begin
                         record_word <= record_word + 1'b1;
                         // Indices queue up in layer order and rotate once
                         // while the gains pass, so every gain finds its
@@ -241,7 +273,7 @@ module decision_builder
                             index_low[7]         <= index_low[0];
                             memory_write         <= !record_discard;
                             memory_write_address <= {record_area, record_base + 8'(gain_word)};
-                            memory_write_data    <= {index_low[0][3:0], decision_data};
+                            memory_write_data    <= {index_low[0][3:0], decision_data[31:0]};
                             gain_word            <= gain_word + 1'b1;
                         end
                         if (record_word == 5'd16)
@@ -268,6 +300,25 @@ module decision_builder
 
                 default: intake <= HEAD;
             endcase
+
+            // A first word in BODY abandons the record in progress, whose
+            // mask bit is never set, and starts the next one.
+            if (record_start) begin
+                record_target  <= decision_data[31:16];
+                record_problem <= decision_data[12:8];
+                record_flags   <= decision_data[7:4];
+                record_k       <= decision_data[3:0];
+                record_word    <= 5'd1;
+                gain_word      <= '0;
+                intake         <= MATCH;
+            end
+
+            if (areas_free) begin
+                record_discard <= 1'b1;
+                for (int a = 0; a < 2; a++)
+                    if (area_state[a] == AREA_COLLECT)
+                        area_state[a] <= AREA_FREE;
+            end
 
             // send queue, oldest completed slot first
             if (frame_sent && queue_valid)

@@ -37,6 +37,7 @@ module ethernet_port
     output logic [15:0]             slot_close_target,
     input  logic                    buffer_free_valid,
     input  logic                    buffer_free_id,
+    input  logic                    slot_close_dropped,
     input  logic                    lanes_reset,
 
     // codebook staging copy (dp_clk) and shadow settings (tx_clk)
@@ -50,10 +51,12 @@ module ethernet_port
     output logic                    codebook_commit,
     input  logic                    codebook_copy_done,
 
-    // decision records
+    // decision records and the lane reset on tx_clk
     input  logic                    decision_valid,
     output logic                    decision_ready,
-    input  logic [31:0]             decision_data,
+    input  logic [32:0]             decision_data,
+    input  logic                    lanes_in_reset,
+    input  logic [1:0]              slots_lost,
 
     // slot timing, sequencer and links (tx_clk)
     input  logic [15:0]             current_slot,
@@ -131,9 +134,9 @@ module ethernet_port
     logic        rx_reset_at_tx;
     logic        counts_valid;
     logic        counts_ready;
-    logic [27:0] counts;
+    logic [31:0] counts;
     logic        counts_arrived;
-    logic [27:0] counts_word;
+    logic [31:0] counts_word;
     logic        destination_arrived;
     logic [47:0] destination_word;
     logic [47:0] destination;
@@ -189,7 +192,7 @@ module ethernet_port
     /* verilator lint_off PINCONNECTEMPTY */
     handshake_cross #(.WIDTH(68)) settings_cross (
         .src_clk(tx_clk), .src_reset(tx_reset), .src_valid(1'b1), .src_ready(),
-        .src_data({current_slot, shadow_cutoff, own_address}),
+        .src_data({current_slot, shadow_cutoff, own_address}), .src_dropped(),
         .dst_clk(rx_clk), .dst_reset(rx_reset), .dst_valid(settings_arrived), .dst_ready(1'b1),
         .dst_data(settings_word)
     );
@@ -218,25 +221,27 @@ module ethernet_port
     );
 
     // receive events and the requester's address into tx_clk
-    event_counts #(.EVENTS(7)) receive_events (
+    event_counts #(.EVENTS(8)) receive_events (
         .clk(rx_clk), .reset(rx_reset),
-        .event_pulse({order_request, refused_request, late_request, header_drop,
+        .event_pulse({slot_close_dropped, order_request, refused_request, late_request, header_drop,
                       frame_drop, fcs_error, frame_good}),
         .send_valid(counts_valid), .send_ready(counts_ready), .send_counts(counts)
     );
 
-    handshake_cross #(.WIDTH(28)) counts_cross (
+    /* verilator lint_off PINCONNECTEMPTY */
+    handshake_cross #(.WIDTH(32)) counts_cross (
         .src_clk(rx_clk), .src_reset(rx_reset), .src_valid(counts_valid),
-        .src_ready(counts_ready), .src_data(counts),
+        .src_ready(counts_ready), .src_data(counts), .src_dropped(),
         .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_valid(counts_arrived), .dst_ready(1'b1),
         .dst_data(counts_word)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // the source address is resent while it is valid, so src_ready is unused
     /* verilator lint_off PINCONNECTEMPTY */
     handshake_cross #(.WIDTH(48)) destination_cross (
         .src_clk(rx_clk), .src_reset(rx_reset), .src_valid(source_valid), .src_ready(),
-        .src_data(source_address),
+        .src_data(source_address), .src_dropped(),
         .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_valid(destination_arrived),
         .dst_ready(1'b1), .dst_data(destination_word)
     );
@@ -259,7 +264,7 @@ module ethernet_port
         .response_header(source_header[1]),
         .response_byte(source_bytes[1]), .response_done(source_done[1]),
         .receive_counts_valid(counts_arrived), .receive_counts(counts_word),
-        .slot_computed, .decision_drop, .slot_frame_sent, .reference_fault, .pps_accepted,
+        .slot_computed, .decision_drop, .slots_lost, .slot_frame_sent, .reference_fault, .pps_accepted,
         .recovery, .fallback_drop, .link0_status_word, .link1_status_word,
         .status_in({fallback_active, reference_good, tim_clk_present,
                     link1_lock, link0_lock, core_lock}),
@@ -273,7 +278,7 @@ module ethernet_port
 
     decision_builder decisions (
         .clk(tx_clk), .reset(tx_reset),
-        .decision_valid, .decision_ready, .decision_data,
+        .decision_valid, .decision_ready, .decision_data, .lanes_in_reset,
         .destination, .own_address, .fallback_active, .reference_good, .device_fault, .status_lost,
         .frame_valid(source_ready[0]), .frame_length(frame_lengths[0]),
         .frame_read(source_read[0]), .frame_index(source_index[0]), .frame_header(source_header[0]),

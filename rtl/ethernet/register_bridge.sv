@@ -32,10 +32,12 @@ module register_bridge
     input  logic                    response_done,
 
     // events: receive counts in 4-bit fields, the rest single pulses
+    // except the slots lost at a lane reset
     input  logic                    receive_counts_valid,
-    input  logic [27:0]             receive_counts,
+    input  logic [31:0]             receive_counts,
     input  logic                    slot_computed,
     input  logic                    decision_drop,
+    input  logic [1:0]              slots_lost,
     input  logic                    slot_frame_sent,
     input  logic                    reference_fault,
     input  logic                    pps_accepted,
@@ -632,7 +634,9 @@ module register_bridge
         increment[10] = 8'(pps_accepted);
         increment[11] = 8'(recovery);
         increment[12] = 8'(fallback_drop);
-        increment[13] = 8'(decision_drop);
+        // slots lost to a lane reset, in the lanes and at their port
+        increment[13] = 8'(decision_drop) + 8'(slots_lost)
+                      + (receive_counts_valid ? 8'(receive_counts[31:28]) : 8'd0);
     end
 
     assign taken_sum = taken_base + 32'(taken_pending);

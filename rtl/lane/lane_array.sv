@@ -31,6 +31,7 @@ module lane_array
     output logic        slot_close_ready,
     input  logic        slot_close_buffer,
     input  logic [15:0] slot_close_target,
+    output logic        slot_close_dropped,
     output logic        buffer_free_valid,
     output logic        buffer_free_id,
 
@@ -59,19 +60,33 @@ module lane_array
     input  logic        buffer_return_valid,
     input  logic        buffer_return_id,
 
-    // decisions (tx_clk)
+    // decisions (tx_clk), bit 32 marks a record's first word
     output logic        decision_valid,
     input  logic        decision_ready,
-    output logic [31:0] decision_data,
+    output logic [32:0] decision_data,
+
+    // lane reset seen on tx_clk and the slots it lost
+    output logic        lanes_in_reset,
+    output logic [1:0]  slots_lost,
 
     output logic        slot_accepted_tx
 );
-    logic slot_accepted;
+    // accepted slots by link weight buffer tag, dp to tx
+    logic       slot_accepted;
+    logic       lane_slot_tag;
+    logic [1:0] accepted_tx;
 
-    pulse_cross accepted_cross (
-        .src_clk(dp_clk), .src_reset(dp_reset), .src_pulse(slot_accepted),
-        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_pulse(slot_accepted_tx)
-    );
+    for (genvar t = 0; t < 2; t++) begin : accepted
+        pulse_cross accepted_cross (
+            .src_clk(dp_clk), .src_reset(dp_reset), .src_pulse(slot_accepted && lane_slot_tag == 1'(t)),
+            .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_pulse(accepted_tx[t])
+        );
+    end
+
+    assign slot_accepted_tx = |accepted_tx;
+
+    // Only the close crossing's dropped pulse is used.
+    /* verilator lint_off PINCONNECTEMPTY */
 
     // closed slots, rx to dp
     logic        closed_valid, closed_ready, closed_buffer;
@@ -81,6 +96,7 @@ module lane_array
         .src_clk(rx_clk), .src_reset(rx_reset),
         .src_valid(slot_close_valid), .src_ready(slot_close_ready),
         .src_data({slot_close_buffer, slot_close_target}),
+        .src_dropped(slot_close_dropped),
         .dst_clk(dp_clk), .dst_reset(dp_reset),
         .dst_valid(closed_valid), .dst_ready(closed_ready),
         .dst_data({closed_buffer, closed_target})
@@ -92,7 +108,7 @@ module lane_array
 
     handshake_cross #(.WIDTH(1)) free_cross (
         .src_clk(dp_clk), .src_reset(dp_reset),
-        .src_valid(free_valid), .src_ready(free_ready), .src_data(free_id),
+        .src_valid(free_valid), .src_ready(free_ready), .src_data(free_id), .src_dropped(),
         .dst_clk(rx_clk), .dst_reset(rx_reset),
         .dst_valid(free_rx_valid), .dst_ready(1'b1), .dst_data(buffer_free_id)
     );
@@ -123,7 +139,7 @@ module lane_array
     handshake_cross #(.WIDTH(81)) snapshot_cross (
         .src_clk(tx_clk), .src_reset(tx_reset),
         .src_valid(snapshot_pending), .src_ready(snapshot_src_ready),
-        .src_data({codebook_commit, shadow_noise1, shadow_noise0, shadow_floor}),
+        .src_data({codebook_commit, shadow_noise1, shadow_noise0, shadow_floor}), .src_dropped(),
         .dst_clk(dp_clk), .dst_reset(dp_reset),
         .dst_valid(snapshot_valid), .dst_ready(snapshot_ready), .dst_data(snapshot_data)
     );
@@ -136,17 +152,60 @@ module lane_array
         .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_pulse(codebook_copy_done)
     );
 
+    // lane reset on tx_clk
+    // The done gate, the lost-slot mask and the decision builder all take
+    // the lane reset from this one synchronizer, so they agree on the cycle
+    // in which it begins.
+    sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) lanes_reset_sync (
+        .clk(tx_clk), .reset(tx_reset), .d(dp_reset), .q(lanes_in_reset)
+    );
+
     // slot done, dp to tx
+    // A done is taken before the lane reset is seen, and counts in 0x0018,
+    // or not at all, and its slot is then counted lost.
     logic        done_valid, done_ready, done_buffer;
     logic [15:0] done_target;
+    logic        done_tx_valid;
 
     handshake_cross #(.WIDTH(17)) done_cross (
         .src_clk(dp_clk), .src_reset(dp_reset),
         .src_valid(done_valid), .src_ready(done_ready), .src_data({done_buffer, done_target}),
+        .src_dropped(),
         .dst_clk(tx_clk), .dst_reset(tx_reset),
-        .dst_valid(slot_done_valid), .dst_ready(slot_done_ready),
+        .dst_valid(done_tx_valid), .dst_ready(slot_done_ready && !lanes_in_reset),
         .dst_data({slot_done_buffer, slot_done_target})
     );
+
+    assign slot_done_valid = done_tx_valid && !lanes_in_reset;
+
+    // slots in the lanes, by link weight buffer tag
+    // A tag is set when its slot is accepted and cleared by its done. When
+    // the lane reset begins, every slot still set is lost and counted. A tag
+    // is used again only after its buffer has come back, which follows its
+    // done, so a set and a clear of one tag never meet.
+    logic [1:0] in_lanes;
+    logic       lanes_in_reset_last;
+
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset) begin
+            in_lanes            <= '0;
+            lanes_in_reset_last <= 1'b1;
+            slots_lost          <= '0;
+        end else begin
+            lanes_in_reset_last <= lanes_in_reset;
+            slots_lost          <= '0;
+            if (lanes_in_reset && !lanes_in_reset_last) begin
+                slots_lost <= 2'(in_lanes[0]) + 2'(in_lanes[1]);
+                in_lanes   <= '0;
+            end else if (!lanes_in_reset) begin
+                if (slot_done_valid && slot_done_ready)
+                    in_lanes[slot_done_buffer] <= 1'b0;
+                for (int t = 0; t < 2; t++)
+                    if (accepted_tx[t])
+                        in_lanes[t] <= 1'b1;
+            end
+        end
+    end
 
     // buffer return, tx to dp
     logic [1:0] return_pending;
@@ -170,19 +229,22 @@ module lane_array
     handshake_cross #(.WIDTH(1)) return_cross (
         .src_clk(tx_clk), .src_reset(tx_reset),
         .src_valid(|return_pending), .src_ready(return_src_ready), .src_data(return_pick),
+        .src_dropped(),
         .dst_clk(dp_clk), .dst_reset(dp_reset),
         .dst_valid(return_valid), .dst_ready(1'b1), .dst_data(return_id)
     );
 
+    /* verilator lint_on PINCONNECTEMPTY */
+
     // decisions, dp to tx
     logic        lane_decision_out_valid, lane_decision_out_ready;
-    logic [31:0] lane_decision_out_data;
+    logic [32:0] lane_decision_out_data;
 
     // The write ready is a register with two words of slack, so the merge
     // and each lane's decision output take it from a flip-flop and not from
     // the FIFO's pointer compare. With slack the FIFO writes every wr_valid,
     // so only a word that the merge hands over is marked valid.
-    dc_fifo #(.WIDTH(32), .DEPTH_LOG2(5), .WRITE_SLACK(2)) decision_fifo (
+    dc_fifo #(.WIDTH(33), .DEPTH_LOG2(5), .WRITE_SLACK(2)) decision_fifo (
         .wr_clk(dp_clk), .wr_reset(dp_reset),
         .wr_valid(lane_decision_out_valid && lane_decision_out_ready), .wr_ready(lane_decision_out_ready),
         .wr_data(lane_decision_out_data),
@@ -228,7 +290,6 @@ module lane_array
     logic [3:0]  lane_slot_ready;
     logic        lane_slot_start;
     logic        lane_slot_buffer;
-    logic        lane_slot_tag;
     logic [15:0] lane_slot_floor;
     logic [31:0] lane_slot_noise0, lane_slot_noise1;
     logic [3:0]  lane_rebuild_done;

@@ -79,10 +79,10 @@ module lane_control
     input  logic         free_ready,
     output logic         free_id,
 
-    // decisions
+    // decisions, bit 32 marks a record's first word
     output logic         decision_valid,
     input  logic         decision_ready,
-    output logic [31:0]  decision_data,
+    output logic [32:0]  decision_data,
 
     output logic         slot_accepted
 );
@@ -327,8 +327,8 @@ module lane_control
     assign decision_take  = decision_locked && lane_decision_valid[decision_lane] && decision_ready;
     assign decision_valid = decision_locked && lane_decision_valid[decision_lane];
     assign decision_data  = decision_first
-                          ? {slot_target[lane_decision_tag[decision_lane]], decision_word[15:0]}
-                          : decision_word;
+                          ? {1'b1, slot_target[lane_decision_tag[decision_lane]], decision_word[15:0]}
+                          : {1'b0, decision_word};
 
     always_comb begin
         lane_decision_ready = '0;

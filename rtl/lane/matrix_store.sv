@@ -112,15 +112,18 @@ module matrix_store (
     end
 
     // offer to the selector
+    /* verilator lint_off PINCONNECTEMPTY */
     handshake_cross #(.WIDTH(12)) offer_cross (
         .src_clk(dp_clk), .src_reset(dp_reset),
         .src_valid(offer_valid),
         .src_ready(offer_ready),
         .src_data({offer_pointer, count[offer_pointer], problem[offer_pointer]}),
+        .src_dropped(),
         .dst_clk(sel_clk), .dst_reset(sel_reset),
         .dst_valid(problem_valid), .dst_ready(problem_ready),
         .dst_data({problem_half, problem_count, problem_id})
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // release from the selector
     // A release that belongs to a problem taken before a dp reset is

@@ -78,7 +78,7 @@ module mimo_top #(
     logic [2:0]  cand_wr_coef;
     logic [47:0] cand_wr_data;
     logic        cand_clear_valid, cand_clear_buffer;
-    logic        slot_close_valid, slot_close_ready, slot_close_buffer;
+    logic        slot_close_valid, slot_close_ready, slot_close_buffer, slot_close_dropped;
     logic [15:0] slot_close_target;
     logic        buffer_free_valid, buffer_free_id;
     logic        codebook_rd_en;
@@ -89,7 +89,9 @@ module mimo_top #(
     logic [31:0] shadow_noise0, shadow_noise1;
     logic        codebook_commit, codebook_copy_done;
     logic        decision_valid, decision_ready;
-    logic [31:0] decision_data;
+    logic [32:0] decision_data;
+    logic        lanes_in_reset;
+    logic [1:0]  slots_lost;
     logic        weight_wr_en, weight_wr_link, weight_wr_buffer;
     logic [11:0] weight_wr_addr;
     logic [31:0] weight_wr_data;
@@ -125,11 +127,11 @@ module mimo_top #(
         .cand_wr_valid, .cand_wr_buffer, .cand_wr_carrier, .cand_wr_index, .cand_wr_info,
         .cand_wr_subband, .cand_wr_coef, .cand_wr_data, .cand_clear_valid, .cand_clear_buffer,
         .slot_close_valid, .slot_close_ready, .slot_close_buffer, .slot_close_target,
-        .buffer_free_valid, .buffer_free_id, .lanes_reset(dp_reset),
+        .buffer_free_valid, .buffer_free_id, .slot_close_dropped, .lanes_reset(dp_reset),
         .codebook_rd_en, .codebook_rd_addr, .codebook_rd_data,
         .shadow_floor, .shadow_cutoff, .shadow_noise0, .shadow_noise1,
         .codebook_commit, .codebook_copy_done,
-        .decision_valid, .decision_ready, .decision_data,
+        .decision_valid, .decision_ready, .decision_data, .lanes_in_reset, .slots_lost,
         .current_slot, .time_seconds(seconds), .time_slot(slot_in_second),
         .core_lock(lock_tx[0]), .link0_lock(lock_tx[1]), .link1_lock(lock_tx[2]),
         .tim_clk_present(tim_present), .reference_good, .fallback_active,
@@ -147,14 +149,14 @@ module mimo_top #(
             .cand_wr_valid, .cand_wr_buffer, .cand_wr_carrier, .cand_wr_index, .cand_wr_info,
             .cand_wr_subband, .cand_wr_coef, .cand_wr_data, .cand_clear_valid, .cand_clear_buffer,
             .slot_close_valid, .slot_close_ready, .slot_close_buffer, .slot_close_target,
-            .buffer_free_valid, .buffer_free_id,
+            .slot_close_dropped, .buffer_free_valid, .buffer_free_id,
             .codebook_rd_en, .codebook_rd_addr, .codebook_rd_data,
             .shadow_floor, .shadow_noise0, .shadow_noise1,
             .codebook_commit, .codebook_copy_done,
             .weight_wr_en, .weight_wr_link, .weight_wr_buffer, .weight_wr_addr, .weight_wr_data,
             .slot_done_valid, .slot_done_ready, .slot_done_target, .slot_done_buffer,
             .buffer_return_valid, .buffer_return_id,
-            .decision_valid, .decision_ready, .decision_data,
+            .decision_valid, .decision_ready, .decision_data, .lanes_in_reset, .slots_lost,
             .slot_accepted_tx(slot_accepted)
         );
     end else begin : gen_no_lanes
@@ -183,7 +185,8 @@ module mimo_top #(
             end
         end
 
-        assign slot_close_ready = 1'b1;
+        assign slot_close_ready   = 1'b1;
+        assign slot_close_dropped = 1'b0;
 
         // nothing to copy, so a commit ends on the next tx_clk cycle
         always_ff @(posedge tx_clk or posedge tx_reset) begin
@@ -206,6 +209,8 @@ module mimo_top #(
         assign slot_done_target    = '0;
         assign slot_done_buffer    = 1'b0;
         assign slot_accepted       = 1'b0;
+        assign lanes_in_reset      = 1'b0;
+        assign slots_lost          = '0;
 
         /* verilator lint_off UNUSEDSIGNAL */
         logic unused_requests;
@@ -238,19 +243,21 @@ module mimo_top #(
         .accept, .locked(tim_locked)
     );
 
+    /* verilator lint_off PINCONNECTEMPTY */
     handshake_cross #(.WIDTH(74)) tick_cross (
         .src_clk(tim_clk), .src_reset(tim_reset), .src_valid(tick_valid), .src_ready(tick_ready),
-        .src_data({tick_slot, tick_seconds, tick_slot_in_second}),
+        .src_data({tick_slot, tick_seconds, tick_slot_in_second}), .src_dropped(),
         .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_valid(tick_valid_tx), .dst_ready(1'b1),
         .dst_data({tick_slot_tx, tick_seconds_tx, tick_slot_in_second_tx})
     );
 
     handshake_cross #(.WIDTH(54)) event_cross (
         .src_clk(tim_clk), .src_reset(tim_reset), .src_valid(event_valid), .src_ready(event_ready),
-        .src_data({event_kind, event_word, event_pair}),
+        .src_data({event_kind, event_word, event_pair}), .src_dropped(),
         .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_valid(event_valid_tx),
         .dst_ready(event_ready_tx), .dst_data({event_kind_tx, event_word_tx, event_pair_tx})
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     pulse_cross accept_cross (
         .src_clk(tx_clk), .src_reset(tx_reset), .src_pulse(accept_tx),
@@ -334,15 +341,18 @@ module mimo_top #(
         logic [15:0] command_target_sclk, command_flags_sclk;
         logic [1:0]  buffer_done;
 
+        /* verilator lint_off PINCONNECTEMPTY */
         handshake_cross #(.WIDTH(35)) command_cross (
             .src_clk(tx_clk), .src_reset(tx_reset),
             .src_valid(command_valid[l]), .src_ready(command_ready[l]),
             .src_data({command_kind, command_target, command_buffer, command_flags}),
+            .src_dropped(),
             .dst_clk(sclk), .dst_reset(sclk_reset[l]),
             .dst_valid(command_valid_sclk), .dst_ready(command_ready_sclk),
             .dst_data({command_kind_sclk, command_target_sclk, command_buffer_sclk,
                        command_flags_sclk})
         );
+        /* verilator lint_on PINCONNECTEMPTY */
 
         link_framer #(.LINK(1'(l))) framer (
             .dp_clk, .dp_reset,

@@ -76,7 +76,7 @@ module tb_candidate_handover #(
     logic [2:0]  cand_wr_coef;
     logic [47:0] cand_wr_data;
     logic        cand_clear_valid, cand_clear_buffer;
-    logic        slot_close_valid, slot_close_ready, slot_close_buffer;
+    logic        slot_close_valid, slot_close_ready, slot_close_buffer, slot_close_dropped;
     logic [15:0] slot_close_target;
     logic        buffer_free_valid, buffer_free_id;
     logic        register_valid;
@@ -109,7 +109,9 @@ module tb_candidate_handover #(
     logic        buffer_return_valid = 1'b0;
     logic        buffer_return_id = 1'b0;
     logic        decision_valid;
-    logic [31:0] decision_data;
+    logic [32:0] decision_data;
+    logic        lanes_in_reset;
+    logic [1:0]  slots_lost;
     logic        slot_accepted_tx;
 
     lane_array #(.RESET_GUARD_CYCLES(GUARD_CYCLES)) lanes (
@@ -117,14 +119,14 @@ module tb_candidate_handover #(
         .cand_wr_valid, .cand_wr_buffer, .cand_wr_carrier, .cand_wr_index, .cand_wr_info,
         .cand_wr_subband, .cand_wr_coef, .cand_wr_data, .cand_clear_valid, .cand_clear_buffer,
         .slot_close_valid, .slot_close_ready, .slot_close_buffer, .slot_close_target,
-        .buffer_free_valid, .buffer_free_id,
+        .slot_close_dropped, .buffer_free_valid, .buffer_free_id,
         .codebook_rd_en, .codebook_rd_addr, .codebook_rd_data(32'd0),
         .shadow_floor(16'h0400), .shadow_noise0(32'd0), .shadow_noise1(32'd0),
         .codebook_commit(1'b0), .codebook_copy_done,
         .weight_wr_en, .weight_wr_link, .weight_wr_buffer, .weight_wr_addr, .weight_wr_data,
         .slot_done_valid, .slot_done_ready(1'b1), .slot_done_target, .slot_done_buffer,
         .buffer_return_valid, .buffer_return_id,
-        .decision_valid, .decision_ready(1'b1), .decision_data,
+        .decision_valid, .decision_ready(1'b1), .decision_data, .lanes_in_reset, .slots_lost,
         .slot_accepted_tx
     );
 

@@ -60,7 +60,7 @@ module ethernet_port_smoke;
 
     logic        decision_valid = 1'b0;
     logic        decision_ready;
-    logic [31:0] decision_data = '0;
+    logic [32:0] decision_data = '0;
 
     logic [15:0] current_slot = 16'd100;
     int          soft_resets = 0;
@@ -76,11 +76,11 @@ module ethernet_port_smoke;
         .cand_wr_valid, .cand_wr_buffer, .cand_wr_carrier, .cand_wr_index, .cand_wr_info,
         .cand_wr_subband, .cand_wr_coef, .cand_wr_data, .cand_clear_valid, .cand_clear_buffer,
         .slot_close_valid, .slot_close_ready(1'b1), .slot_close_buffer, .slot_close_target,
-        .buffer_free_valid, .buffer_free_id, .lanes_reset(1'b0),
+        .buffer_free_valid, .buffer_free_id, .slot_close_dropped(1'b0), .lanes_reset(1'b0),
         .codebook_rd_en(1'b0), .codebook_rd_addr(11'd0), .codebook_rd_data,
         .shadow_floor, .shadow_cutoff, .shadow_noise0, .shadow_noise1,
         .codebook_commit, .codebook_copy_done(1'b0),
-        .decision_valid, .decision_ready, .decision_data,
+        .decision_valid, .decision_ready, .decision_data, .lanes_in_reset(1'b0), .slots_lost(2'd0),
         .current_slot, .time_seconds(48'd1234), .time_slot(10'd5),
         .core_lock(1'b1), .link0_lock(1'b1), .link1_lock(1'b1), .tim_clk_present(1'b1),
         .reference_good(1'b1), .fallback_active(1'b0),
@@ -200,7 +200,7 @@ module ethernet_port_smoke;
                 repeat ($urandom_range(4)) @(posedge tx_clk);
             end
             decision_valid <= 1'b1;
-            decision_data  <= decisions[n];
+            decision_data  <= {n % 17 == 0, decisions[n]};
             @(posedge tx_clk);
             while (!decision_ready)
                 @(posedge tx_clk);
