@@ -223,9 +223,9 @@ port on its own clock.
      - handshake_cross
    * - dp
      - tx
-     - slot done, decisions
-     - toggle handshake, dual-clock FIFO
-     - handshake_cross, dc_fifo
+     - slot done, decisions, slots accepted by tag, lane reset
+     - toggle handshake, dual-clock FIFO, four-phase pulse, two-flop synchronizer
+     - handshake_cross, dc_fifo, pulse_cross, sync_bits
    * - tx
      - dp
      - buffer returned by both framers, codebook staging copy, shadow settings
@@ -244,6 +244,16 @@ port on its own clock.
    * - tx
      - sel
      - soft reset and loss reset
+     - asynchronous assert, release through three flops on the destination clock
+     - reset_sync
+   * - dp
+     - sel
+     - dp request of the lane reset group
+     - asynchronous assert, release through three flops on the destination clock
+     - reset_sync
+   * - sel
+     - dp
+     - sel request of the lane reset group
      - asynchronous assert, release through three flops on the destination clock
      - reset_sync
    * - tx
@@ -356,8 +366,10 @@ of each domain includes the core lock.
 Reset              Clock        Asserted by                                            Released
 =================  ===========  =====================================================  ==========================================
 tx_reset           tx_clk       board_reset_n low, core PLL unlocked                   after reset_sync on tx_clk
-dp_reset           dp_clk       as tx_reset, CONTROL bit 1 (lane reset)                after reset_sync on dp_clk
-sel_reset          sel_clk      as tx_reset, CONTROL bit 1 (lane reset)                after reset_sync on sel_clk
+dp_reset           dp_clk       as tx_reset, CONTROL bit 1 (lane reset), sel_reset's   three dp_clk cycles after the later of the
+                                request                                                dp and sel requests
+sel_reset          sel_clk      as tx_reset, CONTROL bit 1 (lane reset), dp_reset's    three sel_clk cycles after the later of
+                                request                                                the dp and sel requests
 rx_reset           rx_clk       as tx_reset, loss of rx_clk or of the PHY link,        after a run of good rx_clk toggles seen on
                                 CONTROL bit 0 (rx reset)                               tx_clk, then reset_sync on rx_clk
 tim_reset          tim_clk      as tx_reset, loss of tim_clk, CONTROL bit 3            after a run of good tim_clk toggles seen
@@ -379,11 +391,22 @@ check therefore bounds the spread of the assertion net's routed delays over
 the flops of one domain (the greatest delay to any of them less the least) to
 one period of that domain's clock.
 
-Every clocked term of a reset request is on tx_clk, so the check takes each
-reset_sync's async_reset net as launched on tx_clk. nextpnr reports the
-shared request of dp_reset and sel_reset, which synthesis merges with
-board_reset_n and the core lock into one LUT, as launched by no clock, and
-without this rule the tx to sel row would not be found. The dividers that make the rx_clk and tim_clk
+dp and sel form one group. Each has its request chain (dp_sync, sel_sync),
+released three cycles of its own clock after the tx_clk request falls, and a
+group chain (dp_group_sync, sel_group_sync) whose asynchronous input is the
+OR of both requests. The domain reset is the group chain's last flop, so no
+gate sits between that flop and the LSR pins, which are on critical dp_clk
+and sel_clk paths. A request of either domain, forced or real, therefore
+resets both at once, and each domain leaves three of its own cycles after
+the later request falls, six after a CONTROL write. The group input is
+launched on dp_clk and on sel_clk and gives the dp to sel and sel to dp rows.
+
+Every other clocked term of a reset request is on tx_clk, so the check takes
+each reset_sync's async_reset net reported as launched by no clock as
+launched on tx_clk. nextpnr reports the shared request of dp_sync and
+sel_sync, which synthesis merges with board_reset_n and the core lock into
+one LUT, as launched by no clock, and without this rule the tx to sel row
+would not be found. The dividers that make the rx_clk and tim_clk
 activity toggles are reset only at power-on (by the core lock), never by the
 domain reset that a loss asserts, so the monitor sees the clock come back.
 

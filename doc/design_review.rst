@@ -1,13 +1,14 @@
 Design review
 =============
 
-There have been seven design reviews: of the plan, of the plan again after
+There have been nine design reviews: of the plan, of the plan again after
 its first fixes, of the specification as it now stands together with the
 proposed recovery rule, of the change that gives each pair of lanes one
 shared selector and solver, of the change that shares only the selector
 between the lanes of the same subbands on the two carriers, of a change
-that would hold the fallback beam in distributed RAM, and of the board
-units (flash updater, PHY management and link status). The first three
+that would hold the fallback beam in distributed RAM, of the board
+units (flash updater, PHY management and link status), and of two plans
+for the lane reset, the second of which was built. The first three
 only read the documents, and each case was worked by hand or with small
 Python scripts that evaluate the specification's formulas and budgets. The
 last two also read the lane RTL and ran schedule models, and the fourth ran
@@ -1563,3 +1564,229 @@ landed, and worked these cases through them.
        after a power cycle without the DU, and a bad one keeps the
        fallback.
      - not yet built (fallback image run with a good and a bad record)
+
+Review of the lane reset
+------------------------
+
+The specification used to let dp and sel reset alone. Two plans for counting
+and recovering what such resets lose were reviewed. The first kept the
+domains apart and gave each problem that a sel reset cut a one-word
+substitute group, which the solver turned into a K = 0 record. It was not
+built. The second, which was built, makes dp and sel one reset group and
+counts every slot that a lane reset loses in 0x001D. Both reviews read the
+requirements, the plan and the documents and RTL as they stood, and worked
+every case by hand, cycle by cycle. Neither wrote, simulated or synthesized
+RTL, and the timing figures they quote come from the run records of the
+four routed seeds.
+
+Per-problem plan (not built)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows 1 to 3 and 9 are hazards of the substitute groups, which read the
+channel half ownership in one cycle and write it in the next. The plan was
+dropped for the reset group, which removes them, and rows 4 to 8 were
+carried into it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 38 7 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Proposed fix
+     - Covered by
+   * - 1
+     - A sel reset rises while the stage holds a problem's last group word
+       and the solver is receiving. The solver takes the word in that cycle
+       and the lost flag is set from the same at-risk bit, so the problem is
+       computed and also substituted. Its second channel release frees the
+       lane's other half, which holds the next problem, and lane control
+       reports the slot done a problem early or never.
+     - high
+     - Gate the solver's group_valid with sel_in_reset, and set a lost flag
+       only from an at-risk bit that no take clears in that cycle.
+     - not built (no substitutes, since a sel reset never comes alone)
+   * - 2
+     - A lost flag is cleared when the solver takes the substitute, but the
+       stage refills in that cycle and sees the flag still set. The
+       substitute is loaded twice, the problem is recorded twice with 512
+       zero weight words, and lane control counts 29 records.
+     - high
+     - Clear the lost flag when its substitute enters the stage.
+     - not built (as row 1)
+   * - 3
+     - The substitute mux on head_data and the lost flags in head_taken
+       lengthen the worst dp_clk path (14.19 ns on seed 4 of 38e589c, from
+       the group FIFO through the noise lookup), and dp_clk misses on every
+       routed seed.
+     - medium
+     - Mux the substitute behind the lookup, into solver_group_data only,
+       and register one hold flag a cycle ahead.
+     - not built (as row 1)
+   * - 4
+     - The count of slots in the lanes breaks in two orders. The lane reset
+       and the done crossing's own synchronizer can resolve a cycle apart,
+       so a done is taken after the count was read (counted in 0x0018 and
+       0x001D, the count wraps to 3). A tx reset alone clears the count and
+       the next done wraps it.
+     - medium
+     - A 2-bit mask by weight buffer tag, set by a per-tag accepted pulse and
+       cleared by the done, with the done handshake gated by the same
+       lane reset synchronizer.
+     - built in lane_array. Not yet built: make resets, dp_alone with
+       0x001D read exactly. The one-cycle order has no bench, since one
+       flop now drives both the gate and the count
+   * - 5
+     - A closed slot waiting in the close crossing is dropped by a dp reset
+       and counted nowhere, and at full load the next slot can wait there
+       for hundreds of microseconds.
+     - medium
+     - Count the slot freed from the crossing as an eighth receive event
+       added into 0x001D, and state the remaining window of a few cycles.
+     - built as review row B2 below. tests/unit/handshake_drop
+   * - 6
+     - A tx reset alone flushes the decision FIFO while lane control's merge
+       is locked in mid-record. The merge resumes with the rest of the
+       record, the fresh builder takes word k as a header, and every later
+       record is read shifted, so no slot completes until a reset lands on
+       a record boundary.
+     - medium
+     - Carry a first-word bit in the decision FIFO (33 bits). The builder
+       drops words until a first word, and a first word abandons a record
+       in progress.
+     - tests/unit/decision_builder (the tail of a record cut after every
+       word, 1 to 16, ahead of a whole slot)
+   * - 7
+     - The lane reset rises while the intake is in FINISH for a slot's 28th
+       record. The area becomes READY and is queued, and the free of every
+       COLLECT area in the same cycle can leave the queue naming a free
+       area.
+     - low
+     - Let FINISH complete first, and clear a freed area's mask with
+       priority over a set in flight.
+     - tests/unit/decision_builder (the lane reset at every cycle of a
+       slot's last record)
+   * - 8
+     - A done can overtake its slot's last record while the MAC sends a
+       register response. A dp reset in those 10 to 20 us sends the slot
+       frame with no decisions frame, and nothing counts the slot in
+       0x001D.
+     - low
+     - Hold the done until the decision FIFO has passed the slot's last
+       word, or state the case.
+     - stated in the specification (resets of one domain). Not yet built: a
+       resets step with a register response holding the MAC and a dp reset
+       in that window
+   * - 9
+     - The 4-bit lost-record count per area wraps after 15 lost problems,
+       and 0x0023 would read 0x0013, since the read path decodes four
+       address bits.
+     - low
+     - A 5-bit count, and 0x0023 on the TIME read path.
+     - not built (no lost records without substitutes)
+
+dp and sel as one reset group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second plan resets dp and sel together from every source, counts the
+slots in the lanes from a mask by tag on tx_clk and the slot at the lanes'
+port from a dropped-close event on rx_clk, marks each decision word that
+starts a record, and frees the builder's collecting areas at the lane
+reset. Rows 1 to 4 changed the plan before the RTL was written, and rows 5
+to 7 are statements and test steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 38 7 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - An OR of two reset_sync outputs puts a LUT and a net between the
+       releasing flop and thousands of LSR pins, which nextpnr times as
+       dp_clk and sel_clk paths. They are critical already: dp_reset into
+       lane 0's rebuild took 12.28 ns against 10.67 on seed 1 of d09841b,
+       and sel_reset was the worst sel_clk path on seed 4 of 3b7a623
+       (12.56 ns against 13.33), the only clock that meets.
+     - medium
+     - Keep dp_sync and sel_sync, and take each domain reset from the last
+       flop of a group reset_sync on its own clock whose asynchronous input
+       is the OR of both requests. Release comes three cycles later.
+     - tests/unit/reset_group. Not yet run: the four-seed routed run with the
+       worst dp_reset and sel_reset paths before and after, and the
+       crossing check with the dp to sel and sel to dp rows
+   * - B2
+     - The parser cannot tell the slot in the close crossing from the
+       lanes' slots, and acceptance is judged twice, on rx_clk by the
+       acknowledge and on tx_clk by the accepted pulse. A dp reset 11 to
+       16 ns after lane control's take can be judged a drop on rx_clk and
+       still be seen as accepted on tx_clk, so 0x001D grows by 2 for one
+       slot, and a little later by 0.
+     - medium
+     - handshake_cross pulses src_dropped when its reset branch clears a
+       busy transfer, counted as the eighth receive event. State the
+       window as counted by neither side or by both, over about three
+       cycles each of dp_clk, rx_clk and tx_clk.
+     - tests/unit/handshake_drop (a destination reset in half-cycle steps
+       across a take on four clock pairs; a taken word was also judged
+       dropped only for a reset at most 18.5 ns after the take)
+   * - B3
+     - A tx reset alone under load counts the slot in progress twice. Its
+       later records collect in a new area that never completes, its done
+       is counted in 0x0018, and the area is evicted into 0x001D later. A
+       done held in the crossing at the tx reset is counted nowhere.
+     - medium
+     - State the exception: a slot in the lanes at a tx reset is counted in
+       none of the three counters, or in 0x0018 or 0x001C and again in
+       0x001D when its area is evicted, possibly several slots later.
+     - stated in interface.rst (Counters). Not yet built: a resets step with a
+       tx reset while records cross and the counters read three slots
+       later
+   * - B4
+     - The area free at the edge misses records already past HEAD. A header
+       taken the cycle before the edge claims the freed area in RESOLVE
+       from registers of the old state, for a slot that never completes.
+       The lane reset and the FIFO's own synchronizer can also resolve a
+       cycle apart, so one more word is read in the edge cycle.
+     - low
+     - Stop taking words from the edge on, discard a record in MATCH,
+       RESOLVE or BODY, let the free win over a claim, let only FINISH
+       complete, and reset the edge flop high. The builder holds
+       decision_ready low while the lane reset is seen, from the same
+       synchronizer as the mask, instead of the FIFO's synchronizer brought
+       out, because dc_fifo also serves the lanes' group FIFOs.
+     - tests/unit/decision_builder (the lane reset at every cycle of a
+       slot's last record while another slot collects, 32 offsets)
+   * - B5
+     - A slot's 28th record reaches the builder (0x0017, frame queued) at
+       least one weight expansion before its done, 2.7 to 10.9 us. A lane
+       reset in that window sends the decisions frame and counts the slot
+       in 0x001D.
+     - low
+     - State it.
+     - stated in the specification (resets of one domain). Not yet built: a
+       resets step with the reset between the 0x0017 increment and the done
+   * - B6
+     - An rx reset alone frees a closed slot that the lanes have not
+       accepted, and nothing counts it. A CONTROL write of bits 0 and 1
+       together also loses the dropped-close event.
+     - low
+     - State a third exception for slots closed but not accepted at an rx
+       reset.
+     - stated in interface.rst (Counters). Not yet built: a resets step with
+       an rx reset while a closed slot waits
+   * - B7
+     - The dp_alone step cannot show the slot at the port, because its
+       waiting slot closes while dp is in reset and is accepted after the
+       guard time. The mask also needs the accepted slot's tag, which the
+       accepted crossing does not carry.
+     - low
+     - Hold a third closed slot in the close crossing by filling both link
+       buffers, then reset and expect 0x001D + 3. Cross the accepted pulse
+       once per tag.
+     - per-tag crossing built in lane_array. Not yet built: the dp_alone
+       step with three closed slots and 0x001D + 3

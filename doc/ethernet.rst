@@ -39,6 +39,8 @@ slot_close_valid    out  1        rx_clk  a closed slot is offered
 slot_close_ready    in   1        rx_clk
 slot_close_buffer   out  1        rx_clk
 slot_close_target   out  16       rx_clk
+slot_close_dropped  in   1        rx_clk  pulse, a lane reset dropped the offered slot from
+                                          the close crossing (into 0x001D)
 buffer_free_valid   in   1        rx_clk  pulse, the lanes released buffer_free_id or
                                           announce it free after an rx reset
 buffer_free_id      in   1        rx_clk
@@ -55,7 +57,10 @@ codebook_commit     out  1        tx_clk  commit pending, from the end of the fr
 codebook_copy_done  in   1        tx_clk  pulse, the lanes have copied the codebook
 decision_valid      in   1        tx_clk  decision records, 17 words each
 decision_ready      out  1        tx_clk
-decision_data       in   32       tx_clk
+decision_data       in   33       tx_clk  bit 32 marks a record's first word
+lanes_in_reset      in   1        tx_clk  lane reset seen on tx_clk
+slots_lost          in   2        tx_clk  slots the lane reset lost in the lanes (into
+                                          0x001D)
 current_slot        in   16       tx_clk  the link sequencer's slot number
 time_seconds        in   48       tx_clk  the link sequencer's seconds (TIME)
 time_slot           in   10       tx_clk  slot in second (TIME)
@@ -79,7 +84,8 @@ fallback_weights    out  2x16x32  tx_clk  FALLBACK0 and FALLBACK1 as applied per
 ==================  ===  =======  ======  ==================================================
 
 The parameter VERSION sets the VERSION register. The counters 0x0010 to
-0x0017 and 0x001D are counted inside the port.
+0x0017 and 0x001D are counted inside the port, 0x001D from the builder's
+drops, slots_lost and the dropped closes among the receive events.
 
 The top level must read the ECP5 cell library (cells_bb.v from the Yosys
 installation) as a library before the RTL, because rgmii_rx and rgmii_tx
@@ -311,6 +317,15 @@ in 0x001D. A record whose problem number is 28 or more is dropped and counted
 there too. When one area is being sent and the other collects another slot,
 the record waits. A slot whose 28 problems are in is counted in 0x0017 and
 queued, and decisions frames leave in the order their slots completed.
+
+A record starts only at a word with bit 32 set. Other words in HEAD are
+dropped, and a first word in the middle of a record abandons it and starts
+the next, so a record cut by a reset on either side of the decision FIFO is
+dropped whole. While lanes_in_reset is high the builder takes no word. A
+cycle after it rises, every area still collecting is freed, and a record
+taken before the edge and not yet finished is discarded. A record in FINISH
+at the edge completes first, so a slot whose last record was in is still
+sent.
 
 The frame is 1,200 bytes plus FCS. Its header carries type 0x81, a sequence
 number that counts decisions frames from 0 after a tx_clk reset, the target

@@ -581,8 +581,9 @@ Address  Counts
          reference fault, a forced fallback or a link reset
 0x001C   finished slots whose frame was never commanded, because fallback
          was active (a link reset included) or their target slot had begun
-0x001D   decisions slots dropped incomplete, when a record for a third
-         slot needed their place, and records with a bad problem number
+0x001D   slots lost to a lane reset, records with a bad problem number,
+         and decisions slots evicted incomplete for a third slot (only
+         after a fault)
 0x001E   link 0 status: [31:24] status words received, [23:16] words
          with a bad stop bit (both modulo 256), [15:0] last good word
 0x001F   link 1 status, as 0x001E
@@ -596,6 +597,30 @@ link reset) stays in 0x0018 and is not counted again in 0x001C. For
 example, in a run of eleven slots in which slot 31's frame is cut by a
 forced fallback and slot 34 finishes while fallback is forced, 0x0017 reads
 11, 0x0018 reads 10 and 0x001C reads 1.
+
+A lane reset (CONTROL bit 1, or any reset of dp_clk or sel_clk) loses the
+slots that the lanes have accepted and not yet reported done, and a closed
+slot whose close is waiting at the lanes' port. Each is counted once in
+0x001D. The slots in the lanes are counted two tx_clk cycles after the
+reset is seen on tx_clk, the one at the port when the receive events next
+reach tx_clk. So every closed slot ends in exactly one of 0x0018, 0x001C and
+0x001D, with three exceptions:
+
+* A slot that the lanes take within a few cycles of the lane reset (about
+  three cycles each of dp_clk, rx_clk and tx_clk, 80 ns in all) can be
+  counted by neither side or by both.
+* A slot in the lanes at a tx reset is counted in none of the three, or in
+  0x0018 or 0x001C and again in 0x001D when its cut decisions area is
+  evicted. The eviction can come several slots later at light load. A
+  slot accepted before a tx reset and lost at a later lane reset is not
+  counted, because the tx reset cleared the lanes' view of it.
+* A slot closed but not yet accepted by the lanes at an rx reset is not
+  counted, and neither is one whose count was on its way to tx_clk when
+  the rx reset came.
+
+For example, a lane reset that finds slots 40 and 41 in the lanes and slot
+42 closed and waiting at their port adds 3 to 0x001D, and slot 43, closed
+after the reset, is computed and counted in 0x0018 as usual.
 
 Link status
 -----------
@@ -792,8 +817,8 @@ before a waiting register response.
        it, and a request for a new slot is refused (0x0015) until the lanes
        have announced a free buffer after the reset.
        A lane reset loses the slots in the lanes with no decisions frame
-       and no slot frame. Their partial decision records are dropped and
-       counted in 0x001D when their place is needed. A link reset cuts the
+       and no slot frame, and counts each in 0x001D (Counters). Their
+       partial decision records are dropped at the reset. A link reset cuts the
        frame in flight on both links together, and the links hold the
        marked fallback (without the reference fault flag, STATUS bit 5 set)
        until the first slot boundary after the reset. The cut slot is not

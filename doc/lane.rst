@@ -415,6 +415,12 @@ replaces group_ready.
 Resets
 ------
 
+dp and sel are one reset group, the lane reset (clocks.rst). Every source of
+either domain reset resets both, and both assert at once. Each domain leaves
+reset on the third edge of its own clock after the later of the two
+requests falls, so the two ends can lie up to three cycles of the slower
+clock apart (40 ns). The rules below hold in that window as at any time.
+
 A dp reset returns both channel halves and both matrix halves to free and
 stops the rebuild and the engine at once. A release that the selector sends
 for a problem it took before the dp reset is swallowed on the sel_clk side,
@@ -423,15 +429,45 @@ because the dp side may already have filled that half again.
 While the selector is in reset, the matrix store returns every half that it
 held or was offering to free and pulses drop for each, and the channel store
 frees the same halves. A problem that finishes during the selector reset is
-dropped the same way. A selector reset that comes after a release but before
-the solver has received the group leaves that channel half held until the
-next dp reset, because the group is lost in the selector's FIFO. A selector
-reset drops the problems of both lanes that share it. A lane reset resets
-dp_clk and sel_clk together and does not hit this case. Group words that
-are in the registers between the selector and a FIFO when that FIFO is
-emptied by a reset of either side are dropped with the FIFO's contents.
+dropped the same way. A selector reset drops the problems of both lanes that
+share it. A selector reset alone, after a release but before the solver had
+received the group, would leave that channel half held, because the group is
+lost in the selector's FIFO. The group rules this out, since the dp reset
+that comes with it frees every half. Group words that are in the registers
+between the selector and a FIFO when that FIFO is emptied by a reset of
+either side are dropped with the FIFO's contents.
 
 An rx reset does not touch the lanes' stores.
+
+Lost slots
+~~~~~~~~~~
+
+The lanes count the slots that a lane reset loses, so that each closed slot
+ends in exactly one counter (interface.rst, Counters). On tx_clk, lane_array
+keeps one bit per link weight buffer tag for the slots in the lanes. A slot's
+bit is set by its accepted pulse, which crosses from dp_clk on its tag's own
+pulse_cross, and cleared when the link sequencer takes its done. When the
+lane reset is seen on tx_clk, the bits still set give slots_lost (0, 1 or 2)
+to 0x001D and are cleared. The lane reset on tx_clk (lanes_in_reset) comes
+from one synchronizer, which also gates the done handshake and stops the
+decision builder, so a done is either taken before the edge (0x0018) or not
+at all (0x001D). A tag is reused only after its buffer has come back, which
+follows its done, so a set and a clear of one tag never meet.
+
+A closed slot whose close word waits in the close crossing is dropped by the
+lane reset. The crossing's source pulses src_dropped when the reset clears a
+transfer whose acknowledge had not come back, and that pulse is the eighth
+receive event, added into 0x001D. A slot that lane control takes just
+before the reset can have its acknowledge cut, so it is counted by both
+sides. One taken a cycle or two earlier can miss both (its accepted pulse is
+cut on dp_clk, its acknowledge came back). The unit bench of the crossing
+measured at most 18.5 ns between a take and a reset that still gave the
+pulse.
+
+Each decision word carries a first-word bit (bit 32 of the decision FIFO),
+set by lane control's merge on a record's first word. The decision builder
+starts a record only at a first word, so a record cut on either side of the
+FIFO is dropped whole.
 
 Resources and timing
 --------------------
@@ -479,6 +515,18 @@ flip-flops).
 
 Tests
 -----
+
+The lane reset has three benches of its own in ``make smoke``, each also
+run on planted faults by ``make planted-resets``. tests/unit/reset_group
+checks on the PLL model that every source resets dp and sel at once and that
+each leaves on the third edge of its clock after the later request.
+tests/unit/handshake_drop sweeps a destination reset in half-cycle steps
+across a take, on four clock pairs, and checks src_dropped against what the
+destination took. tests/unit/decision_builder feeds records cut after every
+word, on both sides of the FIFO, and raises the lane reset at every cycle of
+a slot's last record while another slot collects. The slot then has its
+frame exactly when its last word went in before the edge, and two later
+slots complete with nothing evicted.
 
 tests/unit/channel_rebuild_smoke/run.sh runs the whole chain, candidate
 store to matrix store, on the model's eight unit problems and six random

@@ -374,7 +374,9 @@ Resets of one domain
 
 A reset of one domain stops that domain's work at once. The crossings around
 it hold their ports not ready until both sides are out of reset and then
-start empty.
+start empty. dp and sel form one reset group, the lanes: a reset of either
+from any source (CONTROL bit 1, a core PLL loss, the board reset, or either
+domain's synchronizer alone) resets both, and we call it a lane reset.
 
 =========  ==================================================================
 Domain     Effect on traffic in flight
@@ -387,9 +389,13 @@ rx         The frame being received and the ring are dropped. The buffer that
 tx         Frames being sent on RGMII are cut, so the PHY sees a short frame
            with a bad FCS. Register writes take their reset values. A commit
            that was pending stays pending in the lanes' view until the lanes
-           are next sampled.
-dp, sel    The slots in the lanes are lost, with no decisions and no link
-           frame. A codebook copy in progress restarts from word 0 at the
+           are next sampled. A decision record cut in the crossing is
+           dropped, and the decision builder takes the next record whole.
+dp, sel    The slots in the lanes are lost whole, with no decisions frame and
+           no link frame, and each is counted once in 0x001D, as is a closed
+           slot that the reset drops from the lanes' port. Decision records
+           of the lost slots are dropped, and so is a record cut in the
+           crossing. A codebook copy in progress restarts from word 0 at the
            next acceptance, because the commit stays pending until the copy
            ends. The lanes write no link buffer until a guard time of
            20,000 dp_clk cycles (213 us, longer than two frames) has passed,
@@ -410,6 +416,15 @@ sclk       The link stops sending. On leaving reset it sends the abort word
            again. Weights return at the first slot boundary after the reset
            at which the reference is good.
 =========  ==================================================================
+
+Two orders at a lane reset do not follow the dp, sel row. A slot whose 28
+decision records had all reached the decision builder before the reset has
+its decisions frame sent, because the records of a problem leave the solver
+while its weights are still being expanded, and the slot is still counted in
+0x001D. The opposite order also occurs: while the MAC is busy, a slot's done
+can reach the link sequencer before its last record has passed the decision
+FIFO. A lane reset in that window (10 to 20 us) sends the slot frame with no
+decisions frame, and the slot is counted in 0x0018 only.
 
 Registers
 ---------
