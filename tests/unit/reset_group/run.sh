@@ -22,10 +22,10 @@ done
 name=clean
 if [ "${1:-}" = "--planted" ]; then
     name=planted
-    sed -e 's/\(dp_group_sync (.*\)\.async_reset(dp_request || sel_request)/\1.async_reset(dp_request)/' \
-        -e 's/\(sel_group_sync (.*\)\.async_reset(dp_request || sel_request)/\1.async_reset(sel_request)/' \
+    sed -e 's/\.async_reset(dp_request || sel_request_dp)/.async_reset(dp_request)/' \
+        -e 's/\.async_reset(sel_request || dp_request_sel)/.async_reset(sel_request)/' \
         "$cell" > "$build/planted.sv"
-    if [ "$(grep -c 'dp_request || sel_request' "$build/planted.sv")" != 0 ]; then
+    if grep -q 'request || ' "$build/planted.sv"; then
         echo "reset_group: the planted fault did not apply"
         echo "reset_group: 0 passed, 1 failed"
         exit 2

@@ -1,6 +1,6 @@
 // The dp and sel reset group of clock_reset: every source resets both
-// domains at once, and each leaves reset on the third edge of its own clock
-// after the later of the two requests has fallen.
+// domains at once, and each leaves reset three edges of its own clock after
+// its own request falls and six after the other domain's.
 `timescale 1ps/1fs
 module tb_reset_group #(
     parameter int TRIALS = 120
@@ -31,41 +31,62 @@ module tb_reset_group #(
     int  errors = 0;
     time request_rise;
     time dp_rise, sel_rise;
-    time dp_request_fall, sel_request_fall;
-    int  dp_edges, sel_edges;
-    bit  watching = 1'b0;
 
+    // Each clock's edges are counted, and every fall notes the count of its
+    // domain's clock and the time. A fall is applied after the edge that
+    // causes it, so it notes that edge too.
+    int  dp_edges = 0, sel_edges = 0;
+    bit  sel_request_dp_rose, dp_request_sel_rose;
+
+    typedef struct {
+        time at;
+        int  dp_edge;
+        int  sel_edge;
+    } fall_t;
+
+    fall_t dp_request_fall, sel_request_fall, sel_request_dp_fall, dp_request_sel_fall;
+    fall_t dp_reset_fall, sel_reset_fall;
+
+    function automatic fall_t now();
+        return '{$time, dp_edges, sel_edges};
+    endfunction
+
+    always @(posedge dp_clk) dp_edges++;
+    always @(posedge sel_clk) sel_edges++;
     always @(posedge dp_reset)  dp_rise  = $time;
     always @(posedge sel_reset) sel_rise = $time;
-    always @(negedge clocks.dp_request)  dp_request_fall  = $time;
-    always @(negedge clocks.sel_request) sel_request_fall = $time;
+    always @(posedge clocks.sel_request_dp) sel_request_dp_rose = 1'b1;
+    always @(posedge clocks.dp_request_sel) dp_request_sel_rose = 1'b1;
+    always @(negedge clocks.dp_request)     dp_request_fall     = now();
+    always @(negedge clocks.sel_request)    sel_request_fall    = now();
+    always @(negedge clocks.sel_request_dp) sel_request_dp_fall = now();
+    always @(negedge clocks.dp_request_sel) dp_request_sel_fall = now();
+    always @(negedge dp_reset)              dp_reset_fall       = now();
+    always @(negedge sel_reset)             sel_reset_fall      = now();
 
-    // edges of each clock since the later request fell, counted when the
-    // domain reset falls
-    task automatic check_release(input string name, input bit is_dp);
-        time later;
-        int  edges;
-        wait (clocks.dp_request === 1'b0 && clocks.sel_request === 1'b0);
-        later = dp_request_fall > sel_request_fall ? dp_request_fall : sel_request_fall;
-        edges = 0;
-        if (is_dp) begin
-            while (dp_reset === 1'b1) begin
-                @(posedge dp_clk);
-                edges++;
-                #1;
-            end
-        end else begin
-            while (sel_reset === 1'b1) begin
-                @(posedge sel_clk);
-                edges++;
-                #1;
-            end
-        end
+    function automatic void check_edges(input string name, input string what, input int edges);
         if (edges != 3) begin
-            $display("error: %s, %s left reset on edge %0d of its clock after the later request fell", name,
-                     is_dp ? "dp" : "sel", edges);
+            $display("error: %s, %s fell on edge %0d of its clock", name, what, edges);
             errors++;
         end
+    endfunction
+
+    // Every chain leaves on the third edge of its clock after its input
+    // falls: each domain three edges after the later of its own request and
+    // the other's request seen on its clock, which is itself three edges
+    // after the other's request.
+    task automatic check_release(input string name);
+        fall_t later;
+        wait (dp_reset === 1'b0 && sel_reset === 1'b0);
+        #1;
+        if (sel_request_dp_rose)
+            check_edges(name, "sel's request on dp_clk", sel_request_dp_fall.dp_edge - sel_request_fall.dp_edge);
+        if (dp_request_sel_rose)
+            check_edges(name, "dp's request on sel_clk", dp_request_sel_fall.sel_edge - dp_request_fall.sel_edge);
+        later = dp_request_fall.at > sel_request_dp_fall.at ? dp_request_fall : sel_request_dp_fall;
+        check_edges(name, "dp_reset", dp_reset_fall.dp_edge - later.dp_edge);
+        later = sel_request_fall.at > dp_request_sel_fall.at ? sel_request_fall : dp_request_sel_fall;
+        check_edges(name, "sel_reset", sel_reset_fall.sel_edge - later.sel_edge);
     endtask
 
     initial begin
@@ -87,6 +108,8 @@ module tb_reset_group #(
             #($urandom_range(30_000, 1));
             dp_rise  = 0;
             sel_rise = 0;
+            sel_request_dp_rose = 1'b0;
+            dp_request_sel_rose = 1'b0;
             request_rise = $time;
             dp_hold  = $urandom_range(120_000, 1_000);
             sel_hold = $urandom_range(120_000, 1_000);
@@ -125,10 +148,7 @@ module tb_reset_group #(
                 errors++;
             end
 
-            fork
-                check_release(name, 1'b1);
-                check_release(name, 1'b0);
-            join
+            check_release(name);
             if (tx_reset !== 1'b0) begin
                 $display("error: %s, tx_reset asserted", name);
                 errors++;
