@@ -366,10 +366,10 @@ of each domain includes the core lock.
 Reset              Clock        Asserted by                                            Released
 =================  ===========  =====================================================  ==========================================
 tx_reset           tx_clk       board_reset_n low, core PLL unlocked                   after reset_sync on tx_clk
-dp_reset           dp_clk       as tx_reset, CONTROL bit 1 (lane reset), sel_reset's   three dp_clk cycles after the later of the
-                                request                                                dp and sel requests
-sel_reset          sel_clk      as tx_reset, CONTROL bit 1 (lane reset), dp_reset's    three sel_clk cycles after the later of
-                                request                                                the dp and sel requests
+dp_reset           dp_clk       as tx_reset, CONTROL bit 1 (lane reset), sel_reset's   three dp_clk cycles after its own request,
+                                request                                                six after sel's
+sel_reset          sel_clk      as tx_reset, CONTROL bit 1 (lane reset), dp_reset's    three sel_clk cycles after its own
+                                request                                                request, six after dp's
 rx_reset           rx_clk       as tx_reset, loss of rx_clk or of the PHY link,        after a run of good rx_clk toggles seen on
                                 CONTROL bit 0 (rx reset)                               tx_clk, then reset_sync on rx_clk
 tim_reset          tim_clk      as tx_reset, loss of tim_clk, CONTROL bit 3            after a run of good tim_clk toggles seen
@@ -392,14 +392,20 @@ the flops of one domain (the greatest delay to any of them less the least) to
 one period of that domain's clock.
 
 dp and sel form one group. Each has its request chain (dp_sync, sel_sync),
-released three cycles of its own clock after the tx_clk request falls, and a
-group chain (dp_group_sync, sel_group_sync) whose asynchronous input is the
-OR of both requests. The domain reset is the group chain's last flop, so no
-gate sits between that flop and the LSR pins, which are on critical dp_clk
-and sel_clk paths. A request of either domain, forced or real, therefore
-resets both at once, and each domain leaves three of its own cycles after
-the later request falls, six after a CONTROL write. The group input is
-launched on dp_clk and on sel_clk and gives the dp to sel and sel to dp rows.
+released three cycles of its own clock after the tx_clk request falls. Each
+also takes the other domain's request through a chain on its own clock
+(dp_cross_sync, sel_cross_sync), and its group chain (dp_group_sync,
+sel_group_sync) is set by its own request or by that copy. The domain reset
+is the group chain's last flop, so no gate sits between that flop and the
+LSR pins, which are on critical dp_clk and sel_clk paths. A request of
+either domain, forced or real, therefore resets both at once. Each domain
+leaves three of its cycles after its own request falls and six after the
+other's, so after a CONTROL write dp leaves about 100 ns and sel about
+110 ns after the pulse. The cross chains are there for the crossing check.
+nextpnr names one launching clock per net in its report, so a single OR of
+both requests would show only one of the two directions, while each cross
+chain's input is launched by one clock and gives the dp to sel or sel to dp
+row.
 
 Every other clocked term of a reset request is on tx_clk, so the check takes
 each reset_sync's async_reset net reported as launched by no clock as

@@ -1715,7 +1715,12 @@ to 7 are statements and test steps.
      - medium
      - Keep dp_sync and sel_sync, and take each domain reset from the last
        flop of a group reset_sync on its own clock whose asynchronous input
-       is the OR of both requests. Release comes three cycles later.
+       is the OR of both requests. Release comes three cycles later. As
+       built, each group chain takes the other domain's request through a
+       reset_sync on its own clock first, because nextpnr reports one
+       launching clock per net and the OR would hide one direction from
+       the crossing check (seen on a small routed design). Release from the
+       other domain's request comes six cycles later.
      - tests/unit/reset_group. Not yet run: the four-seed routed run with the
        worst dp_reset and sel_reset paths before and after, and the
        crossing check with the dp to sel and sel to dp rows

@@ -417,9 +417,9 @@ Resets
 
 dp and sel are one reset group, the lane reset (clocks.rst). Every source of
 either domain reset resets both, and both assert at once. Each domain leaves
-reset on the third edge of its own clock after the later of the two
-requests falls, so the two ends can lie up to three cycles of the slower
-clock apart (40 ns). The rules below hold in that window as at any time.
+reset three cycles of its own clock after its own request falls and six
+after the other's, so the two ends can lie up to about 50 ns apart. The
+rules below hold in that window as at any time.
 
 A dp reset returns both channel halves and both matrix halves to free and
 stops the rebuild and the engine at once. A release that the selector sends
@@ -519,7 +519,8 @@ Tests
 The lane reset has three benches of its own in ``make smoke``, each also
 run on planted faults by ``make planted-resets``. tests/unit/reset_group
 checks on the PLL model that every source resets dp and sel at once and that
-each leaves on the third edge of its clock after the later request.
+every chain of the group leaves on the third edge of its clock after its
+input falls.
 tests/unit/handshake_drop sweeps a destination reset in half-cycle steps
 across a take, on four clock pairs, and checks src_dropped against what the
 destination took. tests/unit/decision_builder feeds records cut after every
