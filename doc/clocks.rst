@@ -405,7 +405,10 @@ other's, so after a CONTROL write dp leaves about 100 ns and sel about
 nextpnr names one launching clock per net in its report, so a single OR of
 both requests would show only one of the two directions, while each cross
 chain's input is launched by one clock and gives the dp to sel or sel to dp
-row.
+row. The two copies share one vector (crossed_request), so that synthesis
+names each copy's last flop after its reset_sync
+(clocks.dp_cross_sync.reset_TRELLIS_FF_Q), and the check takes a flop of
+that name, reached on its LSR pin, as part of a reset chain.
 
 Every other clocked term of a reset request is on tx_clk, so the check takes
 each reset_sync's async_reset net reported as launched by no clock as

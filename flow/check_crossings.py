@@ -95,6 +95,11 @@ def classify(name, driver, sink, port, source, destination, driver_type):
     match = re.match(r"(.*)\.chain(_|\[|$)", sink)
     if match:
         return "reset", match.group(1)
+    # A chain whose output has no other single-bit name has its last flop
+    # named after that output (the reset group's cross chains).
+    match = re.match(r"(.*_sync)\.reset_TRELLIS_FF", sink)
+    if match and port == "LSR":
+        return "reset", match.group(1)
     # The last flop of a reset chain is named after the domain reset it drives.
     match = re.match(r"(.*_sync)\.async_reset$", name)
     if match and port == "LSR":

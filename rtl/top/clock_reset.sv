@@ -111,16 +111,18 @@ module clock_reset (
     // Each domain takes the other's request through a chain of its own
     // first, so that every net that crosses between dp_clk and sel_clk is
     // launched by one clock, as the crossing check needs. The chains feed
-    // nothing back, so the pair cannot hold itself in reset.
-    logic dp_request, sel_request;
-    logic sel_request_dp, dp_request_sel;
+    // nothing back, so the pair cannot hold itself in reset. The two copies
+    // share one vector because synthesis then names each copy's last flop
+    // after its reset_sync, which the crossing check recognizes.
+    logic       dp_request, sel_request;
+    logic [1:0] crossed_request;
 
     reset_sync dp_sync (.clk(dp_clk), .async_reset(core_down || soft_reset[1]), .reset(dp_request));
     reset_sync sel_sync (.clk(sel_clk), .async_reset(core_down || soft_reset[1]), .reset(sel_request));
-    reset_sync dp_cross_sync (.clk(dp_clk), .async_reset(sel_request), .reset(sel_request_dp));
-    reset_sync sel_cross_sync (.clk(sel_clk), .async_reset(dp_request), .reset(dp_request_sel));
-    reset_sync dp_group_sync (.clk(dp_clk), .async_reset(dp_request || sel_request_dp), .reset(dp_reset));
-    reset_sync sel_group_sync (.clk(sel_clk), .async_reset(sel_request || dp_request_sel), .reset(sel_reset));
+    reset_sync dp_cross_sync (.clk(dp_clk), .async_reset(sel_request), .reset(crossed_request[0]));
+    reset_sync sel_cross_sync (.clk(sel_clk), .async_reset(dp_request), .reset(crossed_request[1]));
+    reset_sync dp_group_sync (.clk(dp_clk), .async_reset(dp_request || crossed_request[0]), .reset(dp_reset));
+    reset_sync sel_group_sync (.clk(sel_clk), .async_reset(sel_request || crossed_request[1]), .reset(sel_reset));
 
     reset_sync rx_sync (
         .clk(rx_clk), .async_reset(core_down || rx_hold || soft_reset[0]), .reset(rx_reset)

@@ -22,8 +22,8 @@ done
 name=clean
 if [ "${1:-}" = "--planted" ]; then
     name=planted
-    sed -e 's/\.async_reset(dp_request || sel_request_dp)/.async_reset(dp_request)/' \
-        -e 's/\.async_reset(sel_request || dp_request_sel)/.async_reset(sel_request)/' \
+    sed -e 's/\.async_reset(dp_request || crossed_request\[0\])/.async_reset(dp_request)/' \
+        -e 's/\.async_reset(sel_request || crossed_request\[1\])/.async_reset(sel_request)/' \
         "$cell" > "$build/planted.sv"
     if grep -q 'request || ' "$build/planted.sv"; then
         echo "reset_group: the planted fault did not apply"

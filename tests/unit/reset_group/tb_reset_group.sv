@@ -55,12 +55,12 @@ module tb_reset_group #(
     always @(posedge sel_clk) sel_edges++;
     always @(posedge dp_reset)  dp_rise  = $time;
     always @(posedge sel_reset) sel_rise = $time;
-    always @(posedge clocks.sel_request_dp) sel_request_dp_rose = 1'b1;
-    always @(posedge clocks.dp_request_sel) dp_request_sel_rose = 1'b1;
+    always @(posedge clocks.crossed_request[0]) sel_request_dp_rose = 1'b1;
+    always @(posedge clocks.crossed_request[1]) dp_request_sel_rose = 1'b1;
     always @(negedge clocks.dp_request)     dp_request_fall     = now();
     always @(negedge clocks.sel_request)    sel_request_fall    = now();
-    always @(negedge clocks.sel_request_dp) sel_request_dp_fall = now();
-    always @(negedge clocks.dp_request_sel) dp_request_sel_fall = now();
+    always @(negedge clocks.crossed_request[0]) sel_request_dp_fall = now();
+    always @(negedge clocks.crossed_request[1]) dp_request_sel_fall = now();
     always @(negedge dp_reset)              dp_reset_fall       = now();
     always @(negedge sel_reset)             sel_reset_fall      = now();
 
