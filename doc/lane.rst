@@ -450,15 +450,15 @@ pulse_cross, and cleared when the link sequencer takes its done. When the
 lane reset is seen on tx_clk, the bits still set give slots_lost (0, 1 or 2)
 to 0x001D and are cleared. The lane reset on tx_clk (lanes_in_reset) comes
 from one synchronizer, which also gates the done handshake and stops the
-decision builder, so a done is either taken before the edge (0x0018) or not
-at all (0x001D). A tag is reused only after its buffer has come back, which
+decision builder, so a done is either taken before the edge (0x0018 or
+0x001C) or not at all (0x001D). A tag is reused only after its buffer has come back, which
 follows its done, so a set and a clear of one tag never meet.
 
 A closed slot whose close word waits in the close crossing is dropped by the
 lane reset. The crossing's source pulses src_dropped when the reset clears a
 transfer whose acknowledge had not come back, and that pulse is the eighth
 receive event, added into 0x001D. A slot that lane control takes just
-before the reset can have its acknowledge cut, so it is counted by both
+before the reset can have its acknowledge cut and then be counted by both
 sides. One taken a cycle or two earlier can miss both (its accepted pulse is
 cut on dp_clk, its acknowledge came back). The unit bench of the crossing
 measured at most 18.5 ns between a take and a reset that still gave the

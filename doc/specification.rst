@@ -374,9 +374,9 @@ Resets of one domain
 
 A reset of one domain stops that domain's work at once. The crossings around
 it hold their ports not ready until both sides are out of reset and then
-start empty. dp and sel form one reset group, the lanes: a reset of either
-from any source (CONTROL bit 1, a core PLL loss, the board reset, or either
-domain's synchronizer alone) resets both, and we call it a lane reset.
+start empty. dp and sel form one reset group. A reset of either from any
+source (CONTROL bit 1, a core PLL loss, the board reset, or either domain's
+synchronizer alone) resets both, and we call it a lane reset.
 
 =========  ==================================================================
 Domain     Effect on traffic in flight
