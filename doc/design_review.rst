@@ -1721,9 +1721,13 @@ to 7 are statements and test steps.
        launching clock per net and the OR would hide one direction from
        the crossing check (seen on a small routed design). Release from the
        other domain's request comes six cycles later.
-     - tests/unit/reset_group. Not yet run: the four-seed routed run with the
-       worst dp_reset and sel_reset paths before and after, and the
-       crossing check with the dp to sel and sel to dp rows
+     - tests/unit/reset_group, and seed 1 routed on the change: dp_reset's
+       latest LSR arrival 9.82 ns (lane 0's rebuild), sel_reset's 6.58 ns,
+       no dp_reset or sel_reset endpoint failing, sel_clk met (79.33 MHz),
+       dp_clk 82.72 MHz (limited by a framer buffer write), no hold
+       violation, and the crossing check 799 nets with no problem, the dp
+       to sel and sel to dp reset rows found (3 nets each). Not yet run:
+       seeds 2 to 4
    * - B2
      - The parser cannot tell the slot in the close crossing from the
        lanes' slots, and acceptance is judged twice, on rx_clk by the
