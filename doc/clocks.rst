@@ -223,9 +223,9 @@ port on its own clock.
      - handshake_cross
    * - dp
      - tx
-     - slot done, decisions
-     - toggle handshake, dual-clock FIFO
-     - handshake_cross, dc_fifo
+     - slot done, decisions, slots accepted by tag, lane reset
+     - toggle handshake, dual-clock FIFO, four-phase pulse, two-flop synchronizer
+     - handshake_cross, dc_fifo, pulse_cross, sync_bits
    * - tx
      - dp
      - buffer returned by both framers, codebook staging copy, shadow settings
@@ -244,6 +244,16 @@ port on its own clock.
    * - tx
      - sel
      - soft reset and loss reset
+     - asynchronous assert, release through three flops on the destination clock
+     - reset_sync
+   * - dp
+     - sel
+     - dp request of the lane reset group
+     - asynchronous assert, release through three flops on the destination clock
+     - reset_sync
+   * - sel
+     - dp
+     - sel request of the lane reset group
      - asynchronous assert, release through three flops on the destination clock
      - reset_sync
    * - tx
@@ -368,8 +378,10 @@ of each domain includes the core lock.
 Reset              Clock        Asserted by                                            Released
 =================  ===========  =====================================================  ==========================================
 tx_reset           tx_clk       board_reset_n low, core PLL unlocked                   after reset_sync on tx_clk
-dp_reset           dp_clk       as tx_reset, CONTROL bit 1 (lane reset)                after reset_sync on dp_clk
-sel_reset          sel_clk      as tx_reset, CONTROL bit 1 (lane reset)                after reset_sync on sel_clk
+dp_reset           dp_clk       as tx_reset, CONTROL bit 1 (lane reset), sel_reset's   three dp_clk cycles after its own request,
+                                request                                                six after sel's
+sel_reset          sel_clk      as tx_reset, CONTROL bit 1 (lane reset), dp_reset's    three sel_clk cycles after its own
+                                request                                                request, six after dp's
 rx_reset           rx_clk       as tx_reset, loss of rx_clk or of the PHY link,        after a run of good rx_clk toggles seen on
                                 CONTROL bit 0 (rx reset)                               tx_clk, then reset_sync on rx_clk
 tim_reset          tim_clk      as tx_reset, loss of tim_clk, CONTROL bit 3            after a run of good tim_clk toggles seen
@@ -391,11 +403,31 @@ check therefore bounds the spread of the assertion net's routed delays over
 the flops of one domain (the greatest delay to any of them less the least) to
 one period of that domain's clock.
 
-Every clocked term of a reset request is on tx_clk, so the check takes each
-reset_sync's async_reset net as launched on tx_clk. nextpnr reports the
-shared request of dp_reset and sel_reset, which synthesis merges with
-board_reset_n and the core lock into one LUT, as launched by no clock, and
-without this rule the tx to sel row would not be found. The dividers that make the rx_clk and tim_clk
+dp and sel form one group. Each has its request chain (dp_sync, sel_sync),
+released three cycles of its own clock after the tx_clk request falls. Each
+also takes the other domain's request through a chain on its own clock
+(dp_cross_sync, sel_cross_sync), and its group chain (dp_group_sync,
+sel_group_sync) is set by its own request or by that copy. The domain reset
+is the group chain's last flop, so no gate sits between that flop and the
+LSR pins, which are on critical dp_clk and sel_clk paths. A request of
+either domain, forced or real, therefore resets both at once. Each domain
+leaves three of its cycles after its own request falls and six after the
+other's, so after a CONTROL write dp leaves about 100 ns and sel about
+110 ns after the pulse. The cross chains are there for the crossing check.
+nextpnr names one launching clock per net in its report, so a single OR of
+both requests would show only one of the two directions, while each cross
+chain's input is launched by one clock and gives the dp to sel or sel to dp
+row. The two copies share one vector (crossed_request), so that synthesis
+names each copy's last flop after its reset_sync
+(clocks.dp_cross_sync.reset_TRELLIS_FF_Q), and the check takes a flop of
+that name, reached on its LSR pin, as part of a reset chain.
+
+Every other clocked term of a reset request is on tx_clk, so the check takes
+each reset_sync's async_reset net reported as launched by no clock as
+launched on tx_clk. nextpnr reports the shared request of dp_sync and
+sel_sync, which synthesis merges with board_reset_n and the core lock into
+one LUT, as launched by no clock, and without this rule the tx to sel row
+would not be found. The dividers that make the rx_clk and tim_clk
 activity toggles are reset only at power-on (by the core lock), never by the
 domain reset that a loss asserts, so the monitor sees the clock come back.
 
