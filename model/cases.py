@@ -673,8 +673,8 @@ def main():
     write_case(output / "top", "full", [drops.slot_drop(seed) for seed in (500, 501, 502)], 10, DEFAULT_FLOOR, 0,
                "three slots, 48 candidates on each carrier")
     write_settings_case(output / "top", "settings")
-    write_case(output / "top", "resets", short_drops(5) * 22, 10, DEFAULT_FLOOR, 0,
-               "44 slots of the short cell, three slots apart, for the domain resets", spacing=3)
+    write_case(output / "top", "resets", short_drops(5) * 32, 10, DEFAULT_FLOOR, 0,
+               "64 slots of the short cell, three slots apart, for the domain resets", spacing=3)
     write_case(output / "top", "board", short_drops(5) * 5, 10, DEFAULT_FLOOR, 0,
                "ten slots of the short cell, three slots apart, for the board units", spacing=3)
     if options.long:

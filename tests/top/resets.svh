@@ -1,6 +1,6 @@
 // Domain resets of tb_top for the resets and short runs, each with an access in the first cycle after it
 
-    localparam int RESETS_SLOTS = 44;
+    localparam int RESETS_SLOTS = 64;
     localparam real DP_CYCLE_PS = 10_666.67;
     localparam real GUARD_PS    = 20_000 * DP_CYCLE_PS;
 
@@ -165,9 +165,20 @@
                         link, status_after, status_before));
     endtask
 
-    // dp reset alone, forced at dp_sync's input because every source of
-    // dp_reset also resets sel. The next slot closes while dp is held and
-    // its close word waits at the lanes' port when the reset ends.
+    // The lost-slot count, read around a lane reset
+    task automatic read_dropped(input string label, output logic [31:0] value);
+        bit ok;
+        read_register(16'h001D, value, ok);
+        check(ok, $sformatf("0x001D answered %s", label));
+    endtask
+
+    // dp reset alone, forced at dp_sync's input, since every other source
+    // of dp_reset is also one of sel_reset. It must reset sel too. When it
+    // comes, slot A's frame is on the links, slot B computes and slot C's
+    // close word waits at the lanes' port because A and B hold both link
+    // weight buffers. B and C are lost and counted once each. Slot D closes
+    // while dp is held, so its close word waits at the port when the reset
+    // ends and is taken after the guard time.
     realtime close_seen_at = -1.0;
     bit      close_watch = 1'b0;
 
@@ -178,54 +189,90 @@
         end
 
     task automatic dp_alone();
-        int lost, waiting, after, accepted_before, dp_before, sel_before;
+        int sent, computing, waiting, held, after, accepted_before, dp_before, sel_before, expected;
+        logic [31:0] dropped_before, dropped_after;
         bit accepted;
-        realtime fall;
+        realtime start, fall;
 
-        next_slot("the dp reset", lost);
-        next_slot("the slot held in the dp reset", waiting);
+        next_slot("the slot on the links at the dp reset", sent);
+        next_slot("the slot in the lanes at the dp reset", computing);
+        next_slot("the slot waiting at the lanes' port at the dp reset", waiting);
+        next_slot("the slot held in the dp reset", held);
         next_slot("the slot after the dp reset", after);
         if (after < 0) return;
+        read_dropped("before the dp reset", dropped_before);
+
+        // A and B back to back
         accepted_before = accepted_times.size();
-        send_paced(lost);
-        wait_accepted(accepted_before + 1, SLOT_PS, accepted);
-        check(accepted, $sformatf("lanes accepted slot %0d", lost));
-        #(40_000_000.0);
-        check(!decision_time.exists(lost), $sformatf("slot %0d still in the lanes at the dp reset", lost));
+        send_paced(sent);
+        send_requests(computing, 1'b0);
+        wait_accepted(accepted_before + 2, 3.0 * SLOT_PS, accepted);
+        check(accepted, $sformatf("lanes accepted slots %0d and %0d", sent, computing));
+        if (!accepted) return;
+        note($sformatf("dp reset alone: slot %0d accepted %.3f us after slot %0d", computing,
+                       (accepted_times[accepted_before + 1] - accepted_times[accepted_before]) / 1.0e6, sent));
+
+        // The lanes release A's candidate buffer before they take B, so C's
+        // requests find a buffer free.
+        #(2_000_000.0);
+        send_requests(waiting, 1'b0);
+        wait_sent(last_request[waiting]);
+        start = $realtime;
+        while (dut.gen_lanes.lanes.control.closed_valid !== 1'b1 && $realtime - start < 20_000_000.0) #(100_000.0);
+        wait_in_payload(sent);
+
+        check(receiver0.in_payload && receiver1.in_payload && int'(receiver0.current_target) == sent
+              && int'(receiver1.current_target) == sent && !decision_time.exists(computing)
+              && dut.gen_lanes.lanes.control.closed_valid === 1'b1 && accepted_times.size() == accepted_before + 2,
+              $sformatf("at the dp reset slot %0d is on the links, slot %0d in the lanes and slot %0d at the lanes' port",
+                        sent, computing, waiting));
+        note($sformatf("dp reset alone: slot %0d's close word at the lanes' port, dp reset %.3f us after slot %0d's last request byte",
+                       waiting, ($realtime - last_request[waiting].end_time) / 1.0e6, waiting));
         dp_before = dp_reset_rise.size();
         sel_before = sel_reset_rise.size();
         force dut.clocks.dp_sync.async_reset = 1'b1;
-        send_requests(waiting, 1'b0);
-        wait_sent(last_request[waiting]);
+        send_requests(held, 1'b0);
+        wait_sent(last_request[held]);
         #(10_000_000.0);
         close_seen_at = -1.0;
         close_watch = 1'b1;
         release dut.clocks.dp_sync.async_reset;
-        // The bad input expects the lost slot whole.
-        if (!bad_input) slot_rule[lost] = SLOT_LOST;
+        // The bad input expects the slot in the lanes whole.
+        slot_rule[waiting] = SLOT_LOST;
+        if (!bad_input) slot_rule[computing] = SLOT_LOST;
         #(1_000_000.0);
+
+        // The bad input expects sel to stay out of reset, and the slot at
+        // the port not to be counted.
         check(dp_reset_rise.size() == dp_before + 1 && dp_reset_fall.size() == dp_before + 1
-              && sel_reset_rise.size() == sel_before,
+              && sel_reset_rise.size() == sel_before + int'(!bad_input)
+              && sel_reset_fall.size() == sel_before + int'(!bad_input),
               $sformatf("dp reset %0d times and sel %0d times by the forced dp reset",
-                        dp_reset_fall.size() - dp_before, sel_reset_rise.size() - sel_before));
+                        dp_reset_fall.size() - dp_before, sel_reset_fall.size() - sel_before));
+        read_dropped("after the dp reset", dropped_after);
+        expected = bad_input ? 1 : 2;
+        check(dropped_after - dropped_before == 32'(expected),
+              $sformatf("0x001D grew by %0d at the dp reset, for %0d (slot %0d in the lanes, slot %0d at the port)",
+                        dropped_after - dropped_before, expected, computing, waiting));
+
         if (dp_reset_fall.size() <= dp_before) return;
         fall = dp_reset_fall[dp_reset_fall.size() - 1];
-        wait_accepted(accepted_before + 2, 4.0 * SLOT_PS, accepted);
-        check(accepted, $sformatf("lanes accepted slot %0d after the guard time", waiting));
+        wait_accepted(accepted_before + 3, 4.0 * SLOT_PS, accepted);
+        check(accepted, $sformatf("lanes accepted slot %0d after the guard time", held));
         check(close_seen_at > fall && close_seen_at - fall < GUARD_PS,
-              $sformatf("slot %0d's close word at the lanes' port %.3f us after the dp reset ended", waiting,
+              $sformatf("slot %0d's close word at the lanes' port %.3f us after the dp reset ended", held,
                         (close_seen_at - fall) / 1.0e6));
         if (accepted) begin
             realtime taken;
-            taken = accepted_times[accepted_before + 1] - fall;
+            taken = accepted_times[accepted_before + 2] - fall;
             check(taken > GUARD_PS * 0.999 && taken < GUARD_PS + 3_000_000.0,
-                  $sformatf("slot %0d accepted %.3f us after the dp reset ended, the guard time is %.3f us", waiting,
+                  $sformatf("slot %0d accepted %.3f us after the dp reset ended, the guard time is %.3f us", held,
                             taken / 1.0e6, GUARD_PS / 1.0e6));
             while (first_weight_write == 0 && $realtime - fall < 4.0 * SLOT_PS) #(1_000_000.0);
             check(first_weight_write - fall > GUARD_PS * 0.999,
                   $sformatf("first link buffer write %.3f us after the dp reset", (first_weight_write - fall) / 1.0e6));
             note($sformatf("dp reset alone: close word waiting %.3f us, slot %0d accepted %.3f us and first link buffer write %.3f us after it ended",
-                           (close_seen_at - fall) / 1.0e6, waiting, taken / 1.0e6, (first_weight_write - fall) / 1.0e6));
+                           (close_seen_at - fall) / 1.0e6, held, taken / 1.0e6, (first_weight_write - fall) / 1.0e6));
         end
         send_paced(after);
     endtask
@@ -583,34 +630,144 @@
                         dut.gen_lanes.lanes.control.buffer_free));
     endtask
 
-    // A sel reset alone, forced at sel_sync's input because every source of
-    // sel_reset also resets dp, 40 us after the lanes accepted a slot.
+    // A tx reset alone while a decision record crosses from the lanes. The
+    // reset is forced in the dp_clk cycle in which lane control's merge
+    // takes the record's fifth word, so the merge holds the rest of the
+    // record until the decision FIFO runs again. The slot is lost, and the
+    // first slot after the relock must have its decisions frame whole.
+    bit      record_cut_armed = 1'b0;
+    bit      record_cut_hit = 1'b0;
+    int      merge_record_words = 0;
+    realtime record_cut_last_word = -1.0;
+
+    always @(posedge dut.dp_clk) begin
+        logic [3:0] taken;
+        taken = dut.gen_lanes.lanes.lane_decision_valid & dut.gen_lanes.lanes.lane_decision_ready;
+        if (dut.dp_reset === 1'b1) begin
+            merge_record_words = 0;
+        end else if (|taken) begin
+            if (|(taken & dut.gen_lanes.lanes.lane_decision_last)) begin
+                merge_record_words = 0;
+                if (record_cut_hit && record_cut_last_word < 0) record_cut_last_word = $realtime;
+            end else begin
+                merge_record_words++;
+                if (record_cut_armed && merge_record_words == 5) begin
+                    record_cut_armed = 1'b0;
+                    record_cut_hit = 1'b1;
+                end
+            end
+        end
+    end
+
+    task automatic tx_in_records();
+        int cut, after;
+        bit locked;
+        realtime fall, rise;
+
+        write_cutoff(32'h0000_0003, "CUTOFF 3 before the tx reset in the records");
+        next_slot("the tx reset in the records", cut);
+        if (cut < 0) return;
+        send_paced(cut);
+        record_cut_hit = 1'b0;
+        record_cut_last_word = -1.0;
+        record_cut_armed = 1'b1;
+        fork
+            wait (record_cut_hit);
+            #(3.0 * SLOT_PS);
+        join_any
+        disable fork;
+        record_cut_armed = 1'b0;
+        check(record_cut_hit, $sformatf("a decision record of slot %0d in lane control's merge", cut));
+        if (!record_cut_hit) return;
+        rise = $realtime;
+        tx_reset_alone(fall);
+        slot_rule[cut] = SLOT_LOST;
+        check(record_cut_last_word > fall,
+              $sformatf("the cut record's last word taken %.3f us after the tx reset ended",
+                        (record_cut_last_word - fall) / 1.0e6));
+        note($sformatf("tx reset in the records: forced at the fifth word of a record of slot %0d, in reset for %.3f us, the record's last word %.3f us after it ended",
+                       cut, (fall - rise) / 1.0e6, (record_cut_last_word - fall) / 1.0e6));
+
+        wait_for_lock(3.0 * SECOND_CYCLES * 8_000.0, locked);
+        check(locked, "reference good after the tx reset in the records");
+        if (!locked) return;
+        check_time_registers();
+        next_slot("the slot after the tx reset in the records", after);
+        if (after < 0) return;
+        // The bad input expects one more member in problem 0 of that slot.
+        if (bad_input) expected_decision[after][24] = expected_decision[after][24] ^ 8'h01;
+        send_paced(after);
+        wait_both_sent(after, 6.0 * SLOT_PS);
+        #(5_000_000.0);
+        check(decision_sequence.exists(after) && decision_sequence[after] == 16'd0,
+              $sformatf("slot %0d, the first after the tx reset in the records, has its decisions frame with sequence number %0d",
+                        after, decision_sequence.exists(after) ? int'(decision_sequence[after]) : -1));
+
+        // The cut slot is counted in none of 0x0018, 0x001C and 0x001D, or
+        // once in 0x001C and at most once more in 0x001D when its cut
+        // decisions area is evicted. The bad input expects it decided.
+        dump_counters();
+        check(counters[7] == 32'(bad_input ? 2 : 1) && counters[8] == 32'd1 && counters[12] <= 32'd1
+              && counters[13] <= counters[12],
+              $sformatf("after the tx reset in the records: %0d slots decided, %0d slot frames, %0d not sent, %0d dropped, for slot %0d decided and sent and slot %0d counted at most in 0x001C and again in 0x001D",
+                        counters[7], counters[8], counters[12], counters[13], after, cut));
+    endtask
+
+    // A sel reset alone, forced at sel_sync's input while two slots are in
+    // the lanes. It must reset dp too, lose both slots whole and count each
+    // of them once.
     task automatic sel_alone();
-        int lost, after, accepted_before, dp_before, sel_before;
+        int first, second, after, accepted_before, dp_before, sel_before, expected;
+        logic [31:0] dropped_before, dropped_after;
         bit accepted;
 
-        next_slot("the sel reset", lost);
+        next_slot("the first slot in the lanes at the sel reset", first);
+        next_slot("the second slot in the lanes at the sel reset", second);
         next_slot("the slot after the sel reset", after);
         if (after < 0) return;
+        read_dropped("before the sel reset", dropped_before);
         accepted_before = accepted_times.size();
-        send_paced(lost);
-        wait_accepted(accepted_before + 1, SLOT_PS, accepted);
-        check(accepted, $sformatf("lanes accepted slot %0d", lost));
-        #(40_000_000.0);
-        check(!decision_time.exists(lost), $sformatf("slot %0d still in the lanes at the sel reset", lost));
+        send_paced(first);
+        send_requests(second, 1'b0);
+        wait_accepted(accepted_before + 2, 3.0 * SLOT_PS, accepted);
+        check(accepted, $sformatf("lanes accepted slots %0d and %0d", first, second));
+        #(2_000_000.0);
+        check(!decision_time.exists(first) && !decision_time.exists(second),
+              $sformatf("slots %0d and %0d still in the lanes at the sel reset", first, second));
+        if (accepted)
+            note($sformatf("sel reset alone: %.3f us after slot %0d was accepted and %.3f us after slot %0d",
+                           ($realtime - accepted_times[accepted_before]) / 1.0e6, first,
+                           ($realtime - accepted_times[accepted_before + 1]) / 1.0e6, second));
         dp_before = dp_reset_rise.size();
         sel_before = sel_reset_rise.size();
         force dut.clocks.sel_sync.async_reset = 1'b1;
         #(1_000_000.0);
         release dut.clocks.sel_sync.async_reset;
-        // The bad input expects the lost slot whole.
-        if (!bad_input) slot_rule[lost] = SLOT_LOST;
+        // The bad input expects the first slot whole.
+        slot_rule[second] = SLOT_LOST;
+        if (!bad_input) slot_rule[first] = SLOT_LOST;
         #(1_000_000.0);
+
+        // The bad input expects dp to stay out of reset and one slot fewer
+        // counted.
         check(sel_reset_rise.size() == sel_before + 1 && sel_reset_fall.size() == sel_before + 1
-              && dp_reset_rise.size() == dp_before,
+              && dp_reset_rise.size() == dp_before + int'(!bad_input)
+              && dp_reset_fall.size() == dp_before + int'(!bad_input),
               $sformatf("sel reset %0d times and dp %0d times by the forced sel reset",
-                        sel_reset_fall.size() - sel_before, dp_reset_rise.size() - dp_before));
+                        sel_reset_fall.size() - sel_before, dp_reset_fall.size() - dp_before));
+        read_dropped("after the sel reset", dropped_after);
+        expected = bad_input ? 1 : 2;
+        check(dropped_after - dropped_before == 32'(expected),
+              $sformatf("0x001D grew by %0d at the sel reset, for %0d (slots %0d and %0d in the lanes)",
+                        dropped_after - dropped_before, expected, first, second));
+
         send_paced(after);
+        wait_both_sent(after, 6.0 * SLOT_PS);
+        #(5_000_000.0);
+        // The bad input expects a buffer still held.
+        check((dut.gen_lanes.lanes.control.buffer_free === 2'b11) != bad_input,
+              $sformatf("lane control holds link weight buffers %b free after slot %0d",
+                        dut.gen_lanes.lanes.control.buffer_free, after));
     endtask
 
     // Short resets of every domain for the short run. The tim and tx resets
@@ -624,7 +781,9 @@
                  sel_reset_rise.size(), link_reset_rise[0].size(), link_reset_rise[1].size()};
     endfunction
 
-    function automatic void check_alone(input string label, input reset_counts_t counts_before, input int domain);
+    // Each reset must reach the domains given and no other
+    function automatic void check_alone(input string label, input reset_counts_t counts_before, input int domain,
+                                        input int partner = -1);
         reset_counts_t now;
         string names[7] = '{"tx", "rx", "tim", "dp", "sel", "sclk_left", "sclk_right"};
         string seen;
@@ -634,9 +793,10 @@
         alone = 1'b1;
         for (int d = 0; d < 7; d++) begin
             if (now[d] != counts_before[d]) seen = {seen, " ", names[d]};
-            if (now[d] != counts_before[d] + int'(d == domain)) alone = 1'b0;
+            if (now[d] != counts_before[d] + int'(d == domain || d == partner)) alone = 1'b0;
         end
-        check(alone, $sformatf("%s: the %s domain reset once and no other (reset:%s)", label, names[domain], seen));
+        check(alone, $sformatf("%s: the %s domain%s reset once and no other (reset:%s)", label, names[domain],
+                               partner >= 0 ? {" and the ", names[partner]} : "", seen));
     endfunction
 
     task automatic short_resets_before_lock();
@@ -650,22 +810,21 @@
         write_cutoff(32'h0000_0003, "CUTOFF 3 before the tx reset");
         tx_reset_alone(fall);
 
-        // The bad input expects sel to reset with dp and dp with sel.
+        // dp and sel reset together from either side. The bad input expects
+        // each alone.
         counts_before = reset_counts();
         force dut.clocks.dp_sync.async_reset = 1'b1;
         #(1_000_000.0);
         release dut.clocks.dp_sync.async_reset;
         #(1_000_000.0);
-        if (bad_input) counts_before[4]--;
-        check_alone("forced dp reset", counts_before, 3);
+        check_alone("forced dp reset", counts_before, 3, bad_input ? -1 : 4);
 
         counts_before = reset_counts();
         force dut.clocks.sel_sync.async_reset = 1'b1;
         #(1_000_000.0);
         release dut.clocks.sel_sync.async_reset;
         #(1_000_000.0);
-        if (bad_input) counts_before[3]--;
-        check_alone("forced sel reset", counts_before, 4);
+        check_alone("forced sel reset", counts_before, 4, bad_input ? -1 : 3);
     endtask
 
     // The first candidate must come a slot or more after the last tim reset
@@ -701,8 +860,8 @@
             one_link_alone(1, target);
         end
 
-        // One slot is lost in the lanes from here to the tx reset, so at
-        // most one incomplete decisions slot can be dropped.
+        // From here to the tx reset only the dp reset loses slots, two of
+        // them. The bad input expects one.
         read_register(16'h001D, dropped_before, ok);
         dp_alone();
         rx_clock_loss();
@@ -711,10 +870,11 @@
 
         wait_for_slot_frames(8.0 * SLOT_PS, reset_slot_index);
         read_register(16'h001D, dropped_after, ok_after);
-        check(ok && ok_after && dropped_after - dropped_before <= 1,
-              $sformatf("%0d incomplete decisions slots dropped after one slot lost in the dp reset",
-                        dropped_after - dropped_before));
+        check(ok && ok_after && dropped_after - dropped_before == 32'(bad_input ? 1 : 2),
+              $sformatf("0x001D grew by %0d from the dp reset to the tx reset, for the %0d slots that the dp reset lost",
+                        dropped_after - dropped_before, bad_input ? 1 : 2));
         tx_alone();
+        tx_in_records();
         tx_fall = tx_reset_fall.size() > 0 ? tx_reset_fall[tx_reset_fall.size() - 1] : 0.0;
         sel_alone();
 

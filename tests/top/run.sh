@@ -89,8 +89,8 @@ case $mode in
         parameters=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500
                     --output-split 20000 -MAKEFLAGS OPT_FAST=-O0)
         case_folder=$root/tests/cases/top/resets
-        limit_s=2400
-        limit_us=20000
+        limit_s=3600
+        limit_us=30000
         ;;
     board)
         parameters=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500

@@ -1371,6 +1371,7 @@ module tb_top
         bit locked, accepted;
         int first_request, t[$], events, aborted[2], between[2], single[2], resets_before;
         int link_resets_before[2];
+        logic [31:0] dropped_before, dropped_after;
         realtime reset_at, start;
 
         t = slot_targets;
@@ -1392,12 +1393,19 @@ module tb_top
         check(accepted, $sformatf("lanes accepted slot %0d", t[1]));
         #(40_000_000.0);
         check(!decision_time.exists(t[1]), $sformatf("slot %0d still in the lanes at the lane reset", t[1]));
+        read_dropped("before the lane reset", dropped_before);
         resets_before = dp_reset_fall.size();
         write_control(32'h0000_0002, "lane reset");
         check(dp_reset_rise.size() == resets_before + 1 && dp_reset_fall.size() == resets_before + 1,
               $sformatf("%0d lane resets by CONTROL bit 1", dp_reset_fall.size() - resets_before));
         // The bad input expects the lost slot whole.
         if (!bad_input) slot_rule[t[1]] = SLOT_LOST;
+        // The bad input expects no count, as if the slot were dropped only
+        // when its decisions area is needed.
+        read_dropped("after the lane reset", dropped_after);
+        check(dropped_after - dropped_before == 32'(!bad_input),
+              $sformatf("0x001D grew by %0d at the lane reset, for slot %0d in the lanes", dropped_after - dropped_before,
+                        t[1]));
 
         // A slot that closes in the guard time waits for its end, then
         // computes whole. The guard is 20,000 dp_clk cycles.
@@ -1514,9 +1522,9 @@ module tb_top
             for (int n = 0; n < 10; n++) if (rule_of(t[n]) != SLOT_LOST) decided++;
             check(counters[1] == 0 && counters[3] == 0 && counters[4] == 0 && counters[5] == 0 && counters[6] == 0,
                   "no request had a bad FCS, broke a header rule or came late, without a buffer or out of order");
-            check(counters[7] == 32'(decided) && counters[13] == 0,
-                  $sformatf("%0d slots decided for %0d expected, %0d decisions dropped", counters[7], decided,
-                            counters[13]));
+            check(counters[7] == 32'(decided) && counters[13] == 1,
+                  $sformatf("%0d slots decided for %0d expected, %0d slots dropped for the one lost in the lane reset",
+                            counters[7], decided, counters[13]));
         end
 
         more_resets(t);

@@ -143,7 +143,7 @@ changes the weights of both links against the slot before, that swapping
 NOISE0 and NOISE1 changes carrier 0's weights, and that every problem of
 slot 40 has eight members.
 
-`resets` has 44 slots of the short cell at targets 10, 13, up to 139,
+`resets` has 64 slots of the short cell at targets 10, 13, up to 199,
 the two slots of `short` in turn, with the settings of `short`. The
 testbench resets one domain at a time during these slots, and a slot whose
 time passes during a recovery is not sent. `board` holds the first ten
