@@ -103,8 +103,27 @@ module clock_reset (
     assign core_down = !board_reset_n || !core_lock;
 
     reset_sync tx_sync (.clk(tx_clk), .async_reset(core_down), .reset(tx_reset));
-    reset_sync dp_sync (.clk(dp_clk), .async_reset(core_down || soft_reset[1]), .reset(dp_reset));
-    reset_sync sel_sync (.clk(sel_clk), .async_reset(core_down || soft_reset[1]), .reset(sel_reset));
+
+    // dp and sel reset group
+    // A reset of either domain resets both. The domain resets come from the
+    // last flop of their own group chain, never through a gate, because
+    // dp_reset and sel_reset reach thousands of LSR pins on critical paths.
+    // Each domain takes the other's request through a chain of its own
+    // first, so that every net that crosses between dp_clk and sel_clk is
+    // launched by one clock, as the crossing check needs. The chains feed
+    // nothing back, so the pair cannot hold itself in reset. The two copies
+    // share one vector because synthesis then names each copy's last flop
+    // after its reset_sync, which the crossing check recognizes.
+    logic       dp_request, sel_request;
+    logic [1:0] crossed_request;
+
+    reset_sync dp_sync (.clk(dp_clk), .async_reset(core_down || soft_reset[1]), .reset(dp_request));
+    reset_sync sel_sync (.clk(sel_clk), .async_reset(core_down || soft_reset[1]), .reset(sel_request));
+    reset_sync dp_cross_sync (.clk(dp_clk), .async_reset(sel_request), .reset(crossed_request[0]));
+    reset_sync sel_cross_sync (.clk(sel_clk), .async_reset(dp_request), .reset(crossed_request[1]));
+    reset_sync dp_group_sync (.clk(dp_clk), .async_reset(dp_request || crossed_request[0]), .reset(dp_reset));
+    reset_sync sel_group_sync (.clk(sel_clk), .async_reset(sel_request || crossed_request[1]), .reset(sel_reset));
+
     reset_sync rx_sync (
         .clk(rx_clk), .async_reset(core_down || rx_hold || soft_reset[0]), .reset(rx_reset)
     );
