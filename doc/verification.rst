@@ -663,7 +663,7 @@ Command                     Slot, second        Case      Content
 ``run.sh short --bad``      as short            short     one expected weight word flipped (link 0,
                                                           first slot, word 100), CUTOFF expected to
                                                           keep 3 after the tx reset, dp and sel
-                                                          expected to reset together, the lock
+                                                          each expected to reset alone, the lock
                                                           expected a PPS later and both status
                                                           probes expected counted, must fail
 ``run.sh long``             1 ms, 25 slots      long      20 consecutive slots at 48 candidates on
@@ -724,11 +724,12 @@ The short run goes through these steps:
    is forced for 1 us (see Domain resets). A frame of 27 register reads
    waits in the PHY and starts on the first rx_clk edge after the rx reset
    that the PHY's restart brings, and every register must read its reset
-   value. dp and sel are then forced into reset for 1 us each. Each reset
-   must reach its own domain and no other, apart from the rx reset that
-   follows tx. The last of them ends more than a slot before the first PPS
-   (108.6 us in the last run), so the image must still lock on the second
-   PPS, as it does without them.
+   value. dp and sel are then forced into reset for 1 us each, and each
+   force must reset both of them, because they form one reset group. Every
+   other reset must reach its own domain and no other, apart from the rx
+   reset that follows tx. The last of them ends more than a slot before the
+   first PPS (108.6 us in the last run), so the image must still lock on
+   the second PPS, as it does without them.
 #. The case's 14 configuration frames, each sent after the previous one has
    been answered, as a DU must while requests may be in flight. A copy of the
    settings frame with a bad FCS goes just ahead of the good one and must not
@@ -949,16 +950,17 @@ compared word for word as in the short run. A slot whose time passes during
 a recovery is not sent, and the bench notes it and expects nothing of it.
 
 Where the top level has a way to reset one domain alone, the bench uses
-it: CONTROL bits 0, 2 and 3 for rx, both links and tim, a stopped
-rgmii_rxc for rx, and a link PLL's LOCK forced low for one link, which is
-the image's own cause of that reset. Three domains have no such cause.
-tx_reset comes only from the board reset and the core PLL lock, which
-reset every domain, and every source of dp_reset also resets sel and the
-other way round. For these three the bench forces the async_reset input of
-the domain's reset_sync in clock_reset high for 1 us, so the reset is still
-released through the synchronizer on the domain's own clock. The image
-cannot reach these states in operation, and a miss there shows what a
-crossing does when only one of its sides is reset.
+it: CONTROL bits 0, 1, 2 and 3 for rx, the lanes, both links and tim, a
+stopped rgmii_rxc for rx, and a link PLL's LOCK forced low for one link,
+which is the image's own cause of that reset. tx_reset comes only from the
+board reset and the core PLL lock, which reset every domain, so the bench
+forces the async_reset input of tx_sync in clock_reset high for 1 us, and
+the reset is still released through the synchronizer on tx_clk. The image
+cannot reach that state in operation, and a miss there shows what a
+crossing does when only one of its sides is reset. dp and sel form one
+reset group, in which a request from either side resets both. The bench
+makes the request of one side alone by forcing dp_sync's or sel_sync's
+input in the same way, and checks that both domains reset.
 
 After each reset the bench makes one access in the first cycle of the
 domain's clock after its reset ends, where the domain has an input that
@@ -984,8 +986,8 @@ tim            a well-formed PPS whose pps_high is sampled on the first
 dp             the next slot's close word, which waits at the lanes' port
                from the reset's end (64 ns after it in the last run) and must
                be taken when the guard time ends
-sel            none at the ports. The lanes' next problem waits at the
-               selector's port, and the slot after it shows the outcome.
+sel            none at the ports. dp is reset with it, and the slot after
+               it shows the outcome.
 =============  ===============================================================
 
 The steps, with the target slots of the last run:
@@ -1001,9 +1003,9 @@ The steps, with the target slots of the last run:
      - 40 us after the lanes accepted slot 13, while it computes. Slot 16's
        requests follow at once, so it closes during the guard time.
      - slot 13 has no decisions frame and no slot frame, dp_reset pulses
-       once, the first link buffer write comes more than 20,000 dp_clk
-       cycles (213 us) after dp_reset falls, and slots 16 and 19 are whole
-       and equal to the model
+       once, 0x001D grows by exactly one, the first link buffer write comes
+       more than 20,000 dp_clk cycles (213 us) after dp_reset falls, and
+       slots 16 and 19 are whole and equal to the model
    * - links (bit 2, both sclk domains)
      - 10 us into slot 22's payload on both links
      - each link resets once, slot 22's frame ends aborted on both links,
@@ -1030,25 +1032,31 @@ The steps, with the target slots of the last run:
        counts exactly one more word, the same errors, and holds the word
        after it)
    * - dp alone (forced)
-     - 40 us after the lanes accepted slot 49. Slot 52's requests are sent
-       while dp is held, and dp is released 10 us after their last byte.
-     - dp resets once and sel not at all, slot 49 has no decisions frame and
-       no slot frame, slot 52 is accepted between 20,000 dp_clk cycles and 3
-       us more after dp_reset falls, its first link buffer write comes after
-       the guard time, slots 52 and 55 are whole, and 0x001D grows by at
-       most one (slot 49's records) up to the tx reset
+     - Slot 52's requests follow slot 49's at once. Slot 55's requests are
+       sent 2 us after the lanes took slot 52, and its close word waits at
+       the lanes' port because slots 49 and 52 hold both link weight
+       buffers. dp is forced while slot 49's frame is in its payload on both
+       links, slot 58's requests are sent while it is held, and it is
+       released 10 us after their last byte.
+     - dp and sel reset once each, 0x001D read right after the reset has
+       grown by exactly two (slot 52 in the lanes and slot 55 at the port),
+       slots 52 and 55 have no decisions frame and no slot frame, slot 49
+       goes out whole, slot 58 is accepted between 20,000 dp_clk cycles and
+       3 us more after dp_reset falls, its first link buffer write comes
+       after the guard time, slots 58 and 61 are whole, and 0x001D grows by
+       nothing more up to the tx reset
    * - rx, by a loss of rx_clk
      - rgmii_rxc held low for 20 us, 3 us into the second request frame of
-       slot 61 while the lanes compute slot 58. The PHY gives up the frame
+       slot 67 while the lanes compute slot 64. The PHY gives up the frame
        and drops the frames behind it, as a link going down does.
      - rx_reset rises within 1.5 us of the stop (the monitor's 1 us) and
        falls 16.0 to 17.5 us after rgmii_rxc returns (256 good toggles of
        rx_clk divided by 8), the read of the first cycle is answered, slot
-       58 is whole, slot 61, sent again whole after the return, is whole,
+       64 is whole, slot 67, sent again whole after the return, is whole,
        and the bad FCS, dropped, header, late, no-buffer and out-of-order
        counts do not change
    * - tim in a payload (bit 3)
-     - 10 us into slot 64's payload on both links
+     - 10 us into slot 70's payload on both links
      - as for a reference fault with the slot frame aborted, and the PPS of
        the first cycle is not taken: recovery comes on the next PPS
    * - links during a reference fault (bit 2)
@@ -1060,9 +1068,9 @@ The steps, with the target slots of the last run:
        fallback frame twice, again with flags 7. STATUS shows fallback and
        no reference, recovery comes within 3 slots of the next good PPS with
        TIME in step, 0x001B grows by one for the fault and the link reset
-       together, and slot 88 is whole.
+       together, and slot 97 is whole.
    * - tx alone (forced)
-     - while slot 94's decisions frame is on RGMII and its slot frame on
+     - while slot 103's decisions frame is on RGMII and its slot frame on
        the links, after CUTOFF = 3 and a fallback beam were written
      - one image frame is cut and ends with a bad FCS, phy_reset_n is low
        for PHY_RESET_CYCLES after tx_reset falls, every register of the
@@ -1071,21 +1079,35 @@ The steps, with the target slots of the last run:
        0x0011 to 0x001B, 0x001E and 0x001F, TIME seconds, and the first and
        last word of each fallback table), both links send the marked
        fallback frame twice with the reference flag and zero weights, slot
-       94 shows no decisions frame and no slot frame, the image locks again,
-       slot 109 is whole, its decisions frame has sequence number 0, and
+       103 shows no decisions frame and no slot frame, the image locks again,
+       slot 118 is whole, its decisions frame has sequence number 0, and
        lane control holds both link weight buffers free once it has gone
        out (read inside the image)
+   * - tx in the decision records (forced)
+     - in the dp_clk cycle in which lane control's merge takes the fifth
+       word of a decision record of slot 121, after CUTOFF = 3
+     - the record's last word is taken after the tx reset ends, so the
+       merge held the cut record across the reset. The checks of tx alone
+       on the first read and the fallback frames pass, slot 121 shows no
+       decisions frame and no slot frame, the image locks again, slot 139
+       is whole and its decisions frame, the first after the reset, equals
+       the model. Read then, 0x0017 and 0x0018 hold one each (slot 139),
+       0x001C at most one and 0x001D at most what 0x001C holds, because the
+       cut slot is counted nowhere, or in 0x001C and again in 0x001D when
+       its cut decisions area is evicted.
    * - sel alone (forced)
-     - 40 us after the lanes accepted slot 112
-     - sel resets once and dp not at all, slot 112 has no decisions frame
-       and no slot frame, and slot 115 is whole
+     - Slot 145's requests follow slot 142's at once, and sel is forced 2
+       us after the lanes took slot 145, while both slots compute.
+     - sel and dp reset once each, 0x001D grows by exactly two, slots 142
+       and 145 have no decisions frame and no slot frame, slot 148 is whole,
+       and lane control then holds both link weight buffers free
    * - rx (bit 0)
      - in the short run
      - as described there
 
-The recoveries make slots 28, 31, 40, 46, 67 to 85, 91 and 97 to 106 late,
-and the bench does not send them. Slots 118 to 139 are spare, for the bad
-input's run, whose waits for slots that never come use up more of the
+The recoveries make slots 28, 31, 40, 46, 73 to 94, 100, 106 to 115 and
+124 to 136 late, and the bench does not send them. Slots 151 to 199 are
+spare, for the bad input's run, whose waits for slots that never come use up more of the
 case. After a reset of one link alone, each
 link sends its fallback frames on its own time, and the other link sends
 one more when a slot boundary passes before the reset link is served. The
@@ -1097,15 +1119,48 @@ short run that do not depend on the slot in flight (responses, decisions,
 both links in step, latency of the whole slots) apply as well. Counters
 are checked twice. After slot 37: no bad FCS, header, late, no-buffer or
 out-of-order request, one slot decided for each slot that is not lost,
-and no decisions dropped. At the end, for the slots after the tx reset,
-which clears them: the same, without the decisions dropped.
+and exactly one slot lost to a lane reset (slot 13). At the end, for the
+slots after the last tx reset, which clears them: the same, without the
+lost slots.
 
-The bad input plants one expectation per step, and each one must fail:
-slot 13 and slot 49 expected whole, two abort words between frames after
-the link reset, each status probe word expected counted, slot 58 expected
-lost, recovery expected on the PPS of the first cycle after the tim reset,
-flags 5 expected after the link reset during the fault, CUTOFF expected
-to keep 3 after the tx reset, and slot 112 expected whole.
+The bad input plants these, and each one must fail: slot 13 expected
+whole and not counted in 0x001D, two abort words between frames after the
+link reset, each status probe word expected counted, slot 52 expected
+whole, sel expected to stay out of the forced dp reset and 0x001D to grow
+by one there and up to the tx reset, slot 64 expected lost, recovery
+expected on the PPS of the first cycle after the tim reset, flags 5
+expected after the link reset during the fault, CUTOFF expected to keep 3
+after each tx reset, slot 139's decisions with one more member in problem
+0 and slot 121 expected decided, and at the sel reset slot 142 expected
+whole, dp expected to stay out of reset, 0x001D expected to grow by one
+and a link weight buffer expected still held.
+
+Lost slots
+~~~~~~~~~~
+
+A lane reset loses every slot that the lanes have accepted and not yet
+reported done, and a closed slot whose close word waits at the lanes'
+port. 0x001D counts each of them once, so the bench reads 0x001D before and
+right after every lane reset and expects it to grow by exactly that
+number. The bench places each reset where the number is known. A slot is in
+the lanes from its acceptance (mimo_top's slot_accepted) until its done,
+which comes after its decisions frame, so a slot without a decisions frame
+at the reset is still there. A slot waits at the port when lane control's
+closed_valid is high and the lanes have not accepted it, and a slot whose
+frame is on the links has been reported done. The CONTROL lane reset thus
+loses one slot, the dp reset one in the lanes and one at the port (with a
+third on the links, which goes out whole), and the sel reset two in the
+lanes. Two is the most that the lanes hold, because each slot there keeps
+a link weight buffer. The interface page's exceptions are not placed: no
+slot is accepted within a few cycles of a lane reset, and none has its 28
+records in before one.
+
+A tx reset cuts the decision FIFO but not lane control's merge. The bench
+follows the lanes' decision handshakes and forces tx_sync's input in the
+dp_clk cycle in which the merge takes the fifth word of a record, so the
+merge holds the other twelve words until the FIFO takes words again. The
+decision builder must drop them and take the next record whole, which the
+next slot's decisions frame shows.
 
 Noise load and unbalanced slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1521,6 +1576,79 @@ slot 112 (sel) expected whole (slot 127 there), besides the six failures
 of the good input. In the short run's bad input, each of its seven plants
 fails once.
 
+The lane reset group and its lost-slot counts were run on the resets bench
+of commit 803961a, first with the RTL before the group (e9cd495) and then
+with the group merged in (c51dfef). The short runs used the merged tree:
+
+===================================  ===================  =========  ==========
+Run                                  Result               Simulated  Simulation
+===================================  ===================  =========  ==========
+``run.sh resets``, before the group  2,499 passed,        17.8 ms    1,093 s
+                                     17 failed
+``run.sh resets``                    2,527 passed         15.1 ms    1,022 s
+``run.sh resets --bad``              2,297 passed,        17.4 ms    1,077 s
+                                     33 failed
+``run.sh short``                     430 passed           1.70 ms    115 s
+``run.sh short --bad``               423 passed,          1.70 ms    112 s
+                                     7 failed
+===================================  ===================  =========  ==========
+
+Before the group, every count and coupling check of the lane resets failed,
+and so did the slots after the tx reset in the records and after the sel
+reset:
+
+=======================================  ===================  ==============
+Check                                    Before the group     With the group
+=======================================  ===================  ==============
+0x001D at the CONTROL lane reset         +0                   +1
+0x001D at the forced dp reset            +0                   +2
+0x001D from the dp reset to the tx       +1                   +2
+reset
+0x001D at the forced sel reset           +0                   +2
+domains reset by a forced dp or sel      that domain alone    dp and sel
+reset
+slot 139, the first after the tx reset   no decisions frame   whole, equal
+in the decision records                  (0x0017 reads 0)     to the model
+slot 148, after the sel reset            never sent, both     whole, both
+                                         link buffers held    buffers free
+=======================================  ===================  ==============
+
+So the old RTL counted a lost slot only when a later slot needed its
+decisions area (the +1 up to the tx reset), and the tx reset in the records
+left the builder reading every later record shifted, as the review of the
+per-problem plan worked out by hand: slot 139's records filled no area, and
+nothing was decided up to the sel reset. Both disagreements that the
+earlier resets run reported are settled by the group, since the forced
+sel reset now takes dp with it.
+
+With the group, the dp reset came 15.5 us after slot 55's last request
+byte, with slot 49's frame in its payload on both links and slot 52
+accepted 89.5 us after slot 49. 0x001D read 3 after the dp step (one from
+the CONTROL lane reset) and still 3 at the tx reset. The tx reset in the
+records was forced at the fifth word of a record of slot 121, lasted
+1.017 us, and the record's last word was taken 0.412 us after it ended.
+Slot 139's decisions frame then had sequence number 0 and equalled the
+model, and the counters read 0x0017 = 1, 0x0018 = 1, 0x001C = 1 (slot 121,
+finished while fallback was active after the reset) and 0x001D = 0, so the
+cut slot was counted once in 0x001C and its cut area had not been evicted.
+It was not evicted later either: 0x001D read 2 at the end, the two slots of
+the sel reset, which came 89.5 us after slot 142 was accepted and 2.0 us
+after slot 145. In the short run the forced dp and sel resets each reset
+both domains.
+
+The bad input failed on every plant, in the slots of its own run: slot 13
+and its count at the lane reset (and so the slots decided after slot 37),
+the abort words, both status probes, slot 58 (in the lanes at the dp reset
+there) expected whole, sel in the forced dp reset, the dp reset's count and
+the count up to the tx reset, slot 70 (rx) expected lost, the PPS of the
+first cycle, the flags after the link reset during the fault, CUTOFF after
+both tx resets (responses 808e and 80be), slot 139's problem 0 and slot
+127 expected decided, and at the sel reset dp, the count, the held buffer
+and slot 142.
+
+The run does not show whether a later eviction of slot 121's cut area
+would be counted, because none came.
+
 The flipped run fails on exactly the flipped word ("link 0 slot 10: 1 of
 7,168 words differ, first at 100 (0d32, expected 0d33)"). The pieces' flipped
 runs change one word on the link, one expected RGMII byte and one expected
@@ -1645,8 +1773,12 @@ Not covered
   link reset in a fallback frame, a tx reset during a management frame or
   a flash command, and any access in the first cycle after a sel reset,
   which has no input at the ports.
-* A reset of tx, dp or sel alone from a cause inside the image, which has
-  none. The runs force them (see Domain resets).
+* A reset of tx alone from a cause inside the image, which has none. The
+  runs force it, and they make the request of dp or sel alone by forcing
+  its synchronizer's input (see Domain resets).
+* A lane reset within a few cycles of an acceptance, after a slot's 28
+  records are in, or while a done overtakes its slot's last record, and an
+  rx reset with a closed slot at the lanes' port (see Lost slots).
 * The PHY's in-band status, and a loss of the PHY link while rx_clk keeps
   running.
 * Settings written while a closed slot waits for the lanes, which must
