@@ -1033,18 +1033,18 @@ The steps, with the target slots of the last run:
        after it)
    * - dp alone (forced)
      - Slot 52's requests follow slot 49's at once. Slot 55's requests are
-       sent 2 us after the lanes took slot 52, and its close word waits at
+       sent 1 us after the lanes took slot 52, and its close word waits at
        the lanes' port because slots 49 and 52 hold both link weight
-       buffers. dp is forced while slot 49's frame is in its payload on both
-       links, slot 58's requests are sent while it is held, and it is
-       released 10 us after their last byte.
+       buffers. dp is forced as soon as the close word is there, slot 58's
+       requests are sent while it is held, and it is released 10 us after
+       their last byte.
      - dp and sel reset once each, 0x001D read right after the reset has
-       grown by exactly two (slot 52 in the lanes and slot 55 at the port),
-       slots 52 and 55 have no decisions frame and no slot frame, slot 49
-       goes out whole, slot 58 is accepted between 20,000 dp_clk cycles and
-       3 us more after dp_reset falls, its first link buffer write comes
-       after the guard time, slots 58 and 61 are whole, and 0x001D grows by
-       nothing more up to the tx reset
+       grown by exactly three (slots 49 and 52 in the lanes, slot 55 at the
+       port), slots 49, 52 and 55 have no decisions frame and no slot frame,
+       slot 58 is accepted between 20,000 dp_clk cycles and 3 us more after
+       dp_reset falls, its first link buffer write comes after the guard
+       time, slots 58 and 61 are whole, and 0x001D grows by nothing more up
+       to the tx reset
    * - rx, by a loss of rx_clk
      - rgmii_rxc held low for 20 us, 3 us into the second request frame of
        slot 67 while the lanes compute slot 64. The PHY gives up the frame
@@ -1125,9 +1125,9 @@ lost slots.
 
 The bad input plants these, and each one must fail: slot 13 expected
 whole and not counted in 0x001D, two abort words between frames after the
-link reset, each status probe word expected counted, slot 52 expected
+link reset, each status probe word expected counted, slot 49 expected
 whole, sel expected to stay out of the forced dp reset and 0x001D to grow
-by one there and up to the tx reset, slot 64 expected lost, recovery
+by two there and up to the tx reset, slot 64 expected lost, recovery
 expected on the PPS of the first cycle after the tim reset, flags 5
 expected after the link reset during the fault, CUTOFF expected to keep 3
 after each tx reset, slot 139's decisions with one more member in problem
@@ -1144,16 +1144,19 @@ port. 0x001D counts each of them once, so the bench reads 0x001D before and
 right after every lane reset and expects it to grow by exactly that
 number. The bench places each reset where the number is known. A slot is in
 the lanes from its acceptance (mimo_top's slot_accepted) until its done,
-which comes after its decisions frame, so a slot without a decisions frame
-at the reset is still there. A slot waits at the port when lane control's
-closed_valid is high and the lanes have not accepted it, and a slot whose
-frame is on the links has been reported done. The CONTROL lane reset thus
-loses one slot, the dp reset one in the lanes and one at the port (with a
-third on the links, which goes out whole), and the sel reset two in the
-lanes. Two is the most that the lanes hold, because each slot there keeps
-a link weight buffer. The interface page's exceptions are not placed: no
-slot is accepted within a few cycles of a lane reset, and none has its 28
-records in before one.
+which follows its 28th record and so comes close to the start of its
+decisions frame. The bench checks that no decisions frame of those slots
+has arrived at the reset, and at the dp reset that no image frame is on
+RGMII. A short-cell slot's done comes about 145 us after its acceptance
+(its last weight word about 200 us after its last request byte, less a
+57 us frame), and each reset comes well before. A slot waits at the port
+when lane control's closed_valid is high and the lanes have not accepted
+it. The CONTROL lane reset thus loses one slot, the dp reset two in the
+lanes and one at the port, and the sel reset two in the lanes. Two is the
+most that the lanes hold, because each slot there keeps a link weight
+buffer. The interface page's exceptions are not placed: no slot is
+accepted within a few cycles of a lane reset, and none has its 28 records
+in before one.
 
 A tx reset cuts the decision FIFO but not lane control's merge. The bench
 follows the lanes' decision handshakes and forces tx_sync's input in the
@@ -1576,42 +1579,49 @@ slot 112 (sel) expected whole (slot 127 there), besides the six failures
 of the good input. In the short run's bad input, each of its seven plants
 fails once.
 
-The lane reset group and its lost-slot counts were run on the resets bench
-of commit 803961a, first with the RTL before the group (e9cd495) and then
-with the group merged in (c51dfef). The short runs used the merged tree:
+The lane reset group and its lost-slot counts were first run on the bench
+of commit 803961a, with the RTL before the group (e9cd495) and with the
+group merged in (c51dfef). Its dp step reset the lanes while slot 49's frame
+was on the links, with slot 52 in the lanes and slot 55 at the port. The
+step was then moved 12.6 us earlier, to slot 55's close, so that slots 49 and
+52 are both in the lanes, and the final runs used that bench on the merged
+RTL:
 
-===================================  ===================  =========  ==========
-Run                                  Result               Simulated  Simulation
-===================================  ===================  =========  ==========
-``run.sh resets``, before the group  2,499 passed,        17.8 ms    1,093 s
-                                     17 failed
-``run.sh resets``                    2,527 passed         15.1 ms    1,022 s
-``run.sh resets --bad``              2,297 passed,        17.4 ms    1,077 s
-                                     33 failed
-``run.sh short``                     430 passed           1.70 ms    115 s
-``run.sh short --bad``               423 passed,          1.70 ms    112 s
-                                     7 failed
-===================================  ===================  =========  ==========
+======================================  ===================  =========  ==========
+Run                                     Result               Simulated  Simulation
+======================================  ===================  =========  ==========
+``run.sh resets``, 803961a, before the  2,499 passed,        17.8 ms    1,093 s
+group                                   17 failed
+``run.sh resets``, 803961a              2,527 passed         15.1 ms    1,022 s
+``run.sh resets --bad``, 803961a        2,297 passed,        17.4 ms    1,077 s
+                                        33 failed
+``run.sh resets``                       2,515 passed         15.1 ms    948 s
+``run.sh resets --bad``                 2,285 passed,        17.4 ms    1,071 s
+                                        33 failed
+``run.sh short``                        430 passed           1.70 ms    115 s
+``run.sh short --bad``                  423 passed,          1.70 ms    112 s
+                                        7 failed
+======================================  ===================  =========  ==========
 
 Before the group, every count and coupling check of the lane resets failed,
 and so did the slots after the tx reset in the records and after the sel
-reset:
+reset. The first two columns are the bench of 803961a:
 
-=======================================  ===================  ==============
-Check                                    Before the group     With the group
-=======================================  ===================  ==============
-0x001D at the CONTROL lane reset         +0                   +1
-0x001D at the forced dp reset            +0                   +2
-0x001D from the dp reset to the tx       +1                   +2
+=======================================  ===================  ==============  =========
+Check                                    Before the group     With the group  Final
+=======================================  ===================  ==============  =========
+0x001D at the CONTROL lane reset         +0                   +1              +1
+0x001D at the forced dp reset            +0 for 2             +2              +3
+0x001D from the dp reset to the tx       +1 for 2             +2              +3
 reset
-0x001D at the forced sel reset           +0                   +2
-domains reset by a forced dp or sel      that domain alone    dp and sel
+0x001D at the forced sel reset           +0                   +2              +2
+domains reset by a forced dp or sel      that domain alone    dp and sel      dp and sel
 reset
-slot 139, the first after the tx reset   no decisions frame   whole, equal
-in the decision records                  (0x0017 reads 0)     to the model
-slot 148, after the sel reset            never sent, both     whole, both
-                                         link buffers held    buffers free
-=======================================  ===================  ==============
+slot 139, the first after the tx reset   no decisions frame   whole, equal    whole,
+in the decision records                  (0x0017 reads 0)     to the model    equal
+slot 148, after the sel reset            never sent, both     whole, both     whole,
+                                         link buffers held    buffers free    both free
+=======================================  ===================  ==============  =========
 
 So the old RTL counted a lost slot only when a later slot needed its
 decisions area (the +1 up to the tx reset), and the tx reset in the records
@@ -1621,30 +1631,31 @@ nothing was decided up to the sel reset. Both disagreements that the
 earlier resets run reported are settled by the group, since the forced
 sel reset now takes dp with it.
 
-With the group, the dp reset came 15.5 us after slot 55's last request
-byte, with slot 49's frame in its payload on both links and slot 52
-accepted 89.5 us after slot 49. 0x001D read 3 after the dp step (one from
-the CONTROL lane reset) and still 3 at the tx reset. The tx reset in the
-records was forced at the fifth word of a record of slot 121, lasted
-1.017 us, and the record's last word was taken 0.412 us after it ended.
-Slot 139's decisions frame then had sequence number 0 and equalled the
-model, and the counters read 0x0017 = 1, 0x0018 = 1, 0x001C = 1 (slot 121,
-finished while fallback was active after the reset) and 0x001D = 0, so the
-cut slot was counted once in 0x001C and its cut area had not been evicted.
-It was not evicted later either: 0x001D read 2 at the end, the two slots of
-the sel reset, which came 89.5 us after slot 142 was accepted and 2.0 us
-after slot 145. In the short run the forced dp and sel resets each reset
-both domains.
+In the final run the lanes took slot 52 89.5 us after slot 49, and the dp
+reset came 3.9 us after slot 55's last request byte and 128.6 us after slot
+49's acceptance, about 16 us before slot 49's done would have come. 0x001D
+read 4 after the dp step (one from the CONTROL lane reset) and still 4 at
+the tx reset. The tx reset in the records was forced at the fifth word of
+a record of slot 121, lasted 1.020 us, and the record's last word was taken
+0.409 us after it ended. Slot 139's decisions frame then had sequence
+number 0 and equalled the model, and the counters read 0x0017 = 1, 0x0018 =
+1, 0x001C = 1 (slot 121, finished while fallback was active after the
+reset) and 0x001D = 0, so the cut slot was counted once in 0x001C and its
+cut area had not been evicted. It was not evicted later either: 0x001D read
+2 at the end, the two slots of the sel reset, which came 89.5 us after slot
+142 was accepted and 2.0 us after slot 145. In the short run the forced dp
+and sel resets each reset both domains.
 
-The bad input failed on every plant, in the slots of its own run: slot 13
-and its count at the lane reset (and so the slots decided after slot 37),
-the abort words, both status probes, slot 58 (in the lanes at the dp reset
-there) expected whole, sel in the forced dp reset, the dp reset's count and
-the count up to the tx reset, slot 70 (rx) expected lost, the PPS of the
-first cycle, the flags after the link reset during the fault, CUTOFF after
-both tx resets (responses 808e and 80be), slot 139's problem 0 and slot
-127 expected decided, and at the sel reset dp, the count, the held buffer
-and slot 142.
+The final bad input was run from the binary that ``run.sh resets`` had
+built, alongside it. It failed on every plant, in the slots of its own
+run: slot 13 and its count at the lane reset (and so the slots decided
+after slot 37), the abort words, both status probes, slot 55 (first in the
+lanes at the dp reset there) expected whole, sel in the forced dp reset,
+the dp reset's count and the count up to the tx reset, slot 70 (rx)
+expected lost, the PPS of the first cycle, the flags after the link reset
+during the fault, CUTOFF after both tx resets (responses 808e and 80be),
+slot 139's problem 0 and slot 127 expected decided, and at the sel reset
+dp, the count, the held buffer and slot 142.
 
 The run does not show whether a later eviction of slot 121's cut area
 would be counted, because none came.

@@ -173,12 +173,12 @@
     endtask
 
     // dp reset alone, forced at dp_sync's input, since every other source
-    // of dp_reset is also one of sel_reset. It must reset sel too. When it
-    // comes, slot A's frame is on the links, slot B computes and slot C's
-    // close word waits at the lanes' port because A and B hold both link
-    // weight buffers. B and C are lost and counted once each. Slot D closes
-    // while dp is held, so its close word waits at the port when the reset
-    // ends and is taken after the guard time.
+    // of dp_reset is also one of sel_reset. It must reset sel too. Slots A
+    // and B compute when it comes, and slot C's close word waits at the
+    // lanes' port because A and B hold both link weight buffers. All three
+    // are lost and counted once each. Slot D closes while dp is held, so its
+    // close word waits at the port when the reset ends and is taken after
+    // the guard time.
     realtime close_seen_at = -1.0;
     bit      close_watch = 1'b0;
 
@@ -189,13 +189,13 @@
         end
 
     task automatic dp_alone();
-        int sent, computing, waiting, held, after, accepted_before, dp_before, sel_before, expected;
+        int first, second, waiting, held, after, accepted_before, dp_before, sel_before, expected;
         logic [31:0] dropped_before, dropped_after;
         bit accepted;
         realtime start, fall;
 
-        next_slot("the slot on the links at the dp reset", sent);
-        next_slot("the slot in the lanes at the dp reset", computing);
+        next_slot("the first slot in the lanes at the dp reset", first);
+        next_slot("the second slot in the lanes at the dp reset", second);
         next_slot("the slot waiting at the lanes' port at the dp reset", waiting);
         next_slot("the slot held in the dp reset", held);
         next_slot("the slot after the dp reset", after);
@@ -204,30 +204,31 @@
 
         // A and B back to back
         accepted_before = accepted_times.size();
-        send_paced(sent);
-        send_requests(computing, 1'b0);
+        send_paced(first);
+        send_requests(second, 1'b0);
         wait_accepted(accepted_before + 2, 3.0 * SLOT_PS, accepted);
-        check(accepted, $sformatf("lanes accepted slots %0d and %0d", sent, computing));
+        check(accepted, $sformatf("lanes accepted slots %0d and %0d", first, second));
         if (!accepted) return;
-        note($sformatf("dp reset alone: slot %0d accepted %.3f us after slot %0d", computing,
-                       (accepted_times[accepted_before + 1] - accepted_times[accepted_before]) / 1.0e6, sent));
+        note($sformatf("dp reset alone: slot %0d accepted %.3f us after slot %0d", second,
+                       (accepted_times[accepted_before + 1] - accepted_times[accepted_before]) / 1.0e6, first));
 
         // The lanes release A's candidate buffer before they take B, so C's
-        // requests find a buffer free.
-        #(2_000_000.0);
+        // requests find a buffer free. The reset follows C's close word at
+        // once, because A's last records are then a few tens of
+        // microseconds away.
+        #(1_000_000.0);
         send_requests(waiting, 1'b0);
         wait_sent(last_request[waiting]);
         start = $realtime;
         while (dut.gen_lanes.lanes.control.closed_valid !== 1'b1 && $realtime - start < 20_000_000.0) #(100_000.0);
-        wait_in_payload(sent);
 
-        check(receiver0.in_payload && receiver1.in_payload && int'(receiver0.current_target) == sent
-              && int'(receiver1.current_target) == sent && !decision_time.exists(computing)
+        check(!decision_time.exists(first) && !decision_time.exists(second) && !phy.in_frame
               && dut.gen_lanes.lanes.control.closed_valid === 1'b1 && accepted_times.size() == accepted_before + 2,
-              $sformatf("at the dp reset slot %0d is on the links, slot %0d in the lanes and slot %0d at the lanes' port",
-                        sent, computing, waiting));
-        note($sformatf("dp reset alone: slot %0d's close word at the lanes' port, dp reset %.3f us after slot %0d's last request byte",
-                       waiting, ($realtime - last_request[waiting].end_time) / 1.0e6, waiting));
+              $sformatf("at the dp reset slots %0d and %0d are in the lanes and slot %0d at the lanes' port",
+                        first, second, waiting));
+        note($sformatf("dp reset alone: %.3f us after slot %0d was accepted, %.3f us after slot %0d's last request byte",
+                       ($realtime - accepted_times[accepted_before]) / 1.0e6, first,
+                       ($realtime - last_request[waiting].end_time) / 1.0e6, waiting));
         dp_before = dp_reset_rise.size();
         sel_before = sel_reset_rise.size();
         force dut.clocks.dp_sync.async_reset = 1'b1;
@@ -237,9 +238,10 @@
         close_seen_at = -1.0;
         close_watch = 1'b1;
         release dut.clocks.dp_sync.async_reset;
-        // The bad input expects the slot in the lanes whole.
+        // The bad input expects the first slot whole.
+        slot_rule[second] = SLOT_LOST;
         slot_rule[waiting] = SLOT_LOST;
-        if (!bad_input) slot_rule[computing] = SLOT_LOST;
+        if (!bad_input) slot_rule[first] = SLOT_LOST;
         #(1_000_000.0);
 
         // The bad input expects sel to stay out of reset, and the slot at
@@ -250,10 +252,10 @@
               $sformatf("dp reset %0d times and sel %0d times by the forced dp reset",
                         dp_reset_fall.size() - dp_before, sel_reset_fall.size() - sel_before));
         read_dropped("after the dp reset", dropped_after);
-        expected = bad_input ? 1 : 2;
+        expected = bad_input ? 2 : 3;
         check(dropped_after - dropped_before == 32'(expected),
-              $sformatf("0x001D grew by %0d at the dp reset, for %0d (slot %0d in the lanes, slot %0d at the port)",
-                        dropped_after - dropped_before, expected, computing, waiting));
+              $sformatf("0x001D grew by %0d at the dp reset, for %0d (slots %0d and %0d in the lanes, slot %0d at the port)",
+                        dropped_after - dropped_before, expected, first, second, waiting));
 
         if (dp_reset_fall.size() <= dp_before) return;
         fall = dp_reset_fall[dp_reset_fall.size() - 1];
@@ -860,8 +862,8 @@
             one_link_alone(1, target);
         end
 
-        // From here to the tx reset only the dp reset loses slots, two of
-        // them. The bad input expects one.
+        // From here to the tx reset only the dp reset loses slots, three of
+        // them. The bad input expects two.
         read_register(16'h001D, dropped_before, ok);
         dp_alone();
         rx_clock_loss();
@@ -870,9 +872,9 @@
 
         wait_for_slot_frames(8.0 * SLOT_PS, reset_slot_index);
         read_register(16'h001D, dropped_after, ok_after);
-        check(ok && ok_after && dropped_after - dropped_before == 32'(bad_input ? 1 : 2),
+        check(ok && ok_after && dropped_after - dropped_before == 32'(bad_input ? 2 : 3),
               $sformatf("0x001D grew by %0d from the dp reset to the tx reset, for the %0d slots that the dp reset lost",
-                        dropped_after - dropped_before, bad_input ? 1 : 2));
+                        dropped_after - dropped_before, bad_input ? 2 : 3));
         tx_alone();
         tx_in_records();
         tx_fall = tx_reset_fall.size() > 0 ? tx_reset_fall[tx_reset_fall.size() - 1] : 0.0;
