@@ -420,10 +420,6 @@ module zf_solver
     logic [3:0]        root_results;
     logic              row_ready;
     logic              gated_phase;
-    phase_t            op_phase;
-    logic [3:0]        op_x;
-    logic [4:0]        op_y;
-    logic [3:0]        op_c;
     logic [4:0]        op_terms;
     logic [4:0]        op_slots;
     logic signed [6:0] shape_first;
@@ -434,9 +430,55 @@ module zf_solver
     logic [3:0]        op_format;
     logic [8:0]        op_address;
     logic [7:0]        op_tag;
-    logic [3:0]        i_row;
-    logic [3:0]        j_index;
     logic [3:0]        size;
+
+    typedef struct packed {
+        logic [8:0] a_start;
+        logic [8:0] a_jump;
+        logic [8:0] a_stride_head;
+        logic [8:0] a_stride_body;
+        logic [8:0] b_start;
+        logic [8:0] b_jump;
+        logic [8:0] b_stride_head;
+        logic [8:0] b_stride_body;
+        logic [4:0] jump_at;
+        logic [4:0] jump_gap;
+        logic [2:0] a_mode_head;
+        logic [2:0] a_mode_body;
+        logic [1:0] a_constant;
+        logic [2:0] b_mode_head;
+        logic [2:0] b_mode_body;
+        logic       diagonal;
+        logic       alternate;
+        logic       shift_odd;
+        logic       shift_second;
+        logic       shift_jump;
+        logic       shift_after_first;
+        logic       subtract;
+        logic       subtract_body;
+        logic [1:0] load;
+        logic       a_channel;
+    } template_t;
+
+    // term stage: the op's template and the state of its slots
+    // The start fields of the template are loaded into the slot state at the
+    // pop, so the held copy leaves them unused.
+    /* verilator lint_off UNUSEDSIGNAL */
+    template_t  op_template;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [8:0] slot_a_address;
+    logic [8:0] slot_b_address;
+    logic [8:0] slot_a_jump;
+    logic [8:0] slot_a_stride;
+    logic [8:0] slot_b_stride;
+    logic [4:0] slot_until_jump;
+    logic       slot_jumped;
+    logic       slot_at_jump;
+    logic       slot_first;
+    logic       slot_second;
+    logic       slot_term;
+    logic       slot_last_term;
+    logic       op_first_column;
 
     // Indices come in the 4-bit loop width and are always below 8.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -492,256 +534,47 @@ module zf_solver
         endcase
     endfunction
 
+    // Term of the current slot, from the op's template and its slot state,
+    // so that no phase decode sits between the op registers and the issued
+    // term.
     always_comb begin
         term            = '0;
-        term.load       = LOAD_NONE;
-        term.a_constant = CONSTANT_ZERO;
-        term.a_mode     = A_COMPLEX;
-        term.b_mode     = B_COMPLEX;
-        i_row           = '0;
-        j_index         = '0;
+        term.valid      = op_valid && slot_term;
+        term.first      = slot_first;
+        term.last       = slot_last_term;
+        term.load       = op_template.load;
+        term.a_channel  = op_template.a_channel;
+        term.a_address  = slot_a_address;
+        term.b_address  = slot_b_address;
+        term.subtract   = op_template.subtract || op_template.subtract_body && slot_jumped;
+        term.shift      = op_template.shift_odd && t[0] || op_template.shift_second && slot_second
+                       || op_template.shift_jump && slot_at_jump || op_template.shift_after_first && !slot_first;
+        term.a_constant = op_template.a_constant;
 
-        case (op_phase)
-            NOISE_LOAD: begin
-                term.load         = LOAD_NOISE;
-            end
-
-            DIAGONAL: begin
-                case (t[1:0])
-                    2'd0: begin
-                        term.a_mode    = loaded ? A_HIGH : A_CONSTANT;
-                        term.a_address = scalar(SCALAR_LOAD, op_x);
-                        term.b_mode    = B_ONE;
-                    end
-                    2'd1: begin
-                        term.shift     = 1'b1;
-                        term.a_mode    = loaded ? A_LOW : A_CONSTANT;
-                        term.a_address = scalar(SCALAR_LOAD, op_x);
-                        term.b_mode    = B_ONE;
-                    end
-                    2'd2: begin
-                        term.a_address = matrix(GT, op_x, op_x);
-                        term.b_mode    = B_FOUR;
-                    end
-                    default: begin
-                        term.a_mode     = A_CONSTANT;
-                        term.a_constant = CONSTANT_TWO;
-                        term.b_mode     = B_ONE;
-                    end
-                endcase
-            end
-
-            SQUARES: begin
-                term.shift     = t[0];
-                term.a_mode    = t[0] ? A_LOW : A_HIGH;
-                term.a_address = scalar(SCALAR_Y, op_x);
-                term.b_mode    = B_SPLIT;
-                term.b_address = scalar(SCALAR_Y, op_y[3:0]);
-            end
-
-            EQUILIBRATE: begin
-                term.b_mode    = B_SPLIT;
-                term.b_address = matrix(YY, op_x, op_y[3:0]);
-                if (op_y[3:0] == op_x) begin
-                    term.shift        = t[0];
-                    term.a_address    = piece(t[0] ? 3'd5 : 3'd6, op_x);
-                end else begin
-                    term.a_address    = matrix(GT, op_x, op_y[3:0]);
-                end
-            end
-
-            LAMBDA: begin
-                term.shift     = t[0];
-                term.a_mode    = t[0] ? A_LOW : A_HIGH;
-                term.a_address = scalar(SCALAR_LOAD, op_x);
-                term.b_mode    = B_SPLIT;
-                term.b_address = matrix(YY, op_x, op_x);
-            end
-
-            // d_c = (T[c][c] << 17) - sum over j < c of |L[c][j]|^2, with c = op_c
-            PIVOT: begin
-                j_index = 4'(t) - 4'd2;
-                if (t == 0) begin
-                    term.a_address = scalar(3'd7, op_c);
-                    term.b_mode    = B_ONE;
-                end else if (t == 1) begin
-                    term.shift     = 1'b1;
-                    term.a_address = scalar(SCALAR_DIAGONAL, op_c);
-                    term.b_mode    = B_ONE;
-                end else begin
-                    term.shift     = t == 2;
-                    if (op_c == 0) begin
-                        term.a_mode = A_CONSTANT;
-                        term.b_mode = B_ONE;
-                    end else begin
-                        term.subtract  = 1'b1;
-                        term.a_address = matrix(GT, op_c, j_index);
-                        term.b_mode    = B_CONJUGATE;
-                        term.b_address = matrix(GT, op_c, j_index);
-                    end
-                end
-            end
-
-            // num = (T[i][c] << 17) - sum over j < c of L[i][j] conj(L[c][j]), with i = op_x
-            NUMERATOR: begin
-                j_index = 4'(t) - 4'd1;
-                if (t == 0) begin
-                    term.a_address = matrix(GT, op_x, op_c);
-                    term.b_mode    = B_ONE;
-                end else begin
-                    term.shift = t == 1;
-                    if (op_c == 0) begin
-                        term.a_mode = A_CONSTANT;
-                        term.b_mode = B_ONE;
-                    end else begin
-                        term.subtract  = 1'b1;
-                        term.a_address = matrix(GT, op_x, j_index);
-                        term.b_mode    = B_CONJUGATE;
-                        term.b_address = matrix(GT, op_c, j_index);
-                    end
-                end
-            end
-
-            INVERSE_DIAGONAL: begin
-                term.a_mode       = A_CONSTANT;
-                term.a_constant   = CONSTANT_QUARTER;
-                term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_U, op_c);
-            end
-
-            FACTOR: begin
-                term.shift        = t != 0;
-                term.a_address    = piece(3'(5'd2 - t), op_x);
-                term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_U, op_c);
-            end
-
-            // acc = sum over j = k to i - 1 of L[i][j] M[j][k], with k = op_x and i = k + op_c
-            INVERSE_SUM: begin
-                i_row             = op_x + op_c;
-                j_index           = op_x + 4'(t);
-                term.a_address    = matrix(GT, i_row, j_index);
-                term.b_address    = matrix(MI, j_index, op_x);
-            end
-
-            INVERSE_SCALE: begin
-                i_row             = op_x + op_c;
-                term.shift        = t[0];
-                term.subtract     = 1'b1;
-                term.a_address    = piece(t[0] ? 3'd3 : 3'd4, i_row);
-                term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_U, i_row);
-            end
-
-            COLUMN_NORM: begin
-                i_row            = op_x + 4'(t);
-                term.a_address   = matrix(MI, i_row, op_x);
-                term.b_mode      = B_CONJUGATE;
-                term.b_address   = matrix(MI, i_row, op_x);
-            end
-
-            UNIT: begin
-                term.a_address    = matrix(MI, op_y[3:0], op_x);
-                term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_V, op_x);
-            end
-
-            // acc = sum over i >= max(j, c) of conj(M[i][j]) U[i][c], with j = op_x
-            COMBINE: begin
-                i_row            = op_x > op_c ? op_x : op_c;
-                i_row            = i_row + 4'(t);
-                term.a_mode      = A_CONJUGATE;
-                term.a_address   = matrix(MI, i_row, op_x);
-                term.b_address   = matrix(UN, i_row, op_c);
-            end
-
-            COMBINE_SCALE: begin
-                term.load         = LOAD_BUFFER;
-                term.a_address    = {6'd0, op_x[2:0]};
-            end
-
-            LOADED_SQUARE: begin
-                term.a_address    = matrix(BM, op_x, op_c);
-                term.b_mode       = B_CONJUGATE;
-                term.b_address    = matrix(BM, op_x, op_c);
-            end
-
-            // total = sum over j of lambda_j |B[j][c]|^2, by pieces from the top
-            LOADED_SUM: begin
-                if (t < 5'(size)) begin
-                    j_index        = 4'(t);
-                    term.a_address = piece(3'd2, j_index);
-                end else if (t < {size, 1'b0}) begin
-                    j_index        = 4'(t - 5'(size));
-                    term.shift     = j_index == 0;
-                    term.a_address = piece(3'd1, j_index);
-                end else begin
-                    j_index        = 4'(t - {size, 1'b0});
-                    term.shift     = j_index == 0;
-                    term.a_address = piece(3'd0, j_index);
-                end
-                term.b_mode      = B_SPLIT;
-                term.b_address   = scalar(SCALAR_LAMBDA, j_index);
-            end
-
-            LOADED_SCALE: begin
-                term.a_address    = matrix(BM, op_x, op_c);
-                term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_KAPPA, op_c);
-            end
-
-            COEFFICIENT: begin
-                term.a_address    = matrix(BM, op_x, op_y[3:0]);
-                term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_Y, op_x);
-            end
-
-            GAIN_ROOT: begin
-                term.shift        = t[0];
-                term.a_address    = piece(t[0] ? 3'd5 : 3'd6, op_x);
-                term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_Y, op_x);
-            end
-
-            GAIN_NORM: begin
-                term.shift        = t[0];
-                term.a_address    = piece(t[0] ? 3'd0 : 3'd1, op_x);
-                term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_V, op_x);
-            end
-
-            GAIN_LOADED: begin
-                term.shift       = t[0];
-                term.a_address   = piece(t[0] ? 3'd3 : 3'd4, op_x);
-                term.b_mode      = B_SPLIT;
-                term.b_address   = scalar(SCALAR_KAPPA, op_x);
-            end
-
-            // w[n][k] = sum over j of conj(h_j[n]) C[j][k] for layer k = op_x and port
-            // n = op_y, zero for k >= K
-            EXPAND: begin
-                if (op_x < size) begin
-                    term.a_channel   = 1'b1;
-                    term.a_mode      = A_CONJUGATE;
-                    term.a_address   = {1'b1, t[2:0], op_y[4:0]};
-                    term.b_address   = matrix(CM, 4'(t), op_x);
-                end else begin
-                    term.a_mode = A_CONSTANT;
-                    term.b_mode = B_ONE;
-                end
-            end
-
-            default: ;
-        endcase
+        if (op_template.diagonal) begin
+            case (t[1:0])
+                2'd0:    term.a_mode = loaded ? A_HIGH : A_CONSTANT;
+                2'd1:    term.a_mode = loaded ? A_LOW : A_CONSTANT;
+                2'd2:    term.a_mode = A_COMPLEX;
+                default: term.a_mode = A_CONSTANT;
+            endcase
+            if (t[1:0] == 2'd3)
+                term.a_constant = CONSTANT_TWO;
+            term.b_mode = t[1:0] == 2'd2 ? B_FOUR : B_ONE;
+        end else begin
+            if (op_template.alternate)
+                term.a_mode = t[0] ? A_LOW : A_HIGH;
+            else
+                term.a_mode = slot_jumped ? op_template.a_mode_body : op_template.a_mode_head;
+            term.b_mode = slot_jumped ? op_template.b_mode_body : op_template.b_mode_head;
+        end
 
         term.post.shift   = op_shift;
         term.post.format  = op_format;
         term.post.address = op_address;
         term.post.tag     = op_tag;
-        term.first = t == 0;
-        term.last  = t == op_terms - 1'b1;
-        term.valid = op_valid && t < op_terms;
     end
+
 
     // Op generator: indices and size of the next op of the phase
     always_comb begin
@@ -967,6 +800,245 @@ module zf_solver
         endcase
     end
 
+    // Term template of the op. The operand addresses start at a_start and
+    // b_start and move by their strides every slot. At slot jump_at they are
+    // reloaded from a_jump and b_jump, and again every jump_gap slots (a_jump
+    // moving down a piece each time), and the modes and strides change from
+    // their head to their body values at the first jump. The diagonal
+    // op, whose four slots differ, and the ops that alternate the halves of a
+    // split word take their modes from the slot index instead.
+    localparam logic [8:0] STRIDE_COLUMN = 9'd1;
+    localparam logic [8:0] STRIDE_ROW    = 9'd8;
+    localparam logic [8:0] STRIDE_PIECE  = 9'h1F8;
+    localparam logic [8:0] STRIDE_PORTS  = 9'd32;
+
+    template_t shape_template;
+
+    always_comb begin
+        shape_template             = '0;
+        shape_template.load        = LOAD_NONE;
+        shape_template.a_constant  = CONSTANT_ZERO;
+        shape_template.a_mode_head = A_COMPLEX;
+        shape_template.a_mode_body = A_COMPLEX;
+        shape_template.b_mode_head = B_COMPLEX;
+        shape_template.b_mode_body = B_COMPLEX;
+
+        case (phase)
+            NOISE_LOAD:
+                shape_template.load = LOAD_NOISE;
+
+            DIAGONAL: begin
+                shape_template.diagonal     = 1'b1;
+                shape_template.shift_second = 1'b1;
+                shape_template.a_start      = scalar(SCALAR_LOAD, x);
+                shape_template.jump_at      = 5'd2;
+                shape_template.a_jump       = matrix(GT, x, x);
+            end
+
+            SQUARES: begin
+                shape_template.alternate   = 1'b1;
+                shape_template.shift_odd   = 1'b1;
+                shape_template.a_start     = scalar(SCALAR_Y, x);
+                shape_template.b_mode_head = B_SPLIT;
+                shape_template.b_start     = scalar(SCALAR_Y, y[3:0]);
+            end
+
+            EQUILIBRATE: begin
+                shape_template.b_mode_head = B_SPLIT;
+                shape_template.b_start     = matrix(YY, x, y[3:0]);
+                if (y[3:0] == x) begin
+                    shape_template.shift_odd     = 1'b1;
+                    shape_template.a_start       = piece(3'd6, x);
+                    shape_template.a_stride_head = STRIDE_PIECE;
+                end else begin
+                    shape_template.a_start = matrix(GT, x, y[3:0]);
+                end
+            end
+
+            LAMBDA: begin
+                shape_template.alternate   = 1'b1;
+                shape_template.shift_odd   = 1'b1;
+                shape_template.a_start     = scalar(SCALAR_LOAD, x);
+                shape_template.b_mode_head = B_SPLIT;
+                shape_template.b_start     = matrix(YY, x, x);
+            end
+
+            // scalar row 7, the diagonal piece, then L[c][j] for j < c
+            PIVOT: begin
+                shape_template.shift_second  = 1'b1;
+                shape_template.shift_jump    = 1'b1;
+                shape_template.a_start       = scalar(3'd7, c);
+                shape_template.a_stride_head = STRIDE_PIECE;
+                shape_template.b_mode_head   = B_ONE;
+                shape_template.jump_at       = 5'd2;
+                if (c == 0) begin
+                    shape_template.a_mode_body = A_CONSTANT;
+                    shape_template.b_mode_body = B_ONE;
+                end else begin
+                    shape_template.subtract_body = 1'b1;
+                    shape_template.b_mode_body   = B_CONJUGATE;
+                    shape_template.a_jump        = matrix(GT, c, 4'd0);
+                    shape_template.a_stride_body = STRIDE_COLUMN;
+                    shape_template.b_jump        = matrix(GT, c, 4'd0);
+                    shape_template.b_stride_body = STRIDE_COLUMN;
+                end
+            end
+
+            // T[x][c], then L[x][j] conj(L[c][j]) for j < c
+            NUMERATOR: begin
+                shape_template.shift_jump  = 1'b1;
+                shape_template.a_start     = matrix(GT, x, c);
+                shape_template.b_mode_head = B_ONE;
+                shape_template.jump_at     = 5'd1;
+                if (c == 0) begin
+                    shape_template.a_mode_body = A_CONSTANT;
+                    shape_template.b_mode_body = B_ONE;
+                end else begin
+                    shape_template.subtract_body = 1'b1;
+                    shape_template.b_mode_body   = B_CONJUGATE;
+                    shape_template.a_jump        = matrix(GT, x, 4'd0);
+                    shape_template.a_stride_body = STRIDE_COLUMN;
+                    shape_template.b_jump        = matrix(GT, c, 4'd0);
+                    shape_template.b_stride_body = STRIDE_COLUMN;
+                end
+            end
+
+            INVERSE_DIAGONAL: begin
+                shape_template.a_mode_head = A_CONSTANT;
+                shape_template.a_constant  = CONSTANT_QUARTER;
+                shape_template.b_mode_head = B_SPLIT;
+                shape_template.b_start     = scalar(SCALAR_U, c);
+            end
+
+            FACTOR: begin
+                shape_template.shift_after_first = 1'b1;
+                shape_template.a_start           = piece(3'd2, x);
+                shape_template.a_stride_head     = STRIDE_PIECE;
+                shape_template.b_mode_head       = B_SPLIT;
+                shape_template.b_start           = scalar(SCALAR_U, c);
+            end
+
+            INVERSE_SUM: begin
+                shape_template.a_start       = matrix(GT, shape_row, x);
+                shape_template.a_stride_head = STRIDE_COLUMN;
+                shape_template.b_start       = matrix(MI, x, x);
+                shape_template.b_stride_head = STRIDE_ROW;
+            end
+
+            INVERSE_SCALE: begin
+                shape_template.shift_odd     = 1'b1;
+                shape_template.subtract      = 1'b1;
+                shape_template.a_start       = piece(3'd4, shape_row);
+                shape_template.a_stride_head = STRIDE_PIECE;
+                shape_template.b_mode_head   = B_SPLIT;
+                shape_template.b_start       = scalar(SCALAR_U, shape_row);
+            end
+
+            COLUMN_NORM: begin
+                shape_template.a_start       = matrix(MI, x, x);
+                shape_template.a_stride_head = STRIDE_ROW;
+                shape_template.b_mode_head   = B_CONJUGATE;
+                shape_template.b_start       = matrix(MI, x, x);
+                shape_template.b_stride_head = STRIDE_ROW;
+            end
+
+            UNIT: begin
+                shape_template.a_start     = matrix(MI, y[3:0], x);
+                shape_template.b_mode_head = B_SPLIT;
+                shape_template.b_start     = scalar(SCALAR_V, x);
+            end
+
+            COMBINE: begin
+                shape_template.a_mode_head   = A_CONJUGATE;
+                shape_template.a_start       = matrix(MI, x > c ? x : c, x);
+                shape_template.a_stride_head = STRIDE_ROW;
+                shape_template.b_start       = matrix(UN, x > c ? x : c, c);
+                shape_template.b_stride_head = STRIDE_ROW;
+            end
+
+            COMBINE_SCALE: begin
+                shape_template.load    = LOAD_BUFFER;
+                shape_template.a_start = {6'd0, x[2:0]};
+            end
+
+            LOADED_SQUARE: begin
+                shape_template.a_start     = matrix(BM, x, c);
+                shape_template.b_mode_head = B_CONJUGATE;
+                shape_template.b_start     = matrix(BM, x, c);
+            end
+
+            // lambda_j times the pieces of |B[j][c]|^2, from the top piece down
+            LOADED_SUM: begin
+                shape_template.shift_jump    = 1'b1;
+                shape_template.a_start       = piece(3'd2, 4'd0);
+                shape_template.a_stride_head = STRIDE_COLUMN;
+                shape_template.a_stride_body = STRIDE_COLUMN;
+                shape_template.a_jump        = piece(3'd1, 4'd0);
+                shape_template.b_mode_head   = B_SPLIT;
+                shape_template.b_mode_body   = B_SPLIT;
+                shape_template.b_start       = scalar(SCALAR_LAMBDA, 4'd0);
+                shape_template.b_stride_head = STRIDE_COLUMN;
+                shape_template.b_stride_body = STRIDE_COLUMN;
+                shape_template.b_jump        = scalar(SCALAR_LAMBDA, 4'd0);
+                shape_template.jump_at       = 5'(size);
+                shape_template.jump_gap      = 5'(size);
+            end
+
+            LOADED_SCALE: begin
+                shape_template.a_start     = matrix(BM, x, c);
+                shape_template.b_mode_head = B_SPLIT;
+                shape_template.b_start     = scalar(SCALAR_KAPPA, c);
+            end
+
+            COEFFICIENT: begin
+                shape_template.a_start     = matrix(BM, x, y[3:0]);
+                shape_template.b_mode_head = B_SPLIT;
+                shape_template.b_start     = scalar(SCALAR_Y, x);
+            end
+
+            GAIN_ROOT: begin
+                shape_template.shift_odd     = 1'b1;
+                shape_template.a_start       = piece(3'd6, x);
+                shape_template.a_stride_head = STRIDE_PIECE;
+                shape_template.b_mode_head   = B_SPLIT;
+                shape_template.b_start       = scalar(SCALAR_Y, x);
+            end
+
+            GAIN_NORM: begin
+                shape_template.shift_odd     = 1'b1;
+                shape_template.a_start       = piece(3'd1, x);
+                shape_template.a_stride_head = STRIDE_PIECE;
+                shape_template.b_mode_head   = B_SPLIT;
+                shape_template.b_start       = scalar(SCALAR_V, x);
+            end
+
+            GAIN_LOADED: begin
+                shape_template.shift_odd     = 1'b1;
+                shape_template.a_start       = piece(3'd4, x);
+                shape_template.a_stride_head = STRIDE_PIECE;
+                shape_template.b_mode_head   = B_SPLIT;
+                shape_template.b_start       = scalar(SCALAR_KAPPA, x);
+            end
+
+            // conj(h_j[n]) C[j][x] over the members j, for port n = y
+            EXPAND: begin
+                if (x < size) begin
+                    shape_template.a_channel     = 1'b1;
+                    shape_template.a_mode_head   = A_CONJUGATE;
+                    shape_template.a_start       = {1'b1, 3'd0, y[4:0]};
+                    shape_template.a_stride_head = STRIDE_PORTS;
+                    shape_template.b_start       = matrix(CM, 4'd0, x);
+                    shape_template.b_stride_head = STRIDE_ROW;
+                end else begin
+                    shape_template.a_mode_head = A_CONSTANT;
+                    shape_template.b_mode_head = B_ONE;
+                end
+            end
+
+            default: ;
+        endcase
+    end
+
     logic generate_valid;
     logic take;
     logic pop;
@@ -979,7 +1051,6 @@ module zf_solver
         phase_t            phase;
         logic [3:0]        x;
         logic [4:0]        y;
-        logic [3:0]        c;
         logic [4:0]        terms;
         logic [4:0]        slots;
         logic signed [6:0] first;
@@ -988,6 +1059,7 @@ module zf_solver
         logic [8:0]        address;
         logic [7:0]        tag;
         logic              barrier;
+        template_t         pattern;
     } op_t;
 
     op_t        ops_first;
@@ -1023,11 +1095,11 @@ module zf_solver
 
     always_ff @(posedge clk) begin
         if (take && !ops_write)
-            ops_first <= '{phase, x, y[4:0], c, shape_terms, shape_slots, shape_first, shape_second, shape_format,
-                          shape_address, shape_tag, barrier_pending};
+            ops_first <= '{phase, x, y[4:0], shape_terms, shape_slots, shape_first, shape_second, shape_format,
+                          shape_address, shape_tag, barrier_pending, shape_template};
         if (take && ops_write)
-            ops_second <= '{phase, x, y[4:0], c, shape_terms, shape_slots, shape_first, shape_second, shape_format,
-                          shape_address, shape_tag, barrier_pending};
+            ops_second <= '{phase, x, y[4:0], shape_terms, shape_slots, shape_first, shape_second, shape_format,
+                          shape_address, shape_tag, barrier_pending, shape_template};
     end
 
     always_ff @(posedge clk or posedge reset) begin
@@ -1078,11 +1150,7 @@ module zf_solver
 
     always_ff @(posedge clk) begin
         if (pop) begin
-            op_phase  <= op_next.phase;
             op_expand <= op_next.phase == EXPAND;
-            op_x      <= op_next.x;
-            op_y      <= op_next.y;
-            op_c      <= op_next.c;
             op_terms  <= op_next.terms;
             op_slots  <= op_next.slots;
             op_shift   <= result_shift(op_next.phase, op_next.x, op_next.y[3:0], op_next.first, op_next.second, alpha,
@@ -1090,6 +1158,52 @@ module zf_solver
             op_format  <= op_next.format;
             op_address <= op_next.address;
             op_tag     <= op_next.tag;
+        end
+    end
+
+    // slot state of the op's terms
+    logic advance;
+    logic slot_jump;
+
+    assign advance   = op_valid && !hold;
+    assign slot_jump = slot_until_jump == 5'd1;
+
+    always_ff @(posedge clk) begin
+        if (pop) begin
+            op_template     <= op_next.pattern;
+            op_first_column <= op_next.phase == COMBINE && op_next.x == 0;
+            slot_a_address  <= op_next.pattern.a_start;
+            slot_b_address  <= op_next.pattern.b_start;
+            slot_a_jump     <= op_next.pattern.a_jump;
+            slot_a_stride   <= op_next.pattern.a_stride_head;
+            slot_b_stride   <= op_next.pattern.b_stride_head;
+            slot_until_jump <= op_next.pattern.jump_at;
+            slot_jumped     <= 1'b0;
+            slot_at_jump    <= 1'b0;
+            slot_first      <= 1'b1;
+            slot_second     <= 1'b0;
+            slot_term       <= op_next.terms != 0;
+            slot_last_term  <= op_next.terms == 5'd1;
+        end else if (advance) begin
+            slot_first     <= 1'b0;
+            slot_second    <= slot_first;
+            slot_term      <= t + 5'd1 < op_terms;
+            slot_last_term <= t + 5'd2 == op_terms;
+            slot_at_jump   <= slot_jump;
+            if (slot_jump) begin
+                slot_a_address  <= slot_a_jump;
+                slot_b_address  <= op_template.b_jump;
+                slot_a_jump     <= slot_a_jump + STRIDE_PIECE;
+                slot_a_stride   <= op_template.a_stride_body;
+                slot_b_stride   <= op_template.b_stride_body;
+                slot_until_jump <= op_template.jump_gap;
+                slot_jumped     <= 1'b1;
+            end else begin
+                slot_a_address <= slot_a_address + slot_a_stride;
+                slot_b_address <= slot_b_address + slot_b_stride;
+                if (slot_until_jump != 0)
+                    slot_until_jump <= slot_until_jump - 1'b1;
+            end
         end
     end
 
@@ -1103,8 +1217,8 @@ module zf_solver
         end
     end
 
-    assign reserve      = issue && op_phase == EXPAND && term.first;
-    assign column_clear = op_valid && op_phase == COMBINE && op_x == 0 && t == 0;
+    assign reserve      = issue && op_expand && slot_first;
+    assign column_clear = op_valid && op_first_column && slot_first;
 
     // next phase after the current one, with the wait it needs
     phase_t            next_phase;
