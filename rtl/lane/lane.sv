@@ -330,8 +330,6 @@ module lane
 
     logic        solver_decision_valid, solver_decision_ready, solver_decision_last;
     logic [31:0] solver_decision_data;
-    logic        decision_first;
-    logic        decision_tag_held;
 
     zf_solver solver (
         .clk(dp_clk), .reset(dp_reset),
@@ -345,7 +343,17 @@ module lane
         .decision_data(solver_decision_data), .decision_last(solver_decision_last)
     );
 
-    assign weight_tag = setting_tag[place(weight_problem)];
+    // link buffer tag of the solver's problem
+    // The tag is looked up from the solver's problem register a cycle late.
+    // That register takes a group's header at least a cycle before the first
+    // decision word is offered and holds until the last weight and decision
+    // word have left, so the registered tag is always the problem's own.
+    logic solver_tag;
+
+    always_ff @(posedge dp_clk)
+        solver_tag <= setting_tag[place(weight_problem)];
+
+    assign weight_tag = solver_tag;
 
     // decision words leave through an output register with a skid register,
     // so nothing combinational joins the solver and lane control, which sits
@@ -354,21 +362,9 @@ module lane
     logic        skid_valid, skid_tag, skid_last;
     logic [31:0] skid_data;
 
-    assign solver_decision_tag   = decision_first ? setting_tag[place(solver_decision_data[12:8])]
-                                                  : decision_tag_held;
+    assign solver_decision_tag   = solver_tag;
     assign solver_decision_ready = !skid_valid;
     assign decision_taken        = solver_decision_valid && !skid_valid;
-
-    always_ff @(posedge dp_clk or posedge dp_reset) begin
-        if (dp_reset) begin
-            decision_first    <= 1'b1;
-            decision_tag_held <= 1'b0;
-        end else if (decision_taken) begin
-            if (decision_first)
-                decision_tag_held <= solver_decision_tag;
-            decision_first <= solver_decision_last;
-        end
-    end
 
     always_ff @(posedge dp_clk or posedge dp_reset) begin
         if (dp_reset) begin
