@@ -360,38 +360,50 @@ module zf_solver
     end
 
     // Weight queue, with room reserved for every op in flight
+    // Words leave through an output register, so the stream to lane control
+    // starts and ends at flip-flops. A pop frees its room in the count a cycle
+    // later, which keeps the pop out of the term stage's hold.
     logic [39:0] queue [16];
     logic [4:0]  queue_write;
     logic [4:0]  queue_read;
     logic [4:0]  reserved;
     logic        queue_pop;
+    logic        queue_popped;
     logic        queue_empty;
     logic        reserve;
+    logic        outputs_idle;
+    logic        decision_start;
+    logic        decision_busy;
 
-    assign queue_empty  = queue_write == queue_read;
-    assign weight_valid = !queue_empty;
-    assign queue_pop    = weight_valid && weight_ready;
-    assign weight_data  = queue[queue_read[3:0]][31:0];
-    assign weight_layer = queue[queue_read[3:0]][39:37];
-    assign weight_port  = queue[queue_read[3:0]][36:32];
+    assign queue_empty    = queue_write == queue_read;
+    assign queue_pop      = !queue_empty && (!weight_valid || weight_ready);
     assign weight_problem = problem;
 
     always_ff @(posedge clk) begin
         if (result_valid)
             queue[queue_write[3:0]] <= {result_tag, result_data};
+        if (queue_pop)
+            {weight_layer, weight_port, weight_data} <= queue[queue_read[3:0]];
     end
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            queue_write <= '0;
-            queue_read  <= '0;
-            reserved    <= '0;
+            queue_write  <= '0;
+            queue_read   <= '0;
+            queue_popped <= 1'b0;
+            reserved     <= '0;
+            weight_valid <= 1'b0;
+            outputs_idle <= 1'b0;
         end else begin
             if (result_valid)
                 queue_write <= queue_write + 1'b1;
             if (queue_pop)
                 queue_read <= queue_read + 1'b1;
-            reserved <= reserved + 5'(reserve) - 5'(queue_pop);
+            if (!weight_valid || weight_ready)
+                weight_valid <= !queue_empty;
+            queue_popped <= queue_pop;
+            reserved     <= reserved + 5'(reserve) - 5'(queue_popped);
+            outputs_idle <= reserved == 0 && !weight_valid && !decision_busy;
         end
     end
 
@@ -1325,8 +1337,6 @@ module zf_solver
         endcase
     end
 
-    logic decision_start;
-    logic decision_busy;
 
     function automatic logic [3:0] first_x(input phase_t next, input logic [3:0] column);
         return next inside {NUMERATOR, FACTOR} ? column + 1'b1 : 4'd0;
@@ -1451,7 +1461,7 @@ module zf_solver
                 end
 
             FINISH:
-                if (fence && queue_empty && reserved == 0 && !decision_busy) begin
+                if (fence && outputs_idle) begin
                     phase_d   = IDLE;
                     current_d = IDLE;
                     enter     = 1'b1;
