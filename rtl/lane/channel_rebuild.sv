@@ -98,9 +98,25 @@ module channel_rebuild
                 lowest_index = lowest_index | 6'(index);
     end
 
-    // candidate sequence
+    // local reset
+    // The unit's flops take a registered copy of the lane's reset, so that the
+    // lane reset net ends at one flop per unit instead of spreading across
+    // the lane. The copy is kept so that synthesis does not merge it with the
+    // other units' copies. Assertion stays asynchronous, release comes a cycle
+    // later.
+    logic reset_local;
+
+    (* keep *)
     always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+        if (reset)
+            reset_local <= 1'b1;
+        else
+            reset_local <= 1'b0;
+    end
+
+    // candidate sequence
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             state             <= IDLE;
             alive             <= 1'b0;
             buffer            <= 1'b0;
@@ -203,8 +219,8 @@ module channel_rebuild
     assign cand_rd_addr   = phase == PHASE_INFO ? {next_index, INFO_ROW, 2'd0}
                                                 : {next_index, subband, phase[1:0]};
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset)
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
             row_arrive <= '0;
         else
             row_arrive <= {row_arrive[0], row_read};
@@ -223,8 +239,8 @@ module channel_rebuild
     assign coefficient_head = coefficient_row[head_pointer];
 
     // reset only for four-state runs, since every candidate loads its rows
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset)
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
             head_pointer <= '0;
         else
             head_pointer <= head_pointer + 1'b1;
@@ -262,8 +278,8 @@ module channel_rebuild
     logic [1:0]      tag_unused;
     logic [3:0]      tag_port [TAGS];
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset)
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
             tag_valid <= '0;
         else
             tag_valid <= {tag_valid[TAGS-2:0], issue};
@@ -401,8 +417,8 @@ module channel_rebuild
     logic [5:0]  drain_compact;
     logic [15:0] drain_priority;
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             drain_active <= 1'b0;
             drain_step   <= '0;
             shift_valid  <= 1'b0;

@@ -74,9 +74,25 @@ module correlation_engine
     assign next_row_base = row_base + 11'(CANDIDATES) - 11'(row);
     assign pipeline_busy = |tag_valid || info_pending || matrix_wr_en;
 
-    // read sequence
+    // local reset
+    // The unit's flops take a registered copy of the lane's reset, so that the
+    // lane reset net ends at one flop per unit instead of spreading across
+    // the lane. The copy is kept so that synthesis does not merge it with the
+    // other units' copies. Assertion stays asynchronous, release comes a cycle
+    // later.
+    logic reset_local;
+
+    (* keep *)
     always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+        if (reset)
+            reset_local <= 1'b1;
+        else
+            reset_local <= 1'b0;
+    end
+
+    // read sequence
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             state               <= IDLE;
             alive               <= 1'b0;
             half                <= 1'b0;
@@ -147,8 +163,8 @@ module correlation_engine
         end
     end
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             tag_valid <= '0;
         end else begin
             tag_valid <= {tag_valid[STAGES-2:0], state == ISSUE};
@@ -188,8 +204,8 @@ module correlation_engine
     // The pointer needs no alignment to a problem, because every diagonal
     // rewrites all eight words relative to wherever it stands. It is reset
     // only to keep four-state runs free of unknowns.
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset)
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
             head_pointer <= '0;
         else if (tag_valid[1])
             head_pointer <= head_pointer + 1'b1;
@@ -289,8 +305,8 @@ module correlation_engine
 
     assign entry_write = tag_valid[STAGES-1] && tag_last[STAGES-1];
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             matrix_wr_en <= 1'b0;
             info_pending <= 1'b0;
             info_index   <= '0;

@@ -50,6 +50,22 @@ module zf_solver
     phase_t current;
     logic   resume_root;
 
+    // local reset
+    // The unit's flops take a registered copy of the lane's reset, so that the
+    // lane reset net ends at one flop per unit instead of spreading across
+    // the lane. The copy is kept so that synthesis does not merge it with the
+    // other units' copies. Assertion stays asynchronous, release comes a cycle
+    // later.
+    logic reset_local;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            reset_local <= 1'b1;
+        else
+            reset_local <= 1'b0;
+    end
+
     // problem and members
     logic [4:0]        problem;
     logic [3:0]        count;
@@ -89,8 +105,8 @@ module zf_solver
     assign group_ready = phase == RECEIVE;
     assign group_take  = group_valid && group_ready;
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             receive_header <= 1'b1;
             receive_member <= '0;
             receive_row    <= '0;
@@ -158,8 +174,8 @@ module zf_solver
 
     assign copy_total = {count, 3'd0};
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             copy_active  <= 1'b0;
             copy_done    <= 1'b0;
             copy_reads   <= '0;
@@ -314,7 +330,7 @@ module zf_solver
     logic               datapath_busy;
 
     zf_datapath datapath (
-        .clk, .reset,
+        .clk, .reset(reset_local),
         .term(issued),
         .work_a_data, .work_b_data, .channel_data,
         .noise(noise_held),
@@ -328,7 +344,7 @@ module zf_solver
     );
 
     zf_rsqrt root (
-        .clk, .reset,
+        .clk, .reset(reset_local),
         .job_valid(root_valid), .job_value(root_value), .job_tag(root_tag), .busy(root_busy),
         .seed_rd_address(seed_address), .seed_rd_data(channel_data[16:0]),
         .multiply_urgent, .multiply_request, .multiply_grant, .multiply_a, .multiply_b, .product_valid, .product,
@@ -350,8 +366,8 @@ module zf_solver
             gain[gain_index] <= gain_value;
     end
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset)
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
             alpha <= '0;
         else if (phase == RECEIVE)
             alpha <= '0;
@@ -386,8 +402,8 @@ module zf_solver
             {weight_layer, weight_port, weight_data} <= queue[queue_read[3:0]];
     end
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             queue_write  <= '0;
             queue_read   <= '0;
             queue_popped <= 1'b0;
@@ -1092,8 +1108,8 @@ module zf_solver
     // phase drains, so a flag a cycle old is still true.
     logic root_idle;
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             fence     <= 1'b0;
             drained   <= 1'b0;
             root_idle <= 1'b0;
@@ -1114,8 +1130,8 @@ module zf_solver
                           shape_address, shape_tag, barrier_pending, shape_template};
     end
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             ops_write <= 1'b0;
             ops_read  <= 1'b0;
             ops_count <= '0;
@@ -1132,8 +1148,8 @@ module zf_solver
     // An urgent rsqrt request stalls the terms a cycle late; its grant waits for the gap anyway.
     logic request_seen;
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset)
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
             request_seen <= 1'b0;
         else
             request_seen <= multiply_urgent && !multiply_grant;
@@ -1143,8 +1159,8 @@ module zf_solver
 
     assign issue = term.valid && !hold;
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             op_valid  <= 1'b0;
             t         <= '0;
             slot_last <= 1'b0;
@@ -1220,8 +1236,8 @@ module zf_solver
     end
 
     // The issued term addresses the memories, whose data meets it in the datapath two cycles later.
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             issued <= '0;
         end else begin
             issued       <= term;
@@ -1509,8 +1525,8 @@ module zf_solver
         endcase
     end
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             phase         <= IDLE;
             resume        <= IDLE;
             current       <= IDLE;
@@ -1551,7 +1567,7 @@ module zf_solver
 `ifndef SYNTHESIS
     /* verilator lint_off SYNCASYNCNET */
     always @(posedge clk) begin
-        if (!reset && current != (phase == DRAIN ? resume : phase))
+        if (!reset && !reset_local && current != (phase == DRAIN ? resume : phase))
             $error("current phase %0d, phase %0d, resume %0d", current, phase, resume);
     end
     /* verilator lint_on SYNCASYNCNET */
@@ -1575,8 +1591,8 @@ module zf_solver
 
     // rsqrt results of the current batch, in the order their jobs were made
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset)
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
             root_results <= '0;
         else if (phase == RECEIVE || phase_d == COLUMN_NORM && phase != COLUMN_NORM)
             root_results <= '0;
@@ -1653,8 +1669,8 @@ module zf_solver
     assign gain_word      = decision_word > 5'd8 && decision_layer < size;
 
     // gain word: read the exponents, add them, then shift the mantissa into [2^15, 2^16)
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             decision_word  <= 5'd17;
             decision_step  <= '0;
             decision_valid <= 1'b0;

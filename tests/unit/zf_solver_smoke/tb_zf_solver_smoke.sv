@@ -206,14 +206,17 @@ module tb_zf_solver_smoke;
         end
     end
 
+    // Words are driven and ready is sampled at the falling edge, half a cycle
+    // away from the edge that takes them, so that the handshake does not
+    // depend on the simulator's order of events at the rising edge.
     task automatic send(input logic [35:0] data, input logic last);
-        group_valid <= 1'b1;
-        group_data  <= data;
-        group_last  <= last;
-        @(posedge clk);
+        @(negedge clk);
+        group_valid = 1'b1;
+        group_data  = data;
+        group_last  = last;
         while (!group_ready)
-            @(posedge clk);
-        group_valid <= 1'b0;
+            @(negedge clk);
+        @(posedge clk);
     endtask
 
     initial begin
@@ -255,6 +258,8 @@ module tb_zf_solver_smoke;
             for (int m = 0; m < k; m++)
                 for (int n = m; n < k; n++)
                     send(gram[p][m][n], m == k - 1 && n == k - 1);
+            @(negedge clk);
+            group_valid = 1'b0;
 
             while (weight_count < 256 || decision_count < 17)
                 @(posedge clk);
