@@ -1155,7 +1155,22 @@ module zf_solver
             request_seen <= multiply_urgent && !multiply_grant;
     end
 
-    assign hold = request_seen || op_expand && (reserved == 5'd16 || !copy_done);
+    // The full test of the weight queue is a flip-flop kept equal to
+    // reserved == 16, so that the hold, and with it the pop of the op queue,
+    // does not wait for a compare of the count. No room is reserved while the
+    // count is full, because the hold stops the expansion's terms.
+    logic reserved_full;
+
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
+            reserved_full <= 1'b0;
+        else if (reserved_full)
+            reserved_full <= !queue_popped;
+        else
+            reserved_full <= reserved == 5'd15 && reserve && !queue_popped;
+    end
+
+    assign hold = request_seen || op_expand && (reserved_full || !copy_done);
 
     assign issue = term.valid && !hold;
 
