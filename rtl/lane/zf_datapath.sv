@@ -388,20 +388,25 @@ module zf_datapath
     // leaves w bits when its bits from w - 1 up differ from its sign. Beyond
     // 40 bits every width is left. We compare the size once, against
     // shift + 39, instead of once for every width. A sum of 0 or -1 never
-    // saturates, as with the size compare.
+    // saturates, as with the size compare. The size compare and the tests of
+    // the shifted bits are registered apart and joined after the register,
+    // so that the compare's carry chains and the OR trees of the bits do not
+    // add up in one cycle.
     logic beyond_real, beyond_imag, any_real, any_imag;
+    logic wide16_real, wide16_imag, wide18_real, wide18_imag, wide19_real, wide36_real;
 
-    function automatic logic saturates(input logic signed [39:0] value, input logic beyond, input logic any,
-                                       input int width);
+    function automatic logic leaves(input logic signed [39:0] value, input int width);
         logic [39:0] magnitude;
         magnitude = value ^ {40{value[39]}};
-        return any && (beyond || (magnitude >> (width - 1)) != 0);
+        return (magnitude >> (width - 1)) != 0;
     endfunction
 
-    assign beyond_real = exceeds(tops_real, limit40);
-    assign beyond_imag = exceeds(tops_imag, limit40);
-    assign any_real    = |tops_real[19:16];
-    assign any_imag    = |tops_imag[19:16];
+    assign over16_real = any_real && (beyond_real || wide16_real);
+    assign over16_imag = any_imag && (beyond_imag || wide16_imag);
+    assign over18_real = any_real && (beyond_real || wide18_real);
+    assign over18_imag = any_imag && (beyond_imag || wide18_imag);
+    assign over19_real = any_real && (beyond_real || wide19_real);
+    assign over36_real = any_real && (beyond_real || wide36_real);
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -430,12 +435,16 @@ module zf_datapath
         shifted_imag <= shifted_value_imag;
         size_real    <= sized_real;
         size_imag    <= sized_imag;
-        over16_real  <= saturates(shifted_value_real, beyond_real, any_real, 16);
-        over16_imag  <= saturates(shifted_value_imag, beyond_imag, any_imag, 16);
-        over18_real  <= saturates(shifted_value_real, beyond_real, any_real, 18);
-        over18_imag  <= saturates(shifted_value_imag, beyond_imag, any_imag, 18);
-        over19_real  <= saturates(shifted_value_real, beyond_real, any_real, 19);
-        over36_real  <= saturates(shifted_value_real, beyond_real, any_real, 36);
+        beyond_real  <= exceeds(tops_real, limit40);
+        beyond_imag  <= exceeds(tops_imag, limit40);
+        any_real     <= |tops_real[19:16];
+        any_imag     <= |tops_imag[19:16];
+        wide16_real  <= leaves(shifted_value_real, 16);
+        wide16_imag  <= leaves(shifted_value_imag, 16);
+        wide18_real  <= leaves(shifted_value_real, 18);
+        wide18_imag  <= leaves(shifted_value_imag, 18);
+        wide19_real  <= leaves(shifted_value_real, 19);
+        wide36_real  <= leaves(shifted_value_real, 36);
     end
 
     // block exponent of a combining column
