@@ -97,7 +97,20 @@ module lane
     logic       rebuild_problem_done;
     logic       rebuild_busy;
 
-    assign slot_ready = !issuing && rebuilt == 3'd0 && !rebuild_busy;
+    // slot_ready is a register, so lane control's start meets a flip-flop. It
+    // rises a cycle after the lane has become free and falls as the lane
+    // takes a slot. Nothing but a taken slot makes the lane busy, so a ready
+    // lane stays ready until then.
+    logic slot_taken;
+
+    assign slot_taken = slot_start && slot_ready;
+
+    always_ff @(posedge dp_clk or posedge dp_reset) begin
+        if (dp_reset)
+            slot_ready <= 1'b0;
+        else
+            slot_ready <= !issuing && rebuilt == 3'd0 && !rebuild_busy && !slot_taken;
+    end
 
     always_ff @(posedge dp_clk or posedge dp_reset) begin
         if (dp_reset) begin
@@ -109,7 +122,7 @@ module lane
         end else begin
             rebuild_done <= 1'b0;
 
-            if (slot_start && slot_ready) begin
+            if (slot_taken) begin
                 issuing      <= 1'b1;
                 issue_place  <= '0;
                 issue_buffer <= slot_buffer;
@@ -136,7 +149,7 @@ module lane
     logic [31:0] current_noise;
 
     always_ff @(posedge dp_clk) begin
-        if (slot_start && slot_ready) begin
+        if (slot_taken) begin
             current_tag   <= slot_tag;
             current_floor <= slot_floor;
             current_noise <= slot_noise;
