@@ -604,80 +604,86 @@ module zf_solver
     end
 
 
-    // Op generator: indices and size of the next op of the phase
-    always_comb begin
-        shape_terms  = 5'd1;
-        shape_slots  = 5'd1;
-        case (phase)
+    // Terms and slots of an op of the given phase
+    function automatic logic [9:0] op_size(input phase_t kind);
+        logic [4:0] terms;
+        logic [4:0] slots;
+        terms = 5'd1;
+        slots = 5'd1;
+        case (kind)
             DIAGONAL: begin
-                shape_terms = 5'd4;
-                shape_slots = 5'd5;
+                terms = 5'd4;
+                slots = 5'd5;
             end
             SQUARES: begin
-                shape_terms = 5'd2;
-                shape_slots = 5'd2;
+                terms = 5'd2;
+                slots = 5'd2;
             end
             EQUILIBRATE: begin
                 if (y[3:0] == x) begin
-                    shape_terms = 5'd2;
-                    shape_slots = 5'd3;
+                    terms = 5'd2;
+                    slots = 5'd3;
                 end
             end
             LAMBDA, INVERSE_SCALE: begin
-                shape_terms = 5'd2;
-                shape_slots = 5'd2;
+                terms = 5'd2;
+                slots = 5'd2;
             end
             PIVOT: begin
-                shape_terms = c == 0 ? 5'd3 : 5'(c) + 5'd2;
-                shape_slots = shape_terms;
+                terms = c == 0 ? 5'd3 : 5'(c) + 5'd2;
+                slots = terms;
             end
             NUMERATOR: begin
-                shape_terms = c == 0 ? 5'd2 : 5'(c) + 5'd1;
-                shape_slots = shape_terms + 5'd2;
+                terms = c == 0 ? 5'd2 : 5'(c) + 5'd1;
+                slots = terms + 5'd2;
             end
             FACTOR: begin
-                shape_terms = 5'd3;
-                shape_slots = 5'd3;
+                terms = 5'd3;
+                slots = 5'd3;
             end
             INVERSE_SUM: begin
-                shape_terms = 5'(c);
-                shape_slots = shape_terms + 5'd1;
+                terms = 5'(c);
+                slots = terms + 5'd1;
             end
             COLUMN_NORM: begin
-                shape_terms = 5'(members_left);
-                shape_slots = shape_terms;
+                terms = 5'(members_left);
+                slots = terms;
             end
             COMBINE: begin
-                shape_terms = 5'(x > c ? members_left : members_past_c);
-                shape_slots = shape_terms;
+                terms = 5'(x > c ? members_left : members_past_c);
+                slots = terms;
             end
             LOADED_SQUARE:
-                shape_slots = 5'd3;
+                slots = 5'd3;
             LOADED_SUM: begin
-                shape_terms = {size, 1'b0} + 5'(size);
-                shape_slots = shape_terms;
+                terms = {size, 1'b0} + 5'(size);
+                slots = terms;
             end
             GAIN_ROOT: begin
-                shape_terms = 5'd2;
-                shape_slots = 5'd3;
+                terms = 5'd2;
+                slots = 5'd3;
             end
             GAIN_NORM: begin
-                shape_terms = 5'd2;
-                shape_slots = loaded ? 5'd3 : 5'd2;
+                terms = 5'd2;
+                slots = loaded ? 5'd3 : 5'd2;
             end
             GAIN_LOADED: begin
-                shape_terms = 5'd2;
-                shape_slots = 5'd2;
+                terms = 5'd2;
+                slots = 5'd2;
             end
             EXPAND: begin
                 if (x < size) begin
-                    shape_terms = 5'(size);
-                    shape_slots = shape_terms;
+                    terms = 5'(size);
+                    slots = terms;
                 end
             end
             default: ;
         endcase
+        return {terms, slots};
+    endfunction
 
+    // Op generator: indices and size of the next op of the phase
+    always_comb begin
         // exponents of the op's final shift, read here to keep them off the term path
         case (first_source)
             FIRST_S:       shape_first = 7'(exponent[x[2:0]]);
@@ -735,98 +741,102 @@ module zf_solver
     logic [3:0] shape_format;
     logic [8:0] shape_address;
     logic [7:0] shape_tag;
-    logic [3:0] shape_row;
 
-    always_comb begin
-        shape_format  = FORMAT_SATURATE;
-        shape_address = '0;
-        shape_tag     = '0;
-        shape_row     = x + c;
-        case (phase)
+    function automatic logic [20:0] op_result(input phase_t kind);
+        logic [3:0] format;
+        logic [8:0] address;
+        logic [7:0] tag;
+        logic [3:0] row;
+        format  = FORMAT_SATURATE;
+        address = '0;
+        tag     = '0;
+        row     = x + c;
+        case (kind)
             NOISE_LOAD: begin
-                shape_format  = FORMAT_CLAMP;
-                shape_address = scalar(SCALAR_LOAD, x);
+                format  = FORMAT_CLAMP;
+                address = scalar(SCALAR_LOAD, x);
             end
             DIAGONAL: begin
-                shape_format  = FORMAT_PIECES2_ROOT;
-                shape_address = piece(3'd5, x);
-                shape_tag     = root_job(ROOT_Y, x);
+                format  = FORMAT_PIECES2_ROOT;
+                address = piece(3'd5, x);
+                tag     = root_job(ROOT_Y, x);
             end
             SQUARES: begin
-                shape_format  = FORMAT_RAW;
-                shape_address = matrix(YY, x, y[3:0]);
+                format  = FORMAT_RAW;
+                address = matrix(YY, x, y[3:0]);
             end
             EQUILIBRATE:
                 if (y[3:0] == x) begin
-                    shape_format  = FORMAT_PIECES2;
-                    shape_address = scalar(SCALAR_DIAGONAL, x);
+                    format  = FORMAT_PIECES2;
+                    address = scalar(SCALAR_DIAGONAL, x);
                 end else begin
-                    shape_address = matrix(GT, x, y[3:0]);
+                    address = matrix(GT, x, y[3:0]);
                 end
             LAMBDA: begin
-                shape_format  = FORMAT_RAW;
-                shape_address = scalar(SCALAR_LAMBDA, x);
+                format  = FORMAT_RAW;
+                address = scalar(SCALAR_LAMBDA, x);
             end
             PIVOT: begin
-                shape_format = FORMAT_ROOT;
-                shape_tag    = root_job(ROOT_U, c);
+                format = FORMAT_ROOT;
+                tag    = root_job(ROOT_U, c);
             end
             NUMERATOR: begin
-                shape_format  = FORMAT_PIECES3;
-                shape_address = piece(3'd0, x);
+                format  = FORMAT_PIECES3;
+                address = piece(3'd0, x);
             end
             INVERSE_DIAGONAL:
-                shape_address = matrix(MI, c, c);
+                address = matrix(MI, c, c);
             FACTOR:
-                shape_address = matrix(GT, x, c);
+                address = matrix(GT, x, c);
             INVERSE_SUM: begin
-                shape_format  = FORMAT_PIECES2;
-                shape_address = piece(3'd3, shape_row);
+                format  = FORMAT_PIECES2;
+                address = piece(3'd3, row);
             end
             INVERSE_SCALE:
-                shape_address = matrix(MI, shape_row, x);
+                address = matrix(MI, row, x);
             COLUMN_NORM: begin
-                shape_format = FORMAT_ROOT;
-                shape_tag    = root_job(ROOT_V, x);
+                format = FORMAT_ROOT;
+                tag    = root_job(ROOT_V, x);
             end
             UNIT:
-                shape_address = matrix(UN, y[3:0], x);
+                address = matrix(UN, y[3:0], x);
             COMBINE: begin
-                shape_format = FORMAT_BUFFER;
-                shape_tag    = {5'd0, x[2:0]};
+                format = FORMAT_BUFFER;
+                tag    = {5'd0, x[2:0]};
             end
             COMBINE_SCALE, LOADED_SCALE:
-                shape_address = matrix(BM, x, c);
+                address = matrix(BM, x, c);
             LOADED_SQUARE: begin
-                shape_format  = FORMAT_PIECES3;
-                shape_address = piece(3'd0, x);
+                format  = FORMAT_PIECES3;
+                address = piece(3'd0, x);
             end
             LOADED_SUM: begin
-                shape_format = FORMAT_ROOT_LOADED;
-                shape_tag    = root_job(ROOT_KAPPA, c);
+                format = FORMAT_ROOT_LOADED;
+                tag    = root_job(ROOT_KAPPA, c);
             end
             COEFFICIENT:
-                shape_address = matrix(CM, x, y[3:0]);
+                address = matrix(CM, x, y[3:0]);
             GAIN_ROOT: begin
-                shape_format  = FORMAT_PIECES2;
-                shape_address = piece(3'd0, x);
+                format  = FORMAT_PIECES2;
+                address = piece(3'd0, x);
             end
             GAIN_NORM: begin
-                shape_format  = loaded ? FORMAT_PIECES2 : FORMAT_GAIN;
-                shape_address = piece(3'd3, x);
-                shape_tag     = {5'd0, x[2:0]};
+                format  = loaded ? FORMAT_PIECES2 : FORMAT_GAIN;
+                address = piece(3'd3, x);
+                tag     = {5'd0, x[2:0]};
             end
             GAIN_LOADED: begin
-                shape_format = FORMAT_GAIN;
-                shape_tag    = {5'd0, x[2:0]};
+                format = FORMAT_GAIN;
+                tag    = {5'd0, x[2:0]};
             end
             EXPAND: begin
-                shape_format = FORMAT_WEIGHT;
-                shape_tag    = {x[2:0], y[4:0]};
+                format = FORMAT_WEIGHT;
+                tag    = {x[2:0], y[4:0]};
             end
             default: ;
         endcase
-    end
+        return {format, address, tag};
+    endfunction
 
     // Term template of the op. The operand addresses start at a_start and
     // b_start and move by their strides every slot. At slot jump_at they are
@@ -842,230 +852,272 @@ module zf_solver
 
     template_t shape_template;
 
-    always_comb begin
-        shape_template             = '0;
-        shape_template.load        = LOAD_NONE;
-        shape_template.a_constant  = CONSTANT_ZERO;
-        shape_template.a_mode_head = A_COMPLEX;
-        shape_template.a_mode_body = A_COMPLEX;
-        shape_template.b_mode_head = B_COMPLEX;
-        shape_template.b_mode_body = B_COMPLEX;
+    function automatic template_t op_pattern(input phase_t kind);
+        template_t  pattern;
+        logic [3:0] row;
+        row = x + c;
+        pattern             = '0;
+        pattern.load        = LOAD_NONE;
+        pattern.a_constant  = CONSTANT_ZERO;
+        pattern.a_mode_head = A_COMPLEX;
+        pattern.a_mode_body = A_COMPLEX;
+        pattern.b_mode_head = B_COMPLEX;
+        pattern.b_mode_body = B_COMPLEX;
 
-        case (phase)
+        case (kind)
             NOISE_LOAD:
-                shape_template.load = LOAD_NOISE;
+                pattern.load = LOAD_NOISE;
 
             DIAGONAL: begin
-                shape_template.diagonal     = 1'b1;
-                shape_template.shift_second = 1'b1;
-                shape_template.a_start      = scalar(SCALAR_LOAD, x);
-                shape_template.jump_at      = 5'd2;
-                shape_template.a_jump       = matrix(GT, x, x);
+                pattern.diagonal     = 1'b1;
+                pattern.shift_second = 1'b1;
+                pattern.a_start      = scalar(SCALAR_LOAD, x);
+                pattern.jump_at      = 5'd2;
+                pattern.a_jump       = matrix(GT, x, x);
             end
 
             SQUARES: begin
-                shape_template.alternate   = 1'b1;
-                shape_template.shift_odd   = 1'b1;
-                shape_template.a_start     = scalar(SCALAR_Y, x);
-                shape_template.b_mode_head = B_SPLIT;
-                shape_template.b_start     = scalar(SCALAR_Y, y[3:0]);
+                pattern.alternate   = 1'b1;
+                pattern.shift_odd   = 1'b1;
+                pattern.a_start     = scalar(SCALAR_Y, x);
+                pattern.b_mode_head = B_SPLIT;
+                pattern.b_start     = scalar(SCALAR_Y, y[3:0]);
             end
 
             EQUILIBRATE: begin
-                shape_template.b_mode_head = B_SPLIT;
-                shape_template.b_start     = matrix(YY, x, y[3:0]);
+                pattern.b_mode_head = B_SPLIT;
+                pattern.b_start     = matrix(YY, x, y[3:0]);
                 if (y[3:0] == x) begin
-                    shape_template.shift_odd     = 1'b1;
-                    shape_template.a_start       = piece(3'd6, x);
-                    shape_template.a_stride_head = STRIDE_PIECE;
+                    pattern.shift_odd     = 1'b1;
+                    pattern.a_start       = piece(3'd6, x);
+                    pattern.a_stride_head = STRIDE_PIECE;
                 end else begin
-                    shape_template.a_start = matrix(GT, x, y[3:0]);
+                    pattern.a_start = matrix(GT, x, y[3:0]);
                 end
             end
 
             LAMBDA: begin
-                shape_template.alternate   = 1'b1;
-                shape_template.shift_odd   = 1'b1;
-                shape_template.a_start     = scalar(SCALAR_LOAD, x);
-                shape_template.b_mode_head = B_SPLIT;
-                shape_template.b_start     = matrix(YY, x, x);
+                pattern.alternate   = 1'b1;
+                pattern.shift_odd   = 1'b1;
+                pattern.a_start     = scalar(SCALAR_LOAD, x);
+                pattern.b_mode_head = B_SPLIT;
+                pattern.b_start     = matrix(YY, x, x);
             end
 
             // scalar row 7, the diagonal piece, then L[c][j] for j < c
             PIVOT: begin
-                shape_template.shift_second  = 1'b1;
-                shape_template.shift_jump    = 1'b1;
-                shape_template.a_start       = scalar(3'd7, c);
-                shape_template.a_stride_head = STRIDE_PIECE;
-                shape_template.b_mode_head   = B_ONE;
-                shape_template.jump_at       = 5'd2;
+                pattern.shift_second  = 1'b1;
+                pattern.shift_jump    = 1'b1;
+                pattern.a_start       = scalar(3'd7, c);
+                pattern.a_stride_head = STRIDE_PIECE;
+                pattern.b_mode_head   = B_ONE;
+                pattern.jump_at       = 5'd2;
                 if (c == 0) begin
-                    shape_template.a_mode_body = A_CONSTANT;
-                    shape_template.b_mode_body = B_ONE;
+                    pattern.a_mode_body = A_CONSTANT;
+                    pattern.b_mode_body = B_ONE;
                 end else begin
-                    shape_template.subtract_body = 1'b1;
-                    shape_template.b_mode_body   = B_CONJUGATE;
-                    shape_template.a_jump        = matrix(GT, c, 4'd0);
-                    shape_template.a_stride_body = STRIDE_COLUMN;
-                    shape_template.b_jump        = matrix(GT, c, 4'd0);
-                    shape_template.b_stride_body = STRIDE_COLUMN;
+                    pattern.subtract_body = 1'b1;
+                    pattern.b_mode_body   = B_CONJUGATE;
+                    pattern.a_jump        = matrix(GT, c, 4'd0);
+                    pattern.a_stride_body = STRIDE_COLUMN;
+                    pattern.b_jump        = matrix(GT, c, 4'd0);
+                    pattern.b_stride_body = STRIDE_COLUMN;
                 end
             end
 
             // T[x][c], then L[x][j] conj(L[c][j]) for j < c
             NUMERATOR: begin
-                shape_template.shift_jump  = 1'b1;
-                shape_template.a_start     = matrix(GT, x, c);
-                shape_template.b_mode_head = B_ONE;
-                shape_template.jump_at     = 5'd1;
+                pattern.shift_jump  = 1'b1;
+                pattern.a_start     = matrix(GT, x, c);
+                pattern.b_mode_head = B_ONE;
+                pattern.jump_at     = 5'd1;
                 if (c == 0) begin
-                    shape_template.a_mode_body = A_CONSTANT;
-                    shape_template.b_mode_body = B_ONE;
+                    pattern.a_mode_body = A_CONSTANT;
+                    pattern.b_mode_body = B_ONE;
                 end else begin
-                    shape_template.subtract_body = 1'b1;
-                    shape_template.b_mode_body   = B_CONJUGATE;
-                    shape_template.a_jump        = matrix(GT, x, 4'd0);
-                    shape_template.a_stride_body = STRIDE_COLUMN;
-                    shape_template.b_jump        = matrix(GT, c, 4'd0);
-                    shape_template.b_stride_body = STRIDE_COLUMN;
+                    pattern.subtract_body = 1'b1;
+                    pattern.b_mode_body   = B_CONJUGATE;
+                    pattern.a_jump        = matrix(GT, x, 4'd0);
+                    pattern.a_stride_body = STRIDE_COLUMN;
+                    pattern.b_jump        = matrix(GT, c, 4'd0);
+                    pattern.b_stride_body = STRIDE_COLUMN;
                 end
             end
 
             INVERSE_DIAGONAL: begin
-                shape_template.a_mode_head = A_CONSTANT;
-                shape_template.a_constant  = CONSTANT_QUARTER;
-                shape_template.b_mode_head = B_SPLIT;
-                shape_template.b_start     = scalar(SCALAR_U, c);
+                pattern.a_mode_head = A_CONSTANT;
+                pattern.a_constant  = CONSTANT_QUARTER;
+                pattern.b_mode_head = B_SPLIT;
+                pattern.b_start     = scalar(SCALAR_U, c);
             end
 
             FACTOR: begin
-                shape_template.shift_after_first = 1'b1;
-                shape_template.a_start           = piece(3'd2, x);
-                shape_template.a_stride_head     = STRIDE_PIECE;
-                shape_template.b_mode_head       = B_SPLIT;
-                shape_template.b_start           = scalar(SCALAR_U, c);
+                pattern.shift_after_first = 1'b1;
+                pattern.a_start           = piece(3'd2, x);
+                pattern.a_stride_head     = STRIDE_PIECE;
+                pattern.b_mode_head       = B_SPLIT;
+                pattern.b_start           = scalar(SCALAR_U, c);
             end
 
             INVERSE_SUM: begin
-                shape_template.a_start       = matrix(GT, shape_row, x);
-                shape_template.a_stride_head = STRIDE_COLUMN;
-                shape_template.b_start       = matrix(MI, x, x);
-                shape_template.b_stride_head = STRIDE_ROW;
+                pattern.a_start       = matrix(GT, row, x);
+                pattern.a_stride_head = STRIDE_COLUMN;
+                pattern.b_start       = matrix(MI, x, x);
+                pattern.b_stride_head = STRIDE_ROW;
             end
 
             INVERSE_SCALE: begin
-                shape_template.shift_odd     = 1'b1;
-                shape_template.subtract      = 1'b1;
-                shape_template.a_start       = piece(3'd4, shape_row);
-                shape_template.a_stride_head = STRIDE_PIECE;
-                shape_template.b_mode_head   = B_SPLIT;
-                shape_template.b_start       = scalar(SCALAR_U, shape_row);
+                pattern.shift_odd     = 1'b1;
+                pattern.subtract      = 1'b1;
+                pattern.a_start       = piece(3'd4, row);
+                pattern.a_stride_head = STRIDE_PIECE;
+                pattern.b_mode_head   = B_SPLIT;
+                pattern.b_start       = scalar(SCALAR_U, row);
             end
 
             COLUMN_NORM: begin
-                shape_template.a_start       = matrix(MI, x, x);
-                shape_template.a_stride_head = STRIDE_ROW;
-                shape_template.b_mode_head   = B_CONJUGATE;
-                shape_template.b_start       = matrix(MI, x, x);
-                shape_template.b_stride_head = STRIDE_ROW;
+                pattern.a_start       = matrix(MI, x, x);
+                pattern.a_stride_head = STRIDE_ROW;
+                pattern.b_mode_head   = B_CONJUGATE;
+                pattern.b_start       = matrix(MI, x, x);
+                pattern.b_stride_head = STRIDE_ROW;
             end
 
             UNIT: begin
-                shape_template.a_start     = matrix(MI, y[3:0], x);
-                shape_template.b_mode_head = B_SPLIT;
-                shape_template.b_start     = scalar(SCALAR_V, x);
+                pattern.a_start     = matrix(MI, y[3:0], x);
+                pattern.b_mode_head = B_SPLIT;
+                pattern.b_start     = scalar(SCALAR_V, x);
             end
 
             COMBINE: begin
-                shape_template.a_mode_head   = A_CONJUGATE;
-                shape_template.a_start       = matrix(MI, x > c ? x : c, x);
-                shape_template.a_stride_head = STRIDE_ROW;
-                shape_template.b_start       = matrix(UN, x > c ? x : c, c);
-                shape_template.b_stride_head = STRIDE_ROW;
+                pattern.a_mode_head   = A_CONJUGATE;
+                pattern.a_start       = matrix(MI, x > c ? x : c, x);
+                pattern.a_stride_head = STRIDE_ROW;
+                pattern.b_start       = matrix(UN, x > c ? x : c, c);
+                pattern.b_stride_head = STRIDE_ROW;
             end
 
             COMBINE_SCALE: begin
-                shape_template.load    = LOAD_BUFFER;
-                shape_template.a_start = {6'd0, x[2:0]};
+                pattern.load    = LOAD_BUFFER;
+                pattern.a_start = {6'd0, x[2:0]};
             end
 
             LOADED_SQUARE: begin
-                shape_template.a_start     = matrix(BM, x, c);
-                shape_template.b_mode_head = B_CONJUGATE;
-                shape_template.b_start     = matrix(BM, x, c);
+                pattern.a_start     = matrix(BM, x, c);
+                pattern.b_mode_head = B_CONJUGATE;
+                pattern.b_start     = matrix(BM, x, c);
             end
 
             // lambda_j times the pieces of |B[j][c]|^2, from the top piece down
             LOADED_SUM: begin
-                shape_template.shift_jump    = 1'b1;
-                shape_template.a_start       = piece(3'd2, 4'd0);
-                shape_template.a_stride_head = STRIDE_COLUMN;
-                shape_template.a_stride_body = STRIDE_COLUMN;
-                shape_template.a_jump        = piece(3'd1, 4'd0);
-                shape_template.b_mode_head   = B_SPLIT;
-                shape_template.b_mode_body   = B_SPLIT;
-                shape_template.b_start       = scalar(SCALAR_LAMBDA, 4'd0);
-                shape_template.b_stride_head = STRIDE_COLUMN;
-                shape_template.b_stride_body = STRIDE_COLUMN;
-                shape_template.b_jump        = scalar(SCALAR_LAMBDA, 4'd0);
-                shape_template.jump_at       = 5'(size);
-                shape_template.jump_gap      = 5'(size);
+                pattern.shift_jump    = 1'b1;
+                pattern.a_start       = piece(3'd2, 4'd0);
+                pattern.a_stride_head = STRIDE_COLUMN;
+                pattern.a_stride_body = STRIDE_COLUMN;
+                pattern.a_jump        = piece(3'd1, 4'd0);
+                pattern.b_mode_head   = B_SPLIT;
+                pattern.b_mode_body   = B_SPLIT;
+                pattern.b_start       = scalar(SCALAR_LAMBDA, 4'd0);
+                pattern.b_stride_head = STRIDE_COLUMN;
+                pattern.b_stride_body = STRIDE_COLUMN;
+                pattern.b_jump        = scalar(SCALAR_LAMBDA, 4'd0);
+                pattern.jump_at       = 5'(size);
+                pattern.jump_gap      = 5'(size);
             end
 
             LOADED_SCALE: begin
-                shape_template.a_start     = matrix(BM, x, c);
-                shape_template.b_mode_head = B_SPLIT;
-                shape_template.b_start     = scalar(SCALAR_KAPPA, c);
+                pattern.a_start     = matrix(BM, x, c);
+                pattern.b_mode_head = B_SPLIT;
+                pattern.b_start     = scalar(SCALAR_KAPPA, c);
             end
 
             COEFFICIENT: begin
-                shape_template.a_start     = matrix(BM, x, y[3:0]);
-                shape_template.b_mode_head = B_SPLIT;
-                shape_template.b_start     = scalar(SCALAR_Y, x);
+                pattern.a_start     = matrix(BM, x, y[3:0]);
+                pattern.b_mode_head = B_SPLIT;
+                pattern.b_start     = scalar(SCALAR_Y, x);
             end
 
             GAIN_ROOT: begin
-                shape_template.shift_odd     = 1'b1;
-                shape_template.a_start       = piece(3'd6, x);
-                shape_template.a_stride_head = STRIDE_PIECE;
-                shape_template.b_mode_head   = B_SPLIT;
-                shape_template.b_start       = scalar(SCALAR_Y, x);
+                pattern.shift_odd     = 1'b1;
+                pattern.a_start       = piece(3'd6, x);
+                pattern.a_stride_head = STRIDE_PIECE;
+                pattern.b_mode_head   = B_SPLIT;
+                pattern.b_start       = scalar(SCALAR_Y, x);
             end
 
             GAIN_NORM: begin
-                shape_template.shift_odd     = 1'b1;
-                shape_template.a_start       = piece(3'd1, x);
-                shape_template.a_stride_head = STRIDE_PIECE;
-                shape_template.b_mode_head   = B_SPLIT;
-                shape_template.b_start       = scalar(SCALAR_V, x);
+                pattern.shift_odd     = 1'b1;
+                pattern.a_start       = piece(3'd1, x);
+                pattern.a_stride_head = STRIDE_PIECE;
+                pattern.b_mode_head   = B_SPLIT;
+                pattern.b_start       = scalar(SCALAR_V, x);
             end
 
             GAIN_LOADED: begin
-                shape_template.shift_odd     = 1'b1;
-                shape_template.a_start       = piece(3'd4, x);
-                shape_template.a_stride_head = STRIDE_PIECE;
-                shape_template.b_mode_head   = B_SPLIT;
-                shape_template.b_start       = scalar(SCALAR_KAPPA, x);
+                pattern.shift_odd     = 1'b1;
+                pattern.a_start       = piece(3'd4, x);
+                pattern.a_stride_head = STRIDE_PIECE;
+                pattern.b_mode_head   = B_SPLIT;
+                pattern.b_start       = scalar(SCALAR_KAPPA, x);
             end
 
             // conj(h_j[n]) C[j][x] over the members j, for port n = y
             EXPAND: begin
                 if (x < size) begin
-                    shape_template.a_channel     = 1'b1;
-                    shape_template.a_mode_head   = A_CONJUGATE;
-                    shape_template.a_start       = {1'b1, 3'd0, y[4:0]};
-                    shape_template.a_stride_head = STRIDE_PORTS;
-                    shape_template.b_start       = matrix(CM, 4'd0, x);
-                    shape_template.b_stride_head = STRIDE_ROW;
+                    pattern.a_channel     = 1'b1;
+                    pattern.a_mode_head   = A_CONJUGATE;
+                    pattern.a_start       = {1'b1, 3'd0, y[4:0]};
+                    pattern.a_stride_head = STRIDE_PORTS;
+                    pattern.b_start       = matrix(CM, 4'd0, x);
+                    pattern.b_stride_head = STRIDE_ROW;
                 end else begin
-                    shape_template.a_mode_head = A_CONSTANT;
-                    shape_template.b_mode_head = B_ONE;
+                    pattern.a_mode_head = A_CONSTANT;
+                    pattern.b_mode_head = B_ONE;
                 end
             end
 
             default: ;
         endcase
+        return pattern;
+    endfunction
+
+    // One-hot kind of the generator's phase, registered from current. The
+    // generator takes no op in the first two cycles of a phase, and a drain
+    // holds current at the phase it resumes, so the kind is settled whenever
+    // an op is taken. Each output of the generator is then an AND-OR of the
+    // kinds instead of a decode of the phase.
+    localparam int PHASES = int'(DRAIN) + 1;
+
+    logic [PHASES-1:0] kind;
+    logic [9:0]        shape_size;
+    logic [20:0]       shape_result;
+
+    always_ff @(posedge clk)
+        kind <= PHASES'(1) << current;
+
+    always_comb begin
+        shape_size     = '0;
+        shape_result   = '0;
+        shape_template = '0;
+        for (int index = 0; index < PHASES; index++) begin
+            if (kind[index]) begin
+                shape_size     = shape_size | op_size(phase_t'(index));
+                shape_result   = shape_result | op_result(phase_t'(index));
+                shape_template = shape_template | op_pattern(phase_t'(index));
+            end
+        end
+        {shape_terms, shape_slots}               = shape_size;
+        {shape_format, shape_address, shape_tag} = shape_result;
     end
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk) begin
+        if (!reset && !reset_local && take && kind != PHASES'(1) << phase)
+            $error("op taken in phase %0d with kind %b", phase, kind);
+    end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     logic generate_valid;
     logic take;
@@ -1092,7 +1144,12 @@ module zf_solver
 
     op_t        ops_first;
     op_t        ops_second;
+    // The shift is formed from each entry itself, so op_next leaves y and the exponents unused.
+    /* verilator lint_off UNUSEDSIGNAL */
     op_t        op_next;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [6:0] shift_first;
+    logic signed [6:0] shift_second;
     logic       ops_write;
     logic       ops_read;
     logic [1:0] ops_count;
@@ -1143,6 +1200,13 @@ module zf_solver
             ops_count <= ops_count + 2'(take) - 2'(pop);
         end
     end
+
+    // The shift of each queued op is formed from its own entry, and the pop
+    // only picks one, so that the pop is an enable and not part of the shift.
+    assign shift_first  = result_shift(ops_first.phase, ops_first.x, ops_first.y[3:0], ops_first.first,
+                                       ops_first.second, alpha, size);
+    assign shift_second = result_shift(ops_second.phase, ops_second.x, ops_second.y[3:0], ops_second.first,
+                                       ops_second.second, alpha, size);
 
     // Term stage: one slot per cycle, a term in the first op_terms slots
     // An urgent rsqrt request stalls the terms a cycle late; its grant waits for the gap anyway.
@@ -1196,8 +1260,7 @@ module zf_solver
             op_expand <= op_next.phase == EXPAND;
             op_terms  <= op_next.terms;
             op_slots  <= op_next.slots;
-            op_shift   <= result_shift(op_next.phase, op_next.x, op_next.y[3:0], op_next.first, op_next.second, alpha,
-                                       size);
+            op_shift   <= ops_read ? shift_second : shift_first;
             op_format  <= op_next.format;
             op_address <= op_next.address;
             op_tag     <= op_next.tag;
