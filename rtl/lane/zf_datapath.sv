@@ -345,23 +345,30 @@ module zf_datapath
     // The steps run from the largest down, so that each stage carries only the
     // bits that the smaller steps can still bring into the 40-bit result. Yosys
     // builds a shift operator from the smallest step up at full width, which
-    // took about 400 LUTs for each of the two lanes.
-    function automatic logic signed [39:0] floor_shift(input logic signed [SUM_BITS-1:0] value,
-                                                       input logic [5:0] amount);
+    // took about 400 LUTs for each of the two lanes. The steps of 32 down to 4
+    // follow the sum register and the steps of 2 and 1 the next one, so that
+    // neither cycle carries six levels of select behind a wide fan-out.
+    function automatic logic [42:0] coarse_shift(input logic signed [SUM_BITS-1:0] value,
+                                                 input logic [5:2] amount);
         logic [102:0] widened;
         logic [70:0]  by32;
         logic [54:0]  by16;
         logic [46:0]  by8;
-        logic [42:0]  by4;
-        logic [40:0]  by2;
-        widened     = {{(103 - SUM_BITS - 18){value[SUM_BITS-1]}}, value, 18'd0};
-        by32        = amount[5] ? widened[32 +: 71] : widened[0 +: 71];
-        by16        = amount[4] ? by32[16 +: 55] : by32[0 +: 55];
-        by8         = amount[3] ? by16[8 +: 47] : by16[0 +: 47];
-        by4         = amount[2] ? by8[4 +: 43] : by8[0 +: 43];
-        by2         = amount[1] ? by4[2 +: 41] : by4[0 +: 41];
-        floor_shift = amount[0] ? by2[40:1] : by2[39:0];
+        widened      = {{(103 - SUM_BITS - 18){value[SUM_BITS-1]}}, value, 18'd0};
+        by32         = amount[5] ? widened[32 +: 71] : widened[0 +: 71];
+        by16         = amount[4] ? by32[16 +: 55] : by32[0 +: 55];
+        by8          = amount[3] ? by16[8 +: 47] : by16[0 +: 47];
+        coarse_shift = amount[2] ? by8[4 +: 43] : by8[0 +: 43];
     endfunction
+
+    function automatic logic signed [39:0] fine_shift(input logic [42:0] by4, input logic [1:0] amount);
+        logic [40:0] by2;
+        by2        = amount[1] ? by4[2 +: 41] : by4[0 +: 41];
+        fine_shift = amount[0] ? by2[40:1] : by2[39:0];
+    endfunction
+
+    logic [42:0] coarse_real, coarse_imag;
+    logic [1:0]  fine_amount;
 
     logic               shifted;
     logic [3:0]         shifted_format;
@@ -381,6 +388,8 @@ module zf_datapath
     logic               over16_real, over16_imag, over18_real, over18_imag, over19_real, over36_real;
 
 
+    assign shifted_value_real = fine_shift(coarse_real, fine_amount);
+    assign shifted_value_imag = fine_shift(coarse_imag, fine_amount);
     assign sized_real = signed_size(tops_real);
     assign sized_imag = signed_size(tops_imag);
 
@@ -423,8 +432,9 @@ module zf_datapath
         shifted_address    <= summed_address;
         shifted_tag        <= summed_tag;
         limit40            <= summed_limit40;
-        shifted_value_real <= floor_shift(sum_real, summed_amount);
-        shifted_value_imag <= floor_shift(sum_imag, summed_amount);
+        coarse_real        <= coarse_shift(sum_real, summed_amount[5:2]);
+        coarse_imag        <= coarse_shift(sum_imag, summed_amount[5:2]);
+        fine_amount        <= summed_amount[1:0];
         tops_real          <= quarter_tops(sum_real);
         tops_imag          <= quarter_tops(sum_imag);
 
