@@ -246,6 +246,7 @@ module zf_solver
     // Memories
     term_t        term;
     term_t        issued;
+    term_t        issued_term;
     logic         issue;
     logic         datapath_write;
     logic [8:0]   datapath_address;
@@ -331,7 +332,7 @@ module zf_solver
 
     zf_datapath datapath (
         .clk, .reset(reset_local),
-        .term(issued),
+        .term(issued_term),
         .work_a_data, .work_b_data, .channel_data,
         .noise(noise_held),
         .multiply_request, .multiply_grant, .multiply_a, .multiply_b, .product_valid, .product,
@@ -455,6 +456,11 @@ module zf_solver
     logic [2:0]        first_source;
     logic              second_f;
     logic signed [6:0] op_shift;
+    phase_t            op_phase;
+    logic [3:0]        op_row;
+    logic [3:0]        op_column;
+    logic signed [6:0] op_first;
+    logic signed [6:0] op_second;
     logic [3:0]        op_format;
     logic [8:0]        op_address;
     logic [7:0]        op_tag;
@@ -597,7 +603,6 @@ module zf_solver
             term.b_mode = slot_jumped ? op_template.b_mode_body : op_template.b_mode_head;
         end
 
-        term.post.shift   = op_shift;
         term.post.format  = op_format;
         term.post.address = op_address;
         term.post.tag     = op_tag;
@@ -1144,12 +1149,7 @@ module zf_solver
 
     op_t        ops_first;
     op_t        ops_second;
-    // The shift is formed from each entry itself, so op_next leaves y and the exponents unused.
-    /* verilator lint_off UNUSEDSIGNAL */
     op_t        op_next;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic signed [6:0] shift_first;
-    logic signed [6:0] shift_second;
     logic       ops_write;
     logic       ops_read;
     logic [1:0] ops_count;
@@ -1200,13 +1200,6 @@ module zf_solver
             ops_count <= ops_count + 2'(take) - 2'(pop);
         end
     end
-
-    // The shift of each queued op is formed from its own entry, and the pop
-    // only picks one, so that the pop is an enable and not part of the shift.
-    assign shift_first  = result_shift(ops_first.phase, ops_first.x, ops_first.y[3:0], ops_first.first,
-                                       ops_first.second, alpha, size);
-    assign shift_second = result_shift(ops_second.phase, ops_second.x, ops_second.y[3:0], ops_second.first,
-                                       ops_second.second, alpha, size);
 
     // Term stage: one slot per cycle, a term in the first op_terms slots
     // An urgent rsqrt request stalls the terms a cycle late; its grant waits for the gap anyway.
@@ -1260,11 +1253,28 @@ module zf_solver
             op_expand <= op_next.phase == EXPAND;
             op_terms  <= op_next.terms;
             op_slots  <= op_next.slots;
-            op_shift   <= ops_read ? shift_second : shift_first;
+            op_phase  <= op_next.phase;
+            op_row    <= op_next.x;
+            op_column <= op_next.y[3:0];
+            op_first  <= op_next.first;
+            op_second <= op_next.second;
             op_format  <= op_next.format;
             op_address <= op_next.address;
             op_tag     <= op_next.tag;
         end
+    end
+
+    // The op's shift is formed in the cycle after each of its terms is issued,
+    // from the registered op, and joins the term at the datapath's input, so
+    // that neither the pop nor the op queue's select sits in front of its
+    // adders. alpha, the only input that changes during a problem, is final
+    // before the first op that reads it.
+    always_ff @(posedge clk)
+        op_shift <= result_shift(op_phase, op_row, op_column, op_first, op_second, alpha, size);
+
+    always_comb begin
+        issued_term            = issued;
+        issued_term.post.shift = op_shift;
     end
 
     // slot state of the op's terms
