@@ -1753,24 +1753,40 @@ module zf_solver
     assign decision_start = phase == DRAIN && resume == EXPAND && fence
                          || phase == RECEIVE && group_take && group_last && (receive_header || count == 0);
     assign decision_busy  = decision_word != 5'd17;
-    assign decision_layer = decision_word > 5'd8 ? 4'(decision_word - 5'd9) : 4'(decision_word - 5'd1);
-    assign gain_word      = decision_word > 5'd8 && decision_layer < size;
+
+    // The layer of the record word (word - 1, or word - 9 for a gain word) and
+    // its tests against K are registers that step with the word, so that the
+    // word's adders and compares are not in front of the gain registers and
+    // the record word.
+    logic [3:0] layer_next;
+    logic       layer_used;
+
+    assign layer_next = decision_word == 5'd8 ? 4'd0 : decision_layer + 1'b1;
 
     // gain word: read the exponents, add them, then shift the mantissa into [2^15, 2^16)
     always_ff @(posedge clk or posedge reset_local) begin
         if (reset_local) begin
             decision_word  <= 5'd17;
+            decision_layer <= 4'd8;
+            layer_used     <= 1'b0;
+            gain_word      <= 1'b0;
             decision_step  <= '0;
             decision_valid <= 1'b0;
         end else begin
             if (decision_start) begin
-                decision_word <= '0;
-                decision_step <= '0;
+                decision_word  <= '0;
+                decision_layer <= 4'd15;
+                layer_used     <= 1'b0;
+                gain_word      <= 1'b0;
+                decision_step  <= '0;
             end else if (decision_valid) begin
                 if (decision_ready) begin
                     decision_valid <= 1'b0;
                     decision_step  <= '0;
                     decision_word  <= decision_word + 1'b1;
+                    decision_layer <= layer_next;
+                    layer_used     <= layer_next < size;
+                    gain_word      <= decision_word >= 5'd8 && layer_next < size;
                 end
             end else if (decision_busy) begin
                 if (!gain_word)
@@ -1811,8 +1827,8 @@ module zf_solver
         if (decision_word == 0)
             decision_data = {16'd0, 3'd0, problem, flags, size};
         else if (decision_word <= 5'd8)
-            decision_data = decision_layer < size ? {26'd0, candidate[decision_layer[2:0]]} : 32'hFF;
-        else if (decision_layer < size)
+            decision_data = layer_used ? {26'd0, candidate[decision_layer[2:0]]} : 32'hFF;
+        else if (layer_used)
             decision_data = {8'd0, gain_exponent, gain_mantissa[15:0]};
         else
             decision_data = '0;
