@@ -69,7 +69,22 @@ module channel_store (
 
     assign fill_ready   = alive && state[fill_pointer] == HALF_FREE && !fill_done;
     assign fill_half    = fill_pointer;
-    assign read_valid   = alive && state[read_pointer] == HALF_FULL;
+
+    // read_valid is a register that holds alive && state[read_pointer] ==
+    // HALF_FULL, formed from the next state, so the engine's take starts at a
+    // flip-flop.
+    logic       read_taken;
+    logic       read_pointer_next;
+    logic [1:0] full_next;
+
+    assign read_taken        = read_take && read_valid;
+    assign read_pointer_next = read_taken ? ~read_pointer : read_pointer;
+
+    always_comb begin
+        for (int half = 0; half < 2; half++)
+            full_next[half] = state[half] == HALF_FULL && !(read_taken && read_pointer == 1'(half))
+                           || fill_done && state[fill_pointer] == HALF_FREE && fill_pointer == 1'(half);
+    end
     assign read_half    = read_pointer;
     assign read_count   = count[read_pointer];
     assign read_problem = problem[read_pointer];
@@ -81,13 +96,15 @@ module channel_store (
             state[1]     <= HALF_FREE;
             fill_pointer <= 1'b0;
             read_pointer <= 1'b0;
+            read_valid   <= 1'b0;
             taken_first  <= 1'b0;
             count[0]     <= '0;
             count[1]     <= '0;
             problem[0]   <= '0;
             problem[1]   <= '0;
         end else begin
-            alive <= 1'b1;
+            alive      <= 1'b1;
+            read_valid <= full_next[read_pointer_next];
 
             if (fill_done && state[fill_pointer] == HALF_FREE) begin
                 state[fill_pointer]   <= HALF_FULL;
@@ -96,7 +113,7 @@ module channel_store (
                 fill_pointer          <= ~fill_pointer;
             end
 
-            if (read_take && read_valid) begin
+            if (read_taken) begin
                 state[read_pointer] <= HALF_TAKEN;
                 read_pointer        <= ~read_pointer;
                 taken_first         <= state[~read_pointer] == HALF_TAKEN && !releasing[~read_pointer]

@@ -66,7 +66,9 @@ module correlation_engine
     logic [5:0]  info_index;
     logic        pipeline_busy;
 
-    assign chan_take     = alive && state == IDLE && chan_valid && matrix_free[chan_half];
+    // matrix_free is a cycle old, so the half just reported done is passed over here
+    assign chan_take     = alive && state == IDLE && chan_valid && matrix_free[chan_half]
+                        && !(matrix_done && matrix_done_half == chan_half);
     assign chan_rd_en    = state == ISSUE;
     assign chan_rd_half  = half;
     assign chan_rd_addr  = {column, word};

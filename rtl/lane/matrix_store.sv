@@ -57,9 +57,15 @@ module matrix_store (
     assign offer_valid = state[offer_pointer] == HALF_OFFER && !sel_in_reset;
     assign offer_take  = offer_valid && offer_ready;
 
-    always_comb begin
-        for (int half = 0; half < 2; half++)
-            half_free[half] = alive && state[half] == HALF_FREE && !(done && done_half == 1'(half));
+    // half_free is registered, so the engine's take starts at a flip-flop. It
+    // is a cycle late, which only delays a half freed by the selector, and the
+    // engine itself passes over a half in the cycle that it reports done.
+    always_ff @(posedge dp_clk or posedge dp_reset) begin
+        if (dp_reset)
+            half_free <= '0;
+        else
+            for (int half = 0; half < 2; half++)
+                half_free[half] <= alive && state[half] == HALF_FREE && !(done && done_half == 1'(half));
     end
 
     always_ff @(posedge dp_clk or posedge dp_reset) begin
