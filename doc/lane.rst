@@ -412,6 +412,33 @@ of the problem its store offers, and takes the group stream into its FIFO.
 On the lane, group_valid writes a word without a handshake, and group_room
 replaces group_ready.
 
+Registered paths on dp_clk
+--------------------------
+
+The lane's dp_clk units sit in one strip of the die, and a handshake that
+passes through two units in one cycle does not close at 125 MHz out of
+context. Every interface between them, and every dp_clk output of the lane,
+therefore starts at a flip-flop.
+
+====================================  ==========================================
+Signal                                Registered form
+====================================  ==========================================
+slot_ready (lane)                     set a cycle after the lane has become
+                                      free, cleared as it takes a slot
+weight_tag and the decision tag       one register, looked up from the solver's
+(lane)                                problem register
+weight stream (solver)                output register behind the weight queue
+half_free (matrix store)              a cycle old; the engine itself passes over
+                                      the half that it reports done
+read_valid (channel store)            formed from the next state, exact
+====================================  ==========================================
+
+The rebuild, the correlation engine and the solver each take their own
+registered copy of dp_reset, kept through synthesis, so the reset net ends
+at one flip-flop per unit instead of spreading across the strip. Each unit
+leaves reset a cycle after the lane, and every input that it takes is
+gated by its own ready, so nothing is lost in that cycle.
+
 Resets
 ------
 

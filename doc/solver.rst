@@ -179,10 +179,21 @@ Pipeline
 ~~~~~~~~
 
 An op generator walks the loops of the current phase and passes each op,
-with its term count, slot count and the exponents of its final shift,
-through a two-entry queue to the term stage. The term stage forms the op's
-shift from the exponents when it takes the op, and then issues one term per
-cycle, followed by idle slots where the op writes more than one piece.
+with its term count, slot count, the exponents of its final shift and a
+term template, through a two-entry queue to the term stage. The template
+gives each operand address a start, a stride per slot and a jump address
+with the slot it is taken in, and the operand modes before and after that
+jump. PIVOT, for example, reads scalar rows 7 and 6 of column c (stride -8)
+and then jumps to L[c][0] and steps along the row (stride 1). The term
+stage issues one term per cycle from the template and its own slot
+counters, followed by idle slots where the op writes more than one piece,
+so no decode of the phase lies between the op registers and the issued
+term. The generator's own outputs are formed from a one-hot copy of the
+phase, registered a cycle after the phase changes, which is early enough
+because the generator takes no op in the first two cycles of a phase. The
+op's final shift is computed in the cycle after each term is issued and
+joins the term at the datapath's input.
+
 From there a term takes two cycles to read its operands, one to form them,
 one to multiply, one to combine the four products, one to accumulate and
 three to shift, saturate and write, ten cycles in all. A phase that must
@@ -191,11 +202,18 @@ wait for the previous one therefore costs about fifteen cycles.
 The shift of a result lies in -18 to 45, the range of the 6-bit shift
 amount, and a simulation check stops the run on any other. The floor shift
 runs from its largest step down, so that each stage carries only the bits
-that the later steps can still bring into the 40-bit result. The saturation
+that the later steps can still bring into the 40-bit result. Its steps of
+32 to 4 follow the sum register and its steps of 2 and 1 the next one. The saturation
 flags come from that result, which is exact whenever the shifted sum fits 40
 bits: a w-bit result saturates when its bits from w - 1 up differ from its
 sign. One compare of the sum's size with shift + 39 covers a sum that does
-not fit, and a sum of 0 or -1 never saturates.
+not fit, and a sum of 0 or -1 never saturates. The compare and the tests of
+the shifted bits are registered apart and joined after the register.
+
+Weight words leave the queue through an output register, so both ends of
+the weight stream are flip-flops. A pop frees its room in the queue's count
+a cycle later, and the count's full test is a flip-flop of its own, which
+keeps the pop and the count out of the term stage's hold.
 
 zf_rsqrt normalizes its input and fetches the seed in a front end, and runs
 the three Newton products in a back end, so consecutive jobs overlap. It
@@ -208,8 +226,10 @@ Resets and special cases
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A dp reset stops the solver at once and drops the problem in progress,
-including any weights and decision words not yet taken. group_ready is low
-while reset is asserted and rises one cycle after it ends.
+including any weights and decision words not yet taken. The solver's flops
+take a registered copy of the reset, kept through synthesis, so the lane's
+reset net ends at one flop per unit. group_ready is low while reset is
+asserted and rises two cycles after it ends.
 
 With K = 0 the solver copies nothing, pulses chan_release at the end of the
 group, sends 256 zero weights and a record with K = 0, no candidates and
@@ -226,16 +246,21 @@ both sinks always ready, measured in the smoke test (its simulation run with
 ====  ==========  ===========================
 K     N = 0       N nonzero
 ====  ==========  ===========================
-0     275
-1     498         604
-2     714         894
-3     1,017
-4     1,410       1,780
-5     1,899       2,385
-6     2,484
-7     3,178       3,938
-8     3,985       4,903
+0     274
+1     497         603
+2     713         893
+3     1,016
+4     1,409       1,779
+5     1,898       2,384
+6     2,483
+7     3,177       3,937
+8     3,984       4,902
 ====  ==========  ===========================
+
+The bench drives the group words and samples group_ready at the falling
+edge. On the same RTL it counts two cycles fewer than it did when it drove
+them at the rising edge, and the weight output register adds one cycle to
+every problem.
 
 At K = 8 the expansion takes 2,048 cycles and the rest about 1,940. Of
 these, about 400 are waits for reciprocal square roots on the dependency
@@ -246,8 +271,8 @@ about 2,900 cycles. The solver stays below its limit of 5,000 cycles under a
 load, which keeps the slot latency inside the bound (specification.rst, Sizes
 and margins).
 
-The unit testbench (``make unit-zf_solver``) counts 40 cycles more on the
-same problems at K = 8, 4,025 without a load and 4,943 with one, and 271 at
+The unit testbench (``make unit-zf_solver``) counts 42 cycles more on the
+same problems at K = 8, 4,026 without a load and 4,944 with one, and 272 at
 K = 0. We have not traced the difference. The limit and model/schedule.py
 use the unit testbench's figures.
 
