@@ -608,7 +608,6 @@ module zf_solver
         term.post.tag     = op_tag;
     end
 
-
     // Terms and slots of an op of the given phase
     function automatic logic [9:0] op_size(input phase_t kind);
         logic [4:0] terms;
@@ -687,9 +686,8 @@ module zf_solver
         return {terms, slots};
     endfunction
 
-    // Op generator: indices and size of the next op of the phase
+    // Op generator: exponents of the op's final shift, read here to keep them off the term path
     always_comb begin
-        // exponents of the op's final shift, read here to keep them off the term path
         case (first_source)
             FIRST_S:       shape_first = 7'(exponent[x[2:0]]);
             FIRST_B:       shape_first = 7'(root_b[c[2:0]]);
