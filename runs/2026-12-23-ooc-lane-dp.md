@@ -16,8 +16,9 @@ own output register, tried as a probe and not committed, the lane meets
 125 MHz on all three seeds (134.4, 128.3 and 125.3 MHz).
 
 Tools: Yosys 0.69 (read_slang), nextpnr-ecp5 0.11.1. "Before" is 4c90748,
-"after" is c51d4fd, the last change to the RTL (the later
-commits of this branch change documents and the planted-fault table).
+"after" is c51d4fd, the last change to the RTL's logic (the
+later commits of this branch change documents, the planted-fault table and
+one comment).
 
 ## Command
 
