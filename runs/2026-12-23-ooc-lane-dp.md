@@ -189,6 +189,8 @@ On the RTL of c51d4fd:
 | `make top-short` | 430 passed, 0 failed |
 | `make synth pack floorplan-check` | passed, figures above |
 | `flow/mutants.py run 3 4 22` | rows 3 and 22 caught, row 4 retired (its line is gone) |
+| `make long` | 1,689 passed, 0 failed, worst latency 927.159 us |
+| `make latency` | 1,539 and 1,539 passed, 0 failed; worst latency 1,405.4 us, every slot at least 1.99 us under the model's figure |
 
 Each RTL commit was tested on its own with lint and the unit testbenches
 and smoke tests of the units it changed, and `make top-short` ran after
@@ -203,5 +205,4 @@ Seeds other than 1 to 3 were not run. The lane was run without the
 floorplan's strip, so the figures are those of a compact placement. The
 whole `make mutants` run was not repeated; only the rows in the files
 changed here were. The collision that the probe tree's rebuild testbench
-reported was not traced. `make long` and `make latency` had not finished
-when this record was written.
+reported was not traced.
