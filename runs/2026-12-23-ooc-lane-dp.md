@@ -188,7 +188,7 @@ On the RTL of c51d4fd:
 | `make netlist-correlation netlist-rebuild` | 17 and 43 passed |
 | `make top-short` | 430 passed, 0 failed |
 | `make synth pack floorplan-check` | passed, figures above |
-| `flow/mutants.py run 3 4 22` | rows 3 and 22 caught, row 4 retired (its line is gone) |
+| `make mutants` | 17 of 17 drawn rows caught (row 22 among them), rows 5, 14 and 16 equivalent, rows 4 and 6 retired |
 | `make long` | 1,689 passed, 0 failed, worst latency 927.159 us |
 | `make latency` | 1,539 and 1,539 passed, 0 failed; worst latency 1,405.4 us, every slot at least 1.99 us under the model's figure |
 
@@ -202,7 +202,5 @@ store changes.
 The full image was not placed and routed with these changes, so the
 routed paths between lane control and the lanes were not measured again.
 Seeds other than 1 to 3 were not run. The lane was run without the
-floorplan's strip, so the figures are those of a compact placement. The
-whole `make mutants` run was not repeated; only the rows in the files
-changed here were. The collision that the probe tree's rebuild testbench
+floorplan's strip, so the figures are those of a compact placement. The collision that the probe tree's rebuild testbench
 reported was not traced.
