@@ -66,7 +66,9 @@ module correlation_engine
     logic [5:0]  info_index;
     logic        pipeline_busy;
 
-    assign chan_take     = alive && state == IDLE && chan_valid && matrix_free[chan_half];
+    // matrix_free is a cycle old, so the half just reported done is passed over here
+    assign chan_take     = alive && state == IDLE && chan_valid && matrix_free[chan_half]
+                        && !(matrix_done && matrix_done_half == chan_half);
     assign chan_rd_en    = state == ISSUE;
     assign chan_rd_half  = half;
     assign chan_rd_addr  = {column, word};
@@ -74,9 +76,25 @@ module correlation_engine
     assign next_row_base = row_base + 11'(CANDIDATES) - 11'(row);
     assign pipeline_busy = |tag_valid || info_pending || matrix_wr_en;
 
-    // read sequence
+    // local reset
+    // The unit's flops take a registered copy of the lane's reset, so that the
+    // lane reset net ends at one flop per unit instead of spreading across
+    // the lane. The copy is kept so that synthesis does not merge it with the
+    // other units' copies. Assertion stays asynchronous, release comes a cycle
+    // later.
+    logic reset_local;
+
+    (* keep *)
     always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+        if (reset)
+            reset_local <= 1'b1;
+        else
+            reset_local <= 1'b0;
+    end
+
+    // read sequence
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             state               <= IDLE;
             alive               <= 1'b0;
             half                <= 1'b0;
@@ -147,8 +165,8 @@ module correlation_engine
         end
     end
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             tag_valid <= '0;
         end else begin
             tag_valid <= {tag_valid[STAGES-2:0], state == ISSUE};
@@ -188,8 +206,8 @@ module correlation_engine
     // The pointer needs no alignment to a problem, because every diagonal
     // rewrites all eight words relative to wherever it stands. It is reset
     // only to keep four-state runs free of unknowns.
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset)
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
             head_pointer <= '0;
         else if (tag_valid[1])
             head_pointer <= head_pointer + 1'b1;
@@ -289,8 +307,8 @@ module correlation_engine
 
     assign entry_write = tag_valid[STAGES-1] && tag_last[STAGES-1];
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             matrix_wr_en <= 1'b0;
             info_pending <= 1'b0;
             info_index   <= '0;

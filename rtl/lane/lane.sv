@@ -97,7 +97,20 @@ module lane
     logic       rebuild_problem_done;
     logic       rebuild_busy;
 
-    assign slot_ready = !issuing && rebuilt == 3'd0 && !rebuild_busy;
+    // slot_ready is a register, so lane control's start meets a flip-flop. It
+    // rises a cycle after the lane has become free and falls as the lane
+    // takes a slot. Nothing but a taken slot makes the lane busy, so a ready
+    // lane stays ready until then.
+    logic slot_taken;
+
+    assign slot_taken = slot_start && slot_ready;
+
+    always_ff @(posedge dp_clk or posedge dp_reset) begin
+        if (dp_reset)
+            slot_ready <= 1'b0;
+        else
+            slot_ready <= !issuing && rebuilt == 3'd0 && !rebuild_busy && !slot_taken;
+    end
 
     always_ff @(posedge dp_clk or posedge dp_reset) begin
         if (dp_reset) begin
@@ -109,7 +122,7 @@ module lane
         end else begin
             rebuild_done <= 1'b0;
 
-            if (slot_start && slot_ready) begin
+            if (slot_taken) begin
                 issuing      <= 1'b1;
                 issue_place  <= '0;
                 issue_buffer <= slot_buffer;
@@ -136,7 +149,7 @@ module lane
     logic [31:0] current_noise;
 
     always_ff @(posedge dp_clk) begin
-        if (slot_start && slot_ready) begin
+        if (slot_taken) begin
             current_tag   <= slot_tag;
             current_floor <= slot_floor;
             current_noise <= slot_noise;
@@ -330,8 +343,6 @@ module lane
 
     logic        solver_decision_valid, solver_decision_ready, solver_decision_last;
     logic [31:0] solver_decision_data;
-    logic        decision_first;
-    logic        decision_tag_held;
 
     zf_solver solver (
         .clk(dp_clk), .reset(dp_reset),
@@ -345,7 +356,17 @@ module lane
         .decision_data(solver_decision_data), .decision_last(solver_decision_last)
     );
 
-    assign weight_tag = setting_tag[place(weight_problem)];
+    // link buffer tag of the solver's problem
+    // The tag is looked up from the solver's problem register a cycle late.
+    // That register takes a group's header at least a cycle before the first
+    // decision word is offered and holds until the last weight and decision
+    // word have left, so the registered tag is always the problem's own.
+    logic solver_tag;
+
+    always_ff @(posedge dp_clk)
+        solver_tag <= setting_tag[place(weight_problem)];
+
+    assign weight_tag = solver_tag;
 
     // decision words leave through an output register with a skid register,
     // so nothing combinational joins the solver and lane control, which sits
@@ -354,21 +375,9 @@ module lane
     logic        skid_valid, skid_tag, skid_last;
     logic [31:0] skid_data;
 
-    assign solver_decision_tag   = decision_first ? setting_tag[place(solver_decision_data[12:8])]
-                                                  : decision_tag_held;
+    assign solver_decision_tag   = solver_tag;
     assign solver_decision_ready = !skid_valid;
     assign decision_taken        = solver_decision_valid && !skid_valid;
-
-    always_ff @(posedge dp_clk or posedge dp_reset) begin
-        if (dp_reset) begin
-            decision_first    <= 1'b1;
-            decision_tag_held <= 1'b0;
-        end else if (decision_taken) begin
-            if (decision_first)
-                decision_tag_held <= solver_decision_tag;
-            decision_first <= solver_decision_last;
-        end
-    end
 
     always_ff @(posedge dp_clk or posedge dp_reset) begin
         if (dp_reset) begin

@@ -345,23 +345,30 @@ module zf_datapath
     // The steps run from the largest down, so that each stage carries only the
     // bits that the smaller steps can still bring into the 40-bit result. Yosys
     // builds a shift operator from the smallest step up at full width, which
-    // took about 400 LUTs for each of the two lanes.
-    function automatic logic signed [39:0] floor_shift(input logic signed [SUM_BITS-1:0] value,
-                                                       input logic [5:0] amount);
+    // took about 400 LUTs for each of the two lanes. The steps of 32 down to 4
+    // follow the sum register and the steps of 2 and 1 the next one, so that
+    // neither cycle carries six levels of select behind a wide fan-out.
+    function automatic logic [42:0] coarse_shift(input logic signed [SUM_BITS-1:0] value,
+                                                 input logic [5:2] amount);
         logic [102:0] widened;
         logic [70:0]  by32;
         logic [54:0]  by16;
         logic [46:0]  by8;
-        logic [42:0]  by4;
-        logic [40:0]  by2;
-        widened     = {{(103 - SUM_BITS - 18){value[SUM_BITS-1]}}, value, 18'd0};
-        by32        = amount[5] ? widened[32 +: 71] : widened[0 +: 71];
-        by16        = amount[4] ? by32[16 +: 55] : by32[0 +: 55];
-        by8         = amount[3] ? by16[8 +: 47] : by16[0 +: 47];
-        by4         = amount[2] ? by8[4 +: 43] : by8[0 +: 43];
-        by2         = amount[1] ? by4[2 +: 41] : by4[0 +: 41];
-        floor_shift = amount[0] ? by2[40:1] : by2[39:0];
+        widened      = {{(103 - SUM_BITS - 18){value[SUM_BITS-1]}}, value, 18'd0};
+        by32         = amount[5] ? widened[32 +: 71] : widened[0 +: 71];
+        by16         = amount[4] ? by32[16 +: 55] : by32[0 +: 55];
+        by8          = amount[3] ? by16[8 +: 47] : by16[0 +: 47];
+        coarse_shift = amount[2] ? by8[4 +: 43] : by8[0 +: 43];
     endfunction
+
+    function automatic logic signed [39:0] fine_shift(input logic [42:0] by4, input logic [1:0] amount);
+        logic [40:0] by2;
+        by2        = amount[1] ? by4[2 +: 41] : by4[0 +: 41];
+        fine_shift = amount[0] ? by2[40:1] : by2[39:0];
+    endfunction
+
+    logic [42:0] coarse_real, coarse_imag;
+    logic [1:0]  fine_amount;
 
     logic               shifted;
     logic [3:0]         shifted_format;
@@ -381,6 +388,8 @@ module zf_datapath
     logic               over16_real, over16_imag, over18_real, over18_imag, over19_real, over36_real;
 
 
+    assign shifted_value_real = fine_shift(coarse_real, fine_amount);
+    assign shifted_value_imag = fine_shift(coarse_imag, fine_amount);
     assign sized_real = signed_size(tops_real);
     assign sized_imag = signed_size(tops_imag);
 
@@ -388,20 +397,25 @@ module zf_datapath
     // leaves w bits when its bits from w - 1 up differ from its sign. Beyond
     // 40 bits every width is left. We compare the size once, against
     // shift + 39, instead of once for every width. A sum of 0 or -1 never
-    // saturates, as with the size compare.
+    // saturates, as with the size compare. The size compare and the tests of
+    // the shifted bits are registered apart and joined after the register,
+    // so that the compare's carry chains and the OR trees of the bits do not
+    // add up in one cycle.
     logic beyond_real, beyond_imag, any_real, any_imag;
+    logic wide16_real, wide16_imag, wide18_real, wide18_imag, wide19_real, wide36_real;
 
-    function automatic logic saturates(input logic signed [39:0] value, input logic beyond, input logic any,
-                                       input int width);
+    function automatic logic leaves(input logic signed [39:0] value, input int width);
         logic [39:0] magnitude;
         magnitude = value ^ {40{value[39]}};
-        return any && (beyond || (magnitude >> (width - 1)) != 0);
+        return (magnitude >> (width - 1)) != 0;
     endfunction
 
-    assign beyond_real = exceeds(tops_real, limit40);
-    assign beyond_imag = exceeds(tops_imag, limit40);
-    assign any_real    = |tops_real[19:16];
-    assign any_imag    = |tops_imag[19:16];
+    assign over16_real = any_real && (beyond_real || wide16_real);
+    assign over16_imag = any_imag && (beyond_imag || wide16_imag);
+    assign over18_real = any_real && (beyond_real || wide18_real);
+    assign over18_imag = any_imag && (beyond_imag || wide18_imag);
+    assign over19_real = any_real && (beyond_real || wide19_real);
+    assign over36_real = any_real && (beyond_real || wide36_real);
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -418,8 +432,9 @@ module zf_datapath
         shifted_address    <= summed_address;
         shifted_tag        <= summed_tag;
         limit40            <= summed_limit40;
-        shifted_value_real <= floor_shift(sum_real, summed_amount);
-        shifted_value_imag <= floor_shift(sum_imag, summed_amount);
+        coarse_real        <= coarse_shift(sum_real, summed_amount[5:2]);
+        coarse_imag        <= coarse_shift(sum_imag, summed_amount[5:2]);
+        fine_amount        <= summed_amount[1:0];
         tops_real          <= quarter_tops(sum_real);
         tops_imag          <= quarter_tops(sum_imag);
 
@@ -430,12 +445,16 @@ module zf_datapath
         shifted_imag <= shifted_value_imag;
         size_real    <= sized_real;
         size_imag    <= sized_imag;
-        over16_real  <= saturates(shifted_value_real, beyond_real, any_real, 16);
-        over16_imag  <= saturates(shifted_value_imag, beyond_imag, any_imag, 16);
-        over18_real  <= saturates(shifted_value_real, beyond_real, any_real, 18);
-        over18_imag  <= saturates(shifted_value_imag, beyond_imag, any_imag, 18);
-        over19_real  <= saturates(shifted_value_real, beyond_real, any_real, 19);
-        over36_real  <= saturates(shifted_value_real, beyond_real, any_real, 36);
+        beyond_real  <= exceeds(tops_real, limit40);
+        beyond_imag  <= exceeds(tops_imag, limit40);
+        any_real     <= |tops_real[19:16];
+        any_imag     <= |tops_imag[19:16];
+        wide16_real  <= leaves(shifted_value_real, 16);
+        wide16_imag  <= leaves(shifted_value_imag, 16);
+        wide18_real  <= leaves(shifted_value_real, 18);
+        wide18_imag  <= leaves(shifted_value_imag, 18);
+        wide19_real  <= leaves(shifted_value_real, 19);
+        wide36_real  <= leaves(shifted_value_real, 36);
     end
 
     // block exponent of a combining column

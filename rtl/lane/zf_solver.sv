@@ -50,6 +50,22 @@ module zf_solver
     phase_t current;
     logic   resume_root;
 
+    // local reset
+    // The unit's flops take a registered copy of the lane's reset, so that the
+    // lane reset net ends at one flop per unit instead of spreading across
+    // the lane. The copy is kept so that synthesis does not merge it with the
+    // other units' copies. Assertion stays asynchronous, release comes a cycle
+    // later.
+    logic reset_local;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            reset_local <= 1'b1;
+        else
+            reset_local <= 1'b0;
+    end
+
     // problem and members
     logic [4:0]        problem;
     logic [3:0]        count;
@@ -89,8 +105,8 @@ module zf_solver
     assign group_ready = phase == RECEIVE;
     assign group_take  = group_valid && group_ready;
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             receive_header <= 1'b1;
             receive_member <= '0;
             receive_row    <= '0;
@@ -158,8 +174,8 @@ module zf_solver
 
     assign copy_total = {count, 3'd0};
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             copy_active  <= 1'b0;
             copy_done    <= 1'b0;
             copy_reads   <= '0;
@@ -230,6 +246,7 @@ module zf_solver
     // Memories
     term_t        term;
     term_t        issued;
+    term_t        issued_term;
     logic         issue;
     logic         datapath_write;
     logic [8:0]   datapath_address;
@@ -314,8 +331,8 @@ module zf_solver
     logic               datapath_busy;
 
     zf_datapath datapath (
-        .clk, .reset,
-        .term(issued),
+        .clk, .reset(reset_local),
+        .term(issued_term),
         .work_a_data, .work_b_data, .channel_data,
         .noise(noise_held),
         .multiply_request, .multiply_grant, .multiply_a, .multiply_b, .product_valid, .product,
@@ -328,7 +345,7 @@ module zf_solver
     );
 
     zf_rsqrt root (
-        .clk, .reset,
+        .clk, .reset(reset_local),
         .job_valid(root_valid), .job_value(root_value), .job_tag(root_tag), .busy(root_busy),
         .seed_rd_address(seed_address), .seed_rd_data(channel_data[16:0]),
         .multiply_urgent, .multiply_request, .multiply_grant, .multiply_a, .multiply_b, .product_valid, .product,
@@ -350,8 +367,8 @@ module zf_solver
             gain[gain_index] <= gain_value;
     end
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset)
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
             alpha <= '0;
         else if (phase == RECEIVE)
             alpha <= '0;
@@ -360,38 +377,50 @@ module zf_solver
     end
 
     // Weight queue, with room reserved for every op in flight
+    // Words leave through an output register, so the stream to lane control
+    // starts and ends at flip-flops. A pop frees its room in the count a cycle
+    // later, which keeps the pop out of the term stage's hold.
     logic [39:0] queue [16];
     logic [4:0]  queue_write;
     logic [4:0]  queue_read;
     logic [4:0]  reserved;
     logic        queue_pop;
+    logic        queue_popped;
     logic        queue_empty;
     logic        reserve;
+    logic        outputs_idle;
+    logic        decision_start;
+    logic        decision_busy;
 
-    assign queue_empty  = queue_write == queue_read;
-    assign weight_valid = !queue_empty;
-    assign queue_pop    = weight_valid && weight_ready;
-    assign weight_data  = queue[queue_read[3:0]][31:0];
-    assign weight_layer = queue[queue_read[3:0]][39:37];
-    assign weight_port  = queue[queue_read[3:0]][36:32];
+    assign queue_empty    = queue_write == queue_read;
+    assign queue_pop      = !queue_empty && (!weight_valid || weight_ready);
     assign weight_problem = problem;
 
     always_ff @(posedge clk) begin
         if (result_valid)
             queue[queue_write[3:0]] <= {result_tag, result_data};
+        if (queue_pop)
+            {weight_layer, weight_port, weight_data} <= queue[queue_read[3:0]];
     end
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            queue_write <= '0;
-            queue_read  <= '0;
-            reserved    <= '0;
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
+            queue_write  <= '0;
+            queue_read   <= '0;
+            queue_popped <= 1'b0;
+            reserved     <= '0;
+            weight_valid <= 1'b0;
+            outputs_idle <= 1'b0;
         end else begin
             if (result_valid)
                 queue_write <= queue_write + 1'b1;
             if (queue_pop)
                 queue_read <= queue_read + 1'b1;
-            reserved <= reserved + 5'(reserve) - 5'(queue_pop);
+            if (!weight_valid || weight_ready)
+                weight_valid <= !queue_empty;
+            queue_popped <= queue_pop;
+            reserved     <= reserved + 5'(reserve) - 5'(queue_popped);
+            outputs_idle <= reserved == 0 && !weight_valid && !decision_busy;
         end
     end
 
@@ -420,10 +449,6 @@ module zf_solver
     logic [3:0]        root_results;
     logic              row_ready;
     logic              gated_phase;
-    phase_t            op_phase;
-    logic [3:0]        op_x;
-    logic [4:0]        op_y;
-    logic [3:0]        op_c;
     logic [4:0]        op_terms;
     logic [4:0]        op_slots;
     logic signed [6:0] shape_first;
@@ -431,12 +456,63 @@ module zf_solver
     logic [2:0]        first_source;
     logic              second_f;
     logic signed [6:0] op_shift;
+    phase_t            op_phase;
+    logic [3:0]        op_row;
+    logic [3:0]        op_column;
+    logic signed [6:0] op_first;
+    logic signed [6:0] op_second;
     logic [3:0]        op_format;
     logic [8:0]        op_address;
     logic [7:0]        op_tag;
-    logic [3:0]        i_row;
-    logic [3:0]        j_index;
     logic [3:0]        size;
+
+    typedef struct packed {
+        logic [8:0] a_start;
+        logic [8:0] a_jump;
+        logic [8:0] a_stride_head;
+        logic [8:0] a_stride_body;
+        logic [8:0] b_start;
+        logic [8:0] b_jump;
+        logic [8:0] b_stride_head;
+        logic [8:0] b_stride_body;
+        logic [4:0] jump_at;
+        logic [4:0] jump_gap;
+        logic [2:0] a_mode_head;
+        logic [2:0] a_mode_body;
+        logic [1:0] a_constant;
+        logic [2:0] b_mode_head;
+        logic [2:0] b_mode_body;
+        logic       diagonal;
+        logic       alternate;
+        logic       shift_odd;
+        logic       shift_second;
+        logic       shift_jump;
+        logic       shift_after_first;
+        logic       subtract;
+        logic       subtract_body;
+        logic [1:0] load;
+        logic       a_channel;
+    } template_t;
+
+    // term stage: the op's template and the state of its slots
+    // The start fields of the template are loaded into the slot state at the
+    // pop, so the held copy leaves them unused.
+    /* verilator lint_off UNUSEDSIGNAL */
+    template_t  op_template;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [8:0] slot_a_address;
+    logic [8:0] slot_b_address;
+    logic [8:0] slot_a_jump;
+    logic [8:0] slot_a_stride;
+    logic [8:0] slot_b_stride;
+    logic [4:0] slot_until_jump;
+    logic       slot_jumped;
+    logic       slot_at_jump;
+    logic       slot_first;
+    logic       slot_second;
+    logic       slot_term;
+    logic       slot_last_term;
+    logic       op_first_column;
 
     // Indices come in the 4-bit loop width and are always below 8.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -492,332 +568,126 @@ module zf_solver
         endcase
     endfunction
 
+    // Term of the current slot, from the op's template and its slot state,
+    // so that no phase decode sits between the op registers and the issued
+    // term.
     always_comb begin
         term            = '0;
-        term.load       = LOAD_NONE;
-        term.a_constant = CONSTANT_ZERO;
-        term.a_mode     = A_COMPLEX;
-        term.b_mode     = B_COMPLEX;
-        i_row           = '0;
-        j_index         = '0;
+        term.valid      = op_valid && slot_term;
+        term.first      = slot_first;
+        term.last       = slot_last_term;
+        term.load       = op_template.load;
+        term.a_channel  = op_template.a_channel;
+        term.a_address  = slot_a_address;
+        term.b_address  = slot_b_address;
+        term.subtract   = op_template.subtract || op_template.subtract_body && slot_jumped;
+        term.shift      = op_template.shift_odd && t[0] || op_template.shift_second && slot_second
+                       || op_template.shift_jump && slot_at_jump || op_template.shift_after_first && !slot_first;
+        term.a_constant = op_template.a_constant;
 
-        case (op_phase)
-            NOISE_LOAD: begin
-                term.load         = LOAD_NOISE;
-            end
+        if (op_template.diagonal) begin
+            case (t[1:0])
+                2'd0:    term.a_mode = loaded ? A_HIGH : A_CONSTANT;
+                2'd1:    term.a_mode = loaded ? A_LOW : A_CONSTANT;
+                2'd2:    term.a_mode = A_COMPLEX;
+                default: term.a_mode = A_CONSTANT;
+            endcase
+            if (t[1:0] == 2'd3)
+                term.a_constant = CONSTANT_TWO;
+            term.b_mode = t[1:0] == 2'd2 ? B_FOUR : B_ONE;
+        end else begin
+            if (op_template.alternate)
+                term.a_mode = t[0] ? A_LOW : A_HIGH;
+            else
+                term.a_mode = slot_jumped ? op_template.a_mode_body : op_template.a_mode_head;
+            term.b_mode = slot_jumped ? op_template.b_mode_body : op_template.b_mode_head;
+        end
 
-            DIAGONAL: begin
-                case (t[1:0])
-                    2'd0: begin
-                        term.a_mode    = loaded ? A_HIGH : A_CONSTANT;
-                        term.a_address = scalar(SCALAR_LOAD, op_x);
-                        term.b_mode    = B_ONE;
-                    end
-                    2'd1: begin
-                        term.shift     = 1'b1;
-                        term.a_mode    = loaded ? A_LOW : A_CONSTANT;
-                        term.a_address = scalar(SCALAR_LOAD, op_x);
-                        term.b_mode    = B_ONE;
-                    end
-                    2'd2: begin
-                        term.a_address = matrix(GT, op_x, op_x);
-                        term.b_mode    = B_FOUR;
-                    end
-                    default: begin
-                        term.a_mode     = A_CONSTANT;
-                        term.a_constant = CONSTANT_TWO;
-                        term.b_mode     = B_ONE;
-                    end
-                endcase
-            end
-
-            SQUARES: begin
-                term.shift     = t[0];
-                term.a_mode    = t[0] ? A_LOW : A_HIGH;
-                term.a_address = scalar(SCALAR_Y, op_x);
-                term.b_mode    = B_SPLIT;
-                term.b_address = scalar(SCALAR_Y, op_y[3:0]);
-            end
-
-            EQUILIBRATE: begin
-                term.b_mode    = B_SPLIT;
-                term.b_address = matrix(YY, op_x, op_y[3:0]);
-                if (op_y[3:0] == op_x) begin
-                    term.shift        = t[0];
-                    term.a_address    = piece(t[0] ? 3'd5 : 3'd6, op_x);
-                end else begin
-                    term.a_address    = matrix(GT, op_x, op_y[3:0]);
-                end
-            end
-
-            LAMBDA: begin
-                term.shift     = t[0];
-                term.a_mode    = t[0] ? A_LOW : A_HIGH;
-                term.a_address = scalar(SCALAR_LOAD, op_x);
-                term.b_mode    = B_SPLIT;
-                term.b_address = matrix(YY, op_x, op_x);
-            end
-
-            // d_c = (T[c][c] << 17) - sum over j < c of |L[c][j]|^2, with c = op_c
-            PIVOT: begin
-                j_index = 4'(t) - 4'd2;
-                if (t == 0) begin
-                    term.a_address = scalar(3'd7, op_c);
-                    term.b_mode    = B_ONE;
-                end else if (t == 1) begin
-                    term.shift     = 1'b1;
-                    term.a_address = scalar(SCALAR_DIAGONAL, op_c);
-                    term.b_mode    = B_ONE;
-                end else begin
-                    term.shift     = t == 2;
-                    if (op_c == 0) begin
-                        term.a_mode = A_CONSTANT;
-                        term.b_mode = B_ONE;
-                    end else begin
-                        term.subtract  = 1'b1;
-                        term.a_address = matrix(GT, op_c, j_index);
-                        term.b_mode    = B_CONJUGATE;
-                        term.b_address = matrix(GT, op_c, j_index);
-                    end
-                end
-            end
-
-            // num = (T[i][c] << 17) - sum over j < c of L[i][j] conj(L[c][j]), with i = op_x
-            NUMERATOR: begin
-                j_index = 4'(t) - 4'd1;
-                if (t == 0) begin
-                    term.a_address = matrix(GT, op_x, op_c);
-                    term.b_mode    = B_ONE;
-                end else begin
-                    term.shift = t == 1;
-                    if (op_c == 0) begin
-                        term.a_mode = A_CONSTANT;
-                        term.b_mode = B_ONE;
-                    end else begin
-                        term.subtract  = 1'b1;
-                        term.a_address = matrix(GT, op_x, j_index);
-                        term.b_mode    = B_CONJUGATE;
-                        term.b_address = matrix(GT, op_c, j_index);
-                    end
-                end
-            end
-
-            INVERSE_DIAGONAL: begin
-                term.a_mode       = A_CONSTANT;
-                term.a_constant   = CONSTANT_QUARTER;
-                term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_U, op_c);
-            end
-
-            FACTOR: begin
-                term.shift        = t != 0;
-                term.a_address    = piece(3'(5'd2 - t), op_x);
-                term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_U, op_c);
-            end
-
-            // acc = sum over j = k to i - 1 of L[i][j] M[j][k], with k = op_x and i = k + op_c
-            INVERSE_SUM: begin
-                i_row             = op_x + op_c;
-                j_index           = op_x + 4'(t);
-                term.a_address    = matrix(GT, i_row, j_index);
-                term.b_address    = matrix(MI, j_index, op_x);
-            end
-
-            INVERSE_SCALE: begin
-                i_row             = op_x + op_c;
-                term.shift        = t[0];
-                term.subtract     = 1'b1;
-                term.a_address    = piece(t[0] ? 3'd3 : 3'd4, i_row);
-                term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_U, i_row);
-            end
-
-            COLUMN_NORM: begin
-                i_row            = op_x + 4'(t);
-                term.a_address   = matrix(MI, i_row, op_x);
-                term.b_mode      = B_CONJUGATE;
-                term.b_address   = matrix(MI, i_row, op_x);
-            end
-
-            UNIT: begin
-                term.a_address    = matrix(MI, op_y[3:0], op_x);
-                term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_V, op_x);
-            end
-
-            // acc = sum over i >= max(j, c) of conj(M[i][j]) U[i][c], with j = op_x
-            COMBINE: begin
-                i_row            = op_x > op_c ? op_x : op_c;
-                i_row            = i_row + 4'(t);
-                term.a_mode      = A_CONJUGATE;
-                term.a_address   = matrix(MI, i_row, op_x);
-                term.b_address   = matrix(UN, i_row, op_c);
-            end
-
-            COMBINE_SCALE: begin
-                term.load         = LOAD_BUFFER;
-                term.a_address    = {6'd0, op_x[2:0]};
-            end
-
-            LOADED_SQUARE: begin
-                term.a_address    = matrix(BM, op_x, op_c);
-                term.b_mode       = B_CONJUGATE;
-                term.b_address    = matrix(BM, op_x, op_c);
-            end
-
-            // total = sum over j of lambda_j |B[j][c]|^2, by pieces from the top
-            LOADED_SUM: begin
-                if (t < 5'(size)) begin
-                    j_index        = 4'(t);
-                    term.a_address = piece(3'd2, j_index);
-                end else if (t < {size, 1'b0}) begin
-                    j_index        = 4'(t - 5'(size));
-                    term.shift     = j_index == 0;
-                    term.a_address = piece(3'd1, j_index);
-                end else begin
-                    j_index        = 4'(t - {size, 1'b0});
-                    term.shift     = j_index == 0;
-                    term.a_address = piece(3'd0, j_index);
-                end
-                term.b_mode      = B_SPLIT;
-                term.b_address   = scalar(SCALAR_LAMBDA, j_index);
-            end
-
-            LOADED_SCALE: begin
-                term.a_address    = matrix(BM, op_x, op_c);
-                term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_KAPPA, op_c);
-            end
-
-            COEFFICIENT: begin
-                term.a_address    = matrix(BM, op_x, op_y[3:0]);
-                term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_Y, op_x);
-            end
-
-            GAIN_ROOT: begin
-                term.shift        = t[0];
-                term.a_address    = piece(t[0] ? 3'd5 : 3'd6, op_x);
-                term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_Y, op_x);
-            end
-
-            GAIN_NORM: begin
-                term.shift        = t[0];
-                term.a_address    = piece(t[0] ? 3'd0 : 3'd1, op_x);
-                term.b_mode       = B_SPLIT;
-                term.b_address    = scalar(SCALAR_V, op_x);
-            end
-
-            GAIN_LOADED: begin
-                term.shift       = t[0];
-                term.a_address   = piece(t[0] ? 3'd3 : 3'd4, op_x);
-                term.b_mode      = B_SPLIT;
-                term.b_address   = scalar(SCALAR_KAPPA, op_x);
-            end
-
-            // w[n][k] = sum over j of conj(h_j[n]) C[j][k] for layer k = op_x and port
-            // n = op_y, zero for k >= K
-            EXPAND: begin
-                if (op_x < size) begin
-                    term.a_channel   = 1'b1;
-                    term.a_mode      = A_CONJUGATE;
-                    term.a_address   = {1'b1, t[2:0], op_y[4:0]};
-                    term.b_address   = matrix(CM, 4'(t), op_x);
-                end else begin
-                    term.a_mode = A_CONSTANT;
-                    term.b_mode = B_ONE;
-                end
-            end
-
-            default: ;
-        endcase
-
-        term.post.shift   = op_shift;
         term.post.format  = op_format;
         term.post.address = op_address;
         term.post.tag     = op_tag;
-        term.first = t == 0;
-        term.last  = t == op_terms - 1'b1;
-        term.valid = op_valid && t < op_terms;
     end
 
-    // Op generator: indices and size of the next op of the phase
-    always_comb begin
-        shape_terms  = 5'd1;
-        shape_slots  = 5'd1;
-        case (phase)
+    // Terms and slots of an op of the given phase
+    function automatic logic [9:0] op_size(input phase_t kind);
+        logic [4:0] terms;
+        logic [4:0] slots;
+        terms = 5'd1;
+        slots = 5'd1;
+        case (kind)
             DIAGONAL: begin
-                shape_terms = 5'd4;
-                shape_slots = 5'd5;
+                terms = 5'd4;
+                slots = 5'd5;
             end
             SQUARES: begin
-                shape_terms = 5'd2;
-                shape_slots = 5'd2;
+                terms = 5'd2;
+                slots = 5'd2;
             end
             EQUILIBRATE: begin
                 if (y[3:0] == x) begin
-                    shape_terms = 5'd2;
-                    shape_slots = 5'd3;
+                    terms = 5'd2;
+                    slots = 5'd3;
                 end
             end
             LAMBDA, INVERSE_SCALE: begin
-                shape_terms = 5'd2;
-                shape_slots = 5'd2;
+                terms = 5'd2;
+                slots = 5'd2;
             end
             PIVOT: begin
-                shape_terms = c == 0 ? 5'd3 : 5'(c) + 5'd2;
-                shape_slots = shape_terms;
+                terms = c == 0 ? 5'd3 : 5'(c) + 5'd2;
+                slots = terms;
             end
             NUMERATOR: begin
-                shape_terms = c == 0 ? 5'd2 : 5'(c) + 5'd1;
-                shape_slots = shape_terms + 5'd2;
+                terms = c == 0 ? 5'd2 : 5'(c) + 5'd1;
+                slots = terms + 5'd2;
             end
             FACTOR: begin
-                shape_terms = 5'd3;
-                shape_slots = 5'd3;
+                terms = 5'd3;
+                slots = 5'd3;
             end
             INVERSE_SUM: begin
-                shape_terms = 5'(c);
-                shape_slots = shape_terms + 5'd1;
+                terms = 5'(c);
+                slots = terms + 5'd1;
             end
             COLUMN_NORM: begin
-                shape_terms = 5'(members_left);
-                shape_slots = shape_terms;
+                terms = 5'(members_left);
+                slots = terms;
             end
             COMBINE: begin
-                shape_terms = 5'(x > c ? members_left : members_past_c);
-                shape_slots = shape_terms;
+                terms = 5'(x > c ? members_left : members_past_c);
+                slots = terms;
             end
             LOADED_SQUARE:
-                shape_slots = 5'd3;
+                slots = 5'd3;
             LOADED_SUM: begin
-                shape_terms = {size, 1'b0} + 5'(size);
-                shape_slots = shape_terms;
+                terms = {size, 1'b0} + 5'(size);
+                slots = terms;
             end
             GAIN_ROOT: begin
-                shape_terms = 5'd2;
-                shape_slots = 5'd3;
+                terms = 5'd2;
+                slots = 5'd3;
             end
             GAIN_NORM: begin
-                shape_terms = 5'd2;
-                shape_slots = loaded ? 5'd3 : 5'd2;
+                terms = 5'd2;
+                slots = loaded ? 5'd3 : 5'd2;
             end
             GAIN_LOADED: begin
-                shape_terms = 5'd2;
-                shape_slots = 5'd2;
+                terms = 5'd2;
+                slots = 5'd2;
             end
             EXPAND: begin
                 if (x < size) begin
-                    shape_terms = 5'(size);
-                    shape_slots = shape_terms;
+                    terms = 5'(size);
+                    slots = terms;
                 end
             end
             default: ;
         endcase
+        return {terms, slots};
+    endfunction
 
-        // exponents of the op's final shift, read here to keep them off the term path
+    // Op generator: exponents of the op's final shift, read here to keep them off the term path
+    always_comb begin
         case (first_source)
             FIRST_S:       shape_first = 7'(exponent[x[2:0]]);
             FIRST_B:       shape_first = 7'(root_b[c[2:0]]);
@@ -874,98 +744,383 @@ module zf_solver
     logic [3:0] shape_format;
     logic [8:0] shape_address;
     logic [7:0] shape_tag;
-    logic [3:0] shape_row;
 
-    always_comb begin
-        shape_format  = FORMAT_SATURATE;
-        shape_address = '0;
-        shape_tag     = '0;
-        shape_row     = x + c;
-        case (phase)
+    function automatic logic [20:0] op_result(input phase_t kind);
+        logic [3:0] format;
+        logic [8:0] address;
+        logic [7:0] tag;
+        logic [3:0] row;
+        format  = FORMAT_SATURATE;
+        address = '0;
+        tag     = '0;
+        row     = x + c;
+        case (kind)
             NOISE_LOAD: begin
-                shape_format  = FORMAT_CLAMP;
-                shape_address = scalar(SCALAR_LOAD, x);
+                format  = FORMAT_CLAMP;
+                address = scalar(SCALAR_LOAD, x);
             end
             DIAGONAL: begin
-                shape_format  = FORMAT_PIECES2_ROOT;
-                shape_address = piece(3'd5, x);
-                shape_tag     = root_job(ROOT_Y, x);
+                format  = FORMAT_PIECES2_ROOT;
+                address = piece(3'd5, x);
+                tag     = root_job(ROOT_Y, x);
             end
             SQUARES: begin
-                shape_format  = FORMAT_RAW;
-                shape_address = matrix(YY, x, y[3:0]);
+                format  = FORMAT_RAW;
+                address = matrix(YY, x, y[3:0]);
             end
             EQUILIBRATE:
                 if (y[3:0] == x) begin
-                    shape_format  = FORMAT_PIECES2;
-                    shape_address = scalar(SCALAR_DIAGONAL, x);
+                    format  = FORMAT_PIECES2;
+                    address = scalar(SCALAR_DIAGONAL, x);
                 end else begin
-                    shape_address = matrix(GT, x, y[3:0]);
+                    address = matrix(GT, x, y[3:0]);
                 end
             LAMBDA: begin
-                shape_format  = FORMAT_RAW;
-                shape_address = scalar(SCALAR_LAMBDA, x);
+                format  = FORMAT_RAW;
+                address = scalar(SCALAR_LAMBDA, x);
             end
             PIVOT: begin
-                shape_format = FORMAT_ROOT;
-                shape_tag    = root_job(ROOT_U, c);
+                format = FORMAT_ROOT;
+                tag    = root_job(ROOT_U, c);
             end
             NUMERATOR: begin
-                shape_format  = FORMAT_PIECES3;
-                shape_address = piece(3'd0, x);
+                format  = FORMAT_PIECES3;
+                address = piece(3'd0, x);
             end
             INVERSE_DIAGONAL:
-                shape_address = matrix(MI, c, c);
+                address = matrix(MI, c, c);
             FACTOR:
-                shape_address = matrix(GT, x, c);
+                address = matrix(GT, x, c);
             INVERSE_SUM: begin
-                shape_format  = FORMAT_PIECES2;
-                shape_address = piece(3'd3, shape_row);
+                format  = FORMAT_PIECES2;
+                address = piece(3'd3, row);
             end
             INVERSE_SCALE:
-                shape_address = matrix(MI, shape_row, x);
+                address = matrix(MI, row, x);
             COLUMN_NORM: begin
-                shape_format = FORMAT_ROOT;
-                shape_tag    = root_job(ROOT_V, x);
+                format = FORMAT_ROOT;
+                tag    = root_job(ROOT_V, x);
             end
             UNIT:
-                shape_address = matrix(UN, y[3:0], x);
+                address = matrix(UN, y[3:0], x);
             COMBINE: begin
-                shape_format = FORMAT_BUFFER;
-                shape_tag    = {5'd0, x[2:0]};
+                format = FORMAT_BUFFER;
+                tag    = {5'd0, x[2:0]};
             end
             COMBINE_SCALE, LOADED_SCALE:
-                shape_address = matrix(BM, x, c);
+                address = matrix(BM, x, c);
             LOADED_SQUARE: begin
-                shape_format  = FORMAT_PIECES3;
-                shape_address = piece(3'd0, x);
+                format  = FORMAT_PIECES3;
+                address = piece(3'd0, x);
             end
             LOADED_SUM: begin
-                shape_format = FORMAT_ROOT_LOADED;
-                shape_tag    = root_job(ROOT_KAPPA, c);
+                format = FORMAT_ROOT_LOADED;
+                tag    = root_job(ROOT_KAPPA, c);
             end
             COEFFICIENT:
-                shape_address = matrix(CM, x, y[3:0]);
+                address = matrix(CM, x, y[3:0]);
             GAIN_ROOT: begin
-                shape_format  = FORMAT_PIECES2;
-                shape_address = piece(3'd0, x);
+                format  = FORMAT_PIECES2;
+                address = piece(3'd0, x);
             end
             GAIN_NORM: begin
-                shape_format  = loaded ? FORMAT_PIECES2 : FORMAT_GAIN;
-                shape_address = piece(3'd3, x);
-                shape_tag     = {5'd0, x[2:0]};
+                format  = loaded ? FORMAT_PIECES2 : FORMAT_GAIN;
+                address = piece(3'd3, x);
+                tag     = {5'd0, x[2:0]};
             end
             GAIN_LOADED: begin
-                shape_format = FORMAT_GAIN;
-                shape_tag    = {5'd0, x[2:0]};
+                format = FORMAT_GAIN;
+                tag    = {5'd0, x[2:0]};
             end
             EXPAND: begin
-                shape_format = FORMAT_WEIGHT;
-                shape_tag    = {x[2:0], y[4:0]};
+                format = FORMAT_WEIGHT;
+                tag    = {x[2:0], y[4:0]};
             end
             default: ;
         endcase
+        return {format, address, tag};
+    endfunction
+
+    // Term template of the op. The operand addresses start at a_start and
+    // b_start and move by their strides every slot. At slot jump_at they are
+    // reloaded from a_jump and b_jump, and again every jump_gap slots (a_jump
+    // moving down a piece each time), and the modes and strides change from
+    // their head to their body values at the first jump. The diagonal
+    // op, whose four slots differ, and the ops that alternate the halves of a
+    // split word take their modes from the slot index instead.
+    localparam logic [8:0] STRIDE_COLUMN = 9'd1;
+    localparam logic [8:0] STRIDE_ROW    = 9'd8;
+    localparam logic [8:0] STRIDE_PIECE  = 9'h1F8;
+    localparam logic [8:0] STRIDE_PORTS  = 9'd32;
+
+    template_t shape_template;
+
+    function automatic template_t op_pattern(input phase_t kind);
+        template_t  pattern;
+        logic [3:0] row;
+        row = x + c;
+        pattern             = '0;
+        pattern.load        = LOAD_NONE;
+        pattern.a_constant  = CONSTANT_ZERO;
+        pattern.a_mode_head = A_COMPLEX;
+        pattern.a_mode_body = A_COMPLEX;
+        pattern.b_mode_head = B_COMPLEX;
+        pattern.b_mode_body = B_COMPLEX;
+
+        case (kind)
+            NOISE_LOAD:
+                pattern.load = LOAD_NOISE;
+
+            DIAGONAL: begin
+                pattern.diagonal     = 1'b1;
+                pattern.shift_second = 1'b1;
+                pattern.a_start      = scalar(SCALAR_LOAD, x);
+                pattern.jump_at      = 5'd2;
+                pattern.a_jump       = matrix(GT, x, x);
+            end
+
+            SQUARES: begin
+                pattern.alternate   = 1'b1;
+                pattern.shift_odd   = 1'b1;
+                pattern.a_start     = scalar(SCALAR_Y, x);
+                pattern.b_mode_head = B_SPLIT;
+                pattern.b_start     = scalar(SCALAR_Y, y[3:0]);
+            end
+
+            EQUILIBRATE: begin
+                pattern.b_mode_head = B_SPLIT;
+                pattern.b_start     = matrix(YY, x, y[3:0]);
+                if (y[3:0] == x) begin
+                    pattern.shift_odd     = 1'b1;
+                    pattern.a_start       = piece(3'd6, x);
+                    pattern.a_stride_head = STRIDE_PIECE;
+                end else begin
+                    pattern.a_start = matrix(GT, x, y[3:0]);
+                end
+            end
+
+            LAMBDA: begin
+                pattern.alternate   = 1'b1;
+                pattern.shift_odd   = 1'b1;
+                pattern.a_start     = scalar(SCALAR_LOAD, x);
+                pattern.b_mode_head = B_SPLIT;
+                pattern.b_start     = matrix(YY, x, x);
+            end
+
+            // scalar row 7, the diagonal piece, then L[c][j] for j < c
+            PIVOT: begin
+                pattern.shift_second  = 1'b1;
+                pattern.shift_jump    = 1'b1;
+                pattern.a_start       = scalar(3'd7, c);
+                pattern.a_stride_head = STRIDE_PIECE;
+                pattern.b_mode_head   = B_ONE;
+                pattern.jump_at       = 5'd2;
+                if (c == 0) begin
+                    pattern.a_mode_body = A_CONSTANT;
+                    pattern.b_mode_body = B_ONE;
+                end else begin
+                    pattern.subtract_body = 1'b1;
+                    pattern.b_mode_body   = B_CONJUGATE;
+                    pattern.a_jump        = matrix(GT, c, 4'd0);
+                    pattern.a_stride_body = STRIDE_COLUMN;
+                    pattern.b_jump        = matrix(GT, c, 4'd0);
+                    pattern.b_stride_body = STRIDE_COLUMN;
+                end
+            end
+
+            // T[x][c], then L[x][j] conj(L[c][j]) for j < c
+            NUMERATOR: begin
+                pattern.shift_jump  = 1'b1;
+                pattern.a_start     = matrix(GT, x, c);
+                pattern.b_mode_head = B_ONE;
+                pattern.jump_at     = 5'd1;
+                if (c == 0) begin
+                    pattern.a_mode_body = A_CONSTANT;
+                    pattern.b_mode_body = B_ONE;
+                end else begin
+                    pattern.subtract_body = 1'b1;
+                    pattern.b_mode_body   = B_CONJUGATE;
+                    pattern.a_jump        = matrix(GT, x, 4'd0);
+                    pattern.a_stride_body = STRIDE_COLUMN;
+                    pattern.b_jump        = matrix(GT, c, 4'd0);
+                    pattern.b_stride_body = STRIDE_COLUMN;
+                end
+            end
+
+            INVERSE_DIAGONAL: begin
+                pattern.a_mode_head = A_CONSTANT;
+                pattern.a_constant  = CONSTANT_QUARTER;
+                pattern.b_mode_head = B_SPLIT;
+                pattern.b_start     = scalar(SCALAR_U, c);
+            end
+
+            FACTOR: begin
+                pattern.shift_after_first = 1'b1;
+                pattern.a_start           = piece(3'd2, x);
+                pattern.a_stride_head     = STRIDE_PIECE;
+                pattern.b_mode_head       = B_SPLIT;
+                pattern.b_start           = scalar(SCALAR_U, c);
+            end
+
+            INVERSE_SUM: begin
+                pattern.a_start       = matrix(GT, row, x);
+                pattern.a_stride_head = STRIDE_COLUMN;
+                pattern.b_start       = matrix(MI, x, x);
+                pattern.b_stride_head = STRIDE_ROW;
+            end
+
+            INVERSE_SCALE: begin
+                pattern.shift_odd     = 1'b1;
+                pattern.subtract      = 1'b1;
+                pattern.a_start       = piece(3'd4, row);
+                pattern.a_stride_head = STRIDE_PIECE;
+                pattern.b_mode_head   = B_SPLIT;
+                pattern.b_start       = scalar(SCALAR_U, row);
+            end
+
+            COLUMN_NORM: begin
+                pattern.a_start       = matrix(MI, x, x);
+                pattern.a_stride_head = STRIDE_ROW;
+                pattern.b_mode_head   = B_CONJUGATE;
+                pattern.b_start       = matrix(MI, x, x);
+                pattern.b_stride_head = STRIDE_ROW;
+            end
+
+            UNIT: begin
+                pattern.a_start     = matrix(MI, y[3:0], x);
+                pattern.b_mode_head = B_SPLIT;
+                pattern.b_start     = scalar(SCALAR_V, x);
+            end
+
+            COMBINE: begin
+                pattern.a_mode_head   = A_CONJUGATE;
+                pattern.a_start       = matrix(MI, x > c ? x : c, x);
+                pattern.a_stride_head = STRIDE_ROW;
+                pattern.b_start       = matrix(UN, x > c ? x : c, c);
+                pattern.b_stride_head = STRIDE_ROW;
+            end
+
+            COMBINE_SCALE: begin
+                pattern.load    = LOAD_BUFFER;
+                pattern.a_start = {6'd0, x[2:0]};
+            end
+
+            LOADED_SQUARE: begin
+                pattern.a_start     = matrix(BM, x, c);
+                pattern.b_mode_head = B_CONJUGATE;
+                pattern.b_start     = matrix(BM, x, c);
+            end
+
+            // lambda_j times the pieces of |B[j][c]|^2, from the top piece down
+            LOADED_SUM: begin
+                pattern.shift_jump    = 1'b1;
+                pattern.a_start       = piece(3'd2, 4'd0);
+                pattern.a_stride_head = STRIDE_COLUMN;
+                pattern.a_stride_body = STRIDE_COLUMN;
+                pattern.a_jump        = piece(3'd1, 4'd0);
+                pattern.b_mode_head   = B_SPLIT;
+                pattern.b_mode_body   = B_SPLIT;
+                pattern.b_start       = scalar(SCALAR_LAMBDA, 4'd0);
+                pattern.b_stride_head = STRIDE_COLUMN;
+                pattern.b_stride_body = STRIDE_COLUMN;
+                pattern.b_jump        = scalar(SCALAR_LAMBDA, 4'd0);
+                pattern.jump_at       = 5'(size);
+                pattern.jump_gap      = 5'(size);
+            end
+
+            LOADED_SCALE: begin
+                pattern.a_start     = matrix(BM, x, c);
+                pattern.b_mode_head = B_SPLIT;
+                pattern.b_start     = scalar(SCALAR_KAPPA, c);
+            end
+
+            COEFFICIENT: begin
+                pattern.a_start     = matrix(BM, x, y[3:0]);
+                pattern.b_mode_head = B_SPLIT;
+                pattern.b_start     = scalar(SCALAR_Y, x);
+            end
+
+            GAIN_ROOT: begin
+                pattern.shift_odd     = 1'b1;
+                pattern.a_start       = piece(3'd6, x);
+                pattern.a_stride_head = STRIDE_PIECE;
+                pattern.b_mode_head   = B_SPLIT;
+                pattern.b_start       = scalar(SCALAR_Y, x);
+            end
+
+            GAIN_NORM: begin
+                pattern.shift_odd     = 1'b1;
+                pattern.a_start       = piece(3'd1, x);
+                pattern.a_stride_head = STRIDE_PIECE;
+                pattern.b_mode_head   = B_SPLIT;
+                pattern.b_start       = scalar(SCALAR_V, x);
+            end
+
+            GAIN_LOADED: begin
+                pattern.shift_odd     = 1'b1;
+                pattern.a_start       = piece(3'd4, x);
+                pattern.a_stride_head = STRIDE_PIECE;
+                pattern.b_mode_head   = B_SPLIT;
+                pattern.b_start       = scalar(SCALAR_KAPPA, x);
+            end
+
+            // conj(h_j[n]) C[j][x] over the members j, for port n = y
+            EXPAND: begin
+                if (x < size) begin
+                    pattern.a_channel     = 1'b1;
+                    pattern.a_mode_head   = A_CONJUGATE;
+                    pattern.a_start       = {1'b1, 3'd0, y[4:0]};
+                    pattern.a_stride_head = STRIDE_PORTS;
+                    pattern.b_start       = matrix(CM, 4'd0, x);
+                    pattern.b_stride_head = STRIDE_ROW;
+                end else begin
+                    pattern.a_mode_head = A_CONSTANT;
+                    pattern.b_mode_head = B_ONE;
+                end
+            end
+
+            default: ;
+        endcase
+        return pattern;
+    endfunction
+
+    // One-hot kind of the generator's phase, registered from current. The
+    // generator takes no op in the first two cycles of a phase, and a drain
+    // holds current at the phase it resumes, so the kind is settled whenever
+    // an op is taken. Each output of the generator is then an AND-OR of the
+    // kinds instead of a decode of the phase.
+    localparam int PHASES = int'(DRAIN) + 1;
+
+    logic [PHASES-1:0] kind;
+    logic [9:0]        shape_size;
+    logic [20:0]       shape_result;
+
+    always_ff @(posedge clk)
+        kind <= PHASES'(1) << current;
+
+    always_comb begin
+        shape_size     = '0;
+        shape_result   = '0;
+        shape_template = '0;
+        for (int index = 0; index < PHASES; index++) begin
+            if (kind[index]) begin
+                shape_size     = shape_size | op_size(phase_t'(index));
+                shape_result   = shape_result | op_result(phase_t'(index));
+                shape_template = shape_template | op_pattern(phase_t'(index));
+            end
+        end
+        {shape_terms, shape_slots}               = shape_size;
+        {shape_format, shape_address, shape_tag} = shape_result;
     end
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk) begin
+        if (!reset && !reset_local && take && kind != PHASES'(1) << phase)
+            $error("op taken in phase %0d with kind %b", phase, kind);
+    end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     logic generate_valid;
     logic take;
@@ -979,7 +1134,6 @@ module zf_solver
         phase_t            phase;
         logic [3:0]        x;
         logic [4:0]        y;
-        logic [3:0]        c;
         logic [4:0]        terms;
         logic [4:0]        slots;
         logic signed [6:0] first;
@@ -988,6 +1142,7 @@ module zf_solver
         logic [8:0]        address;
         logic [7:0]        tag;
         logic              barrier;
+        template_t         pattern;
     } op_t;
 
     op_t        ops_first;
@@ -1008,8 +1163,8 @@ module zf_solver
     // phase drains, so a flag a cycle old is still true.
     logic root_idle;
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             fence     <= 1'b0;
             drained   <= 1'b0;
             root_idle <= 1'b0;
@@ -1023,15 +1178,15 @@ module zf_solver
 
     always_ff @(posedge clk) begin
         if (take && !ops_write)
-            ops_first <= '{phase, x, y[4:0], c, shape_terms, shape_slots, shape_first, shape_second, shape_format,
-                          shape_address, shape_tag, barrier_pending};
+            ops_first <= '{phase, x, y[4:0], shape_terms, shape_slots, shape_first, shape_second, shape_format,
+                          shape_address, shape_tag, barrier_pending, shape_template};
         if (take && ops_write)
-            ops_second <= '{phase, x, y[4:0], c, shape_terms, shape_slots, shape_first, shape_second, shape_format,
-                          shape_address, shape_tag, barrier_pending};
+            ops_second <= '{phase, x, y[4:0], shape_terms, shape_slots, shape_first, shape_second, shape_format,
+                          shape_address, shape_tag, barrier_pending, shape_template};
     end
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             ops_write <= 1'b0;
             ops_read  <= 1'b0;
             ops_count <= '0;
@@ -1048,19 +1203,34 @@ module zf_solver
     // An urgent rsqrt request stalls the terms a cycle late; its grant waits for the gap anyway.
     logic request_seen;
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset)
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
             request_seen <= 1'b0;
         else
             request_seen <= multiply_urgent && !multiply_grant;
     end
 
-    assign hold = request_seen || op_expand && (reserved == 5'd16 || !copy_done);
+    // The full test of the weight queue is a flip-flop kept equal to
+    // reserved == 16, so that the hold, and with it the pop of the op queue,
+    // does not wait for a compare of the count. No room is reserved while the
+    // count is full, because the hold stops the expansion's terms.
+    logic reserved_full;
+
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
+            reserved_full <= 1'b0;
+        else if (reserved_full)
+            reserved_full <= !queue_popped;
+        else
+            reserved_full <= reserved == 5'd15 && reserve && !queue_popped;
+    end
+
+    assign hold = request_seen || op_expand && (reserved_full || !copy_done);
 
     assign issue = term.valid && !hold;
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             op_valid  <= 1'b0;
             t         <= '0;
             slot_last <= 1'b0;
@@ -1078,24 +1248,82 @@ module zf_solver
 
     always_ff @(posedge clk) begin
         if (pop) begin
-            op_phase  <= op_next.phase;
             op_expand <= op_next.phase == EXPAND;
-            op_x      <= op_next.x;
-            op_y      <= op_next.y;
-            op_c      <= op_next.c;
             op_terms  <= op_next.terms;
             op_slots  <= op_next.slots;
-            op_shift   <= result_shift(op_next.phase, op_next.x, op_next.y[3:0], op_next.first, op_next.second, alpha,
-                                       size);
+            op_phase  <= op_next.phase;
+            op_row    <= op_next.x;
+            op_column <= op_next.y[3:0];
+            op_first  <= op_next.first;
+            op_second <= op_next.second;
             op_format  <= op_next.format;
             op_address <= op_next.address;
             op_tag     <= op_next.tag;
         end
     end
 
+    // The op's shift is formed in the cycle after each of its terms is issued,
+    // from the registered op, and joins the term at the datapath's input, so
+    // that neither the pop nor the op queue's select sits in front of its
+    // adders. alpha, the only input that changes during a problem, is final
+    // before the first op that reads it.
+    always_ff @(posedge clk)
+        op_shift <= result_shift(op_phase, op_row, op_column, op_first, op_second, alpha, size);
+
+    always_comb begin
+        issued_term            = issued;
+        issued_term.post.shift = op_shift;
+    end
+
+    // slot state of the op's terms
+    logic advance;
+    logic slot_jump;
+
+    assign advance   = op_valid && !hold;
+    assign slot_jump = slot_until_jump == 5'd1;
+
+    always_ff @(posedge clk) begin
+        if (pop) begin
+            op_template     <= op_next.pattern;
+            op_first_column <= op_next.phase == COMBINE && op_next.x == 0;
+            slot_a_address  <= op_next.pattern.a_start;
+            slot_b_address  <= op_next.pattern.b_start;
+            slot_a_jump     <= op_next.pattern.a_jump;
+            slot_a_stride   <= op_next.pattern.a_stride_head;
+            slot_b_stride   <= op_next.pattern.b_stride_head;
+            slot_until_jump <= op_next.pattern.jump_at;
+            slot_jumped     <= 1'b0;
+            slot_at_jump    <= 1'b0;
+            slot_first      <= 1'b1;
+            slot_second     <= 1'b0;
+            slot_term       <= op_next.terms != 0;
+            slot_last_term  <= op_next.terms == 5'd1;
+        end else if (advance) begin
+            slot_first     <= 1'b0;
+            slot_second    <= slot_first;
+            slot_term      <= t + 5'd1 < op_terms;
+            slot_last_term <= t + 5'd2 == op_terms;
+            slot_at_jump   <= slot_jump;
+            if (slot_jump) begin
+                slot_a_address  <= slot_a_jump;
+                slot_b_address  <= op_template.b_jump;
+                slot_a_jump     <= slot_a_jump + STRIDE_PIECE;
+                slot_a_stride   <= op_template.a_stride_body;
+                slot_b_stride   <= op_template.b_stride_body;
+                slot_until_jump <= op_template.jump_gap;
+                slot_jumped     <= 1'b1;
+            end else begin
+                slot_a_address <= slot_a_address + slot_a_stride;
+                slot_b_address <= slot_b_address + slot_b_stride;
+                if (slot_until_jump != 0)
+                    slot_until_jump <= slot_until_jump - 1'b1;
+            end
+        end
+    end
+
     // The issued term addresses the memories, whose data meets it in the datapath two cycles later.
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             issued <= '0;
         end else begin
             issued       <= term;
@@ -1103,8 +1331,8 @@ module zf_solver
         end
     end
 
-    assign reserve      = issue && op_phase == EXPAND && term.first;
-    assign column_clear = op_valid && op_phase == COMBINE && op_x == 0 && t == 0;
+    assign reserve      = issue && op_expand && slot_first;
+    assign column_clear = op_valid && op_first_column && slot_first;
 
     // next phase after the current one, with the wait it needs
     phase_t            next_phase;
@@ -1211,8 +1439,6 @@ module zf_solver
         endcase
     end
 
-    logic decision_start;
-    logic decision_busy;
 
     function automatic logic [3:0] first_x(input phase_t next, input logic [3:0] column);
         return next inside {NUMERATOR, FACTOR} ? column + 1'b1 : 4'd0;
@@ -1337,7 +1563,7 @@ module zf_solver
                 end
 
             FINISH:
-                if (fence && queue_empty && reserved == 0 && !decision_busy) begin
+                if (fence && outputs_idle) begin
                     phase_d   = IDLE;
                     current_d = IDLE;
                     enter     = 1'b1;
@@ -1385,8 +1611,8 @@ module zf_solver
         endcase
     end
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             phase         <= IDLE;
             resume        <= IDLE;
             current       <= IDLE;
@@ -1427,7 +1653,7 @@ module zf_solver
 `ifndef SYNTHESIS
     /* verilator lint_off SYNCASYNCNET */
     always @(posedge clk) begin
-        if (!reset && current != (phase == DRAIN ? resume : phase))
+        if (!reset && !reset_local && current != (phase == DRAIN ? resume : phase))
             $error("current phase %0d, phase %0d, resume %0d", current, phase, resume);
     end
     /* verilator lint_on SYNCASYNCNET */
@@ -1451,8 +1677,8 @@ module zf_solver
 
     // rsqrt results of the current batch, in the order their jobs were made
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset)
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
             root_results <= '0;
         else if (phase == RECEIVE || phase_d == COLUMN_NORM && phase != COLUMN_NORM)
             root_results <= '0;
@@ -1525,24 +1751,40 @@ module zf_solver
     assign decision_start = phase == DRAIN && resume == EXPAND && fence
                          || phase == RECEIVE && group_take && group_last && (receive_header || count == 0);
     assign decision_busy  = decision_word != 5'd17;
-    assign decision_layer = decision_word > 5'd8 ? 4'(decision_word - 5'd9) : 4'(decision_word - 5'd1);
-    assign gain_word      = decision_word > 5'd8 && decision_layer < size;
+
+    // The layer of the record word (word - 1, or word - 9 for a gain word) and
+    // its tests against K are registers that step with the word, so that the
+    // word's adders and compares are not in front of the gain registers and
+    // the record word.
+    logic [3:0] layer_next;
+    logic       layer_used;
+
+    assign layer_next = decision_word == 5'd8 ? 4'd0 : decision_layer + 1'b1;
 
     // gain word: read the exponents, add them, then shift the mantissa into [2^15, 2^16)
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
             decision_word  <= 5'd17;
+            decision_layer <= 4'd8;
+            layer_used     <= 1'b0;
+            gain_word      <= 1'b0;
             decision_step  <= '0;
             decision_valid <= 1'b0;
         end else begin
             if (decision_start) begin
-                decision_word <= '0;
-                decision_step <= '0;
+                decision_word  <= '0;
+                decision_layer <= 4'd15;
+                layer_used     <= 1'b0;
+                gain_word      <= 1'b0;
+                decision_step  <= '0;
             end else if (decision_valid) begin
                 if (decision_ready) begin
                     decision_valid <= 1'b0;
                     decision_step  <= '0;
                     decision_word  <= decision_word + 1'b1;
+                    decision_layer <= layer_next;
+                    layer_used     <= layer_next < size;
+                    gain_word      <= decision_word >= 5'd8 && layer_next < size;
                 end
             end else if (decision_busy) begin
                 if (!gain_word)
@@ -1583,8 +1825,8 @@ module zf_solver
         if (decision_word == 0)
             decision_data = {16'd0, 3'd0, problem, flags, size};
         else if (decision_word <= 5'd8)
-            decision_data = decision_layer < size ? {26'd0, candidate[decision_layer[2:0]]} : 32'hFF;
-        else if (decision_layer < size)
+            decision_data = layer_used ? {26'd0, candidate[decision_layer[2:0]]} : 32'hFF;
+        else if (layer_used)
             decision_data = {8'd0, gain_exponent, gain_mantissa[15:0]};
         else
             decision_data = '0;
