@@ -1,10 +1,10 @@
 // Frame builder of one link on its sclk. Commands from the link sequencer
 // start slot frames, read from one of two weight buffers, and fallback frames,
 // taken from a copy of the fallback beam made when the command arrives. A
-// word-by-word state machine picks each word, a read pipeline brings the
-// weights out of the buffers, and the CRC is added in the last stage. An
-// abort ends a frame in its payload with two abort words, and the fallback
-// frame that follows an abort is sent twice.
+// word-by-word state machine picks each word, a read pipeline running two
+// words ahead of it brings the weights out of the buffers, and the CRC is
+// added in the last stage. An abort ends a frame in its payload with two abort
+// words, and the fallback frame that follows an abort is sent twice.
 module link_framer
     import mimo_pkg::*;
 #(
@@ -34,7 +34,8 @@ module link_framer
 
     output logic [15:0]            link_word
 );
-    localparam int BANKS = 7;
+    localparam int BANKS       = 7;
+    localparam int RING_GROUPS = 4;
 
     localparam logic [12:0] SLOT_LENGTH     = 13'(SLOT_PAYLOAD_WORDS);
     localparam logic [12:0] FALLBACK_LENGTH = 13'(FALLBACK_PAYLOAD_WORDS);
@@ -59,7 +60,7 @@ module link_framer
         end
     end
 
-    logic [8:0]  read_offset;
+    logic [12:0] read_count;
     logic [1:0][BANKS-1:0][31:0] read_data;
 
     for (genvar b = 0; b < 2; b++) begin : gen_buffer
@@ -71,20 +72,62 @@ module link_framer
                 .wr_data(write_data),
                 .rd_clk(sclk),
                 .rd_en(1'b1),
-                .rd_addr(read_offset),
+                .rd_addr(read_count[9:1]),
                 .rd_data(read_data[b][k])
             );
+        end
+    end
+
+    // command register
+    // The crossing's word is registered before the framer acts on it. The
+    // state machine and the word pipeline behind it are each a cycle later
+    // and a stage shorter than the crossing's word would suggest, so a
+    // command still acts in the state that it was taken in and link words
+    // leave in the same cycles as with an unregistered command.
+    logic        take_slot, take_fallback, take_abort;
+    logic [15:0] taken_target;
+    logic        taken_buffer;
+    logic [15:0] taken_flags;
+    logic        take;
+
+    // Ready is a flop rather than the reset net itself, which reaches every
+    // flop of the framer and is too slow to gate the command logic.
+    always_ff @(posedge sclk or posedge sclk_reset) begin
+        if (sclk_reset)
+            command_ready <= 1'b0;
+        else
+            command_ready <= 1'b1;
+    end
+
+    assign take = command_valid && command_ready;
+
+    always_ff @(posedge sclk or posedge sclk_reset) begin
+        if (sclk_reset) begin
+            take_slot     <= 1'b0;
+            take_fallback <= 1'b0;
+            take_abort    <= 1'b0;
+            taken_target  <= '0;
+            taken_buffer  <= 1'b0;
+            taken_flags   <= '0;
+        end else begin
+            take_slot     <= take && command_kind == FRAME_SLOT;
+            take_fallback <= take && command_kind == FRAME_FALLBACK;
+            take_abort    <= take && command_kind == FRAME_ABORT;
+            taken_target  <= command_target;
+            taken_buffer  <= command_buffer;
+            taken_flags   <= command_flags;
         end
     end
 
     // frame state
     typedef enum logic [3:0] {
         IDLE, SYNC0, SYNC1, HEAD0, HEAD1, HEAD2, HEAD3, PAYLOAD, CRC_HIGH, CRC_LOW,
-        ABORT0, ABORT1
+        ABORT0, ABORT1, WAKE
     } state_t;
 
     state_t      state;
     logic [12:0] count;
+    logic        last_word;
     logic        frame_slot;
     logic        frame_buffer;
     logic [15:0] frame_target;
@@ -101,51 +144,28 @@ module link_framer
     logic [15:0] fallback_pending_flags;
     logic        abort_request;
 
-    // The fallback beam is held as a ring of 32 words that turns once per
-    // payload word, so a whole frame leaves it as it was loaded.
-    logic [31:0][15:0] ring;
-    logic [31:0][15:0] ring_load;
-    logic [15:0]       ring_head;
-
-    assign ring_head = ring[0];
-
-    for (genvar q = 0; q < LINK_PORTS; q++) begin : gen_ring
-        assign ring_load[2 * q]     = fallback_weights[q][31:16];
-        assign ring_load[2 * q + 1] = fallback_weights[q][15:0];
-    end
-
-    logic take;
-    logic take_slot, take_fallback, take_abort;
     logic in_body;
+    logic cut;
     logic abort_now, abort;
     logic leave_payload;
 
-    // Ready is a flop rather than the reset net itself, which reaches every
-    // flop of the framer and is too slow to gate the command logic.
-    always_ff @(posedge sclk or posedge sclk_reset) begin
-        if (sclk_reset)
-            command_ready <= 1'b0;
-        else
-            command_ready <= 1'b1;
-    end
-
-    assign take          = command_valid && command_ready;
-    assign take_slot     = take && command_kind == FRAME_SLOT;
-    assign take_fallback = take && command_kind == FRAME_FALLBACK;
-    assign take_abort    = take && command_kind == FRAME_ABORT;
-
     assign in_body   = state == SYNC0 || state == SYNC1 || state == HEAD0 || state == HEAD1
                     || state == HEAD2 || state == HEAD3 || state == PAYLOAD;
-    assign abort_now = in_body && (take_abort || (take_fallback && !frame_slot));
-    assign abort     = abort_request || abort_now;
+    // Only HEAD3 and PAYLOAD act on an abort, and both are in the body, so
+    // the state decode of in_body stays off the state's own path.
+    assign cut       = take_abort || (take_fallback && !frame_slot);
+    assign abort_now = in_body && cut;
+    assign abort     = abort_request || cut;
 
-    assign leave_payload = (state == HEAD3 && abort)
-                        || (state == PAYLOAD && (abort || count == frame_length - 1'b1));
+    assign leave_payload = (state == HEAD3 && abort) || (state == PAYLOAD && (abort || last_word));
 
+    // WAKE is the cycle that the state machine lags the reset by, and it
+    // sends idle like the pipeline stages ahead of it.
     always_ff @(posedge sclk or posedge sclk_reset) begin
         if (sclk_reset) begin
-            state                   <= ABORT0;
+            state                   <= WAKE;
             count                   <= '0;
+            last_word               <= 1'b0;
             frame_slot              <= 1'b0;
             frame_buffer            <= 1'b0;
             frame_target            <= '0;
@@ -160,27 +180,18 @@ module link_framer
             fallback_pending_target <= '0;
             fallback_pending_flags  <= '0;
             abort_request           <= 1'b0;
-            ring                    <= '0;
-            buffer_done             <= '0;
         end else begin
-            buffer_done <= '0;
-
             // commands
-            if (take_slot) begin
-                if (slot_pending) begin
-                    buffer_done[command_buffer] <= 1'b1;
-                end else begin
-                    slot_pending        <= 1'b1;
-                    slot_pending_buffer <= command_buffer;
-                    slot_pending_target <= command_target;
-                    slot_pending_flags  <= command_flags;
-                end
+            if (take_slot && !slot_pending) begin
+                slot_pending        <= 1'b1;
+                slot_pending_buffer <= taken_buffer;
+                slot_pending_target <= taken_target;
+                slot_pending_flags  <= taken_flags;
             end
 
             if (take_fallback || take_abort) begin
-                ring                    <= ring_load;
-                fallback_pending_target <= command_target;
-                fallback_pending_flags  <= command_flags;
+                fallback_pending_target <= taken_target;
+                fallback_pending_flags  <= taken_flags;
                 if (take_abort)
                     fallback_pending <= 2'd2;
                 else if (fallback_pending == '0)
@@ -188,12 +199,16 @@ module link_framer
             end
 
             if (take_abort && slot_pending) begin
-                slot_pending                     <= 1'b0;
-                buffer_done[slot_pending_buffer] <= 1'b1;
+                slot_pending <= 1'b0;
             end
 
             if (abort_now)
                 abort_request <= 1'b1;
+
+            // The last payload word is known a cycle ahead, from the two
+            // frame lengths, so the compare is off the state's path.
+            last_word <= state == PAYLOAD
+                      && count == (frame_slot ? SLOT_LENGTH - 13'd2 : FALLBACK_LENGTH - 13'd2);
 
             // frame state
             case (state)
@@ -232,11 +247,9 @@ module link_framer
                 end
                 PAYLOAD: begin
                     count <= count + 1'b1;
-                    if (!frame_slot && !take_fallback && !take_abort)
-                        ring <= {ring_head, ring[31:1]};
                     if (abort)
                         state <= ABORT0;
-                    else if (count == frame_length - 1'b1)
+                    else if (last_word)
                         state <= CRC_HIGH;
                 end
                 CRC_HIGH: state <= CRC_LOW;
@@ -246,19 +259,102 @@ module link_framer
                     state         <= ABORT1;
                 end
                 ABORT1: state <= IDLE;
+                WAKE:   state <= ABORT0;
                 default: state <= IDLE;
             endcase
+        end
+    end
 
+    // buffers done
+    // A dropped or cancelled slot command and the end of a payload are
+    // registered apart and merged a cycle later, which no receiver sees.
+    logic [1:0] drop_done, payload_done;
+
+    always_ff @(posedge sclk or posedge sclk_reset) begin
+        if (sclk_reset) begin
+            drop_done    <= '0;
+            payload_done <= '0;
+            buffer_done  <= '0;
+        end else begin
+            drop_done    <= '0;
+            payload_done <= '0;
+            if (take_slot && slot_pending)
+                drop_done[taken_buffer] <= 1'b1;
+            if (take_abort && slot_pending)
+                drop_done[slot_pending_buffer] <= 1'b1;
             if (leave_payload && frame_slot)
-                buffer_done[frame_buffer] <= 1'b1;
+                payload_done[frame_buffer] <= 1'b1;
+            buffer_done <= drop_done | payload_done;
+        end
+    end
+
+    // fallback beam
+    // The beam is held as a ring of 32 words that turns once per payload
+    // word, so a whole frame leaves it as it was loaded. It loads in the
+    // cycle after the take, while the beam is still held, since the sequencer
+    // changes it only after the crossing's acknowledge has come back. Each
+    // group of eight words has its own load and turn flops. The turn flag is
+    // set for the
+    // next cycle of a fallback frame's payload. An abort in a fallback frame
+    // always comes with a load, and abort_request is never set in a payload,
+    // so the flag needs neither.
+    logic [31:0][15:0]           ring;
+    logic [31:0][15:0]           ring_load;
+    logic [15:0]                 ring_head;
+    logic                        ring_word;
+
+    assign ring_head = ring[0];
+
+    for (genvar q = 0; q < LINK_PORTS; q++) begin : gen_ring_load
+        assign ring_load[2 * q]     = fallback_weights[q][31:16];
+        assign ring_load[2 * q + 1] = fallback_weights[q][15:0];
+    end
+
+    logic payload_next;
+
+    assign payload_next = !frame_slot && ((state == HEAD3 && !abort_request)
+                                          || (state == PAYLOAD && !last_word));
+
+    always_ff @(posedge sclk or posedge sclk_reset) begin
+        if (sclk_reset)
+            ring_word <= 1'b0;
+        else
+            ring_word <= payload_next && !(take_abort || take_fallback);
+    end
+
+    // Each copy is a process of its own with keep, because synthesis merges
+    // identical flops otherwise.
+    for (genvar g = 0; g < RING_GROUPS; g++) begin : gen_ring
+        localparam int FIRST = 8 * g;
+
+        (* keep *) logic ring_take, ring_turn;
+
+        (* keep *)
+        always_ff @(posedge sclk or posedge sclk_reset) begin
+            if (sclk_reset) begin
+                ring_take <= 1'b0;
+                ring_turn <= 1'b0;
+            end else begin
+                ring_take <= take && (command_kind == FRAME_FALLBACK || command_kind == FRAME_ABORT);
+                ring_turn <= payload_next && !ring_take;
+            end
+        end
+
+        always_ff @(posedge sclk or posedge sclk_reset) begin
+            if (sclk_reset) begin
+                ring[FIRST +: 8] <= '0;
+            end else if (ring_take) begin
+                ring[FIRST +: 8] <= ring_load[FIRST +: 8];
+            end else if (ring_turn) begin
+                for (int w = 0; w < 8; w++)
+                    ring[FIRST + w] <= ring[(FIRST + w + 1) % 32];
+            end
         end
     end
 
     // word of this cycle
     logic [15:0] word0;
     logic        from_ram0, covered0, start0, crc_high0, crc_low0;
-
-    assign read_offset = count[9:1];
 
     always_comb begin
         word0     = LINK_IDLE;
@@ -275,7 +371,7 @@ module link_framer
             HEAD2:    begin word0 = frame_flags; covered0 = 1'b1; end
             HEAD3:    begin word0 = 16'(frame_length); covered0 = 1'b1; end
             PAYLOAD:  begin
-                word0     = frame_slot ? 16'd0 : ring_head;
+                word0     = ring_word ? ring_head : 16'd0;
                 from_ram0 = frame_slot;
                 covered0  = 1'b1;
             end
@@ -286,60 +382,72 @@ module link_framer
         endcase
     end
 
-    // read pipeline: address, EBR, output register, bank select
-    logic [15:0]           word1, word2, word3;
-    logic [4:0]            kind1, kind2, kind3;
-    logic [1:0][BANKS-1:0] high0, low0, high1, low1, high2, low2;
-    logic [1:0][15:0]      part2, part3;
+    // read pipeline
+    // The buffers are read two words ahead of the state machine: the EBR
+    // output register brings a word out in the cycle of its state, the bank
+    // select of each buffer has the next cycle, and the half select and the
+    // merge with the other words the one after.
+    logic [1:0][BANKS-1:0] bank_select0, bank_select1, bank_select2;
+    logic [1:0][31:0]      bank_merged, bank_word;
 
     for (genvar b = 0; b < 2; b++) begin : gen_select
-        logic [BANKS-1:0][15:0] term;
+        logic [BANKS-1:0][31:0] term;
 
         for (genvar k = 0; k < BANKS; k++) begin : gen_bank
-            assign high0[b][k] = from_ram0 && frame_buffer == 1'(b) && count[12:10] == 3'(k) && !count[0];
-            assign low0[b][k]  = from_ram0 && frame_buffer == 1'(b) && count[12:10] == 3'(k) && count[0];
-            assign term[k]     = (read_data[b][k][31:16] & {16{high2[b][k]}})
-                               | (read_data[b][k][15:0] & {16{low2[b][k]}});
+            assign bank_select0[b][k] = frame_buffer == 1'(b) && read_count[12:10] == 3'(k);
+            assign term[k]            = read_data[b][k] & {32{bank_select2[b][k]}};
         end
 
-        assign part2[b] = merge_banks(term);
+        assign bank_merged[b] = merge_banks(term);
     end
 
-    function automatic logic [15:0] merge_banks(input logic [BANKS*16-1:0] terms);
-        logic [15:0] merged;
+    function automatic logic [31:0] merge_banks(input logic [BANKS*32-1:0] terms);
+        logic [31:0] merged;
         merged = '0;
         for (int k = 0; k < BANKS; k++)
-            merged = merged | terms[16 * k +: 16];
+            merged = merged | terms[32 * k +: 32];
         return merged;
     endfunction
 
     always_ff @(posedge sclk or posedge sclk_reset) begin
         if (sclk_reset) begin
+            read_count   <= '0;
+            bank_select1 <= '0;
+            bank_select2 <= '0;
+            bank_word    <= '0;
+        end else begin
+            read_count   <= state == HEAD1 ? 13'd0 : read_count + 1'b1;
+            bank_select1 <= bank_select0;
+            bank_select2 <= bank_select1;
+            bank_word    <= bank_merged;
+        end
+    end
+
+    // word pipeline
+    logic [15:0] word1, word2;
+    logic        high1, low1;
+    logic [3:0]  kind1, kind2;
+
+    always_ff @(posedge sclk or posedge sclk_reset) begin
+        if (sclk_reset) begin
             word1 <= LINK_IDLE;
             word2 <= LINK_IDLE;
-            word3 <= LINK_IDLE;
+            high1 <= 1'b0;
+            low1  <= 1'b0;
             kind1 <= '0;
             kind2 <= '0;
-            kind3 <= '0;
-            high1 <= '0;
-            low1  <= '0;
-            high2 <= '0;
-            low2  <= '0;
-            part3 <= '0;
         end else begin
             word1 <= word0;
-            kind1 <= {from_ram0, covered0, start0, crc_high0, crc_low0};
-            high1 <= high0;
-            low1  <= low0;
+            high1 <= from_ram0 && !count[0];
+            low1  <= from_ram0 && count[0];
+            kind1 <= {covered0, start0, crc_high0, crc_low0};
 
-            word2 <= word1;
+            // A slot frame's payload word is zero in word1, so the buffer
+            // word is merged in by OR.
+            word2 <= word1
+                   | ((bank_word[0][31:16] | bank_word[1][31:16]) & {16{high1}})
+                   | ((bank_word[0][15:0] | bank_word[1][15:0]) & {16{low1}});
             kind2 <= kind1;
-            high2 <= high1;
-            low2  <= low1;
-
-            word3 <= word2;
-            kind3 <= kind2;
-            part3 <= part2;
         end
     end
 
@@ -355,13 +463,55 @@ module link_framer
         return value;
     endfunction
 
+    // The update is linear, so the word's share of it is taken a cycle
+    // ahead and the loop itself only folds the old CRC. Each bit of the fold
+    // is an XOR of at most 11 inputs, taken in kept groups of four, since ABC
+    // otherwise maps it into four LUT levels.
+    function automatic logic [31:0] fold_row(input logic [4:0] i);
+        logic [31:0] column, row;
+        for (int j = 0; j < 32; j++) begin
+            column = crc_word(32'd1 << j, 16'd0);
+            row[j] = column[i];
+        end
+        return row;
+    endfunction
+
     logic [15:0] word_last;
+    logic [31:0] word_share;
     logic        covered_last, start_last, crc_high_last, crc_low_last;
     logic [31:0] crc;
+    logic [31:0] crc_next;
+
+    for (genvar i = 0; i < 32; i++) begin : gen_fold
+        localparam logic [31:0] ROW = fold_row(5'(i));
+
+        if ($countones(ROW) > 11) begin : gen_row_check
+            $error("link_framer: CRC fold row %0d has more than 11 taps", i);
+        end
+
+        logic [11:0]           taps;
+        (* keep *) logic [2:0] part;
+
+        always_comb begin
+            int used;
+            taps    = '0;
+            taps[0] = word_share[i];
+            used    = 1;
+            for (int j = 0; j < 32; j++)
+                if (ROW[j]) begin
+                    taps[used] = crc[j];
+                    used++;
+                end
+        end
+
+        assign part        = {^taps[11:8], ^taps[7:4], ^taps[3:0]};
+        assign crc_next[i] = ^part;
+    end
 
     always_ff @(posedge sclk or posedge sclk_reset) begin
         if (sclk_reset) begin
             word_last     <= LINK_IDLE;
+            word_share    <= '0;
             covered_last  <= 1'b0;
             start_last    <= 1'b0;
             crc_high_last <= 1'b0;
@@ -369,16 +519,17 @@ module link_framer
             crc           <= '1;
             link_word     <= LINK_IDLE;
         end else begin
-            word_last     <= kind3[4] ? (part3[0] | part3[1]) : word3;
-            covered_last  <= kind3[3];
-            start_last    <= kind3[2];
-            crc_high_last <= kind3[1];
-            crc_low_last  <= kind3[0];
+            word_last     <= word2;
+            word_share    <= crc_word('0, word2);
+            covered_last  <= kind2[3];
+            start_last    <= kind2[2];
+            crc_high_last <= kind2[1];
+            crc_low_last  <= kind2[0];
 
             if (start_last)
                 crc <= '1;
             else if (covered_last)
-                crc <= crc_word(crc, word_last);
+                crc <= crc_next;
 
             if (crc_high_last)
                 link_word <= ~crc[31:16];

@@ -52,7 +52,16 @@ module tb_link_framer;
         events = $fopen("events.txt", "w");
     end
 
+    // The framer registers a taken command and acts on it in the next cycle,
+    // so the state logged with a command is the one of that next cycle, while
+    // its word index stays that of the taking edge.
+    string taken_line = "";
+
     always @(posedge sclk) begin
+        if (taken_line != "") begin
+            $fdisplay(events, "%s %0d %0d", taken_line, int'(dut.state), int'(dut.count));
+            taken_line = "";
+        end
         if (command_valid && command_ready) begin
             takes++;
             if (sclk_reset) begin
@@ -60,8 +69,8 @@ module tb_link_framer;
                 errors++;
             end
             if (capturing)
-                $fdisplay(events, "command %0d %0d %04x %04x %0d %0d %0d", words, command_kind, command_target,
-                          command_flags, command_buffer, int'(dut.state), int'(dut.count));
+                taken_line = $sformatf("command %0d %0d %04x %04x %0d", words, command_kind, command_target,
+                                       command_flags, command_buffer);
         end
         if (capturing) begin
             $fdisplay(file, "%04x", link_word);
@@ -109,12 +118,27 @@ module tb_link_framer;
             @(negedge sclk);
     endtask
 
-    // Waits for a falling edge at which the framer is in the given state (and
-    // payload word), so that a command offered there is taken in it.
+    // Waits for a falling edge one cycle before the framer is in the given
+    // state (and payload word), so that a command offered there is taken at
+    // the next edge and acted on in that state. IDLE means staying idle, and
+    // SYNC0 leaving idle with a slot frame held.
+    function automatic bit state_next(input int state, input int count);
+        int now, word;
+        now  = int'(dut.state);
+        word = int'(dut.count);
+        case (state)
+            IDLE:     return now == IDLE && !dut.slot_pending && dut.fallback_pending == '0;
+            SYNC0:    return now == IDLE && dut.slot_pending && dut.fallback_pending == '0;
+            PAYLOAD:  return count == 0 ? now == HEAD3 : now == PAYLOAD && word == count - 1;
+            CRC_HIGH: return now == PAYLOAD && word == LAST_PAYLOAD;
+            default:  return now == state - 1;
+        endcase
+    endfunction
+
     task automatic wait_state(input int state, input int count);
         do
             @(negedge sclk);
-        while (!(int'(dut.state) == state && (state != PAYLOAD || int'(dut.count) == count)));
+        while (!state_next(state, count));
     endtask
 
     task automatic begin_case(input string name);

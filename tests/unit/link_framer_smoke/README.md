@@ -2,8 +2,9 @@
 
 The testbench drives one link_framer through a sequence of cases and writes
 every sclk word after the first reset to `words.txt`, with the case starts,
-the taken commands (with the framer's state and payload word at the take) and
-the reset edges in `events.txt`. `check_frames.py` runs a receiver over the
+the taken commands and the reset edges in `events.txt`. A command is logged
+at the edge that takes it, with the framer's state and payload word of the
+next cycle, in which the framer acts on the registered command. `check_frames.py` runs a receiver over the
 capture as the device would, hunting for sync, counting the payload, dropping
 a frame on 0x8000 and checking the CRC with zlib.crc32, and then checks each
 case in its own span of words. `run.sh` ends with
@@ -14,8 +15,8 @@ case and no other.
 ## Cases
 
 Every abort case starts a slot frame from buffer 0 and offers the abort
-command at a falling edge where the framer is in the named state, so that it
-is taken in that state. Latencies are in sclk cycles from the edge that takes
+command at the falling edge before the framer enters the named state, so that
+it is taken at the next edge and acted on in that state. Latencies are in sclk cycles from the edge that takes
 the command to the first abort word, to the flags word of the first fallback
 frame (the mark) and to the last word of the second fallback frame.
 
