@@ -4,7 +4,9 @@
 // unlocked, every well-formed PPS that comes a slot or more after both the
 // reset and the last fault is offered to the tx side as a recovery candidate,
 // and an accept that comes back within ACCEPT_CYCLES of its pps_high
-// realigns the counters to that pulse.
+// realigns the counters to that pulse. The counters take the realignment
+// and the slot boundary from registers, with a copy for each group of
+// counters, because each of the two drives about a hundred flops.
 module slot_timing #(
     parameter int CYCLES_PER_SLOT   = 125_000,
     parameter int CYCLES_PER_SECOND = 125_000_000,
@@ -128,53 +130,119 @@ module slot_timing #(
     end
 
     // time since the last pps_high
+    // since_full stands for since_pps == SINCE_LIMIT, taken a cycle ahead.
     logic [SECOND_BITS-1:0] since_pps;
     logic                   since_valid;
+    logic                   since_full;
 
     always_ff @(posedge tim_clk or posedge tim_reset) begin
         if (tim_reset) begin
             since_pps   <= '0;
             since_valid <= 1'b0;
+            since_full  <= 1'b0;
         end else if (pps_start) begin
             since_pps   <= SECOND_BITS'(1);
             since_valid <= 1'b1;
-        end else if (since_pps != SINCE_LIMIT) begin
-            since_pps <= since_pps + 1'b1;
+            since_full  <= 1'b0;
+        end else if (!since_full) begin
+            since_pps  <= since_pps + 1'b1;
+            since_full <= since_pps == SINCE_LIMIT - 1'b1;
         end
     end
 
+    // realignment
+    // The lock and the window flags act on the accept at once, as before,
+    // but the counters take a registered copy of it a cycle later. They load
+    // the time since pps_high plus two, taken in the accept's cycle, so they
+    // come out exactly as if they had been loaded a cycle earlier with that
+    // time plus one. Ticks and window flags wait for that cycle to pass.
+    localparam int COPIES = 3;
+    localparam int COUNTERS = 0, SECONDS_COPY = 1, WINDOW_COPY = 2;
+
+    logic                 realign_now;
+    logic [SLOT_BITS-1:0] realign_phase;
+    logic [COPIES-1:0]    realign;
+    logic [47:0]          candidate_word;
+    logic [15:0]          candidate_product;
+
+    always_ff @(posedge tim_clk or posedge tim_reset) begin
+        if (tim_reset)
+            realign_phase <= '0;
+        else
+            realign_phase <= SLOT_BITS'(since_pps + 2'd2);
+    end
+
     // slot counters
+    // The boundary flag stands for slot_cycle == LAST_CYCLE and is taken a
+    // cycle ahead. The last-slot flag lags slot_in_second by a cycle, which
+    // is never at a boundary.
     logic [SLOT_BITS-1:0]  slot_cycle;
     logic [INDEX_BITS-1:0] slot_in_second;
     logic [15:0]           slot_number;
     logic [47:0]           seconds;
-    logic                  realign;
-    logic [47:0]           candidate_word;
-    logic [15:0]           candidate_product;
+    logic [COPIES-1:0]     slot_last;
+    logic                  slot_first;
+    logic                  second_last;
+
+    // Each copy is a process of its own with keep, because synthesis merges
+    // identical flops otherwise.
+    for (genvar c = 0; c < COPIES; c++) begin : gen_copy
+        (* keep *)
+        always_ff @(posedge tim_clk or posedge tim_reset) begin
+            if (tim_reset) begin
+                realign[c]   <= 1'b0;
+                slot_last[c] <= 1'b0;
+            end else begin
+                realign[c]   <= realign_now;
+                slot_last[c] <= !realign[c] && slot_cycle == LAST_CYCLE - 1'b1;
+            end
+        end
+    end
 
     always_ff @(posedge tim_clk or posedge tim_reset) begin
         if (tim_reset) begin
-            slot_cycle     <= '0;
+            slot_first  <= 1'b1;
+            second_last <= 1'b0;
+        end else begin
+            slot_first  <= slot_last[WINDOW_COPY] && !realign[WINDOW_COPY];
+            second_last <= slot_in_second == LAST_SLOT;
+        end
+    end
+
+    always_ff @(posedge tim_clk or posedge tim_reset) begin
+        if (tim_reset)
+            slot_cycle <= '0;
+        else if (realign[COUNTERS])
+            slot_cycle <= realign_phase;
+        else if (slot_last[COUNTERS])
+            slot_cycle <= '0;
+        else
+            slot_cycle <= slot_cycle + 1'b1;
+    end
+
+    always_ff @(posedge tim_clk or posedge tim_reset) begin
+        if (tim_reset) begin
             slot_in_second <= '0;
             slot_number    <= '0;
-            seconds        <= '0;
-        end else if (realign) begin
-            slot_cycle     <= SLOT_BITS'(since_pps + 1'b1);
+        end else if (realign[COUNTERS]) begin
             slot_in_second <= '0;
             slot_number    <= candidate_product;
-            seconds        <= candidate_word;
-        end else if (slot_cycle == LAST_CYCLE) begin
-            slot_cycle  <= '0;
+        end else if (slot_last[COUNTERS]) begin
             slot_number <= slot_number + 1'b1;
-            if (slot_in_second == LAST_SLOT) begin
+            if (second_last)
                 slot_in_second <= '0;
-                seconds        <= seconds + 1'b1;
-            end else begin
+            else
                 slot_in_second <= slot_in_second + 1'b1;
-            end
-        end else begin
-            slot_cycle <= slot_cycle + 1'b1;
         end
+    end
+
+    always_ff @(posedge tim_clk or posedge tim_reset) begin
+        if (tim_reset)
+            seconds <= '0;
+        else if (realign[SECONDS_COPY])
+            seconds <= candidate_word;
+        else if (slot_last[SECONDS_COPY] && second_last)
+            seconds <= seconds + 1'b1;
     end
 
     // second boundary window, registered from the counters' next values
@@ -185,7 +253,7 @@ module slot_timing #(
             in_window       <= 1'b0;
             early_in_window <= 1'b0;
             window_closed   <= 1'b0;
-        end else if (realign) begin
+        end else if (realign_now || realign[WINDOW_COPY]) begin
             in_window       <= 1'b0;
             early_in_window <= 1'b0;
             window_closed   <= 1'b0;
@@ -234,7 +302,7 @@ module slot_timing #(
     logic                 settled;
     logic [SLOT_BITS-1:0] settle_count;
 
-    assign realign = accept && candidate_pending && !locked;
+    assign realign_now = accept && candidate_pending && !locked;
 
     always_comb begin
         fault      = 1'b0;
@@ -256,22 +324,40 @@ module slot_timing #(
         end
     end
 
-    // The count restarts at 1 in the fault cycle, so that a pps_high exactly
+    // The fault cycle counts as cycle 1, so that a pps_high exactly
     // CYCLES_PER_SLOT cycles after the fault is the first candidate, as it is
     // after the end of a reset. A late pulse just after a missing-pulse fault
-    // would otherwise be taken and move the phase.
+    // would otherwise be taken and move the phase. The restart is registered
+    // and loads 2, the count of the cycle after the fault, and a pulse in
+    // that cycle sees the restart instead of settled.
+    logic settle_restart;
+
+    always_ff @(posedge tim_clk or posedge tim_reset) begin
+        if (tim_reset)
+            settle_restart <= 1'b0;
+        else
+            settle_restart <= fault;
+    end
+
     always_ff @(posedge tim_clk or posedge tim_reset) begin
         if (tim_reset) begin
             settled      <= 1'b0;
             settle_count <= '0;
-        end else if (fault) begin
+        end else if (settle_restart) begin
             settled      <= 1'b0;
-            settle_count <= SLOT_BITS'(1);
+            settle_count <= SLOT_BITS'(2);
         end else if (!settled) begin
             settle_count <= settle_count + 1'b1;
             settled      <= settle_count == LAST_CYCLE;
         end
     end
+
+    // An event is decided in the cycle of its cause and loaded a cycle
+    // later, when pps_word still holds the same word. While it waits, no
+    // other event is taken, as if it were already valid.
+    logic       report;
+    logic [4:0] report_kind;
+    logic       report_pair;
 
     // A pulse that starts right after a word has ended is handled after that
     // word, so that its own settings win.
@@ -293,9 +379,21 @@ module slot_timing #(
             event_kind        <= EVENT_CANDIDATE;
             event_word        <= '0;
             event_pair        <= 1'b0;
+            report            <= 1'b0;
+            report_kind       <= EVENT_CANDIDATE;
+            report_pair       <= 1'b0;
         end else begin
+            report <= 1'b0;
+
             if (event_valid && event_ready)
                 event_valid <= 1'b0;
+
+            if (report) begin
+                event_valid <= 1'b1;
+                event_kind  <= report_kind;
+                event_word  <= pps_word;
+                event_pair  <= report_pair;
+            end
 
             if (pps_malformed) begin
                 previous_good <= 1'b0;
@@ -306,21 +404,20 @@ module slot_timing #(
                 previous_good <= 1'b1;
                 previous_next <= pps_word + 1'b1;
                 checking      <= 1'b0;
-                if (!locked && candidate_alive && !too_close && !event_valid) begin
+                if (!locked && candidate_alive && !too_close && !event_valid && !report) begin
                     candidate_pending <= 1'b1;
                     candidate_word    <= pps_word;
                     candidate_product <= pps_product;
-                    event_valid       <= 1'b1;
-                    event_kind        <= EVENT_CANDIDATE;
-                    event_word        <= pps_word;
-                    event_pair        <= previous_good && pair_timing && word_follows;
+                    report            <= 1'b1;
+                    report_kind       <= EVENT_CANDIDATE;
+                    report_pair       <= previous_good && pair_timing && word_follows;
                 end
             end
 
             if (pps_start) begin
                 pair_timing       <= since_valid && since_pps >= PAIR_LOW && since_pps <= PAIR_HIGH;
                 too_close         <= since_valid && since_pps < SECOND_BITS'(ACCEPT_CYCLES);
-                candidate_alive   <= settled && !locked;
+                candidate_alive   <= settled && !settle_restart && !locked;
                 candidate_pending <= 1'b0;
                 expected_word     <= early_in_window ? seconds + 1'b1 : seconds;
                 checking          <= locked && in_window;
@@ -337,39 +434,50 @@ module slot_timing #(
             // lock changes
             // The accept comes after this second's window has closed, so the
             // next pulse is the first one that must be seen.
-            if (realign) begin
+            if (realign_now) begin
                 locked            <= 1'b1;
                 candidate_pending <= 1'b0;
                 window_seen       <= 1'b0;
             end else if (fault) begin
                 locked   <= 1'b0;
                 checking <= 1'b0;
-                if (!event_valid) begin
-                    event_valid <= 1'b1;
-                    event_kind  <= fault_kind;
-                    event_word  <= pps_word;
-                    event_pair  <= 1'b0;
+                if (!event_valid && !report) begin
+                    report      <= 1'b1;
+                    report_kind <= fault_kind;
+                    report_pair <= 1'b0;
                 end
             end
         end
     end
 
     // ticks
+    // tick_valid goes to the crossing and tick_busy, its copy, gates the
+    // tick word's load.
+    (* keep *) logic tick_busy;
+
+    (* keep *)
     always_ff @(posedge tim_clk or posedge tim_reset) begin
         if (tim_reset) begin
-            tick_valid          <= 1'b0;
+            tick_valid <= 1'b0;
+            tick_busy  <= 1'b0;
+        end else if (tick_valid && tick_ready) begin
+            tick_valid <= 1'b0;
+            tick_busy  <= 1'b0;
+        end else if (locked && slot_first && !realign[WINDOW_COPY]) begin
+            tick_valid <= 1'b1;
+            tick_busy  <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge tim_clk or posedge tim_reset) begin
+        if (tim_reset) begin
             tick_slot           <= '0;
             tick_seconds        <= '0;
             tick_slot_in_second <= '0;
-        end else begin
-            if (tick_valid && tick_ready)
-                tick_valid <= 1'b0;
-            if (locked && slot_cycle == '0 && !tick_valid) begin
-                tick_valid          <= 1'b1;
-                tick_slot           <= slot_number;
-                tick_seconds        <= seconds;
-                tick_slot_in_second <= slot_in_second;
-            end
+        end else if (locked && slot_first && !realign[WINDOW_COPY] && !tick_busy) begin
+            tick_slot           <= slot_number;
+            tick_seconds        <= seconds;
+            tick_slot_in_second <= slot_in_second;
         end
     end
 endmodule

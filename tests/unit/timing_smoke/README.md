@@ -53,18 +53,18 @@ takes one second more.
 
 | Case | Outage | First pulse back | Result |
 |---|---|---|---|
-| power-on glitch one second before the first pulse | none | glitch rejected, first real pulse rejected | locked on the second real pulse by the pair rule, 0.55 us after it |
-| PPS stopped, tim_clk running, 100 ppm slow | 6,000 s (5,999 flywheel seconds) | word 11007, counted 11006, tolerance 1 s | accepted, reference good 0.55 us after pps_high |
-| endpoint off, 100 ppm fast | 6,000 s (6,001 flywheel seconds) | word 17011, counted 17012, tolerance 1 s | accepted, reference good 0.55 us after pps_high |
-| endpoint off, 150 ppm slow | 4,000 s (4,000 flywheel seconds) | word 21015, counted 21014, tolerance 0 s, rejected | pair rule on the next pulse, 8.87 us after the first |
-| endpoint returns 1,000 s ahead | 6,000 s | word 28020, counted 27019, rejected | pair rule on the next pulse, 8.87 us after the first |
+| power-on glitch one second before the first pulse | none | glitch rejected, first real pulse rejected | locked on the second real pulse by the pair rule, 0.56 us after it |
+| PPS stopped, tim_clk running, 100 ppm slow | 6,000 s (5,999 flywheel seconds) | word 11007, counted 11006, tolerance 1 s | accepted, reference good 0.57 us after pps_high |
+| endpoint off, 100 ppm fast | 6,000 s (6,001 flywheel seconds) | word 17011, counted 17012, tolerance 1 s | accepted, reference good 0.56 us after pps_high |
+| endpoint off, 150 ppm slow | 4,000 s (4,000 flywheel seconds) | word 21015, counted 21014, tolerance 0 s, rejected | pair rule on the next pulse, 8.89 us after the first |
+| endpoint returns 1,000 s ahead | 6,000 s | word 28020, counted 27019, rejected | pair rule on the next pulse, 8.88 us after the first |
 | endpoint returns with its last word frozen | 6,000 s | word 28024, 6,000 s behind | rejected 5 times, 11 fallback frames, still in fallback |
 | word moves, is taken, then freezes | continues the case above | taken by the tolerance rule | one seconds fault, then rejected 4 times, still in fallback |
 
-In every recovery the links left fallback 4.24 us after pps_high, at the
-first slot boundary of the realigned counters. The flag came 0.09 us after a
-missing pulse and 0.98 to 1.02 us after the endpoint went off, and the abort
-reached both links 0.04 to 0.05 us after the flag.
+In every recovery the links left fallback 4.24 to 4.25 us after pps_high, at
+the first slot boundary of the realigned counters. The flag came 0.09 us
+after a missing pulse and 0.99 to 1.03 us after the endpoint went off, and
+the abort reached both links 0.05 to 0.06 us after the flag.
 
 Between the accept and that boundary the sequencer's flywheel, still in its
 old phase, passes one more boundary and sends one more fallback frame, tagged
