@@ -83,25 +83,37 @@ module ref_monitor #(
     end
 
     // outage length in tolerance steps, round(seconds / SECONDS_PER_STEP)
+    // step_last and tolerance_full stand for the compares of the values
+    // being written, so they are ready for the next second_tick.
     localparam int STEP_BITS = $clog2(SECONDS_PER_STEP);
 
     logic [STEP_BITS-1:0] step_seconds;
     logic [7:0]           tolerance;
+    logic                 step_last;
+    logic                 tolerance_full;
 
     always_ff @(posedge tx_clk or posedge tx_reset) begin
         if (tx_reset) begin
-            step_seconds <= STEP_BITS'(SECONDS_PER_STEP / 2);
-            tolerance    <= '0;
+            step_seconds   <= STEP_BITS'(SECONDS_PER_STEP / 2);
+            tolerance      <= '0;
+            step_last      <= 1'b0;
+            tolerance_full <= 1'b0;
         end else if (reference_good) begin
-            step_seconds <= STEP_BITS'(SECONDS_PER_STEP / 2);
-            tolerance    <= '0;
+            step_seconds   <= STEP_BITS'(SECONDS_PER_STEP / 2);
+            tolerance      <= '0;
+            step_last      <= 1'b0;
+            tolerance_full <= 1'b0;
         end else if (second_tick) begin
-            if (step_seconds == STEP_BITS'(SECONDS_PER_STEP - 1)) begin
+            if (step_last) begin
                 step_seconds <= '0;
-                if (tolerance != '1)
-                    tolerance <= tolerance + 1'b1;
+                step_last    <= 1'b0;
+                if (!tolerance_full) begin
+                    tolerance      <= tolerance + 1'b1;
+                    tolerance_full <= tolerance == 8'hFE;
+                end
             end else begin
                 step_seconds <= step_seconds + 1'b1;
+                step_last    <= step_seconds == STEP_BITS'(SECONDS_PER_STEP - 2);
             end
         end
     end
@@ -112,6 +124,7 @@ module ref_monitor #(
     logic        candidate_pair;
     logic [47:0] counted;
     logic [47:0] above, below;
+    logic        above_short, below_short;
 
     logic out_of_reset;
 
@@ -137,10 +150,12 @@ module ref_monitor #(
             checking                 <= 1'b0;
             comparing                <= 1'b0;
             deciding                 <= 1'b0;
-            in_tolerance                   <= 1'b0;
+            in_tolerance             <= 1'b0;
             candidate_pair           <= 1'b0;
             above                    <= '0;
             below                    <= '0;
+            above_short              <= 1'b0;
+            below_short              <= 1'b0;
             accept                   <= 1'b0;
             count_candidate_rejected <= 1'b0;
             count_recovered          <= 1'b0;
@@ -152,8 +167,16 @@ module ref_monitor #(
             comparing                <= checking;
             deciding                 <= comparing;
 
+            // The tolerance has 8 bits, so the compare is split into a test
+            // of the upper 40 bits of each difference and an 8-bit compare.
+            if (checking) begin
+                above_short <= above[47:8] == '0;
+                below_short <= below[47:8] == '0;
+            end
+
             if (comparing)
-                in_tolerance <= seconds_valid && (above <= 48'(tolerance) || below <= 48'(tolerance));
+                in_tolerance <= seconds_valid && ((above_short && above[7:0] <= tolerance)
+                                                  || (below_short && below[7:0] <= tolerance));
 
             if (event_valid && event_ready && event_kind[KIND_CANDIDATE]) begin
                 checking       <= 1'b1;
