@@ -45,8 +45,10 @@ the previous one, and its buffer is returned when both have reported it done.
 The fallback table from the register bridge is copied at every slot boundary
 of the sequencer. The copy is taken only while no command crossing holds a
 command (each is ready or its link is in reset), and a framer copies it again
-when it takes a fallback command, so the bus is always still while it crosses
-into sclk.
+in the cycle after it takes a fallback command. The sequencer's copy changes
+at the soonest four tx_clk cycles after that take, once the crossing's
+acknowledge has come back, so the bus is always still while it crosses into
+sclk.
 
 Locked checks
 -------------
@@ -194,8 +196,11 @@ late pulse still counts as the previous pulse for the pair rule and for the
 and if it is accepted the phase moves to it, as in any recovery.
 
 An accept goes back to tim_clk by pulse_cross and must arrive within 256
-cycles of its pps_high. slot_timing then loads the seconds counter from the
-word and the slot counters from the time since pps_high, and locks. The next
+cycles of its pps_high. slot_timing then locks and loads the seconds counter
+from the word and the slot counters from the time since pps_high. The
+counters take the accept from a register a cycle later and load the time
+plus two, so they hold the same values from then on as if they had loaded it
+at once. Ticks and the window flags wait for that cycle. The next
 slot boundary ticks, and there the sequencer goes back to normal mode. No
 frame is sent at that boundary. The next finished slot goes out as a slot
 frame on both links, so both leave fallback on the same slot.
@@ -222,13 +227,20 @@ Link framer
 -----------
 
 Each framer holds two weight buffers of 3,584 x 32 bits, seven EBRs each,
-written on dp_clk through a register stage and read on sclk. A state machine
-picks one word per sclk cycle, and a pipeline of five registers brings it to
-the link. The weights pass the EBR, one register and a bank select. The
-CRC-32 (as zlib.crc32, each word high byte first over header and payload) is
-added in the last stage. The header carries the target
-slot, a frame sequence number that counts every frame started since the
-framer's reset, the flags and the payload length.
+written on dp_clk through a register stage and read on sclk. The framer
+registers the command from its crossing and acts on it in the next cycle. A
+state machine picks one word per sclk cycle, and a pipeline of four registers
+brings it to the link. The register and the shorter pipeline cancel, so the
+link words follow a command by the same cycles as without the register (see
+the timeline under Fallback). The buffers are read two words ahead of the
+state machine: the address comes from a counter of its own, the EBR output
+register brings the weight out in the cycle of its word, a registered bank
+select per buffer picks it, and the half select merges it into the word
+stream. The CRC-32 (as zlib.crc32, each word high byte first over header and
+payload) is added in the last stage, with each word's share of the update
+taken a stage ahead. No sclk path has more than three LUT levels. The header
+carries the target slot, a frame sequence number that counts every frame
+started since the framer's reset, the flags and the payload length.
 
 ================  =============================================================
 Command           Framer action
@@ -241,10 +253,11 @@ abort             copy the weights, abort the frame in progress, drop a held
                   slot frame, send the fallback frame twice
 ================  =============================================================
 
-A buffer is reported done when its payload has been read or aborted, or when
-its slot frame is dropped. After its reset the framer sends two abort words,
-then idle, and takes the next command whole. Five idle words from its pipeline
-come before the abort words.
+A buffer is reported done two sclk cycles after its payload has been read
+or aborted, or after its slot frame is dropped. After its reset the framer
+sends two abort words, then idle, and takes the next command whole. Five idle
+words, from its pipeline and the state machine's first cycle, come before the
+abort words.
 
 Link PHY
 --------
@@ -288,7 +301,8 @@ tick_valid            out  1      a slot boundary while locked, held until
 tick_slot             out  16     slot number
 tick_seconds          out  48     seconds
 tick_slot_in_second   out  10     slot in second
-event_valid           out  1      a fault or candidate, held until event_ready
+event_valid           out  1      a fault or candidate, from the cycle
+                                  after its cause, held until event_ready
 event_kind            out  5      one-hot: 0 candidate, 1 missing, 2 outside,
                                   3 malformed, 4 seconds
 event_word            out  48     seconds word of the pulse
@@ -369,7 +383,8 @@ weight_wr_*           in              lane write port of doc/units.rst, taken
 command_valid         in   1          command from the crossing
 command_ready         out  1          low only in reset
 command_*             in              kind, target, buffer, flags
-fallback_weights      in   16 x 32    still while a command is offered
+fallback_weights      in   16 x 32    still while a command is offered and
+                                      in the cycle after its take
 buffer_done           out  2          pulse per buffer
 link_word             out  16         word of this sclk cycle
 ====================  ===  =========  ========================================

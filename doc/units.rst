@@ -119,7 +119,7 @@ codebook_copy_done      out   1       tx_clk pulse, copy into the lanes ended
 Lanes to framers and sequencer
 ------------------------------
 
-Each link_framer holds two slot buffers (ram_sdp, 3,584 x 32 bits each),
+Each link_framer holds two slot buffers (ebr_sdp, 3,584 x 32 bits each),
 written on dp_clk and read on its sclk. Word address (8 p + l) 16 + q holds
 problem p, layer l, link port q.
 
@@ -155,7 +155,9 @@ Sequencer to framers
 link_sequencer passes its commands to the framers through one
 handshake_cross each. A slot frame command goes to both in the same cycle,
 and an abort or fallback command to each as soon as its crossing is ready.
-A framer reports through pulse_cross when it has
+A framer registers the command it takes and acts on it in the next sclk
+cycle, and it copies the fallback weights in that cycle, so they must be
+still until then. A framer reports through pulse_cross when it has
 finished, or dropped, the frame of a buffer.
 
 ======================  ======  ==============================================
