@@ -268,6 +268,21 @@ def check_extremes(words, frames, window, commands):
     return f"{len(frame.payload)} payload words equal to the buffer, none is 0x8000"
 
 
+def check_held(words, frames, window, commands):
+    """A slot command taken in a fallback frame's payload, held until the
+    fallback frame ends."""
+    expect(len(frames) == 2, f"{len(frames)} frames, expected the fallback frame and the held slot frame")
+    fallback, held = frames
+    expect_frame(fallback, 0x5000, fallback.sequence, 0x0005, FALLBACK_PAYLOAD)
+    slot = next(c for c in commands if c["kind"] == SLOT)
+    expect(fallback.start < slot["index"] < fallback.end and slot["state"] == "PAYLOAD",
+           "the slot command was not taken in the fallback frame's payload")
+    expect(held.start >= fallback.end, "the slot frame started inside the fallback frame")
+    expect_frame(held, 0x5001, fallback.sequence + 1, 0, BUFFERS[1])
+    return (f"slot command taken at fallback payload word {slot['count']}, slot frame whole, "
+            f"its sync {held.start - fallback.end + 1} sclk cycles after the fallback frame's last word")
+
+
 def check(words, events):
     cases, commands, resets, releases = events
     frames, hunting_aborts, strays = receive(words)
@@ -291,6 +306,8 @@ def check(words, events):
                                      [r for r in releases if start <= r < end])
             elif name.startswith("extreme"):
                 detail = check_extremes(words, in_window, window, in_commands)
+            elif name.startswith("slot frame held"):
+                detail = check_held(words, in_window, window, in_commands)
             else:
                 raise CaseError("no check for this case")
             results.append((name, True, detail))
@@ -330,6 +347,7 @@ def mutations(words, events):
     idle = frames_of("abort while idle")[0]
     cut = frames_of("framer reset in a payload")[0]
     extremes = frames_of("extreme weights")[0]
+    held = frames_of("slot frame held behind a fallback frame")[1]
     last_crc = crc(last.header + last.payload)
     return [
         ("a slot payload word changed", "slot frame, fallback frame and abort in a payload",
@@ -343,6 +361,8 @@ def mutations(words, events):
         ("abort words after the reset missing", "framer reset in a payload",
          changed({cut.abort_at: IDLE, cut.abort_at + 1: IDLE})),
         ("0x8000 in an extreme payload", "extreme weights", changed({extremes.start + 106: ABORT})),
+        ("the held slot frame's sync lost", "slot frame held behind a fallback frame",
+         changed({held.start: IDLE, held.start + 1: IDLE})),
     ]
 
 

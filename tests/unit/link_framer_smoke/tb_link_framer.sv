@@ -224,6 +224,15 @@ module tb_link_framer;
         wait_done(0);
         repeat (50) @(posedge sclk);
 
+        // A slot command taken in a fallback frame's payload is held and
+        // sent whole after that frame.
+        begin_case("slot frame held behind a fallback frame");
+        command(FALLBACK, 16'h5000, 1'b0, 16'h0005);
+        wait_state(PAYLOAD, 10);
+        offer(SLOT, 16'h5001, 1'b1, 16'h0000);
+        wait_done(1);
+        repeat (50) @(posedge sclk);
+
         $fclose(file);
         $fclose(events);
         $display("captured %0d words", words);

@@ -30,6 +30,7 @@ frame (the mark) and to the last word of the second fallback frame.
 | abort while idle | no abort word, two fallback frames | none | 11 | 87 |
 | framer reset in a payload | idle through the reset, two abort words before the next sync, the next frame whole with sequence 1 | 5 after the reset ends | | |
 | extreme weights | a whole slot frame whose 7,168 words equal the buffer, every pairing of -32,767 and +32,767, no 0x8000 | | | |
+| slot frame held behind a fallback frame | the slot command taken at fallback payload word 10, the fallback frame whole, then the slot frame whole with the next sequence number | | | |
 
 Every fallback frame must carry the commanded target and flags (fallback,
 reference fault and cancel), the 16 fallback weights and a good CRC, follow
