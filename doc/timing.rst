@@ -441,8 +441,9 @@ at the next on-time pulse), a glitch while locked and one in fallback, a wrong
 seconds word, a 20 us loss of tim_clk, forced fallback and a frozen seconds
 word, and checks that both links take every command in the same cycle.
 tests/unit/link_framer_smoke captures a framer's words through reset, a slot
-frame, a fallback frame and an abort in a payload, and check_frames.py checks
-the frames and CRCs with zlib.crc32. Both pass in Verilator and in Icarus, and
+frame, a fallback frame, an abort in a payload and in every other part of a
+frame, and a slot frame held behind a fallback frame, and check_frames.py
+checks the frames and CRCs with zlib.crc32. Both pass in Verilator and in Icarus, and
 each run.sh has a --bad mode that must fail. Neither covers the tolerance
 steps of long outages, the rx_clk monitor, link_phy, status_receiver or
 clock_reset.
