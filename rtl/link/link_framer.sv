@@ -383,10 +383,10 @@ module link_framer
     end
 
     // read pipeline
-    // The buffers are read two words ahead of the state machine: the EBR
-    // output register brings a word out in the cycle of its state, the bank
-    // select of each buffer has the next cycle, and the half select and the
-    // merge with the other words the one after.
+    // read_count is zero in HEAD2, so it runs two words ahead of count. The
+    // EBR output register brings a word out in the cycle of its state, the
+    // bank select of each buffer has the next cycle, and the half select and
+    // the merge with the other words the one after.
     logic [1:0][BANKS-1:0] bank_select0, bank_select1, bank_select2;
     logic [1:0][31:0]      bank_merged, bank_word;
 
