@@ -121,8 +121,11 @@ On the final files (3c5d1f7): make lint clean, make smoke with every test
 passed (framer 16, timing 20, the others as before), the short top-level run
 430 passed, 0 failed, and make synth, floorplan-check (4 passed) and pack
 passed. Synthesis gives 38,754 LUT4 and 43,125 flip-flops (39,616 and 42,928
-on eb01194), 182 DP16KD, 96 MULT18X18D. The reference run passed 2,331, 0
-failed, on 97cef98, before the monitor change. Its marks of the PPS faults
+on eb01194), 182 DP16KD, 96 MULT18X18D. Outside CI, the settings run, with
+non-zero fallback beams on both links, passed 644, 0 failed, as before, and
+the resets run gave 1,934 passed and 6 failed, the counts and failures of
+known issue 3 in the README (a sel or dp reset alone in the lanes). The reference run passed 2,331, 0
+failed, on 97cef98 and again on 3c5d1f7 with the same figures. Its marks of the PPS faults
 are the same as in doc/verification.rst to the nanosecond (0.206 to
 0.614 us); the marks of the tim_clk stops moved within the toggle check's
 period (1.156, 1.198 and 1.172 us, against 1.172, 1.150 and 1.180 us).
