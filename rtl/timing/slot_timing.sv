@@ -353,8 +353,9 @@ module slot_timing #(
     end
 
     // An event is decided in the cycle of its cause and loaded a cycle
-    // later, when pps_word still holds the same word. While it waits, no
-    // other event is taken, as if it were already valid.
+    // later, when pps_word still holds the same word, and so is a
+    // candidate's word for the realignment. While an event waits, no other
+    // is taken, as if it were already valid.
     logic       report;
     logic [4:0] report_kind;
     logic       report_pair;
@@ -395,6 +396,11 @@ module slot_timing #(
                 event_pair  <= report_pair;
             end
 
+            if (report && report_kind == EVENT_CANDIDATE) begin
+                candidate_word    <= pps_word;
+                candidate_product <= pps_product;
+            end
+
             if (pps_malformed) begin
                 previous_good <= 1'b0;
                 checking      <= 1'b0;
@@ -406,8 +412,6 @@ module slot_timing #(
                 checking      <= 1'b0;
                 if (!locked && candidate_alive && !too_close && !event_valid && !report) begin
                     candidate_pending <= 1'b1;
-                    candidate_word    <= pps_word;
-                    candidate_product <= pps_product;
                     report            <= 1'b1;
                     report_kind       <= EVENT_CANDIDATE;
                     report_pair       <= previous_good && pair_timing && word_follows;
