@@ -242,6 +242,10 @@ module link_sequencer #(
         end
     end
 
+    logic copy_table;
+
+    assign copy_table = table_pending && !slot_tick && crossings_still;
+
     // Fallback commands per link. The crossings share one command word, so
     // links that owe different kinds are served in turn, an abort first.
     logic       fallback_allowed;
@@ -264,7 +268,6 @@ module link_sequencer #(
             fallback_abort       <= 2'b11;
             fallback_target      <= '0;
             fallback_flags       <= FALLBACK_FLAGS | REFERENCE_FLAG;
-            fallback_weights     <= '0;
             command_valid        <= '0;
             command_kind         <= mimo_pkg::FRAME_SLOT;
             command_target       <= '0;
@@ -293,9 +296,8 @@ module link_sequencer #(
 
             // The table is copied only while no crossing holds a command, so
             // it stays still while a framer takes its own copy of it.
-            if (table_pending && !slot_tick && crossings_still) begin
-                table_pending    <= 1'b0;
-                fallback_weights <= fallback_table;
+            if (copy_table) begin
+                table_pending <= 1'b0;
             end else if (fallback_issue != '0) begin
                 fallback_pending <= fallback_pending & ~fallback_issue;
                 fallback_abort   <= fallback_abort & ~fallback_issue;
@@ -335,6 +337,33 @@ module link_sequencer #(
                     fallback_pending[l] <= 1'b1;
                     fallback_abort[l]   <= 1'b1;
                 end
+        end
+    end
+
+    // fallback table copy
+    // The copy's enable reaches 1,024 flops that sit near both framers, so
+    // it is registered, with a kept copy for each link's half of each beam.
+    // The weights change a cycle after the decision, in which no command is
+    // issued, so no crossing holds a command while they change.
+    for (genvar g = 0; g < 4; g++) begin : gen_table_copy
+        localparam int LINK  = g / 2;
+        localparam int FIRST = 8 * (g % 2);
+
+        (* keep *) logic load;
+
+        (* keep *)
+        always_ff @(posedge tx_clk or posedge tx_reset) begin
+            if (tx_reset)
+                load <= 1'b0;
+            else
+                load <= copy_table;
+        end
+
+        always_ff @(posedge tx_clk or posedge tx_reset) begin
+            if (tx_reset)
+                fallback_weights[LINK][FIRST +: 8] <= '0;
+            else if (load)
+                fallback_weights[LINK][FIRST +: 8] <= fallback_table[LINK][FIRST +: 8];
         end
     end
 endmodule
