@@ -69,11 +69,33 @@ module link_sequencer #(
     localparam logic [15:0] REFERENCE_FLAG = 16'(1 << mimo_pkg::FLAG_REFERENCE);
 
     // slot clock
+    // flywheel_end stands for flywheel >= LAST_CYCLE and is taken a cycle
+    // ahead. second_last lags slot_in_second by a cycle, which is never the
+    // cycle before a flywheel boundary, since a tick and a boundary both
+    // restart the flywheel.
     logic                  following;
     logic [CYCLE_BITS-1:0] flywheel;
+    logic                  flywheel_end;
+    logic                  second_last;
+    logic                  tick_take;
     logic                  wants_fallback;
 
     assign wants_fallback = !reference_good || force_fallback || |link_in_reset;
+    assign tick_take      = reference_good && tick_valid;
+
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset)
+            flywheel_end <= 1'b0;
+        else
+            flywheel_end <= !(tick_take || (!following && flywheel_end)) && flywheel >= LAST_CYCLE - 1'b1;
+    end
+
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset)
+            second_last <= 1'b0;
+        else
+            second_last <= slot_in_second == LAST_SLOT;
+    end
 
     always_ff @(posedge tx_clk or posedge tx_reset) begin
         if (tx_reset) begin
@@ -92,7 +114,7 @@ module link_sequencer #(
             if (!reference_good)
                 following <= 1'b0;
 
-            if (reference_good && tick_valid) begin
+            if (tick_take) begin
                 following      <= 1'b1;
                 seconds_valid  <= 1'b1;
                 flywheel       <= '0;
@@ -101,11 +123,11 @@ module link_sequencer #(
                 slot_in_second <= tick_slot_in_second;
                 slot_tick      <= 1'b1;
                 second_tick    <= tick_slot_in_second == '0;
-            end else if (!following && flywheel >= LAST_CYCLE) begin
+            end else if (!following && flywheel_end) begin
                 flywheel     <= '0;
                 current_slot <= current_slot + 1'b1;
                 slot_tick    <= 1'b1;
-                if (slot_in_second == LAST_SLOT) begin
+                if (second_last) begin
                     slot_in_second <= '0;
                     seconds        <= seconds + 1'b1;
                     second_tick    <= 1'b1;
