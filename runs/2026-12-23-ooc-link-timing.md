@@ -10,8 +10,8 @@ last net 4.4 ns long. We counted the LUT levels of each unit's own netlist
 and timed each unit alone, since the full die adds routing to every level.
 
 Tools: Yosys 0.69 (read_slang), nextpnr-ecp5 0.11.1. "Before" is commit
-4c90748, "after" is 97cef98 for the framer and slot timing and 389e274 for
-the reference monitor. The sequencer was not changed.
+4c90748, "after" is 97cef98 for the framer and slot timing, 389e274 for the
+reference monitor and d076973 for the sequencer.
 
 ## Commands
 
@@ -40,9 +40,11 @@ every flip-flop and EBR input.
 | link_framer (sclk) | after | 219.8 / 218.6 / 229.8 | 3 | 207 | 1,268 | 998 |
 | slot_timing (tim_clk) | before | 172.7 / 173.6 / 174.7 | 5 | 94, and 170 at 4 | 473 | 565 |
 | slot_timing (tim_clk) | after | 194.1 / 206.0 / 202.6 | 4 | 22 | 423 | 600 |
+| slot_timing (tim_clk) | 6bd5386 | 199.4 / 190.2 / 209.7 | 4 | 21 | 428 | 600 |
 | ref_monitor (tx_clk) | before | 173.9 / 164.1 / 174.3 | 5 | 52 | 147 | 225 |
 | ref_monitor (tx_clk) | after | 221.9 / 204.1 / 202.6 | 5 | 1 | 145 | 229 |
-| link_sequencer (tx_clk) | unchanged | 184.8 / 176.3 / 176.6 | 5 | 53 | 197 | 1,182 |
+| link_sequencer (tx_clk) | before | 184.8 / 176.3 / 176.6 | 5 | 53 | 197 | 1,182 |
+| link_sequencer (tx_clk) | after | 214.3 / 215.6 / 194.4 | 5 | 70 | 198 | 1,188 |
 
 The framer's dp_clk side stays at 256 to 274 MHz. Before, the framer failed
 167 MHz out of context on every seed.
@@ -52,6 +54,7 @@ The framer's dp_clk side stays at 256 to 274 MHz. Before, the framer failed
 | link_framer | command_ready through the command take, its kind decode and the state decode into a state flop's enable, 6.73 ns, four LUTs, 5.44 ns of routing (seed 1); the CRC loop through five LUTs (seeds 2 and 3) | an EBR's DOB (0.84 ns clock to output) through the three LUTs of the bank select into bank_word, 4.55 ns, 3.09 ns of routing |
 | slot_timing | tick_valid through the tick load decode into the enables of tick_slot and seconds, four LUTs, 5.72 to 5.79 ns | pps_word through the seconds word compare, four LUTs, 4.85 ns (seed 2); the time since pps_high through a carry chain (seeds 1 and 3) |
 | ref_monitor | the tolerance compare and the step counter into event_pair and the step flops, five LUTs | tim_clk's toggle check, 4.51 ns |
+| link_sequencer | the flywheel compare into the slot clock's enables, 5.41 to 5.67 ns | the finished slot's take decision into the buffer bookkeeping, five LUTs, 4.64 to 5.14 ns |
 
 ```
 Info:   clk-to-q  0.84  0.84 Source gen_buffer[0].gen_bank[1].bank.gen_block[0].block.DOB10
@@ -90,13 +93,21 @@ In the reference monitor the tolerance compare now tests the upper 40 bits
 of each difference in the check cycle, which was idle, and the tolerance
 step counter's end is a flag written with the count.
 
+In the sequencer the table copy's enable reached the 1,024 flops of the
+fallback weights, which sit near both framers. It is now registered with a
+kept copy for each link's half of each beam, and the weights change a cycle
+after the copy decision, in which no command is issued. The flywheel's end
+and the last slot of a second are flags taken a cycle ahead. The take
+decision of a finished slot, five LUTs from the command crossings' ready,
+was left as it was.
+
 ## Cycles
 
 | Signal | Change |
 |---|---|
 | link words | none: every span of the framer smoke capture from a command, case or reset onwards is the same word for word as before, in Verilator and in Icarus |
 | buffer_done | two sclk cycles later (one for the state machine, one for the merge of its two sources) |
-| fallback weights | copied a cycle after the take instead of at it |
+| fallback weights | the framer copies them a cycle after the take instead of at it, and the sequencer's copy of the table changes a cycle after its decision |
 | slot boundaries, ticks, lock drop on a fault | none |
 | slot timing events to the monitor | one tim_clk cycle later, so a recovery locks 8 ns later (0.56 to 0.57 us after pps_high in the smoke test) and the fault counts come 8 ns later |
 
@@ -125,7 +136,10 @@ on eb01194), 182 DP16KD, 96 MULT18X18D. Outside CI, the settings run, with
 non-zero fallback beams on both links, passed 644, 0 failed, as before, and
 the resets run gave 1,934 passed and 6 failed, the counts and failures of
 known issue 3 in the README (a sel or dp reset alone in the lanes). The reference run passed 2,331, 0
-failed, on 97cef98 and again on 3c5d1f7 with the same figures. Its marks of the PPS faults
+failed, on 97cef98 and again on 3c5d1f7 with the same figures. The
+sequencer's two changes came after that: the short run passed 430 on each,
+the settings run 644 on the first and the timing smoke test gave the same
+log on both. Its marks of the PPS faults
 are the same as in doc/verification.rst to the nanosecond (0.206 to
 0.614 us); the marks of the tim_clk stops moved within the toggle check's
 period (1.156, 1.198 and 1.172 us, against 1.172, 1.150 and 1.180 us).
@@ -141,7 +155,44 @@ period (1.156, 1.198 and 1.172 us, against 1.172, 1.150 and 1.180 us).
 | wrong seconds word | 0.613 us | 0.614 us | 700.0 us |
 | glitch during recovery | 1.172 us | 1.173 us | 699.8 us |
 
-Not run here: the routed image with these units, and make unit, whose
-testbenches contain none of these files. The sequencer's worst paths (the
-finished slot's take decision, five LUTs from the command crossings' ready)
-were left as they were.
+## Routed image, seed 3
+
+`make pnr SEED=3` on cc83180 (the RTL of 3c5d1f7), against seed 3 of d09841b
+in runs/2026-12-23-pnr-seeds.md:
+
+| Clock | d09841b | cc83180 | Target |
+|---|---|---|---|
+| sclk_left | 88.58 | 112.74 | 125 |
+| sclk_right | 97.87 | 128.92 met | 125 |
+| tim_clk | 106.52 | 120.60 | 125 |
+| tx_clk | 76.63 | 75.67 | 125 |
+| dp_clk | 82.07 | 66.21 | 93.75 |
+| sel_clk | 81.71 met | 86.71 met | 75 |
+| rgmii_rxc | 130.92 met | 135.24 met | 125 |
+
+It routed with no hold violation, the crossing check passed its 786 nets
+and 60,613 LUT places were used (61,519). The framers' logic no longer
+limits the link clocks. Both are now limited by their domain reset: the last
+flop of each link's reset synchronizer in clock_reset sits in the middle of
+the die and its net reaches every framer flop at the edge, 8.05 ns of
+routing to (4,17) on the left and 6.94 ns to (120,2) on the right.
+
+```
+Info:   clk-to-q  0.46  0.46 Source clocks.sclk_left_reset_TRELLIS_FF_Q.Q
+Info:    routing  8.05  8.51 Net sclk_left_reset (70,28) -> (4,17)
+Info:      setup  0.36  8.87 Source gen_link[0].framer.gen_fold[17].part_LUT4_Z_2_A_TRELLIS_FF_Q.LSR
+```
+
+The tim_clk path ran from word_checked through the candidate decision into
+the enable of candidate_pending, with a LUT of it placed 42 rows away
+because the same decision loaded the 64 flops of the candidate word.
+Commit 6bd5386 loads the candidate word a cycle later from the registered
+event decision; it was not routed.
+
+dp_clk is limited inside a lane's solver (15.10 ns). The worst tx_clk path
+ran from the sequencer's slot tick through the table copy's enable into a
+fallback weight flop (13.22 ns), which commit 15e4c81 registers; that commit
+was not routed either.
+
+Not run here: the other three seeds, and make unit, whose testbenches
+contain none of these files.
