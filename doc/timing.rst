@@ -45,10 +45,10 @@ the previous one, and its buffer is returned when both have reported it done.
 The fallback table from the register bridge is copied at every slot boundary
 of the sequencer. The copy is taken only while no command crossing holds a
 command (each is ready or its link is in reset), and a framer copies it again
-in the cycle after it takes a fallback command. The sequencer's copy changes
-at the soonest four tx_clk cycles after that take, once the crossing's
-acknowledge has come back, so the bus is always still while it crosses into
-sclk.
+in the cycle after it takes a fallback command. The sequencer decides the
+copy once the crossing's acknowledge has come back and its weights change a
+cycle later, at the soonest five tx_clk cycles after the take, so the bus is
+always still while it crosses into sclk.
 
 Locked checks
 -------------
