@@ -136,10 +136,11 @@ on eb01194), 182 DP16KD, 96 MULT18X18D. Outside CI, the settings run, with
 non-zero fallback beams on both links, passed 644, 0 failed, as before, and
 the resets run gave 1,934 passed and 6 failed, the counts and failures of
 known issue 3 in the README (a sel or dp reset alone in the lanes). The reference run passed 2,331, 0
-failed, on 97cef98 and again on 3c5d1f7 with the same figures. The
-sequencer's two changes came after that: the short run passed 430 on each,
-the settings run 644 on the first and the timing smoke test gave the same
-log on both. Its marks of the PPS faults
+failed, on 97cef98, on 3c5d1f7 and on 15e4c81 (the sequencer's table copy)
+with the same figures. The sequencer's flywheel flags (d076973) came after
+that: the short run passed 430 and the timing smoke test gave the same log,
+and the reference run was not repeated on them. Synthesis of d076973 gives
+38,722 LUT4 and 43,135 flip-flops, and floorplan-check and pack pass. Its marks of the PPS faults
 are the same as in doc/verification.rst to the nanosecond (0.206 to
 0.614 us); the marks of the tim_clk stops moved within the toggle check's
 period (1.156, 1.198 and 1.172 us, against 1.172, 1.150 and 1.180 us).
