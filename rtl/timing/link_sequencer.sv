@@ -69,11 +69,33 @@ module link_sequencer #(
     localparam logic [15:0] REFERENCE_FLAG = 16'(1 << mimo_pkg::FLAG_REFERENCE);
 
     // slot clock
+    // flywheel_end stands for flywheel >= LAST_CYCLE and is taken a cycle
+    // ahead. second_last lags slot_in_second by a cycle, which is never the
+    // cycle before a flywheel boundary, since a tick and a boundary both
+    // restart the flywheel.
     logic                  following;
     logic [CYCLE_BITS-1:0] flywheel;
+    logic                  flywheel_end;
+    logic                  second_last;
+    logic                  tick_take;
     logic                  wants_fallback;
 
     assign wants_fallback = !reference_good || force_fallback || |link_in_reset;
+    assign tick_take      = reference_good && tick_valid;
+
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset)
+            flywheel_end <= 1'b0;
+        else
+            flywheel_end <= !(tick_take || (!following && flywheel_end)) && flywheel >= LAST_CYCLE - 1'b1;
+    end
+
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset)
+            second_last <= 1'b0;
+        else
+            second_last <= slot_in_second == LAST_SLOT;
+    end
 
     always_ff @(posedge tx_clk or posedge tx_reset) begin
         if (tx_reset) begin
@@ -92,7 +114,7 @@ module link_sequencer #(
             if (!reference_good)
                 following <= 1'b0;
 
-            if (reference_good && tick_valid) begin
+            if (tick_take) begin
                 following      <= 1'b1;
                 seconds_valid  <= 1'b1;
                 flywheel       <= '0;
@@ -101,11 +123,11 @@ module link_sequencer #(
                 slot_in_second <= tick_slot_in_second;
                 slot_tick      <= 1'b1;
                 second_tick    <= tick_slot_in_second == '0;
-            end else if (!following && flywheel >= LAST_CYCLE) begin
+            end else if (!following && flywheel_end) begin
                 flywheel     <= '0;
                 current_slot <= current_slot + 1'b1;
                 slot_tick    <= 1'b1;
-                if (slot_in_second == LAST_SLOT) begin
+                if (second_last) begin
                     slot_in_second <= '0;
                     seconds        <= seconds + 1'b1;
                     second_tick    <= 1'b1;
@@ -242,6 +264,10 @@ module link_sequencer #(
         end
     end
 
+    logic copy_table;
+
+    assign copy_table = table_pending && !slot_tick && crossings_still;
+
     // Fallback commands per link. The crossings share one command word, so
     // links that owe different kinds are served in turn, an abort first.
     logic       fallback_allowed;
@@ -264,7 +290,6 @@ module link_sequencer #(
             fallback_abort       <= 2'b11;
             fallback_target      <= '0;
             fallback_flags       <= FALLBACK_FLAGS | REFERENCE_FLAG;
-            fallback_weights     <= '0;
             command_valid        <= '0;
             command_kind         <= mimo_pkg::FRAME_SLOT;
             command_target       <= '0;
@@ -293,9 +318,8 @@ module link_sequencer #(
 
             // The table is copied only while no crossing holds a command, so
             // it stays still while a framer takes its own copy of it.
-            if (table_pending && !slot_tick && crossings_still) begin
-                table_pending    <= 1'b0;
-                fallback_weights <= fallback_table;
+            if (copy_table) begin
+                table_pending <= 1'b0;
             end else if (fallback_issue != '0) begin
                 fallback_pending <= fallback_pending & ~fallback_issue;
                 fallback_abort   <= fallback_abort & ~fallback_issue;
@@ -335,6 +359,33 @@ module link_sequencer #(
                     fallback_pending[l] <= 1'b1;
                     fallback_abort[l]   <= 1'b1;
                 end
+        end
+    end
+
+    // fallback table copy
+    // The copy's enable reaches 1,024 flops that sit near both framers, so
+    // it is registered, with a kept copy for each link's half of each beam.
+    // The weights change a cycle after the decision, in which no command is
+    // issued, so no crossing holds a command while they change.
+    for (genvar g = 0; g < 4; g++) begin : gen_table_copy
+        localparam int LINK  = g / 2;
+        localparam int FIRST = 8 * (g % 2);
+
+        (* keep *) logic load;
+
+        (* keep *)
+        always_ff @(posedge tx_clk or posedge tx_reset) begin
+            if (tx_reset)
+                load <= 1'b0;
+            else
+                load <= copy_table;
+        end
+
+        always_ff @(posedge tx_clk or posedge tx_reset) begin
+            if (tx_reset)
+                fallback_weights[LINK][FIRST +: 8] <= '0;
+            else if (load)
+                fallback_weights[LINK][FIRST +: 8] <= fallback_table[LINK][FIRST +: 8];
         end
     end
 endmodule
