@@ -90,10 +90,34 @@ module link_framer
     logic [15:0] taken_flags;
     logic        take;
 
+    // local reset copies
+    // The link's reset comes from one synchronizer flop in the middle of the
+    // die. Each part of the framer takes its own copy, released one sclk
+    // cycle after sclk_reset, so no reset net crosses the die into the
+    // framer's flops. Each copy is a process of its own with keep, because
+    // synthesis merges identical flops otherwise.
+    localparam int RESET_COPIES = 5;
+
+    logic [RESET_COPIES-1:0] local_reset;
+
+    for (genvar c = 0; c < RESET_COPIES; c++) begin : gen_reset
+        (* keep *) logic copy;
+
+        (* keep *)
+        always_ff @(posedge sclk or posedge sclk_reset) begin
+            if (sclk_reset)
+                copy <= 1'b1;
+            else
+                copy <= 1'b0;
+        end
+
+        assign local_reset[c] = copy;
+    end
+
     // Ready is a flop rather than the reset net itself, which reaches every
     // flop of the framer and is too slow to gate the command logic.
-    always_ff @(posedge sclk or posedge sclk_reset) begin
-        if (sclk_reset)
+    always_ff @(posedge sclk or posedge local_reset[0]) begin
+        if (local_reset[0])
             command_ready <= 1'b0;
         else
             command_ready <= 1'b1;
@@ -101,8 +125,8 @@ module link_framer
 
     assign take = command_valid && command_ready;
 
-    always_ff @(posedge sclk or posedge sclk_reset) begin
-        if (sclk_reset) begin
+    always_ff @(posedge sclk or posedge local_reset[0]) begin
+        if (local_reset[0]) begin
             take_slot     <= 1'b0;
             take_fallback <= 1'b0;
             take_abort    <= 1'b0;
@@ -161,8 +185,8 @@ module link_framer
 
     // WAKE is the cycle that the state machine lags the reset by, and it
     // sends idle like the pipeline stages ahead of it.
-    always_ff @(posedge sclk or posedge sclk_reset) begin
-        if (sclk_reset) begin
+    always_ff @(posedge sclk or posedge local_reset[0]) begin
+        if (local_reset[0]) begin
             state                   <= WAKE;
             count                   <= '0;
             last_word               <= 1'b0;
@@ -270,8 +294,8 @@ module link_framer
     // registered apart and merged a cycle later, which no receiver sees.
     logic [1:0] drop_done, payload_done;
 
-    always_ff @(posedge sclk or posedge sclk_reset) begin
-        if (sclk_reset) begin
+    always_ff @(posedge sclk or posedge local_reset[1]) begin
+        if (local_reset[1]) begin
             drop_done    <= '0;
             payload_done <= '0;
             buffer_done  <= '0;
@@ -315,8 +339,8 @@ module link_framer
     assign payload_next = !frame_slot && ((state == HEAD3 && !abort_request)
                                           || (state == PAYLOAD && !last_word));
 
-    always_ff @(posedge sclk or posedge sclk_reset) begin
-        if (sclk_reset)
+    always_ff @(posedge sclk or posedge local_reset[1]) begin
+        if (local_reset[1])
             ring_word <= 1'b0;
         else
             ring_word <= payload_next && !(take_abort || take_fallback);
@@ -330,8 +354,8 @@ module link_framer
         (* keep *) logic ring_take, ring_turn;
 
         (* keep *)
-        always_ff @(posedge sclk or posedge sclk_reset) begin
-            if (sclk_reset) begin
+        always_ff @(posedge sclk or posedge local_reset[4]) begin
+            if (local_reset[4]) begin
                 ring_take <= 1'b0;
                 ring_turn <= 1'b0;
             end else begin
@@ -340,8 +364,8 @@ module link_framer
             end
         end
 
-        always_ff @(posedge sclk or posedge sclk_reset) begin
-            if (sclk_reset) begin
+        always_ff @(posedge sclk or posedge local_reset[4]) begin
+            if (local_reset[4]) begin
                 ring[FIRST +: 8] <= '0;
             end else if (ring_take) begin
                 ring[FIRST +: 8] <= ring_load[FIRST +: 8];
@@ -409,8 +433,8 @@ module link_framer
         return merged;
     endfunction
 
-    always_ff @(posedge sclk or posedge sclk_reset) begin
-        if (sclk_reset) begin
+    always_ff @(posedge sclk or posedge local_reset[2]) begin
+        if (local_reset[2]) begin
             read_count   <= '0;
             bank_select1 <= '0;
             bank_select2 <= '0;
@@ -428,8 +452,8 @@ module link_framer
     logic        high1, low1;
     logic [3:0]  kind1, kind2;
 
-    always_ff @(posedge sclk or posedge sclk_reset) begin
-        if (sclk_reset) begin
+    always_ff @(posedge sclk or posedge local_reset[2]) begin
+        if (local_reset[2]) begin
             word1 <= LINK_IDLE;
             word2 <= LINK_IDLE;
             high1 <= 1'b0;
@@ -508,8 +532,8 @@ module link_framer
         assign crc_next[i] = ^part;
     end
 
-    always_ff @(posedge sclk or posedge sclk_reset) begin
-        if (sclk_reset) begin
+    always_ff @(posedge sclk or posedge local_reset[3]) begin
+        if (local_reset[3]) begin
             word_last     <= LINK_IDLE;
             word_share    <= '0;
             covered_last  <= 1'b0;
