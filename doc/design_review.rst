@@ -573,8 +573,9 @@ were not measured.
      - CYCLE_LIMIT of tests/unit/greedy_selector, now 3,700 at n = 48 and
        scaled with n (shared selector review, row 1), and of
        tests/unit/zf_solver, now 5,000. Both pass (``make unit``), and the
-       schedule model at these limits gives 1,485.5 us
-       (runs/2026-12-22-top-latency.md)
+       schedule model at these limits gave 1,485.5 us
+       (runs/2026-12-22-top-latency.md) and gives 1,499.6 us since the
+       solver's one-cycle output register widened the near-tie window
    * - 4
      - zf_solver samples its noise input in the cycle in which it takes word
        0, which is the edge at which the plan registers the solver's lane.
@@ -724,7 +725,8 @@ RTL was simulated or synthesized.
      - tests/unit/greedy_selector checks each case against
        3,700 x f(n) / f(48) (78 cycles at n = 1, 1,429 at n = 16, 3,700 at
        n = 48; 43 passed), and tests/model/test_schedule.py holds the model
-       at those limits under 1,500 us (1,485.5 us); run and passed
+       at those limits under 1,500 us (1,485.5 us, and 1,499.6 us since the
+       near-tie window grew to 3.14 us); run and passed
    * - 2
      - The plan says that the lanes contend only when both carriers are
        loaded. At 48 + 8 candidates with a noise load, the n = 8 lane is paced

@@ -185,7 +185,7 @@ each decision 14 to 16 cycles (mostly the rsqrt latency) and the output
 about K (K + 1) / 2 + K + 7 cycles. Stalls on group_ready lengthen only the
 output. The testbench and model/schedule.py take the upper figures, K =
 min(8, n), 2 n + 20 cycles for the load and 8 cycles more, which gives 54
-cycles at n = 1, 989 at n = 16 and 2,560 at n = 48, above every row of the
+cycles at n = 1, 990 at n = 16 and 2,561 at n = 48, above every row of the
 table.
 
 In the lane array the selector's group_ready is a registered copy of the

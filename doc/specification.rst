@@ -800,9 +800,9 @@ slot's other carrier needs, and a slot frame starts only after the one
 before it has ended.
 
 A shared selector serves the earlier offer, and the lane it did not serve
-last when both wait. Because the image's solves can be 40 cycles shorter
+last when both wait. Because the image's solves can be 42 cycles shorter
 than the model's, a lane's offers can run ahead of the model's by up to
-7 x 40 = 280 dp_clk cycles (2.99 us) over a slot, and two offers that the
+7 x 42 = 294 dp_clk cycles (3.14 us) over a slot, and two offers that the
 model puts closer than that may reach the selector in the other order. At
 such a near tie, and wherever the selector's last turn is not known, the
 model runs both grants and takes the later end for every slot. For example,
@@ -834,8 +834,11 @@ The unit testbenches allow the selector 3,700 sel_clk cycles at n = 48
 (49.3 us, a little under half a correlation period), scaled to other n by
 the same formula,
 and the solver 5,000 dp_clk cycles at K = 8 under a load (53.3 us). At those
-limits the model's worst case is 1,485.5 us (48 + 8 right behind 48 + 24,
-no load). The earlier limits of 7,000 and 9,408 cycles give 1,756.4 us even
+limits the model's worst case is 1,499.6 us (48 + 8 right behind 48 + 24,
+no load), 0.4 us inside the bound. It was 1,485.5 us while the solver's
+smoke test ran 40 cycles faster than its unit testbench; at 42 cycles the
+near-tie window grows from 2.99 to 3.14 us, one more grant order is taken
+at its worse outcome, and that alone adds 14.1 us. The earlier limits of 7,000 and 9,408 cycles give 1,756.4 us even
 with one selector per lane
 (tests/model/test_schedule.py). The lanes must take the next slot while the
 previous one is still in correlation.

@@ -1779,7 +1779,7 @@ Not covered
 
 * Pairs other than the model's five worst and their mirrors, three slots
   sent back to back, and a codebook copy or a settings write inside a pair.
-  The unit limits (the model's 1,485.5 us) cannot be set at top level.
+  The unit limits (the model's 1,499.6 us) cannot be set at top level.
 * A reset of one link alone during a reference fault (case 5 of the
   protocol models). The resets run resets both links during a fault, and
   each link alone outside one. A lane reset during the codebook copy, a

@@ -52,24 +52,24 @@ CORRELATION_PER_ENTRY = 8
 CORRELATION_FILL = 11
 CORRELATION_EMPTY = 2
 
-# zf_solver "timed k8_n48 n = 48 K = 8 N = 0: 4025 cycles", "timed noise_4096
-# n = 48 K = 8 N = 4096: 4943 cycles" and "timed n0 n = 0 K = 0 N = 0: 271
+# zf_solver "timed k8_n48 n = 48 K = 8 N = 0: 4026 cycles", "timed noise_4096
+# n = 48 K = 8 N = 4096: 4944 cycles" and "timed n0 n = 0 K = 0 N = 0: 272
 # cycles", dp_clk. Every load phase has one op per member, so a group
 # without members takes as long with a load.
-SOLVER_FULL = 4025
-SOLVER_LOADED = 4943
-SOLVER_EMPTY = 271
+SOLVER_FULL = 4026
+SOLVER_LOADED = 4944
+SOLVER_EMPTY = 272
 # The expansion takes 256 cycles per member, so a smaller group saves at
 # least that much for each member missing.
 EXPANSION_PER_MEMBER = 256
 
-# The solver's smoke test with +nostall counts "problem 3: K = 8, 3985
-# cycles" on the unit testbench's case3, 40 cycles fewer, and the top level
+# The solver's smoke test with +nostall counts "problem 3: K = 8, 3984
+# cycles" on the unit testbench's case3, 42 cycles fewer, and the top level
 # is not timed per solve. A lane's offers in the image can therefore run
-# ahead of the model's by 40 cycles per solve, and two offers may reach a
+# ahead of the model's by 42 cycles per solve, and two offers may reach a
 # selector in the other order when the model puts them less than one slot's
-# seven solves of that apart (7 x 40 dp_clk cycles, 2.99 us).
-SOLVER_SMOKE = 3985
+# seven solves of that apart (7 x 42 dp_clk cycles, 3.14 us).
+SOLVER_SMOKE = 3984
 TIE = PROBLEMS * (SOLVER_FULL - SOLVER_SMOKE) / DP_MHZ
 
 
@@ -81,14 +81,14 @@ def correlation_cycles(n):
     return CORRELATION_PER_ENTRY * n * (n + 1) // 2 + CORRELATION_FILL if n else CORRELATION_EMPTY
 
 
-# greedy_selector "timed extreme n = 48 K = 8: 2524 cycles" is the largest
+# greedy_selector "timed extreme n = 48 K = 8: 2525 cycles" is the largest
 # row at n = 48, sel_clk
 def selector_cycles(n, scale=1.0):
     """Cycle formula of selector.rst at its upper figures, above every measured row of the unit testbench."""
     members = min(LAYERS, n)
     if members == 0:
-        return 4 * scale
-    total = 2 * n + 20 + 16 * members + members * (members + 1) // 2 + members + 6 + 8
+        return 5 * scale
+    total = 2 * n + 20 + 16 * members + members * (members + 1) // 2 + members + 7 + 8
     for k in range(members - 1):
         total += math.ceil((n - k - 1) / 3) * (max(4 * k, 1) + 8) + 26
     return total * scale
