@@ -726,9 +726,9 @@ Channel rebuild   48 x 32 ports x 4 beams = 6,144 complex MACs    3,072 dp_clk  
                   at 2 per cycle
 Correlation       1,176 entries x 32 ports = 37,632 complex       9,408 dp_clk  100.4 us  9,419 (fill 11)
                   MACs at 4 per cycle, plus pipeline fill         and fill
-Selector          sum over k of (47 - k)(k + 3) = 2,220 update    about 2,924   39.0 us   2,287 to 2,524
+Selector          sum over k of (47 - k)(k + 3) = 2,220 update    about 2,924   39.0 us   2,288 to 2,525
 (estimate)        cycles, plus 8 x 88 for scans and rsqrt         sel_clk
-Solver            2,048 complex MACs of expansion and about 370   about 2,900   30.9 us   4,025 (42.9 us)
+Solver            2,048 complex MACs of expansion and about 370   about 2,900   30.9 us   4,026 (42.9 us)
 (estimate)        of the K x K steps, plus scaling                dp_clk
 ================  ==============================================  ============  ========  =================
 
@@ -736,8 +736,8 @@ Lanes s and s + 2 share their selector, so at 48 + 48 candidates it serves
 two problems per correlation period (100.4 us), which take 2 x 33.7 = 67.3
 us. With the measured figures a lane is busy 33.3 + 703.3 + 33.7 + 42.9 =
 813.2 us from acceptance to its last solver, and 33.7 us more when its last
-problem waits for the other carrier's. The solver's smoke test counts 40
-cycles fewer per solve than its unit testbench (3,985 at K = 8, 42.5 us,
+problem waits for the other carrier's. The solver's smoke test counts 42
+cycles fewer per solve than its unit testbench (3,984 at K = 8, 42.5 us,
 doc/solver.rst), and the figures here take the unit testbench's. The long
 top-level run (20 slots at 48 + 48 candidates, one slot per millisecond)
 measured a latency of 899.6 to 927.1 us with the shared selectors
@@ -790,7 +790,7 @@ each), so a lane whose solver is behind can hold the shared selector. The
 event model model/schedule.py includes all three, with unit times at or
 above every measured figure (the rebuild's 64 n + 54 and the correlation's
 8 n (n + 1) / 2 + 11 cycles, the selector formula of selector.rst, the
-unit testbench's 4,025 solver cycles at K = 8 and 4,943 under a noise load,
+unit testbench's 4,026 solver cycles at K = 8 and 4,944 under a noise load,
 a 3.36 us copy), for every ordered pair of slots from 48 + 48, 48 + 24,
 48 + 8, 48 + 0, 24 + 0, 8 + 8, 8 + 0, 0 + 0 and the mirrors of the unequal
 ones. A group's FIFO words are freed only when its solve ends, and every

@@ -118,11 +118,11 @@ Unit                Bound per problem                          Measured
 rsqrt_unit          none, one value at a time                  12 cycles latency
 correlation_engine  exactly 8 n (n + 1) / 2 + 11 dp_clk        9,419 at n = 48,
                     from take to done, at most 11 for n = 0    2 at n = 0
-greedy_selector     3,700 sel_clk from accept to the last      2,287 to 2,524 at
+greedy_selector     3,700 sel_clk from accept to the last      2,288 to 2,525 at
                     group word at n = 48, scaled to other n    n = 48, K = 8
                     by the formula of selector.rst
-zf_solver           5,000 dp_clk from the first group word to  4,025 at K = 8,
-                    the last output word                       4,943 with a load
+zf_solver           5,000 dp_clk from the first group word to  4,026 at K = 8,
+                    the last output word                       4,944 with a load
 channel_rebuild     exactly 64 n + 54 dp_clk from start to     3,126 at n = 48,
                     done, at most 54 for n = 0                 14 at n = 0
 ==================  =========================================  =====================
@@ -141,9 +141,10 @@ that a row or candidate change that costs a cycle fails. The selector and
 solver bounds are the unit limits of the specification's latency model
 (Sizes and margins), at which a slot right behind another still ends inside
 1,500 us. On the same committed problems at K = 8 the solver smoke test
-counts 40 cycles fewer (3,985 and 4,903). The group feed is not the cause,
+counts 42 cycles fewer (3,984 and 4,902). The group feed is not the cause,
 since a copy of this testbench that gives one group word per cycle still
-counts 4,025, and we have not traced it further. The schedule model takes
+counted 4,025 before the solver's output register, and we have not traced
+it further. The schedule model takes
 this testbench's figures.
 
 A longer run adds random drops to every case list except the rsqrt one, with
