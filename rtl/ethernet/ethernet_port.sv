@@ -223,8 +223,8 @@ module ethernet_port
     // receive events and the requester's address into tx_clk
     event_counts #(.EVENTS(8)) receive_events (
         .clk(rx_clk), .reset(rx_reset),
-        .event_pulse({slot_close_dropped, order_request, refused_request, late_request, header_drop,
-                      frame_drop, fcs_error, frame_good}),
+        .event_pulse({order_request, refused_request, late_request, header_drop,
+                      frame_drop, fcs_error, frame_good, slot_close_dropped}),
         .send_valid(counts_valid), .send_ready(counts_ready), .send_counts(counts)
     );
 

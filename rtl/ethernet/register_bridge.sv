@@ -668,8 +668,9 @@ module register_bridge
     logic [7:0]  counter_flight;
 
     always_comb begin
+        // receive events 1 to 7 count in 0x0010 to 0x0016, event 0 in 0x001D
         for (int i = 0; i < 7; i++)
-            increment[i] = receive_counts_valid ? 8'(receive_counts[4 * i +: 4]) : 8'd0;
+            increment[i] = receive_counts_valid ? 8'(receive_counts[4 * i + 4 +: 4]) : 8'd0;
         increment[7]  = 8'(slot_computed);
         increment[8]  = 8'(slot_frame_sent);
         increment[9]  = 8'(reference_fault);
@@ -678,7 +679,7 @@ module register_bridge
         increment[12] = 8'(fallback_drop);
         // slots lost to a lane reset, in the lanes and at their port
         increment[13] = 8'(decision_drop) + 8'(slots_lost)
-                      + (receive_counts_valid ? 8'(receive_counts[31:28]) : 8'd0);
+                      + (receive_counts_valid ? 8'(receive_counts[3:0]) : 8'd0);
     end
 
     assign taken_sum = taken_base + 32'(taken_pending);
