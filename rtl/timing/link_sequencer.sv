@@ -317,12 +317,18 @@ module link_sequencer #(
                 count_slot_frame <= 1'b1;
             end
 
+            // Recovery drops whatever is still owed. A flywheel boundary just
+            // before the recovery tick leaves a fallback frame pending, and it
+            // would otherwise go out with the links already back in normal mode.
             if (enter_fallback) begin
                 fallback_pending <= 2'b11;
                 fallback_abort   <= 2'b11;
                 fallback_target  <= current_slot;
                 fallback_flags   <= FALLBACK_FLAGS | (reference_good ? 16'd0 : REFERENCE_FLAG);
-            end else if (!normal && !leave_fallback && slot_tick) begin
+            end else if (leave_fallback) begin
+                fallback_pending <= '0;
+                fallback_abort   <= '0;
+            end else if (!normal && slot_tick) begin
                 fallback_pending <= 2'b11;
                 fallback_target  <= current_slot;
                 fallback_flags   <= FALLBACK_FLAGS | (reference_good ? 16'd0 : REFERENCE_FLAG);
