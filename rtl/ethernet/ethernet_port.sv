@@ -79,7 +79,11 @@ module ethernet_port
     output logic [3:0]              soft_reset,
     output logic                    flash_reset_pulse,
     output logic                    force_fallback,
-    output logic [1:0][15:0][31:0]  fallback_weights,
+
+    // fallback table for the link sequencer's copy (tx_clk)
+    input  logic                    copy_running,
+    output logic                    table_settled,
+    output logic [1:0][31:0]        table_word,
 
     // peripheral window (tx_clk)
     output logic                    per_valid,
@@ -266,7 +270,7 @@ module ethernet_port
         .time_seconds, .time_slot,
         .own_address, .shadow_floor, .shadow_cutoff, .shadow_noise0, .shadow_noise1,
         .codebook_commit, .codebook_copy_done, .control_reset(soft_reset), .flash_reset_pulse,
-        .force_fallback, .fallback_weights,
+        .force_fallback, .copy_running, .table_settled, .table_word,
         .codebook_rd_en, .codebook_rd_addr, .codebook_rd_data,
         .per_valid, .per_write, .per_address, .per_write_data, .per_read_data, .per_status
     );

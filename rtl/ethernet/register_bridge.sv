@@ -3,8 +3,9 @@
 // order once the whole frame is in (so a reset that the frame itself
 // requests cannot cut it short), written back with read data and status,
 // and the buffer is then sent as the response frame. The bridge also keeps
-// the event counters, the shadow settings, the fallback weights and the
-// codebook staging copy that the lanes read on dp_clk. Operations at 0x0100
+// the event counters, the shadow settings, the fallback table that the link
+// sequencer copies and the codebook staging copy that the lanes read on
+// dp_clk. Operations at 0x0100
 // to 0x01FF go out on the peripheral bus and are answered two cycles later.
 module register_bridge
     import mimo_pkg::*;
@@ -61,7 +62,12 @@ module register_bridge
     output logic [3:0]              control_reset,
     output logic                    flash_reset_pulse,
     output logic                    force_fallback,
-    output logic [1:0][15:0][31:0]  fallback_weights,
+
+    // fallback table, read one port of both links per cycle while the link
+    // sequencer copies it
+    input  logic                    copy_running,
+    output logic                    table_settled,
+    output logic [1:0][31:0]        table_word,
 
     // codebook staging copy, read by the lanes
     input  logic                    codebook_rd_en,
@@ -205,7 +211,6 @@ module register_bridge
     } address_class_t;
 
     write_target_t  write_target;
-    logic [31:0]    fallback_enable;
     logic [31:0]    fallback_word;
     address_class_t address_class;
     logic           write_strobe;
@@ -216,8 +221,6 @@ module register_bridge
     logic [47:0] seconds_sample;
     logic [9:0]  slot_sample;
     logic [5:0]  status_sync;
-    logic [31:0] fallback [2][16];
-    logic [31:0] fallback_applied [2][16];
     logic [15:0] floor_value;
     logic [31:0] noise0_value;
     logic [31:0] noise1_value;
@@ -226,12 +229,6 @@ module register_bridge
     logic        frame_applied;
 
     assign own_address = {mac_high, mac_low};
-
-    for (genvar link = 0; link < 2; link++) begin : fallback_out
-        for (genvar port = 0; port < 16; port++) begin : port_out
-            assign fallback_weights[link][port] = fallback_applied[link][port];
-        end
-    end
 
     sync_bits #(.WIDTH(6)) status_synchronizer (
         .clk(clk), .reset(reset), .d(status_in), .q(status_sync)
@@ -250,6 +247,8 @@ module register_bridge
     logic        frame_complete;
     logic        final_operation;
     logic        execute_start;
+    logic        table_frame;
+    logic        table_hold;
 
     assign frame_complete = word_valid && !word_data[16] && closing;
     assign request_ready  = receiving && !frame_complete;
@@ -267,7 +266,35 @@ module register_bridge
             // operation moves at most every fourth word, so a compare one
             // cycle old is current where it is used
             final_operation <= operation == last_operation;
-            execute_start   <= frame_complete;
+            execute_start   <= (frame_complete && !table_frame) || (table_hold && !copy_running);
+        end
+    end
+
+    // A frame that writes FALLBACK lowers table_settled when it is complete
+    // and waits to execute until a cycle after that in which no copy runs.
+    // The sequencer starts a copy only while the flag is high, so a copy and
+    // a FALLBACK write never overlap, and every copy reads the table as one
+    // frame left it. The wait is at most one copy.
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            table_frame   <= 1'b0;
+            table_hold    <= 1'b0;
+            table_settled <= 1'b1;
+        end else begin
+            if (word_valid && word_data[16])
+                table_frame <= 1'b0;
+            else if (word_valid && word == 4'd9 && quarter == 2'd1
+                     && operation_flags(held[15:8], word_data[15:5])[2])
+                table_frame <= 1'b1;
+
+            if (frame_complete && table_frame) begin
+                table_hold    <= 1'b1;
+                table_settled <= 1'b0;
+            end else if (!copy_running) begin
+                table_hold <= 1'b0;
+            end
+            if (frame_applied)
+                table_settled <= 1'b1;
         end
     end
 
@@ -562,9 +589,9 @@ module register_bridge
 
     assign send_data = buffer_read_data[send_half][31:0];
 
-    // FALLBACK copy for reads, written in the cycle the table is. A tx reset
-    // clears the table but not the RAM, so an entry reads zero until it has
-    // been written again.
+    // FALLBACK copy for reads, written in the same cycle as the sequencer's
+    // table below. A tx reset clears the written mask but not the RAMs, so an
+    // entry reads zero, in both, until it has been written again.
     (* ram_style = "distributed" *)
     logic [31:0] fallback_copy [32];
     logic [31:0] fallback_written;
@@ -592,6 +619,37 @@ module register_bridge
                 fallback_written[op_address[4:0]] <= 1'b1;
         end
     end
+
+    // Table for the sequencer's copy, one 16-entry LUT RAM per link so that
+    // both links' port q come out in the same cycle. Word q reaches
+    // table_word in the (q + 2)th cycle of copy_running, a latency that the
+    // sequencer's write enables assume.
+    logic [3:0] table_index;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            table_index <= '0;
+        else
+            table_index <= copy_running ? table_index + 1'b1 : 4'd0;
+    end
+
+    for (genvar link = 0; link < 2; link++) begin : copy_table
+        (* ram_style = "distributed" *)
+        logic [31:0] entries [16];
+
+        always_ff @(posedge clk) begin
+            if (fallback_write && op_address[4] == 1'(link))
+                entries[op_address[3:0]] <= fallback_word;
+            table_word[link] <= fallback_written[16 * link + 32'(table_index)] ? entries[table_index] : '0;
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!reset && fallback_write && copy_running)
+            $error("register_bridge: FALLBACK written while the sequencer copies the table");
+    end
+`endif
 
     // Event counters. Each counter is a base value in LUT RAM and a pending
     // count of the events since the base was last brought up to date. A
@@ -738,13 +796,7 @@ module register_bridge
     endfunction
 
     // Writes happen in the execute step and are decoded a cycle earlier. A
-    // FALLBACK write is decoded from its header word, two cycles ahead, into
-    // a one-hot select that is only copied into the entry enables, and its
-    // word is saturated from a register. The table, which the placer spreads
-    // far from the decode, then sees flops on its enables and data, and the
-    // long wires start at flops too.
-    logic [31:0] fallback_select;
-
+    // FALLBACK word is saturated from a register before both LUT RAMs take it.
     always_ff @(posedge clk) begin
         fallback_word <= {saturate_half(work_word[31:16]), saturate_half(work_word[15:0])};
     end
@@ -754,15 +806,9 @@ module register_bridge
             write_strobe    <= 1'b0;
             write_target    <= TARGET_NONE;
             address_class   <= CLASS_UNMAPPED;
-            fallback_select <= '0;
-            fallback_enable <= '0;
             per_valid       <= 1'b0;
             per_write       <= 1'b0;
         end else begin
-            for (int entry = 0; entry < 32; entry++)
-                fallback_select[entry] <= return_valid[2] && return_header[2]
-                                          && work_word[OP_FALLBACK_WRITE] && work_word[4:0] == 5'(entry);
-            fallback_enable <= fallback_select;
             write_strobe <= return_valid[2] && !return_header[2] && op_opcode == OPCODE_WRITE;
 
             // peripheral window
@@ -810,8 +856,8 @@ module register_bridge
     assign codebook_write = write_target == TARGET_CODEBOOK;
 
     // Registers change at their operation and are read back at once. The
-    // lanes and the link sequencer see the settings, the commit and the
-    // fallback table only as they stand after the last operation of a frame.
+    // lanes see the settings and the commit only as they stand after the
+    // last operation of a frame.
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             mac_high       <= 16'h0200;
@@ -824,9 +870,6 @@ module register_bridge
             control_reset  <= '0;
             flash_reset_pulse <= 1'b0;
             force_fallback <= 1'b0;
-            for (int link = 0; link < 2; link++)
-                for (int port = 0; port < 16; port++)
-                    fallback[link][port] <= '0;
         end else begin
             control_reset     <= '0;
             flash_reset_pulse <= 1'b0;
@@ -849,9 +892,6 @@ module register_bridge
                     default: ;
                 endcase
             end
-            for (int entry = 0; entry < 32; entry++)
-                if (fallback_enable[entry])
-                    fallback[entry / 16][entry % 16] <= fallback_word;
         end
     end
 
@@ -861,9 +901,6 @@ module register_bridge
             shadow_noise0   <= '0;
             shadow_noise1   <= '0;
             codebook_commit <= 1'b0;
-            for (int link = 0; link < 2; link++)
-                for (int port = 0; port < 16; port++)
-                    fallback_applied[link][port] <= '0;
         end else begin
             if (codebook_copy_done)
                 codebook_commit <= 1'b0;
@@ -873,7 +910,6 @@ module register_bridge
                 shadow_noise1 <= noise1_value;
                 if (commit_pending && !codebook_copy_done)
                     codebook_commit <= 1'b1;
-                fallback_applied <= fallback;
             end
         end
     end

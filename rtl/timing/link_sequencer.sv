@@ -30,8 +30,11 @@ module link_sequencer #(
     output logic                    buffer_return_valid,
     output logic                    buffer_return_id,
 
-    // fallback beam table and the copy that the framers read
-    input  logic [1:0][15:0][31:0]  fallback_table,
+    // fallback table, read from the register bridge one port of both links
+    // per cycle, and the copy that the framers read
+    input  logic                    table_settled,
+    input  logic [1:0][31:0]        table_word,
+    output logic                    copy_running,
     output logic [1:0][15:0][31:0]  fallback_weights,
 
     // framer commands, one crossing per link
@@ -207,6 +210,9 @@ module link_sequencer #(
     assign can_issue       = &link_free;
     assign crossings_still = &(command_ready | link_in_reset) && !(|command_valid);
 
+    // Every command waits while a copy is owed, which covers the cycle in
+    // which a copy starts and every cycle in which it writes.
+
     // The late check is registered, so a finished slot waits one cycle after
     // it arrives and after every boundary before it is judged.
     logic slot_waiting;
@@ -259,12 +265,10 @@ module link_sequencer #(
     always_ff @(posedge tx_clk or posedge tx_reset) begin
         if (tx_reset) begin
             // A fallback frame goes out as soon as the framers leave reset.
-            table_pending        <= 1'b1;
             fallback_pending     <= 2'b11;
             fallback_abort       <= 2'b11;
             fallback_target      <= '0;
             fallback_flags       <= FALLBACK_FLAGS | REFERENCE_FLAG;
-            fallback_weights     <= '0;
             command_valid        <= '0;
             command_kind         <= mimo_pkg::FRAME_SLOT;
             command_target       <= '0;
@@ -285,18 +289,10 @@ module link_sequencer #(
             count_late_drop      <= take_slot && normal && !enter_fallback && slot_begun;
             count_fallback_drop  <= take_slot && (!normal || enter_fallback);
 
-            if (slot_tick)
-                table_pending <= 1'b1;
-
             if (take_slot)
                 slot_done_ready <= 1'b1;
 
-            // The table is copied only while no crossing holds a command, so
-            // it stays still while a framer takes its own copy of it.
-            if (table_pending && !slot_tick && crossings_still) begin
-                table_pending    <= 1'b0;
-                fallback_weights <= fallback_table;
-            end else if (fallback_issue != '0) begin
+            if (fallback_issue != '0) begin
                 fallback_pending <= fallback_pending & ~fallback_issue;
                 fallback_abort   <= fallback_abort & ~fallback_issue;
                 command_valid    <= fallback_issue;
@@ -341,6 +337,72 @@ module link_sequencer #(
                     fallback_pending[l] <= 1'b1;
                     fallback_abort[l]   <= 1'b1;
                 end
+        end
+    end
+
+    // Fallback table copy, owed from every boundary until a whole pass has
+    // been written. A pass starts only while no crossing holds a command, so
+    // the copy is still whenever a framer loads its ring, and only while the
+    // bridge's table is settled. The bridge puts word q of both links on
+    // table_word in the (q + 2)th cycle of copy_running, and the word passes
+    // one more register by its framer before it is written, so a pass takes
+    // 19 cycles from its start to its last write. A boundary cancels a
+    // running pass and every word in flight, and the copy starts again.
+    localparam logic [4:0] COPY_LAST_STEP = 5'd17;
+
+    logic        copy_start;
+    logic [4:0]  copy_step;
+    logic [1:0]  copy_lead;
+
+    assign copy_start = table_pending && !copy_running && !slot_tick && crossings_still && table_settled;
+
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset) begin
+            table_pending <= 1'b1;
+            copy_running  <= 1'b0;
+            copy_step     <= '0;
+            copy_lead     <= '0;
+        end else begin
+            copy_lead <= slot_tick ? 2'b00 : {copy_lead[0], copy_start};
+
+            if (copy_start) begin
+                copy_running <= 1'b1;
+                copy_step    <= '0;
+            end else if (copy_running) begin
+                copy_step <= copy_step + 1'b1;
+                if (slot_tick) begin
+                    copy_running <= 1'b0;
+                end else if (copy_step == COPY_LAST_STEP) begin
+                    copy_running  <= 1'b0;
+                    table_pending <= 1'b0;
+                end
+            end
+
+            if (slot_tick)
+                table_pending <= 1'b1;
+        end
+    end
+
+    // Each link's word register, write enables and copy are its own, so that
+    // they can be placed by that link's framer. The enables of the two links
+    // are equal, and the synthesis script keeps them from being merged.
+    for (genvar l = 0; l < 2; l++) begin : gen_copy
+        logic [31:0] link_word;
+        logic [15:0] link_enable;
+
+        always_ff @(posedge tx_clk)
+            link_word <= table_word[l];
+
+        always_ff @(posedge tx_clk or posedge tx_reset) begin
+            if (tx_reset) begin
+                link_enable         <= '0;
+                fallback_weights[l] <= '0;
+            end else begin
+                link_enable <= slot_tick ? 16'd0 : {link_enable[14:0], copy_lead[1]};
+                for (int q = 0; q < 16; q++)
+                    if (link_enable[q])
+                        fallback_weights[l][q] <= link_word;
+            end
         end
     end
 endmodule

@@ -97,7 +97,8 @@ module mimo_top #(
     logic [15:0] slot_done_target;
     logic        buffer_return_valid, buffer_return_id;
     logic        force_fallback, flash_reset_pulse, reload_request;
-    logic [1:0][15:0][31:0] fallback_table;
+    logic        copy_running, table_settled;
+    logic [1:0][31:0] table_word;
     logic        per_valid, per_write;
     logic [7:0]  per_address;
     logic [31:0] per_write_data, per_read_data;
@@ -137,7 +138,7 @@ module mimo_top #(
         .recovery(count_recovery), .fallback_drop(count_fallback_drop || count_late_drop),
         .link0_status_word(status_word[0]), .link1_status_word(status_word[1]),
         .device_fault, .status_lost,
-        .soft_reset, .flash_reset_pulse, .force_fallback, .fallback_weights(fallback_table),
+        .soft_reset, .flash_reset_pulse, .force_fallback, .copy_running, .table_settled, .table_word,
         .per_valid, .per_write, .per_address, .per_write_data, .per_read_data, .per_status
     );
 
@@ -299,7 +300,7 @@ module mimo_top #(
         .reference_good, .force_fallback(force_fallback || reload_request || FALLBACK_IMAGE),
         .slot_done_valid, .slot_done_ready, .slot_done_target, .slot_done_buffer,
         .buffer_return_valid, .buffer_return_id,
-        .fallback_table, .fallback_weights,
+        .table_settled, .table_word, .copy_running, .fallback_weights,
         .command_valid, .command_ready, .command_kind, .command_target, .command_buffer,
         .command_flags, .buffer_done(buffer_done_tx), .link_in_reset,
         .current_slot, .seconds, .slot_in_second, .seconds_valid, .slot_tick, .second_tick,

@@ -68,7 +68,8 @@ module ethernet_port_smoke;
     int          expected_resets;
     logic [3:0]  soft_reset;
     logic        force_fallback;
-    logic [1:0][15:0][31:0] fallback_weights;
+    logic        table_settled;
+    logic [1:0][31:0] table_word;
 
     ethernet_port dut (
         .rx_clk, .rx_reset, .tx_clk, .tx_reset, .dp_clk,
@@ -87,7 +88,8 @@ module ethernet_port_smoke;
         .slot_frame_sent(1'b0), .reference_fault(1'b0), .pps_accepted(1'b0),
         .recovery(1'b0), .fallback_drop(1'b0),
         .link0_status_word(32'h0), .link1_status_word(32'h0), .device_fault(2'b00), .status_lost(2'b00),
-        .soft_reset, .flash_reset_pulse(), .force_fallback, .fallback_weights,
+        .soft_reset, .flash_reset_pulse(), .force_fallback,
+        .copy_running(1'b0), .table_settled, .table_word,
         .per_valid(), .per_write(), .per_address(), .per_write_data(),
         .per_read_data(32'h0), .per_status(2'd2)
     );

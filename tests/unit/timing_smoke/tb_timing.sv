@@ -184,6 +184,9 @@ module tb_timing #(
     logic [15:0] slot_done_target = '0;
     logic        buffer_return_valid, buffer_return_id;
     logic [1:0][15:0][31:0] fallback_table, fallback_weights;
+    logic        copy_running;
+    logic [1:0][31:0] table_word;
+    logic [3:0]  table_index = '0;
     logic [1:0]  command_valid, command_ready;
     logic [1:0]  command_kind;
     logic [15:0] command_target, command_flags;
@@ -197,6 +200,20 @@ module tb_timing #(
         assign fallback_table[q / 16][q % 16] = 32'(q * 65537);
     end
 
+    // register bridge's read port: index counted from the start of a copy,
+    // word one cycle after its index
+    always @(posedge tx_clk) begin
+        table_index <= copy_running ? table_index + 1'b1 : 4'd0;
+        for (int l = 0; l < 2; l++)
+            table_word[l] <= fallback_table[l][table_index];
+    end
+
+    // every abort and fallback command must find the whole table copied
+    always @(posedge tx_clk) begin
+        if (command_valid != '0 && command_kind != 2'd0 && fallback_weights != fallback_table)
+            fail("fallback or abort command with a copy that differs from the table");
+    end
+
     link_sequencer #(.CYCLES_PER_SLOT(SLOT), .SLOTS_PER_SECOND(SLOTS)) sequencer (
         .tx_clk, .tx_reset,
         .tick_valid(tick_valid_tx), .tick_slot(tick_slot_tx), .tick_seconds(tick_seconds_tx),
@@ -204,7 +221,7 @@ module tb_timing #(
         .reference_good, .force_fallback,
         .slot_done_valid, .slot_done_ready, .slot_done_target, .slot_done_buffer,
         .buffer_return_valid, .buffer_return_id,
-        .fallback_table, .fallback_weights,
+        .table_settled(1'b1), .table_word, .copy_running, .fallback_weights,
         .command_valid, .command_ready, .command_kind, .command_target, .command_buffer,
         .command_flags, .buffer_done, .link_in_reset({sclk_reset, sclk_reset}),
         .current_slot, .seconds, .slot_in_second, .seconds_valid, .slot_tick, .second_tick,
