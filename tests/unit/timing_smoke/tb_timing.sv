@@ -204,8 +204,8 @@ module tb_timing #(
     // word one cycle after its index
     always @(posedge tx_clk) begin
         table_index <= copy_running ? table_index + 1'b1 : 4'd0;
-        for (int l = 0; l < 2; l++)
-            table_word[l] <= fallback_table[l][table_index];
+        table_word[0] <= fallback_table[0][table_index];
+        table_word[1] <= fallback_table[1][table_index];
     end
 
     // every abort and fallback command must find the whole table copied
