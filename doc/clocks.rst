@@ -196,6 +196,16 @@ port on its own clock.
      - per-slot frame command
      - toggle handshake with a held command word
      - handshake_cross
+   * - tx
+     - sclk_left
+     - fallback weights of link 0, loaded into the framer's ring when it takes a fallback or abort command
+     - the sequencer's copy, still from before the command is offered until the acknowledge is back
+     - link_sequencer, link_framer
+   * - tx
+     - sclk_right
+     - fallback weights of link 1, loaded into the framer's ring when it takes a fallback or abort command
+     - the sequencer's copy, still from before the command is offered until the acknowledge is back
+     - link_sequencer, link_framer
    * - sclk_left
      - tx
      - frame finished or dropped, device status word and framing error
@@ -313,6 +323,19 @@ word at 16 ns (two tx_clk periods, half the margin) without reference to the
 toggle. Its toggles may arrive a tx_clk period before the link reset that
 cleared them and still be absorbed, because the reset passes two flops and
 the toggles four.
+
+The fallback weights are held like a handshake's word. The sequencer writes
+its copy only while no command is offered and every acknowledge is back, and
+every command waits while a copy is owed, so a link's 512 bits are still from
+before its framer sees the command toggle until after the framer has loaded
+its ring, in the sclk cycle in which it takes the command. The copy, the
+register in front of it and its write enables are kept per link, so that
+each half can be placed by its framer. The routed runs so far show no tx_clk
+net ending on a ring flop, probably because each ring flop takes its weight
+through a load LUT, so the check bounds none of these nets, and the table
+row names no cell that it looks for. The table words from the register
+bridge to the copy (64 bits, with copy_running and table_settled) stay on
+tx_clk and are timed by nextpnr like any other tx_clk path.
 
 The candidate store's valid flags are written on rx_clk and read by the
 rebuild and the candidate read logic on dp_clk without a synchronizer. The

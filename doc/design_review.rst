@@ -1,23 +1,25 @@
 Design review
 =============
 
-There have been seven design reviews: of the plan, of the plan again after
+There have been nine design reviews: of the plan, of the plan again after
 its first fixes, of the specification as it now stands together with the
 proposed recovery rule, of the change that gives each pair of lanes one
 shared selector and solver, of the change that shares only the selector
 between the lanes of the same subbands on the two carriers, of a change
-that would hold the fallback beam in distributed RAM, and of the board
-units (flash updater, PHY management and link status). The first three
-only read the documents, and each case was worked by hand or with small
-Python scripts that evaluate the specification's formulas and budgets. The
-last two also read the lane RTL and ran schedule models, and the fourth ran
-one unit test, as their sections say. Every finding
+that would hold the fallback beam in distributed RAM, of the board units
+(flash updater, PHY management and link status), and of two changes that
+copy the fallback table serially. The first three only read the documents,
+and each case was worked by hand or with small Python scripts that evaluate
+the specification's formulas and budgets. The fourth and fifth also read
+the lane RTL and ran schedule models, and the fourth ran one unit test, as
+their sections say. Every finding
 gives the case that fails, in numbers. A covering test is named only where it
 exists in the repository, otherwise the row says "not yet built". Findings
 that came from a run rather than a review, where two rules of the documents
 contradict each other, are listed after the review of the fallback beam.
-Outside the review of the board units, each row's covering test was
-checked to exist, and its figures against the latest run records and a
+Outside the reviews of the board units and of the serial table copy,
+whose sections say what was run, each row's covering test was checked to
+exist, and its figures against the latest run records and a
 rerun of the unit, smoke, short, settings, resets and reference runs and of
 synthesis on the design as built. The figures of the long, load, latency
 and quality runs come from their records and were not run again.
@@ -1563,3 +1565,268 @@ landed, and worked these cases through them.
        after a power cycle without the DU, and a bad one keeps the
        fallback.
      - not yet built (fallback image run with a good and a bad record)
+
+
+Reviews of the serial fallback table copy
+-----------------------------------------
+
+The routed image is congested under the RGMII pins and between the register
+bridge and the framers, and the fallback table crossed that band as parallel
+buses. The bridge held FALLBACK twice in flip-flops (as written and as
+applied per frame), the sequencer loaded its 1,024-bit copy of the applied
+table in one cycle behind one clock enable, and each framer took its half
+from that copy. Two changes were reviewed before any RTL was written. The
+first kept both tables in the bridge and copied the applied table into the
+sequencer one port of both links per cycle, through a registered 16:1 read
+port, with a restart whenever a boundary or a newly applied table met a
+copy. The second replaced both flip-flop tables with LUT RAM and added a
+settle flag for frame atomicity. We worked the cases cycle by cycle against
+the sequencer, bridge, framer, handshake_cross and top-level RTL, ran an
+Icarus bench of the sequencer with the first change's copy timing, the
+timing smoke test with that copy, and small syntheses (synth_ecp5
+-nowidelut) of the read port, of the two 16 x 32 LUT RAMs and of a copy
+with two enable sets.
+
+What was built is the second change with every row of both tables fixed.
+The table lives in two 16 x 32 LUT RAMs (one per link) beside the 32 x 32
+read-back RAM, and the bridge counts its own read index while copy_running
+is high. A frame that writes FALLBACK lowers table_settled when it is
+complete and does not start while a pass runs, and a pass starts only while
+table_settled is high, so a copy never meets a FALLBACK write. A boundary
+during a pass cancels it and its words in flight. Every command still waits
+while a copy is owed. Each link has its own word register, one-hot enables
+and copy, and the synthesis script keeps the two enable sets apart. Leaving
+fallback clears the owed fallback frame and abort.
+
+Serial copy through a read port in the bridge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In this table word q of a pass is read by the bridge at the edge that ends
+cycle S + q and written into the copy one edge later, and E is the edge
+that ends S + 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 38 7 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A register frame applies a new table at E. Word 15 is read old at E
+       and the restart sets word 0 at the same edge. If the restart leaves
+       the words already read in flight, the old word 15 is written at
+       E + 1 and ends the copy, while the new pass has written only word
+       0. The owed abort or fallback command goes out, and each framer
+       loads a table with new words up to some k and old words after it,
+       with k different on the two links because their sclk phases differ.
+       A slot_tick at E + 1 meets the same end.
+     - high
+     - Built: a boundary clears the enables and lead flops in flight, and
+       the sequencer ends a pass by its own step count, which a cancel
+       restarts, so only an uninterrupted pass of 16 words ends the copy.
+       A new table can no longer meet a pass at all (second table, row 2).
+     - timing smoke, whose bench models the bridge's read port and fails
+       any abort or fallback command whose copy differs from the table
+       (seen to fail when link 1 took link 0's words). The sweep of a
+       table change over S - 2 to E + 2 is not yet built.
+   * - 2
+     - The tick that ends an outage follows the last flywheel boundary by
+       the drift. The boundary sets fallback_pending for both links, the
+       copy holds it, and the tick raises leave_fallback, which did not
+       clear it. Both links were then sent a marked fallback frame in
+       normal mode, after STATUS bit 5 had cleared. With an 18-cycle copy
+       this happened for a tick 1 to 19 cycles after the boundary, and the
+       sequencer as it stood did it at 1 cycle. The reference run and the
+       timing smoke outage cases miss that window.
+     - medium
+     - Built: leave_fallback clears fallback_pending and fallback_abort. No
+       link can be in reset then, because wants_fallback is low.
+     - not yet built in the regression (timing smoke case with the tick 1
+       to 40 cycles after a flywheel boundary). A bench of the sequencer
+       alone gave the extra command at 1 cycle before the fix and at none
+       of 1 to 40 cycles after it.
+   * - 3
+     - Each link's enables are the same function of the index, and yosys
+       merges equal flops, with or without a keep attribute in the RTL, so
+       one set of 16 enables drives 32 flops at each edge of the die.
+     - medium
+     - Built: flow/synth.ys sets keep on the enable cells after reading,
+       and fails unless 32 enable flops remain after flattening.
+     - make synth (32 enables). Without the keep the check failed with 16,
+       on the whole image and on the sequencer alone.
+   * - 4
+     - The 16:1 read mux of 64 bits with its register maps to 704 to 832
+       LUT4, not about 350, all of it under the RGMII pins.
+     - medium
+     - Built without the mux: the table is two LUT RAMs whose read ports
+       select the word.
+     - make synth: LUT4 39,616 to 39,743 for the whole image, with 16 more
+       TRELLIS_DPR16X4 and 1,937 fewer flip-flops.
+   * - 5
+     - A binary index from the sequencer fans out to 128 to 512 LUT inputs
+       in the bridge through three LUT levels, another long high-fanout
+       tx_clk net like the one the change removes.
+     - medium
+     - Built: the bridge counts its own index while copy_running is high,
+       so only copy_running, table_settled and the 64-bit word run between
+       the units.
+     - not yet covered (routed seeds, tx_clk paths of table_word and of
+       the copy)
+   * - 6
+     - Every abort that meets a copy waits for it. A missing PPS always
+       does, because that boundary's tick reaches tx_clk before reference
+       good falls, so the abort moves from 0.15 to 0.29 us, and the later
+       rows of the timeline with it. Restarts from register frames were
+       not bounded.
+     - low
+     - Built and restated: timing.rst gives the timeline from the smoke
+       run, and the worst case (a frame that writes FALLBACK about to
+       execute at the boundary) as 3.1 us, since no write can restart a
+       pass.
+     - timing smoke (missing PPS and stopped PPS, abort at 0.29 us) and
+       the reference run (marks against 10 us)
+   * - 7
+     - interface.rst's rows on FALLBACK writes and on a frame that writes
+       FALLBACK and then forces fallback named the boundary as the event
+       that picks the beam, while the end of the copy decides it, which
+       the DU cannot see.
+     - low
+     - Built: interface.rst gives the rule per frame. A frame answered
+       before a boundary is in that boundary's copy, one sent after it is
+       not, and for a frame in flight the order is free, with both links
+       always on the same table and never on part of a frame.
+     - settings run (every fallback frame against the writes answered
+       before its boundary). A frame in flight at a boundary is not yet
+       built.
+   * - 8
+     - frame_applied pulses for every register frame, so a STATUS poll
+       that ends during a copy restarts it.
+     - low
+     - Built: only a frame with a FALLBACK write, flagged while it is
+       received, lowers table_settled, and no frame restarts a pass.
+     - nothing to cover, no frame restarts a pass
+   * - 9
+     - The ports of ethernet_port and mimo_top, ethernet.rst and the
+       ethernet_port and timing smoke benches change, and no unit test
+       checked what the copy holds.
+     - low
+     - Built: ports, documents and benches follow, and the timing smoke
+       bench checks the copy at every abort and fallback command.
+     - make lint, make smoke. The ethernet_port out-of-context run was not
+       repeated.
+
+Fallback table in LUT RAM
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Here T is the cycle in which slot_tick is high. A register frame runs one
+operation every two tx_clk cycles, and a FALLBACK write reaches the RAM five
+cycles after its operation is issued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 38 7 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With commands held only by copy_running, a finished slot that
+       waited at T could issue at T + 1 in the cycle in which a delayed copy
+       starts. The copy branch wins, so no command is sent, but the slot is
+       taken and its buffer marked outstanding for good. Every later slot
+       is then dropped as late until a reset.
+     - high
+     - Built: commands test table_pending, which is set from the boundary
+       until a whole pass is written, so no command or slot take can share
+       a cycle with a copy's start or its writes.
+     - timing smoke (slot frame and late slot cases). A slot done at the
+       boundary and at the end of a delayed copy is not yet built.
+   * - 2
+     - With a restart on every FALLBACK write, a frame that writes one
+       link's table, reads for 24 cycles and then writes the other link's
+       table lets a pass complete between the two groups, with link 0's new
+       beam and link 1's old one. Every abort and fallback frame up to the
+       next boundary then carries the mixed table.
+     - high
+     - Built: writes and copies are kept apart. A frame that writes
+       FALLBACK lowers table_settled when it is complete and starts only
+       in a later cycle with copy_running low, a pass starts only while
+       table_settled is high, and no write restarts a pass. In simulation
+       the bridge reports an error for a FALLBACK write during a pass.
+     - the bridge's check in every top-level run (short 430 and settings
+       644 passed with no error). An ethernet_port smoke
+       variant with a stand-in copy every 19 to 37 cycles held frames for
+       11 to 51 cycles with no error, and the error fired with the hold
+       removed. The settings sweep of such a frame over a boundary is not
+       yet built.
+   * - 3
+     - If commands wait only for a running copy, a fallback command issued
+       while a copy is owed carries the table of the boundary before,
+       older than a frame already answered, and a busy crossing at the
+       boundary gives the same.
+     - medium
+     - Built: commands wait while a copy is owed, as before. The wait is
+       at most one frame of 180 operations and one pass, about 390 cycles
+       (3.1 us).
+     - settings run (fallback frames against writes answered before the
+       boundary). Frames A and B around a boundary while forced are not
+       yet built.
+   * - 4
+     - A recovery tick 1 to 18 cycles after a flywheel boundary sends a
+       fallback frame after normal mode has returned (first table, row 2).
+     - medium
+     - Built: leave_fallback clears fallback_pending and fallback_abort.
+     - as the first table's row 2
+   * - 5
+     - The figures move: every abort waits up to one pass, the timeline's
+       0.14 us becomes up to 0.29 us, and the settle wait counts execution
+       (about 370 cycles), not reception.
+     - low
+     - Built and restated in timing.rst, with the 3.1 us worst case once.
+     - timing smoke (abort at 0.29 us after a missing or stopped PPS) and
+       reference run
+   * - 6
+     - table_index and table_word are single-cycle tx_clk hops across the
+       die, and nothing places the copy by its framer.
+     - medium
+     - Built: the index is counted at the RAM, and each link has a word
+       register in front of its copy (19 cycles a pass). The floorplan
+       gives the copy no region yet.
+     - not yet covered (routed seeds, worst tx_clk paths of the copy)
+   * - 7
+     - The saving is in flip-flops and long nets, not LUTs, because the
+       removed flip-flops had no LUT in front of them.
+     - low
+     - Stated as flip-flops.
+     - make synth: 42,928 to 40,991 flip-flops (Ethernet port 6,042 to
+       4,001), LUT4 39,616 to 39,743, TRELLIS_DPR16X4 1,012 to 1,028
+   * - 8
+     - table_settled without a reset value, or one that resets low, blocks
+       every copy after a tx reset that cut a frame writing FALLBACK.
+     - low
+     - Built: table_settled resets high with the bridge.
+     - every top-level run starts with a copy from reset. A tx reset
+       during such a frame is not yet built.
+   * - 9
+     - Files that the change touches were not listed, and planted fault 10
+       (the fourth "if (tx_reset) begin" of the sequencer) would move if a
+       reset block were added above the command block.
+     - low
+     - Built: the copy's blocks follow the command block, so fault 10
+       still lands there.
+     - make mutants (17 caught, none missed, fault 10 caught by the
+       timing smoke test)
+   * - 10
+     - No run could fail on rows 1 to 4: the reference run never writes
+       FALLBACK, the settings and resets runs write 30 % into a slot, and
+       the timing smoke bench drove a constant table.
+     - medium
+     - The cases of rows 1 to 4 are to be added, each seen to fail on the
+       old rule or a planted fault first.
+     - timing smoke copy check only (seen to fail on a planted fault). The
+       other cases are not yet built.

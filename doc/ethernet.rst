@@ -74,8 +74,11 @@ link0_status_word   in   32       tx_clk  shown as counter 0x001E
 link1_status_word   in   32       tx_clk  shown as counter 0x001F
 soft_reset          out  4        tx_clk  CONTROL bits 3:0 as pulses (rx, lane, link, tim)
 force_fallback      out  1        tx_clk  CONTROL bit 8
-fallback_weights    out  2x16x32  tx_clk  FALLBACK0 and FALLBACK1 as applied per frame,
-                                          [link][port]
+copy_running        in   1        tx_clk  the link sequencer is copying the fallback table
+table_settled       out  1        tx_clk  low from the end of receiving a frame that writes
+                                          FALLBACK until that frame has been applied
+table_word          out  2x32     tx_clk  FALLBACK0 + q and FALLBACK1 + q, [link], in the
+                                          (q + 2)th cycle of copy_running
 ==================  ===  =======  ======  ==================================================
 
 The parameter VERSION sets the VERSION register. The counters 0x0010 to
@@ -263,18 +266,28 @@ register behind the select between the two buffers. The address tests that
 execution needs (a FALLBACK write, an address below 0x0040, an address in
 the FALLBACK tables) are made when the header word is received and stored
 in three spare bits of the buffer word, so execution reads them ready-made.
-A FALLBACK write is decoded from its header word into a one-hot select, two
-cycles before the write, and each of the 32 table entries gets its enable as
-a plain copy of its select bit, with the word saturated from a register.
-The table, which the placer spreads across the die, therefore sees flops on
-its enables and data, and every long wire towards it starts at a flop.
+A FALLBACK write takes its word saturated from a register.
 
-The read mux holds only the 16 words at 0x0000 and TIME. FALLBACK reads come
-from a 32 x 32 LUT RAM copy of the table, written in the same cycle as the
-table, with a written mask that a tx reset clears. The table itself stays in
-flip-flops twice, as written and as applied, because fallback_weights is a
-parallel bus that must change whole at the end of a frame, and only
-flip-flops give all 1,024 bits at once. The counters 0x0010 to 0x001D are a
+The fallback table is held in LUT RAM only. A 32 x 32 LUT RAM answers
+FALLBACK reads, and two 16 x 32 LUT RAMs, one per link, are read by the link
+sequencer's copy. All three are written in the same cycle and share one
+written mask, which a tx reset clears, so an entry reads zero until it has
+been written again. While copy_running is high the bridge counts its own
+read index up from 0 and registers port q of both links onto table_word in
+the (q + 2)th cycle, so the index never leaves the bridge and only the
+64-bit word and two control nets run to the sequencer.
+
+A copy must never meet a frame that changes the table. The bridge notes
+while it receives a frame whether any operation writes FALLBACK. Such a
+frame lowers table_settled as soon as it is complete and starts executing
+in the first later cycle in which copy_running is low, and the flag rises
+again once the frame has been applied. The sequencer starts a copy only
+while table_settled is high, so every copy reads the table as a whole frame
+left it. The wait is at most one copy (19 cycles), and every frame that
+writes FALLBACK starts one cycle later than other frames. In simulation the
+bridge reports an error for any FALLBACK write while copy_running is high.
+
+The read mux holds only the 16 words at 0x0000 and TIME. The counters 0x0010 to 0x001D are a
 base value in LUT RAM (two copies, one for the sweep and one for reads) and
 a pending count in flip-flops. A sweep visits one counter per cycle, takes
 its base and pending count, restarts the pending count with the events of
@@ -285,8 +298,8 @@ is in flight, the amount the sweep took, so it returns the exact count of
 the cycle in which it samples, as the flip-flop counters did.
 
 Settings, the commit and the fallback table change at their operation and
-read back at once, while the outputs towards the lanes and the link
-sequencer follow only at the end of the frame. TIME is sampled once when a
+read back at once, while the outputs towards the lanes follow only at the
+end of the frame, and the sequencer copies the table only between frames. TIME is sampled once when a
 frame starts executing. CUTOFF and the own address cross into rx_clk within
 a few cycles of their operation. Reads of the codebook staging copy return
 zero, because its read port belongs to the lanes.

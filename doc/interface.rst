@@ -477,9 +477,15 @@ Fallback weights
 FALLBACK0 + q holds the weight of link 0 port q and FALLBACK1 + q that of
 link 1 port q (array port 16 + q), I in [31:16] and Q in [15:0]. A write
 saturates each half to +/-32,767, so the abort word 0x8000 never appears in
-a fallback frame. The link sequencer copies the table at each slot boundary,
-and a framer takes its own copy when it is commanded to send a fallback
-frame.
+a fallback frame. The link sequencer copies the table after each slot
+boundary, and a framer takes its own copy when it is commanded to send a
+fallback frame or an abort. A copy always holds the table as a whole
+register frame left it, and both links always carry the same copy. A
+register frame answered before a boundary is in the copy after that
+boundary, and one sent after the boundary is in the copy after the next
+one. For a frame in flight at the boundary the order is free. The copy can
+wait for such a frame, and a fallback or abort command then waits for the
+copy, at most 3.1 us after the boundary.
 
 PHY management
 ~~~~~~~~~~~~~~
@@ -805,13 +811,20 @@ before a waiting register response.
    * - FALLBACK writes while a fallback frame is being sent
      - The frame in flight keeps the beam that its framer copied when the
        command came. The first fallback frame commanded after the next slot
-       boundary carries the new beam, on both links.
+       boundary carries the new beam, on both links, if the register frame
+       was answered before that boundary, and the first one after the
+       boundary that follows it if the frame was sent after the boundary.
+       For a frame in flight at the boundary the order is free. Either way
+       both links carry the same beam, and no fallback frame carries part
+       of a register frame's writes.
    * - A frame that writes FALLBACK and then sets force fallback
-     - Force acts at its own operation, and the new beam is applied only at
-       the next slot boundary. Until then both links send the fallback
-       frames of the force with the beam copied at the last boundary, and
-       the new beam goes out from the first fallback frame after the next
-       boundary.
+     - Force acts at its own operation. Its abort and fallback frames carry
+       the beam copied after the last boundary. For a frame sent after that
+       boundary this is the old beam, and the new beam goes out from the
+       first fallback frame after the next boundary. For a frame in flight
+       at the boundary the order is free, because the boundary's copy may
+       wait for the frame, and then the force's frames carry the new beam
+       at once. Both links always carry the same beam.
    * - Force fallback while a slot frame is being sent
      - The frame is aborted on both links and the fallback frame follows,
        as for a reference fault. The cut slot was counted in 0x0018 when its

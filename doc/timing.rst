@@ -42,11 +42,31 @@ number). Such a slot is dropped, its buffer is returned and the drop is
 counted. A new slot frame is started only when both framers have finished
 the previous one, and its buffer is returned when both have reported it done.
 
-The fallback table from the register bridge is copied at every slot boundary
-of the sequencer. The copy is taken only while no command crossing holds a
-command (each is ready or its link is in reset), and a framer copies it again
-when it takes a fallback command, so the bus is always still while it crosses
-into sclk.
+After every slot boundary the sequencer copies the fallback table from the
+register bridge into its own copy, which the framers read. The copy starts
+in the first cycle after the boundary in which no command crossing holds a
+command (each is ready or its link is in reset) and the bridge's
+table_settled is high. It moves one port of both links per cycle. The bridge
+reads its LUT RAMs with its own index and registers the word, a register by
+each framer takes it, and a one-hot enable of that link writes it, so a pass
+takes 19 cycles from its start to its last write. A boundary during a pass
+cancels it and every word in flight, and the copy starts again from port 0.
+The copy is owed from the boundary until a whole pass has been written, and
+every command waits while it is owed. No command is therefore offered while
+the copy changes, and a framer, which copies the weights into its ring when
+it takes a fallback or abort command, always finds them still and the same
+as the other framer's.
+
+A register frame that writes FALLBACK lowers table_settled from the end of its
+reception until it has been applied, and it does not start executing while a
+pass runs (register bridge in doc/ethernet.rst). A copy therefore never meets
+a FALLBACK write and always holds the table as a whole frame left it. Normally
+a command waits for one pass, 19 cycles after the crossings are free. If a
+frame that writes FALLBACK is about to execute at the boundary, the copy waits
+for that frame first, at most 180 operations, and a command then waits about
+390 cycles (3.1 us) after the boundary. A slot frame commanded just after a
+boundary leaves up to 0.15 us later, and in that worst case 3.1 us later,
+against the 1.5 ms latency bound.
 
 Locked checks
 -------------
@@ -144,20 +164,24 @@ Time         Event
 0            expected pps_high
 24 ns        window closes, slot_timing drops its lock
 0.09 us      reference good falls on tx_clk, sequencer leaves normal mode
-0.14 us      abort command taken by both framers in the same sclk cycle
-0.20 us      two abort words on link_word, if a payload was being sent
-0.26 us      flags word of the first fallback frame
-0.87 us      end of the second fallback frame
+0.29 us      abort command taken by both framers in the same sclk cycle
+0.35 us      two abort words on link_word, if a payload was being sent
+0.40 us      flags word of the first fallback frame
+1.01 us      end of the second fallback frame
 up to 1 ms   next flywheel boundary, in phase with the last tick, one
              fallback frame
 ===========  ================================================================
 
 The first three times are from the timing smoke test and the rest add the
 framer smoke test's 7, 14 and 90 sclk cycles from command to abort words,
-flags and end. A header in progress delays the abort words by up to 4 words
-and a CRC in progress by up to 2. A loss of tim_clk adds the 1 us of the
-toggle check. The smoke test measured 1.03 us to the flag and 1.08 us to the
-abort command on both links.
+flags and end. The boundary's tick reaches tx_clk before reference good falls,
+so the abort waits for that boundary's copy. A frame that writes FALLBACK and
+is about to execute at the boundary can add up to 3.1 us, which still marks
+both links within 3.5 us of the missing pulse, against the specification's 10
+us. A header in progress delays the abort words by up to 4 words and a CRC in
+progress by up to 2. A loss of tim_clk adds the 1 us of the toggle check. The
+smoke test measured 1.03 us to the flag and 1.08 us to the abort command on
+both links.
 
 Recovery
 --------
@@ -197,8 +221,11 @@ An accept goes back to tim_clk by pulse_cross and must arrive within 256
 cycles of its pps_high. slot_timing then loads the seconds counter from the
 word and the slot counters from the time since pps_high, and locks. The next
 slot boundary ticks, and there the sequencer goes back to normal mode. No
-frame is sent at that boundary. The next finished slot goes out as a slot
-frame on both links, so both leave fallback on the same slot.
+frame is sent at that boundary. The tick can follow the last flywheel boundary
+by only a few cycles, and a fallback frame still owed from that boundary is
+then dropped, so it never goes out after the mode has changed. The next
+finished slot goes out as a slot frame on both links, so both leave fallback
+on the same slot.
 
 Timeline of a recovery on a well-formed pulse at time 0, from the smoke
 test:
@@ -339,9 +366,13 @@ slot_done_valid, _target,       in          finished slot, as in
 _buffer                                     doc/units.rst
 slot_done_ready                 out  1      finished slot taken
 buffer_return_valid, _id        out  1, 1   one buffer per pulse
-fallback_table                  in   1024   register bridge table, link l
+table_settled                   in   1      register bridge, a copy may start
+table_word                      in   2x32   register bridge, port q of both
+                                            links in the (q + 2)th cycle of
+                                            copy_running
+copy_running                    out  1      a copy pass runs
+fallback_weights                out  1024   copy given to the framers, link l
                                             port q at [l][q]
-fallback_weights                out  1024   copy given to the framers
 command_valid                   out  2      one handshake_cross per link
 command_ready                   in   2      source side ready of each
 command_kind, _target,          out         command word of doc/units.rst
@@ -424,7 +455,9 @@ the next on-time pulse in the old phase), pulses a slot plus 2 cycles late
 (not a candidate) and a slot plus 3 cycles late (taken, phase moved, one fault
 at the next on-time pulse), a glitch while locked and one in fallback, a wrong
 seconds word, a 20 us loss of tim_clk, forced fallback and a frozen seconds
-word, and checks that both links take every command in the same cycle.
+word, and checks that both links take every command in the same cycle. A
+model of the bridge's read port feeds the copy, and at every abort and
+fallback command both links' copies must equal the bench's table.
 tests/unit/link_framer_smoke captures a framer's words through reset, a slot
 frame, a fallback frame and an abort in a payload, and check_frames.py checks
 the frames and CRCs with zlib.crc32. Both pass in Verilator and in Icarus, and
