@@ -21,12 +21,14 @@ fail() {
 }
 
 # The locked group runs 10 slots per second and the outage group 2, so one
-# build each.
-for group in locked outages; do
+# build each. The sweep group has the locked group's seconds.
+for group in locked outages sweeps; do
     long=0
+    sweeps=0
     [ $group = outages ] && long=1
+    [ $group = sweeps ] && sweeps=1
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_timing \
-        -GLONG_OUTAGES=$long -Mdir obj_$group \
+        -GLONG_OUTAGES=$long -GSWEEPS=$sweeps -Mdir obj_$group \
         "$root"/rtl/common/sync_bits.sv "$root"/rtl/common/reset_sync.sv \
         "$root"/rtl/common/pulse_cross.sv "$root"/rtl/common/handshake_cross.sv \
         "$root"/rtl/mimo_pkg.sv "$root"/rtl/timing/*.sv "$root"/tests/unit/timing_smoke/tb_timing.sv \
@@ -35,7 +37,7 @@ done
 
 passed=0
 failed=0
-for group in locked outages; do
+for group in locked outages sweeps; do
     log=run_$group${mode:+_bad}.log
     timeout 170 ./obj_$group/sim ${mode:++bad} > "$log" 2>&1
     status=$?
@@ -46,10 +48,12 @@ for group in locked outages; do
     group_failed=$(sed -E 's/.* ([0-9]+) failed$/\1/' <<<"$result")
 
     if [ "$mode" = "--bad" ]; then
-        # Every case of the outage group has its own bad input. In the locked
-        # group no pair can lock, so the run as a whole must fail.
+        # Every case of the outage group has its own bad input, and so has
+        # every sweep case after the first lock. In the locked group no pair
+        # can lock, so the run as a whole must fail.
         if [ $status -ne 0 ] && [ "$group_failed" -gt 0 ] && grep -q FAIL "$log" \
-                && { [ $group = locked ] || [ "$group_passed" -eq 0 ]; }; then
+                && { [ $group = locked ] || [ "$group_passed" -eq 0 ] \
+                     || { [ $group = sweeps ] && [ "$group_passed" -eq 1 ]; }; }; then
             echo "$group group: the bad inputs failed as they must"
             passed=$((passed + 1))
         else

@@ -1,7 +1,8 @@
 // Slot timing, reference monitor and link sequencer with short seconds
 `timescale 1ns / 1fs
 module tb_timing #(
-    parameter bit LONG_OUTAGES = 1'b0
+    parameter bit LONG_OUTAGES = 1'b0,
+    parameter bit SWEEPS       = 1'b0
 );
     // The outage group runs the shortest second that slot_timing allows, two
     // slots just over twice its 256-cycle accept limit.
@@ -86,7 +87,7 @@ module tb_timing #(
         if ((now - shift_next) % SECOND == 0 && now > shift_next && pulse > last_pulse) begin
             last_pulse = pulse;
             if (!freeze)
-                second_word = 48'(word_base + (bad && !LONG_OUTAGES ? 2 * pulse : pulse));
+                second_word = 48'(word_base + (bad && !LONG_OUTAGES && !SWEEPS ? 2 * pulse : pulse));
             shift_next <= 0;
             if (skip_next || !pps_on) begin
                 skip_next <= 1'b0;
@@ -575,6 +576,8 @@ module tb_timing #(
     task automatic summary();
         if (LONG_OUTAGES)
             $display("timing_smoke outages: %0d passed, %0d failed", passed, failed);
+        else if (SWEEPS)
+            $display("timing_smoke sweeps: %0d passed, %0d failed", passed, failed);
         else
             $display("timing_smoke locked: %0d passed, %0d failed", passed, failed);
     endtask
@@ -931,6 +934,207 @@ module tb_timing #(
         settle();
     endtask
 
+    // sweep group: recovery ticks just after a flywheel boundary, and
+    // finished slots that meet a slot boundary
+
+    // tx_clk cycles as the sequencer sees them. A boundary counts as a tick
+    // when the tick was taken in the cycle before slot_tick.
+    longint tx_cycle = 0;
+    longint tick_boundary_cycle = -1, flywheel_boundary_cycle = -1;
+    longint boundary_cycles[$];
+    longint recovery_cycle = -1, recovery_tick_cycle = -1, recovery_flywheel_cycle = -1;
+    longint done_first_cycle = -1;
+    logic   tick_taken = 1'b0;
+    int     normal_fallback_commands = 0, recovery_commands = 0;
+
+    always @(posedge tx_clk) begin
+        if (slot_tick) begin
+            boundary_cycles.push_back(tx_cycle);
+            if (tick_taken)
+                tick_boundary_cycle = tx_cycle;
+            else
+                flywheel_boundary_cycle = tx_cycle;
+        end
+        if (c_recovery) begin
+            recovery_cycle          = tx_cycle;
+            recovery_tick_cycle     = tick_boundary_cycle;
+            recovery_flywheel_cycle = flywheel_boundary_cycle;
+        end
+        if (slot_done_valid && done_first_cycle < 0)
+            done_first_cycle = tx_cycle;
+
+        // fallback and abort commands decided from the recovery boundary on,
+        // and those decided in normal mode
+        if (c_recovery)
+            recovery_commands = 0;
+        if (command_valid != '0 && command_kind != mimo_pkg::FRAME_SLOT) begin
+            recovery_commands++;
+            if (!fallback_before_edge)
+                normal_fallback_commands++;
+            if (debug)
+                $display("%0t command %0d, cycle %0d, fallback %b", $realtime, command_kind, tx_cycle,
+                         fallback_before_edge);
+        end
+        tick_taken = tick_valid_tx && reference_good;
+        tx_cycle++;
+    end
+
+    // The oscillator error sets the drift of the flywheel against the next
+    // tick, about SLOT x 11 x error cycles after a missing PPS and the
+    // recovery a second later. The bench aims at each offset and steps the
+    // error by what it measured, because the crossing adds a cycle either way.
+    localparam int RECOVERY_FIRST  = 1;
+    localparam int RECOVERY_LAST   = 25;
+    localparam int RECOVERY_TRIES  = 5;
+
+    real drift_per_error = 11.0 * SLOT;
+    real tx_error        = 0.0;
+
+    task automatic recovery_after_flywheel(input int offset);
+        int  measured;
+        bit  placed;
+        placed = 1'b0;
+        for (int attempt = 0; attempt < RECOVERY_TRIES && !placed; attempt++) begin
+            longint recoveries_before;
+            tx_half = 4.0 / (1.0 + tx_error);
+            wait_slots(0.5);
+            recoveries_before = recoveries;
+            normal_fallback_commands = 0;
+            skip_next = 1'b1;
+            wait_boundaries(1);
+            for (int i = 0; i < 3 * SECOND && recoveries == recoveries_before; i++)
+                @(posedge tx_clk);
+            if (recoveries == recoveries_before) begin
+                fail("no recovery within three seconds of the missing PPS");
+                return;
+            end
+
+            wait_slots(0.5);
+            measured = int'(recovery_tick_cycle - recovery_flywheel_cycle);
+            if (debug)
+                $display("%0t aim %0d, tick %0d cycles after the flywheel boundary, error %0.1f ppm",
+                         $realtime, offset, measured, tx_error * 1.0e6);
+            if (measured == offset) begin
+                placed = 1'b1;
+                if (recovery_commands != 0 || !reference_good || fallback_active)
+                    fail($sformatf("tick %0d cycles after the flywheel boundary: %0d fallback or abort commands from the recovery boundary on (%0d in normal mode), reference good %b, fallback %b",
+                                   measured, recovery_commands, normal_fallback_commands, reference_good,
+                                   fallback_active));
+                else
+                    $display("recovery tick %0d cycles after a flywheel boundary: no fallback command from the recovery on",
+                             measured);
+            end
+            // next aim, from what this one gave
+            tx_error = tx_error + real'(offset - measured) / drift_per_error;
+        end
+        if (!placed)
+            fail($sformatf("the recovery tick could not be put %0d cycles after a flywheel boundary in %0d tries",
+                           offset, RECOVERY_TRIES));
+        tx_error = tx_error + 1.0 / drift_per_error;
+    endtask
+
+    // A finished slot whose valid rises in the given cycle against the slot
+    // boundary. It must go out on both links and its buffer must come back.
+    localparam int MEETING_TRIES = 6;
+
+    task automatic slot_done_at_boundary(input int offset);
+        longint last_tick, step, aim;
+        int     slots_before[2], returns_before, late_before;
+        bit     placed;
+        placed = 1'b0;
+        for (int attempt = 0; attempt < MEETING_TRIES && !placed; attempt++) begin
+            longint boundary_seen;
+            int     boundary_count;
+            wait_slots(0.3);
+            @(negedge tx_clk);
+            if (boundary_cycles.size() < 2) begin
+                fail("no two slot boundaries to aim at");
+                return;
+            end
+            last_tick = boundary_cycles[boundary_cycles.size() - 1];
+            step      = last_tick - boundary_cycles[boundary_cycles.size() - 2];
+            aim       = last_tick + step + offset;
+            boundary_count = boundary_cycles.size();
+            slots_before   = '{commands_seen[0][0], commands_seen[1][0]};
+            returns_before = returns;
+            late_before    = late;
+
+            while (tx_cycle < aim)
+                @(negedge tx_clk);
+            done_first_cycle = -1;
+            slot_done_valid  = 1'b1;
+            slot_done_target = current_slot + 16'd2;
+            slot_done_buffer = 1'b0;
+            // The bad input offers a slot whose target slot has begun.
+            if (bad)
+                slot_done_target = current_slot;
+            @(negedge tx_clk);
+            while (!slot_done_ready)
+                @(negedge tx_clk);
+            slot_done_valid = 1'b0;
+
+            wait_slots(0.4);
+            if (boundary_cycles.size() <= boundary_count) begin
+                fail("no slot boundary after the aim");
+                return;
+            end
+            boundary_seen = boundary_cycles[boundary_count];
+            if (done_first_cycle - boundary_seen != offset) begin
+                if (debug)
+                    $display("%0t aim %0d, slot done %0d cycles from the boundary", $realtime, offset,
+                             done_first_cycle - boundary_seen);
+                continue;
+            end
+            placed = 1'b1;
+            if (commands_seen[0][0] != slots_before[0] + 1 || commands_seen[1][0] != slots_before[1] + 1
+                    || returns != returns_before + 1 || late != late_before)
+                fail($sformatf("slot done %0d cycles from a boundary: %0d and %0d slot frames on the links, %0d buffers returned, %0d late",
+                               offset, commands_seen[0][0] - slots_before[0], commands_seen[1][0] - slots_before[1],
+                               returns - returns_before, late - late_before));
+            else
+                $display("slot done %0d cycles from a boundary: slot frame on both links, buffer returned", offset);
+        end
+        if (!placed)
+            fail($sformatf("a finished slot could not be put %0d cycles from a boundary in %0d tries", offset,
+                           MEETING_TRIES));
+    endtask
+
+    task automatic sweep_group();
+        begin_case("first lock by the pair rule");
+        wait_boundaries(2);
+        wait_slots(1.5);
+        expect_locked("first lock");
+        end_case();
+
+        for (int offset = -3; offset <= 3; offset++) begin
+            begin_case($sformatf("finished slot %0d cycles from a slot boundary", offset));
+            slot_done_at_boundary(offset);
+            end_case();
+        end
+
+        // The bad input forces fallback for a cycle after each recovery.
+        tx_error = real'(RECOVERY_FIRST) / drift_per_error;
+        for (int offset = RECOVERY_FIRST; offset <= RECOVERY_LAST; offset++) begin
+            begin_case($sformatf("recovery tick %0d cycles after a flywheel boundary", offset));
+            if (bad)
+                fork
+                    begin
+                        @(posedge c_recovery);
+                        @(negedge tx_clk);
+                        force_fallback = 1'b1;
+                        @(negedge tx_clk);
+                        force_fallback = 1'b0;
+                    end
+                join_none
+            recovery_after_flywheel(offset);
+            disable fork;
+            if (bad)
+                settle();
+            end_case();
+        end
+        tx_half = 4.0004;
+    endtask
+
     initial begin
         #100ns;
         @(posedge tx_clk) tx_reset <= 1'b0;
@@ -938,6 +1142,8 @@ module tb_timing #(
 
         if (LONG_OUTAGES)
             outage_group();
+        else if (SWEEPS)
+            sweep_group();
         else
             locked_group();
 
@@ -950,7 +1156,7 @@ module tb_timing #(
     end
 
     initial begin
-        #(LONG_OUTAGES ? 600ms : 5ms);
+        #(LONG_OUTAGES ? 600ms : SWEEPS ? 40ms : 5ms);
         $display("FAIL: time-out in %s", case_name);
         failed++;
         summary();
