@@ -82,8 +82,8 @@ case $mode in
         parameters=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500
                     --output-split 20000 -MAKEFLAGS OPT_FAST=-O0)
         case_folder=$root/tests/cases/top/settings
-        limit_s=1500
-        limit_us=8000
+        limit_s=1800
+        limit_us=10000
         ;;
     resets)
         parameters=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500

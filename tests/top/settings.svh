@@ -32,21 +32,58 @@
         #(0.3 * SLOT_PS);
     endtask
 
-    // fallback tables as written, each with the time of its response
+    // fallback tables as written, each with the time of its frame's first
+    // FALLBACK write
     typedef logic [31:0] beam_table_t[2][16];
 
     beam_table_t fallback_written[$];
     realtime     fallback_written_at[$];
 
-    // A fallback frame carries the table that the sequencer copied at the
-    // last boundary before it, so a write counts from the boundary after its
-    // response.
+    // Ends of the sequencer's table copies (table_pending falls) and the
+    // execute steps of FALLBACK writes in the bridge
+    realtime copy_done[$], fallback_steps[$];
+    logic    table_pending_before = 1'b0;
+
+    always @(posedge dut.tx_clk) begin
+        if (table_pending_before === 1'b1 && dut.sequencer.table_pending === 1'b0) copy_done.push_back($realtime);
+        table_pending_before = dut.sequencer.table_pending;
+        if (dut.ethernet.bridge.execute_step === 1'b1 && dut.ethernet.bridge.op_opcode == 8'h01
+            && dut.ethernet.bridge.op_address[15:5] == 11'h002)
+            fallback_steps.push_back($realtime);
+    end
+
+    function automatic realtime first_fallback_step(input realtime from_time);
+        foreach (fallback_steps[i]) if (fallback_steps[i] > from_time) return fallback_steps[i];
+        return -1.0;
+    endfunction
+
+    function automatic realtime last_fallback_step(input realtime to_time);
+        realtime found;
+        found = -1.0;
+        foreach (fallback_steps[i]) if (fallback_steps[i] < to_time) found = fallback_steps[i];
+        return found;
+    endfunction
+
+    // A fallback frame carries the last table copied before its command. A
+    // copy that follows a boundary waits for a frame that has begun writing
+    // FALLBACK, and a frame that writes FALLBACK waits for a running copy,
+    // so a table counts from the first copy that ends after its frame's first
+    // FALLBACK write.
+    function automatic int version_copied(input realtime when);
+        realtime last_copy;
+        int      version;
+        last_copy = -1.0;
+        foreach (copy_done[i]) if (copy_done[i] < when) last_copy = copy_done[i];
+        version = -1;
+        foreach (fallback_written[i]) if (fallback_written_at[i] < last_copy) version = i;
+        return version;
+    endfunction
+
     function automatic logic [15:0] fallback_word(input int link, input LinkFrame frame, input int w);
-        realtime boundary;
+        int version;
         logic [31:0] weight;
-        boundary = boundary_before(frame.sync_time);
-        weight = '0;
-        foreach (fallback_written[i]) if (fallback_written_at[i] < boundary) weight = fallback_written[i][link][w / 2];
+        version = version_copied(frame.sync_time);
+        weight = (version < 0) ? '0 : fallback_written[version][link][w / 2];
         return (w % 2 == 0) ? weight[31:16] : weight[15:0];
     endfunction
 
@@ -85,11 +122,12 @@
         check(arrived, $sformatf("%s answered", label));
     endtask
 
-    task automatic write_fallback_beam(input int beam, input string label);
-        operation_t operations[$];
-        logic [31:0] reads[$];
-        beam_table_t table_written;
-        realtime sent_at, answered_at;
+    // 32 FALLBACK writes of one beam and their reads, with the table as the
+    // bridge stores it
+    task automatic beam_operations(input int beam, output operation_t operations[$], output logic [31:0] reads[$],
+                                   output beam_table_t table_written);
+        operations.delete();
+        reads.delete();
         for (int entry = 0; entry < 32; entry++)
             operations.push_back('{8'h01, 16'h0040 + 16'(entry), beam_value(beam, entry / 16, entry % 16)});
         for (int entry = 0; entry < 32; entry++) begin
@@ -100,14 +138,24 @@
             operations.push_back('{8'h02, 16'h0040 + 16'(entry), 32'h0});
         end
         foreach (operations[i]) reads.push_back(i < 32 ? 32'h0 : table_written[(i - 32) / 16][(i - 32) % 16]);
+    endtask
+
+    task automatic write_fallback_beam(input int beam, input string label);
+        operation_t operations[$];
+        logic [31:0] reads[$];
+        beam_table_t table_written;
+        realtime sent_at, answered_at, first_step;
+        beam_operations(beam, operations, reads, table_written);
         wait_mid_slot();
         settings_frame(operations, reads, label, sent_at, answered_at);
         check(boundaries_between(sent_at, answered_at) == 0,
               $sformatf("%s: written and read back clear of a slot boundary", label));
+        first_step = first_fallback_step(sent_at);
+        check(first_step > 0 && first_step < answered_at, $sformatf("%s: FALLBACK writes executed", label));
         // The bad input expects link 1 port 3 of the first beam one bit off.
         if (bad_input && beam == 0) table_written[1][3] = table_written[1][3] ^ 32'h0000_0001;
         fallback_written.push_back(table_written);
-        fallback_written_at.push_back(answered_at);
+        fallback_written_at.push_back(first_step);
     endtask
 
     // codebook copy windows in lane control and the bridge's staging writes
@@ -427,6 +475,183 @@
         group_counting = 1'b0;
     endtask
 
+    // Fallback table against the slot boundary, with fallback forced after
+    // the traffic. A frame is aimed so that its first FALLBACK write falls a
+    // given number of tx_clk cycles from the next boundary. Its latency from
+    // the send to that write is taken from the frame before, and the cycle
+    // that it reached is measured.
+    realtime fallback_latency = -1.0;
+
+    task automatic aimed_beam(input int beam, input int offset, input string label, output realtime first_step,
+                              output realtime last_step, output realtime boundary);
+        operation_t  operations[$];
+        logic [31:0] reads[$];
+        beam_table_t table_written;
+        realtime     period, aim, called, sent_at, answered_at;
+        beam_operations(beam, operations, reads, table_written);
+        period = boundaries[boundaries.size() - 1] - boundaries[boundaries.size() - 2];
+        aim = boundaries[boundaries.size() - 1] + period + offset * 8_000.0;
+        while (aim - fallback_latency < $realtime + 5_000_000.0) aim += period;
+        #(aim - fallback_latency - $realtime);
+        called = $realtime;
+        settings_frame(operations, reads, label, sent_at, answered_at);
+        first_step = first_fallback_step(called);
+        last_step = last_fallback_step(answered_at);
+        boundary = -1.0;
+        if (first_step > 0)
+            while ($realtime < first_step + 2.0 * period
+                   && (boundary = boundary_after(first_step - period / 2.0)) < 0)
+                #(100_000.0);
+        check(first_step > 0 && last_step >= first_step && boundary > 0, $sformatf("%s: FALLBACK writes executed", label));
+        if (first_step > 0) fallback_latency = first_step - called;
+        fallback_written.push_back(table_written);
+        fallback_written_at.push_back(first_step);
+    endtask
+
+    // Which written table a fallback frame carries whole: its index, -1 for
+    // the cleared table, -2 for none
+    function automatic int version_carried(input int link, input LinkFrame frame);
+        bit zero;
+        if (frame == null || frame.payload.size() != 32) return -2;
+        for (int i = fallback_written.size() - 1; i >= 0; i--) begin
+            bit same;
+            same = 1'b1;
+            for (int w = 0; w < 32; w++)
+                if (frame.payload[w] != (w % 2 == 0 ? fallback_written[i][link][w / 2][31:16]
+                                                     : fallback_written[i][link][w / 2][15:0]))
+                    same = 1'b0;
+            if (same) return i;
+        end
+        zero = 1'b1;
+        foreach (frame.payload[w]) if (frame.payload[w] != 16'h0000) zero = 1'b0;
+        return zero ? -1 : -2;
+    endfunction
+
+    function automatic LinkFrame fallback_after(input int link, input realtime from_time);
+        foreach (seen[link][i])
+            if (seen[link][i].sync_time > from_time && is_fallback(seen[link][i]) && !seen[link][i].aborted)
+                return seen[link][i];
+        return null;
+    endfunction
+
+    // Both links must carry one whole table at the boundary, the same one,
+    // and the one that the copy rule gives. The bad input expects the table
+    // before it.
+    task automatic check_boundary_table(input realtime boundary, input string label,
+                                        input realtime window = 5_000_000.0);
+        int expected, carried[2];
+        realtime copy_end;
+        if ($realtime < boundary + window) #(boundary + window - $realtime);
+        copy_end = -1.0;
+        foreach (copy_done[i]) if (copy_done[i] > boundary && copy_end < 0) copy_end = copy_done[i];
+        expected = version_copied(copy_end + 1.0);
+        if (bad_input) expected = expected - 1;
+        for (int link = 0; link < 2; link++) begin
+            LinkFrame frame;
+            frame = fallback_after(link, boundary);
+            carried[link] = (frame != null && frame.sync_time < boundary + window) ? version_carried(link, frame) : -3;
+        end
+        check(copy_end > 0 && carried[0] == expected && carried[1] == expected,
+              $sformatf("%s: links carry tables %0d and %0d at the boundary, table %0d expected (-1 cleared, -2 none whole, -3 no frame)",
+                        label, carried[0], carried[1], expected));
+        note($sformatf("%s: copy ended %.3f us after it, links carry table %0d and %0d", label,
+                       (copy_end - boundary) / 1.0e6, carried[0], carried[1]));
+    endtask
+
+    // A tx reset alone, forced at tx_sync's input, in the given tx_clk cycle
+    // after a slot boundary or while a FALLBACK frame executes (offset < 0).
+    // The table must read as cleared on both links afterwards, and a beam
+    // written then must go out at the next boundary.
+    task automatic fallback_tx_reset(input int offset, input int beam, input string label);
+        realtime fall, rise;
+        int      count, steps_before;
+        bit      pending;
+        beam_table_t cleared;
+        if (offset >= 0) begin
+            do @(negedge dut.tx_clk); while (dut.slot_tick !== 1'b1);
+            repeat (offset) @(negedge dut.tx_clk);
+        end else begin
+            operation_t operations[$];
+            logic [31:0] reads[$];
+            beam_table_t table_written;
+            PhySend item;
+            beam_operations(beam + 1, operations, reads, table_written);
+            wait_mid_slot();
+            item = register_frame(operations, {label, ", cut"});
+            own_may_drop[frame_sequence(item)] = 1'b1;
+            steps_before = fallback_steps.size();
+            send(item);
+            count = 0;
+            while (fallback_steps.size() < steps_before + 12 && count < 2 * SLOT_CYCLES) begin
+                @(negedge dut.tx_clk);
+                count++;
+            end
+            check(fallback_steps.size() >= steps_before + 12, $sformatf("%s: FALLBACK writes under way", label));
+        end
+        pending = dut.sequencer.table_pending;
+        rise = $realtime;
+        force dut.clocks.tx_sync.async_reset = 1'b1;
+        #(1_000_000.0);
+        release dut.clocks.tx_sync.async_reset;
+        wait (dut.tx_reset === 1'b0);
+        fall = $realtime;
+        foreach (cleared[l, q]) cleared[l][q] = '0;
+        fallback_written.push_back(cleared);
+        fallback_written_at.push_back(fall - 1.0);
+        note($sformatf("%s: tx reset %.3f us after the last boundary, table_pending %b", label,
+                       (rise - boundary_before(rise)) / 1.0e6, pending));
+
+        check_boundary_table(fall, {label, ", end of the reset"}, 20_000_000.0);
+
+        wait (phy_reset_n === 1'b1);
+        #(10_000_000.0);
+        write_control(32'h0000_0100, {label, ", force fallback again"});
+        write_fallback_beam(beam, {label, ", beam written after it"});
+        count = boundaries.size();
+        while (boundaries.size() == count) #(100_000.0);
+        check_boundary_table(boundaries[count], {label, ", next boundary"});
+    endtask
+
+    // Offsets of the first FALLBACK write from the boundary, in tx_clk cycles
+    localparam int FALLBACK_OFFSETS[12] = '{-12, -6, -2, -1, 0, 1, 2, 4, 8, 19, 24, 60};
+
+    task automatic fallback_table_steps();
+        realtime first_step, last_step, boundary;
+        int beam;
+        string label;
+
+        write_control(32'h0000_0100, "force fallback for the table steps");
+
+        // The first aim assumes a latency from the send to the first
+        // FALLBACK write, and each aim corrects it by what it measured.
+        fallback_latency = 8_000_000.0;
+        aimed_beam(2, -3000, "fallback beam 2 clear of a boundary", first_step, last_step, boundary);
+        check_boundary_table(boundary, "fallback beam 2 clear of a boundary");
+
+        // a frame that writes FALLBACK across the boundary
+        aimed_beam(3, -40, "fallback beam 3 across a boundary", first_step, last_step, boundary);
+        check(first_step < boundary && last_step > boundary,
+              $sformatf("fallback beam 3 across a boundary: FALLBACK writes from %0d to %0d cycles from it",
+                        $rtoi((first_step - boundary) / 8_000.0), $rtoi((last_step - boundary) / 8_000.0)));
+        check_boundary_table(boundary, "fallback beam 3 across a boundary");
+
+        // the first FALLBACK write in each of several cycles around a boundary
+        beam = 4;
+        foreach (FALLBACK_OFFSETS[i]) begin
+            label = $sformatf("fallback beam %0d aimed %0d cycles from a boundary", beam, FALLBACK_OFFSETS[i]);
+            aimed_beam(beam, FALLBACK_OFFSETS[i], label, first_step, last_step, boundary);
+            note($sformatf("%s: first FALLBACK write %0d cycles from it", label,
+                           $rtoi((first_step - boundary) / 8_000.0 + (first_step > boundary ? 0.5 : -0.5))));
+            check_boundary_table(boundary, label);
+            beam++;
+        end
+
+        // tx resets in a copy and while FALLBACK is being written
+        fallback_tx_reset(1, beam, "tx reset in the cycle after a boundary");
+        fallback_tx_reset(10, beam + 2, "tx reset ten cycles after a boundary");
+        fallback_tx_reset(-1, beam + 4, "tx reset while FALLBACK is written");
+    endtask
+
     task automatic settings_steps(input int first_request);
         int forced, during, after, fifo;
         forced = setting["forced_slot"];
@@ -451,6 +676,7 @@
         check(counters[7] == 32'(slot_targets.size()) && counters[8] + counters[12] == 32'(slot_targets.size()),
               $sformatf("%0d slots decided, %0d slot frames and %0d not sent for %0d slots", counters[7], counters[8],
                         counters[12], slot_targets.size()));
+        fallback_table_steps();
     endtask
 
     // The bad input expects the slot before the first noise write, and the

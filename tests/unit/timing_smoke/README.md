@@ -11,6 +11,7 @@ that its own checks must reject, and passes only when they do.
 |---|---|---|
 | locked | 10 slots of 1,000 cycles | faults while locked, late pulses after a missing one, short outages, forced fallback |
 | outages | 2 slots of 520 cycles | power-on glitch, outages of 4,000 and 6,000 s |
+| sweeps | 10 slots of 1,000 cycles | finished slots 3 cycles before to 3 after a slot boundary, recovery ticks 1 to 25 cycles after a flywheel boundary |
 
 The outage group uses the shortest slot that slot_timing accepts (more than
 twice its 256-cycle accept limit), so that its 28,000 s of outage take about
@@ -69,6 +70,40 @@ reached both links 0.04 to 0.05 us after the flag.
 Between the accept and that boundary the sequencer's flywheel, still in its
 old phase, passes one more boundary and sends one more fallback frame, tagged
 with the flywheel's slot number. The tests count it and let it pass.
+
+## Sweeps against the slot boundary
+
+Both sweeps place an event on a chosen tx_clk cycle against a slot boundary
+and read the cycle that it reached back from the sequencer. A try that misses
+its cycle is repeated, and a cycle that is not reached within five or six
+tries fails its case.
+
+A finished slot whose valid rises 3 cycles before to 3 cycles after the
+boundary meets the copy of the fallback table that follows it. Its slot frame
+must reach both links and its buffer must come back, with no late drop. The
+next boundary is predicted from the tick spacing, and a miss is tried again a
+slot later.
+
+After a missing PPS the flywheel runs on from the last tick, and the recovery
+tick a second later follows its last boundary by the drift. The bench sets
+the oscillator error that gives each offset from 1 to 25 cycles (about 91 ppm
+per cycle over the 11 flywheel slots) and corrects it by the offset that it
+measured. From the recovery boundary on, half a slot long, the sequencer must
+issue no fallback or abort command, because timing.rst sends no frame at that
+boundary and the flywheel boundary's own frame was commanded before it.
+
+| Sweep | Bad input | Sequencer of e9cd495 |
+|---|---|---|
+| finished slot at the boundary | a slot whose target has begun, dropped as late | 7 passed |
+| recovery tick after a flywheel boundary | force fallback for one cycle after each recovery | 23 passed, offsets 1 and 2 fail with one fallback command each in normal mode |
+
+The offsets 1 and 2 fail because leave_fallback does not clear the fallback
+command that the flywheel boundary left owed, and the table copy in between
+holds it until normal mode has returned. With take_slot's issue term stripped
+of `!table_pending` in a copy of the sequencer, the slot finished 1 cycle before
+the boundary is taken in the cycle of the copy and never sent, its buffer is
+lost, and every later slot is dropped as late, so the sweep fails from that
+case on.
 
 ## Not covered
 
