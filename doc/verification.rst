@@ -918,12 +918,44 @@ goes out as soon as lane control enters its copy for slot 16.
        at the selector for lane 0 equal those written into the FIFO, those
        read from it and those the solver took, and slot 40 equals the model
        on both links
+   * - table across a boundary
+     - after the counters, CONTROL = 0x100 again, one beam written 24 us
+       ahead of a boundary and a second frame aimed so that its first
+       FALLBACK write comes 40 tx_clk cycles before the next one
+     - the second frame's FALLBACK writes run from before the boundary to
+       after it, and both links carry its table, whole, in the fallback
+       frame of that boundary
+   * - table writes around a boundary
+     - twelve frames, one per boundary, whose first FALLBACK write is aimed
+       at -12, -6, -2, -1, 0, 1, 2, 4, 8, 19, 24 and 60 cycles from it
+     - at each boundary both links carry the same whole table, the one that
+       the copy rule below gives for the cycle measured
+   * - tx reset in a copy
+     - tx_sync's input forced for 1 us from the cycle after a boundary, and
+       again from ten cycles after one
+     - the first fallback frames after the reset carry the cleared table on
+       both links, and a beam written after the reset (with CONTROL = 0x100
+       again) goes out at the next boundary on both
+   * - tx reset in a FALLBACK frame
+     - the same reset after the twelfth FALLBACK write of a frame, which is
+       never answered
+     - as above, and none of the cut frame's words reaches a link
 
-Fallback frames are compared word for word in every run, against the beam
-in force. That is the last table that the bench wrote and saw answered
-before the last slot boundary ahead of the frame's sync word, or zero when
-none was written, which is why the bench writes tables away from a
-boundary.
+Fallback frames are compared word for word in every run, against the table
+that the link sequencer copied last before the frame's sync word, or zero
+when none was written. The bench reads the end of each copy from the
+sequencer (table_pending falls) and the execute step of each FALLBACK write
+from the bridge. A table counts from the first copy that ends after its
+frame's first FALLBACK write, because the copy that follows a boundary
+waits for a frame that has begun writing the table, and such a frame waits
+for a copy that has begun. The traffic steps write their tables away from a
+boundary, where the rule agrees with the response time.
+
+In the table steps each frame is sent early by the latency that the frame
+before it took from the send to its first FALLBACK write, and the cycle it
+reached is measured. A missed aim is kept and checked at the cycle reached.
+Every boundary's fallback frame on each link must match one written table in
+all 32 words, the same one on both links, and the one given by the rule.
 
 A group FIFO fills only when two groups of its lane wait for the solver at
 once, because the room flag drops at 60 words and a group has at most 45.
