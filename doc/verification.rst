@@ -957,6 +957,58 @@ reached is measured. A missed aim is kept and checked at the cycle reached.
 Every boundary's fallback frame on each link must match one written table in
 all 32 words, the same one on both links, and the one given by the rule.
 
+The top level cannot place a finished slot or a recovery tick on a chosen
+cycle, so the timing smoke test's sweep group does that with the sequencer
+alone (``tests/unit/timing_smoke/README.md``). It runs a finished slot
+whose valid rises 3 cycles before to 3 cycles after a slot boundary, which
+must still go out on both links, and a recovery tick 1 to 25 cycles after a
+flywheel boundary, after which the sequencer must issue no fallback or
+abort command.
+
+The table steps and the sweeps were first run on the RTL of e9cd495, before
+the table change, with this bench:
+
+===============================  ==================  ==========
+Run                              Result              Wall time
+===============================  ==================  ==========
+``run.sh settings``              896 passed,         10.4 min
+                                 21 failed
+``run.sh settings --bad``        863 passed,         9.8 min
+                                 54 failed
+timing_smoke                     51 passed,          not timed
+                                 2 failed
+timing_smoke ``--bad``           3 of 3 groups       not timed
+                                 caught
+===============================  ==================  ==========
+
+The 21 failures are the frame across the boundary and the six frames whose
+first FALLBACK write came 12, 6, 2 and 1 cycles before the boundary, at it
+and 1 cycle after it. At those boundaries both links carried the table
+before, whole, because the sequencer of e9cd495 copies the bridge's applied
+table in the cycle after the boundary, and a frame applies its table only at
+its end. Each gives one step check and one frame check per link. The writes
+from 2 cycles after the boundary on, which came after that copy, and the
+three tx resets passed. The bad input expects the table before the one that
+the rule gives at every step, and fails each step whose table the RTL did
+not already carry late, 13 in all. In the timing smoke test the recovery
+ticks 1 and 2 cycles after a flywheel boundary failed with one fallback
+command each in normal mode. The aims at 4, 8 and 19 cycles reached 5, 6 and
+20.
+
+With the table change (the bridge's table in LUT RAM, the copy word by word,
+the hold of a frame that writes FALLBACK and the clear of the owed fallback
+frame at recovery) the settings run passed 917 of 917 checks in 9.9 min, and
+the timing smoke test 53 of 53, its sweep group 33 of 33. A copy that met
+no frame ended 0.160 us after its boundary. The frame across the boundary
+and those whose first FALLBACK write came 12 cycles before to 6 cycles after
+it started before the copy did, so the copy waited for them and ended 0.87
+to 1.24 us after the boundary with their table on both links. The frames aimed
+at 19, 24 and 60 cycles were held until the copy had ended, wrote their
+first word 27, 27 and 50 cycles after the boundary and went out from the
+next one. The tx resets in the cycle after a boundary and ten cycles after
+one both came while table_pending was set, and every table check after the
+three resets passed.
+
 A group FIFO fills only when two groups of its lane wait for the solver at
 once, because the room flag drops at 60 words and a group has at most 45.
 In slot 40 every problem has eight members, so each group is 45 words. A
