@@ -957,13 +957,27 @@ reached is measured. A missed aim is kept and checked at the cycle reached.
 Every boundary's fallback frame on each link must match one written table in
 all 32 words, the same one on both links, and the one given by the rule.
 
+A group FIFO fills only when two groups of its lane wait for the solver at
+once, because the room flag drops at 60 words and a group has at most 45.
+In slot 40 every problem has eight members, so each group is 45 words. A
+solve then takes 3,985 dp_clk cycles in the solver's smoke test and 4,025
+in its unit testbench (42.5 to 42.9 us), while the rebuild,
+correlation and selection of the lane's next problem but one take about 25
+us once the solve has copied its channels. So the group of the next problem
+waits whole in the FIFO and the one after it fills the FIFO until the room
+flag holds the selector, and with it lane 2. The fill comes from this
+traffic alone, with no force. Slot 40 needs most of its four slots of lead,
+so its requests leave right after slot 37's acceptance and the noise is
+cleared after slot 37.
+
 The top level cannot place a finished slot or a recovery tick on a chosen
 cycle, so the timing smoke test's sweep group does that with the sequencer
 alone (``tests/unit/timing_smoke/README.md``). It runs a finished slot
-whose valid rises 3 cycles before to 3 cycles after a slot boundary, which
-must still go out on both links, and a recovery tick 1 to 25 cycles after a
-flywheel boundary, after which the sequencer must issue no fallback or
-abort command.
+whose valid rises 3 cycles before to 3 cycles after a slot boundary, and
+after the start of a copy that table_settled held past the boundary, which
+must still go out on both links with no command while a copy is owed. It
+also runs a recovery tick 1 to 25 cycles after a flywheel boundary, after
+which the sequencer must issue no fallback or abort command.
 
 The table steps and the sweeps were first run on the RTL of e9cd495, before
 the table change, with this bench:
@@ -998,8 +1012,10 @@ command each in normal mode. The aims at 4, 8 and 19 cycles reached 5, 6 and
 With the table change (the bridge's table in LUT RAM, the copy word by word,
 the hold of a frame that writes FALLBACK and the clear of the owed fallback
 frame at recovery) the settings run passed 917 of 917 checks in 9.9 min, and
-the timing smoke test 53 of 53, its sweep group 33 of 33. A copy that met
-no frame ended 0.160 us after its boundary. The frame across the boundary
+the timing smoke test 53 of 53, its sweep group 33 of 33 (40 of 40 with
+the delayed copy cases, which need the new table_settled port). The settings
+run with the bad input failed every one of the 20 table checks. A copy that
+met no frame ended 0.160 us after its boundary. The frame across the boundary
 and those whose first FALLBACK write came 12 cycles before to 6 cycles after
 it started before the copy did, so the copy waited for them and ended 0.87
 to 1.24 us after the boundary with their table on both links. The frames aimed
@@ -1008,19 +1024,6 @@ first word 27, 27 and 50 cycles after the boundary and went out from the
 next one. The tx resets in the cycle after a boundary and ten cycles after
 one both came while table_pending was set, and every table check after the
 three resets passed.
-
-A group FIFO fills only when two groups of its lane wait for the solver at
-once, because the room flag drops at 60 words and a group has at most 45.
-In slot 40 every problem has eight members, so each group is 45 words. A
-solve then takes 3,985 dp_clk cycles in the solver's smoke test and 4,025
-in its unit testbench (42.5 to 42.9 us), while the rebuild,
-correlation and selection of the lane's next problem but one take about 25
-us once the solve has copied its channels. So the group of the next problem
-waits whole in the FIFO and the one after it fills the FIFO until the room
-flag holds the selector, and with it lane 2. The fill comes from this
-traffic alone, with no force. Slot 40 needs most of its four slots of lead,
-so its requests leave right after slot 37's acceptance and the noise is
-cleared after slot 37.
 
 Domain resets
 ~~~~~~~~~~~~~

@@ -186,6 +186,7 @@ module tb_timing #(
     logic        buffer_return_valid, buffer_return_id;
     logic [1:0][15:0][31:0] fallback_table, fallback_weights;
     logic        copy_running;
+    logic        table_settled = 1'b1;
     logic [1:0][31:0] table_word;
     logic [3:0]  table_index = '0;
     logic [1:0]  command_valid, command_ready;
@@ -222,7 +223,7 @@ module tb_timing #(
         .reference_good, .force_fallback,
         .slot_done_valid, .slot_done_ready, .slot_done_target, .slot_done_buffer,
         .buffer_return_valid, .buffer_return_id,
-        .table_settled(1'b1), .table_word, .copy_running, .fallback_weights,
+        .table_settled, .table_word, .copy_running, .fallback_weights,
         .command_valid, .command_ready, .command_kind, .command_target, .command_buffer,
         .command_flags, .buffer_done, .link_in_reset({sclk_reset, sclk_reset}),
         .current_slot, .seconds, .slot_in_second, .seconds_valid, .slot_tick, .second_tick,
@@ -962,7 +963,7 @@ module tb_timing #(
     longint recovery_cycle = -1, recovery_tick_cycle = -1, recovery_flywheel_cycle = -1;
     longint done_first_cycle = -1;
     logic   tick_taken = 1'b0;
-    int     normal_fallback_commands = 0, recovery_commands = 0;
+    int     normal_fallback_commands = 0, recovery_commands = 0, copy_commands = 0;
 
     always @(posedge tx_clk) begin
         if (slot_tick) begin
@@ -992,6 +993,9 @@ module tb_timing #(
                 $display("%0t command %0d, cycle %0d, fallback %b", $realtime, command_kind, tx_cycle,
                          fallback_before_edge);
         end
+        // no command may leave while a copy is owed or running
+        if (command_valid != '0 && sequencer.table_pending)
+            copy_commands++;
         tick_taken = tick_valid_tx && reference_good;
         tx_cycle++;
     end
@@ -1056,7 +1060,7 @@ module tb_timing #(
 
     task automatic slot_done_at_boundary(input int offset);
         longint last_tick, step, aim;
-        int     slots_before[2], returns_before, late_before;
+        int     slots_before[2], returns_before, late_before, owed_before;
         bit     placed;
         placed = 1'b0;
         for (int attempt = 0; attempt < MEETING_TRIES && !placed; attempt++) begin
@@ -1075,6 +1079,7 @@ module tb_timing #(
             slots_before   = '{commands_seen[0][0], commands_seen[1][0]};
             returns_before = returns;
             late_before    = late;
+            owed_before    = copy_commands;
 
             while (tx_cycle < aim)
                 @(negedge tx_clk);
@@ -1104,16 +1109,94 @@ module tb_timing #(
             end
             placed = 1'b1;
             if (commands_seen[0][0] != slots_before[0] + 1 || commands_seen[1][0] != slots_before[1] + 1
-                    || returns != returns_before + 1 || late != late_before)
-                fail($sformatf("slot done %0d cycles from a boundary: %0d and %0d slot frames on the links, %0d buffers returned, %0d late",
+                    || returns != returns_before + 1 || late != late_before || copy_commands != owed_before)
+                fail($sformatf("slot done %0d cycles from a boundary: %0d and %0d slot frames on the links, %0d buffers returned, %0d late, %0d commands while a copy was owed",
                                offset, commands_seen[0][0] - slots_before[0], commands_seen[1][0] - slots_before[1],
-                               returns - returns_before, late - late_before));
+                               returns - returns_before, late - late_before, copy_commands - owed_before));
             else
                 $display("slot done %0d cycles from a boundary: slot frame on both links, buffer returned", offset);
         end
         if (!placed)
             fail($sformatf("a finished slot could not be put %0d cycles from a boundary in %0d tries", offset,
                            MEETING_TRIES));
+    endtask
+
+    // The bridge holds the copy while a frame writes FALLBACK. Here the
+    // hold covers the boundary and ends 40 cycles after it, and a finished
+    // slot's valid rises in the given cycle against the end of the hold,
+    // where the delayed copy starts.
+    // Offers a finished slot and withdraws it once taken, whatever the
+    // caller waits for meanwhile.
+    task automatic offer_slot(input logic [15:0] target);
+        slot_done_valid  = 1'b1;
+        slot_done_target = target;
+        slot_done_buffer = 1'b0;
+        fork
+            begin
+                @(negedge tx_clk);
+                while (!slot_done_ready)
+                    @(negedge tx_clk);
+                slot_done_valid = 1'b0;
+            end
+        join_none
+    endtask
+
+    task automatic slot_done_at_delayed_copy(input int offset);
+        longint aim, release_cycle;
+        int     slots_before[2], returns_before, late_before, commands_before, boundary_count;
+        bit     placed;
+        placed = 1'b0;
+        for (int attempt = 0; attempt < MEETING_TRIES && !placed; attempt++) begin
+            wait_slots(0.3);
+            @(negedge tx_clk);
+            aim = boundary_cycles[boundary_cycles.size() - 1] + boundary_cycles[boundary_cycles.size() - 1]
+                  - boundary_cycles[boundary_cycles.size() - 2];
+            boundary_count  = boundary_cycles.size();
+            slots_before    = '{commands_seen[0][0], commands_seen[1][0]};
+            returns_before  = returns;
+            late_before     = late;
+            commands_before = copy_commands;
+
+            while (tx_cycle < aim - 5)
+                @(negedge tx_clk);
+            table_settled = 1'b0;
+            release_cycle = aim + 40;
+            while (tx_cycle < release_cycle + (offset < 0 ? offset : 0))
+                @(negedge tx_clk);
+            if (offset < 0)
+                offer_slot(bad ? current_slot : current_slot + 16'd2);
+            while (tx_cycle < release_cycle)
+                @(negedge tx_clk);
+            table_settled = 1'b1;
+            while (tx_cycle < release_cycle + offset)
+                @(negedge tx_clk);
+            if (offset >= 0)
+                offer_slot(bad ? current_slot : current_slot + 16'd2);
+
+            wait_slots(0.4);
+            if (slot_done_valid) begin
+                fail("finished slot never taken");
+                return;
+            end
+            // the boundary must have fallen inside the hold
+            if (boundary_cycles.size() <= boundary_count || boundary_cycles[boundary_count] < aim - 4
+                    || boundary_cycles[boundary_count] >= release_cycle) begin
+                if (debug)
+                    $display("%0t hold missed the boundary", $realtime);
+                continue;
+            end
+            placed = 1'b1;
+            if (commands_seen[0][0] != slots_before[0] + 1 || commands_seen[1][0] != slots_before[1] + 1
+                    || returns != returns_before + 1 || late != late_before || copy_commands != commands_before)
+                fail($sformatf("slot done %0d cycles from the delayed copy's start: %0d and %0d slot frames on the links, %0d buffers returned, %0d late, %0d commands while a copy was owed",
+                               offset, commands_seen[0][0] - slots_before[0], commands_seen[1][0] - slots_before[1],
+                               returns - returns_before, late - late_before, copy_commands - commands_before));
+            else
+                $display("slot done %0d cycles from the delayed copy's start: slot frame on both links, no command while the copy was owed, buffer returned",
+                         offset);
+        end
+        if (!placed)
+            fail($sformatf("the hold could not be put over a boundary in %0d tries", MEETING_TRIES));
     endtask
 
     task automatic sweep_group();
@@ -1126,6 +1209,12 @@ module tb_timing #(
         for (int offset = -3; offset <= 3; offset++) begin
             begin_case($sformatf("finished slot %0d cycles from a slot boundary", offset));
             slot_done_at_boundary(offset);
+            end_case();
+        end
+
+        for (int offset = -3; offset <= 3; offset++) begin
+            begin_case($sformatf("finished slot %0d cycles from the start of a delayed copy", offset));
+            slot_done_at_delayed_copy(offset);
             end_case();
         end
 

@@ -11,7 +11,7 @@ that its own checks must reject, and passes only when they do.
 |---|---|---|
 | locked | 10 slots of 1,000 cycles | faults while locked, late pulses after a missing one, short outages, forced fallback |
 | outages | 2 slots of 520 cycles | power-on glitch, outages of 4,000 and 6,000 s |
-| sweeps | 10 slots of 1,000 cycles | finished slots 3 cycles before to 3 after a slot boundary, recovery ticks 1 to 25 cycles after a flywheel boundary |
+| sweeps | 10 slots of 1,000 cycles | finished slots 3 cycles before to 3 after a slot boundary and after the start of a delayed copy, recovery ticks 1 to 25 cycles after a flywheel boundary |
 
 The outage group uses the shortest slot that slot_timing accepts (more than
 twice its 256-cycle accept limit), so that its 28,000 s of outage take about
@@ -80,9 +80,13 @@ tries fails its case.
 
 A finished slot whose valid rises 3 cycles before to 3 cycles after the
 boundary meets the copy of the fallback table that follows it. Its slot frame
-must reach both links and its buffer must come back, with no late drop. The
-next boundary is predicted from the tick spacing, and a miss is tried again a
-slot later.
+must reach both links and its buffer must come back, with no late drop, and
+no command may leave while a copy is owed (table_pending). The next boundary
+is predicted from the tick spacing, and a miss is tried again a slot later.
+The same slot is then offered 3 cycles before to 3 cycles after the start of
+a delayed copy: the bench holds table_settled low from 5 cycles before the
+boundary to 40 cycles after it, as the register bridge does while a frame
+writes FALLBACK, and the copy starts when it rises.
 
 After a missing PPS the flywheel runs on from the last tick, and the recovery
 tick a second later follows its last boundary by the drift. The bench sets
@@ -95,18 +99,23 @@ boundary and the flywheel boundary's own frame was commanded before it.
 | Sweep | Bad input | Sequencer of e9cd495 |
 |---|---|---|
 | finished slot at the boundary | a slot whose target has begun, dropped as late | 7 passed |
+| finished slot at a delayed copy | as above | not run, the port came with the change |
 | recovery tick after a flywheel boundary | force fallback for one cycle after each recovery | 23 passed, offsets 1 and 2 fail with one fallback command each in normal mode |
 
 With the table copied word by word and the owed fallback frame cleared at
-recovery, both sweeps pass, 33 cases in all.
+recovery, every sweep passes, 40 cases in all. On that sequencer with
+take_slot testing `!copy_running` in place of `!table_pending`, which lets a
+slot leave while a copy is owed and in the cycle a copy starts, the slots 1
+cycle before and at the boundary and 3 to 1 cycles before the delayed copy
+fail, each with one command while the copy was owed.
 
 The offsets 1 and 2 fail because leave_fallback does not clear the fallback
 command that the flywheel boundary left owed, and the table copy in between
 holds it until normal mode has returned. With take_slot's issue term stripped
-of `!table_pending` in a copy of the sequencer, the slot finished 1 cycle before
-the boundary is taken in the cycle of the copy and never sent, its buffer is
-lost, and every later slot is dropped as late, so the sweep fails from that
-case on.
+of `!table_pending` in a copy of that sequencer, the slot finished 1 cycle
+before the boundary is taken in the cycle of the copy and never sent, its
+buffer is lost, and every later slot is dropped as late, so the sweep fails
+from that case on.
 
 ## Not covered
 
