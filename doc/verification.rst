@@ -921,12 +921,44 @@ goes out as soon as lane control enters its copy for slot 16.
        at the selector for lane 0 equal those written into the FIFO, those
        read from it and those the solver took, and slot 40 equals the model
        on both links
+   * - table across a boundary
+     - after the counters, CONTROL = 0x100 again, one beam written 24 us
+       ahead of a boundary and a second frame aimed so that its first
+       FALLBACK write comes 40 tx_clk cycles before the next one
+     - the second frame's FALLBACK writes run from before the boundary to
+       after it, and both links carry its table, whole, in the fallback
+       frame of that boundary
+   * - table writes around a boundary
+     - twelve frames, one per boundary, whose first FALLBACK write is aimed
+       at -12, -6, -2, -1, 0, 1, 2, 4, 8, 19, 24 and 60 cycles from it
+     - at each boundary both links carry the same whole table, the one that
+       the copy rule below gives for the cycle measured
+   * - tx reset in a copy
+     - tx_sync's input forced for 1 us from the cycle after a boundary, and
+       again from ten cycles after one
+     - the first fallback frames after the reset carry the cleared table on
+       both links, and a beam written after the reset (with CONTROL = 0x100
+       again) goes out at the next boundary on both
+   * - tx reset in a FALLBACK frame
+     - the same reset after the twelfth FALLBACK write of a frame, which is
+       never answered
+     - as above, and none of the cut frame's words reaches a link
 
-Fallback frames are compared word for word in every run, against the beam
-in force. That is the last table that the bench wrote and saw answered
-before the last slot boundary ahead of the frame's sync word, or zero when
-none was written, which is why the bench writes tables away from a
-boundary.
+Fallback frames are compared word for word in every run, against the table
+that the link sequencer copied last before the frame's sync word, or zero
+when none was written. The bench reads the end of each copy from the
+sequencer (table_pending falls) and the execute step of each FALLBACK write
+from the bridge. A table counts from the first copy that ends after its
+frame's first FALLBACK write, because the copy that follows a boundary
+waits for a frame that has begun writing the table, and such a frame waits
+for a copy that has begun. The traffic steps write their tables away from a
+boundary, where the rule agrees with the response time.
+
+In the table steps each frame is sent early by the latency that the frame
+before it took from the send to its first FALLBACK write, and the cycle it
+reached is measured. A missed aim is kept and checked at the cycle reached.
+Every boundary's fallback frame on each link must match one written table in
+all 32 words, the same one on both links, and the one given by the rule.
 
 A group FIFO fills only when two groups of its lane wait for the solver at
 once, because the room flag drops at 60 words and a group has at most 45.
@@ -940,6 +972,61 @@ flag holds the selector, and with it lane 2. The fill comes from this
 traffic alone, with no force. Slot 40 needs most of its four slots of lead,
 so its requests leave right after slot 37's acceptance and the noise is
 cleared after slot 37.
+
+The top level cannot place a finished slot or a recovery tick on a chosen
+cycle, so the timing smoke test's sweep group does that with the sequencer
+alone (``tests/unit/timing_smoke/README.md``). It runs a finished slot
+whose valid rises 3 cycles before to 3 cycles after a slot boundary, and
+after the start of a copy that table_settled held past the boundary, which
+must still go out on both links with no command while a copy is owed. It
+also runs a recovery tick 1 to 25 cycles after a flywheel boundary, after
+which the sequencer must issue no fallback or abort command.
+
+The table steps and the sweeps were first run on the RTL of e9cd495, before
+the table change, with this bench:
+
+===============================  ==================  ==========
+Run                              Result              Wall time
+===============================  ==================  ==========
+``run.sh settings``              896 passed,         10.4 min
+                                 21 failed
+``run.sh settings --bad``        863 passed,         9.8 min
+                                 54 failed
+timing_smoke                     51 passed,          not timed
+                                 2 failed
+timing_smoke ``--bad``           3 of 3 groups       not timed
+                                 caught
+===============================  ==================  ==========
+
+The 21 failures are the frame across the boundary and the six frames whose
+first FALLBACK write came 12, 6, 2 and 1 cycles before the boundary, at it
+and 1 cycle after it. At those boundaries both links carried the table
+before, whole, because the sequencer of e9cd495 copies the bridge's applied
+table in the cycle after the boundary, and a frame applies its table only at
+its end. Each gives one step check and one frame check per link. The writes
+from 2 cycles after the boundary on, which came after that copy, and the
+three tx resets passed. The bad input expects the table before the one that
+the rule gives at every step, and fails each step whose table the RTL did
+not already carry late, 13 in all. In the timing smoke test the recovery
+ticks 1 and 2 cycles after a flywheel boundary failed with one fallback
+command each in normal mode. The aims at 4, 8 and 19 cycles reached 5, 6 and
+20.
+
+With the table change (the bridge's table in LUT RAM, the copy word by word,
+the hold of a frame that writes FALLBACK and the clear of the owed fallback
+frame at recovery) the settings run passed 917 of 917 checks in 9.9 min, and
+the timing smoke test 53 of 53, its sweep group 33 of 33 (40 of 40 with
+the delayed copy cases, which need the new table_settled port). The settings
+run with the bad input failed every one of the 20 table checks. A copy that
+met no frame ended 0.160 us after its boundary. The frame across the boundary
+and those whose first FALLBACK write came 12 cycles before to 6 cycles after
+it started before the copy did, so the copy waited for them and ended 0.87
+to 1.24 us after the boundary with their table on both links. The frames aimed
+at 19, 24 and 60 cycles were held until the copy had ended, wrote their
+first word 27, 27 and 50 cycles after the boundary and went out from the
+next one. The tx resets in the cycle after a boundary and ten cycles after
+one both came while table_pending was set, and every table check after the
+three resets passed.
 
 Domain resets
 ~~~~~~~~~~~~~
