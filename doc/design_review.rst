@@ -1687,7 +1687,8 @@ that ends S + 15.
        execute at the boundary) as 3.1 us, since no write can restart a
        pass.
      - timing smoke (missing PPS and stopped PPS, abort at 0.29 us) and
-       the reference run (marks against 10 us)
+       the reference run (eight faults marked on both links in 0.21 to
+       1.20 us, the missing PPS in 0.39 us, against 10 us)
    * - 7
      - interface.rst's rows on FALLBACK writes and on a frame that writes
        FALLBACK and then forces fallback named the boundary as the event
@@ -1758,8 +1759,8 @@ cycles after its operation is issued.
        in a later cycle with copy_running low, a pass starts only while
        table_settled is high, and no write restarts a pass. In simulation
        the bridge reports an error for a FALLBACK write during a pass.
-     - the bridge's check in every top-level run (short 430 and settings
-       644 passed with no error). An ethernet_port smoke
+     - the bridge's check in every top-level run (short 430, settings 644
+       and reference 2,235 passed with no error). An ethernet_port smoke
        variant with a stand-in copy every 19 to 37 cycles held frames for
        11 to 51 cycles with no error, and the error fired with the hold
        removed. The settings sweep of such a frame over a boundary is not
@@ -1789,7 +1790,7 @@ cycles after its operation is issued.
      - low
      - Built and restated in timing.rst, with the 3.1 us worst case once.
      - timing smoke (abort at 0.29 us after a missing or stopped PPS) and
-       reference run
+       reference run (marks in 0.21 to 1.20 us)
    * - 6
      - table_index and table_word are single-cycle tx_clk hops across the
        die, and nothing places the copy by its framer.
