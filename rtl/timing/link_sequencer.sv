@@ -408,6 +408,9 @@ module link_sequencer #(
     // Each link's word register, write enables and copy are its own, so that
     // they can be placed by that link's framer. The enables of the two links
     // are equal, and the synthesis script keeps them from being merged.
+    // The copy itself has no reset, to keep 1,024 flops off the tx_reset
+    // net: a tx reset sets table_pending, and no command leaves before the
+    // first whole copy after it has overwritten every word.
     for (genvar l = 0; l < 2; l++) begin : gen_copy
         logic [31:0] link_word;
         logic [15:0] link_enable;
@@ -416,15 +419,16 @@ module link_sequencer #(
             link_word <= table_word[l];
 
         always_ff @(posedge tx_clk or posedge tx_reset) begin
-            if (tx_reset) begin
-                link_enable         <= '0;
-                fallback_weights[l] <= '0;
-            end else begin
+            if (tx_reset)
+                link_enable <= '0;
+            else
                 link_enable <= slot_tick ? 16'd0 : {link_enable[14:0], copy_lead[1]};
-                for (int q = 0; q < 16; q++)
-                    if (link_enable[q])
-                        fallback_weights[l][q] <= link_word;
-            end
+        end
+
+        always_ff @(posedge tx_clk) begin
+            for (int q = 0; q < 16; q++)
+                if (link_enable[q])
+                    fallback_weights[l][q] <= link_word;
         end
     end
 endmodule
