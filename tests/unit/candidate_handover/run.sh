@@ -23,9 +23,11 @@ if ! verilator --binary --timing --build-jobs 2 --timescale 1ps/1fs -Wno-lint -W
     exit 1
 fi
 
-# The RTL reads its memory images by paths from the repository root
+# The RTL reads its memory images by paths from the repository root. The
+# run simulates 87 ms of four lanes and took 311 s alone on this machine, so
+# it gets 1,200 s; a run that hits the limit fails.
 cd "$root" || exit 1
-timeout 300 "$build/obj/sim" > "$build/sim.log" 2>&1
+timeout 1200 "$build/obj/sim" > "$build/sim.log" 2>&1
 rc=$?
 cat "$build/sim.log"
 line=$(grep -E "^candidate_handover: [0-9]+ passed, [0-9]+ failed" "$build/sim.log")
