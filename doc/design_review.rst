@@ -1886,10 +1886,11 @@ that ends S + 15.
      - medium
      - Built: leave_fallback clears fallback_pending and fallback_abort. No
        link can be in reset then, because wants_fallback is low.
-     - not yet built in the regression (timing smoke case with the tick 1
-       to 40 cycles after a flywheel boundary). A bench of the sequencer
-       alone gave the extra command at 1 cycle before the fix and at none
-       of 1 to 40 cycles after it.
+     - timing smoke, sweep group: a recovery tick 1 to 25 cycles after a
+       flywheel boundary, no fallback or abort command from the recovery
+       boundary on (60 passed; on the RTL before the fix it failed at 1
+       and 2 cycles). A bench of the sequencer alone gave the extra command
+       at 1 cycle before the fix and at none of 1 to 40 cycles after it.
    * - 3
      - Each link's enables are the same function of the index, and yosys
        merges equal flops, with or without a keep attribute in the RTL, so
@@ -1915,8 +1916,9 @@ that ends S + 15.
      - Built: the bridge counts its own index while copy_running is high,
        so only copy_running, table_settled and the 64-bit word run between
        the units.
-     - not yet covered (routed seeds, tx_clk paths of table_word and of
-       the copy)
+     - not covered: the netlists with the change routed on none of eight
+       seeds (runs/2026-12-23-pnr-seeds-c82a936.md), so no routed tx_clk
+       path of table_word or the copy exists
    * - 6
      - Every abort that meets a copy waits for it. A missing PPS always
        does, because that boundary's tick reaches tx_clk before reference
@@ -2040,7 +2042,8 @@ cycles after its operation is issued.
      - Built: the index is counted at the RAM, and each link has a word
        register in front of its copy (19 cycles a pass). The floorplan
        gives the copy no region yet.
-     - not yet covered (routed seeds, worst tx_clk paths of the copy)
+     - not covered: no seed of the changed netlists routed
+       (runs/2026-12-23-pnr-seeds-c82a936.md)
    * - 7
      - The saving is in flip-flops and long nets, not LUTs, because the
        removed flip-flops had no LUT in front of them.

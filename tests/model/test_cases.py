@@ -16,8 +16,8 @@ def test_committed_cases_are_current(tmp_path):
     cases.write_case(tmp_path / "top", "full", [cases.drops.slot_drop(seed) for seed in (500, 501, 502)], 10,
                      cases.DEFAULT_FLOOR, 0, "three slots, 48 candidates on each carrier")
     cases.write_settings_case(tmp_path / "top", "settings")
-    cases.write_case(tmp_path / "top", "resets", cases.short_drops(5) * 22, 10, cases.DEFAULT_FLOOR, 0,
-                     "44 slots of the short cell, three slots apart, for the domain resets", spacing=3)
+    cases.write_case(tmp_path / "top", "resets", cases.short_drops(5) * 32, 10, cases.DEFAULT_FLOOR, 0,
+                     "64 slots of the short cell, three slots apart, for the domain resets", spacing=3)
     cases.write_case(tmp_path / "top", "board", cases.short_drops(5) * 5, 10, cases.DEFAULT_FLOOR, 0,
                      "ten slots of the short cell, three slots apart, for the board units", spacing=3)
     written = sorted(path.relative_to(tmp_path) for path in tmp_path.rglob("*.txt")) + [pathlib.Path("unit/codebook.mem")]
