@@ -7,9 +7,9 @@ so a run shows all the registers that miss and how many of each.
 
     flow/timing_paths.py REPORT_JSON [--top N] [--depth D]
 
-The script fails when the report lacks the detailed timings, and when its
-worst slack for a clock differs from the report's own critical path by more
-than 0.05 ns, so a misread report never passes as a clean one.
+The script fails when the report lacks the detailed timings, when its worst
+slack for a clock is more than 0.05 ns above the report's own critical path,
+or more than 0.4 ns below it, so a misread report never passes as a clean one.
 """
 import argparse
 import collections
@@ -72,9 +72,16 @@ for clock in sorted(period):
     worst = rows[0][0]
     note = f"report {reported:.3f} ns" if reported is not None else "no report path"
     print(f"== {clock}: period {period[clock]:.3f} ns, worst slack {worst:.3f} ns ({note})")
-    if reported is not None and abs(reported - worst) > 0.05:
+    # A worst slack above the report's means endpoints were missed. Below it
+    # by up to the largest setup time, the setup taken for the endpoint's port
+    # is larger than nextpnr's (the EBR's varies with its width), which only
+    # lists a few more endpoints as failing; further below, the report was
+    # misread.
+    if reported is not None and (worst > reported + 0.05 or worst < reported - 0.4):
         print(f"timing_paths: {clock}: worst slack {worst:.3f} ns differs from the report's {reported:.3f} ns")
         status = 1
+    elif reported is not None and worst < reported - 0.05:
+        print(f"   the setup taken here is {reported - worst:.3f} ns above nextpnr's for the worst endpoint")
     failing = [row for row in rows if row[0] < 0]
     print(f"   {len(failing)} failing endpoints of {len(rows)}")
     groups = collections.defaultdict(lambda: [0, 0.0, ""])

@@ -38,7 +38,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs, in order: Verilator lint of all RTL, a docutils check of every
 document, the model's unit tests and the constraint tests (pytest), the check
 of the LPF against the frozen pin and clock tables, the unit testbenches
-against the model, the short top-level testbench, full synthesis with
+against the model, the smoke benches and the reset benches' planted faults,
+the board unit benches, the short top-level testbench, full synthesis with
 `synth_ecp5` (with a check of the multiplier count), nextpnr packing for the
 device with the constraint check on its log, and the planted faults of
 `tests/mutants/table.csv`, each of which must be caught.
@@ -64,6 +65,7 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 | `make long`, `make load`, `make latency`, `make reference` | full-length top-level runs, the load run with a noise load and unbalanced slots, the latency run with the model's worst pairs of slots (outside CI) |
 | `make netlist-correlation`, `make netlist-rebuild` | unit testbenches on the synthesized engine and rebuild |
 | `make settings`, `make resets` | settings during traffic and each domain reset alone (outside CI) |
+| `make planted-resets` | the handshake_drop, decision_builder and reset_group benches, each on its planted faults, which must fail |
 | `make board-units` | the flash updater, PHY management and link status benches from their register windows, each also on a planted fault |
 | `make board` | the board units at top level: flash update, MDIO, link status faults and the board pins (outside CI) |
 | `make model` | the protocol models (rumur, outside CI) |
@@ -71,118 +73,114 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 ## Status
 
 The figures below come from the run records they name, each of which gives
-its commit; the figures of the CI checks (lint, documents, model, units,
+its commit. The figures of the CI checks (lint, documents, model, units,
 smoke tests, short top-level run, synthesis, packing, floorplan check,
-planted faults and the two netlist runs) come from commit eb01194, on which
+planted faults and the two netlist runs) come from commit b49a105, on which
 `.ci/run` (`make test`, four checks at a time) passed on a clean clone with
-an empty HOME in 699 s on this machine's 15 cores, with other runs sharing
-it: synthesis 39,616 LUT4, 42,928 flip-flops, 182 DP16KD and 96
-MULT18X18D, short run 430 passed, 17 of 17 planted faults caught. The
-commits after it change only documents. The settings run (644 passed) and
-the board run (1,678 passed) ran on d09841b, whose RTL differs from
-eb01194's only in the Ethernet port's header select, now one module with
-the same smoke test result; the routed figures of known issue 1 are those
-of d09841b.
+an empty HOME in 1,011 s on this machine's 15 cores, with other runs sharing
+it: 17 of 17 planted faults caught, short run 430 passed. The routed
+figures come from a diagnostic run of b49a105's RTL on seed 4
+(runs/2026-12-23-pnr-b49a105-seed4.md) and from 682f9db
+(runs/2026-12-23-pnr-seeds-682f9db.md); known issue 1 says which seeds
+routed.
 
 ### Met
 
 | Item | Figure | Where |
 |---|---|---|
-| Placed and routed on the device, timing not met (known issue 1) | commit d09841b, seeds 1, 3 and 4 of four: 61,519 LUT places (74 %), 42,928 flip-flops, 182 EBR, 96 MULT18X18D, 42 I/O, router2 converged after 97 to 131 iterations, no hold violation, the crossing check's 786 crossing nets within their bounds on each; sel_clk met on all three, rgmii_rxc on seed 3 | `make pnr-seeds`, runs/2026-12-23-pnr-seeds.md |
+| Placed and routed on the device, timing not met (known issue 1) | RTL of b49a105, seed 4 (diagnostic run with router2's heat map): 60,964 LUT places (73 %), 43,158 flip-flops, 182 EBR, 96 MULT18X18D, 42 I/O, router2 converged after 70 iterations, no hold violation, 799 crossing nets within their bounds; sel_clk (85.5), rgmii_rxc (131.5), tim_clk (132.9), sclk_left (147.6) and sclk_right (134.4 MHz) met | runs/2026-12-23-pnr-b49a105-seed4.md |
 | Frozen pinout | 42 ports, every LOCATE, IOBUF and FREQUENCY line checked against constraints/pins.csv, clocks.csv and the Trellis I/O database | `make constraints-test`, runs/2026-12-21-pinout-check.md |
+| Fallback image | every clock met on all four seeds, tx_clk 137.9 to 145.2 MHz, no hold violation, each seed packs | `make pnr-fallback`, runs/2026-12-23-fallback-image-733ddfb.md |
 | Model quality, 10,080 problems at 48 + 48 candidates, 41.7 to 69.9 dB spread | groups equal to float 99.84 % (bar 99 %); leakage at the member mean -70.7 dB, worst -51.0 dB (bar -30 dB); column norms 0.99764 to 1.00213 | runs/2026-12-21-model-quality.md |
-| Short top-level run, real top level, drifting clocks, bad FCS, stalls, a short reset of every domain alone | 430 checks passed, 0 failed: every decision, register response and weight word on both links against the model; tim, tx, dp and sel reset before the first PPS (tx, dp and sel forced at their synchronizers' inputs, as no port resets them alone), rx and each link reset alone during traffic, with a register read or status word in the first cycle after the rx, tx and link resets; with `--bad` 423 passed, 7 failed, each plant caught | `make top-short` (commit c701679) |
-| Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 899.6 to 927.1 us against 1,500 us; last-word intervals 874.4 to 1,006.3 us | `make long`, runs/2026-12-21-shared-selector.md; rerun on 08a5093 with the same figures and on 1e69862, 1,689 passed with a worst latency of 927.151 us, and on the branches of the registered weight merge and group handshake with worst latencies of 927.119 and 927.127 us (runs/2026-12-22-weight-merge.md, runs/2026-12-22-group-handshake.md); rerun on e826518, 1,689 passed, worst latency 927.151 us |
-| Latency model, every ordered pair of two slots from 13 candidate mixes, loaded and not | worst 1,427.8 us (48 + 0 behind 48 + 8, loaded) against 1,500 us; 1,485.5 us with every unit at its testbench limit; at or above every slot of the load run (smallest margin 2.5 us) and of the latency run (2.0 us), taking the later grant wherever two offers to a shared selector come within 2.99 us | `pytest tests/model/test_schedule.py` (commit 46387df), runs/2026-12-22-top-latency.md |
-| Worst pairs at top level, the model's five worst pairs and their mirrors with the second slot's requests right behind the first's, loaded and not | 1,539 and 1,539 passed, 0 failed; worst latency 1,405.4 us (94.6 us inside 1,500 us), every slot at least 1.8 us under the model's figure for it; the flipped run fails both latency checks of the ten second slots (1,519 passed, 20 failed) | `make latency`, runs/2026-12-22-top-latency.md |
-| Settings during traffic at top level | 644 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, refused staging writes while the commit is pending and during the copy, floor and noise writes after an acceptance and between a slot's carriers, a forced fallback with two non-zero fallback beams on both links, and lane 0's group FIFO filled to 64 of 64 words by a 12 + 12 slot; with `--bad` 617 passed, 27 failed | `make settings`, doc/verification.rst (commit d75661a) |
-| Board units at top level | 1,678 passed, 0 failed: flash update written, read back and reloaded, bad CRC refused, fallback region refused, an update cut by a flash reset and retried, traffic during an erase, MDIO reads and writes during traffic and while another is in flight, link status faults and losses, the board pins | `make board` (commit 7b29d1f) |
-| Reference loss and return at top level | 2,331 passed, 0 failed; eight faults, each marked on both links in 0.21 to 1.18 us (bound 10 us), recovery without a reload, a late PPS after a missing one not taken | `make reference`, runs/2026-12-21-late-pps-recovery.md; rerun on 08a5093, 2,331 passed, 0 failed |
+| Short top-level run, real top level, drifting clocks, bad FCS, stalls, a short reset of every domain | 430 checks passed, 0 failed: every decision, register response and weight word on both links against the model; tim and tx reset before the first PPS, dp and sel forced at their synchronizers' inputs (each resets both, as one reset group), rx and each link reset alone during traffic, with a register read or status word in the first cycle after the rx, tx and link resets; with `--bad` 423 passed, 7 failed, each plant caught | `make top-short` (commit b49a105) |
+| Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 899.6 to 927.2 us against 1,500 us | `make long`, runs/2026-12-21-shared-selector.md; last rerun after the lane's dp_clk work (branch commit 01ef4eb), 1,689 passed, worst latency 927.159 us |
+| Latency model, every ordered pair of two slots from 13 candidate mixes, loaded and not | worst 1,427.9 us (48 + 0 behind 48 + 8, loaded) against 1,500 us; 1,499.6 us with every unit at its testbench limit; taking the later grant wherever two offers to a shared selector come within 3.14 us | `pytest tests/model/test_schedule.py` (commit 6c03fb3), runs/2026-12-22-top-latency.md |
+| Worst pairs at top level, the model's five worst pairs and their mirrors with the second slot's requests right behind the first's, loaded and not | 1,539 and 1,539 passed, 0 failed; worst latency 1,405.4 us (94.6 us inside 1,500 us), every slot at least 1.99 us under the model's figure for it | `make latency`, runs/2026-12-22-top-latency.md; rerun on branch commit 01ef4eb with the same figures |
+| Settings during traffic at top level | 917 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, refused staging writes, floor and noise writes, a forced fallback with two non-zero fallback beams on both links, lane 0's group FIFO filled to 64 of 64 words, and the fallback table steps (a FALLBACK frame across a slot boundary, writes from 12 cycles before to 60 after a boundary, tx resets during a copy), every fallback frame checked against the copy rule; with `--bad` 870 passed, 47 failed; the same bench on the RTL before the LUT RAM table gave 896 passed, 21 failed | `make settings` (merge f94ce6a), doc/verification.rst |
+| Each domain reset at top level | 2,515 passed, 0 failed: every domain reset alone in mid-traffic with first-cycle accesses, dp and sel as one reset group with 0x001D counting the slots lost exactly (+3 for two slots in the lanes and one at their port, +2 after a sel reset), a tx reset while a decision record crosses; with `--bad` 2,285 passed, 33 failed | `make resets` (branch commit 3fb6ef6) |
+| Board units at top level | 1,661 passed, 0 failed: flash update written, read back and reloaded, bad CRC refused, fallback region refused, an update cut by a flash reset and retried, traffic during an erase, MDIO reads and writes during traffic and while another is in flight, link status faults and losses, the board pins; 17 fewer repeats of per-frame checks than on 4c90748 (1,678), because register answers now take 16 ns longer and three status polls end one poll sooner, with the same set of checks | `make board` (commit 733ddfb) |
+| Reference loss and return at top level | 2,331 passed, 0 failed after the link and timing retiming (branch commit 15e4c81); eight faults, each marked on both links in 0.21 to 1.20 us (bound 10 us), recovery without a reload, a late PPS after a missing one not taken; on the LUT RAM table's branch 2,235 passed, 0 failed (known issue 12) | `make reference`, runs/2026-12-23-ooc-link-timing.md |
 | Unit testbenches against the model | rsqrt 3,208, rebuild 43, correlation 17, selector 43, solver 51 checks, none failed; selector within 3,700 cycles at n = 48 scaled with n, solver within 5,000 | `make unit` |
-| Smoke tests | receive ring and parser, framer (aborts in every part of a frame), timing (outages of 4,000 and 6,000 s, corrected and frozen words, power-on glitch), ebr_sdp, shared selector (14 checks for both lane pairs), link status (80 checks, and each of four planted RTL faults caught), ethernet_fifo (63 checks: six clock pairs, write, read and double resets in mid-traffic), pulse_cross (six clock pairs with source and destination resets, no false pulse; the earlier toggle cell gave 42 to 105), candidate_handover (fix C); none failed | `make smoke` |
+| Smoke tests | receive ring and parser, framer (16 cases, aborts in every part of a frame), timing (60 checks: outages, corrected and frozen words, the table copy and recovery sweeps), ebr_sdp, shared selector, link status, ethernet_fifo, pulse_cross, candidate_handover, candidate store, handshake_drop, decision_builder and the reset group; none failed | `make smoke` |
 | Protocol models | 32 variants of formal/ give their expected outcome: the built forms of the candidate buffers and the weight buffers pass, and each planted fault fails its property | `make model` (outside CI), doc/verification.rst (commit 72d561e) |
 | Correlation engine rate | 9,419 cycles at n = 48 (9,408 + 11 fill) | tests/unit/correlation_engine |
 | Multipliers | 96 MULT18X18D, no fabric multiplier | `make synth` |
 | Netlist runs | the correlation engine's and the rebuild's unit testbenches on their synthesized netlists, 17 and 43 checks passed, none failed; each fails on a planted pipeline fault | `make netlist-correlation netlist-rebuild`, runs/2026-12-22-rebuild-netlist.md |
-| Noise load and unbalanced slots at top level, 16 slots at 1 ms | 1,433 passed, 0 failed with NOISE0 = 2,048 and NOISE1 = 3,072 (every solve regularized), 48 + 0 and 0 + 48 behind 48 + 48, 48 + 8, 8 + 48 and an empty slot; latency 333.5 to 937.5 us, every slot accepted within 28 us | `make load`, runs/2026-12-22-top-load.md |
-| Planted faults | 17 of 17 drawn rows caught (one in the LPF, the others in the lane units, the Ethernet port and its FIFO, the framer, the sequencer, slot timing, the flash updater, the MDIO master and link status); rows 5, 14 and 16 shown equivalent and row 6 retired with its deleted logic, each with its reason | `make mutants`, tests/mutants/table.csv, doc/verification.rst (commit e826518, 10 min 46 s) |
-| Out-of-context closure of the units, a third above each clock | selector 119.5 to 123.2 MHz on seeds 1 to 4 (target 100); correlation 159.1, rebuild 144.1, solver 128.7 to 132.3 on seeds 1 to 4 (target 125); framer 178.7, sequencer 169.9, slot timing 197.0, reference monitor 173.9 (target 167) | runs/2026-12-21-ooc-*.md, runs/2026-12-23-lane-area.md (solver and selector after the area changes) |
-| Ethernet port out of context at 167 MHz, seeds 1 to 3, EBRs at their floorplan sites | tx_clk 174.3 to 185.3 MHz, rx_clk 175.9 to 184.7 MHz (tx_clk was 142.9 to 148.8 MHz), no hold violation; 818 LUT4, 142 carries and 268 flip-flops fewer; smoke test's lane writes and frames unchanged | `flow/ooc.sh after anchored 1 2 3`, runs/2026-12-23-ooc-ethernet_port.md (commit a8f338b) |
+| Noise load and unbalanced slots at top level, 16 slots at 1 ms | 1,433 passed, 0 failed with NOISE0 = 2,048 and NOISE1 = 3,072 (every solve regularized); latency 333.5 to 937.5 us, every slot accepted within 28 us | `make load`, runs/2026-12-22-top-load.md (not rerun this session) |
+| Planted faults | every drawn row caught (one in the LPF, the others in the lane units, the Ethernet port and its FIFO, the framer, the sequencer, slot timing, the flash updater, the MDIO master and link status); rows 5, 14 and 16 shown equivalent, rows 4 and 6 retired with their deleted logic, each with its reason | `make mutants`, tests/mutants/table.csv, doc/verification.rst |
+| Out-of-context closure of the units, a third above each clock | framer 218.6 to 229.8, slot timing 190.2 to 209.7, reference monitor 202.6 to 221.9, sequencer 194.4 to 215.6 and flash updater 184.8 to 196.6 MHz (target 167); the lane alone on rx_clk 190.6 and 224.9 MHz with its EBRs pinned (target 167); from earlier records, before this session's changes to them: selector 119.5 to 123.2 (target 100), correlation 159.1, rebuild 144.1 (target 125) | runs/2026-12-23-ooc-link-timing.md, runs/2026-12-23-fallback-image-733ddfb.md, runs/2026-12-23-ooc-lane-rx.md, runs/2026-12-23-lane-area.md, runs/2026-12-21-ooc-*.md |
+| Ethernet port out of context at 167 MHz, seeds 1 to 3, EBRs at their floorplan sites | tx_clk 168.9 to 175.2 MHz, rx_clk 179.5 to 185.0 MHz after the registered peripheral bus, no hold violation | `flow/ooc.sh after anchored 1 2 3`, runs/2026-12-23-fallback-image-733ddfb.md |
 
 ### Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. Timing does not close on the full device: dp_clk, tx_clk, tim_clk and the
-   two link clocks miss on every routed seed and rgmii_rxc on all but one, so
-   `make pnr-seeds` fails.
-   On commit d09841b, the code of the last CI run, seeds 1, 3 and 4 route
-   (runs/2026-12-23-pnr-seeds.md), and the best seed per clock reaches
-   dp_clk 82.1 MHz against 93.75, tx_clk 76.6, tim_clk 114.5, sclk_left 98.0
-   and sclk_right 102.5 against 125 MHz, while sel_clk (77.9 to 88.1 against
-   75) meets on all three and rgmii_rxc (130.9) on seed 3; seed 3 alone
-   gives dp_clk 82.1, sel_clk 81.7, rgmii_rxc 130.9, tim_clk 106.5,
-   sclk_left 88.6, sclk_right 97.9 and tx_clk 76.6. Hold has no violation on
-   any routed seed. Four different plans were tried since the first routed
-   image (runs/2026-12-22-floorplan-io.md, runs/2026-12-22-pnr-overlap.md,
-   runs/2026-12-22-pnr-routed-c701679.md, runs/2026-12-23-pnr-seeds.md): I/O
-   regions at the banks did not place with either placer, lane strips over
-   the I/O regions did not legalise, strips without I/O regions placed but
-   router2 diverged, and strips filled from the bottom with the selectors
-   low route on two or three seeds of four. The causes found: the lane alone
-   reaches only 104 to 110 MHz on dp_clk out of context
-   (runs/2026-12-22-ooc-lane.md), short of the third of margin, and the
-   worst dp_clk paths of the routed image now lie inside the lanes (the
-   solver's control and datapath, dp_reset into the rebuild), whose strips
-   are 90 tiles tall; the register bridge drives the flash updater, the MDIO
-   master and the PHY reset in one tx_clk cycle across the die; the framers'
-   word selects and slot timing sit far from their pins (slot timing has no
-   hard block to fix); and the image routes only just, at 74 % of the LUT
-   places. The crossing check passes on every routed seed of 3b7a623,
-   38e589c, 4b0ddd8 and d09841b and failed once on c701679, a reset
-   synchronizer's input 0.89 ns over its one-period bound. The fallback
-   table's 1,024 and 512-bit buses are still among the most congested nets;
-   the change that would serialize them was reviewed and not built
-   (doc/design_review.rst).
-2. The solver takes 3,985 cycles per problem at K = 8 in its smoke test
-   (4,025 in its unit testbench) against the estimate of 2,900, and 4,903
-   under a noise load (4,943; limit 5,000). The latency run
-   (runs/2026-12-22-top-latency.md) sent the schedule model's five worst
-   pairs of slots and their mirrors at top level, the second slot's requests
-   right behind the first's, with a load and without. The worst slot took
-   1,405.4 us, 94.6 us inside the bound, and the model's figure lies at or
-   above all 42 slots (worst pair 1,427.8 us, smallest margin 2.0 us, commit
-   46387df). The model is an upper bound only while the image drifts from it
-   by less than 2.99 us per slot; a selector pass well under its formula or
-   a group of fewer than eight members can drift further. At the unit
-   testbenches' limits the model gives 1,485.5 us, 14.5 us inside the
-   bound, which the top level cannot show, and 20 of the model's 338
-   ordered pairs (with and without a load) have run at top level.
-3. Each domain reset alone at top level (`make resets`, outside CI): 1,934
-   passed, 6 failed (commit 509ed8d). A sel reset alone, forced at its
-   synchronizer's input, hangs the lanes: the slot in the lanes never
-   finishes, lane control keeps a link weight buffer and the next slot is
-   never accepted (5 checks). A dp reset alone counts two dropped decisions
-   slots in 0x001D for the one slot lost (1 check). No source in the image
-   resets dp or sel alone, since every source of one resets the other, so
-   either the specification must say that they are only ever reset together
-   or the lanes must give up a problem whose group was cut. Still without a
-   top-level test: one link reset alone during a reference fault, a lane
-   reset during the codebook copy, a link reset inside a fallback frame,
-   and a noise or floor write while a closed slot waits for the lanes. The
-   shared selector's smoke test runs sel_clk alone, with no reset in
-   mid-traffic and no drift against dp_clk. The reference run's check that
-   no second fault follows a late PPS was not seen to fail on the RTL
-   before the fix (the timing smoke case that covers it was).
+1. Timing does not close on the full device, so `make pnr-seeds` fails.
+   The best routed run, of b49a105's RTL on seed 4, meets five of seven
+   clocks and misses dp_clk (87.5 MHz against 93.75, 53 failing endpoints,
+   in the solver's decision candidate read and the lane's noise lookup) and
+   tx_clk (94.0 against 125, 809 failing endpoints, in the sequencer's tick
+   and command enables, the bridge's buffer write and the decision
+   builder's memory write), with no hold violation
+   (runs/2026-12-23-pnr-b49a105-seed4.md). That run was a diagnostic one:
+   nextpnr with pnr.sh's options plus a heat map, checks run by hand.
+   Routing converges on few seeds: of the same code's seeds 1 to 6 and 1
+   to 4 of 855d3a4, only seed 4 of the heat-mapped run routed; router2
+   came within 6 to 16 overused wires on others and then diverged
+   (runs/2026-12-23-pnr-seeds-c82a936.md). On 682f9db seed 3 of four routed
+   (dp_clk 86.4, tx_clk 85.6, tim_clk 115.3, sclk_left 114.9 MHz,
+   runs/2026-12-23-pnr-seeds-682f9db.md). The committed seed of pnr.sh (2)
+   routed on none of these netlists, and no seed met every clock. The lane
+   alone reaches 117.95 to 125.57 MHz on dp_clk out of context, short of
+   125 on two seeds of three (runs/2026-12-23-ooc-lane-dp.md); the probe
+   that registers the candidate store's read met 125 on all three but was
+   not built. flow/timing_paths.py lists every failing endpoint of a routed
+   run; it takes a slightly larger setup than nextpnr for some ports, so it
+   can list a few endpoints more than nextpnr would fail. Earlier plans and
+   their results are in runs/2026-12-22-floorplan-io.md,
+   runs/2026-12-22-pnr-overlap.md, runs/2026-12-22-pnr-routed-c701679.md and
+   runs/2026-12-23-pnr-seeds.md.
+2. The solver takes 3,984 cycles per problem at K = 8 in its smoke test
+   (4,026 in its unit testbench, one cycle more than before its output
+   register) against the estimate of 2,900, and 4,902 under a noise load
+   (4,944; limit 5,000). The latency run (runs/2026-12-22-top-latency.md)
+   sent the schedule model's five worst pairs of slots and their mirrors at
+   top level, the second slot's requests right behind the first's, with a
+   load and without; rerun after the lane's dp_clk work (branch commit
+   01ef4eb), 1,539 and 1,539 passed, worst slot 1,405.4 us, 94.6 us inside
+   the bound, smallest margin to the model 1.99 us. The model (commit
+   6c03fb3) gives 1,427.9 us for its worst pair. It is an upper bound only
+   while the image drifts from it by less than 3.14 us per slot; a selector
+   pass well under its formula or a group of fewer than eight members can
+   drift further. At the unit testbenches' limits the model gives 1,499.6
+   us, 0.4 us inside the bound (1,485.5 us before the near-tie window grew
+   from 2.99 to 3.14 us with the solver's 42-cycle difference between its
+   two benches), which the top level cannot show, and 20 of the model's 338
+   ordered pairs have run at top level.
+3. The dp and sel domains are one reset group: a reset of either resets
+   both, and the slots in the lanes are lost and counted once in 0x001D
+   (doc/specification.rst, "Resets of one domain"). `make resets` (outside
+   CI) passes 2,515 checks with none failed, and the same bench gave 2,499
+   passed, 17 failed on the RTL before the change. Not built or not tested
+   at top level, with their review rows in doc/design_review.rst: a lane
+   reset within a few cycles of an acceptance (the slot can be counted by
+   neither side or by both), a lane reset after a slot's 28 records are in
+   but before its done, a done that overtakes its slot's last record while
+   the MAC is busy, an rx reset with a closed slot waiting at the lanes'
+   port, one link reset alone during a reference fault, a lane reset during
+   the codebook copy, a link reset inside a fallback frame, and a noise or
+   floor write while a closed slot waits for the lanes. The shared
+   selector's smoke test runs sel_clk alone, with no reset in mid-traffic
+   and no drift against dp_clk.
 4. Parts that rest on assumptions or cannot run here: the link status word's
    format is assumed, the flash part, sector size and boot addresses are
    assumed (doc/specification.rst), and the configuration engine's own
    fallback to the image at address 0 after a bad image needs the hardware.
-   The fallback image misses tx_clk on all four seeds (90.1 to 93.8 MHz
-   against 125, runs/2026-12-22-fallback-image.md, rerun on cef6be9): the
-   flash updater reads its page buffer EBR without the output register into
-   six LUTs of its CRC check. So `make pnr-fallback` and `make flash-image`
-   fail, and no bitstream of either image is packed.
+   The fallback image meets every clock on all four seeds since the flash
+   updater's retiming (tx_clk 137.9 to 145.2 MHz, commit 733ddfb,
+   runs/2026-12-23-fallback-image-733ddfb.md), but `make flash-image` also
+   needs the full image, which misses its clocks, so it fails and no flash
+   image is assembled.
 5. Release items not yet done: line coverage, a netlist smoke test of the
    whole image (only the correlation engine's and the rebuild's netlists
    run, `make netlist-correlation netlist-rebuild`), a four-state Icarus
@@ -227,3 +225,14 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     setup). At top level this can lose part of a register frame in flight
     when tx_reset comes; how the register bridge answers such a frame was
     not examined.
+12. The reference run gave 2,331 checks after the link and timing retiming
+    and 2,235 on the branch that holds the fallback table in LUT RAM, none
+    failed on either. The count depends on how many link frames the bench
+    sees, so the fallback frames' later start after a fault (they now wait
+    for the boundary's table copy) may be the cause, but that was not
+    confirmed, and the reference run was not repeated on the merged code.
+13. Register answers over the peripheral bus take two tx_clk cycles (16 ns)
+    longer than before its registers, so a register frame ends two cycles
+    later; a 180-operation frame still takes about 1,100 of the 1,488 cycles
+    its response needs on the line, but doc/interface.rst sets no cycle
+    aside for this.
