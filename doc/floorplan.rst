@@ -98,8 +98,9 @@ nextpnr prints one critical path per clock. flow/pnr.sh also writes
 paths.txt next to each seed's report, made by flow/timing_paths.py from the
 report's per-endpoint arrival times: every failing endpoint of each clock,
 grouped by register, with the worst slack and the net that feeds it. The
-worst slack it finds must match the report's critical path to 0.05 ns, or
-the seed fails, and the reset synchronizers' asynchronous inputs are left
+worst slack it finds must lie no more than 0.05 ns above the report's
+critical path and no more than 0.4 ns below it (its setup for an EBR
+address can exceed nextpnr's), or the seed fails, and the reset synchronizers' asynchronous inputs are left
 out because the crossing check bounds them. On seed 3 of d09841b it found
 143 failing dp_clk endpoints, nearly all in the solvers' control, and
 2,638 on tx_clk, of which 1,190 are the link sequencer's copy of the
