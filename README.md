@@ -96,7 +96,7 @@ routed.
 | Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 899.6 to 927.2 us against 1,500 us | `make long`, runs/2026-12-21-shared-selector.md; last rerun after the lane's dp_clk work (branch commit 01ef4eb), 1,689 passed, worst latency 927.159 us |
 | Latency model, every ordered pair of two slots from 13 candidate mixes, loaded and not | worst 1,427.9 us (48 + 0 behind 48 + 8, loaded) against 1,500 us; 1,499.6 us with every unit at its testbench limit; taking the later grant wherever two offers to a shared selector come within 3.14 us | `pytest tests/model/test_schedule.py` (commit 6c03fb3), runs/2026-12-22-top-latency.md |
 | Worst pairs at top level, the model's five worst pairs and their mirrors with the second slot's requests right behind the first's, loaded and not | 1,539 and 1,539 passed, 0 failed; worst latency 1,405.4 us (94.6 us inside 1,500 us), every slot at least 1.99 us under the model's figure for it | `make latency`, runs/2026-12-22-top-latency.md; rerun on branch commit 01ef4eb with the same figures |
-| Settings during traffic at top level | 917 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, refused staging writes, floor and noise writes, a forced fallback with two non-zero fallback beams on both links, lane 0's group FIFO filled to 64 of 64 words, and the fallback table steps (a FALLBACK frame across a slot boundary, writes from 12 cycles before to 60 after a boundary, tx resets during a copy), every fallback frame checked against the copy rule; with `--bad` 870 passed, 47 failed; the same bench on the RTL before the LUT RAM table gave 896 passed, 21 failed | `make settings` (merge f94ce6a), doc/verification.rst |
+| Settings during traffic at top level | 917 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, refused staging writes, floor and noise writes, a forced fallback with two non-zero fallback beams on both links, lane 0's group FIFO filled to 64 of 64 words, and the fallback table steps (a FALLBACK frame across a slot boundary, writes from 12 cycles before to 60 after a boundary, tx resets during a copy), every fallback frame checked against the copy rule; with `--bad` 870 passed, 47 failed; the same bench on the RTL before the LUT RAM table gave 896 passed, 21 failed | `make settings` on the merged branch 855d3a4 and on c82a936, doc/verification.rst |
 | Each domain reset at top level | 2,515 passed, 0 failed: every domain reset alone in mid-traffic with first-cycle accesses, dp and sel as one reset group with 0x001D counting the slots lost exactly (+3 for two slots in the lanes and one at their port, +2 after a sel reset), a tx reset while a decision record crosses; with `--bad` 2,285 passed, 33 failed | `make resets` (branch commit 3fb6ef6) |
 | Board units at top level | 1,661 passed, 0 failed: flash update written, read back and reloaded, bad CRC refused, fallback region refused, an update cut by a flash reset and retried, traffic during an erase, MDIO reads and writes during traffic and while another is in flight, link status faults and losses, the board pins; 17 fewer repeats of per-frame checks than on 4c90748 (1,678), because register answers now take 16 ns longer and three status polls end one poll sooner, with the same set of checks | `make board` (commit 733ddfb) |
 | Reference loss and return at top level | 2,331 passed, 0 failed after the link and timing retiming (branch commit 15e4c81); eight faults, each marked on both links in 0.21 to 1.20 us (bound 10 us), recovery without a reload, a late PPS after a missing one not taken; on the LUT RAM table's branch 2,235 passed, 0 failed (known issue 12) | `make reference`, runs/2026-12-23-ooc-link-timing.md |
@@ -160,8 +160,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 3. The dp and sel domains are one reset group: a reset of either resets
    both, and the slots in the lanes are lost and counted once in 0x001D
    (doc/specification.rst, "Resets of one domain"). `make resets` (outside
-   CI) passes 2,515 checks with none failed, and the same bench gave 2,499
-   passed, 17 failed on the RTL before the change. Not built or not tested
+   CI) passes 2,515 checks with none failed on branch commit 3fb6ef6, and
+   the same bench gave 2,499 passed, 17 failed on the RTL before the change;
+   it was not rerun after the lane, link and fallback table changes merged. Not built or not tested
    at top level, with their review rows in doc/design_review.rst: a lane
    reset within a few cycles of an acceptance (the slot can be counted by
    neither side or by both), a lane reset after a slot's 28 records are in
