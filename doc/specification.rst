@@ -991,9 +991,11 @@ FLASH_DATA word does, so the record is one PROGRAM of three words at
 L. The DU erases the sector at 0x7F0000 first when it updates and programs
 the record last, after the image and its own CHECK. An update that is cut
 short then leaves no record, and the fallback image stays. A flash image
-fresh from make flash-image has no record either, so the DU writes it once
-with the FLASH_LENGTH and FLASH_CRC values that flow/check_flash_image.py
-prints.
+fresh from make flash-image already holds the record of its operational
+image, so a board programmed with it starts the operational image from the
+first power-on. flow/check_flash_image.py writes the record, checks it
+against the image, and refuses an image whose record is missing or does
+not match.
 
 After every tx_clk reset, once the status reads that follow it have ended,
 the fallback image's updater reads the 12 record bytes with one 0x03

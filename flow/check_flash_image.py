@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check the layout of the assembled boot flash image and print the CHECK values for the DU."""
+"""Check the assembled boot flash image, its layout and start record, or write the record into it."""
 import argparse
 import os
 import re
@@ -11,7 +11,9 @@ import zlib
 FLASH_BYTES = 16 * 1024 * 1024
 FALLBACK_ADDRESS = 0x000000
 OPERATIONAL_ADDRESS = 0x400000
-REGION_END = 0x800000
+RECORD_ADDRESS = 0x7FFF00
+RECORD_MAGIC = 0x424F4F54
+RECORD_BYTES = 12
 PAD_BYTES = 256
 IDCODE = 0x41113043
 PART = "LFE5U-85F-7CABGA554"
@@ -107,9 +109,24 @@ def last_used_byte(image, start, end):
     return position
 
 
+def check_record(image, length, crc):
+    """The start record at 0x7FFF00 must name the operational image as CHECK computes it."""
+    record = image[RECORD_ADDRESS:RECORD_ADDRESS + RECORD_BYTES]
+    if len(record) != RECORD_BYTES or record == b"\xff" * RECORD_BYTES:
+        raise LayoutError(f"no start record at 0x{RECORD_ADDRESS:06X}")
+    magic, record_length, record_crc = (int.from_bytes(record[i:i + 4], "big") for i in (0, 4, 8))
+    if magic != RECORD_MAGIC:
+        raise LayoutError(f"start record magic 0x{magic:08X}, expected 0x{RECORD_MAGIC:08X}")
+    if (record_length, record_crc) != (length, crc):
+        raise LayoutError(f"start record gives length 0x{record_length:06X} and CRC 0x{record_crc:08X}, "
+                          f"the image has 0x{length:06X} and 0x{crc:08X}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("image")
+    parser.add_argument("--write-record", metavar="OUTPUT",
+                        help="check the layout of an image without a record, then write it with its record")
     args = parser.parse_args()
 
     try:
@@ -126,29 +143,48 @@ def main():
         fallback_preamble = parse_header(image, FALLBACK_ADDRESS, "fallback")
         operational_preamble = parse_header(image, OPERATIONAL_ADDRESS, "operational")
         fallback_end = last_used_byte(image, FALLBACK_ADDRESS, OPERATIONAL_ADDRESS)
-        operational_end = last_used_byte(image, OPERATIONAL_ADDRESS, len(image))
-        if operational_end > REGION_END:
-            raise LayoutError(f"operational image runs to 0x{operational_end:06X}, past 0x{REGION_END:06X}")
+        operational_end = last_used_byte(image, OPERATIONAL_ADDRESS, min(len(image), RECORD_ADDRESS))
+        if operational_end == RECORD_ADDRESS:
+            raise LayoutError(f"operational image runs into the start record's page at 0x{RECORD_ADDRESS:06X}")
+        after_record = image[RECORD_ADDRESS + RECORD_BYTES:]
+        if any(byte != 0xFF for byte in after_record):
+            first = next(index for index, byte in enumerate(after_record) if byte != 0xFF)
+            raise LayoutError(f"data at 0x{RECORD_ADDRESS + RECORD_BYTES + first:06X}, "
+                              "after the start record")
 
         fallback_next = boot_address(image, FALLBACK_ADDRESS, OPERATIONAL_ADDRESS, "fallback")
-        operational_next = boot_address(image, OPERATIONAL_ADDRESS, len(image), "operational")
+        operational_next = boot_address(image, OPERATIONAL_ADDRESS, operational_end, "operational")
         if fallback_next != OPERATIONAL_ADDRESS:
             raise LayoutError(f"fallback image boots next from 0x{fallback_next:06X}, "
                               f"expected 0x{OPERATIONAL_ADDRESS:06X}")
         if operational_next != FALLBACK_ADDRESS:
             raise LayoutError(f"operational image boots next from 0x{operational_next:06X}, "
                               f"expected 0x{FALLBACK_ADDRESS:06X}")
+        length = operational_end - OPERATIONAL_ADDRESS
+        crc = zlib.crc32(image[OPERATIONAL_ADDRESS:operational_end]) & 0xFFFFFFFF
+        if args.write_record:
+            if any(byte != 0xFF for byte in image[RECORD_ADDRESS:RECORD_ADDRESS + RECORD_BYTES]):
+                raise LayoutError(f"the image already holds data at 0x{RECORD_ADDRESS:06X}")
+        else:
+            check_record(image, length, crc)
     except (LayoutError, IndexError, ValueError) as error:
         print(f"check_flash_image: FAIL {error}")
         sys.exit(1)
 
-    length = operational_end - OPERATIONAL_ADDRESS
-    crc = zlib.crc32(image[OPERATIONAL_ADDRESS:operational_end]) & 0xFFFFFFFF
     print(f"fallback     preamble at 0x{fallback_preamble:06X}, last byte 0x{fallback_end - 1:06X}, "
           f"next boot 0x{fallback_next:06X}")
     print(f"operational  preamble at 0x{operational_preamble:06X}, last byte 0x{operational_end - 1:06X}, "
           f"next boot 0x{operational_next:06X}")
     print(f"CHECK values: FLASH_LENGTH 0x{length:06X}, FLASH_CRC 0x{crc:08X}")
+    if args.write_record:
+        record = b"".join(value.to_bytes(4, "big") for value in (RECORD_MAGIC, length, crc))
+        padded = bytearray(image) + b"\xff" * max(0, RECORD_ADDRESS + RECORD_BYTES - len(image))
+        padded[RECORD_ADDRESS:RECORD_ADDRESS + RECORD_BYTES] = record
+        with open(args.write_record, "wb") as handle:
+            handle.write(padded)
+        print(f"start record written at 0x{RECORD_ADDRESS:06X} into {args.write_record}")
+    else:
+        print(f"start record at 0x{RECORD_ADDRESS:06X} matches")
     print("check_flash_image: 1 passed, 0 failed")
 
 

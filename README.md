@@ -214,11 +214,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     the pull-up and the load must meet (row 13). The status word's bit-rate
     tolerance (row 9) is not stated either. The fallback image's start
     record check (row 19) has run only in the flash updater's unit
-    testbench, not in a top-level run of the fallback image, and
-    flow/check_flash_image.py neither writes nor checks the start record,
-    so a freshly assembled flash image stays in the fallback image until
-    the DU writes the record once. The SPI budget of the flash pins uses
-    assumed figures and has not been checked against routed delays.
+    testbench, not in a top-level run of the fallback image. `make
+    flash-image` now writes the start record into the assembled image and
+    checks it (a record with its CRC one bit off is refused), but that has
+    run only on a trial assembly with the fallback bitstream in both
+    places, since the full image misses its clocks. The SPI budget of the
+    flash pins uses assumed figures and has not been checked against routed
+    delays.
 11. The Ethernet port's register FIFO (ethernet_fifo, register operations
     from rgmii_rxc to tx_clk) takes a word at up to three write-clock edges
     after its read side is reset, before the write side sees the reset, and
