@@ -77,6 +77,33 @@ if "no-io" in OPTIONS or "overlap" in OPTIONS:
         REGIONS[lane] = [STRIPS[lane]]
     REGIONS["selector0"] = REGIONS["lane0"] + REGIONS["lane2"]
     REGIONS["selector1"] = REGIONS["lane1"] + REGIONS["lane3"]
+# "io-band" holds the Ethernet port, the framers, the sequencer, the
+# reference monitor and the top-level board and link units in one band
+# across the top of the die (y = 2 to IO_BAND_BOTTOM), and the lanes below
+# it. The band holds no EBR or multiplier site, so the band's EBRs are
+# fixed by their pins just below it and are not held to the band: a block
+# held to a region without a site of its kind stalls the static placer's
+# legaliser, or its refinement, for good. The link PHYs' gearing and slot timing sit
+# by their pins lower on the sides and stay free. The band's glue units are
+# flattened into mimo_top, so they are found by name and counted, not
+# checked against a synthesized module.
+IO_BAND_BOTTOM = 19
+for option in OPTIONS:
+    if option.startswith("io-band="):
+        IO_BAND_BOTTOM = int(option.split("=")[1])
+        OPTIONS.append("io-band")
+IO_BAND_UNITS = ("ethernet.", "gen_link[0].framer.", "gen_link[1].framer.", "sequencer.", "monitor.")
+IO_BAND_GLUE = ("board_units.", "link_health.", "gen_link[0].status.", "gen_link[1].status.",
+                "gen_link[0].command_cross.", "gen_link[1].command_cross.", "tick_cross.", "event_cross.")
+IO_BAND_FREE = ("gen_link[0].phy.", "gen_link[1].phy.", "timing.")
+if "io-band" in OPTIONS:
+    REGIONS["io"] = [(2, 2, 123, IO_BAND_BOTTOM)]
+    for lane in ("lane0", "lane1", "lane2", "lane3"):
+        x0, y0, x1, y1 = STRIPS[lane]
+        REGIONS[lane] = [(x0, IO_BAND_BOTTOM + 1, x1, y1)]
+        STRIPS[lane] = REGIONS[lane][0]
+    REGIONS["selector0"] = REGIONS["lane0"] + REGIONS["lane2"]
+    REGIONS["selector1"] = REGIONS["lane1"] + REGIONS["lane3"]
 if "selectors-low" in OPTIONS:
     REGIONS["selector0"] = [(2, 56, 62, 92)]
     REGIONS["selector1"] = [(63, 56, 123, 92)]
@@ -126,7 +153,9 @@ for bel in ctx.getBels():
     if ctx.getBelType(bel) in HARD_TYPES:
         hard_bels.append((location.x, location.y, bel))
 
+region_hard_bels = {name: set() for name in REGIONS}
 for name, rectangles in REGIONS.items():
+    region_hard_bels[name] = {str(bel) for x, y, bel in hard_bels if inside(x, y, rectangles)}
     x0, y0, x1, y1 = rectangles[0]
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     for x0, y0, x1, y1 in rectangles[1:]:
@@ -139,17 +168,23 @@ for name, rectangles in REGIONS.items():
         for x, y, bel in hard_bels:
             if x0 <= x <= x1 and y0 <= y <= y1:
                 ctx.addBelToRegion(name, bel)
+                region_hard_bels[name].add(str(bel))
 
 demand = {name: {} for name in REGIONS}
 loose = {name: {} for name in REGIONS}
 placed = {prefix: 0 for prefix, _ in UNITS}
 flip_flops = {prefix: 0 for prefix, _ in UNITS}
 free = 0
+held = {}
 for cell_name, cell in ctx.cells:
     for prefix, region in UNITS:
         if cell_name.startswith(prefix):
             if cell.type == "TRELLIS_FF":
                 flip_flops[prefix] += 1
+            if "io-band" in OPTIONS:
+                region = "io" if prefix in IO_BAND_UNITS else None if prefix in IO_BAND_FREE else region
+                if region == "io" and cell.type in HARD_TYPES:
+                    region = None
             if cell.type not in PLACED_TYPES or region not in REGIONS:
                 break
             if is_cluster(cell):
@@ -157,6 +192,7 @@ for cell_name, cell in ctx.cells:
                 loose[region][cell.type] = loose[region].get(cell.type, 0) + 1
                 break
             ctx.constrainCellToRegion(cell_name, region)
+            held[cell_name] = region
             placed[prefix] += 1
             demand[region][cell.type] = demand[region].get(cell.type, 0) + 1
             break
@@ -166,6 +202,19 @@ with open(UNIT_STATS) as stats_file:
     modules = json.load(stats_file)["modules"]
 problems = []
 counts = []
+glue = {prefix: 0 for prefix in IO_BAND_GLUE}
+if "io-band" in OPTIONS:
+    for cell_name, cell in ctx.cells:
+        if cell.type in PLACED_TYPES and cell.type not in HARD_TYPES and not is_cluster(cell):
+            for prefix in IO_BAND_GLUE:
+                if cell_name.startswith(prefix):
+                    ctx.constrainCellToRegion(cell_name, "io")
+                    held[cell_name] = "io"
+                    glue[prefix] += 1
+                    demand["io"][cell.type] = demand["io"].get(cell.type, 0) + 1
+                    break
+    print("floorplan: band glue constrained by name " + ", ".join(f"{p.rstrip('.')} {n}" for p, n in glue.items()))
+    problems += [f"{prefix}: no cell found by name for the band" for prefix, count in glue.items() if count == 0]
 for prefix, region in UNITS:
     instance = "mimo_top." + prefix.rstrip(".")
     matches = [name for name in modules if name.endswith("$" + instance)]
@@ -238,6 +287,8 @@ def region_sites(name, kind, taken):
             if name in PIN_SIDES:
                 pin_x, pin_y = PIN_SIDES[name]
                 sites.append((abs(x - pin_x) + abs(y - pin_y), x, bel))
+            elif "lanes-top" in OPTIONS and name.startswith("lane"):
+                sites.append((y, x if (y // 12) % 2 == 0 else -x, bel))
             elif "hard-low" in OPTIONS:
                 sites.append((-y, x if (y // 12) % 2 == 0 else -x, bel))
             else:
@@ -254,25 +305,53 @@ for cell_name, cell in ctx.cells:
     if cell.type in ("DP16KD", "MULT18X18D"):
         hard_cells.append((cell_name, cell.type))
 
+# "lanes-top" fills each lane's hard blocks from the top of its strip down
+# in the order of its data flow: the candidate store next to the band,
+# where the Ethernet port writes it on rx_clk, then the rebuild, the
+# channel store, the correlation engine, the matrix store by the selectors
+# and the solver. In name order from the bottom up the candidate stores
+# sat in the bottom row, and rx_clk missed on the wire from the band.
+LANE_FLOW = ("candidates.", "rebuild.", "channels.", "correlation.", "matrices.", "solver.")
+
+
+def block_rank(name, cell_name):
+    if "lanes-top" not in OPTIONS or not name.startswith("lane"):
+        return 0
+    inner = cell_name.split("lane_unit.", 1)[-1]
+    return next((rank for rank, unit in enumerate(LANE_FLOW) if inner.startswith(unit)), len(LANE_FLOW))
+
+
 taken = set()
+fixed_blocks = set()
 anchored = 0
 for name in ANCHOR_ORDER if "no-anchors" not in OPTIONS else []:
     if name not in REGIONS and name not in IO_AREAS:
         continue
     prefixes = [prefix for prefix, region in UNITS if region == name]
     for kind in ("DP16KD", "MULT18X18D"):
-        cells = sorted(cell_name for cell_name, cell_type in hard_cells
-                       if cell_type == kind and any(cell_name.startswith(prefix) for prefix in prefixes))
+        cells = sorted((cell_name for cell_name, cell_type in hard_cells
+                        if cell_type == kind and any(cell_name.startswith(prefix) for prefix in prefixes)),
+                       key=lambda cell_name: (block_rank(name, cell_name), cell_name))
         if not cells:
             continue
         sites = region_sites(name, kind, taken)
         if len(sites) < len(cells):
             raise RuntimeError(f"floorplan: {name} has {len(sites)} free {kind} sites for {len(cells)} cells")
-        contiguous = name in PIN_SIDES or ("hard-low" in OPTIONS and name.startswith("lane"))
+        contiguous = name in PIN_SIDES or (("hard-low" in OPTIONS or "lanes-top" in OPTIONS)
+                                           and name.startswith("lane"))
         step = 1 if contiguous else len(sites) / len(cells)
         for index, cell_name in enumerate(cells):
             bel = sites[int(index * step)]
             taken.add(str(bel))
+            # a block fixed outside its cell's region stalls the legaliser
+            if cell_name in held and str(bel) not in region_hard_bels[held[cell_name]]:
+                raise RuntimeError(f"floorplan: {cell_name} fixed at {bel}, outside its region {held[cell_name]}")
             ctx.cells[cell_name].setAttr("BEL", str(bel))
+            fixed_blocks.add(str(cell_name))
             anchored += 1
+# a held block left to the legaliser stalls it when its region has no site
+loose_blocks = [name for name in held if name in dict(hard_cells) and str(name) not in fixed_blocks]
+if loose_blocks:
+    raise RuntimeError(f"floorplan: {len(loose_blocks)} blocks held to a region but not fixed, "
+                       f"first {loose_blocks[0]}")
 print(f"floorplan: {anchored} EBR and multiplier cells fixed in their regions")
