@@ -156,10 +156,12 @@ module candidate_store (
     assign valid = flags;
 
     // memories
+    // A read passes the EBR's own output register and the registered slice
+    // select, so its data arrive three dp_clk edges after the address.
     for (genvar parity = 0; parity < 2; parity++) begin : parities
         logic [31:0] data;
 
-        ram_sdp #(.WIDTH(32), .DEPTH(3072), .OUTPUT_REGISTER(1)) coefficient_memory (
+        ebr_sdp #(.WIDTH(32), .DEPTH(3072)) coefficient_memory (
             .wr_clk(rx_clk),
             .wr_en(memory_write[parity]),
             .wr_addr(memory_address),
@@ -172,4 +174,61 @@ module candidate_store (
     end
 
     assign rd_data = {parities[1].data, parities[0].data};
+
+`ifndef SYNTHESIS
+    // buffer ownership check
+    // A buffer is written only while the parser owns it and read only while
+    // the lane does, and the handover crosses two clock domains each way, so
+    // a read and a write of one buffer never come within OWNERSHIP_GAP
+    // dp_clk edges of each other in either order. The buffer is the lowest
+    // address bit on both ports. The distance is counted in dp_clk edges,
+    // because the benches run at different time scales.
+    localparam int OWNERSHIP_GAP = 4;
+
+    /* verilator lint_off BLKSEQ */
+    int dp_edges;
+    int last_write [2];
+    int last_read [2];
+    int closest_read;
+    int closest_write;
+
+    initial begin
+        dp_edges      = 0;
+        last_write    = '{-1_000_000, -1_000_000};
+        last_read     = '{-1_000_000, -1_000_000};
+        closest_read  = 1_000_000;
+        closest_write = 1_000_000;
+    end
+
+    always @(posedge rx_clk) begin
+        if (|memory_write) begin
+            last_write[memory_address[0]] = dp_edges;
+            if (dp_edges - last_read[memory_address[0]] < closest_write)
+                closest_write = dp_edges - last_read[memory_address[0]];
+            if (dp_edges - last_read[memory_address[0]] < OWNERSHIP_GAP)
+                $error("candidate_store: buffer %0d written %0d dp_clk edges after a read", memory_address[0],
+                       dp_edges - last_read[memory_address[0]]);
+        end
+    end
+
+    always @(posedge dp_clk) begin
+        dp_edges = dp_edges + 1;
+        if (rd_en) begin
+            last_read[rd_buffer] = dp_edges;
+            if (dp_edges - last_write[rd_buffer] < closest_read)
+                closest_read = dp_edges - last_write[rd_buffer];
+            if (dp_edges - last_write[rd_buffer] < OWNERSHIP_GAP)
+                $error("candidate_store: buffer %0d read %0d dp_clk edges after a write", rd_buffer,
+                       dp_edges - last_write[rd_buffer]);
+        end
+    end
+
+    // +ownership_gaps reports the closest approach of each run
+    final begin
+        if ($test$plusargs("ownership_gaps"))
+            $display("candidate_store: closest read %0d dp_clk edges after a write, closest write %0d after a read",
+                     closest_read, closest_write);
+    end
+    /* verilator lint_on BLKSEQ */
+`endif
 endmodule

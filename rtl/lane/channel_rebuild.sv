@@ -47,8 +47,8 @@ module channel_rebuild
 );
     // phases of the 64-cycle candidate period
     localparam logic [5:0] PHASE_SEARCH = 6'd52;
-    localparam logic [5:0] PHASE_INFO   = 6'd56;
-    localparam logic [5:0] PHASE_ROWS   = 6'd60;
+    localparam logic [5:0] PHASE_INFO   = 6'd55;
+    localparam logic [5:0] PHASE_ROWS   = 6'd59;
     localparam logic [2:0] INFO_ROW     = 3'd7;
 
     localparam int TAGS = 6;
@@ -195,10 +195,10 @@ module channel_rebuild
         end
     end
 
-    // Beams and priority of the next candidate come two cycles after the
+    // Beams and priority of the next candidate come three cycles after the
     // info read and are taken over at the period boundary.
     always_ff @(posedge clk) begin
-        if (state == RUN && phase == PHASE_INFO + 6'd2) begin
+        if (state == RUN && phase == PHASE_INFO + 6'd3) begin
             next_beams    <= cand_rd_data[31:0];
             next_priority <= cand_rd_data[47:32];
         end
@@ -210,21 +210,37 @@ module channel_rebuild
     end
 
     // candidate store reads: info row, then the four coefficient rows
+    // A store read takes three cycles, so the info row is read at phase 55
+    // and the rows at 59 to 62, and each row lands as its beam slot's
+    // codebook entry does. Enable and address are decoded a cycle ahead,
+    // so the EBR's read port takes them from flops.
+    logic       info_next;
+    logic       rows_next;
+    logic [5:0] row_phase;
     logic       row_read;
-    logic [1:0] row_arrive;
+    logic [2:0] row_arrive;
 
-    assign row_read       = state == RUN && next_valid && phase[5:2] == PHASE_ROWS[5:2];
-    assign cand_rd_en     = row_read || (state == RUN && next_valid && phase == PHASE_INFO);
-    assign cand_rd_buffer = buffer;
-    assign cand_rd_addr   = phase == PHASE_INFO ? {next_index, INFO_ROW, 2'd0}
-                                                : {next_index, subband, phase[1:0]};
+    assign row_phase = phase - (PHASE_ROWS - 6'd1);
+    assign info_next = state == RUN && next_valid && phase == PHASE_INFO - 6'd1;
+    assign rows_next = state == RUN && next_valid && row_phase < 6'd4;
 
     always_ff @(posedge clk or posedge reset_local) begin
-        if (reset_local)
+        if (reset_local) begin
+            cand_rd_en <= 1'b0;
+            row_read   <= 1'b0;
             row_arrive <= '0;
-        else
-            row_arrive <= {row_arrive[0], row_read};
+        end else begin
+            cand_rd_en <= info_next || rows_next;
+            row_read   <= rows_next;
+            row_arrive <= {row_arrive[1:0], row_read};
+        end
     end
+
+    always_ff @(posedge clk) begin
+        cand_rd_addr <= info_next ? {next_index, INFO_ROW, 2'd0} : {next_index, subband, row_phase[1:0]};
+    end
+
+    assign cand_rd_buffer = buffer;
 
     // Coefficient rows rotate through an eight-word LUT RAM, one step per
     // cycle, read at the head and written four words ahead of it. A new row
@@ -247,7 +263,7 @@ module channel_rebuild
     end
 
     always_ff @(posedge clk) begin
-        coefficient_row[{~head_pointer[2], head_pointer[1:0]}] <= row_arrive[1] ? cand_rd_data : coefficient_head;
+        coefficient_row[{~head_pointer[2], head_pointer[1:0]}] <= row_arrive[2] ? cand_rd_data : coefficient_head;
     end
 
     // codebook copy and reads

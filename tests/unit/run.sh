@@ -6,10 +6,14 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 unit=${1:-}
 here=$root/tests/unit
 
+# Primitive models go after the bench, because the `timescale of the block
+# RAM model would otherwise apply to every file that follows it.
+models=""
 case $unit in
     channel_rebuild)
-        sources="rtl/mimo_pkg.sv rtl/common/mult18.sv rtl/common/ram_sdp.sv rtl/lane/candidate_store.sv
-                 rtl/lane/channel_store.sv rtl/lane/channel_rebuild.sv" ;;
+        sources="rtl/mimo_pkg.sv rtl/common/mult18.sv rtl/common/ram_sdp.sv rtl/common/ebr_sdp.sv
+                 rtl/lane/candidate_store.sv rtl/lane/channel_store.sv rtl/lane/channel_rebuild.sv"
+        models="tests/top/models/DP16KD.sv" ;;
     correlation_engine)
         sources="rtl/mimo_pkg.sv rtl/common/ram_sdp.sv rtl/common/sync_bits.sv rtl/common/pulse_cross.sv
                  rtl/common/handshake_cross.sv rtl/common/mult18.sv rtl/lane/channel_store.sv rtl/lane/matrix_store.sv
@@ -58,14 +62,14 @@ python3 "$here/vectors.py" "$unit" "$vectors" ${mode:+--bad} --drops "$drops" >"
     || { cat "$build/vectors.log" >&2; fail "vector generation failed"; }
 
 # testbench
-for file in $sources; do
+for file in $sources $models; do
     [ -f "$root/$file" ] || fail "missing $file"
 done
 cd "$root" || exit 1
 verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-fatal --x-assign unique --x-initial unique \
     --build-jobs 2 -j 2 \
     -Irtl --top-module tb_$unit -Mdir "$build/obj" -o sim "${overrides[@]}" \
-    flow/lint.vlt $sources "$here/$unit/tb_$unit.sv" >"$build/verilator.log" 2>&1 \
+    flow/lint.vlt $sources "$here/$unit/tb_$unit.sv" $models >"$build/verilator.log" 2>&1 \
     || { tail -n 30 "$build/verilator.log" >&2; fail "verilator build failed"; }
 
 timeout 120 "$build/obj/sim" +verilator+rand+reset+2 +verilator+seed+5 +vectors="$vectors/vectors.txt" >"$build/sim.log" 2>&1

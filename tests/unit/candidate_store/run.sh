@@ -1,7 +1,8 @@
 #!/bin/bash
-# candidate_store against its model with rx resets in mid-traffic: run.sh [--bad] [store]
-# --bad flips one flag of the model and must fail; a store file given on the
-# command line is tested instead of rtl/lane/candidate_store.sv.
+# candidate_store against its model with rx resets in mid-traffic: run.sh [--bad] [--collide] [store]
+# --bad flips one flag of the model and --collide reads a buffer while it is
+# written, and either must fail; a store file given on the command line is
+# tested instead of rtl/lane/candidate_store.sv.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -14,11 +15,13 @@ store=$root/rtl/lane/candidate_store.sv
 for option in "$@"; do
     case $option in
         --bad) plusargs+=(+bad) ;;
+        --collide) plusargs+=(+collide) ;;
         *) store=$(cd "$(dirname "$option")" && pwd)/$(basename "$option") ;;
     esac
 done
 
-sources=("$root/rtl/mimo_pkg.sv" "$root/rtl/common/ram_sdp.sv" "$store" "$here/tb_candidate_store.sv")
+sources=("$root/rtl/mimo_pkg.sv" "$root/rtl/common/ebr_sdp.sv" "$root/tests/top/models/DP16KD.sv" "$store"
+         "$here/tb_candidate_store.sv")
 for source in "${sources[@]}"; do
     [ -f "$source" ] || { echo "candidate_store: missing $source"; echo "candidate_store: 0 passed, 1 failed"; exit 1; }
 done

@@ -229,13 +229,15 @@ module tb_candidate_store #(
     endtask
 
     // read back every known word on dp_clk
+    // The reads keep the store's ownership distance from the writes on
+    // either side, as the lanes do.
     task automatic read_back();
         logic [11:0] address;
-        repeat (4) rx_cycle();
-        for (int row = 0; row < 3072 + 2; row++) begin
+        repeat (10) rx_cycle();
+        for (int row = 0; row < 3072 + 3; row++) begin
             @(negedge dp_clk);
-            if (row >= 2) begin
-                address = 12'(row - 2);
+            if (row >= 3) begin
+                address = 12'(row - 3);
                 for (int parity = 0; parity < 2; parity++) begin
                     if (known[parity][address]) begin
                         if (rd_data[32 * parity +: 32] !== memory[parity][address]) begin
@@ -254,12 +256,21 @@ module tb_candidate_store #(
             rd_buffer = row[0];
         end
         rd_en = 1'b0;
+        repeat (6) @(negedge dp_clk);
     endtask
 
     initial begin
         repeat (3) @(posedge rx_clk);
         #100;
         rx_reset = 1'b0;
+
+        // +collide reads a buffer while it is being written, which the
+        // store's ownership check must stop
+        if ($test$plusargs("collide"))
+            fork
+                traffic(CYCLES);
+                read_back();
+            join
 
         for (int phase = 0; phase < PHASES; phase++) begin
             traffic(CYCLES / 3);

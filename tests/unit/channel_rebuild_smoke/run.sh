@@ -5,9 +5,10 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/unit/channel_rebuild_smoke
 sources="rtl/mimo_pkg.sv rtl/common/reset_sync.sv rtl/common/sync_bits.sv rtl/common/pulse_cross.sv
-         rtl/common/handshake_cross.sv rtl/common/mult18.sv rtl/common/ram_sdp.sv rtl/lane/candidate_store.sv
-         rtl/lane/channel_rebuild.sv rtl/lane/channel_store.sv rtl/lane/correlation_engine.sv
-         rtl/lane/matrix_store.sv tests/unit/channel_rebuild_smoke/tb_channel_rebuild_smoke.sv"
+         rtl/common/handshake_cross.sv rtl/common/mult18.sv rtl/common/ram_sdp.sv rtl/common/ebr_sdp.sv
+         rtl/lane/candidate_store.sv rtl/lane/channel_rebuild.sv rtl/lane/channel_store.sv
+         rtl/lane/correlation_engine.sv rtl/lane/matrix_store.sv tests/unit/channel_rebuild_smoke/tb_channel_rebuild_smoke.sv
+         tests/top/models/DP16KD.sv"
 
 fail() {
     echo "$1" >&2

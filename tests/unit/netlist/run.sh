@@ -9,7 +9,8 @@ cells=/usr/local/share/yosys/ecp5
 case $unit in
     channel_rebuild)
         design="rtl/mimo_pkg.sv rtl/common/mult18.sv rtl/common/ram_sdp.sv rtl/lane/channel_rebuild.sv"
-        bench="rtl/mimo_pkg.sv rtl/common/ram_sdp.sv rtl/lane/candidate_store.sv rtl/lane/channel_store.sv"
+        bench="rtl/mimo_pkg.sv rtl/common/ram_sdp.sv rtl/common/ebr_sdp.sv rtl/lane/candidate_store.sv
+               rtl/lane/channel_store.sv"
         multipliers=6 ;;
     correlation_engine)
         design="rtl/mimo_pkg.sv rtl/common/mult18.sv rtl/lane/correlation_engine.sv"
