@@ -302,44 +302,35 @@ module lane
     // A register stage between the FIFO and the solver: the FIFO's LUT RAM
     // read, the settings lookup and the solver's first decode do not fit
     // one dp_clk cycle together. The stage refills in the cycle the solver
-    // takes its word, so the solver still gets a word every cycle. The
-    // noise follows the group's problem: looked up from word 0 as it enters
-    // the stage and held for the rest of the problem.
+    // takes its word, so the solver still gets a word every cycle.
     logic        stage_taken;
-    logic        group_first;
     logic [31:0] stage_noise;
-    logic [31:0] noise_held;
-    logic [31:0] solver_noise;
 
-    assign stage_taken  = solver_group_valid && solver_group_ready;
-    assign head_taken   = head_valid && (!solver_group_valid || stage_taken);
-    assign solver_noise = group_first ? stage_noise : noise_held;
+    assign stage_taken = solver_group_valid && solver_group_ready;
+    assign head_taken  = head_valid && (!solver_group_valid || stage_taken);
 
     always_ff @(posedge dp_clk) begin
         if (head_taken) begin
             solver_group_data <= head_data;
             solver_group_last <= head_last;
-            stage_noise       <= setting_noise[place(head_data[4:0])];
         end
     end
 
     always_ff @(posedge dp_clk or posedge dp_reset) begin
-        if (dp_reset) begin
+        if (dp_reset)
             solver_group_valid <= 1'b0;
-            group_first        <= 1'b1;
-            noise_held         <= '0;
-        end else begin
-            if (head_taken)
-                solver_group_valid <= 1'b1;
-            else if (stage_taken)
-                solver_group_valid <= 1'b0;
-            if (stage_taken) begin
-                if (group_first)
-                    noise_held <= stage_noise;
-                group_first <= solver_group_last;
-            end
-        end
+        else if (head_taken)
+            solver_group_valid <= 1'b1;
+        else if (stage_taken)
+            solver_group_valid <= 1'b0;
     end
+
+    // The noise is looked up from the staged word into a register, and the
+    // solver takes it in the cycle after the header. A lookup from the
+    // FIFO's head would put the FIFO's LUT RAM and the settings' LUT RAM in
+    // series in one cycle. Only the lookup of the header word is used.
+    always_ff @(posedge dp_clk)
+        stage_noise <= setting_noise[place(solver_group_data[4:0])];
 
     logic        solver_decision_valid, solver_decision_ready, solver_decision_last;
     logic [31:0] solver_decision_data;
@@ -348,7 +339,7 @@ module lane
         .clk(dp_clk), .reset(dp_reset),
         .group_valid(solver_group_valid), .group_ready(solver_group_ready),
         .group_data(solver_group_data), .group_last(solver_group_last),
-        .noise(solver_noise),
+        .noise(stage_noise),
         .chan_rd_en(solver_rd_en), .chan_rd_half(solver_rd_half),
         .chan_rd_address(solver_rd_addr), .chan_rd_data(solver_rd_data), .chan_release,
         .weight_valid, .weight_ready, .weight_problem, .weight_layer, .weight_port, .weight_data,

@@ -102,8 +102,24 @@ module zf_solver
     logic [8:0] receive_address;
     logic [35:0] receive_data;
 
-    assign group_ready = phase == RECEIVE;
+    // group_ready is a flop of its own, because it reaches the lane's stage
+    // register and the group FIFO's read side
+    logic receiving;
+
+    assign group_ready = receiving;
     assign group_take  = group_valid && group_ready;
+
+    // The noise is taken a cycle after the header, so the lane can look it
+    // up from its stage register. A group with members has at least two
+    // more words, so loaded is set before the last word picks the phase.
+    logic header_taken;
+
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
+            header_taken <= 1'b0;
+        else
+            header_taken <= group_take && receive_header;
+    end
 
     always_ff @(posedge clk or posedge reset_local) begin
         if (reset_local) begin
@@ -141,14 +157,16 @@ module zf_solver
     always_ff @(posedge clk) begin
         receive_address <= {3'd0, receive_column, receive_row};
         receive_data    <= {group_data[35:18], -group_data[17:0]};
+        if (header_taken) begin
+            noise_held <= noise;
+            loaded     <= noise != 0;
+        end
         if (group_take) begin
             if (receive_header) begin
                 problem    <= group_data[4:0];
                 count      <= group_last ? 4'd0 : group_data[8:5] > 4'd8 ? 4'd8 : group_data[8:5];
                 half       <= group_data[9];
                 flags      <= {2'd0, group_data[11:10]};
-                noise_held <= noise;
-                loaded     <= noise != 0;
             end else if (receive_member < count) begin
                 compact[receive_member[2:0]]   <= group_data[5:0];
                 candidate[receive_member[2:0]] <= group_data[11:6];
@@ -190,7 +208,7 @@ module zf_solver
                 copy_done  <= 1'b0;
                 copy_reads <= '0;
                 copy_cycle <= '0;
-            end else if (phase == RECEIVE && group_take && group_last) begin
+            end else if (group_take && group_last) begin
                 copy_active <= count != 0 && !receive_header;
                 if (count == 0 || receive_header) begin
                     copy_done    <= 1'b1;
@@ -1626,8 +1644,10 @@ module zf_solver
             issuing_phase <= 1'b0;
             y_kind        <= Y_ONCE;
             phase_age     <= '0;
+            receiving     <= 1'b0;
         end else begin
             phase         <= phase_d;
+            receiving     <= phase_d == RECEIVE;
             resume        <= resume_d;
             current       <= current_d;
             resume_root   <= resume_root_d;
