@@ -1768,9 +1768,19 @@ module zf_solver
     logic signed [5:0] gain_a, gain_e, gain_f;
     logic              gain_word;
 
-    assign decision_start = phase == DRAIN && resume == EXPAND && fence
-                         || phase == RECEIVE && group_take && group_last && (receive_header || count == 0);
     assign decision_busy  = decision_word != 5'd17;
+
+    // The record starts a cycle after the expansion is entered, so the
+    // phase decode and the group stream stay out of the enables of the
+    // candidate read and the record's layer, which are placed across the
+    // lane. The record still ends long before the expansion.
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
+            decision_start <= 1'b0;
+        else
+            decision_start <= phase == DRAIN && resume == EXPAND && fence
+                           || group_take && group_last && (receive_header || count == 0);
+    end
 
     // The layer of the record word (word - 1, or word - 9 for a gain word) and
     // its tests against K are registers that step with the word, so that the
