@@ -180,6 +180,7 @@ module zf_solver
     logic [1:0]   copy_cycle;
     logic         copy_active;
     logic         copy_done;
+    logic         copy_finish;
     logic [2:0]   copy_arrive;
     logic [5:0]   copy_arrive_index [2];
     logic [135:0] copy_word;
@@ -200,10 +201,12 @@ module zf_solver
             copy_cycle   <= '0;
             copy_arrive  <= '0;
             copy_bank    <= 3'd4;
+            copy_finish  <= 1'b0;
             chan_release <= 1'b0;
         end else begin
             chan_release <= 1'b0;
             copy_arrive  <= {copy_arrive[1:0], chan_rd_en};
+            copy_finish  <= copy_bank == 3'd3 && !copy_active && copy_arrive == 3'd0 && !copy_done;
             if (phase == IDLE) begin
                 copy_done  <= 1'b0;
                 copy_reads <= '0;
@@ -226,7 +229,7 @@ module zf_solver
                 copy_bank <= '0;
             else if (copy_bank != 3'd4)
                 copy_bank <= copy_bank + 1'b1;
-            if (copy_bank == 3'd3 && !copy_active && copy_arrive == 3'd0 && !copy_done) begin
+            if (copy_finish) begin
                 copy_done    <= 1'b1;
                 chan_release <= 1'b1;
             end
@@ -247,6 +250,9 @@ module zf_solver
     end
 
     // bank b of the read holds port 8 b + row of member index / 8
+    // The bank select is registered in front of the channel memory's write
+    // port, so the copy writes a cycle after it selects, and copy_done
+    // follows its last write.
     logic [33:0] copy_bank_word;
 
     always_comb begin
@@ -256,9 +262,18 @@ module zf_solver
             2'd2:    copy_bank_word = copy_word[101:68];
             default: copy_bank_word = copy_word[135:102];
         endcase
-        copy_write   = copy_bank != 3'd4;
-        copy_address = {1'b1, copy_index[5:3], copy_bank[1:0], copy_index[2:0]};
-        copy_data    = {copy_bank_word[33], copy_bank_word[33:17], copy_bank_word[16], copy_bank_word[16:0]};
+    end
+
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
+            copy_write <= 1'b0;
+        else
+            copy_write <= copy_bank != 3'd4;
+    end
+
+    always_ff @(posedge clk) begin
+        copy_address <= {1'b1, copy_index[5:3], copy_bank[1:0], copy_index[2:0]};
+        copy_data    <= {copy_bank_word[33], copy_bank_word[33:17], copy_bank_word[16], copy_bank_word[16:0]};
     end
 
     // Memories
