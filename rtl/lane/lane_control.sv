@@ -139,10 +139,13 @@ module lane_control
     // slot acceptance
     assign snapshot_ready = state == SNAPSHOT_WAIT;
     // The close word can be withdrawn between IDLE and START by a receive
-    // reset that empties its crossing, so START checks it again.
+    // reset that empties its crossing, so START checks it again. START has
+    // a flag of its own, because closed_ready enables the crossing's
+    // registers in lane_array.
+    logic in_start;
     logic starting;
 
-    assign starting     = state == START && closed_valid;
+    assign starting     = in_start && closed_valid;
     assign closed_ready = starting;
     assign codebook_rd_en = state == COPY;
     assign codebook_rd_addr = copy_index[10:0];
@@ -164,7 +167,10 @@ module lane_control
             lane_slot_noise0   <= '0;
             lane_slot_noise1   <= '0;
             slot_accepted      <= 1'b0;
+            in_start           <= 1'b0;
         end else begin
+            in_start           <= state == SNAPSHOT_WAIT && snapshot_valid && !snapshot_data[80]
+                               || state == COPY_FINISH;
             snapshot_request   <= 1'b0;
             codebook_copy_done <= 1'b0;
             lane_slot_start    <= 1'b0;
