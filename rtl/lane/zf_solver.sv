@@ -89,6 +89,7 @@ module zf_solver
     // op generator loops (x outer, y inner, c column or diagonal) and the slot t within an op
     logic [3:0] x;
     logic [5:0] y;
+    logic [5:0] y_plus;
     logic [4:0] t;
     logic [3:0] c;
 
@@ -466,6 +467,7 @@ module zf_solver
     logic [3:0]        x_end_less;
     logic              has_ops;
     logic [3:0]        size_less;
+    logic [3:0]        size_less_two;
     logic [4:0]        shape_terms;
     logic [4:0]        shape_slots;
     logic [3:0]        members_left;
@@ -1533,6 +1535,7 @@ module zf_solver
     logic       resume_root_d;
     logic [3:0] x_d;
     logic [5:0] y_d;
+    logic [5:0] y_plus_d;
     logic [3:0] c_d;
     logic [3:0] x_end_d;
     logic       issuing_phase_d;
@@ -1549,6 +1552,7 @@ module zf_solver
         members_left_d  = members_left;
         barrier_d       = take ? 1'b0 : barrier_pending;
         y_d             = y;
+        y_plus_d        = y_plus;
         c_d             = c;
         x_end_d         = x_end;
         issuing_phase_d = issuing_phase;
@@ -1567,6 +1571,7 @@ module zf_solver
                     x_d             = '0;
                     members_left_d  = count;
                     y_d             = '0;
+                    y_plus_d        = 6'd1;
                     issuing_phase_d = 1'b1;
                     enter           = 1'b1;
                     if (receive_header || count == 0) begin
@@ -1589,6 +1594,7 @@ module zf_solver
                     x_d             = resume_x;
                     members_left_d  = resume_left;
                     y_d             = '0;
+                    y_plus_d        = 6'd1;
                     x_end_d         = resume_x_end;
                     issuing_phase_d = resume_issuing;
                     y_kind_d        = resume_kind;
@@ -1614,9 +1620,11 @@ module zf_solver
                     enter           = 1'b1;
                 end else if (take) begin
                     if (!y_last) begin
-                        y_d = y + 1'b1;
+                        y_d      = y_plus;
+                        y_plus_d = y_plus + 1'b1;
                     end else begin
-                        y_d = phase == UNIT ? 6'(x) + 1'b1 : 6'd0;
+                        y_d      = phase == UNIT ? 6'(x) + 1'b1 : 6'd0;
+                        y_plus_d = phase == UNIT ? 6'(x) + 6'd2 : 6'd1;
                         x_d = x + 1'b1;
                         members_left_d = members_left - 1'b1;
                         if (x_last) begin
@@ -1634,6 +1642,7 @@ module zf_solver
                                 x_d             = after_x;
                                 members_left_d  = after_left;
                                 y_d             = '0;
+                                y_plus_d        = 6'd1;
                                 x_end_d         = after_x_end;
                                 issuing_phase_d = after_issuing;
                                 y_kind_d        = after_kind;
@@ -1654,6 +1663,7 @@ module zf_solver
             members_left  <= '0;
             barrier_pending <= 1'b0;
             y             <= '0;
+            y_plus        <= 6'd1;
             c             <= '0;
             x_end         <= '0;
             issuing_phase <= 1'b0;
@@ -1670,6 +1680,7 @@ module zf_solver
             members_left  <= members_left_d;
             barrier_pending <= barrier_d;
             y             <= y_d;
+            y_plus        <= y_plus_d;
             c             <= c_d;
             x_end         <= x_end_d;
             issuing_phase <= issuing_phase_d;
@@ -1690,6 +1701,8 @@ module zf_solver
     always @(posedge clk) begin
         if (!reset && !reset_local && current != (phase == DRAIN ? resume : phase))
             $error("current phase %0d, phase %0d, resume %0d", current, phase, resume);
+        if (!reset && !reset_local && y_plus != y + 1'b1)
+            $error("y_plus %0d beside y %0d", y_plus, y);
     end
     /* verilator lint_on SYNCASYNCNET */
 `endif
@@ -1704,6 +1717,7 @@ module zf_solver
             has_ops    <= x < x_end;
         end
         size_less      <= size - 1'b1;
+        size_less_two  <= size - 4'd2;
         members_past_c <= size - c;
     end
 
@@ -1730,6 +1744,8 @@ module zf_solver
 
     // The last-op flags of the current indices are registered: they are formed for
     // the indices that a take will move to, so no compare sits behind the take.
+    // y_plus and size_less_two keep y + 1 and size - 2 in flops, so these
+    // compares need no adder in front of them either.
     logic [4:0] y_end_now;
     logic       y_last_now;
     logic       y_last_step;
@@ -1743,9 +1759,9 @@ module zf_solver
             default:   y_end_now = 5'd31;
         endcase
         y_last_now     = y_kind == Y_ONCE || y[4:0] == y_end_now;
-        y_last_step    = y_kind == Y_ONCE || y[4:0] + 1'b1 == y_end_now;
+        y_last_step    = y_kind == Y_ONCE || y_plus[4:0] == y_end_now;
         y_last_wrap    = y_kind == Y_ONCE
-                      || y_kind == Y_MEMBERS && (phase == UNIT ? x + 1'b1 : 4'd0) == size_less;
+                      || y_kind == Y_MEMBERS && (phase == UNIT ? x == size_less_two : size_less == 0);
         y_last_resumed = resume_kind == Y_ONCE || resume_kind == Y_ROW && resume_x == 0
                       || resume_kind == Y_MEMBERS && size_less == 0;
     end
