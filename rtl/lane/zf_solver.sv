@@ -1697,11 +1697,19 @@ module zf_solver
     // The successor decode reads current, the phase or in a drain the phase it
     // resumes, from a flop of its own instead of through a multiplexer.
 `ifndef SYNTHESIS
+    // y_plus is checked only once a reset has set it, because a bench may
+    // clock the solver before its first reset
     /* verilator lint_off SYNCASYNCNET */
+    bit reset_seen;
+
+    initial reset_seen = 1'b0;
+
     always @(posedge clk) begin
+        if (reset_local)
+            reset_seen <= 1'b1;
         if (!reset && !reset_local && current != (phase == DRAIN ? resume : phase))
             $error("current phase %0d, phase %0d, resume %0d", current, phase, resume);
-        if (!reset && !reset_local && y_plus != y + 1'b1)
+        if (reset_seen && !reset && !reset_local && y_plus != y + 1'b1)
             $error("y_plus %0d beside y %0d", y_plus, y);
     end
     /* verilator lint_on SYNCASYNCNET */
