@@ -32,8 +32,11 @@ are exact 35-bit values. A beam slot whose index has bit 7 set gets a zero
 codebook entry, so it adds nothing.
 
 The next candidate is found in the same period. At cycle 52 the lowest
-remaining valid flag is taken, at cycle 56 its info row is read (beams and
-priority), and in cycles 60 to 63 its four coefficient rows. The rows rotate
+remaining valid flag is taken, at cycle 55 its info row is read (beams and
+priority), and in cycles 59 to 62 its four coefficient rows. A candidate
+store read takes three cycles, so the info word is taken at cycle 58 and the
+rows arrive in cycles 62 to 1. The read strobe and address are decoded a
+cycle ahead and leave the rebuild from flip-flops. The rows rotate
 one step per cycle through an eight-word LUT RAM, read at a head pointer and
 written four words ahead of it, and a new row replaces the old row of the
 same beam slot in the cycle of that row's last use, so the candidates follow
@@ -109,7 +112,8 @@ Memory layouts
 ========================  ====================================================
 Store                     Layout
 ========================  ====================================================
-candidate store           two 3,072 x 32 memories (6 EBRs each), even and odd
+candidate store           two 3,072 x 32 ebr_sdp memories (6 EBRs each, output
+                          registers on), even and odd
                           coefficients. Word address {candidate [5:0],
                           subband [2:0], slot [1:0], buffer}. Slot b holds
                           coefficient 2b in the even and 2b + 1 in the odd
@@ -176,7 +180,7 @@ dp_clk             in   1      read clock
 rd_en              in   1      read strobe
 rd_buffer          in   1      buffer read
 rd_addr            in   11     row {candidate, subband, slot}
-rd_data            out  64     odd word [63:32], even word [31:0], two cycles
+rd_data            out  64     odd word [63:32], even word [31:0], three cycles
                                after the strobe
 valid              out  96     valid flags, buffer b in [48b + 47 : 48b]
 =================  ===  =====  =================================================
@@ -191,6 +195,16 @@ rx_reset falls. When rx_reset is asserted, a write taken on either of the last
 two edges loses its memory word and its flag. An rx reset leaves the valid
 flags alone, so a buffer that the lanes hold stays intact. The parser clears a
 buffer when it opens a slot in it.
+
+The rebuild reads a buffer only after lane control has taken its close, and
+the lane frees it only after its last rebuild is done, so no read meets a
+write of the same buffer. Between the parser's last write and the first
+read lie the close crossing, the settings snapshot's round trip through
+tx_clk and the lane's start. In simulation the store reports any read and
+write of one buffer that come within four dp_clk edges of each other, in
+either order, and ``+ownership_gaps`` prints the closest approach of a run.
+In the short top-level run the closest read came 2,068 dp_clk edges after a
+write.
 
 channel_rebuild
 ~~~~~~~~~~~~~~~
@@ -452,6 +466,19 @@ weight stream (solver)                output register behind the weight queue
 half_free (matrix store)              a cycle old; the engine itself passes over
                                       the half that it reports done
 read_valid (channel store)            formed from the next state, exact
+candidate store read (rebuild)        strobe and address decoded a cycle ahead;
+                                      data through the EBR output register and
+                                      a registered block select
+group_ready (solver)                  a flop set from the next phase
+noise (lane)                          looked up from the stage register; the
+                                      solver takes it a cycle after the header
+decision record start (solver)        registered, a cycle after the expansion
+                                      is entered
+channel copy write (solver)           enable, address and data registered
+                                      behind the bank select
+closed_ready (lane control)           a flag set on entering START
+last-op flags (solver)                y + 1 and size - 2 held in flops, so the
+                                      compares need no adder
 ====================================  ==========================================
 
 The rebuild, the correlation engine and the solver each take their own
@@ -605,7 +632,9 @@ flight, twelve of them with writes offered during the reset too. After each
 one the bench offers a write in the first cycle after the release, which must
 be ignored, and one in the second, which must be taken. The run takes about
 18,000 writes and checks about 90,000 flag vectors and 60,000 words. It fails
-with ``--bad``, which flips one flag of the model, and on three other stores:
+with ``--bad``, which flips one flag of the model, with ``--collide``, which
+reads a buffer while it is written and must stop on the ownership check, and
+on three other stores:
 the one before the strobes, whose flags follow a write one cycle earlier, the
 one with the strobes but without the registered EBR port, which writes a word
 that an rx reset one cycle later should have dropped, and a copy whose write

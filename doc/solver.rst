@@ -24,8 +24,8 @@ group_valid      in   1      group stream word valid (units.rst)
 group_ready      out  1      the solver takes the word
 group_data       in   36     group stream word
 group_last       in   1      last word of the group
-noise            in   32     the carrier's noise register N, sampled with
-                             word 0 of the group
+noise            in   32     the carrier's noise register N, sampled in the
+                             cycle after word 0 of the group is taken
 chan_rd_en       out  1      channel store read strobe
 chan_rd_half     out  1      half being read, bit 9 of group word 0
 chan_rd_address  out  9      8 x compact index + port within the bank
@@ -71,7 +71,8 @@ Operation
 ---------
 
 Word 0 of the group gives the problem, K, the channel half and the stop
-reason, and the solver samples noise with it. The member words fill a small
+reason, and the solver samples noise in the next cycle, which lets the lane
+register its lookup of the problem's noise. The member words fill a small
 table of compact index, candidate index and exponent. Each G word is written
 into the work memory as the conjugate lower-triangle entry, so that the
 steps read G[i][k] for i > k directly. As soon as group_last arrives the
