@@ -1,39 +1,63 @@
 Floorplan
 =========
 
-Each lane is held in a full-height strip of the die, each shared selector
-in the bottom of the half that holds its two lanes, and every unit's EBRs
-and multipliers are fixed inside its area before placement. The units with
-I/O get no region: their EBRs are fixed at the sites nearest their pins,
-and their logic follows. flow/floorplan.py makes the regions before
-placement (``--pre-place``), and flow/pnr.sh runs it with the options
-``no-io selectors-low hard-low``, the static placer and router2.
+The units with I/O sit in a band along the top edge of the die, and the
+four lanes in strips below it. The band holds the Ethernet port, both link
+framers, the link sequencer, the reference monitor, the clock and reset
+block, and the board and link units of the top level. Each shared selector
+sits in the bottom of the half that holds its two lanes. Every lane's and
+selector's EBRs and multipliers are fixed inside its area before placement,
+and the band's EBRs at the sites nearest their pins. flow/floorplan.py
+makes the regions before placement (``--pre-place``), and flow/pnr.sh runs
+it with the options ``io-band=19 selectors-low hard-low lanes-top``, the
+static placer and router2.
 
 =========  ===========================  ==============================================
 Region     Tiles (x, y)                 Cells
 =========  ===========================  ==============================================
-lane0      2-32, 2-92                   lanes[0] (carrier 0, subbands 0-6)
-lane2      33-62, 2-92                  lanes[2] (carrier 1, subbands 0-6)
-lane1      63-93, 2-92                  lanes[1] (carrier 0, subbands 7-13)
-lane3      94-123, 2-92                 lanes[3] (carrier 1, subbands 7-13)
+io         2-123, 2-19                  ethernet, gen_link[*].framer, sequencer, monitor,
+                                        clocks, board_units, link_health, the status
+                                        receivers and the top-level crossings
+lane0      2-32, 20-92                  lanes[0] (carrier 0, subbands 0-6)
+lane2      33-62, 20-92                 lanes[2] (carrier 1, subbands 0-6)
+lane1      63-93, 20-92                 lanes[1] (carrier 0, subbands 7-13)
+lane3      94-123, 20-92                lanes[3] (carrier 1, subbands 7-13)
 selector0  2-62, 56-92                  selectors[0], shared by lanes 0 and 2
 selector1  63-123, 56-92                selectors[1], shared by lanes 1 and 3
 =========  ===========================  ==============================================
 
-The Ethernet port's EBRs go to the sites nearest the RGMII pins (x = 51 to
-65, y = 0), each framer's nearest its bank's pins (x = 0 and x = 126, y = 14
-to 41). Slot timing has no hard block and follows its pins. A selector's
-EBRs and multipliers go to the middle strips of its half (lanes 2 and 1),
-whose sides have no framer.
+The band takes about 60 % of its LUTs, and each half with its two lanes
+and its selector about 70 %. The link PHYs' gearing and slot timing stay
+free, because they sit by their pins lower on the sides. The Ethernet
+port's EBRs go to the sites nearest the RGMII pins (x = 51 to 65, y = 0),
+each framer's nearest its bank's pins (x = 0 and x = 126, y = 14 to 41),
+all in the EBR rows just below the band. A selector's EBRs and multipliers
+go to the middle strips of its half (lanes 2 and 1), whose sides have no
+framer.
 
 The LFE5U-85F has its multipliers in three rows (y = 10, 34 and 58, 52
 MULT18X18D each) and its EBRs in four (y = 22, 46, 70 and 82, 52 each). A
-lane uses 22 multipliers and 33 EBRs. They are fixed in name order from the
-bottom row of its strip up, so the blocks of one memory sit together and
-the top band, where the I/O units and the fallback table's buses run, keeps
-no lane hard block (without ``hard-low`` they are spread evenly over the
-strip, and the correlation engine, first by name, took the top rows). The
-selectors' blocks are fixed first.
+lane uses 22 multipliers and 33 EBRs. They are fixed from the top of its
+strip down in the order of the lane's data flow: the candidate store next
+to the band, where the Ethernet port writes it on rx_clk, then the
+rebuild, the channel store, the correlation engine, the matrix store by the
+selectors and the solver. The selectors' blocks are fixed first, from the
+bottom row up.
+
+With the I/O units free, as in the plan before the band, the port, the
+sequencer and the monitor spread over the die wherever the lanes left
+room: the sequencer from x = 4 to 123 and parts of the monitor at y = 90,
+with single tx_clk nets of 3 to 4 ns. Router2 then converged on one seed
+in five or fewer, and came within 6 to 16 overused wires on others before
+it diverged (runs/2026-12-23-pnr-seeds-c82a936.md). With the band it
+converged on all four seeds of the same netlist, in 93 to 185 iterations
+and 5 to 8 minutes (runs/2026-12-23-pnr-io-band.md).
+
+No region may hold a block that it has no site for. The band has no EBR
+row, and the flash updater's page EBR, held to it by name at first, kept
+the static placer's legaliser, and in another run its refinement, busy for
+good. The floorplan now refuses a block held to a region without a site of
+its kind, and one fixed outside its cell's region.
 
 Cells are assigned by hierarchy. Synthesis keeps the lane, the shared
 selector, the Ethernet port, the framer, the link PHY, slot timing, the
@@ -52,8 +76,11 @@ exceed its places. ``make floorplan-check`` runs both checks on the netlist
 and on a planted bad input each.
 
 Three kinds of cells stay free: carry chains, LUT RAM and everything outside
-the named units (lane control, the link sequencer, the crossings at the top
-level). The static placer's strict legaliser cannot rip up a cluster, and a
+the named units and the band (lane control, the lanes' wrapper with its
+decision FIFO and crossings, the link PHYs and slot timing). The band's
+glue units (clocks, board_units, link_health, the status receivers and the
+top-level crossings) are flattened into mimo_top, so they are found by name
+and their counts printed, not checked against a synthesized module. The static placer's strict legaliser cannot rip up a cluster, and a
 carry chain that finds no legal spot inside its region keeps it searching.
 
 Plans that did not work

@@ -31,7 +31,7 @@ else:
     print([line for line in output.splitlines() if "flip-flops by name" in line][0])
 
 # the plan that flow/pnr.sh places with
-output = run(UNITS, "no-io selectors-low hard-low")
+output = run(UNITS, "io-band=19 selectors-low hard-low lanes-top")
 if "count check passed" not in output or "floorplan: half0" not in output:
     print(output[-3000:])
     print("check_floorplan: FAIL the checks did not pass on the plan of flow/pnr.sh")
@@ -68,5 +68,15 @@ else:
     print("check_floorplan: planted overflow caught: "
           + [line for line in output.splitlines() if line.startswith("RuntimeError: floorplan")][0][:200])
 
-print(f"check_floorplan: {4 - failures} passed, {failures} failed")
+# plant: the board units' EBR held to the band, which has no EBR site
+output = run(UNITS, "io-band=19 selectors-low hard-low lanes-top plant-held-block")
+if "held to io, which has no DP16KD site" not in output or "count check passed" in output:
+    print(output[-3000:])
+    print("check_floorplan: FAIL the EBR held to the band was not caught")
+    failures += 1
+else:
+    print("check_floorplan: planted held block caught: "
+          + [line for line in output.splitlines() if line.startswith("RuntimeError: floorplan")][0][:200])
+
+print(f"check_floorplan: {5 - failures} passed, {failures} failed")
 sys.exit(1 if failures else 0)

@@ -61,9 +61,10 @@ PLACED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D")
 # over the I/O regions, "selectors-low" holds each selector in the bottom
 # of its half, "hard-low" fills the lanes' hard-block sites from the bottom
 # row up, "no-anchors" leaves the EBRs and multipliers to the placer,
-# "check-only" stops after the checks and "plant-small-ethernet" shrinks
-# the Ethernet region for the check's bad input (flow/check_floorplan.py).
-# flow/pnr.sh runs with "no-io selectors-low hard-low".
+# "check-only" stops after the checks, "plant-small-ethernet" shrinks
+# the Ethernet region and "plant-held-block" holds the board units' EBR to the
+# band, the check's bad inputs (flow/check_floorplan.py).
+# flow/pnr.sh runs with "io-band=19 selectors-low hard-low lanes-top".
 OPTIONS = os.environ.get("FLOORPLAN_OPTIONS", "").split()
 IO_UNITS = ("ethernet", "link0", "link1", "timing")
 if "plant-small-ethernet" in OPTIONS:
@@ -94,7 +95,8 @@ for option in OPTIONS:
         OPTIONS.append("io-band")
 IO_BAND_UNITS = ("ethernet.", "gen_link[0].framer.", "gen_link[1].framer.", "sequencer.", "monitor.")
 IO_BAND_GLUE = ("board_units.", "link_health.", "gen_link[0].status.", "gen_link[1].status.",
-                "gen_link[0].command_cross.", "gen_link[1].command_cross.", "tick_cross.", "event_cross.")
+                "gen_link[0].command_cross.", "gen_link[1].command_cross.", "tick_cross.", "event_cross.",
+                "clocks.")
 IO_BAND_FREE = ("gen_link[0].phy.", "gen_link[1].phy.", "timing.")
 if "io-band" in OPTIONS:
     REGIONS["io"] = [(2, 2, 123, IO_BAND_BOTTOM)]
@@ -205,7 +207,8 @@ counts = []
 glue = {prefix: 0 for prefix in IO_BAND_GLUE}
 if "io-band" in OPTIONS:
     for cell_name, cell in ctx.cells:
-        if cell.type in PLACED_TYPES and cell.type not in HARD_TYPES and not is_cluster(cell):
+        hard_ok = "plant-held-block" in OPTIONS
+        if cell.type in PLACED_TYPES and (hard_ok or cell.type not in HARD_TYPES) and not is_cluster(cell):
             for prefix in IO_BAND_GLUE:
                 if cell_name.startswith(prefix):
                     ctx.constrainCellToRegion(cell_name, "io")
@@ -262,6 +265,15 @@ for name, parts in list((name, (name,)) for name in REGIONS) + list(HALVES.items
         if fixed > capacity:
             problems.append(f"{name}: {fixed} {kind} cells constrained to {capacity} places")
     print(f"floorplan: {name} " + "; ".join(row))
+# a block held to a region without a site of its kind stalls the legaliser
+bel_types = {}
+for x, y, bel in hard_bels:
+    bel_types[str(bel)] = ctx.getBelType(bel)
+for cell_name, region in held.items():
+    kind = ctx.cells[cell_name].type
+    if kind in HARD_TYPES and not any(bel_types[bel] == kind for bel in region_hard_bels[region]):
+        problems.append(f"{cell_name}: {kind} held to {region}, which has no {kind} site")
+        break
 if problems:
     raise RuntimeError("floorplan: " + "; ".join(problems))
 if "check-only" in OPTIONS:

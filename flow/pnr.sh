@@ -9,17 +9,15 @@ netlist=build/synth/mimo_top.json
 out=build/pnr/seed$seed
 mkdir -p "$out"
 
-# The static placer with the floorplan and router2: without the floorplan
-# the lanes crowd the middle DSP row and neither router converges
-# (runs/2026-12-21-pnr-shared-selector.md). The floorplan's I/O regions do
-# not place with either placer, so the lanes keep their full strips, the
-# I/O units follow their hard blocks fixed by their pins, the selectors sit
-# in the bottom of their halves, out of the congested top band, and the
-# lanes' hard blocks fill their strips from the bottom row up
-# (runs/2026-12-22-pnr-overlap.md, runs/2026-12-22-pnr-routed-c701679.md).
+# The static placer with the floorplan and router2. The I/O units sit in a
+# band along the top edge and the lanes in their strips below it, with
+# their hard blocks from the top down in data-flow order and the selectors
+# in the bottom of their halves (doc/floorplan.rst). With the I/O units
+# free, router2 converged on few seeds (runs/2026-12-23-pnr-seeds-c82a936.md);
+# with the band it converged on all four (runs/2026-12-23-pnr-io-band.md).
 # A missed clock or a hold violation makes nextpnr exit non-zero; the checks
 # below still run on what it wrote, and the script fails with it.
-export FLOORPLAN_OPTIONS="no-io selectors-low hard-low"
+export FLOORPLAN_OPTIONS="io-band=19 selectors-low hard-low lanes-top"
 export PLACEMENT_DUMP=$out/placement.json
 python3 flow/stage.py "pnr-seed$seed" --inputs "$netlist" build/synth/units.json constraints/mimo.lpf \
     flow/pnr.sh flow/floorplan.py flow/placement_dump.py \
