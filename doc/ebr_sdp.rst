@@ -7,7 +7,8 @@ near the top of the EBR's speed. It instantiates DP16KD blocks in their
 on. Yosys infers the same blocks from ram_sdp but always leaves that register
 off, and without it the block's clock-to-output is 5.05 ns on speed grade 7
 against 0.84 ns with it. The link framers use ebr_sdp for their weight
-buffers.
+buffers, and each lane's candidate store for its two coefficient memories
+(3,072 words of 32 bits, six blocks each).
 
 Each block holds 512 words of the depth. Every block reads the same address,
 and when there is more than one block a registered select picks the block
