@@ -956,19 +956,20 @@ module tb_timing #(
     // finished slots that meet a slot boundary
 
     // tx_clk cycles as the sequencer sees them. A boundary counts as a tick
-    // when the tick was taken in the cycle before slot_tick.
+    // when the tick came two cycles before slot_tick, since the sequencer
+    // registers the tick before it acts on it.
     longint tx_cycle = 0;
     longint tick_boundary_cycle = -1, flywheel_boundary_cycle = -1;
     longint boundary_cycles[$];
     longint recovery_cycle = -1, recovery_tick_cycle = -1, recovery_flywheel_cycle = -1;
     longint done_first_cycle = -1;
-    logic   tick_taken = 1'b0;
+    logic   tick_taken = 1'b0, tick_taken_earlier = 1'b0;
     int     normal_fallback_commands = 0, recovery_commands = 0, copy_commands = 0;
 
     always @(posedge tx_clk) begin
         if (slot_tick) begin
             boundary_cycles.push_back(tx_cycle);
-            if (tick_taken)
+            if (tick_taken_earlier)
                 tick_boundary_cycle = tx_cycle;
             else
                 flywheel_boundary_cycle = tx_cycle;
@@ -996,7 +997,8 @@ module tb_timing #(
         // no command may leave while a copy is owed or running
         if (command_valid != '0 && sequencer.table_pending)
             copy_commands++;
-        tick_taken = tick_valid_tx && reference_good;
+        tick_taken_earlier = tick_taken;
+        tick_taken         = tick_valid_tx && reference_good;
         tx_cycle++;
     end
 
