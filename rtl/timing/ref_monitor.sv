@@ -54,15 +54,26 @@ module ref_monitor #(
     localparam int KIND_MALFORMED = 3;
     localparam int KIND_SECONDS   = 4;
 
+    // local reset copy, released a cycle after tx_reset
+    (* keep *) logic reset;
+
+    (* keep *)
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset)
+            reset <= 1'b1;
+        else
+            reset <= 1'b0;
+    end
+
     // clock presence
     logic tim_lost, rx_lost;
 
     toggle_check #(.LOSS_CYCLES(LOSS_CYCLES), .GOOD_RUN(GOOD_RUN)) tim_check (
-        .clk(tx_clk), .reset(tx_reset), .toggle(tim_toggle), .present(tim_present), .lost(tim_lost)
+        .clk(tx_clk), .reset(reset), .toggle(tim_toggle), .present(tim_present), .lost(tim_lost)
     );
 
     toggle_check #(.LOSS_CYCLES(LOSS_CYCLES), .GOOD_RUN(GOOD_RUN)) rx_check (
-        .clk(tx_clk), .reset(tx_reset), .toggle(rx_toggle), .present(rx_present), .lost(rx_lost)
+        .clk(tx_clk), .reset(reset), .toggle(rx_toggle), .present(rx_present), .lost(rx_lost)
     );
 
     assign tim_hold = !tim_present;
@@ -72,11 +83,11 @@ module ref_monitor #(
     logic locked_seen;
 
     sync_bits #(.WIDTH(1)) locked_sync (
-        .clk(tx_clk), .reset(tx_reset), .d(tim_locked), .q(locked_seen)
+        .clk(tx_clk), .reset(reset), .d(tim_locked), .q(locked_seen)
     );
 
-    always_ff @(posedge tx_clk or posedge tx_reset) begin
-        if (tx_reset)
+    always_ff @(posedge tx_clk or posedge reset) begin
+        if (reset)
             reference_good <= 1'b0;
         else
             reference_good <= tim_present && locked_seen;
@@ -92,8 +103,8 @@ module ref_monitor #(
     logic                 step_last;
     logic                 tolerance_full;
 
-    always_ff @(posedge tx_clk or posedge tx_reset) begin
-        if (tx_reset) begin
+    always_ff @(posedge tx_clk or posedge reset) begin
+        if (reset) begin
             step_seconds   <= STEP_BITS'(SECONDS_PER_STEP / 2);
             tolerance      <= '0;
             step_last      <= 1'b0;
@@ -128,8 +139,8 @@ module ref_monitor #(
 
     logic out_of_reset;
 
-    always_ff @(posedge tx_clk or posedge tx_reset) begin
-        if (tx_reset)
+    always_ff @(posedge tx_clk or posedge reset) begin
+        if (reset)
             out_of_reset <= 1'b0;
         else
             out_of_reset <= 1'b1;
@@ -138,15 +149,15 @@ module ref_monitor #(
     assign event_ready = out_of_reset && !checking && !comparing && !deciding;
 
     // flywheel seconds rounded to the nearest second boundary
-    always_ff @(posedge tx_clk or posedge tx_reset) begin
-        if (tx_reset)
+    always_ff @(posedge tx_clk or posedge reset) begin
+        if (reset)
             counted <= '0;
         else
             counted <= seconds + 48'(slot_in_second >= 10'(SLOTS_PER_SECOND / 2));
     end
 
-    always_ff @(posedge tx_clk or posedge tx_reset) begin
-        if (tx_reset) begin
+    always_ff @(posedge tx_clk or posedge reset) begin
+        if (reset) begin
             checking                 <= 1'b0;
             comparing                <= 1'b0;
             deciding                 <= 1'b0;
@@ -197,8 +208,8 @@ module ref_monitor #(
     end
 
     // fault counts
-    always_ff @(posedge tx_clk or posedge tx_reset) begin
-        if (tx_reset) begin
+    always_ff @(posedge tx_clk or posedge reset) begin
+        if (reset) begin
             count_tim_lost      <= 1'b0;
             count_rx_lost       <= 1'b0;
             count_pps_missing   <= 1'b0;
