@@ -172,6 +172,11 @@ module register_bridge
     logic        execute_step;
     logic [4:0]  write_back;
     logic [7:0]  op_opcode;
+    logic        op_write;
+    logic        op_read;
+    logic        op_peripheral;
+    logic        op_codebook;
+    logic        codebook_strobe;
     logic [15:0] op_address;
     logic [5:0]  lookup_address;
     logic        op_low;
@@ -393,8 +398,6 @@ module register_bridge
             send_end        <= '0;
             response_length <= '0;
             receive_write     <= 1'b0;
-            receive_address   <= '0;
-            receive_data      <= '0;
             writeback_write   <= 1'b0;
             writeback_address <= '0;
             writeback_data    <= '0;
@@ -411,6 +414,10 @@ module register_bridge
             execute_step    <= 1'b0;
             write_back      <= '0;
             op_opcode       <= '0;
+            op_write        <= 1'b0;
+            op_read         <= 1'b0;
+            op_peripheral   <= 1'b0;
+            op_codebook     <= 1'b0;
             op_address      <= '0;
             lookup_address  <= '0;
             op_low          <= 1'b0;
@@ -471,8 +478,15 @@ module register_bridge
             execute_step     <= return_valid[2] && !return_header[2];
             write_back       <= {write_back[3:0], execute_step};
 
+            // The opcode and the address classes that the bus and the
+            // codebook act on are decoded with the header word, so their
+            // strobes are a LUT from flops.
             if (return_valid[2] && return_header[2]) begin
                 op_opcode  <= work_word[31:24];
+                op_write   <= work_word[31:24] == OPCODE_WRITE;
+                op_read    <= work_word[31:24] == OPCODE_READ;
+                op_peripheral <= work_word[15:8] == 8'h01;
+                op_codebook   <= work_word[15:11] == 5'b00010;
                 op_address <= work_word[15:0];
                 // The read stages take their own copy, loaded only for the
                 // addresses they serve, which halves op_address's load.
@@ -491,13 +505,13 @@ module register_bridge
                 done_data    <= op_data;
                 done_index   <= op_index;
                 done_last    <= op_index == last_operation;
-                done_read    <= op_opcode == OPCODE_READ;
+                done_read    <= op_read;
                 done_peripheral <= per_valid;
-                if (op_opcode != OPCODE_READ && op_opcode != OPCODE_WRITE)
+                if (!op_read && !op_write)
                     done_status <= STATUS_UNKNOWN;
                 else if (address_class == CLASS_UNMAPPED)
                     done_status <= STATUS_UNMAPPED;
-                else if (op_opcode == OPCODE_WRITE
+                else if (op_write
                          && (address_class == CLASS_READ_ONLY
                              || (write_target == TARGET_CUTOFF && cutoff_zero)
                              || (codebook_write && commit_pending)))
@@ -563,9 +577,6 @@ module register_bridge
                         quarter <= quarter + 1'b1;
                         closing <= quarter == 2'd2 && final_operation;
                         receive_write   <= quarter[0];
-                        receive_address <= {operation, quarter[1]};
-                        receive_data    <= {quarter[1] ? 3'd0 : operation_flags(held[15:8], word_data[15:5]),
-                                            held, word_data[15:0]};
                         if (quarter == 2'd3) begin
                             operation <= operation + 1'b1;
                             if (frame_complete) begin
@@ -608,6 +619,20 @@ module register_bridge
                     receiving <= 1'b1;
                 end
             endcase
+        end
+    end
+
+    // The operation word and its address are loaded in every cycle, because
+    // only the cycle after an operation's second word is written, and the
+    // decode of that cycle would otherwise be the enable of 44 flops.
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            receive_address <= '0;
+            receive_data    <= '0;
+        end else begin
+            receive_address <= {operation, quarter[1]};
+            receive_data    <= {quarter[1] ? 3'd0 : operation_flags(held[15:8], word_data[15:5]),
+                                held, word_data[15:0]};
         end
     end
 
@@ -668,13 +693,22 @@ module register_bridge
     // both links' port q come out in the same cycle. Word q reaches
     // table_word in the (q + 2)th cycle of copy_running, a latency that the
     // sequencer's write enables assume.
+    // An entry's written bit is taken with its index, a cycle before the
+    // word, so the word's clear is a flop and not a 16-way mux.
     logic [3:0] table_index;
+    logic [3:0] table_next;
+    logic [1:0] entry_written;
+
+    assign table_next = copy_running ? table_index + 1'b1 : 4'd0;
 
     always_ff @(posedge clk or posedge reset) begin
-        if (reset)
-            table_index <= '0;
-        else
-            table_index <= copy_running ? table_index + 1'b1 : 4'd0;
+        if (reset) begin
+            table_index   <= '0;
+            entry_written <= '0;
+        end else begin
+            table_index   <= table_next;
+            entry_written <= {fallback_written[16 + 32'(table_next)], fallback_written[32'(table_next)]};
+        end
     end
 
     for (genvar link = 0; link < 2; link++) begin : copy_table
@@ -684,7 +718,7 @@ module register_bridge
         always_ff @(posedge clk) begin
             if (fallback_write && lookup_address[4] == 1'(link))
                 entries[lookup_address[3:0]] <= fallback_word;
-            table_word[link] <= fallback_written[16 * link + 32'(table_index)] ? entries[table_index] : '0;
+            table_word[link] <= entry_written[link] ? entries[table_index] : '0;
         end
     end
 
@@ -725,19 +759,41 @@ module register_bridge
     logic [7:0]  counter_pending;
     logic [7:0]  counter_flight;
 
+    // Events come from units all over the die and are registered before
+    // they are counted, so a count moves a cycle after its event.
+    logic        counts_seen;
+    logic [31:0] counts_word;
+    logic [6:0]  pulses_seen;
+    logic [1:0]  lost_seen;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            counts_seen <= 1'b0;
+            counts_word <= '0;
+            pulses_seen <= '0;
+            lost_seen   <= '0;
+        end else begin
+            counts_seen <= receive_counts_valid;
+            counts_word <= receive_counts;
+            pulses_seen <= {decision_drop, fallback_drop, recovery, pps_accepted, reference_fault,
+                            slot_frame_sent, slot_computed};
+            lost_seen   <= slots_lost;
+        end
+    end
+
     always_comb begin
         // receive events 1 to 7 count in 0x0010 to 0x0016, event 0 in 0x001D
         for (int i = 0; i < 7; i++)
-            increment[i] = receive_counts_valid ? 8'(receive_counts[4 * i + 4 +: 4]) : 8'd0;
-        increment[7]  = 8'(slot_computed);
-        increment[8]  = 8'(slot_frame_sent);
-        increment[9]  = 8'(reference_fault);
-        increment[10] = 8'(pps_accepted);
-        increment[11] = 8'(recovery);
-        increment[12] = 8'(fallback_drop);
+            increment[i] = counts_seen ? 8'(counts_word[4 * i + 4 +: 4]) : 8'd0;
+        increment[7]  = 8'(pulses_seen[0]);
+        increment[8]  = 8'(pulses_seen[1]);
+        increment[9]  = 8'(pulses_seen[2]);
+        increment[10] = 8'(pulses_seen[3]);
+        increment[11] = 8'(pulses_seen[4]);
+        increment[12] = 8'(pulses_seen[5]);
         // slots lost to a lane reset, in the lanes and at their port
-        increment[13] = 8'(decision_drop) + 8'(slots_lost)
-                      + (receive_counts_valid ? 8'(receive_counts[3:0]) : 8'd0);
+        increment[13] = 8'(pulses_seen[6]) + 8'(lost_seen)
+                      + (counts_seen ? 8'(counts_word[3:0]) : 8'd0);
     end
 
     assign taken_sum = taken_base + 32'(taken_pending);
@@ -776,13 +832,34 @@ module register_bridge
 
     // A counter read takes base, pending count and the amount in flight in
     // the first read stage and adds them in the second.
+    // The two status words and the written bit are selected with the
+    // header word, two cycles ahead of the base. The written bit includes the
+    // sweep's write in that cycle, so it is exact in the one cycle that the
+    // read uses, the cycle after the header.
+    logic lookup_link0;
+    logic lookup_link1;
+    logic lookup_written;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            lookup_link0   <= 1'b0;
+            lookup_link1   <= 1'b0;
+            lookup_written <= 1'b0;
+        end else if (return_valid[2] && return_header[2]) begin
+            lookup_link0   <= work_word[3:0] == 4'd14;
+            lookup_link1   <= work_word[3:0] == 4'd15;
+            lookup_written <= base_written[work_word[3:0]]
+                           || (taken_index == work_word[3:0] && taken_index < 4'(COUNTERS));
+        end
+    end
+
     always_ff @(posedge clk) begin
-        if (lookup_address[3:0] == 4'd14)
+        if (lookup_link0)
             counter_base <= link_status[0];
-        else if (lookup_address[3:0] == 4'd15)
+        else if (lookup_link1)
             counter_base <= link_status[1];
         else
-            counter_base <= base_written[lookup_address[3:0]] ? base_for_read[lookup_address[3:0]] : '0;
+            counter_base <= lookup_written ? base_for_read[lookup_address[3:0]] : '0;
         counter_pending <= lookup_address[3:0] < 4'(COUNTERS) ? pending[lookup_address[3:0]] : '0;
         counter_flight  <= taken_index == lookup_address[3:0] ? taken_pending : '0;
     end
@@ -851,6 +928,7 @@ module register_bridge
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             write_strobe    <= 1'b0;
+            codebook_strobe <= 1'b0;
             write_target    <= TARGET_NONE;
             address_class   <= CLASS_UNMAPPED;
             per_valid       <= 1'b0;
@@ -858,15 +936,15 @@ module register_bridge
             per_address     <= '0;
             per_write_data  <= '0;
         end else begin
-            write_strobe <= return_valid[2] && !return_header[2] && op_opcode == OPCODE_WRITE;
+            write_strobe    <= return_valid[2] && !return_header[2] && op_write;
+            codebook_strobe <= return_valid[2] && !return_header[2] && op_write && op_codebook;
 
             // Peripheral window. The bus leaves from registers of its own,
             // loaded only for the window, so they are not merged with
             // op_address and op_data and carry no other load.
-            per_valid <= return_valid[2] && !return_header[2] && op_address[15:8] == 8'h01
-                         && (op_opcode == OPCODE_READ || op_opcode == OPCODE_WRITE);
-            per_write <= op_opcode == OPCODE_WRITE;
-            if (return_valid[2] && !return_header[2] && op_address[15:8] == 8'h01) begin
+            per_valid <= return_valid[2] && !return_header[2] && op_peripheral && (op_read || op_write);
+            per_write <= op_write;
+            if (return_valid[2] && !return_header[2] && op_peripheral) begin
                 per_address    <= op_address[7:0];
                 per_write_data <= work_word[31:0];
             end
@@ -969,7 +1047,7 @@ module register_bridge
 
     // codebook staging copy
     ram_sdp #(.WIDTH(32), .DEPTH(2048)) codebook (
-        .wr_clk(clk), .wr_en(write_op && codebook_write && !commit_pending),
+        .wr_clk(clk), .wr_en(codebook_strobe && !commit_pending),
         .wr_addr(op_address[10:0]), .wr_data(op_data),
         .rd_clk(dp_clk), .rd_en(codebook_rd_en), .rd_addr(codebook_rd_addr),
         .rd_data(codebook_rd_data)
