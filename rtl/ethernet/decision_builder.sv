@@ -54,7 +54,10 @@ module decision_builder
     } intake_t;
 
     intake_t          intake;
-    logic             running;
+    intake_t          intake_next;
+    logic             accepting;
+    logic             in_body;
+    logic             body_take;
     area_state_t      area_state [2];
     logic [15:0]      area_target [2];
     logic [27:0]      area_mask [2];
@@ -100,11 +103,32 @@ module decision_builder
     logic             record_cut;
 
     // Nothing is taken while the lanes are in reset, so no word can slip
-    // past the area free at the reset's edge.
-    assign decision_ready = running && !lanes_in_reset && (intake == HEAD || intake == BODY);
+    // past the area free at the reset's edge. The decision FIFO sits with
+    // the lanes, so what the intake state allows is kept in flags written
+    // with the state, and each take is a LUT from them and the FIFO.
+    assign decision_ready = accepting && !lanes_in_reset;
     assign decision_take  = decision_valid && decision_ready;
     assign record_start   = decision_take && decision_data[32];
+    assign body_take      = decision_valid && in_body && !lanes_in_reset && !decision_data[32];
     assign becomes_ready  = intake == FINISH && !record_discard && complete;
+
+    always_comb begin
+        intake_next = intake;
+        case (intake)
+            HEAD: ;
+            MATCH: intake_next = RESOLVE;
+            RESOLVE:
+                if (record_cut || lanes_in_reset || !problem_valid || |match || |free
+                    || (area_state[0] == AREA_COLLECT && area_state[1] == AREA_COLLECT))
+                    intake_next = BODY;
+            BODY:
+                if (body_take && record_word == 5'd16)
+                    intake_next = FINISH;
+            default: intake_next = HEAD;
+        endcase
+        if (record_start)
+            intake_next = MATCH;
+    end
 
     // lane reset
     // The areas are freed a cycle after the edge. No word is taken from the
@@ -171,8 +195,7 @@ module decision_builder
                                                  : area_state[0] == AREA_COLLECT
                                                    && area_state[1] == AREA_COLLECT && 1'(a) == older_area))
                               || (lane_reset_edge && area_state[a] == AREA_COLLECT);
-                mask_set[a]   <= intake == BODY && decision_take && !decision_data[32] && record_word == 5'd16
-                              && !record_discard && record_area == 1'(a);
+                mask_set[a]   <= body_take && record_word == 5'd16 && !record_discard && record_area == 1'(a);
                 if (mask_clear[a])
                     area_mask[a] <= '0;
                 else if (mask_set[a])
@@ -189,7 +212,8 @@ module decision_builder
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             intake               <= HEAD;
-            running              <= 1'b0;
+            accepting            <= 1'b0;
+            in_body              <= 1'b0;
             area_state[0]        <= AREA_FREE;
             area_state[1]        <= AREA_FREE;
             area_target[0]       <= '0;
@@ -216,31 +240,38 @@ module decision_builder
             slot_computed        <= 1'b0;
             slot_dropped         <= 1'b0;
         end else begin
-            running       <= 1'b1;
+            intake        <= intake_next;
+            accepting     <= intake_next == HEAD || intake_next == BODY;
+            in_body       <= intake_next == BODY;
             memory_write  <= 1'b0;
             slot_computed <= 1'b0;
             slot_dropped  <= 1'b0;
 
-            case (intake)
-                // words up to the next first word are dropped
-                HEAD: ;
+            // The memory word and address are loaded in every cycle, and
+            // memory_write marks the cycles in which they are written.
+            memory_write_address <= {record_area, record_base + (intake == FINISH ? 8'd8 : 8'(gain_word))};
+            memory_write_data    <= intake == FINISH
+                                  ? {record_k, record_flags, 4'd0,
+                                     index_low[7][6:4], index_low[6][6:4],
+                                     index_low[5][6:4], index_low[4][6:4],
+                                     index_low[3][6:4], index_low[2][6:4],
+                                     index_low[1][6:4], index_low[0][6:4]}
+                                  : {index_low[0][3:0], decision_data[31:0]};
 
-                MATCH: intake <= RESOLVE;
+            // words in HEAD up to the next first word are dropped
+            case (intake)
 
                 // pick the area of this record's slot
                 RESOLVE: begin
                     record_base <= {record_problem, 3'b000} + 8'(record_problem);
                     if (record_cut || lanes_in_reset) begin
                         record_discard <= 1'b1;
-                        intake         <= BODY;
                     end else if (!problem_valid) begin
                         record_discard <= 1'b1;
                         slot_dropped   <= 1'b1;
-                        intake         <= BODY;
                     end else if (|match) begin
                         record_discard <= 1'b0;
                         record_area    <= match[1];
-                        intake         <= BODY;
                     end else if (|free) begin
                         record_discard          <= 1'b0;
                         record_area             <= !free[0];
@@ -248,49 +279,18 @@ module decision_builder
                         area_target[!free[0]]   <= record_target;
                         older_area              <= area_state[free[0]] == AREA_COLLECT
                                                  ? free[0] : !free[0];
-                        intake                  <= BODY;
                     end else if (area_state[0] == AREA_COLLECT && area_state[1] == AREA_COLLECT) begin
                         record_discard           <= 1'b0;
                         record_area              <= older_area;
                         area_target[older_area]  <= record_target;
                         older_area               <= !older_area;
                         slot_dropped             <= 1'b1;
-                        intake                   <= BODY;
-                    end
-                end
-
-                BODY: begin
-                    if (decision_take && !decision_data[32]) begin
-                        record_word <= record_word + 1'b1;
-                        // Indices queue up in layer order and rotate once
-                        // while the gains pass, so every gain finds its
-                        // layer's index at the head.
-                        for (int l = 0; l < 7; l++)
-                            index_low[l] <= index_low[l + 1];
-                        if (record_word <= 5'd8) begin
-                            index_low[7] <= pack_index(decision_data[7:0]);
-                        end else begin
-                            index_low[7]         <= index_low[0];
-                            memory_write         <= !record_discard;
-                            memory_write_address <= {record_area, record_base + 8'(gain_word)};
-                            memory_write_data    <= {index_low[0][3:0], decision_data[31:0]};
-                            gain_word            <= gain_word + 1'b1;
-                        end
-                        if (record_word == 5'd16)
-                            intake <= FINISH;
                     end
                 end
 
                 FINISH: begin
-                    intake <= HEAD;
                     if (!record_discard) begin
-                        memory_write         <= 1'b1;
-                        memory_write_address <= {record_area, record_base + 8'd8};
-                        memory_write_data    <= {record_k, record_flags, 4'd0,
-                                                 index_low[7][6:4], index_low[6][6:4],
-                                                 index_low[5][6:4], index_low[4][6:4],
-                                                 index_low[3][6:4], index_low[2][6:4],
-                                                 index_low[1][6:4], index_low[0][6:4]};
+                        memory_write <= 1'b1;
                         if (becomes_ready) begin
                             area_state[record_area] <= AREA_READY;
                             slot_computed           <= 1'b1;
@@ -298,8 +298,25 @@ module decision_builder
                     end
                 end
 
-                default: intake <= HEAD;
+                default: ;
             endcase
+
+            // body words
+            if (body_take) begin
+                record_word <= record_word + 1'b1;
+                // Indices queue up in layer order and rotate once while the
+                // gains pass, so every gain finds its layer's index at the
+                // head.
+                for (int l = 0; l < 7; l++)
+                    index_low[l] <= index_low[l + 1];
+                if (record_word <= 5'd8) begin
+                    index_low[7] <= pack_index(decision_data[7:0]);
+                end else begin
+                    index_low[7] <= index_low[0];
+                    memory_write <= !record_discard;
+                    gain_word    <= gain_word + 1'b1;
+                end
+            end
 
             // A first word in BODY abandons the record in progress, whose
             // mask bit is never set, and starts the next one.
@@ -310,7 +327,6 @@ module decision_builder
                 record_k       <= decision_data[3:0];
                 record_word    <= 5'd1;
                 gain_word      <= '0;
-                intake         <= MATCH;
             end
 
             if (areas_free) begin
