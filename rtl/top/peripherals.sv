@@ -49,6 +49,26 @@ module peripherals #(
     localparam int         WINDOWS         = 3;
     localparam logic [1:0] STATUS_UNMAPPED = 2'd2;
 
+    // local reset copies
+    // The windows' units sit far apart, so each takes its own kept flop,
+    // released a cycle after reset. Copy 2 serves the link window and the
+    // answer stage.
+    logic [WINDOWS-1:0] unit_reset;
+
+    for (genvar c = 0; c < WINDOWS; c++) begin : gen_reset
+        (* keep *) logic copy;
+
+        (* keep *)
+        always_ff @(posedge clk or posedge reset) begin
+            if (reset)
+                copy <= 1'b1;
+            else
+                copy <= 1'b0;
+        end
+
+        assign unit_reset[c] = copy;
+    end
+
     // Window registers. Each loads only on its own window's strobe, so the
     // three copies stay apart and each is placed beside its unit.
     logic [WINDOWS-1:0] window_valid;
@@ -64,8 +84,8 @@ module peripherals #(
 
         assign selected = per_valid && per_address[7:4] == 4'(window);
 
-        always_ff @(posedge clk or posedge reset) begin
-            if (reset)
+        always_ff @(posedge clk or posedge unit_reset[window]) begin
+            if (unit_reset[window])
                 window_valid[window] <= 1'b0;
             else
                 window_valid[window] <= selected;
@@ -82,8 +102,8 @@ module peripherals #(
 
     // The flash reset takes the same stage as the bus, so it keeps its
     // place among the operations of a frame.
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset)
+    always_ff @(posedge clk or posedge unit_reset[0]) begin
+        if (unit_reset[0])
             flash_reset <= 1'b0;
         else
             flash_reset <= flash_reset_pulse;
@@ -91,7 +111,7 @@ module peripherals #(
 
     // flash updater, 0x0100 to 0x010F
     flash_updater #(.START_CHECK(START_CHECK)) flash (
-        .tx_clk(clk), .tx_reset(reset), .flash_reset, .fallback_active,
+        .tx_clk(clk), .tx_reset(unit_reset[0]), .flash_reset, .fallback_active,
         .reg_valid(window_valid[0]), .reg_write(window_write[0]), .reg_address(window_address[0]),
         .reg_write_data(window_data[0]), .reg_read_data(window_read_data[0]),
         .reg_status(window_status[0]),
@@ -101,7 +121,7 @@ module peripherals #(
 
     // PHY management, 0x0110 to 0x011F
     mdio_master #(.RESET_CYCLES(PHY_RESET_CYCLES)) mdio (
-        .clk, .reset,
+        .clk, .reset(unit_reset[1]),
         .reg_valid(window_valid[1]), .reg_write(window_write[1]), .reg_address(window_address[1]),
         .reg_write_data(window_data[1]), .reg_read_data(window_read_data[1]),
         .reg_status(window_status[1]),
@@ -119,8 +139,8 @@ module peripherals #(
     // answer stage, two cycles behind the strobe
     logic [3:0] strobe_window, answer_window;
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always_ff @(posedge clk or posedge unit_reset[2]) begin
+        if (unit_reset[2]) begin
             strobe_window <= '0;
             answer_window <= '0;
             per_read_data <= '0;
