@@ -3,8 +3,8 @@ Floorplan
 
 The units with I/O sit in a band along the top edge of the die, and the
 four lanes in strips below it. The band holds the Ethernet port, both link
-framers, the link sequencer, the reference monitor, the clock and reset
-block, and the board and link units of the top level. Each shared selector
+framers, the link sequencer, the reference monitor, and the board and link
+units of the top level. Each shared selector
 sits in the bottom of the half that holds its two lanes. Every lane's and
 selector's EBRs and multipliers are fixed inside its area before placement,
 and the band's EBRs at the sites nearest their pins. flow/floorplan.py
@@ -16,8 +16,8 @@ static placer and router2.
 Region     Tiles (x, y)                 Cells
 =========  ===========================  ==============================================
 io         2-123, 2-19                  ethernet, gen_link[*].framer, sequencer, monitor,
-                                        clocks, board_units, link_health, the status
-                                        receivers and the top-level crossings
+                                        board_units, link_health, the status receivers
+                                        and the top-level crossings
 lane0      2-32, 20-92                  lanes[0] (carrier 0, subbands 0-6)
 lane2      33-62, 20-92                 lanes[2] (carrier 1, subbands 0-6)
 lane1      63-93, 20-92                 lanes[1] (carrier 0, subbands 7-13)
@@ -77,8 +77,11 @@ and on a planted bad input each.
 
 Three kinds of cells stay free: carry chains, LUT RAM and everything outside
 the named units and the band (lane control, the lanes' wrapper with its
-decision FIFO and crossings, the link PHYs and slot timing). The band's
-glue units (clocks, board_units, link_health, the status receivers and the
+decision FIFO and crossings, the clock and reset block, the link PHYs and
+slot timing). Held to the band, the clock and reset block put the dp and
+sel group resets 60 rows from the lanes, and sel_clk missed on them
+(runs/2026-12-23-pnr-seeds-724c2de.md). The band's
+glue units (board_units, link_health, the status receivers and the
 top-level crossings) are flattened into mimo_top, so they are found by name
 and their counts printed, not checked against a synthesized module. The static placer's strict legaliser cannot rip up a cluster, and a
 carry chain that finds no legal spot inside its region keeps it searching.

@@ -95,8 +95,7 @@ for option in OPTIONS:
         OPTIONS.append("io-band")
 IO_BAND_UNITS = ("ethernet.", "gen_link[0].framer.", "gen_link[1].framer.", "sequencer.", "monitor.")
 IO_BAND_GLUE = ("board_units.", "link_health.", "gen_link[0].status.", "gen_link[1].status.",
-                "gen_link[0].command_cross.", "gen_link[1].command_cross.", "tick_cross.", "event_cross.",
-                "clocks.")
+                "gen_link[0].command_cross.", "gen_link[1].command_cross.", "tick_cross.", "event_cross.")
 IO_BAND_FREE = ("gen_link[0].phy.", "gen_link[1].phy.", "timing.")
 if "io-band" in OPTIONS:
     REGIONS["io"] = [(2, 2, 123, IO_BAND_BOTTOM)]
