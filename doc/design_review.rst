@@ -1930,7 +1930,7 @@ that ends S + 15.
        run, and the worst case (a frame that writes FALLBACK about to
        execute at the boundary) as 3.1 us, since no write can restart a
        pass.
-     - timing smoke (missing PPS and stopped PPS, abort at 0.29 us) and
+     - timing smoke (missing PPS and stopped PPS, abort at 0.29 us, 0.30 us since the sequencer registers its inputs) and
        the reference run (eight faults marked on both links in 0.21 to
        1.20 us, the missing PPS in 0.39 us, against 10 us)
    * - 7
@@ -2033,7 +2033,7 @@ cycles after its operation is issued.
        (about 370 cycles), not reception.
      - low
      - Built and restated in timing.rst, with the 3.1 us worst case once.
-     - timing smoke (abort at 0.29 us after a missing or stopped PPS) and
+     - timing smoke (abort at 0.29 us after a missing or stopped PPS, 0.30 us since the sequencer registers its inputs) and
        reference run (marks in 0.21 to 1.20 us)
    * - 6
      - table_index and table_word are single-cycle tx_clk hops across the

@@ -166,11 +166,11 @@ Time         Event
 ===========  ================================================================
 0            expected pps_high
 24 ns        window closes, slot_timing drops its lock
-0.09 us      reference good falls on tx_clk, sequencer leaves normal mode
-0.29 us      abort command taken by both framers in the same sclk cycle
-0.35 us      two abort words on link_word, if a payload was being sent
-0.40 us      flags word of the first fallback frame
-1.01 us      end of the second fallback frame
+0.08 us      reference good falls on tx_clk, sequencer leaves normal mode
+0.30 us      abort command taken by both framers in the same sclk cycle
+0.36 us      two abort words on link_word, if a payload was being sent
+0.41 us      flags word of the first fallback frame
+1.02 us      end of the second fallback frame
 up to 1 ms   next flywheel boundary, in phase with the last tick, one
              fallback frame
 ===========  ================================================================
@@ -183,7 +183,7 @@ is about to execute at the boundary can add up to 3.1 us, which still marks
 both links within 3.5 us of the missing pulse, against the specification's 10
 us. A header in progress delays the abort words by up to 4 words and a CRC in
 progress by up to 2. A loss of tim_clk adds the 1 us of the toggle check. The
-smoke test measured 1.03 us to the flag and 1.08 us to the abort command on
+smoke test measured 1.03 us to the flag and 1.10 us to the abort command on
 both links.
 
 Recovery
