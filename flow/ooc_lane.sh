@@ -17,13 +17,15 @@ yosys -q -l "$out/synth.log" -p "read_slang $rtl -v $ecp5/cells_bb.v -v $ecp5/ce
     tee -q -o $out/stat.txt stat" || exit 1
 
 # --freq 125 sets dp_clk, sel_clk and rx_clk alike. A seed that has not
-# finished after 30 minutes is stopped and counts as failed.
+# finished after 30 minutes is stopped and counts as failed. The EBRs are
+# fixed first, because the static placer does not legalise them alone.
 run_seed() {
     local seed=$1
     local dir=$out/seed$seed
     mkdir -p "$dir"
     timeout 1800 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
         --json "$out/lane.json" --placer static --threads 1 --freq 125 --seed "$seed" \
+        --pre-place flow/ooc_lane_anchor.py \
         --report "$dir/report.json" --detailed-timing-report --log "$dir/nextpnr.log" -q
     echo "nextpnr exit $?" > "$dir/status.txt"
     python3 flow/run_summary.py "$dir/report.json" --log "$dir/nextpnr.log" --targets dp_clk sel_clk rx_clk \

@@ -19,8 +19,9 @@ found after the store's registered write port. Every figure here therefore
 comes from the script's synthesis and nextpnr command with one option
 added, `--pre-place`, whose script puts the lane's 33 DP16KD on the sites
 nearest the middle of the die (63, 47) in name order along each row. The
-pre-place script is not kept in the repository. flow/ooc_lane.sh was not
-changed.
+pre-place script is kept as flow/ooc_lane_anchor.py, which flow/ooc_lane.sh
+now passes (added after these runs; the script's content is the one they
+used).
 
 ## Results
 
