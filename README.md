@@ -99,7 +99,7 @@ pre-place script and this page. The routed figures come from 662a040
 | Settings during traffic at top level | 917 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, refused staging writes, floor and noise writes, a forced fallback with two non-zero fallback beams on both links, lane 0's group FIFO filled to 64 of 64 words, and the fallback table steps (a FALLBACK frame across a slot boundary, writes from 12 cycles before to 60 after a boundary, tx resets during a copy), every fallback frame checked against the copy rule; with `--bad` 870 passed, 47 failed; the same bench on the RTL before the LUT RAM table gave 896 passed, 21 failed | `make settings` on the merged branch 855d3a4 and on c82a936, again on main at 662a040 after the lane and tx_clk retiming (917 passed, 0 failed), doc/verification.rst |
 | Each domain reset at top level | 2,515 passed, 0 failed: every domain reset alone in mid-traffic with first-cycle accesses, dp and sel as one reset group with 0x001D counting the slots lost exactly (+3 for two slots in the lanes and one at their port, +2 after a sel reset), a tx reset while a decision record crosses; with `--bad` 2,285 passed, 33 failed | `make resets` (branch commit 3fb6ef6) |
 | Board units at top level | 1,661 passed, 0 failed: flash update written, read back and reloaded, bad CRC refused, fallback region refused, an update cut by a flash reset and retried, traffic during an erase, MDIO reads and writes during traffic and while another is in flight, link status faults and losses, the board pins; 17 fewer repeats of per-frame checks than on 4c90748 (1,678), because register answers now take 16 ns longer and three status polls end one poll sooner, with the same set of checks; 1,670 passed, 0 failed on 662a040 after the tx_clk retiming, whose extra repeats were not traced | `make board` (commits 733ddfb, 662a040) |
-| Reference loss and return at top level | 2,331 passed, 0 failed after the link and timing retiming (branch commit 15e4c81); eight faults, each marked on both links in 0.21 to 1.20 us (bound 10 us), recovery without a reload, a late PPS after a missing one not taken; on the LUT RAM table's branch 2,235 passed, 0 failed (known issue 12) | `make reference`, runs/2026-12-23-ooc-link-timing.md |
+| Reference loss and return at top level | 2,331 passed, 0 failed after the link and timing retiming (branch commit 15e4c81); eight faults, each marked on both links in 0.21 to 1.20 us (bound 10 us), recovery without a reload, a late PPS after a missing one not taken; on the LUT RAM table's branch 2,235 passed, 0 failed, and on main at 662a040 after the lane and tx_clk retiming 2,233 passed, 0 failed (known issue 12) | `make reference`, runs/2026-12-23-ooc-link-timing.md |
 | Unit testbenches against the model | rsqrt 3,208, rebuild 43, correlation 17, selector 43, solver 51 checks, none failed; selector within 3,700 cycles at n = 48 scaled with n, solver within 5,000 | `make unit` |
 | Smoke tests | receive ring and parser, framer (16 cases, aborts in every part of a frame), timing (60 checks: outages, corrected and frozen words, the table copy and recovery sweeps), ebr_sdp, shared selector, link status, ethernet_fifo, pulse_cross, candidate_handover, candidate store, handshake_drop, decision_builder and the reset group; none failed | `make smoke` |
 | Protocol models | 32 variants of formal/ give their expected outcome: the built forms of the candidate buffers and the weight buffers pass, and each planted fault fails its property | `make model` (outside CI), doc/verification.rst (commit 72d561e) |
@@ -243,7 +243,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     failed on either. The count depends on how many link frames the bench
     sees, so the fallback frames' later start after a fault (they now wait
     for the boundary's table copy) may be the cause, but that was not
-    confirmed, and the reference run was not repeated on the merged code.
+    confirmed. On main at 662a040, after the lane and tx_clk retiming moved
+    the sequencer's commands by one to two cycles, it gave 2,233, none
+    failed.
 13. Register answers over the peripheral bus take two tx_clk cycles (16 ns)
     longer than before its registers, so a register frame ends two cycles
     later; a 180-operation frame still takes about 1,100 of the 1,488 cycles
