@@ -180,7 +180,14 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    the MAC is busy, an rx reset with a closed slot waiting at the lanes'
    port, one link reset alone during a reference fault, a lane reset during
    the codebook copy, a link reset inside a fallback frame, and a noise or
-   floor write while a closed slot waits for the lanes. The shared
+   floor write while a closed slot waits for the lanes. Top-level steps
+   for most of these were written on a branch not yet merged (reset-rows):
+   on the RTL before the retiming they passed 1,331 and 572 checks, but a
+   link reset during a reference fault failed 3 of 2,935 checks. The link
+   that was not reset did not send its fallback frame twice, while the
+   specification says each link does. The cause was not traced, and the
+   branch's planted faults for the new checks were never seen to fail. The
+   shared
    selector's smoke test runs sel_clk alone, with no reset in mid-traffic
    and no drift against dp_clk.
 4. Parts that rest on assumptions or cannot run here: the link status word's
