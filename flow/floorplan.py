@@ -89,10 +89,10 @@ if "no-io" in OPTIONS or "overlap" in OPTIONS:
 # flattened into mimo_top, so they are found by name and counted, not
 # checked against a synthesized module.
 IO_BAND_BOTTOM = 19
-for option in OPTIONS:
-    if option.startswith("io-band="):
-        IO_BAND_BOTTOM = int(option.split("=")[1])
-        OPTIONS.append("io-band")
+band_options = [option for option in OPTIONS if option.startswith("io-band=")]
+if band_options:
+    IO_BAND_BOTTOM = int(band_options[-1].split("=")[1])
+    OPTIONS.append("io-band")
 IO_BAND_UNITS = ("ethernet.", "gen_link[0].framer.", "gen_link[1].framer.", "sequencer.", "monitor.")
 IO_BAND_GLUE = ("board_units.", "link_health.", "gen_link[0].status.", "gen_link[1].status.",
                 "gen_link[0].command_cross.", "gen_link[1].command_cross.", "tick_cross.", "event_cross.")
@@ -154,7 +154,7 @@ for bel in ctx.getBels():
     if ctx.getBelType(bel) in HARD_TYPES:
         hard_bels.append((location.x, location.y, bel))
 
-region_hard_bels = {name: set() for name in REGIONS}
+region_hard_bels = {}
 for name, rectangles in REGIONS.items():
     region_hard_bels[name] = {str(bel) for x, y, bel in hard_bels if inside(x, y, rectangles)}
     x0, y0, x1, y1 = rectangles[0]
@@ -205,8 +205,8 @@ problems = []
 counts = []
 glue = {prefix: 0 for prefix in IO_BAND_GLUE}
 if "io-band" in OPTIONS:
+    hard_ok = "plant-held-block" in OPTIONS
     for cell_name, cell in ctx.cells:
-        hard_ok = "plant-held-block" in OPTIONS
         if cell.type in PLACED_TYPES and (hard_ok or cell.type not in HARD_TYPES) and not is_cluster(cell):
             for prefix in IO_BAND_GLUE:
                 if cell_name.startswith(prefix):
@@ -361,7 +361,8 @@ for name in ANCHOR_ORDER if "no-anchors" not in OPTIONS else []:
             fixed_blocks.add(str(cell_name))
             anchored += 1
 # a held block left to the legaliser stalls it when its region has no site
-loose_blocks = [name for name in held if name in dict(hard_cells) and str(name) not in fixed_blocks]
+hard_names = {cell_name for cell_name, _ in hard_cells}
+loose_blocks = [name for name in held if name in hard_names and str(name) not in fixed_blocks]
 if loose_blocks:
     raise RuntimeError(f"floorplan: {len(loose_blocks)} blocks held to a region but not fixed, "
                        f"first {loose_blocks[0]}")
