@@ -80,7 +80,9 @@ planted faults and the two netlist runs) come from commit 457864d, on which
 an empty HOME in 920 s on this machine's 15 cores, with other runs sharing
 it: 17 of 17 planted faults caught, short run 430 passed, floorplan check 5
 passed. `.ci/run` passed again, the same way, on 41eec75 in 859 s (17 of 17 planted
-faults). The commits after that change only this page. The routed figures come from 662a040
+faults). The commits after that change this page and tidy
+flow/floorplan.py without changing its plan (`make floorplan-check`, 5
+passed, run by hand on 8c80db0). The routed figures come from 662a040
 (runs/2026-12-23-pnr-seeds-662a040.md), whose RTL and flow equal
 457864d's; known issue 1 says which seeds routed.
 
