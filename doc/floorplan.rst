@@ -16,8 +16,9 @@ static placer and router2.
 Region     Tiles (x, y)                 Cells
 =========  ===========================  ==============================================
 io         2-123, 2-19                  ethernet, gen_link[*].framer, sequencer, monitor,
-                                        board_units, link_health, the status receivers
-                                        and the top-level crossings
+                                        board_units less the flash updater,
+                                        link_health, the status receivers and the
+                                        top-level crossings
 lane0      2-32, 20-92                  lanes[0] (carrier 0, subbands 0-6)
 lane2      33-62, 20-92                 lanes[2] (carrier 1, subbands 0-6)
 lane1      63-93, 20-92                 lanes[1] (carrier 0, subbands 7-13)
@@ -53,6 +54,13 @@ it diverged (runs/2026-12-23-pnr-seeds-c82a936.md). With the band it
 converged on all four seeds of the same netlist, in 93 to 185 iterations
 and 5 to 8 minutes (runs/2026-12-23-pnr-io-band.md).
 
+The flash updater stays out of the band. Its SPI pins are in bank 8 at
+the bottom edge, its page EBR is fixed in the bottom EBR row, and it meets
+the band only through the registered peripheral bus. Held to the band, its
+1,508 cells sat on link 0's framer in the band's left corner, and router2
+fought over that corner until it diverged (662a040's netlist, seed 2, 446
+overused wires at iteration 291, runs/2026-12-23-pnr-lanes-top.md).
+
 No region may hold a block that it has no site for. The band has no EBR
 row, and the flash updater's page EBR, held to it by name at first, kept
 the static placer's legaliser, and in another run its refinement, busy for
@@ -77,8 +85,8 @@ and on a planted bad input each.
 
 Three kinds of cells stay free: carry chains, LUT RAM and everything outside
 the named units and the band (lane control, the lanes' wrapper with its
-decision FIFO and crossings, the clock and reset block, the link PHYs and
-slot timing). Held to the band, the clock and reset block put the dp and
+decision FIFO and crossings, the clock and reset block, the link PHYs,
+slot timing and the flash updater). Held to the band, the clock and reset block put the dp and
 sel group resets 60 rows from the lanes, and sel_clk missed on them
 (runs/2026-12-23-pnr-seeds-724c2de.md). The band's
 glue units (board_units, link_health, the status receivers and the

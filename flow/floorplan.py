@@ -97,6 +97,10 @@ IO_BAND_UNITS = ("ethernet.", "gen_link[0].framer.", "gen_link[1].framer.", "seq
 IO_BAND_GLUE = ("board_units.", "link_health.", "gen_link[0].status.", "gen_link[1].status.",
                 "gen_link[0].command_cross.", "gen_link[1].command_cross.", "tick_cross.", "event_cross.")
 IO_BAND_FREE = ("gen_link[0].phy.", "gen_link[1].phy.", "timing.")
+# The flash updater has its pins and its page EBR at the bottom edge and
+# only the registered peripheral bus to the band, so it stays free. Held to
+# the band it sat on link 0's framer, where router2 stalled.
+IO_BAND_GLUE_FREE = ("board_units.flash.",)
 if "io-band" in OPTIONS:
     REGIONS["io"] = [(2, 2, 123, IO_BAND_BOTTOM)]
     for lane in ("lane0", "lane1", "lane2", "lane3"):
@@ -207,7 +211,8 @@ glue = {prefix: 0 for prefix in IO_BAND_GLUE}
 if "io-band" in OPTIONS:
     hard_ok = "plant-held-block" in OPTIONS
     for cell_name, cell in ctx.cells:
-        if cell.type in PLACED_TYPES and (hard_ok or cell.type not in HARD_TYPES) and not is_cluster(cell):
+        if cell.type in PLACED_TYPES and (hard_ok or cell.type not in HARD_TYPES) and not is_cluster(cell) \
+                and (hard_ok or not cell_name.startswith(IO_BAND_GLUE_FREE)):
             for prefix in IO_BAND_GLUE:
                 if cell_name.startswith(prefix):
                     ctx.constrainCellToRegion(cell_name, "io")

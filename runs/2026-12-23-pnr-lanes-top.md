@@ -26,8 +26,21 @@ comes with the netlist, the lane and tx_clk retiming between b49a105 and
 662a040, and `lanes-top` stays in flow/pnr.sh. Overuse at iteration 20 is
 three times b49a105's on every seed, so the extra flip-flops and kept
 copies of the retiming raise demand for routing from the start, not in one
-late hot spot. No heat map was written in these runs; a run of seed 2 with
-`lanes-top` and router2's heat map was started to find where.
+late hot spot.
+
+Seed 2 with `lanes-top`, as flow/pnr.sh places it, was then routed with
+router2's heat map (`--router2-heatmap`). Overuse fell to 455 wires at
+iteration 20 and 45 to 57 from 70 to 140, then rose to 446 at iteration
+291, when the run was stopped. At iteration 141 every overused wire but
+three lay in one corner of the band, x = 14 to 24 and y = 3 to 16 (the
+most, six, at (18, 6) and (16, 8)), and the nets fighting for them were
+link 0's framer's bank merge and read data, the sequencer's link words
+and the board units' window data. That corner, 13 by 16 tiles, held 2,203
+cells: 1,043 of the board units, 584 of link 0's framer, 281 of the link
+status unit and 185 of the sequencer. The flash updater alone, 1,508 cells,
+lay from x = 2 to 44, centred at x = 21, although its SPI pins are in bank
+8 at the bottom edge and its page EBR sat at (44, 82); it was in the band
+only because the band takes every cell named board_units.
 
 Seed 3 shows the legaliser stall of the issue's third finding again on a
 netlist whose regions all lie below their capacity (lane strips 58 to 60 %
