@@ -194,6 +194,19 @@ module zf_solver
 
     assign copy_total = {count, 3'd0};
 
+    // copy_done is also needed a cycle ahead, by the term stage's hold
+    logic copy_done_next;
+
+    always_comb begin
+        copy_done_next = copy_done;
+        if (phase == IDLE)
+            copy_done_next = 1'b0;
+        else if (group_take && group_last && (count == 0 || receive_header))
+            copy_done_next = 1'b1;
+        if (copy_finish)
+            copy_done_next = 1'b1;
+    end
+
     always_ff @(posedge clk or posedge reset_local) begin
         if (reset_local) begin
             copy_active  <= 1'b0;
@@ -206,18 +219,16 @@ module zf_solver
             chan_release <= 1'b0;
         end else begin
             chan_release <= 1'b0;
+            copy_done    <= copy_done_next;
             copy_arrive  <= {copy_arrive[1:0], chan_rd_en};
             copy_finish  <= copy_bank == 3'd3 && !copy_active && copy_arrive == 3'd0 && !copy_done;
             if (phase == IDLE) begin
-                copy_done  <= 1'b0;
                 copy_reads <= '0;
                 copy_cycle <= '0;
             end else if (group_take && group_last) begin
                 copy_active <= count != 0 && !receive_header;
-                if (count == 0 || receive_header) begin
-                    copy_done    <= 1'b1;
+                if (count == 0 || receive_header)
                     chan_release <= 1'b1;
-                end
             end
             if (copy_active) begin
                 copy_cycle <= copy_cycle + 1'b1;
@@ -230,10 +241,8 @@ module zf_solver
                 copy_bank <= '0;
             else if (copy_bank != 3'd4)
                 copy_bank <= copy_bank + 1'b1;
-            if (copy_finish) begin
-                copy_done    <= 1'b1;
+            if (copy_finish)
                 chan_release <= 1'b1;
-            end
         end
     end
 
@@ -292,7 +301,6 @@ module zf_solver
     logic [35:0]  work_b_data;
     logic [35:0]  channel_data;
     logic [8:0]   channel_read_address;
-    logic         channel_read;
     logic [6:0]   seed_address;
 
     logic               root_result_valid;
@@ -332,14 +340,18 @@ module zf_solver
     );
 
     // Channels above address 256; the rsqrt seeds sit in the first 96 words.
-    // Reads are enabled only for a term or the seeds, so that no read meets the
-    // copy's write to the same address.
-    assign channel_read_address = issued.a_channel ? issued.a_address : {2'd0, seed_address};
-    assign channel_read         = issued.a_channel ? issued.valid : 1'b1;
+    // The port reads either a term's channel word or the seeds, so that no read
+    // meets the copy's write to the same address. Only a valid term takes it from
+    // the seeds, because an idle term stage holds the fields of whatever op
+    // it loaded last.
+    logic channel_term;
+
+    assign channel_term         = issued.a_channel && issued.valid;
+    assign channel_read_address = channel_term ? issued.a_address : {2'd0, seed_address};
 
     ram_sdp #(.WIDTH(36), .DEPTH(512), .OUTPUT_REGISTER(1), .NO_READ_DURING_WRITE(1), .INIT_FILE(SEED_FILE)) channel (
         .wr_clk(clk), .wr_en(copy_write), .wr_addr(copy_address), .wr_data(copy_data),
-        .rd_clk(clk), .rd_en(channel_read), .rd_addr(channel_read_address), .rd_data(channel_data)
+        .rd_clk(clk), .rd_en(1'b1), .rd_addr(channel_read_address), .rd_data(channel_data)
     );
 
     // Datapath and rsqrt
@@ -479,6 +491,9 @@ module zf_solver
     logic              hold;
     logic              op_valid;
     logic              slot_last;
+    logic              op_final;
+    logic              stall;
+    logic              finish;
     logic              op_expand;
     logic              settled;
     logic [3:0]        root_results;
@@ -530,8 +545,8 @@ module zf_solver
     } template_t;
 
     // term stage: the op's template and the state of its slots
-    // The start fields of the template are loaded into the slot state at the
-    // pop, so the held copy leaves them unused.
+    // The start fields of the template are loaded into the slot state with
+    // the op, so the held copy leaves them unused.
     /* verilator lint_off UNUSEDSIGNAL */
     template_t  op_template;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -1193,7 +1208,7 @@ module zf_solver
     assign op_done        = slot_last && !hold;
     // The first op of a phase that reads the previous one's results is held at the
     // head of the queue until the pipeline has drained.
-    assign pop            = ops_count != 0 && (!op_valid || op_done) && (!op_next.barrier || drained);
+    assign pop            = ops_count != 0 && finish && (!op_next.barrier || drained);
     // The empty-pipeline flags are registered. Nothing enters the pipeline while a
     // phase drains, so a flag a cycle old is still true.
     logic root_idle;
@@ -1246,43 +1261,75 @@ module zf_solver
     end
 
     // The full test of the weight queue is a flip-flop kept equal to
-    // reserved == 16, so that the hold, and with it the pop of the op queue,
-    // does not wait for a compare of the count. No room is reserved while the
-    // count is full, because the hold stops the expansion's terms.
+    // reserved == 16, so that the hold does not wait for a compare of the
+    // count. No room is reserved while the count is full, because the hold
+    // stops the expansion's terms.
     logic reserved_full;
+    logic reserved_full_next;
+    logic expand_wait;
 
+    assign reserved_full_next = reserved_full ? !queue_popped : reserved == 5'd15 && reserve && !queue_popped;
+
+    // expand_wait is reserved_full || !copy_done, formed from their next
+    // values so that the hold is one LUT of flops.
     always_ff @(posedge clk or posedge reset_local) begin
-        if (reset_local)
+        if (reset_local) begin
             reserved_full <= 1'b0;
-        else if (reserved_full)
-            reserved_full <= !queue_popped;
-        else
-            reserved_full <= reserved == 5'd15 && reserve && !queue_popped;
+            expand_wait   <= 1'b1;
+        end else begin
+            reserved_full <= reserved_full_next;
+            expand_wait   <= reserved_full_next || !copy_done_next;
+        end
     end
 
-    assign hold = request_seen || op_expand && (reserved_full || !copy_done);
+    assign hold = request_seen || op_expand && expand_wait;
 
     assign issue = term.valid && !hold;
+
+    // The op registers and the slot state take the queue head whenever the
+    // stage is idle or its op ends (finish), whether or not the head is
+    // popped, so the pop with its queue and barrier tests reaches only the
+    // stage's valid and count flops. A head loaded without a pop is never
+    // issued, because op_valid stays low. op_final is !op_valid || slot_last
+    // in a flop of its own.
+    logic op_valid_next;
+    logic slot_last_next;
+
+    assign stall  = op_valid && hold;
+    assign finish = op_final && !stall;
+
+    always_comb begin
+        op_valid_next  = op_valid;
+        slot_last_next = slot_last;
+        if (pop) begin
+            op_valid_next  = 1'b1;
+            slot_last_next = op_next.slots == 5'd1;
+        end else if (op_valid && !hold) begin
+            slot_last_next = t + 5'd2 == op_slots;
+            if (op_done)
+                op_valid_next = 1'b0;
+        end
+    end
 
     always_ff @(posedge clk or posedge reset_local) begin
         if (reset_local) begin
             op_valid  <= 1'b0;
             t         <= '0;
             slot_last <= 1'b0;
-        end else if (pop) begin
-            op_valid  <= 1'b1;
-            t         <= '0;
-            slot_last <= op_next.slots == 5'd1;
-        end else if (op_valid && !hold) begin
-            t         <= t + 1'b1;
-            slot_last <= t + 5'd2 == op_slots;
-            if (op_done)
-                op_valid <= 1'b0;
+            op_final  <= 1'b1;
+        end else begin
+            op_valid  <= op_valid_next;
+            slot_last <= slot_last_next;
+            op_final  <= !op_valid_next || slot_last_next;
+            if (pop)
+                t <= '0;
+            else if (op_valid && !hold)
+                t <= t + 1'b1;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (pop) begin
+        if (finish) begin
             op_expand <= op_next.phase == EXPAND;
             op_terms  <= op_next.terms;
             op_slots  <= op_next.slots;
@@ -1311,22 +1358,69 @@ module zf_solver
     end
 
     // slot state of the op's terms
-    logic advance;
-    logic slot_jump;
+    // slot_jump (the next advance jumps) and slot_reload (the next update
+    // loads instead of adding) are flops, so every address, stride and jump
+    // register sees one carry chain and one LUT, or the reload select and
+    // one LUT. The jump count is decremented without a test for zero. A
+    // count of zero wraps and would reach one only 31 slots later, which no
+    // op has, so zero still means no further jump.
+    logic       advance;
+    logic       slot_jump;
+    logic       slot_jump_next;
+    logic       slot_reload;
+    logic       slot_gap_one;
+    logic [8:0] slot_a_reload;
+    logic [8:0] slot_b_reload;
+    logic [8:0] slot_a_stride_reload;
+    logic [8:0] slot_b_stride_reload;
+    logic [4:0] slot_until_reload;
 
-    assign advance   = op_valid && !hold;
-    assign slot_jump = slot_until_jump == 5'd1;
+    assign advance = op_valid && !hold;
+
+    always_comb begin
+        slot_jump_next = slot_jump;
+        if (!stall) begin
+            if (op_final)
+                slot_jump_next = op_next.pattern.jump_at == 5'd1;
+            else if (slot_jump)
+                slot_jump_next = slot_gap_one;
+            else
+                slot_jump_next = slot_until_jump == 5'd2;
+        end
+    end
+
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local) begin
+            slot_jump   <= 1'b0;
+            slot_reload <= 1'b1;
+        end else begin
+            slot_jump   <= slot_jump_next;
+            slot_reload <= !op_valid_next || slot_last_next || slot_jump_next;
+        end
+    end
+
+    assign slot_a_reload        = op_final ? op_next.pattern.a_start : slot_a_jump;
+    assign slot_b_reload        = op_final ? op_next.pattern.b_start : op_template.b_jump;
+    assign slot_a_stride_reload = op_final ? op_next.pattern.a_stride_head : op_template.a_stride_body;
+    assign slot_b_stride_reload = op_final ? op_next.pattern.b_stride_head : op_template.b_stride_body;
+    assign slot_until_reload    = op_final ? op_next.pattern.jump_at : op_template.jump_gap;
 
     always_ff @(posedge clk) begin
-        if (pop) begin
+        if (!stall) begin
+            slot_a_address  <= slot_reload ? slot_a_reload : slot_a_address + slot_a_stride;
+            slot_b_address  <= slot_reload ? slot_b_reload : slot_b_address + slot_b_stride;
+            slot_until_jump <= slot_reload ? slot_until_reload : slot_until_jump - 1'b1;
+        end
+        if (!stall && slot_reload) begin
+            slot_a_stride <= slot_a_stride_reload;
+            slot_b_stride <= slot_b_stride_reload;
+            slot_a_jump   <= op_final ? op_next.pattern.a_jump : slot_a_jump + STRIDE_PIECE;
+        end
+
+        if (finish) begin
             op_template     <= op_next.pattern;
             op_first_column <= op_next.phase == COMBINE && op_next.x == 0;
-            slot_a_address  <= op_next.pattern.a_start;
-            slot_b_address  <= op_next.pattern.b_start;
-            slot_a_jump     <= op_next.pattern.a_jump;
-            slot_a_stride   <= op_next.pattern.a_stride_head;
-            slot_b_stride   <= op_next.pattern.b_stride_head;
-            slot_until_jump <= op_next.pattern.jump_at;
+            slot_gap_one    <= op_next.pattern.jump_gap == 5'd1;
             slot_jumped     <= 1'b0;
             slot_at_jump    <= 1'b0;
             slot_first      <= 1'b1;
@@ -1339,22 +1433,28 @@ module zf_solver
             slot_term      <= t + 5'd1 < op_terms;
             slot_last_term <= t + 5'd2 == op_terms;
             slot_at_jump   <= slot_jump;
-            if (slot_jump) begin
-                slot_a_address  <= slot_a_jump;
-                slot_b_address  <= op_template.b_jump;
-                slot_a_jump     <= slot_a_jump + STRIDE_PIECE;
-                slot_a_stride   <= op_template.a_stride_body;
-                slot_b_stride   <= op_template.b_stride_body;
-                slot_until_jump <= op_template.jump_gap;
-                slot_jumped     <= 1'b1;
-            end else begin
-                slot_a_address <= slot_a_address + slot_a_stride;
-                slot_b_address <= slot_b_address + slot_b_stride;
-                if (slot_until_jump != 0)
-                    slot_until_jump <= slot_until_jump - 1'b1;
-            end
+            if (slot_jump)
+                slot_jumped <= 1'b1;
         end
     end
+
+`ifndef SYNTHESIS
+    // the flops kept a cycle ahead against what they stand for
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk) begin
+        if (!reset && !reset_local) begin
+            if (op_final != (!op_valid || slot_last))
+                $error("op_final %b beside op_valid %b, slot_last %b", op_final, op_valid, slot_last);
+            if (expand_wait != (reserved_full || !copy_done))
+                $error("expand_wait %b beside reserved_full %b, copy_done %b", expand_wait, reserved_full, copy_done);
+            if (slot_reload != (op_final || slot_jump))
+                $error("slot_reload %b beside op_final %b, slot_jump %b", slot_reload, op_final, slot_jump);
+            if (op_valid && slot_jump != (slot_until_jump == 5'd1))
+                $error("slot_jump %b beside a jump count of %0d", slot_jump, slot_until_jump);
+        end
+    end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     // The issued term addresses the memories, whose data meets it in the datapath two cycles later.
     always_ff @(posedge clk or posedge reset_local) begin
