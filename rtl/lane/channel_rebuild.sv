@@ -114,6 +114,17 @@ module channel_rebuild
             reset_local <= 1'b0;
     end
 
+    // The last cycle of a candidate period is decided a cycle ahead, so the
+    // registers that it enables take a flop as their clock enable.
+    logic period_last;
+
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
+            period_last <= 1'b0;
+        else
+            period_last <= state == RUN && phase == 6'd62;
+    end
+
     // candidate sequence
     always_ff @(posedge clk or posedge reset_local) begin
         if (reset_local) begin
@@ -167,7 +178,7 @@ module channel_rebuild
                         remaining  <= remaining & ~lowest_bit;
                     end
 
-                    if (phase == 6'd63) begin
+                    if (period_last) begin
                         previous_index   <= current_index;
                         previous_compact <= current_compact;
                         current_valid    <= next_valid;
@@ -202,7 +213,7 @@ module channel_rebuild
             next_beams    <= cand_rd_data[31:0];
             next_priority <= cand_rd_data[47:32];
         end
-        if (state == RUN && phase == 6'd63) begin
+        if (period_last) begin
             previous_priority <= current_priority;
             current_beams     <= next_beams;
             current_priority  <= next_priority;
@@ -410,12 +421,20 @@ module channel_rebuild
     assign magnitude_top = magnitude[34:16];
     assign top_lowest    = top_reversed & ~(top_reversed - 19'd1);
 
+    // The one-hot is encoded as an OR of masked bits, not as a chain of
+    // conditional ORs, which synthesis turns into a LUT-driven set on the
+    // exponent flops.
     always_comb begin
-        top_length = '0;
-        for (int position = 0; position < 19; position++) begin
+        for (int position = 0; position < 19; position++)
             top_reversed[position] = magnitude_top[18 - position];
-            if (top_lowest[position])
-                top_length = top_length | 5'(19 - position);
+        for (int bit_index = 0; bit_index < 5; bit_index++) begin
+            logic [18:0] mask;
+            logic [4:0]  length;
+            for (int position = 0; position < 19; position++) begin
+                length         = 5'(19 - position);
+                mask[position] = length[bit_index];
+            end
+            top_length[bit_index] = |(top_lowest & mask);
         end
     end
 
@@ -424,6 +443,7 @@ module channel_rebuild
     // port q is read 2q + 2 cycles or more before the next candidate
     // overwrites it and one set of 16 words per polarization is enough.
     logic        drain_active;
+    logic        drain_first;
     logic [4:0]  drain_step;
     logic        shift_valid;
     logic [4:0]  shift_step;
@@ -436,11 +456,13 @@ module channel_rebuild
     always_ff @(posedge clk or posedge reset_local) begin
         if (reset_local) begin
             drain_active <= 1'b0;
+            drain_first  <= 1'b0;
             drain_step   <= '0;
             shift_valid  <= 1'b0;
             chan_wr_en   <= '0;
         end else begin
             shift_valid <= drain_active;
+            drain_first <= candidate_done;
             if (candidate_done) begin
                 drain_active <= 1'b1;
                 drain_step   <= '0;
@@ -458,7 +480,7 @@ module channel_rebuild
     end
 
     always_ff @(posedge clk) begin
-        if (drain_active && drain_step == 5'd0) begin
+        if (drain_first) begin
             exponent       <= top_length;
             drain_index    <= previous_index;
             drain_compact  <= previous_compact;
@@ -478,4 +500,16 @@ module channel_rebuild
     endfunction
 
     assign pipeline_busy = |tag_valid || drain_active || shift_valid || |chan_wr_en;
+
+`ifndef SYNTHESIS
+    // enables decided a cycle ahead against the decodes they replace
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk) begin
+        if (!reset && !reset_local && period_last != (state == RUN && phase == 6'd63))
+            $error("period_last %b in state %0d, phase %0d", period_last, state, phase);
+        if (!reset && !reset_local && drain_first != (drain_active && drain_step == 5'd0))
+            $error("drain_first %b beside drain step %0d", drain_first, drain_step);
+    end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 endmodule
