@@ -303,27 +303,45 @@ module lane
     // read, the settings lookup and the solver's first decode do not fit
     // one dp_clk cycle together. The stage refills in the cycle the solver
     // takes its word, so the solver still gets a word every cycle.
-    logic        stage_taken;
+    // stage_open (the stage is empty or the solver takes its word) is a flop
+    // formed from the solver's group_ready_next, so the FIFO's read enable
+    // and the stage's clock enable come from a flop. The stage loads the
+    // FIFO head whenever it is open, and a word loaded while the FIFO is
+    // empty is never valid.
+    logic        stage_open;
+    logic        solver_group_valid_next;
+    logic        solver_ready_next;
     logic [31:0] stage_noise;
 
-    assign stage_taken = solver_group_valid && solver_group_ready;
-    assign head_taken  = head_valid && (!solver_group_valid || stage_taken);
+    assign head_taken              = head_valid && stage_open;
+    assign solver_group_valid_next = stage_open ? head_valid : solver_group_valid;
 
     always_ff @(posedge dp_clk) begin
-        if (head_taken) begin
+        if (stage_open) begin
             solver_group_data <= head_data;
             solver_group_last <= head_last;
         end
     end
 
     always_ff @(posedge dp_clk or posedge dp_reset) begin
-        if (dp_reset)
+        if (dp_reset) begin
             solver_group_valid <= 1'b0;
-        else if (head_taken)
-            solver_group_valid <= 1'b1;
-        else if (stage_taken)
-            solver_group_valid <= 1'b0;
+            stage_open         <= 1'b1;
+        end else begin
+            solver_group_valid <= solver_group_valid_next;
+            stage_open         <= !solver_group_valid_next || solver_ready_next;
+        end
     end
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge dp_clk) begin
+        if (!dp_reset && stage_open != (!solver_group_valid || solver_group_ready))
+            $error("stage_open %b beside group valid %b, ready %b", stage_open, solver_group_valid,
+                   solver_group_ready);
+    end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     // The noise is looked up from the staged word into a register, and the
     // solver takes it in the cycle after the header. A lookup from the
@@ -337,7 +355,7 @@ module lane
 
     zf_solver solver (
         .clk(dp_clk), .reset(dp_reset),
-        .group_valid(solver_group_valid), .group_ready(solver_group_ready),
+        .group_valid(solver_group_valid), .group_ready(solver_group_ready), .group_ready_next(solver_ready_next),
         .group_data(solver_group_data), .group_last(solver_group_last),
         .noise(stage_noise),
         .chan_rd_en(solver_rd_en), .chan_rd_half(solver_rd_half),

@@ -15,6 +15,7 @@ module zf_solver
 
     input  logic         group_valid,
     output logic         group_ready,
+    output logic         group_ready_next,
     input  logic [35:0]  group_data,
     input  logic         group_last,
 
@@ -1793,6 +1794,10 @@ module zf_solver
                 phase_age <= phase_age + 1'b1;
         end
     end
+
+    // group_ready_next is what group_ready will be in the next cycle, so the
+    // lane can decide its stage's enable a cycle ahead.
+    assign group_ready_next = phase_d == RECEIVE && !reset_local;
 
     // The successor decode reads current, the phase or in a drain the phase it
     // resumes, from a flop of its own instead of through a multiplexer.

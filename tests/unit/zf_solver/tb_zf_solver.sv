@@ -23,6 +23,7 @@ module tb_zf_solver #(
 
     logic         group_valid;
     logic         group_ready;
+    logic         group_ready_next;
     logic [35:0]  group_data;
     logic         group_last;
     logic [31:0]  noise;
@@ -44,7 +45,7 @@ module tb_zf_solver #(
 
     zf_solver dut (
         .clk, .reset,
-        .group_valid, .group_ready, .group_data, .group_last,
+        .group_valid, .group_ready, .group_ready_next, .group_data, .group_last,
         .noise,
         .chan_rd_en, .chan_rd_half, .chan_rd_address, .chan_rd_data, .chan_release,
         .weight_valid, .weight_ready, .weight_problem, .weight_layer, .weight_port, .weight_data,

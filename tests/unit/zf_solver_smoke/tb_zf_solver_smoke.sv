@@ -9,6 +9,7 @@ module tb_zf_solver_smoke;
 
     logic         group_valid;
     logic         group_ready;
+    logic         group_ready_next;
     logic [35:0]  group_data;
     logic         group_last;
     logic [31:0]  noise;
