@@ -155,13 +155,15 @@ module channel_rebuild
 
             case (state)
                 IDLE: begin
+                    // compact is cleared in every idle cycle, so its enable
+                    // does not wait for the start handshake
+                    compact <= '0;
                     if (start_valid && start_ready) begin
                         buffer        <= start_buffer;
                         subband       <= start_subband;
                         problem       <= start_problem;
                         half          <= chan_fill_half;
                         remaining     <= cand_valid[start_buffer];
-                        compact       <= '0;
                         next_valid    <= 1'b0;
                         current_valid <= 1'b0;
                         phase         <= PHASE_SEARCH;
@@ -411,30 +413,26 @@ module channel_rebuild
     end
 
     // s = max(0, L - 16) is the bit length of the magnitude above bit 15.
-    // The highest set bit is found as the lowest set bit of the reversed
-    // word, which maps onto a carry chain instead of a long priority chain.
+    // The highest set bit is taken as a one-hot and encoded as an OR of
+    // masked bits. A chain of conditional assignments would instead become
+    // a LUT-driven set on the exponent flops.
     logic [18:0] magnitude_top;
-    logic [18:0] top_reversed;
-    logic [18:0] top_lowest;
+    logic [18:0] top_highest;
     logic [4:0]  top_length;
 
     assign magnitude_top = magnitude[34:16];
-    assign top_lowest    = top_reversed & ~(top_reversed - 19'd1);
 
-    // The one-hot is encoded as an OR of masked bits, not as a chain of
-    // conditional ORs, which synthesis turns into a LUT-driven set on the
-    // exponent flops.
     always_comb begin
         for (int position = 0; position < 19; position++)
-            top_reversed[position] = magnitude_top[18 - position];
+            top_highest[position] = magnitude_top[position] && (magnitude_top >> (position + 1)) == 19'd0;
         for (int bit_index = 0; bit_index < 5; bit_index++) begin
             logic [18:0] mask;
             logic [4:0]  length;
             for (int position = 0; position < 19; position++) begin
-                length         = 5'(19 - position);
+                length         = 5'(position + 1);
                 mask[position] = length[bit_index];
             end
-            top_length[bit_index] = |(top_lowest & mask);
+            top_length[bit_index] = |(top_highest & mask);
         end
     end
 

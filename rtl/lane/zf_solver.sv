@@ -1796,8 +1796,10 @@ module zf_solver
     end
 
     // group_ready_next is what group_ready will be in the next cycle, so the
-    // lane can decide its stage's enable a cycle ahead.
-    assign group_ready_next = phase_d == RECEIVE && !reset_local;
+    // lane can decide its stage's enable a cycle ahead. It is written out
+    // from the two ways into and out of RECEIVE rather than decoded from
+    // phase_d, which is deep.
+    assign group_ready_next = !reset_local && (phase == IDLE || phase == RECEIVE && !(group_take && group_last));
 
     // The successor decode reads current, the phase or in a drain the phase it
     // resumes, from a flop of its own instead of through a multiplexer.
@@ -1816,6 +1818,8 @@ module zf_solver
             $error("current phase %0d, phase %0d, resume %0d", current, phase, resume);
         if (reset_seen && !reset && !reset_local && y_plus != y + 1'b1)
             $error("y_plus %0d beside y %0d", y_plus, y);
+        if (!reset && group_ready_next != (phase_d == RECEIVE && !reset_local))
+            $error("group_ready_next %b beside the next phase %0d", group_ready_next, phase_d);
     end
     /* verilator lint_on SYNCASYNCNET */
 `endif
