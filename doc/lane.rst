@@ -470,6 +470,13 @@ candidate store read (rebuild)        strobe and address decoded a cycle ahead;
                                       data through the EBR output register and
                                       a registered block select
 group_ready (solver)                  a flop set from the next phase
+group FIFO read (lane)                stage_open, a flop formed from the
+                                      solver's group_ready_next; the stage
+                                      loads the FIFO head whenever it is open
+candidate period end (rebuild)        period_last, decided a cycle ahead
+exponent (rebuild)                    enabled by drain_first, a flop; the
+                                      length is an OR of masked one-hot bits,
+                                      so synthesis finds no set term for LSR
 noise (lane)                          looked up from the stage register; the
                                       solver takes it a cycle after the header
 decision record start (solver)        registered, a cycle after the expansion

@@ -15,35 +15,36 @@ last weight and the last decision word of the current one have been taken.
 Ports
 -----
 
-===============  ===  =====  ==================================================
-Port             Dir  Width  Meaning
-===============  ===  =====  ==================================================
-clk              in   1      dp_clk
-reset            in   1      dp_reset, asserted asynchronously
-group_valid      in   1      group stream word valid (units.rst)
-group_ready      out  1      the solver takes the word
-group_data       in   36     group stream word
-group_last       in   1      last word of the group
-noise            in   32     the carrier's noise register N, sampled in the
-                             cycle after word 0 of the group is taken
-chan_rd_en       out  1      channel store read strobe
-chan_rd_half     out  1      half being read, bit 9 of group word 0
-chan_rd_address  out  9      8 x compact index + port within the bank
-chan_rd_data     in   136    {bank 3, bank 2, bank 1, bank 0}, exactly two
-                             cycles after the strobe
-chan_release     out  1      one-cycle pulse once per problem, after the last
-                             channel word has been copied
-weight_valid     out  1      weight word valid
-weight_ready     in   1      the sink takes the word
-weight_problem   out  5      problem of group word 0
-weight_layer     out  3      layer 0 to 7
-weight_port      out  5      port 0 to 31
-weight_data      out  32     I [31:16], Q [15:0], each within +/-32,767
-decision_valid   out  1      decision record word valid
-decision_ready   in   1      the sink takes the word
-decision_data    out  32     decision record word (units.rst)
-decision_last    out  1      word 16 of the record
-===============  ===  =====  ==================================================
+================  ===  =====  ==================================================
+Port              Dir  Width  Meaning
+================  ===  =====  ==================================================
+clk               in   1      dp_clk
+reset             in   1      dp_reset, asserted asynchronously
+group_valid       in   1      group stream word valid (units.rst)
+group_ready       out  1      the solver takes the word
+group_ready_next  out  1      group_ready of the next cycle
+group_data        in   36     group stream word
+group_last        in   1      last word of the group
+noise             in   32     the carrier's noise register N, sampled in the
+                              cycle after word 0 of the group is taken
+chan_rd_en        out  1      channel store read strobe
+chan_rd_half      out  1      half being read, bit 9 of group word 0
+chan_rd_address   out  9      8 x compact index + port within the bank
+chan_rd_data      in   136    {bank 3, bank 2, bank 1, bank 0}, exactly two
+                              cycles after the strobe
+chan_release      out  1      one-cycle pulse once per problem, after the last
+                              channel word has been copied
+weight_valid      out  1      weight word valid
+weight_ready      in   1      the sink takes the word
+weight_problem    out  5      problem of group word 0
+weight_layer      out  3      layer 0 to 7
+weight_port       out  5      port 0 to 31
+weight_data       out  32     I [31:16], Q [15:0], each within +/-32,767
+decision_valid    out  1      decision record word valid
+decision_ready    in   1      the sink takes the word
+decision_data     out  32     decision record word (units.rst)
+decision_last     out  1      word 16 of the record
+================  ===  =====  ==================================================
 
 group_ready is high only while the solver is waiting for or receiving a
 group, and low during reset. A group of K = 0 is word 0 alone with
@@ -194,6 +195,19 @@ phase, registered a cycle after the phase changes, which is early enough
 because the generator takes no op in the first two cycles of a phase. The
 op's final shift is computed in the cycle after each term is issued and
 joins the term at the datapath's input.
+
+The term stage loads the queue head into its op registers and slot state
+whenever it is idle or its op ends, whether or not the head is popped. The
+pop, with its queue and barrier tests, therefore reaches only the stage's
+valid and slot counters, and the wide registers take a clock enable of one
+LUT. A head loaded without a pop is never issued. The flags that select an
+update (the op is ending, the next slot jumps, the update reloads instead of
+adding) are flip-flops formed from their next values, so an address
+register sees either its adder's carry chain and one LUT or the reload
+select. The jump count is decremented without a test for zero, because a
+count that wraps from zero would reach one only after 31 slots, which no op
+has. Since an idle stage holds whatever op it loaded last, the channel
+memory's port reads the rsqrt seeds unless a valid term addresses it.
 
 From there a term takes two cycles to read its operands, one to form them,
 one to multiply, one to combine the four products, one to accumulate and
