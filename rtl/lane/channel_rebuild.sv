@@ -413,26 +413,33 @@ module channel_rebuild
     end
 
     // s = max(0, L - 16) is the bit length of the magnitude above bit 15.
-    // The highest set bit is taken as a one-hot and encoded as an OR of
-    // masked bits. A chain of conditional assignments would instead become
-    // a LUT-driven set on the exponent flops.
+    // The highest set bit is found as the lowest set bit of the reversed
+    // word, which maps onto a carry chain instead of a long priority chain,
+    // and the one-hot is encoded as an OR of masked bits. The difference and
+    // the one-hot are kept, so that logic optimization neither dissolves the
+    // carry chain into LUT levels nor turns the encoder into a LUT-driven
+    // set on the exponent flops.
     logic [18:0] magnitude_top;
-    logic [18:0] top_highest;
+    logic [18:0] top_reversed;
     logic [4:0]  top_length;
+    (* keep *) logic [18:0] top_less;
+    (* keep *) logic [18:0] top_lowest;
 
     assign magnitude_top = magnitude[34:16];
+    assign top_less      = top_reversed - 19'd1;
+    assign top_lowest    = top_reversed & ~top_less;
 
     always_comb begin
         for (int position = 0; position < 19; position++)
-            top_highest[position] = magnitude_top[position] && (magnitude_top >> (position + 1)) == 19'd0;
+            top_reversed[position] = magnitude_top[18 - position];
         for (int bit_index = 0; bit_index < 5; bit_index++) begin
             logic [18:0] mask;
             logic [4:0]  length;
             for (int position = 0; position < 19; position++) begin
-                length         = 5'(position + 1);
+                length         = 5'(19 - position);
                 mask[position] = length[bit_index];
             end
-            top_length[bit_index] = |(top_highest & mask);
+            top_length[bit_index] = |(top_lowest & mask);
         end
     end
 
