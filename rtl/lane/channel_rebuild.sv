@@ -508,11 +508,19 @@ module channel_rebuild
 
 `ifndef SYNTHESIS
     // enables decided a cycle ahead against the decodes they replace
+    // checked once a reset has set them, because a bench may clock the
+    // rebuild before its first reset
     /* verilator lint_off SYNCASYNCNET */
+    bit reset_seen;
+
+    initial reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (!reset && !reset_local && period_last != (state == RUN && phase == 6'd63))
+        if (reset_local)
+            reset_seen <= 1'b1;
+        if (reset_seen && !reset && !reset_local && period_last != (state == RUN && phase == 6'd63))
             $error("period_last %b in state %0d, phase %0d", period_last, state, phase);
-        if (!reset && !reset_local && drain_first != (drain_active && drain_step == 5'd0))
+        if (reset_seen && !reset && !reset_local && drain_first != (drain_active && drain_step == 5'd0))
             $error("drain_first %b beside drain step %0d", drain_first, drain_step);
     end
     /* verilator lint_on SYNCASYNCNET */

@@ -334,9 +334,17 @@ module lane
     end
 
 `ifndef SYNTHESIS
+    // checked once a reset has set it, because a bench may clock the lane
+    // before its first reset
     /* verilator lint_off SYNCASYNCNET */
+    bit stage_reset_seen;
+
+    initial stage_reset_seen = 1'b0;
+
     always @(posedge dp_clk) begin
-        if (!dp_reset && stage_open != (!solver_group_valid || solver_group_ready))
+        if (dp_reset)
+            stage_reset_seen <= 1'b1;
+        if (stage_reset_seen && !dp_reset && stage_open != (!solver_group_valid || solver_group_ready))
             $error("stage_open %b beside group valid %b, ready %b", stage_open, solver_group_valid,
                    solver_group_ready);
     end

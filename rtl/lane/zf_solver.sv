@@ -1439,23 +1439,6 @@ module zf_solver
         end
     end
 
-`ifndef SYNTHESIS
-    // the flops kept a cycle ahead against what they stand for
-    /* verilator lint_off SYNCASYNCNET */
-    always @(posedge clk) begin
-        if (!reset && !reset_local) begin
-            if (op_final != (!op_valid || slot_last))
-                $error("op_final %b beside op_valid %b, slot_last %b", op_final, op_valid, slot_last);
-            if (expand_wait != (reserved_full || !copy_done))
-                $error("expand_wait %b beside reserved_full %b, copy_done %b", expand_wait, reserved_full, copy_done);
-            if (slot_reload != (op_final || slot_jump))
-                $error("slot_reload %b beside op_final %b, slot_jump %b", slot_reload, op_final, slot_jump);
-            if (op_valid && slot_jump != (slot_until_jump == 5'd1))
-                $error("slot_jump %b beside a jump count of %0d", slot_jump, slot_until_jump);
-        end
-    end
-    /* verilator lint_on SYNCASYNCNET */
-`endif
 
     // The issued term addresses the memories, whose data meets it in the datapath two cycles later.
     always_ff @(posedge clk or posedge reset_local) begin
@@ -1804,8 +1787,8 @@ module zf_solver
     // The successor decode reads current, the phase or in a drain the phase it
     // resumes, from a flop of its own instead of through a multiplexer.
 `ifndef SYNTHESIS
-    // y_plus is checked only once a reset has set it, because a bench may
-    // clock the solver before its first reset
+    // y_plus and the flops kept a cycle ahead are checked only once a reset
+    // has set them, because a bench may clock the solver before its first reset
     /* verilator lint_off SYNCASYNCNET */
     bit reset_seen;
 
@@ -1820,6 +1803,17 @@ module zf_solver
             $error("y_plus %0d beside y %0d", y_plus, y);
         if (!reset && group_ready_next != (phase_d == RECEIVE && !reset_local))
             $error("group_ready_next %b beside the next phase %0d", group_ready_next, phase_d);
+        // the flops kept a cycle ahead against what they stand for
+        if (reset_seen && !reset && !reset_local) begin
+            if (op_final != (!op_valid || slot_last))
+                $error("op_final %b beside op_valid %b, slot_last %b", op_final, op_valid, slot_last);
+            if (expand_wait != (reserved_full || !copy_done))
+                $error("expand_wait %b beside reserved_full %b, copy_done %b", expand_wait, reserved_full, copy_done);
+            if (slot_reload != (op_final || slot_jump))
+                $error("slot_reload %b beside op_final %b, slot_jump %b", slot_reload, op_final, slot_jump);
+            if (op_valid && slot_jump != (slot_until_jump == 5'd1))
+                $error("slot_jump %b beside a jump count of %0d", slot_jump, slot_until_jump);
+        end
     end
     /* verilator lint_on SYNCASYNCNET */
 `endif
