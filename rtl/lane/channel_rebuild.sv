@@ -114,6 +114,17 @@ module channel_rebuild
             reset_local <= 1'b0;
     end
 
+    // The last cycle of a candidate period is decided a cycle ahead, so the
+    // registers that it enables take a flop as their clock enable.
+    logic period_last;
+
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
+            period_last <= 1'b0;
+        else
+            period_last <= state == RUN && phase == 6'd62;
+    end
+
     // candidate sequence
     always_ff @(posedge clk or posedge reset_local) begin
         if (reset_local) begin
@@ -144,13 +155,15 @@ module channel_rebuild
 
             case (state)
                 IDLE: begin
+                    // compact is cleared in every idle cycle, so its enable
+                    // does not wait for the start handshake
+                    compact <= '0;
                     if (start_valid && start_ready) begin
                         buffer        <= start_buffer;
                         subband       <= start_subband;
                         problem       <= start_problem;
                         half          <= chan_fill_half;
                         remaining     <= cand_valid[start_buffer];
-                        compact       <= '0;
                         next_valid    <= 1'b0;
                         current_valid <= 1'b0;
                         phase         <= PHASE_SEARCH;
@@ -167,7 +180,7 @@ module channel_rebuild
                         remaining  <= remaining & ~lowest_bit;
                     end
 
-                    if (phase == 6'd63) begin
+                    if (period_last) begin
                         previous_index   <= current_index;
                         previous_compact <= current_compact;
                         current_valid    <= next_valid;
@@ -202,7 +215,7 @@ module channel_rebuild
             next_beams    <= cand_rd_data[31:0];
             next_priority <= cand_rd_data[47:32];
         end
-        if (state == RUN && phase == 6'd63) begin
+        if (period_last) begin
             previous_priority <= current_priority;
             current_beams     <= next_beams;
             current_priority  <= next_priority;
@@ -401,21 +414,32 @@ module channel_rebuild
 
     // s = max(0, L - 16) is the bit length of the magnitude above bit 15.
     // The highest set bit is found as the lowest set bit of the reversed
-    // word, which maps onto a carry chain instead of a long priority chain.
+    // word, which maps onto a carry chain instead of a long priority chain,
+    // and the one-hot is encoded as an OR of masked bits. The difference and
+    // the one-hot are kept, so that logic optimization neither dissolves the
+    // carry chain into LUT levels nor turns the encoder into a LUT-driven
+    // set on the exponent flops.
     logic [18:0] magnitude_top;
     logic [18:0] top_reversed;
-    logic [18:0] top_lowest;
     logic [4:0]  top_length;
+    (* keep *) logic [18:0] top_less;
+    (* keep *) logic [18:0] top_lowest;
 
     assign magnitude_top = magnitude[34:16];
-    assign top_lowest    = top_reversed & ~(top_reversed - 19'd1);
+    assign top_less      = top_reversed - 19'd1;
+    assign top_lowest    = top_reversed & ~top_less;
 
     always_comb begin
-        top_length = '0;
-        for (int position = 0; position < 19; position++) begin
+        for (int position = 0; position < 19; position++)
             top_reversed[position] = magnitude_top[18 - position];
-            if (top_lowest[position])
-                top_length = top_length | 5'(19 - position);
+        for (int bit_index = 0; bit_index < 5; bit_index++) begin
+            logic [18:0] mask;
+            logic [4:0]  length;
+            for (int position = 0; position < 19; position++) begin
+                length         = 5'(19 - position);
+                mask[position] = length[bit_index];
+            end
+            top_length[bit_index] = |(top_lowest & mask);
         end
     end
 
@@ -424,6 +448,7 @@ module channel_rebuild
     // port q is read 2q + 2 cycles or more before the next candidate
     // overwrites it and one set of 16 words per polarization is enough.
     logic        drain_active;
+    logic        drain_first;
     logic [4:0]  drain_step;
     logic        shift_valid;
     logic [4:0]  shift_step;
@@ -436,11 +461,13 @@ module channel_rebuild
     always_ff @(posedge clk or posedge reset_local) begin
         if (reset_local) begin
             drain_active <= 1'b0;
+            drain_first  <= 1'b0;
             drain_step   <= '0;
             shift_valid  <= 1'b0;
             chan_wr_en   <= '0;
         end else begin
             shift_valid <= drain_active;
+            drain_first <= candidate_done;
             if (candidate_done) begin
                 drain_active <= 1'b1;
                 drain_step   <= '0;
@@ -458,7 +485,7 @@ module channel_rebuild
     end
 
     always_ff @(posedge clk) begin
-        if (drain_active && drain_step == 5'd0) begin
+        if (drain_first) begin
             exponent       <= top_length;
             drain_index    <= previous_index;
             drain_compact  <= previous_compact;
@@ -478,4 +505,24 @@ module channel_rebuild
     endfunction
 
     assign pipeline_busy = |tag_valid || drain_active || shift_valid || |chan_wr_en;
+
+`ifndef SYNTHESIS
+    // enables decided a cycle ahead against the decodes they replace
+    // checked once a reset has set them, because a bench may clock the
+    // rebuild before its first reset
+    /* verilator lint_off SYNCASYNCNET */
+    bit reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (reset_local)
+            reset_seen <= 1'b1;
+        if (reset_seen && !reset && !reset_local && period_last != (state == RUN && phase == 6'd63))
+            $error("period_last %b in state %0d, phase %0d", period_last, state, phase);
+        if (reset_seen && !reset && !reset_local && drain_first != (drain_active && drain_step == 5'd0))
+            $error("drain_first %b beside drain step %0d", drain_first, drain_step);
+    end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 endmodule
