@@ -69,7 +69,8 @@ across the die to pull it away from core_down. The chain itself
 
 The link_status board bench was moved to follow the second and third rows
 (its first-cycle access and its clear race each a cycle later). No
-top-level count moved: `make top-short` passed 430, 0 failed, as on main.
+top-level count moved: the short, board and settings runs passed 430, 1,670
+and 917, 0 failed, as on main.
 
 ## Out of context at 167 MHz
 
@@ -140,10 +141,13 @@ c6aac27) recovered part of it (main: 166.47, 161.21, 173.31 MHz).
 | `make smoke` | every bench passed (link_status smoke 80 after the fix below, timing smoke 60, Ethernet port 3,286 lane events and 18 frames, mdio_master smoke 40, decision_builder 1, flash_updater smoke 1,112) |
 | `make board-units` | flash_updater 848, mdio_master 69, link_status 90 passed, each planted fault caught |
 | `make planted-resets` | all four caught |
+| `flow/mutants.py run` (every row, in two halves side by side) | 17 caught, 0 not caught, rows 4 and 6 retired and 5, 14 and 16 equivalent as listed |
 | link_status smoke `--bad` | 5 caught, 0 missed |
 | `make synth` | passed, LUT4 39,299, flip-flops 43,499, 31 copies kept |
 | `make floorplan-check` | 5 passed |
 | `make top-short` | 430 passed, 0 failed |
+| `make board` | 1,670 passed, 0 failed (as on main) |
+| `make settings` | 917 passed, 0 failed (as on main) |
 
 The first smoke run failed link_status smoke once ("link 1 lost after
 43751 cycles"), when the registered input had moved the loss a cycle. The
