@@ -313,7 +313,8 @@ held status word                     status_receiver held into word             
 candidate valid flags                rx_clk-launched net ending on a dp_clk flop of a   close toggle's least delay plus two dp_clk
                                      lane                                               periods
 dual-clock FIFO read data            LUT RAM read data into the read side's flops       two destination periods
-reset assertion                      async_reset into the flops of a reset_sync         spread over one destination period
+reset assertion                      async_reset into the flops of a reset_sync         spread of one launch over one destination
+                                                                                        period
 serializer reset                     link_phy gear_reset into the ODDRX2F cells         four tx_clk periods (32 ns)
 ===================================  =================================================  ==============================================
 
@@ -426,6 +427,20 @@ could go metastable, and the chain would be one flop shorter. The crossing
 check therefore bounds the spread of the assertion net's routed delays over
 the flops of one domain (the greatest delay to any of them less the least) to
 one period of that domain's clock.
+
+The delays in nextpnr's report are arrival times, counted from the launching
+clock edge or pin, and a request net lists one arrival per launching clock at
+each flop. The tx_clk terms (soft resets, loss holds, link_ready) launch in
+the band, while board_reset_n (on the bottom edge) and the core PLL's lock
+(in the lower-left corner) are launched by no clock and arrive about 8 ns
+later. A release comes from one of them at a time, so the check compares
+only arrivals of one launch. All flops of a chain share the path up to the
+request's driver, so each flop sees the launches in the same order, and the
+check pairs the first arrival of every flop, then the second, and so on. It
+fails when the flops list different numbers of launches. Taken over both
+launches, seed 4 of 662a040 gave 2.72 to 11.37 ns into the sclk_left chain,
+a false 8.65 ns, where the tx_clk launch spread by 0.70 ns and the unclocked
+one by 0.52 ns.
 
 dp and sel form one group. Each has its request chain (dp_sync, sel_sync),
 released three cycles of its own clock after the tx_clk request falls. Each

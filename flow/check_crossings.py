@@ -125,9 +125,10 @@ def classify(name, driver, sink, port, source, destination, driver_type):
 def check(report, table):
     nets = report.get("detailed_net_timings")
     if not nets:
-        return ["the report has no detailed_net_timings (nextpnr --detailed-timing-report)"], []
+        return ["the report has no detailed_net_timings (nextpnr --detailed-timing-report)"], [], []
     problems = []
     crossings = []
+    spreads = []
     for net in nets:
         source = domain_of(net.get("event"))
         # Every clocked term of a domain reset request is on tx_clk, but nextpnr
@@ -144,8 +145,8 @@ def check(report, table):
             least, greatest = sink["delay"]
             kind = classify(net["net"], net["driver"], sink["cell"], sink.get("port", ""), source, destination,
                             net.get("driver_type", "TRELLIS_COMB"))
-            entry = dict(net=net["net"], driver=net["driver"], sink=sink["cell"], source=source,
-                         destination=destination, least=least, greatest=greatest)
+            entry = dict(net=net["net"], driver=net["driver"], sink=sink["cell"], port=sink.get("port", ""),
+                         source=source, destination=destination, least=least, greatest=greatest)
             if source.startswith("unknown") or destination.startswith("unknown"):
                 problems.append(f"crossing {net['net']} between unknown clocks {source} -> {destination}")
                 continue
@@ -212,11 +213,28 @@ def check(report, table):
         bound_ns = min(period[bits[0]["source"]], period[bits[0]["destination"]])
         if skew > bound_ns:
             problems.append(f"Gray pointer {instance}: skew {skew:.2f} ns over {bound_ns:.2f} ns")
+    # nextpnr lists a request's arrival at each flop once per launching
+    # clock: the tx_clk flops, and no clock for board_reset_n and the PLL
+    # locks, whose paths cross the die. Only arrivals of one launch are
+    # compared. The flops share the path up to the request's driver, so the
+    # launches come in the same order at each of them, which pairs them.
     for (name, destination), flops in chains.items():
-        spread = max(flop["greatest"] for flop in flops) - min(flop["least"] for flop in flops)
-        if spread > period[destination]:
-            problems.append(f"reset release {name} into {destination}: spread {spread:.2f} ns over one "
-                            f"destination period {period[destination]:.2f} ns")
+        arrivals = {}
+        for flop in flops:
+            arrivals.setdefault((flop["sink"], flop["port"]), []).append(flop)
+        launches = {len(entries) for entries in arrivals.values()}
+        if len(launches) != 1:
+            problems.append(f"reset release {name} into {destination}: its flops have different numbers of "
+                            f"launches ({', '.join(str(count) for count in sorted(launches))}), which cannot be paired")
+            continue
+        for launch in range(launches.pop()):
+            column = [sorted(entries, key=lambda flop: (flop["greatest"], flop["least"]))[launch]
+                      for entries in arrivals.values()]
+            spread = max(flop["greatest"] for flop in column) - min(flop["least"] for flop in column)
+            spreads.append((name, destination, launch, spread))
+            if spread > period[destination]:
+                problems.append(f"reset release {name} into {destination}: spread {spread:.2f} ns over one "
+                                f"destination period {period[destination]:.2f} ns (launch {launch + 1})")
 
     # every listed crossing must be found
     for source, destination, cells in table:
@@ -235,7 +253,7 @@ def check(report, table):
             problems.append(f"crossing {entry['source']} -> {entry['destination']} ({entry['instance']}) "
                             "is not listed in the crossing table")
             listed.add((entry["source"], entry["destination"]))
-    return problems, crossings
+    return problems, crossings, spreads
 
 
 def main():
@@ -249,7 +267,7 @@ def main():
         table = read_table(args.table)
     except (OSError, ValueError) as error:
         sys.exit(f"check_crossings: {error}")
-    problems, crossings = check(report, table)
+    problems, crossings, spreads = check(report, table)
     summary = {}
     for entry in crossings:
         key = (entry["source"], entry["destination"], entry["kind"])
@@ -257,6 +275,9 @@ def main():
         summary[key] = (min(least, entry["least"]), max(greatest, entry["greatest"]), count + 1)
     for (source, destination, kind), (least, greatest, count) in sorted(summary.items()):
         print(f"check_crossings: {source} -> {destination} {kind}: {count} nets, {least:.2f} to {greatest:.2f} ns")
+    for name, destination, launch, spread in spreads:
+        print(f"check_crossings: reset release {name} into {destination}, launch {launch + 1}: "
+              f"spread {spread:.2f} ns")
     if args.list:
         for entry in crossings:
             print(f"  {entry['source']} -> {entry['destination']} {entry['kind']} {entry['instance']} "

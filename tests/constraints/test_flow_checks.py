@@ -281,6 +281,37 @@ def test_crossings_reset_release_spread(tmp_path):
     assert code == 1 and "reset release" in output, output
 
 
+def launch_nets(last_shift=0.0):
+    # each flop lists a tx_clk launch and a later unclocked one (board reset, PLL lock)
+    request = {"net": "clocks.sclk_left_sync.async_reset", "driver": "clocks.sclk_left_sync.async_reset_LUT4_Z",
+               "port": "F", "event": "posedge " + CLOCK_NETS["tx"], "endpoints": []}
+    for cell, offset in (("clocks.sclk_left_sync.chain_TRELLIS_FF_Q", 0.0),
+                         ("clocks.sclk_left_sync.chain_TRELLIS_FF_Q_1", 0.0),
+                         ("clocks.sclk_left_reset_TRELLIS_FF_Q", 0.45 + last_shift)):
+        for least, greatest in ((2.72, 2.96), (10.85, 10.92)):
+            request["endpoints"].append({"cell": cell, "port": "LSR", "event": "posedge " + CLOCK_NETS["sclk_left"],
+                                         "delay": [least + offset, greatest + offset]})
+    return [request]
+
+
+def test_crossings_reset_release_compares_one_launch(tmp_path):
+    # 2.72 to 11.37 ns over both launches, 0.69 and 0.52 ns within each
+    table = table_with(("tx", "sclk_left", "reset_sync"))
+    code, output = check_planted(tmp_path, good_nets() + launch_nets(), table)
+    assert code == 0 and "launch 1: spread 0.69 ns" in output and "launch 2: spread 0.52 ns" in output, output
+    code, output = check_planted(tmp_path, good_nets() + launch_nets(last_shift=7.6), table)
+    assert code == 1 and "spread 8.29 ns over one destination period 8.00 ns (launch 1)" in output, output
+    assert "spread 8.12 ns over one destination period 8.00 ns (launch 2)" in output, output
+
+
+def test_crossings_reset_launches_must_pair(tmp_path):
+    table = table_with(("tx", "sclk_left", "reset_sync"))
+    nets = launch_nets()
+    del nets[0]["endpoints"][-1]
+    code, output = check_planted(tmp_path, good_nets() + nets, table)
+    assert code == 1 and "cannot be paired" in output, output
+
+
 def test_crossings_unclocked_reset_request_counts_as_tx(tmp_path):
     table = table_with(("tx", "sel", "reset_sync"))
     code, output = check_planted(tmp_path, good_nets() + reset_nets(6.7, event="<async>"), table)
