@@ -1,7 +1,7 @@
 // Frame builder of one link on its sclk. Commands from the link sequencer
 // start slot frames, read from one of two weight buffers, and fallback frames,
 // taken from a copy of the fallback beam made when the command arrives. A
-// word-by-word state machine picks each word, a read pipeline running two
+// word-by-word state machine picks each word, a read pipeline running three
 // words ahead of it brings the weights out of the buffers, and the CRC is
 // added in the last stage. An abort ends a frame in its payload with two abort
 // words, and the fallback frame that follows an abort is sent twice.
