@@ -408,30 +408,27 @@ module link_framer
 
     // read pipeline
     // read_count is zero in HEAD1, so it runs three words ahead of count. The
-    // EBR output register brings a word out a cycle ahead of its state, the
-    // bank's select clears the other banks' terms at the next edge, the
-    // terms of each buffer are merged in the cycle of the state and the half
+    // EBR output register brings a word out a cycle ahead of its state, a
+    // register per bank takes it at the next edge, and in the cycle of the
+    // state each buffer's banks are merged under the bank select. The half
     // select and the merge with the other words take the cycle after.
-    logic [1:0][BANKS-1:0] bank_select0, bank_select1, bank_select2;
+    logic [1:0][BANKS-1:0] bank_select0, bank_select1, bank_select2, bank_select3;
     logic [1:0][31:0]      bank_merged, bank_word;
 
     // A framer's 14 EBRs fill two EBR rows, the lower 27 rows below the
     // band that holds its logic, so each bank's word is registered before
-    // the merge. The term flops have no reset, so that the select maps onto
-    // their own LSR as a synchronous clear and costs no LUT. They are cleared
-    // at the first edge of the reset and are read only in a payload.
+    // the merge. The bank registers have no reset, clear or enable, so that
+    // they fit any slice. A select as their synchronous clear gave 28 new
+    // set/reset nets in the band, and the full-die legaliser did not finish.
     for (genvar b = 0; b < 2; b++) begin : gen_select
-        logic [BANKS-1:0][31:0] term;
+        logic [BANKS-1:0][31:0] bank_data, term;
 
         for (genvar k = 0; k < BANKS; k++) begin : gen_bank
             assign bank_select0[b][k] = frame_buffer == 1'(b) && read_count[12:10] == 3'(k);
+            assign term[k]            = bank_data[k] & {32{bank_select3[b][k]}};
 
-            always_ff @(posedge sclk) begin
-                if (bank_select2[b][k])
-                    term[k] <= read_data[b][k];
-                else
-                    term[k] <= '0;
-            end
+            always_ff @(posedge sclk)
+                bank_data[k] <= read_data[b][k];
         end
 
         assign bank_merged[b] = merge_banks(term);
@@ -450,11 +447,13 @@ module link_framer
             read_count   <= '0;
             bank_select1 <= '0;
             bank_select2 <= '0;
+            bank_select3 <= '0;
             bank_word    <= '0;
         end else begin
             read_count   <= state == HEAD0 ? 13'd0 : read_count + 1'b1;
             bank_select1 <= bank_select0;
             bank_select2 <= bank_select1;
+            bank_select3 <= bank_select2;
             bank_word    <= bank_merged;
         end
     end
