@@ -902,3 +902,113 @@
         check(dut.gen_lanes.lanes.control.buffer_free === 2'b11,
               $sformatf("lane control holds link weight buffers %b free at the end", dut.gen_lanes.lanes.control.buffer_free));
     endtask
+
+    // One link reset alone through its PLL's lock during a missing-PPS
+    // fault, between two fallback frames or while the link is in a fallback
+    // frame's payload. The other link is not reset. It cuts a fallback frame
+    // in flight and sends the fallback frame twice at once, the reset link
+    // sends it twice when it leaves reset, both with the reference flag,
+    // and the fault recovers as usual with one return from fallback.
+    function automatic LinkFrame frame_at(input int link, input realtime when);
+        foreach (seen[link][i]) if (seen[link][i].sync_time < when && seen[link][i].end_time > when) return seen[link][i];
+        return null;
+    endfunction
+
+    function automatic bit receiver_in_fallback(input int link);
+        if (link == 0) return receiver0.in_payload && receiver0.frame != null && receiver0.frame.flags[0];
+        return receiver1.in_payload && receiver1.frame != null && receiver1.frame.flags[0];
+    endfunction
+
+    task automatic link_reset_during(input int link, input bit in_frame, input int events, input string name);
+        int other, link_resets_before[2];
+        bit in_flight[2], found;
+        logic [31:0] status;
+        bit ok;
+        realtime fault_at, reset_at, link_back, start;
+
+        other = 1 - link;
+        start = $realtime;
+        while (timing_events.size() == events && $realtime - start < 2.0 * SECOND_CYCLES * 8_000.0) #(1_000_000.0);
+        if (timing_events.size() == events) return;
+        fault_at = timing_events[events].time_ps;
+        // clear of the checks of the fault's first two fallback frames
+        while ($realtime < fault_at + FLAG_BOUND_PS + 30_000_000.0) #(1_000_000.0);
+        if (in_frame) begin
+            found = 1'b0;
+            start = $realtime;
+            while (!found && $realtime - start < 2.0 * SLOT_PS) begin
+                #(2_000.0);
+                found = receiver_in_fallback(link);
+            end
+            check(found, $sformatf("%s: link %0d in a fallback frame's payload", name, link));
+            if (!found) return;
+        end else begin
+            wait_mid_slot();
+        end
+
+        in_flight = '{receiver0.in_payload, receiver1.in_payload};
+        link_resets_before = '{link_reset_rise[0].size(), link_reset_rise[1].size()};
+        reset_at = $realtime;
+        force_link_lock(link, 1'b1);
+        #(10_000_000.0);
+        read_register(16'h0003, status, ok);
+        force_link_lock(link, 1'b0);
+        check(ok && !status[4] && status[5],
+              $sformatf("%s: STATUS %08h while the link is in reset, reference bad and fallback active", name, status));
+        start = $realtime;
+        while (link_reset_fall[link].size() <= link_resets_before[link] && $realtime - start < SLOT_PS) #(100_000.0);
+        check(link_reset_rise[link].size() == link_resets_before[link] + 1
+              && link_reset_fall[link].size() == link_resets_before[link] + 1
+              && link_reset_rise[other].size() == link_resets_before[other],
+              $sformatf("%s: link %0d reset %0d times and link %0d %0d times", name, link,
+                        link_reset_rise[link].size() - link_resets_before[link], other,
+                        link_reset_rise[other].size() - link_resets_before[other]));
+        if (link_reset_fall[link].size() <= link_resets_before[link]) return;
+        link_back = link_reset_fall[link][link_reset_fall[link].size() - 1];
+        #(10_000_000.0);
+        one_link_reset_from.push_back(reset_at);
+        one_link_reset_to.push_back(link_back + 5_000_000.0);
+
+        // The bad input expects the frames without the reference flag.
+        for (int l = 0; l < 2; l++) begin
+            LinkFrame cut, first, second;
+            logic [15:0] flags_expected;
+            flags_expected = bad_input ? 16'h0005 : 16'h0007;
+            if (in_flight[l]) begin
+                cut = frame_at(l, reset_at);
+                check(cut != null && cut.aborted && is_fallback(cut),
+                      $sformatf("%s: link %0d fallback frame in flight at the reset cut", name, l));
+            end
+            first = first_frame_after(l, l == link ? link_back : reset_at);
+            second = (first == null) ? null : first_frame_after(l, first.sync_time);
+            check(first != null && second != null && is_fallback(first) && is_fallback(second)
+                  && !first.aborted && !second.aborted && first.crc_good && second.crc_good
+                  && first.flags == flags_expected && second.flags == flags_expected
+                  && second.sync_time - first.end_time < 200_000.0,
+                  $sformatf("%s: link %0d sends the fallback frame twice with flags %0h after link %0d's reset%s", name, l,
+                            flags_expected, link, first == null ? "" : $sformatf(" (flags %0h)", first.flags)));
+            if (l == other && first != null)
+                check(first.header_time < link_back,
+                      $sformatf("%s: link %0d marked %.3f us after link %0d's lock dropped, before it left reset", name, l,
+                                (first.header_time - reset_at) / 1.0e6, link));
+            if (first != null)
+                note($sformatf("%s: link %0d marked again %.3f us after the lock dropped%s", name, l,
+                               (first.header_time - reset_at) / 1.0e6,
+                               in_flight[l] ? ", its frame in flight cut" : ""));
+        end
+        note($sformatf("%s: reset %.3f us after the missing PPS, link %0d in reset for %.3f us", name,
+                       (reset_at - fault_at) / 1.0e6, link, (link_back - reset_at) / 1.0e6));
+    endtask
+
+    task automatic link_alone_in_fault(input int link, input bit in_frame);
+        int events;
+        string name;
+        name = in_frame ? $sformatf("link %0d reset in a fallback frame", link)
+                        : $sformatf("link %0d reset alone in a fault", link);
+        events = timing_events.size();
+        add_fault(FAULT_MISSING_PPS, next_pulse_index(), 0, 0);
+        fork
+            observe_fault(name, events, 1'b0);
+            link_reset_during(link, in_frame, events, name);
+        join
+    endtask

@@ -186,9 +186,41 @@ if [ "$mode" = latency ]; then
     done
     exit $failed
 fi
-log=$folder/sim${extra:+_bad}.log
-timeout "$limit_s" "$folder/obj/tb_top" +scenario="$mode" +case="$case_folder" +timeout_us="$limit_us" \
-    "${extra[@]}" > "$log" 2>&1
-rc=$?
-cat "$log"
-summary "$name" "$log" "$rc" "tb_top $mode"
+# The resets and settings runs play a second scenario on the same case from
+# the same binary, side by side with the first.
+scenarios=("$mode")
+case $mode in
+    resets) scenarios+=(reset_windows) ;;
+    settings) scenarios+=(settings_resets) ;;
+esac
+pids=()
+for scenario in "${scenarios[@]}"; do
+    if [ "$scenario" = "$mode" ]; then
+        log=$folder/sim${extra:+_bad}.log
+    else
+        log=$folder/$scenario${extra:+_bad}.log
+    fi
+    timeout "$limit_s" "$folder/obj/tb_top" +scenario="$scenario" +case="$case_folder" +timeout_us="$limit_us" \
+        "${extra[@]}" > "$log" 2>&1 &
+    pids+=($!)
+done
+total_passed=0
+total_failed=0
+for number in "${!scenarios[@]}"; do
+    wait "${pids[$number]}"
+    rc=$?
+    scenario=${scenarios[$number]}
+    if [ "$scenario" = "$mode" ]; then
+        log=$folder/sim${extra:+_bad}.log
+    else
+        log=$folder/$scenario${extra:+_bad}.log
+    fi
+    cat "$log"
+    lines=$(summary "top_$scenario" "$log" "$rc" "tb_top $scenario")
+    echo "$lines"
+    result=$(echo "$lines" | tail -n 1)
+    total_passed=$((total_passed + $(echo "$result" | sed -E 's/.*: ([0-9]+) passed.*/\1/')))
+    total_failed=$((total_failed + $(echo "$result" | sed -E 's/.*passed, ([0-9]+) failed/\1/')))
+done
+[ ${#scenarios[@]} -gt 1 ] && echo "$name: $total_passed passed, $total_failed failed"
+[ "$total_failed" -eq 0 ]

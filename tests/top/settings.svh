@@ -694,3 +694,191 @@
         note($sformatf("bad input: slots %0d and %0d expected with the noise of slot %0d", middle - spacing,
                        middle + spacing, middle));
     endfunction
+
+    // Settings across lane resets and waits, on the settings case with no
+    // forced fallback: a lane reset in the middle of the codebook copy, and
+    // a noise write while a closed slot waits at the lanes' port.
+    int          copy_reads_now = 0;
+    logic [10:0] copy_first_now;
+    int          copy_reads[$], copy_first[$];
+    realtime     noise_write_times[$];
+    bit          noise_write_waiting[$];
+    int          noise_write_accepted[$];
+
+    always @(posedge dut.dp_clk) begin
+        if (dut.gen_lanes.lanes.control.codebook_rd_en === 1'b1) begin
+            if (copy_reads_now == 0) copy_first_now = dut.gen_lanes.lanes.control.codebook_rd_addr;
+            copy_reads_now++;
+        end else if (copy_reads_now > 0) begin
+            copy_reads.push_back(copy_reads_now);
+            copy_first.push_back(int'(copy_first_now));
+            copy_reads_now = 0;
+        end
+    end
+
+    always @(posedge dut.tx_clk)
+        if (dut.ethernet.bridge.execute_step === 1'b1 && dut.ethernet.bridge.op_opcode == 8'h01
+            && dut.ethernet.bridge.op_address == 16'h0006) begin
+            noise_write_times.push_back($realtime);
+            noise_write_waiting.push_back(dut.gen_lanes.lanes.control.closed_valid === 1'b1);
+            noise_write_accepted.push_back(accepted_times.size());
+        end
+
+    // Frames of one slot at once, without waiting for its pace point
+    task automatic send_frames_now(input int first, input int last);
+        for (int i = first; i < last; i++) begin
+            PhySend item;
+            item = du_item(i, $sformatf("slot %0d request %0d", du_targets[i], i));
+            send(item);
+            if (closes_slot(i)) begin
+                last_request[du_targets[i]] = item;
+                settings_closed++;
+            end
+        end
+    endtask
+
+    task automatic send_case_frame(input int index);
+        PhySend item;
+        bit arrived;
+        item = du_item(index, $sformatf("register frame %0d", index));
+        send(item);
+        wait_sent(item);
+        wait_response(frame_sequence(item), 200_000_000.0, arrived);
+        check(arrived, $sformatf("%s answered", item.label));
+    endtask
+
+    // The commit is pending when the lanes take the next closed slot, which
+    // starts the copy. A lane reset in the copy loses that slot at the
+    // lanes' port, and the commit must stay pending, so the staging write
+    // and the commit read of the next register frame are answered as during
+    // a copy. The next slot's acceptance copies the codebook again from word
+    // 0, and that slot must use it.
+    task automatic copy_lane_reset(input int lost, input int copy_frame);
+        int starts_before, cuts_before;
+        logic [31:0] dropped_before, dropped_after, status;
+        realtime start, reset_at;
+        bit ok;
+
+        read_dropped("before the lane reset in the copy", dropped_before);
+        starts_before = copy_start.size();
+        cuts_before = copy_reads.size();
+        settings_play(first_request_of(lost), after_requests_of(lost));
+        start = $realtime;
+        while (copy_start.size() == starts_before && $realtime - start < 2.0 * SLOT_PS) #(100_000.0);
+        check(copy_start.size() > starts_before, $sformatf("lanes copy the codebook for slot %0d", lost));
+        if (copy_start.size() == starts_before) return;
+        #(5_000_000.0);
+        check(copy_seen, $sformatf("codebook copy for slot %0d still running 5 us after it started", lost));
+        reset_at = $realtime;
+        force_lane_reset();
+        // The bad input expects the slot whole.
+        if (!bad_input) slot_rule[lost] = SLOT_LOST;
+        settings_closed--;
+        #(2_000_000.0);
+        read_dropped("after the lane reset in the copy", dropped_after);
+        check(dropped_after - dropped_before == 1,
+              $sformatf("0x001D grew by %0d at the lane reset in the copy, for slot %0d at the lanes' port",
+                        dropped_after - dropped_before, lost));
+        read_register(16'h0003, status, ok);
+        check(ok && status[6], $sformatf("STATUS %08h after the lane reset in the copy, commit still pending", status));
+        check(copy_reads.size() == cuts_before + 1 && copy_reads[cuts_before] < 2048,
+              $sformatf("codebook copy cut by the lane reset after %0d words",
+                        copy_reads.size() > cuts_before ? copy_reads[cuts_before] : -1));
+        if (copy_reads.size() > cuts_before)
+            note($sformatf("lane reset in the copy: %.3f us after the copy started, %0d of 2,048 words copied",
+                           (reset_at - copy_start[copy_start.size() - 1]) / 1.0e6, copy_reads[cuts_before]));
+        send_case_frame(copy_frame);
+    endtask
+
+    task automatic check_copy_restart(input int restarted);
+        int cuts;
+        cuts = copy_reads.size();
+        check(cuts >= 2 && copy_first[cuts - 1] == 0 && copy_reads[cuts - 1] == 2048,
+              $sformatf("codebook copy for slot %0d from word %0d, %0d words", restarted,
+                        cuts > 0 ? copy_first[cuts - 1] : -1, cuts > 0 ? copy_reads[cuts - 1] : -1));
+    endtask
+
+    // The slot before the noise write and the one behind it are sent at
+    // once after the slot before them, so that both hold a link weight
+    // buffer and the third slot, closed, waits at the lanes' port when the
+    // noise write executes. The waiting slot must take the new noise.
+    task automatic noise_while_waiting(input int holding, input int waiting, input int noise_frame);
+        int writes_before;
+        realtime start;
+
+        check(du_types[noise_frame] == 2, $sformatf("case frame %0d, after slot %0d's requests, is a register frame",
+                                                   noise_frame, holding));
+        settings_play(after_requests_of(holding - setting["slot_spacing"]), first_request_of(holding));
+        send_frames_now(first_request_of(holding), after_requests_of(holding));
+        start = $realtime;
+        while (accepted_times.size() < settings_closed && $realtime - start < 2.0 * SLOT_PS) #(100_000.0);
+        check(accepted_times.size() == settings_closed, $sformatf("lanes accepted slot %0d", holding));
+        #(1_000_000.0);
+        send_frames_now(first_request_of(waiting), after_requests_of(waiting));
+        wait_sent(last_request[waiting]);
+        start = $realtime;
+        while (dut.gen_lanes.lanes.control.closed_valid !== 1'b1 && $realtime - start < 20_000_000.0) #(100_000.0);
+        writes_before = noise_write_times.size();
+        send_case_frame(noise_frame);
+        check(noise_write_times.size() > writes_before && noise_write_waiting[writes_before]
+              && noise_write_accepted[writes_before] == settings_closed - 1,
+              $sformatf("NOISE0 written while slot %0d waits at the lanes' port", waiting));
+        if (noise_write_times.size() > writes_before)
+            note($sformatf("noise write: %.3f us after slot %0d's last request byte, slot %0d waiting %0d",
+                           (noise_write_times[writes_before] - last_request[waiting].end_time) / 1.0e6, waiting,
+                           waiting, noise_write_waiting[writes_before]));
+        start = $realtime;
+        while (accepted_times.size() < settings_closed && $realtime - start < 4.0 * SLOT_PS) #(100_000.0);
+        check(accepted_times.size() == settings_closed, $sformatf("lanes accepted slot %0d after the noise write", waiting));
+        if (accepted_times.size() == settings_closed && noise_write_times.size() > writes_before)
+            note($sformatf("noise write: slot %0d accepted %.3f us after it", waiting,
+                           (accepted_times[accepted_times.size() - 1] - noise_write_times[writes_before]) / 1.0e6));
+    endtask
+
+    task automatic run_settings_resets();
+        bit locked;
+        int first_request, lost, restarted, holding, waiting;
+
+        lost = slot_targets[2];
+        restarted = slot_targets[3];
+        holding = slot_targets[4];
+        waiting = slot_targets[5];
+
+        // The bad input expects the waiting slot with the noise of the slot before it.
+        if (bad_input) begin
+            for (int link = 0; link < 2; link++) expected_link[link][waiting] = expected_link[link][holding];
+            expected_decision[waiting] = expected_decision[holding];
+            expected_decision[waiting][18] = 8'(waiting >> 8);
+            expected_decision[waiting][19] = 8'(waiting);
+            note($sformatf("bad input: slots %0d and %0d expected whole and with the noise of slot %0d", lost, waiting,
+                           holding));
+        end
+
+        power_up();
+        first_request = 0;
+        while (first_request < du_frames.size() && du_types[first_request] != 1) first_request++;
+        play_frames(0, first_request, 1'b0);
+        wait_for_lock(3.0 * SECOND_CYCLES * 8_000.0, locked);
+        check(locked, "reference good after power-up");
+        if (!locked) return;
+
+        settings_play(first_request, first_request_of(lost));
+        copy_lane_reset(lost, setting["copy_frame"]);
+        settings_play(setting["copy_frame"] + 1, after_requests_of(restarted));
+        noise_while_waiting(holding, waiting, after_requests_of(holding));
+        // The group FIFO slot leaves right after the noise is cleared, as in the settings run.
+        settings_play(after_requests_of(waiting), first_request_of(setting["fifo_slot"]));
+        send_frames_now(first_request_of(setting["fifo_slot"]), after_requests_of(setting["fifo_slot"]));
+        settings_play(after_requests_of(setting["fifo_slot"]), du_frames.size());
+
+        wait_for_slot_frames((PACE_SLOTS + 4) * SLOT_PS + LATENCY_BOUND_PS);
+        #(SLOT_PS);
+        check_copy_restart(restarted);
+        dump_counters();
+        check(counters[1] == 0 && counters[3] == 0 && counters[4] == 0 && counters[5] == 0 && counters[6] == 0,
+              "no request had a bad FCS, broke a header rule or came late, without a buffer or out of order");
+        check(counters[7] == 32'(slot_targets.size() - 1) && counters[8] == 32'(slot_targets.size() - 1)
+              && counters[12] == 0 && counters[13] == 32'(!bad_input),
+              $sformatf("%0d slots decided, %0d slot frames, %0d not sent and %0d lost for %0d slots and one lost in the copy",
+                        counters[7], counters[8], counters[12], counters[13], slot_targets.size()));
+    endtask

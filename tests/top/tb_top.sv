@@ -322,7 +322,7 @@ module tb_top
             check(flipped_link && flipped_decision, "bad input: the case has a slot without carrier 1 and an empty slot");
         end else if (bad_input && scenario == "latency") begin
             note("bad input: each slot's latency is held to the model's figure for the slot alone, also in place of 1,500 us");
-        end else if (bad_input && scenario != "resets") begin
+        end else if (bad_input && scenario != "resets" && scenario != "reset_windows" && scenario != "settings_resets") begin
             // one flipped word, to show that the comparison catches it
             expected_link[0][slot_targets[0]][100] = expected_link[0][slot_targets[0]][100] ^ 16'h0001;
             note("bad input: expected link 0 word 100 of the first slot flipped");
@@ -1845,6 +1845,10 @@ module tb_top
                   "glitch during recovery: recovery waited for the good PPS after the glitch");
         end
 
+        // one link alone reset during a fault, between fallback frames and in one
+        link_alone_in_fault(1, 1'b0);
+        link_alone_in_fault(0, 1'b1);
+
         // every fault and every recovery counted once, with the first lock
         begin
             int faults;
@@ -1868,6 +1872,7 @@ module tb_top
     `include "board.svh"
     `include "settings.svh"
     `include "resets.svh"
+    `include "reset_windows.svh"
 
     initial begin
         real skew;
@@ -1930,6 +1935,22 @@ module tb_top
                            responses_compared, decisions_compared, skew / 1000.0));
         end else if (scenario == "resets") begin
             run_resets();
+            check_responses();
+            check_link_frames(1'b1);
+            check_links_together(skew);
+            report_latency();
+            note($sformatf("%0d responses and %0d decisions frames compared, worst link skew %.1f ns",
+                           responses_compared, decisions_compared, skew / 1000.0));
+        end else if (scenario == "reset_windows") begin
+            run_reset_windows();
+            check_responses();
+            check_link_frames(1'b1);
+            check_links_together(skew);
+            report_latency();
+            note($sformatf("%0d responses and %0d decisions frames compared, worst link skew %.1f ns",
+                           responses_compared, decisions_compared, skew / 1000.0));
+        end else if (scenario == "settings_resets") begin
+            run_settings_resets();
             check_responses();
             check_link_frames(1'b1);
             check_links_together(skew);
