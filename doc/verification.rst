@@ -689,19 +689,25 @@ Command                     Slot, second        Case      Content
 ``run.sh latency --bad``    as latency          latency   every slot held to the model's figure
                                                           for the slot alone, loaded case only,
                                                           must fail
-``run.sh reference``        100 us, 7 slots     short     loss and return of the reference and
-                                                          every PPS fault, below
+``run.sh reference``        100 us, 7 slots     short     loss and return of the reference, every
+                                                          PPS fault and one link reset during a
+                                                          fault, below
+``run.sh reference --bad``  as reference        short     one expected weight word flipped and
+                                                          flags 5 expected after the link resets
+                                                          in a fault, must fail
 ``run.sh settings``         100 us, 7 slots     settings  codebook, floor and noise written during
                                                           traffic, a forced fallback with two
                                                           fallback beams and a full group FIFO,
-                                                          below
+                                                          and beside it the settings_resets
+                                                          scenario, below
 ``run.sh settings --bad``   as settings         settings  planted expectations and inputs of
-                                                          the settings section, must fail
+                                                          both settings sections, must fail
 ``run.sh resets``           100 us, 7 slots     resets    every domain reset alone in mid-traffic,
                                                           the loss of rx_clk and a link reset
-                                                          during a reference fault, below
-``run.sh resets --bad``     as resets           resets    the planted expectations of the domain
-                                                          resets section, must fail
+                                                          during a reference fault, and beside it
+                                                          the reset_windows scenario, below
+``run.sh resets --bad``     as resets           resets    the planted expectations of both
+                                                          sections, must fail
 ``run.sh board``            100 us, 7 slots     board     the board units, below
 ``run.sh board --bad``      as board            resets    the fallback erase expected taken, the
                                                           fault flag expected on link 0 and one
@@ -824,7 +830,24 @@ wrong seconds word         the next pulse carries seconds + 5
 glitch during recovery     tim_clk stops for 1 slot just after a pulse, and a glitch
                            comes 2.5 slots after the clock returns, before the good
                            pulse
+link 1 reset in a fault    the next pulse is not sent, and 40 us after the fault,
+                           30 % into a slot and between fallback frames, link 1's
+                           PLL LOCK is forced low for 10 us
+link 0 reset in a frame    the next pulse is not sent, and 40 us after the fault
+                           link 0's PLL LOCK is forced low for 10 us as soon as its
+                           receiver is in a fallback frame's payload
 =========================  =========================================================
+
+The two link resets come while the links repeat the marked fallback frame
+of the fault. The fault's own checks apply, and the reset link must reset
+once and the other link not at all, STATUS must show the reference bad and
+fallback active while the link is in reset, and each link must send the
+fallback frame twice back to back with the reference flag (flags 7), the
+other link before the reset link leaves reset and the reset link after it.
+A fallback frame in flight at the reset must end aborted on both links. The
+frames from the lock drop to 5 us after the reset link leaves reset are left
+out of the check that both links carry the same frames. The bad input
+expects flags 5 there.
 
 A late pulse is flagged as missing at its window's end and then arrives well
 formed, with the seconds that the image counted through the fault. It comes
@@ -1028,6 +1051,47 @@ first word 27, 27 and 50 cycles after the boundary and went out from the
 next one. The tx resets in the cycle after a boundary and ten cycles after
 one both came while table_pending was set, and every table check after the
 three resets passed.
+
+Settings across lane resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``run.sh settings`` plays the settings case a second time, from the same
+binary and side by side with the settings run, as the ``settings_resets``
+scenario. It has no forced fallback, so slots 31 and 34 are whole, and it
+places two settings cases that the settings run does not reach: a lane
+reset during the codebook copy and a noise write while a closed slot waits
+for the lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Step
+     - Injection
+     - Passes when
+   * - lane reset in the copy
+     - dp_sync's input forced for 1 us 5 us after lane control enters its
+       codebook copy for slot 16, and the copy frame sent after the reset
+     - 0x001D grows by one (slot 16 at the lanes' port), the copy stops
+       short of its 2,048 words, STATUS bit 6 still reads 1, the copy frame
+       is answered as during a copy (staging write refused, CODEBOOK_COMMIT
+       reads 1), slot 16 has no decisions or slot frame, and at slot 19's
+       acceptance the copy runs again from word 0 for all 2,048 words and
+       slot 19 equals the model with the new codebook and the 0xC000 floor
+   * - noise write while a slot waits
+     - slot 22's requests at once after slot 19's acceptance and slot 25's
+       1 us after slot 22's, so that slots 19 and 22 hold both link weight
+       buffers, then the frame of NOISE0 = 2,048 and NOISE1 = 3,072 once slot
+       25's close word waits at the lanes' port
+     - the noise writes execute while slot 25 waits and before it is
+       accepted, slot 22 equals the model without a load and slot 25 the
+       model with the new pair
+   * - counters
+     - none
+     - 0x0017 and 0x0018 read 10, 0x001C 0 and 0x001D 1
+
+The bad input expects slot 16 whole and not counted, and slot 25 with slot
+22's results, and must fail on each.
 
 Domain resets
 ~~~~~~~~~~~~~
@@ -1244,9 +1308,9 @@ when lane control's closed_valid is high and the lanes have not accepted
 it. The CONTROL lane reset thus loses one slot, the dp reset two in the
 lanes and one at the port, and the sel reset two in the lanes. Two is the
 most that the lanes hold, because each slot there keeps a link weight
-buffer. The interface page's exceptions are not placed: no slot is
-accepted within a few cycles of a lane reset, and none has its 28 records
-in before one.
+buffer. The resets run places none of the interface page's exceptions:
+no slot is accepted within a few cycles of a lane reset, and none has its
+28 records in before one. The next section places them.
 
 A tx reset cuts the decision FIFO but not lane control's merge. The bench
 follows the lanes' decision handshakes and forces tx_sync's input in the
@@ -1254,6 +1318,83 @@ dp_clk cycle in which the merge takes the fifth word of a record, so the
 merge holds the other twelve words until the FIFO takes words again. The
 decision builder must drop them and take the next record whole, which the
 next slot's decisions frame shows.
+
+Resets in the crossing windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``run.sh resets`` plays the resets case a second time, from the same binary
+and side by side with the resets run, as the ``reset_windows`` scenario
+(``tests/top/reset_windows.svh``). Its steps put a reset into the short
+windows where the interface page's counting rules have their exceptions, and
+the specification's two orders at a lane reset. Each step reads 0x0017,
+0x0018, 0x001C and 0x001D in one register frame before and after it, and
+starts only once the slots before it have gone out, so the growth of a
+counter belongs to the step. The lane resets are forced at dp_sync's input,
+because the windows are shorter than the time a register frame takes to act,
+and each resets dp and sel as one group. Targets below are those of the last
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - Step
+     - Injection
+     - Passes when
+   * - rx reset with a closed slot waiting
+     - Slots 16 and 19 back to back, slot 22's requests 1 us after the lanes
+       took slot 19, and CONTROL bit 0 written as soon as slot 22's close
+       word is at the lanes' port
+     - at the rx reset both slots hold a link weight buffer and slot 22's
+       close word waits, which it then no longer does. Slot 22 is never
+       taken and has no decisions or slot frame, slots 16, 19 and 25 are
+       whole, and the four counters grow by 3, 3, 0 and 0, so slot 22 is
+       counted nowhere (the third exception)
+   * - lane reset after the records
+     - 0.5 us after the decision builder's slot_computed for slot 28 (its
+       28th record is in and 0x0017 counted), before its done
+     - the done never reaches the link sequencer, slot 28's decisions frame
+       goes out equal to the model, it has no slot frame, slot 31 is whole,
+       and the counters grow by 2, 1, 0 and 1
+   * - lane reset at an acceptance
+     - one slot for each offset from lane control's take of the close word:
+       half a dp_clk cycle before the take edge, and 1 ns after the edge
+       0, 1, 2, 3, 5, 10 and 40 dp_clk cycles after it
+     - the slot is lost, with no decisions or slot frame, and 0x001D grows by
+       0 to 2 for a reset less than 80 ns from the take edge and by exactly 1
+       further out (the first exception). The bench records which side
+       counted the slot: the close crossing's dropped pulse on rx_clk or the
+       lanes' mask on tx_clk.
+   * - tx reset in the records, three slots on
+     - tx_sync's input forced for 1 us in the dp_clk cycle in which lane
+       control's merge takes the fifth word of a record of slot 61, after
+       CUTOFF = 3. After the relock two slots go back to back and a third at
+       its pace.
+     - the checks of the tx reset alone on the first read and the fallback
+       frames pass, and after the three slots 0x0017 reads 3, the cut slot
+       is counted at most once in 0x0018 beyond the three or in 0x001C, and
+       0x001D holds at most that count (the second exception). The slots
+       back to back collect in both decisions areas at once, so the cut
+       slot's area can be evicted within the step.
+
+The bad input plants these, and each must fail: the waiting slot expected
+counted in 0x001D, slot 28 expected lost whole, the reset 40 cycles after an
+acceptance expected to count its slot twice, and the cut slot expected in
+0x0017.
+
+The specification's other order at a lane reset, a done that reaches the
+link sequencer before its slot's last record has passed the decision FIFO,
+has no step, because we found no traffic that makes it. The decision builder
+takes a word in every cycle of HEAD and BODY and holds the FIFO only in
+RESOLVE, when a record of a third slot finds both decisions areas taken. One
+area must then hold a finished slot whose decisions frame has not yet gone
+out, and the MAC sends decisions frames ahead of register responses, so that
+frame waits for one response at most (12 us for 180 operations). The third
+slot enters the lanes only after the finished slot's link weight buffer has
+come back, which follows its 57 us link frame, so its first record comes
+far later. Outside that stall the builder drains the FIFO faster than the
+lanes fill it, and a slot's done follows its 28th record by at least one
+weight expansion (2.7 us).
 
 Noise load and unbalanced slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1799,6 +1940,100 @@ Before that change the late pulse, 8.0 us after the fault, was taken as the
 recovery pulse, and the next on-time pulse raised one later fault. The
 glitch now falls at another point of the second, because the run before it
 no longer has that extra fault.
+
+Reference check count. The reference run gave 2,331 checks on branch commit
+15e4c81 and 2,235 on the branch of the fallback table in LUT RAM, none
+failed on either, with the same bench. Its count follows the number of link
+frames that the bench receives, because every whole frame adds a CRC check
+and a content check on its link at the end of the run, one check that both
+links carry it, and one check on its link in every later fault, whose test
+that no slot frame follows the fault walks all the frames seen so far. A
+frame pair in fault k of n therefore adds 5 + 2 (n - k) checks. Every
+register answer adds two (frame and content), so a STATUS poll more or less
+in a recovery wait moves the count by two. Both logs show the same counters,
+recovery pulses and marks, except 0.14 us more on the missing and late PPS
+(the table copy that a fallback frame now waits for), and a fallback frame
+column one lower for every fault (7, 12, 10, 11, 10, 10, 10 and 10 before,
+6, 11, 9, 10, 9, 9, 9 and 9 after). The table branch also clears the owed
+fallback frame when the links leave fallback, which removes the frame that a
+flywheel boundary one or two cycles before the recovery tick used to order,
+and that is the only change on the branch that takes frames away. One frame
+pair fewer in each of the eight faults gives 8 x 5 = 40 fewer end checks and
+2 x (7 + 6 + ... + 0) = 56 fewer fault checks, 96 in all, which is the
+difference. The logs do not list single frames, so which frame of each
+fault went was not seen directly. The later start of the fallback frames
+moves no frame across a window and so changes nothing by itself.
+
+On the merged code (commit 4639ed7) the run passed 2,233, 0 failed, in 333 s
+of simulation. It locked 2 us later than the table branch's run (962.6 us
+against 960.6 us), every recovery pulse but those at a fixed second came 0.7
+to 5.8 us earlier (clock stop in mid-frame 391.9 us, between frames 839.3
+us, glitch 619.4 us, glitch during recovery 699.1 us), and the fallback
+frame column equals the table branch's. The two checks fewer fit one
+register answer, a STATUS poll of the earlier recoveries, which we did not
+confirm frame by frame.
+
+Runs on the merged code
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The resets and reference runs were repeated on commit 4639ed7 as it was
+merged, and the new scenarios ran on the bench of this page with that RTL,
+from one binary built with the resets run's options (the reference scenario
+too, since the run's options change only the C++ optimization):
+
+==================================  ===================  =========  ==========
+Run                                 Result               Simulated  Simulation
+==================================  ===================  =========  ==========
+``run.sh resets`` (resets only)     2,506 passed         15.1 ms    1,209 s
+``run.sh reference``, before the    2,233 passed         17.5 ms    333 s
+two link resets
+reset_windows scenario              1,331 passed         8.5 ms     604 s
+settings_resets scenario            572 passed           6.5 ms     not timed
+reference scenario with the two     2,932 passed,        21.7 ms    1,463 s
+link resets                         3 failed
+==================================  ===================  =========  ==========
+
+The resets run gave 9 checks fewer than the 2,515 of branch commit 3fb6ef6,
+and no step failed. We did not trace the difference.
+
+In the reset_windows scenario the lane resets at an acceptance gave:
+
+===========================  ======  ====  ==============  ==============
+Offset from the take edge    Slot    0x1D  At the port     In the lanes
+===========================  ======  ====  ==============  ==============
+-5.3 ns (half a cycle)       34      +1    1               0
+1.0 ns                       37      +1    1               0
+11.7 ns                      40      +0    0               0
+22.3, 33.0, 54.3 ns          43-49   +1    0               1
+107.7, 427.7 ns              52, 55  +1    0               1
+===========================  ======  ====  ==============  ==============
+
+Slot 40 was counted by neither side, which the first exception allows. The
+lane reset after the records came 0.5 us after slot 28's 28th record. The
+rx reset came 127.8 us after the lanes took slot 16 and 4.9 us after slot
+22's last request byte. After the tx reset in the records, slot 61 was
+counted once in 0x0018 or 0x001C and once in 0x001D, and one decisions
+area was evicted. In the settings_resets scenario the lane reset came 5.0
+us into the copy, after 473 of 2,048 words, and the noise write executed
+4.97 us after slot 25's last request byte, 77.4 us before the lanes took
+it.
+
+Open misses. The reference scenario's two link resets during a fault fail
+three checks. At 17,810 us (link 1 reset alone between fallback frames,
+130.1 us after the missing PPS) and at 19,880 us (link 0 reset in a fallback
+frame's payload, 100.4 us after the missing PPS), the link that was not reset
+did not send the fallback frame twice after the lock dropped, while the reset
+link did so 14.1 us after it. The specification's resets of one domain (sclk
+row) says that each link sends the fallback frame twice, the reset link as
+soon as it leaves reset, and does not make an exception for a reset during a
+fault, when both links already repeat the marked frame. The check that both
+links carry the same frames then failed at frame 95 (slot 195, flags 7,
+length 32 on both links), most likely on the sequence numbers after the
+reset, which we did not confirm. Each fault recovered as usual, and the frame
+in flight at link 0's reset was cut on both links. Not run: ``run.sh resets``
+and ``run.sh settings`` as committed (both scenarios side by side), and every
+``--bad`` run of the new steps, so no new check has yet been seen to fail on
+its planted input.
 
 Noise load. The load run on the files of commit 211bfe6 passed 1,433
 checks, none failed, in 47 ms simulated (684 s of simulation after an
