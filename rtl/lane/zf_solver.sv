@@ -89,6 +89,7 @@ module zf_solver
     // op generator loops (x outer, y inner, c column or diagonal) and the slot t within an op
     logic [3:0] x;
     logic [5:0] y;
+    logic [5:0] y_plus;
     logic [4:0] t;
     logic [3:0] c;
 
@@ -102,8 +103,24 @@ module zf_solver
     logic [8:0] receive_address;
     logic [35:0] receive_data;
 
-    assign group_ready = phase == RECEIVE;
+    // group_ready is a flop of its own, because it reaches the lane's stage
+    // register and the group FIFO's read side
+    logic receiving;
+
+    assign group_ready = receiving;
     assign group_take  = group_valid && group_ready;
+
+    // The noise is taken a cycle after the header, so the lane can look it
+    // up from its stage register. A group with members has at least two
+    // more words, so loaded is set before the last word picks the phase.
+    logic header_taken;
+
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
+            header_taken <= 1'b0;
+        else
+            header_taken <= group_take && receive_header;
+    end
 
     always_ff @(posedge clk or posedge reset_local) begin
         if (reset_local) begin
@@ -141,14 +158,16 @@ module zf_solver
     always_ff @(posedge clk) begin
         receive_address <= {3'd0, receive_column, receive_row};
         receive_data    <= {group_data[35:18], -group_data[17:0]};
+        if (header_taken) begin
+            noise_held <= noise;
+            loaded     <= noise != 0;
+        end
         if (group_take) begin
             if (receive_header) begin
                 problem    <= group_data[4:0];
                 count      <= group_last ? 4'd0 : group_data[8:5] > 4'd8 ? 4'd8 : group_data[8:5];
                 half       <= group_data[9];
                 flags      <= {2'd0, group_data[11:10]};
-                noise_held <= noise;
-                loaded     <= noise != 0;
             end else if (receive_member < count) begin
                 compact[receive_member[2:0]]   <= group_data[5:0];
                 candidate[receive_member[2:0]] <= group_data[11:6];
@@ -162,6 +181,7 @@ module zf_solver
     logic [1:0]   copy_cycle;
     logic         copy_active;
     logic         copy_done;
+    logic         copy_finish;
     logic [2:0]   copy_arrive;
     logic [5:0]   copy_arrive_index [2];
     logic [135:0] copy_word;
@@ -182,15 +202,17 @@ module zf_solver
             copy_cycle   <= '0;
             copy_arrive  <= '0;
             copy_bank    <= 3'd4;
+            copy_finish  <= 1'b0;
             chan_release <= 1'b0;
         end else begin
             chan_release <= 1'b0;
             copy_arrive  <= {copy_arrive[1:0], chan_rd_en};
+            copy_finish  <= copy_bank == 3'd3 && !copy_active && copy_arrive == 3'd0 && !copy_done;
             if (phase == IDLE) begin
                 copy_done  <= 1'b0;
                 copy_reads <= '0;
                 copy_cycle <= '0;
-            end else if (phase == RECEIVE && group_take && group_last) begin
+            end else if (group_take && group_last) begin
                 copy_active <= count != 0 && !receive_header;
                 if (count == 0 || receive_header) begin
                     copy_done    <= 1'b1;
@@ -208,7 +230,7 @@ module zf_solver
                 copy_bank <= '0;
             else if (copy_bank != 3'd4)
                 copy_bank <= copy_bank + 1'b1;
-            if (copy_bank == 3'd3 && !copy_active && copy_arrive == 3'd0 && !copy_done) begin
+            if (copy_finish) begin
                 copy_done    <= 1'b1;
                 chan_release <= 1'b1;
             end
@@ -229,6 +251,9 @@ module zf_solver
     end
 
     // bank b of the read holds port 8 b + row of member index / 8
+    // The bank select is registered in front of the channel memory's write
+    // port, so the copy writes a cycle after it selects, and copy_done
+    // follows its last write.
     logic [33:0] copy_bank_word;
 
     always_comb begin
@@ -238,9 +263,18 @@ module zf_solver
             2'd2:    copy_bank_word = copy_word[101:68];
             default: copy_bank_word = copy_word[135:102];
         endcase
-        copy_write   = copy_bank != 3'd4;
-        copy_address = {1'b1, copy_index[5:3], copy_bank[1:0], copy_index[2:0]};
-        copy_data    = {copy_bank_word[33], copy_bank_word[33:17], copy_bank_word[16], copy_bank_word[16:0]};
+    end
+
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
+            copy_write <= 1'b0;
+        else
+            copy_write <= copy_bank != 3'd4;
+    end
+
+    always_ff @(posedge clk) begin
+        copy_address <= {1'b1, copy_index[5:3], copy_bank[1:0], copy_index[2:0]};
+        copy_data    <= {copy_bank_word[33], copy_bank_word[33:17], copy_bank_word[16], copy_bank_word[16:0]};
     end
 
     // Memories
@@ -433,6 +467,7 @@ module zf_solver
     logic [3:0]        x_end_less;
     logic              has_ops;
     logic [3:0]        size_less;
+    logic [3:0]        size_less_two;
     logic [4:0]        shape_terms;
     logic [4:0]        shape_slots;
     logic [3:0]        members_left;
@@ -1500,6 +1535,7 @@ module zf_solver
     logic       resume_root_d;
     logic [3:0] x_d;
     logic [5:0] y_d;
+    logic [5:0] y_plus_d;
     logic [3:0] c_d;
     logic [3:0] x_end_d;
     logic       issuing_phase_d;
@@ -1516,6 +1552,7 @@ module zf_solver
         members_left_d  = members_left;
         barrier_d       = take ? 1'b0 : barrier_pending;
         y_d             = y;
+        y_plus_d        = y_plus;
         c_d             = c;
         x_end_d         = x_end;
         issuing_phase_d = issuing_phase;
@@ -1534,6 +1571,7 @@ module zf_solver
                     x_d             = '0;
                     members_left_d  = count;
                     y_d             = '0;
+                    y_plus_d        = 6'd1;
                     issuing_phase_d = 1'b1;
                     enter           = 1'b1;
                     if (receive_header || count == 0) begin
@@ -1556,6 +1594,7 @@ module zf_solver
                     x_d             = resume_x;
                     members_left_d  = resume_left;
                     y_d             = '0;
+                    y_plus_d        = 6'd1;
                     x_end_d         = resume_x_end;
                     issuing_phase_d = resume_issuing;
                     y_kind_d        = resume_kind;
@@ -1581,9 +1620,11 @@ module zf_solver
                     enter           = 1'b1;
                 end else if (take) begin
                     if (!y_last) begin
-                        y_d = y + 1'b1;
+                        y_d      = y_plus;
+                        y_plus_d = y_plus + 1'b1;
                     end else begin
-                        y_d = phase == UNIT ? 6'(x) + 1'b1 : 6'd0;
+                        y_d      = phase == UNIT ? 6'(x) + 1'b1 : 6'd0;
+                        y_plus_d = phase == UNIT ? 6'(x) + 6'd2 : 6'd1;
                         x_d = x + 1'b1;
                         members_left_d = members_left - 1'b1;
                         if (x_last) begin
@@ -1601,6 +1642,7 @@ module zf_solver
                                 x_d             = after_x;
                                 members_left_d  = after_left;
                                 y_d             = '0;
+                                y_plus_d        = 6'd1;
                                 x_end_d         = after_x_end;
                                 issuing_phase_d = after_issuing;
                                 y_kind_d        = after_kind;
@@ -1621,13 +1663,16 @@ module zf_solver
             members_left  <= '0;
             barrier_pending <= 1'b0;
             y             <= '0;
+            y_plus        <= 6'd1;
             c             <= '0;
             x_end         <= '0;
             issuing_phase <= 1'b0;
             y_kind        <= Y_ONCE;
             phase_age     <= '0;
+            receiving     <= 1'b0;
         end else begin
             phase         <= phase_d;
+            receiving     <= phase_d == RECEIVE;
             resume        <= resume_d;
             current       <= current_d;
             resume_root   <= resume_root_d;
@@ -1635,6 +1680,7 @@ module zf_solver
             members_left  <= members_left_d;
             barrier_pending <= barrier_d;
             y             <= y_d;
+            y_plus        <= y_plus_d;
             c             <= c_d;
             x_end         <= x_end_d;
             issuing_phase <= issuing_phase_d;
@@ -1651,10 +1697,20 @@ module zf_solver
     // The successor decode reads current, the phase or in a drain the phase it
     // resumes, from a flop of its own instead of through a multiplexer.
 `ifndef SYNTHESIS
+    // y_plus is checked only once a reset has set it, because a bench may
+    // clock the solver before its first reset
     /* verilator lint_off SYNCASYNCNET */
+    bit reset_seen;
+
+    initial reset_seen = 1'b0;
+
     always @(posedge clk) begin
+        if (reset_local)
+            reset_seen <= 1'b1;
         if (!reset && !reset_local && current != (phase == DRAIN ? resume : phase))
             $error("current phase %0d, phase %0d, resume %0d", current, phase, resume);
+        if (reset_seen && !reset && !reset_local && y_plus != y + 1'b1)
+            $error("y_plus %0d beside y %0d", y_plus, y);
     end
     /* verilator lint_on SYNCASYNCNET */
 `endif
@@ -1669,6 +1725,7 @@ module zf_solver
             has_ops    <= x < x_end;
         end
         size_less      <= size - 1'b1;
+        size_less_two  <= size - 4'd2;
         members_past_c <= size - c;
     end
 
@@ -1695,6 +1752,8 @@ module zf_solver
 
     // The last-op flags of the current indices are registered: they are formed for
     // the indices that a take will move to, so no compare sits behind the take.
+    // y_plus and size_less_two keep y + 1 and size - 2 in flops, so these
+    // compares need no adder in front of them either.
     logic [4:0] y_end_now;
     logic       y_last_now;
     logic       y_last_step;
@@ -1708,9 +1767,9 @@ module zf_solver
             default:   y_end_now = 5'd31;
         endcase
         y_last_now     = y_kind == Y_ONCE || y[4:0] == y_end_now;
-        y_last_step    = y_kind == Y_ONCE || y[4:0] + 1'b1 == y_end_now;
+        y_last_step    = y_kind == Y_ONCE || y_plus[4:0] == y_end_now;
         y_last_wrap    = y_kind == Y_ONCE
-                      || y_kind == Y_MEMBERS && (phase == UNIT ? x + 1'b1 : 4'd0) == size_less;
+                      || y_kind == Y_MEMBERS && (phase == UNIT ? x == size_less_two : size_less == 0);
         y_last_resumed = resume_kind == Y_ONCE || resume_kind == Y_ROW && resume_x == 0
                       || resume_kind == Y_MEMBERS && size_less == 0;
     end
@@ -1748,9 +1807,19 @@ module zf_solver
     logic signed [5:0] gain_a, gain_e, gain_f;
     logic              gain_word;
 
-    assign decision_start = phase == DRAIN && resume == EXPAND && fence
-                         || phase == RECEIVE && group_take && group_last && (receive_header || count == 0);
     assign decision_busy  = decision_word != 5'd17;
+
+    // The record starts a cycle after the expansion is entered, so the
+    // phase decode and the group stream stay out of the enables of the
+    // candidate read and the record's layer, which are placed across the
+    // lane. The record still ends long before the expansion.
+    always_ff @(posedge clk or posedge reset_local) begin
+        if (reset_local)
+            decision_start <= 1'b0;
+        else
+            decision_start <= phase == DRAIN && resume == EXPAND && fence
+                           || group_take && group_last && (receive_header || count == 0);
+    end
 
     // The layer of the record word (word - 1, or word - 9 for a gain word) and
     // its tests against K are registers that step with the word, so that the
