@@ -231,6 +231,21 @@ module link_sequencer #(
 
     assign fallback_active = !normal;
 
+    // A link reset that begins while fallback is already active owes both
+    // links an abort and the fallback frame again, as one that leaves normal
+    // mode does.
+    logic [1:0] reset_last;
+    logic       reset_begins;
+
+    assign reset_begins = (reset_seen & ~reset_last) != '0;
+
+    always_ff @(posedge tx_clk or posedge core_reset) begin
+        if (core_reset)
+            reset_last <= 2'b11;
+        else
+            reset_last <= reset_seen;
+    end
+
     always_ff @(posedge tx_clk or posedge core_reset) begin
         if (core_reset)
             count_recovery <= 1'b0;
@@ -431,6 +446,11 @@ module link_sequencer #(
                 fallback_pending <= 2'b11;
                 fallback_target  <= current_slot;
                 fallback_flags   <= FALLBACK_FLAGS | (good_seen ? 16'd0 : REFERENCE_FLAG);
+            end
+
+            if (!normal && reset_begins) begin
+                fallback_pending <= 2'b11;
+                fallback_abort   <= 2'b11;
             end
 
             // A link in reset is owed an abort and the fallback frame for
