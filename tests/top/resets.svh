@@ -953,13 +953,14 @@
         #(10_000_000.0);
         read_register(16'h0003, status, ok);
         force_link_lock(link, 1'b0);
-        check(ok && !status[4] && status[5],
-              $sformatf("%s: STATUS %08h while the link is in reset, reference bad and fallback active", name, status));
+        check(ok && !status[4] && status[5] != bad_input,
+              $sformatf("%s: STATUS %08h while the link is in reset, reference bad and fallback %s", name, status,
+                        bad_input ? "inactive" : "active"));
         start = $realtime;
         while (link_reset_fall[link].size() <= link_resets_before[link] && $realtime - start < SLOT_PS) #(100_000.0);
         check(link_reset_rise[link].size() == link_resets_before[link] + 1
               && link_reset_fall[link].size() == link_resets_before[link] + 1
-              && link_reset_rise[other].size() == link_resets_before[other],
+              && link_reset_rise[other].size() == link_resets_before[other] + int'(bad_input),
               $sformatf("%s: link %0d reset %0d times and link %0d %0d times", name, link,
                         link_reset_rise[link].size() - link_resets_before[link], other,
                         link_reset_rise[other].size() - link_resets_before[other]));
@@ -969,14 +970,16 @@
         one_link_reset_from.push_back(reset_at);
         one_link_reset_to.push_back(link_back + 5_000_000.0);
 
-        // The bad input expects the frames without the reference flag.
+        // The bad input expects fallback inactive in the reset, the other
+        // link reset too, the frames in flight whole, the frames without the
+        // reference flag and the other link marked only after the reset.
         for (int l = 0; l < 2; l++) begin
             LinkFrame cut, first, second;
             logic [15:0] flags_expected;
             flags_expected = bad_input ? 16'h0005 : 16'h0007;
             if (in_flight[l]) begin
                 cut = frame_at(l, reset_at);
-                check(cut != null && cut.aborted && is_fallback(cut),
+                check(cut != null && cut.aborted != bad_input && is_fallback(cut),
                       $sformatf("%s: link %0d fallback frame in flight at the reset cut", name, l));
             end
             first = first_frame_after(l, l == link ? link_back : reset_at);
@@ -988,7 +991,7 @@
                   $sformatf("%s: link %0d sends the fallback frame twice with flags %0h after link %0d's reset%s", name, l,
                             flags_expected, link, first == null ? "" : $sformatf(" (flags %0h)", first.flags)));
             if (l == other && first != null)
-                check(first.header_time < link_back,
+                check((first.header_time < link_back) != bad_input,
                       $sformatf("%s: link %0d marked %.3f us after link %0d's lock dropped, before it left reset", name, l,
                                 (first.header_time - reset_at) / 1.0e6, link));
             if (first != null)
