@@ -1638,10 +1638,11 @@ carried into it.
      - A 2-bit mask by weight buffer tag, set by a per-tag accepted pulse and
        cleared by the done, with the done handshake gated by the same
        lane reset synchronizer.
-     - built in lane_array. make resets on commit 4639ed7 (resets
-       scenario, 2,506 passed): the dp_alone step reads 0x001D right after
-       the reset and finds exactly 3 more. The one-cycle order has no
-       bench, since one flop now drives both the gate and the count
+     - built in lane_array. make resets on commits 4639ed7 and 6619df0
+       (resets scenario, 2,506 passed on each): the dp_alone step reads
+       0x001D right after the reset and finds exactly 3 more. The one-cycle
+       order has no bench, since one flop now drives both the gate and the
+       count
    * - 5
      - A closed slot waiting in the close crossing is dropped by a dp reset
        and counted nowhere, and at full load the next slot can wait there
@@ -1749,9 +1750,11 @@ to 7 are statements and test steps.
      - tests/unit/handshake_drop (a destination reset in half-cycle steps
        across a take on four clock pairs; a taken word was also judged
        dropped only for a reset at most 18.5 ns after the take), and make
-       resets, reset_windows scenario (1,331 passed): lane resets from 5.3 ns
-       before to 427.7 ns after a take, counted once at the port up to 1.0
-       ns, by neither side at 11.7 ns, once in the lanes from 22.3 ns on
+       resets, reset_windows scenario (1,331 passed on 4639ed7 and on
+       6619df0): lane resets from 5.3 ns before to 427.7 ns after a take,
+       counted once at the port up to 11.7 ns on 6619df0 (by neither side
+       at 11.7 ns on 4639ed7) and once in the lanes from 22.3 ns on. Its
+       bad input expects the 40-cycle reset counted twice and fails
    * - B3
      - A tx reset alone under load counts the slot in progress twice. Its
        later records collect in a new area that never completes, its done
@@ -1762,10 +1765,10 @@ to 7 are statements and test steps.
        none of the three counters, or in 0x0018 or 0x001C and again in
        0x001D when its area is evicted, possibly several slots later.
      - stated in interface.rst (Counters). make resets, reset_windows
-       scenario (1,331 passed): the tx reset at the fifth word of a record,
-       the counters read after three slots, the cut slot counted once in
-       0x0018 or 0x001C and once in 0x001D when two slots back to back
-       evicted its area
+       scenario (1,331 passed on 6619df0): the tx reset at the fifth word
+       of a record, the counters read after three slots, the cut slot
+       counted once in 0x0018 or 0x001C and once in 0x001D when two slots
+       back to back evicted its area
    * - B4
      - The area free at the edge misses records already past HEAD. A header
        taken the cycle before the edge claims the freed area in RESOLVE
@@ -1789,9 +1792,9 @@ to 7 are statements and test steps.
      - low
      - State it.
      - stated in the specification (resets of one domain). make resets,
-       reset_windows scenario (1,331 passed): a lane reset 0.5 us after the
-       28th record, decisions frame sent, no slot frame, 0x0017 and 0x001D
-       one more each, 0x0018 none
+       reset_windows scenario (1,331 passed on 6619df0): a lane reset 0.5
+       us after the 28th record, decisions frame sent, no slot frame, 0x0017
+       and 0x001D one more each, 0x0018 none
    * - B6
      - An rx reset alone frees a closed slot that the lanes have not
        accepted, and nothing counts it. A CONTROL write of bits 0 and 1
@@ -1800,9 +1803,9 @@ to 7 are statements and test steps.
      - State a third exception for slots closed but not accepted at an rx
        reset.
      - stated in interface.rst (Counters). make resets, reset_windows
-       scenario (1,331 passed): CONTROL bit 0 while a closed slot waits behind
-       two slots in the lanes, the slot counted nowhere and the two slots
-       and the next one whole
+       scenario (1,331 passed on 6619df0): CONTROL bit 0 while a closed
+       slot waits behind two slots in the lanes, the slot counted nowhere
+       and the two slots and the next one whole
    * - B7
      - The dp_alone step cannot show the slot at the port, because its
        waiting slot closes while dp is in reset and is accepted after the
@@ -1812,9 +1815,9 @@ to 7 are statements and test steps.
      - Hold a third closed slot in the close crossing by filling both link
        buffers, then reset and expect 0x001D + 3. Cross the accepted pulse
        once per tag.
-     - per-tag crossing built in lane_array. make resets on commit 4639ed7
-       (resets scenario, 2,506 passed): the dp_alone step with two slots in
-       the lanes and one at the port, 0x001D + 3
+     - per-tag crossing built in lane_array. make resets on commits 4639ed7
+       and 6619df0 (resets scenario, 2,506 passed on each): the dp_alone
+       step with two slots in the lanes and one at the port, 0x001D + 3
 
 
 Reviews of the serial fallback table copy

@@ -847,7 +847,9 @@ other link before the reset link leaves reset and the reset link after it.
 A fallback frame in flight at the reset must end aborted on both links. The
 frames from the lock drop to 5 us after the reset link leaves reset are left
 out of the check that both links carry the same frames. The bad input
-expects flags 5 there.
+plants one fault for each of these checks: fallback inactive in the reset,
+the other link reset as well, the frame in flight whole, flags 5, and the
+other link marked only after the reset link leaves reset.
 
 A late pulse is flagged as missing at its window's end and then arrives well
 formed, with the seconds that the image counted through the fault. It comes
@@ -1976,64 +1978,167 @@ confirm frame by frame.
 Runs on the merged code
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The resets and reference runs were repeated on commit 4639ed7 as it was
-merged, and the new scenarios ran on the bench of this page with that RTL,
-from one binary built with the resets run's options (the reference scenario
-too, since the run's options change only the C++ optimization):
+The new scenarios were first run on commit 4639ed7, before the lane and
+tx_clk retiming, from one binary built with the resets run's options (the
+reference scenario too, since the run's options change only the C++
+optimization). There reset_windows passed 1,331 checks, settings_resets 572,
+and the reference scenario with the two link resets failed 3 of 2,935. The
+branch was then merged with commit 9c2ebba, which carries the retiming
+(merge commit 6619df0), and the link sequencer was changed as described
+below (commit 647f711, with the bench's new plants in 632ac5d). The runs on
+those commits:
 
-==================================  ===================  =========  ==========
-Run                                 Result               Simulated  Simulation
-==================================  ===================  =========  ==========
-``run.sh resets`` (resets only)     2,506 passed         15.1 ms    1,209 s
-``run.sh reference``, before the    2,233 passed         17.5 ms    333 s
-two link resets
-reset_windows scenario              1,331 passed         8.5 ms     604 s
-settings_resets scenario            572 passed           6.5 ms     not timed
-reference scenario with the two     2,932 passed,        21.7 ms    1,463 s
-link resets                         3 failed
-==================================  ===================  =========  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 11 13
 
-The resets run gave 9 checks fewer than the 2,515 of branch commit 3fb6ef6,
-and no step failed. We did not trace the difference.
+   * - Run
+     - Commit
+     - Result
+     - Simulated
+     - Simulation
+   * - ``make resets``, resets scenario
+     - 6619df0
+     - 2,506 passed
+     - 15.1 ms
+     - 2,024 s
+   * - ``make resets``, reset_windows scenario
+     - 6619df0
+     - 1,331 passed
+     - 8.5 ms
+     - 1,126 s
+   * - ``make resets``, resets scenario
+     - 632ac5d
+     - 2,506 passed
+     - 15.1 ms
+     - 2,074 s
+   * - ``make resets``, reset_windows scenario
+     - 632ac5d
+     - 1,331 passed
+     - 8.5 ms
+     - 1,123 s
+   * - reset_windows scenario, bad input
+     - 632ac5d
+     - 1,325 passed, 6 failed
+     - 8.5 ms
+     - 1,131 s
+   * - ``make settings``, settings scenario
+     - 632ac5d
+     - 917 passed
+     - 6.7 ms
+     - 856 s
+   * - ``make settings``, settings_resets scenario
+     - 632ac5d
+     - 572 passed
+     - 4.3 ms
+     - 570 s
+   * - settings_resets scenario, bad input
+     - 632ac5d
+     - 565 passed, 8 failed
+     - 6.2 ms
+     - 823 s
+   * - ``make top-short``
+     - 632ac5d
+     - 430 passed
+     - 1.7 ms
+     - 225 s
+   * - ``tests/unit/timing_smoke/run.sh``
+     - 647f711
+     - 60 passed
+     - none
+     - 98 s in all
 
-In the reset_windows scenario the lane resets at an acceptance gave:
+``make reference`` builds with -Os and without the file split, and its
+C++ compile ran for 68 minutes on 6619df0 and 50 minutes on 632ac5d under
+the machine's load without ending, so both were stopped. The reference
+scenario then ran from the binary that ``make resets`` had built on
+632ac5d, as on 4639ed7. ``make reference`` as committed has not been run on
+the merged code, and the reference scenario has not been run on 6619df0,
+so the miss below was last seen on the sequencer of 4639ed7.
+
+The bad inputs were run from the binaries that ``make resets`` and ``make
+settings`` had built, alongside them. Each new plant failed. In the
+reset_windows scenario the waiting slot expected in 0x001D failed its count
+check, slot 28 expected lost whole failed twice (its decisions frame was
+sent), the reset 427.7 ns after slot 55's acceptance failed its expected
+double count, and the cut slot expected in 0x0017 failed the three-slot
+count check. The sixth failure is that step's own register answer (response
+0x802C, byte 47), whose expected counters follow the plant. In the
+settings_resets scenario slot 16 expected whole failed five checks (the
+counts, its decisions frame, the frame on each link and its latency), and
+slot 25 expected with slot 22's results failed its decisions and both
+links' weights.
+
+In the reset_windows scenario on 6619df0 the lane resets at an acceptance
+gave:
 
 ===========================  ======  ====  ==============  ==============
 Offset from the take edge    Slot    0x1D  At the port     In the lanes
 ===========================  ======  ====  ==============  ==============
--5.3 ns (half a cycle)       34      +1    1               0
-1.0 ns                       37      +1    1               0
-11.7 ns                      40      +0    0               0
+-5.3, 1.0 and 11.7 ns        34-40   +1    1               0
 22.3, 33.0, 54.3 ns          43-49   +1    0               1
 107.7, 427.7 ns              52, 55  +1    0               1
 ===========================  ======  ====  ==============  ==============
 
-Slot 40 was counted by neither side, which the first exception allows. The
-lane reset after the records came 0.5 us after slot 28's 28th record. The
-rx reset came 127.8 us after the lanes took slot 16 and 4.9 us after slot
-22's last request byte. After the tx reset in the records, slot 61 was
-counted once in 0x0018 or 0x001C and once in 0x001D, and one decisions
-area was evicted. In the settings_resets scenario the lane reset came 5.0
-us into the copy, after 473 of 2,048 words, and the noise write executed
-4.97 us after slot 25's last request byte, 77.4 us before the lanes took
-it.
+On 4639ed7 the reset 11.7 ns after the take edge (slot 40) was counted by
+neither side, and on the retimed code it was counted at the port. Both are
+allowed by the first exception. The lane reset after the records came 0.5
+us after slot 28's 28th record. The rx reset came 127.8 us after the lanes
+took slot 16 and 4.9 us after slot 22's last request byte. After the tx
+reset in the records, slot 61 was counted once in 0x0018 or 0x001C and
+once in 0x001D, and one decisions area was evicted.
+In the settings_resets scenario on 632ac5d the lane reset came 5.0 us
+into the copy, after 473 of 2,048 words, and the noise write executed 4.97
+us after slot 25's last request byte, 77.4 us before the lanes took it, as
+on 4639ed7.
 
-Open misses. The reference scenario's two link resets during a fault fail
-three checks. At 17,810 us (link 1 reset alone between fallback frames,
-130.1 us after the missing PPS) and at 19,880 us (link 0 reset in a fallback
-frame's payload, 100.4 us after the missing PPS), the link that was not reset
-did not send the fallback frame twice after the lock dropped, while the reset
-link did so 14.1 us after it. The specification's resets of one domain (sclk
-row) says that each link sends the fallback frame twice, the reset link as
-soon as it leaves reset, and does not make an exception for a reset during a
-fault, when both links already repeat the marked frame. The check that both
-links carry the same frames then failed at frame 95 (slot 195, flags 7,
-length 32 on both links), most likely on the sequence numbers after the
-reset, which we did not confirm. Each fault recovered as usual, and the frame
-in flight at link 0's reset was cut on both links. Not run: ``run.sh resets``
-and ``run.sh settings`` as committed (both scenarios side by side), and every
-``--bad`` run of the new steps, so no new check has yet been seen to fail on
-its planted input.
+Fallback frames at a link reset during a fault. On 4639ed7 both link
+resets of the reference scenario failed the check that the link which was
+not reset sends the fallback frame twice, at 17,810 us (link 1 reset alone
+between fallback frames, 130.1 us after the missing PPS) and at 19,880 us
+(link 0 reset in a fallback frame's payload, 100.4 us after it). The reset
+link was marked again 14.1 us after its lock dropped, as it should be, and
+the other link sent no frame at all until the check, 10 us after the reset
+link left reset. The check that both links carry the same frames then
+failed at frame 95 (slot 195, flags 7, length 32 on both links), behind
+the frame that one link had sent and the other had not.
+
+The cause is in link_sequencer. In normal mode a link reset raises
+wants_fallback, and enter_fallback owes both links an abort and the
+fallback frame. The framer sends two fallback frames for an abort command
+and one for a plain fallback command. During a reference fault the
+sequencer is already out of normal mode, so enter_fallback does not act
+again, and only the loop that marks a link in reset owes that link its
+abort. The other link kept its single fallback frame per slot boundary, and
+in the short cell's 100 us slot the next boundary came 70 us or more after
+the reset.
+
+The specification's sclk row gives the rule for a reset of either link
+with no condition on the mode: the other link's frame in flight is aborted
+at once and each link sends the fallback frame twice, the reset link as
+soon as it leaves reset. The sequencer paragraph lists a link reset with
+the other causes after which an abort and the fallback frame are commanded
+on each link. Only the words "without the reference fault flag" are
+written for a reset in normal mode, and they concern the flags alone. We
+therefore took the RTL to be wrong. The sequencer now keeps reset_seen of
+the cycle before, and in the cycle in which a link reset begins while
+fallback is active it owes both links an abort and the fallback frame, with
+the target and flags of the slot's fallback frame. In normal mode nothing
+changes, because enter_fallback acts in that same cycle. The extra abort
+reaches a link only while fallback is active and its entry abort has been
+served, so it never cuts a slot frame or changes who holds a weight
+buffer, and no register counts it. The protocol models, which follow the
+sequencer before this change, were not run again.
+
+The reference scenario and its bad input were still running on 632ac5d
+when this page was written, so the fix has not yet been seen to pass the
+two link resets during a fault, and the checks stay in until it does. With
+the fix the timing smoke test and the short run pass, and the resets
+scenario, whose link resets (both links during a fault through CONTROL bit
+2, and each link alone in normal mode) the fix could touch, gives the 2,506
+of 6619df0, with the other link marked 0.24 us after a lone link's lock
+dropped as before. The resets and settings scenarios' own bad inputs were
+not run again.
 
 Noise load. The load run on the files of commit 211bfe6 passed 1,433
 checks, none failed, in 47 ms simulated (684 s of simulation after an
@@ -2103,26 +2208,23 @@ Not covered
 * Pairs other than the model's five worst and their mirrors, three slots
   sent back to back, and a codebook copy or a settings write inside a pair.
   The unit limits (the model's 1,499.6 us) cannot be set at top level.
-* A reset of one link alone during a reference fault (case 5 of the
-  protocol models). The resets run resets both links during a fault, and
-  each link alone outside one. A lane reset during the codebook copy, a
-  link reset in a fallback frame, a tx reset during a management frame or
-  a flash command, and any access in the first cycle after a sel reset,
-  which has no input at the ports.
+* A reference fault that begins while one link is in reset (case 5 of the
+  protocol models). The reference run resets one link alone only after
+  its fault has begun. A tx reset during a management frame or a flash
+  command, and any access in the first cycle after a sel reset, which has
+  no input at the ports.
 * A reset of tx alone from a cause inside the image, which has none. The
   runs force it, and they make the request of dp or sel alone by forcing
   its synchronizer's input (see Domain resets).
-* A lane reset within a few cycles of an acceptance, after a slot's 28
-  records are in, or while a done overtakes its slot's last record, and an
-  rx reset with a closed slot at the lanes' port (see Lost slots).
+* A lane reset while a done overtakes its slot's last record, which no
+  traffic was found to make (see Resets in the crossing windows).
 * The PHY's in-band status, and a loss of the PHY link while rx_clk keeps
   running.
-* Settings written while a closed slot waits for the lanes, which must
-  take the new values at its acceptance, and a commit in the same few
-  cycles as an acceptance. Nothing at the ports shows when a slot has been
-  accepted (CODEBOOK_COMMIT shows only that a copy has ended), so a floor
-  written right after a slot's requests can apply to that slot or to the
-  next one.
+* A commit in the same few cycles as an acceptance, and settings other
+  than the noise pair written while a closed slot waits. Nothing at the
+  ports shows when a slot has been accepted (CODEBOOK_COMMIT shows only
+  that a copy has ended), so a floor written right after a slot's requests
+  can apply to that slot or to the next one.
 * A forced fallback entered between frames or during a reference fault,
   FALLBACK writes while a fallback frame is in flight, and a force written
   in the same frame as its release.
