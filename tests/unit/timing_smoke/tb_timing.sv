@@ -963,6 +963,8 @@ module tb_timing #(
     longint boundary_cycles[$];
     longint recovery_cycle = -1, recovery_tick_cycle = -1, recovery_flywheel_cycle = -1;
     longint done_first_cycle = -1;
+    longint copy_end_cycle = -1;
+    logic   copy_end_seen = 1'b0;
     logic   tick_taken = 1'b0, tick_taken_earlier = 1'b0;
     int     normal_fallback_commands = 0, recovery_commands = 0, copy_commands = 0;
 
@@ -981,6 +983,9 @@ module tb_timing #(
         end
         if (slot_done_valid && done_first_cycle < 0)
             done_first_cycle = tx_cycle;
+        if (copy_end_seen && !sequencer.table_pending)
+            copy_end_cycle = tx_cycle;
+        copy_end_seen = sequencer.table_pending;
 
         // fallback and abort commands decided from the recovery boundary on,
         // and those decided in normal mode
@@ -1201,6 +1206,73 @@ module tb_timing #(
             fail($sformatf("the hold could not be put over a boundary in %0d tries", MEETING_TRIES));
     endtask
 
+    // The same hold, with the slot's valid rising in the given cycle against
+    // the cycle in which the delayed copy's last word is written and
+    // table_pending falls. The aim is corrected by the offset measured.
+    task automatic slot_done_at_copy_end(input int offset);
+        longint aim, release_cycle, end_before;
+        int     slots_before[2], returns_before, late_before, commands_before, boundary_count;
+        int     copy_length;
+        bit     placed;
+        placed      = 1'b0;
+        copy_length = 19;
+        for (int attempt = 0; attempt < MEETING_TRIES && !placed; attempt++) begin
+            wait_slots(0.3);
+            @(negedge tx_clk);
+            aim = boundary_cycles[boundary_cycles.size() - 1] + boundary_cycles[boundary_cycles.size() - 1]
+                  - boundary_cycles[boundary_cycles.size() - 2];
+            boundary_count  = boundary_cycles.size();
+            slots_before    = '{commands_seen[0][0], commands_seen[1][0]};
+            returns_before  = returns;
+            late_before     = late;
+            commands_before = copy_commands;
+            end_before      = copy_end_cycle;
+
+            while (tx_cycle < aim - 5)
+                @(negedge tx_clk);
+            table_settled = 1'b0;
+            release_cycle = aim + 40;
+            while (tx_cycle < release_cycle)
+                @(negedge tx_clk);
+            table_settled = 1'b1;
+            done_first_cycle = -1;
+            while (tx_cycle < release_cycle + copy_length + offset)
+                @(negedge tx_clk);
+            offer_slot(bad ? current_slot : current_slot + 16'd2);
+
+            wait_slots(0.4);
+            if (slot_done_valid) begin
+                fail("finished slot never taken");
+                return;
+            end
+            if (boundary_cycles.size() <= boundary_count || boundary_cycles[boundary_count] < aim - 4
+                    || boundary_cycles[boundary_count] >= release_cycle || copy_end_cycle == end_before) begin
+                if (debug)
+                    $display("%0t hold missed the boundary", $realtime);
+                continue;
+            end
+            if (done_first_cycle - copy_end_cycle != offset) begin
+                if (debug)
+                    $display("%0t aim %0d, slot done %0d cycles from the copy's end", $realtime, offset,
+                             done_first_cycle - copy_end_cycle);
+                copy_length = copy_length + offset - int'(done_first_cycle - copy_end_cycle);
+                continue;
+            end
+            placed = 1'b1;
+            if (commands_seen[0][0] != slots_before[0] + 1 || commands_seen[1][0] != slots_before[1] + 1
+                    || returns != returns_before + 1 || late != late_before || copy_commands != commands_before)
+                fail($sformatf("slot done %0d cycles from the delayed copy's end: %0d and %0d slot frames on the links, %0d buffers returned, %0d late, %0d commands while a copy was owed",
+                               offset, commands_seen[0][0] - slots_before[0], commands_seen[1][0] - slots_before[1],
+                               returns - returns_before, late - late_before, copy_commands - commands_before));
+            else
+                $display("slot done %0d cycles from the delayed copy's end (%0d cycles after the hold): slot frame on both links, no command while the copy was owed, buffer returned",
+                         offset, copy_end_cycle - release_cycle);
+        end
+        if (!placed)
+            fail($sformatf("a finished slot could not be put %0d cycles from a delayed copy's end in %0d tries",
+                           offset, MEETING_TRIES));
+    endtask
+
     task automatic sweep_group();
         begin_case("first lock by the pair rule");
         wait_boundaries(2);
@@ -1217,6 +1289,12 @@ module tb_timing #(
         for (int offset = -3; offset <= 3; offset++) begin
             begin_case($sformatf("finished slot %0d cycles from the start of a delayed copy", offset));
             slot_done_at_delayed_copy(offset);
+            end_case();
+        end
+
+        for (int offset = -3; offset <= 3; offset++) begin
+            begin_case($sformatf("finished slot %0d cycles from the end of a delayed copy", offset));
+            slot_done_at_copy_end(offset);
             end_case();
         end
 

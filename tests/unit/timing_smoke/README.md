@@ -11,7 +11,7 @@ that its own checks must reject, and passes only when they do.
 |---|---|---|
 | locked | 10 slots of 1,000 cycles | faults while locked, late pulses after a missing one, short outages, forced fallback |
 | outages | 2 slots of 520 cycles | power-on glitch, outages of 4,000 and 6,000 s |
-| sweeps | 10 slots of 1,000 cycles | finished slots 3 cycles before to 3 after a slot boundary and after the start of a delayed copy, recovery ticks 1 to 25 cycles after a flywheel boundary |
+| sweeps | 10 slots of 1,000 cycles | finished slots 3 cycles before to 3 after a slot boundary and after the start and the end of a delayed copy, recovery ticks 1 to 25 cycles after a flywheel boundary |
 
 The outage group uses the shortest slot that slot_timing accepts (more than
 twice its 256-cycle accept limit), so that its 28,000 s of outage take about
@@ -86,7 +86,10 @@ is predicted from the tick spacing, and a miss is tried again a slot later.
 The same slot is then offered 3 cycles before to 3 cycles after the start of
 a delayed copy: the bench holds table_settled low from 5 cycles before the
 boundary to 40 cycles after it, as the register bridge does while a frame
-writes FALLBACK, and the copy starts when it rises.
+writes FALLBACK, and the copy starts when it rises. Last, the slot is offered
+3 cycles before to 3 cycles after the cycle in which that delayed copy writes
+its last word and table_pending falls, 19 cycles after table_settled rises.
+The offset is read back from table_pending, and a miss corrects the aim.
 
 After a missing PPS the flywheel runs on from the last tick, and the recovery
 tick a second later follows its last boundary by the drift. The bench sets
@@ -100,10 +103,13 @@ boundary and the flywheel boundary's own frame was commanded before it.
 |---|---|---|
 | finished slot at the boundary | a slot whose target has begun, dropped as late | 7 passed |
 | finished slot at a delayed copy | as above | not run, the port came with the change |
+| finished slot at the end of a delayed copy | as above | not run, added later |
 | recovery tick after a flywheel boundary | force fallback for one cycle after each recovery | 23 passed, offsets 1 and 2 fail with one fallback command each in normal mode |
 
 With the table copied word by word and the owed fallback frame cleared at
-recovery, every sweep passes, 40 cases in all. On that sequencer with
+recovery, every sweep passes, 40 cases in all. With the cases at the end of a
+delayed copy the group has 47 cases, and all pass. Their bad input fails each
+of the seven with the slot dropped as late and no slot frame. On that sequencer with
 take_slot testing `!copy_running` in place of `!table_pending`, which lets a
 slot leave while a copy is owed and in the cycle a copy starts, the slots 1
 cycle before and at the boundary and 3 to 1 cycles before the delayed copy
