@@ -1,7 +1,6 @@
 #!/bin/bash
 # FALLBACK frames against the table copy, on the register bridge and link sequencer: run.sh [--bad]
-# --bad builds the bench with table_settled held high, and with it low after a
-# tx reset, and each must fail.
+# --bad builds the bench with each of its planted faults, and each must fail.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -11,7 +10,7 @@ cd "$root" || exit 1
 
 case ${1:-} in
     "") modes=(0) ;;
-    --bad) modes=(1 2) ;;
+    --bad) modes=(1 2 3 4) ;;
     *) echo "usage: tests/unit/fallback_copy/run.sh [--bad]" >&2; exit 2 ;;
 esac
 
@@ -24,7 +23,7 @@ fail() {
 caught=0
 for mode in "${modes[@]}"; do
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
-        --top-module tb_fallback_copy -GSETTLED=$mode -Irtl \
+        --top-module tb_fallback_copy -GPLANT=$mode -Irtl \
         rtl/mimo_pkg.sv rtl/common/*.sv rtl/ethernet/crc32_pkg.sv rtl/ethernet/ethernet_ram.sv \
         rtl/ethernet/header_select.sv rtl/ethernet/register_bridge.sv rtl/timing/link_sequencer.sv \
         tests/top/models/DP16KD.sv tests/unit/fallback_copy/tb_fallback_copy.sv \
@@ -48,10 +47,10 @@ for mode in "${modes[@]}"; do
 
     grep -E "FAIL|^error" "$log" | head -n 6
     if [[ $result =~ \ [1-9][0-9]*\ failed ]]; then
-        echo "table_settled mode $mode: the checks failed as they must ($result)"
+        echo "planted fault $mode: the checks failed as they must ($result)"
         caught=$((caught + 1))
     else
-        echo "table_settled mode $mode: not caught ($result)"
+        echo "planted fault $mode: not caught ($result)"
     fi
 done
 echo "fallback_copy --bad: $caught of ${#modes[@]} planted faults caught"

@@ -1,9 +1,11 @@
 // Register bridge and link sequencer with FALLBACK frames swept over the table copy
 `timescale 1ns/1ps
 module tb_fallback_copy #(
-    // 0: table_settled from the bridge, 1: held high (no interlock),
-    // 2: low from a tx reset until the next frame applies
-    parameter int SETTLED = 0
+    // planted faults: 0 none, 1 table_settled held high (no interlock),
+    // 2 table_settled low from a tx reset until the next frame applies,
+    // 3 fallback commands held only while a copy runs, not while one is
+    // owed, 4 link 1's copy enables held off while link 1 is in reset
+    parameter int PLANT = 0
 );
     import mimo_pkg::*;
 
@@ -57,7 +59,12 @@ module tb_fallback_copy #(
             reset_low <= 1'b0;
     end
 
-    assign table_settled = SETTLED == 1 ? 1'b1 : SETTLED == 2 ? bridge_settled && !reset_low : bridge_settled;
+    assign table_settled = PLANT == 1 ? 1'b1 : PLANT == 2 ? bridge_settled && !reset_low : bridge_settled;
+
+    if (PLANT == 3) begin : gen_old_rule
+        initial force sequencer.fallback_allowed = !sequencer.copy_running && !sequencer.enter_fallback
+                                                   && !sequencer.slot_tick && !sequencer.boundary;
+    end
 
     // sequencer, always in fallback, so every boundary copies the table and
     // commands a fallback frame on both links
@@ -67,6 +74,7 @@ module tb_fallback_copy #(
     logic [15:0]            command_target;
     logic [1:0][15:0][31:0] fallback_weights;
     logic                   slot_tick;
+    logic [1:0]             link_in_reset = 2'b00;
 
     link_sequencer #(.CYCLES_PER_SLOT(SLOT_CYCLES), .SLOTS_PER_SECOND(10)) sequencer (
         .tx_clk, .tx_reset,
@@ -76,7 +84,7 @@ module tb_fallback_copy #(
         .buffer_return_valid(), .buffer_return_id(),
         .table_settled, .table_word, .copy_running, .fallback_weights,
         .command_valid, .command_ready, .command_kind, .command_target, .command_buffer(),
-        .command_flags(), .buffer_done('0), .link_in_reset(2'b00),
+        .command_flags(), .buffer_done('0), .link_in_reset,
         .current_slot(), .seconds(), .slot_in_second(), .seconds_valid(), .slot_tick, .second_tick(),
         .fallback_active(), .count_slot_frame(), .count_fallback_frame(), .count_abort(),
         .count_late_drop(), .count_fallback_drop(), .count_recovery()
@@ -198,7 +206,8 @@ module tb_fallback_copy #(
                 ready_hold[l] = 4;
             else if (ready_hold[l] > 0)
                 ready_hold[l]--;
-            command_ready[l] = ready_hold[l] == 0 && !(cycle >= busy_from && cycle < busy_until);
+            command_ready[l] = ready_hold[l] == 0 && !(cycle >= busy_from && cycle < busy_until)
+                               && !link_in_reset[l];
         end
     end
 
@@ -209,7 +218,11 @@ module tb_fallback_copy #(
             response_done <= 1'b1;
     end
 
-    // A register frame that writes all 32 FALLBACK entries with its version
+    // A register frame that writes all 32 FALLBACK entries with its
+    // version: link 0's 16, then 12 reads (24 cycles of execution), then
+    // link 1's 16, so that a copy between the groups would mix the links
+    localparam int OPERATIONS = 44;
+
     logic [16:0] words [$];
 
     task automatic build_frame(input int version);
@@ -222,12 +235,16 @@ module tb_fallback_copy #(
         words.push_back({1'b0, 16'(version)});
         words.push_back({1'b0, 16'h0000});
         words.push_back({1'b0, 16'h0000});
-        words.push_back({1'b0, 8'd32, 8'h00});
-        for (int a = 0; a < 32; a++) begin
+        words.push_back({1'b0, 8'(OPERATIONS), 8'h00});
+        for (int n = 0; n < OPERATIONS; n++) begin
             logic [31:0] data;
-            data = entry_word(version, a);
-            words.push_back({1'b0, 8'h01, 8'h00});
-            words.push_back({1'b0, 16'(16'h0040 + a)});
+            int          entry;
+            bit          read;
+            read  = n >= 16 && n < 28;
+            entry = n < 16 ? n : read ? n - 16 : n - 12;
+            data  = read ? '0 : entry_word(version, entry);
+            words.push_back({1'b0, read ? 8'h02 : 8'h01, 8'h00});
+            words.push_back({1'b0, 16'(16'h0040 + entry)});
             words.push_back({1'b0, data[31:16]});
             words.push_back({1'b0, data[15:0]});
         end
@@ -267,10 +284,10 @@ module tb_fallback_copy #(
             @(negedge tx_clk);
     endtask
 
-    // The frame takes 137 words and completes a cycle after its last, so
-    // it is started 138 cycles ahead of the completion aimed at. A try
+    // The frame takes 185 words and completes a cycle after its last, so
+    // it is started 186 cycles ahead of the completion aimed at. A try
     // that misses its cycle is repeated in the next slot.
-    localparam int FRAME_LEAD = 138;
+    localparam int FRAME_LEAD = 9 + 4 * OPERATIONS + 1;
 
     int passed = 0;
     int failed = 0;
@@ -334,6 +351,57 @@ module tb_fallback_copy #(
                     got == offset && copy_version[0] == frame_count);
     endtask
 
+    // Frame A is applied well inside a slot, after that slot's copy, and
+    // frame B completes at the given offset from the next pass start. The
+    // boundary's commands must carry A at least.
+    task automatic pair_try(input int offset);
+        int tick;
+        int pass_start;
+        int got;
+        int version;
+        quiet_boundary(tick);
+        pass_start = tick + SLOT_CYCLES + pass_delay;
+        wait_cycle(tick + 40);
+        send_frame();
+        wait_applied();
+        wait_cycle(pass_start + offset - FRAME_LEAD);
+        send_frame();
+        wait_applied();
+        got = frame_complete[frame_count - 1] - pass_start;
+        wait (copy_tick[0] == tick + SLOT_CYCLES && copy_tick[1] == tick + SLOT_CYCLES);
+        version = copy_version[0];
+        quiet_boundary(tick);
+        finish_case($sformatf("frames A and B: B complete %0d cycles from the pass start, boundary's copy version %0d (A %0d, B %0d)",
+                              got, version, frame_count - 1, frame_count),
+                    got == offset);
+    endtask
+
+    // A frame applied in the slot, then link 1 held in reset from the given
+    // cycle against the next boundary for 60 cycles, over its copy. Link 1's
+    // commands after its reset must carry the same table as link 0's.
+    task automatic link_reset_try(input int start);
+        int tick;
+        int boundary;
+        quiet_boundary(tick);
+        boundary = tick + SLOT_CYCLES;
+        wait_cycle(tick + 40);
+        send_frame();
+        wait_applied();
+        wait_cycle(boundary + start);
+        link_in_reset[1] = 1'b1;
+        if (PLANT == 4)
+            force sequencer.gen_copy[1].link_enable = '0;
+        wait_cycle(boundary + start + 60);
+        link_in_reset[1] = 1'b0;
+        if (PLANT == 4)
+            release sequencer.gen_copy[1].link_enable;
+        wait (copy_tick[1] >= boundary && cycle > boundary + start + 80);
+        quiet_boundary(tick);
+        finish_case($sformatf("link 1 reset from %0d to %0d cycles after the boundary: links hold versions %0d and %0d of %0d",
+                              start, start + 60, copy_version[0], copy_version[1], frame_count),
+                    copy_version[0] == frame_count && copy_version[1] == frame_count);
+    endtask
+
     string reset_point;
     int    reset_at = -1;
 
@@ -392,17 +460,25 @@ module tb_fallback_copy #(
         // frame completion from 2 cycles before a pass to 2 after it ends,
         // first with the crossings still and then held busy for 12 cycles
         // from the boundary, which delays the pass
-        for (int offset = -4; offset <= 22; offset++)
+        for (int offset = -4; offset <= 40; offset++)
             sweep_try("sweep", offset, 0);
-        for (int offset = -4; offset <= 30; offset++)
+        for (int offset = -4; offset <= 40; offset++)
             sweep_try("sweep with busy crossings", offset, 12);
+
+        // frame A answered in the slot, frame B in flight at the boundary
+        for (int offset = -6; offset <= 4; offset++)
+            pair_try(offset);
+
+        // link 1 in reset over the boundary after a table change
+        for (int start = -20; start <= 10; start += 5)
+            link_reset_try(start);
 
         // tx resets while the frame is received, held and executed
         reset_try("while the frame is received", 60, 1'b0);
-        reset_try("at the frame's last word", 137, 1'b0);
-        reset_try("while the frame is held by a pass", 142, 1'b1);
-        reset_try("while the frame executes", 170, 1'b0);
-        reset_try("in the last cycles of execution", 205, 1'b0);
+        reset_try("at the frame's last word", FRAME_LEAD - 1, 1'b0);
+        reset_try("while the frame is held by a pass", FRAME_LEAD + 6, 1'b1);
+        reset_try("while the frame executes", FRAME_LEAD + 40, 1'b0);
+        reset_try("in the last cycles of execution", FRAME_LEAD + 90, 1'b0);
 
         $display("fallback_copy: %0d passed, %0d failed (%0d commands checked)", passed, failed, commands_seen);
         $finish;
