@@ -347,7 +347,9 @@ Status of these findings on the design as built:
     frame of interface.rst; run and passed. No two-operation frame is sent
 4   fixed (register frames run after a good FCS); ``make top-short`` sends a
     bad-FCS settings frame; run and passed
-5   fixed (CUTOFF applies at once); directed test not yet built
+5   fixed (CUTOFF applies at once); tests/unit/cutoff_change lowers CUTOFF
+    from 4 to 1 and raises it again in traffic, with each request at the
+    minimum gap behind its write; run and passed
 6   fixed (nearest second, round(outage x 100e-6)); tests/unit/timing_smoke;
     run and passed
 7   specified; rx reset in ``make top-short``, lane, link, link 0 and tim
@@ -356,13 +358,16 @@ Status of these findings on the design as built:
     races, all fixed as built (verification.rst, "Protocol models")
 8   fixed (only the pair rule locks after power-on); tests/unit/timing_smoke;
     run and passed
-9   fixed (abort and fallback twice); tests/unit/link_framer_smoke; the
-    flipped-bit receiver case not yet built
+9   fixed (abort and fallback twice); tests/unit/link_framer_smoke, and
+    tests/unit/link_abort_flip flips each bit of the first abort word (mark
+    at most 144 ns after the command); run and passed
 10  fixed (a CUTOFF of 0 is refused); tests/unit/ethernet_port_smoke
 11  fixed (status in each operation); tests/unit/ethernet_port_smoke
 12  fixed (reply to the last good frame's source); ``make top-short``
     compares every response byte; run and passed
-13  fixed (held word across the crossing); crossing test not yet built
+13  fixed (held word across the crossing); tests/unit/slot_cross steps the
+    slot number through all 65,536 values at random phase with 6 ns of bit
+    skew; run and passed
 ==  =========================================================================
 
 We checked these areas and found them sound. The pin table agrees with the
@@ -880,8 +885,10 @@ written, synthesized or simulated.
      - high
      - Keep the next frame out of execution until the copy ends, at most
        32 cycles (1,100 + 32 cycles against the 1,488-cycle response time).
-     - not yet built (bridge bench with back-to-back frames at the
-       smallest gap)
+     - cannot happen as built: the bridge has no copy from a written to an
+       applied table, and FALLBACK reads come from their own 32 x 32 LUT RAM
+       (register_bridge, "FALLBACK copy for reads"), whose read port no copy
+       uses
    * - 2
      - A register frame ends at boundary + 1 to + 32 while the sequencer is
        copying the applied table. Its busy level only stops the sequencer
@@ -892,14 +899,20 @@ written, synthesized or simulated.
      - Interlock both copies, and hold both tables as 16 x 64 (port q of
        both links in one entry), so each copy takes 16 cycles and both
        links always get one version.
-     - not yet built (sweep of the frame end over boundary + 0 to + 40)
+     - tests/unit/fallback_copy, frames that complete 4 cycles before to 40
+       after the pass start, with the crossings still and busy, each copy
+       whole and equal on both links (seen to fail with table_settled held
+       high)
    * - 3
      - After a tx reset the LUT RAMs keep stale words. If the valid mask is
        copied in one step while the data go entry by entry, stale words read
        as valid during the copy.
      - low
      - Copy each valid bit with its entry.
-     - not yet built
+     - as built each entry's written bit is read with its index
+       (entry_written). tests/unit/fallback_copy resets tx at five points of
+       a FALLBACK frame, and the first copy after each reset reads zero
+       although the LUT RAMs keep their words
    * - 4
      - On recovery the first tick follows the last flywheel boundary by the
        accumulated drift, 0 to 3 cycles in the top-level bench, so about
@@ -912,8 +925,9 @@ written, synthesized or simulated.
        once. Clear the owed fallback frame when fallback ends, and guard
        each half by a count of at least 128 sclk cycles since it was last
        named, not by counting boundaries.
-     - not yet built (timing smoke case with a tick 1 to 40 cycles after a
-       flywheel boundary)
+     - the same case as row 2 of the serial copy review's first table: timing
+       smoke sweep group, recovery ticks 1 to 25 cycles after a flywheel
+       boundary, past the 19-cycle pass
    * - 5
      - nextpnr 0.11.1 reports no path from a LUT RAM's write clock to a
        flip-flop on another clock that reads it asynchronously (a
@@ -924,7 +938,10 @@ written, synthesized or simulated.
        than a tx_clk period plus the RAM's write-to-output delay), check it
        with a simulation assertion, and check in the routed netlist that
        every such RAM's write clock is tx_clk.
-     - not yet built (assertion seen to fail on a planted violation)
+     - cannot happen as built: the table RAMs in the bridge are written and
+       read on tx_clk, and the framers load from the sequencer's tx_clk
+       flops (fallback_weights), a flop-to-flop crossing that the timing
+       report covers
    * - 6
      - Link 1's sclk is reset at T + 10, during a copy from T to T + 33. If
        the framer's new write port is reset or gated by its link reset,
@@ -933,8 +950,10 @@ written, synthesized or simulated.
      - medium
      - The write port runs on tx_clk and tx_reset only and is never gated
        by a link reset.
-     - not yet built (resets case: link 1 reset over a boundary after a
-       table change)
+     - the copy runs on tx_clk with tx_reset's own copies only (link
+       sequencer, copy_reset). tests/unit/fallback_copy holds link 1 in reset
+       over the boundary after a table change, and both links carry the new
+       table (seen to fail with link 1's enables held off in its reset)
    * - 7
      - The top-level bench checks every fallback frame for zero weights and
        no case writes FALLBACK, so none of rows 1, 2, 4, 6 and 8 could fail
@@ -962,7 +981,9 @@ written, synthesized or simulated.
        1.5 us to at most 2.0 us (bound 10 us).
      - low
      - Correct the figures of timing.rst with the change.
-     - not yet built
+     - does not apply: the change was not built. The wait as built is at
+       most one frame and one pass (serial copy review, second table, row
+       5)
    * - 10
      - The saving. Removed: 4,096 table flip-flops, about 256 read-back
        flip-flops, about 1,024 ring LUTs and 256 read-back LUTs. Added: 64
@@ -971,14 +992,17 @@ written, synthesized or simulated.
        2,048 long nets replaced by about 80.
      - low
      - Restate the saving and synthesize both versions.
-     - not yet built
+     - does not apply: the change was not built. The saving of the design
+       as built is in the serial copy review, second table, row 7
    * - 11
      - The link_frames and weights protocol models assume that a boundary
        comes only after both framers could send, which row 4 breaks, and
        they have no beam half.
      - medium
      - Add the half and the guard to the link_frames model.
-     - not yet built
+     - not covered: the design as built has no half, and the early
+       boundary of row 4 is covered by the timing smoke sweep, not by the
+       link_frames model
 
 Checked and found sound. After a tx reset or power-on both tables read zero
 through their cleared masks, and the sequencer's first copy into the spare
@@ -1872,8 +1896,9 @@ that ends S + 15.
        A new table can no longer meet a pass at all (second table, row 2).
      - timing smoke, whose bench models the bridge's read port and fails
        any abort or fallback command whose copy differs from the table
-       (seen to fail when link 1 took link 0's words). The sweep of a
-       table change over S - 2 to E + 2 is not yet built.
+       (seen to fail when link 1 took link 0's words), and
+       tests/unit/fallback_copy, a table change completing 4 cycles before
+       the pass start to 40 after it
    * - 2
      - The tick that ends an outage follows the last flywheel boundary by
        the drift. The boundary sets fallback_pending for both links, the
@@ -1944,8 +1969,8 @@ that ends S + 15.
        not, and for a frame in flight the order is free, with both links
        always on the same table and never on part of a frame.
      - settings run (every fallback frame against the writes answered
-       before its boundary). A frame in flight at a boundary is not yet
-       built.
+       before its boundary), and tests/unit/fallback_copy for frames in
+       flight at the boundary
    * - 8
      - frame_applied pulses for every register frame, so a STATUS poll
        that ends during a copy restarts it.
@@ -1989,8 +2014,8 @@ cycles after its operation is issued.
      - Built: commands test table_pending, which is set from the boundary
        until a whole pass is written, so no command or slot take can share
        a cycle with a copy's start or its writes.
-     - timing smoke (slot frame and late slot cases). A slot done at the
-       boundary and at the end of a delayed copy is not yet built.
+     - timing smoke sweep group, finished slots 3 cycles before to 3 after
+       the boundary and the start and the end of a delayed copy
    * - 2
      - With a restart on every FALLBACK write, a frame that writes one
        link's table, reads for 24 cycles and then writes the other link's
@@ -2007,8 +2032,8 @@ cycles after its operation is issued.
        and reference 2,235 passed with no error). An ethernet_port smoke
        variant with a stand-in copy every 19 to 37 cycles held frames for
        11 to 51 cycles with no error, and the error fired with the hold
-       removed. The settings sweep of such a frame over a boundary is not
-       yet built.
+       removed. tests/unit/fallback_copy sweeps such a frame, writing link
+       0, reading for 24 cycles and writing link 1, over the pass
    * - 3
      - If commands wait only for a running copy, a fallback command issued
        while a copy is owed carries the table of the boundary before,
@@ -2019,8 +2044,10 @@ cycles after its operation is issued.
        at most one frame of 180 operations and one pass, about 390 cycles
        (3.1 us).
      - settings run (fallback frames against writes answered before the
-       boundary). Frames A and B around a boundary while forced are not
-       yet built.
+       boundary), and tests/unit/fallback_copy with frame A applied in the
+       slot and B in flight at the boundary, in fallback by a bad reference
+       rather than forced (seen to fail with commands held only while a copy
+       runs)
    * - 4
      - A recovery tick 1 to 18 cycles after a flywheel boundary sends a
        fallback frame after normal mode has returned (first table, row 2).
@@ -2056,8 +2083,9 @@ cycles after its operation is issued.
        every copy after a tx reset that cut a frame writing FALLBACK.
      - low
      - Built: table_settled resets high with the bridge.
-     - every top-level run starts with a copy from reset. A tx reset
-       during such a frame is not yet built.
+     - every top-level run starts with a copy from reset, and
+       tests/unit/fallback_copy resets tx at five points of such a frame
+       (seen to fail with table_settled low after the reset)
    * - 9
      - Files that the change touches were not listed, and planted fault 10
        (the fourth "if (tx_reset) begin" of the sequencer) would move if a
@@ -2074,5 +2102,6 @@ cycles after its operation is issued.
      - medium
      - The cases of rows 1 to 4 are to be added, each seen to fail on the
        old rule or a planted fault first.
-     - timing smoke copy check only (seen to fail on a planted fault). The
-       other cases are not yet built.
+     - timing smoke copy check and sweep group for row 1, and
+       tests/unit/fallback_copy for rows 1 to 3, each seen to fail on a
+       planted fault; row 4 as the first table's row 2

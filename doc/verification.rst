@@ -340,6 +340,107 @@ before fix C (214fd78, with the bench's lanes_reset connection left out) it
 failed with 2,909 errors, among them 27 slots that never started and 54
 request frames refused.
 
+Tests of design review cases
+----------------------------
+
+Four benches and one timing smoke group were written for review cases that
+had no test. Each is in ``make smoke``, and each has a ``--bad`` form that
+must fail its checks, which ``run.sh --bad`` confirms.
+
+CUTOFF change (``tests/unit/cutoff_change/run.sh``). The ethernet_port smoke
+bench replays a case from ``make_case.py`` into ``tests/cases/cutoff_change``
+with the local slot number held at 100. CUTOFF is written to 4, and a request
+for slot 102 sent at the minimum gap behind the write is late. CUTOFF is then
+written to 1, and the same request at the minimum gap behind that write is
+taken, followed by slot 103, which closes 102. Writing 4 again closes slot
+103 with no further frame, and a request for 104 is late. The check compares
+all 343 lane events, the five transmitted frames and the late count in
+0x0014. The ``--bad`` case expects the lead as it stood before each write,
+as a value sampled once would behave, and fails on the lane events and on
+the late count.
+
+Abort word with a flipped bit (``tests/unit/link_abort_flip/run.sh``). The
+link framer smoke capture is received again by that test's receiver model,
+once for each of the 16 bits of the first abort word flipped, in each of the
+ten cases that send abort words. The mark (the flags word of the first whole
+fallback frame for the commanded target) must arrive within the
+specification's 10 us of the abort command. It arrives 13 to 18 sclk cycles
+(104 to 144 ns) after the command whichever bit is flipped, because the
+second abort word still drops the frame. The ``--bad`` form flips the same
+bit in both words, as a single abort word would be hit. The receiver then
+counts the fallback frames as payload and misses the mark in all nine cases
+whose abort words are inside a frame. The tenth, with the abort words in
+the CRC's place, still fails its CRC and keeps its mark.
+
+Slot number crossing (``tests/unit/slot_cross/run.sh``). The settings
+handshake_cross of ethernet_port carries a 16-bit slot count that steps
+every 12 to 40 tx_clk cycles at random, through all 65,536 values and the
+wrap. Each bit of the held word reaches the rx_clk flops with its own
+routing delay of up to 6 ns, drawn once per run, so a word that changed
+within that time before its capture would be read as a mix. Every word on
+the rx_clk side must be a value that the count held no more than 10 tx_clk
+and 10 rx_clk periods before, and must equal the crossing's output. The run
+uses rx_clk 125 ppm fast, 125 ppm slow and at the same frequency. The
+``--bad`` form samples the count with two bare flops, as the review's
+failing case does, and fails with 6,184 torn words.
+
+Fallback table copy (``tests/unit/fallback_copy/run.sh``). The register
+bridge and the link sequencer run together on tx_clk, with the reference
+bad, so that every flywheel boundary (600 cycles) copies the table and
+commands a fallback frame on both links. The framer stand-ins stay busy for
+4 cycles after each command. Each register frame writes link 0's 16
+FALLBACK entries, reads for 24 cycles and writes link 1's 16, every word
+naming the frame's version and its entry. At each abort and fallback
+command the link's copy must hold one version whole, the same on both
+links, no older than the last frame applied before the boundary and no
+newer than the last frame whose first word came before it. After a tx
+reset it must read zero. The cases are:
+
+* a frame that completes 4 cycles before to 40 after the pass start, with
+  the crossings still, and again with them held busy for 12 cycles from the
+  boundary, which delays the pass (90 cases);
+* frame A applied inside a slot and frame B completing 6 cycles before to 4
+  after the next pass start (11 cases);
+* link 1 in reset for 60 cycles, from 20 cycles before to 10 after the
+  boundary that follows a table change (7 cases);
+* a tx reset while a frame is received, at its last word, while a pass holds
+  it, while it executes and near the end of its execution (5 cases), each
+  followed by a copy of zeros and a new frame that the next copy must carry.
+
+All 113 cases pass, with 704 commands checked. The pass starts one cycle
+after slot_tick and runs copy_running for 18 cycles. A frame that completes
+up to 1 cycle before the pass start is in that boundary's copy, and a later
+one waits for the pass and is in the next. With the crossings busy the pass
+waits, and frames completing up to 10 cycles after the nominal start are in
+it. ``--bad`` builds the bench once per planted fault:
+
+====================================================  ============
+Planted fault                                         Cases failed
+====================================================  ============
+table_settled held high, so copies meet writes        25
+table_settled low from a tx reset until a frame       5
+fallback commands held only while a copy runs         94
+link 1's copy enables held off during its reset       7
+====================================================  ============
+
+With the first fault the copies hold mixed versions and the bridge reports
+its write during a copy. With the second the abort after the reset waits
+for the next frame and carries it. With the third the commands leave before
+the boundary's copy and carry the table before it. With the fourth link 1
+keeps the older table.
+
+The timing smoke sweep group also offers a finished slot 3 cycles before to
+3 after the cycle in which a delayed copy writes its last word (19 cycles
+after table_settled rises). All seven cases send the slot frame on both
+links and return its buffer with no command while the copy is owed, and
+the group's bad input fails each of them. The group passes 47 cases.
+
+None of these benches found a miss. They do not cover a frame sent after a
+boundary that completes before a pass delayed by busy crossings, because
+the bench's frames are 185 words long. The bridge is driven at its request
+port, so the parser and the register FIFO are not part of the fallback copy
+bench.
+
 Board unit testbenches
 ----------------------
 
