@@ -1060,6 +1060,21 @@ Findings from the runs
        forced fallback, and that 0x0018 + 0x001C equals the slots decided
        (10 + 1 = 11): 644 passed, 0 failed. With ``--bad`` it expects the
        cut slot in 0x001C as well and fails there (617 passed, 27 failed)
+   * - 2
+     - One link is reset during a reference fault. The sequencer is
+       already out of normal mode, so only the reset link is owed an abort,
+       and the other link keeps one fallback frame per slot boundary, where
+       the specification's sclk row says that each link sends the fallback
+       frame twice. The reference scenario failed 3 of 2,935 checks on
+       4639ed7.
+     - medium
+     - The sequencer owes both links an abort and the fallback frame in
+       the cycle in which a link reset begins while fallback is active.
+       Normal mode is unchanged.
+     - ``tests/top/run.sh reference`` with a link 1 reset alone in a fault
+       and a link 0 reset in a fallback frame: 2,945 passed, 0 failed on
+       632ac5d; its bad input fails 11. The protocol models were not run
+       again on the change
 
 Findings from the routed image
 ------------------------------

@@ -2157,6 +2157,26 @@ scenario then ran from the binary that ``make resets`` had built on
 the merged code, and the reference scenario has not been run on 6619df0,
 so the miss below was last seen on the sequencer of 4639ed7.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 11 13
+
+   * - Run
+     - Commit
+     - Result
+     - Simulated
+     - Simulation
+   * - reference scenario, resets run's binary
+     - 632ac5d
+     - 2,945 passed
+     - 21.7 ms
+     - 3,098 s
+   * - reference scenario, bad input
+     - 632ac5d
+     - 2,934 passed, 11 failed
+     - 21.7 ms
+     - 3,035 s
+
 The bad inputs were run from the binaries that ``make resets`` and ``make
 settings`` had built, alongside them. Each new plant failed. In the
 reset_windows scenario the waiting slot expected in 0x001D failed its count
@@ -2231,10 +2251,12 @@ served, so it never cuts a slot frame or changes who holds a weight
 buffer, and no register counts it. The protocol models, which follow the
 sequencer before this change, were not run again.
 
-The reference scenario and its bad input were still running on 632ac5d
-when this page was written, so the fix has not yet been seen to pass the
-two link resets during a fault, and the checks stay in until it does. With
-the fix the timing smoke test and the short run pass, and the resets
+The reference scenario then ran on 632ac5d from the resets run's binary
+and passed 2,945 checks, none failed (21.7 ms simulated, 3,098 s), with the
+link that was not reset marked and sent its fallback frame twice in both
+link resets during a fault (11 checks each, none failed). Its bad input
+failed 11 of 2,945. With the fix the timing smoke test and the short run
+pass, and the resets
 scenario, whose link resets (both links during a fault through CONTROL bit
 2, and each link alone in normal mode) the fix could touch, gives the 2,506
 of 6619df0, with the other link marked 0.24 us after a lone link's lock
