@@ -98,20 +98,20 @@ passed, run by hand on 8c80db0). The routed figures come from 662a040
 | Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 899.6 to 927.2 us against 1,500 us | `make long`, runs/2026-12-21-shared-selector.md; last rerun after the lane's dp_clk retiming (branch commit 338f9cf), 1,689 passed, worst latency 927.198 us; not rerun after the tx_clk retiming |
 | Latency model, every ordered pair of two slots from 13 candidate mixes, loaded and not | worst 1,427.9 us (48 + 0 behind 48 + 8, loaded) against 1,500 us; 1,499.6 us with every unit at its testbench limit; taking the later grant wherever two offers to a shared selector come within 3.14 us | `pytest tests/model/test_schedule.py` (commit 6c03fb3), runs/2026-12-22-top-latency.md |
 | Worst pairs at top level, the model's five worst pairs and their mirrors with the second slot's requests right behind the first's, loaded and not | 1,539 and 1,539 passed, 0 failed; worst latency 1,405.4 us (94.6 us inside 1,500 us), every slot at least 1.99 us under the model's figure for it | `make latency`, runs/2026-12-22-top-latency.md; rerun on branch commit 91a35aa (the lane's dp_clk retiming) with the same figures, 1,539 passed each way, worst 1,405.4 us; not rerun after the tx_clk retiming |
-| Settings during traffic at top level | 917 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, refused staging writes, floor and noise writes, a forced fallback with two non-zero fallback beams on both links, lane 0's group FIFO filled to 64 of 64 words, and the fallback table steps (a FALLBACK frame across a slot boundary, writes from 12 cycles before to 60 after a boundary, tx resets during a copy), every fallback frame checked against the copy rule; with `--bad` 870 passed, 47 failed; the same bench on the RTL before the LUT RAM table gave 896 passed, 21 failed | `make settings` on the merged branch 855d3a4 and on c82a936, again on main at 662a040 after the lane and tx_clk retiming (917 passed, 0 failed), doc/verification.rst |
-| Each domain reset at top level | 2,515 passed, 0 failed: every domain reset alone in mid-traffic with first-cycle accesses, dp and sel as one reset group with 0x001D counting the slots lost exactly (+3 for two slots in the lanes and one at their port, +2 after a sel reset), a tx reset while a decision record crosses; with `--bad` 2,285 passed, 33 failed | `make resets` (branch commit 3fb6ef6) |
+| Settings during traffic at top level | 917 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, refused staging writes, floor and noise writes, a forced fallback with two non-zero fallback beams on both links, lane 0's group FIFO filled to 64 of 64 words, and the fallback table steps (a FALLBACK frame across a slot boundary, writes from 12 cycles before to 60 after a boundary, tx resets during a copy), every fallback frame checked against the copy rule; with `--bad` 870 passed, 47 failed; the same bench on the RTL before the LUT RAM table gave 896 passed, 21 failed | `make settings` on the merged branch 855d3a4 and on c82a936, again on main at 662a040 after the lane and tx_clk retiming (917 passed, 0 failed) and on the tx reset copies' branch (917 passed); the settings_resets scenario beside it (a lane reset during the codebook copy, a noise write while a closed slot waits) 572 passed, 0 failed, with `--bad` 8 failed, on branch commit 632ac5d; doc/verification.rst |
+| Each domain reset at top level | 2,515 passed, 0 failed: every domain reset alone in mid-traffic with first-cycle accesses, dp and sel as one reset group with 0x001D counting the slots lost exactly (+3 for two slots in the lanes and one at their port, +2 after a sel reset), a tx reset while a decision record crosses; with `--bad` 2,285 passed, 33 failed; after the retiming 2,506 passed, 0 failed; the reset_windows scenario beside it (an rx reset with a closed slot waiting, a lane reset between a slot's 0x0017 count and its done, lane resets at eight offsets from an acceptance, a tx reset in the records with the counters read three slots on) 1,331 passed, 0 failed, with `--bad` 6 failed | `make resets` (branch commit 3fb6ef6; branch commits 6619df0 and 632ac5d after the retiming), doc/verification.rst |
 | Board units at top level | 1,661 passed, 0 failed: flash update written, read back and reloaded, bad CRC refused, fallback region refused, an update cut by a flash reset and retried, traffic during an erase, MDIO reads and writes during traffic and while another is in flight, link status faults and losses, the board pins; 17 fewer repeats of per-frame checks than on 4c90748 (1,678), because register answers now take 16 ns longer and three status polls end one poll sooner, with the same set of checks; 1,670 passed, 0 failed on 662a040 after the tx_clk retiming, whose extra repeats were not traced | `make board` (commits 733ddfb, 662a040) |
-| Reference loss and return at top level | 2,331 passed, 0 failed after the link and timing retiming (branch commit 15e4c81); eight faults, each marked on both links in 0.21 to 1.20 us (bound 10 us), recovery without a reload, a late PPS after a missing one not taken; on the LUT RAM table's branch 2,235 passed, 0 failed, and on main at 662a040 after the lane and tx_clk retiming 2,233 passed, 0 failed (known issue 12) | `make reference`, runs/2026-12-23-ooc-link-timing.md |
+| Reference loss and return at top level | 2,331 passed, 0 failed after the link and timing retiming (branch commit 15e4c81); eight faults, each marked on both links in 0.21 to 1.20 us (bound 10 us), recovery without a reload, a late PPS after a missing one not taken; on the LUT RAM table's branch 2,235 passed, 0 failed, and on main at 662a040 after the lane and tx_clk retiming 2,233 passed, 0 failed (known issue 12); with a link reset alone during a fault and one inside a fallback frame, and the sequencer owing both links an abort and the fallback frame when a link reset begins during fallback, 2,945 passed, 0 failed, with `--bad` 11 failed, on branch commit 632ac5d | `make reference`, runs/2026-12-23-ooc-link-timing.md; the 632ac5d run from the resets run's binary (doc/verification.rst) |
 | Unit testbenches against the model | rsqrt 3,208, rebuild 43, correlation 17, selector 43, solver 51 checks, none failed; selector within 3,700 cycles at n = 48 scaled with n, solver within 5,000 | `make unit` |
-| Smoke tests | receive ring and parser, framer (16 cases, aborts in every part of a frame), timing (60 checks: outages, corrected and frozen words, the table copy and recovery sweeps), ebr_sdp, shared selector, link status, ethernet_fifo, pulse_cross, candidate_handover, candidate store, handshake_drop, decision_builder and the reset group; none failed | `make smoke` |
+| Smoke tests | receive ring and parser, framer (16 cases, aborts in every part of a frame), timing (60 checks: outages, corrected and frozen words, the table copy and recovery sweeps), ebr_sdp, shared selector, link status, ethernet_fifo, pulse_cross, candidate_handover, candidate store, handshake_drop, decision_builder, the reset group, a CUTOFF change, a flipped abort word (10 cases), the slot number crossing (65,536 values at three clock pairings) and the fallback table copy with the bridge and the sequencer (113 cases, 708 commands); none failed, each new bench seen to fail on its bad input | `make smoke` (in CI on 8a7519d) |
 | Protocol models | 32 variants of formal/ give their expected outcome: the built forms of the candidate buffers and the weight buffers pass, and each planted fault fails its property | `make model` (outside CI), doc/verification.rst (commit 72d561e) |
 | Correlation engine rate | 9,419 cycles at n = 48 (9,408 + 11 fill) | tests/unit/correlation_engine |
 | Multipliers | 96 MULT18X18D, no fabric multiplier | `make synth` |
 | Netlist runs | the correlation engine's and the rebuild's unit testbenches on their synthesized netlists, 17 and 43 checks passed, none failed; each fails on a planted pipeline fault | `make netlist-correlation netlist-rebuild`, runs/2026-12-22-rebuild-netlist.md |
 | Noise load and unbalanced slots at top level, 16 slots at 1 ms | 1,433 passed, 0 failed with NOISE0 = 2,048 and NOISE1 = 3,072 (every solve regularized); latency 333.5 to 937.5 us, every slot accepted within 28 us | `make load`, runs/2026-12-22-top-load.md (not rerun this session) |
 | Planted faults | every drawn row caught (one in the LPF, the others in the lane units, the Ethernet port and its FIFO, the framer, the sequencer, slot timing, the flash updater, the MDIO master and link status); rows 5, 14 and 16 shown equivalent, rows 4 and 6 retired with their deleted logic, each with its reason | `make mutants`, tests/mutants/table.csv, doc/verification.rst |
-| Out-of-context closure of the units, a third above each clock | the lane on dp_clk 130.1 to 137.9 MHz (target 125) with its EBRs pinned by flow/ooc_lane_anchor.py, since the static placer does not legalise the lane's EBRs alone (runs/2026-12-23-ooc-dp-retime.md); framer 218.6 to 229.8, slot timing 190.2 to 209.7, reference monitor 202.6 to 221.9, sequencer 194.4 to 215.6 and flash updater 184.8 to 196.6 MHz (target 167); the lane alone on rx_clk 190.6 and 224.9 MHz with its EBRs pinned (target 167); from earlier records, before this session's changes to them: selector 119.5 to 123.2 (target 100), correlation 159.1, rebuild 144.1 (target 125) | runs/2026-12-23-ooc-link-timing.md, runs/2026-12-23-fallback-image-733ddfb.md, runs/2026-12-23-ooc-lane-rx.md, runs/2026-12-23-lane-area.md, runs/2026-12-21-ooc-*.md |
-| Ethernet port out of context at 167 MHz, seeds 1 to 3, EBRs at their floorplan sites | tx_clk 168.9 to 175.2 MHz, rx_clk 179.5 to 185.0 MHz after the registered peripheral bus, no hold violation | `flow/ooc.sh after anchored 1 2 3`, runs/2026-12-23-fallback-image-733ddfb.md |
+| Out-of-context closure of the units, a third above each clock | the lane on dp_clk 132.2 to 138.4 MHz (target 125) with its EBRs pinned by flow/ooc_lane_anchor.py, since the static placer does not legalise the lane's EBRs alone, after the solver's op generator and the rebuild's flags were retimed (branch commit 709e34c; the final exponent encoder of 2661ada was synthesized but not placed, runs/2026-12-23-ooc-solver-dp.md); framer 241.4 to 242.7 MHz on sclk with a register per bank (runs/2026-12-23-reset-spread.md); link status 207.8 to 217.5 MHz with its reset copies (runs/2026-12-23-ooc-tx-reset.md); before these, framer 218.6 to 229.8, slot timing 190.2 to 209.7, reference monitor 202.6 to 221.9, sequencer 194.4 to 215.6 and flash updater 184.8 to 196.6 MHz (target 167); the lane alone on rx_clk 190.6 and 224.9 MHz with its EBRs pinned (target 167); from earlier records, before this session's changes to them: selector 119.5 to 123.2 (target 100), correlation 159.1, rebuild 144.1 (target 125) | runs/2026-12-23-ooc-link-timing.md, runs/2026-12-23-fallback-image-733ddfb.md, runs/2026-12-23-ooc-lane-rx.md, runs/2026-12-23-lane-area.md, runs/2026-12-21-ooc-*.md |
+| Ethernet port out of context at 167 MHz, seeds 1 to 3, EBRs at their floorplan sites | tx_clk 168.9 to 175.2 MHz, rx_clk 179.5 to 185.0 MHz after the registered peripheral bus, no hold violation (733ddfb); with the reset copies tx_clk 165.0 (missed by 0.07 ns, the register FIFO's empty test), 170.9 and 172.1 MHz, rx_clk 179.9 to 187.9 MHz (known issue 1) | `flow/ooc.sh after anchored 1 2 3`, runs/2026-12-23-fallback-image-733ddfb.md, runs/2026-12-23-ooc-tx-reset.md |
 
 ### Known issues
 
@@ -171,27 +171,29 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    ordered pairs have run at top level.
 3. The dp and sel domains are one reset group: a reset of either resets
    both, and the slots in the lanes are lost and counted once in 0x001D
-   (doc/specification.rst, "Resets of one domain"). `make resets` (outside
-   CI) passes 2,515 checks with none failed on branch commit 3fb6ef6, and
-   the same bench gave 2,499 passed, 17 failed on the RTL before the change;
-   it was not rerun after the lane, link, fallback table and retiming changes merged. Not built or not tested
-   at top level, with their review rows in doc/design_review.rst: a lane
-   reset within a few cycles of an acceptance (the slot can be counted by
-   neither side or by both), a lane reset after a slot's 28 records are in
-   but before its done, a done that overtakes its slot's last record while
-   the MAC is busy, an rx reset with a closed slot waiting at the lanes'
-   port, one link reset alone during a reference fault, a lane reset during
-   the codebook copy, a link reset inside a fallback frame, and a noise or
-   floor write while a closed slot waits for the lanes. Top-level steps
-   for most of these were written on a branch not yet merged (reset-rows):
-   on the RTL before the retiming they passed 1,331 and 572 checks, but a
-   link reset during a reference fault failed 3 of 2,935 checks. The link
-   that was not reset did not send its fallback frame twice, while the
-   specification says each link does. The cause was not traced, and the
-   branch's planted faults for the new checks were never seen to fail. The
-   shared
-   selector's smoke test runs sel_clk alone, with no reset in mid-traffic
-   and no drift against dp_clk.
+   (doc/specification.rst, "Resets of one domain"). The top-level reset
+   steps that were missing now run: the reset_windows scenario beside
+   `make resets` (1,331 passed, 0 failed, `--bad` 6 failed), the
+   settings_resets scenario beside `make settings` (572 passed, `--bad` 8
+   failed) and two link resets during reference faults in the reference
+   run (2,945 passed, `--bad` 11 failed), all on branch commit 632ac5d,
+   which holds the current RTL less the tx reset copies, the framer's bank
+   registers, the solver's retiming and the flash updater's floorplan
+   (doc/verification.rst). These runs found that the link that was not
+   reset sent its fallback frame once, not twice, when the other link was
+   reset during a fault; the link sequencer now owes both links an abort
+   and the fallback frame in that case (design review, findings from the
+   runs, row 2). `make resets`, `make settings`, `make board` and `make
+   reference` were not run on the merged main; `make reference` as
+   committed (-Os) did not finish its C++ compile in 50 to 68 minutes under
+   the machine's load, and its scenario ran from the resets run's binary.
+   Still not built at top level: a lane reset while a done overtakes its
+   slot's last record (no traffic was found to make it), a reference fault
+   that begins while one link is in reset, a tx reset during a management
+   frame or a flash command, and the other cases listed under "Not
+   covered" in doc/verification.rst. The shared selector's smoke test runs
+   sel_clk alone, with no reset in mid-traffic and no drift against
+   dp_clk.
 4. Parts that rest on assumptions or cannot run here: the link status word's
    format is assumed, the flash part, sector size and boot addresses are
    assumed (doc/specification.rst), and the configuration engine's own
