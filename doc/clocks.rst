@@ -481,19 +481,6 @@ cycle by which the copy trails rx_reset no write reaches the store. A keep
 attribute on the copy's process stops Yosys from merging the four copies,
 which have the same inputs, into one flop.
 
-Apart from the clock unit's lock synchronizer, tx_reset drives only kept
-copies of itself (rtl/common/reset_copies.sv), each set asynchronously by tx_reset and released on the first tx_clk edge
-after it falls. Every tx_clk unit resets its flops from its own copies: the
-bridge five, link status five, the decision builder three, the board units
-three, the Ethernet port's MAC and crossings three, the sequencer three, the
-top level five (tick, event and accept crossings, the fault and LED flops,
-the lanes' tx side), and each link's PHY start-up, status receiver and
-crossings one each. The synchronizer's last flop therefore ends at about 40
-LSR pins instead of 3,300 flops along the band, and every tx_clk unit leaves
-reset one cycle after tx_reset falls, all in the same cycle. flow/synth.ys
-fails unless all 31 copies in reset_copies remain separate flops after
-synthesis (the sequencer's three are its own).
-
 Pin test
 --------
 

@@ -19,7 +19,5 @@ flatten -noscopeinfo
 opt_clean
 # both links keep their own 16 copy enables
 select -assert-count 32 w:*gen_copy*link_enable %ci1:+[Q] t:TRELLIS_FF %i
-# every reset copy stays a flop of its own
-select -assert-count 31 w:*gen_copy*.flop %ci1:+[Q] t:TRELLIS_FF %i
 tee -q -o build/synth/stat.txt stat
 write_json build/synth/mimo_top.json

@@ -101,14 +101,6 @@ module decision_builder
     logic             lane_reset_edge;
     logic             areas_free;
     logic             record_cut;
-    logic             body_last;
-    logic [2:0]       local_reset;
-
-    // local reset copies
-    // The lane reset and mask flops, the intake and the frame bytes each
-    // take a copy, because the builder's 480 flops spread between the
-    // records EBR and the MAC.
-    reset_copies #(.COPIES(3)) reset_copy (.clk, .reset, .copy(local_reset));
 
     // Nothing is taken while the lanes are in reset, so no word can slip
     // past the area free at the reset's edge. The decision FIFO sits with
@@ -130,7 +122,7 @@ module decision_builder
                     || (area_state[0] == AREA_COLLECT && area_state[1] == AREA_COLLECT))
                     intake_next = BODY;
             BODY:
-                if (body_take && body_last)
+                if (body_take && record_word == 5'd16)
                     intake_next = FINISH;
             default: intake_next = HEAD;
         endcase
@@ -146,8 +138,8 @@ module decision_builder
     // high, so that power-on and a tx reset are not taken for a lane reset.
     assign lane_reset_edge = lanes_in_reset && !lanes_in_reset_last;
 
-    always_ff @(posedge clk or posedge local_reset[0]) begin
-        if (local_reset[0]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             lanes_in_reset_last <= 1'b1;
             areas_free          <= 1'b0;
             record_cut          <= 1'b0;
@@ -165,8 +157,8 @@ module decision_builder
     // gap covers, because it comes from the MAC and fans out into the send
     // queue and the area states. The match and completion tests are
     // registered a step ahead of their use.
-    always_ff @(posedge clk or posedge local_reset[0]) begin
-        if (local_reset[0]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             frame_sent <= 1'b0;
             match    <= '0;
             free     <= '0;
@@ -189,8 +181,8 @@ module decision_builder
     // cycle, and a record's bit is set in FINISH, both by flags registered a
     // cycle ahead, because the masks hang on a long decode of the intake
     // state otherwise. Nothing reads a mask in the cycle it changes.
-    always_ff @(posedge clk or posedge local_reset[0]) begin
-        if (local_reset[0]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             mask_clear   <= '0;
             mask_set     <= '0;
             area_mask[0] <= '0;
@@ -203,7 +195,7 @@ module decision_builder
                                                  : area_state[0] == AREA_COLLECT
                                                    && area_state[1] == AREA_COLLECT && 1'(a) == older_area))
                               || (lane_reset_edge && area_state[a] == AREA_COLLECT);
-                mask_set[a]   <= body_take && body_last && !record_discard && record_area == 1'(a);
+                mask_set[a]   <= body_take && record_word == 5'd16 && !record_discard && record_area == 1'(a);
                 if (mask_clear[a])
                     area_mask[a] <= '0;
                 else if (mask_set[a])
@@ -217,8 +209,8 @@ module decision_builder
     endfunction
 
     // record intake
-    always_ff @(posedge clk or posedge local_reset[1]) begin
-        if (local_reset[1]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             intake               <= HEAD;
             accepting            <= 1'b0;
             in_body              <= 1'b0;
@@ -235,7 +227,6 @@ module decision_builder
             record_discard       <= 1'b0;
             record_base          <= '0;
             record_word          <= '0;
-            body_last            <= 1'b0;
             gain_word            <= '0;
             for (int l = 0; l < 8; l++)
                 index_low[l] <= '0;
@@ -311,11 +302,8 @@ module decision_builder
             endcase
 
             // body words
-            // body_last stands for record_word == 16, so the take of the
-            // last word reaches the intake state without the compare.
             if (body_take) begin
                 record_word <= record_word + 1'b1;
-                body_last   <= record_word == 5'd15;
                 // Indices queue up in layer order and rotate once while the
                 // gains pass, so every gain finds its layer's index at the
                 // head.
@@ -338,7 +326,6 @@ module decision_builder
                 record_flags   <= decision_data[7:4];
                 record_k       <= decision_data[3:0];
                 record_word    <= 5'd1;
-                body_last      <= 1'b0;
                 gain_word      <= '0;
             end
 
@@ -473,8 +460,8 @@ module decision_builder
 
     assign packed_index = {index_high[layer], memory_read_data[35:32]};
 
-    always_ff @(posedge clk or posedge local_reset[2]) begin
-        if (local_reset[2]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             sequence_number <= '0;
             header_flags    <= '0;
             send_byte       <= '0;

@@ -157,14 +157,6 @@ module ethernet_port
     logic        slot_computed;
     logic        decision_drop;
 
-    // local reset copies on tx_clk
-    // The bridge and the decision builder make their own. Copy 0 serves the
-    // transmit MAC and pins, copy 1 the crossings into rx_clk and copy 2 the
-    // crossings out of it.
-    logic [2:0] tx_local_reset;
-
-    reset_copies #(.COPIES(3)) tx_reset_copy (.clk(tx_clk), .reset(tx_reset), .copy(tx_local_reset));
-
     rgmii_rx receive_pins (
         .rx_clk, .rx_reset, .rgmii_rxd, .rgmii_rx_ctl, .rx_data, .rx_valid, .rx_error
     );
@@ -203,7 +195,7 @@ module ethernet_port
     // continuously so that a reset on either side heals by itself
     /* verilator lint_off PINCONNECTEMPTY */
     handshake_cross #(.WIDTH(68)) settings_cross (
-        .src_clk(tx_clk), .src_reset(tx_local_reset[1]), .src_valid(1'b1), .src_ready(),
+        .src_clk(tx_clk), .src_reset(tx_reset), .src_valid(1'b1), .src_ready(),
         .src_data({current_slot, shadow_cutoff, own_address}), .src_dropped(),
         .dst_clk(rx_clk), .dst_reset(rx_reset), .dst_valid(settings_arrived), .dst_ready(1'b1),
         .dst_data(settings_word)
@@ -224,12 +216,12 @@ module ethernet_port
     ethernet_fifo #(.WIDTH(17), .DEPTH_LOG2(4)) register_fifo (
         .wr_clk(rx_clk), .wr_reset(rx_reset), .wr_valid(register_wr_valid),
         .wr_ready(register_wr_ready), .wr_data(register_wr_data),
-        .rd_clk(tx_clk), .rd_reset(tx_local_reset[1]), .rd_valid(register_rd_valid),
+        .rd_clk(tx_clk), .rd_reset(tx_reset), .rd_valid(register_rd_valid),
         .rd_ready(register_rd_ready), .rd_data(register_rd_data)
     );
 
     sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) rx_reset_sync (
-        .clk(tx_clk), .reset(tx_local_reset[1]), .d(rx_reset), .q(rx_reset_at_tx)
+        .clk(tx_clk), .reset(tx_reset), .d(rx_reset), .q(rx_reset_at_tx)
     );
 
     // receive events and the requester's address into tx_clk
@@ -244,7 +236,7 @@ module ethernet_port
     handshake_cross #(.WIDTH(32)) counts_cross (
         .src_clk(rx_clk), .src_reset(rx_reset), .src_valid(counts_valid),
         .src_ready(counts_ready), .src_data(counts), .src_dropped(),
-        .dst_clk(tx_clk), .dst_reset(tx_local_reset[2]), .dst_valid(counts_arrived), .dst_ready(1'b1),
+        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_valid(counts_arrived), .dst_ready(1'b1),
         .dst_data(counts_word)
     );
     /* verilator lint_on PINCONNECTEMPTY */
@@ -254,14 +246,14 @@ module ethernet_port
     handshake_cross #(.WIDTH(48)) destination_cross (
         .src_clk(rx_clk), .src_reset(rx_reset), .src_valid(source_valid), .src_ready(),
         .src_data(source_address), .src_dropped(),
-        .dst_clk(tx_clk), .dst_reset(tx_local_reset[2]), .dst_valid(destination_arrived),
+        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_valid(destination_arrived),
         .dst_ready(1'b1), .dst_data(destination_word)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
     // decisions go to the last requester, broadcast until there is one
-    always_ff @(posedge tx_clk or posedge tx_local_reset[2]) begin
-        if (tx_local_reset[2])
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset)
             destination <= 48'hFFFF_FFFF_FFFF;
         else if (destination_arrived)
             destination <= destination_word;
@@ -299,14 +291,14 @@ module ethernet_port
     );
 
     mac_tx transmit_mac (
-        .clk(tx_clk), .reset(tx_local_reset[0]),
+        .clk(tx_clk), .reset(tx_reset),
         .source_valid(source_ready), .source_length(frame_lengths), .source_read,
         .source_index, .source_header, .source_byte(source_bytes), .source_done,
         .tx_data, .tx_valid
     );
 
     rgmii_tx transmit_pins (
-        .tx_clk, .tx_reset(tx_local_reset[0]), .tx_data, .tx_valid, .tx_error(1'b0),
+        .tx_clk, .tx_reset, .tx_data, .tx_valid, .tx_error(1'b0),
         .rgmii_txd, .rgmii_tx_ctl, .rgmii_txc
     );
 endmodule

@@ -247,18 +247,10 @@ module register_bridge
     logic        cutoff_zero;
     logic        frame_applied;
 
-    // local reset copies
-    // The bridge's flops spread over much of the band, so intake, operation
-    // and tables, counters, writes and registers, and the response frame each
-    // take their own copy of the reset.
-    logic [4:0] local_reset;
-
-    reset_copies #(.COPIES(5)) reset_copy (.clk, .reset, .copy(local_reset));
-
     assign own_address = {mac_high, mac_low};
 
     sync_bits #(.WIDTH(6)) status_synchronizer (
-        .clk(clk), .reset(local_reset[0]), .d(status_in), .q(status_sync)
+        .clk(clk), .reset(reset), .d(status_in), .q(status_sync)
     );
 
     // Words from the FIFO are registered before they are decoded. The
@@ -280,8 +272,8 @@ module register_bridge
     assign frame_complete = word_valid && !word_data[16] && closing;
     assign request_ready  = receiving && !frame_complete;
 
-    always_ff @(posedge clk or posedge local_reset[0]) begin
-        if (local_reset[0]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             word_valid      <= 1'b0;
             word_data       <= '0;
             final_operation <= 1'b0;
@@ -302,8 +294,8 @@ module register_bridge
     // The sequencer starts a copy only while the flag is high, so a copy and
     // a FALLBACK write never overlap, and every copy reads the table as one
     // frame left it. The wait is at most one copy.
-    always_ff @(posedge clk or posedge local_reset[0]) begin
-        if (local_reset[0]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             table_frame   <= 1'b0;
             table_hold    <= 1'b0;
             table_settled <= 1'b1;
@@ -335,8 +327,8 @@ module register_bridge
     /* verilator lint_on UNUSEDSIGNAL */
     logic [15:0] field_data;
 
-    always_ff @(posedge clk or posedge local_reset[0]) begin
-        if (local_reset[0]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             field_enable    <= '0;
             field_data      <= '0;
             source          <= '0;
@@ -383,8 +375,8 @@ module register_bridge
         work_word <= buffer_read_data[work_half];
 
 
-    always_ff @(posedge clk or posedge local_reset[0]) begin
-        if (local_reset[0]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             state           <= RECEIVE;
             receiving       <= 1'b0;
             closing         <= 1'b0;
@@ -633,8 +625,8 @@ module register_bridge
     // The operation word and its address are loaded in every cycle, because
     // only the cycle after an operation's second word is written, and the
     // decode of that cycle would otherwise be the enable of 44 flops.
-    always_ff @(posedge clk or posedge local_reset[1]) begin
-        if (local_reset[1]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             receive_address <= '0;
             receive_data    <= '0;
         end else begin
@@ -684,8 +676,8 @@ module register_bridge
         fallback_valid <= fallback_written[lookup_address[4:0]];
     end
 
-    always_ff @(posedge clk or posedge local_reset[1]) begin
-        if (local_reset[1]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             fallback_hit     <= 1'b0;
             fallback_write   <= 1'b0;
             fallback_written <= '0;
@@ -709,8 +701,8 @@ module register_bridge
 
     assign table_next = copy_running ? table_index + 1'b1 : 4'd0;
 
-    always_ff @(posedge clk or posedge local_reset[1]) begin
-        if (local_reset[1]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             table_index   <= '0;
             entry_written <= '0;
         end else begin
@@ -774,8 +766,8 @@ module register_bridge
     logic [6:0]  pulses_seen;
     logic [1:0]  lost_seen;
 
-    always_ff @(posedge clk or posedge local_reset[2]) begin
-        if (local_reset[2]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             counts_seen <= 1'b0;
             counts_word <= '0;
             pulses_seen <= '0;
@@ -813,8 +805,8 @@ module register_bridge
         end
     end
 
-    always_ff @(posedge clk or posedge local_reset[2]) begin
-        if (local_reset[2]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             sweep          <= '0;
             taken_index    <= 4'hF;
             taken_base     <= '0;
@@ -848,8 +840,8 @@ module register_bridge
     logic lookup_link1;
     logic lookup_written;
 
-    always_ff @(posedge clk or posedge local_reset[2]) begin
-        if (local_reset[2]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             lookup_link0   <= 1'b0;
             lookup_link1   <= 1'b0;
             lookup_written <= 1'b0;
@@ -933,8 +925,8 @@ module register_bridge
         fallback_word <= {saturate_half(work_word[31:16]), saturate_half(work_word[15:0])};
     end
 
-    always_ff @(posedge clk or posedge local_reset[3]) begin
-        if (local_reset[3]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             write_strobe    <= 1'b0;
             codebook_strobe <= 1'b0;
             write_target    <= TARGET_NONE;
@@ -997,8 +989,8 @@ module register_bridge
     // Registers change at their operation and are read back at once. The
     // lanes see the settings and the commit only as they stand after the
     // last operation of a frame.
-    always_ff @(posedge clk or posedge local_reset[3]) begin
-        if (local_reset[3]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             mac_high       <= 16'h0200;
             mac_low        <= 32'h0000_0001;
             floor_value    <= 16'h0400;
@@ -1034,8 +1026,8 @@ module register_bridge
         end
     end
 
-    always_ff @(posedge clk or posedge local_reset[3]) begin
-        if (local_reset[3]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             shadow_floor    <= 16'h0400;
             shadow_noise0   <= '0;
             shadow_noise1   <= '0;
@@ -1075,8 +1067,8 @@ module register_bridge
 
     assign response_valid = send_busy;
 
-    always_ff @(posedge clk or posedge local_reset[4]) begin
-        if (local_reset[4])
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
             payload_end <= '0;
         else
             payload_end <= 11'(24 + 8 * 32'(count));
@@ -1119,8 +1111,8 @@ module register_bridge
             byte_part <= PART_PAD;
     end
 
-    always_ff @(posedge clk or posedge local_reset[4]) begin
-        if (local_reset[4]) begin
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
             byte_read     <= '0;
             byte_index[0] <= '0;
             byte_index[1] <= '0;

@@ -29,18 +29,12 @@ module link_phy #(
     logic                  eclk_stop;
     logic                  gear_reset;
 
-    // The start-up sits at its link's edge of the die, so it takes its own
-    // copy of tx_reset.
-    logic start_reset;
-
-    reset_copies #(.COPIES(1)) reset_copy (.clk(tx_clk), .reset(tx_reset), .copy(start_reset));
-
     sync_bits #(.WIDTH(1)) lock_sync (
-        .clk(tx_clk), .reset(start_reset), .d(pll_lock), .q(lock_seen)
+        .clk(tx_clk), .reset(tx_reset), .d(pll_lock), .q(lock_seen)
     );
 
-    always_ff @(posedge tx_clk or posedge start_reset) begin
-        if (start_reset) begin
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset) begin
             start_state <= WAIT_LOCK;
             count       <= '0;
             eclk_stop   <= 1'b0;

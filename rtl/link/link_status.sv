@@ -25,13 +25,10 @@ module link_status #(
     output logic [1:0][31:0] summary
 );
     localparam int SILENCE_BITS = 20;
-    // The words are registered on arrival, so the limit is taken a count
-    // early and status_lost still rises LOST_CYCLES after the receiver's word.
-    localparam logic [SILENCE_BITS-1:0] LIMIT_NEXT    = SILENCE_BITS'(LOST_CYCLES - 3);
-    localparam logic [SILENCE_BITS-1:0] FULL_NEXT     = SILENCE_BITS'(2 ** SILENCE_BITS - 2);
+    localparam logic [SILENCE_BITS-1:0] SILENCE_LIMIT = SILENCE_BITS'(LOST_CYCLES - 1);
 
-    if (LOST_CYCLES < 3 || LOST_CYCLES >= 2 ** SILENCE_BITS - 1) begin : gen_lost_check
-        $error("link_status: LOST_CYCLES %0d outside 3 to %0d", LOST_CYCLES, 2 ** SILENCE_BITS - 2);
+    if (LOST_CYCLES < 2 || LOST_CYCLES >= 2 ** SILENCE_BITS - 1) begin : gen_lost_check
+        $error("link_status: LOST_CYCLES %0d outside 2 to %0d", LOST_CYCLES, 2 ** SILENCE_BITS - 2);
     end
 
     // register map inside one link's eight words
@@ -59,23 +56,12 @@ module link_status #(
     assign unused_data = ^reg_write_data[31:8];
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // local reset copies
-    // Each link takes one copy for its state, timer and events and one for
-    // its counters, and the answer stage a fifth, because the unit's 500
-    // flops spread along the band beside the status receivers.
-    logic [4:0] local_reset;
-
-    reset_copies #(.COPIES(5)) reset_copy (.clk(tx_clk), .reset(tx_reset), .copy(local_reset));
-
     for (genvar l = 0; l < 2; l++) begin : gen_link
-        logic                    arrived, framing, valid, parity_error;
-        logic [15:0]             arrived_word;
-        logic                    state_reset, count_reset;
-        logic                    seen, fault, lost;
+        logic                    valid, parity_error;
+        logic                    seen;
         logic [15:0]             last_valid;
         logic                    pll_alarm, temperature_alarm;
         logic [SILENCE_BITS-1:0] silence;
-        logic                    silence_at_limit, silence_full;
         logic [7:0]              events, event_now;
         logic [31:0]             valid_words;
         logic [15:0]             framing_count, parity_count;
@@ -86,90 +72,31 @@ module link_status #(
         logic [15:0]             last_good;
         logic                    lost_rise, fault_rise;
 
-        assign state_reset = local_reset[2 * l];
-        assign count_reset = local_reset[2 * l + 1];
-
         // word kinds
-        // The receiver's word is registered here with its parity, because
-        // the receiver sits at the band's edge and its word would otherwise
-        // reach the silence counter through the parity tree.
-        always_ff @(posedge tx_clk or posedge state_reset) begin
-            if (state_reset) begin
-                arrived      <= 1'b0;
-                framing      <= 1'b0;
-                valid        <= 1'b0;
-                parity_error <= 1'b0;
-                arrived_word <= '0;
-            end else begin
-                arrived      <= word_valid[l];
-                framing      <= framing_error[l];
-                valid        <= word_valid[l] && ^word[l];
-                parity_error <= word_valid[l] && !(^word[l]);
-                arrived_word <= word[l];
-            end
-        end
+        assign valid        = word_valid[l] && ^word[l];
+        assign parity_error = word_valid[l] && !(^word[l]);
+        assign lost_rise    = !valid && silence == SILENCE_LIMIT;
+        assign fault_rise   = valid && word[l][1] && !device_fault[l];
 
-        assign lost_rise  = !valid && silence_at_limit;
-        assign fault_rise = valid && arrived_word[1] && !fault;
-
-        assign event_now = {lost || lost_rise,
-                            valid && arrived_word[1],
-                            valid && arrived_word[5],
-                            valid && arrived_word[4],
-                            valid && arrived_word[3],
-                            valid && arrived_word[2],
+        assign event_now = {status_lost[l] || lost_rise,
+                            valid && word[l][1],
+                            valid && word[l][5],
+                            valid && word[l][4],
+                            valid && word[l][3],
+                            valid && word[l][2],
                             parity_error,
-                            framing};
+                            framing_error[l]};
 
-        always_ff @(posedge tx_clk or posedge state_reset) begin
-            if (state_reset) begin
+        always_ff @(posedge tx_clk or posedge tx_reset) begin
+            if (tx_reset) begin
                 seen              <= 1'b0;
                 last_valid        <= '0;
-                fault   <= 1'b0;
+                device_fault[l]   <= 1'b0;
                 pll_alarm         <= 1'b0;
                 temperature_alarm <= 1'b0;
                 silence           <= '0;
-                silence_at_limit  <= 1'b0;
-                silence_full      <= 1'b0;
-                lost    <= 1'b0;
+                status_lost[l]    <= 1'b0;
                 events            <= '0;
-            end else begin
-                // device state from valid words
-                if (valid) begin
-                    seen              <= 1'b1;
-                    last_valid        <= arrived_word;
-                    fault   <= arrived_word[1];
-                    pll_alarm         <= arrived_word[4];
-                    temperature_alarm <= arrived_word[5];
-                end
-
-                // Silence timer. The limit and saturation compares are taken
-                // a count ahead, so the counter's load and enable are one LUT
-                // from local flops.
-                if (valid) begin
-                    silence          <= '0;
-                    silence_at_limit <= 1'b0;
-                    silence_full     <= 1'b0;
-                    lost   <= 1'b0;
-                end else begin
-                    if (!silence_full)
-                        silence <= silence + 1'b1;
-                    silence_at_limit <= silence == LIMIT_NEXT;
-                    silence_full     <= silence_full || silence == FULL_NEXT;
-                    if (lost_rise)
-                        lost <= 1'b1;
-                end
-
-                // An event in the cycle of a clear wins, so none is lost.
-                if (clear_events && reg_address[3] == 1'(l))
-                    events <= (events & ~clear_mask) | event_now;
-                else
-                    events <= events | event_now;
-            end
-        end
-
-        always_ff @(posedge tx_clk or posedge count_reset) begin
-            if (count_reset) begin
                 valid_words       <= '0;
                 framing_count     <= '0;
                 parity_count      <= '0;
@@ -183,29 +110,54 @@ module link_status #(
                 bad_stop_count    <= '0;
                 last_good         <= '0;
             end else begin
+                // device state from valid words
+                if (valid) begin
+                    seen              <= 1'b1;
+                    last_valid        <= word[l];
+                    device_fault[l]   <= word[l][1];
+                    pll_alarm         <= word[l][4];
+                    temperature_alarm <= word[l][5];
+                end
+
+                // silence timer
+                if (valid) begin
+                    silence        <= '0;
+                    status_lost[l] <= 1'b0;
+                end else begin
+                    if (silence != '1)
+                        silence <= silence + 1'b1;
+                    if (lost_rise)
+                        status_lost[l] <= 1'b1;
+                end
+
+                // An event in the cycle of a clear wins, so none is lost.
+                if (clear_events && reg_address[3] == 1'(l))
+                    events <= (events & ~clear_mask) | event_now;
+                else
+                    events <= events | event_now;
+
+                // counters
                 valid_words       <= valid_words + 32'(valid);
-                framing_count     <= framing_count + 16'(framing);
+                framing_count     <= framing_count + 16'(framing_error[l]);
                 parity_count      <= parity_count + 16'(parity_error);
-                link_error_count  <= link_error_count + 16'(valid && arrived_word[2]);
-                not_applied_count <= not_applied_count + 16'(valid && arrived_word[3]);
-                pll_count         <= pll_count + 16'(valid && arrived_word[4] && !pll_alarm);
-                temperature_count <= temperature_count + 16'(valid && arrived_word[5] && !temperature_alarm);
+                link_error_count  <= link_error_count + 16'(valid && word[l][2]);
+                not_applied_count <= not_applied_count + 16'(valid && word[l][3]);
+                pll_count         <= pll_count + 16'(valid && word[l][4] && !pll_alarm);
+                temperature_count <= temperature_count + 16'(valid && word[l][5] && !temperature_alarm);
                 fault_count       <= fault_count + 16'(fault_rise);
                 lost_count        <= lost_count + 16'(lost_rise);
 
                 // registers 0x001E and 0x001F
-                good_stop_count <= good_stop_count + 8'(arrived);
-                bad_stop_count  <= bad_stop_count + 8'(framing);
-                if (arrived)
-                    last_good <= arrived_word;
+                good_stop_count <= good_stop_count + 8'(word_valid[l]);
+                bad_stop_count  <= bad_stop_count + 8'(framing_error[l]);
+                if (word_valid[l])
+                    last_good <= word[l];
             end
         end
 
-        assign device_fault[l] = fault;
-        assign status_lost[l]  = lost;
-        assign summary[l]      = {good_stop_count, bad_stop_count, last_good};
+        assign summary[l] = {good_stop_count, bad_stop_count, last_good};
 
-        assign registers[STATE][l]   = {13'd0, lost, fault, seen, last_valid};
+        assign registers[STATE][l]   = {13'd0, status_lost[l], device_fault[l], seen, last_valid};
         assign registers[EVENTS][l]  = {24'd0, events};
         assign registers[WORDS][l]   = valid_words;
         assign registers[ERRORS][l]  = {parity_count, framing_count};
@@ -216,8 +168,8 @@ module link_status #(
     end
 
     // register answers, one cycle after the strobe
-    always_ff @(posedge tx_clk or posedge local_reset[4]) begin
-        if (local_reset[4]) begin
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset) begin
             reg_read_data <= '0;
             reg_status    <= DONE;
         end else if (reg_valid) begin

@@ -112,23 +112,19 @@ module status_receiver #(
     logic word_early, error_early, word_seen, word_last, error_seen, error_last;
     logic link_reset_seen;
 
-    logic receive_reset;
-
-    reset_copies #(.COPIES(1)) reset_copy (.clk(tx_clk), .reset(tx_reset), .copy(receive_reset));
-
     sync_bits #(.WIDTH(2)) toggle_sync (
-        .clk(tx_clk), .reset(receive_reset), .d({error_toggle, word_toggle}), .q({error_early, word_early})
+        .clk(tx_clk), .reset(tx_reset), .d({error_toggle, word_toggle}), .q({error_early, word_early})
     );
 
     sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) reset_sync (
-        .clk(tx_clk), .reset(receive_reset), .d(sclk_reset), .q(link_reset_seen)
+        .clk(tx_clk), .reset(tx_reset), .d(sclk_reset), .q(link_reset_seen)
     );
 
     assign word_seen  = word_delay[1];
     assign error_seen = error_delay[1];
 
-    always_ff @(posedge tx_clk or posedge receive_reset) begin
-        if (receive_reset) begin
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset) begin
             word_delay    <= '0;
             error_delay   <= '0;
             word_last     <= 1'b0;

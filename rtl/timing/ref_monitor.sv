@@ -55,9 +55,15 @@ module ref_monitor #(
     localparam int KIND_SECONDS   = 4;
 
     // local reset copy, released a cycle after tx_reset
-    logic reset;
+    (* keep *) logic reset;
 
-    reset_copies #(.COPIES(1)) reset_copy (.clk(tx_clk), .reset(tx_reset), .copy(reset));
+    (* keep *)
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset)
+            reset <= 1'b1;
+        else
+            reset <= 1'b0;
+    end
 
     // clock presence
     logic tim_lost, rx_lost;

@@ -71,15 +71,6 @@ module mimo_top #(
         .tim_toggle, .rx_toggle, .lock_tx
     );
 
-    // tx_clk reset copies
-    // Every tx_clk unit takes its own copies of tx_reset, released a cycle
-    // after it, and the synchronizer's last flop drives only these. The
-    // crossings and the LEDs here share five: the tick crossing, the event
-    // crossing, the accept crossing, the fault and LED flops, and the lanes.
-    logic [4:0] top_reset;
-
-    reset_copies #(.COPIES(5)) tx_reset_copy (.clk(tx_clk), .reset(tx_reset), .copy(top_reset));
-
     // Ethernet port and lanes
     logic        cand_wr_valid, cand_wr_buffer, cand_wr_carrier, cand_wr_info;
     logic [5:0]  cand_wr_index;
@@ -155,7 +146,7 @@ module mimo_top #(
 
     if (!FALLBACK_IMAGE) begin : gen_lanes
         lane_array #(.RESET_GUARD_CYCLES(LANE_RESET_GUARD_CYCLES)) lanes (
-            .rx_clk, .rx_reset, .tx_clk, .tx_reset(top_reset[4]), .dp_clk, .dp_reset, .sel_clk, .sel_reset,
+            .rx_clk, .rx_reset, .tx_clk, .tx_reset, .dp_clk, .dp_reset, .sel_clk, .sel_reset,
             .cand_wr_valid, .cand_wr_buffer, .cand_wr_carrier, .cand_wr_index, .cand_wr_info,
             .cand_wr_subband, .cand_wr_coef, .cand_wr_data, .cand_clear_valid, .cand_clear_buffer,
             .slot_close_valid, .slot_close_ready, .slot_close_buffer, .slot_close_target,
@@ -199,8 +190,8 @@ module mimo_top #(
         assign slot_close_dropped = 1'b0;
 
         // nothing to copy, so a commit ends on the next tx_clk cycle
-        always_ff @(posedge tx_clk or posedge top_reset[4]) begin
-            if (top_reset[4])
+        always_ff @(posedge tx_clk or posedge tx_reset) begin
+            if (tx_reset)
                 codebook_copy_done <= 1'b0;
             else
                 codebook_copy_done <= codebook_commit && !codebook_copy_done;
@@ -257,20 +248,20 @@ module mimo_top #(
     handshake_cross #(.WIDTH(74)) tick_cross (
         .src_clk(tim_clk), .src_reset(tim_reset), .src_valid(tick_valid), .src_ready(tick_ready),
         .src_data({tick_slot, tick_seconds, tick_slot_in_second}), .src_dropped(),
-        .dst_clk(tx_clk), .dst_reset(top_reset[0]), .dst_valid(tick_valid_tx), .dst_ready(1'b1),
+        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_valid(tick_valid_tx), .dst_ready(1'b1),
         .dst_data({tick_slot_tx, tick_seconds_tx, tick_slot_in_second_tx})
     );
 
     handshake_cross #(.WIDTH(54)) event_cross (
         .src_clk(tim_clk), .src_reset(tim_reset), .src_valid(event_valid), .src_ready(event_ready),
         .src_data({event_kind, event_word, event_pair}), .src_dropped(),
-        .dst_clk(tx_clk), .dst_reset(top_reset[1]), .dst_valid(event_valid_tx),
+        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_valid(event_valid_tx),
         .dst_ready(event_ready_tx), .dst_data({event_kind_tx, event_word_tx, event_pair_tx})
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
     pulse_cross accept_cross (
-        .src_clk(tx_clk), .src_reset(top_reset[2]), .src_pulse(accept_tx),
+        .src_clk(tx_clk), .src_reset(tx_reset), .src_pulse(accept_tx),
         .dst_clk(tim_clk), .dst_reset(tim_reset), .dst_pulse(accept)
     );
 
@@ -287,8 +278,8 @@ module mimo_top #(
         .count_pps_malformed, .count_pps_seconds, .count_candidate_rejected, .count_recovered
     );
 
-    always_ff @(posedge tx_clk or posedge top_reset[3]) begin
-        if (top_reset[3]) begin
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset) begin
             reference_last  <= 1'b0;
             reference_fault <= 1'b0;
         end else begin
@@ -350,15 +341,10 @@ module mimo_top #(
         logic [1:0]  command_kind_sclk;
         logic [15:0] command_target_sclk, command_flags_sclk;
         logic [1:0]  buffer_done;
-        logic        crossing_reset;
-
-        // The link's crossings sit at its edge of the die, so they take a
-        // copy of their own.
-        reset_copies #(.COPIES(1)) tx_reset_copy (.clk(tx_clk), .reset(tx_reset), .copy(crossing_reset));
 
         /* verilator lint_off PINCONNECTEMPTY */
         handshake_cross #(.WIDTH(35)) command_cross (
-            .src_clk(tx_clk), .src_reset(crossing_reset),
+            .src_clk(tx_clk), .src_reset(tx_reset),
             .src_valid(command_valid[l]), .src_ready(command_ready[l]),
             .src_data({command_kind, command_target, command_buffer, command_flags}),
             .src_dropped(),
@@ -383,12 +369,12 @@ module mimo_top #(
         for (genvar b = 0; b < 2; b++) begin : gen_done
             pulse_cross done_cross (
                 .src_clk(sclk), .src_reset(sclk_reset[l]), .src_pulse(buffer_done[b]),
-                .dst_clk(tx_clk), .dst_reset(crossing_reset), .dst_pulse(buffer_done_tx[l][b])
+                .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_pulse(buffer_done_tx[l][b])
             );
         end
 
         sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) reset_seen (
-            .clk(tx_clk), .reset(crossing_reset), .d(sclk_reset[l]), .q(link_in_reset[l])
+            .clk(tx_clk), .reset(tx_reset), .d(sclk_reset[l]), .q(link_in_reset[l])
         );
 
         link_phy phy (
@@ -455,15 +441,15 @@ module mimo_top #(
     logic [25:0] heartbeat;
     logic        link_alarm;
 
-    always_ff @(posedge tx_clk or posedge top_reset[3]) begin
-        if (top_reset[3])
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset)
             heartbeat <= '0;
         else
             heartbeat <= heartbeat + 1'b1;
     end
 
-    always_ff @(posedge tx_clk or posedge top_reset[3]) begin
-        if (top_reset[3])
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset)
             link_alarm <= 1'b0;
         else
             link_alarm <= |{device_fault, status_lost};

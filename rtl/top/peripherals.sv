@@ -50,11 +50,24 @@ module peripherals #(
     localparam logic [1:0] STATUS_UNMAPPED = 2'd2;
 
     // local reset copies
-    // The windows' units sit far apart, so each takes its own copy. Copy 2
-    // serves the link window and the answer stage.
+    // The windows' units sit far apart, so each takes its own kept flop,
+    // released a cycle after reset. Copy 2 serves the link window and the
+    // answer stage.
     logic [WINDOWS-1:0] unit_reset;
 
-    reset_copies #(.COPIES(WINDOWS)) reset_copy (.clk, .reset, .copy(unit_reset));
+    for (genvar c = 0; c < WINDOWS; c++) begin : gen_reset
+        (* keep *) logic copy;
+
+        (* keep *)
+        always_ff @(posedge clk or posedge reset) begin
+            if (reset)
+                copy <= 1'b1;
+            else
+                copy <= 1'b0;
+        end
+
+        assign unit_reset[c] = copy;
+    end
 
     // Window registers. Each loads only on its own window's strobe, so the
     // three copies stay apart and each is placed beside its unit.

@@ -14,7 +14,7 @@ export TMPDIR=/tmp
 # file, or the run fails, so a renamed line cannot pass for a caught fault.
 case $unit in
     link_status)
-        sources="rtl/common/sync_bits.sv rtl/common/reset_copies.sv rtl/link/status_receiver.sv rtl/link/link_status.sv"
+        sources="rtl/common/sync_bits.sv rtl/link/status_receiver.sv rtl/link/link_status.sv"
         extra="tests/top/device_status.sv"
         planted_file=rtl/link/status_receiver.sv
         planted_from='word_valid    <= !link_reset_seen \&\& word_seen != word_last;'

@@ -11,7 +11,7 @@ export TMPDIR=/tmp
 mkdir -p "$build"
 
 cell=$root/rtl/ethernet/decision_builder.sv
-for file in "$cell" "$root/rtl/mimo_pkg.sv" "$root/rtl/common/reset_copies.sv" "$root/rtl/common/ebr_sdp.sv" "$root/rtl/ethernet/ethernet_ram.sv" \
+for file in "$cell" "$root/rtl/mimo_pkg.sv" "$root/rtl/common/ebr_sdp.sv" "$root/rtl/ethernet/ethernet_ram.sv" \
             "$root/rtl/ethernet/header_select.sv" "$root/tests/top/models/DP16KD.sv"; do
     if [ ! -f "$file" ]; then
         echo "decision_builder: missing $file"
@@ -45,7 +45,7 @@ fi
 
 folder=$build/$name
 if ! verilator --binary --timing -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps --top-module tb_decision_builder \
-        "$root/rtl/mimo_pkg.sv" "$root/rtl/common/reset_copies.sv" "$root/rtl/common/ebr_sdp.sv" "$root/tests/top/models/DP16KD.sv" \
+        "$root/rtl/mimo_pkg.sv" "$root/rtl/common/ebr_sdp.sv" "$root/tests/top/models/DP16KD.sv" \
         "$root/rtl/ethernet/ethernet_ram.sv" "$root/rtl/ethernet/header_select.sv" "$cell" \
         "$here/tb_decision_builder.sv" -Mdir "$folder" -o sim > "$folder.build.log" 2>&1; then
     tail -5 "$folder.build.log"

@@ -156,10 +156,8 @@ module tb_link_status;
         logic [31:0] value;
         logic [1:0] status;
 
-        // An access in the first cycle after the reset ends. The unit's own
-        // reset copies are released a cycle after tx_reset, so that is the
-        // second cycle after tx_reset falls. A write to STATE must be
-        // refused, which the reset value of the status cannot mimic.
+        // An access in the first cycle after the reset ends. A write to STATE
+        // must be refused, which the reset value of the status cannot mimic.
         tx_reset = 1'b1;
         sclk_reset = '1;
         #(100_000.0);
@@ -167,7 +165,6 @@ module tb_link_status;
         tx_reset = 1'b0;
         sclk_reset = '0;
         reset_end = $realtime;
-        @(negedge tx_clk);
         reg_valid = 1'b1;
         reg_write = 1'b1;
         reg_address = at(0, STATE);
@@ -402,8 +399,7 @@ module tb_link_status;
     endtask
 
     // A parity event in the cycle of a clear of its bit stays set, and one
-    // cleared a cycle after it is gone. The unit registers the receiver's
-    // word first, so the event reaches its bit a cycle after word_valid.
+    // cleared a cycle after it is gone.
     task automatic clear_race();
         logic [31:0] value;
         logic [15:0] even;
@@ -415,7 +411,6 @@ module tb_link_status;
                 device0.send_word(even, 1'b1);
             join_none
             @(posedge word_valid[0]);
-            @(posedge tx_clk);
             if (late) @(posedge tx_clk);
             #(1.0);
             reg_valid = 1'b1;

@@ -19,7 +19,7 @@ cd "$build" || exit 1
 plants=(
     "parity|link_status.sv|word_valid[l] && ^word[l];|word_valid[l] && !(^word[l]);"
     "absorb|status_receiver.sv|word_valid    <= !link_reset_seen && |word_valid    <= "
-    "lost|link_status.sv|silence == LIMIT_NEXT;|silence == LIMIT_NEXT - 1'b1;"
+    "lost|link_status.sv|silence == SILENCE_LIMIT;|silence == SILENCE_LIMIT - 1'b1;"
     "quiet|status_receiver.sv|receive_state <= QUIET;|receive_state <= IDLE;"
 )
 
@@ -28,7 +28,7 @@ run() {
     local name=$1 rtl=$2
     shift 2
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_link_status \
-        -Mdir "obj_$name" "$root"/rtl/common/sync_bits.sv "$root"/rtl/common/reset_copies.sv "$rtl"/status_receiver.sv \
+        -Mdir "obj_$name" "$root"/rtl/common/sync_bits.sv "$rtl"/status_receiver.sv \
         "$rtl"/link_status.sv "$here"/tb_link_status.sv -o sim > "build_$name.log" 2>&1 \
         || { tail -20 "build_$name.log"; echo "link_status_smoke $name: build failed"; return 2; }
     timeout 300 "./obj_$name/sim" "$@" > "run_$name.log" 2>&1

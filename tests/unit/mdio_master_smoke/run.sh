@@ -21,7 +21,7 @@ fail() {
 }
 
 verilator --binary --timing -Wall -Wno-fatal -j 2 --top-module tb_mdio_master_smoke -Mdir "$build/obj" -o sim \
-    "$root"/rtl/ethernet/crc32_pkg.sv "$root"/rtl/common/sync_bits.sv "$root"/rtl/common/reset_copies.sv "$root"/rtl/common/ebr_sdp.sv \
+    "$root"/rtl/ethernet/crc32_pkg.sv "$root"/rtl/common/sync_bits.sv "$root"/rtl/common/ebr_sdp.sv \
     "$root"/rtl/flash/flash_updater.sv "$root"/tests/top/models/DP16KD.sv \
     "$root"/rtl/ethernet/mdio_master.sv "$root"/rtl/top/peripherals.sv \
     "$here"/tb_mdio_master_smoke.sv > "$build/build.log" 2>&1 \

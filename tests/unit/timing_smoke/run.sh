@@ -29,7 +29,7 @@ for group in locked outages sweeps; do
     [ $group = sweeps ] && sweeps=1
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_timing \
         -GLONG_OUTAGES=$long -GSWEEPS=$sweeps -Mdir obj_$group \
-        "$root"/rtl/common/sync_bits.sv "$root"/rtl/common/reset_copies.sv "$root"/rtl/common/reset_sync.sv \
+        "$root"/rtl/common/sync_bits.sv "$root"/rtl/common/reset_sync.sv \
         "$root"/rtl/common/pulse_cross.sv "$root"/rtl/common/handshake_cross.sv \
         "$root"/rtl/mimo_pkg.sv "$root"/rtl/timing/*.sv "$root"/tests/unit/timing_smoke/tb_timing.sv \
         -o sim > build_$group.log 2>&1 || { tail -20 build_$group.log; fail "timing_smoke: $group build failed"; }
