@@ -98,7 +98,7 @@ passed, run by hand on 8c80db0). The routed figures come from 662a040
 | Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 899.6 to 927.2 us against 1,500 us | `make long`, runs/2026-12-21-shared-selector.md; last rerun after the lane's dp_clk retiming (branch commit 338f9cf), 1,689 passed, worst latency 927.198 us; not rerun after the tx_clk retiming |
 | Latency model, every ordered pair of two slots from 13 candidate mixes, loaded and not | worst 1,427.9 us (48 + 0 behind 48 + 8, loaded) against 1,500 us; 1,499.6 us with every unit at its testbench limit; taking the later grant wherever two offers to a shared selector come within 3.14 us | `pytest tests/model/test_schedule.py` (commit 6c03fb3), runs/2026-12-22-top-latency.md |
 | Worst pairs at top level, the model's five worst pairs and their mirrors with the second slot's requests right behind the first's, loaded and not | 1,539 and 1,539 passed, 0 failed; worst latency 1,405.4 us (94.6 us inside 1,500 us), every slot at least 1.99 us under the model's figure for it | `make latency`, runs/2026-12-22-top-latency.md; rerun on branch commit 91a35aa (the lane's dp_clk retiming) with the same figures, 1,539 passed each way, worst 1,405.4 us; not rerun after the tx_clk retiming |
-| Settings during traffic at top level | 917 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, refused staging writes, floor and noise writes, a forced fallback with two non-zero fallback beams on both links, lane 0's group FIFO filled to 64 of 64 words, and the fallback table steps (a FALLBACK frame across a slot boundary, writes from 12 cycles before to 60 after a boundary, tx resets during a copy), every fallback frame checked against the copy rule; with `--bad` 870 passed, 47 failed; the same bench on the RTL before the LUT RAM table gave 896 passed, 21 failed | `make settings` on the merged branch 855d3a4 and on c82a936, again on main at 662a040 after the lane and tx_clk retiming (917 passed, 0 failed) and on the tx reset copies' branch (917 passed); the settings_resets scenario beside it (a lane reset during the codebook copy, a noise write while a closed slot waits) 572 passed, 0 failed, with `--bad` 8 failed, on branch commit 632ac5d; doc/verification.rst |
+| Settings during traffic at top level | 917 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, refused staging writes, floor and noise writes, a forced fallback with two non-zero fallback beams on both links, lane 0's group FIFO filled to 64 of 64 words, and the fallback table steps (a FALLBACK frame across a slot boundary, writes from 12 cycles before to 60 after a boundary, tx resets during a copy), every fallback frame checked against the copy rule; with `--bad` 870 passed, 47 failed; the same bench on the RTL before the LUT RAM table gave 896 passed, 21 failed | `make settings` on the merged branch 855d3a4 and on c82a936, again on main at 662a040 after the lane and tx_clk retiming (917 passed, 0 failed) ; the settings_resets scenario beside it (a lane reset during the codebook copy, a noise write while a closed slot waits) 572 passed, 0 failed, with `--bad` 8 failed, on branch commit 632ac5d; doc/verification.rst |
 | Each domain reset at top level | 2,515 passed, 0 failed: every domain reset alone in mid-traffic with first-cycle accesses, dp and sel as one reset group with 0x001D counting the slots lost exactly (+3 for two slots in the lanes and one at their port, +2 after a sel reset), a tx reset while a decision record crosses; with `--bad` 2,285 passed, 33 failed; after the retiming 2,506 passed, 0 failed; the reset_windows scenario beside it (an rx reset with a closed slot waiting, a lane reset between a slot's 0x0017 count and its done, lane resets at eight offsets from an acceptance, a tx reset in the records with the counters read three slots on) 1,331 passed, 0 failed, with `--bad` 6 failed | `make resets` (branch commit 3fb6ef6; branch commits 6619df0 and 632ac5d after the retiming), doc/verification.rst |
 | Board units at top level | 1,661 passed, 0 failed: flash update written, read back and reloaded, bad CRC refused, fallback region refused, an update cut by a flash reset and retried, traffic during an erase, MDIO reads and writes during traffic and while another is in flight, link status faults and losses, the board pins; 17 fewer repeats of per-frame checks than on 4c90748 (1,678), because register answers now take 16 ns longer and three status polls end one poll sooner, with the same set of checks; 1,670 passed, 0 failed on 662a040 after the tx_clk retiming, whose extra repeats were not traced | `make board` (commits 733ddfb, 662a040) |
 | Reference loss and return at top level | 2,331 passed, 0 failed after the link and timing retiming (branch commit 15e4c81); eight faults, each marked on both links in 0.21 to 1.20 us (bound 10 us), recovery without a reload, a late PPS after a missing one not taken; on the LUT RAM table's branch 2,235 passed, 0 failed, and on main at 662a040 after the lane and tx_clk retiming 2,233 passed, 0 failed (known issue 12); with a link reset alone during a fault and one inside a fallback frame, and the sequencer owing both links an abort and the fallback frame when a link reset begins during fallback, 2,945 passed, 0 failed, with `--bad` 11 failed, on branch commit 632ac5d | `make reference`, runs/2026-12-23-ooc-link-timing.md; the 632ac5d run from the resets run's binary (doc/verification.rst) |
@@ -110,8 +110,8 @@ passed, run by hand on 8c80db0). The routed figures come from 662a040
 | Netlist runs | the correlation engine's and the rebuild's unit testbenches on their synthesized netlists, 17 and 43 checks passed, none failed; each fails on a planted pipeline fault | `make netlist-correlation netlist-rebuild`, runs/2026-12-22-rebuild-netlist.md |
 | Noise load and unbalanced slots at top level, 16 slots at 1 ms | 1,433 passed, 0 failed with NOISE0 = 2,048 and NOISE1 = 3,072 (every solve regularized); latency 333.5 to 937.5 us, every slot accepted within 28 us | `make load`, runs/2026-12-22-top-load.md (not rerun this session) |
 | Planted faults | every drawn row caught (one in the LPF, the others in the lane units, the Ethernet port and its FIFO, the framer, the sequencer, slot timing, the flash updater, the MDIO master and link status); rows 5, 14 and 16 shown equivalent, rows 4 and 6 retired with their deleted logic, each with its reason | `make mutants`, tests/mutants/table.csv, doc/verification.rst |
-| Out-of-context closure of the units, a third above each clock | the lane on dp_clk 132.2 to 138.4 MHz (target 125) with its EBRs pinned by flow/ooc_lane_anchor.py, since the static placer does not legalise the lane's EBRs alone, after the solver's op generator and the rebuild's flags were retimed (branch commit 709e34c; the final exponent encoder of 2661ada was synthesized but not placed, runs/2026-12-23-ooc-solver-dp.md); framer 241.4 to 242.7 MHz on sclk with a register per bank (runs/2026-12-23-reset-spread.md); link status 207.8 to 217.5 MHz with its reset copies (runs/2026-12-23-ooc-tx-reset.md); before these, framer 218.6 to 229.8, slot timing 190.2 to 209.7, reference monitor 202.6 to 221.9, sequencer 194.4 to 215.6 and flash updater 184.8 to 196.6 MHz (target 167); the lane alone on rx_clk 190.6 and 224.9 MHz with its EBRs pinned (target 167); from earlier records, before this session's changes to them: selector 119.5 to 123.2 (target 100), correlation 159.1, rebuild 144.1 (target 125) | runs/2026-12-23-ooc-link-timing.md, runs/2026-12-23-fallback-image-733ddfb.md, runs/2026-12-23-ooc-lane-rx.md, runs/2026-12-23-lane-area.md, runs/2026-12-21-ooc-*.md |
-| Ethernet port out of context at 167 MHz, seeds 1 to 3, EBRs at their floorplan sites | tx_clk 168.9 to 175.2 MHz, rx_clk 179.5 to 185.0 MHz after the registered peripheral bus, no hold violation (733ddfb); with the reset copies tx_clk 165.0 (missed by 0.07 ns, the register FIFO's empty test), 170.9 and 172.1 MHz, rx_clk 179.9 to 187.9 MHz (known issue 1) | `flow/ooc.sh after anchored 1 2 3`, runs/2026-12-23-fallback-image-733ddfb.md, runs/2026-12-23-ooc-tx-reset.md |
+| Out-of-context closure of the units, a third above each clock | the lane on dp_clk 132.2 to 138.4 MHz (target 125) with its EBRs pinned by flow/ooc_lane_anchor.py, since the static placer does not legalise the lane's EBRs alone, after the solver's op generator and the rebuild's flags were retimed (branch commit 709e34c; the final exponent encoder of 2661ada was synthesized but not placed, runs/2026-12-23-ooc-solver-dp.md); framer 241.4 to 242.7 MHz on sclk with a register per bank (runs/2026-12-23-reset-spread.md); before these, framer 218.6 to 229.8, slot timing 190.2 to 209.7, reference monitor 202.6 to 221.9, sequencer 194.4 to 215.6 and flash updater 184.8 to 196.6 MHz (target 167); the lane alone on rx_clk 190.6 and 224.9 MHz with its EBRs pinned (target 167); from earlier records, before this session's changes to them: selector 119.5 to 123.2 (target 100), correlation 159.1, rebuild 144.1 (target 125) | runs/2026-12-23-ooc-link-timing.md, runs/2026-12-23-fallback-image-733ddfb.md, runs/2026-12-23-ooc-lane-rx.md, runs/2026-12-23-lane-area.md, runs/2026-12-21-ooc-*.md |
+| Ethernet port out of context at 167 MHz, seeds 1 to 3, EBRs at their floorplan sites | tx_clk 168.9 to 175.2 MHz, rx_clk 179.5 to 185.0 MHz after the registered peripheral bus, no hold violation (733ddfb); rerun on 9c2ebba, the RTL of main, tx_clk 166.5 and 161.2 MHz (missed) and 173.3 MHz, rx_clk 183.9 to 202.6 MHz (known issue 1) | `flow/ooc.sh after anchored 1 2 3`, runs/2026-12-23-fallback-image-733ddfb.md, runs/2026-12-23-ooc-tx-reset.md |
 
 ### Known issues
 
@@ -177,8 +177,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    settings_resets scenario beside `make settings` (572 passed, `--bad` 8
    failed) and two link resets during reference faults in the reference
    run (2,945 passed, `--bad` 11 failed), all on branch commit 632ac5d,
-   which holds the current RTL less the tx reset copies, the framer's bank
-   registers, the solver's retiming and the flash updater's floorplan
+   which holds the current RTL less the framer's bank registers and the
+   solver's retiming
    (doc/verification.rst). These runs found that the link that was not
    reset sent its fallback frame once, not twice, when the other link was
    reset during a fault; the link sequencer now owes both links an abort
