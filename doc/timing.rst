@@ -260,13 +260,11 @@ registers the command from its crossing and acts on it in the next cycle. A
 state machine picks one word per sclk cycle, and a pipeline of four registers
 brings it to the link. The register and the shorter pipeline cancel, so the
 link words follow a command by the same cycles as without the register (see
-the timeline under Fallback). The buffers are read three words ahead of the
+the timeline under Fallback). The buffers are read two words ahead of the
 state machine: the address comes from a counter of its own, the EBR output
-register brings the weight out a cycle ahead of its word, a register per
-bank takes it under that bank's registered select, the banks of each buffer
-are merged in the cycle of the word, and the half select merges it into the
-word stream. The register per bank is there because the lower of the two
-EBR rows that hold a framer's buffers lies 27 rows below the band. The CRC-32 (as zlib.crc32, each word high byte first over header and
+register brings the weight out in the cycle of its word, a registered bank
+select per buffer picks it, and the half select merges it into the word
+stream. The CRC-32 (as zlib.crc32, each word high byte first over header and
 payload) is added in the last stage, with each word's share of the update
 taken a stage ahead. No sclk path has more than three LUT levels. The header
 carries the target slot, a frame sequence number that counts every frame

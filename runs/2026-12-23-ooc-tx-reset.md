@@ -163,11 +163,9 @@ on the routed tx_clk figures is still to be seen. `make resets`,
 
 Merged with the solver, framer and sequencer changes of the same day
 (cf2480a), the image no longer placed: on all six seeds of `make
-pnr-seeds` the static placer's strict legaliser ran for 45 minutes
-without finishing, and the runs were stopped. The same netlist with one
-copy per unit instead of three to five (15 copies in all) stalled too, as
-did the netlist with the lane changes taken out. With this branch's RTL
-taken out and everything else kept, the legaliser finished in 8 to 10
+pnr-seeds` the static placer's strict legaliser ran for 16 to 44 minutes
+without finishing, and the runs were stopped. The same netlist with this
+branch's RTL taken out and everything else kept legalised in 8 to 10
 minutes on both seeds tried (runs/2026-12-23-pnr-legaliser.md). The merge
-was therefore reverted on main, and the branch's changes wait
-for the cause of the stall to be found.
+was therefore reverted on main, and the branch's changes wait for the
+cause of the stall to be found.

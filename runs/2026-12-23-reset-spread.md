@@ -101,3 +101,18 @@ Not run: a routed full die of the final version, so its sclk paths and the
 crossing check on the die are unknown; make synth, floorplan-check and make
 smoke on the final version (only the framer smoke was repeated); make
 mutants on the other rows; the other seeds.
+
+## On the full device
+
+The bank registers did not survive integration. Merged with the day's
+other changes (cf2480a), and again with the tx reset copies taken out,
+the image stalled the static placer's strict legaliser: 16 to 44 minutes
+on six seeds, and 33 minutes on two of four seeds without the copies,
+before the runs were stopped. The 896 registers have no set or reset,
+and every flip-flop of a slice tile must share one clock and one set or
+reset net, so they cannot share a tile with the framer's reset flops in
+the band's corner where the framer sits. With the framer of 9c2ebba and
+everything else kept, all four seeds left the legaliser within about five
+minutes (runs/2026-12-23-pnr-legaliser.md). The framer change was
+therefore taken back on main; the crossing check's change stays. The
+start0 path it fixed (sclk_left) is open again.
