@@ -164,8 +164,10 @@ on the routed tx_clk figures is still to be seen. `make resets`,
 Merged with the solver, framer and sequencer changes of the same day
 (cf2480a), the image no longer placed: on all six seeds of `make
 pnr-seeds` the static placer's strict legaliser ran for 16 to 44 minutes
-without finishing, and the runs were stopped. The same netlist with this
-branch's RTL taken out and everything else kept legalised in 8 to 10
-minutes on both seeds tried (runs/2026-12-23-pnr-legaliser.md). The merge
-was therefore reverted on main, and the branch's changes wait for the
-cause of the stall to be found.
+without finishing, and the runs were stopped. With this branch's RTL taken
+out, two seeds of four legalised and two stalled; with the framer's bank
+registers taken out as well, all four legalised within about five minutes;
+with this branch's RTL put back on that netlist, both seeds tried stalled
+again (runs/2026-12-23-pnr-legaliser.md). The merge was therefore reverted
+on main. Its copies add 24 set or reset nets to the I/O band, and they
+wait for a form that the legaliser can place.

@@ -112,7 +112,8 @@ before the runs were stopped. The 896 registers have no set or reset,
 and every flip-flop of a slice tile must share one clock and one set or
 reset net, so they cannot share a tile with the framer's reset flops in
 the band's corner where the framer sits. With the framer of 9c2ebba and
-everything else kept, all four seeds left the legaliser within about five
+without the copies, all four seeds left the legaliser within about five
 minutes (runs/2026-12-23-pnr-legaliser.md). The framer change was
 therefore taken back on main; the crossing check's change stays. The
-start0 path it fixed (sclk_left) is open again.
+start0 path it fixed is open again: on c683033's seed 2 it misses sclk_left
+by 0.097 ns (runs/2026-12-23-pnr-seeds-c683033.md).
