@@ -75,30 +75,27 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 The figures below come from the run records they name, each of which gives
 its commit. The figures of the CI checks (lint, documents, model, units,
 smoke tests, short top-level run, synthesis, packing, floorplan check,
-planted faults and the two netlist runs) come from commit 457864d, on which
+planted faults and the two netlist runs) come from commit c683033, on which
 `.ci/run` (`make test`, four checks at a time) passed on a clean clone with
-an empty HOME in 920 s on this machine's 15 cores, with other runs sharing
-it: 17 of 17 planted faults caught, short run 430 passed, floorplan check 5
-passed. `.ci/run` passed again, the same way, on 41eec75 in 859 s (17 of 17 planted
-faults). The commits after that change this page and tidy
-flow/floorplan.py without changing its plan (`make floorplan-check`, 5
-passed, run by hand on 8c80db0). The routed figures come from 662a040
-(runs/2026-12-23-pnr-seeds-662a040.md), whose RTL and flow equal
-457864d's; known issue 1 says which seeds routed.
+an empty HOME in 1,205 s on this machine's 15 cores, with place and route
+runs sharing it: 17 of 17 planted faults caught, short run 430 passed,
+floorplan check 5 passed. The commits after it change only this page, the
+run records and doc/design_review.rst (`make docs-check` run by hand).
+The routed figures come from c683033 (runs/2026-12-23-pnr-seeds-c683033.md).
 
 ### Met
 
 | Item | Figure | Where |
 |---|---|---|
-| Placed and routed on the device, timing not met (known issue 1) | 662a040 with the I/O band, `make pnr-seeds`: seeds 1 and 4 routed (router2 186 and 200 iterations), 61,464 LUT places (73 %), 43,409 flip-flops, 182 EBR, 96 MULT18X18D, 42 I/O, no hold violation; seed 4 meets sel_clk (83.6), rgmii_rxc (137.2), tim_clk (132.7) and sclk_right (138.6 MHz), tx_clk 102.8 MHz; with the band router2 converged on every seed of b49a105's netlist (four of four) | runs/2026-12-23-pnr-seeds-662a040.md, runs/2026-12-23-pnr-io-band.md |
+| Placed and routed on the device, timing not met (known issue 1) | c683033 with the I/O band, seeds 1 to 4 with flow/pnr.sh's options: seeds 2 (the committed seed) and 4 routed (router2 113 and 158 iterations), 61,490 LUT places (73 %), 43,443 flip-flops, 182 EBR, 96 MULT18X18D, 42 I/O, no hold violation, routed crossing check 799 nets and 0 problems on both; seed 2 meets dp_clk (93.88), sel_clk (78.27), tim_clk (159.57) and sclk_right (132.45 MHz), and misses rgmii_rxc (124.04), sclk_left (123.50) and tx_clk (102.35 MHz) | runs/2026-12-23-pnr-seeds-c683033.md |
 | Frozen pinout | 42 ports, every LOCATE, IOBUF and FREQUENCY line checked against constraints/pins.csv, clocks.csv and the Trellis I/O database | `make constraints-test`, runs/2026-12-21-pinout-check.md |
 | Fallback image | every clock met on all four seeds, tx_clk 137.9 to 145.2 MHz, no hold violation, each seed packs | `make pnr-fallback`, runs/2026-12-23-fallback-image-733ddfb.md |
 | Model quality, 10,080 problems at 48 + 48 candidates, 41.7 to 69.9 dB spread | groups equal to float 99.84 % (bar 99 %); leakage at the member mean -70.7 dB, worst -51.0 dB (bar -30 dB); column norms 0.99764 to 1.00213 | runs/2026-12-21-model-quality.md |
 | Short top-level run, real top level, drifting clocks, bad FCS, stalls, a short reset of every domain | 430 checks passed, 0 failed: every decision, register response and weight word on both links against the model; tim and tx reset before the first PPS, dp and sel forced at their synchronizers' inputs (each resets both, as one reset group), rx and each link reset alone during traffic, with a register read or status word in the first cycle after the rx, tx and link resets; with `--bad` 423 passed, 7 failed, each plant caught | `make top-short` (commit b49a105) |
-| Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 899.6 to 927.2 us against 1,500 us | `make long`, runs/2026-12-21-shared-selector.md; last rerun after the lane's dp_clk retiming (branch commit 338f9cf), 1,689 passed, worst latency 927.198 us; not rerun after the tx_clk retiming |
+| Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 899.6 to 927.2 us against 1,500 us | `make long`, runs/2026-12-21-shared-selector.md; last rerun after the lane's dp_clk retiming (branch commit 338f9cf), 1,689 passed, worst latency 927.198 us; rerun on branch commit d1c3a6d, whose lane RTL is c683033's (the solver's op generator retiming), 1,689 passed, 0 failed, worst latency 927.214 us |
 | Latency model, every ordered pair of two slots from 13 candidate mixes, loaded and not | worst 1,427.9 us (48 + 0 behind 48 + 8, loaded) against 1,500 us; 1,499.6 us with every unit at its testbench limit; taking the later grant wherever two offers to a shared selector come within 3.14 us | `pytest tests/model/test_schedule.py` (commit 6c03fb3), runs/2026-12-22-top-latency.md |
-| Worst pairs at top level, the model's five worst pairs and their mirrors with the second slot's requests right behind the first's, loaded and not | 1,539 and 1,539 passed, 0 failed; worst latency 1,405.4 us (94.6 us inside 1,500 us), every slot at least 1.99 us under the model's figure for it | `make latency`, runs/2026-12-22-top-latency.md; rerun on branch commit 91a35aa (the lane's dp_clk retiming) with the same figures, 1,539 passed each way, worst 1,405.4 us; not rerun after the tx_clk retiming |
-| Settings during traffic at top level | 917 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, refused staging writes, floor and noise writes, a forced fallback with two non-zero fallback beams on both links, lane 0's group FIFO filled to 64 of 64 words, and the fallback table steps (a FALLBACK frame across a slot boundary, writes from 12 cycles before to 60 after a boundary, tx resets during a copy), every fallback frame checked against the copy rule; with `--bad` 870 passed, 47 failed; the same bench on the RTL before the LUT RAM table gave 896 passed, 21 failed | `make settings` on the merged branch 855d3a4 and on c82a936, again on main at 662a040 after the lane and tx_clk retiming (917 passed, 0 failed) ; the settings_resets scenario beside it (a lane reset during the codebook copy, a noise write while a closed slot waits) 572 passed, 0 failed, with `--bad` 8 failed, on branch commit 632ac5d; doc/verification.rst |
+| Worst pairs at top level, the model's five worst pairs and their mirrors with the second slot's requests right behind the first's, loaded and not | 1,539 and 1,539 passed, 0 failed; worst latency 1,405.4 us (94.6 us inside 1,500 us), every slot at least 1.99 us under the model's figure for it | `make latency`, runs/2026-12-22-top-latency.md; rerun on branch commit 91a35aa (the lane's dp_clk retiming) with the same figures, 1,539 passed each way, worst 1,405.4 us; rerun on branch commit d1c3a6d, whose lane RTL is c683033's, 1,539 passed each way, worst 1,405.457 us loaded and 1,395.665 us plain, smallest margin to the model 3.375 and 1.983 us |
+| Settings during traffic at top level | 917 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, refused staging writes, floor and noise writes, a forced fallback with two non-zero fallback beams on both links, lane 0's group FIFO filled to 64 of 64 words, and the fallback table steps (a FALLBACK frame across a slot boundary, writes from 12 cycles before to 60 after a boundary, tx resets during a copy), every fallback frame checked against the copy rule; with `--bad` 870 passed, 47 failed; the same bench on the RTL before the LUT RAM table gave 896 passed, 21 failed | `make settings` on the merged branch 855d3a4 and on c82a936, again on main at 662a040 after the lane and tx_clk retiming (917 passed, 0 failed); the settings_resets scenario beside it (a lane reset during the codebook copy, a noise write while a closed slot waits) 572 passed, 0 failed, with `--bad` 8 failed, on branch commit 632ac5d; doc/verification.rst |
 | Each domain reset at top level | 2,515 passed, 0 failed: every domain reset alone in mid-traffic with first-cycle accesses, dp and sel as one reset group with 0x001D counting the slots lost exactly (+3 for two slots in the lanes and one at their port, +2 after a sel reset), a tx reset while a decision record crosses; with `--bad` 2,285 passed, 33 failed; after the retiming 2,506 passed, 0 failed; the reset_windows scenario beside it (an rx reset with a closed slot waiting, a lane reset between a slot's 0x0017 count and its done, lane resets at eight offsets from an acceptance, a tx reset in the records with the counters read three slots on) 1,331 passed, 0 failed, with `--bad` 6 failed | `make resets` (branch commit 3fb6ef6; branch commits 6619df0 and 632ac5d after the retiming), doc/verification.rst |
 | Board units at top level | 1,661 passed, 0 failed: flash update written, read back and reloaded, bad CRC refused, fallback region refused, an update cut by a flash reset and retried, traffic during an erase, MDIO reads and writes during traffic and while another is in flight, link status faults and losses, the board pins; 17 fewer repeats of per-frame checks than on 4c90748 (1,678), because register answers now take 16 ns longer and three status polls end one poll sooner, with the same set of checks; 1,670 passed, 0 failed on 662a040 after the tx_clk retiming, whose extra repeats were not traced | `make board` (commits 733ddfb, 662a040) |
 | Reference loss and return at top level | 2,331 passed, 0 failed after the link and timing retiming (branch commit 15e4c81); eight faults, each marked on both links in 0.21 to 1.20 us (bound 10 us), recovery without a reload, a late PPS after a missing one not taken; on the LUT RAM table's branch 2,235 passed, 0 failed, and on main at 662a040 after the lane and tx_clk retiming 2,233 passed, 0 failed (known issue 12); with a link reset alone during a fault and one inside a fallback frame, and the sequencer owing both links an abort and the fallback frame when a link reset begins during fallback, 2,945 passed, 0 failed, with `--bad` 11 failed, on branch commit 632ac5d | `make reference`, runs/2026-12-23-ooc-link-timing.md; the 632ac5d run from the resets run's binary (doc/verification.rst) |
@@ -110,7 +107,7 @@ passed, run by hand on 8c80db0). The routed figures come from 662a040
 | Netlist runs | the correlation engine's and the rebuild's unit testbenches on their synthesized netlists, 17 and 43 checks passed, none failed; each fails on a planted pipeline fault | `make netlist-correlation netlist-rebuild`, runs/2026-12-22-rebuild-netlist.md |
 | Noise load and unbalanced slots at top level, 16 slots at 1 ms | 1,433 passed, 0 failed with NOISE0 = 2,048 and NOISE1 = 3,072 (every solve regularized); latency 333.5 to 937.5 us, every slot accepted within 28 us | `make load`, runs/2026-12-22-top-load.md (not rerun this session) |
 | Planted faults | every drawn row caught (one in the LPF, the others in the lane units, the Ethernet port and its FIFO, the framer, the sequencer, slot timing, the flash updater, the MDIO master and link status); rows 5, 14 and 16 shown equivalent, rows 4 and 6 retired with their deleted logic, each with its reason | `make mutants`, tests/mutants/table.csv, doc/verification.rst |
-| Out-of-context closure of the units, a third above each clock | the lane on dp_clk 132.2 to 138.4 MHz (target 125) with its EBRs pinned by flow/ooc_lane_anchor.py, since the static placer does not legalise the lane's EBRs alone, after the solver's op generator and the rebuild's flags were retimed (branch commit 709e34c; the final exponent encoder of 2661ada was synthesized but not placed, runs/2026-12-23-ooc-solver-dp.md); framer 241.4 to 242.7 MHz on sclk with a register per bank (runs/2026-12-23-reset-spread.md); before these, framer 218.6 to 229.8, slot timing 190.2 to 209.7, reference monitor 202.6 to 221.9, sequencer 194.4 to 215.6 and flash updater 184.8 to 196.6 MHz (target 167); the lane alone on rx_clk 190.6 and 224.9 MHz with its EBRs pinned (target 167); from earlier records, before this session's changes to them: selector 119.5 to 123.2 (target 100), correlation 159.1, rebuild 144.1 (target 125) | runs/2026-12-23-ooc-link-timing.md, runs/2026-12-23-fallback-image-733ddfb.md, runs/2026-12-23-ooc-lane-rx.md, runs/2026-12-23-lane-area.md, runs/2026-12-21-ooc-*.md |
+| Out-of-context closure of the units, a third above each clock | the lane on dp_clk 132.2 to 138.4 MHz (target 125) with its EBRs pinned by flow/ooc_lane_anchor.py, since the static placer does not legalise the lane's EBRs alone, after the solver's op generator and the rebuild's flags were retimed (branch commit 709e34c; the final exponent encoder of 2661ada was synthesized but not placed, runs/2026-12-23-ooc-solver-dp.md); before that, framer 218.6 to 229.8, slot timing 190.2 to 209.7, reference monitor 202.6 to 221.9, sequencer 194.4 to 215.6 and flash updater 184.8 to 196.6 MHz (target 167); the lane alone on rx_clk 190.6 and 224.9 MHz with its EBRs pinned (target 167); from earlier records, before this session's changes to them: selector 119.5 to 123.2 (target 100), correlation 159.1, rebuild 144.1 (target 125) | runs/2026-12-23-ooc-link-timing.md, runs/2026-12-23-fallback-image-733ddfb.md, runs/2026-12-23-ooc-lane-rx.md, runs/2026-12-23-lane-area.md, runs/2026-12-21-ooc-*.md |
 | Ethernet port out of context at 167 MHz, seeds 1 to 3, EBRs at their floorplan sites | tx_clk 168.9 to 175.2 MHz, rx_clk 179.5 to 185.0 MHz after the registered peripheral bus, no hold violation (733ddfb); rerun on 9c2ebba, the RTL of main, tx_clk 166.5 and 161.2 MHz (missed) and 173.3 MHz, rx_clk 183.9 to 202.6 MHz (known issue 1) | `flow/ooc.sh after anchored 1 2 3`, runs/2026-12-23-fallback-image-733ddfb.md, runs/2026-12-23-ooc-tx-reset.md |
 
 ### Known issues
@@ -118,40 +115,40 @@ passed, run by hand on 8c80db0). The routed figures come from 662a040
 Missed targets, failing tests and parts not yet built, each with its reason.
 
 1. Timing does not close on the full device, so `make pnr-seeds` fails.
-   The I/O band (doc/floorplan.rst) made routing converge: on b49a105's
-   netlist router2 finished on all four seeds (runs/2026-12-23-pnr-io-band.md),
-   where before it finished on one seed in five or six. With the lanes'
-   hard blocks from the top down (`lanes-top`) and the retimed RTL it
-   converged on two seeds of four on 724c2de and on 662a040, and diverged on
-   the others (stopped at 1,462 and 2,718 overused wires), so the order of
-   the lanes' hard blocks may cost convergence; that was not separated. The
-   best routed run, 662a040 seed 4 (runs/2026-12-23-pnr-seeds-662a040.md),
-   meets sel_clk, rgmii_rxc, tim_clk and sclk_right and misses tx_clk
-   (102.8 MHz of 125, 274 failing endpoints: link status's time-out counter,
-   the decision builder's body take, the MDIO clock enable, the tx reset
-   request), dp_clk (83.5 of 93.75, the solver's op generator) and sclk_left
-   (84.1, a framer's start0 from its merged bank data), with no hold
-   violation. On seed 1 tx_clk is held at 78.5 MHz by the tx_reset net,
-   one flop that reaches the link status unit, the link PHYs, the command
-   crossings and the decision builder across the band; the link status
-   unit, the PHYs, the Ethernet port and the transmit MAC need their own
-   kept reset copies, as the monitor, the sequencer and the board units now
-   have. The committed seed (2) did not route on these netlists. The routed
-   crossing check finds the 799 crossing nets on every seed, but on most
-   band runs the asynchronous reset requests of clock_reset's rx, tim,
-   sclk_left and sclk_right synchronizers reach their chains' flops with a
-   spread of 8.0 to 10.0 ns, over one destination period, so
-   flow/check_crossings.py fails them. The lane alone meets dp_clk at 130.1
-   to 137.9 MHz out of context (runs/2026-12-23-ooc-dp-retime.md); the tx_clk
-   units were not timed out of context after their retiming
-   (runs/2026-12-23-ooc-tx-retime.md), and that record's figures for the
-   Ethernet port before it (159.9 to 163.8 MHz on 4639ed7) lie below the
-   168.9 to 175.2 MHz of the Met table's row, which came from another run
-   (733ddfb); the difference was not traced. flow/timing_paths.py lists every
-   failing endpoint of a routed run; it takes a slightly larger setup than
-   nextpnr for some ports. Earlier plans and their results are in
-   runs/2026-12-22-floorplan-io.md, runs/2026-12-22-pnr-overlap.md,
-   runs/2026-12-23-pnr-seeds-c82a936.md and runs/2026-12-23-pnr-b49a105-seed4.md.
+   On c683033 (runs/2026-12-23-pnr-seeds-c683033.md) the committed seed 2
+   and seed 4 routed and seeds 1 and 3 diverged in router2. Seed 2 meets
+   dp_clk for the first time (93.88 MHz), and sel_clk, tim_clk and
+   sclk_right, with no hold violation and the routed crossing check clean.
+   It misses rgmii_rxc by 0.062 ns (the parser's source field enable),
+   sclk_left by 0.097 ns (a framer's start0 from its bank merge) and
+   tx_clk at 102.35 MHz with 400 failing endpoints (the bridge's counter
+   compare, the MDIO clock enable, tx_reset reaching the link PHYs and the
+   decision builder as one flop, the decision builder's body take). Seed 4
+   misses dp_clk (81.59, a solver LUT RAM's write enable), both sclk and
+   tx_clk. That run was made outside the make target, from a worktree
+   whose netlist equals `make synth`'s on c683033, with the checks of
+   flow/pnr.sh run by hand; `make pnr-seeds` was not run on this commit.
+   The fixes for the tx_clk groups were built (kept reset copies per unit,
+   MDC edges as flops, the body flag; runs/2026-12-23-ooc-tx-reset.md), and
+   so was a register per framer bank for start0
+   (runs/2026-12-23-reset-spread.md), but each of them alone stalled the
+   static placer's strict legaliser, and both were taken out again
+   (runs/2026-12-23-pnr-legaliser.md). Both add flip-flops whose set or
+   reset net differs from their neighbours' in the I/O band, where every
+   flip-flop of a slice tile must share one; the cause was inferred from
+   the runs, not seen inside the legaliser. The Ethernet port alone misses
+   its out-of-context target of 167 MHz on tx_clk on two seeds of three on
+   main's RTL (161.2 and 166.5 MHz), which 4639ed7's event counter and
+   fallback table changes cost against 733ddfb's figures.
+   flow/timing_paths.py fails on tx_clk, because it counts the
+   asynchronous set of the tx_sync chain from core_down as a timed path
+   (that net lost the name by which the script leaves such inputs out).
+   The routed crossing check now compares a reset request's arrivals within
+   one launch; it had subtracted the board pin's and PLL lock's arrivals
+   from the tx_clk requests' (runs/2026-12-23-reset-spread.md). Earlier
+   runs and plans are in runs/2026-12-23-pnr-seeds-662a040.md,
+   runs/2026-12-23-pnr-lanes-top.md, runs/2026-12-23-pnr-flash-free.md,
+   runs/2026-12-23-pnr-io-band.md and doc/floorplan.rst.
 2. The solver takes 3,984 cycles per problem at K = 8 in its smoke test
    (4,026 in its unit testbench, one cycle more than before its output
    register) against the estimate of 2,900, and 4,902 under a noise load
