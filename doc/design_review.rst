@@ -1156,7 +1156,13 @@ runs/2026-12-22-floorplan-io.md and runs/2026-12-22-pnr-overlap.md.
        regions (46 minutes in the strict legaliser). HeAP still fails on
        the Ethernet flip-flops. flow/floorplan.py prints each region's
        demand and capacity, and ``make floorplan-check`` fails on a
-       planted 8 by 8 Ethernet region
+       planted 8 by 8 Ethernet region. After cf2480a the strict legaliser
+       stalled again on every seed, once from the tx reset copies and once
+       from the framer's bank registers, each adding flip-flops with a set
+       or reset net of their own to the band; without both, c683033
+       legalised on four seeds of four within about five minutes
+       (runs/2026-12-23-pnr-legaliser.md). No check yet counts a region's
+       set or reset nets before placement
    * - 4
      - Cells were assigned to regions by name, and synthesis named one
        lane's logic after another lane's net, so a merged synchronizer
