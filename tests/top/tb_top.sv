@@ -1925,32 +1925,13 @@ module tb_top
             check_latency_model();
             note($sformatf("%0d responses and %0d decisions frames compared, worst link skew %.1f ns",
                            responses_compared, decisions_compared, skew / 1000.0));
-        end else if (scenario == "settings") begin
-            run_settings();
-            check_responses();
-            check_link_frames(1'b1);
-            check_links_together(skew);
-            report_latency();
-            note($sformatf("%0d responses and %0d decisions frames compared, worst link skew %.1f ns",
-                           responses_compared, decisions_compared, skew / 1000.0));
-        end else if (scenario == "resets") begin
-            run_resets();
-            check_responses();
-            check_link_frames(1'b1);
-            check_links_together(skew);
-            report_latency();
-            note($sformatf("%0d responses and %0d decisions frames compared, worst link skew %.1f ns",
-                           responses_compared, decisions_compared, skew / 1000.0));
-        end else if (scenario == "reset_windows") begin
-            run_reset_windows();
-            check_responses();
-            check_link_frames(1'b1);
-            check_links_together(skew);
-            report_latency();
-            note($sformatf("%0d responses and %0d decisions frames compared, worst link skew %.1f ns",
-                           responses_compared, decisions_compared, skew / 1000.0));
-        end else if (scenario == "settings_resets") begin
-            run_settings_resets();
+        end else if (scenario inside {"settings", "resets", "reset_windows", "settings_resets"}) begin
+            case (scenario)
+                "settings":      run_settings();
+                "resets":        run_resets();
+                "reset_windows": run_reset_windows();
+                default:         run_settings_resets();
+            endcase
             check_responses();
             check_link_frames(1'b1);
             check_links_together(skew);
