@@ -79,8 +79,12 @@ planted faults and the two netlist runs) come from commit c683033, on which
 `.ci/run` (`make test`, four checks at a time) passed on a clean clone with
 an empty HOME in 1,205 s on this machine's 15 cores, with place and route
 runs sharing it: 17 of 17 planted faults caught, short run 430 passed,
-floorplan check 5 passed. The commits after it change only this page, the
-run records and doc/design_review.rst (`make docs-check` run by hand).
+floorplan check 5 passed. The commits after it change this page, the run
+records and doc/design_review.rst (`make docs-check` run by hand), move the
+CUTOFF case's file writing into a function of the Ethernet smoke generator
+(both cases regenerate byte for byte, model-test 107 passed) and merge four
+identical check sequences of the top-level bench into one (`make
+top-short` 430 passed, the four scenarios not rerun).
 The routed figures come from c683033 (runs/2026-12-23-pnr-seeds-c683033.md).
 
 ### Met
