@@ -112,6 +112,9 @@ module request_parser
     read_tag_t     tag_ahead;
     /* verilator lint_on UNUSEDSIGNAL */
     logic          reads_idle;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [11:3]   header_take;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // candidate word kinds, decoded a cycle ahead of their data
     logic          candidate_ahead;
@@ -367,18 +370,20 @@ module request_parser
                            && within_lead(collect_ahead, cutoff_lead);
 
             // header words 3 to 11
-            if (data_tag.kind == READ_HEADER) begin
-                case (data_tag.word)
-                    4'd3:    source[47:32] <= frame_data;
-                    4'd4:    source[31:16] <= frame_data;
-                    4'd5:    source[15:0]  <= frame_data;
-                    4'd7:    {message_type, last_flag} <= {frame_data[15:8], frame_data[0]};
-                    4'd9:    target <= frame_data;
-                    4'd10:   {carrier, first_index} <= frame_data;
-                    4'd11:   count <= frame_data[15:8];
-                    default: ;
-                endcase
-            end
+            if (header_take[3])
+                source[47:32] <= frame_data;
+            if (header_take[4])
+                source[31:16] <= frame_data;
+            if (header_take[5])
+                source[15:0] <= frame_data;
+            if (header_take[7])
+                {message_type, last_flag} <= {frame_data[15:8], frame_data[0]};
+            if (header_take[9])
+                target <= frame_data;
+            if (header_take[10])
+                {carrier, first_index} <= frame_data;
+            if (header_take[11])
+                count <= frame_data[15:8];
 
             case (state)
                 // The cut-off closes the collecting slot between frames. A
@@ -666,6 +671,7 @@ module request_parser
             for (int i = 0; i < READ_LATENCY - 1; i++)
                 pipe_tag[i] <= '0;
             data_tag               <= '0;
+            header_take            <= '0;
             data_candidate         <= 1'b0;
             data_info_last         <= 1'b0;
             data_info_high         <= 1'b0;
@@ -693,7 +699,11 @@ module request_parser
             cand_wr_valid <= 1'b0;
 
             // The word kind is decoded from the tag a cycle early, so the
-            // candidate write registers take one registered enable each.
+            // header fields and the candidate write registers take one
+            // registered enable each.
+            for (int w = 3; w <= 11; w++)
+                header_take[w] <= tag_ahead.kind == READ_HEADER && tag_ahead.word == 4'(w);
+
             data_candidate         <= candidate_ahead;
             data_info_high         <= candidate_ahead && tag_ahead.info && tag_ahead.offset[1:0] == 2'd0;
             data_info_middle       <= candidate_ahead && tag_ahead.info && tag_ahead.offset[1:0] == 2'd1;

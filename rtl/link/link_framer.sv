@@ -1,7 +1,7 @@
 // Frame builder of one link on its sclk. Commands from the link sequencer
 // start slot frames, read from one of two weight buffers, and fallback frames,
 // taken from a copy of the fallback beam made when the command arrives. A
-// word-by-word state machine picks each word, a read pipeline running two
+// word-by-word state machine picks each word, a read pipeline running three
 // words ahead of it brings the weights out of the buffers, and the CRC is
 // added in the last stage. An abort ends a frame in its payload with two abort
 // words, and the fallback frame that follows an abort is sent twice.
@@ -407,19 +407,33 @@ module link_framer
     end
 
     // read pipeline
-    // read_count is zero in HEAD2, so it runs two words ahead of count. The
-    // EBR output register brings a word out in the cycle of its state, the
-    // bank select of each buffer has the next cycle, and the half select and
-    // the merge with the other words the one after.
-    logic [1:0][BANKS-1:0] bank_select0, bank_select1, bank_select2;
+    // read_count is zero in HEAD1, so it runs three words ahead of count. The
+    // EBR output register brings a word out a cycle ahead of its state, a
+    // register per bank takes it at the next edge, and in the cycle of the
+    // state each buffer's banks are merged under the bank select. The half
+    // select and the merge with the other words take the cycle after.
+    logic [1:0][BANKS-1:0] bank_select0, bank_select1, bank_select2, bank_select3;
     logic [1:0][31:0]      bank_merged, bank_word;
 
+    // A framer's 14 EBRs fill two EBR rows, the lower 27 rows below the
+    // band that holds its logic, so each bank's word is registered before
+    // the merge. The bank registers take the read pipeline's reset copy and
+    // no clear or enable, so they share slices with the pipeline's flops.
+    // With no reset, or with the select as a synchronous clear, they added
+    // control sets to the band, and the full-die legaliser did not finish.
     for (genvar b = 0; b < 2; b++) begin : gen_select
-        logic [BANKS-1:0][31:0] term;
+        logic [BANKS-1:0][31:0] bank_data, term;
 
         for (genvar k = 0; k < BANKS; k++) begin : gen_bank
             assign bank_select0[b][k] = frame_buffer == 1'(b) && read_count[12:10] == 3'(k);
-            assign term[k]            = read_data[b][k] & {32{bank_select2[b][k]}};
+            assign term[k]            = bank_data[k] & {32{bank_select3[b][k]}};
+
+            always_ff @(posedge sclk or posedge local_reset[2]) begin
+                if (local_reset[2])
+                    bank_data[k] <= '0;
+                else
+                    bank_data[k] <= read_data[b][k];
+            end
         end
 
         assign bank_merged[b] = merge_banks(term);
@@ -438,11 +452,13 @@ module link_framer
             read_count   <= '0;
             bank_select1 <= '0;
             bank_select2 <= '0;
+            bank_select3 <= '0;
             bank_word    <= '0;
         end else begin
-            read_count   <= state == HEAD1 ? 13'd0 : read_count + 1'b1;
+            read_count   <= state == HEAD0 ? 13'd0 : read_count + 1'b1;
             bank_select1 <= bank_select0;
             bank_select2 <= bank_select1;
+            bank_select3 <= bank_select2;
             bank_word    <= bank_merged;
         end
     end

@@ -102,7 +102,16 @@ module clock_reset (
 
     assign core_down = !board_reset_n || !core_lock;
 
-    reset_sync tx_sync (.clk(tx_clk), .async_reset(core_down), .reset(tx_reset));
+    // tx_reset on a primary clock network
+    // tx_reset reaches about 3,300 set/reset pins across the die. In the fabric
+    // its far loads arrived late, and copies per unit gave the I/O band more
+    // control sets than the placer could legalise, so the chain's last flop
+    // drives a DCCA and every load takes the reset from the global lines.
+    logic tx_reset_sync;
+
+    reset_sync tx_sync (.clk(tx_clk), .async_reset(core_down), .reset(tx_reset_sync));
+
+    DCCA tx_reset_buffer (.CLKI(tx_reset_sync), .CE(1'b1), .CLKO(tx_reset));
 
     // dp and sel reset group
     // A reset of either domain resets both. The domain resets come from the
