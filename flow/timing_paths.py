@@ -42,11 +42,21 @@ def register(cell):
 
 # A reset synchronizer's asynchronous assert is timed from the reset pin, not
 # from a clock, and its bound is the crossing check's, so it is left out here.
+# Such an input is an LSR pin whose net is launched by no clock (board_reset_n
+# and the PLL locks through core_down) or is a request named async_reset. The
+# name alone is not enough, because synthesis can name the chain's flops and
+# nets after the nets they drive.
 slacks = collections.defaultdict(list)
 asynchronous = 0
+
+
+def synchronizer_input(net, end):
+    return end["port"] == "LSR" and (net["event"] == "<async>" or "async_reset" in net["net"] + net["driver"])
+
+
 for net in report["detailed_net_timings"]:
     for end in net["endpoints"]:
-        if end["port"] == "LSR" and "async_reset" in net["net"] + net["driver"]:
+        if synchronizer_input(net, end):
             asynchronous += 1
             continue
         match = re.match(r"posedge (.+)$", end["event"])

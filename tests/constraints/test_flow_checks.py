@@ -377,3 +377,28 @@ def test_paths_fail_without_detailed_timing(tmp_path):
     code, output = run(PATHS, write(tmp_path, "r.json", content))
     assert code != 0, output
     assert "detailed_net_timings" in output
+
+
+def test_paths_leave_out_unclocked_reset_chain_input(tmp_path):
+    content = endpoint_report(9.0, 9.0)
+    content["detailed_net_timings"].append(
+        {"net": "clocks.core_down", "driver": "clocks.core_down_LUT4_Z", "port": "F",
+         "event": "<async>", "sources": [],
+         "endpoints": [{"cell": "accept_cross.acknowledge_sync.reset_TRELLIS_FF_Q", "port": "LSR",
+                        "event": "posedge $glbnet$tx_clk", "delay": [9.0, 10.4]}]})
+    code, output = run(PATHS, write(tmp_path, "r.json", content))
+    assert code == 0, output
+    assert "1 reset synchronizer inputs left out" in output
+    assert "worst slack -1.000 ns" in output
+
+
+def test_paths_keep_reset_pin_of_ordinary_flop(tmp_path):
+    content = endpoint_report(9.0, 9.0)
+    content["detailed_net_timings"].append(
+        {"net": "tx_reset", "driver": "clocks.tx_sync.chain_TRELLIS_FF_Q_2", "port": "Q",
+         "event": "posedge $glbnet$tx_clk", "sources": [],
+         "endpoints": [{"cell": "unit.state_TRELLIS_FF_Q", "port": "LSR",
+                        "event": "posedge $glbnet$tx_clk", "delay": [9.0, 10.4]}]})
+    code, output = run(PATHS, write(tmp_path, "r.json", content))
+    assert code == 1, output
+    assert "0 reset synchronizer inputs left out" in output
