@@ -128,6 +128,7 @@ module request_parser
 
     // header fields
     logic [47:0]   source;
+    logic          source_take;
     logic [7:0]    message_type;
     logic          last_flag;
     logic [15:0]   target;
@@ -350,6 +351,7 @@ module request_parser
             register_issued   <= 1'b0;
             cand_clear_valid  <= 1'b0;
             cand_clear_buffer <= 1'b0;
+            source_take       <= 1'b0;
             source_valid      <= 1'b0;
             source_address    <= '0;
             header_drop       <= 1'b0;
@@ -368,6 +370,16 @@ module request_parser
 
             cutoff_reached <= collecting
                            && within_lead(collect_ahead, cutoff_lead);
+
+            // The address of an accepted request is taken a cycle after the
+            // decision, under a flop, because the decision's terms would
+            // otherwise be the enable of all 48 bits. source holds until the
+            // next frame's header is read.
+            source_take <= 1'b0;
+            if (source_take) begin
+                source_valid   <= 1'b1;
+                source_address <= source;
+            end
 
             // header words 3 to 11
             if (header_take[3])
@@ -458,8 +470,7 @@ module request_parser
                         state        <= RELEASE;
                     end else if (same_slot) begin
                         write_buffer   <= collect_id;
-                        source_valid   <= 1'b1;
-                        source_address <= source;
+                        source_take    <= 1'b1;
                         state          <= READ_INFO;
                     end else if (newer_slot) begin
                         newest_valid <= 1'b1;
@@ -468,8 +479,7 @@ module request_parser
                         if (free_available) begin
                             refused_valid  <= 1'b0;
                             write_buffer   <= free_id;
-                            source_valid   <= 1'b1;
-                            source_address <= source;
+                            source_take    <= 1'b1;
                             state          <= OPEN;
                         end else begin
                             refused_valid   <= 1'b1;

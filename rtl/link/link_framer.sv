@@ -408,11 +408,11 @@ module link_framer
 
     // read pipeline
     // read_count is zero in HEAD1, so it runs three words ahead of count. The
-    // EBR output register brings a word out a cycle ahead of its state, a
-    // register per bank takes it at the next edge, and in the cycle of the
-    // state each buffer's banks are merged under the bank select. The half
+    // EBR output register brings a word out a cycle ahead of its state, and a
+    // register per bank takes it under the bank select at the next edge. In
+    // the cycle of the state each buffer's banks are merged by OR. The half
     // select and the merge with the other words take the cycle after.
-    logic [1:0][BANKS-1:0] bank_select0, bank_select1, bank_select2, bank_select3;
+    logic [1:0][BANKS-1:0] bank_select0, bank_select1;
     logic [1:0][31:0]      bank_merged, bank_word;
 
     // A framer's 14 EBRs fill two EBR rows, the lower 27 rows below the
@@ -421,22 +421,35 @@ module link_framer
     // no clear or enable, so they share slices with the pipeline's flops.
     // With no reset, or with the select as a synchronous clear, they added
     // control sets to the band, and the full-die legaliser did not finish.
+    // Each byte takes its own copy of the select, because one select flop
+    // for 32 bits was routed 7 ns long in the band.
     for (genvar b = 0; b < 2; b++) begin : gen_select
-        logic [BANKS-1:0][31:0] bank_data, term;
+        logic [BANKS-1:0][31:0] bank_data;
 
         for (genvar k = 0; k < BANKS; k++) begin : gen_bank
             assign bank_select0[b][k] = frame_buffer == 1'(b) && read_count[12:10] == 3'(k);
-            assign term[k]            = bank_data[k] & {32{bank_select3[b][k]}};
 
-            always_ff @(posedge sclk or posedge local_reset[2]) begin
-                if (local_reset[2])
-                    bank_data[k] <= '0;
-                else
-                    bank_data[k] <= read_data[b][k];
+            for (genvar g = 0; g < 4; g++) begin : gen_byte
+                (* keep *) logic select;
+
+                (* keep *)
+                always_ff @(posedge sclk or posedge local_reset[2]) begin
+                    if (local_reset[2])
+                        select <= 1'b0;
+                    else
+                        select <= bank_select1[b][k];
+                end
+
+                always_ff @(posedge sclk or posedge local_reset[2]) begin
+                    if (local_reset[2])
+                        bank_data[k][8 * g +: 8] <= '0;
+                    else
+                        bank_data[k][8 * g +: 8] <= read_data[b][k][8 * g +: 8] & {8{select}};
+                end
             end
         end
 
-        assign bank_merged[b] = merge_banks(term);
+        assign bank_merged[b] = merge_banks(bank_data);
     end
 
     function automatic logic [31:0] merge_banks(input logic [BANKS*32-1:0] terms);
@@ -451,14 +464,10 @@ module link_framer
         if (local_reset[2]) begin
             read_count   <= '0;
             bank_select1 <= '0;
-            bank_select2 <= '0;
-            bank_select3 <= '0;
             bank_word    <= '0;
         end else begin
             read_count   <= state == HEAD0 ? 13'd0 : read_count + 1'b1;
             bank_select1 <= bank_select0;
-            bank_select2 <= bank_select1;
-            bank_select3 <= bank_select2;
             bank_word    <= bank_merged;
         end
     end
