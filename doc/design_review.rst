@@ -1,15 +1,16 @@
 Design review
 =============
 
-There have been eleven design reviews: of the plan, of the plan again after
+There have been twelve design reviews: of the plan, of the plan again after
 its first fixes, of the specification as it now stands together with the
 proposed recovery rule, of the change that gives each pair of lanes one
 shared selector and solver, of the change that shares only the selector
 between the lanes of the same subbands on the two carriers, of a change
 that would hold the fallback beam in distributed RAM, of the board units
 (flash updater, PHY management and link status), of two plans for the lane
-reset, the second of which was built, and of two changes that copy the
-fallback table serially. The first three only read the documents, and each
+reset, the second of which was built, of two changes that copy the
+fallback table serially, and of the plan that carries tx_reset on a primary
+clock network. The first three only read the documents, and each
 case was worked by hand or with small Python scripts that evaluate the
 specification's formulas and budgets. The fourth and fifth also read the
 lane RTL and ran schedule models, and the fourth ran one unit test, as
@@ -2141,3 +2142,219 @@ cycles after its operation is issued.
      - timing smoke copy check and sweep group for row 1, and
        tests/unit/fallback_copy for rows 1 to 3, each seen to fail on a
        planted fault; row 4 as the first table's row 2
+
+Review of the tx reset on a primary clock network
+-------------------------------------------------
+
+tx_reset is one flop of tx_sync and misses tx_clk on the full die, and the
+copies per unit stalled the strict legaliser. The plan puts the reset on a
+primary clock network instead. A flop after tx_sync (tx_reset_sync) drives a
+DCCA with CE tied high, whose output is tx_reset. The plan also adds a rule:
+no other change may add a set or reset net to the I/O band, and the
+framer's bank registers come back with the framer's read-pipeline reset
+copy as their asynchronous reset.
+
+We counted the users of tx_reset in `make synth`'s and `make synth-fallback`'s
+netlists of the current main. In the full image it reaches 3,307 LSR pins,
+all asynchronous and all on tx_clk (3,135 reset, 172 set), and the D inputs
+of 12 reset synchronizers in other domains (four on rx_clk, four on dp_clk,
+two on tim_clk, one on each sclk). In the fallback image it reaches 2,728
+LSR pins and 8 such D inputs. Each image has exactly seven nets with five
+or more clock pins, which nextpnr promotes: dp_clk (23,535), sel_clk
+(9,114), tx_clk (6,462), rx_clk (2,490), sclk_left and sclk_right (1,075
+each) and tim_clk (747), and in the fallback image dp_clk and sel_clk with
+nine flip-flops each, those of the reset group's chains. Every case below
+that names nextpnr's behaviour was run on small designs with nextpnr-ecp5
+0.11.1 (seed 1, ``--freq 125``): a three-flop chain on one clock into a
+DCCA that resets 64 flip-flops, with two, seven or eight other clocks, one
+clock pin or EBR each, and a variant with a synchronizer fed from the
+reset. The PLC tile's muxes were read from the Trellis database. Neither
+image was placed with a DCCA, since the RTL does not have one yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 38 7 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A DCCA whose output reaches any pin other than a clock pin "drives
+       fabric", and nextpnr-ecp5 0.11.1 gives such a net only globals 0 to
+       7. An LSR pin is not a clock pin, so tx_reset always needs one of
+       those eight. nextpnr routes the DCCAs in the reverse order of their
+       creation, so the seven clocks that it promotes itself take globals
+       0 to 6 and the design's own DCCA gets 7 (seen with seven clocks,
+       with and without EBRs on them). That is the last fabric global. One
+       more net with five clock pins, or a second DCCA (one for dp_reset,
+       say), leaves tx_reset without a global (row 2).
+     - high
+     - The clock plan states the eight globals and that none is spare.
+       A later clock or reset global must first free one.
+     - flow/check_globals.py on every routed run, and
+       tests/constraints/test_global_checks.py (an eighth clock), seen to
+       fail on a planted log and routing; the check is not yet in
+       flow/pnr.sh
+   * - 2
+     - With no fabric global left, nextpnr skips the DCCA without a
+       message, leaves its output unrouted and still times it. With eight
+       other clocks the run printed "Program finished normally" and exited
+       0, with every LSR pin of tx_reset connected to nothing and each of
+       them reported at 1.59 ns. A second DCCA ahead of it gave the same.
+       No check of the flow looks at the routing of a global, so such an
+       image passes them all.
+     - high
+     - check_globals fails when a global net has no routing, when a DCCA
+       has no "routing clock net ... using global" line, and when the
+       reset's routing and the log disagree on the global.
+     - test_skipped_reset_global_fails, test_log_and_routing_must_agree;
+       the small runs with eight clocks and with two DCCAs fail the check
+   * - 3
+     - The PLC tile's LSR0 and LSR1 muxes take only globals 4 to 8, 14 and
+       15, while a fabric global comes from 0 to 7, so only 4 to 7 reach
+       the LSR pins directly. The reset's global is the number of clocks
+       that nextpnr promotes ahead of it. With two clocks it got global 2,
+       and nextpnr reached the 64 LSR pins and the synchronizer through the
+       H01 and V01 wires that globals 0 to 7 drive, with 24 general wires
+       in all, every one of them timed at 0 ns.
+       The images have seven clocks, but an out-of-context run or a small
+       test top with the DCCA has fewer.
+     - medium
+     - check_globals requires a global from 4, 5, 6, 7, 8, 14 or 15 and no
+       general routing wire after the DCCA.
+     - test_low_global_fails; the small run with two clocks fails the check
+   * - 4
+     - nextpnr times the DCCA and every wire of a global as 0 ns. In the
+       small run the chain flop's clock to Q was 0.46 ns and its route to
+       the DCCA 1.22 ns, then 0 ns to an LSR pin 51 columns away, and all
+       64 pins reported the same arrival. The insertion delay of tx_clk's
+       own network is ignored at launch and at capture alike, but that of
+       the reset's network lies in the data path, so every figure is short
+       by a whole insertion delay, and the release spread is zero by
+       construction. A tx_clk that meets its target therefore says nothing
+       about the release.
+     - high
+     - The clock plan budgets the release: the routed arrival at the
+       DCCA, plus the network's insertion delay from the device data
+       sheet, marked as assumed, plus the 0.356 ns LSR setup, within 8 ns.
+       The DCCA and tx_reset_sync should be fixed next to each other so
+       that the timed part stays short.
+     - check_globals --report --insertion, which fails without a figure
+       (test_reset_arrival_needs_the_insertion_delay); the figure is not
+       yet chosen
+   * - 5
+     - The 12 synchronizer inputs (8 in the fallback image) that take
+       tx_reset as data can be reached only through the H01 and V01 wires
+       of a fabric global and general routing. nextpnr times them at the
+       DCCA's arrival, so the crossing check's bound of one destination
+       period and the order of a reset against a handshake toggle (the
+       reset passes two flops and the toggle three) are checked on a figure
+       that is short by the insertion delay and the general wires. A gated
+       term such as tx_reset or a clear would add LUT inputs in the same
+       way.
+     - medium
+     - The synchronizers take the DCCA's input net (tx_reset_sync), which
+       is ordinary routing that nextpnr times. tx_reset itself drives LSR
+       pins only.
+     - check_globals fails on a sink other than an LSR pin
+       (test_reset_sink_other_than_lsr_fails). check_crossings classifies
+       such a net by its sink whatever drives it
+       (test_crossings_take_a_synchronizer_fed_from_the_reset_global)
+   * - 6
+     - If tx_reset_sync is a plain flop after tx_sync, tx_reset asserts
+       only on a tx_clk edge. A loss of core lock is the case that needs
+       the asynchronous assert, since tx_clk may then be stopped, and
+       tx_reset would then not assert at all.
+     - high
+     - tx_reset_sync is set by core_down like the chain, which is tx_sync
+       with four stages.
+     - not yet built: reset_group bench with tx_clk stopped while the core
+       lock is low
+   * - 7
+     - The documents do not say whether tx units may leave reset in
+       different cycles. With one flop and tx_clk met they leave in the
+       same cycle. On the global that holds only if row 4's budget is met,
+       and no check can see the spread. The crossing check does not look
+       at tx to tx nets, and tx_sync's own input (core_down, launched by no
+       clock and not named as a reset request) is left out of it, so no
+       figure of the present plan bounds the release either.
+     - medium
+     - Row 4's budget, and the clock plan states that every tx_clk unit
+       leaves reset on the same edge.
+     - check_globals --insertion (row 4)
+   * - 8
+     - Hold and removal on the reset's paths give no failing case. The
+       report's arrival is earlier than the real one by the insertion
+       delay, which only makes its hold figure pessimistic. The path from
+       tx_sync to tx_reset_sync to the DCCA is ordinary routing that nextpnr
+       times.
+     - none
+     - None needed.
+     - run_summary.py's hold check on every seed, as before
+   * - 9
+     - flow/timing_paths.py leaves out LSR endpoints only by net name, so
+       it keeps tx_reset's endpoints as timed paths, which they are, but at
+       the short figure of row 4. It also counts core_down's LSR endpoints,
+       launched by no clock, as tx_clk paths (known issue 1 of the README),
+       and an asynchronously set tx_reset_sync (row 6) adds another.
+     - low
+     - timing_paths.py leaves out nets that the report gives no launching
+       clock.
+     - test_timing_paths_times_the_reset_global for the first part; the
+       second is not yet built
+   * - 10
+     - flow/check_constraints.py checks clock pins and edge clocks only.
+       It does not mis-handle a DCCA fed from fabric, but it cannot see
+       rows 1 to 3 either.
+     - low
+     - check_globals beside it in flow/pnr.sh and flow/pnr_fallback.sh.
+     - not yet built in the flow
+   * - 11
+     - Yosys ships DCCA only as a blackbox (cells_bb.v). The top-level bench
+       compiles tests/top/models and cells_sim.v, and the reset_group bench
+       compiles clock_reset.sv with the EHXPLLL model only, so both stop at
+       a missing module. A netlist smoke test of the whole image and the
+       four-state Icarus run would need the model too. Lint reads
+       cells_bb.v and passes.
+     - medium
+     - tests/top/models gets a DCCA model (CLKO follows CLKI while CE is
+       high and is low otherwise, X on either input giving X), and the
+       reset_group bench lists it.
+     - not yet built
+   * - 12
+     - flow/pnr_fallback.sh writes no detailed timing report and runs
+       neither the crossing check nor timing_paths.py, so the fallback
+       image's crossings are not bounded in routed delays today, and none
+       of rows 1 to 5 would be checked on it. It has the same seven clocks,
+       so its reset also lands on global 7.
+     - medium
+     - pnr_fallback.sh runs nextpnr with --detailed-timing-report and then
+       check_crossings and check_globals, as flow/pnr.sh does.
+     - not yet built
+   * - 13
+     - The framer's read-pipeline copy (gen_reset[2]) resets 147 flip-flops
+       in each framer. The 448 bank registers of each framer raise that to
+       595, and they sit by the framer's two EBR rows, the lower one 27
+       rows below the band where the copy and its other loads are. The copies exist so that no
+       reset net crosses far to many flops, and this brings back that shape
+       on sclk at 8 ns. The bank words are read only through the bank
+       select, which is reset, so no simulation can show a fault in the
+       new reset, and only timing can.
+     - medium
+     - Either the bank registers keep no reset and are placed with the
+       EBRs away from the reset flops, or each EBR row gets a copy of its
+       own placed by it, outside the band.
+     - not yet built: out-of-context framer run with the copy's LSR
+       endpoints listed by timing_paths.py, then the full-die legaliser
+   * - 14
+     - The control-set rule cannot be kept by reading the RTL. Yosys turns
+       a clear into an LSR term (the select as a synchronous clear gave 28
+       set or reset nets in the band), and each of a PLC tile's two LSR
+       lines has its own SRMODE, so a synchronous clear on a neighbour's
+       reset net still needs an LSR line of its own.
+     - medium
+     - A check before placement counts the band's distinct pairs of
+       clock and LSR net with their SRMODE against c683033's 45.
+     - not yet built
