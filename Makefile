@@ -23,7 +23,7 @@ MEMS := rtl/rsqrt_seed.mem
 UNITS  := rsqrt_unit channel_rebuild correlation_engine greedy_selector zf_solver
 SMOKES := ebr_sdp ethernet_port_smoke link_framer_smoke timing_smoke shared_selector_smoke mdio_master_smoke \
           flash_updater_smoke link_status_smoke pulse_cross candidate_handover ethernet_fifo candidate_store \
-          handshake_drop decision_builder reset_group cutoff_change link_abort_flip slot_cross fallback_copy
+          handshake_drop decision_builder reset_group core_loss cutoff_change link_abort_flip slot_cross fallback_copy
 
 .PHONY: test checks lint docs-check model-test constraints-test unit smoke planted-resets board-units top-short synth pack floorplan-check mutants \
         netlist-correlation netlist-rebuild quality cases ooc pnr pnr-seeds long load latency reference settings resets board model clean \
@@ -75,7 +75,7 @@ smoke-%:
 # The reset benches on their planted faults, each of which must fail its
 # checks (exit code 1). Code 2 means the bench could not run, which fails too.
 PLANTED_RESETS := handshake_drop:--planted decision_builder:--planted=1 decision_builder:--planted=2 \
-                  reset_group:--planted
+                  reset_group:--planted core_loss:--planted
 
 planted-resets:
 	@status=0; for run in $(PLANTED_RESETS); do \

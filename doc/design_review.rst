@@ -2270,8 +2270,10 @@ image was placed with a DCCA, since the RTL does not have one yet.
      - high
      - tx_reset_sync is set by core_down like the chain, which is tx_sync
        with four stages.
-     - not yet built: reset_group bench with tx_clk stopped while the core
-       lock is low
+     - tests/unit/core_loss (eight losses of the core lock, every domain
+       reset asserted with the clocks stopped, tx_reset released on the
+       third tx_clk edge), seen to fail on a copy with tx_reset through a
+       plain flop
    * - 7
      - The documents do not say whether tx units may leave reset in
        different cycles. With one flop and tx_clk met they leave in the

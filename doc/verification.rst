@@ -384,6 +384,14 @@ uses rx_clk 125 ppm fast, 125 ppm slow and at the same frequency. The
 ``--bad`` form samples the count with two bare flops, as the review's
 failing case does, and fails with 6,184 torn words.
 
+Loss of the core lock (``tests/unit/core_loss/run.sh``). clock_reset runs
+on the PLL model, and the bench stops clk25 eight times, so that the core
+PLL loses its lock and stops tx_clk, dp_clk and sel_clk. Every domain reset
+must be high 1 ns after the lock falls and stay high while the clocks are
+stopped, with no tx_clk edge, and tx_reset must fall on the third tx_clk
+edge after the lock returns. The ``--planted`` form passes tx_reset through
+a plain flop after tx_sync, which cannot assert without a clock, and fails.
+
 Fallback table copy (``tests/unit/fallback_copy/run.sh``). The register
 bridge and the link sequencer run together on tx_clk, with the reference
 bad, so that every flywheel boundary (600 cycles) copies the table and

@@ -65,7 +65,7 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 | `make long`, `make load`, `make latency`, `make reference` | full-length top-level runs, the load run with a noise load and unbalanced slots, the latency run with the model's worst pairs of slots (outside CI) |
 | `make netlist-correlation`, `make netlist-rebuild` | unit testbenches on the synthesized engine and rebuild |
 | `make settings`, `make resets` | settings during traffic and each domain reset alone (outside CI) |
-| `make planted-resets` | the handshake_drop, decision_builder and reset_group benches, each on its planted faults, which must fail |
+| `make planted-resets` | the handshake_drop, decision_builder, reset_group and core_loss benches, each on its planted faults, which must fail |
 | `make board-units` | the flash updater, PHY management and link status benches from their register windows, each also on a planted fault |
 | `make board` | the board units at top level: flash update, MDIO, link status faults and the board pins (outside CI) |
 | `make model` | the protocol models (rumur, outside CI) |
