@@ -25,7 +25,7 @@ SMOKES := ebr_sdp ethernet_port_smoke link_framer_smoke timing_smoke shared_sele
           flash_updater_smoke link_status_smoke pulse_cross candidate_handover ethernet_fifo candidate_store \
           handshake_drop decision_builder reset_group core_loss cutoff_change link_abort_flip slot_cross fallback_copy
 
-.PHONY: test checks lint docs-check model-test constraints-test unit smoke planted-resets board-units top-short synth pack floorplan-check mutants \
+.PHONY: test checks lint docs-check model-test constraints-test unit smoke planted-resets board-units top-short synth pack floorplan-check control-sets mutants \
         netlist-correlation netlist-rebuild quality cases ooc pnr pnr-seeds long load latency reference settings resets board model clean \
         synth-fallback pnr-fallback flash-image
 
@@ -33,7 +33,7 @@ SMOKES := ebr_sdp ethernet_port_smoke link_framer_smoke timing_smoke shared_sele
 test:
 	$(MAKE) -j4 -O checks
 
-checks: lint docs-check model-test constraints-test unit smoke planted-resets board-units top-short synth pack floorplan-check mutants netlist-correlation netlist-rebuild
+checks: lint docs-check model-test constraints-test unit smoke planted-resets board-units top-short synth pack floorplan-check control-sets mutants netlist-correlation netlist-rebuild
 
 lint:
 	verilator --lint-only -Wall flow/lint.vlt $(RTL) $(ECP5_CELLS) -I$(ECP5_DIR) --top-module $(TOP)
@@ -111,6 +111,13 @@ pack: $(BUILD)/synth/$(TOP).json
 # the floorplan's per-unit count check on the netlist, and on a planted mismatch
 floorplan-check: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) flow/check_floorplan.py
+
+# The band's (clock, LSR net, SRMODE) sets on the netlist. 48 is the count of
+# the netlist that the strict legaliser last passed (c683033's RTL).
+BAND_CONTROL_SETS ?= 48
+
+control-sets: $(BUILD)/synth/$(TOP).json
+	$(PYTHON) flow/check_control_sets.py $< --limit $(BAND_CONTROL_SETS)
 
 mutants:
 	$(PYTHON) flow/mutants.py run

@@ -2337,9 +2337,10 @@ image was placed with a DCCA, since the RTL does not have one yet.
      - not yet built
    * - 13
      - The framer's read-pipeline copy (gen_reset[2]) resets 147 flip-flops
-       in each framer. The 448 bank registers of each framer raise that to
-       595, and they sit by the framer's two EBR rows, the lower one 27
-       rows below the band where the copy and its other loads are. The copies exist so that no
+       in each framer, and 161 with 6b94e9a's extra bank select stage. The
+       448 bank registers of each framer raise that to 609, and they sit
+       by the framer's two EBR rows, the lower one 27 rows below the band
+       where the copy and its other loads are. The copies exist so that no
        reset net crosses far to many flops, and this brings back that shape
        on sclk at 8 ns. The bank words are read only through the bank
        select, which is reset, so no simulation can show a fault in the
@@ -2352,11 +2353,30 @@ image was placed with a DCCA, since the RTL does not have one yet.
        endpoints listed by timing_paths.py, then the full-die legaliser
    * - 14
      - The control-set rule cannot be kept by reading the RTL. Yosys turns
-       a clear into an LSR term (the select as a synchronous clear gave 28
-       set or reset nets in the band), and each of a PLC tile's two LSR
-       lines has its own SRMODE, so a synchronous clear on a neighbour's
-       reset net still needs an LSR line of its own.
+       a clear into an LSR term, and each of a PLC tile's two LSR lines has
+       its own SRMODE, so a synchronous clear on a neighbour's reset net
+       still needs an LSR line of its own. The band already holds 48 sets
+       of clock, LSR net and SRMODE, 21 of them synchronous clears that
+       synthesis made from the register bridge's LUTs.
      - medium
-     - A check before placement counts the band's distinct pairs of
-       clock and LSR net with their SRMODE against c683033's 45.
-     - not yet built
+     - A check on the netlist counts the band's sets against the 48 of
+       the netlist that last legalised (c683033's RTL, which main has).
+     - make control-sets (flow/check_control_sets.py, in make checks),
+       tests/constraints/test_control_sets.py, seen to fail on a planted
+       copy and on a synchronous clear; the netlist with a DCCA in front
+       of tx_reset's 3,307 LSR pins also counts 48
+   * - 15
+     - The rule does not separate the framer that stalled from the plan.
+       Synthesized alone, 6b94e9a's framer holds 448 bank registers with
+       no set or reset, but the band already has flip-flops without one
+       on each sclk (16), so the band's count of sets does not change.
+       With the read-pipeline copy as their reset it does not change
+       either. So the stall with that framer is not explained by a new
+       control set, and the plan's change to the bank registers is not
+       shown to cure it. The tx reset copies, by contrast, raised the
+       band's set or reset nets from 45 to 69.
+     - medium
+     - The bank registers come back only after a full-die placement of
+       that netlist passes the strict legaliser on the seeds of make
+       pnr-seeds.
+     - not yet built: the full-die legaliser run on the changed netlist

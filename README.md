@@ -58,6 +58,7 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 | `make top-short` | short top-level testbench |
 | `make synth`, `make pack` | synthesis and packing with their checks |
 | `make floorplan-check` | the floorplan's per-unit flip-flop count check on the netlist, and on a planted mismatch that must fail |
+| `make control-sets` | the I/O band's count of (clock, LSR net, SRMODE) sets on the netlist against the legalised one's 48 |
 | `make mutants` | planted faults, each must be caught |
 | `make quality` | the model's quality run (outside CI) |
 | `make cases` | regenerate tests/cases from the model |
