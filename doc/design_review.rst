@@ -2168,8 +2168,11 @@ that names nextpnr's behaviour was run on small designs with nextpnr-ecp5
 0.11.1 (seed 1, ``--freq 125``): a three-flop chain on one clock into a
 DCCA that resets 64 flip-flops, with two, seven or eight other clocks, one
 clock pin or EBR each, and a variant with a synchronizer fed from the
-reset. The PLC tile's muxes were read from the Trellis database. Neither
-image was placed with a DCCA, since the RTL does not have one yet.
+reset. The PLC tile's muxes were read from the Trellis database. The RTL
+has no DCCA yet, so for row 1 we put one into a copy of the full image's
+netlist, in front of tx_reset's 3,307 LSR pins, and ran the flow's placer
+and router options on seed 2. nextpnr promoted the DCCA's net and the seven
+clocks, and gave the clocks globals 0 to 6 and the reset global 7.
 
 .. list-table::
    :header-rows: 1
@@ -2321,10 +2324,14 @@ image was placed with a DCCA, since the RTL does not have one yet.
        four-state Icarus run would need the model too. Lint reads
        cells_bb.v and passes.
      - medium
-     - tests/top/models gets a DCCA model (CLKO follows CLKI while CE is
-       high and is low otherwise, X on either input giving X), and the
-       reset_group bench lists it.
-     - not yet built
+     - tests/top/models/DCCA.sv takes CE while CLKI is not high, passes
+       CLKI while it is taken high, holds CLKO low while it is taken low
+       and gives X for an unknown CE. The reset_group and core_loss benches
+       list it.
+     - the model was checked in Icarus on a throw-away bench (X at the
+       start and for an unknown CE, CE taken only while the clock is low);
+       no bench instantiates it until the RTL does, and the top-level bench
+       was not rebuilt with it
    * - 12
      - flow/pnr_fallback.sh writes no detailed timing report and runs
        neither the crossing check nor timing_paths.py, so the fallback

@@ -34,7 +34,7 @@ fi
 
 folder=$build/$name
 if ! verilator --binary --timing -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ps/1fs --top-module tb_core_loss \
-        "$root/tests/top/models/EHXPLLL.sv" "$root/rtl/common/reset_sync.sv" "$root/rtl/common/sync_bits.sv" \
+        "$root/tests/top/models/EHXPLLL.sv" "$root/tests/top/models/DCCA.sv" "$root/rtl/common/reset_sync.sv" "$root/rtl/common/sync_bits.sv" \
         "$cell" "$here/tb_core_loss.sv" -Mdir "$folder" -o sim > "$folder.build.log" 2>&1; then
     tail -5 "$folder.build.log"
     echo "core_loss: 0 passed, 1 failed"
