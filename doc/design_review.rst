@@ -2172,7 +2172,8 @@ reset. The PLC tile's muxes were read from the Trellis database. The RTL
 has no DCCA yet, so for row 1 we put one into a copy of the full image's
 netlist, in front of tx_reset's 3,307 LSR pins, and ran the flow's placer
 and router options on seed 2. nextpnr promoted the DCCA's net and the seven
-clocks, and gave the clocks globals 0 to 6 and the reset global 7.
+clocks, and gave the clocks globals 0 to 6 and the reset global 7
+(runs/2026-12-23-pnr-tx-reset-global.md).
 
 .. list-table::
    :header-rows: 1
@@ -2387,3 +2388,14 @@ clocks, and gave the clocks globals 0 to 6 and the reset global 7.
        that netlist passes the strict legaliser on the seeds of make
        pnr-seeds.
      - not yet built: the full-die legaliser run on the changed netlist
+   * - 16
+     - The one full-die trial did not route. With only the DCCA added,
+       seed 2, which routed c683033 in 113 iterations, had 29 overused
+       wires there and 1,867 at iteration 474, when it was stopped. The
+       cause was not traced, and seeds 1 and 3 of c683033 diverged without
+       the DCCA.
+     - medium
+     - The plan is counted as met only when make pnr-seeds routes the
+       built RTL on the committed seed and on one other, with every check
+       of rows 1 to 5 clean.
+     - runs/2026-12-23-pnr-tx-reset-global.md; make pnr-seeds not run
