@@ -2166,9 +2166,9 @@ each) and tim_clk (747), and in the fallback image dp_clk and sel_clk with
 nine flip-flops each, those of the reset group's chains. Every case below
 that names nextpnr's behaviour was run on small designs with nextpnr-ecp5
 0.11.1 (seed 1, ``--freq 125``): a three-flop chain on one clock into a
-DCCA that resets 64 flip-flops, with two, seven or eight other clocks, one
-clock pin or EBR each, and a variant with a synchronizer fed from the
-reset. The PLC tile's muxes were read from the Trellis database. The RTL
+DCCA that resets 64 flip-flops, with two, seven or eight clocks in all,
+each with a counter and in some runs an EBR, and a variant with a
+synchronizer fed from the reset. The PLC tile's muxes were read from the Trellis database. The RTL
 has no DCCA yet, so for row 1 we put one into a copy of the full image's
 netlist, in front of tx_reset's 3,307 LSR pins, and ran the flow's placer
 and router options on seed 2. nextpnr promoted the DCCA's net and the seven
