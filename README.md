@@ -58,6 +58,7 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 | `make top-short` | short top-level testbench |
 | `make synth`, `make pack` | synthesis and packing with their checks |
 | `make floorplan-check` | the floorplan's per-unit flip-flop count check on the netlist, and on a planted mismatch that must fail |
+| `make control-sets` | the I/O band's count of (clock, LSR net, SRMODE) sets on the netlist against the legalised one's 48 |
 | `make mutants` | planted faults, each must be caught |
 | `make quality` | the model's quality run (outside CI) |
 | `make cases` | regenerate tests/cases from the model |
@@ -65,7 +66,7 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 | `make long`, `make load`, `make latency`, `make reference` | full-length top-level runs, the load run with a noise load and unbalanced slots, the latency run with the model's worst pairs of slots (outside CI) |
 | `make netlist-correlation`, `make netlist-rebuild` | unit testbenches on the synthesized engine and rebuild |
 | `make settings`, `make resets` | settings during traffic and each domain reset alone (outside CI) |
-| `make planted-resets` | the handshake_drop, decision_builder and reset_group benches, each on its planted faults, which must fail |
+| `make planted-resets` | the handshake_drop, decision_builder, reset_group and core_loss benches, each on its planted faults, which must fail |
 | `make board-units` | the flash updater, PHY management and link status benches from their register windows, each also on a planted fault |
 | `make board` | the board units at top level: flash update, MDIO, link status faults and the board pins (outside CI) |
 | `make model` | the protocol models (rumur, outside CI) |
