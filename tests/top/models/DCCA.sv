@@ -1,15 +1,12 @@
-// Primary clock buffer for simulation, CE taken while the clock is low
+// Primary clock buffer for simulation
 `timescale 1ps/1fs
 module DCCA (
     input  wire CLKI,
     input  wire CE,
     output wire CLKO
 );
-    logic enabled;
-
-    always_latch
-        if (CLKI !== 1'b1)
-            enabled = CE;
-
-    assign CLKO = enabled === 1'b1 ? CLKI : enabled === 1'b0 ? 1'b0 : 1'bx;
+    // The silicon takes CE while CLKI is low, so that a gated clock never
+    // gives a runt pulse. The image ties CE high, and a latched enable would
+    // hold a reset that starts high at zero, so the model gates directly.
+    assign CLKO = CLKI & CE;
 endmodule
