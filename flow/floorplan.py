@@ -181,6 +181,7 @@ placed = {prefix: 0 for prefix, _ in UNITS}
 flip_flops = {prefix: 0 for prefix, _ in UNITS}
 free = 0
 held = {}
+free_cells = {}
 for cell_name, cell in ctx.cells:
     for prefix, region in UNITS:
         if cell_name.startswith(prefix):
@@ -195,6 +196,7 @@ for cell_name, cell in ctx.cells:
             if is_cluster(cell):
                 free += 1
                 loose[region][cell.type] = loose[region].get(cell.type, 0) + 1
+                free_cells[cell_name] = region
                 break
             ctx.constrainCellToRegion(cell_name, region)
             held[cell_name] = region
