@@ -1,8 +1,8 @@
 # Test cases
 
 Every file here is written by `python3 model/cases.py` from the fixed-point
-model and must not be edited by hand, except `mdio_smoke/`, which is typed
-in (see its own section). A test in `tests/model` regenerates the
+model and must not be edited by hand, except `mdio_smoke/` and
+`control_sets/`, which are typed in (see their own sections). A test in `tests/model` regenerates the
 files and fails when the committed copies differ. Larger sets go to `build/`:
 `python3 model/cases.py --output build/model/cases --long 20` adds a 20-slot
 full-load case, `--load` a 16-slot case with a noise load and unequal
@@ -237,3 +237,15 @@ value (hex), the 64 line bits as seen at each MDC rise, bit 0 first, with
 underscores between the frame fields, and MDIO_DATA (hex) once the frame
 has ended. The bits were written by hand from the frame table of the
 specification's PHY management.
+
+## Control sets (`control_sets/`)
+
+Two small designs for tests/constraints/test_control_sets.py, which
+synthesizes them with `synth_ecp5` and checks them with
+flow/check_control_sets.py or reads the tile rule back from nextpnr.
+`shift_chain.sv` is a 64-stage flip-flop chain whose stages take their
+reset and enable round robin from `RESETS` and `ENABLES` inputs. With one
+of each it needs 8 tiles, with 16 resets 16 tiles and with 64 enables 16
+tiles. `tile_rule.sv` has ten flip-flops, each of which differs from the
+first in one setting (enable, reset net, clock, no reset, synchronous reset,
+inverted clock, set instead of reset, no enable, inverted enable).
