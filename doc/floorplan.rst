@@ -94,6 +94,113 @@ top-level crossings) are flattened into mimo_top, so they are found by name
 and their counts printed, not checked against a synthesized module. The static placer's strict legaliser cannot rip up a cluster, and a
 carry chain that finds no legal spot inside its region keeps it searching.
 
+Control sets
+------------
+
+A slice tile (PLC) of the LFE5U-85F holds four slices of two LUTs and two
+flip-flops each. Its routing brings in two clock lines (CLK0, CLK1), two
+set/reset lines (LSR0, LSR1) and four clock enables (CE0 to CE3, one per
+slice). Each slice picks one clock and one LSR line (MUXCLKn, MUXLSRn). The
+inversion of a clock line, and the inversion and SRMODE of an LSR line, are
+set per line, and the CE inversion or constant and GSR per slice (Project
+Trellis database, tile type PLC2). nextpnr-ecp5 0.11.1 uses less than that.
+Its tile check (``Arch::slices_compatible``) treats the tile as having one
+clock and one LSR line, so the flip-flops of a tile must agree as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Scope
+     - Must agree
+   * - Tile, 8 flip-flops
+     - clock net, set/reset net (a flip-flop without one differs from every
+       flip-flop with one), clock inversion (CLKMUX), LSR inversion
+       (LSRMUX), SRMODE
+   * - Slice, 2 flip-flops
+     - CE net, constant CE, CE inversion (CEMUX), GSR
+
+REGSET (set or reset) may differ within a slice. LUT RAM needs only its
+write clock and write enable inversions to match the tile's flip-flops, and
+a tile holds one LUT RAM at most (slices A and B, with its write port in
+slice C). tests/constraints/test_control_sets.py binds pairs of flip-flops
+into one tile and reads nextpnr's verdict, so the table is checked against
+the installed tool.
+
+The tile, not the slice, is therefore the unit of a set/reset net: a reset
+copy that drives 3 flip-flops takes a tile of 8 flip-flop sites for them.
+flow/check_control_sets.py counts what each region needs. It runs the
+floorplan's check-only pass inside nextpnr on the packed netlist, with the
+options of flow/pnr.sh, and groups each region's flip-flops by their tile
+key (its control set) and, inside it, by their slice key. With n
+flip-flops per slice key, a region needs
+
+    FF tiles = sum over tile keys of ceil(sum over its slice keys of ceil(n / 2) / 4)
+
+    LUT tiles = max(ceil(LUT places / 8), LUT RAMs)
+
+and the larger of the two, since LUTs have no control set and fill the LUT
+places of the flip-flops' tiles. Carry and LUT RAM cells that the floorplan
+leaves free are counted where their unit is, as in its own demand figures.
+This is a lower bound, because it packs every key perfectly. ``make
+control-sets`` prints the table and fails when a region needs more than its
+limit. With ``--nets io`` it also lists the band's set/reset nets and their
+flip-flops.
+
+Every region may need 0.80 of its tiles. The halves legalise on every seed
+at 0.717 (main's netlist, bound by their LUTs), so the limit sits about
+10 % above the fullest region that has placed. No region but the band has
+stalled the legaliser, so this figure has no failing case behind it.
+
+The band may need 0.49 of its 2,074 tiles. That figure comes from the
+netlists that stalled the static placer's strict legaliser
+(runs/2026-12-23-pnr-legaliser.md, runs/2026-12-24-control-sets.md):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 10 34
+
+   * - Netlist
+     - Control sets
+     - Tiles needed
+     - Ratio
+     - Strict legaliser
+   * - main (RTL of c683033)
+     - 45
+     - 1,004
+     - 0.484
+     - about 5 minutes on 4 seeds of 4
+   * - tx reset copies (cd488b8)
+     - 69
+     - 1,023
+     - 0.493
+     - not finished after 14 minutes on 2 of 2 (c683033 with the copies)
+   * - framer bank registers (fad4c88)
+     - 45
+     - 1,120
+     - 0.540
+     - 8 to 10 minutes on 2 seeds, not finished after 33 on the other 2
+   * - both (baffd08)
+     - 69
+     - 1,139
+     - 0.549
+     - not finished after 16 to 44 minutes on 6 of 6 (cf2480a)
+
+The limit of 0.49 (1,016 tiles) lies 12 tiles above main's need and 7 below
+that of the netlist with the copies. It separates them only just, and it
+was set on that pair. Note that the ratio does not rank the stalls: the
+framer's netlist needs more tiles than the one with the copies and stalled
+less often. At about half its tiles the band has room for its control sets
+even packed far worse than the bound, so what stalls is the legaliser's
+search rather than a shortage of tiles. The legaliser tries random tiles in
+a square around a cell's solver position, widens the square by one tile
+after 10 (r + 1) tries at radius r, and takes a tile only when no
+flip-flop of another key is left in it. Ripping up a flip-flop helps only
+where it was the tile's one flip-flop of another key. We treat the band's
+limit as an alarm on new set/reset nets and flip-flops in the band (about
+one tile per small net, or per 8 more flip-flops of a net it has), and a
+change that trips it is placed on at least two seeds before it lands.
+
 Plans that did not work
 -----------------------
 
