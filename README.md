@@ -41,8 +41,9 @@ of the LPF against the frozen pin and clock tables, the unit testbenches
 against the model, the smoke benches and the reset benches' planted faults,
 the board unit benches, the short top-level testbench, full synthesis with
 `synth_ecp5` (with a check of the multiplier count), nextpnr packing for the
-device with the constraint check on its log, and the planted faults of
-`tests/mutants/table.csv`, each of which must be caught.
+device with the constraint check on its log, the floorplan and control-set
+checks, and the planted faults of `tests/mutants/table.csv`, each of which
+must be caught.
 
 Tools: Yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, Verilator 5.046,
 Icarus Verilog 13, Python 3.11 with NumPy, pytest and docutils. `.ci/run`
@@ -58,6 +59,7 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 | `make top-short` | short top-level testbench |
 | `make synth`, `make pack` | synthesis and packing with their checks |
 | `make floorplan-check` | the floorplan's per-unit flip-flop count check on the netlist, and on a planted mismatch that must fail |
+| `make control-sets` | the tiles each floorplan region's flip-flop control sets need against its tiles, failing above 0.80 of a region or 0.49 of the band |
 | `make mutants` | planted faults, each must be caught |
 | `make quality` | the model's quality run (outside CI) |
 | `make cases` | regenerate tests/cases from the model |
@@ -140,7 +142,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    (runs/2026-12-23-pnr-legaliser.md). Both add flip-flops whose set or
    reset net differs from their neighbours' in the I/O band, where every
    flip-flop of a slice tile must share one; the cause was inferred from
-   the runs, not seen inside the legaliser. The Ethernet port alone misses
+   the runs, not seen inside the legaliser. Counted by that rule, the band
+   needs 0.484 of its tiles on main and 0.493 to 0.549 with either change,
+   so it did not run out of tiles; `make control-sets` fails above 0.49,
+   which separates them only just (runs/2026-12-24-control-sets.md). The Ethernet port alone misses
    its out-of-context target of 167 MHz on tx_clk on two seeds of three on
    main's RTL (161.2 and 166.5 MHz), which 4639ed7's event counter and
    fallback table changes cost against 733ddfb's figures.
