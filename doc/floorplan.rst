@@ -174,7 +174,7 @@ netlists that stalled the static placer's strict legaliser
      - 69
      - 1,023
      - 0.493
-     - not finished after 14 minutes on 2 of 2 (c683033 with the copies)
+     - not finished after 23 minutes on seed 2
    * - framer bank registers (fad4c88)
      - 45
      - 1,120

@@ -121,7 +121,7 @@ stalled netlists. The band's summary against the placer runs:
 | Netlist | Set/reset nets | Control sets | Flip-flops | Tiles needed | Ratio | Strict legaliser |
 |---|---|---|---|---|---|---|
 | main | 42 | 45 | 7,779 | 1,004 | 0.484 | about 5 min, 4 of 4 seeds (c683033) |
-| cd488b8 | 66 | 69 | 7,860 | 1,023 | 0.493 | not finished after 14 min, 2 of 2 (c683033 with the copies) |
+| cd488b8 | 66 | 69 | 7,860 | 1,023 | 0.493 | not finished after 23 min on seed 2 (this record); 14 min, 2 of 2 for c683033 with the copies |
 | fad4c88 | 42 | 45 | 8,703 | 1,120 | 0.540 | 8 to 10 min on 2 seeds, not finished after 33 min on 2 |
 | baffd08 | 66 | 69 | 8,784 | 1,139 | 0.549 | not finished after 16 to 44 min, 6 of 6 (cf2480a) |
 
@@ -162,8 +162,13 @@ has never been exceeded.
   of 16, exit code 1) and the shared case passes (8 of 16). With the limit
   raised to 2.0 the two planted tests failed.
 - `python3 -m pytest tests/constraints`: 53 passed.
-- No netlist was placed for this record. The legaliser figures are those of
-  runs/2026-12-23-pnr-legaliser.md, and cd488b8 itself was never placed
-  (the placed netlist with the copies was c683033 with them put back).
+- cd488b8 itself had not been placed before (the placed netlist with the
+  copies was c683033 with them put back), so its netlist was placed once
+  with flow/pnr.sh on seed 2 from its throwaway worktree. Global placement
+  reached "Strict legalising 60041 cells" after 7.5 minutes, and the
+  legaliser printed nothing more in the 23 minutes until it was stopped
+  (main's netlist leaves it within about 5). Other seeds and the other
+  netlists were not placed; their legaliser figures are those of
+  runs/2026-12-23-pnr-legaliser.md.
 - A model of the legaliser's search that would rank the four netlists was
   not built.
