@@ -18,7 +18,7 @@ import re
 import sys
 
 # setup times in ns, as nextpnr 0.11.1 reports them for ECP5
-SETUP = {"LSR": 0.356, "ADA": 0.226, "ADB": 0.226}
+SETUP = {"LSR": 0.356, "WRE": 0.329, "ADA": 0.226, "ADB": 0.226, "DIA": 0.198, "DIB": 0.198}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("report")

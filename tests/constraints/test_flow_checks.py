@@ -402,3 +402,16 @@ def test_paths_keep_reset_pin_of_ordinary_flop(tmp_path):
     code, output = run(PATHS, write(tmp_path, "r.json", content))
     assert code == 1, output
     assert "0 reset synchronizer inputs left out" in output
+
+
+def test_paths_take_lut_ram_write_enable_setup(tmp_path):
+    content = endpoint_report(9.0, 9.0)
+    content["detailed_net_timings"].append(
+        {"net": "fifo.write", "driver": "fifo.write_LUT4_Z", "port": "F",
+         "event": "posedge $glbnet$tx_clk", "sources": [],
+         "endpoints": [{"cell": "fifo.memory.0.0$DPRAM_COMB3", "port": "WRE",
+                        "event": "posedge $glbnet$tx_clk", "delay": [2.0, 8.8]}]})
+    content["critical_paths"][0]["path"] = [{"type": "logic", "delay": 8.8}, {"type": "setup", "delay": 0.329}]
+    code, output = run(PATHS, write(tmp_path, "r.json", content))
+    assert code == 0, output
+    assert "worst slack -1.129 ns" in output
