@@ -25,10 +25,13 @@ module link_status #(
     output logic [1:0][31:0] summary
 );
     localparam int SILENCE_BITS = 20;
-    localparam logic [SILENCE_BITS-1:0] SILENCE_LIMIT = SILENCE_BITS'(LOST_CYCLES - 1);
+    // The words are registered on arrival, so the limit is taken a count
+    // early and status_lost still rises LOST_CYCLES after the receiver's word.
+    localparam logic [SILENCE_BITS-1:0] LIMIT_NEXT    = SILENCE_BITS'(LOST_CYCLES - 3);
+    localparam logic [SILENCE_BITS-1:0] FULL_NEXT     = SILENCE_BITS'(2 ** SILENCE_BITS - 2);
 
-    if (LOST_CYCLES < 2 || LOST_CYCLES >= 2 ** SILENCE_BITS - 1) begin : gen_lost_check
-        $error("link_status: LOST_CYCLES %0d outside 2 to %0d", LOST_CYCLES, 2 ** SILENCE_BITS - 2);
+    if (LOST_CYCLES < 3 || LOST_CYCLES >= 2 ** SILENCE_BITS - 1) begin : gen_lost_check
+        $error("link_status: LOST_CYCLES %0d outside 3 to %0d", LOST_CYCLES, 2 ** SILENCE_BITS - 2);
     end
 
     // register map inside one link's eight words
@@ -56,12 +59,26 @@ module link_status #(
     assign unused_data = ^reg_write_data[31:8];
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // The silence timers start a cycle after the reset ends, as a word
+    // reaches them a cycle late, so the loss comes LOST_CYCLES after the end
+    // of the reset too.
+    logic timer_started;
+
+    always_ff @(posedge tx_clk or posedge tx_reset) begin
+        if (tx_reset)
+            timer_started <= 1'b0;
+        else
+            timer_started <= 1'b1;
+    end
+
     for (genvar l = 0; l < 2; l++) begin : gen_link
-        logic                    valid, parity_error;
-        logic                    seen;
+        logic                    arrived, framing, valid, parity_error;
+        logic [15:0]             arrived_word;
+        logic                    seen, fault, lost;
         logic [15:0]             last_valid;
         logic                    pll_alarm, temperature_alarm;
         logic [SILENCE_BITS-1:0] silence;
+        logic                    silence_at_limit, silence_full;
         logic [7:0]              events, event_now;
         logic [31:0]             valid_words;
         logic [15:0]             framing_count, parity_count;
@@ -73,29 +90,48 @@ module link_status #(
         logic                    lost_rise, fault_rise;
 
         // word kinds
-        assign valid        = word_valid[l] && ^word[l];
-        assign parity_error = word_valid[l] && !(^word[l]);
-        assign lost_rise    = !valid && silence == SILENCE_LIMIT;
-        assign fault_rise   = valid && word[l][1] && !device_fault[l];
+        // The receiver's word is registered here with its parity, because
+        // the receiver sits at the band's edge and its word would otherwise
+        // reach the silence counter through the parity tree.
+        always_ff @(posedge tx_clk or posedge tx_reset) begin
+            if (tx_reset) begin
+                arrived      <= 1'b0;
+                framing      <= 1'b0;
+                valid        <= 1'b0;
+                parity_error <= 1'b0;
+                arrived_word <= '0;
+            end else begin
+                arrived      <= word_valid[l];
+                framing      <= framing_error[l];
+                valid        <= word_valid[l] && ^word[l];
+                parity_error <= word_valid[l] && !(^word[l]);
+                arrived_word <= word[l];
+            end
+        end
 
-        assign event_now = {status_lost[l] || lost_rise,
-                            valid && word[l][1],
-                            valid && word[l][5],
-                            valid && word[l][4],
-                            valid && word[l][3],
-                            valid && word[l][2],
+        assign lost_rise  = !valid && silence_at_limit;
+        assign fault_rise = valid && arrived_word[1] && !fault;
+
+        assign event_now = {lost || lost_rise,
+                            valid && arrived_word[1],
+                            valid && arrived_word[5],
+                            valid && arrived_word[4],
+                            valid && arrived_word[3],
+                            valid && arrived_word[2],
                             parity_error,
-                            framing_error[l]};
+                            framing};
 
         always_ff @(posedge tx_clk or posedge tx_reset) begin
             if (tx_reset) begin
                 seen              <= 1'b0;
                 last_valid        <= '0;
-                device_fault[l]   <= 1'b0;
+                fault             <= 1'b0;
                 pll_alarm         <= 1'b0;
                 temperature_alarm <= 1'b0;
                 silence           <= '0;
-                status_lost[l]    <= 1'b0;
+                silence_at_limit  <= 1'b0;
+                silence_full      <= 1'b0;
+                lost              <= 1'b0;
                 events            <= '0;
                 valid_words       <= '0;
                 framing_count     <= '0;
@@ -113,21 +149,27 @@ module link_status #(
                 // device state from valid words
                 if (valid) begin
                     seen              <= 1'b1;
-                    last_valid        <= word[l];
-                    device_fault[l]   <= word[l][1];
-                    pll_alarm         <= word[l][4];
-                    temperature_alarm <= word[l][5];
+                    last_valid        <= arrived_word;
+                    fault             <= arrived_word[1];
+                    pll_alarm         <= arrived_word[4];
+                    temperature_alarm <= arrived_word[5];
                 end
 
-                // silence timer
+                // Silence timer. The limit and saturation compares are taken
+                // a count ahead, so the counter's load and enable are one LUT
+                // from local flops.
                 if (valid) begin
-                    silence        <= '0;
-                    status_lost[l] <= 1'b0;
+                    silence          <= '0;
+                    silence_at_limit <= 1'b0;
+                    silence_full     <= 1'b0;
+                    lost             <= 1'b0;
                 end else begin
-                    if (silence != '1)
+                    if (!silence_full && timer_started)
                         silence <= silence + 1'b1;
+                    silence_at_limit <= silence == LIMIT_NEXT;
+                    silence_full     <= silence_full || silence == FULL_NEXT;
                     if (lost_rise)
-                        status_lost[l] <= 1'b1;
+                        lost <= 1'b1;
                 end
 
                 // An event in the cycle of a clear wins, so none is lost.
@@ -138,26 +180,28 @@ module link_status #(
 
                 // counters
                 valid_words       <= valid_words + 32'(valid);
-                framing_count     <= framing_count + 16'(framing_error[l]);
+                framing_count     <= framing_count + 16'(framing);
                 parity_count      <= parity_count + 16'(parity_error);
-                link_error_count  <= link_error_count + 16'(valid && word[l][2]);
-                not_applied_count <= not_applied_count + 16'(valid && word[l][3]);
-                pll_count         <= pll_count + 16'(valid && word[l][4] && !pll_alarm);
-                temperature_count <= temperature_count + 16'(valid && word[l][5] && !temperature_alarm);
+                link_error_count  <= link_error_count + 16'(valid && arrived_word[2]);
+                not_applied_count <= not_applied_count + 16'(valid && arrived_word[3]);
+                pll_count         <= pll_count + 16'(valid && arrived_word[4] && !pll_alarm);
+                temperature_count <= temperature_count + 16'(valid && arrived_word[5] && !temperature_alarm);
                 fault_count       <= fault_count + 16'(fault_rise);
                 lost_count        <= lost_count + 16'(lost_rise);
 
                 // registers 0x001E and 0x001F
-                good_stop_count <= good_stop_count + 8'(word_valid[l]);
-                bad_stop_count  <= bad_stop_count + 8'(framing_error[l]);
-                if (word_valid[l])
-                    last_good <= word[l];
+                good_stop_count <= good_stop_count + 8'(arrived);
+                bad_stop_count  <= bad_stop_count + 8'(framing);
+                if (arrived)
+                    last_good <= arrived_word;
             end
         end
 
-        assign summary[l] = {good_stop_count, bad_stop_count, last_good};
+        assign device_fault[l] = fault;
+        assign status_lost[l]  = lost;
+        assign summary[l]      = {good_stop_count, bad_stop_count, last_good};
 
-        assign registers[STATE][l]   = {13'd0, status_lost[l], device_fault[l], seen, last_valid};
+        assign registers[STATE][l]   = {13'd0, lost, fault, seen, last_valid};
         assign registers[EVENTS][l]  = {24'd0, events};
         assign registers[WORDS][l]   = valid_words;
         assign registers[ERRORS][l]  = {parity_count, framing_count};

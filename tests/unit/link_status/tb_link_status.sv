@@ -399,7 +399,8 @@ module tb_link_status;
     endtask
 
     // A parity event in the cycle of a clear of its bit stays set, and one
-    // cleared a cycle after it is gone.
+    // cleared a cycle after it is gone. The unit registers the receiver's
+    // word first, so the event reaches its bit a cycle after word_valid.
     task automatic clear_race();
         logic [31:0] value;
         logic [15:0] even;
@@ -411,6 +412,7 @@ module tb_link_status;
                 device0.send_word(even, 1'b1);
             join_none
             @(posedge word_valid[0]);
+            @(posedge tx_clk);
             if (late) @(posedge tx_clk);
             #(1.0);
             reg_valid = 1'b1;

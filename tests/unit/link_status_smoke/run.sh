@@ -19,7 +19,7 @@ cd "$build" || exit 1
 plants=(
     "parity|link_status.sv|word_valid[l] && ^word[l];|word_valid[l] && !(^word[l]);"
     "absorb|status_receiver.sv|word_valid    <= !link_reset_seen && |word_valid    <= "
-    "lost|link_status.sv|silence == SILENCE_LIMIT;|silence == SILENCE_LIMIT - 1'b1;"
+    "lost|link_status.sv|silence == LIMIT_NEXT;|silence == LIMIT_NEXT - 1'b1;"
     "quiet|status_receiver.sv|receive_state <= QUIET;|receive_state <= IDLE;"
 )
 
