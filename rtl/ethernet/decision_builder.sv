@@ -101,6 +101,7 @@ module decision_builder
     logic             lane_reset_edge;
     logic             areas_free;
     logic             record_cut;
+    logic             body_last;
 
     // Nothing is taken while the lanes are in reset, so no word can slip
     // past the area free at the reset's edge. The decision FIFO sits with
@@ -122,7 +123,7 @@ module decision_builder
                     || (area_state[0] == AREA_COLLECT && area_state[1] == AREA_COLLECT))
                     intake_next = BODY;
             BODY:
-                if (body_take && record_word == 5'd16)
+                if (body_take && body_last)
                     intake_next = FINISH;
             default: intake_next = HEAD;
         endcase
@@ -195,7 +196,7 @@ module decision_builder
                                                  : area_state[0] == AREA_COLLECT
                                                    && area_state[1] == AREA_COLLECT && 1'(a) == older_area))
                               || (lane_reset_edge && area_state[a] == AREA_COLLECT);
-                mask_set[a]   <= body_take && record_word == 5'd16 && !record_discard && record_area == 1'(a);
+                mask_set[a]   <= body_take && body_last && !record_discard && record_area == 1'(a);
                 if (mask_clear[a])
                     area_mask[a] <= '0;
                 else if (mask_set[a])
@@ -227,6 +228,7 @@ module decision_builder
             record_discard       <= 1'b0;
             record_base          <= '0;
             record_word          <= '0;
+            body_last            <= 1'b0;
             gain_word            <= '0;
             for (int l = 0; l < 8; l++)
                 index_low[l] <= '0;
@@ -302,8 +304,11 @@ module decision_builder
             endcase
 
             // body words
+            // body_last stands for record_word == 16, so the take of the
+            // last word reaches the intake state without the compare.
             if (body_take) begin
                 record_word <= record_word + 1'b1;
+                body_last   <= record_word == 5'd15;
                 // Indices queue up in layer order and rotate once while the
                 // gains pass, so every gain finds its layer's index at the
                 // head.
@@ -326,6 +331,7 @@ module decision_builder
                 record_flags   <= decision_data[7:4];
                 record_k       <= decision_data[3:0];
                 record_word    <= 5'd1;
+                body_last      <= 1'b0;
                 gain_word      <= '0;
             end
 

@@ -48,6 +48,8 @@ module mdio_master #(
     logic [62:0] frame;
     logic [5:0]  bit_count;
     logic [5:0]  phase;
+    logic        rise_due;
+    logic        fall_due;
     logic [16:0] capture;
 
     logic        mdio_sample;
@@ -103,6 +105,8 @@ module mdio_master #(
             frame          <= '1;
             bit_count      <= '0;
             phase          <= '0;
+            rise_due       <= 1'b0;
+            fall_due       <= 1'b0;
             capture        <= '0;
             read_data      <= '0;
             no_answer      <= 1'b0;
@@ -114,6 +118,8 @@ module mdio_master #(
             reading        <= reg_write_data[26];
             bit_count      <= '0;
             phase          <= '0;
+            rise_due       <= 1'b0;
+            fall_due       <= 1'b0;
             mdio_drive_low <= 1'b0;
 
             // bits 1 to 63, bit 0 being the first preamble one on the line now
@@ -122,14 +128,18 @@ module mdio_master #(
             else
                 frame <= {31'h7FFF_FFFF, 4'b0101, reg_write_data[25:16], 2'b10, reg_write_data[15:0]};
         end else if (busy) begin
-            phase <= phase == 6'(2 * HALF_PERIOD - 1) ? '0 : phase + 1'b1;
+            // The edges are decided a cycle ahead, so the 63 frame flops and
+            // the counters are enabled by a flop and not by the phase compare.
+            phase    <= fall_due ? '0 : phase + 1'b1;
+            rise_due <= phase == 6'(HALF_PERIOD - 2);
+            fall_due <= phase == 6'(2 * HALF_PERIOD - 2);
 
-            if (phase == 6'(HALF_PERIOD - 1)) begin
+            if (rise_due) begin
                 phy_mdc <= 1'b1;
                 capture <= {capture[15:0], mdio_sample};
             end
 
-            if (phase == 6'(2 * HALF_PERIOD - 1)) begin
+            if (fall_due) begin
                 phy_mdc   <= 1'b0;
                 frame     <= {frame[61:0], 1'b1};
                 bit_count <= bit_count + 1'b1;
