@@ -306,6 +306,14 @@ eight bits. A read adds base, pending count and, for the counter whose sum
 is in flight, the amount the sweep took, so it returns the exact count of
 the cycle in which it samples, as the flip-flop counters did.
 
+The selects of both reads are made from the header word, a cycle ahead of
+the first read stage, so that stage does not hang on lookup_address and its
+load. For a counter these are its address, whether it is one of the 14 and
+whether it is the one in flight. A FALLBACK read takes four bits of the
+written mask with the header and one of them a cycle later. The mask takes
+a write only in the cycle after the next operation's header, so a read right
+behind a write compares its address with that write's address instead.
+
 Settings, the commit and the fallback table change at their operation and
 read back at once, while the outputs towards the lanes follow only at the
 end of the frame, and the sequencer copies the table only between frames. TIME is sampled once when a

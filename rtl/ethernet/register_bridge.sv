@@ -666,26 +666,46 @@ module register_bridge
     logic [31:0] fallback_written;
     logic        fallback_hit;
     logic        fallback_write;
+    logic [4:0]  fallback_target;
+    logic [3:0]  fallback_quad;
+    logic [1:0]  fallback_low;
+    logic        fallback_bypass;
     logic [31:0] fallback_read;
     logic        fallback_valid;
 
     always_ff @(posedge clk) begin
         if (fallback_write)
-            fallback_copy[lookup_address[4:0]] <= fallback_word;
+            fallback_copy[fallback_target] <= fallback_word;
         fallback_read  <= fallback_copy[lookup_address[4:0]];
-        fallback_valid <= fallback_written[lookup_address[4:0]];
+        fallback_valid <= fallback_quad[fallback_low] || fallback_bypass;
     end
 
+    // The written bit of a read is picked in two steps, four bits with the
+    // header word and one of them a cycle later, because a 32:1 select
+    // behind lookup_address does not fit one cycle. The header comes a cycle
+    // before the written mask takes the write of the operation ahead, so
+    // that write is matched against the header's address instead.
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             fallback_hit     <= 1'b0;
             fallback_write   <= 1'b0;
+            fallback_target  <= '0;
+            fallback_quad    <= '0;
+            fallback_low     <= '0;
+            fallback_bypass  <= 1'b0;
             fallback_written <= '0;
         end else begin
             fallback_hit   <= return_valid[2] && return_header[2] && work_word[OP_FALLBACK_WRITE];
             fallback_write <= fallback_hit;
+            if (return_valid[2] && return_header[2]) begin
+                if (work_word[OP_FALLBACK_WRITE])
+                    fallback_target <= work_word[4:0];
+                fallback_quad   <= fallback_written[4 * 32'(work_word[4:2]) +: 4];
+                fallback_low    <= work_word[1:0];
+                fallback_bypass <= fallback_write && fallback_target == work_word[4:0];
+            end
             if (fallback_write)
-                fallback_written[lookup_address[4:0]] <= 1'b1;
+                fallback_written[fallback_target] <= 1'b1;
         end
     end
 
@@ -716,8 +736,8 @@ module register_bridge
         logic [31:0] entries [16];
 
         always_ff @(posedge clk) begin
-            if (fallback_write && lookup_address[4] == 1'(link))
-                entries[lookup_address[3:0]] <= fallback_word;
+            if (fallback_write && fallback_target[4] == 1'(link))
+                entries[fallback_target[3:0]] <= fallback_word;
             table_word[link] <= entry_written[link] ? entries[table_index] : '0;
         end
     end
@@ -758,6 +778,9 @@ module register_bridge
     logic [31:0] counter_base;
     logic [7:0]  counter_pending;
     logic [7:0]  counter_flight;
+    logic [3:0]  counter_address;
+    logic        counter_in_range;
+    logic        counter_in_flight;
 
     // Events come from units all over the die and are registered before
     // they are counted, so a count moves a cycle after its event.
@@ -832,24 +855,33 @@ module register_bridge
 
     // A counter read takes base, pending count and the amount in flight in
     // the first read stage and adds them in the second.
-    // The two status words and the written bit are selected with the
-    // header word, two cycles ahead of the base. The written bit includes the
-    // sweep's write in that cycle, so it is exact in the one cycle that the
-    // read uses, the cycle after the header.
+    // The two status words, the written bit, the counter's own address and
+    // its range and in-flight tests are decided with the header word, a
+    // cycle ahead of the first stage, so that stage selects by local flops
+    // and not by lookup_address. The written bit includes the sweep's write
+    // in that cycle, so it is exact in the one cycle that the read uses, the
+    // cycle after the header. The counter in flight then is the one that
+    // the sweep visits in the header's cycle.
     logic lookup_link0;
     logic lookup_link1;
     logic lookup_written;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            lookup_link0   <= 1'b0;
-            lookup_link1   <= 1'b0;
-            lookup_written <= 1'b0;
+            lookup_link0      <= 1'b0;
+            lookup_link1      <= 1'b0;
+            lookup_written    <= 1'b0;
+            counter_address   <= '0;
+            counter_in_range  <= 1'b0;
+            counter_in_flight <= 1'b0;
         end else if (return_valid[2] && return_header[2]) begin
-            lookup_link0   <= work_word[3:0] == 4'd14;
-            lookup_link1   <= work_word[3:0] == 4'd15;
-            lookup_written <= base_written[work_word[3:0]]
-                           || (taken_index == work_word[3:0] && taken_index < 4'(COUNTERS));
+            lookup_link0      <= work_word[3:0] == 4'd14;
+            lookup_link1      <= work_word[3:0] == 4'd15;
+            lookup_written    <= base_written[work_word[3:0]]
+                              || (taken_index == work_word[3:0] && taken_index < 4'(COUNTERS));
+            counter_address   <= work_word[3:0];
+            counter_in_range  <= work_word[3:0] < 4'(COUNTERS);
+            counter_in_flight <= sweep == work_word[3:0];
         end
     end
 
@@ -859,9 +891,9 @@ module register_bridge
         else if (lookup_link1)
             counter_base <= link_status[1];
         else
-            counter_base <= lookup_written ? base_for_read[lookup_address[3:0]] : '0;
-        counter_pending <= lookup_address[3:0] < 4'(COUNTERS) ? pending[lookup_address[3:0]] : '0;
-        counter_flight  <= taken_index == lookup_address[3:0] ? taken_pending : '0;
+            counter_base <= lookup_written ? base_for_read[counter_address] : '0;
+        counter_pending <= counter_in_range ? pending[counter_address] : '0;
+        counter_flight  <= counter_in_flight ? taken_pending : '0;
     end
 
     // Read values pass three 4:1 stages, because a wider mux in one cycle
