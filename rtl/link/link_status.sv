@@ -25,9 +25,9 @@ module link_status #(
     output logic [1:0][31:0] summary
 );
     localparam int SILENCE_BITS = 20;
-    // The words are registered on arrival, so the limit is taken a count
-    // early and status_lost still rises LOST_CYCLES after the receiver's word.
-    localparam logic [SILENCE_BITS-1:0] LIMIT_NEXT    = SILENCE_BITS'(LOST_CYCLES - 3);
+    // The limit compare is registered, so it is taken a count early and
+    // status_lost still rises LOST_CYCLES after the receiver's word.
+    localparam logic [SILENCE_BITS-1:0] LIMIT_NEXT    = SILENCE_BITS'(LOST_CYCLES - 2);
     localparam logic [SILENCE_BITS-1:0] FULL_NEXT     = SILENCE_BITS'(2 ** SILENCE_BITS - 2);
 
     if (LOST_CYCLES < 3 || LOST_CYCLES >= 2 ** SILENCE_BITS - 1) begin : gen_lost_check
@@ -58,18 +58,6 @@ module link_status #(
     logic unused_data;
     assign unused_data = ^reg_write_data[31:8];
     /* verilator lint_on UNUSEDSIGNAL */
-
-    // The silence timers start a cycle after the reset ends, as a word
-    // reaches them a cycle late, so the loss comes LOST_CYCLES after the end
-    // of the reset too.
-    logic timer_started;
-
-    always_ff @(posedge tx_clk or posedge tx_reset) begin
-        if (tx_reset)
-            timer_started <= 1'b0;
-        else
-            timer_started <= 1'b1;
-    end
 
     for (genvar l = 0; l < 2; l++) begin : gen_link
         logic                    arrived, framing, valid, parity_error;
@@ -157,14 +145,16 @@ module link_status #(
 
                 // Silence timer. The limit and saturation compares are taken
                 // a count ahead, so the counter's load and enable are one LUT
-                // from local flops.
+                // from local flops. A valid word reaches the timer a cycle
+                // late and restarts it at 1, so the count is the same as
+                // from the receiver's word and from the end of a reset.
                 if (valid) begin
-                    silence          <= '0;
+                    silence          <= SILENCE_BITS'(1);
                     silence_at_limit <= 1'b0;
                     silence_full     <= 1'b0;
                     lost             <= 1'b0;
                 end else begin
-                    if (!silence_full && timer_started)
+                    if (!silence_full)
                         silence <= silence + 1'b1;
                     silence_at_limit <= silence == LIMIT_NEXT;
                     silence_full     <= silence_full || silence == FULL_NEXT;
