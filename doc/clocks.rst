@@ -481,6 +481,33 @@ cycle by which the copy trails rx_reset no write reaches the store. A keep
 attribute on the copy's process stops Yosys from merging the four copies,
 which have the same inputs, into one flop.
 
+tx_reset reaches about 3,300 set/reset pins in every tx_clk unit, from the
+band's three edges to the lanes' tx side. Routed in the fabric from the
+last flop of tx_sync, its far loads arrived 9 to 10 ns after the clock edge,
+and copies of it per unit gave the band more control sets than the static
+placer could legalise. The chain's last flop therefore drives a DCCA
+(clocks.tx_reset_buffer), and the reset reaches its loads over a primary
+clock network. The flop is set by core_down like the rest of the chain, so
+tx_reset still asserts with tx_clk stopped (tests/unit/core_loss). The PLC
+tiles take LSR0 and LSR1 from global lines 4 to 8, 14 and 15. nextpnr gives
+a DCCA whose net reaches pins other than clocks one of globals 0 to 7, after
+the seven clocks, so tx_reset takes global 7 and no further reset can be
+routed this way. flow/check_globals.py reads the log and the routed design
+and fails when the reset has no global, one that the LSR muxes cannot take,
+or sinks other than LSR pins.
+
+nextpnr times the DCCA and the global wires as 0 ns, so the report gives
+the arrival at the DCCA for every load (1.76 to 2.44 ns on the seeds of
+runs/2026-12-24-pnr-dcca-seeds.md) and leaves out the network's insertion
+delay. The release is met while that delay stays under 8 ns less the LSR
+setup (0.356 ns) and the latest arrival, 5.2 ns on those seeds. We assume
+3.0 ns for it, a figure not taken from the data sheet, and check_globals
+adds it to every reset arrival. Twelve synchronizers that carry tx_reset
+into the crossings take it on a D input. The global reaches them only
+through general wires, which nextpnr also times as 0 ns, so check_globals
+fails on them. They should take the DCCA's input net instead, which needs
+a port of its own on the crossing cells and is not yet built.
+
 Pin test
 --------
 

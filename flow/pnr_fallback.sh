@@ -25,7 +25,9 @@ python3 flow/check_constraints.py constraints/mimo.lpf --nextpnr-log "$out/nextp
     --netlist "$netlist" --routed "$out/routed.json" || status=1
 python3 flow/run_summary.py "$out/report.json" --log "$out/nextpnr.log" --routed "$out/routed.json" --png "$out/placement.png" \
     | tee "$out/summary.txt" || status=1
-[ "$status" -eq 0 ] || { echo "pnr_fallback: seed $seed failed timing or routing"; exit "$status"; }
+python3 flow/check_globals.py --log "$out/nextpnr.log" --routed "$out/routed.json" --reset-net tx_reset \
+    | tee "$out/globals.txt" || status=1
+[ "$status" -eq 0 ] || { echo "pnr_fallback: seed $seed failed timing, routing or globals"; exit "$status"; }
 
 python3 flow/stage.py "pack-fallback-seed$seed" --inputs "$out/mimo_top.config" \
     --outputs "$out/mimo_top.bit" -- \
