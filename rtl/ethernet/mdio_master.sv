@@ -163,18 +163,23 @@ module mdio_master #(
     logic                  reset_request;
 
     assign reset_request = control_write && reg_write_data[0];
-    assign reset_hold    = reset_left != '0;
 
+    // reset_hold is a flop that follows reset_left != 0, so the counter's
+    // enable is not a compare of all its bits.
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             reset_left     <= COUNT_BITS'(RESET_CYCLES);
+            reset_hold     <= RESET_CYCLES != 0;
             phy_reset_n    <= 1'b0;
             interrupt_seen <= 1'b0;
         end else begin
-            if (reset_request)
+            if (reset_request) begin
                 reset_left <= COUNT_BITS'(RESET_CYCLES);
-            else if (reset_hold)
+                reset_hold <= RESET_CYCLES != 0;
+            end else if (reset_hold) begin
                 reset_left <= reset_left - 1'b1;
+                reset_hold <= reset_left != COUNT_BITS'(1);
+            end
             phy_reset_n <= !reset_hold && !reset_request;
 
             // a line still low sets the flag again in the cycle it is cleared
