@@ -137,11 +137,14 @@ It still meets 167 MHz, on seed 3 by 0.02 ns.
 | `make top-short` | 430 passed, 0 failed, as on main |
 | `make board` | 1,670 passed, 0 failed, as on main |
 | `make settings` | settings 917 and settings_resets 572 passed, 0 failed, as on main |
+| `make resets` | resets 2,506 and reset_windows 1,331 passed, 0 failed, as after the retiming |
 | `flow/mutants.py run 7 15 20 21` (the rows in the port, MDIO master and link status) | 4 caught |
 
 ## Not run
 
 The full device was not placed and routed on this branch, so the routed
 tx_clk figure and the legaliser's behaviour are still to be seen. `make
-long`, `make load`, `make latency`, the other rows of `make mutants` and the
-smoke benches of units this branch does not touch were not run.
+reference` was started but its build had not finished after an hour on the
+loaded machine, so it was stopped and has no result. `make long`, `make
+load`, `make latency`, the other rows of `make mutants` and the smoke
+benches of units this branch does not touch were not run.
