@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Top-level testbench: run.sh short [--bad] | settings [--bad] | resets [--bad] | long | load [--bad] | latency [--bad] | reference | board [--bad] | pieces
+# Top-level testbench: run.sh short [--bad] | settings [--bad] | resets [--bad] | long | load [--bad] | latency [--bad] | reference [--bad] | board [--bad] | pieces
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -68,41 +68,49 @@ if [ "$mode" = "pieces" ]; then
     exit
 fi
 
+# options of the shortened cell, shared by the short, settings, resets,
+# board and reference runs
+short_cell=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500
+            --output-split 20000 -MAKEFLAGS OPT_FAST=-O0)
+binary=
+
 case $mode in
     short)
         # Unoptimized C++ builds in a fifth of the time, which the short
         # run does not win back in simulation.
-        parameters=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500
-                    --output-split 20000 -MAKEFLAGS OPT_FAST=-O0)
+        parameters=("${short_cell[@]}")
         case_folder=$root/tests/cases/top/short
         limit_s=900
         limit_us=4000
         ;;
     settings)
-        parameters=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500
-                    --output-split 20000 -MAKEFLAGS OPT_FAST=-O0)
+        parameters=("${short_cell[@]}")
         case_folder=$root/tests/cases/top/settings
         limit_s=1800
         limit_us=10000
         ;;
     resets)
-        parameters=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500
-                    --output-split 20000 -MAKEFLAGS OPT_FAST=-O0)
+        parameters=("${short_cell[@]}")
         case_folder=$root/tests/cases/top/resets
         limit_s=3600
         limit_us=30000
         ;;
     board)
-        parameters=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500
-                    --output-split 20000 -MAKEFLAGS OPT_FAST=-O0)
+        parameters=("${short_cell[@]}")
         case_folder=$root/tests/cases/top/board
         limit_s=1800
         limit_us=12000
         ;;
     reference)
-        parameters=(-GSLOT_CYCLES=12500 -GSLOTS_PER_SECOND=7 -GPHY_RESET_CYCLES=500)
+        # The reference scenario runs from the resets run's binary. Its own
+        # -Os build did not finish in an hour, because GCC takes that long on
+        # the bench's main initial process (one coroutine of about 240,000
+        # lines, with every task inlined at each call). The -O0 binary needs
+        # about 3,100 s for this scenario, so the limit is 7,200 s.
+        parameters=("${short_cell[@]}")
+        binary=resets
         case_folder=$root/tests/cases/top/short
-        limit_s=3600
+        limit_s=7200
         limit_us=60000
         ;;
     long)
@@ -131,14 +139,15 @@ case $mode in
         python3 "$root/model/cases.py" --output "$build/latency/cases" --latency || exit 1
         ;;
     *)
-        echo "usage: $0 short [--bad] | settings [--bad] | resets [--bad] | long | load [--bad] | latency [--bad] | reference | board [--bad] | pieces"
+        echo "usage: $0 short [--bad] | settings [--bad] | resets [--bad] | long | load [--bad] | latency [--bad] | reference [--bad] | board [--bad] | pieces"
         exit 2
         ;;
 esac
 
 name=top_$mode
 folder=$build/$mode
-mkdir -p "$folder"
+binary_folder=$build/${binary:-$mode}
+mkdir -p "$folder" "$binary_folder"
 
 # packages first, then every RTL file, the primitive models and the bench
 packages="$root/rtl/mimo_pkg.sv $(find "$root/rtl" -name '*_pkg.sv' ! -name mimo_pkg.sv | sort)"
@@ -157,12 +166,18 @@ if [ ! -f "$root/rtl/top/mimo_top.sv" ]; then
     exit 1
 fi
 
-if ! verilate tb_top "$folder/obj" -I"$yosys_ecp5" -I"$root/rtl" -I"$here" "${parameters[@]}" "${sources[@]}"; then
-    tail -n 30 "$folder/obj.build.log"
-    echo "$name: build failed, see $folder/obj.build.log"
+# Two runs that share a binary take turns to build it. Verilator skips a
+# build whose sources and options are unchanged.
+exec {build_lock}> "$binary_folder/obj.lock"
+flock "$build_lock"
+if ! verilate tb_top "$binary_folder/obj" -I"$yosys_ecp5" -I"$root/rtl" -I"$here" "${parameters[@]}" "${sources[@]}"; then
+    tail -n 30 "$binary_folder/obj.build.log"
+    echo "$name: build failed, see $binary_folder/obj.build.log"
     echo "$name: 0 passed, 1 failed"
     exit 1
 fi
+flock -u "$build_lock"
+exec {build_lock}>&-
 
 # The RTL reads its memory images by paths from the repository root
 cd "$root" || exit 1
@@ -172,7 +187,7 @@ if [ "$mode" = latency ]; then
     [ ${#extra[@]} -eq 0 ] && cases+=(latency_plain)
     pids=()
     for case in "${cases[@]}"; do
-        timeout "$limit_s" "$folder/obj/tb_top" +scenario=latency +case="$build/latency/cases/top/$case" \
+        timeout "$limit_s" "$binary_folder/obj/tb_top" +scenario=latency +case="$build/latency/cases/top/$case" \
             +timeout_us="$limit_us" "${extra[@]}" > "$folder/$case${extra:+_bad}.log" 2>&1 &
         pids+=($!)
     done
@@ -200,7 +215,7 @@ for scenario in "${scenarios[@]}"; do
     else
         log=$folder/$scenario${extra:+_bad}.log
     fi
-    timeout "$limit_s" "$folder/obj/tb_top" +scenario="$scenario" +case="$case_folder" +timeout_us="$limit_us" \
+    timeout "$limit_s" "$binary_folder/obj/tb_top" +scenario="$scenario" +case="$case_folder" +timeout_us="$limit_us" \
         "${extra[@]}" > "$log" 2>&1 &
     pids+=($!)
 done
