@@ -2149,9 +2149,9 @@ those commits:
      - none
      - 98 s in all
 
-``make reference`` builds with -Os and without the file split, and its
-C++ compile ran for 68 minutes on 6619df0 and 50 minutes on 632ac5d under
-the machine's load without ending, so both were stopped. The reference
+``make reference`` then built with -Os, and its C++ compile ran for 68
+minutes on 6619df0 and 50 minutes on 632ac5d under the machine's load
+without ending, so both were stopped. The reference
 scenario then ran from the binary that ``make resets`` had built on
 632ac5d, as on 4639ed7. ``make reference`` as committed has not been run on
 the merged code, and the reference scenario has not been run on 6619df0,
@@ -2262,6 +2262,43 @@ scenario, whose link resets (both links during a fault through CONTROL bit
 of 6619df0, with the other link marked 0.24 us after a lone link's lock
 dropped as before. The resets and settings scenarios' own bad inputs were
 not run again.
+
+Runs on 0168f61. The reference build and the resets build generate the
+same C++, since Verilator's default output split is already 20,000, and
+differ only in GCC's -Os against -O0. Nearly all of the largest file is one
+coroutine of 241,690 lines, the bench's main initial process with every task
+inlined at each call. GCC compiles that file in 3 min 50 s at -O0 and had
+not finished it after 75 minutes at -Os. ``make reference`` therefore runs
+its scenario from the resets run's binary: both runs take the same options
+and build into ``build/top/resets`` under a lock, Verilator skips the build
+when nothing has changed, and the reference run's wall-time limit is 7,200
+s. The four runs on 0168f61, with every bad input from the same binaries
+(runs/2026-12-24-top-regressions-0168f61.md):
+
+====================================  ========================  =========  ==========
+Run                                   Result                    Simulated  Simulation
+====================================  ========================  =========  ==========
+``make resets``, resets               2,506 passed              15.1 ms    2,631 s
+``make resets``, reset_windows        1,331 passed              8.5 ms     1,561 s
+``make settings``, settings           917 passed                6.7 ms     1,198 s
+``make settings``, settings_resets    572 passed                4.3 ms     796 s
+``make board``                        1,670 passed              4.4 ms     679 s
+``make reference``                    2,945 passed              21.7 ms    3,394 s
+resets, bad input                     2,281 passed, 33 failed   17.4 ms    2,639 s
+reset_windows, bad input              1,325 passed, 6 failed    8.5 ms     1,322 s
+settings, bad input                   871 passed, 46 failed     6.7 ms     1,045 s
+settings_resets, bad input            565 passed, 8 failed      6.2 ms     970 s
+board, bad input                      1,667 passed, 3 failed    4.4 ms     675 s
+reference, bad input                  2,934 passed, 11 failed   21.7 ms    3,416 s
+====================================  ========================  =========  ==========
+
+The settings bad input failed one check fewer than on 855d3a4 (870 passed,
+47 failed), because the first fallback beam's planted word now fails in
+three of link 1's fallback frames instead of four. Which frame no longer
+carries that beam was not traced. The reference scenario's bad input flips
+a word of the first slot's frame, which the clock stop in mid-frame cuts, so
+that word is never compared and the 11 failures all come from the link reset
+plants.
 
 Noise load. The load run on the files of commit 211bfe6 passed 1,433
 checks, none failed, in 47 ms simulated (684 s of simulation after an
