@@ -2399,3 +2399,24 @@ clocks, and gave the clocks globals 0 to 6 and the reset global 7
        built RTL on the committed seed and on one other, with every check
        of rows 1 to 5 clean.
      - runs/2026-12-23-pnr-tx-reset-global.md; make pnr-seeds not run
+
+The plan was then built, and the runs of runs/2026-12-24-pnr-dcca-seeds.md
+and the unit benches settle some rows. Rows 1 and 16: on every seed placed
+with the DCCA (3c499a0, 73755ec and the merge of the tx logic fixes)
+nextpnr gave the clocks globals 0 to 6 and tx_reset global 7, and 73755ec
+routed on all four seeds. Row 4: flow/pnr.sh runs check_globals with an assumed insertion
+delay of 3.0 ns, and the release would still meet with up to 5.2 ns on
+those seeds (doc/clocks.rst, Resets). Row 5 is not built, and check_globals
+fails on the twelve synchronizer sinks (eight in the fallback image) on
+every seed, so `make pnr-seeds` and `make pnr-fallback` fail on it. Row 6:
+tx_reset_sync is the chain's last flop, set by core_down, and core_loss
+passes on the built clock_reset. Row 9: timing_paths.py leaves out an LSR
+pin whose net no clock launches (test_paths_leave_out_unclocked_reset_chain_input,
+which fails on the old script). Row 10: check_globals runs in both flows.
+Row 11: the DCCA model gates CLKI by CE directly, because the latched
+enable held tx_reset low while the chain started high. Row 12: the fallback
+flow still runs no crossing check. Rows 13 and 15: the bank registers on
+the read pipeline's copy, with a select copy per byte, legalised on all four
+seeds of 73755ec, and sclk_left and sclk_right met with 0.71 to 2.06 ns to
+spare. Row 14: make control-sets counts 48 on 73755ec and 47 after the tx
+logic fixes.
