@@ -1,6 +1,6 @@
 #!/bin/bash
 # Loss of the core lock in clock_reset on the PLL model: run.sh [--planted]
-# --planted runs a copy in which tx_reset passes a plain flop after tx_sync, which must fail.
+# --planted runs a copy in which the DCCA takes tx_reset through a plain flop after tx_sync, which must fail.
 # Exit code 1 is a failed check, 2 a bench that could not be built or run.
 set -uo pipefail
 
@@ -22,9 +22,9 @@ done
 name=clean
 if [ "${1:-}" = "--planted" ]; then
     name=planted
-    sed -e 's/reset_sync tx_sync (\(.*\)\.reset(tx_reset));/logic tx_request; reset_sync tx_sync (\1.reset(tx_request)); always_ff @(posedge tx_clk) tx_reset <= tx_request;/' \
+    sed -e 's/reset_sync tx_sync (\(.*\)\.reset(tx_reset_sync));/logic tx_request; reset_sync tx_sync (\1.reset(tx_request)); always_ff @(posedge tx_clk) tx_reset_sync <= tx_request;/' \
         "$cell" > "$build/planted.sv"
-    if ! grep -q 'tx_reset <= tx_request' "$build/planted.sv"; then
+    if ! grep -q 'tx_reset_sync <= tx_request' "$build/planted.sv"; then
         echo "core_loss: the planted fault did not apply"
         echo "core_loss: 0 passed, 1 failed"
         exit 2
