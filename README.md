@@ -96,7 +96,7 @@ The routed figures come from c683033 (runs/2026-12-23-pnr-seeds-c683033.md).
 |---|---|---|
 | Placed and routed on the device, timing not met (known issue 1) | c683033 with the I/O band, seeds 1 to 4 with flow/pnr.sh's options: seeds 2 (the committed seed) and 4 routed (router2 113 and 158 iterations), 61,490 LUT places (73 %), 43,443 flip-flops, 182 EBR, 96 MULT18X18D, 42 I/O, no hold violation, routed crossing check 799 nets and 0 problems on both; seed 2 meets dp_clk (93.88), sel_clk (78.27), tim_clk (159.57) and sclk_right (132.45 MHz), and misses rgmii_rxc (124.04), sclk_left (123.50) and tx_clk (102.35 MHz) | runs/2026-12-23-pnr-seeds-c683033.md |
 | Frozen pinout | 42 ports, every LOCATE, IOBUF and FREQUENCY line checked against constraints/pins.csv, clocks.csv and the Trellis I/O database | `make constraints-test`, runs/2026-12-21-pinout-check.md |
-| Fallback image | every clock met on all four seeds, tx_clk 137.9 to 145.2 MHz, no hold violation, each seed packs | `make pnr-fallback`, runs/2026-12-23-fallback-image-733ddfb.md |
+| Fallback image, clocks | every clock met on all four seeds with tx_reset on global 7, tx_clk 131.8 to 158.5 MHz, no hold violation; the flow fails on check_globals (known issue 14), so no bitstream was packed | `flow/pnr_fallback.sh 1` to `4`, runs/2026-12-24-fallback-image-dcca.md |
 | Model quality, 10,080 problems at 48 + 48 candidates, 41.7 to 69.9 dB spread | groups equal to float 99.84 % (bar 99 %); leakage at the member mean -70.7 dB, worst -51.0 dB (bar -30 dB); column norms 0.99764 to 1.00213 | runs/2026-12-21-model-quality.md |
 | Short top-level run, real top level, drifting clocks, bad FCS, stalls, a short reset of every domain | 430 checks passed, 0 failed: every decision, register response and weight word on both links against the model; tim and tx reset before the first PPS, dp and sel forced at their synchronizers' inputs (each resets both, as one reset group), rx and each link reset alone during traffic, with a register read or status word in the first cycle after the rx, tx and link resets; with `--bad` 423 passed, 7 failed, each plant caught | `make top-short` (commit b49a105) |
 | Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 899.6 to 927.2 us against 1,500 us | `make long`, runs/2026-12-21-shared-selector.md; last rerun after the lane's dp_clk retiming (branch commit 338f9cf), 1,689 passed, worst latency 927.198 us; rerun on branch commit d1c3a6d, whose lane RTL is c683033's (the solver's op generator retiming), 1,689 passed, 0 failed, worst latency 927.214 us |
@@ -115,7 +115,7 @@ The routed figures come from c683033 (runs/2026-12-23-pnr-seeds-c683033.md).
 | Noise load and unbalanced slots at top level, 16 slots at 1 ms | 1,433 passed, 0 failed with NOISE0 = 2,048 and NOISE1 = 3,072 (every solve regularized); latency 333.5 to 937.5 us, every slot accepted within 28 us | `make load`, runs/2026-12-22-top-load.md (not rerun this session) |
 | Planted faults | every drawn row caught (one in the LPF, the others in the lane units, the Ethernet port and its FIFO, the framer, the sequencer, slot timing, the flash updater, the MDIO master and link status); rows 5, 14 and 16 shown equivalent, rows 4 and 6 retired with their deleted logic, each with its reason | `make mutants`, tests/mutants/table.csv, doc/verification.rst |
 | Out-of-context closure of the units, a third above each clock | the lane on dp_clk 132.2 to 138.4 MHz (target 125) with its EBRs pinned by flow/ooc_lane_anchor.py, since the static placer does not legalise the lane's EBRs alone, after the solver's op generator and the rebuild's flags were retimed (branch commit 709e34c; the final exponent encoder of 2661ada was synthesized but not placed, runs/2026-12-23-ooc-solver-dp.md); before that, framer 218.6 to 229.8, slot timing 190.2 to 209.7, reference monitor 202.6 to 221.9, sequencer 194.4 to 215.6 and flash updater 184.8 to 196.6 MHz (target 167); the lane alone on rx_clk 190.6 and 224.9 MHz with its EBRs pinned (target 167); from earlier records, before this session's changes to them: selector 119.5 to 123.2 (target 100), correlation 159.1, rebuild 144.1 (target 125) | runs/2026-12-23-ooc-link-timing.md, runs/2026-12-23-fallback-image-733ddfb.md, runs/2026-12-23-ooc-lane-rx.md, runs/2026-12-23-lane-area.md, runs/2026-12-21-ooc-*.md |
-| Ethernet port out of context at 167 MHz, seeds 1 to 3, EBRs at their floorplan sites | tx_clk 168.9 to 175.2 MHz, rx_clk 179.5 to 185.0 MHz after the registered peripheral bus, no hold violation (733ddfb); rerun on 9c2ebba, the RTL of main, tx_clk 166.5 and 161.2 MHz (missed) and 173.3 MHz, rx_clk 183.9 to 202.6 MHz (known issue 1) | `flow/ooc.sh after anchored 1 2 3`, runs/2026-12-23-fallback-image-733ddfb.md, runs/2026-12-23-ooc-tx-reset.md |
+| Ethernet port out of context at 167 MHz, seeds 1 to 3, EBRs at their floorplan sites | after the tx logic fixes (branch commit 2996146) tx_clk 167.4, 171.4 and 174.5 MHz and rx_clk 174.4, 176.4 and 167.5 MHz; before them, on the RTL of 0168f61, tx_clk 166.5 and 161.2 MHz (missed) and 173.3 MHz, rx_clk 183.9 to 202.6 MHz | `flow/ooc.sh NAME anchored 1 2 3`, runs/2026-12-24-ooc-tx-logic.md |
 
 ### Known issues
 
@@ -206,11 +206,12 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    format is assumed, the flash part, sector size and boot addresses are
    assumed (doc/specification.rst), and the configuration engine's own
    fallback to the image at address 0 after a bad image needs the hardware.
-   The fallback image meets every clock on all four seeds since the flash
-   updater's retiming (tx_clk 137.9 to 145.2 MHz, commit 733ddfb,
-   runs/2026-12-23-fallback-image-733ddfb.md), but `make flash-image` also
-   needs the full image, which misses its clocks, so it fails and no flash
-   image is assembled.
+   The fallback image meets every clock on all four seeds (tx_clk 131.8 to
+   158.5 MHz with tx_reset on global 7,
+   runs/2026-12-24-fallback-image-dcca.md), but its flow fails on
+   check_globals (known issue 14), and `make flash-image` also needs the
+   full image, which misses its clocks, so it fails and no flash image is
+   assembled.
 5. Release items not yet done: line coverage, a netlist smoke test of the
    whole image (only the correlation engine's and the rebuild's netlists
    run, `make netlist-correlation netlist-rebuild`), a four-state Icarus
@@ -270,3 +271,40 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     later; a 180-operation frame still takes about 1,100 of the 1,488 cycles
     its response needs on the line, but doc/interface.rst sets no cycle
     aside for this.
+14. tx_reset reaches its 3,307 LSR pins over a primary clock network (global
+    7), and twelve reset synchronizers in other domains (eight in the
+    fallback image) take it on a D input. The global reaches those only
+    through general wires, and nextpnr times the DCCA, the global and those
+    wires as 0 ns. flow/check_globals.py fails on such sinks, so `make
+    pnr-seeds` and `make pnr-fallback` fail on every seed even where every
+    clock meets. The fix is to give the crossing cells the DCCA's input net
+    for their synchronizer, which needs a port on handshake_cross,
+    pulse_cross, dc_fifo and ethernet_fifo and was not built. The global's
+    insertion delay is not in nextpnr's report either; check_globals adds an
+    assumed 3.0 ns (not from the data sheet), and the release meets with up
+    to 5.2 ns on the routed seeds (doc/clocks.rst, Resets).
+15. Link status: since the tx logic fixes a status word that arrives exactly
+    43,750 cycles after the one before it lets a one-cycle loss through
+    (counted in LOSSES and EVENTS bit 7), where it used to arrive just in
+    time. This was worked out from the RTL and not simulated
+    (runs/2026-12-24-ooc-tx-logic.md). The Ethernet port's rx_clk figure out
+    of context fell by 16 to 28 MHz with the same fixes, although no receive
+    logic changed, and was not traced.
+16. Two planted inputs of the top-level runs are weaker than their records
+    say: the settings run's `--bad` gives 46 failures on 0168f61 against 47
+    recorded earlier (the plant on link 1's first fallback beam shows in
+    three fallback frames instead of four, not traced), and one of the
+    reference run's plants flips a word in the first slot's frame, which the
+    clock stop cuts and the bench skips, so all 11 failures come from the
+    link reset plants (runs/2026-12-24-top-regressions-0168f61.md). `make
+    long`, `make load` and `make latency` still build at -Os, whose compile
+    of the bench's main process did not finish in 75 minutes for the
+    reference run, and were not run this session.
+17. Neither control-set figure predicts the strict legaliser's stalls. `make
+    control-sets` counts the band's (clock, set/reset net, SRMODE) sets
+    against 48 and catches the tx reset copies, but not the framer's
+    no-reset bank registers of fad4c88, which stalled two seeds of four
+    without a new set. `make control-set-tiles` (outside CI) gives each
+    region's tile demand, and the band's ratio does not separate the
+    netlists that stalled from the one that legalised on four seeds
+    (doc/floorplan.rst, Control sets).
