@@ -77,37 +77,35 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 
 The figures below come from the run records they name, each of which gives
 its commit. The figures of the CI checks (lint, documents, model, units,
-smoke tests, short top-level run, synthesis, packing, floorplan check,
-planted faults and the two netlist runs) come from commit c683033, on which
-`.ci/run` (`make test`, four checks at a time) passed on a clean clone with
-an empty HOME in 1,205 s on this machine's 15 cores, with place and route
-runs sharing it: 17 of 17 planted faults caught, short run 430 passed,
-floorplan check 5 passed. The commits after it change this page, the run
-records and doc/design_review.rst (`make docs-check` run by hand), move the
-CUTOFF case's file writing into a function of the Ethernet smoke generator
-(both cases regenerate byte for byte, model-test 107 passed) and merge four
-identical check sequences of the top-level bench into one (`make
-top-short` 430 passed, the four scenarios not rerun).
-The routed figures come from c683033 (runs/2026-12-23-pnr-seeds-c683033.md).
+smoke tests, short top-level run, synthesis, packing, floorplan and
+control-set checks, planted faults and the two netlist runs) come from
+commit 090d827, on which `.ci/run` (`make test`, four checks at a time)
+passed on a clean clone with an empty HOME in 1,470 s on this machine's 15
+cores, with place and route and top-level runs sharing it: 17 of 17 planted
+faults caught, short run 430 passed, floorplan check 5 passed, 47 control
+sets in the band. The commits after it change this page, the run records
+and doc/design_review.rst (`make docs-check` run by hand). The routed
+figures come from 73274da, whose RTL, synthesis script, constraints and
+floorplan are those of every later commit (runs/2026-12-24-pnr-seeds-73274da.md).
 
 ### Met
 
 | Item | Figure | Where |
 |---|---|---|
-| Placed and routed on the device, timing not met (known issue 1) | c683033 with the I/O band, seeds 1 to 4 with flow/pnr.sh's options: seeds 2 (the committed seed) and 4 routed (router2 113 and 158 iterations), 61,490 LUT places (73 %), 43,443 flip-flops, 182 EBR, 96 MULT18X18D, 42 I/O, no hold violation, routed crossing check 799 nets and 0 problems on both; seed 2 meets dp_clk (93.88), sel_clk (78.27), tim_clk (159.57) and sclk_right (132.45 MHz), and misses rgmii_rxc (124.04), sclk_left (123.50) and tx_clk (102.35 MHz) | runs/2026-12-23-pnr-seeds-c683033.md |
+| Placed and routed on the device, timing not met (known issue 1) | 73274da with the I/O band, `make pnr-seeds` on seeds 1 to 4: all four legalise and route (router2 70 to 97 iterations), 62,032 LUT places (74 %), 44,487 flip-flops, 182 EBR, 96 MULT18X18D, 8 DCCA, 42 I/O, no hold violation, routed crossing check 799 nets and 0 problems on each; seed 2 (the committed seed) meets dp_clk (96.02), sel_clk (84.91), rgmii_rxc (133.74), tim_clk (157.33), sclk_left (149.25) and sclk_right (151.63 MHz) and misses tx_clk (98.87 MHz) | runs/2026-12-24-pnr-seeds-73274da.md |
 | Frozen pinout | 42 ports, every LOCATE, IOBUF and FREQUENCY line checked against constraints/pins.csv, clocks.csv and the Trellis I/O database | `make constraints-test`, runs/2026-12-21-pinout-check.md |
 | Fallback image, clocks | every clock met on all four seeds with tx_reset on global 7, tx_clk 131.8 to 158.5 MHz, no hold violation; the flow fails on check_globals (known issue 14), so no bitstream was packed | `flow/pnr_fallback.sh 1` to `4`, runs/2026-12-24-fallback-image-dcca.md |
 | Model quality, 10,080 problems at 48 + 48 candidates, 41.7 to 69.9 dB spread | groups equal to float 99.84 % (bar 99 %); leakage at the member mean -70.7 dB, worst -51.0 dB (bar -30 dB); column norms 0.99764 to 1.00213 | runs/2026-12-21-model-quality.md |
-| Short top-level run, real top level, drifting clocks, bad FCS, stalls, a short reset of every domain | 430 checks passed, 0 failed: every decision, register response and weight word on both links against the model; tim and tx reset before the first PPS, dp and sel forced at their synchronizers' inputs (each resets both, as one reset group), rx and each link reset alone during traffic, with a register read or status word in the first cycle after the rx, tx and link resets; with `--bad` 423 passed, 7 failed, each plant caught | `make top-short` (commit b49a105) |
+| Short top-level run, real top level, drifting clocks, bad FCS, stalls, a short reset of every domain | 430 checks passed, 0 failed: every decision, register response and weight word on both links against the model; tim and tx reset before the first PPS, dp and sel forced at their synchronizers' inputs (each resets both, as one reset group), rx and each link reset alone during traffic, with a register read or status word in the first cycle after the rx, tx and link resets; with `--bad` 423 passed, 7 failed, each plant caught | `make top-short` (commit b49a105); 430 passed, 0 failed in CI on 090d827 |
 | Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 899.6 to 927.2 us against 1,500 us | `make long`, runs/2026-12-21-shared-selector.md; last rerun after the lane's dp_clk retiming (branch commit 338f9cf), 1,689 passed, worst latency 927.198 us; rerun on branch commit d1c3a6d, whose lane RTL is c683033's (the solver's op generator retiming), 1,689 passed, 0 failed, worst latency 927.214 us |
 | Latency model, every ordered pair of two slots from 13 candidate mixes, loaded and not | worst 1,427.9 us (48 + 0 behind 48 + 8, loaded) against 1,500 us; 1,499.6 us with every unit at its testbench limit; taking the later grant wherever two offers to a shared selector come within 3.14 us | `pytest tests/model/test_schedule.py` (commit 6c03fb3), runs/2026-12-22-top-latency.md |
 | Worst pairs at top level, the model's five worst pairs and their mirrors with the second slot's requests right behind the first's, loaded and not | 1,539 and 1,539 passed, 0 failed; worst latency 1,405.4 us (94.6 us inside 1,500 us), every slot at least 1.99 us under the model's figure for it | `make latency`, runs/2026-12-22-top-latency.md; rerun on branch commit 91a35aa (the lane's dp_clk retiming) with the same figures, 1,539 passed each way, worst 1,405.4 us; rerun on branch commit d1c3a6d, whose lane RTL is c683033's, 1,539 passed each way, worst 1,405.457 us loaded and 1,395.665 us plain, smallest margin to the model 3.375 and 1.983 us |
-| Settings during traffic at top level | 917 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, refused staging writes, floor and noise writes, a forced fallback with two non-zero fallback beams on both links, lane 0's group FIFO filled to 64 of 64 words, and the fallback table steps (a FALLBACK frame across a slot boundary, writes from 12 cycles before to 60 after a boundary, tx resets during a copy), every fallback frame checked against the copy rule; with `--bad` 870 passed, 47 failed; the same bench on the RTL before the LUT RAM table gave 896 passed, 21 failed | `make settings` on the merged branch 855d3a4 and on c82a936, again on main at 662a040 after the lane and tx_clk retiming (917 passed, 0 failed); the settings_resets scenario beside it (a lane reset during the codebook copy, a noise write while a closed slot waits) 572 passed, 0 failed, with `--bad` 8 failed, on branch commit 632ac5d; doc/verification.rst; on main at 0168f61 917 and 572 passed, 0 failed, with `--bad` 46 and 8 failed (runs/2026-12-24-top-regressions-0168f61.md) |
-| Each domain reset at top level | 2,515 passed, 0 failed: every domain reset alone in mid-traffic with first-cycle accesses, dp and sel as one reset group with 0x001D counting the slots lost exactly (+3 for two slots in the lanes and one at their port, +2 after a sel reset), a tx reset while a decision record crosses; with `--bad` 2,285 passed, 33 failed; after the retiming 2,506 passed, 0 failed; the reset_windows scenario beside it (an rx reset with a closed slot waiting, a lane reset between a slot's 0x0017 count and its done, lane resets at eight offsets from an acceptance, a tx reset in the records with the counters read three slots on) 1,331 passed, 0 failed, with `--bad` 6 failed | `make resets` (branch commit 3fb6ef6; branch commits 6619df0 and 632ac5d after the retiming), doc/verification.rst; on main at 0168f61 2,506 and 1,331 passed, 0 failed, with `--bad` 33 and 6 failed (runs/2026-12-24-top-regressions-0168f61.md) |
-| Board units at top level | 1,661 passed, 0 failed: flash update written, read back and reloaded, bad CRC refused, fallback region refused, an update cut by a flash reset and retried, traffic during an erase, MDIO reads and writes during traffic and while another is in flight, link status faults and losses, the board pins; 17 fewer repeats of per-frame checks than on 4c90748 (1,678), because register answers now take 16 ns longer and three status polls end one poll sooner, with the same set of checks; 1,670 passed, 0 failed on 662a040 after the tx_clk retiming, whose extra repeats were not traced | `make board` (commits 733ddfb, 662a040); on main at 0168f61 1,670 passed, 0 failed, with `--bad` 3 failed |
-| Reference loss and return at top level | 2,331 passed, 0 failed after the link and timing retiming (branch commit 15e4c81); eight faults, each marked on both links in 0.21 to 1.20 us (bound 10 us), recovery without a reload, a late PPS after a missing one not taken; on the LUT RAM table's branch 2,235 passed, 0 failed, and on main at 662a040 after the lane and tx_clk retiming 2,233 passed, 0 failed (known issue 12); with a link reset alone during a fault and one inside a fallback frame, and the sequencer owing both links an abort and the fallback frame when a link reset begins during fallback, 2,945 passed, 0 failed, with `--bad` 11 failed, on branch commit 632ac5d | `make reference`, runs/2026-12-23-ooc-link-timing.md; the 632ac5d run from the resets run's binary (doc/verification.rst); on main at 0168f61 `make reference`, now from the resets run's binary, 2,945 passed, 0 failed, with `--bad` 11 failed |
+| Settings during traffic at top level | 917 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, refused staging writes, floor and noise writes, a forced fallback with two non-zero fallback beams on both links, lane 0's group FIFO filled to 64 of 64 words, and the fallback table steps (a FALLBACK frame across a slot boundary, writes from 12 cycles before to 60 after a boundary, tx resets during a copy), every fallback frame checked against the copy rule; with `--bad` 870 passed, 47 failed; the same bench on the RTL before the LUT RAM table gave 896 passed, 21 failed | `make settings` on the merged branch 855d3a4 and on c82a936, again on main at 662a040 after the lane and tx_clk retiming (917 passed, 0 failed); the settings_resets scenario beside it (a lane reset during the codebook copy, a noise write while a closed slot waits) 572 passed, 0 failed, with `--bad` 8 failed, on branch commit 632ac5d; doc/verification.rst; on main at 0168f61 917 and 572 passed, 0 failed, with `--bad` 46 and 8 failed (runs/2026-12-24-top-regressions-0168f61.md); on 73274da's RTL 917 and 572 passed, 0 failed (`--bad` not rerun) |
+| Each domain reset at top level | 2,515 passed, 0 failed: every domain reset alone in mid-traffic with first-cycle accesses, dp and sel as one reset group with 0x001D counting the slots lost exactly (+3 for two slots in the lanes and one at their port, +2 after a sel reset), a tx reset while a decision record crosses; with `--bad` 2,285 passed, 33 failed; after the retiming 2,506 passed, 0 failed; the reset_windows scenario beside it (an rx reset with a closed slot waiting, a lane reset between a slot's 0x0017 count and its done, lane resets at eight offsets from an acceptance, a tx reset in the records with the counters read three slots on) 1,331 passed, 0 failed, with `--bad` 6 failed | `make resets` (branch commit 3fb6ef6; branch commits 6619df0 and 632ac5d after the retiming), doc/verification.rst; on main at 0168f61 2,506 and 1,331 passed, 0 failed, with `--bad` 33 and 6 failed (runs/2026-12-24-top-regressions-0168f61.md); on 73274da's RTL 2,506 and 1,331 passed, 0 failed (`--bad` not rerun) |
+| Board units at top level | 1,661 passed, 0 failed: flash update written, read back and reloaded, bad CRC refused, fallback region refused, an update cut by a flash reset and retried, traffic during an erase, MDIO reads and writes during traffic and while another is in flight, link status faults and losses, the board pins; 17 fewer repeats of per-frame checks than on 4c90748 (1,678), because register answers now take 16 ns longer and three status polls end one poll sooner, with the same set of checks; 1,670 passed, 0 failed on 662a040 after the tx_clk retiming, whose extra repeats were not traced | `make board` (commits 733ddfb, 662a040); on main at 0168f61 1,670 passed, 0 failed, with `--bad` 3 failed; on 73274da's RTL 1,670 passed, 0 failed (`--bad` not rerun) |
+| Reference loss and return at top level | 2,331 passed, 0 failed after the link and timing retiming (branch commit 15e4c81); eight faults, each marked on both links in 0.21 to 1.20 us (bound 10 us), recovery without a reload, a late PPS after a missing one not taken; on the LUT RAM table's branch 2,235 passed, 0 failed, and on main at 662a040 after the lane and tx_clk retiming 2,233 passed, 0 failed (known issue 12); with a link reset alone during a fault and one inside a fallback frame, and the sequencer owing both links an abort and the fallback frame when a link reset begins during fallback, 2,945 passed, 0 failed, with `--bad` 11 failed, on branch commit 632ac5d | `make reference`, runs/2026-12-23-ooc-link-timing.md; the 632ac5d run from the resets run's binary (doc/verification.rst); on main at 0168f61 `make reference`, now from the resets run's binary, 2,945 passed, 0 failed, with `--bad` 11 failed; on 73274da's RTL 2,945 passed, 0 failed (`--bad` not rerun) |
 | Unit testbenches against the model | rsqrt 3,208, rebuild 43, correlation 17, selector 43, solver 51 checks, none failed; selector within 3,700 cycles at n = 48 scaled with n, solver within 5,000 | `make unit` |
-| Smoke tests | receive ring and parser, framer (16 cases, aborts in every part of a frame), timing (60 checks: outages, corrected and frozen words, the table copy and recovery sweeps), ebr_sdp, shared selector, link status, ethernet_fifo, pulse_cross, candidate_handover, candidate store, handshake_drop, decision_builder, the reset group, a CUTOFF change, a flipped abort word (10 cases), the slot number crossing (65,536 values at three clock pairings) and the fallback table copy with the bridge and the sequencer (113 cases, 708 commands); none failed, each new bench seen to fail on its bad input | `make smoke` (in CI on 8a7519d) |
+| Smoke tests | receive ring and parser, framer (16 cases, aborts in every part of a frame), timing (60 checks: outages, corrected and frozen words, the table copy and recovery sweeps), ebr_sdp, shared selector, link status, ethernet_fifo, pulse_cross, candidate_handover, candidate store, handshake_drop, decision_builder, the reset group, eight losses of the core lock (core_loss), a CUTOFF change, a flipped abort word (10 cases), the slot number crossing (65,536 values at three clock pairings) and the fallback table copy with the bridge and the sequencer (113 cases, 708 commands); none failed, each new bench seen to fail on its bad input | `make smoke` (in CI on 090d827) |
 | Protocol models | 32 variants of formal/ give their expected outcome: the built forms of the candidate buffers and the weight buffers pass, and each planted fault fails its property | `make model` (outside CI), doc/verification.rst (commit 72d561e) |
 | Correlation engine rate | 9,419 cycles at n = 48 (9,408 + 11 fill) | tests/unit/correlation_engine |
 | Multipliers | 96 MULT18X18D, no fabric multiplier | `make synth` |
@@ -122,43 +120,30 @@ The routed figures come from c683033 (runs/2026-12-23-pnr-seeds-c683033.md).
 Missed targets, failing tests and parts not yet built, each with its reason.
 
 1. Timing does not close on the full device, so `make pnr-seeds` fails.
-   On c683033 (runs/2026-12-23-pnr-seeds-c683033.md) the committed seed 2
-   and seed 4 routed and seeds 1 and 3 diverged in router2. Seed 2 meets
-   dp_clk for the first time (93.88 MHz), and sel_clk, tim_clk and
-   sclk_right, with no hold violation and the routed crossing check clean.
-   It misses rgmii_rxc by 0.062 ns (the parser's source field enable),
-   sclk_left by 0.097 ns (a framer's start0 from its bank merge) and
-   tx_clk at 102.35 MHz with 400 failing endpoints (the bridge's counter
-   compare, the MDIO clock enable, tx_reset reaching the link PHYs and the
-   decision builder as one flop, the decision builder's body take). Seed 4
-   misses dp_clk (81.59, a solver LUT RAM's write enable), both sclk and
-   tx_clk. That run was made outside the make target, from a worktree
-   whose netlist equals `make synth`'s on c683033, with the checks of
-   flow/pnr.sh run by hand; `make pnr-seeds` was not run on this commit.
-   The fixes for the tx_clk groups were built (kept reset copies per unit,
-   MDC edges as flops, the body flag; runs/2026-12-23-ooc-tx-reset.md), and
-   so was a register per framer bank for start0
-   (runs/2026-12-23-reset-spread.md), but each of them alone stalled the
-   static placer's strict legaliser, and both were taken out again
-   (runs/2026-12-23-pnr-legaliser.md). Both add flip-flops whose set or
-   reset net differs from their neighbours' in the I/O band, where every
-   flip-flop of a slice tile must share one; the cause was inferred from
-   the runs, not seen inside the legaliser. Counted by that rule, the band
-   needs 0.484 of its tiles on main and 0.493 to 0.549 with either change,
-   so it did not run out of tiles; `make control-sets` fails above 0.49,
-   which separates them only just (runs/2026-12-24-control-sets.md). The Ethernet port alone misses
-   its out-of-context target of 167 MHz on tx_clk on two seeds of three on
-   main's RTL (161.2 and 166.5 MHz), which 4639ed7's event counter and
-   fallback table changes cost against 733ddfb's figures.
-   flow/timing_paths.py fails on tx_clk, because it counts the
-   asynchronous set of the tx_sync chain from core_down as a timed path
-   (that net lost the name by which the script leaves such inputs out).
-   The routed crossing check now compares a reset request's arrivals within
-   one launch; it had subtracted the board pin's and PLL lock's arrivals
-   from the tx_clk requests' (runs/2026-12-23-reset-spread.md). Earlier
-   runs and plans are in runs/2026-12-23-pnr-seeds-662a040.md,
-   runs/2026-12-23-pnr-lanes-top.md, runs/2026-12-23-pnr-flash-free.md,
-   runs/2026-12-23-pnr-io-band.md and doc/floorplan.rst.
+   On 73274da (runs/2026-12-24-pnr-seeds-73274da.md) all four seeds
+   legalise and route, with no hold violation and the routed crossing
+   check clean. The committed seed 2 meets every clock but tx_clk: dp_clk
+   96.02, sel_clk 84.91, rgmii_rxc 133.74, tim_clk 157.33, sclk_left 149.25
+   and sclk_right 151.63 MHz, and tx_clk 98.87 MHz. Seeds 1, 3 and 4 meet
+   sel_clk, tim_clk and both sclk clocks and miss dp_clk (81.65 to 88.04),
+   rgmii_rxc (104.41 to 115.00) and tx_clk (96.06 to 100.38). tx_clk is
+   held back by the decision builder, which spans the I/O band between its
+   records EBR and the MAC (decision_ready, body_take and the record
+   enables, -1.3 to -2.1 ns), by link status into the peripheral window
+   and, on some seeds, by the bridge's counter sum and the MDC enable.
+   check_globals also fails on every seed (known issue 14). This session
+   put tx_reset on a primary clock network, which removed the 128 failing
+   LSR pins of c683033's seed 2 without the reset copies that had stalled
+   the strict legaliser, brought back the MDC, decision builder, link
+   status and bridge fixes without new set or reset nets, and registered
+   the framer's banks under a select copy per byte, which made both sclk
+   clocks meet on every seed (runs/2026-12-24-pnr-dcca-seeds.md,
+   runs/2026-12-24-ooc-tx-logic.md). Each unit still meets a third above
+   its clock out of context; the loss is in how far the band's tx_clk
+   logic spreads. Earlier runs and plans are in
+   runs/2026-12-23-pnr-seeds-c683033.md, runs/2026-12-23-pnr-legaliser.md,
+   runs/2026-12-23-pnr-seeds-662a040.md, runs/2026-12-23-pnr-io-band.md
+   and doc/floorplan.rst.
 2. The solver takes 3,984 cycles per problem at K = 8 in its smoke test
    (4,026 in its unit testbench, one cycle more than before its output
    register) against the estimate of 2,900, and 4,902 under a noise load
