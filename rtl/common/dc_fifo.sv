@@ -4,7 +4,9 @@
 // transfer until both sides are out of reset. With WRITE_SLACK = m above
 // zero, wr_ready comes from a flip-flop and is high only while m or more
 // words are free, and every wr_valid is written, so a writer may send a word
-// up to m - 2 cycles after the cycle in which it saw wr_ready high.
+// up to m - 2 cycles after the cycle in which it saw wr_ready high. The
+// synchronizers take the _reset_level inputs, the same signals as the
+// resets from a possibly earlier net (tx_reset before its DCCA).
 module dc_fifo #(
     parameter int WIDTH = 32,
     parameter int DEPTH_LOG2 = 4,
@@ -12,12 +14,14 @@ module dc_fifo #(
 ) (
     input  logic             wr_clk,
     input  logic             wr_reset,
+    input  logic             wr_reset_level,
     input  logic             wr_valid,
     output logic             wr_ready,
     input  logic [WIDTH-1:0] wr_data,
 
     input  logic             rd_clk,
     input  logic             rd_reset,
+    input  logic             rd_reset_level,
     output logic             rd_valid,
     input  logic             rd_ready,
     output logic [WIDTH-1:0] rd_data
@@ -41,7 +45,7 @@ module dc_fifo #(
 
     // write side
     sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) rd_reset_sync (
-        .clk(wr_clk), .reset(wr_reset), .d(rd_reset), .q(rd_reset_at_wr)
+        .clk(wr_clk), .reset(wr_reset), .d(rd_reset_level), .q(rd_reset_at_wr)
     );
     sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) rd_gray_sync (
         .clk(wr_clk), .reset(wr_reset), .d(rd_gray), .q(rd_gray_at_wr)
@@ -108,7 +112,7 @@ module dc_fifo #(
 
     // read side
     sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) wr_reset_sync (
-        .clk(rd_clk), .reset(rd_reset), .d(wr_reset), .q(wr_reset_at_rd)
+        .clk(rd_clk), .reset(rd_reset), .d(wr_reset_level), .q(wr_reset_at_rd)
     );
     sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) wr_gray_sync (
         .clk(rd_clk), .reset(rd_reset), .d(wr_gray), .q(wr_gray_at_rd)

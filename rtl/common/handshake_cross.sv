@@ -7,12 +7,15 @@
 // edge: the toggles pass three flops and the resets two. src_dropped pulses
 // once when a destination reset clears a transfer whose acknowledge had not
 // come back, which includes a word the destination took just before its
-// reset.
+// reset. Each side's synchronizer takes the other side's reset from its
+// _reset_level input, which carries the same signal as that reset but may
+// come from an earlier net (tx_reset_level is tx_reset before its DCCA).
 module handshake_cross #(
     parameter int WIDTH = 8
 ) (
     input  logic             src_clk,
     input  logic             src_reset,
+    input  logic             src_reset_level,
     input  logic             src_valid,
     output logic             src_ready,
     input  logic [WIDTH-1:0] src_data,
@@ -20,6 +23,7 @@ module handshake_cross #(
 
     input  logic             dst_clk,
     input  logic             dst_reset,
+    input  logic             dst_reset_level,
     output logic             dst_valid,
     input  logic             dst_ready,
     output logic [WIDTH-1:0] dst_data
@@ -39,7 +43,7 @@ module handshake_cross #(
 
     // source side
     sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) dst_reset_sync (
-        .clk(src_clk), .reset(src_reset), .d(dst_reset), .q(dst_in_reset_at_src)
+        .clk(src_clk), .reset(src_reset), .d(dst_reset_level), .q(dst_in_reset_at_src)
     );
     sync_bits #(.WIDTH(1)) acknowledge_sync (
         .clk(src_clk), .reset(src_reset), .d(acknowledge_toggle), .q(acknowledge_near)
@@ -78,7 +82,7 @@ module handshake_cross #(
 
     // destination side
     sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) src_reset_sync (
-        .clk(dst_clk), .reset(dst_reset), .d(src_reset), .q(src_in_reset_at_dst)
+        .clk(dst_clk), .reset(dst_reset), .d(src_reset_level), .q(src_in_reset_at_dst)
     );
     sync_bits #(.WIDTH(1)) request_sync (
         .clk(dst_clk), .reset(dst_reset), .d(request_toggle), .q(request_near)

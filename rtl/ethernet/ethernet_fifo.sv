@@ -2,19 +2,22 @@
 // but with a registered write ready. Both the full and the empty tests
 // compare Gray codes directly, so no Gray decode or subtractor sits in
 // front of the ready or valid. Each side sees the other's reset through a
-// synchronizer and empties the FIFO with it.
+// synchronizer, fed from the _reset_level inputs as in dc_fifo, and empties
+// the FIFO with it.
 module ethernet_fifo #(
     parameter int WIDTH = 17,
     parameter int DEPTH_LOG2 = 4
 ) (
     input  logic             wr_clk,
     input  logic             wr_reset,
+    input  logic             wr_reset_level,
     input  logic             wr_valid,
     output logic             wr_ready,
     input  logic [WIDTH-1:0] wr_data,
 
     input  logic             rd_clk,
     input  logic             rd_reset,
+    input  logic             rd_reset_level,
     output logic             rd_valid,
     input  logic             rd_ready,
     output logic [WIDTH-1:0] rd_data
@@ -37,7 +40,7 @@ module ethernet_fifo #(
 
     // write side
     sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) rd_reset_sync (
-        .clk(wr_clk), .reset(wr_reset), .d(rd_reset), .q(rd_reset_at_wr)
+        .clk(wr_clk), .reset(wr_reset), .d(rd_reset_level), .q(rd_reset_at_wr)
     );
     sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) rd_gray_sync (
         .clk(wr_clk), .reset(wr_reset), .d(rd_gray), .q(rd_gray_at_wr)
@@ -83,7 +86,7 @@ module ethernet_fifo #(
 
     // read side
     sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) wr_reset_sync (
-        .clk(rd_clk), .reset(rd_reset), .d(wr_reset), .q(wr_reset_at_rd)
+        .clk(rd_clk), .reset(rd_reset), .d(wr_reset_level), .q(wr_reset_at_rd)
     );
     sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) wr_gray_sync (
         .clk(rd_clk), .reset(rd_reset), .d(wr_gray), .q(wr_gray_at_rd)

@@ -11,6 +11,7 @@ module ethernet_port
     input  logic                    rx_reset,
     input  logic                    tx_clk,
     input  logic                    tx_reset,
+    input  logic                    tx_reset_level,
     input  logic                    dp_clk,
 
     // PHY
@@ -195,9 +196,11 @@ module ethernet_port
     // continuously so that a reset on either side heals by itself
     /* verilator lint_off PINCONNECTEMPTY */
     handshake_cross #(.WIDTH(68)) settings_cross (
-        .src_clk(tx_clk), .src_reset(tx_reset), .src_valid(1'b1), .src_ready(),
+        .src_clk(tx_clk), .src_reset(tx_reset), .src_reset_level(tx_reset_level),
+        .src_valid(1'b1), .src_ready(),
         .src_data({current_slot, shadow_cutoff, own_address}), .src_dropped(),
-        .dst_clk(rx_clk), .dst_reset(rx_reset), .dst_valid(settings_arrived), .dst_ready(1'b1),
+        .dst_clk(rx_clk), .dst_reset(rx_reset), .dst_reset_level(rx_reset),
+        .dst_valid(settings_arrived), .dst_ready(1'b1),
         .dst_data(settings_word)
     );
     /* verilator lint_on PINCONNECTEMPTY */
@@ -214,9 +217,11 @@ module ethernet_port
 
     // register frames
     ethernet_fifo #(.WIDTH(17), .DEPTH_LOG2(4)) register_fifo (
-        .wr_clk(rx_clk), .wr_reset(rx_reset), .wr_valid(register_wr_valid),
+        .wr_clk(rx_clk), .wr_reset(rx_reset), .wr_reset_level(rx_reset),
+        .wr_valid(register_wr_valid),
         .wr_ready(register_wr_ready), .wr_data(register_wr_data),
-        .rd_clk(tx_clk), .rd_reset(tx_reset), .rd_valid(register_rd_valid),
+        .rd_clk(tx_clk), .rd_reset(tx_reset), .rd_reset_level(tx_reset_level),
+        .rd_valid(register_rd_valid),
         .rd_ready(register_rd_ready), .rd_data(register_rd_data)
     );
 
@@ -234,9 +239,11 @@ module ethernet_port
 
     /* verilator lint_off PINCONNECTEMPTY */
     handshake_cross #(.WIDTH(32)) counts_cross (
-        .src_clk(rx_clk), .src_reset(rx_reset), .src_valid(counts_valid),
+        .src_clk(rx_clk), .src_reset(rx_reset), .src_reset_level(rx_reset),
+        .src_valid(counts_valid),
         .src_ready(counts_ready), .src_data(counts), .src_dropped(),
-        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_valid(counts_arrived), .dst_ready(1'b1),
+        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_reset_level(tx_reset_level),
+        .dst_valid(counts_arrived), .dst_ready(1'b1),
         .dst_data(counts_word)
     );
     /* verilator lint_on PINCONNECTEMPTY */
@@ -244,9 +251,11 @@ module ethernet_port
     // the source address is resent while it is valid, so src_ready is unused
     /* verilator lint_off PINCONNECTEMPTY */
     handshake_cross #(.WIDTH(48)) destination_cross (
-        .src_clk(rx_clk), .src_reset(rx_reset), .src_valid(source_valid), .src_ready(),
+        .src_clk(rx_clk), .src_reset(rx_reset), .src_reset_level(rx_reset),
+        .src_valid(source_valid), .src_ready(),
         .src_data(source_address), .src_dropped(),
-        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_valid(destination_arrived),
+        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_reset_level(tx_reset_level),
+        .dst_valid(destination_arrived),
         .dst_ready(1'b1), .dst_data(destination_word)
     );
     /* verilator lint_on PINCONNECTEMPTY */

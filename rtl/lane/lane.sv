@@ -291,9 +291,9 @@ module lane
     logic        head_last;
 
     dc_fifo #(.WIDTH(37), .DEPTH_LOG2(6), .WRITE_SLACK(GROUP_SLACK)) group_fifo (
-        .wr_clk(sel_clk), .wr_reset(sel_reset),
+        .wr_clk(sel_clk), .wr_reset(sel_reset), .wr_reset_level(sel_reset),
         .wr_valid(group_in_valid), .wr_ready(group_room), .wr_data({group_in_last, group_in_data}),
-        .rd_clk(dp_clk), .rd_reset(dp_reset),
+        .rd_clk(dp_clk), .rd_reset(dp_reset), .rd_reset_level(dp_reset),
         .rd_valid(head_valid), .rd_ready(head_taken),
         .rd_data({head_last, head_data})
     );

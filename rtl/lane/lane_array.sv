@@ -11,6 +11,7 @@ module lane_array
     input  logic        rx_reset,
     input  logic        tx_clk,
     input  logic        tx_reset,
+    input  logic        tx_reset_level,
     input  logic        dp_clk,
     input  logic        dp_reset,
     input  logic        sel_clk,
@@ -93,11 +94,11 @@ module lane_array
     logic [15:0] closed_target;
 
     handshake_cross #(.WIDTH(17)) close_cross (
-        .src_clk(rx_clk), .src_reset(rx_reset),
+        .src_clk(rx_clk), .src_reset(rx_reset), .src_reset_level(rx_reset),
         .src_valid(slot_close_valid), .src_ready(slot_close_ready),
         .src_data({slot_close_buffer, slot_close_target}),
         .src_dropped(slot_close_dropped),
-        .dst_clk(dp_clk), .dst_reset(dp_reset),
+        .dst_clk(dp_clk), .dst_reset(dp_reset), .dst_reset_level(dp_reset),
         .dst_valid(closed_valid), .dst_ready(closed_ready),
         .dst_data({closed_buffer, closed_target})
     );
@@ -107,9 +108,9 @@ module lane_array
     logic free_rx_valid;
 
     handshake_cross #(.WIDTH(1)) free_cross (
-        .src_clk(dp_clk), .src_reset(dp_reset),
+        .src_clk(dp_clk), .src_reset(dp_reset), .src_reset_level(dp_reset),
         .src_valid(free_valid), .src_ready(free_ready), .src_data(free_id), .src_dropped(),
-        .dst_clk(rx_clk), .dst_reset(rx_reset),
+        .dst_clk(rx_clk), .dst_reset(rx_reset), .dst_reset_level(rx_reset),
         .dst_valid(free_rx_valid), .dst_ready(1'b1), .dst_data(buffer_free_id)
     );
 
@@ -137,10 +138,10 @@ module lane_array
     end
 
     handshake_cross #(.WIDTH(81)) snapshot_cross (
-        .src_clk(tx_clk), .src_reset(tx_reset),
+        .src_clk(tx_clk), .src_reset(tx_reset), .src_reset_level(tx_reset_level),
         .src_valid(snapshot_pending), .src_ready(snapshot_src_ready),
         .src_data({codebook_commit, shadow_noise1, shadow_noise0, shadow_floor}), .src_dropped(),
-        .dst_clk(dp_clk), .dst_reset(dp_reset),
+        .dst_clk(dp_clk), .dst_reset(dp_reset), .dst_reset_level(dp_reset),
         .dst_valid(snapshot_valid), .dst_ready(snapshot_ready), .dst_data(snapshot_data)
     );
 
@@ -168,10 +169,10 @@ module lane_array
     logic        done_tx_valid;
 
     handshake_cross #(.WIDTH(17)) done_cross (
-        .src_clk(dp_clk), .src_reset(dp_reset),
+        .src_clk(dp_clk), .src_reset(dp_reset), .src_reset_level(dp_reset),
         .src_valid(done_valid), .src_ready(done_ready), .src_data({done_buffer, done_target}),
         .src_dropped(),
-        .dst_clk(tx_clk), .dst_reset(tx_reset),
+        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_reset_level(tx_reset_level),
         .dst_valid(done_tx_valid), .dst_ready(slot_done_ready && !lanes_in_reset),
         .dst_data({slot_done_buffer, slot_done_target})
     );
@@ -227,10 +228,10 @@ module lane_array
     end
 
     handshake_cross #(.WIDTH(1)) return_cross (
-        .src_clk(tx_clk), .src_reset(tx_reset),
+        .src_clk(tx_clk), .src_reset(tx_reset), .src_reset_level(tx_reset_level),
         .src_valid(|return_pending), .src_ready(return_src_ready), .src_data(return_pick),
         .src_dropped(),
-        .dst_clk(dp_clk), .dst_reset(dp_reset),
+        .dst_clk(dp_clk), .dst_reset(dp_reset), .dst_reset_level(dp_reset),
         .dst_valid(return_valid), .dst_ready(1'b1), .dst_data(return_id)
     );
 
@@ -245,10 +246,10 @@ module lane_array
     // the FIFO's pointer compare. With slack the FIFO writes every wr_valid,
     // so only a word that the merge hands over is marked valid.
     dc_fifo #(.WIDTH(33), .DEPTH_LOG2(5), .WRITE_SLACK(2)) decision_fifo (
-        .wr_clk(dp_clk), .wr_reset(dp_reset),
+        .wr_clk(dp_clk), .wr_reset(dp_reset), .wr_reset_level(dp_reset),
         .wr_valid(lane_decision_out_valid && lane_decision_out_ready), .wr_ready(lane_decision_out_ready),
         .wr_data(lane_decision_out_data),
-        .rd_clk(tx_clk), .rd_reset(tx_reset),
+        .rd_clk(tx_clk), .rd_reset(tx_reset), .rd_reset_level(tx_reset_level),
         .rd_valid(decision_valid), .rd_ready(decision_ready), .rd_data(decision_data)
     );
 

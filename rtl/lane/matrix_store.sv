@@ -120,12 +120,12 @@ module matrix_store (
     // offer to the selector
     /* verilator lint_off PINCONNECTEMPTY */
     handshake_cross #(.WIDTH(12)) offer_cross (
-        .src_clk(dp_clk), .src_reset(dp_reset),
+        .src_clk(dp_clk), .src_reset(dp_reset), .src_reset_level(dp_reset),
         .src_valid(offer_valid),
         .src_ready(offer_ready),
         .src_data({offer_pointer, count[offer_pointer], problem[offer_pointer]}),
         .src_dropped(),
-        .dst_clk(sel_clk), .dst_reset(sel_reset),
+        .dst_clk(sel_clk), .dst_reset(sel_reset), .dst_reset_level(sel_reset),
         .dst_valid(problem_valid), .dst_ready(problem_ready),
         .dst_data({problem_half, problem_count, problem_id})
     );

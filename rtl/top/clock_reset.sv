@@ -30,6 +30,7 @@ module clock_reset (
     input  logic [3:0] soft_reset,
 
     output logic       tx_reset,
+    output logic       tx_reset_level,
     output logic       dp_reset,
     output logic       sel_reset,
     output logic       rx_reset,
@@ -107,11 +108,16 @@ module clock_reset (
     // its far loads arrived late, and copies per unit gave the I/O band more
     // control sets than the placer could legalise, so the chain's last flop
     // drives a DCCA and every load takes the reset from the global lines.
+    // The global reaches a D input only through general wires, which nextpnr
+    // does not time, so the crossings' synchronizers take tx_reset_level, the
+    // DCCA's input, instead.
     logic tx_reset_sync;
 
     reset_sync tx_sync (.clk(tx_clk), .async_reset(core_down), .reset(tx_reset_sync));
 
     DCCA tx_reset_buffer (.CLKI(tx_reset_sync), .CE(1'b1), .CLKO(tx_reset));
+
+    assign tx_reset_level = tx_reset_sync;
 
     // dp and sel reset group
     // A reset of either domain resets both. The domain resets come from the

@@ -51,7 +51,7 @@ module mimo_top #(
     logic pll_left, pll_right;
     logic lock_left, lock_right;
     logic link_ready_left, link_ready_right;
-    logic tx_reset, dp_reset, sel_reset, rx_reset, tim_reset;
+    logic tx_reset, tx_reset_level, dp_reset, sel_reset, rx_reset, tim_reset;
     logic sclk_left_reset, sclk_right_reset;
     logic tim_hold, rx_hold;
     logic tim_toggle, rx_toggle;
@@ -66,7 +66,7 @@ module mimo_top #(
         .lock_left, .lock_right,
         .sclk_left, .sclk_right, .link_ready_left, .link_ready_right,
         .tim_hold, .rx_hold, .soft_reset,
-        .tx_reset, .dp_reset, .sel_reset, .rx_reset, .tim_reset,
+        .tx_reset, .tx_reset_level, .dp_reset, .sel_reset, .rx_reset, .tim_reset,
         .sclk_left_reset, .sclk_right_reset,
         .tim_toggle, .rx_toggle, .lock_tx
     );
@@ -123,7 +123,7 @@ module mimo_top #(
     logic [1:0]  device_fault, status_lost;
 
     ethernet_port #(.VERSION(VERSION), .FALLBACK_IMAGE(FALLBACK_IMAGE)) ethernet (
-        .rx_clk, .rx_reset, .tx_clk, .tx_reset, .dp_clk,
+        .rx_clk, .rx_reset, .tx_clk, .tx_reset, .tx_reset_level, .dp_clk,
         .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txd, .rgmii_tx_ctl, .rgmii_txc,
         .cand_wr_valid, .cand_wr_buffer, .cand_wr_carrier, .cand_wr_index, .cand_wr_info,
         .cand_wr_subband, .cand_wr_coef, .cand_wr_data, .cand_clear_valid, .cand_clear_buffer,
@@ -146,7 +146,8 @@ module mimo_top #(
 
     if (!FALLBACK_IMAGE) begin : gen_lanes
         lane_array #(.RESET_GUARD_CYCLES(LANE_RESET_GUARD_CYCLES)) lanes (
-            .rx_clk, .rx_reset, .tx_clk, .tx_reset, .dp_clk, .dp_reset, .sel_clk, .sel_reset,
+            .rx_clk, .rx_reset, .tx_clk, .tx_reset, .tx_reset_level, .dp_clk, .dp_reset,
+            .sel_clk, .sel_reset,
             .cand_wr_valid, .cand_wr_buffer, .cand_wr_carrier, .cand_wr_index, .cand_wr_info,
             .cand_wr_subband, .cand_wr_coef, .cand_wr_data, .cand_clear_valid, .cand_clear_buffer,
             .slot_close_valid, .slot_close_ready, .slot_close_buffer, .slot_close_target,
@@ -246,16 +247,20 @@ module mimo_top #(
 
     /* verilator lint_off PINCONNECTEMPTY */
     handshake_cross #(.WIDTH(74)) tick_cross (
-        .src_clk(tim_clk), .src_reset(tim_reset), .src_valid(tick_valid), .src_ready(tick_ready),
+        .src_clk(tim_clk), .src_reset(tim_reset), .src_reset_level(tim_reset),
+        .src_valid(tick_valid), .src_ready(tick_ready),
         .src_data({tick_slot, tick_seconds, tick_slot_in_second}), .src_dropped(),
-        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_valid(tick_valid_tx), .dst_ready(1'b1),
+        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_reset_level(tx_reset_level),
+        .dst_valid(tick_valid_tx), .dst_ready(1'b1),
         .dst_data({tick_slot_tx, tick_seconds_tx, tick_slot_in_second_tx})
     );
 
     handshake_cross #(.WIDTH(54)) event_cross (
-        .src_clk(tim_clk), .src_reset(tim_reset), .src_valid(event_valid), .src_ready(event_ready),
+        .src_clk(tim_clk), .src_reset(tim_reset), .src_reset_level(tim_reset),
+        .src_valid(event_valid), .src_ready(event_ready),
         .src_data({event_kind, event_word, event_pair}), .src_dropped(),
-        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_valid(event_valid_tx),
+        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_reset_level(tx_reset_level),
+        .dst_valid(event_valid_tx),
         .dst_ready(event_ready_tx), .dst_data({event_kind_tx, event_word_tx, event_pair_tx})
     );
     /* verilator lint_on PINCONNECTEMPTY */
@@ -344,11 +349,11 @@ module mimo_top #(
 
         /* verilator lint_off PINCONNECTEMPTY */
         handshake_cross #(.WIDTH(35)) command_cross (
-            .src_clk(tx_clk), .src_reset(tx_reset),
+            .src_clk(tx_clk), .src_reset(tx_reset), .src_reset_level(tx_reset_level),
             .src_valid(command_valid[l]), .src_ready(command_ready[l]),
             .src_data({command_kind, command_target, command_buffer, command_flags}),
             .src_dropped(),
-            .dst_clk(sclk), .dst_reset(sclk_reset[l]),
+            .dst_clk(sclk), .dst_reset(sclk_reset[l]), .dst_reset_level(sclk_reset[l]),
             .dst_valid(command_valid_sclk), .dst_ready(command_ready_sclk),
             .dst_data({command_kind_sclk, command_target_sclk, command_buffer_sclk,
                        command_flags_sclk})

@@ -115,7 +115,8 @@ module tb_candidate_handover #(
     logic        slot_accepted_tx;
 
     lane_array #(.RESET_GUARD_CYCLES(GUARD_CYCLES)) lanes (
-        .rx_clk, .rx_reset, .tx_clk, .tx_reset, .dp_clk, .dp_reset, .sel_clk, .sel_reset,
+        .rx_clk, .rx_reset, .tx_clk, .tx_reset, .tx_reset_level(tx_reset), .dp_clk, .dp_reset,
+        .sel_clk, .sel_reset,
         .cand_wr_valid, .cand_wr_buffer, .cand_wr_carrier, .cand_wr_index, .cand_wr_info,
         .cand_wr_subband, .cand_wr_coef, .cand_wr_data, .cand_clear_valid, .cand_clear_buffer,
         .slot_close_valid, .slot_close_ready, .slot_close_buffer, .slot_close_target,

@@ -44,7 +44,9 @@ module tb_ethernet_fifo #(
     logic             rd_ready = 1'b0;
     logic [WIDTH-1:0] rd_data;
 
-    ethernet_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (.*);
+    ethernet_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
+        .*, .wr_reset_level(wr_reset), .rd_reset_level(rd_reset)
+    );
 
     function automatic void error(input int group, input string message);
         if (errors[group] < 5)

@@ -72,7 +72,7 @@ module ethernet_port_smoke;
     logic [1:0][31:0] table_word;
 
     ethernet_port dut (
-        .rx_clk, .rx_reset, .tx_clk, .tx_reset, .dp_clk,
+        .rx_clk, .rx_reset, .tx_clk, .tx_reset, .tx_reset_level(tx_reset), .dp_clk,
         .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txd, .rgmii_tx_ctl, .rgmii_txc,
         .cand_wr_valid, .cand_wr_buffer, .cand_wr_carrier, .cand_wr_index, .cand_wr_info,
         .cand_wr_subband, .cand_wr_coef, .cand_wr_data, .cand_clear_valid, .cand_clear_buffer,

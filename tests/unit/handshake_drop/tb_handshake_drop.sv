@@ -26,7 +26,7 @@ module tb_handshake_drop #(
         forever #(DST_PERIOD / 2) dst_clk = ~dst_clk;
     end
 
-    handshake_cross #(.WIDTH(8)) dut (.*);
+    handshake_cross #(.WIDTH(8)) dut (.*, .src_reset_level(src_reset), .dst_reset_level(dst_reset));
 
     // The acknowledge needs three source flops after the take and a reset two
     // plus the destination flop, so a reset this soon after a take may be

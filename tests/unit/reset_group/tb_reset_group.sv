@@ -23,7 +23,7 @@ module tb_reset_group #(
         .tx_clk, .dp_clk, .sel_clk, .pll_left(), .pll_right(), .lock_left(), .lock_right(),
         .sclk_left(1'b0), .sclk_right(1'b0), .link_ready_left(1'b1), .link_ready_right(1'b1),
         .tim_hold(1'b0), .rx_hold(1'b0), .soft_reset,
-        .tx_reset, .dp_reset, .sel_reset, .rx_reset, .tim_reset,
+        .tx_reset, .tx_reset_level(), .dp_reset, .sel_reset, .rx_reset, .tim_reset,
         .sclk_left_reset(), .sclk_right_reset(), .tim_toggle(), .rx_toggle(), .lock_tx()
     );
     /* verilator lint_on PINCONNECTEMPTY */

@@ -28,9 +28,10 @@ module tb_slot_cross #(
     logic [67:0] arrived_word;
 
     handshake_cross #(.WIDTH(68)) dut (
-        .src_clk, .src_reset, .src_valid(1'b1), .src_ready(), .src_data({slot, OTHER_FIELDS}),
-        .src_dropped(),
-        .dst_clk, .dst_reset, .dst_valid(arrived), .dst_ready(1'b1), .dst_data(arrived_word)
+        .src_clk, .src_reset, .src_reset_level(src_reset), .src_valid(1'b1), .src_ready(),
+        .src_data({slot, OTHER_FIELDS}), .src_dropped(),
+        .dst_clk, .dst_reset, .dst_reset_level(dst_reset), .dst_valid(arrived), .dst_ready(1'b1),
+        .dst_data(arrived_word)
     );
 
     // Each bit reaches the destination flops its own routing delay late, up

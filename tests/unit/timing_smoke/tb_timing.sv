@@ -142,16 +142,20 @@ module tb_timing #(
     );
 
     handshake_cross #(.WIDTH(74)) tick_cross (
-        .src_clk(tim_clk), .src_reset(tim_reset), .src_valid(tick_valid), .src_ready(tick_ready),
+        .src_clk(tim_clk), .src_reset(tim_reset), .src_reset_level(tim_reset),
+        .src_valid(tick_valid), .src_ready(tick_ready),
         .src_data({tick_slot, tick_seconds, tick_sis}),
-        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_valid(tick_valid_tx), .dst_ready(1'b1),
+        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_reset_level(tx_reset),
+        .dst_valid(tick_valid_tx), .dst_ready(1'b1),
         .dst_data({tick_slot_tx, tick_seconds_tx, tick_sis_tx})
     );
 
     handshake_cross #(.WIDTH(54)) event_cross (
-        .src_clk(tim_clk), .src_reset(tim_reset), .src_valid(event_valid), .src_ready(event_ready),
+        .src_clk(tim_clk), .src_reset(tim_reset), .src_reset_level(tim_reset),
+        .src_valid(event_valid), .src_ready(event_ready),
         .src_data({event_kind, event_word, event_pair}),
-        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_valid(event_valid_tx),
+        .dst_clk(tx_clk), .dst_reset(tx_reset), .dst_reset_level(tx_reset),
+        .dst_valid(event_valid_tx),
         .dst_ready(event_ready_tx), .dst_data({event_kind_tx, event_word_tx, event_pair_tx})
     );
 
@@ -245,10 +249,12 @@ module tb_timing #(
         logic        busy_buffer;
 
         handshake_cross #(.WIDTH(35)) command_cross (
-            .src_clk(tx_clk), .src_reset(tx_reset), .src_valid(command_valid[l]),
+            .src_clk(tx_clk), .src_reset(tx_reset), .src_reset_level(tx_reset),
+            .src_valid(command_valid[l]),
             .src_ready(command_ready[l]),
             .src_data({command_kind, command_target, command_buffer, command_flags}),
-            .dst_clk(sclk), .dst_reset(sclk_reset), .dst_valid(valid), .dst_ready(1'b1),
+            .dst_clk(sclk), .dst_reset(sclk_reset), .dst_reset_level(sclk_reset),
+            .dst_valid(valid), .dst_ready(1'b1),
             .dst_data(data)
         );
 
