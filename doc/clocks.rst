@@ -502,11 +502,23 @@ runs/2026-12-24-pnr-dcca-seeds.md) and leaves out the network's insertion
 delay. The release is met while that delay stays under 8 ns less the LSR
 setup (0.356 ns) and the latest arrival, 5.2 ns on those seeds. We assume
 3.0 ns for it, a figure not taken from the data sheet, and check_globals
-adds it to every reset arrival. Twelve synchronizers that carry tx_reset
-into the crossings take it on a D input. The global reaches them only
-through general wires, which nextpnr also times as 0 ns, so check_globals
-fails on them. They should take the DCCA's input net instead, which needs
-a port of its own on the crossing cells and is not yet built.
+adds it to every reset arrival.
+
+Twelve synchronizers carry the tx side's reset into the crossings on a D
+input (eight in the fallback image). The global would reach a D input only
+through general wires, which nextpnr also times as 0 ns, so these take
+tx_reset_level instead, the DCCA's input net (tx_reset_sync) in ordinary
+fabric routing. handshake_cross, dc_fifo and ethernet_fifo have an input
+per side for the level that the other side's synchronizer samples
+(src_reset_level and dst_reset_level, or wr_reset_level and
+rd_reset_level). The tx side's instances connect tx_reset_level, and every
+other instance connects the same net as its reset port. pulse_cross needs
+none, because it has no synchronizer of the other side's reset. The two
+nets carry the same signal a few nanoseconds apart, so no cycle changes.
+In both netlists tx_reset now ends only at LSR pins (3,364 in the full
+image and 2,784 in the fallback image), and the fallback image passes
+check_globals on seeds 1 and 2 (runs/2026-12-24-reset-level-inputs.md).
+The full image has not been placed and routed with this change.
 
 Pin test
 --------

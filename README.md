@@ -94,7 +94,7 @@ floorplan are those of every later commit (runs/2026-12-24-pnr-seeds-73274da.md)
 |---|---|---|
 | Placed and routed on the device, timing not met (known issue 1) | 73274da with the I/O band, `make pnr-seeds` on seeds 1 to 4: all four legalise and route (router2 70 to 97 iterations), 62,032 LUT places (74 %), 44,487 flip-flops, 182 EBR, 96 MULT18X18D, 8 DCCA, 42 I/O, no hold violation, routed crossing check 799 nets and 0 problems on each; seed 2 (the committed seed) meets dp_clk (96.02), sel_clk (84.91), rgmii_rxc (133.74), tim_clk (157.33), sclk_left (149.25) and sclk_right (151.63 MHz) and misses tx_clk (98.87 MHz) | runs/2026-12-24-pnr-seeds-73274da.md |
 | Frozen pinout | 42 ports, every LOCATE, IOBUF and FREQUENCY line checked against constraints/pins.csv, clocks.csv and the Trellis I/O database | `make constraints-test`, runs/2026-12-21-pinout-check.md |
-| Fallback image, clocks | every clock met on all four seeds with tx_reset on global 7, tx_clk 131.8 to 158.5 MHz, no hold violation; the flow fails on check_globals (known issue 14), so no bitstream was packed | `flow/pnr_fallback.sh 1` to `4`, runs/2026-12-24-fallback-image-dcca.md |
+| Fallback image, clocks | with the synchronizers on tx_reset_level, seeds 1 and 2 meet every clock (tx_clk 145.22 and 159.59 MHz), no hold violation, check_globals 0 problems, bitstream packed; before that, every clock met on all four seeds (tx_clk 131.8 to 158.5 MHz) but check_globals failed | `flow/pnr_fallback.sh 1` and `2`, runs/2026-12-24-reset-level-inputs.md; seeds 1 to 4 in runs/2026-12-24-fallback-image-dcca.md |
 | Model quality, 10,080 problems at 48 + 48 candidates, 41.7 to 69.9 dB spread | groups equal to float 99.84 % (bar 99 %); leakage at the member mean -70.7 dB, worst -51.0 dB (bar -30 dB); column norms 0.99764 to 1.00213 | runs/2026-12-21-model-quality.md |
 | Short top-level run, real top level, drifting clocks, bad FCS, stalls, a short reset of every domain | 430 checks passed, 0 failed: every decision, register response and weight word on both links against the model; tim and tx reset before the first PPS, dp and sel forced at their synchronizers' inputs (each resets both, as one reset group), rx and each link reset alone during traffic, with a register read or status word in the first cycle after the rx, tx and link resets; with `--bad` 423 passed, 7 failed, each plant caught | `make top-short` (commit b49a105); 430 passed, 0 failed in CI on 090d827 |
 | Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 899.6 to 927.2 us against 1,500 us | `make long`, runs/2026-12-21-shared-selector.md; last rerun after the lane's dp_clk retiming (branch commit 338f9cf), 1,689 passed, worst latency 927.198 us; rerun on branch commit d1c3a6d, whose lane RTL is c683033's (the solver's op generator retiming), 1,689 passed, 0 failed, worst latency 927.214 us |
@@ -131,7 +131,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    records EBR and the MAC (decision_ready, body_take and the record
    enables, -1.3 to -2.1 ns), by link status into the peripheral window
    and, on some seeds, by the bridge's counter sum and the MDC enable.
-   check_globals also fails on every seed (known issue 14). This session
+   check_globals also fails on every seed of 73274da (known issue 14). This session
    put tx_reset on a primary clock network, which removed the 128 failing
    LSR pins of c683033's seed 2 without the reset copies that had stalled
    the strict legaliser, brought back the MDC, decision builder, link
@@ -193,10 +193,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    fallback to the image at address 0 after a bad image needs the hardware.
    The fallback image meets every clock on all four seeds (tx_clk 131.8 to
    158.5 MHz with tx_reset on global 7,
-   runs/2026-12-24-fallback-image-dcca.md), but its flow fails on
-   check_globals (known issue 14), and `make flash-image` also needs the
-   full image, which misses its clocks, so it fails and no flash image is
-   assembled.
+   runs/2026-12-24-fallback-image-dcca.md), and since its synchronizers
+   take tx_reset_level it passes check_globals and packs on seeds 1 and 2
+   (runs/2026-12-24-reset-level-inputs.md). `make flash-image` also needs
+   the full image, which misses its clocks, so it fails and no flash image
+   is assembled.
 5. Release items not yet done: line coverage, a netlist smoke test of the
    whole image (only the correlation engine's and the rebuild's netlists
    run, `make netlist-correlation netlist-rebuild`), a four-state Icarus
@@ -256,18 +257,20 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     later; a 180-operation frame still takes about 1,100 of the 1,488 cycles
     its response needs on the line, but doc/interface.rst sets no cycle
     aside for this.
-14. tx_reset reaches its 3,307 LSR pins over a primary clock network (global
-    7), and twelve reset synchronizers in other domains (eight in the
-    fallback image) take it on a D input. The global reaches those only
-    through general wires, and nextpnr times the DCCA, the global and those
-    wires as 0 ns. flow/check_globals.py fails on such sinks, so `make
-    pnr-seeds` and `make pnr-fallback` fail on every seed even where every
-    clock meets. The fix is to give the crossing cells the DCCA's input net
-    for their synchronizer, which needs a port on handshake_cross,
-    pulse_cross, dc_fifo and ethernet_fifo and was not built. The global's
-    insertion delay is not in nextpnr's report either; check_globals adds an
-    assumed 3.0 ns (not from the data sheet), and the release meets with up
-    to 5.2 ns on the routed seeds (doc/clocks.rst, Resets).
+14. tx_reset reaches its LSR pins (3,364 in `make synth`'s netlist, 2,784 in
+    the fallback image's) over a primary clock network (global 7), and
+    nextpnr times the DCCA and the global as 0 ns. The twelve reset
+    synchronizers in other domains that sample the tx side's reset (eight
+    in the fallback image) used to take it from the global through general
+    wires, on which check_globals failed every seed. They now take
+    tx_reset_level, the DCCA's input, through a _reset_level input per side
+    on handshake_cross, dc_fifo and ethernet_fifo, and the global ends only
+    at LSR pins. `flow/pnr_fallback.sh` passes check_globals (0 problems) and
+    packs on seeds 1 and 2 (runs/2026-12-24-reset-level-inputs.md); `make
+    pnr-seeds` on the full image was not rerun with this change. The
+    global's insertion delay is still not in nextpnr's report; check_globals
+    adds an assumed 3.0 ns (not from the data sheet), and the release meets
+    with up to 5.2 ns on the routed seeds (doc/clocks.rst, Resets).
 15. Link status: since the tx logic fixes a status word that arrives exactly
     43,750 cycles after the one before it lets a one-cycle loss through
     (counted in LOSSES and EVENTS bit 7), where it used to arrive just in
