@@ -96,7 +96,7 @@ floorplan are those of every later commit (runs/2026-12-24-pnr-seeds-73274da.md)
 | Frozen pinout | 42 ports, every LOCATE, IOBUF and FREQUENCY line checked against constraints/pins.csv, clocks.csv and the Trellis I/O database | `make constraints-test`, runs/2026-12-21-pinout-check.md |
 | Fallback image, clocks | with the synchronizers on tx_reset_level, seeds 1 and 2 meet every clock (tx_clk 145.22 and 159.59 MHz), no hold violation, check_globals 0 problems, bitstream packed; before that, every clock met on all four seeds (tx_clk 131.8 to 158.5 MHz) but check_globals failed | `flow/pnr_fallback.sh 1` and `2`, runs/2026-12-24-reset-level-inputs.md; seeds 1 to 4 in runs/2026-12-24-fallback-image-dcca.md |
 | Model quality, 10,080 problems at 48 + 48 candidates, 41.7 to 69.9 dB spread | groups equal to float 99.84 % (bar 99 %); leakage at the member mean -70.7 dB, worst -51.0 dB (bar -30 dB); column norms 0.99764 to 1.00213 | runs/2026-12-21-model-quality.md |
-| Short top-level run, real top level, drifting clocks, bad FCS, stalls, a short reset of every domain | 430 checks passed, 0 failed: every decision, register response and weight word on both links against the model; tim and tx reset before the first PPS, dp and sel forced at their synchronizers' inputs (each resets both, as one reset group), rx and each link reset alone during traffic, with a register read or status word in the first cycle after the rx, tx and link resets; with `--bad` 423 passed, 7 failed, each plant caught | `make top-short` (commit b49a105); 430 passed, 0 failed in CI on 090d827 |
+| Short top-level run, real top level, drifting clocks, bad FCS, stalls, a short reset of every domain | 430 checks passed, 0 failed: every decision, register response and weight word on both links against the model; tim and tx reset before the first PPS, dp and sel forced at their synchronizers' inputs (each resets both, as one reset group), rx and each link reset alone during traffic, with a register read or status word in the first cycle after the rx, tx and link resets; with `--bad` 423 passed, 7 failed, each plant caught | `make top-short` (commit b49a105); 430 passed, 0 failed in CI on 090d827, and 430 passed, 0 failed on 1cfe5ab (runs/2026-12-24-reset-level-inputs.md) |
 | Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 899.6 to 927.2 us against 1,500 us | `make long`, runs/2026-12-21-shared-selector.md; last rerun after the lane's dp_clk retiming (branch commit 338f9cf), 1,689 passed, worst latency 927.198 us; rerun on branch commit d1c3a6d, whose lane RTL is c683033's (the solver's op generator retiming), 1,689 passed, 0 failed, worst latency 927.214 us |
 | Latency model, every ordered pair of two slots from 13 candidate mixes, loaded and not | worst 1,427.9 us (48 + 0 behind 48 + 8, loaded) against 1,500 us; 1,499.6 us with every unit at its testbench limit; taking the later grant wherever two offers to a shared selector come within 3.14 us | `pytest tests/model/test_schedule.py` (commit 6c03fb3), runs/2026-12-22-top-latency.md |
 | Worst pairs at top level, the model's five worst pairs and their mirrors with the second slot's requests right behind the first's, loaded and not | 1,539 and 1,539 passed, 0 failed; worst latency 1,405.4 us (94.6 us inside 1,500 us), every slot at least 1.99 us under the model's figure for it | `make latency`, runs/2026-12-22-top-latency.md; rerun on branch commit 91a35aa (the lane's dp_clk retiming) with the same figures, 1,539 passed each way, worst 1,405.4 us; rerun on branch commit d1c3a6d, whose lane RTL is c683033's, 1,539 passed each way, worst 1,405.457 us loaded and 1,395.665 us plain, smallest margin to the model 3.375 and 1.983 us |
