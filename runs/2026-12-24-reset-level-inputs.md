@@ -31,8 +31,10 @@ ethernet.destination_cross.dst_reset_sync,
 ethernet.counts_cross.dst_reset_sync and gen_link[0] and gen_link[1]
 command_cross.src_reset_sync. The fallback image has all but the four in
 gen_lanes. Synthesis gave 39,846 LUT4, 44,487 flip-flops, 182 EBR and 96
-multipliers (fallback 7,539 LUT4, 10,160 flip-flops, 20 EBR), and `make
-control-sets` counted 47 band control sets against the limit of 48.
+multipliers (fallback 7,539 LUT4, 10,160 flip-flops, 20 EBR). `make
+control-sets` counted 47 band control sets against the limit of 48, `make
+pack` and its constraint check passed, and `make floorplan-check` passed 5
+of 5 with both plants caught.
 
 ## Fallback image, seeds 1 and 2
 
@@ -66,7 +68,8 @@ failed check (handshake_drop 4 of 4, ethernet_fifo 63, slot_cross 3,
 timing_smoke 67, fallback_copy 113, ethernet_port_smoke 0 errors on both
 cases), `make planted-resets` caught all five plants, `make board-units`
 passed the three units and caught each plant, and `make unit` passed all
-five units. `make top-short` passed 430 checks with 0 failed, as on 090d827.
+five units. `make top-short` passed 430 checks with 0 failed, as on 090d827,
+and `make model-test` passed 130 tests.
 
 ## Not run
 
