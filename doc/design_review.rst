@@ -2406,9 +2406,12 @@ with the DCCA (3c499a0, 73755ec and the merge of the tx logic fixes)
 nextpnr gave the clocks globals 0 to 6 and tx_reset global 7, and 73755ec
 routed on all four seeds. Row 4: flow/pnr.sh runs check_globals with an assumed insertion
 delay of 3.0 ns, and the release would still meet with up to 5.2 ns on
-those seeds (doc/clocks.rst, Resets). Row 5 is not built, and check_globals
-fails on the twelve synchronizer sinks (eight in the fallback image) on
-every seed, so `make pnr-seeds` and `make pnr-fallback` fail on it. Row 6:
+those seeds (doc/clocks.rst, Resets). Row 5: on those netlists check_globals
+failed on the twelve synchronizer sinks (eight in the fallback image) on
+every seed. Since 1cfe5ab the synchronizers take tx_reset_level, the
+DCCA's input, through a _reset_level input of the crossing cells, and the
+fallback image passes check_globals on seeds 1 and 2
+(runs/2026-12-24-reset-level-inputs.md). Row 6:
 tx_reset_sync is the chain's last flop, set by core_down, and core_loss
 passes on the built clock_reset. Row 9: timing_paths.py leaves out an LSR
 pin whose net no clock launches (test_paths_leave_out_unclocked_reset_chain_input,
