@@ -79,20 +79,23 @@ The figures below come from the run records they name, each of which gives
 its commit. The figures of the CI checks (lint, documents, model, units,
 smoke tests, short top-level run, synthesis, packing, floorplan and
 control-set checks, planted faults and the two netlist runs) come from
-commit 090d827, on which `.ci/run` (`make test`, four checks at a time)
-passed on a clean clone with an empty HOME in 1,470 s on this machine's 15
-cores, with place and route and top-level runs sharing it: 17 of 17 planted
-faults caught, short run 430 passed, floorplan check 5 passed, 47 control
-sets in the band. The commits after it change this page, the run records
-and doc/design_review.rst (`make docs-check` run by hand). The routed
-figures come from 73274da, whose RTL, synthesis script, constraints and
-floorplan are those of every later commit (runs/2026-12-24-pnr-seeds-73274da.md).
+commit 60c3ad2, on which `.ci/run` (`make test`, four checks at a time)
+passed on a clean clone with an empty HOME in 1,461 s on this machine's 15
+cores, with place and route runs sharing it: 17 of 17 planted faults
+caught, short run 430 passed, floorplan check 5 passed, 47 control sets in
+the band. The commits after it change this page, the run records and
+doc/design_review.rst (`make docs-check` run by hand). The routed figures
+come from 1cfe5ab, whose RTL, synthesis script, constraints and floorplan
+are those of every later commit (runs/2026-12-24-pnr-seeds-1cfe5ab.md).
+The top-level runs of resets, settings, board and reference ran on
+73274da's RTL, which differs only in which net the crossings'
+synchronizers take for tx_reset (runs/2026-12-24-top-regressions-73274da.md).
 
 ### Met
 
 | Item | Figure | Where |
 |---|---|---|
-| Placed and routed on the device, timing not met (known issue 1) | 73274da with the I/O band, `make pnr-seeds` on seeds 1 to 4: all four legalise and route (router2 70 to 97 iterations), 62,032 LUT places (74 %), 44,487 flip-flops, 182 EBR, 96 MULT18X18D, 8 DCCA, 42 I/O, no hold violation, routed crossing check 799 nets and 0 problems on each; seed 2 (the committed seed) meets dp_clk (96.02), sel_clk (84.91), rgmii_rxc (133.74), tim_clk (157.33), sclk_left (149.25) and sclk_right (151.63 MHz) and misses tx_clk (98.87 MHz) | runs/2026-12-24-pnr-seeds-73274da.md |
+| Placed and routed on the device, timing not met (known issue 1) | 1cfe5ab with the I/O band, `make pnr-seeds` on seeds 1 to 4: all four legalise and route (router2 65 to 100 iterations), 44,487 flip-flops, 182 EBR, 96 MULT18X18D, 8 DCCA, 42 I/O, no hold violation, check_globals 0 problems on each, routed crossing check 0 problems of 799 nets on seeds 1 to 3 and 3 on seed 4 (known issue 18); every seed meets sel_clk, tim_clk and sclk_right, seeds 1 and 3 sclk_left and rgmii_rxc, none dp_clk or tx_clk; on 73274da the committed seed met every clock but tx_clk | runs/2026-12-24-pnr-seeds-1cfe5ab.md, runs/2026-12-24-pnr-seeds-73274da.md |
 | Frozen pinout | 42 ports, every LOCATE, IOBUF and FREQUENCY line checked against constraints/pins.csv, clocks.csv and the Trellis I/O database | `make constraints-test`, runs/2026-12-21-pinout-check.md |
 | Fallback image, clocks | with the synchronizers on tx_reset_level, seeds 1 and 2 meet every clock (tx_clk 145.22 and 159.59 MHz), no hold violation, check_globals 0 problems, bitstream packed; before that, every clock met on all four seeds (tx_clk 131.8 to 158.5 MHz) but check_globals failed | `flow/pnr_fallback.sh 1` and `2`, runs/2026-12-24-reset-level-inputs.md; seeds 1 to 4 in runs/2026-12-24-fallback-image-dcca.md |
 | Model quality, 10,080 problems at 48 + 48 candidates, 41.7 to 69.9 dB spread | groups equal to float 99.84 % (bar 99 %); leakage at the member mean -70.7 dB, worst -51.0 dB (bar -30 dB); column norms 0.99764 to 1.00213 | runs/2026-12-21-model-quality.md |
@@ -120,30 +123,31 @@ floorplan are those of every later commit (runs/2026-12-24-pnr-seeds-73274da.md)
 Missed targets, failing tests and parts not yet built, each with its reason.
 
 1. Timing does not close on the full device, so `make pnr-seeds` fails.
-   On 73274da (runs/2026-12-24-pnr-seeds-73274da.md) all four seeds
-   legalise and route, with no hold violation and the routed crossing
-   check clean. The committed seed 2 meets every clock but tx_clk: dp_clk
-   96.02, sel_clk 84.91, rgmii_rxc 133.74, tim_clk 157.33, sclk_left 149.25
-   and sclk_right 151.63 MHz, and tx_clk 98.87 MHz. Seeds 1, 3 and 4 meet
-   sel_clk, tim_clk and both sclk clocks and miss dp_clk (81.65 to 88.04),
-   rgmii_rxc (104.41 to 115.00) and tx_clk (96.06 to 100.38). tx_clk is
-   held back by the decision builder, which spans the I/O band between its
-   records EBR and the MAC (decision_ready, body_take and the record
-   enables, -1.3 to -2.1 ns), by link status into the peripheral window
-   and, on some seeds, by the bridge's counter sum and the MDC enable.
-   check_globals also fails on every seed of 73274da (known issue 14). This session
-   put tx_reset on a primary clock network, which removed the 128 failing
-   LSR pins of c683033's seed 2 without the reset copies that had stalled
-   the strict legaliser, brought back the MDC, decision builder, link
-   status and bridge fixes without new set or reset nets, and registered
-   the framer's banks under a select copy per byte, which made both sclk
-   clocks meet on every seed (runs/2026-12-24-pnr-dcca-seeds.md,
-   runs/2026-12-24-ooc-tx-logic.md). Each unit still meets a third above
-   its clock out of context; the loss is in how far the band's tx_clk
-   logic spreads. Earlier runs and plans are in
-   runs/2026-12-23-pnr-seeds-c683033.md, runs/2026-12-23-pnr-legaliser.md,
-   runs/2026-12-23-pnr-seeds-662a040.md, runs/2026-12-23-pnr-io-band.md
-   and doc/floorplan.rst.
+   On 1cfe5ab (runs/2026-12-24-pnr-seeds-1cfe5ab.md) all four seeds
+   legalise and route with no hold violation and check_globals clean. No
+   seed meets every clock: dp_clk 78.42 to 88.61, tx_clk 91.87 to 98.42,
+   rgmii_rxc 102.38 to 139.24 MHz (met on seeds 1 and 3), sclk_left met on
+   seeds 1 and 3, sel_clk, tim_clk and sclk_right met on all four. On
+   73274da, whose netlist differs only in the twelve synchronizer inputs of
+   known issue 14, the committed seed met every clock but tx_clk (98.87
+   MHz; runs/2026-12-24-pnr-seeds-73274da.md), so the spread between seeds
+   is as large as any change of this session. tx_clk is held back by logic
+   that spans the I/O band: the decision builder between its records EBR
+   and the MAC, the sequencer's second counter, link status into the
+   peripheral window and the bridge's counter sum (-1.3 to -2.8 ns).
+   rgmii_rxc and dp_clk miss on rx_reset's LSR fan-out and on single lane
+   registers (a solver operand, a rebuild's channel write data). This
+   session put tx_reset on a primary clock network, which removed the 128
+   failing LSR pins of c683033's seed 2 without the reset copies that had
+   stalled the strict legaliser, brought back the MDC, decision builder,
+   link status and bridge fixes without new set or reset nets, and
+   registered the framer's banks under a select copy per byte, which made
+   both sclk clocks meet on every seed of 73755ec and 73274da
+   (runs/2026-12-24-pnr-dcca-seeds.md, runs/2026-12-24-ooc-tx-logic.md).
+   Each unit still meets a third above its clock out of context. Earlier
+   runs and plans are in runs/2026-12-23-pnr-seeds-c683033.md,
+   runs/2026-12-23-pnr-legaliser.md, runs/2026-12-23-pnr-io-band.md and
+   doc/floorplan.rst.
 2. The solver takes 3,984 cycles per problem at K = 8 in its smoke test
    (4,026 in its unit testbench, one cycle more than before its output
    register) against the estimate of 2,900, and 4,902 under a noise load
@@ -267,7 +271,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     on handshake_cross, dc_fifo and ethernet_fifo, and the global ends only
     at LSR pins. `flow/pnr_fallback.sh` passes check_globals (0 problems) and
     packs on seeds 1 and 2 (runs/2026-12-24-reset-level-inputs.md); `make
-    pnr-seeds` on the full image was not rerun with this change. The
+    pnr-seeds` on the full image passes check_globals on all four seeds
+    (runs/2026-12-24-pnr-seeds-1cfe5ab.md). The
     global's insertion delay is still not in nextpnr's report; check_globals
     adds an assumed 3.0 ns (not from the data sheet), and the release meets
     with up to 5.2 ns on the routed seeds (doc/clocks.rst, Resets).
@@ -296,3 +301,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     region's tile demand, and the band's ratio does not separate the
     netlists that stalled from the one that legalised on four seeds
     (doc/floorplan.rst, Control sets).
+18. On seed 4 of 1cfe5ab the routed crossing check fails: rx_reset reaches
+    three tx_clk synchronizers 8.00 to 9.45 ns after its launch, against a
+    bound of one tx_clk period. rx_reset is one flop whose loads span the
+    Ethernet port, lane_array and the lanes' candidate stores, and nothing
+    holds its tx_clk synchronizers near it. Seeds 1 to 3 pass
+    (runs/2026-12-24-pnr-seeds-1cfe5ab.md).
