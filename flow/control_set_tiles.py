@@ -11,7 +11,6 @@ import sys
 # Control sets). The band has no tighter figure, because 0.49 set between
 # two netlists was passed by one that legalised on four seeds at 0.543.
 LIMIT = 0.80
-LIMITS = {}
 
 STOP = "control sets: check-only run stops before placement"
 
@@ -140,11 +139,10 @@ def evaluate(ctx):
         need_ff, need_comb = ff_tiles(merged), comb_tiles(comb)
         need = max(need_ff, need_comb)
         ratio = need / tiles if tiles else float("inf")
-        limit = LIMITS.get(name, LIMIT)
         print(f"control sets: {name:10s} {tiles:5d} {flip_flops:6d} {clocks:6d} {lsr_nets:8d} {len(merged):5d} "
-              f"{need_ff:8d} {need_comb:9d} {need:5d} {ratio:6.3f} {limit:6.2f}")
-        if ratio > limit:
-            problems.append(f"{name}: {need} tiles needed of {tiles} ({ratio:.3f} > {limit:.2f})")
+              f"{need_ff:8d} {need_comb:9d} {need:5d} {ratio:6.3f} {LIMIT:6.2f}")
+        if ratio > LIMIT:
+            problems.append(f"{name}: {need} tiles needed of {tiles} ({ratio:.3f} > {LIMIT:.2f})")
         if name in listed:
             nets = {}
             for key, slices in merged.items():

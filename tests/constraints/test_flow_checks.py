@@ -341,15 +341,17 @@ def test_crossings_fail_on_late_synchronizer_input(tmp_path):
 PATHS = os.path.join(REPO, "flow", "timing_paths.py")
 
 
+def tx_endpoint(net, driver, cell, port, delay, launch="posedge $glbnet$tx_clk", driver_port="F"):
+    """A net launched as launch into one tx_clk endpoint with its arrival range."""
+    return {"net": net, "driver": driver, "port": driver_port, "event": launch, "sources": [],
+            "endpoints": [{"cell": cell, "port": port, "event": "posedge $glbnet$tx_clk", "delay": delay}]}
+
+
 def endpoint_report(worst_arrival, reported_arrival):
     """Two tx_clk endpoints and a critical path whose total is reported_arrival."""
     nets = [
-        {"net": "a", "driver": "unit.lut_a", "port": "F", "event": "posedge $glbnet$tx_clk", "sources": [],
-         "endpoints": [{"cell": "unit.count_TRELLIS_FF_Q_1", "port": "DI", "event": "posedge $glbnet$tx_clk",
-                        "delay": [1.0, worst_arrival]}]},
-        {"net": "b", "driver": "unit.lut_b", "port": "F", "event": "posedge $glbnet$tx_clk", "sources": [],
-         "endpoints": [{"cell": "unit.state_TRELLIS_FF_Q", "port": "CE", "event": "posedge $glbnet$tx_clk",
-                        "delay": [1.0, 3.0]}]},
+        tx_endpoint("a", "unit.lut_a", "unit.count_TRELLIS_FF_Q_1", "DI", [1.0, worst_arrival]),
+        tx_endpoint("b", "unit.lut_b", "unit.state_TRELLIS_FF_Q", "CE", [1.0, 3.0]),
     ]
     content = report(fmax=1000.0 / worst_arrival, nets=nets)
     content["critical_paths"] = [{"from": "posedge $glbnet$tx_clk", "to": "posedge $glbnet$tx_clk",
@@ -382,10 +384,8 @@ def test_paths_fail_without_detailed_timing(tmp_path):
 def test_paths_leave_out_unclocked_reset_chain_input(tmp_path):
     content = endpoint_report(9.0, 9.0)
     content["detailed_net_timings"].append(
-        {"net": "clocks.core_down", "driver": "clocks.core_down_LUT4_Z", "port": "F",
-         "event": "<async>", "sources": [],
-         "endpoints": [{"cell": "accept_cross.acknowledge_sync.reset_TRELLIS_FF_Q", "port": "LSR",
-                        "event": "posedge $glbnet$tx_clk", "delay": [9.0, 10.4]}]})
+        tx_endpoint("clocks.core_down", "clocks.core_down_LUT4_Z", "accept_cross.acknowledge_sync.reset_TRELLIS_FF_Q",
+                    "LSR", [9.0, 10.4], launch="<async>"))
     code, output = run(PATHS, write(tmp_path, "r.json", content))
     assert code == 0, output
     assert "1 reset synchronizer inputs left out" in output
@@ -395,10 +395,8 @@ def test_paths_leave_out_unclocked_reset_chain_input(tmp_path):
 def test_paths_keep_reset_pin_of_ordinary_flop(tmp_path):
     content = endpoint_report(9.0, 9.0)
     content["detailed_net_timings"].append(
-        {"net": "tx_reset", "driver": "clocks.tx_sync.chain_TRELLIS_FF_Q_2", "port": "Q",
-         "event": "posedge $glbnet$tx_clk", "sources": [],
-         "endpoints": [{"cell": "unit.state_TRELLIS_FF_Q", "port": "LSR",
-                        "event": "posedge $glbnet$tx_clk", "delay": [9.0, 10.4]}]})
+        tx_endpoint("tx_reset", "clocks.tx_sync.chain_TRELLIS_FF_Q_2", "unit.state_TRELLIS_FF_Q", "LSR", [9.0, 10.4],
+                    driver_port="Q"))
     code, output = run(PATHS, write(tmp_path, "r.json", content))
     assert code == 1, output
     assert "0 reset synchronizer inputs left out" in output
@@ -407,10 +405,7 @@ def test_paths_keep_reset_pin_of_ordinary_flop(tmp_path):
 def test_paths_take_lut_ram_write_enable_setup(tmp_path):
     content = endpoint_report(9.0, 9.0)
     content["detailed_net_timings"].append(
-        {"net": "fifo.write", "driver": "fifo.write_LUT4_Z", "port": "F",
-         "event": "posedge $glbnet$tx_clk", "sources": [],
-         "endpoints": [{"cell": "fifo.memory.0.0$DPRAM_COMB3", "port": "WRE",
-                        "event": "posedge $glbnet$tx_clk", "delay": [2.0, 8.8]}]})
+        tx_endpoint("fifo.write", "fifo.write_LUT4_Z", "fifo.memory.0.0$DPRAM_COMB3", "WRE", [2.0, 8.8]))
     content["critical_paths"][0]["path"] = [{"type": "logic", "delay": 8.8}, {"type": "setup", "delay": 0.329}]
     code, output = run(PATHS, write(tmp_path, "r.json", content))
     assert code == 0, output

@@ -106,7 +106,7 @@ case $mode in
         # -Os build did not finish in an hour, because GCC takes that long on
         # the bench's main initial process (one coroutine of about 240,000
         # lines, with every task inlined at each call). The -O0 binary needs
-        # about 3,100 s for this scenario, so the limit is 7,200 s.
+        # 3,100 to 3,400 s for this scenario, so the limit is 7,200 s.
         parameters=("${short_cell[@]}")
         binary=resets
         case_folder=$root/tests/cases/top/short
