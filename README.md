@@ -84,7 +84,10 @@ passed on a clean clone with an empty HOME in 1,461 s on this machine's 15
 cores, with place and route runs sharing it: 17 of 17 planted faults
 caught, short run 430 passed, floorplan check 5 passed, 47 control sets in
 the band. The commits after it change this page, the run records and
-doc/design_review.rst (`make docs-check` run by hand). The routed figures
+doc/design_review.rst (`make docs-check` run by hand), and 5f7f31b folds
+the timing-path tests' net literals into one helper and drops an empty
+limit map from flow/control_set_tiles.py (tests/constraints 71 passed,
+control_set_tiles passed on 1cfe5ab's netlist). The routed figures
 come from 1cfe5ab, whose RTL, synthesis script, constraints and floorplan
 are those of every later commit (runs/2026-12-24-pnr-seeds-1cfe5ab.md).
 The top-level runs of resets, settings, board and reference ran on

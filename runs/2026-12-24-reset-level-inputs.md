@@ -60,6 +60,8 @@ check_globals: 8 globals, 0 problems
 In the routed designs tx_reset ends at 2,784 TRELLIS_FF LSR pins on both
 seeds.
 
+![placement of the fallback image, seed 2](2026-12-24-reset-level-inputs.png)
+
 ## Simulation
 
 The two nets carry the same signal, so no bench should see a change. `make
