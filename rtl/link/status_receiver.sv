@@ -3,7 +3,8 @@
 // mid-bit. Each word is held on sclk and announced to tx_clk by a toggle, and
 // a word with a bad stop bit is announced by a toggle of its own. After a
 // reset the receiver waits for 20 bit times of idle line, so that it never
-// starts in the middle of a word.
+// starts in the middle of a word, and after a low stop bit it waits for the
+// line to go high, so that every word starts at a falling edge.
 module status_receiver #(
     parameter int BIT_CYCLES = 125
 ) (
@@ -21,7 +22,7 @@ module status_receiver #(
     localparam int QUIET_BITS = 20;
 
     // sampling
-    typedef enum logic [2:0] {QUIET, IDLE, START, DATA, STOP} receive_t;
+    typedef enum logic [2:0] {QUIET, IDLE, START, DATA, STOP, BREAK} receive_t;
 
     receive_t              receive_state;
     logic                  line;
@@ -80,12 +81,17 @@ module status_receiver #(
                     end
                 STOP:
                     if (sample) begin
-                        receive_state <= IDLE;
-                        if (line)
-                            word_toggle <= ~word_toggle;
-                        else
-                            error_toggle <= ~error_toggle;
+                        if (line) begin
+                            receive_state <= IDLE;
+                            word_toggle   <= ~word_toggle;
+                        end else begin
+                            receive_state <= BREAK;
+                            error_toggle  <= ~error_toggle;
+                        end
                     end
+                BREAK:
+                    if (line)
+                        receive_state <= IDLE;
                 default: receive_state <= QUIET;
             endcase
         end
