@@ -46,18 +46,20 @@ module link_framer
     logic [11:0] write_addr;
     logic [31:0] write_data;
 
+    // Only the enable takes the reset. A reset that cleared the buffer or
+    // address a cycle before the enable would write into the frame queued in
+    // the other buffer, which must still go out whole.
     always_ff @(posedge dp_clk or posedge dp_reset) begin
-        if (dp_reset) begin
-            write_en     <= 1'b0;
-            write_buffer <= 1'b0;
-            write_addr   <= '0;
-            write_data   <= '0;
-        end else begin
-            write_en     <= weight_wr_en && weight_wr_link == LINK;
-            write_buffer <= weight_wr_buffer;
-            write_addr   <= weight_wr_addr;
-            write_data   <= weight_wr_data;
-        end
+        if (dp_reset)
+            write_en <= 1'b0;
+        else
+            write_en <= weight_wr_en && weight_wr_link == LINK;
+    end
+
+    always_ff @(posedge dp_clk) begin
+        write_buffer <= weight_wr_buffer;
+        write_addr   <= weight_wr_addr;
+        write_data   <= weight_wr_data;
     end
 
     logic [12:0] read_count;
