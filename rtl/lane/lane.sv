@@ -251,16 +251,11 @@ module lane
         .dp_clk, .dp_reset, .sel_clk, .sel_reset,
         .half_free, .wr_en(matrix_wr_en), .wr_half(matrix_wr_half), .wr_addr(matrix_wr_addr),
         .wr_data(matrix_wr_data), .done(matrix_done), .done_half(matrix_done_half),
-        .done_count(matrix_done_count), .done_problem(matrix_done_problem), .drop,
-        .problem_valid, .problem_ready, .problem_half, .problem_count, .problem_id,
+        .done_count(matrix_done_count), .done_problem(matrix_done_problem),
+        .done_floor(setting_floor[place(matrix_done_problem)]), .drop,
+        .problem_valid, .problem_ready, .problem_half, .problem_count, .problem_id, .problem_floor,
         .matrix_rd_en, .matrix_rd_half, .matrix_rd_addr, .matrix_rd_data, .matrix_release
     );
-
-    // floor of the offered problem, for the shared selector
-    // The floor is read from the dp_clk settings table. The entry was written
-    // at the problem's issue, long before the matrix store offers the problem
-    // to the selector, and stays until seven problems later.
-    assign problem_floor = setting_floor[place(problem_id)];
 
     // group stream input register
     // Words come without a handshake, and the selector sees group_room

@@ -1,7 +1,7 @@
 // Matrix store of one lane: two halves of 1,536 x 36 bits, written by the
 // correlation engine on dp_clk and read by the selector on sel_clk. A
 // finished half is offered to the selector through a handshake crossing with
-// its half, count and problem, and comes back with the selector's release
+// its half, count, problem and growth floor, and comes back with the selector's release
 // pulse. A selector reset drops the problems that it held or was offered and
 // reports their halves on drop, so the channel store can free them too.
 module matrix_store (
@@ -20,6 +20,7 @@ module matrix_store (
     input  logic        done_half,
     input  logic [5:0]  done_count,
     input  logic [4:0]  done_problem,
+    input  logic [15:0] done_floor,
     output logic [1:0]  drop,
 
     // selector (sel_clk)
@@ -28,6 +29,7 @@ module matrix_store (
     output logic        problem_half,
     output logic [5:0]  problem_count,
     output logic [4:0]  problem_id,
+    output logic [15:0] problem_floor,
     input  logic        matrix_rd_en,
     input  logic        matrix_rd_half,
     input  logic [10:0] matrix_rd_addr,
@@ -40,6 +42,7 @@ module matrix_store (
     logic        alive;
     logic [5:0]  count [2];
     logic [4:0]  problem [2];
+    logic [15:0] floor [2];
     logic        offer_pointer;
     logic        release_pointer;
     logic        sel_in_reset;
@@ -117,17 +120,22 @@ module matrix_store (
         end
     end
 
+    always_ff @(posedge dp_clk) begin
+        if (done)
+            floor[done_half] <= done_floor;
+    end
+
     // offer to the selector
     /* verilator lint_off PINCONNECTEMPTY */
-    handshake_cross #(.WIDTH(12)) offer_cross (
+    handshake_cross #(.WIDTH(28)) offer_cross (
         .src_clk(dp_clk), .src_reset(dp_reset), .src_reset_level(dp_reset),
         .src_valid(offer_valid),
         .src_ready(offer_ready),
-        .src_data({offer_pointer, count[offer_pointer], problem[offer_pointer]}),
+        .src_data({floor[offer_pointer], offer_pointer, count[offer_pointer], problem[offer_pointer]}),
         .src_dropped(),
         .dst_clk(sel_clk), .dst_reset(sel_reset), .dst_reset_level(sel_reset),
         .dst_valid(problem_valid), .dst_ready(problem_ready),
-        .dst_data({problem_half, problem_count, problem_id})
+        .dst_data({problem_floor, problem_half, problem_count, problem_id})
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

@@ -137,8 +137,8 @@ module tb_channel_rebuild_smoke;
         .dp_clk, .dp_reset, .sel_clk, .sel_reset,
         .half_free, .wr_en(matrix_wr_en), .wr_half(matrix_wr_half), .wr_addr(matrix_wr_addr),
         .wr_data(matrix_wr_data), .done(matrix_done), .done_half(matrix_done_half),
-        .done_count(matrix_done_count), .done_problem(matrix_done_problem), .drop,
-        .problem_valid, .problem_ready, .problem_half, .problem_count, .problem_id,
+        .done_count(matrix_done_count), .done_problem(matrix_done_problem), .done_floor(16'd0), .drop,
+        .problem_valid, .problem_ready, .problem_half, .problem_count, .problem_id, .problem_floor(),
         .matrix_rd_en, .matrix_rd_half, .matrix_rd_addr, .matrix_rd_data, .matrix_release
     );
 
