@@ -122,7 +122,9 @@ def classify(name, driver, sink, port, source, destination, driver_type):
     return None
 
 
-def check(report, table):
+def check(report, table, domains=None):
+    if domains is not None:
+        table = [row for row in table if row[0] in domains and row[1] in domains]
     nets = report.get("detailed_net_timings")
     if not nets:
         return ["the report has no detailed_net_timings (nextpnr --detailed-timing-report)"], [], []
@@ -149,6 +151,10 @@ def check(report, table):
                          source=source, destination=destination, least=least, greatest=greatest)
             if source.startswith("unknown") or destination.startswith("unknown"):
                 problems.append(f"crossing {net['net']} between unknown clocks {source} -> {destination}")
+                continue
+            if domains is not None and (source not in domains or destination not in domains):
+                problems.append(f"crossing {net['net']} {source} -> {destination} involves a clock that this "
+                                "image does not have")
                 continue
             if kind is None:
                 problems.append(f"unclassified crossing {source} -> {destination}: {net['driver']} -> "
@@ -261,13 +267,15 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--table", default="doc/clocks.rst")
     parser.add_argument("--list", action="store_true", help="print every crossing net")
+    parser.add_argument("--domains", nargs="+", choices=sorted(CLOCKS),
+                        help="the clock domains of this image; table rows between other domains are left out")
     args = parser.parse_args()
     try:
         report = json.load(open(args.report))
         table = read_table(args.table)
     except (OSError, ValueError) as error:
         sys.exit(f"check_crossings: {error}")
-    problems, crossings, spreads = check(report, table)
+    problems, crossings, spreads = check(report, table, set(args.domains) if args.domains else None)
     summary = {}
     for entry in crossings:
         key = (entry["source"], entry["destination"], entry["kind"])

@@ -87,6 +87,7 @@ def check(log_text, routed, reset_nets, report=None, insertion=None):
             problems.append(f"{reset}: {len(others)} sink(s) other than an LSR pin, first {others[0]}")
 
         if report is None:
+            problems.append(f"{reset}: no detailed timing report given, so its arrival is not bounded")
             continue
         if insertion is None:
             problems.append(f"{reset}: no insertion delay given for the reset's global")

@@ -1,6 +1,7 @@
 """The routed-run checks on small made-up reports: hold and timing sections, and clock crossings."""
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -167,6 +168,16 @@ def test_crossings_fail_on_unlisted_crossing(tmp_path):
                               "a.done_cross.request_sync.meta_TRELLIS_FF_Q", "dp", "tx", 1.0, 2.0)]
     code, output = run(CROSSINGS, write(tmp_path, "r.json", report(nets=nets)), "--table", write(tmp_path, "t.rst", TABLE))
     assert code == 1 and "not listed" in output, output
+
+
+def test_crossings_of_an_image_without_some_domains(tmp_path):
+    # the fallback image has no sel clock: the sel row is left out, and its nets are not expected
+    nets = good_nets()[:2]
+    arguments = ("--table", write(tmp_path, "t.rst", TABLE), "--domains", "rx", "dp", "tx")
+    code, output = run(CROSSINGS, write(tmp_path, "r.json", report(nets=nets)), *arguments)
+    assert code == 0, output
+    code, output = run(CROSSINGS, write(tmp_path, "r.json", report(nets=good_nets())), *arguments)
+    assert code == 1 and "a clock that this image does not have" in output, output
 
 
 def test_crossings_fail_without_detailed_timing(tmp_path):
@@ -410,3 +421,19 @@ def test_paths_take_lut_ram_write_enable_setup(tmp_path):
     code, output = run(PATHS, write(tmp_path, "r.json", content))
     assert code == 0, output
     assert "worst slack -1.129 ns" in output
+
+
+# the fallback image's flow runs the full image's sign-off checks
+
+def sign_off(script):
+    text = open(os.path.join(REPO, "flow", script)).read()
+    checks = set(re.findall(r"python3 flow/(check_\w+|timing_paths|run_summary)\.py", text))
+    globals_call = re.search(r"check_globals\.py(.*?)\|", text, re.S)
+    return (checks, "--detailed-timing-report" in text,
+            globals_call is not None and "--report" in globals_call.group(1))
+
+
+def test_fallback_flow_runs_the_full_image_checks():
+    full = sign_off("pnr.sh")
+    assert full[1] and full[2], full
+    assert sign_off("pnr_fallback.sh") == full

@@ -62,9 +62,15 @@ def check(tmp_path, log_text, design, *extra):
 
 
 def test_reset_on_global_7_passes(tmp_path):
-    code, output = check(tmp_path, log(), routed())
+    report = write(tmp_path, "report.json", reset_report(2.5))
+    code, output = check(tmp_path, log(), routed(), "--report", report, "--insertion", "3.0")
     assert code == 0, output
     assert "global 7: tx_reset" in output
+
+
+def test_named_reset_without_report_fails(tmp_path):
+    code, output = check(tmp_path, log(), routed())
+    assert code == 1 and "no detailed timing report given" in output, output
 
 
 def test_skipped_reset_global_fails(tmp_path):
