@@ -168,8 +168,8 @@ port on its own clock.
      - handshake_cross
    * - dp
      - sel
-     - correlation matrix, problem start
-     - double-buffered dual-clock EBR, toggle handshake
+     - correlation matrix, problem start with its half, count and growth floor
+     - double-buffered dual-clock EBR, toggle handshake with a held word
      - ram_sdp, handshake_cross
    * - sel
      - dp

@@ -331,6 +331,7 @@ done                 in   1      dp_clk, the half is complete
 done_half            in   1      its half
 done_count           in   6      n
 done_problem         in   5      problem p
+done_floor           in   16     its growth floor, from the lane's settings
 drop                 out  2      dp_clk pulse per half, a finished problem was
                                  dropped by a selector reset
 problem_valid        out  1      sel_clk, a half is offered to the selector
@@ -338,6 +339,7 @@ problem_ready        in   1      the selector takes it
 problem_half         out  1      its half
 problem_count        out  6      n
 problem_id           out  5      problem p
+problem_floor        out  16     its growth floor
 matrix_rd_en         in   1      sel_clk read strobe
 matrix_rd_half       in   1      half read
 matrix_rd_addr       in   11     word address
@@ -347,7 +349,9 @@ matrix_release       in   1      sel_clk pulse, the selector is done with the
 ===================  ===  =====  ===============================================
 
 A finished half crosses to sel_clk through a handshake_cross that carries
-half, count and problem, and the release comes back through a pulse_cross.
+half, count, problem and growth floor, and the release comes back through
+a pulse_cross. The lane reads the floor from its dp_clk settings when the
+engine reports the half done, so the selector registers sel_clk data only.
 Halves are offered in the order they were finished and released in the order
 they were taken.
 
@@ -367,7 +371,8 @@ matrix store gets the read strobes and the release, and its read data goes
 to the selector, until the next take. The release pulse comes one cycle
 after the last group word is pushed and the selector is idle at least two
 cycles later, so the release always reaches the store that holds the half.
-The growth floor is read from the granted lane's settings at the take.
+The growth floor comes with the granted lane's offer and is registered at
+the take.
 
 The group header carries the problem p, and the group goes to lane s + 2
 when p >= 14 and to lane s otherwise, on that lane's FIFO only, until its
