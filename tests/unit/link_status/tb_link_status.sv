@@ -5,6 +5,7 @@ module tb_link_status;
     localparam int  LOST_CYCLES  = 43_750;
     localparam real LOST_PS      = LOST_CYCLES * TX_PS;
     localparam real FLAG_PS      = 1_000_000.0 + 5 * TX_PS;
+    localparam real BIT_PS       = 1_000_000.0;
 
     // register offsets of one link, link 1 at +8
     localparam logic [3:0] STATE   = 4'd0;
@@ -431,6 +432,99 @@ module tb_link_status;
         device0.start(ready_word(8'h2A));
     endtask
 
+
+    // One word driven on a forced line. A low stop bit leaves the line low
+    // for low_after more bit times before it goes back to idle.
+    task automatic forced_word(input int link, input logic [15:0] value, input bit stop_level,
+                               input real low_after = 0.0);
+        line_level[link] = 1'b0;
+        #(BIT_PS);
+        for (int i = 0; i < 16; i++) begin
+            line_level[link] = value[i];
+            #(BIT_PS);
+        end
+        line_level[link] = stop_level;
+        #(BIT_PS);
+        if (!stop_level && low_after > 0.0) #(low_after * BIT_PS);
+        line_level[link] = 1'b1;
+    endtask
+
+    // Both devices are silenced and the lines forced high through a reset,
+    // so that every figure below counts from zero.
+    task automatic quiet_reset();
+        fork
+            device0.stop();
+            device1.stop();
+        join
+        line_level = '1;
+        line_force = '1;
+        release_resets();
+        wait_us(100.0);
+    endtask
+
+    // ERRORS, the 0x001E and 0x001F summary and EVENTS of one link
+    task automatic expect_counts(input int link, input logic [31:0] errors, input logic [31:0] totals,
+                                 input logic [7:0] events, input string label);
+        logic [31:0] value;
+        read(link, ERRORS, value);
+        check(value == errors, $sformatf("%s: link %0d ERRORS %08h, expected %08h", label, link, value, errors));
+        check(summary[link] == totals, $sformatf("%s: link %0d summary %08h, expected %08h", label, link,
+                                                 summary[link], totals));
+        read(link, EVENTS, value);
+        check(value[7:0] == events, $sformatf("%s: link %0d events %02h, expected %02h", label, link, value[7:0],
+                                              events));
+    endtask
+
+    // A low stop bit on a line that stays low must not start a word, since
+    // a word starts only at a falling edge. Link 0 stays low 0.6 bit times
+    // past its stop bit, link 1 goes high at the end of it.
+    task automatic low_after_stop();
+        logic [15:0] sent;
+        sent = 16'h0033;
+        sent[7] = ~^sent;
+        quiet_reset();
+        fork
+            forced_word(0, sent, 1'b0, 0.6);
+            forced_word(1, sent, 1'b0);
+        join
+        wait_us(25.0);
+        for (int l = 0; l < 2; l++)
+            expect_counts(l, 32'h0000_0001, 32'h0001_0000, 8'h01, "stop bit low then line low");
+    endtask
+
+    // Several bit times of low line after a bad stop bit give one framing
+    // error, and a good word after the line has been high is taken.
+    task automatic long_low_after_stop();
+        logic [15:0] sent, good;
+        logic [31:0] value;
+        sent = 16'h0033;
+        sent[7] = ~^sent;
+        good = ready_word(8'h5A);
+        quiet_reset();
+        fork
+            forced_word(0, sent, 1'b0, 3.5);
+            forced_word(1, sent, 1'b0, 7.25);
+        join
+        wait_us(30.0);
+        for (int l = 0; l < 2; l++) begin
+            expect_counts(l, 32'h0000_0001, 32'h0001_0000, 8'h01, "long low line");
+            read(l, WORDS, value);
+            check(value == 0, $sformatf("long low line: link %0d WORDS %0d, expected 0", l, value));
+        end
+        fork
+            forced_word(0, good, 1'b1);
+            forced_word(1, good, 1'b1);
+        join
+        wait_us(5.0);
+        for (int l = 0; l < 2; l++) begin
+            expect_counts(l, 32'h0000_0001, {8'd1, 8'd1, good}, 8'h01, "good word after the long low line");
+            read(l, WORDS, value);
+            check(value == 1, $sformatf("good word after the long low line: link %0d WORDS %0d, expected 1", l,
+                                        value));
+            expect_state(l, good, 1'b1, 1'b0, 1'b0, "good word after the long low line");
+        end
+    endtask
+
     initial begin
         release_resets();
         reset_and_silence();
@@ -443,6 +537,8 @@ module tb_link_status;
         stopped_sclk();
         bit_rate();
         clear_race();
+        low_after_stop();
+        long_low_after_stop();
         $display("link_status: %0d passed, %0d failed", passed, failed);
         $finish;
     end
