@@ -308,15 +308,16 @@ module tb_link_status;
         device0.start(ready_word(8'h25));
     endtask
 
-    // A line held low gives framing errors and no valid word, a line held high no word at all.
+    // A line that falls and stays low gives one framing error and no valid
+    // word, and a line held high no word at all.
     task automatic stuck_lines();
         logic [31:0] earlier, later;
         read(0, ERRORS, earlier);
         device0.stop(1'b0);
         wait (status_lost[0] === 1'b1);
         read(0, ERRORS, later);
-        check(later[15:0] - earlier[15:0] >= 15, $sformatf("line held low: %0d framing errors while lost",
-                                                          later[15:0] - earlier[15:0]));
+        check(later[15:0] - earlier[15:0] == 1,
+              $sformatf("line held low: %0d framing errors while lost, expected 1", later[15:0] - earlier[15:0]));
         device0.start(ready_word(8'h26));
         wait (status_lost[0] === 1'b0);
         device1.stop(1'b1);
@@ -431,7 +432,6 @@ module tb_link_status;
         end
         device0.start(ready_word(8'h2A));
     endtask
-
 
     // One word driven on a forced line. A low stop bit leaves the line low
     // for low_after more bit times before it goes back to idle.
