@@ -493,7 +493,8 @@ board models as the top-level bench.
        within 1 us and 5 cycles of the stop bit, two missing words at the
        slowest interval without a loss and three with one, faults by state,
        parity and framing errors, alarms and reports, lines held low and
-       high, a link reset after an odd number of words and errors, a
+       high, a low stop bit followed by a line that stays low (one framing
+       error and no word until the next falling edge), a link reset after an odd number of words and errors, a
        stopped sclk, words 2 % fast and slow, an event clear in the cycle
        of the event and one cycle after it, and a write in the first cycle
        after reset.
@@ -510,7 +511,7 @@ Unit           Specification checks  Review checks           Planted fault
 flash_updater  635 passed            2 passed, 2 missed      caught, 30 failed
                                      (rows 1 and 3)
 mdio_master    65 passed             1 missed (row 2)        caught, 5 failed
-link_status    90 passed             none                    caught, 2 failed
+link_status    132 passed            none                    caught, 2 failed
 =============  ====================  ======================  ===================
 
 Each bench takes under 5 s to run and about 20 s to build.
