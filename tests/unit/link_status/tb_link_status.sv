@@ -312,6 +312,8 @@ module tb_link_status;
     // word, and a line held high no word at all.
     task automatic stuck_lines();
         logic [31:0] earlier, later;
+        // the receiver is back from the bad words' quiet wait
+        wait_us(100.0);
         read(0, ERRORS, earlier);
         device0.stop(1'b0);
         wait (status_lost[0] === 1'b1);
