@@ -2423,3 +2423,279 @@ the read pipeline's copy, with a select copy per byte, legalised on all four
 seeds of 73755ec, and sclk_left and sclk_right met with 0.71 to 2.06 ns to
 spare. Row 14: make control-sets counts 48 on 73755ec and 47 after the tx
 logic fixes.
+
+Review of the status break, the framer write port and the floor offer
+---------------------------------------------------------------------
+
+Three changes were reviewed together. The status receiver gets a BREAK
+state after a low stop bit and returns to IDLE only once the synchronized
+line is high. The framer keeps dp_reset on its write enable alone, and its
+buffer, address and data registers lose their reset. The growth floor is
+read from the lane's settings table when the correlation engine reports a
+matrix done, is kept per matrix store half and travels in the offer
+word, which grows from 12 to 28 bits. We read the specification (link
+status, resets of one domain), the clock plan (crossings and resets) and
+the RTL named in each table, and worked the cases by hand. We then applied
+the three changes to a copy of the tree outside the repository, where lint
+passed, and ran two new unit benches, tests/unit/status_break and
+tests/unit/floor_offer, together with the link_status board bench and the
+correlation_engine unit bench. Nothing was synthesized, placed or routed,
+and the top-level runs and the four-state run were not repeated on the
+changed RTL. Both new benches are in make smoke, and both fail there
+until the RTL changes. status_break fails on the present receiver and on
+the changed one (row 2 below), and floor_offer needs the done_floor and
+problem_floor ports, so it does not build on the present matrix store.
+
+Status receiver
+~~~~~~~~~~~~~~~
+
+Today STOP goes back to IDLE whatever the line, and IDLE takes a low level
+as a start. A line that is still low after a stop bit therefore starts a
+word at once. status_break shows this on the present receiver, which fails
+8 of its 20 checks. The copy with BREAK fails one (row 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 38 7 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Present receiver. A word with a low stop bit from a device 2 % slow,
+       or a stop bit held low 0.6 bit longer, is followed by a start taken
+       on the low level, and the line's high tail reads as 0xFFFF with a
+       high stop bit. That is counted as a parity error and shown in 0x001E
+       as the last good word, though the device never sent it. A line held
+       low for 500 us gives 29 framing errors, one every 17.5 us.
+     - low
+     - The change. With BREAK each of these cases gives exactly one
+       framing error and no word, and the next word decodes.
+     - tests/unit/status_break, which fails these checks on the present
+       receiver and passes them on the changed copy
+   * - 2
+     - A line held low from outside while the device goes on sending, and
+       released inside a word. BREAK leaves at the rise, and the next
+       falling edge is a data bit. For the word 0x0901 released at its data
+       bit 8 the receiver reads 0xFFC2, which has odd parity and state 2, so
+       the link shows a device fault, counts it and sets the decisions
+       frame's fault bit until the device's next word, about 91 us later.
+       Over every ready word and release time inside a word, 77 % of
+       releases give a word with a high stop bit, 34 % a valid word and
+       18 % a fault. A word covers 18 % of the device's 100 us interval.
+     - medium
+     - Leave the break through QUIET instead of IDLE, so the line must be
+       high for 20 bit times, as after a link reset. A device's next start
+       comes at least 72 us after its previous stop (90 us interval, 18 us
+       word), so no word of a running device is lost. A copy of the
+       present receiver with STOP going to QUIET on a low stop bit passes
+       all 20 checks, and BREAK is then not needed.
+     - tests/unit/status_break (held line released inside a word), fails
+       on the changed copy and passes on the QUIET variant
+   * - 3
+     - A line stuck low. With BREAK it gives one framing error and then
+       none until it rises, so ERRORS stops counting and EVENTS bit 0 stays
+       clear once cleared. The loss still comes 350 us after the last
+       valid word, because link_status counts valid words only. The
+       link_status board bench expects at least 15 framing errors while the
+       status is lost and fails on the changed copy ("line held low: 1
+       framing errors while lost", 89 passed, 1 failed), and the review of
+       the board units above still states a framing error every 18 us.
+       After a link reset with the line low the receiver stays in QUIET and
+       reports nothing at all, today and after the change.
+     - low
+     - The link status section of the specification states that a line
+       held low gives one framing error and then none until it has been
+       high. The board bench's check becomes exactly one, in the same
+       commit as the RTL, since make board-units runs it in CI.
+     - tests/unit/status_break (line held low for 500 us) and the link
+       status board bench once its check is changed
+   * - 4
+     - A pulse high of one sclk period while in BREAK passes the line
+       synchronizer, BREAK moves to IDLE and the low that follows is a
+       falling edge. START finds the line low at mid-bit and a word of
+       zeros ends in a low stop bit, which is one more framing error and no
+       word. A glitch within half a bit of the line's final rise is
+       rejected by START.
+     - none
+     - None needed. With the QUIET exit of row 2 the glitch gives no error.
+     - tests/unit/status_break (two glitch cases)
+   * - 5
+     - A link reset during BREAK puts the receiver in QUIET. The reset
+       shows no word and no error on tx_clk, a word 10 us after the line
+       rises is not taken and the next one is.
+     - none
+     - None needed.
+     - tests/unit/status_break (link reset in a held line)
+
+Framer write port
+~~~~~~~~~~~~~~~~~
+
+The cases assume a lane reset while lane control writes buffer 1 and
+buffer 0 holds a finished slot that the framers have yet to send. The
+words of one link buffer are written exactly once per slot, 3,584 of
+them, and lane control reports a slot done only after its 7,168th word,
+so no word for buffer 0 is in flight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 38 7 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Present framer. dp_reset reaches write_buffer (and write_addr)
+       before write_en, and a dp_clk edge falls between the two arrivals
+       while a word for buffer 1 is registered. For that edge the bank
+       enable of buffer 0 is high, since write_en is still 1 and
+       write_buffer already 0, and one word of the queued frame is
+       overwritten. Any skew across an edge does it, so no bound on the
+       reset's spread helps.
+     - high
+     - The change. The buffer, address and data registers now change only
+       on clock edges.
+     - shown by reading. A per-flop reset skew cannot be set up in an RTL
+       simulation, and no bench was written
+   * - 2
+     - Changed framer, reset reaching lane control's flops before the
+       framer's write_en. For the framer to register write_en = 1 with
+       buffer 0, a word with tag 0 must come through. The tag, problem,
+       address and data travel in registers without reset (the solver's
+       problem register, setting_tag, solver_tag, lane control's head,
+       spare and weight_wr registers). In lane control the reset only
+       clears valid flags, ready and the round-robin turn, which can drop
+       genuine words but never make a tag. In the solver, queue_read and
+       queue_write leaving for 0 at different times can pop a stale queue
+       word with weight_valid still set, and its tag is looked up from the
+       problem register. That register names a problem of the finished
+       slot only while the solver is idle, and then both pointers are 0,
+       since every problem moves them by 256 words, a multiple of 32. So no
+       word for buffer 0 appears.
+     - none
+     - None for the RTL. The netlist check being written for the write
+       ports looks at each memory's own write registers, but the property
+       rests on the registers upstream as well, and on the 256-word
+       problem. The check should follow the select, address and data back
+       through lane control to the solver's problem register and fail on a
+       reset there.
+     - not yet built
+   * - 3
+     - Changed framer, write_en falling asynchronously just before a
+       dp_clk edge, inside the EBR's write enable setup. The addressed
+       word of buffer 1 may be written, kept or corrupted. Buffer 1's slot
+       is lost at the reset, and the next slot that takes the buffer
+       writes every word before its done, so the word is never sent. The
+       other bank enables stay low, because the buffer and address no
+       longer move.
+     - none
+     - None needed.
+     - shown by reading
+   * - 4
+     - Release. dp_reset leaves on a dp_clk edge and lane control's
+       weight_wr_en stays 0 until the first weight word of a slot accepted
+       after the 20,000-cycle guard, so the order in which the two write
+       enables leave reset does not matter. The plain registers hold stale
+       or, after power-up, unknown values while write_en is 0, and
+       0 && X is 0 in a four-state simulation.
+     - none
+     - None needed.
+     - lint on the changed copy. The four-state run was not repeated
+   * - 5
+     - Frames queued before the reset go out whole. Buffer 0 is not
+       written (row 2), the dp reset does not reach the sclk read side, and
+       the guard of 213 us exceeds a frame in flight and one pending per
+       framer (2 x 57.4 = 114.8 us). The change does not alter this.
+     - none
+     - None needed.
+     - the resets run's dp step checks the first buffer write after the
+       guard on the present RTL, with both buffers in the lanes. No run
+       has a lane reset while a finished frame waits, and none was rerun
+       on the changed RTL
+
+If a stale tag-0 word did appear in the solver (with a problem length
+that is not a multiple of 32 words, say), it would reach buffer 0 only if
+the framer's write_en saw the reset more than four dp_clk periods (42.7 ns)
+after the solver's queue pointers, since the word passes the solver's
+output, lane control's slice, its write register and the framer's write
+register before the EBR takes it. The spread of dp_reset's assertion is
+bounded only indirectly. The assertion travels the same net as the
+release, which nextpnr times on dp_clk, so on a seed that meets dp_clk
+every direct load sees the assertion within one period (10.67 ns) of the
+first, and loads behind a local copy such as the solver's reset_local
+within two. The solver's flops sit behind their copy, so they see the
+reset after the framer, which is the safe order. Nothing checks the
+assertion spread itself.
+
+Floor in the problem offer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 38 7 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Is the settings entry still the problem's own at matrix done? The
+       entry of problem q is written at its issue and rewritten only when
+       q + 7 is issued, which needs the channel half that q + 5 releases,
+       and that comes after q has left the solver. The matrix done of q
+       comes before its solve, so the dp_clk read at done returns q's
+       floor. The window is shorter than today's read at the offer.
+     - none
+     - None needed.
+     - by reading (lane.sv and the shared back-end review above)
+   * - 2
+     - Lane reset, dp reset or sel reset while a problem is offered and not
+       taken. A dp reset clears the source side and the destination drops
+       its pending word. A sel reset clears dst_data (floor 0) and the
+       store drops its halves. A problem already taken keeps the floor that
+       was registered with it. Later takes carry their own floors.
+     - none
+     - None needed.
+     - tests/unit/floor_offer (each reset while offered, then 20 takes)
+   * - 3
+     - Both halves finished on consecutive dp_clk cycles while the
+       selector waits. The floor is kept per half beside count and problem
+       and chosen by the same offer pointer into one held word, so each
+       half goes out with its own floor.
+     - none
+     - None needed.
+     - tests/unit/floor_offer, which also fails on a copy that sends the
+       other half's floor (1,723 failures)
+   * - 4
+     - The shared selector's pick. The floor and the problem id of a lane
+       come from the same dst_data, the same pick selects both, and the
+       selector registers both at the take. The floor follows its problem
+       as before.
+     - none
+     - None needed.
+     - by reading. shared_selector_smoke drives the floor itself and does
+       not see the change
+   * - 5
+     - Today the floor reaches floor_value from dp_clk table flops through
+       a mux indexed by problem_id, with no synchronizer. nextpnr names one
+       launching clock per net, so the crossing check may never see this
+       dp to sel path. After the change the 16 floor bits are held bits of
+       offer_cross, classified and bounded like the id (the toggle's least
+       delay plus two sel_clk periods, 26.7 ns).
+     - low
+     - The change.
+     - not checked on a routed report
+   * - 6
+     - The correlation_engine unit bench, channel_rebuild_smoke and the
+       netlist bench instantiate matrix_store by name and leave the new
+       done_floor input open. Verilator warns (PINMISSING), and the
+       correlation_engine bench still passes on the changed copy (17
+       passed), so these benches say nothing about the floor.
+     - low
+     - Connect done_floor in those benches with the RTL change.
+     - tests/unit/floor_offer is the floor's only check
