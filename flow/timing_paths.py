@@ -47,6 +47,7 @@ def register(cell):
 # name alone is not enough, because synthesis can name the chain's flops and
 # nets after the nets they drive.
 slacks = collections.defaultdict(list)
+everything = collections.defaultdict(list)
 asynchronous = 0
 
 
@@ -56,16 +57,19 @@ def synchronizer_input(net, end):
 
 for net in report["detailed_net_timings"]:
     for end in net["endpoints"]:
+        match = re.match(r"posedge (.+)$", end["event"])
+        known = match and match.group(1) in period
+        if known:
+            clock = match.group(1)
+            port = re.sub(r"\d+$", "", end["port"])
+            slack = period[clock] - end["delay"][1] - SETUP.get(port, 0.0)
+            if net["event"] == end["event"]:
+                everything[clock].append(slack)
         if synchronizer_input(net, end):
             asynchronous += 1
             continue
-        match = re.match(r"posedge (.+)$", end["event"])
-        if not match or match.group(1) not in period:
-            continue
-        clock = match.group(1)
-        port = re.sub(r"\d+$", "", end["port"])
-        slack = period[clock] - end["delay"][1] - SETUP.get(port, 0.0)
-        slacks[clock].append((slack, end["cell"], end["port"], net["driver"]))
+        if known:
+            slacks[clock].append((slack, end["cell"], end["port"], net["driver"]))
 
 print(f"{asynchronous} reset synchronizer inputs left out (asynchronous assert)")
 status = 0
@@ -82,16 +86,20 @@ for clock in sorted(period):
     worst = rows[0][0]
     note = f"report {reported:.3f} ns" if reported is not None else "no report path"
     print(f"== {clock}: period {period[clock]:.3f} ns, worst slack {worst:.3f} ns ({note})")
-    # A worst slack above the report's means endpoints were missed. Below it
-    # by up to the largest setup time, the setup taken for the endpoint's port
-    # is larger than nextpnr's (the EBR's varies with its width), which only
-    # lists a few more endpoints as failing; further below, the report was
-    # misread.
-    if reported is not None and (worst > reported + 0.05 or worst < reported - 0.4):
-        print(f"timing_paths: {clock}: worst slack {worst:.3f} ns differs from the report's {reported:.3f} ns")
+    # The report's path of the clock to itself is compared with the worst of
+    # every endpoint launched on that clock, the left-out reset synchronizer
+    # inputs included, because in a domain with few
+    # registers nextpnr's critical path can end at one of them. A worst slack
+    # above the report's means endpoints were missed. Below it by up to the
+    # largest setup time, the setup taken for the endpoint's port is larger
+    # than nextpnr's (the EBR's varies with its width), which only lists a few
+    # more endpoints as failing; further below, the report was misread.
+    compared = min(everything[clock], default=worst)
+    if reported is not None and (compared > reported + 0.05 or compared < reported - 0.4):
+        print(f"timing_paths: {clock}: worst slack {compared:.3f} ns differs from the report's {reported:.3f} ns")
         status = 1
-    elif reported is not None and worst < reported - 0.05:
-        print(f"   the setup taken here is {reported - worst:.3f} ns above nextpnr's for the worst endpoint")
+    elif reported is not None and compared < reported - 0.05:
+        print(f"   the setup taken here is {reported - compared:.3f} ns above nextpnr's for the worst endpoint")
     failing = [row for row in rows if row[0] < 0]
     print(f"   {len(failing)} failing endpoints of {len(rows)}")
     groups = collections.defaultdict(lambda: [0, 0.0, ""])

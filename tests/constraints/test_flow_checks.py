@@ -403,6 +403,19 @@ def test_paths_leave_out_unclocked_reset_chain_input(tmp_path):
     assert "worst slack -1.000 ns" in output
 
 
+def test_paths_compare_the_report_with_a_same_clock_reset_chain_input(tmp_path):
+    # the fallback image's dp_clk holds only reset chains, so nextpnr's
+    # critical path ends at a chain's reset pin launched on dp_clk itself
+    content = endpoint_report(3.0, 5.0)
+    content["detailed_net_timings"].append(
+        tx_endpoint("clocks.dp_group_sync.async_reset", "clocks.dp_group_sync.async_reset_LUT4_Z",
+                    "clocks.dp_group_sync.reset_TRELLIS_FF_Q", "LSR", [4.5, 4.644]))
+    code, output = run(PATHS, write(tmp_path, "r.json", content))
+    assert code == 0, output
+    assert "1 reset synchronizer inputs left out" in output
+    assert "worst slack 5.000 ns" in output
+
+
 def test_paths_keep_reset_pin_of_ordinary_flop(tmp_path):
     content = endpoint_report(9.0, 9.0)
     content["detailed_net_timings"].append(
