@@ -1157,15 +1157,15 @@ Command write to chip select low       17
 Chip select low to first rising edge   2
 One byte                               32
 Last falling edge to chip select high  1
-Chip select high between two SPI       16
+Chip select high between two SPI       17
 commands
 Last falling edge to busy clear        17
 =====================================  =====================================
 
 A whole command without the flash's own busy time therefore takes
-34 + 32 B cycles for an SPI command of B bytes, plus 17 + 32 for the write
-enable of ERASE and PROGRAM, plus 81 cycles for every status read. READ
-takes 290 cycles (2.3 us), a PROGRAM of 64 words 8,403 cycles plus 81 for
+34 + 32 B cycles for an SPI command of B bytes, plus 18 + 32 for the write
+enable of ERASE and PROGRAM, plus 82 cycles for every status read. READ
+takes 290 cycles (2.3 us), a PROGRAM of 64 words 8,404 cycles plus 82 for
 each status read (67 us plus the flash's page program time), and a CHECK of L
 bytes 34 + 32 (4 + L) cycles, which is 1.07 s for the whole 4 MiB region.
 
@@ -1175,7 +1175,7 @@ tx_clk cycles from the end of the page program or sector erase command:
 The status reads after a reset use the erase bound, counted from the end of
 the reset, because the operation that the reset cut is not known. A status
 read that ends past the bound and still shows busy ends the command. Busy
-clears within 81 cycles of the bound, FLASH_STATUS bit 4 is set until the
+clears within 82 cycles of the bound, FLASH_STATUS bit 4 is set until the
 next command is taken, the match flag is cleared and FLASH_TIMEOUTS counts
 one. With no flash fitted, MISO rests high on its pull-up and every status
 read returns busy, so ERASE ends in a time-out after 3 s, PROGRAM after 5
