@@ -342,12 +342,12 @@ value. "Boundary" means at the link sequencer's next slot boundary.
      - RW
      - 0
      - Boundary.
-   * - 0x0100 to 0x0106
+   * - 0x0100 to 0x0107
      - FLASH
      - RW, RO
      - 0
      - At once. Registers, commands and refusals are in the
-       specification's flash update section. 0x0107 to 0x010F are
+       specification's flash update section. 0x0108 to 0x010F are
        unmapped.
    * - 0x0110 to 0x0112
      - PHY management
