@@ -399,11 +399,16 @@ dp, sel    The slots in the lanes are lost whole, with no decisions frame and
            next acceptance, because the commit stays pending until the copy
            ends. The lanes write no link buffer until a guard time of
            20,000 dp_clk cycles (213 us, longer than two frames) has passed,
-           so frames queued before the reset go out whole. At the end of the
-           guard time every candidate buffer is announced free to the
-           receive side, which ignores an announcement for a buffer it
-           already holds. The same announcement follows an rx reset, for
-           every buffer that the lanes do not hold.
+           so frames queued before the reset go out whole. The guard time
+           holds back only these link buffer writes. The receive side frees
+           the candidate buffers of the lost slots as soon as it sees the
+           lane reset begin, and takes requests as soon as it is out of its
+           own reset (a request 30 us after power-on is taken and decided).
+           A slot that closes during the reset or the guard time stays
+           offered and goes to the lanes when they start. After an rx reset
+           every candidate buffer that the lanes do not hold is announced
+           free to the receive side, which ignores an announcement for a
+           buffer it already holds.
 tim        Slot counting stops and the reference is flagged lost. Recovery
            follows the rules above once tim_clk and PPS are good.
 sclk       The link stops sending. On leaving reset it sends the abort word
