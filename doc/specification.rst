@@ -187,10 +187,11 @@ A frame body may be longer than its header requires only by the padding that
 brings a short frame up to the 64-byte minimum. Requests with a count of zero
 and register frames of up to four operations are padded in this way.
 
-The image answers every frame to the source address of the last good frame
-it received, from its own address in MAC_HIGH and MAC_LOW (reset value
-02:00:00:00:00:01). It accepts frames sent to its own address or to the
-broadcast address.
+A register response goes to the source of its register frame, and decisions
+frames go to the source of the last request whose candidates were written,
+or to the broadcast address before the first. The image sends from its own
+address in MAC_HIGH and MAC_LOW (reset value 02:00:00:00:00:01), and accepts
+frames sent to its own address or to the broadcast address.
 
 The decisions frame (type 0x81) carries the target slot and, for p = 0 to 27,
 a 42-byte problem record: K (1), flags (1), the candidate indices of layers 0
