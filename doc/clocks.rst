@@ -407,7 +407,7 @@ dp_reset           dp_clk       as tx_reset, CONTROL bit 1 (lane reset), sel_res
                                 request                                                six after sel's
 sel_reset          sel_clk      as tx_reset, CONTROL bit 1 (lane reset), dp_reset's    three sel_clk cycles after its own
                                 request                                                request, six after dp's
-rx_reset           rx_clk       as tx_reset, loss of rx_clk or of the PHY link,        after a run of good rx_clk toggles seen on
+rx_reset           rx_clk       as tx_reset, loss of rx_clk,                           after a run of good rx_clk toggles seen on
                                 CONTROL bit 0 (rx reset)                               tx_clk, then reset_sync on rx_clk
 tim_reset          tim_clk      as tx_reset, loss of tim_clk, CONTROL bit 3            after a run of good tim_clk toggles seen
                                 (tim reset)                                            on tx_clk, then reset_sync on tim_clk

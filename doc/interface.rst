@@ -757,9 +757,10 @@ before a waiting register response.
        and slot frames go on unchanged. A PHY register write that takes the
        link down (a PHY soft reset, a restart of auto-negotiation, another
        speed) and a PHY reset through PHY_CONTROL bit 0 both stop the RGMII
-       link. Frames on the line are then lost, the receive side is reset as
-       for a loss of rx_clk or of the PHY link, and the DU must wait for the
-       link before it sends again.
+       link. Frames on the line are then lost. A frame cut while rx_clk
+       runs fails the FCS or length check and is counted (0x0011 or 0x0012)
+       and dropped, and the receive side is reset only if rx_clk stops. The
+       DU must wait for the link before it sends again.
    * - A PHY reset through PHY_CONTROL bit 0 while a management frame is
        in flight
      - The frame runs to its end on MDC and MDIO. A PHY held in reset does
