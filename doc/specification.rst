@@ -209,8 +209,9 @@ are sent in this order:
 Part           Words        Content
 =============  ===========  ===============================================
 Sync           2            0x1ACF, 0xFC1D
-Header         4            target slot; frame sequence; flags; payload
-                            length in words
+Header         4            target slot; frame sequence (the first frame
+                            after the framer's reset carries 1); flags;
+                            payload length in words
 Payload        length       weights, each as I then Q
 CRC            2            CRC-32 high half, low half
 =============  ===========  ===============================================

@@ -268,7 +268,8 @@ stream. The CRC-32 (as zlib.crc32, each word high byte first over header and
 payload) is added in the last stage, with each word's share of the update
 taken a stage ahead. No sclk path has more than three LUT levels. The header
 carries the target slot, a frame sequence number that counts every frame
-started since the framer's reset, the flags and the payload length.
+started since the framer's reset, the flags and the payload length. The
+first frame after the framer's reset carries 1.
 
 ================  =============================================================
 Command           Framer action
