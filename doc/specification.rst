@@ -227,8 +227,11 @@ link port q = 0 to 15, the I word then the Q word. Link 0 carries ports 0 to
 7,176 words, or 57.4 us.
 
 A fallback frame carries 32 payload words, the 16 weights of the fallback
-beam of that link, with flags fallback and cancel set. The device applies it
-at once and drops any slot frame it has queued. The fallback frame that
+beam of that link, with flags fallback and cancel set. It carries the
+sequencer's current slot number in its target slot word (the slot that its
+boundary begins, or the slot in which a fault, force or link reset commands
+it, and 0 after reset until the first boundary). The device applies it at
+once and drops any slot frame it has queued. The fallback frame that
 follows a reference fault is sent twice, back to back, so that one bit error
 cannot hide the mark.
 
