@@ -397,7 +397,8 @@ at once. The domain leaves reset a few cycles of its own clock later, and
 what the reset does to traffic in flight is in the specification's resets of
 one domain. Writing 1 to force fallback aborts the frames in flight and sends
 the fallback frame on both links, as a reference fault does but without the
-reference fault flag. Writing 0 leaves fallback at the first slot boundary
+reference fault flag. While the links are already in fallback, writing 1
+changes no frame. Writing 0 leaves fallback at the first slot boundary
 after the write at which the reference is good.
 
 The flash reset bit is a one-cycle pulse on tx_clk into the flash updater's
