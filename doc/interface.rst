@@ -452,8 +452,12 @@ lane codebooks when they next accept a slot, before that slot's first
 rebuild. The copy takes 2,048 dp_clk cycles (21.8 us). From the commit
 operation until the copy has ended, CODEBOOK_COMMIT bit 0 and STATUS bit 6
 read 1 and every staging write is refused. Writing 0 to CODEBOOK_COMMIT has
-no effect, and a pending commit cannot be withdrawn. With no traffic the
-commit stays pending until the next slot is accepted.
+no effect, and a pending commit cannot be withdrawn. A CODEBOOK_COMMIT write
+of 1 while a commit is pending is answered with status 0 and changes
+nothing. The one exception is a write in the tx_clk cycle in which the end
+of the copy arrives, which commits again, so the lanes copy the same staging
+contents once more at their next acceptance. With no traffic the commit
+stays pending until the next slot is accepted.
 
 TIME
 ~~~~
