@@ -233,7 +233,8 @@ boundary begins, or the slot in which a fault, force or link reset commands
 it, and 0 after reset until the first boundary). The device applies it at
 once and drops any slot frame it has queued. The fallback frame that
 follows a reference fault is sent twice, back to back, so that one bit error
-cannot hide the mark.
+cannot hide the mark. A fallback command that comes during the second copy
+aborts it, and its own frame follows.
 
 While a frame's payload is being sent the word 0x8000 marks an abort: the
 receiver drops the frame and hunts for sync. The abort word is sent twice. A

@@ -155,9 +155,13 @@ follows a few cycles later. A framer
 in the payload of a slot frame puts two abort words (0x8000) into it at once.
 A framer in a header finishes the header and puts the two abort words where
 the payload would start, and one in a CRC lets the CRC finish. The framer then
-sends the fallback frame twice, with one idle word between. A fallback frame carries the link's 16 fallback weights, I then Q,
-with flags fallback and cancel, and reference fault while the reference is
-bad. At every later flywheel boundary the fallback frame goes out once.
+sends the fallback frame twice, with one idle word between. A fallback frame
+carries the link's 16 fallback weights, I then Q, with flags fallback and
+cancel, and reference fault while the reference is bad. When a slot
+boundary's fallback command comes while the second copy is being sent, the
+framer aborts that copy with the two abort words and sends the boundary's
+frame one idle word later. At every later flywheel boundary the fallback
+frame goes out once.
 
 Timeline of a missing PPS, from the smoke test with short slots:
 
