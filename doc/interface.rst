@@ -587,9 +587,10 @@ Address  Counts
          the sequencer commands the frame, whether or not the frame is
          later cut
 0x0019   reference faults (reference good falling, whatever the cause)
-0x001A   recovery PPS accepted
+0x001A   recovery PPS accepted (the first lock after reset counts too)
 0x001B   returns from fallback to weights on both links, after a
-         reference fault, a forced fallback or a link reset
+         reference fault, a forced fallback or a link reset (the first
+         lock after reset counts too)
 0x001C   finished slots whose frame was never commanded, because fallback
          was active (a link reset included) or their target slot had begun
 0x001D   slots lost to a lane reset, records with a bad problem number,
