@@ -342,12 +342,12 @@ value. "Boundary" means at the link sequencer's next slot boundary.
      - RW
      - 0
      - Boundary.
-   * - 0x0100 to 0x0106
+   * - 0x0100 to 0x0107
      - FLASH
      - RW, RO
      - 0
      - At once. Registers, commands and refusals are in the
-       specification's flash update section. 0x0107 to 0x010F are
+       specification's flash update section. 0x0108 to 0x010F are
        unmapped.
    * - 0x0110 to 0x0112
      - PHY management
@@ -397,7 +397,8 @@ at once. The domain leaves reset a few cycles of its own clock later, and
 what the reset does to traffic in flight is in the specification's resets of
 one domain. Writing 1 to force fallback aborts the frames in flight and sends
 the fallback frame on both links, as a reference fault does but without the
-reference fault flag. Writing 0 leaves fallback at the first slot boundary
+reference fault flag. While the links are already in fallback, writing 1
+changes no frame. Writing 0 leaves fallback at the first slot boundary
 after the write at which the reference is good.
 
 The flash reset bit is a one-cycle pulse on tx_clk into the flash updater's
@@ -451,8 +452,12 @@ lane codebooks when they next accept a slot, before that slot's first
 rebuild. The copy takes 2,048 dp_clk cycles (21.8 us). From the commit
 operation until the copy has ended, CODEBOOK_COMMIT bit 0 and STATUS bit 6
 read 1 and every staging write is refused. Writing 0 to CODEBOOK_COMMIT has
-no effect, and a pending commit cannot be withdrawn. With no traffic the
-commit stays pending until the next slot is accepted.
+no effect, and a pending commit cannot be withdrawn. A CODEBOOK_COMMIT write
+of 1 while a commit is pending is answered with status 0 and changes
+nothing. The one exception is a write in the tx_clk cycle in which the end
+of the copy arrives, which commits again, so the lanes copy the same staging
+contents once more at their next acceptance. With no traffic the commit
+stays pending until the next slot is accepted.
 
 TIME
 ~~~~
@@ -582,9 +587,10 @@ Address  Counts
          the sequencer commands the frame, whether or not the frame is
          later cut
 0x0019   reference faults (reference good falling, whatever the cause)
-0x001A   recovery PPS accepted
+0x001A   recovery PPS accepted (the first lock after reset counts too)
 0x001B   returns from fallback to weights on both links, after a
-         reference fault, a forced fallback or a link reset
+         reference fault, a forced fallback or a link reset (the first
+         lock after reset counts too)
 0x001C   finished slots whose frame was never commanded, because fallback
          was active (a link reset included) or their target slot had begun
 0x001D   slots lost to a lane reset, records with a bad problem number,
@@ -757,9 +763,10 @@ before a waiting register response.
        and slot frames go on unchanged. A PHY register write that takes the
        link down (a PHY soft reset, a restart of auto-negotiation, another
        speed) and a PHY reset through PHY_CONTROL bit 0 both stop the RGMII
-       link. Frames on the line are then lost, the receive side is reset as
-       for a loss of rx_clk or of the PHY link, and the DU must wait for the
-       link before it sends again.
+       link. Frames on the line are then lost. A frame cut while rx_clk
+       runs fails the FCS or length check and is counted (0x0011 or 0x0012)
+       and dropped, and the receive side is reset only if rx_clk stops. The
+       DU must wait for the link before it sends again.
    * - A PHY reset through PHY_CONTROL bit 0 while a management frame is
        in flight
      - The frame runs to its end on MDC and MDIO. A PHY held in reset does

@@ -187,10 +187,11 @@ A frame body may be longer than its header requires only by the padding that
 brings a short frame up to the 64-byte minimum. Requests with a count of zero
 and register frames of up to four operations are padded in this way.
 
-The image answers every frame to the source address of the last good frame
-it received, from its own address in MAC_HIGH and MAC_LOW (reset value
-02:00:00:00:00:01). It accepts frames sent to its own address or to the
-broadcast address.
+A register response goes to the source of its register frame, and decisions
+frames go to the source of the last request whose candidates were written,
+or to the broadcast address before the first. The image sends from its own
+address in MAC_HIGH and MAC_LOW (reset value 02:00:00:00:00:01), and accepts
+frames sent to its own address or to the broadcast address.
 
 The decisions frame (type 0x81) carries the target slot and, for p = 0 to 27,
 a 42-byte problem record: K (1), flags (1), the candidate indices of layers 0
@@ -208,8 +209,9 @@ are sent in this order:
 Part           Words        Content
 =============  ===========  ===============================================
 Sync           2            0x1ACF, 0xFC1D
-Header         4            target slot; frame sequence; flags; payload
-                            length in words
+Header         4            target slot; frame sequence (the first frame
+                            after the framer's reset carries 1); flags;
+                            payload length in words
 Payload        length       weights, each as I then Q
 CRC            2            CRC-32 high half, low half
 =============  ===========  ===============================================
@@ -225,10 +227,14 @@ link port q = 0 to 15, the I word then the Q word. Link 0 carries ports 0 to
 7,176 words, or 57.4 us.
 
 A fallback frame carries 32 payload words, the 16 weights of the fallback
-beam of that link, with flags fallback and cancel set. The device applies it
-at once and drops any slot frame it has queued. The fallback frame that
+beam of that link, with flags fallback and cancel set. It carries the
+sequencer's current slot number in its target slot word (the slot that its
+boundary begins, or the slot in which a fault, force or link reset commands
+it, and 0 after reset until the first boundary). The device applies it at
+once and drops any slot frame it has queued. The fallback frame that
 follows a reference fault is sent twice, back to back, so that one bit error
-cannot hide the mark.
+cannot hide the mark. A fallback command that comes during the second copy
+aborts it, and its own frame follows.
 
 While a frame's payload is being sent the word 0x8000 marks an abort: the
 receiver drops the frame and hunts for sync. The abort word is sent twice. A
@@ -399,11 +405,16 @@ dp, sel    The slots in the lanes are lost whole, with no decisions frame and
            next acceptance, because the commit stays pending until the copy
            ends. The lanes write no link buffer until a guard time of
            20,000 dp_clk cycles (213 us, longer than two frames) has passed,
-           so frames queued before the reset go out whole. At the end of the
-           guard time every candidate buffer is announced free to the
-           receive side, which ignores an announcement for a buffer it
-           already holds. The same announcement follows an rx reset, for
-           every buffer that the lanes do not hold.
+           so frames queued before the reset go out whole. The guard time
+           holds back only these link buffer writes. The receive side frees
+           the candidate buffers of the lost slots as soon as it sees the
+           lane reset begin, and takes requests as soon as it is out of its
+           own reset (a request 30 us after power-on is taken and decided).
+           A slot that closes during the reset or the guard time stays
+           offered and goes to the lanes when they start. After an rx reset
+           every candidate buffer that the lanes do not hold is announced
+           free to the receive side, which ignores an announcement for a
+           buffer it already holds.
 tim        Slot counting stops and the reference is flagged lost. Recovery
            follows the rules above once tim_clk and PPS are good.
 sclk       The link stops sending. On leaving reset it sends the abort word
@@ -1157,15 +1168,15 @@ Command write to chip select low       17
 Chip select low to first rising edge   2
 One byte                               32
 Last falling edge to chip select high  1
-Chip select high between two SPI       16
+Chip select high between two SPI       17
 commands
 Last falling edge to busy clear        17
 =====================================  =====================================
 
 A whole command without the flash's own busy time therefore takes
-34 + 32 B cycles for an SPI command of B bytes, plus 17 + 32 for the write
-enable of ERASE and PROGRAM, plus 81 cycles for every status read. READ
-takes 290 cycles (2.3 us), a PROGRAM of 64 words 8,403 cycles plus 81 for
+34 + 32 B cycles for an SPI command of B bytes, plus 18 + 32 for the write
+enable of ERASE and PROGRAM, plus 82 cycles for every status read. READ
+takes 290 cycles (2.3 us), a PROGRAM of 64 words 8,404 cycles plus 82 for
 each status read (67 us plus the flash's page program time), and a CHECK of L
 bytes 34 + 32 (4 + L) cycles, which is 1.07 s for the whole 4 MiB region.
 
@@ -1175,7 +1186,7 @@ tx_clk cycles from the end of the page program or sector erase command:
 The status reads after a reset use the erase bound, counted from the end of
 the reset, because the operation that the reset cut is not known. A status
 read that ends past the bound and still shows busy ends the command. Busy
-clears within 81 cycles of the bound, FLASH_STATUS bit 4 is set until the
+clears within 82 cycles of the bound, FLASH_STATUS bit 4 is set until the
 next command is taken, the match flag is cleared and FLASH_TIMEOUTS counts
 one. With no flash fitted, MISO rests high on its pull-up and every status
 read returns busy, so ERASE ends in a time-out after 3 s, PROGRAM after 5

@@ -155,9 +155,13 @@ follows a few cycles later. A framer
 in the payload of a slot frame puts two abort words (0x8000) into it at once.
 A framer in a header finishes the header and puts the two abort words where
 the payload would start, and one in a CRC lets the CRC finish. The framer then
-sends the fallback frame twice, with one idle word between. A fallback frame carries the link's 16 fallback weights, I then Q,
-with flags fallback and cancel, and reference fault while the reference is
-bad. At every later flywheel boundary the fallback frame goes out once.
+sends the fallback frame twice, with one idle word between. A fallback frame
+carries the link's 16 fallback weights, I then Q, with flags fallback and
+cancel, and reference fault while the reference is bad. When a slot
+boundary's fallback command comes while the second copy is being sent, the
+framer aborts that copy with the two abort words and sends the boundary's
+frame one idle word later. At every later flywheel boundary the fallback
+frame goes out once.
 
 Timeline of a missing PPS, from the smoke test with short slots:
 
@@ -268,7 +272,8 @@ stream. The CRC-32 (as zlib.crc32, each word high byte first over header and
 payload) is added in the last stage, with each word's share of the update
 taken a stage ahead. No sclk path has more than three LUT levels. The header
 carries the target slot, a frame sequence number that counts every frame
-started since the framer's reset, the flags and the payload length.
+started since the framer's reset, the flags and the payload length. The
+first frame after the framer's reset carries 1.
 
 ================  =============================================================
 Command           Framer action
