@@ -316,6 +316,8 @@ dual-clock FIFO read data            LUT RAM read data into the read side's flop
 reset assertion                      async_reset into the flops of a reset_sync         spread of one launch over one destination
                                                                                         period
 serializer reset                     link_phy gear_reset into the ODDRX2F cells         four tx_clk periods (32 ns)
+fallback weights                     tx_clk-launched net from a framer's ring load      command toggle's least delay plus two
+                                     multiplexer into its ring                          sclk periods
 ===================================  =================================================  ==============================================
 
 The synchronizer bound keeps the order of two levels launched in one

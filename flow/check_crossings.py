@@ -7,8 +7,9 @@ delay (least and greatest). A net whose sink is captured on another clock
 than the one that launched it is a crossing net. Each must end at the first
 flip-flop of a synchronizer or a reset synchronizer, carry the held word of a
 handshake or of a link status receiver, the read data of a dual-clock FIFO's
-LUT RAM, a lane's candidate valid flags or a link's serializer reset; anything
-else fails as unclassified.
+LUT RAM, a lane's candidate valid flags, a link's serializer reset or the
+fallback weights that a framer loads into its ring; anything else fails as
+unclassified.
 """
 import argparse
 import json
@@ -116,15 +117,18 @@ def classify(name, driver, sink, port, source, destination, driver_type):
     match = re.match(r"(.*\.lane_unit)\.", driver)
     if match and sink.startswith(match.group(1) + ".") and (source, destination) == ("rx", "dp"):
         return "buffer flags", match.group(1)
+    # The sequencer's fallback weights reach a framer's ring through its load
+    # multiplexer, so nextpnr names the net after a LUT of the framer.
+    match = re.match(r"(gen_link\[\d+\])\.framer\.", driver)
+    if match and sink.startswith(match.group(1) + ".framer.") and source == "tx" and destination.startswith("sclk"):
+        return "fallback weights", match.group(1) + ".command_cross"
     match = re.match(r"(.*_fifo)\.memory", driver)
     if match and driver_type in ("TRELLIS_COMB", "TRELLIS_RAMW", "LUT RAM"):
         return "fifo data", match.group(1)
     return None
 
 
-def check(report, table, domains=None):
-    if domains is not None:
-        table = [row for row in table if row[0] in domains and row[1] in domains]
+def check(report, table, absent=()):
     nets = report.get("detailed_net_timings")
     if not nets:
         return ["the report has no detailed_net_timings (nextpnr --detailed-timing-report)"], [], []
@@ -151,10 +155,6 @@ def check(report, table, domains=None):
                          source=source, destination=destination, least=least, greatest=greatest)
             if source.startswith("unknown") or destination.startswith("unknown"):
                 problems.append(f"crossing {net['net']} between unknown clocks {source} -> {destination}")
-                continue
-            if domains is not None and (source not in domains or destination not in domains):
-                problems.append(f"crossing {net['net']} {source} -> {destination} involves a clock that this "
-                                "image does not have")
                 continue
             if kind is None:
                 problems.append(f"unclassified crossing {source} -> {destination}: {net['driver']} -> "
@@ -185,12 +185,13 @@ def check(report, table, domains=None):
             groups.setdefault(entry["instance"], []).append(entry)
         if entry["kind"] == "reset":
             chains.setdefault((entry["net"], entry["destination"]), []).append(entry)
-        if entry["kind"] == "held":
+        if entry["kind"] in ("held", "fallback weights"):
+            label = "held word" if entry["kind"] == "held" else "fallback weights"
             toggle = toggles.get(entry["instance"])
             if toggle is None:
-                problems.append(f"held word {entry['net']} of {entry['instance']}: no request toggle found")
+                problems.append(f"{label} {entry['net']} of {entry['instance']}: no request toggle found")
             elif entry["greatest"] > toggle + 2 * bound_ns:
-                problems.append(f"held word {entry['net']} of {entry['instance']}: {entry['greatest']:.2f} ns, "
+                problems.append(f"{label} {entry['net']} of {entry['instance']}: {entry['greatest']:.2f} ns, "
                                 f"over the toggle's {toggle:.2f} ns plus two destination periods")
         if entry["kind"] == "status word":
             if entry["instance"] not in status_toggles:
@@ -250,7 +251,11 @@ def check(report, table, domains=None):
                 continue
             found = [entry for entry in crossings if entry["source"] == source
                      and entry["destination"] == destination and entry["kind"] in kinds]
-            if not found:
+            if (source, destination, cell) in absent:
+                if found:
+                    problems.append(f"crossing {source} -> {destination} ({cell}) is named absent but was found "
+                                    "in the routed design")
+            elif not found:
                 problems.append(f"listed crossing {source} -> {destination} ({cell}) not found "
                                 "in the routed design")
     listed = {(source, destination) for source, destination, _ in table}
@@ -267,15 +272,21 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--table", default="doc/clocks.rst")
     parser.add_argument("--list", action="store_true", help="print every crossing net")
-    parser.add_argument("--domains", nargs="+", choices=sorted(CLOCKS),
-                        help="the clock domains of this image; table rows between other domains are left out")
+    parser.add_argument("--absent", nargs="+", default=[], metavar="SOURCE:DESTINATION:CELL",
+                        help="listed crossings that this image does not build, each of which must not be found")
     args = parser.parse_args()
     try:
         report = json.load(open(args.report))
         table = read_table(args.table)
     except (OSError, ValueError) as error:
         sys.exit(f"check_crossings: {error}")
-    problems, crossings, spreads = check(report, table, set(args.domains) if args.domains else None)
+    absent = set()
+    for item in args.absent:
+        parts = tuple(item.split(":"))
+        if len(parts) != 3 or not any(row[:2] == parts[:2] and parts[2] in row[2] for row in table):
+            sys.exit(f"check_crossings: --absent {item} is not a crossing of the table")
+        absent.add(parts)
+    problems, crossings, spreads = check(report, table, absent)
     summary = {}
     for entry in crossings:
         key = (entry["source"], entry["destination"], entry["kind"])

@@ -11,9 +11,9 @@ mkdir -p "$out"
 
 # Without the lanes the image fills about a ninth of the die, so the
 # default placer and router need no floorplan. The sign-off checks are the
-# full image's, on the five clocks that this image has. A missed clock or a
-# hold violation makes nextpnr exit non-zero; the checks still run on what
-# it wrote, and the script fails with it.
+# full image's. A missed clock or a hold violation makes nextpnr exit
+# non-zero; the checks still run on what it wrote, and the script fails
+# with it.
 python3 flow/stage.py "pnr-fallback-seed$seed" --inputs "$netlist" constraints/mimo.lpf flow/pnr_fallback.sh \
     --outputs "$out/report.json" "$out/routed.json" "$out/mimo_top.config" -- \
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
@@ -31,11 +31,14 @@ python3 flow/check_constraints.py constraints/mimo.lpf --nextpnr-log "$out/nextp
     --netlist "$netlist" --routed "$out/routed.json"
 constraints_status=$?
 python3 flow/run_summary.py "$out/report.json" --log "$out/nextpnr.log" --routed "$out/routed.json" \
-    --png "$out/placement.png" --targets tx_clk rgmii_rxc tim_clk sclk_left sclk_right \
+    --png "$out/placement.png" --targets tx_clk rgmii_rxc tim_clk sclk_left sclk_right dp_clk sel_clk \
     | tee "$out/summary.txt"
 summary_status=${PIPESTATUS[0]}
+# the lanes' crossings, which this image does not build
 python3 flow/check_crossings.py "$out/report.json" --table doc/clocks.rst \
-    --domains rx tx tim sclk_left sclk_right | tee "$out/crossings.txt"
+    --absent rx:dp:candidate_store rx:dp:handshake_cross dp:sel:handshake_cross sel:dp:dc_fifo \
+        dp:tx:handshake_cross dp:tx:dc_fifo dp:tx:pulse_cross dp:tx:sync_bits tx:dp:handshake_cross \
+    | tee "$out/crossings.txt"
 crossings_status=${PIPESTATUS[0]}
 # the insertion delay of global 7 is the full image's assumed figure (doc/clocks.rst, Resets)
 python3 flow/check_globals.py --log "$out/nextpnr.log" --routed "$out/routed.json" \

@@ -170,14 +170,33 @@ def test_crossings_fail_on_unlisted_crossing(tmp_path):
     assert code == 1 and "not listed" in output, output
 
 
-def test_crossings_of_an_image_without_some_domains(tmp_path):
-    # the fallback image has no sel clock: the sel row is left out, and its nets are not expected
-    nets = good_nets()[:2]
-    arguments = ("--table", write(tmp_path, "t.rst", TABLE), "--domains", "rx", "dp", "tx")
-    code, output = run(CROSSINGS, write(tmp_path, "r.json", report(nets=nets)), *arguments)
+def test_crossings_of_an_image_without_some_cells(tmp_path):
+    # the fallback image builds no lanes: their crossings are named absent, and must then not be found
+    table = ("--table", write(tmp_path, "t.rst", TABLE))
+    code, output = run(CROSSINGS, write(tmp_path, "r.json", report(nets=good_nets()[:2])), *table,
+                       "--absent", "sel:dp:dc_fifo")
     assert code == 0, output
-    code, output = run(CROSSINGS, write(tmp_path, "r.json", report(nets=good_nets())), *arguments)
-    assert code == 1 and "a clock that this image does not have" in output, output
+    code, output = run(CROSSINGS, write(tmp_path, "r.json", report(nets=good_nets())), *table,
+                       "--absent", "sel:dp:dc_fifo")
+    assert code == 1 and "named absent but was found" in output, output
+    code, output = run(CROSSINGS, write(tmp_path, "r.json", report(nets=good_nets())), *table,
+                       "--absent", "dp:sel:dc_fifo")
+    assert code == 1 and "is not a crossing of the table" in output, output
+
+
+def test_crossings_fallback_weights(tmp_path):
+    # a framer's ring load, launched by the tx_clk copy and bounded like a held word by the command toggle
+    nets = good_nets() + [
+        net("link.request_toggle", "gen_link[0].command_cross.request_toggle_TRELLIS_FF_Q",
+            "gen_link[0].command_cross.request_sync.meta_TRELLIS_FF_Q", "tx", "sclk_left", 1.0, 1.2),
+        net("ring_load", "gen_link[0].framer.gen_ring[0].ring_turn_LUT4_D_Z_LUT4_Z_3",
+            "gen_link[0].framer.gen_ring[0].ring_turn_LUT4_D_Z_TRELLIS_FF_Q.DI", "tx", "sclk_left", 1.5, 3.2)]
+    table = table_with(("tx", "sclk_left", "handshake_cross"))
+    code, output = check_planted(tmp_path, nets, table)
+    assert code == 0 and "tx -> sclk_left fallback weights: 1 nets" in output, output
+    nets[-1]["endpoints"][0]["delay"] = [1.5, 17.1]
+    code, output = check_planted(tmp_path, nets, table)
+    assert code == 1 and "fallback weights ring_load" in output, output
 
 
 def test_crossings_fail_without_detailed_timing(tmp_path):
