@@ -390,6 +390,33 @@ the image takes it 16 ns before the next rise, which comes 400 ns after that
 one, so it has been stable for at least 84 ns, less the board's delays. The constraint test does not bound the routed
 delay of any crossing. The crossing check above does that on a routed run.
 
+Crossings through logic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr gives each net of its report one launching clock. When a foreign
+word meets local signals in a LUT before its first flop, the LUT's output is
+reported under the local clock, so the routed check cannot see that
+crossing. A dp_clk table read with a sel_clk address is an example.
+flow/check_cdc.py (``make cdc-netlist``) finds such crossings in the
+synthesized netlist. It gives every flop, EBR port, LUT RAM write port,
+registered multiplier and DDR cell the domain of the net on its clock pin
+and traces each data, enable and reset pin back through the combinational
+cells to the cells that launch it. LUT RAM read data counts as launched by
+the write clock, and it also depends on the read address.
+
+A crossing passes when one source flop drives the first flop of a
+synchronizer directly, or when it reaches the set input of a reset chain.
+The held word of a handshake or of a status receiver, the LUT RAM data of a
+dual-clock FIFO, the candidate valid flags and the serializer reset may pass
+local logic first, because each is stable whenever the destination uses it.
+Any other crossing fails unless the exception table in the script lists it
+with its reason. The fallback weights into the two framers' rings are the
+only exception. A ram_sdp or ebr_sdp block whose ports are on two clocks
+counts as a crossing between them, and every pair of domains found must be a
+row of the table above. Top-level inputs and PLL lock outputs belong to no
+domain, and the control inputs of the PLLs, ECLKSYNCB and CLKDIVF are not
+traced, so the check says nothing about them.
+
 Resets
 ------
 

@@ -515,6 +515,15 @@ link_status    90 passed             none                    caught, 2 failed
 
 Each bench takes under 5 s to run and about 20 s to build.
 
+Netlist checks
+--------------
+
+Three checks in ``make checks`` read the synthesized netlist: the
+floorplan's flip-flop count per unit (``make floorplan-check``), the I/O
+band's control sets (``make control-sets``) and every clock crossing, those
+through logic included (``make cdc-netlist``, described in the clock and
+reset plan under Clock crossings).
+
 Planted faults
 --------------
 
