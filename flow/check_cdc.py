@@ -318,7 +318,10 @@ class Netlist:
             return re.sub(r"\.\d+\.\d+$", "", cell_name)
         labels = self.labels(cell_name)
         tidy = [label for label in labels[1:] if not re.search(r"\$|_TRELLIS_FF|_LUT4|_CCU2C|_DO\d*\[", label)]
-        return min(tidy, key=len) if tidy else cell_name
+        if tidy:
+            return min(tidy, key=len)
+        # ABC names a flop without a name of its own after the nets around it
+        return re.sub(r"_(TRELLIS_FF|LUT4|CCU2C).*$", "", cell_name)
 
     def source_line(self, cell_name):
         """' (file:line)' of the RTL that made a cell, or nothing."""
