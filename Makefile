@@ -25,7 +25,7 @@ SMOKES := ebr_sdp ethernet_port_smoke link_framer_smoke timing_smoke shared_sele
           flash_updater_smoke link_status_smoke pulse_cross candidate_handover ethernet_fifo candidate_store \
           handshake_drop decision_builder reset_group core_loss cutoff_change link_abort_flip slot_cross fallback_copy
 
-.PHONY: test checks lint docs-check model-test constraints-test unit smoke planted-resets board-units top-short synth pack floorplan-check control-sets control-set-tiles mutants \
+.PHONY: test checks lint docs-check model-test constraints-test unit smoke planted-resets board-units top-short synth pack floorplan-check control-sets control-set-tiles write-ports mutants \
         netlist-correlation netlist-rebuild quality cases ooc pnr pnr-seeds long load latency reference settings resets board model clean \
         synth-fallback pnr-fallback flash-image
 
@@ -33,7 +33,7 @@ SMOKES := ebr_sdp ethernet_port_smoke link_framer_smoke timing_smoke shared_sele
 test:
 	$(MAKE) -j4 -O checks
 
-checks: lint docs-check model-test constraints-test unit smoke planted-resets board-units top-short synth pack floorplan-check control-sets mutants netlist-correlation netlist-rebuild
+checks: lint docs-check model-test constraints-test unit smoke planted-resets board-units top-short synth pack floorplan-check control-sets write-ports mutants netlist-correlation netlist-rebuild
 
 lint:
 	verilator --lint-only -Wall flow/lint.vlt $(RTL) $(ECP5_CELLS) -I$(ECP5_DIR) --top-module $(TOP)
@@ -118,6 +118,10 @@ BAND_CONTROL_SETS ?= 48
 
 control-sets: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) flow/check_control_sets.py $< --limit $(BAND_CONTROL_SETS)
+
+# asynchronously reset flip-flops behind the memories' write ports
+write-ports: $(BUILD)/synth/$(TOP).json
+	$(PYTHON) flow/check_write_ports.py $<
 
 # tiles that each region's flip-flop control sets need, against its tiles
 control-set-tiles: $(BUILD)/synth/$(TOP).json
