@@ -515,6 +515,101 @@ link_status    90 passed             none                    caught, 2 failed
 
 Each bench takes under 5 s to run and about 20 s to build.
 
+Memory write ports
+------------------
+
+A domain reset is asserted asynchronously and reaches its flip-flops over
+fabric routing, at different times and unrelated to the write clock. If it
+clears a write address, write data or buffer select while the write enable
+is still high, a memory takes a write at a partly cleared address with partly
+cleared data. Only the write enable of a memory whose contents outlive the
+reset may therefore take it, as in the candidate store.
+
+``make write-ports`` (flow/check_write_ports.py, in ``make checks``) reads the
+synthesized netlist and traces every DP16KD and TRELLIS_DPR16X4 write port
+back through LUT4, CCU2C, PFUMX and L6MUX21 cells to the TRELLIS_FF cells
+that feed it. A flip-flop with an asynchronous reset (LSR connected, SRMODE
+ASYNC) is a finding when it feeds an address or data pin. In the cones of the
+enable, chip select and byte enable pins it is a finding unless the port's
+write comes out 0 in a three-valued evaluation with that flip-flop at its
+reset value and every other input unknown. So write_en resetting to 0 passes,
+while a buffer select resetting to 0 fails on buffer 0's banks, which it
+leaves enabled. Local reset copies (flip-flops with a constant input) are
+followed to the domain reset. The check looks one flip-flop stage back only.
+A memory is excepted when the reset named in its row discards its whole
+contents, and the check fails on a finding outside the exceptions, on an
+exception that excuses nothing, on a netlist that is missing, unreadable or
+holds no memory, and on a DP16KD mode that it does not know.
+tests/constraints/test_write_ports.py runs it on small made-up netlists.
+
+On the netlist of 5a2c045's RTL (217 memory instances, 1,214 write
+ports) the check fails on 29 instances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Write clock
+     - Reset flip-flops in the cones
+     - Contents after that reset
+     - Result
+   * - Link framer weight buffers (2 x 14 DP16KD)
+     - dp_clk
+     - write_addr, write_data and write_buffer on dp_reset
+     - must last, frames queued before a lane reset go out whole
+     - fails
+   * - Codebook staging copy (4 DP16KD)
+     - tx_clk
+     - op_address and op_data on tx_reset, commit_pending in the enable
+     - must last while a commit is pending, since the lanes copy it after
+       the reset
+     - fails
+   * - Candidate store, lane codebooks, channel and matrix stores, flash
+       page
+     - rx_clk, dp_clk, tx_clk
+     - enable only, or none
+     - candidates and codebooks must last, the stores are lost with their
+       slots
+     - passes
+   * - Solver channel memory with the rsqrt seeds (4 DP16KD)
+     - dp_clk
+     - copy_write only
+     - seeds in words 0 to 95 are never written, and address bit 8 is tied
+       to 1 on the copy port
+     - passes
+   * - Selector seed ROM (2 DP16KD)
+     - none
+     - no write port
+     - never written
+     - passes
+   * - Lane working memories (solver, selector, correlation rows, rebuild
+       row, per-problem settings)
+     - dp_clk, sel_clk
+     - pointers and operands on dp_reset or sel_reset
+     - lost whole with the lanes' slots
+     - excepted
+   * - Group FIFOs (sel to dp) and the decision FIFO (dp to tx)
+     - sel_clk, dp_clk
+     - write pointers on sel_reset or dp_reset
+     - records and groups of lost slots are dropped
+     - excepted
+   * - Frame ring and its descriptors, parser queue, register FIFO
+     - rx_clk
+     - pointers and data on rx_reset
+     - dropped by an rx reset
+     - excepted
+   * - Counter bases, FALLBACK tables, response buffers, decision records
+     - tx_clk
+     - pointers and data on tx_reset
+     - read as zero behind written masks, or cleared with the bridge and the
+       decision builder
+     - excepted
+
+The exceptions and their reasons are listed in the script. For the check to
+pass, the framer's write address, data and buffer registers must lose their
+reset (write_en keeps it), and the staging copy's write must be stopped by a
+flip-flop that resets to 0, with op_address and op_data unreset.
+
 Planted faults
 --------------
 
