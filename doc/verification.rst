@@ -565,11 +565,11 @@ ports) the check fails on 29 instances:
        the reset
      - fails
    * - Candidate store, lane codebooks, channel and matrix stores, flash
-       page
-     - rx_clk, dp_clk, tx_clk
+       page, and the lane memories whose enable alone takes the reset
+       (energy, row and raw stores, solver buffer and gains)
+     - rx_clk, dp_clk, sel_clk, tx_clk
      - enable only, or none
-     - candidates and codebooks must last, the stores are lost with their
-       slots
+     - candidates and codebooks must last, the rest is lost with its slots
      - passes
    * - Solver channel memory with the rsqrt seeds (4 DP16KD)
      - dp_clk
