@@ -374,6 +374,15 @@ module register_bridge
     always_ff @(posedge clk)
         work_word <= buffer_read_data[work_half];
 
+    // The codebook staging copy is written from these, so they take no
+    // reset: a reset that cleared them before the write enable would write
+    // a wrong word into a codebook that a pending commit still copies.
+    always_ff @(posedge clk) begin
+        if (return_valid[2] && return_header[2])
+            op_address <= work_word[15:0];
+        if (return_valid[2] && !return_header[2])
+            op_data <= work_word[31:0];
+    end
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -418,11 +427,9 @@ module register_bridge
             op_read         <= 1'b0;
             op_peripheral   <= 1'b0;
             op_codebook     <= 1'b0;
-            op_address      <= '0;
             lookup_address  <= '0;
             op_low          <= 1'b0;
             op_table        <= 1'b0;
-            op_data         <= '0;
             op_index        <= '0;
             done_opcode     <= '0;
             done_address    <= '0;
@@ -487,7 +494,6 @@ module register_bridge
                 op_read    <= work_word[31:24] == OPCODE_READ;
                 op_peripheral <= work_word[15:8] == 8'h01;
                 op_codebook   <= work_word[15:11] == 5'b00010;
-                op_address <= work_word[15:0];
                 // The read stages take their own copy, loaded only for the
                 // addresses they serve, which halves op_address's load.
                 if (work_word[OP_LOW] || work_word[OP_TABLE])
@@ -496,9 +502,6 @@ module register_bridge
                 op_low     <= work_word[OP_LOW];
                 op_table   <= work_word[OP_TABLE];
             end
-            if (return_valid[2] && !return_header[2])
-                op_data <= work_word[31:0];
-
             if (execute_step) begin
                 done_opcode  <= op_opcode;
                 done_address <= op_address;
@@ -969,7 +972,12 @@ module register_bridge
             per_write_data  <= '0;
         end else begin
             write_strobe    <= return_valid[2] && !return_header[2] && op_write;
-            codebook_strobe <= return_valid[2] && !return_header[2] && op_write && op_codebook;
+            // The refusal during a pending commit is folded into the
+            // enable's own flop, so that a reset, which clears the enable,
+            // never leaves a write open. No write op comes in the cycle
+            // before, so commit_pending can only fall there.
+            codebook_strobe <= return_valid[2] && !return_header[2] && op_write && op_codebook
+                               && !(commit_pending && !codebook_copy_done);
 
             // Peripheral window. The bus leaves from registers of its own,
             // loaded only for the window, so they are not merged with
@@ -1079,7 +1087,7 @@ module register_bridge
 
     // codebook staging copy
     ram_sdp #(.WIDTH(32), .DEPTH(2048)) codebook (
-        .wr_clk(clk), .wr_en(codebook_strobe && !commit_pending),
+        .wr_clk(clk), .wr_en(codebook_strobe),
         .wr_addr(op_address[10:0]), .wr_data(op_data),
         .rd_clk(dp_clk), .rd_en(codebook_rd_en), .rd_addr(codebook_rd_addr),
         .rd_data(codebook_rd_data)
