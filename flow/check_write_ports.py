@@ -40,6 +40,7 @@ EXCEPTIONS = (
     ("gen_lanes.lanes.decision_fifo.memory", LANE_RESETS, "records of lost slots and a cut record are dropped"),
     (LANE + "group_fifo.memory", LANE_RESETS, "groups of lost slots, both sides are reset"),
     (LANE + "setting_*", LANE_RESETS, "per-problem settings, written again as each problem is issued"),
+    (LANE + "matrices.floor", LANE_RESETS, "floors of the finished halves, dropped with them"),
     (LANE + "rebuild.coefficient_row", LANE_RESETS, "rebuild working row"),
     (LANE + "correlation.row_bank[*].row_word", LANE_RESETS, "correlation working row"),
     (LANE + "solver.beta", LANE_RESETS, "solver working memory"),
