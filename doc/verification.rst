@@ -553,8 +553,9 @@ exception that excuses nothing, on a netlist that is missing, unreadable or
 holds no memory, and on a DP16KD mode that it does not know.
 tests/constraints/test_write_ports.py runs it on small made-up netlists.
 
-On the netlist of 5a2c045's RTL (217 memory instances, 1,214 write
-ports) the check fails on 29 instances:
+On the netlist of cc405c5's RTL the check passes: 221 memory instances,
+1,230 write ports, 113 instances with reset flip-flops behind them, all
+of them excepted. The memories and their write sides:
 
 .. list-table::
    :header-rows: 1
@@ -566,15 +567,16 @@ ports) the check fails on 29 instances:
      - Result
    * - Link framer weight buffers (2 x 14 DP16KD)
      - dp_clk
-     - write_addr, write_data and write_buffer on dp_reset
+     - write_en only
      - must last, frames queued before a lane reset go out whole
-     - fails
+     - passes
    * - Codebook staging copy (4 DP16KD)
      - tx_clk
-     - op_address and op_data on tx_reset, commit_pending in the enable
+     - the write enable only, which holds the refusal during a pending
+       commit
      - must last while a commit is pending, since the lanes copy it after
        the reset
-     - fails
+     - passes
    * - Candidate store, lane codebooks, channel and matrix stores, flash
        page, and the lane memories whose enable alone takes the reset
        (energy, row and raw stores, solver buffer and gains)
@@ -594,7 +596,7 @@ ports) the check fails on 29 instances:
      - never written
      - passes
    * - Lane working memories (solver, selector, correlation rows, rebuild
-       row, per-problem settings)
+       row, per-problem settings, the matrix store's floors)
      - dp_clk, sel_clk
      - pointers and operands on dp_reset or sel_reset
      - lost whole with the lanes' slots
@@ -616,10 +618,7 @@ ports) the check fails on 29 instances:
        decision builder
      - excepted
 
-The exceptions and their reasons are listed in the script. For the check to
-pass, the framer's write address, data and buffer registers must lose their
-reset (write_en keeps it), and the staging copy's write must be stopped by a
-flip-flop that resets to 0, with op_address and op_data unreset.
+The exceptions and their reasons are listed in the script.
 
 Planted faults
 --------------
