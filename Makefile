@@ -113,9 +113,9 @@ pack: $(BUILD)/synth/$(TOP).json
 floorplan-check: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) flow/check_floorplan.py
 
-# The band's (clock, LSR net, SRMODE) sets on the netlist. 48 is the count of
-# the netlist that the strict legaliser last passed (c683033's RTL).
-BAND_CONTROL_SETS ?= 48
+# The band's (clock, LSR net, SRMODE) sets on the netlist. 51 is the count of
+# the netlist that the strict legaliser last passed on four seeds (cc405c5's RTL).
+BAND_CONTROL_SETS ?= 51
 
 control-sets: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) flow/check_control_sets.py $< --limit $(BAND_CONTROL_SETS)

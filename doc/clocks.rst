@@ -419,6 +419,12 @@ row of the table above. Top-level inputs and PLL lock outputs belong to no
 domain, and the control inputs of the PLLs, ECLKSYNCB and CLKDIVF are not
 traced, so the check says nothing about them.
 
+The routed check sees the fallback weights only where nextpnr names their
+nets after the tx_clk launch. In the fallback image every one of them is
+named so and is bounded as a fallback weights net. In the full image
+nextpnr reports them under the sclk, so their routed delay there is not
+bounded by any check.
+
 Resets
 ------
 

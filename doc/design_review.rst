@@ -1,7 +1,7 @@
 Design review
 =============
 
-There have been twelve design reviews: of the plan, of the plan again after
+There have been thirteen design reviews: of the plan, of the plan again after
 its first fixes, of the specification as it now stands together with the
 proposed recovery rule, of the change that gives each pair of lanes one
 shared selector and solver, of the change that shares only the selector
@@ -9,8 +9,9 @@ between the lanes of the same subbands on the two carriers, of a change
 that would hold the fallback beam in distributed RAM, of the board units
 (flash updater, PHY management and link status), of two plans for the lane
 reset, the second of which was built, of two changes that copy the
-fallback table serially, and of the plan that carries tx_reset on a primary
-clock network. The first three only read the documents, and each
+fallback table serially, of the plan that carries tx_reset on a primary
+clock network, and of the status receiver's break, the framer's write port
+and the growth floor's offer. The first three only read the documents, and each
 case was worked by hand or with small Python scripts that evaluate the
 specification's formulas and budgets. The fourth and fifth also read the
 lane RTL and ran schedule models, and the fourth ran one unit test, as
@@ -1466,8 +1467,7 @@ latency case's margin of about 90 us. An MDIO frame takes 64 bits, 25.6 us,
 and a command while one is in flight is refused and leaves the last command
 as it was. A PHY that does not answer leaves the second turnaround bit high
 through the pull-up, and bit 17 shows it. A status line stuck high sends no
-word, and one stuck low gives a bad stop bit every 18 us (55,556 a second)
-and no good word. Both count as lost, provided that loss is defined by good
+word, and one stuck low gives at most one framing error and no good word. Both count as lost, provided that loss is defined by good
 words rather than line activity. The bridge's one operation every six
 tx_clk cycles leaves time for the window's two-cycle answer. Not checked:
 the multi-boot header against the configuration engine, which needs
@@ -2699,3 +2699,15 @@ Floor in the problem offer
      - low
      - Connect done_floor in those benches with the RTL change.
      - tests/unit/floor_offer is the floor's only check
+
+Outcome. Row 2 was taken: a low stop bit sends the receiver back to QUIET,
+so BREAK was not built, and the link_status board bench waits out the
+quiet time of its bad words before it holds the line low. The framer
+change was built as planned, and the netlist check of the write ports
+(``make write-ports``) found the same pattern at the register bridge's
+codebook staging copy, whose address and data registers now take no reset
+and whose refusal during a pending commit sits in the write enable's own
+flop. The floor offer was built as planned, with done_floor tied in the
+benches of row 6. On cc405c5's RTL status_break passed 20 checks,
+floor_offer 16, the link_status board bench 132 and make smoke every
+bench (runs/2026-12-24-pnr-seeds-cc405c5.md).
