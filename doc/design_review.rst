@@ -1467,8 +1467,9 @@ latency case's margin of about 90 us. An MDIO frame takes 64 bits, 25.6 us,
 and a command while one is in flight is refused and leaves the last command
 as it was. A PHY that does not answer leaves the second turnaround bit high
 through the pull-up, and bit 17 shows it. A status line stuck high sends no
-word, and one stuck low gives at most one framing error and no good word. Both count as lost, provided that loss is defined by good
-words rather than line activity. The bridge's one operation every six
+word, and one stuck low gives at most one framing error and no good
+word. Both count as lost, provided that loss is defined by good words
+rather than line activity. The bridge's one operation every six
 tx_clk cycles leaves time for the window's two-cycle answer. Not checked:
 the multi-boot header against the configuration engine, which needs
 hardware, the real part's command set and times, and the PHY's own
