@@ -191,6 +191,11 @@ runs/2026-12-24-pnr-dcca-seeds.md):
      - 1,127
      - 0.543
      - finished on 4 of 4 seeds
+   * - write ports without resets, floor offer (cc405c5)
+     - 48
+     - 1,143
+     - 0.551
+     - finished on 4 of 4 seeds
 
 A limit of 0.49 would pass main and fail the three stalled netlists, but
 the last netlist needs 0.543 and legalised on every seed, so the band keeps
