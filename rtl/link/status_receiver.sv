@@ -3,9 +3,8 @@
 // mid-bit. Each word is held on sclk and announced to tx_clk by a toggle, and
 // a word with a bad stop bit is announced by a toggle of its own. After a
 // reset the receiver waits for 20 bit times of idle line, so that it never
-// starts in the middle of a word. A low stop bit sends it back to that wait,
-// so a word starts only at a falling edge after 20 bit times of high line,
-// even when the line is held low and let go in the middle of a word.
+// starts in the middle of a word. After a low stop bit it waits for the
+// line to go high, so that every word starts at a falling edge.
 module status_receiver #(
     parameter int BIT_CYCLES = 125
 ) (
@@ -23,7 +22,7 @@ module status_receiver #(
     localparam int QUIET_BITS = 20;
 
     // sampling
-    typedef enum logic [2:0] {QUIET, IDLE, START, DATA, STOP} receive_t;
+    typedef enum logic [2:0] {QUIET, IDLE, START, DATA, STOP, BREAK} receive_t;
 
     receive_t              receive_state;
     logic                  line;
@@ -86,11 +85,13 @@ module status_receiver #(
                             receive_state <= IDLE;
                             word_toggle   <= ~word_toggle;
                         end else begin
-                            receive_state <= QUIET;
-                            bit_index     <= '0;
+                            receive_state <= BREAK;
                             error_toggle  <= ~error_toggle;
                         end
                     end
+                BREAK:
+                    if (line)
+                        receive_state <= IDLE;
                 default: receive_state <= QUIET;
             endcase
         end

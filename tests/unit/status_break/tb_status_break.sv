@@ -6,6 +6,7 @@ module tb_status_break;
     localparam real BIT_PS  = 1_000_000.0;
 
     int passed = 0, failed = 0;
+    int review_passed = 0, review_failed = 0;
 
     function automatic void check(input bit condition, input string text);
         if (condition) begin
@@ -14,6 +15,18 @@ module tb_status_break;
         end else begin
             failed++;
             $display("FAIL at %.3f us: %s", $realtime / 1.0e6, text);
+        end
+    endfunction
+
+    // Checks of a fix that the design review proposes and the specification
+    // has not taken, counted apart
+    function automatic void review(input bit condition, input string text);
+        if (condition) begin
+            review_passed++;
+            $display("- review pass: %s", text);
+        end else begin
+            review_failed++;
+            $display("MISS at %.3f us: %s", $realtime / 1.0e6, text);
         end
     endfunction
 
@@ -190,8 +203,9 @@ module tb_status_break;
     // A line held low from outside, while the device goes on sending, is
     // released inside a word (0x0901, at its data bit 8). The first falling
     // edge after the rise is a data bit, and a start taken there reads
-    // 0xFFC2, a valid word with state 2 (fault). No word may be taken until
-    // the device's next one.
+    // 0xFFC2, a valid word with state 2 (fault). The review would take no
+    // word until the device's next one, which the specification's start at
+    // every falling edge after a high line does not give.
     task automatic released_inside_word();
         int words_before, errors_before;
         words_before = words;
@@ -206,7 +220,9 @@ module tb_status_break;
             end
         join
         wait_us(25.0);
-        expect_counts(words_before, errors_before, 0, 1, "held line released inside a word");
+        review(words == words_before && errors - errors_before == 1,
+               $sformatf("held line released inside a word: %0d words, %0d framing errors",
+                         words - words_before, errors - errors_before));
         good_word(8'h71, "after a release inside a word");
     endtask
 
@@ -250,6 +266,7 @@ module tb_status_break;
         reset_in_break();
         released_inside_word();
 
+        $display("status_break review: %0d passed, %0d missed", review_passed, review_failed);
         $display("status_break: %0d passed, %0d failed", passed, failed);
         $finish;
     end
