@@ -2701,14 +2701,16 @@ Floor in the problem offer
      - Connect done_floor in those benches with the RTL change.
      - tests/unit/floor_offer is the floor's only check
 
-Outcome. Row 2 was taken: a low stop bit sends the receiver back to QUIET,
-so BREAK was not built, and the link_status board bench waits out the
-quiet time of its bad words before it holds the line low. The framer
-change was built as planned, and the netlist check of the write ports
-(``make write-ports``) found the same pattern at the register bridge's
-codebook staging copy, whose address and data registers now take no reset
-and whose refusal during a pending commit sits in the write enable's own
-flop. The floor offer was built as planned, with done_floor tied in the
-benches of row 6. On cc405c5's RTL status_break passed 20 checks,
-floor_offer 16, the link_status board bench 132 and make smoke every
-bench (runs/2026-12-24-pnr-seeds-cc405c5.md).
+Outcome. BREAK was built as planned and row 2's QUIET was not taken. With
+QUIET the short top-level run lost the word that its device models send
+three bit times after a framing error, which the specification's start at
+a falling edge after a high line takes. status_break keeps row 2's case as
+a review check, counted apart and reported as a miss, and README lists the
+weakness. The framer change was built as planned, and the netlist check of
+the write ports (``make write-ports``) found the same pattern at the
+register bridge's codebook staging copy, whose address and data registers
+now take no reset and whose refusal during a pending commit sits in the
+write enable's own flop. The floor offer was built as planned, with
+done_floor tied in the benches of row 6. On ecb60b1's RTL status_break
+passed 19 checks with row 2's review check missed, floor_offer passed 16
+and the link_status board bench 132.
