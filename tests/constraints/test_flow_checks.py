@@ -458,7 +458,10 @@ def test_paths_take_lut_ram_write_enable_setup(tmp_path):
 # the fallback image's flow runs the full image's sign-off checks
 
 def sign_off(script):
+    """Checks that a flow script runs, itself or through flow/sign_off.sh."""
     text = open(os.path.join(REPO, "flow", script)).read()
+    if re.search(r"^flow/sign_off\.sh ", text, re.M):
+        text += open(os.path.join(REPO, "flow", "sign_off.sh")).read()
     checks = set(re.findall(r"python3 flow/(check_\w+|timing_paths|run_summary)\.py", text))
     globals_call = re.search(r"check_globals\.py(.*?)\|", text, re.S)
     return (checks, "--detailed-timing-report" in text,
@@ -468,4 +471,5 @@ def sign_off(script):
 def test_fallback_flow_runs_the_full_image_checks():
     full = sign_off("pnr.sh")
     assert full[1] and full[2], full
+    assert {"check_constraints", "run_summary", "check_crossings", "check_globals", "timing_paths"} <= full[0], full
     assert sign_off("pnr_fallback.sh") == full
