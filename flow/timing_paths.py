@@ -88,12 +88,12 @@ for clock in sorted(period):
     print(f"== {clock}: period {period[clock]:.3f} ns, worst slack {worst:.3f} ns ({note})")
     # The report's path of the clock to itself is compared with the worst of
     # every endpoint launched on that clock, the left-out reset synchronizer
-    # inputs included, because in a domain with few
-    # registers nextpnr's critical path can end at one of them. A worst slack
-    # above the report's means endpoints were missed. Below it by up to the
-    # largest setup time, the setup taken for the endpoint's port is larger
-    # than nextpnr's (the EBR's varies with its width), which only lists a few
-    # more endpoints as failing; further below, the report was misread.
+    # inputs included, because in a domain with few registers nextpnr's
+    # critical path can end at one of them. A worst slack above the report's
+    # means endpoints were missed. Below it by up to the largest setup time,
+    # the setup taken for the endpoint's port is larger than nextpnr's (the
+    # EBR's varies with its width), which only lists a few more endpoints as
+    # failing; further below, the report was misread.
     compared = min(everything[clock], default=worst)
     if reported is not None and (compared > reported + 0.05 or compared < reported - 0.4):
         print(f"timing_paths: {clock}: worst slack {compared:.3f} ns differs from the report's {reported:.3f} ns")
