@@ -1,10 +1,9 @@
 // Matrix store of one lane: two halves of 1,536 x 36 bits, written by the
 // correlation engine on dp_clk and read by the selector on sel_clk. A
 // finished half is offered to the selector through a handshake crossing with
-// its half, count, problem and growth floor, and comes back with the
-// selector's release pulse. A selector reset drops the problems that it held
-// or was offered and reports their halves on drop, so the channel store can
-// free them too.
+// its half, count, problem and growth floor, and comes back with the selector's release
+// pulse. A selector reset drops the problems that it held or was offered and
+// reports their halves on drop, so the channel store can free them too.
 module matrix_store (
     input  logic        dp_clk,
     input  logic        dp_reset,
