@@ -86,9 +86,13 @@ control-set, crossing and write-port checks, planted faults and the two
 netlist runs) come from commit ecb60b1, on which `.ci/run` (`make test`,
 four checks at a time) passed on a clean clone with an empty HOME in 999 s
 on this machine's 15 cores, with place and route runs sharing it: 17 of
-17 planted faults caught, short run 430 passed. The commits after it
-change this page, the run records and doc/design_review.rst (`make
-docs-check` run by hand). The routed figures come from ecb60b1, whose RTL,
+17 planted faults caught, short run 430 passed, and again on 55a10e1 in
+953 s with the same counts. The commits after ecb60b1 change this page,
+the run records and doc/design_review.rst (`make docs-check` run by hand),
+and 687f8e0 moves the sign-off checks that pnr.sh and pnr_fallback.sh ran
+each in their own copy into one script, flow/sign_off.sh (tests/constraints
+101 passed; sign_off.sh on seed 3 of ecb60b1 gave its earlier statuses, and
+flow/pnr_fallback.sh 1 rerun gave the same routed design and bitstream). The routed figures come from ecb60b1, whose RTL,
 synthesis script, constraints and floorplan every later commit keeps
 (runs/2026-12-24-pnr-seeds-ecb60b1.md). `make board` ran on ecb60b1, and
 the settings, resets and reference runs on cc405c5, whose RTL differs only
