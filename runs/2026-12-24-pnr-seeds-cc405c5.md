@@ -66,6 +66,18 @@ and bounded none of them there.
 
 ![placement of cc405c5, seed 2](2026-12-24-pnr-seeds-cc405c5.png)
 
+A trial of `make pnr-seeds` on 7f0cc8a, which had the status receiver,
+framer and floor changes but not the staging copy's, routed all four seeds
+with the crossing check clean on each and no seed meeting every clock
+(MHz):
+
+| Seed | dp_clk | tx_clk | rgmii_rxc | sel_clk |
+|---|---|---|---|---|
+| 1 | 77.36 | 93.69 | 83.26 | met |
+| 2 | 75.44 | 90.28 | 111.83 | met |
+| 3 | 89.81 | 92.88 | 120.16 | 72.72 |
+| 4 | 80.81 | 101.41 | met | met |
+
 ## Fallback image
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |

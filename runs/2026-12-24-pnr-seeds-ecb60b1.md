@@ -82,3 +82,20 @@ check_cdc: 2503 crossing pins and blocks, 0 problems
 `.ci/run` passed on a clean clone of ecb60b1 with an empty HOME in 999 s:
 top_short 430 passed, 0 failed, 17 of 17 planted faults caught. `make
 board` passed 1,670 on ecb60b1 (runs/2026-12-24-top-regressions-cc405c5.md).
+
+## Sign-off script (687f8e0)
+
+687f8e0 moves the checks that pnr.sh and pnr_fallback.sh each ran after
+nextpnr into flow/sign_off.sh. `flow/sign_off.sh "pnr seed 3"
+build/pnr/seed3 build/synth/mimo_top.json 1` on this run's seed 3 gave the
+same line as pnr.sh had, and the same crossings.txt:
+
+```
+pnr seed 3: nextpnr 1, constraints 1, timing 1, crossings 1, globals 0, paths 0
+```
+
+`flow/pnr_fallback.sh 1` reran nextpnr, since the script is an input of its
+stage, and gave the same clocks (tx_clk 141.26 MHz), the same checks
+(2,503 crossing nets, 0 problems; 8 globals, 0 problems) and a
+configuration that packing found unchanged. The full image's seeds were
+not rerun through pnr.sh.
