@@ -93,7 +93,8 @@ and 687f8e0 moves the sign-off checks that pnr.sh and pnr_fallback.sh ran
 each in their own copy into one script, flow/sign_off.sh (tests/constraints
 101 passed; sign_off.sh on seed 3 of ecb60b1 gave its earlier statuses, and
 flow/pnr_fallback.sh 1 rerun gave the same routed design and bitstream,
-runs/2026-12-24-pnr-seeds-ecb60b1.md). The routed figures come from
+runs/2026-12-24-pnr-seeds-ecb60b1.md). `.ci/run` passed on 7a1f547, after
+that script, in 1,024 s with the same counts. The routed figures come from
 ecb60b1, whose RTL, synthesis script, constraints and floorplan every
 later commit keeps. `make board` ran on ecb60b1, and
 the settings, resets and reference runs on cc405c5, whose RTL differs only
