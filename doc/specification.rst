@@ -233,8 +233,13 @@ boundary begins, or the slot in which a fault, force or link reset commands
 it, and 0 after reset until the first boundary). The device applies it at
 once and drops any slot frame it has queued. The fallback frame that
 follows a reference fault is sent twice, back to back, so that one bit error
-cannot hide the mark. A fallback command that comes during the second copy
-aborts it, and its own frame follows.
+cannot hide the mark. The first copy always goes out whole, because the
+framer takes no command from an abort until the first copy's last payload
+word. A fallback command that comes meanwhile takes the place of the second
+copy, which then carries that command's target slot, flags and weights, and
+an abort that comes meanwhile starts a new pair after the first copy. A
+fallback command that comes during the second copy aborts it, and its own
+frame follows.
 
 While a frame's payload is being sent the word 0x8000 marks an abort: the
 receiver drops the frame and hunts for sync. The abort word is sent twice. A

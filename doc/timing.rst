@@ -157,11 +157,15 @@ A framer in a header finishes the header and puts the two abort words where
 the payload would start, and one in a CRC lets the CRC finish. The framer then
 sends the fallback frame twice, with one idle word between. A fallback frame
 carries the link's 16 fallback weights, I then Q, with flags fallback and
-cancel, and reference fault while the reference is bad. When a slot
-boundary's fallback command comes while the second copy is being sent, the
-framer aborts that copy with the two abort words and sends the boundary's
-frame one idle word later. At every later flywheel boundary the fallback
-frame goes out once.
+cancel, and reference fault while the reference is bad. From the abort until
+the first copy's last payload word the framer takes no command, so the first
+copy always goes out whole. A slot boundary's fallback command that comes in
+that time waits in its crossing, is taken in the first copy's CRC and
+becomes the second copy, one idle word later, with the boundary's target
+slot, flags and weights. When the boundary's command comes while the second
+copy is being sent, the framer aborts that copy with the two abort words and
+sends the boundary's frame one idle word later. At every later flywheel
+boundary the fallback frame goes out once.
 
 Timeline of a missing PPS, from the smoke test with short slots:
 
@@ -285,6 +289,15 @@ fallback frame    copy the weights and send one fallback frame after the frame
 abort             copy the weights, abort the frame in progress, drop a held
                   slot frame, send the fallback frame twice
 ================  =============================================================
+
+The framer holds command_ready low from the cycle after it takes an abort
+until the last payload word of the pair's first copy, so no command meets
+that copy and the fallback command above never aborts it. A command offered
+in that time waits in its crossing, at most 48 sclk cycles (0.38 us) when
+the abort came at a slot frame's SYNC0, and the sequencer's table copy
+waits with it. A fallback command taken at the end of the first copy only
+replaces the target, flags and weights of the second copy, and an abort
+taken there starts a new pair after the first copy's CRC.
 
 A buffer is reported done two sclk cycles after its payload has been read
 or aborted, or after its slot frame is dropped. After its reset the framer
