@@ -4,7 +4,9 @@
 // word-by-word state machine picks each word, a read pipeline running three
 // words ahead of it brings the weights out of the buffers, and the CRC is
 // added in the last stage. An abort ends a frame in its payload with two abort
-// words, and the fallback frame that follows an abort is sent twice.
+// words, and the fallback frame that follows an abort is sent twice. No
+// command is taken from an abort until the first copy's last payload word,
+// so that copy always goes out whole.
 module link_framer
     import mimo_pkg::*;
 #(
@@ -117,12 +119,19 @@ module link_framer
     end
 
     // Ready is a flop rather than the reset net itself, which reaches every
-    // flop of the framer and is too slow to gate the command logic.
+    // flop of the framer and is too slow to gate the command logic. It is
+    // low from the cycle after an abort is taken until the first copy's last
+    // payload word, so a command meanwhile waits in its crossing and acts
+    // no earlier than the first copy's CRC.
+    logic [1:0] fallback_pending;
+    logic       first_copy;
+    logic       last_word;
+
     always_ff @(posedge sclk or posedge local_reset[0]) begin
         if (local_reset[0])
             command_ready <= 1'b0;
         else
-            command_ready <= 1'b1;
+            command_ready <= !(take_abort || fallback_pending[1] || (first_copy && !last_word));
     end
 
     assign take = command_valid && command_ready;
@@ -153,7 +162,6 @@ module link_framer
 
     state_t      state;
     logic [12:0] count;
-    logic        last_word;
     logic        frame_slot;
     logic        frame_buffer;
     logic [15:0] frame_target;
@@ -165,7 +173,6 @@ module link_framer
     logic        slot_pending_buffer;
     logic [15:0] slot_pending_target;
     logic [15:0] slot_pending_flags;
-    logic [1:0]  fallback_pending;
     logic [15:0] fallback_pending_target;
     logic [15:0] fallback_pending_flags;
     logic        abort_request;
@@ -198,6 +205,7 @@ module link_framer
             frame_flags             <= '0;
             frame_length            <= '0;
             sequence_number         <= '0;
+            first_copy              <= 1'b0;
             slot_pending            <= 1'b0;
             slot_pending_buffer     <= 1'b0;
             slot_pending_target     <= '0;
@@ -231,6 +239,9 @@ module link_framer
             if (abort_now)
                 abort_request <= 1'b1;
 
+            if (leave_payload)
+                first_copy <= 1'b0;
+
             // The last payload word is known a cycle ahead, from the two
             // frame lengths, so the compare is off the state's path.
             last_word <= state == PAYLOAD
@@ -242,6 +253,7 @@ module link_framer
                     abort_request <= 1'b0;
                     if (fallback_pending != '0 && !take_abort && !take_fallback) begin
                         fallback_pending <= fallback_pending - 1'b1;
+                        first_copy       <= fallback_pending[1];
                         frame_slot       <= 1'b0;
                         frame_target     <= fallback_pending_target;
                         frame_flags      <= fallback_pending_flags;
