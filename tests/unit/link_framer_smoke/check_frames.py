@@ -9,6 +9,8 @@ IDLE = 0x0000
 SLOT_LENGTH = 7168
 FALLBACK_FLAGS = 0x0007
 CYCLE_NS = 8
+# sclk cycles from the state machine's word to link_word
+PIPELINE = 4
 
 # state numbers of link_framer's state_t, as the testbench logs them
 STATES = ["IDLE", "SYNC0", "SYNC1", "HEAD0", "HEAD1", "HEAD2", "HEAD3", "PAYLOAD", "CRC_HIGH", "CRC_LOW",
@@ -34,9 +36,14 @@ def payload_of(value):
 BUFFERS = {0: payload_of(lambda a: weight(0, a)), 1: payload_of(lambda a: weight(1, a))}
 EXTREMES = payload_of(extreme)
 
-FALLBACK_PAYLOAD = []
-for port in range(16):
-    FALLBACK_PAYLOAD += [0x1000 + port, 0x7000 - port]
+def fallback_payload(beam):
+    words = []
+    for port in range(16):
+        words += [0x1000 + 256 * beam + port, 0x7000 - 256 * beam - port]
+    return words
+
+
+FALLBACK_PAYLOAD = fallback_payload(0)
 
 
 def crc(words):
@@ -123,16 +130,33 @@ def read_events(path):
         elif fields[0] == "command":
             index, kind = int(fields[1]), int(fields[2])
             target, flags = int(fields[3], 16), int(fields[4], 16)
-            buffer, state, count = int(fields[5]), int(fields[6]), int(fields[7])
+            buffer, beam, offered = int(fields[5]), int(fields[6]), int(fields[7])
+            state, count = int(fields[8]), int(fields[9])
             commands.append(dict(index=index, kind=kind, target=target, flags=flags, buffer=buffer,
-                                 state=STATES[state], count=count))
+                                 beam=beam, offered=offered, state=STATES[state], count=count))
         elif fields[0] == "reset":
             resets.append(int(fields[1]))
         elif fields[0] == "release":
             releases.append(int(fields[1]))
-        else:
+        elif fields[0] != "ready":
             raise ValueError(f"unknown event line: {line.strip()}")
     return cases, commands, resets, releases
+
+
+def read_ready(path):
+    """command_ready's changes as (cycle, level), the cycle being the index
+    of the word captured at the edge that ends it."""
+    changes = []
+    for line in open(path):
+        fields = line.split()
+        if fields and fields[0] == "ready":
+            if len(fields) != 3 or fields[2] not in ("0", "1"):
+                raise ValueError(f"bad ready line: {line.strip()}")
+            changes.append((int(fields[1]), int(fields[2])))
+    cycles = [cycle for cycle, _ in changes]
+    if cycles != sorted(cycles):
+        raise ValueError("ready lines out of order")
+    return changes
 
 
 class CaseError(Exception):
@@ -283,7 +307,122 @@ def check_held(words, frames, window, commands):
             f"its sync {held.start - fallback.end + 1} sclk cycles after the fallback frame's last word")
 
 
-def check(words, events):
+def ready_at(changes, cycle):
+    level = 0
+    for index, value in changes:
+        if index > cycle:
+            break
+        level = value
+    return level
+
+
+def last_payload_cycle(copy):
+    """The cycle in which the state machine is at a whole frame's last
+    payload word."""
+    return copy.start + 6 + len(copy.payload) - 1 - PIPELINE
+
+
+def expect_ready_low(changes, abort, copy):
+    """command_ready low from the second cycle after the abort is taken
+    through the first copy's last payload word, the span in which the
+    framer must take no command."""
+    first, last = abort["index"] + 2, last_payload_cycle(copy)
+    high = [cycle for cycle in range(first, last + 1) if ready_at(changes, cycle)]
+    expect(not high, f"command_ready high in {len(high)} of cycles {first} to {last} "
+                     f"(abort taken in cycle {abort['index']}), first at {high[:1]}")
+    return last - first + 1
+
+
+def expect_taken_after_copy(command, copy):
+    """A command offered before the first copy's CRC waits for it and is
+    taken in CRC_HIGH or CRC_LOW. One offered later is taken at once."""
+    crc_high = last_payload_cycle(copy) + 1
+    offered, taken = command["offered"], command["index"]
+    expect(taken >= crc_high, f"command offered in cycle {offered} taken in cycle {taken}, "
+                              f"before the first copy's CRC (cycle {crc_high})")
+    if offered >= crc_high:
+        expect(taken == offered, f"command offered in cycle {offered} after the first copy's last payload "
+                                 f"word, taken only in cycle {taken}")
+    else:
+        expect(taken <= crc_high + 1, f"command offered in cycle {offered} taken in cycle {taken}, "
+                                      f"after the first copy's CRC (cycle {crc_high})")
+    return taken - crc_high
+
+
+def expect_idle_between(words, before_end, after, count):
+    gap = words[before_end:after.start]
+    expect(len(gap) == count and all(word == IDLE for word in gap),
+           f"{len(gap)} words {[hex(w) for w in gap[:4]]} before the frame at word {after.start}, "
+           f"expected {count} idle")
+
+
+def expect_fallback_frame(frame, command, sequence, outcome="good"):
+    expect_frame(frame, command["target"], sequence, command["flags"], fallback_payload(command["beam"]), outcome)
+
+
+def check_pair(words, frames, window, commands, changes):
+    """An abort while idle and a second command offered in the pair's first
+    copy or in the idle word after it."""
+    expect(len(commands) == 2 and commands[0]["kind"] == ABORT_COMMAND,
+           f"{len(commands)} commands taken, expected the abort and one more")
+    abort, second = commands
+    expect(abort["beam"] != second["beam"], "both commands on the same beam")
+
+    # A fallback command replaces the second copy. An abort starts a new pair.
+    carried = [abort, second] if second["kind"] == FALLBACK else [abort, second, second]
+    for offset, (frame, command) in enumerate(zip(frames, carried)):
+        expect_fallback_frame(frame, command, frames[0].sequence + offset)
+    expect(len(frames) == len(carried), f"{len(frames)} frames, expected {len(carried)}")
+    start, end = window
+    aborts = [index for index in range(start, end) if words[index] == ABORT]
+    expect(not aborts, f"abort words at {aborts[:4]}")
+
+    # The framer acts on a command in the cycle after it takes it and starts
+    # no frame in that cycle, so a command acted on in the idle word delays
+    # the second copy by one word.
+    copy = frames[0]
+    wait = expect_taken_after_copy(second, copy)
+    acted = second["index"] + 1 + PIPELINE
+    gap = 1 if acted < copy.end else 2
+    expect_idle_between(words, copy.end, frames[1], gap)
+    low = expect_ready_low(changes, abort, copy)
+    if second["kind"] == ABORT_COMMAND:
+        expect_idle_between(words, frames[1].end, frames[2], 1)
+        expect_ready_low(changes, second, frames[1])
+
+    offered = second["offered"] + 1 - (copy.start - PIPELINE)
+    return (f"offered for cycle {offered} of the first copy, acted on in its {second['state']}, "
+            f"taken {wait + 1} cycle(s) after its last payload word; {len(frames)} whole frames, "
+            f"{gap} idle word(s) after the first copy; command_ready low for {low} cycles")
+
+
+def check_second_copy(words, frames, window, commands, changes):
+    """A slot frame from buffer 1 aborted in its payload, then a fallback
+    command in the pair's second copy."""
+    expect(len(commands) == 3 and [c["kind"] for c in commands] == [SLOT, ABORT_COMMAND, FALLBACK],
+           f"commands {[c['kind'] for c in commands]}, expected slot, abort and fallback")
+    slot, abort, fallback = commands
+    expect(len(frames) == 4, f"{len(frames)} frames, expected the slot frame, two copies and the fallback frame")
+    cut_slot, first, second, last = frames
+    expect_frame(cut_slot, slot["target"], cut_slot.sequence, 0, BUFFERS[1], "aborted")
+    expect_fallback_frame(first, abort, cut_slot.sequence + 1)
+    expect_idle_between(words, first.end, second, 1)
+
+    # The second copy is cut like a frame in the abort cases.
+    expect_fallback_frame(second, abort, cut_slot.sequence + 2, "aborted")
+    sent = 0 if fallback["state"] != "PAYLOAD" else fallback["count"] + 1
+    expect(len(second.payload) == sent, f"{len(second.payload)} payload words before the abort, expected {sent}")
+    expect_two_aborts(words, second.abort_at)
+    expect(fallback["index"] == fallback["offered"], "the fallback command was not taken at once")
+    expect_idle_between(words, second.abort_at + 2, last, 1)
+    expect_fallback_frame(last, fallback, cut_slot.sequence + 3)
+    expect_ready_low(changes, abort, first)
+    where = fallback["state"] if fallback["state"] != "PAYLOAD" else f"PAYLOAD word {fallback['count']}"
+    return (f"fallback command taken in the second copy's {where}: abort after {sent} payload words, "
+            f"its frame whole one idle word after the abort words")
+
+
+def check(words, events, changes):
     cases, commands, resets, releases = events
     frames, hunting_aborts, strays = receive(words)
     results = []
@@ -308,6 +447,10 @@ def check(words, events):
                 detail = check_extremes(words, in_window, window, in_commands)
             elif name.startswith("slot frame held"):
                 detail = check_held(words, in_window, window, in_commands)
+            elif "the second copy" in name:
+                detail = check_second_copy(words, in_window, window, in_commands, changes)
+            elif name.startswith("fallback command") or name.startswith("second abort"):
+                detail = check_pair(words, in_window, window, in_commands, changes)
             else:
                 raise CaseError("no check for this case")
             results.append((name, True, detail))
@@ -324,21 +467,56 @@ def report(results, title):
     return passed == len(results) and passed > 0
 
 
-def mutations(words, events):
-    """Captures with one planted fault each, and the case that must fail."""
+def mutations(words, events, changes):
+    """Captures with one planted fault each, and the case that must fail.
+    Each fault is a change to the words, to a command's take or to
+    command_ready."""
     frames, _, _ = receive(words)
-    cases = events[0]
+    cases, commands = events[0], events[1]
 
     def frames_of(name):
         start = next(index for index, case in cases if case == name)
         end = next((index for index, _ in cases if index > start), len(words))
         return [frame for frame in frames if start <= frame.start < end]
 
-    def changed(changes):
+    def changed(edits):
         copy = list(words)
-        for index, value in changes.items():
+        for index, value in edits.items():
             copy[index] = value
         return copy
+
+    # A whole frame with new header fields or payload and a good CRC, so
+    # that only the check of what the frame carries can catch it.
+    def framed(start, header, payload):
+        body = header + payload
+        value = crc(body)
+        words_out = list(SYNC) + body + [value >> 16, value & 0xFFFF]
+        return {start + offset: word for offset, word in enumerate(words_out)}
+
+    def rewritten(frame, position=None, value=None, payload=None):
+        header = list(frame.header)
+        if position is not None:
+            header[position] = value
+        return framed(frame.start, header, frame.payload if payload is None else payload)
+
+    def moved(frame, shift):
+        edits = {index: IDLE for index in range(frame.start, frame.end)}
+        edits.update({index + shift: words[index] for index in range(frame.start, frame.end)})
+        return edits
+
+    def pair(name):
+        return frames_of(name)[:2]
+
+    def taken_at_offer(name):
+        start = next(index for index, case in cases if case == name)
+        command = next(c for c in commands if c["index"] > start and c["kind"] == FALLBACK)
+        copy = [dict(c, index=c["offered"]) if c is command else c for c in commands]
+        return (cases, copy) + tuple(events[2:])
+
+    def ready_early(name):
+        start = next(index for index, case in cases if case == name)
+        rise = next(change for change in changes if change[0] > start and change[1] == 1)
+        return [(rise[0] - 1, 1) if change == rise else change for change in changes]
 
     header = frames_of("abort in HEAD1")[0]
     middle = frames_of("abort at payload word 3584")[0]
@@ -349,7 +527,24 @@ def mutations(words, events):
     extremes = frames_of("extreme weights")[0]
     held = frames_of("slot frame held behind a fallback frame")[1]
     last_crc = crc(last.header + last.payload)
-    return [
+    first, second = pair("fallback command in the first copy's SYNC0")
+    sync1 = pair("fallback command in the first copy's SYNC1")
+    head0 = pair("fallback command in the first copy's HEAD0")
+    head1 = pair("fallback command in the first copy's HEAD1")
+    head2 = pair("fallback command in the first copy's HEAD2")[0]
+    head3 = pair("fallback command in the first copy's HEAD3")[1]
+    word0 = pair("fallback command at the first copy's payload word 0")[1]
+    word16 = pair("fallback command at the first copy's payload word 16")
+    last_word = pair("fallback command at the first copy's last payload word")[0]
+    idle_word = pair("fallback command in the idle word after the first copy")[1]
+    new_pair = frames_of("second abort in the first copy's HEAD1")
+    new_pair16 = frames_of("second abort at the first copy's payload word 16")
+    second_head = frames_of("fallback command in the second copy's HEAD1")[2]
+    second_payload = frames_of("fallback command at the second copy's payload word 10")[3]
+    mixed = word16[0].payload[:16] + word16[1].payload[16:17] + word16[0].payload[17:]
+    extra = list(word0.header)
+    extra[1] += 1
+    planted = [
         ("a slot payload word changed", "slot frame, fallback frame and abort in a payload",
          changed({499: 0x0123})),
         ("one abort word after a header", "abort in HEAD1", changed({header.abort_at + 1: IDLE})),
@@ -363,7 +558,44 @@ def mutations(words, events):
         ("0x8000 in an extreme payload", "extreme weights", changed({extremes.start + 106: ABORT})),
         ("the held slot frame's sync lost", "slot frame held behind a fallback frame",
          changed({held.start: IDLE, held.start + 1: IDLE})),
+        ("the second copy on the abort's beam", "fallback command in the first copy's SYNC0",
+         changed(rewritten(second, payload=first.payload))),
+        ("the second copy with the abort's target", "fallback command in the first copy's SYNC1",
+         changed(rewritten(sync1[1], 0, sync1[0].target))),
+        ("the second copy with the abort's flags", "fallback command in the first copy's HEAD0",
+         changed(rewritten(head0[1], 2, head0[0].flags))),
+        ("the second copy with the first copy's sequence", "fallback command in the first copy's HEAD1",
+         changed(rewritten(head1[1], 1, head1[0].sequence))),
+        ("the first copy cut after 5 payload words", "fallback command in the first copy's HEAD2",
+         changed({head2.start + 11: ABORT, head2.start + 12: ABORT})),
+        ("two idle words before the second copy", "fallback command in the first copy's HEAD3",
+         changed(moved(head3, 1))),
+        ("a third frame", "fallback command at the first copy's payload word 0",
+         changed(framed(word0.end + 1, extra, word0.payload))),
+        ("the first copy's payload word 16 from the new beam",
+         "fallback command at the first copy's payload word 16", changed(rewritten(word16[0], payload=mixed))),
+        ("abort words in the first copy's CRC", "fallback command at the first copy's last payload word",
+         changed({last_word.end - 2: ABORT, last_word.end - 1: ABORT})),
+        ("one idle word after the first copy for a command in the idle word",
+         "fallback command in the idle word after the first copy", changed(moved(idle_word, -1))),
+        ("the new pair's second copy lost", "second abort in the first copy's HEAD1",
+         changed({index: IDLE for index in range(new_pair[2].start, new_pair[2].end)})),
+        ("the new pair with the first abort's target", "second abort at the first copy's payload word 16",
+         changed(rewritten(new_pair16[1], 0, new_pair16[0].target))),
+        ("one abort word in the second copy", "fallback command in the second copy's HEAD1",
+         changed({second_head.abort_at + 1: IDLE})),
+        ("two idle words after the abort words", "fallback command at the second copy's payload word 10",
+         changed(moved(second_payload, 1))),
     ]
+    planted = [(description, target, copy, events, changes) for description, target, copy in planted]
+    planted += [
+        ("the command taken when offered, in the last payload word",
+         "fallback command in the first copy's CRC_HIGH", words,
+         taken_at_offer("fallback command in the first copy's CRC_HIGH"), changes),
+        ("command_ready high in the last payload word", "fallback command in the first copy's CRC_LOW",
+         words, events, ready_early("fallback command in the first copy's CRC_LOW")),
+    ]
+    return planted
 
 
 def main():
@@ -374,14 +606,15 @@ def main():
     arguments = parser.parse_args()
     words = [int(line, 16) for line in open(arguments.words) if line.strip()]
     events = read_events(arguments.events)
+    changes = read_ready(arguments.events)
 
     if not arguments.bad:
-        return report(check(words, events), "link_framer_smoke")
+        return report(check(words, events, changes), "link_framer_smoke")
 
     caught = 0
-    planted = mutations(words, events)
-    for description, target, copy in planted:
-        results = {name: (good, detail) for name, good, detail in check(copy, events)}
+    planted = mutations(words, events, changes)
+    for description, target, copy, copy_events, copy_changes in planted:
+        results = {name: (good, detail) for name, good, detail in check(copy, copy_events, copy_changes)}
         others = [name for name, (good, _) in results.items() if not good and name != target]
         good, detail = results[target]
         if not good and not others:

@@ -35,9 +35,13 @@ module tb_link_framer;
         return {address[0] ? 16'h8001 : 16'h7fff, address[1] ? 16'h8001 : 16'h7fff};
     endfunction
 
-    for (genvar q = 0; q < 16; q++) begin : gen_weights
-        assign fallback_weights[q] = {16'(16'h1000 + q), 16'(16'h7000 - q)};
-    end
+    // Fallback beam. Beam 0 is the table after reset, and a case that needs
+    // two commands to carry different weights moves to beam 1 between them.
+    int beam = 0;
+
+    always_comb
+        for (int q = 0; q < 16; q++)
+            fallback_weights[q] = {16'(16'h1000 + 256 * beam + q), 16'(16'h7000 - 256 * beam - q)};
 
     // capture
     // Every sclk cycle after the first reset is written, including the
@@ -54,8 +58,11 @@ module tb_link_framer;
 
     // The framer registers a taken command and acts on it in the next cycle,
     // so the state logged with a command is the one of that next cycle, while
-    // its word index stays that of the taking edge.
+    // its word index stays that of the taking edge. The index of the cycle in
+    // which the command was first offered and the beam go with it.
     string taken_line = "";
+    int    offered = 0;
+    logic  ready_last = 1'b0;
 
     always @(posedge sclk) begin
         if (taken_line != "") begin
@@ -69,8 +76,12 @@ module tb_link_framer;
                 errors++;
             end
             if (capturing)
-                taken_line = $sformatf("command %0d %0d %04x %04x %0d", words, command_kind, command_target,
-                                       command_flags, command_buffer);
+                taken_line = $sformatf("command %0d %0d %04x %04x %0d %0d %0d", words, command_kind,
+                                       command_target, command_flags, command_buffer, beam, offered);
+        end
+        if (capturing && command_ready != ready_last) begin
+            $fdisplay(events, "ready %0d %0d", words, command_ready);
+            ready_last = command_ready;
         end
         if (capturing) begin
             $fdisplay(file, "%04x", link_word);
@@ -96,6 +107,7 @@ module tb_link_framer;
                          input logic buffer, input logic [15:0] flags);
         int taken;
         taken          = takes;
+        offered        = words;
         command_valid  = 1'b1;
         command_kind   = kind;
         command_target = target;
@@ -141,6 +153,25 @@ module tb_link_framer;
         while (!state_next(state, count));
     endtask
 
+    // The same for the first copy of a fallback pair, with IDLE meaning the
+    // idle word after that copy.
+    function automatic bit copy_next(input int state, input int count);
+        int now;
+        now = int'(dut.state);
+        case (state)
+            IDLE:     return now == CRC_LOW;
+            SYNC0:    return now == IDLE && dut.fallback_pending == 2'd2;
+            CRC_HIGH: return now == PAYLOAD && dut.last_word;
+            default:  return state_next(state, count);
+        endcase
+    endfunction
+
+    task automatic wait_copy(input int state, input int count);
+        do
+            @(negedge sclk);
+        while (!copy_next(state, count));
+    endtask
+
     task automatic begin_case(input string name);
         repeat (20) @(negedge sclk);
         $fdisplay(events, "case %0d %s", words, name);
@@ -155,6 +186,38 @@ module tb_link_framer;
         wait_state(state, count);
         offer(ABORT, target + 16'd1, 1'b0, 16'h0007);
         repeat (150) @(negedge sclk);
+    endtask
+
+    // An abort while idle starts a fallback pair on beam 0. The next command
+    // is offered on beam 1 one cycle before the first copy is in the given
+    // state. The framer loads the beam at the edge after a take, and
+    // wait_copy passes that edge before the beam moves.
+    task automatic pair_case(input string name, input int state, input int count,
+                             input logic [1:0] kind, input logic [15:0] target);
+        begin_case(name);
+        beam = 0;
+        offer(ABORT, target, 1'b0, 16'h0007);
+        wait_copy(state, count);
+        beam = 1;
+        offer(kind, target + 16'd1, 1'b0, 16'h0005);
+        repeat (200) @(negedge sclk);
+    endtask
+
+    // A slot frame from buffer 1 aborted in its payload starts a fallback
+    // pair, and a fallback command on beam 1 comes in the second copy. The
+    // pair stays on beam 0, because link_abort_flip looks for its mark there.
+    task automatic second_copy_case(input string name, input int state, input int count,
+                                    input logic [15:0] target);
+        begin_case(name);
+        beam = 0;
+        command(SLOT, target, 1'b1, 16'h0000);
+        wait_state(PAYLOAD, 3);
+        offer(ABORT, target + 16'd1, 1'b0, 16'h0007);
+        wait_copy(IDLE, 0);
+        wait_state(state, count);
+        beam = 1;
+        offer(FALLBACK, target + 16'd2, 1'b0, 16'h0005);
+        repeat (200) @(negedge sclk);
     endtask
 
     initial begin
@@ -232,6 +295,28 @@ module tb_link_framer;
         offer(SLOT, 16'h5001, 1'b1, 16'h0000);
         wait_done(1);
         repeat (50) @(posedge sclk);
+
+        // fallback command offered in each part of a pair's first copy
+        pair_case("fallback command in the first copy's SYNC0", SYNC0, 0, FALLBACK, 16'h6000);
+        pair_case("fallback command in the first copy's SYNC1", SYNC1, 0, FALLBACK, 16'h6010);
+        pair_case("fallback command in the first copy's HEAD0", HEAD0, 0, FALLBACK, 16'h6020);
+        pair_case("fallback command in the first copy's HEAD1", HEAD1, 0, FALLBACK, 16'h6030);
+        pair_case("fallback command in the first copy's HEAD2", HEAD2, 0, FALLBACK, 16'h6040);
+        pair_case("fallback command in the first copy's HEAD3", HEAD3, 0, FALLBACK, 16'h6050);
+        pair_case("fallback command at the first copy's payload word 0", PAYLOAD, 0, FALLBACK, 16'h6060);
+        pair_case("fallback command at the first copy's payload word 16", PAYLOAD, 16, FALLBACK, 16'h6070);
+        pair_case("fallback command at the first copy's last payload word", PAYLOAD, 31, FALLBACK, 16'h6080);
+        pair_case("fallback command in the first copy's CRC_HIGH", CRC_HIGH, 0, FALLBACK, 16'h6090);
+        pair_case("fallback command in the first copy's CRC_LOW", CRC_LOW, 0, FALLBACK, 16'h60a0);
+        pair_case("fallback command in the idle word after the first copy", IDLE, 0, FALLBACK, 16'h60b0);
+
+        // a second abort in the first copy starts a new pair after it
+        pair_case("second abort in the first copy's HEAD1", HEAD1, 0, ABORT, 16'h6100);
+        pair_case("second abort at the first copy's payload word 16", PAYLOAD, 16, ABORT, 16'h6110);
+
+        // a fallback command still aborts the second copy
+        second_copy_case("fallback command in the second copy's HEAD1", HEAD1, 0, 16'h6200);
+        second_copy_case("fallback command at the second copy's payload word 10", PAYLOAD, 10, 16'h6210);
 
         $fclose(file);
         $fclose(events);
