@@ -285,19 +285,20 @@ Command           Framer action
 slot frame        start it when idle and no fallback frame is waiting, else
                   hold it (one held at most)
 fallback frame    copy the weights and send one fallback frame after the frame
-                  in progress, or abort a fallback frame that is being sent
+                  in progress, or abort a fallback frame that is being sent;
+                  taken at the end of a pair's first copy, make the second
+                  copy carry this command's target slot, flags and weights
 abort             copy the weights, abort the frame in progress, drop a held
                   slot frame, send the fallback frame twice
 ================  =============================================================
 
-The framer holds command_ready low from the cycle after it takes an abort
+The framer holds command_ready low from the cycle after it acts on an abort
 until the last payload word of the pair's first copy, so no command meets
-that copy and the fallback command above never aborts it. A command offered
-in that time waits in its crossing, at most 48 sclk cycles (0.38 us) when
-the abort came at a slot frame's SYNC0, and the sequencer's table copy
-waits with it. A fallback command taken at the end of the first copy only
-replaces the target, flags and weights of the second copy, and an abort
-taken there starts a new pair after the first copy's CRC.
+that copy and a fallback command never aborts it. A command offered in that
+time waits in its crossing, at most 46 sclk cycles (0.37 us) when the abort
+came in a slot frame's SYNC0, and the sequencer's table copy waits with it.
+An abort taken at the end of the first copy starts a new pair after the
+first copy's CRC.
 
 A buffer is reported done two sclk cycles after its payload has been read
 or aborted, or after its slot frame is dropped. After its reset the framer
