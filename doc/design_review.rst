@@ -2714,3 +2714,180 @@ write enable's own flop. The floor offer was built as planned, with
 done_floor tied in the benches of row 6. On ecb60b1's RTL status_break
 passed 19 checks with row 2's review check missed, floor_offer passed 16
 and the link_status board bench 132.
+
+Review of the whole first fallback copy
+---------------------------------------
+
+A slot boundary's fallback command that reached a framer during the first
+copy of a fallback pair cut that copy, because the cut rule treats any
+fallback frame in flight alike, and the device got one whole marked frame
+instead of two. The plan holds the framer's command_ready low from an abort
+until the first copy's last payload word. A command offered meanwhile waits
+in its crossing. A fallback command taken at the end of the first copy only
+replaces the target, flags and weights of the second copy, and an abort
+taken there starts a new pair. The sequencer and the crossing do not change.
+We read the specification (link frames, resets of one domain), timing.rst
+(fallback, the framer and its commands), the clock plan's crossings and the
+RTL of link_sequencer, handshake_cross, link_framer and mimo_top, and worked
+the cases below by hand. tests/unit/fallback_pair then ran them on the real
+sequencer, both command crossings and both framers, wired as in mimo_top,
+with 1,000-cycle flywheel slots, a fallback table that changes every slot
+and both sclks at tx_clk's rate in their own phases. Cycle counts are sclk
+cycles. Nothing was synthesized, and the top-level runs were not repeated.
+
+In the issue's case the link reset is written 20 cycles before a flywheel
+boundary. On the framer before the change both links send two abort words,
+the first copy (slot 0xE0) cut after 26 payload words by two abort words,
+then the boundary's frame (slot 0xE1) whole and nothing else until the next
+boundary. With the plan both copies are whole and the second carries 0xE1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 38 7 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The issue's case and its variants, a link reset swept from 1 to 101
+       cycles before a boundary. From 9 to 27 cycles the boundary's command
+       comes in the first copy's payload (words 22 to 31) and, before the
+       change, cuts it. It cannot come earlier in the first copy, because a
+       boundary seen before the abort is decided folds into the abort, which
+       then carries the boundary's slot (1 to 8 cycles). A command that
+       comes in the first copy's CRC becomes the second copy, after two
+       idle words instead of one when it is taken in CRC_LOW. One that comes
+       in the idle word or the second copy (30 to 70 cycles) cuts the second
+       copy, and the boundary's frame follows, so the first copy and the
+       boundary's frame are whole.
+     - high
+     - The plan. With it every aim gives two whole marked frames, the first
+       copy first.
+     - tests/unit/fallback_pair, aim cases, which fail on 6038dab's framer
+       (18 of the 19 aims in the payload)
+   * - 2
+     - An abort in the first copy, from a reset of the other link. Before
+       the change it cut the first copy. Now it waits (up to 29 cycles in
+       the bench), is taken at the CRC and starts a new pair with no abort
+       words, so three whole frames go out. The specification's sclk row
+       still says that the other link's frame in flight is aborted at once,
+       and interface.rst's CONTROL row that it is aborted.
+     - low
+     - Both texts add that a first copy of a pair ends first and the new
+       pair follows it.
+     - tests/unit/fallback_pair, other link reset (16 cases)
+   * - 3
+     - A core reset, a reset of link 0, a reset of link 1 and a tx reset
+       alone while the boundary's command waits in link 0's crossing. Either
+       side's reset drops the held word in handshake_cross. The sequencer
+       owes a reset link its abort and fallback frame (reset_seen), and both
+       links after reset_begins, and after a tx reset the table copy runs
+       before the abort. Each link then sends its pair whole and ends the
+       slot on the boundary's frame. A tx reset alone is not reachable,
+       because core_down resets tx and both sclks together.
+     - none
+     - None needed.
+     - tests/unit/fallback_pair (40 cases, a command waiting at the reset
+       in 22)
+   * - 4
+     - The table copy after a boundary waits on crossings_still, which is
+       low while a crossing is busy, so it waits with the command. The ring
+       loads one cycle after the take and the acknowledge reaches tx_clk
+       at least three cycles later, so the weights are still whenever a
+       framer loads its ring.
+     - none
+     - None needed.
+     - tests/unit/fallback_pair: the sequencer's copy never changes while a
+       crossing is busy, and every fallback frame carries its own slot's
+       table
+   * - 5
+     - Leaving fallback at a tick while a flywheel boundary's command waits.
+       The command was decided before the tick, so leave_fallback cannot
+       drop it, and it goes out after the tick as the second copy, ahead of
+       the first slot frame, which is whole on both links. The Recovery
+       section of timing.rst says that a fallback frame owed from that
+       boundary never goes out after the mode has changed. Before the
+       change such a command cut the first copy and its own frame went out
+       after the tick. The plan lengthens the window to the wait.
+     - low
+     - timing.rst adds that a command already decided still goes out, up to
+       0.4 us after the tick and before the first slot frame.
+     - tests/unit/fallback_pair, recovery while waiting (11 cases, a command
+       waiting at the tick in 6)
+   * - 6
+     - A slot command after a tick that ends fallback during the first
+       copy, with both links reset or link 1 alone. It waits in the crossing
+       (at most 10 cycles), is taken at the CRC, is held behind the second
+       copy and goes out whole with the same target on both links. It is
+       counted in 0x0018 at its decision, before either link takes it.
+     - none
+     - None needed.
+     - tests/unit/fallback_pair, slot waiting (28 cases)
+   * - 7
+     - Links out of step, link 1 reset alone and released just before a
+       boundary. Link 0 takes the boundary's command at once and link 1
+       after its first copy, and both end the slot on the boundary's frame.
+     - none
+     - None needed.
+     - tests/unit/fallback_pair, link 1 alone (11 cases)
+   * - 8
+     - The wait bound. An abort acted on in a slot frame's SYNC0 (reached
+       here with a slot frame held behind a pair) holds command_ready low
+       for 46 cycles, and the next take comes 48 cycles after the abort's.
+       A crossing cannot offer a new word sooner than about ten cycles
+       after a take, so the longest wait seen was 29 cycles. The plan's
+       wording, low from the cycle after the take, is a cycle early for the
+       flop, which is harmless for the same reason.
+     - none
+     - None needed. timing.rst already gives 46 cycles from the cycle after
+       the abort acts.
+     - tests/unit/fallback_pair, force at held slot start (26 cases), ready
+       low at most 48 cycles after each abort's take
+   * - 9
+     - timing.rst's link_framer port table still says that command_ready is
+       low only in reset.
+     - low
+     - The row says low in reset, and from the cycle after an abort acts
+       until the first copy's last payload word.
+     - by reading
+   * - 10
+     - Marking and slot latency. An abort waits only behind a first copy,
+       when its link already carries a whole marked frame, so the 1.5 us
+       budget of the specification (3.5 us with a FALLBACK frame at the
+       boundary) stands against 10 us. From a forced fallback to the flags
+       word took 19 to 39 cycles (0.31 us) with an abort waiting, and 19 to
+       36 before the change. A slot frame waits at most 10 cycles and the
+       second copy, against 1.5 ms.
+     - none
+     - None needed.
+     - tests/unit/fallback_pair, force cases
+   * - 11
+     - Counts, sequence numbers and status words. 0x0018 counts a slot at
+       its decision, whether the command waits or not. count_fallback_frame
+       and count_abort reach no register. A pair still starts two frames,
+       whose sequence numbers follow on, and the status echo follows the
+       second copy's target.
+     - none
+     - None needed.
+     - tests/unit/fallback_pair, sequence and count checks
+   * - 12
+     - Does the change fix the cause everywhere? A reference fault, a forced
+       fallback, a link reset of either link and a tx reset all reach the
+       framer as an abort, and the rule sits in the framer, so it covers
+       them all. The bench ran link resets, forced fallback and a reference
+       loss. README still lists the fault as known issue 20.
+     - low
+     - README drops known issue 20.
+     - tests/unit/fallback_pair
+
+Outcome. The plan was built as 1f26edf. fallback_pair passes all 11,650
+of its checks on it, and on 6038dab's framer it failed 1,015 of 10,902:
+the whole first copy in 130 checks and the pair in 59 (36 of each in 18
+aims on both links), and the low command_ready after every abort. Its --bad mode plants
+three faults in the capture (one bit of a first copy's CRC, a stale slot's
+weights and a sequence number, each with the CRC made good), and each is
+caught. The link framer smoke test (32 passed) and the timing smoke test
+passed on the same tree. Rows 2, 5, 9 and 12 are changes to the documents
+and README and were not made here.
