@@ -24,7 +24,7 @@ UNITS  := rsqrt_unit channel_rebuild correlation_engine greedy_selector zf_solve
 SMOKES := ebr_sdp ethernet_port_smoke link_framer_smoke timing_smoke shared_selector_smoke mdio_master_smoke \
           flash_updater_smoke link_status_smoke pulse_cross candidate_handover ethernet_fifo candidate_store \
           handshake_drop decision_builder reset_group core_loss cutoff_change link_abort_flip slot_cross fallback_copy \
-          status_break floor_offer
+          status_break floor_offer fallback_pair
 
 .PHONY: test checks lint docs-check model-test constraints-test unit smoke planted-resets board-units top-short synth pack floorplan-check control-sets control-set-tiles cdc-netlist write-ports mutants \
         netlist-correlation netlist-rebuild quality cases ooc pnr pnr-seeds long load latency reference settings resets board model clean \

@@ -2889,5 +2889,5 @@ aims on both links), and the low command_ready after every abort. Its --bad mode
 three faults in the capture (one bit of a first copy's CRC, a stale slot's
 weights and a sequence number, each with the CRC made good), and each is
 caught. The link framer smoke test (32 passed) and the timing smoke test
-passed on the same tree. Rows 2, 5, 9 and 12 are changes to the documents
-and README and were not made here.
+passed on the same tree. Rows 2, 5, 9 and 12 were taken into the
+specification, interface.rst, timing.rst and README with the change.

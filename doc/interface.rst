@@ -837,7 +837,8 @@ before a waiting register response.
        until the first slot boundary after the reset. The cut slot is not
        sent again, and stays counted in 0x0018. A reset of one link alone
        (its PLL unlocked) does the same, and the other link's frame is
-       aborted. A tim reset flags the reference lost and holds fallback
+       aborted, unless it is the first copy of a fallback pair, which
+       ends first and is followed by a new pair. A tim reset flags the reference lost and holds fallback
        until the next good PPS has been accepted, which takes up to about
        one second.
    * - FALLBACK writes while a fallback frame is being sent

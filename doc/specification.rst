@@ -426,7 +426,8 @@ sclk       The link stops sending. On leaving reset it sends the abort word
            twice, then idle, and sends the next commanded frame whole. A
            reset of either link takes both links out of normal mode, as a
            reference fault does but without the reference fault flag. The
-           other link's frame in flight is aborted at once and each link
+           other link's frame in flight is aborted at once, except the
+           first copy of a fallback pair, which ends first. Each link then
            sends the fallback frame twice, the reset link as soon as it
            leaves reset. The slot frame that the reset cut is not sent
            again. Weights return at the first slot boundary after the reset

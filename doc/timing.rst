@@ -237,7 +237,9 @@ at once. Ticks and the window flags wait for that cycle. The next
 slot boundary ticks, and there the sequencer goes back to normal mode. No
 frame is sent at that boundary. The tick can follow the last flywheel boundary
 by only a few cycles, and a fallback frame still owed from that boundary is
-then dropped, so it never goes out after the mode has changed. The next
+then dropped. A boundary's fallback command that was already decided and
+waits behind a pair's first copy still goes out, up to 0.4 us after the
+tick and ahead of the first slot frame. The next
 finished slot goes out as a slot frame on both links, so both leave fallback
 on the same slot.
 
@@ -432,7 +434,9 @@ Port                  Dir  Width      Meaning
 weight_wr_*           in              lane write port of doc/units.rst, taken
                                       when weight_wr_link equals LINK
 command_valid         in   1          command from the crossing
-command_ready         out  1          low only in reset
+command_ready         out  1          low in reset, and from the cycle after an
+                                      abort acts until the first copy's last
+                                      payload word
 command_*             in              kind, target, buffer, flags
 fallback_weights      in   16 x 32    still while a command is offered and
                                       in the cycle after its take

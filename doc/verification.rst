@@ -343,7 +343,7 @@ request frames refused.
 Tests of design review cases
 ----------------------------
 
-Four benches and one timing smoke group were written for review cases that
+These benches and one timing smoke group were written for review cases that
 had no test. Each is in ``make smoke``, and each has a ``--bad`` form that
 must fail its checks, which ``run.sh --bad`` confirms.
 
@@ -436,6 +436,26 @@ its write during a copy. With the second the abort after the reset waits
 for the next frame and carries it. With the third the commands leave before
 the boundary's copy and carry the table before it. With the fourth link 1
 keeps the older table.
+
+Fallback pair (``tests/unit/fallback_pair/run.sh``). The link sequencer, both
+command crossings and both framers run as mimo_top wires them, with
+1,000-cycle flywheel slots, a fallback table that changes every slot, and
+each sclk at tx_clk's rate in its own phase. A link reset is swept from 1
+to 101 cycles before a boundary, so that the boundary's fallback command
+meets every part of the pair. Further groups reset the other link, the
+core, either link or tx alone while the boundary's command waits in a
+crossing, recover while it waits, send a slot command after a tick that
+ends fallback during a first copy, reset link 1 alone just before a
+boundary, and force fallback while a slot frame is held behind a pair.
+Every pair's first copy must be whole, two whole marked frames must
+follow each abort, each fallback frame must carry its own slot's table and
+target, command_ready must stay low from the abort to the first copy's
+last payload word, and no copy may change while a crossing is busy. All
+11,650 checks pass. With 6038dab's framer, which let a fallback command cut
+the first copy, 1,015 of 10,902 fail, among them 18 of the 19 aims that put
+the boundary's command in the first copy's payload. ``--bad`` plants a bad
+CRC bit in a first copy, a stale slot's weights and a wrong sequence number,
+each with the CRC made good, and each is caught.
 
 The timing smoke sweep group also offers a finished slot 3 cycles before to
 3 after the cycle in which a delayed copy writes its last word (19 cycles
