@@ -120,9 +120,10 @@ module link_framer
 
     // Ready is a flop rather than the reset net itself, which reaches every
     // flop of the framer and is too slow to gate the command logic. It is
-    // low from the cycle after an abort is taken until the first copy's last
+    // low from the cycle after an abort acts until the first copy's last
     // payload word, so a command meanwhile waits in its crossing and acts
-    // no earlier than the first copy's CRC.
+    // no earlier than the first copy's CRC. It falls a cycle after the take,
+    // which is safe because the crossing offers no word that soon.
     logic [1:0] fallback_pending;
     logic       first_copy;
     logic       last_word;
