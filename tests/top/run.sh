@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Top-level testbench: run.sh short [--bad] | settings [--bad] | resets [--bad] | long | load [--bad] | latency [--bad] | reference [--bad] | board [--bad] | pieces
+# Top-level testbench: run.sh short [--bad] | settings [--bad] | resets [--bad] | long | load [--bad] | latency [--bad] | reference [--bad] | pair [--bad] | board [--bad] | pieces
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -113,6 +113,15 @@ case $mode in
         limit_s=7200
         limit_us=60000
         ;;
+    pair)
+        # The pair scenario needs no traffic of the case and runs from the
+        # short run's binary.
+        parameters=("${short_cell[@]}")
+        binary=short
+        case_folder=$root/tests/cases/top/short
+        limit_s=900
+        limit_us=1000
+        ;;
     long)
         parameters=(-GSLOT_CYCLES=125000 -GSLOTS_PER_SECOND=25 -GPHY_RESET_CYCLES=500)
         case_folder=$build/long/cases/top/long
@@ -139,7 +148,7 @@ case $mode in
         python3 "$root/model/cases.py" --output "$build/latency/cases" --latency || exit 1
         ;;
     *)
-        echo "usage: $0 short [--bad] | settings [--bad] | resets [--bad] | long | load [--bad] | latency [--bad] | reference [--bad] | board [--bad] | pieces"
+        echo "usage: $0 short [--bad] | settings [--bad] | resets [--bad] | long | load [--bad] | latency [--bad] | reference [--bad] | pair [--bad] | board [--bad] | pieces"
         exit 2
         ;;
 esac

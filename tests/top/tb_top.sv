@@ -1873,6 +1873,7 @@ module tb_top
     `include "settings.svh"
     `include "resets.svh"
     `include "reset_windows.svh"
+    `include "pair.svh"
 
     initial begin
         real skew;
@@ -1948,6 +1949,11 @@ module tb_top
                            responses_compared, decisions_compared, skew / 1000.0));
         end else if (scenario == "reference") begin
             run_reference();
+            check_link_frames(1'b0);
+            check_links_together(skew);
+            note($sformatf("worst link skew %.1f ns", skew / 1000.0));
+        end else if (scenario == "pair") begin
+            run_pair();
             check_link_frames(1'b0);
             check_links_together(skew);
             note($sformatf("worst link skew %.1f ns", skew / 1000.0));
