@@ -929,6 +929,12 @@ Command                     Slot, second        Case      Content
 ``run.sh reference --bad``  as reference        short     one expected weight word flipped and
                                                           flags 5 expected after the link resets
                                                           in a fault, must fail
+``run.sh pair``             100 us, 7 slots     short     link resets aimed at flywheel boundaries
+                                                          without PPS, below
+``run.sh pair --bad``       as pair             short     the second copy expected with the
+                                                          reset's slot, a cut copy expected whole
+                                                          and one fallback weight bit flipped,
+                                                          must fail
 ``run.sh settings``         100 us, 7 slots     settings  codebook, floor and noise written during
                                                           traffic, a forced fallback with two
                                                           fallback beams and a full group FIFO,
@@ -1090,6 +1096,63 @@ formed, with the seconds that the image counted through the fault. It comes
 less than a slot after the fault, so it is no recovery candidate, and the
 image recovers on the next on-time pulse. The bench expects no later fault
 for any of the faults above.
+
+Fallback pair at a boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pair run sends no PPS, so the sequencer stays in fallback and every
+flywheel boundary, 12,500 tx_clk cycles apart from the tx reset, puts one
+marked fallback frame on both links. The bench takes each boundary from the
+sequencer's slot_tick, and the frame's sync follows it by 0.293 us. A
+CONTROL write of bit 2 resets both links, and each sends its two abort words
+and then the fallback pair, sequence 1 and 2. A first reset in mid-slot
+gives the latency from the write's first preamble nibble to the first copy's
+sync (1.22 us), and must show the pair whole with slot 1. Boundary 2's
+frame, sequence 3, gives the delay above. Three more writes are then aimed,
+each at its own boundary, so that the first copy's sync comes a given number
+of link words from the sync that the boundary's own frame would have had.
+Fallback beams 0 and 1 are written in the two slots before boundary 3, so
+that the first pair aimed there carries beam 0 in its first copy and beam 1
+in its second.
+
+========  ==============  =================================================
+Boundary  First copy      Expected on both links
+========  ==============  =================================================
+3         -32 words       The boundary's command reaches the framer in the
+          (+0.037 us)     first copy's payload and waits for its last
+                          payload word. Both copies whole, one idle word
+                          apart: slot 2, sequence 1, beam 0, then slot 3,
+                          sequence 2, beam 1. No other frame.
+4         -62 words       The command comes in the second copy's payload.
+          (-0.203 us)     The first copy whole, the second cut by two
+                          abort words, and the boundary's frame (slot 4,
+                          sequence 3) one idle word later, whole.
+5         +1 word         The link reset comes 0.11 us after the boundary,
+          (+0.301 us)     while the boundary's command waits for its table
+                          copy. The pair goes out whole with slot 5, and the
+                          next frame is boundary 6's.
+========  ==============  =================================================
+
+The times in parentheses are the offsets of the first copy's sync from the
+boundary, and each must be within 50 ns of its aim. Note that the first copy
+of the first case starts after the boundary. The command reaches the framer
+0.214 us after the boundary, and the framer's state machine is at the first
+copy's last payload word 0.24 us after the receiver sees that copy's sync,
+so the window for that case runs from -0.03 to +0.09 us. Earlier, the
+command meets the second copy (at -0.1 us it cut the second copy where its
+payload starts), and later, the abort is decided after the boundary and
+waits for the table copy, as in the third case. Every window must also show
+one reset of each link, the reset's two abort words and one more for each
+cut frame between frames, no single abort word, flags 7, length 32 and a
+good CRC for every whole frame. The link frames and both links rows of the
+checks above apply to the whole run.
+
+With the RTL of 1f26edf the run passed 188 checks, with 605 us simulated in
+86 to 90 s after a build of about 5 minutes. With the framer of 6038dab it
+passed 178 and failed 6, because the boundary's command cut the first copy
+of the first case in its payload. The bad input expects the second copy of
+the first case with the reset's slot, the cut copy of the second case whole
+and one bit of fallback beam 0 on link 1 off, and it failed 9 of 188.
 
 Settings during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~
