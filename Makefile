@@ -26,7 +26,7 @@ SMOKES := ebr_sdp ethernet_port_smoke link_framer_smoke timing_smoke shared_sele
           handshake_drop decision_builder reset_group core_loss cutoff_change link_abort_flip slot_cross fallback_copy \
           status_break floor_offer fallback_pair
 
-.PHONY: test checks lint docs-check model-test constraints-test unit smoke planted-resets board-units top-short synth pack floorplan-check control-sets control-set-tiles cdc-netlist write-ports mutants \
+.PHONY: test checks lint docs-check model-test constraints-test unit smoke planted-resets board-units top-short top-pair synth pack floorplan-check control-sets control-set-tiles cdc-netlist write-ports mutants \
         netlist-correlation netlist-rebuild quality cases ooc pnr pnr-seeds long load latency reference settings resets board model clean \
         synth-fallback pnr-fallback flash-image
 
@@ -34,7 +34,7 @@ SMOKES := ebr_sdp ethernet_port_smoke link_framer_smoke timing_smoke shared_sele
 test:
 	$(MAKE) -j4 -O checks
 
-checks: lint docs-check model-test constraints-test unit smoke planted-resets board-units top-short synth pack floorplan-check control-sets cdc-netlist write-ports mutants netlist-correlation netlist-rebuild
+checks: lint docs-check model-test constraints-test unit smoke planted-resets board-units top-short top-pair synth pack floorplan-check control-sets cdc-netlist write-ports mutants netlist-correlation netlist-rebuild
 
 lint:
 	verilator --lint-only -Wall flow/lint.vlt $(RTL) $(ECP5_CELLS) -I$(ECP5_DIR) --top-module $(TOP)
@@ -87,6 +87,10 @@ planted-resets:
 
 top-short:
 	tests/top/run.sh short
+
+# a fallback pair's first copy against a flywheel boundary, from the short binary
+top-pair:
+	tests/top/run.sh pair
 
 # unit testbenches on the synthesized engine and rebuild
 netlist-correlation:
