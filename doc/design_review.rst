@@ -2877,9 +2877,9 @@ boundary. With the plan both copies are whole and the second carries 0xE1.
        fallback, a link reset of either link and a tx reset all reach the
        framer as an abort, and the rule sits in the framer, so it covers
        them all. The bench ran link resets, forced fallback and a reference
-       loss. README still lists the fault as known issue 20.
+       loss. README still listed the fault among its known issues.
      - low
-     - README drops known issue 20.
+     - README drops that known issue.
      - tests/unit/fallback_pair
 
 Outcome. The plan was built as 1f26edf. fallback_pair passes all 11,650

@@ -39,7 +39,8 @@ It runs, in order: Verilator lint of all RTL, a docutils check of every
 document, the model's unit tests and the constraint tests (pytest), the check
 of the LPF against the frozen pin and clock tables, the unit testbenches
 against the model, the smoke benches and the reset benches' planted faults,
-the board unit benches, the short top-level testbench, full synthesis with
+the board unit benches, the short top-level testbench and its fallback pair
+scenario, full synthesis with
 `synth_ecp5` (with a check of the multiplier count), nextpnr packing for the
 device with the constraint check on its log, the floorplan and control-set
 checks, the netlist's clock crossings and memory write ports, and the
@@ -58,6 +59,7 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 | `make model-test` | pytest of the model and the constraint check |
 | `make unit`, `make unit-<unit>` | unit testbenches against the model |
 | `make top-short` | short top-level testbench |
+| `make top-pair` | link resets aimed so that a flywheel boundary meets each part of the fallback pair, from the short run's binary |
 | `make synth`, `make pack` | synthesis and packing with their checks |
 | `make floorplan-check` | the floorplan's per-unit flip-flop count check on the netlist, and on a planted mismatch that must fail |
 | `make control-sets` | the I/O band's count of (clock, LSR net, SRMODE) sets on the netlist against the legalised one's 51 |
@@ -81,45 +83,40 @@ reruns when the content of its inputs changes (`flow/stage.py`).
 
 The figures below come from the run records they name, each of which gives
 its commit. The figures of the CI checks (lint, documents, model, units,
-smoke tests, short top-level run, synthesis, packing, floorplan,
-control-set, crossing and write-port checks, planted faults and the two
-netlist runs) come from commit ecb60b1, on which `.ci/run` (`make test`,
-four checks at a time) passed on a clean clone with an empty HOME in 999 s
-on this machine's 15 cores, with place and route runs sharing it: 17 of
-17 planted faults caught, short run 430 passed, and again on 55a10e1 in
-953 s with the same counts. The commits after ecb60b1 change this page,
-the run records and doc/design_review.rst (`make docs-check` run by hand),
-and 687f8e0 moves the sign-off checks that pnr.sh and pnr_fallback.sh ran
-each in their own copy into one script, flow/sign_off.sh (tests/constraints
-101 passed; sign_off.sh on seed 3 of ecb60b1 gave its earlier statuses, and
-flow/pnr_fallback.sh 1 rerun gave the same routed design and bitstream,
-runs/2026-12-24-pnr-seeds-ecb60b1.md). `.ci/run` passed on 7a1f547, after
-that script, in 1,024 s with the same counts. The routed figures come from
-ecb60b1, whose RTL, synthesis script, constraints and floorplan every
-later commit keeps. `make board` ran on ecb60b1, and
-the settings, resets and reference runs on cc405c5, whose RTL differs only
-in the status receiver after a low stop bit
-(runs/2026-12-24-top-regressions-cc405c5.md); the long, load and latency
-runs are older and name their commits.
+smoke tests, short top-level run and its fallback pair scenario,
+synthesis, packing, floorplan, control-set, crossing and write-port checks,
+planted faults and the two netlist runs) come from commit ddf63e5, on which
+`.ci/run` (`make test`, four checks at a time) passed on a clean clone with
+an empty HOME in 1,233 s on this machine's 15 cores, with top-level runs
+sharing it: 17 of 17 planted faults caught, short run 430 passed, pair run
+188 passed. The commits after ddf63e5 change this page, the run records
+and doc/design_review.rst. The routed figures come from 1f26edf, the framer
+that holds command_ready low through a fallback pair's first copy; b79a11b
+changes one comment of link_framer.sv after it, and every later commit
+keeps that RTL, the synthesis script, the constraints and the floorplan.
+`make resets`, `make settings`, `make board` and `make reference` ran on
+1f26edf (runs/2026-12-25-top-regressions-1f26edf.md); the long, load and
+latency runs are older and name their commits.
 
 ### Met
 
 | Item | Figure | Where |
 |---|---|---|
-| Placed and routed on the device, timing not met (known issue 1) | ecb60b1 with the I/O band, `make pnr-seeds` on seeds 1 to 4: all four legalise and route, 44,623 flip-flops, 182 EBR, 96 MULT18X18D, 8 DCCA, 42 I/O, no hold violation, check_globals 0 problems on each, routed crossing check 0 problems of 863 nets on seeds 1, 2 and 4 and 3 on seed 3 (known issue 18); every seed meets tim_clk and both sclk clocks, seeds 1, 2 and 4 sel_clk and rgmii_rxc, none dp_clk or tx_clk | runs/2026-12-24-pnr-seeds-ecb60b1.md; cc405c5 in runs/2026-12-24-pnr-seeds-cc405c5.md (seed 2 met dp_clk) |
+| Placed and routed on the device, timing not met (known issue 1) | 1f26edf with the I/O band, `make pnr-seeds` on seeds 1 to 4: seeds 2 to 4 legalise and route, 44,625 flip-flops, 182 EBR, 96 MULT18X18D, 8 DCCA, 42 I/O, no hold violation, check_globals 0 problems on each, routed crossing check 0 problems of 863 nets on seed 2 and 1 each on seeds 3 and 4 (known issue 18); every routed seed meets tim_clk, sel_clk and both sclk clocks, none dp_clk, tx_clk or rgmii_rxc; seed 1 legalises and router2 does not converge | runs/2026-12-25-pnr-seeds-1f26edf.md; ecb60b1 in runs/2026-12-24-pnr-seeds-ecb60b1.md (all four routed, rgmii_rxc met on three) |
 | Frozen pinout | 42 ports, every LOCATE, IOBUF and FREQUENCY line checked against constraints/pins.csv, clocks.csv and the Trellis I/O database | `make constraints-test`, runs/2026-12-21-pinout-check.md |
-| Fallback image, clocks and sign-off checks | ecb60b1, seeds 1 to 4: every clock met (tx_clk 141.26 to 163.80 MHz), no hold violation, and the full image's checks all pass: constraints, routed crossing check 0 problems of 2,503 nets (the fallback weights 0.96 to 3.08 ns), check_globals with the report and the assumed 3.0 ns insertion delay 0 problems, timing_paths; bitstream packed on each seed; the same on cc405c5 | `flow/pnr_fallback.sh 1` to `4`, runs/2026-12-24-pnr-seeds-ecb60b1.md, runs/2026-12-24-pnr-seeds-cc405c5.md |
+| Fallback image, clocks and sign-off checks | 1f26edf, seeds 1 to 4: every clock met (tx_clk 144.36 to 159.49 MHz), no hold violation, and the full image's checks all pass: constraints, routed crossing check 0 problems of 2,503 nets (the fallback weights 0.96 to 3.38 ns), check_globals with the report and the assumed 3.0 ns insertion delay 0 problems, timing_paths; bitstream packed on each seed; the same on ecb60b1 and cc405c5 | `flow/pnr_fallback.sh 1` to `4`, runs/2026-12-25-pnr-seeds-1f26edf.md, runs/2026-12-24-pnr-seeds-ecb60b1.md |
 | Model quality, 10,080 problems at 48 + 48 candidates, 41.7 to 69.9 dB spread | groups equal to float 99.84 % (bar 99 %); leakage at the member mean -70.7 dB, worst -51.0 dB (bar -30 dB); column norms 0.99764 to 1.00213 | runs/2026-12-21-model-quality.md |
-| Short top-level run, real top level, drifting clocks, bad FCS, stalls, a short reset of every domain | 430 checks passed, 0 failed: every decision, register response and weight word on both links against the model; tim and tx reset before the first PPS, dp and sel forced at their synchronizers' inputs (each resets both, as one reset group), rx and each link reset alone during traffic, with a register read or status word in the first cycle after the rx, tx and link resets; with `--bad` 423 passed, 7 failed, each plant caught | `make top-short` (commit b49a105); 430 passed, 0 failed in CI on 090d827, and 430 passed, 0 failed on 1cfe5ab (runs/2026-12-24-reset-level-inputs.md) |
+| Short top-level run, real top level, drifting clocks, bad FCS, stalls, a short reset of every domain | 430 checks passed, 0 failed: every decision, register response and weight word on both links against the model; tim and tx reset before the first PPS, dp and sel forced at their synchronizers' inputs (each resets both, as one reset group), rx and each link reset alone during traffic, with a register read or status word in the first cycle after the rx, tx and link resets; with `--bad` 423 passed, 7 failed, each plant caught | `make top-short` (commit b49a105); 430 passed, 0 failed in CI on 090d827, and 430 passed, 0 failed on 1cfe5ab (runs/2026-12-24-reset-level-inputs.md); 430 passed, 0 failed in CI on ddf63e5 |
+| Fallback pair at top level | 188 passed, 0 failed: no PPS, and a CONTROL link reset aimed at three flywheel boundaries, so that the boundary's fallback command meets the pair's first copy (first copy at +0.037 us), its second copy (-0.203 us) or comes before the pair (+0.301 us); both links send two whole marked frames after the abort words each time, the boundary's frame taking the second copy's place, cutting the second copy, or following the pair; with the framer before 1f26edf 178 passed, 6 failed (the first copy cut in its payload); with `--bad` 9 failed | `make top-pair` on 1f26edf, and in CI on ddf63e5; doc/verification.rst |
 | Long top-level run, 20 slots of 48 + 48 candidates at 1 ms | 1,689 passed, 0 failed; latency 899.6 to 927.2 us against 1,500 us | `make long`, runs/2026-12-21-shared-selector.md; last rerun after the lane's dp_clk retiming (branch commit 338f9cf), 1,689 passed, worst latency 927.198 us; rerun on branch commit d1c3a6d, whose lane RTL is c683033's (the solver's op generator retiming), 1,689 passed, 0 failed, worst latency 927.214 us |
 | Latency model, every ordered pair of two slots from 13 candidate mixes, loaded and not | worst 1,427.9 us (48 + 0 behind 48 + 8, loaded) against 1,500 us; 1,499.6 us with every unit at its testbench limit; taking the later grant wherever two offers to a shared selector come within 3.14 us | `pytest tests/model/test_schedule.py` (commit 6c03fb3), runs/2026-12-22-top-latency.md |
 | Worst pairs at top level, the model's five worst pairs and their mirrors with the second slot's requests right behind the first's, loaded and not | 1,539 and 1,539 passed, 0 failed; worst latency 1,405.4 us (94.6 us inside 1,500 us), every slot at least 1.99 us under the model's figure for it | `make latency`, runs/2026-12-22-top-latency.md; rerun on branch commit 91a35aa (the lane's dp_clk retiming) with the same figures, 1,539 passed each way, worst 1,405.4 us; rerun on branch commit d1c3a6d, whose lane RTL is c683033's, 1,539 passed each way, worst 1,405.457 us loaded and 1,395.665 us plain, smallest margin to the model 3.375 and 1.983 us |
-| Settings during traffic at top level | 917 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, refused staging writes, floor and noise writes, a forced fallback with two non-zero fallback beams on both links, lane 0's group FIFO filled to 64 of 64 words, and the fallback table steps (a FALLBACK frame across a slot boundary, writes from 12 cycles before to 60 after a boundary, tx resets during a copy), every fallback frame checked against the copy rule; with `--bad` 870 passed, 47 failed; the same bench on the RTL before the LUT RAM table gave 896 passed, 21 failed | `make settings` on the merged branch 855d3a4 and on c82a936, again on main at 662a040 after the lane and tx_clk retiming (917 passed, 0 failed); the settings_resets scenario beside it (a lane reset during the codebook copy, a noise write while a closed slot waits) 572 passed, 0 failed, with `--bad` 8 failed, on branch commit 632ac5d; doc/verification.rst; on main at 0168f61 917 and 572 passed, 0 failed, with `--bad` 46 and 8 failed (runs/2026-12-24-top-regressions-0168f61.md); on 73274da's RTL 917 and 572 passed, 0 failed (`--bad` not rerun, runs/2026-12-24-top-regressions-73274da.md); on cc405c5 917 and 572 passed, 0 failed (`--bad` not rerun, runs/2026-12-24-top-regressions-cc405c5.md) |
-| Each domain reset at top level | 2,515 passed, 0 failed: every domain reset alone in mid-traffic with first-cycle accesses, dp and sel as one reset group with 0x001D counting the slots lost exactly (+3 for two slots in the lanes and one at their port, +2 after a sel reset), a tx reset while a decision record crosses; with `--bad` 2,285 passed, 33 failed; after the retiming 2,506 passed, 0 failed; the reset_windows scenario beside it (an rx reset with a closed slot waiting, a lane reset between a slot's 0x0017 count and its done, lane resets at eight offsets from an acceptance, a tx reset in the records with the counters read three slots on) 1,331 passed, 0 failed, with `--bad` 6 failed | `make resets` (branch commit 3fb6ef6; branch commits 6619df0 and 632ac5d after the retiming), doc/verification.rst; on main at 0168f61 2,506 and 1,331 passed, 0 failed, with `--bad` 33 and 6 failed (runs/2026-12-24-top-regressions-0168f61.md); on 73274da's RTL 2,506 and 1,331 passed, 0 failed (`--bad` not rerun); on cc405c5 2,506 and 1,331 passed, 0 failed (`--bad` not rerun, runs/2026-12-24-top-regressions-cc405c5.md) |
-| Board units at top level | 1,661 passed, 0 failed: flash update written, read back and reloaded, bad CRC refused, fallback region refused, an update cut by a flash reset and retried, traffic during an erase, MDIO reads and writes during traffic and while another is in flight, link status faults and losses, the board pins; 17 fewer repeats of per-frame checks than on 4c90748 (1,678), because register answers now take 16 ns longer and three status polls end one poll sooner, with the same set of checks; 1,670 passed, 0 failed on 662a040 after the tx_clk retiming, whose extra repeats were not traced | `make board` (commits 733ddfb, 662a040); on main at 0168f61 1,670 passed, 0 failed, with `--bad` 3 failed; on 73274da's RTL 1,670 passed, 0 failed (`--bad` not rerun); on cc405c5 and on ecb60b1 1,670 passed, 0 failed (`--bad` not rerun, runs/2026-12-24-top-regressions-cc405c5.md) |
-| Reference loss and return at top level | 2,331 passed, 0 failed after the link and timing retiming (branch commit 15e4c81); eight faults, each marked on both links in 0.21 to 1.20 us (bound 10 us), recovery without a reload, a late PPS after a missing one not taken; on the LUT RAM table's branch 2,235 passed, 0 failed, and on main at 662a040 after the lane and tx_clk retiming 2,233 passed, 0 failed (known issue 12); with a link reset alone during a fault and one inside a fallback frame, and the sequencer owing both links an abort and the fallback frame when a link reset begins during fallback, 2,945 passed, 0 failed, with `--bad` 11 failed, on branch commit 632ac5d | `make reference`, runs/2026-12-23-ooc-link-timing.md; the 632ac5d run from the resets run's binary (doc/verification.rst); on main at 0168f61 `make reference`, now from the resets run's binary, 2,945 passed, 0 failed, with `--bad` 11 failed; on 73274da's RTL 2,945 passed, 0 failed (`--bad` not rerun); on cc405c5 2,945 passed, 0 failed (`--bad` not rerun) |
+| Settings during traffic at top level | 917 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, refused staging writes, floor and noise writes, a forced fallback with two non-zero fallback beams on both links, lane 0's group FIFO filled to 64 of 64 words, and the fallback table steps (a FALLBACK frame across a slot boundary, writes from 12 cycles before to 60 after a boundary, tx resets during a copy), every fallback frame checked against the copy rule; with `--bad` 870 passed, 47 failed; the same bench on the RTL before the LUT RAM table gave 896 passed, 21 failed | `make settings` on the merged branch 855d3a4 and on c82a936, again on main at 662a040 after the lane and tx_clk retiming (917 passed, 0 failed); the settings_resets scenario beside it (a lane reset during the codebook copy, a noise write while a closed slot waits) 572 passed, 0 failed, with `--bad` 8 failed, on branch commit 632ac5d; doc/verification.rst; on main at 0168f61 917 and 572 passed, 0 failed, with `--bad` 46 and 8 failed (runs/2026-12-24-top-regressions-0168f61.md); on 73274da's RTL 917 and 572 passed, 0 failed (`--bad` not rerun, runs/2026-12-24-top-regressions-73274da.md); on cc405c5 917 and 572 passed, 0 failed (`--bad` not rerun, runs/2026-12-24-top-regressions-cc405c5.md); on 1f26edf 917 and 572 passed, 0 failed, with `--bad` 46 and 8 failed (runs/2026-12-25-top-regressions-1f26edf.md) |
+| Each domain reset at top level | 2,515 passed, 0 failed: every domain reset alone in mid-traffic with first-cycle accesses, dp and sel as one reset group with 0x001D counting the slots lost exactly (+3 for two slots in the lanes and one at their port, +2 after a sel reset), a tx reset while a decision record crosses; with `--bad` 2,285 passed, 33 failed; after the retiming 2,506 passed, 0 failed; the reset_windows scenario beside it (an rx reset with a closed slot waiting, a lane reset between a slot's 0x0017 count and its done, lane resets at eight offsets from an acceptance, a tx reset in the records with the counters read three slots on) 1,331 passed, 0 failed, with `--bad` 6 failed | `make resets` (branch commit 3fb6ef6; branch commits 6619df0 and 632ac5d after the retiming), doc/verification.rst; on main at 0168f61 2,506 and 1,331 passed, 0 failed, with `--bad` 33 and 6 failed (runs/2026-12-24-top-regressions-0168f61.md); on 73274da's RTL 2,506 and 1,331 passed, 0 failed (`--bad` not rerun); on cc405c5 2,506 and 1,331 passed, 0 failed (`--bad` not rerun, runs/2026-12-24-top-regressions-cc405c5.md); on 1f26edf 2,506 and 1,331 passed, 0 failed (runs/2026-12-25-top-regressions-1f26edf.md) |
+| Board units at top level | 1,661 passed, 0 failed: flash update written, read back and reloaded, bad CRC refused, fallback region refused, an update cut by a flash reset and retried, traffic during an erase, MDIO reads and writes during traffic and while another is in flight, link status faults and losses, the board pins; 17 fewer repeats of per-frame checks than on 4c90748 (1,678), because register answers now take 16 ns longer and three status polls end one poll sooner, with the same set of checks; 1,670 passed, 0 failed on 662a040 after the tx_clk retiming, whose extra repeats were not traced | `make board` (commits 733ddfb, 662a040); on main at 0168f61 1,670 passed, 0 failed, with `--bad` 3 failed; on 73274da's RTL 1,670 passed, 0 failed (`--bad` not rerun); on cc405c5 and on ecb60b1 1,670 passed, 0 failed (`--bad` not rerun, runs/2026-12-24-top-regressions-cc405c5.md); on 1f26edf 1,670 passed, 0 failed, with `--bad` 3 failed (runs/2026-12-25-top-regressions-1f26edf.md) |
+| Reference loss and return at top level | 2,331 passed, 0 failed after the link and timing retiming (branch commit 15e4c81); eight faults, each marked on both links in 0.21 to 1.20 us (bound 10 us), recovery without a reload, a late PPS after a missing one not taken; on the LUT RAM table's branch 2,235 passed, 0 failed, and on main at 662a040 after the lane and tx_clk retiming 2,233 passed, 0 failed (known issue 12); with a link reset alone during a fault and one inside a fallback frame, and the sequencer owing both links an abort and the fallback frame when a link reset begins during fallback, 2,945 passed, 0 failed, with `--bad` 11 failed, on branch commit 632ac5d | `make reference`, runs/2026-12-23-ooc-link-timing.md; the 632ac5d run from the resets run's binary (doc/verification.rst); on main at 0168f61 `make reference`, now from the resets run's binary, 2,945 passed, 0 failed, with `--bad` 11 failed; on 73274da's RTL 2,945 passed, 0 failed (`--bad` not rerun); on cc405c5 2,945 passed, 0 failed (`--bad` not rerun); on 1f26edf 2,945 passed, 0 failed (runs/2026-12-25-top-regressions-1f26edf.md) |
 | Unit testbenches against the model | rsqrt 3,208, rebuild 43, correlation 17, selector 43, solver 51 checks, none failed; selector within 3,700 cycles at n = 48 scaled with n, solver within 5,000 | `make unit` |
-| Smoke tests | receive ring and parser, framer (16 cases, aborts in every part of a frame), timing (60 checks: outages, corrected and frozen words, the table copy and recovery sweeps), ebr_sdp, shared selector, link status, ethernet_fifo, pulse_cross, candidate_handover, candidate store, handshake_drop, decision_builder, the reset group, eight losses of the core lock (core_loss), a CUTOFF change, a flipped abort word (10 cases), the slot number crossing (65,536 values at three clock pairings) the fallback table copy with the bridge and the sequencer (113 cases, 708 commands), the status receiver after a low stop bit (status_break, 19 checks, and one review check missed, known issue 21) and the growth floor in the matrix store's offer (floor_offer, 16 checks); none failed, each new bench seen to fail on its bad input | `make smoke` (in CI on ecb60b1) |
+| Smoke tests | receive ring and parser, framer (32 cases: aborts in every part of a frame, and a fallback command or a second abort offered in every part of a fallback pair), timing (60 checks: outages, corrected and frozen words, the table copy and recovery sweeps), ebr_sdp, shared selector, link status, ethernet_fifo, pulse_cross, candidate_handover, candidate store, handshake_drop, decision_builder, the reset group, eight losses of the core lock (core_loss), a CUTOFF change, a flipped abort word (10 cases), the slot number crossing (65,536 values at three clock pairings) the fallback table copy with the bridge and the sequencer (113 cases, 708 commands), the status receiver after a low stop bit (status_break, 19 checks, and one review check missed, known issue 20) the growth floor in the matrix store's offer (floor_offer, 16 checks) and the fallback pair on the sequencer, both crossings and both framers (fallback_pair, 11,650 checks, 1,015 failing on the framer before 1f26edf); none failed, each new bench seen to fail on its bad input | `make smoke` (in CI on ddf63e5) |
 | Protocol models | 32 variants of formal/ give their expected outcome: the built forms of the candidate buffers and the weight buffers pass, and each planted fault fails its property | `make model` (outside CI), doc/verification.rst (commit 72d561e) |
 | Correlation engine rate | 9,419 cycles at n = 48 (9,408 + 11 fill) | tests/unit/correlation_engine |
 | Multipliers | 96 MULT18X18D, no fabric multiplier | `make synth` |
@@ -134,15 +131,18 @@ runs are older and name their commits.
 Missed targets, failing tests and parts not yet built, each with its reason.
 
 1. Timing does not close on the full device, so `make pnr-seeds` fails.
-   On ecb60b1 (runs/2026-12-24-pnr-seeds-ecb60b1.md) all four seeds
-   legalise and route with no hold violation and check_globals clean. No
-   seed meets every clock: tx_clk 90.24 to 109.99 MHz and dp_clk 80.55 to
-   89.65 MHz on every seed, sel_clk (74.35) and rgmii_rxc (95.11) on seed
-   3. tim_clk and both sclk clocks meet on all four. On cc405c5, whose RTL
-   differs only in the status receiver, seed 2 met dp_clk (94.86 MHz) and
-   missed tx_clk and rgmii_rxc (runs/2026-12-24-pnr-seeds-cc405c5.md), so
-   the spread between seeds and between nearly equal netlists is as large
-   as any change of the last sessions. tx_clk is held back by logic that
+   On 1f26edf (runs/2026-12-25-pnr-seeds-1f26edf.md) seeds 2 to 4 legalise
+   and route with no hold violation and check_globals clean, and seed 1
+   legalises but router2 does not converge (10,561 overused wires at
+   iteration 95, where it was stopped). No routed seed meets every clock:
+   tx_clk 87.58 to 101.90 MHz, dp_clk 81.73 to 86.51 MHz and rgmii_rxc
+   102.59 to 123.41 MHz on every one. tim_clk, sel_clk and both sclk clocks
+   meet on all three. On ecb60b1, whose RTL differs only in the framer's
+   command_ready, all four seeds routed and three met rgmii_rxc
+   (runs/2026-12-24-pnr-seeds-ecb60b1.md), and on cc405c5 seed 2 met dp_clk
+   (94.86 MHz, runs/2026-12-24-pnr-seeds-cc405c5.md), so the spread between
+   seeds and between nearly equal netlists is as large as any change of the
+   last sessions. tx_clk is held back by logic that
    spans the I/O band (the decision builder's ready flag and body take
    between its records EBR and the MAC, the sequencer's second counter),
    rgmii_rxc by rx_reset's LSR fan-out, and dp_clk by single lane registers
@@ -199,8 +199,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    assumed (doc/specification.rst), and the configuration engine's own
    fallback to the image at address 0 after a bad image needs the hardware.
    The fallback image meets every clock and passes the full image's
-   sign-off checks on all four seeds of ecb60b1 and of cc405c5, and packs
-   (runs/2026-12-24-pnr-seeds-ecb60b1.md). `make flash-image` also needs
+   sign-off checks on all four seeds of 1f26edf, ecb60b1 and cc405c5, and
+   packs (runs/2026-12-25-pnr-seeds-1f26edf.md). `make flash-image` also needs
    the full image, which misses its clocks, so it fails and no flash image
    is assembled.
 5. Release items not yet done: line coverage, a netlist smoke test of the
@@ -215,7 +215,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    (flow/check_cdc.py) finds those in the synthesized netlist and lists one,
    the fallback weights from the sequencer's tx_clk copy into the framers'
    rings. Their routed delay is bounded in the fallback image, where
-   nextpnr names all 2,048 nets after tx_clk (0.96 to 3.08 ns on ecb60b1), but in the
+   nextpnr names all 2,048 nets after tx_clk (0.96 to 3.38 ns on 1f26edf), but in the
    full image nextpnr reports them under the sclk and no check bounds them
    (doc/clocks.rst, Crossings through logic). The routed check also rests
    on two things it cannot see: that the last candidate's valid flag is set
@@ -281,7 +281,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     nextpnr times the DCCA and the global as 0 ns. The reset synchronizers
     in other domains that sample the tx side's reset take tx_reset_level,
     the DCCA's input, so the global ends only at LSR pins, and check_globals
-    passes on every seed of both images on ecb60b1. The global's insertion
+    passes on every routed seed of both images on 1f26edf. The global's insertion
     delay is still not in nextpnr's report; check_globals adds an assumed
     3.0 ns (not from the data sheet) and fails when no report is given
     (doc/clocks.rst, Resets).
@@ -304,32 +304,27 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     reference run, and were not run this session.
 17. Neither control-set figure predicts the strict legaliser's stalls. `make
     control-sets` counts the band's (clock, set/reset net, SRMODE) sets
-    against 51, the count of cc405c5's and ecb60b1's netlists, which
-    legalised on all four seeds (47 before the write-port registers lost
+    against 51, the count of cc405c5's, ecb60b1's and 1f26edf's netlists,
+    which legalised on all four seeds (47 before the write-port registers lost
     their reset). It catches
     the tx reset copies, but not the framer's no-reset bank registers of
     fad4c88, which stalled two seeds of four without a new set. `make
     control-set-tiles` (outside CI) gives each region's tile demand, and the
     band's ratio does not separate the netlists that stalled from those that
     legalised (doc/floorplan.rst, Control sets).
-18. The routed crossing check fails on one seed in four. rx_reset reaches
-    three tx_clk synchronizers 8.07 to 9.12 ns after its launch on seed 3
-    of ecb60b1 (8.71 ns on seed 2 of cc405c5, 9.45 ns on seed 4 of
-    1cfe5ab), against a bound of one tx_clk period. rx_reset is one flop
-    whose loads span the Ethernet port, lane_array and the lanes' candidate
-    stores, and nothing holds its tx_clk synchronizers near it
-    (runs/2026-12-24-pnr-seeds-ecb60b1.md).
+18. The routed crossing check fails on some seeds. rx_reset reaches a
+    tx_clk synchronizer 9.34 and 8.02 ns after its launch on seeds 3 and 4
+    of 1f26edf (9.12 ns on seed 3 of ecb60b1, 8.71 ns on seed 2 of cc405c5,
+    9.45 ns on seed 4 of 1cfe5ab), against a bound of one tx_clk period.
+    rx_reset is one flop whose loads span the Ethernet port, lane_array and
+    the lanes' candidate stores, and nothing holds its tx_clk synchronizers
+    near it (runs/2026-12-25-pnr-seeds-1f26edf.md).
 19. The write-port check looks one flip-flop stage back from each memory.
     A reset flop further up a write path, such as the solver's registers
     ahead of lane control's weight write registers, is not seen; the design
     review of the framer's write port worked that path by reading only
     (doc/design_review.rst).
-20. A slot boundary's fallback command that comes during the first copy of
-    the marked fallback pair aborts that copy and sends only the boundary's
-    frame, so the device then receives one whole marked frame, not two.
-    This was found by reading the framer while the documents were corrected
-    and was not simulated; the specification does not say it.
-21. A status line held low from outside while the device goes on sending,
+20. A status line held low from outside while the device goes on sending,
     and let go inside one of its words, starts a word at the next falling
     edge, which is a data bit. The design review worked 34 % of such
     releases into a valid word and 18 % into a device fault until the
@@ -338,3 +333,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     not taken, because it also drops a word that a device starts within 20
     us of a framing error, which the specification's start at a falling
     edge takes. tests/unit/status_break reports that case as a review miss.
+21. When nextpnr stops without writing a routed design, the sign-off
+    checks of flow/sign_off.sh read whatever report and routed design an
+    earlier run left in the same folder. The script still fails on
+    nextpnr's status, but the other statuses on its line then belong to
+    the earlier run. Seed 1 of 1f26edf, stopped while router2 diverged,
+    printed `constraints 0, crossings 0, globals 0` from ecb60b1's files
+    (runs/2026-12-25-pnr-seeds-1f26edf.md). flow/stage.py does not remove
+    a stage's outputs before it runs the command.
