@@ -300,7 +300,9 @@ that copy and a fallback command never aborts it. A command offered in that
 time waits in its crossing, at most 46 sclk cycles (0.37 us) when the abort
 came in a slot frame's SYNC0, and the sequencer's table copy waits with it.
 An abort taken at the end of the first copy starts a new pair after the
-first copy's CRC.
+first copy's CRC. The framer starts no frame in a cycle in which it acts on
+a command, so a command that it acts on in the idle word between the copies
+puts a second idle word there.
 
 A buffer is reported done two sclk cycles after its payload has been read
 or aborted, or after its slot frame is dropped. After its reset the framer
