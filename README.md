@@ -112,9 +112,9 @@ latency runs are older and name their commits.
 | Latency model, every ordered pair of two slots from 13 candidate mixes, loaded and not | worst 1,427.9 us (48 + 0 behind 48 + 8, loaded) against 1,500 us; 1,499.6 us with every unit at its testbench limit; taking the later grant wherever two offers to a shared selector come within 3.14 us | `pytest tests/model/test_schedule.py` (commit 6c03fb3), runs/2026-12-22-top-latency.md |
 | Worst pairs at top level, the model's five worst pairs and their mirrors with the second slot's requests right behind the first's, loaded and not | 1,539 and 1,539 passed, 0 failed; worst latency 1,405.4 us (94.6 us inside 1,500 us), every slot at least 1.99 us under the model's figure for it | `make latency`, runs/2026-12-22-top-latency.md; rerun on branch commit 91a35aa (the lane's dp_clk retiming) with the same figures, 1,539 passed each way, worst 1,405.4 us; rerun on branch commit d1c3a6d, whose lane RTL is c683033's, 1,539 passed each way, worst 1,405.457 us loaded and 1,395.665 us plain, smallest margin to the model 3.375 and 1.983 us |
 | Settings during traffic at top level | 917 passed, 0 failed: a codebook downloaded between one slot's requests and committed after them, refused staging writes, floor and noise writes, a forced fallback with two non-zero fallback beams on both links, lane 0's group FIFO filled to 64 of 64 words, and the fallback table steps (a FALLBACK frame across a slot boundary, writes from 12 cycles before to 60 after a boundary, tx resets during a copy), every fallback frame checked against the copy rule; with `--bad` 870 passed, 47 failed; the same bench on the RTL before the LUT RAM table gave 896 passed, 21 failed | `make settings` on the merged branch 855d3a4 and on c82a936, again on main at 662a040 after the lane and tx_clk retiming (917 passed, 0 failed); the settings_resets scenario beside it (a lane reset during the codebook copy, a noise write while a closed slot waits) 572 passed, 0 failed, with `--bad` 8 failed, on branch commit 632ac5d; doc/verification.rst; on main at 0168f61 917 and 572 passed, 0 failed, with `--bad` 46 and 8 failed (runs/2026-12-24-top-regressions-0168f61.md); on 73274da's RTL 917 and 572 passed, 0 failed (`--bad` not rerun, runs/2026-12-24-top-regressions-73274da.md); on cc405c5 917 and 572 passed, 0 failed (`--bad` not rerun, runs/2026-12-24-top-regressions-cc405c5.md); on 1f26edf 917 and 572 passed, 0 failed, with `--bad` 46 and 8 failed (runs/2026-12-25-top-regressions-1f26edf.md) |
-| Each domain reset at top level | 2,515 passed, 0 failed: every domain reset alone in mid-traffic with first-cycle accesses, dp and sel as one reset group with 0x001D counting the slots lost exactly (+3 for two slots in the lanes and one at their port, +2 after a sel reset), a tx reset while a decision record crosses; with `--bad` 2,285 passed, 33 failed; after the retiming 2,506 passed, 0 failed; the reset_windows scenario beside it (an rx reset with a closed slot waiting, a lane reset between a slot's 0x0017 count and its done, lane resets at eight offsets from an acceptance, a tx reset in the records with the counters read three slots on) 1,331 passed, 0 failed, with `--bad` 6 failed | `make resets` (branch commit 3fb6ef6; branch commits 6619df0 and 632ac5d after the retiming), doc/verification.rst; on main at 0168f61 2,506 and 1,331 passed, 0 failed, with `--bad` 33 and 6 failed (runs/2026-12-24-top-regressions-0168f61.md); on 73274da's RTL 2,506 and 1,331 passed, 0 failed (`--bad` not rerun); on cc405c5 2,506 and 1,331 passed, 0 failed (`--bad` not rerun, runs/2026-12-24-top-regressions-cc405c5.md); on 1f26edf 2,506 and 1,331 passed, 0 failed (runs/2026-12-25-top-regressions-1f26edf.md) |
+| Each domain reset at top level | 2,515 passed, 0 failed: every domain reset alone in mid-traffic with first-cycle accesses, dp and sel as one reset group with 0x001D counting the slots lost exactly (+3 for two slots in the lanes and one at their port, +2 after a sel reset), a tx reset while a decision record crosses; with `--bad` 2,285 passed, 33 failed; after the retiming 2,506 passed, 0 failed; the reset_windows scenario beside it (an rx reset with a closed slot waiting, a lane reset between a slot's 0x0017 count and its done, lane resets at eight offsets from an acceptance, a tx reset in the records with the counters read three slots on) 1,331 passed, 0 failed, with `--bad` 6 failed | `make resets` (branch commit 3fb6ef6; branch commits 6619df0 and 632ac5d after the retiming), doc/verification.rst; on main at 0168f61 2,506 and 1,331 passed, 0 failed, with `--bad` 33 and 6 failed (runs/2026-12-24-top-regressions-0168f61.md); on 73274da's RTL 2,506 and 1,331 passed, 0 failed (`--bad` not rerun); on cc405c5 2,506 and 1,331 passed, 0 failed (`--bad` not rerun, runs/2026-12-24-top-regressions-cc405c5.md); on 1f26edf 2,506 and 1,331 passed, 0 failed, with `--bad` 33 and 6 failed (runs/2026-12-25-top-regressions-1f26edf.md) |
 | Board units at top level | 1,661 passed, 0 failed: flash update written, read back and reloaded, bad CRC refused, fallback region refused, an update cut by a flash reset and retried, traffic during an erase, MDIO reads and writes during traffic and while another is in flight, link status faults and losses, the board pins; 17 fewer repeats of per-frame checks than on 4c90748 (1,678), because register answers now take 16 ns longer and three status polls end one poll sooner, with the same set of checks; 1,670 passed, 0 failed on 662a040 after the tx_clk retiming, whose extra repeats were not traced | `make board` (commits 733ddfb, 662a040); on main at 0168f61 1,670 passed, 0 failed, with `--bad` 3 failed; on 73274da's RTL 1,670 passed, 0 failed (`--bad` not rerun); on cc405c5 and on ecb60b1 1,670 passed, 0 failed (`--bad` not rerun, runs/2026-12-24-top-regressions-cc405c5.md); on 1f26edf 1,670 passed, 0 failed, with `--bad` 3 failed (runs/2026-12-25-top-regressions-1f26edf.md) |
-| Reference loss and return at top level | 2,331 passed, 0 failed after the link and timing retiming (branch commit 15e4c81); eight faults, each marked on both links in 0.21 to 1.20 us (bound 10 us), recovery without a reload, a late PPS after a missing one not taken; on the LUT RAM table's branch 2,235 passed, 0 failed, and on main at 662a040 after the lane and tx_clk retiming 2,233 passed, 0 failed (known issue 12); with a link reset alone during a fault and one inside a fallback frame, and the sequencer owing both links an abort and the fallback frame when a link reset begins during fallback, 2,945 passed, 0 failed, with `--bad` 11 failed, on branch commit 632ac5d | `make reference`, runs/2026-12-23-ooc-link-timing.md; the 632ac5d run from the resets run's binary (doc/verification.rst); on main at 0168f61 `make reference`, now from the resets run's binary, 2,945 passed, 0 failed, with `--bad` 11 failed; on 73274da's RTL 2,945 passed, 0 failed (`--bad` not rerun); on cc405c5 2,945 passed, 0 failed (`--bad` not rerun); on 1f26edf 2,945 passed, 0 failed (runs/2026-12-25-top-regressions-1f26edf.md) |
+| Reference loss and return at top level | 2,331 passed, 0 failed after the link and timing retiming (branch commit 15e4c81); eight faults, each marked on both links in 0.21 to 1.20 us (bound 10 us), recovery without a reload, a late PPS after a missing one not taken; on the LUT RAM table's branch 2,235 passed, 0 failed, and on main at 662a040 after the lane and tx_clk retiming 2,233 passed, 0 failed (known issue 12); with a link reset alone during a fault and one inside a fallback frame, and the sequencer owing both links an abort and the fallback frame when a link reset begins during fallback, 2,945 passed, 0 failed, with `--bad` 11 failed, on branch commit 632ac5d | `make reference`, runs/2026-12-23-ooc-link-timing.md; the 632ac5d run from the resets run's binary (doc/verification.rst); on main at 0168f61 `make reference`, now from the resets run's binary, 2,945 passed, 0 failed, with `--bad` 11 failed; on 73274da's RTL 2,945 passed, 0 failed (`--bad` not rerun); on cc405c5 2,945 passed, 0 failed (`--bad` not rerun); on 1f26edf 2,945 passed, 0 failed, with `--bad` 11 failed (runs/2026-12-25-top-regressions-1f26edf.md) |
 | Unit testbenches against the model | rsqrt 3,208, rebuild 43, correlation 17, selector 43, solver 51 checks, none failed; selector within 3,700 cycles at n = 48 scaled with n, solver within 5,000 | `make unit` |
 | Smoke tests | receive ring and parser, framer (32 cases: aborts in every part of a frame, and a fallback command or a second abort offered in every part of a fallback pair), timing (60 checks: outages, corrected and frozen words, the table copy and recovery sweeps), ebr_sdp, shared selector, link status, ethernet_fifo, pulse_cross, candidate_handover, candidate store, handshake_drop, decision_builder, the reset group, eight losses of the core lock (core_loss), a CUTOFF change, a flipped abort word (10 cases), the slot number crossing (65,536 values at three clock pairings) the fallback table copy with the bridge and the sequencer (113 cases, 708 commands), the status receiver after a low stop bit (status_break, 19 checks, and one review check missed, known issue 20) the growth floor in the matrix store's offer (floor_offer, 16 checks) and the fallback pair on the sequencer, both crossings and both framers (fallback_pair, 11,650 checks, 1,015 failing on the framer before 1f26edf); none failed, each new bench seen to fail on its bad input | `make smoke` (in CI on ddf63e5) |
 | Protocol models | 32 variants of formal/ give their expected outcome: the built forms of the candidate buffers and the weight buffers pass, and each planted fault fails its property | `make model` (outside CI), doc/verification.rst (commit 72d561e) |
