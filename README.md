@@ -89,8 +89,9 @@ planted faults and the two netlist runs) come from commit ddf63e5, on which
 `.ci/run` (`make test`, four checks at a time) passed on a clean clone with
 an empty HOME in 1,233 s on this machine's 15 cores, with top-level runs
 sharing it: 17 of 17 planted faults caught, short run 430 passed, pair run
-188 passed. The commits after ddf63e5 change this page, the run records
-and doc/design_review.rst. The routed figures come from 1f26edf, the framer
+188 passed. The commits after ddf63e5 change this page, the run records,
+doc/design_review.rst and doc/timing.rst, and `.ci/run` passed again on
+d2bf29b in 1,117 s with the same counts. The routed figures come from 1f26edf, the framer
 that holds command_ready low through a fallback pair's first copy; b79a11b
 changes one comment of link_framer.sv after it, and every later commit
 keeps that RTL, the synthesis script, the constraints and the floorplan.
