@@ -1,15 +1,14 @@
 """Check the fallback pair bench's capture of both links."""
 import argparse
 import collections
+import os
 import sys
-import zlib
 
-SYNC = (0x1ACF, 0xFC1D)
-ABORT = 0x8000
-IDLE = 0x0000
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "link_framer_smoke"))
+import check_frames  # noqa: E402
+from check_frames import CYCLE_NS, crc  # noqa: E402
+
 FALLBACK_LENGTH = 32
-SLOT_LENGTH = 7168
-CYCLE_NS = 8
 
 # From an abort's take to the take of a command that waited, and the
 # marking bound, in sclk cycles.
@@ -36,62 +35,13 @@ def table_payload(link, slot):
     return words
 
 
-def crc(words):
-    return zlib.crc32(b"".join(word.to_bytes(2, "big") for word in words))
-
-
-class Frame:
-    def __init__(self, start, header):
-        self.start = start
-        self.header = header
-        self.payload = []
-        self.outcome = None
-        self.end = None
-
-    target = property(lambda self: self.header[0])
-    sequence = property(lambda self: self.header[1])
-    flags = property(lambda self: self.header[2])
-    fallback = property(lambda self: len(self.header) == 4 and self.header[2] & 1 == 1)
-    good = property(lambda self: self.outcome == "good")
-
-    def describe(self):
-        return (f"frame at word {self.start} (target {self.target:04x}, sequence {self.sequence}, "
-                f"flags {self.flags:04x}, {len(self.payload)} payload words, {self.outcome})")
-
-
 def receive(words):
-    """Receiver as the device runs it: hunt for sync, take the header, count
-    the payload, drop the frame on an abort word and check the CRC."""
-    frames, strays = [], []
-    index = 0
-    while index < len(words):
-        word = words[index]
-        if word == SYNC[0] and tuple(words[index:index + 2]) == SYNC:
-            frame = Frame(index, words[index + 2:index + 6])
-            position = index + 6
-            length = frame.header[3] if len(frame.header) == 4 else 0
-            while len(frame.payload) < length and position < len(words):
-                if words[position] == ABORT:
-                    frame.outcome = "aborted"
-                    break
-                frame.payload.append(words[position])
-                position += 1
-            if frame.outcome is None:
-                if position + 2 > len(words) or len(frame.payload) < length:
-                    frame.outcome = "cut off"
-                    position = len(words)
-                else:
-                    sent = (words[position] << 16) | words[position + 1]
-                    frame.outcome = "good" if sent == crc(frame.header + frame.payload) else "bad CRC"
-                    position += 2
-            frame.end = position
-            frames.append(frame)
-            index = position
-        elif word in (ABORT, IDLE):
-            index += 1
-        else:
-            strays.append(index)
-            index += 1
+    """The framer smoke test's receiver, with an aborted frame ending at its
+    abort word."""
+    frames, _, strays = check_frames.receive(words)
+    for frame in frames:
+        if frame.outcome == "aborted":
+            frame.end = frame.abort_at
     return frames, strays
 
 

@@ -358,15 +358,15 @@ module tb_fallback_pair;
         slot_done_valid = 1'b0;
     endtask
 
-    // A link reset aimed d cycles before the boundary that ends the slot in
-    // progress. Each case takes two slots.
-    task automatic aimed_reset(input int d);
-        int at;
+    // A case that starts with a link reset aimed d cycles before the
+    // boundary that ends its first slot, and runs on from that boundary.
+    task automatic aimed_reset(input string name, input int d);
         next_boundary();
         tx_cycles(200);
-        at = last_boundary + SLOT_CYCLES - d;
-        wait_cycle(at);
+        begin_case(name);
+        wait_cycle(last_boundary + SLOT_CYCLES - d);
         link_request = 1'b1;
+        next_boundary();
     endtask
 
     localparam int AIM_FIRST = -60, AIM_LAST = 120;
@@ -382,14 +382,8 @@ module tb_fallback_pair;
         next_boundary();
 
         // the issue's case, a link reset swept across a flywheel boundary
-        for (int d = AIM_FIRST; d <= AIM_LAST; d++) begin
-            next_boundary();
-            tx_cycles(200);
-            begin_case($sformatf("aim %0d", d));
-            wait_cycle(last_boundary + SLOT_CYCLES - d);
-            link_request = 1'b1;
-            next_boundary();
-        end
+        for (int d = AIM_FIRST; d <= AIM_LAST; d++)
+            aimed_reset($sformatf("aim %0d", d), d);
 
         // abort during the first copy, from the other link's reset
         for (int e = 0; e <= 60; e += 4) begin
@@ -405,36 +399,21 @@ module tb_fallback_pair;
 
         // resets while the boundary's command waits in link 0's crossing
         for (int e = 26; e <= 44; e += 2) begin
-            next_boundary();
-            tx_cycles(200);
-            begin_case($sformatf("other link reset while waiting %0d", e));
-            wait_cycle(last_boundary + SLOT_CYCLES - AIM_WAIT);
-            link_request = 1'b1;
-            next_boundary();
+            aimed_reset($sformatf("other link reset while waiting %0d", e), AIM_WAIT);
             tx_cycles(e);
             hold_link(1, 150);
             next_boundary();
         end
 
         for (int e = 26; e <= 44; e += 2) begin
-            next_boundary();
-            tx_cycles(200);
-            begin_case($sformatf("own link reset while waiting %0d", e));
-            wait_cycle(last_boundary + SLOT_CYCLES - AIM_WAIT);
-            link_request = 1'b1;
-            next_boundary();
+            aimed_reset($sformatf("own link reset while waiting %0d", e), AIM_WAIT);
             tx_cycles(e);
             hold_link(0, 150);
             next_boundary();
         end
 
         for (int e = 26; e <= 44; e += 2) begin
-            next_boundary();
-            tx_cycles(200);
-            begin_case($sformatf("core reset while waiting %0d", e));
-            wait_cycle(last_boundary + SLOT_CYCLES - AIM_WAIT);
-            link_request = 1'b1;
-            next_boundary();
+            aimed_reset($sformatf("core reset while waiting %0d", e), AIM_WAIT);
             tx_cycles(e);
             core_down = 1'b1;
             tx_cycles(30);
@@ -443,12 +422,7 @@ module tb_fallback_pair;
         end
 
         for (int e = 26; e <= 44; e += 2) begin
-            next_boundary();
-            tx_cycles(200);
-            begin_case($sformatf("tx reset alone while waiting %0d", e));
-            wait_cycle(last_boundary + SLOT_CYCLES - AIM_WAIT);
-            link_request = 1'b1;
-            next_boundary();
+            aimed_reset($sformatf("tx reset alone while waiting %0d", e), AIM_WAIT);
             tx_cycles(e);
             tx_only = 1'b1;
             tx_cycles(30);
@@ -467,12 +441,7 @@ module tb_fallback_pair;
 
         // leaving fallback at a tick while the boundary's command waits
         for (int x = 24; x <= 44; x += 2) begin
-            next_boundary();
-            tx_cycles(200);
-            begin_case($sformatf("recovery while waiting %0d", x));
-            wait_cycle(last_boundary + SLOT_CYCLES - AIM_WAIT);
-            link_request = 1'b1;
-            next_boundary();
+            aimed_reset($sformatf("recovery while waiting %0d", x), AIM_WAIT);
             wait_cycle(last_boundary + x - 4);
             reference_good = 1'b1;
             tick();

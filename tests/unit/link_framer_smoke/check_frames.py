@@ -72,6 +72,14 @@ class Frame:
     def flags(self):
         return self.header[2]
 
+    @property
+    def fallback(self):
+        return len(self.header) == 4 and self.header[2] & 1 == 1
+
+    @property
+    def good(self):
+        return self.outcome == "good"
+
     def describe(self):
         return (f"frame at word {self.start} (target {self.target:04x}, sequence {self.sequence}, "
                 f"flags {self.flags:04x}, {len(self.payload)} payload words, {self.outcome})")
