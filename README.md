@@ -93,7 +93,8 @@ sharing it: 17 of 17 planted faults caught, short run 430 passed, pair run
 doc/design_review.rst and doc/timing.rst, and `.ci/run` passed again on
 d2bf29b in 1,117 s with the same counts. e0a5573 makes the fallback_pair
 bench use the framer smoke test's receiver and one aimed-reset task, with
-the same capture and results. The routed figures come from 1f26edf, the framer
+the same capture and results, and `.ci/run` passed on ae43333 after it in
+1,116 s with the same counts. The routed figures come from 1f26edf, the framer
 that holds command_ready low through a fallback pair's first copy; b79a11b
 changes one comment of link_framer.sv after it, and every later commit
 keeps that RTL, the synthesis script, the constraints and the floorplan.
